@@ -1,0 +1,28 @@
+// Simulation model of the 256x128 SRAM macro, written from its Liberty and LEF views.
+// Read data is only defined in the cycle after a read; writes and idle cycles leave it unknown.
+module fakeram_256x128 (
+    input  wire         clk,
+    input  wire         ce_in,
+    input  wire         we_in,
+    input  wire [7:0]   addr_in,
+    input  wire [127:0] wd_in,
+    output reg  [127:0] rd_out
+);
+
+    reg [127:0] memory [0:255];
+
+    always @(posedge clk) begin
+        if (ce_in && we_in) begin
+            memory[addr_in] <= wd_in;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (ce_in && !we_in) begin
+            rd_out <= memory[addr_in];
+        end else begin
+            rd_out <= {128{1'bx}};
+        end
+    end
+
+endmodule
