@@ -135,7 +135,7 @@ format.
 Events, tile to top (one bit a bank, no ready): entry removed, single-bit error corrected,
 uncorrectable error found.
 
-Static values, top to tiles and timer: ``ecc_flip_mask`` and ``tick_count``.
+Static values from the top: ``ecc_flip_mask`` to the tiles, ``tick_count`` to the timer partition.
 
 Partition ports
 ---------------

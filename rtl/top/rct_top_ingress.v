@@ -1,0 +1,219 @@
+`include "rct_config.vh"
+
+// Ingress and hash stages of the insert and lookup streams.
+// Each stream enters a two-entry skid buffer beside its pins and is hashed with both seeds into the
+// register that the dispatcher reads. An insert keeps the tick count of its acceptance and gets its
+// deadline in the hash stage. Configuration packets leave the insert stream only once every insert
+// ahead of them has been counted into the dispatcher, so the live-entry count is exact when a seed
+// write or a status read is handled.
+module rct_top_ingress #(
+    parameter SLOTS_PER_BUCKET = `RCT_SLOTS_PER_BUCKET,
+    parameter BUCKET_BITS      = (SLOTS_PER_BUCKET == 2) ? 11 : 10
+) (
+    input  wire                   clk,
+    input  wire                   reset,
+    input  wire                   open,
+
+    input  wire                   ins_valid,
+    output wire                   ins_ready,
+    input  wire [121:0]           ins_data,
+    input  wire                   lkp_valid,
+    output wire                   lkp_ready,
+    input  wire [81:0]            lkp_data,
+
+    input  wire [13:0]            tick_count,
+    input  wire [63:0]            seed_a,
+    input  wire [63:0]            seed_b,
+    input  wire [103:0]           class_timeouts,
+    input  wire                   inject_pending,
+    output wire                   inject_taken,
+
+    output wire                   config_valid,
+    input  wire                   config_ready,
+    output wire                   config_write,
+    output wire [31:0]            config_address,
+    output wire [63:0]            config_data,
+    output wire                   bad_opcode,
+
+    output reg                    insert_accepted,
+    output reg                    lookup_accepted,
+    output reg                    insert_sent,
+
+    output reg                    lookup_valid,
+    input  wire                   lookup_ready,
+    output reg  [51:0]            lookup_key,
+    output reg  [29:0]            lookup_tag,
+    output reg  [BUCKET_BITS-1:0] lookup_bucket_a,
+    output reg  [BUCKET_BITS-1:0] lookup_bucket_b,
+
+    output reg                    insert_valid,
+    input  wire                   insert_ready,
+    output reg  [51:0]            insert_key,
+    output reg  [63:0]            insert_context,
+    output reg  [13:0]            insert_deadline,
+    output reg                    insert_inject,
+    output reg  [BUCKET_BITS-1:0] insert_bucket_a,
+    output reg  [BUCKET_BITS-1:0] insert_bucket_b
+);
+
+    localparam OPCODE_INSERT = 3'd0;
+    localparam OPCODE_WRITE  = 3'd1;
+    localparam OPCODE_READ   = 3'd2;
+
+    // Accepted transfers, for the counters
+    always @(posedge clk) begin
+        if (reset) begin
+            insert_accepted <= 1'b0;
+            lookup_accepted <= 1'b0;
+        end else begin
+            insert_accepted <= ins_valid & ins_ready & (ins_data[121:119] == OPCODE_INSERT);
+            lookup_accepted <= lkp_valid & lkp_ready;
+        end
+    end
+
+    // Insert ingress, with the tick count of acceptance
+    wire         insert_head_valid;
+    wire         insert_head_ready;
+    wire [135:0] insert_head;
+
+    rct_top_skid #(
+        .WIDTH (136)
+    ) u_insert_skid (
+        .clk       (clk),
+        .reset     (reset),
+        .open      (open),
+        .in_valid  (ins_valid),
+        .in_ready  (ins_ready),
+        .in_data   ({tick_count, ins_data}),
+        .out_valid (insert_head_valid),
+        .out_ready (insert_head_ready),
+        .out_data  (insert_head)
+    );
+
+    wire [51:0] head_key     = insert_head[51:0];
+    wire [63:0] head_context = insert_head[115:52];
+    wire [2:0]  head_class   = insert_head[118:116];
+    wire [2:0]  head_opcode  = insert_head[121:119];
+    wire [13:0] head_tick    = insert_head[135:122];
+
+    // Split by opcode
+    wire head_insert  = head_opcode == OPCODE_INSERT;
+    wire head_config  = (head_opcode == OPCODE_WRITE) | (head_opcode == OPCODE_READ);
+    wire insert_free  = ~insert_valid | insert_ready;
+    wire config_clear = ~insert_valid & ~insert_sent;
+
+    assign config_valid   = insert_head_valid & head_config & config_clear;
+    assign config_write   = head_opcode == OPCODE_WRITE;
+    assign config_address = insert_head[51:20];
+    assign config_data    = head_context;
+    assign bad_opcode     = insert_head_valid & ~head_insert & ~head_config;
+
+    assign insert_head_ready = head_insert ? insert_free :
+                               head_config ? config_ready & config_clear :
+                               1'b1;
+
+    wire insert_load = insert_head_valid & head_insert & insert_free;
+
+    assign inject_taken = insert_load & inject_pending;
+
+    // Insert hash stage
+    wire [12:0]            class_timeout = class_timeouts[13 * head_class +: 13];
+    wire [BUCKET_BITS-1:0] insert_hash_a;
+    wire [BUCKET_BITS-1:0] insert_hash_b;
+
+    rct_top_hash #(
+        .SLOTS_PER_BUCKET (SLOTS_PER_BUCKET)
+    ) u_insert_hash_a (
+        .key    (head_key),
+        .seed   (seed_a),
+        .bucket (insert_hash_a)
+    );
+
+    rct_top_hash #(
+        .SLOTS_PER_BUCKET (SLOTS_PER_BUCKET)
+    ) u_insert_hash_b (
+        .key    (head_key),
+        .seed   (seed_b),
+        .bucket (insert_hash_b)
+    );
+
+    always @(posedge clk) begin
+        if (reset) begin
+            insert_valid <= 1'b0;
+            insert_sent  <= 1'b0;
+        end else begin
+            if (insert_free) begin
+                insert_valid <= insert_head_valid & head_insert;
+            end
+            insert_sent <= insert_valid & insert_ready;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (insert_load) begin
+            insert_key      <= head_key;
+            insert_context  <= head_context;
+            insert_deadline <= head_tick + {1'b0, class_timeout};
+            insert_inject   <= inject_pending;
+            insert_bucket_a <= insert_hash_a;
+            insert_bucket_b <= insert_hash_b;
+        end
+    end
+
+    // Lookup ingress
+    wire        lookup_head_valid;
+    wire        lookup_free = ~lookup_valid | lookup_ready;
+    wire [81:0] lookup_head;
+
+    rct_top_skid #(
+        .WIDTH (82)
+    ) u_lookup_skid (
+        .clk       (clk),
+        .reset     (reset),
+        .open      (open),
+        .in_valid  (lkp_valid),
+        .in_ready  (lkp_ready),
+        .in_data   (lkp_data),
+        .out_valid (lookup_head_valid),
+        .out_ready (lookup_free),
+        .out_data  (lookup_head)
+    );
+
+    // Lookup hash stage
+    wire [BUCKET_BITS-1:0] lookup_hash_a;
+    wire [BUCKET_BITS-1:0] lookup_hash_b;
+
+    rct_top_hash #(
+        .SLOTS_PER_BUCKET (SLOTS_PER_BUCKET)
+    ) u_lookup_hash_a (
+        .key    (lookup_head[51:0]),
+        .seed   (seed_a),
+        .bucket (lookup_hash_a)
+    );
+
+    rct_top_hash #(
+        .SLOTS_PER_BUCKET (SLOTS_PER_BUCKET)
+    ) u_lookup_hash_b (
+        .key    (lookup_head[51:0]),
+        .seed   (seed_b),
+        .bucket (lookup_hash_b)
+    );
+
+    always @(posedge clk) begin
+        if (reset) begin
+            lookup_valid <= 1'b0;
+        end else if (lookup_free) begin
+            lookup_valid <= lookup_head_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (lookup_head_valid & lookup_free) begin
+            lookup_key      <= lookup_head[51:0];
+            lookup_tag      <= lookup_head[81:52];
+            lookup_bucket_a <= lookup_hash_a;
+            lookup_bucket_b <= lookup_hash_b;
+        end
+    end
+
+endmodule
