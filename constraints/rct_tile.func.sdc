@@ -1,0 +1,50 @@
+# rct_tile, functional mode (ps, fF)
+
+source /opt/signoff/sdc.tcl
+source constraints/ocv.sdc
+
+# The SRAM has a typical view only, so it takes 10% where cells take 5%.
+set sram [get_lib_cells */fakeram_256x128]
+set_timing_derate -early -cell_delay 0.90 $sram
+set_timing_derate -late -cell_delay 1.10 $sram
+set_timing_derate -late -cell_check 1.10 $sram
+
+# core clock
+create_clock -name clk -period 952 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Scan shift is off in functional mode.
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers and loads at the partition edge
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+set outside [at_mean_arrival clk]
+
+# Every port is registered on both sides. An output has 200 ps from the clock to leave,
+# and an input arrives 200 ps plus its top-level wire after the clock.
+
+# top logic: probes, updates and reset
+set from_top [get_ports -filter "direction == input" {probe_* update_* rst_n}]
+set_input_delay {*}$outside -max 420 $from_top
+set_input_delay {*}$outside -min 0 $from_top
+
+# error injection mask, one register in the top for all four tiles
+set static [get_ports -filter "direction == input" {ecc_flip_mask*}]
+set_input_delay {*}$outside -max 520 $static
+set_input_delay {*}$outside -min 0 $static
+
+# timer: arms, expiries and completions
+set from_timer [get_ports -filter "direction == input" {arm_* expire_* completion_*}]
+set_input_delay {*}$outside -max 360 $from_timer
+set_input_delay {*}$outside -min 0 $from_timer
+
+# scan chains from the block's pins
+set_input_delay {*}$outside -max 780 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+
+# every output, to the top, the timer or the block's pins
+set_output_delay {*}$outside -max 722 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

@@ -1,0 +1,31 @@
+# rct_tile, scan shift mode (ps, fF)
+
+source /opt/signoff/sdc.tcl
+source constraints/ocv.sdc
+
+# The SRAM has a typical view only, so it takes 10% where cells take 5%.
+set sram [get_lib_cells */fakeram_256x128]
+set_timing_derate -early -cell_delay 0.90 $sram
+set_timing_derate -late -cell_delay 1.10 $sram
+set_timing_derate -late -cell_check 1.10 $sram
+
+# shift clock
+create_clock -name clk -period 4000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Shift mode holds scan_en high, so every scan flop takes SI and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# drivers and loads at the partition edge
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+set outside [at_mean_arrival clk]
+
+# every port, 40% of the shift period as at the block's pins
+set inputs [all_inputs -no_clocks]
+set_input_delay {*}$outside -max 1600 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 1600 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

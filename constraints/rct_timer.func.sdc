@@ -1,0 +1,45 @@
+# rct_timer, functional mode (ps, fF)
+
+source /opt/signoff/sdc.tcl
+source constraints/ocv.sdc
+
+# The SRAM and register file have typical views only, so they take 10% where cells take 5%.
+set macros [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
+set_timing_derate -early -cell_delay 0.90 $macros
+set_timing_derate -late -cell_delay 1.10 $macros
+set_timing_derate -late -cell_check 1.10 $macros
+
+# core clock
+create_clock -name clk -period 952 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Scan shift is off in functional mode.
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers and loads at the partition edge
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+set outside [at_mean_arrival clk]
+
+# Every port is registered on both sides. An output has 200 ps from the clock to leave,
+# and an input arrives 200 ps plus its top-level wire after the clock.
+
+# bank tiles: completions, arms and expiry ready
+set from_tiles [get_ports -filter "direction == input" {tile_completion_* arm_* expire_*}]
+set_input_delay {*}$outside -max 360 $from_tiles
+set_input_delay {*}$outside -min 0 $from_tiles
+
+# top logic: tick count, top completions, merged completion ready and reset
+set from_top [get_ports -filter "direction == input" {tick_count* top_completion_* completion_ready rst_n}]
+set_input_delay {*}$outside -max 420 $from_top
+set_input_delay {*}$outside -min 0 $from_top
+
+# scan chains from the block's pins
+set_input_delay {*}$outside -max 800 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+
+# every output, to the tiles, the top or the block's pins
+set_output_delay {*}$outside -max 722 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

@@ -1,0 +1,70 @@
+{
+  "top": "rct_top",
+  "files": [
+    "rtl/common/*.v",
+    "rtl/tile/*.v",
+    "rtl/timer/*.v",
+    "rtl/top/*.v"
+  ],
+  "inc": [
+    "rtl/common"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.952,
+      "target_ns": 0.952
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "rct_top_tb",
+    "files": [
+      "tb/rct_model.sv",
+      "tb/rct_top_tb.sv"
+    ],
+    "inc": [
+      "rtl/common"
+    ],
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": null,
+  "macros": [
+    {
+      "name": "fakeram_256x128",
+      "model": "macros/fakeram_256x128.v"
+    },
+    {
+      "name": "fakeregfile_64x64",
+      "model": "macros/fakeregfile_64x64.v"
+    },
+    {
+      "name": "rct_tile"
+    },
+    {
+      "name": "rct_timer"
+    }
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/rct_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

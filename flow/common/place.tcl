@@ -1,0 +1,31 @@
+# Placement stage of every level
+
+source flow/common/setup.tcl
+source flow/common/scan.tcl
+
+load_stage 2_floorplan
+set_routing_layers -signal $min_layer-$max_layer
+
+# first placement, for the scan order only
+global_placement -density $place_density -skip_io
+scan_stitch $scan_chains
+
+# Trees for scan_en, reset and other wide nets, which the constraints leave free.
+set_max_fanout 24 [current_design]
+buffer_ports
+run_hook place
+
+global_placement -density $place_density -timing_driven -routability_driven -incremental
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+improve_placement
+check_placement
+
+estimate_parasitics -placement
+save_stage 3_place
+report_stage 3_place

@@ -1,0 +1,18 @@
+# Tile power grid, with its supply pins on the M6 straps
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+set_voltage_domain -power VDD -ground VSS
+
+define_pdn_grid -name core -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# SRAM rails are horizontal on M4 and meet the core's M5 straps that cross the row.
+define_pdn_grid -name sram -macro -cells fakeram_256x128 -halo [list $macro_halo]
+add_pdn_connect -grid sram -layers {M4 M5}
