@@ -112,8 +112,10 @@ a second lookup of the same key is unmatched.
 Each entry takes its deadline when it is accepted: the tick count at acceptance plus the value of
 its timeout class register, modulo 2^14. When the tick count reaches the deadline and no lookup has
 consumed the entry, the entry times out: it gives one completion with status timed out and is no
-longer live. The completion appears after the tick that reaches the deadline and at most 2,100
-cycles later, unless completion backpressure holds it back (see below).
+longer live. The completion appears after the tick that reaches the deadline, and at most 2,100
+cycles later while timeouts are sparse (no more than one entry timing out in a row of the timeout
+wheel, which holds the deadlines of eight neighbouring slots). Many timeouts at once and completion
+backpressure can delay it further, but never lose it.
 
 Every accepted insert ends in exactly one completion, matched, timed out, or unmatched for a
 repeated key, with two exceptions: a reset, which drops every entry, and an uncorrectable memory

@@ -262,8 +262,11 @@ while expiries of a row wait for room in the expiry queues, so no due entry is s
 
 An arm is a read-modify-write of one wheel row and merges one 16-bit entry. A ``swap`` arm also
 sends the entry's previous deadline to the top as an old-deadline message. An arm whose deadline is
-already due expires at once: it is due when ``(ref - d) mod 2^14 < 8192``, where ``ref`` is
+already due expires at once: it is due when ``(ref - d) mod 2^14 < 7168``, where ``ref`` is
 ``sweep_tick`` if the row has already been scanned in this sweep and ``last_sweep_tick`` otherwise.
+The bound is not half the range because ``ref`` trails the tick count by up to a window, so the
+deadline of an entry of the longest class lies up to 8,191 ticks plus a window ahead of ``ref``; a
+half-range test took such an entry for an overdue one and expired it at once.
 The arm is still written.
 
 The completion merge takes the four tile streams and the top's stream, round robin, one a cycle,

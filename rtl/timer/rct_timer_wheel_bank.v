@@ -274,8 +274,10 @@ module rct_timer_wheel_bank #(
     // agree on which window holds the entry.
     wire        scanned = {1'b0, stage_tile, stage_row, BANK_BITS} < captured_rows;
     wire [13:0] reference = scanned ? sweep_tick : last_sweep_tick;
+    // The reference trails the tick count by up to a window, so a deadline of the longest class
+    // lies up to 8,191 ticks plus a window ahead of it. Only 7,168 ticks behind count as due.
     wire [13:0] lateness = reference - stage_deadline;
-    wire        due = lateness < 14'd8192;
+    wire        due = lateness < 14'd7168;
 
     wire [5:0]  expire_row;
     wire [2:0]  expire_entry;
