@@ -39,7 +39,7 @@ module rct_top_ingress #(
     output reg                    lookup_accepted,
     output reg                    insert_sent,
 
-    output reg                    lookup_valid,
+    output wire                   lookup_valid,
     input  wire                   lookup_ready,
     output reg  [51:0]            lookup_key,
     output reg  [29:0]            lookup_tag,
@@ -75,6 +75,8 @@ module rct_top_ingress #(
     wire         insert_head_valid;
     wire         insert_head_ready;
     wire [135:0] insert_head;
+    wire         insert_spare_valid;
+    wire [135:0] insert_spare;
 
     rct_top_skid #(
         .WIDTH (136)
@@ -87,7 +89,9 @@ module rct_top_ingress #(
         .in_data   ({tick_count, ins_data}),
         .out_valid (insert_head_valid),
         .out_ready (insert_head_ready),
-        .out_data  (insert_head)
+        .out_data  (insert_head),
+        .spare_valid (insert_spare_valid),
+        .spare_data  (insert_spare)
     );
 
     wire [51:0] head_key     = insert_head[51:0];
@@ -160,23 +164,42 @@ module rct_top_ingress #(
         end
     end
 
-    // Lookup ingress
+    // Insert packets accepted at the pins and packets that have left the insert stages
+    reg  [7:0] insert_count;
+    reg  [7:0] insert_done;
+
+    wire head_leaves = insert_head_valid & insert_head_ready & ~head_insert;
+    wire hash_leaves = insert_valid & insert_ready;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            insert_count <= 8'd0;
+            insert_done  <= 8'd0;
+        end else begin
+            insert_count <= insert_count + {7'd0, ins_valid & ins_ready};
+            insert_done  <= insert_done + {7'd0, head_leaves} + {7'd0, hash_leaves};
+        end
+    end
+
+    // Lookup ingress, with the count of insert packets accepted before it
     wire        lookup_head_valid;
-    wire        lookup_free = ~lookup_valid | lookup_ready;
-    wire [81:0] lookup_head;
+    wire        lookup_free;
+    wire [89:0] lookup_head;
 
     rct_top_skid #(
-        .WIDTH (82)
+        .WIDTH (90)
     ) u_lookup_skid (
         .clk       (clk),
         .reset     (reset),
         .open      (open),
         .in_valid  (lkp_valid),
         .in_ready  (lkp_ready),
-        .in_data   (lkp_data),
+        .in_data   ({insert_count, lkp_data}),
         .out_valid (lookup_head_valid),
         .out_ready (lookup_free),
-        .out_data  (lookup_head)
+        .out_data  (lookup_head),
+        .spare_valid (),
+        .spare_data  ()
     );
 
     // Lookup hash stage
@@ -199,11 +222,14 @@ module rct_top_ingress #(
         .bucket (lookup_hash_b)
     );
 
+    reg        lookup_held;
+    reg  [7:0] lookup_stamp;
+
     always @(posedge clk) begin
         if (reset) begin
-            lookup_valid <= 1'b0;
+            lookup_held <= 1'b0;
         end else if (lookup_free) begin
-            lookup_valid <= lookup_head_valid;
+            lookup_held <= lookup_head_valid;
         end
     end
 
@@ -211,9 +237,25 @@ module rct_top_ingress #(
         if (lookup_head_valid & lookup_free) begin
             lookup_key      <= lookup_head[51:0];
             lookup_tag      <= lookup_head[81:52];
+            lookup_stamp    <= lookup_head[89:82];
             lookup_bucket_a <= lookup_hash_a;
             lookup_bucket_b <= lookup_hash_b;
         end
     end
+
+    // A lookup must find every insert accepted in an earlier cycle. An insert can still wait in
+    // the skid buffer or the hash register while a later lookup reaches the dispatcher, so the
+    // lookup waits while an older insert packet is held here and one held insert has its key.
+    wire [7:0] older_inserts = lookup_stamp - insert_done;
+    wire       older_held    = (older_inserts != 8'd0) & ~older_inserts[7];
+
+    wire spare_insert = insert_spare_valid & (insert_spare[121:119] == OPCODE_INSERT);
+    wire key_held     = (insert_valid & (insert_key == lookup_key)) |
+                        (insert_head_valid & head_insert & (head_key == lookup_key)) |
+                        (spare_insert & (insert_spare[51:0] == lookup_key));
+    wire lookup_wait  = older_held & key_held;
+
+    assign lookup_valid = lookup_held & ~lookup_wait;
+    assign lookup_free  = ~lookup_held | (lookup_ready & ~lookup_wait);
 
 endmodule

@@ -31,7 +31,9 @@ module rct_top_output (
         .in_data   (completion_data),
         .out_valid (cpl_valid),
         .out_ready (cpl_ready),
-        .out_data  (cpl_data)
+        .out_data  (cpl_data),
+        .spare_valid (),
+        .spare_data  ()
     );
 
     // Transfers at the port by status, for the counters

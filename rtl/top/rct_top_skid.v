@@ -12,11 +12,11 @@ module rct_top_skid #(
 
     output reg              out_valid,
     input  wire             out_ready,
-    output reg  [WIDTH-1:0] out_data
-);
+    output reg  [WIDTH-1:0] out_data,
 
-    reg             spare_valid;
-    reg [WIDTH-1:0] spare_data;
+    output reg              spare_valid,
+    output reg  [WIDTH-1:0] spare_data
+);
 
     wire in_take    = in_valid & in_ready;
     wire main_load  = ~out_valid | out_ready;
