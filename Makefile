@@ -18,3 +18,60 @@ help:
 -include flow/flow.mk
 -include tb/tb.mk
 -include model/model.mk
+
+# Continuous integration: bench, design and lock checks at every level, the flow of every level
+# through placement with its floorplan checks, placed setup slack against signoff/pending, and the
+# constraint checks of the early sign-off run. Each step is judged alone; the last line counts them.
+CI_LEVELS := rct_tile rct_timer rct_top
+
+define ci_step
+	@mkdir -p $(BUILD)/ci; \
+	if $(2) > $(BUILD)/ci/$(1).log 2>&1; then \
+	  echo "pass  $(1)"; echo pass >> $(BUILD)/ci/tally; \
+	else \
+	  echo "FAIL  $(1)  (last lines of $(BUILD)/ci/$(1).log below)"; tail -n 15 $(BUILD)/ci/$(1).log; \
+	  echo fail >> $(BUILD)/ci/tally; \
+	fi
+endef
+
+.PHONY: ci ci-begin ci-function ci-flow ci-slack ci-early ci-end check-slack
+
+ci: ci-begin ci-function ci-flow ci-slack ci-early ci-end
+
+ci-begin:
+	@mkdir -p $(BUILD)/ci; rm -f $(BUILD)/ci/tally
+
+ci-function: ci-begin $(addprefix ci-function-,$(CI_LEVELS))
+	$(call ci_step,lock,signoff lock)
+
+ci-function-%: ci-begin
+	$(call ci_step,function-$*,signoff run signoff/$*.toml --only lock$(,)design$(,)bench --out $(BUILD)/ci/signoff/$*)
+
+ci-flow: ci-begin
+	$(call ci_step,flow,$(MAKE) --no-print-directory flow-ci)
+
+ci-slack: ci-flow
+	$(call ci_step,slack,$(MAKE) --no-print-directory check-slack)
+
+ci-early: $(addprefix ci-early-,$(CI_LEVELS))
+
+ci-early-%: ci-flow
+	$(call ci_step,early-$*,$(MAKE) --no-print-directory $*-early)
+
+ci-end: ci-function ci-flow ci-slack ci-early
+	@echo "$$(grep -c pass $(BUILD)/ci/tally) passed, $$(grep -c fail $(BUILD)/ci/tally) failed"
+	@! grep -q fail $(BUILD)/ci/tally
+
+, := ,
+
+# Setup slack of every placed level, at the slow corner; a level may stay negative only while
+# signoff/pending lists LEVEL:place_slack with its figure
+check-slack:
+	@status=0; for level in $(CI_LEVELS); do \
+	  slack=$$(awk '/worst slack/ {print $$NF}' $(BUILD)/$$level/reports/3_place/worst_slack.txt); \
+	  if [ -z "$$slack" ]; then echo "FAIL $$level: no slack figure"; status=1; continue; fi; \
+	  if awk "BEGIN {exit !($$slack < 0)}"; then \
+	    if grep -q "^$$level:place_slack " signoff/pending; then echo "listed $$level: worst slack $$slack ps"; \
+	    else echo "FAIL $$level: worst slack $$slack ps, not listed"; status=1; fi; \
+	  else echo "pass $$level: worst slack $$slack ps"; fi; \
+	done; exit $$status

@@ -24,6 +24,7 @@
   "bench": {
     "top": "rct_top_tb",
     "files": [
+      "macros/fakeregfile_64x64.v",
       "rtl/common/rct_regfile_64x64.v",
       "rtl/timer/*.v",
       "rtl/top/*.v",
@@ -35,7 +36,16 @@
     ],
     "instance": "dut.u_tile_a0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=timeouts",
+      "+test=config",
+      "+test=ecc",
+      "+test=backpressure",
+      "+test=stash",
+      "+test=reset",
+      "+test=random",
+      "+test=races"
     ]
   },
   "spec": "doc/specification.rst",

@@ -35,7 +35,16 @@
     ],
     "instance": "dut.u_timer",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=timeouts",
+      "+test=config",
+      "+test=ecc",
+      "+test=backpressure",
+      "+test=stash",
+      "+test=reset",
+      "+test=random",
+      "+test=races"
     ]
   },
   "spec": "doc/specification.rst",

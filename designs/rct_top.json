@@ -31,7 +31,16 @@
       "rtl/common"
     ],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=timeouts",
+      "+test=config",
+      "+test=ecc",
+      "+test=backpressure",
+      "+test=stash",
+      "+test=reset",
+      "+test=random",
+      "+test=races"
     ]
   },
   "spec": "doc/specification.rst",

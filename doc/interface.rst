@@ -230,7 +230,7 @@ Reset
 
 ``rst_n`` must be held low for at least 16 consecutive cycles. While it is low and until memory
 initialization has finished, ``ins_ready`` and ``lkp_ready`` are low and ``cpl_valid`` is low. Both
-ready outputs rise at most 600 cycles after ``rst_n`` rises (at 4 slots a bucket; 1,100 at 2).
+ready outputs rise at most 600 cycles after ``rst_n`` rises.
 A reset drops every entry without a completion, drops every completion not yet transferred,
 and returns every register and counter to its reset value. A reset in the middle of traffic is
 allowed at any cycle, and the first transfer after reset may come in the first cycle in which ready

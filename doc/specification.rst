@@ -413,7 +413,7 @@ Reset
 ``rst_n`` is registered at each level's boundary and spread through a pipelined tree of at most
 three stages at the top and three in each partition, so every register sees reset within six cycles.
 The minimum reset length of 16 cycles covers that tree with margin. After reset the tiles clear
-their SRAMs (256 rows at four slots a bucket, 512 at two, all SRAMs of a tile in parallel) and the
+their SRAMs (256 rows, all SRAMs of a tile in parallel, at either size) and the
 timer its wheel (256 rows), then the top raises ``ins_ready`` and ``lkp_ready``.
 
 Latency budget

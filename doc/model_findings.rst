@@ -1,0 +1,226 @@
+Protocol model findings
+=======================
+
+The correlation table keeps every entry findable while it moves between the in-flight list, the
+tables, the displacement stash and the timeout wheel. We checked that protocol with two small Murphi
+models before the dispatcher, the mover and the tile update logic are written. The message model
+follows the messages between dispatcher, stash and mover, bank tiles and timer. The pipeline model
+follows one bank of a tile cycle by cycle on one row. Both are checked exhaustively with rumur, and
+``make model`` runs them (see Running the models). This page says what each model covers, what it
+found, and which rules we had to decide because the design specification does not state them.
+
+Every counterexample below was fixed in the model, and the model passes with the fix. Each fix is a
+change that the design specification and the RTL must take over, and each counterexample is written
+as a directed test for the testbench.
+
+Message model
+-------------
+
+The model holds two tables with one slot per bucket. Every key hashes to bucket A0 in table A and
+bucket B0 in table B, so two keys already collide in both tables and a third live key forces a
+displacement. Each table is one tile. The dispatcher has the shell's insert register in front of
+it, the in-flight list, the stash, the bucket locks and the join table. The timer holds one wheel
+entry a slot with its generation and deadline.
+
+Channels follow the design specification (Operations and messages). Each channel is a FIFO, and
+different channels are not ordered with each other. A tile performs the operations that reach it in
+arrival order. The reply channel carries put replies, and the old-deadline channel runs from the
+timer to the dispatcher. Every message is checked against the state of its receiver, and a message
+that the receiver does not expect is an error.
+
+A deadline is not a number in this model. Each entry's deadline is a reference to the entry itself,
+and any armed wheel entry or stash entry may expire at any time. That covers every order in which
+timeouts can meet other requests, and it lets the model check that an entry only ever expires by
+its own deadline. Stored generations are kept relative to the slot's current generation, which
+renames values without changing behavior and keeps the state count down.
+
+The model checks these properties in every reachable state:
+
+* every accepted insert ends in exactly one completion (matched, timed out, or refused as a
+  duplicate), and a refused insert had an earlier copy of its key live when it was accepted;
+* a lookup that ends unmatched owed nothing, that is every insert of its key accepted before it has
+  already completed;
+* no key has two copies among the table slots, the stash entries that hold a context and the puts
+  in transit;
+* the stash never holds an entry whose key is also in a table, and neither holds a completed entry;
+* an expiry or a stash timeout removes an entry only with that entry's own deadline;
+* from every state, all requests can complete once inputs stop (a rumur liveness property), and no
+  state is stuck.
+
+The model runs in three sizes, so that each run ends within five minutes on two threads.
+
+=================== ======================================================== ============ ======
+run                 size                                                     states       time
+=================== ======================================================== ============ ======
+messages            3 keys, 1 lookup ID, 1 list entry, 1 stash entry,        4,307,457    138 s
+                    up to 3 live entries, chains of one move
+messages_lookups    as above with 2 lookup IDs, victims parked at once       LOOKUPS_N    LOOKUPS_T
+messages_repeats    1 key inserted up to twice, 2 list entries,              REPEATS_N    REPEATS_T
+                    2 lookup IDs, up to 2 live entries
+=================== ======================================================== ============ ======
+
+The model leaves out:
+
+* SEC-DED errors, hash seeds and the configuration unit, counters and reset;
+* the completion merge, its queue and completion backpressure;
+* tick arithmetic and sweep windows, since any armed deadline may expire at any time;
+* the delay of the arm channel (an arm is written in the cycle of its put) and of find replies
+  (taken by the dispatcher in the cycle the tile answers), because an expiry or a lookup that
+  races with them has the same effect earlier or later;
+* reordering of operations on other buckets within a bank queue, more slots per bucket and more
+  tiles per table;
+* move chains longer than one move, and more than one stash entry in use, since three live
+  entries in two slots displace only one entry at a time;
+* repeated inserts together with displacement, and two lookup IDs together with a mover find.
+
+Pipeline model
+--------------
+
+The pipeline model follows one bank on one row of two slots. An operation waits in the bank queue,
+reads the SRAM when it gets the port, spends one cycle in the correction stage, and reaches the
+modify stage two cycles after its read. The modify stage takes the newest value of the row from the
+in-flight window if an earlier operation changed the row after this operation read it, and
+otherwise the data that it read. A changed row goes into a write queue of two entries and is written
+when it gets the port. In every cycle the port serves one read of this row, one write, or an access
+of another row of the bank, chosen freely, except that a full write queue must write.
+
+Up to three operations arrive, one a cycle or with gaps. They are probes (a match deletes its slot),
+finds, puts with and without a hint, and expiries. Each arrival is also applied to a reference row in
+arrival order. At the modify stage the model checks that the reply and the row equal the ones of
+that sequential order, and when the pipeline has drained it checks the SRAM row against the
+reference.
+
+With forwarding only to the SRAM read (the hazard of two matches in one row), the model fails at
+once. With forwarding up to the modify stage and the window release below, it passes.
+
+=================== ======================================================== ============ ======
+run                 size                                                     states       time
+=================== ======================================================== ============ ======
+pipeline            1 row of 2 slots, 3 operations, write queue of 2         PIPE_N       PIPE_T
+=================== ======================================================== ============ ======
+
+The pipeline model leaves out the SEC-DED correction itself (the correction stage only adds its
+cycle), operations on other rows except as port cycles, the separate scheduling of slot and context
+SRAMs, rows of four slots, and the order of a probe, an update and an expiry that arrive in one
+cycle.
+
+Counterexamples
+---------------
+
+Each entry gives the sequence that broke the model, the outcome that the interface specification
+requires, and the fix. The keys ``K0``, ``K1`` and ``K2`` share bucket A0 in table A and bucket B0 in
+table B. In a top-level test such keys are found by hashing candidate keys with the reset seeds.
+
+**1. A lookup overtakes an insert that waits in front of the dispatcher.** An insert of ``K0`` is
+accepted, but the dispatcher does not take it yet (the in-flight list is full, or the insert stream
+waits behind a configuration write). It stays in the shell's ingress or hash register. A lookup of
+``K0`` accepted in the next cycle reaches the dispatcher, finds ``K0`` neither in the in-flight list
+nor in the stash, misses in both tables and completes unmatched. The interface requires a match.
+Fix: the dispatcher takes no lookup while an insert accepted before it still waits in the shell.
+Test: write a timeout class register, then insert ``K0`` and look it up in the next cycle, and
+repeat with the in-flight list held full. The lookup must match.
+
+**2. A repeated insert refuses the original one.** Insert ``I1`` of ``K0`` and then insert ``I2`` of
+``K0`` are accepted while another insert holds both buckets, so both wait in the in-flight list.
+``I1`` sends its finds first and its compare with the in-flight list sees ``I2``, so ``I1`` is
+refused. The interface requires ``I2`` to be refused and ``I1`` to stay live. Fix: the compare at the
+find cycle considers only in-flight inserts accepted before this one, so the list keeps the age of
+its entries. Test: insert ``K1``, then ``K0`` twice in consecutive cycles. Expect one unmatched
+completion with the second insert's wake context, ``DUPLICATE`` incremented, and a later lookup of
+``K0`` matched with the first insert's wake context.
+
+**3. A probe overtakes a put on the way to the same tile.** An insert of ``K2`` finds both buckets
+free and sends its put to table A, which frees its in-flight entry. Table A's tile holds
+``update_ready`` low but takes probes. A lookup of ``K2`` dispatched in the next cycle reaches the
+tile before the put, misses in both tables and completes unmatched. Fix: a tile takes probes and
+updates in dispatch order. The dispatcher sends no probe to a tile while an earlier update to it
+waits for ``update_ready``, and a probe and an update sent in one cycle are performed update first.
+Test: in a dispatcher testbench with tile stubs, hold ``update_ready`` of one tile low after a put,
+send a lookup of the put's key and check that no probe leaves before the put. At the top level, fill
+one bank's queue with a burst of inserts and look up the last one in the cycle after it is
+accepted. The lookup must match.
+
+**4. An old deadline reaches a stash entry that was already freed.** ``K2`` sits in A0 and ``K0`` in
+B0. An insert of ``K1`` finds both buckets full and sends its put to A0 with the hint ``K2``, which
+allocates stash entry 0 as pending. A lookup of ``K2`` marks the entry. The swapped reply arrives,
+the lookup completes matched with ``K2``'s context, and the entry is freed. The old-deadline message
+for entry 0 arrives after that, to a free entry or to one that already holds the next victim, which
+would then time out by ``K2``'s deadline. The same happens to a lookup that hits an entry with its
+context before its deadline has arrived, and to an entry freed while its mover find is still out,
+whose find reply then meets a free entry and whose bucket lock is never released. Fix: a stash entry
+whose victim has left (matched, timed out, or gone before the swap) stays allocated until its old
+deadline and its find reply, where one is still on its way, have arrived. Lookups and the duplicate
+compare ignore such an entry. Test: the sequence above, then displace another entry through the
+same stash index. Expect one matched completion for ``K2``, no timeout for ``K2``, and the second
+victim timing out at its own deadline.
+
+**5. A pending stash entry refuses an insert of a key that is no longer live.** ``K2`` sits in A0
+with a short timeout and ``K0`` in B0. An insert of ``K1`` finds both buckets full. ``K2`` times out
+and its slot is emptied. The engine inserts ``K2`` again. The insert of ``K1`` sends its put to A0
+with the hint ``K2``, so a pending stash entry carries ``K2``. The new insert of ``K2`` sends its
+finds, its compare with the stash sees ``K2``, and it is refused. The put then finds A0 free and is
+placed. The new ``K2`` was not a repeat of a live key. Fix: an insert does not send its finds while a
+pending stash entry carries its key. It waits for the reply, after which the entry either holds
+``K2`` (a true repeat) or is freed. Test: insert ``K2`` in timeout class 0 and ``K0``, insert ``K1``,
+and insert ``K2`` again as soon as its timed-out completion appears. Expect the second ``K2`` placed
+and a later lookup of it matched.
+
+**6. A late expiry deletes a newer entry after the generation wraps.** An entry in A0 is matched by
+a lookup, and the wheel still holds its deadline. The scan later sends an expiry with the old
+generation. The expiry waits in the channel to the tile while A0 is written four more times, so
+the 2-bit generation is back at the value that the expiry carries. The expiry then deletes the
+fourth entry, which times out early. Fix: an expiry must reach its bank queue before its slot can
+be written three more times. The tile takes expiries ahead of new updates at its input, so that
+``expire_ready`` is never held low by update traffic for more than a few cycles. Each write of one
+slot needs a find and a put under the bucket lock, so three writes take at least three round trips
+through the tile. Test: in a tile testbench, keep updates to one bank arriving every cycle while an
+expiry is offered, and check that the expiry is accepted within four cycles. At the top level,
+match an entry, then insert and match entries of the same bucket at full rate while its stale
+deadline passes. Expect no early timeout.
+
+**7. The window lets a row go while its write still waits.** Pipeline model, row with ``K0`` in slot
+0. Cycle 0: probe P1 of ``K0`` arrives. Cycle 1: P1 reads. Cycle 3: P1 matches, deletes slot 0, and
+its row write waits in the write queue while the port serves other rows. Cycle 5: probe P2 of ``K0``
+arrives. Cycle 6: P2 reads the SRAM, which still holds ``K0``. Cycle 7: the write is performed, and
+the window entry, four cycles old, is dropped. Cycle 8: P2 finds nothing in the window, matches
+``K0`` again from its own read, and sends a second matched completion. Fix: a row leaves the window
+only after its newest value has been written and two more cycles (the distance from the SRAM read
+to the modify stage) have passed, not after a fixed number of cycles from the modify stage. Test:
+in a tile testbench, match a key, keep the bank busy with reads of other rows so that the write
+waits, and probe the same key again. Expect one hit and one miss.
+
+Rules decided here
+------------------
+
+The design specification does not state these rules. The models use them, and the specification
+should take them over.
+
+* A put without a hint gets no requester tag, and the dispatcher drops its reply. A ``full`` reply to
+  a put into a bucket locked since its find never occurred, with or without a hint, and the model
+  treats it as an error.
+* A hinted put may go to either table. The model lets the dispatcher choose freely, which covers
+  any alternation between the tables.
+* An insert that a lookup matches in the in-flight list after its finds went out keeps its entry
+  until both find replies are back, and then gives up both buckets. One that waits for a stash entry
+  gives them up at once.
+* Where two in-flight inserts share a key, a lookup may match either of them. The model takes the
+  first list entry.
+* A lookup that finds its key only in a marked stash entry goes to the tables. The entry already
+  belongs to the first lookup, so the second one is unmatched, as the interface requires.
+* The mover times out only entries that hold both context and deadline. A pending entry waits for
+  its reply.
+* A repeated insert whose earlier copy completes before the repeat sends its finds is placed rather
+  than refused. The interface specification (When requests meet) should list this case as order
+  free.
+* In the pipeline, the write queue is written in order, a full write queue takes the SRAM port, and
+  otherwise reads and writes may be ordered in any way. The victim candidate of a ``find`` or a
+  ``full`` put is chosen at the modify stage from the newest row.
+
+Running the models
+------------------
+
+``make model`` generates each verifier with rumur, compiles it with ``-O2 -mcx16`` and runs it on two
+threads in ``build/model``. The two variants of the message model are made from ``model/messages.m``
+by changing its size constants. A run fails if it finds an error, if it reaches the limit of 300
+seconds before the state space is exhausted, or if a variant's edits match nothing. A failing run
+leaves its trace in ``build/model/<run>.log``. The target is not part of CI.

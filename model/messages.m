@@ -1,0 +1,1150 @@
+-- Message protocol between dispatcher, stash and mover, bank tiles and timer
+
+-- Sizes
+-- model.mk runs this file as it stands and in two variants that change only
+-- these constants (two lookup IDs, and repeated inserts of one key).
+const
+  KEYS: 3;
+  COPIES: 1;
+  LOOKUP_IDS: 1;
+  LIST_SIZE: 1;
+  STASH_SIZE: 1;
+  MAX_MOVES: 1;
+  MAX_LIVE: 3;
+  REQUEST_DEPTH: 2;
+  CHANNEL_DEPTH: 1;
+  NO_REQUESTER: LIST_SIZE + STASH_SIZE;
+
+type
+  Key: scalarset(KEYS);
+  Copy: 0..COPIES - 1;
+  Bucket: 0..1;
+  Table: 0..1;
+  Generation: 0..3;
+  ListIndex: 0..LIST_SIZE - 1;
+  StashIndex: 0..STASH_SIZE - 1;
+  LookupId: scalarset(LOOKUP_IDS);
+  Requester: 0..NO_REQUESTER;
+  Moves: 0..MAX_MOVES;
+  RequestDepth: 0..REQUEST_DEPTH;
+  ChannelDepth: 0..CHANNEL_DEPTH;
+
+  RequestKind: enum { REQUEST_FIND, REQUEST_PUT, REQUEST_PROBE };
+  ReplyKind: enum { REPLY_FIND, REPLY_PLACED, REPLY_SWAPPED, REPLY_FULL };
+
+  Token: record
+    key: Key;
+    copy: Copy;
+  end;
+
+  Slot: record
+    valid: boolean;
+    key: Key;
+    copy: Copy;
+  end;
+
+  WheelState: enum { WHEEL_EMPTY, WHEEL_WAITING, WHEEL_FIRED, WHEEL_STALE };
+  WheelEntry: record
+    state: WheelState;
+    generation: Generation;
+    deadline: Token;
+  end;
+
+  TokenState: record
+    live: boolean;
+    repeated: boolean;
+  end;
+
+  LookupState: enum { LOOKUP_IDLE, LOOKUP_MARKED, LOOKUP_JOIN };
+  ResultState: enum { RESULT_WAIT, RESULT_HIT, RESULT_MISS };
+  Lookup: record
+    state: LookupState;
+    key: Key;
+    must: array[Copy] of boolean;
+    result: array[Table] of ResultState;
+  end;
+
+  FindReply: record
+    received: boolean;
+    duplicate: boolean;
+    free: boolean;
+    victimKey: Key;
+    victimGeneration: Generation;
+  end;
+
+  ListState: enum { LIST_FREE, LIST_WAIT_LOCK, LIST_WAIT_FIND, LIST_WAIT_STASH };
+  ListEntry: record
+    state: ListState;
+    token: Token;
+    cancelled: boolean;
+    duplicate: boolean;
+    older: array[ListIndex] of boolean;
+    reply: array[Table] of FindReply;
+  end;
+
+  StashState: enum { STASH_FREE, STASH_PENDING, STASH_HELD, STASH_GONE };
+  FindState: enum { FIND_NONE, FIND_SENT, FIND_DONE };
+  StashEntry: record
+    state: StashState;
+    key: Key;
+    origin: Table;
+    moves: Moves;
+    copy: Copy;
+    hasDeadline: boolean;
+    deadline: Token;
+    waitDeadline: boolean;
+    marked: boolean;
+    markedBy: LookupId;
+    find: FindState;
+    findFree: boolean;
+    findKey: Key;
+    findGeneration: Generation;
+  end;
+
+  TileRequest: record
+    kind: RequestKind;
+    bucket: Bucket;
+    key: Key;
+    copy: Copy;
+    deadline: Token;
+    hintValid: boolean;
+    hintKey: Key;
+    hintGeneration: Generation;
+    stash: StashIndex;
+    requester: Requester;
+    lookupId: LookupId;
+  end;
+  RequestQueue: record
+    count: RequestDepth;
+    entry: array[0..REQUEST_DEPTH - 1] of TileRequest;
+  end;
+
+  Reply: record
+    kind: ReplyKind;
+    requester: Requester;
+    bucket: Bucket;
+    duplicate: boolean;
+    free: boolean;
+    key: Key;
+    generation: Generation;
+    copy: Copy;
+  end;
+  ReplyQueue: record
+    count: ChannelDepth;
+    entry: array[0..CHANNEL_DEPTH - 1] of Reply;
+  end;
+
+  Arm: record
+    bucket: Bucket;
+    generation: Generation;
+    deadline: Token;
+    swap: boolean;
+    stash: StashIndex;
+  end;
+
+  Expiry: record
+    bucket: Bucket;
+    generation: Generation;
+    deadline: Token;
+  end;
+  ExpiryQueue: record
+    count: ChannelDepth;
+    entry: array[0..CHANNEL_DEPTH - 1] of Expiry;
+  end;
+
+  OldDeadline: record
+    stash: StashIndex;
+    deadline: Token;
+  end;
+  OldDeadlineQueue: record
+    count: ChannelDepth;
+    entry: array[0..CHANNEL_DEPTH - 1] of OldDeadline;
+  end;
+
+var
+  slot: array[Bucket] of Slot;
+  wheel: array[Bucket] of WheelEntry;
+  token: array[Key] of array[Copy] of TokenState;
+  lookup: array[LookupId] of Lookup;
+  ingressFull: boolean;
+  ingressToken: Token;
+  list: array[ListIndex] of ListEntry;
+  stash: array[StashIndex] of StashEntry;
+  lock: array[Bucket] of Requester;
+  requestQueue: array[Table] of RequestQueue;
+  replyQueue: array[Table] of ReplyQueue;
+  expiryQueue: array[Table] of ExpiryQueue;
+  oldDeadlineQueue: OldDeadlineQueue;
+
+-- Hashing
+-- Every key hashes to bucket A0 in table A and bucket B0 in table B. Two slots
+-- hold three keys, so every third insert displaces an entry.
+
+function BucketOf(k: Key; table: Table): Bucket;
+begin
+  return table;
+end;
+
+function TileOf(b: Bucket): Table;
+begin
+  return b;
+end;
+
+function StashRequester(s: StashIndex): Requester;
+begin
+  return LIST_SIZE + s;
+end;
+
+-- Queues
+
+procedure PushRequest(var q: RequestQueue; m: TileRequest);
+begin
+  assert q.count < REQUEST_DEPTH "request queue overflow";
+  q.entry[q.count] := m;
+  q.count := q.count + 1;
+end;
+
+procedure PopRequest(var q: RequestQueue);
+begin
+  for i: 0..REQUEST_DEPTH - 1 do
+    if i + 1 < q.count then
+      q.entry[i] := q.entry[i + 1];
+    end;
+  end;
+  undefine q.entry[REQUEST_DEPTH - 1];
+  q.count := q.count - 1;
+end;
+
+procedure PushReply(var q: ReplyQueue; m: Reply);
+begin
+  assert q.count < CHANNEL_DEPTH "reply queue overflow";
+  q.entry[q.count] := m;
+  q.count := q.count + 1;
+end;
+
+procedure PopReply(var q: ReplyQueue);
+begin
+  for i: 0..CHANNEL_DEPTH - 1 do
+    if i + 1 < q.count then
+      q.entry[i] := q.entry[i + 1];
+    end;
+  end;
+  undefine q.entry[CHANNEL_DEPTH - 1];
+  q.count := q.count - 1;
+end;
+
+procedure PushExpiry(var q: ExpiryQueue; m: Expiry);
+begin
+  assert q.count < CHANNEL_DEPTH "expiry queue overflow";
+  q.entry[q.count] := m;
+  q.count := q.count + 1;
+end;
+
+procedure PopExpiry(var q: ExpiryQueue);
+begin
+  for i: 0..CHANNEL_DEPTH - 1 do
+    if i + 1 < q.count then
+      q.entry[i] := q.entry[i + 1];
+    end;
+  end;
+  undefine q.entry[CHANNEL_DEPTH - 1];
+  q.count := q.count - 1;
+end;
+
+procedure PushOldDeadline(var q: OldDeadlineQueue; m: OldDeadline);
+begin
+  assert q.count < CHANNEL_DEPTH "old deadline queue overflow";
+  q.entry[q.count] := m;
+  q.count := q.count + 1;
+end;
+
+procedure PopOldDeadline(var q: OldDeadlineQueue);
+begin
+  for i: 0..CHANNEL_DEPTH - 1 do
+    if i + 1 < q.count then
+      q.entry[i] := q.entry[i + 1];
+    end;
+  end;
+  undefine q.entry[CHANNEL_DEPTH - 1];
+  q.count := q.count - 1;
+end;
+
+-- Completions and bookkeeping
+
+procedure Complete(t: Token);
+begin
+  assert token[t.key][t.copy].live "second completion for one insert";
+  token[t.key][t.copy].live := false;
+  undefine token[t.key][t.copy].repeated;
+  for l: LookupId do
+    if lookup[l].state != LOOKUP_IDLE then
+      if lookup[l].key = t.key then
+        lookup[l].must[t.copy] := false;
+      end;
+    end;
+  end;
+
+  -- forget deadlines of gone entries
+  for b: Bucket do
+    if wheel[b].state = WHEEL_WAITING then
+      if wheel[b].deadline = t then
+        wheel[b].state := WHEEL_STALE;
+        undefine wheel[b].deadline;
+      end;
+    elsif wheel[b].state = WHEEL_FIRED then
+      if wheel[b].deadline = t then
+        undefine wheel[b];
+        wheel[b].state := WHEEL_EMPTY;
+      end;
+    end;
+  end;
+end;
+
+procedure CompleteUnmatched(l: LookupId);
+begin
+  for c: Copy do
+    assert !lookup[l].must[c] "lookup missed an entry accepted before it";
+  end;
+  undefine lookup[l];
+  lookup[l].state := LOOKUP_IDLE;
+end;
+
+function TokenOf(k: Key; c: Copy): Token;
+var t: Token;
+begin
+  t.key := k;
+  t.copy := c;
+  return t;
+end;
+
+procedure FreeList(i: ListIndex);
+begin
+  undefine list[i];
+  list[i].state := LIST_FREE;
+end;
+
+procedure FreeStash(s: StashIndex);
+begin
+  undefine stash[s];
+  stash[s].state := STASH_FREE;
+end;
+
+procedure Unlock(b: Bucket; r: Requester);
+begin
+  assert lock[b] = r "bucket unlocked by a requester that does not hold it";
+  lock[b] := NO_REQUESTER;
+end;
+
+-- An entry whose victim has left keeps its index until the old deadline and the
+-- find reply that are still on their way have arrived.
+procedure ReleaseStash(s: StashIndex; waitDeadline: boolean);
+var k: Key;
+    origin: Table;
+    find: FindState;
+begin
+  k := stash[s].key;
+  origin := stash[s].origin;
+  find := stash[s].find;
+  if find = FIND_DONE then
+    Unlock(BucketOf(k, 1 - origin), StashRequester(s));
+  end;
+  undefine stash[s];
+  if find != FIND_SENT & !waitDeadline then
+    stash[s].state := STASH_FREE;
+  else
+    stash[s].state := STASH_GONE;
+    stash[s].key := k;
+    stash[s].origin := origin;
+    stash[s].waitDeadline := waitDeadline;
+    if find = FIND_SENT then
+      stash[s].find := FIND_SENT;
+    else
+      stash[s].find := FIND_NONE;
+    end;
+  end;
+end;
+
+procedure SendPut(table: Table; t: Token; deadline: Token; hinted: boolean;
+                  hintKey: Key; hintGeneration: Generation; s: StashIndex);
+var m: TileRequest;
+begin
+  undefine m;
+  m.kind := REQUEST_PUT;
+  m.bucket := BucketOf(t.key, table);
+  m.key := t.key;
+  m.copy := t.copy;
+  m.deadline := deadline;
+  m.hintValid := hinted;
+  if hinted then
+    m.hintKey := hintKey;
+    m.hintGeneration := hintGeneration;
+    m.stash := s;
+    m.requester := StashRequester(s);
+  else
+    m.requester := NO_REQUESTER;
+  end;
+  PushRequest(requestQueue[table], m);
+end;
+
+procedure SendFind(table: Table; k: Key; r: Requester);
+var m: TileRequest;
+begin
+  undefine m;
+  m.kind := REQUEST_FIND;
+  m.bucket := BucketOf(k, table);
+  m.key := k;
+  m.requester := r;
+  PushRequest(requestQueue[table], m);
+end;
+
+procedure AllocateVictim(s: StashIndex; k: Key; origin: Table; moves: Moves);
+begin
+  undefine stash[s];
+  stash[s].state := STASH_PENDING;
+  stash[s].key := k;
+  stash[s].origin := origin;
+  stash[s].moves := moves;
+  stash[s].hasDeadline := false;
+  stash[s].marked := false;
+  stash[s].find := FIND_NONE;
+end;
+
+function FreeStashEntry(): StashIndex;
+begin
+  for s: StashIndex do
+    if stash[s].state = STASH_FREE then
+      return s;
+    end;
+  end;
+  error "no free stash entry";
+end;
+
+function HasFreeStashEntry(): boolean;
+begin
+  return exists s: StashIndex do stash[s].state = STASH_FREE end;
+end;
+
+function PendingVictim(k: Key): boolean;
+begin
+  return exists s: StashIndex do stash[s].state = STASH_PENDING & stash[s].key = k end;
+end;
+
+function MarkedVictim(k: Key): boolean;
+begin
+  return exists s: StashIndex do stash[s].state = STASH_PENDING & stash[s].key = k & stash[s].marked end;
+end;
+
+function LiveCount(): 0..KEYS * COPIES;
+var n: 0..KEYS * COPIES;
+begin
+  n := 0;
+  for k: Key do
+    for c: Copy do
+      if token[k][c].live then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+function CopyCount(k: Key): 0..8;
+var n: 0..8;
+begin
+  n := 0;
+  for b: Bucket do
+    if slot[b].valid then
+      if slot[b].key = k then
+        n := n + 1;
+      end;
+    end;
+  end;
+  for s: StashIndex do
+    if stash[s].state = STASH_HELD then
+      if stash[s].key = k then
+        n := n + 1;
+      end;
+    end;
+  end;
+  for table: Table do
+    for i: 0..REQUEST_DEPTH - 1 do
+      if i < requestQueue[table].count then
+        if requestQueue[table].entry[i].kind = REQUEST_PUT & requestQueue[table].entry[i].key = k then
+          n := n + 1;
+        end;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+-- Generations
+-- Every stored generation is kept relative to its slot's current one, so a
+-- slot always reads as generation 0 and a write shifts every reference to it.
+-- This only renames values, and it keeps old generations from splitting states.
+
+function Older(g: Generation): Generation;
+begin
+  return (g + 3) % 4;
+end;
+
+procedure AdvanceGeneration(b: Bucket);
+var table: Table;
+begin
+  table := TileOf(b);
+  if wheel[b].state != WHEEL_EMPTY then
+    wheel[b].generation := Older(wheel[b].generation);
+  end;
+  for i: 0..REQUEST_DEPTH - 1 do
+    if i < requestQueue[table].count then
+      if requestQueue[table].entry[i].bucket = b & requestQueue[table].entry[i].kind = REQUEST_PUT then
+        if requestQueue[table].entry[i].hintValid then
+          requestQueue[table].entry[i].hintGeneration := Older(requestQueue[table].entry[i].hintGeneration);
+        end;
+      end;
+    end;
+  end;
+  for i: 0..CHANNEL_DEPTH - 1 do
+    if i < expiryQueue[table].count then
+      if expiryQueue[table].entry[i].bucket = b then
+        expiryQueue[table].entry[i].generation := Older(expiryQueue[table].entry[i].generation);
+      end;
+    end;
+    if i < replyQueue[table].count then
+      if replyQueue[table].entry[i].bucket = b & !isundefined(replyQueue[table].entry[i].generation) then
+        replyQueue[table].entry[i].generation := Older(replyQueue[table].entry[i].generation);
+      end;
+    end;
+  end;
+  for i: ListIndex do
+    if list[i].state = LIST_WAIT_FIND | list[i].state = LIST_WAIT_STASH then
+      if BucketOf(list[i].token.key, table) = b then
+        if list[i].reply[table].received then
+          if !list[i].reply[table].free then
+            list[i].reply[table].victimGeneration := Older(list[i].reply[table].victimGeneration);
+          end;
+        end;
+      end;
+    end;
+  end;
+  for s: StashIndex do
+    if stash[s].state != STASH_FREE then
+      if stash[s].find = FIND_DONE & TileOf(b) != stash[s].origin then
+        if BucketOf(stash[s].key, 1 - stash[s].origin) = b & !stash[s].findFree then
+          stash[s].findGeneration := Older(stash[s].findGeneration);
+        end;
+      end;
+    end;
+  end;
+end;
+
+-- An expiry that is three writes old would match the slot again after one
+-- more write, so the tile must take it first.
+function ExpiryWouldWrap(b: Bucket): boolean;
+begin
+  return exists i: 0..CHANNEL_DEPTH - 1 do
+    i < expiryQueue[TileOf(b)].count
+    & expiryQueue[TileOf(b)].entry[i].bucket = b
+    & expiryQueue[TileOf(b)].entry[i].generation = 1
+  end;
+end;
+
+-- Start
+
+startstate
+begin
+  for b: Bucket do
+    undefine slot[b];
+    slot[b].valid := false;
+    undefine wheel[b];
+    wheel[b].state := WHEEL_EMPTY;
+    lock[b] := NO_REQUESTER;
+  end;
+  for k: Key do
+    for c: Copy do
+      undefine token[k][c];
+      token[k][c].live := false;
+    end;
+  end;
+  for l: LookupId do
+    undefine lookup[l];
+    lookup[l].state := LOOKUP_IDLE;
+  end;
+  ingressFull := false;
+  undefine ingressToken;
+  for i: ListIndex do
+    FreeList(i);
+  end;
+  for s: StashIndex do
+    FreeStash(s);
+  end;
+  for table: Table do
+    undefine requestQueue[table];
+    requestQueue[table].count := 0;
+    undefine replyQueue[table];
+    replyQueue[table].count := 0;
+    undefine expiryQueue[table];
+    expiryQueue[table].count := 0;
+  end;
+  undefine oldDeadlineQueue;
+  oldDeadlineQueue.count := 0;
+end;
+
+-- Engine
+
+ruleset k: Key; c: Copy do
+  rule "insert accepted"
+    !token[k][c].live & !ingressFull & LiveCount() < MAX_LIVE
+  ==>
+  begin
+    token[k][c].live := true;
+    token[k][c].repeated := exists d: Copy do d != c & token[k][d].live end;
+    ingressFull := true;
+    ingressToken := TokenOf(k, c);
+  end;
+end;
+
+ruleset l: LookupId; k: Key do
+  rule "lookup accepted"
+    lookup[l].state = LOOKUP_IDLE & !ingressFull
+    & requestQueue[0].count < REQUEST_DEPTH & requestQueue[1].count < REQUEST_DEPTH
+  ==>
+  var m: TileRequest;
+      matched: boolean;
+  begin
+    lookup[l].key := k;
+    -- an entry already claimed by a marked stash entry is not owed to this lookup
+    for c: Copy do
+      lookup[l].must[c] := token[k][c].live & !MarkedVictim(k);
+    end;
+    matched := false;
+
+    -- in-flight list
+    for i: ListIndex do
+      if !matched & list[i].state != LIST_FREE then
+        if !list[i].cancelled & list[i].token.key = k then
+          matched := true;
+          Complete(list[i].token);
+          if list[i].state = LIST_WAIT_LOCK then
+            FreeList(i);
+          else
+            list[i].cancelled := true;
+          end;
+        end;
+      end;
+    end;
+
+    -- stash
+    for s: StashIndex do
+      if !matched & (stash[s].state = STASH_PENDING | stash[s].state = STASH_HELD) then
+        if !stash[s].marked & stash[s].key = k then
+          matched := true;
+          if stash[s].state = STASH_HELD then
+            Complete(TokenOf(k, stash[s].copy));
+            ReleaseStash(s, !stash[s].hasDeadline);
+          else
+            stash[s].marked := true;
+            stash[s].markedBy := l;
+            lookup[l].state := LOOKUP_MARKED;
+          end;
+        end;
+      end;
+    end;
+
+    -- both tables
+    if !matched then
+      lookup[l].state := LOOKUP_JOIN;
+      for table: Table do
+        lookup[l].result[table] := RESULT_WAIT;
+        undefine m;
+        m.kind := REQUEST_PROBE;
+        m.bucket := BucketOf(k, table);
+        m.key := k;
+        m.lookupId := l;
+        PushRequest(requestQueue[table], m);
+      end;
+    end;
+
+    if lookup[l].state = LOOKUP_IDLE then
+      undefine lookup[l];
+      lookup[l].state := LOOKUP_IDLE;
+    end;
+  end;
+end;
+
+-- Dispatcher: inserts
+
+ruleset i: ListIndex do
+  rule "insert enters in-flight list"
+    ingressFull & list[i].state = LIST_FREE
+  ==>
+  begin
+    undefine list[i];
+    list[i].state := LIST_WAIT_LOCK;
+    list[i].token := ingressToken;
+    list[i].cancelled := false;
+    for j: ListIndex do
+      list[i].older[j] := j != i & list[j].state != LIST_FREE;
+      if list[j].state != LIST_FREE then
+        list[j].older[i] := false;
+      end;
+    end;
+    ingressFull := false;
+    undefine ingressToken;
+  end;
+
+  rule "insert sends finds"
+    list[i].state = LIST_WAIT_LOCK
+    & !PendingVictim(list[i].token.key)
+    & lock[BucketOf(list[i].token.key, 0)] = NO_REQUESTER
+    & lock[BucketOf(list[i].token.key, 1)] = NO_REQUESTER
+    & requestQueue[0].count < REQUEST_DEPTH & requestQueue[1].count < REQUEST_DEPTH
+  ==>
+  var k: Key;
+  begin
+    k := list[i].token.key;
+    list[i].duplicate := false;
+    for j: ListIndex do
+      if list[i].older[j] & list[j].state != LIST_FREE then
+        if !list[j].cancelled & list[j].token.key = k then
+          list[i].duplicate := true;
+        end;
+      end;
+    end;
+    for s: StashIndex do
+      if stash[s].state = STASH_HELD then
+        if stash[s].key = k then
+          list[i].duplicate := true;
+        end;
+      end;
+    end;
+    for table: Table do
+      lock[BucketOf(k, table)] := i;
+      list[i].reply[table].received := false;
+      SendFind(table, k, i);
+    end;
+    list[i].state := LIST_WAIT_FIND;
+  end;
+
+  rule "insert decides"
+    list[i].state = LIST_WAIT_FIND
+    & list[i].reply[0].received & list[i].reply[1].received
+    & requestQueue[0].count < REQUEST_DEPTH & requestQueue[1].count < REQUEST_DEPTH
+  ==>
+  var t: Token;
+      k: Key;
+      table: Table;
+  begin
+    t := list[i].token;
+    k := t.key;
+    if list[i].cancelled then
+      Unlock(BucketOf(k, 0), i);
+      Unlock(BucketOf(k, 1), i);
+      FreeList(i);
+    elsif list[i].duplicate | list[i].reply[0].duplicate | list[i].reply[1].duplicate then
+      assert token[k][t.copy].repeated "insert refused although its key was not live";
+      Complete(t);
+      Unlock(BucketOf(k, 0), i);
+      Unlock(BucketOf(k, 1), i);
+      FreeList(i);
+    elsif list[i].reply[0].free | list[i].reply[1].free then
+      if list[i].reply[0].free then
+        table := 0;
+      else
+        table := 1;
+      end;
+      SendPut(table, t, t, false, k, 0, 0);
+      Unlock(BucketOf(k, 0), i);
+      Unlock(BucketOf(k, 1), i);
+      FreeList(i);
+    else
+      list[i].state := LIST_WAIT_STASH;
+    end;
+  end;
+
+  rule "cancelled insert gives up its buckets"
+    list[i].state = LIST_WAIT_STASH & list[i].cancelled
+  ==>
+  var k: Key;
+  begin
+    k := list[i].token.key;
+    Unlock(BucketOf(k, 0), i);
+    Unlock(BucketOf(k, 1), i);
+    FreeList(i);
+  end;
+end;
+
+ruleset i: ListIndex; table: Table do
+  rule "insert sends hinted put"
+    list[i].state = LIST_WAIT_STASH & !list[i].cancelled
+    & HasFreeStashEntry() & requestQueue[table].count < REQUEST_DEPTH
+  ==>
+  var t: Token;
+      k: Key;
+      s: StashIndex;
+  begin
+    t := list[i].token;
+    k := t.key;
+    s := FreeStashEntry();
+    AllocateVictim(s, list[i].reply[table].victimKey, table, 0);
+    SendPut(table, t, t, true, list[i].reply[table].victimKey,
+            list[i].reply[table].victimGeneration, s);
+    Unlock(BucketOf(k, 0), i);
+    Unlock(BucketOf(k, 1), i);
+    FreeList(i);
+  end;
+end;
+
+-- Dispatcher: replies and old deadlines
+
+procedure TakeReply(table: Table; m: Reply);
+var i: ListIndex;
+    s: StashIndex;
+begin
+  assert m.requester != NO_REQUESTER "reply without requester";
+
+  if m.requester < LIST_SIZE then
+    i := m.requester;
+    assert m.kind = REPLY_FIND "put reply for an in-flight insert";
+    assert list[i].state = LIST_WAIT_FIND "find reply for an insert that sent no find";
+    assert !list[i].reply[table].received "second find reply";
+    list[i].reply[table].received := true;
+    list[i].reply[table].duplicate := m.duplicate;
+    list[i].reply[table].free := m.free;
+    if !m.free then
+      list[i].reply[table].victimKey := m.key;
+      list[i].reply[table].victimGeneration := m.generation;
+    end;
+  else
+    s := m.requester - LIST_SIZE;
+    assert stash[s].state != STASH_FREE "reply for a free stash entry";
+    switch m.kind
+    case REPLY_FIND:
+      assert stash[s].find = FIND_SENT "find reply for a stash entry that sent no find";
+      assert !m.duplicate "mover found a second copy of its key";
+      if stash[s].state = STASH_GONE then
+        Unlock(BucketOf(stash[s].key, 1 - stash[s].origin), StashRequester(s));
+        stash[s].find := FIND_NONE;
+        if !stash[s].waitDeadline then
+          FreeStash(s);
+        end;
+      else
+        stash[s].find := FIND_DONE;
+        stash[s].findFree := m.free;
+        if !m.free then
+          stash[s].findKey := m.key;
+          stash[s].findGeneration := m.generation;
+        end;
+      end;
+    case REPLY_PLACED:
+      assert stash[s].state = STASH_PENDING "placed reply for a stash entry that is not pending";
+      if stash[s].marked then
+        CompleteUnmatched(stash[s].markedBy);
+      end;
+      ReleaseStash(s, false);
+    case REPLY_SWAPPED:
+      assert stash[s].state = STASH_PENDING "swapped reply for a stash entry that is not pending";
+      assert m.key = stash[s].key "swapped victim differs from the hint";
+      stash[s].copy := m.copy;
+      if stash[s].hasDeadline then
+        assert stash[s].deadline = TokenOf(m.key, m.copy) "victim took another entry's deadline";
+      end;
+      if stash[s].marked then
+        Complete(TokenOf(m.key, m.copy));
+        undefine lookup[stash[s].markedBy];
+        lookup[stash[s].markedBy].state := LOOKUP_IDLE;
+        ReleaseStash(s, !stash[s].hasDeadline);
+      else
+        stash[s].state := STASH_HELD;
+      end;
+    case REPLY_FULL:
+      error "hinted put into a locked bucket answered full";
+    end;
+  end;
+end;
+
+
+ruleset table: Table do
+  rule "dispatcher takes reply"
+    replyQueue[table].count > 0
+  ==>
+  var m: Reply;
+  begin
+    m := replyQueue[table].entry[0];
+    PopReply(replyQueue[table]);
+    TakeReply(table, m);
+  end;
+end;
+
+rule "dispatcher takes old deadline"
+  oldDeadlineQueue.count > 0
+==>
+var m: OldDeadline;
+    s: StashIndex;
+begin
+  m := oldDeadlineQueue.entry[0];
+  PopOldDeadline(oldDeadlineQueue);
+  s := m.stash;
+  assert stash[s].state != STASH_FREE "old deadline for a free stash entry";
+  if stash[s].state = STASH_GONE then
+    assert stash[s].waitDeadline "old deadline for a stash entry that expects none";
+    stash[s].waitDeadline := false;
+    if stash[s].find = FIND_NONE then
+      FreeStash(s);
+    end;
+  else
+    assert !stash[s].hasDeadline "second old deadline";
+    stash[s].hasDeadline := true;
+    stash[s].deadline := m.deadline;
+    if stash[s].state = STASH_HELD then
+      assert stash[s].deadline = TokenOf(stash[s].key, stash[s].copy) "victim took another entry's deadline";
+    end;
+  end;
+end;
+
+-- Mover
+
+ruleset s: StashIndex do
+  rule "mover sends find"
+    (stash[s].state = STASH_PENDING | stash[s].state = STASH_HELD) & !stash[s].marked
+    & stash[s].find = FIND_NONE & stash[s].moves < MAX_MOVES
+    & lock[BucketOf(stash[s].key, 1 - stash[s].origin)] = NO_REQUESTER
+    & requestQueue[1 - stash[s].origin].count < REQUEST_DEPTH
+  ==>
+  begin
+    lock[BucketOf(stash[s].key, 1 - stash[s].origin)] := StashRequester(s);
+    SendFind(1 - stash[s].origin, stash[s].key, StashRequester(s));
+    stash[s].find := FIND_SENT;
+  end;
+
+  rule "mover sends put"
+    stash[s].state = STASH_HELD & stash[s].hasDeadline & stash[s].find = FIND_DONE
+    & requestQueue[1 - stash[s].origin].count < REQUEST_DEPTH
+  ==>
+  var table: Table;
+      k: Key;
+  begin
+    table := 1 - stash[s].origin;
+    k := stash[s].key;
+    Unlock(BucketOf(k, table), StashRequester(s));
+    if stash[s].findFree then
+      SendPut(table, TokenOf(k, stash[s].copy), stash[s].deadline, false, k, 0, 0);
+      FreeStash(s);
+    else
+      SendPut(table, TokenOf(k, stash[s].copy), stash[s].deadline, true, stash[s].findKey,
+              stash[s].findGeneration, s);
+      AllocateVictim(s, stash[s].findKey, table, stash[s].moves + 1);
+    end;
+  end;
+
+  rule "mover times out entry"
+    stash[s].state = STASH_HELD & stash[s].hasDeadline
+  ==>
+  begin
+    Complete(TokenOf(stash[s].key, stash[s].copy));
+    ReleaseStash(s, false);
+  end;
+end;
+
+-- Timer
+-- An arm is written into the wheel in the cycle of its put. The delay of the
+-- arm channel is left out, because an expiry that the scan sent just before the
+-- put has the same effect as one sent from the old wheel entry after it.
+
+procedure ArmWheel(m: Arm);
+var b: Bucket;
+    o: OldDeadline;
+begin
+  b := m.bucket;
+  if m.swap then
+    assert wheel[b].state = WHEEL_WAITING | wheel[b].state = WHEEL_FIRED "swap arm found no deadline to return";
+    o.stash := m.stash;
+    o.deadline := wheel[b].deadline;
+    PushOldDeadline(oldDeadlineQueue, o);
+  end;
+  wheel[b].state := WHEEL_WAITING;
+  wheel[b].generation := m.generation;
+  wheel[b].deadline := m.deadline;
+end;
+
+-- Bank tiles
+
+ruleset table: Table do
+  rule "tile performs update"
+    requestQueue[table].count > 0 & requestQueue[table].entry[0].kind != REQUEST_PROBE
+    & !(requestQueue[table].entry[0].kind = REQUEST_PUT & ExpiryWouldWrap(requestQueue[table].entry[0].bucket))
+    & replyQueue[table].count < CHANNEL_DEPTH & oldDeadlineQueue.count < CHANNEL_DEPTH
+  ==>
+  var m: TileRequest;
+      b: Bucket;
+      r: Reply;
+      a: Arm;
+  begin
+    m := requestQueue[table].entry[0];
+    PopRequest(requestQueue[table]);
+    b := m.bucket;
+    undefine r;
+    undefine a;
+    r.requester := m.requester;
+    r.bucket := b;
+
+    if m.kind = REQUEST_FIND then
+      r.kind := REPLY_FIND;
+      r.free := !slot[b].valid;
+      if slot[b].valid then
+        r.duplicate := slot[b].key = m.key;
+        r.key := slot[b].key;
+        r.generation := 0;
+      else
+        r.duplicate := false;
+      end;
+      TakeReply(table, r);
+    else
+      a.bucket := b;
+      a.deadline := m.deadline;
+      a.swap := false;
+      if m.hintValid & slot[b].valid then
+        if slot[b].key = m.hintKey & m.hintGeneration = 0 then
+          r.kind := REPLY_SWAPPED;
+          r.key := slot[b].key;
+          r.copy := slot[b].copy;
+          a.swap := true;
+          a.stash := m.stash;
+        end;
+      end;
+      if a.swap | !slot[b].valid then
+        if !a.swap then
+          r.kind := REPLY_PLACED;
+        end;
+        AdvanceGeneration(b);
+        slot[b].valid := true;
+        slot[b].key := m.key;
+        slot[b].copy := m.copy;
+        a.generation := 0;
+        ArmWheel(a);
+      else
+        assert m.hintValid "put without a hint found its bucket full";
+        r.kind := REPLY_FULL;
+        r.key := slot[b].key;
+        r.generation := 0;
+      end;
+      if m.requester != NO_REQUESTER then
+        PushReply(replyQueue[table], r);
+      end;
+    end;
+  end;
+
+  rule "tile performs probe"
+    requestQueue[table].count > 0 & requestQueue[table].entry[0].kind = REQUEST_PROBE
+  ==>
+  var m: TileRequest;
+      b: Bucket;
+      l: LookupId;
+      hit: boolean;
+  begin
+    m := requestQueue[table].entry[0];
+    PopRequest(requestQueue[table]);
+    b := m.bucket;
+    hit := false;
+    if slot[b].valid then
+      if slot[b].key = m.key then
+        hit := true;
+        Complete(TokenOf(slot[b].key, slot[b].copy));
+        slot[b].valid := false;
+        undefine slot[b].key;
+        undefine slot[b].copy;
+      end;
+    end;
+
+    -- join
+    l := m.lookupId;
+    assert lookup[l].state = LOOKUP_JOIN "result for a lookup that is not joining";
+    assert lookup[l].result[table] = RESULT_WAIT "second result from one table";
+    if hit then
+      lookup[l].result[table] := RESULT_HIT;
+    else
+      lookup[l].result[table] := RESULT_MISS;
+    end;
+    if lookup[l].result[1 - table] != RESULT_WAIT then
+      assert !(hit & lookup[l].result[1 - table] = RESULT_HIT) "lookup hit in both tables";
+      if !hit & lookup[l].result[1 - table] = RESULT_MISS then
+        CompleteUnmatched(l);
+      else
+        undefine lookup[l];
+        lookup[l].state := LOOKUP_IDLE;
+      end;
+    end;
+  end;
+
+  rule "tile performs expiry"
+    expiryQueue[table].count > 0
+  ==>
+  var m: Expiry;
+      b: Bucket;
+  begin
+    m := expiryQueue[table].entry[0];
+    PopExpiry(expiryQueue[table]);
+    b := m.bucket;
+    if slot[b].valid then
+      if m.generation = 0 then
+        assert !isundefined(m.deadline.key) "stale deadline removed a live entry";
+        assert m.deadline = TokenOf(slot[b].key, slot[b].copy) "expiry removed an entry by another entry's deadline";
+        Complete(TokenOf(slot[b].key, slot[b].copy));
+        slot[b].valid := false;
+        undefine slot[b].key;
+        undefine slot[b].copy;
+      end;
+    end;
+  end;
+end;
+
+-- Timer scan
+
+ruleset b: Bucket do
+  rule "timer scan expires entry"
+    wheel[b].state = WHEEL_WAITING & expiryQueue[TileOf(b)].count < CHANNEL_DEPTH
+  ==>
+  var e: Expiry;
+  begin
+    e.bucket := b;
+    e.generation := wheel[b].generation;
+    e.deadline := wheel[b].deadline;
+    PushExpiry(expiryQueue[TileOf(b)], e);
+    wheel[b].state := WHEEL_FIRED;
+  end;
+
+  -- The entry behind a stale deadline is gone, so its time is unknown here and
+  -- the expiry may go out at any point.
+  rule "timer scan expires stale deadline"
+    wheel[b].state = WHEEL_STALE & expiryQueue[TileOf(b)].count < CHANNEL_DEPTH
+  ==>
+  var e: Expiry;
+  begin
+    undefine e;
+    e.bucket := b;
+    e.generation := wheel[b].generation;
+    PushExpiry(expiryQueue[TileOf(b)], e);
+    undefine wheel[b];
+    wheel[b].state := WHEEL_EMPTY;
+  end;
+end;
+
+-- Properties
+
+invariant "no two copies of a key"
+  forall k: Key do CopyCount(k) <= 1 end;
+
+invariant "stash holds a key that is also in a table"
+  forall s: StashIndex do
+    stash[s].state = STASH_HELD ->
+      forall b: Bucket do !(slot[b].valid & slot[b].key = stash[s].key) end
+  end;
+
+invariant "table holds an entry that already completed"
+  forall b: Bucket do slot[b].valid -> token[slot[b].key][slot[b].copy].live end;
+
+invariant "stash holds an entry that already completed"
+  forall s: StashIndex do stash[s].state = STASH_HELD -> token[stash[s].key][stash[s].copy].live end;
+
+liveness "every request completes"
+  (forall k: Key do forall c: Copy do !token[k][c].live end end) & (forall l: LookupId do lookup[l].state = LOOKUP_IDLE end);

@@ -1,0 +1,1461 @@
+// Top-level testbench of rct_top
+
+module rct_top_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import rct_model_pkg::*;
+
+  localparam int RESET_LENGTH = 16;
+  // Outputs may keep their old values while the reset runs down its pipeline (six stages).
+  localparam int RESET_GRACE = 7;
+  localparam int WORKLOAD_ENTRIES = 7373;
+  localparam int WORKLOAD_CYCLES = 4000;
+
+  typedef enum int {READY_HIGH, READY_RANDOM, READY_STRETCHES, READY_MANUAL} ready_mode_t;
+
+  // Ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic ins_valid = 1'b0;
+  wire ins_ready;
+  logic [127:0] ins_data = '0;
+  logic lkp_valid = 1'b0;
+  wire lkp_ready;
+  logic [95:0] lkp_data = '0;
+  wire cpl_valid;
+  logic cpl_ready = 1'b1;
+  wire [127:0] cpl_data;
+  logic tick = 1'b0;
+  logic scan_en = 1'b0;
+  logic [23:0] scan_in = '0;
+  wire [23:0] scan_out;
+
+  rct_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ins_valid(ins_valid),
+    .ins_ready(ins_ready),
+    .ins_data(ins_data),
+    .lkp_valid(lkp_valid),
+    .lkp_ready(lkp_ready),
+    .lkp_data(lkp_data),
+    .cpl_valid(cpl_valid),
+    .cpl_ready(cpl_ready),
+    .cpl_data(cpl_data),
+    .tick(tick),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  rct_model model;
+  rct_random random;
+  rct_hash hash;
+  string test_name;
+  real period_ns;
+  longint cycle = 0;
+  longint watchdog_limit = 200000;
+  bit trace = 0;
+  int slots_per_bucket = 4;
+
+  // Driver queues
+  bit [127:0] insert_queue[$];
+  bit [95:0] lookup_queue[$];
+  int queued_reads = 0;
+  bit [63:0] context_sequence = 0;
+  bit [29:0] tag_sequence = 0;
+  bit used_keys[bit [51:0]];
+
+  // Traffic generator
+  bit generate_traffic = 0;
+  bit insert_half_rate = 0;
+  real insert_credit = 0.0;
+  int insert_permille = 0;
+  int lookup_permille = 0;
+  int match_permille = 500;
+  bit alternate_match = 0;
+  bit next_lookup_matches = 0;
+  bit match_recent = 0;
+  int duplicate_permille = 0;
+  int read_permille = 0;
+  int write_permille = 0;
+  bit [7:0] class_choices = 8'h80;
+  bit pool_inserts = 0;
+  bit [51:0] live_pool[$];
+
+  // Completion ready
+  ready_mode_t ready_mode = READY_HIGH;
+  int ready_permille = 1000;
+  int ready_hold = 0;
+  int low_stretch_min = 1;
+  int low_stretch_max = 1;
+  int high_stretch_min = 1;
+  int high_stretch_max = 1;
+  bit manual_ready = 1'b1;
+
+  // Ticks
+  bit ticks_on = 0;
+  int tick_spacing_min = 16;
+  int tick_spacing_max = 16;
+  longint next_tick = 0;
+  longint last_tick = -100;
+
+  // Reset and initialization
+  bit in_reset = 0;
+  longint reset_start = 0;
+  longint release_cycle = 0;
+  bit ins_ready_seen = 0;
+  bit lkp_ready_seen = 0;
+  bit ready_seen = 0;
+  longint ins_ready_cycle = 0;
+  longint lkp_ready_cycle = 0;
+  int ready_limit = 1100;
+  bit reset_output_reported = 0;
+  bit ready_late_reported = 0;
+
+  // Completion monitor
+  bit completion_held = 0;
+  bit [127:0] held_data;
+  longint first_valid_cycle = 0;
+
+  // Totals at the ports
+  longint accepted_inserts = 0;
+  longint accepted_lookups = 0;
+  longint lkp_ready_low_cycles = 0;
+  longint ins_ready_low_cycles = 0;
+
+  // Clock
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.952;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // Drivers and monitors, once a cycle
+  bit insert_taken;
+  bit lookup_taken;
+
+  always @(posedge clk) begin
+    insert_taken = rst_n && ins_valid && ins_ready === 1'b1;
+    lookup_taken = rst_n && lkp_valid && lkp_ready === 1'b1;
+    cycle++;
+
+    if (!rst_n) begin
+      if (!in_reset) begin
+        in_reset = 1;
+        reset_start = cycle;
+        ready_seen = 0;
+        reset_output_reported = 0;
+        model.reset(cycle);
+        insert_queue.delete();
+        lookup_queue.delete();
+        live_pool.delete();
+        queued_reads = 0;
+        generate_traffic = 0;
+        ticks_on = 0;
+        completion_held = 0;
+        ins_valid <= 1'b0;
+        lkp_valid <= 1'b0;
+      end
+      if (cycle - reset_start >= RESET_GRACE && !reset_output_reported &&
+          (ins_ready !== 1'b0 || lkp_ready !== 1'b0 || cpl_valid !== 1'b0)) begin
+        reset_output_reported = 1;
+        model.fail($sformatf("in reset since cycle %0d: ins_ready %b, lkp_ready %b, cpl_valid %b, expected all low",
+                             reset_start, ins_ready, lkp_ready, cpl_valid));
+      end
+    end else begin
+      if (in_reset) begin
+        in_reset = 0;
+        release_cycle = cycle;
+        ins_ready_seen = 0;
+        lkp_ready_seen = 0;
+        ready_seen = 0;
+        ready_late_reported = 0;
+      end
+
+      // Initialization after reset
+      if (!ready_seen) begin
+        if (ins_ready === 1'b1 && !ins_ready_seen) begin
+          ins_ready_seen = 1;
+          ins_ready_cycle = cycle;
+        end
+        if (lkp_ready === 1'b1 && !lkp_ready_seen) begin
+          lkp_ready_seen = 1;
+          lkp_ready_cycle = cycle;
+        end
+        if (!ins_ready_seen && ins_ready !== 1'b0 || !lkp_ready_seen && lkp_ready !== 1'b0) begin
+          model.fail($sformatf("ready unknown during initialization: ins_ready %b, lkp_ready %b", ins_ready, lkp_ready));
+        end
+        if (cpl_valid !== 1'b0) begin
+          model.fail($sformatf("cpl_valid %b before initialization finished", cpl_valid));
+        end
+        if (ins_ready_seen && lkp_ready_seen) begin
+          ready_seen = 1;
+        end else if (cycle - release_cycle > ready_limit && !ready_late_reported) begin
+          ready_late_reported = 1;
+          model.fail($sformatf("ready outputs still low %0d cycles after reset ended", ready_limit));
+        end
+      end else if ($isunknown({ins_ready, lkp_ready, cpl_valid})) begin
+        model.fail($sformatf("unknown output: ins_ready %b, lkp_ready %b, cpl_valid %b", ins_ready, lkp_ready, cpl_valid));
+      end
+
+      if (tick) begin
+        if (trace) $display("cycle %0d: tick", cycle);
+        model.tick(cycle);
+        last_tick = cycle;
+      end
+
+      // Insert stream
+      if (insert_taken) begin
+        if (trace) $display("cycle %0d: insert 0x%032h", cycle, ins_data);
+        model.insert_accepted(ins_data, cycle);
+        case (ins_data[121:119])
+          OPCODE_INSERT: begin
+            accepted_inserts++;
+            if (pool_inserts) live_pool.push_back(ins_data[51:0]);
+          end
+          OPCODE_READ: queued_reads--;
+          default: ;
+        endcase
+      end
+      if (ins_ready !== 1'b1) ins_ready_low_cycles++;
+
+      // Lookup stream
+      if (lookup_taken) begin
+        if (trace) $display("cycle %0d: lookup 0x%024h", cycle, lkp_data);
+        accepted_lookups++;
+        model.lookup_accepted(lkp_data, cycle);
+      end
+      if (lkp_ready !== 1'b1) lkp_ready_low_cycles++;
+
+      // Completion stream
+      if (completion_held && (cpl_valid !== 1'b1 || cpl_data !== held_data)) begin
+        model.fail($sformatf("completion 0x%032h withdrawn or changed to 0x%032h (cpl_valid %b) before its transfer",
+                             held_data, cpl_data, cpl_valid));
+      end
+      if (cpl_valid === 1'b1) begin
+        if (!completion_held) first_valid_cycle = cycle;
+        if ($isunknown(cpl_data)) model.fail($sformatf("cpl_data unknown with cpl_valid high: 0x%032h", cpl_data));
+        if (cpl_ready) begin
+          if (trace) $display("cycle %0d: completion 0x%032h", cycle, cpl_data);
+          model.completion(cpl_data, cycle, first_valid_cycle);
+          completion_held = 0;
+        end else begin
+          completion_held = 1;
+          held_data = cpl_data;
+        end
+      end else begin
+        completion_held = 0;
+      end
+
+      model.clock(cycle, cpl_ready);
+      if (cycle >= watchdog_limit) begin
+        model.fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_limit));
+        verdict();
+      end
+    end
+
+    // Next insert
+    if (insert_half_rate && generate_traffic) begin
+      insert_credit += 0.5;
+      if (insert_credit > 2.0) insert_credit = 2.0;
+    end
+    if ((!ins_valid || insert_taken) && !(in_reset && cycle == reset_start)) begin
+      ins_valid <= 1'b0;
+      if (insert_queue.size() > 0) begin
+        ins_valid <= 1'b1;
+        ins_data <= insert_queue.pop_front();
+      end else if (generate_traffic && rst_n) begin
+        if (insert_half_rate ? insert_credit >= 1.0 : random.chance(insert_permille)) begin
+          if (insert_half_rate) insert_credit -= 1.0;
+          ins_valid <= 1'b1;
+          ins_data <= generated_insert();
+        end
+      end
+    end
+
+    // Next lookup
+    if ((!lkp_valid || lookup_taken) && !(in_reset && cycle == reset_start)) begin
+      lkp_valid <= 1'b0;
+      if (lookup_queue.size() > 0) begin
+        lkp_valid <= 1'b1;
+        lkp_data <= lookup_queue.pop_front();
+      end else if (generate_traffic && rst_n && random.chance(lookup_permille)) begin
+        lkp_valid <= 1'b1;
+        lkp_data <= generated_lookup();
+      end
+    end
+
+    // Next tick
+    tick <= 1'b0;
+    if (ticks_on && rst_n && cycle + 1 >= next_tick && cycle + 1 - last_tick >= tick_spacing_min) begin
+      tick <= 1'b1;
+      next_tick = cycle + 1 + random.range(tick_spacing_min, tick_spacing_max);
+    end
+
+    // Next completion ready
+    case (ready_mode)
+      READY_HIGH: cpl_ready <= 1'b1;
+      READY_RANDOM: cpl_ready <= random.chance(ready_permille);
+      READY_STRETCHES: begin
+        if (ready_hold <= 0) begin
+          cpl_ready <= !cpl_ready;
+          ready_hold = cpl_ready ? random.range(low_stretch_min, low_stretch_max) :
+                                   random.range(high_stretch_min, high_stretch_max);
+        end
+        ready_hold--;
+      end
+      default: cpl_ready <= manual_ready;
+    endcase
+  end
+
+  // Packets
+  function automatic bit [51:0] fresh_key();
+    bit [51:0] key;
+    do key = random.next()[51:0]; while (used_keys.exists(key));
+    used_keys[key] = 1;
+    return key;
+  endfunction
+
+  function automatic bit [63:0] next_context();
+    context_sequence++;
+    return (context_sequence * 64'h9e37_79b9_7f4a_7c15) ^ 64'h0f1e_2d3c_4b5a_6978;
+  endfunction
+
+  function automatic bit [29:0] next_tag();
+    tag_sequence++;
+    return tag_sequence * 30'h1b87_3593;
+  endfunction
+
+  function automatic bit [127:0] insert_packet(bit [51:0] key, bit [63:0] wake_context, int class_index, int opcode);
+    bit [5:0] reserved = random.next()[5:0];
+    return {reserved, 3'(opcode), 3'(class_index), wake_context, key};
+  endfunction
+
+  function automatic bit [95:0] lookup_packet(bit [51:0] key, bit [29:0] tag);
+    bit [13:0] reserved = random.next()[13:0];
+    return {reserved, tag, key};
+  endfunction
+
+  function automatic bit [63:0] insert(bit [51:0] key, int class_index);
+    bit [63:0] wake_context = next_context();
+    insert_queue.push_back(insert_packet(key, wake_context, class_index, OPCODE_INSERT));
+    return wake_context;
+  endfunction
+
+  function automatic bit [29:0] lookup(bit [51:0] key, lookup_expectation_t expectation = EXPECT_ANY);
+    bit [29:0] tag = next_tag();
+    if (expectation != EXPECT_ANY) model.expect_by_tag[tag] = expectation;
+    lookup_queue.push_back(lookup_packet(key, tag));
+    return tag;
+  endfunction
+
+  // Unused fields of configuration packets carry random values, which must be ignored
+  function automatic bit [127:0] config_packet(bit [31:0] address, bit [63:0] value, int opcode);
+    bit [19:0] filler = random.next()[19:0];
+    int class_index = random.below(8);
+    return insert_packet({address, filler}, value, class_index, opcode);
+  endfunction
+
+  function automatic void write_register(bit [31:0] address, bit [63:0] value);
+    insert_queue.push_back(config_packet(address, value, OPCODE_WRITE));
+  endfunction
+
+  function automatic void request_read(bit [31:0] address);
+    bit [63:0] filler = random.next();
+    queued_reads++;
+    insert_queue.push_back(config_packet(address, filler, OPCODE_READ));
+  endfunction
+
+  function automatic int pick_class();
+    int choice;
+    do choice = random.below(8); while (!class_choices[choice]);
+    return choice;
+  endfunction
+
+  function automatic bit [127:0] generated_insert();
+    bit [31:0] readable[$] = '{REG_STATUS, REG_TICK, REG_INSERTS, REG_LOOKUPS, REG_MATCHED, REG_UNMATCHED,
+                               REG_TIMED_OUT, REG_DUPLICATE, REG_MOVES, REG_CLASS + 1, REG_ECC_FATAL};
+    bit [51:0] key;
+    int class_index;
+    if (random.chance(read_permille)) begin
+      queued_reads++;
+      return config_packet(readable[random.below(readable.size())], 0, OPCODE_READ);
+    end
+    if (random.chance(write_permille)) begin
+      bit [31:0] address = REG_CLASS + 32'(random.below(4));
+      return config_packet(address, 64'(random.range(1, 40)), OPCODE_WRITE);
+    end
+    if (live_pool.size() > 0 && random.chance(duplicate_permille)) key = live_pool[random.below(live_pool.size())];
+    else key = fresh_key();
+    class_index = pick_class();
+    return insert_packet(key, next_context(), class_index, OPCODE_INSERT);
+  endfunction
+
+  function automatic bit [95:0] generated_lookup();
+    bit matching = alternate_match ? next_lookup_matches : random.chance(match_permille);
+    bit [51:0] key;
+    next_lookup_matches = !next_lookup_matches;
+    if (matching && live_pool.size() > 0) begin
+      int index = match_recent ? live_pool.size() - 1 - random.below(16) : random.below(live_pool.size());
+      if (index < 0) index = 0;
+      key = live_pool[index];
+      live_pool[index] = live_pool[live_pool.size() - 1];
+      void'(live_pool.pop_back());
+    end else begin
+      key = fresh_key();
+    end
+    return lookup_packet(key, next_tag());
+  endfunction
+
+  // Keys that share buckets under the current seeds
+  function automatic void keys_sharing(bit keep_a, bit keep_b, int count, ref bit [51:0] keys[$]);
+    bit [51:0] basis[$];
+    bit [51:0] base = fresh_key();
+    hash.kernel(keep_a, keep_b, basis);
+    keys.delete();
+    keys.push_back(base);
+    for (int number = 1; keys.size() < count; number++) begin
+      bit [51:0] key = hash.member(base, basis, number);
+      if (used_keys.exists(key)) continue;
+      if (keep_a && hash.bucket(0, key) != hash.bucket(0, base) || keep_b && hash.bucket(1, key) != hash.bucket(1, base)) begin
+        model.fail("bench: shared-bucket key does not share the bucket");
+      end
+      used_keys[key] = 1;
+      keys.push_back(key);
+    end
+  endfunction
+
+  // Waiting
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_ready();
+    longint start = cycle;
+    while (!ready_seen || !rst_n) begin
+      wait_cycles(1);
+      if (cycle - start > 5000) begin
+        model.fail("ready outputs never rose after reset");
+        verdict();
+      end
+    end
+  endtask
+
+  function automatic bit drained();
+    return insert_queue.size() == 0 && lookup_queue.size() == 0 && !ins_valid && !lkp_valid &&
+           model.pending_lookups() == 0 && model.pending_reads.size() == 0;
+  endfunction
+
+  task automatic wait_drained(int limit = 20000);
+    longint start = cycle;
+    while (!drained()) begin
+      wait_cycles(1);
+      if (cycle - start > limit) begin
+        model.fail($sformatf("requests still outstanding %0d cycles after the test stopped sending", limit));
+        verdict();
+      end
+    end
+  endtask
+
+  task automatic settle(int count);
+    wait_drained();
+    wait_cycles(count);
+  endtask
+
+  // Waits for every entry whose deadline has passed to time out
+  task automatic wait_timeouts(int limit = 20000);
+    longint start = cycle;
+    while (model.due_entries(cycle) > 0 && cycle - start < limit) wait_cycles(16);
+  endtask
+
+  task automatic wait_lookup(bit [29:0] tag);
+    longint start = cycle;
+    while (!model.lookup_by_tag.exists(tag) || model.lookups[model.lookup_by_tag[tag]].outcome == WAITING) begin
+      wait_cycles(1);
+      if (cycle - start > 10000) begin
+        model.fail($sformatf("lookup with tag 0x%08h got no completion", tag));
+        verdict();
+      end
+    end
+  endtask
+
+  task automatic read_register(bit [31:0] address, output bit [63:0] value);
+    longint start = cycle;
+    request_read(address);
+    while (queued_reads > 0 || model.pending_reads.size() > 0) begin
+      wait_cycles(1);
+      if (cycle - start > 10000) begin
+        model.fail($sformatf("no reply to the read of register 0x%0h", address));
+        verdict();
+      end
+    end
+    value = model.read_value[address];
+  endtask
+
+  task automatic expect_register(bit [31:0] address, bit [63:0] expected, string what);
+    bit [63:0] value;
+    read_register(address, value);
+    if (value != expected) model.fail($sformatf("%s: register 0x%0h read 0x%016h, expected 0x%016h", what, address, value, expected));
+  endtask
+
+  // Reads every counter at rest, where the model holds them to exact values
+  task automatic read_counters();
+    bit [63:0] value;
+    settle(300);
+    for (bit [31:0] address = REG_INSERTS; address <= REG_BAD_OPCODE; address++) request_read(address);
+    request_read(REG_STATUS);
+    request_read(REG_TICK);
+    wait_drained();
+  endtask
+
+  task automatic reset_for(int length);
+    rst_n = 1'b0;
+    wait_cycles(length);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic start_test();
+    bit [63:0] id;
+    reset_for(20);
+    wait_ready();
+    read_register(REG_ID, id);
+    slots_per_bucket = (id[15:8] == 2) ? 2 : 4;
+    ready_limit = (slots_per_bucket == 2) ? 1100 : 600;
+    hash = new(slots_per_bucket, SEED_A_RESET, SEED_B_RESET);
+    model.set_geometry(slots_per_bucket);
+  endtask
+
+  task automatic start_ticks(int spacing_min, int spacing_max);
+    tick_spacing_min = spacing_min;
+    tick_spacing_max = spacing_max;
+    next_tick = cycle + spacing_min;
+    ticks_on = 1;
+  endtask
+
+  task automatic set_classes(int values[8]);
+    for (int c = 0; c < 8; c++) write_register(REG_CLASS + c, 64'(values[c]));
+    wait_drained();
+  endtask
+
+  function automatic int lookup_latency(bit [29:0] tag);
+    lookup_record request = model.lookups[model.lookup_by_tag[tag]];
+    return int'(request.first_valid_cycle - request.cycle);
+  endfunction
+
+  function automatic longint accept_cycle_of_lookup(bit [29:0] tag);
+    if (!model.lookup_by_tag.exists(tag)) return -1;
+    return model.lookups[model.lookup_by_tag[tag]].cycle;
+  endfunction
+
+  function automatic longint accept_cycle_of_insert(bit [63:0] wake_context);
+    if (!model.insert_by_context.exists(wake_context)) return -1;
+    return model.inserts[model.insert_by_context[wake_context]].cycle;
+  endfunction
+
+  // Fills a bucket pair of both tables and returns its keys
+  task automatic fill_pair(int count, int class_index, ref bit [51:0] keys[$]);
+    keys_sharing(1, 1, count, keys);
+    foreach (keys[i]) void'(insert(keys[i], class_index));
+  endtask
+
+  // Workload: sustained throughput at 90% load
+  task automatic test_workload();
+    bit [63:0] moves_before;
+    bit [63:0] moves_after;
+    bit [63:0] status;
+    longint inserts_before;
+    longint lookups_before;
+    longint window_inserts;
+    longint window_lookups;
+    longint fill_start;
+    watchdog_limit = 200000;
+    start_test();
+    start_ticks(64, 64);
+
+    pool_inserts = 1;
+    fill_start = cycle;
+    for (int i = 0; i < WORKLOAD_ENTRIES; i++) void'(insert(fresh_key(), 7));
+    settle(1000);
+    $display("fill: %0d entries in %0d cycles", WORKLOAD_ENTRIES, cycle - fill_start);
+    read_register(REG_MOVES, moves_before);
+    read_register(REG_STATUS, status);
+    $display("load before the window: %0d live entries", status[29:16]);
+
+    class_choices = 8'h80;
+    lookup_permille = 1000;
+    alternate_match = 1;
+    insert_half_rate = 1;
+    insert_credit = 0.5;
+    generate_traffic = 1;
+    wait_cycles(1);
+    inserts_before = accepted_inserts;
+    lookups_before = accepted_lookups;
+    wait_cycles(WORKLOAD_CYCLES);
+    window_inserts = accepted_inserts - inserts_before;
+    window_lookups = accepted_lookups - lookups_before;
+    generate_traffic = 0;
+    insert_half_rate = 0;
+
+    settle(1000);
+    read_register(REG_MOVES, moves_after);
+    read_register(REG_STATUS, status);
+    $display("FIGURE lookups_per_cycle %0.4f", real'(window_lookups) / WORKLOAD_CYCLES);
+    $display("FIGURE inserts_per_cycle %0.4f", real'(window_inserts) / WORKLOAD_CYCLES);
+    $display("FIGURE moves_per_insert %0.4f", (window_inserts == 0) ? 0.0 :
+             real'(moves_after - moves_before) / real'(window_inserts));
+    $display("FIGURE bank_occupancy %0.4f", real'(status[29:16]) / SLOTS);
+    read_counters();
+  endtask
+
+  // Latency of single lookups with nothing else in flight
+  int worst_latency[string];
+
+  task automatic idle_lookup(bit [51:0] key, string kind, lookup_expectation_t expectation);
+    bit [29:0] tag;
+    int latency;
+    settle(64);
+    tag = lookup(key, expectation);
+    wait_lookup(tag);
+    latency = lookup_latency(tag);
+    if (!worst_latency.exists(kind) || latency > worst_latency[kind]) worst_latency[kind] = latency;
+  endtask
+
+  task automatic test_latency();
+    bit [51:0] keys[$];
+    bit [51:0] basis[$];
+    int worst = 0;
+    watchdog_limit = 60000;
+    start_test();
+
+    // Unmatched
+    for (int i = 0; i < 8; i++) idle_lookup(fresh_key(), "unmatched", EXPECT_UNMATCHED);
+
+    // Matched in every tile
+    for (int round = 0; round < 2; round++) begin
+      for (int tile_index = 0; tile_index < 4; tile_index++) begin
+        bit [51:0] anchor;
+        bit [51:0] key;
+        if (tile_index < 2) begin
+          do key = fresh_key(); while (hash.tile(0, key) != tile_index);
+          void'(insert(key, 7));
+          idle_lookup(key, $sformatf("matched in tile %0d", tile_index), EXPECT_MATCHED);
+        end else begin
+          // An entry goes to table B when its table A bucket is the fuller one
+          anchor = fresh_key();
+          void'(insert(anchor, 7));
+          settle(32);
+          hash.kernel(1, 0, basis);
+          for (int number = 1; ; number++) begin
+            key = hash.member(anchor, basis, number * 7 + round);
+            if (!used_keys.exists(key) && hash.tile(1, key) == tile_index &&
+                hash.bucket(1, key) != hash.bucket(1, anchor)) break;
+          end
+          used_keys[key] = 1;
+          void'(insert(key, 7));
+          idle_lookup(key, $sformatf("matched in tile %0d", tile_index), EXPECT_MATCHED);
+          idle_lookup(anchor, $sformatf("matched in tile %0d", hash.tile(0, anchor)), EXPECT_MATCHED);
+        end
+      end
+    end
+
+    // Insert still in flight
+    for (int gap = 1; gap <= 8; gap++) begin
+      bit [51:0] key = fresh_key();
+      bit [29:0] tag;
+      int latency;
+      settle(64);
+      void'(insert(key, 7));
+      wait_cycles(gap);
+      tag = lookup(key, EXPECT_MATCHED);
+      wait_lookup(tag);
+      latency = lookup_latency(tag);
+      if (!worst_latency.exists("insert in flight") || latency > worst_latency["insert in flight"]) begin
+        worst_latency["insert in flight"] = latency;
+      end
+    end
+
+    // Entry parked in the stash after a full chain of moves
+    fill_pair(2 * slots_per_bucket + 1, 7, keys);
+    settle(3000);
+    foreach (keys[i]) idle_lookup(keys[i], "matched after moves or in the stash", EXPECT_MATCHED);
+
+    foreach (worst_latency[kind]) begin
+      $display("idle lookup latency, %s: %0d cycles", kind, worst_latency[kind]);
+      if (worst_latency[kind] > worst) worst = worst_latency[kind];
+    end
+    $display("FIGURE idle_lookup_latency_cycles %0d", worst);
+    read_counters();
+  endtask
+
+  // Timeouts of every class
+  task automatic test_timeouts();
+    bit [51:0] keys[$];
+    bit [63:0] value;
+    watchdog_limit = 160000;
+    start_test();
+    set_classes('{0, 1, 2, 3, 5, 17, 64, 8191});
+    start_ticks(16, 16);
+
+    // Longest class at the fastest tick, armed first so it ends the run
+    for (int i = 0; i < 4; i++) void'(insert(fresh_key(), 7));
+
+    // Short classes at every phase of the sweep
+    for (int i = 0; i < 160; i++) begin
+      void'(insert(fresh_key(), i % 7));
+      wait_cycles(random.range(3, 41));
+    end
+
+    // Arms at each cycle after a tick
+    for (int offset = 0; offset < 16; offset++) begin
+      while (cycle - last_tick != offset) wait_cycles(1);
+      void'(insert(fresh_key(), 1 + offset % 3));
+    end
+
+    // Moved entries keep their deadlines: short residents displaced by long inserts,
+    // long residents displaced by immediate ones, and residents already due when moved
+    for (int round = 0; round < 6; round++) begin
+      int resident_class = (round % 3 == 0) ? 5 : (round % 3 == 1) ? 6 : 1;
+      int displacer_class = (round % 3 == 1) ? 0 : 7;
+      keys_sharing(1, 1, 2 * slots_per_bucket + 2, keys);
+      for (int i = 0; i < 2 * slots_per_bucket; i++) void'(insert(keys[i], resident_class));
+      settle(random.range(0, 300));
+      void'(insert(keys[2 * slots_per_bucket], displacer_class));
+      void'(insert(keys[2 * slots_per_bucket + 1], displacer_class));
+      settle(200);
+    end
+
+    // Class 0 times out at once, also right after a sweep
+    for (int i = 0; i < 20; i++) begin
+      void'(insert(fresh_key(), 0));
+      wait_cycles(random.range(1, 120));
+    end
+
+    // Keep arming short classes while the longest class runs out
+    while (model.live_entries() > 0 && cycle < watchdog_limit - 4000) begin
+      if (model.ticks_at(cycle) < 8000) void'(insert(fresh_key(), random.range(1, 6)));
+      wait_cycles(random.range(200, 2500));
+    end
+    wait_timeouts();
+    read_register(REG_TICK, value);
+    $display("tick count at the end: %0d", value);
+    read_counters();
+  endtask
+
+  // Configuration registers
+  task automatic test_config();
+    bit [63:0] value;
+    bit [63:0] written;
+    bit [51:0] keys[$];
+    bit [31:0] unused[$] = '{32'h04, 32'h05, 32'h06, 32'h07, 32'h12, 32'h1f, 32'h2b, 32'h2f, 32'h30, 32'h40,
+                             32'h80, 32'h100, 32'h1000, 32'h8000_0000, 32'hffff_ffff};
+    bit [63:0] moves;
+    bit [51:0] key;
+    watchdog_limit = 60000;
+    start_test();
+
+    // Reset values, unused addresses and read-only registers
+    for (bit [31:0] address = 0; address < 32'h2c; address++) request_read(address);
+    foreach (unused[i]) request_read(unused[i]);
+    wait_drained();
+    for (bit [31:0] address = 0; address < 32'h2c; address++) begin
+      if (address == REG_SEED_A || address == REG_SEED_B || address == REG_ECC_INJECT ||
+          address >= REG_CLASS && address < REG_CLASS + 8) continue;
+      write_register(address, random.next());
+      request_read(address);
+    end
+    foreach (unused[i]) begin
+      write_register(unused[i], random.next());
+      request_read(unused[i]);
+    end
+    wait_drained();
+
+    // Read-write registers, written and read back in the next packet
+    for (int round = 0; round < 3; round++) begin
+      write_register(REG_SEED_A, random.next());
+      request_read(REG_SEED_A);
+      write_register(REG_SEED_B, random.next());
+      request_read(REG_SEED_B);
+      for (int c = 0; c < 8; c++) begin
+        write_register(REG_CLASS + c, random.next());
+        request_read(REG_CLASS + c);
+      end
+      write_register(REG_ECC_INJECT, random.next());
+      request_read(REG_ECC_INJECT);
+      write_register(REG_ECC_INJECT, 0);
+      request_read(REG_ECC_INJECT);
+    end
+    request_read(REG_STATUS);
+    wait_drained();
+
+    // Seed writes are refused while entries are live
+    write_register(REG_SEED_A, SEED_A_RESET);
+    write_register(REG_SEED_B, SEED_B_RESET);
+    set_classes('{16, 64, 256, 1024, 2048, 4096, 6144, 8191});
+    hash = new(slots_per_bucket, SEED_A_RESET, SEED_B_RESET);
+    for (int i = 0; i < 3; i++) keys.push_back(fresh_key());
+    foreach (keys[i]) void'(insert(keys[i], 7));
+    write_register(REG_SEED_A, 64'h0123_4567_89ab_cdef);
+    request_read(REG_STATUS);
+    request_read(REG_SEED_A);
+    settle(100);
+    write_register(REG_SEED_B, 64'hfedc_ba98_7654_3210);
+    request_read(REG_SEED_B);
+    request_read(REG_SEED_REFUSED);
+    request_read(REG_STATUS);
+    wait_drained();
+    expect_register(REG_SEED_REFUSED, 2, "two seed writes with live entries");
+    foreach (keys[i]) void'(lookup(keys[i], EXPECT_MATCHED));
+    settle(300);
+
+    // and taken once every entry is gone, before the next insert is hashed
+    written = 64'h3c5a_9612_e7f0_d4b8;
+    write_register(REG_SEED_A, written);
+    write_register(REG_SEED_B, ~written);
+    hash = new(slots_per_bucket, written, ~written);
+    fill_pair(2 * slots_per_bucket + 1, 7, keys);
+    request_read(REG_STATUS);
+    settle(3000);
+    expect_register(REG_SEED_A, written, "seed write with no live entry");
+    read_register(REG_MOVES, moves);
+    if (moves == 0) begin
+      model.fail("keys that share both buckets under the new seeds caused no move, so the new seeds were not used");
+    end
+    foreach (keys[i]) void'(lookup(keys[i], EXPECT_MATCHED));
+    settle(300);
+
+    // Reserved opcodes give no completion and change nothing
+    for (int opcode = 3; opcode < 8; opcode++) begin
+      insert_queue.push_back(config_packet(REG_SEED_A, 64'h0123_0123_0123_0123, opcode));
+      key = fresh_key();
+      insert_queue.push_back(insert_packet(key, next_context(), 7, opcode));
+    end
+    request_read(REG_SEED_A);
+    request_read(REG_BAD_OPCODE);
+    settle(200);
+    expect_register(REG_BAD_OPCODE, 10, "reserved opcodes");
+
+    // A class write is taken by the next insert, earlier entries keep their deadlines
+    start_ticks(16, 20);
+    write_register(REG_CLASS + 1, 40);
+    void'(insert(fresh_key(), 1));
+    write_register(REG_CLASS + 1, 3);
+    void'(insert(fresh_key(), 1));
+    write_register(REG_CLASS + 1, 0);
+    void'(insert(fresh_key(), 1));
+    write_register(REG_CLASS + 1, 8191);
+    void'(insert(fresh_key(), 1));
+    request_read(REG_CLASS + 1);
+    wait_drained();
+    wait_cycles(1000);
+    read_register(REG_TICK, value);
+    $display("tick count: %0d", value);
+    ticks_on = 0;
+    wait_cycles(41 * 20 + 2200);
+    wait_timeouts();
+    read_counters();
+  endtask
+
+  // Error injection
+  task automatic test_ecc();
+    bit [63:0] value;
+    bit [63:0] corrected;
+    bit [63:0] fatal;
+    bit [51:0] keys[$];
+    bit [51:0] key;
+    int positions[$] = '{0, 1, 2, 3, 22, 54, 55, 56, 57, 60, 63};
+    watchdog_limit = 60000;
+    start_test();
+    set_classes('{4, 16, 256, 1024, 2048, 4096, 6144, 8191});
+    start_ticks(16, 24);
+
+    // One bit: corrected on every read, the entry behaves as before
+    foreach (positions[i]) begin
+      key = fresh_key();
+      write_register(REG_ECC_INJECT, 64'd1 << positions[i]);
+      request_read(REG_ECC_INJECT);
+      void'(insert(key, 7));
+      request_read(REG_ECC_INJECT);
+      settle(60);
+      read_register(REG_ECC_CORRECTED, corrected);
+      void'(lookup(key, EXPECT_MATCHED));
+      settle(40);
+      read_register(REG_ECC_CORRECTED, value);
+      if (value <= corrected) begin
+        model.fail($sformatf("lookup of an entry with bit %0d flipped left ECC_CORRECTED at %0d", positions[i], value));
+      end
+    end
+
+    // One bit in an entry that times out, and in one that is moved
+    write_register(REG_ECC_INJECT, 64'd1 << 17);
+    void'(insert(fresh_key(), 0));
+    keys_sharing(1, 1, 2 * slots_per_bucket + 1, keys);
+    write_register(REG_ECC_INJECT, 64'd1 << 40);
+    foreach (keys[i]) void'(insert(keys[i], 7));
+    settle(2500);
+    foreach (keys[i]) void'(lookup(keys[i], EXPECT_MATCHED));
+    settle(100);
+
+    // Two bits: the entry is lost, with no completion, and its slot is reused
+    read_register(REG_ECC_FATAL, fatal);
+    keys_sharing(1, 1, 2 * slots_per_bucket, keys);
+    write_register(REG_ECC_INJECT, 64'h0000_0000_0000_0030);
+    void'(insert(keys[0], 7));
+    settle(100);
+    void'(lookup(keys[0], EXPECT_UNMATCHED));
+    settle(60);
+    read_register(REG_ECC_FATAL, value);
+    if (value <= fatal) model.fail($sformatf("lookup of an entry with two bits flipped left ECC_FATAL at %0d", value));
+    for (int i = 1; i < keys.size(); i++) void'(insert(keys[i], 7));
+    void'(insert(keys[0], 7));
+    settle(300);
+    foreach (keys[i]) void'(lookup(keys[i], EXPECT_MATCHED));
+    settle(100);
+
+    // A lost entry never times out
+    for (int i = 0; i < 3; i++) begin
+      bit [63:0] wake_context = next_context();
+      key = fresh_key();
+      model.silent_by_context[wake_context] = 1;
+      write_register(REG_ECC_INJECT, (64'd1 << (63 - i)) | (64'd1 << (2 * i)));
+      insert_queue.push_back(insert_packet(key, wake_context, 0, OPCODE_INSERT));
+    end
+    settle(4 * 24 + 2300);
+
+    // The mask goes with the next insert even if that insert is refused or consumed
+    key = fresh_key();
+    void'(insert(key, 7));
+    settle(60);
+    write_register(REG_ECC_INJECT, 64'h0000_0000_0000_0300);
+    void'(insert(key, 7));
+    void'(insert(fresh_key(), 7));
+    request_read(REG_ECC_INJECT);
+    settle(60);
+
+    // A lookup right behind the insert may consume it before it is written; if it does,
+    // no error may be counted, otherwise the entry is lost
+    for (int gap = 1; gap <= 4; gap++) begin
+      bit [29:0] tag;
+      read_register(REG_ECC_FATAL, fatal);
+      key = fresh_key();
+      write_register(REG_ECC_INJECT, 64'h0000_0000_0000_0c00);
+      void'(insert(key, 7));
+      wait_cycles(gap);
+      tag = lookup(key);
+      settle(100);
+      read_register(REG_ECC_FATAL, value);
+      if (model.lookups[model.lookup_by_tag[tag]].outcome == FOUND && value != fatal) begin
+        model.fail($sformatf("uncorrectable mask on an insert consumed %0d cycles later still counted in ECC_FATAL", gap));
+      end
+    end
+    wait_timeouts();
+    read_counters();
+  endtask
+
+  // Completion backpressure
+  task automatic test_backpressure();
+    longint low_before;
+    longint start;
+    watchdog_limit = 80000;
+    start_test();
+    set_classes('{2, 30, 256, 1024, 2048, 4096, 6144, 8191});
+    start_ticks(16, 40);
+    pool_inserts = 1;
+    for (int i = 0; i < 600; i++) void'(insert(fresh_key(), (i % 4 == 0) ? 1 : 7));
+    settle(100);
+
+    // A long stall: lookups and then reads back up, each ready falls, and both recover
+    lookup_permille = 900;
+    match_permille = 600;
+    generate_traffic = 1;
+    ready_mode = READY_MANUAL;
+    manual_ready = 0;
+    low_before = lkp_ready_low_cycles;
+    wait_cycles(1500);
+    generate_traffic = 0;
+    if (lkp_ready_low_cycles == low_before) model.fail("lkp_ready never fell during 1500 cycles without completion ready");
+    low_before = ins_ready_low_cycles;
+    for (int i = 0; i < 400; i++) request_read(REG_LOOKUPS);
+    wait_cycles(1000);
+    if (ins_ready_low_cycles == low_before) model.fail("ins_ready never fell with 400 reads waiting and no completion ready");
+    manual_ready = 1;
+    start = cycle;
+    while (lkp_ready !== 1'b1) begin
+      wait_cycles(1);
+      if (cycle - start > 2000) begin
+        model.fail("lkp_ready did not recover within 2000 cycles of completion ready");
+        break;
+      end
+    end
+    wait_drained();
+
+    // Random ready, then long random stretches, then a trickle
+    insert_permille = 300;
+    class_choices = 8'h83;
+    generate_traffic = 1;
+    ready_mode = READY_RANDOM;
+    ready_permille = 500;
+    wait_cycles(2000);
+    ready_mode = READY_STRETCHES;
+    low_stretch_min = 1;
+    low_stretch_max = 400;
+    high_stretch_min = 1;
+    high_stretch_max = 60;
+    wait_cycles(3000);
+    ready_mode = READY_RANDOM;
+    ready_permille = 100;
+    wait_cycles(1000);
+    generate_traffic = 0;
+    wait_cycles(2);
+    ready_mode = READY_HIGH;
+    wait_drained();
+    wait_timeouts();
+    read_counters();
+  endtask
+
+  // Displacement and the stash
+  task automatic test_stash();
+    bit [51:0] keys[$];
+    bit [51:0] key;
+    bit [63:0] moves;
+    int capacity;
+    watchdog_limit = 120000;
+    start_test();
+    capacity = 2 * slots_per_bucket;
+    set_classes('{2, 12, 40, 1024, 2048, 4096, 6144, 8191});
+    start_ticks(16, 24);
+
+    // Two inserts on one full bucket pair within a round trip, with every resident
+    // looked up while the victims are chosen and moved
+    for (int round = 0; round < 6; round++) begin
+      keys_sharing(1, 1, capacity + 2, keys);
+      for (int i = 0; i < capacity; i++) void'(insert(keys[i], 7));
+      settle(40);
+      void'(insert(keys[capacity], 7));
+      void'(insert(keys[capacity + 1], 7));
+      wait_cycles(round * 2);
+      for (int i = 0; i < capacity; i++) void'(lookup(keys[(i + round) % capacity], EXPECT_MATCHED));
+      settle(2500);
+      void'(lookup(keys[capacity], EXPECT_MATCHED));
+      void'(lookup(keys[capacity + 1], EXPECT_MATCHED));
+    end
+
+    // Victims expire between their choice and their move
+    for (int round = 0; round < 6; round++) begin
+      keys_sharing(1, 1, capacity + 1, keys);
+      for (int i = 0; i < capacity; i++) void'(insert(keys[i], 0));
+      wait_drained();
+      wait_cycles(16 + round * 6);
+      void'(insert(keys[capacity], 7));
+      settle(2500);
+      void'(lookup(keys[capacity], EXPECT_MATCHED));
+    end
+
+    // Displaced entries keep their deadlines, short residents under long inserts and long
+    // residents under immediate ones
+    for (int round = 0; round < 4; round++) begin
+      keys_sharing(1, 1, capacity + 2, keys);
+      for (int i = 0; i < capacity; i++) void'(insert(keys[i], round[0] ? 7 : 1));
+      settle(20);
+      void'(insert(keys[capacity], round[0] ? 0 : 7));
+      void'(insert(keys[capacity + 1], round[0] ? 0 : 7));
+      settle(2500);
+      foreach (keys[i]) void'(lookup(keys[i]));
+    end
+
+    // Entries parked in the stash time out from there
+    keys_sharing(1, 1, capacity + 3, keys);
+    foreach (keys[i]) void'(insert(keys[i], 1));
+    settle(3000);
+
+    // Two matches in one row in consecutive cycles, and no timeout after them
+    for (int round = 0; round < 4; round++) begin
+      fill_pair(capacity, 2, keys);
+      settle(100);
+      for (int i = 0; i < capacity; i += 2) void'(lookup(keys[i], EXPECT_MATCHED));
+      for (int i = 1; i < capacity; i += 2) void'(lookup(keys[i], EXPECT_MATCHED));
+      settle(20);
+    end
+    wait_cycles(40 * 24 + 2200);
+
+    // A live key inserted again is refused: in the table, in flight, in table B, and parked
+    key = fresh_key();
+    void'(insert(key, 7));
+    settle(60);
+    void'(insert(key, 7));
+    settle(60);
+    void'(lookup(key, EXPECT_MATCHED));
+    key = fresh_key();
+    void'(insert(key, 7));
+    void'(insert(key, 7));
+    settle(60);
+    void'(lookup(key, EXPECT_MATCHED));
+    fill_pair(capacity + 1, 7, keys);
+    settle(2500);
+    foreach (keys[i]) void'(insert(keys[i], 7));
+    settle(100);
+    foreach (keys[i]) void'(lookup(keys[i], EXPECT_MATCHED));
+    foreach (keys[i]) void'(lookup(keys[i], EXPECT_UNMATCHED));
+    settle(100);
+
+    // Churn at high load, with lookups of keys just inserted and possibly moving
+    pool_inserts = 1;
+    for (int i = 0; i < 6000; i++) void'(insert(fresh_key(), 7));
+    settle(500);
+    insert_permille = 500;
+    lookup_permille = 700;
+    match_permille = 700;
+    match_recent = 1;
+    class_choices = 8'h82;
+    generate_traffic = 1;
+    wait_cycles(4000);
+    generate_traffic = 0;
+    settle(500);
+    read_register(REG_MOVES, moves);
+    if (moves == 0) model.fail("MOVES is 0 after inserts into full bucket pairs");
+    $display("moves: %0d", moves);
+    wait_timeouts();
+    read_counters();
+  endtask
+
+  // Resets
+
+  // A reset of the given length with an insert and a lookup offered all through it,
+  // so that both transfer in the first cycle in which ready is high
+  task automatic reset_with_offer(int length, bit [51:0] old_key);
+    bit [51:0] key = fresh_key();
+    bit [63:0] wake_context;
+    bit [29:0] tag;
+    rst_n = 1'b0;
+    wait_cycles(2);
+    ready_mode = READY_HIGH;
+    wake_context = insert(key, 7);
+    tag = lookup(old_key, EXPECT_UNMATCHED);
+    wait_cycles(length - 2);
+    rst_n = 1'b1;
+    wait_ready();
+    wait_cycles(2);
+    if (accept_cycle_of_insert(wake_context) != ins_ready_cycle) begin
+      model.fail($sformatf("insert offered through reset accepted in cycle %0d, ins_ready rose in cycle %0d",
+                           accept_cycle_of_insert(wake_context), ins_ready_cycle));
+    end
+    if (accept_cycle_of_lookup(tag) != lkp_ready_cycle) begin
+      model.fail($sformatf("lookup offered through reset accepted in cycle %0d, lkp_ready rose in cycle %0d",
+                           accept_cycle_of_lookup(tag), lkp_ready_cycle));
+    end
+    void'(lookup(key, EXPECT_MATCHED));
+    settle(40);
+  endtask
+
+  task automatic check_reset_values();
+    expect_register(REG_SEED_A, SEED_A_RESET, "SEED_A after reset");
+    expect_register(REG_CLASS + 3, 1024, "CLASS 3 after reset");
+    expect_register(REG_ECC_INJECT, 0, "ECC_INJECT after reset");
+    read_counters();
+  endtask
+
+  task automatic test_reset();
+    bit [51:0] old_key;
+    bit [51:0] key;
+    bit [29:0] tag;
+    watchdog_limit = 100000;
+    start_test();
+
+    // Again during memory initialization
+    reset_for(RESET_LENGTH);
+    wait_cycles(100);
+    reset_with_offer(RESET_LENGTH, fresh_key());
+    check_reset_values();
+
+    // Alone in mid-traffic, from varied state
+    for (int round = 0; round < 4; round++) begin
+      if (round == 0) begin
+        write_register(REG_SEED_A, random.next());
+        wait_drained();
+      end
+      write_register(REG_CLASS + 3, 77);
+      write_register(REG_ECC_INJECT, 64'd1 << (3 + round));
+      old_key = fresh_key();
+      void'(insert(old_key, 7));
+      pool_inserts = 1;
+      for (int i = 0; i < 200; i++) void'(insert(fresh_key(), (i % 3 == 0) ? 0 : 7));
+      start_ticks(16, 30);
+      insert_permille = 400;
+      lookup_permille = 800;
+      match_permille = 500;
+      duplicate_permille = 10;
+      class_choices = 8'h89;
+      ready_mode = (round % 2 == 0) ? READY_RANDOM : READY_HIGH;
+      ready_permille = 600;
+      generate_traffic = 1;
+      wait_cycles(random.range(200, 1500));
+      reset_with_offer(RESET_LENGTH, old_key);
+      check_reset_values();
+    end
+    pool_inserts = 0;
+
+    // In each cycle of a lookup: the reset's first cycle falls k cycles after the handshake
+    for (int offset = 0; offset <= 16; offset++) begin
+      key = fresh_key();
+      void'(insert(key, 7));
+      settle(40);
+      tag = lookup(key, EXPECT_MATCHED);
+      wait_cycles(1 + offset);
+      reset_with_offer(RESET_LENGTH, key);
+    end
+
+    // In each cycle of an insert
+    for (int offset = 0; offset <= 12; offset++) begin
+      key = fresh_key();
+      settle(20);
+      void'(insert(key, 7));
+      wait_cycles(1 + offset);
+      reset_with_offer(RESET_LENGTH, key);
+    end
+
+    // In each cycle of a configuration write
+    for (int offset = 0; offset <= 6; offset++) begin
+      settle(20);
+      write_register(REG_CLASS + 3, 5);
+      wait_cycles(1 + offset);
+      reset_with_offer(RESET_LENGTH, fresh_key());
+      expect_register(REG_CLASS + 3, 1024, "CLASS 3 after a reset during its write");
+    end
+
+    // While a completion waits for ready
+    for (int offset = 0; offset < 3; offset++) begin
+      settle(20);
+      ready_mode = READY_MANUAL;
+      manual_ready = 0;
+      void'(lookup(fresh_key()));
+      wait_cycles(40 + offset);
+      reset_with_offer(RESET_LENGTH, fresh_key());
+      manual_ready = 1;
+    end
+
+    // Longer than the minimum, with ticks running
+    start_ticks(16, 16);
+    reset_with_offer(3 * RESET_LENGTH, fresh_key());
+    check_reset_values();
+  endtask
+
+  // Mixed random traffic
+  task automatic test_random();
+    watchdog_limit = 60000;
+    start_test();
+    set_classes('{0, 3, 10, 40, 2048, 4096, 6144, 8191});
+    start_ticks(16, 48);
+    pool_inserts = 1;
+    for (int i = 0; i < 1000; i++) void'(insert(fresh_key(), (i % 5 == 0) ? 2 : 7));
+    insert_permille = 500;
+    lookup_permille = 800;
+    match_permille = 600;
+    duplicate_permille = 20;
+    read_permille = 10;
+    write_permille = 4;
+    class_choices = 8'h8f;
+    ready_mode = READY_STRETCHES;
+    low_stretch_min = 1;
+    low_stretch_max = 120;
+    high_stretch_min = 1;
+    high_stretch_max = 200;
+    generate_traffic = 1;
+    wait_cycles(10000);
+    generate_traffic = 0;
+    ready_mode = READY_HIGH;
+    wait_drained();
+    wait_timeouts();
+    read_counters();
+  endtask
+
+  // Requests that meet on one key or resource
+  task automatic test_races();
+    bit [51:0] keys[$];
+    bit [51:0] key;
+    bit [63:0] value;
+    int capacity;
+    watchdog_limit = 60000;
+    start_test();
+    capacity = 2 * slots_per_bucket;
+    set_classes('{1, 3, 20, 1024, 2048, 4096, 6144, 8191});
+    start_ticks(16, 20);
+
+    // Lookup in a cycle after the insert
+    for (int gap = 1; gap <= 6; gap++) begin
+      for (int i = 0; i < 3; i++) begin
+        key = fresh_key();
+        void'(insert(key, 7));
+        wait_cycles(gap);
+        void'(lookup(key, EXPECT_MATCHED));
+        wait_cycles(random.range(0, 3));
+      end
+    end
+    settle(50);
+
+    // A lookup just before the insert of its key is unmatched, and the entry stays live
+    for (int gap = 1; gap <= 3; gap++) begin
+      key = fresh_key();
+      void'(lookup(key, EXPECT_UNMATCHED));
+      wait_cycles(gap);
+      void'(insert(key, 7));
+      settle(40);
+      void'(lookup(key, EXPECT_MATCHED));
+      settle(20);
+    end
+
+    // A key inserted again after its entry matched or timed out starts a new entry
+    for (int i = 0; i < 4; i++) begin
+      key = fresh_key();
+      void'(insert(key, i[0] ? 0 : 7));
+      settle(40);
+      if (i[0]) wait_timeouts();
+      else void'(lookup(key, EXPECT_MATCHED));
+      settle(40);
+      void'(insert(key, 7));
+      settle(40);
+      void'(lookup(key, EXPECT_MATCHED));
+      settle(20);
+    end
+
+    // Lookup and insert of one key in the same cycle, then a later lookup that must settle it
+    for (int i = 0; i < 12; i++) begin
+      key = fresh_key();
+      void'(insert(key, 7));
+      void'(lookup(key));
+      settle(40);
+      void'(lookup(key));
+      settle(20);
+      void'(lookup(key, EXPECT_UNMATCHED));
+    end
+
+    // Two lookups of one live key: in the table, in flight, and parked
+    for (int i = 0; i < 6; i++) begin
+      key = fresh_key();
+      void'(insert(key, 7));
+      if (i % 2 == 0) settle(40);
+      else wait_cycles(1);
+      void'(lookup(key, EXPECT_MATCHED));
+      void'(lookup(key, EXPECT_UNMATCHED));
+      settle(20);
+    end
+    fill_pair(capacity + 1, 7, keys);
+    settle(2500);
+    foreach (keys[i]) begin
+      void'(lookup(keys[i], EXPECT_MATCHED));
+      void'(lookup(keys[i], EXPECT_UNMATCHED));
+    end
+    settle(50);
+
+    // Lookups around the deadline: exactly one of match or timeout
+    for (int i = 0; i < 30; i++) begin
+      key = fresh_key();
+      void'(insert(key, 0));
+      wait_cycles(random.range(2, 50));
+      void'(lookup(key));
+      wait_cycles(random.range(0, 30));
+    end
+    settle(100);
+
+    // A repeated key with a lookup close behind
+    for (int gap = 0; gap < 8; gap++) begin
+      key = fresh_key();
+      void'(insert(key, 7));
+      if (gap % 2 == 0) settle(40);
+      void'(insert(key, 7));
+      wait_cycles(gap);
+      void'(lookup(key));
+      settle(60);
+      void'(lookup(key));
+      settle(40);
+      void'(lookup(key, EXPECT_UNMATCHED));
+      settle(20);
+    end
+
+    // Inserts that share a bucket, each looked up right behind the other
+    for (int round = 0; round < 4; round++) begin
+      keys_sharing(1, 0, slots_per_bucket + 2, keys);
+      foreach (keys[i]) void'(insert(keys[i], 7));
+      wait_cycles(round + 1);
+      foreach (keys[i]) void'(lookup(keys[i], EXPECT_MATCHED));
+      settle(50);
+    end
+
+    // A seed write right behind an insert is refused
+    key = fresh_key();
+    void'(insert(key, 7));
+    write_register(REG_SEED_B, 64'h5555_aaaa_5555_aaaa);
+    request_read(REG_SEED_B);
+    request_read(REG_STATUS);
+    settle(40);
+    void'(lookup(key, EXPECT_MATCHED));
+    settle(40);
+
+    // Class and register writes are taken by the very next packet
+    write_register(REG_CLASS + 2, 1);
+    void'(insert(fresh_key(), 2));
+    write_register(REG_CLASS + 2, 40);
+    request_read(REG_CLASS + 2);
+    void'(insert(fresh_key(), 2));
+    write_register(REG_ECC_INJECT, 64'd1 << 9);
+    request_read(REG_ECC_INJECT);
+    request_read(REG_ECC_INJECT);
+    void'(insert(fresh_key(), 7));
+    request_read(REG_ECC_INJECT);
+    settle(100);
+    read_register(REG_TICK, value);
+    wait_cycles(40 * 20 + 2200);
+    wait_timeouts();
+    read_counters();
+  endtask
+
+  // Verdict
+  function automatic void verdict();
+    if (model.errors > 0) begin
+      $display("BENCH FAIL: %0d errors in test %s", model.errors, test_name);
+      $fatal(1, "rct_top_tb: test %s failed", test_name);
+    end
+    $display("test %s: %0d cycles, %0d inserts and %0d lookups accepted, %0d register reads, %0d of them at rest",
+             test_name, cycle, accepted_inserts, accepted_lookups, model.reads_done, model.exact_reads);
+    $display("BENCH PASS");
+    $finish;
+  endfunction
+
+  initial begin
+    automatic longint seed = 1;
+    bit [63:0] stream_seed;
+    real period;
+    model = new();
+    if (!$value$plusargs("test=%s", test_name)) test_name = "";
+    trace = $test$plusargs("trace");
+    void'($value$plusargs("seed=%d", seed));
+    if (!$value$plusargs("period_ns=%f", period)) period = 0.952;
+    stream_seed = 64'(seed);
+    foreach (test_name[i]) stream_seed ^= 64'(test_name[i]) << (8 * (i % 7) + 8);
+    random = new(stream_seed);
+    $display("rct_top_tb: test %s, seed %0d, clock period %0.3f ns", test_name, seed, period);
+
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "timeouts": test_timeouts();
+      "config": test_config();
+      "ecc": test_ecc();
+      "backpressure": test_backpressure();
+      "stash": test_stash();
+      "reset": test_reset();
+      "random": test_random();
+      "races": test_races();
+      default: model.fail($sformatf("unknown test '%s'", test_name));
+    endcase
+
+    generate_traffic = 0;
+    ready_mode = READY_HIGH;
+    wait_drained();
+    wait_timeouts();
+    wait_cycles(200);
+    model.finish(cycle);
+    verdict();
+  end
+
+endmodule
