@@ -5,3 +5,6 @@ SYNTH_RUN      = $(SYNTH) tools/synth.tcl
 PNR           := laypnr
 PNR_RUN        = $(PNR) -exit
 PNR_HOOKS     := tools/hooks
+
+# Simulation of the bench in four states: file list, top, seed, extra options
+SIM_RUN = poppy sim -f $(1) --top $(2) --seed $(3) --threads 2 --build-threads 2 $(4)
