@@ -36,15 +36,14 @@ renames values without changing behavior and keeps the state count down.
 
 The model checks these properties in every reachable state:
 
-* every accepted insert ends in exactly one completion (matched, timed out, or refused as a
-  duplicate), and a refused insert had an earlier copy of its key live when it was accepted;
-* a lookup that ends unmatched owed nothing, that is every insert of its key accepted before it has
-  already completed;
-* no key has two copies among the table slots, the stash entries that hold a context and the puts
-  in transit;
-* the stash never holds an entry whose key is also in a table, and neither holds a completed entry;
-* an expiry or a stash timeout removes an entry only with that entry's own deadline;
-* from every state, all requests can complete once inputs stop (a rumur liveness property), and no
+* Every accepted insert ends in exactly one completion (matched, timed out, or refused as a
+  duplicate), and a refused insert had an earlier copy of its key live when it was accepted.
+* A lookup ends unmatched only if every insert of its key accepted before it has already completed.
+* No key has two copies among the table slots, the stash entries that hold a context and the puts
+  in transit.
+* The stash never holds an entry whose key is also in a table, and neither holds a completed entry.
+* An expiry or a stash timeout removes an entry only by that entry's own deadline.
+* From every state, all requests can complete once inputs stop (a rumur liveness property), and no
   state is stuck.
 
 The model runs in three sizes, so that each run ends within five minutes on two threads.
@@ -54,24 +53,24 @@ run                 size                                                     sta
 =================== ======================================================== ============ ======
 messages            3 keys, 1 lookup ID, 1 list entry, 1 stash entry,        4,307,457    138 s
                     up to 3 live entries, chains of one move
-messages_lookups    as above with 2 lookup IDs, victims parked at once       LOOKUPS_N    LOOKUPS_T
-messages_repeats    1 key inserted up to twice, 2 list entries,              REPEATS_N    REPEATS_T
+messages_lookups    as above with 2 lookup IDs, victims parked at once       4,561,307    171 s
+messages_repeats    1 key inserted up to twice, 2 list entries,              54,155       1 s
                     2 lookup IDs, up to 2 live entries
 =================== ======================================================== ============ ======
 
 The model leaves out:
 
-* SEC-DED errors, hash seeds and the configuration unit, counters and reset;
-* the completion merge, its queue and completion backpressure;
-* tick arithmetic and sweep windows, since any armed deadline may expire at any time;
-* the delay of the arm channel (an arm is written in the cycle of its put) and of find replies
-  (taken by the dispatcher in the cycle the tile answers), because an expiry or a lookup that
-  races with them has the same effect earlier or later;
-* reordering of operations on other buckets within a bank queue, more slots per bucket and more
-  tiles per table;
-* move chains longer than one move, and more than one stash entry in use, since three live
-  entries in two slots displace only one entry at a time;
-* repeated inserts together with displacement, and two lookup IDs together with a mover find.
+* SEC-DED errors, hash seeds and the configuration unit, counters and reset.
+* The completion merge, its queue and completion backpressure.
+* Tick arithmetic and sweep windows, since any armed deadline may expire at any time.
+* The delay of the arm channel (an arm is written in the cycle of its put) and of find replies
+  (taken by the dispatcher in the cycle the tile answers). An expiry or a lookup that races with
+  them has the same effect a little earlier or later.
+* Reordering of operations on other buckets within a bank queue, more slots per bucket and more
+  tiles per table.
+* Move chains longer than one move, and more than one stash entry in use. Three live entries in
+  two slots displace only one entry at a time.
+* Repeated inserts together with displacement, and two lookup IDs together with a mover find.
 
 Pipeline model
 --------------
@@ -96,7 +95,7 @@ once. With forwarding up to the modify stage and the window release below, it pa
 =================== ======================================================== ============ ======
 run                 size                                                     states       time
 =================== ======================================================== ============ ======
-pipeline            1 row of 2 slots, 3 operations, write queue of 2         PIPE_N       PIPE_T
+pipeline            1 row of 2 slots, 3 operations, write queue of 2         235,806      3 s
 =================== ======================================================== ============ ======
 
 The pipeline model leaves out the SEC-DED correction itself (the correction stage only adds its
@@ -159,9 +158,12 @@ with a short timeout and ``K0`` in B0. An insert of ``K1`` finds both buckets fu
 and its slot is emptied. The engine inserts ``K2`` again. The insert of ``K1`` sends its put to A0
 with the hint ``K2``, so a pending stash entry carries ``K2``. The new insert of ``K2`` sends its
 finds, its compare with the stash sees ``K2``, and it is refused. The put then finds A0 free and is
-placed. The new ``K2`` was not a repeat of a live key. Fix: an insert does not send its finds while a
-pending stash entry carries its key. It waits for the reply, after which the entry either holds
-``K2`` (a true repeat) or is freed. Test: insert ``K2`` in timeout class 0 and ``K0``, insert ``K1``,
+placed. The new ``K2`` was not a repeat of a live key. Fix: the duplicate compare counts only stash
+entries that hold their context, and an insert does not send its finds while a pending stash entry
+carries its key. Until the swap's reply it is not known whether that key is still live, so the
+insert waits, after which the entry either holds ``K2`` (a true repeat) or is freed. The model
+checks the first half. The second half covers a true repeat that meets a swap, which the model does
+not reach because its runs do not combine repeats with displacement. Test: insert ``K2`` in timeout class 0 and ``K0``, insert ``K1``,
 and insert ``K2`` again as soon as its timed-out completion appears. Expect the second ``K2`` placed
 and a later lookup of it matched.
 

@@ -24,7 +24,7 @@ type
   ListIndex: 0..LIST_SIZE - 1;
   StashIndex: 0..STASH_SIZE - 1;
   LookupId: scalarset(LOOKUP_IDS);
-  Requester: 0..NO_REQUESTER;
+  Requester: 0..NO_REQUESTER;   -- list entries, then stash entries, then none
   Moves: 0..MAX_MOVES;
   RequestDepth: 0..REQUEST_DEPTH;
   ChannelDepth: 0..CHANNEL_DEPTH;
@@ -177,8 +177,8 @@ var
   oldDeadlineQueue: OldDeadlineQueue;
 
 -- Hashing
--- Every key hashes to bucket A0 in table A and bucket B0 in table B. Two slots
--- hold three keys, so every third insert displaces an entry.
+-- Every key hashes to bucket A0 in table A and bucket B0 in table B, so with
+-- one slot a bucket a third live key forces a displacement.
 
 function BucketOf(k: Key; table: Table): Bucket;
 begin
@@ -862,7 +862,6 @@ begin
     end;
   end;
 end;
-
 
 ruleset table: Table do
   rule "dispatcher takes reply"
