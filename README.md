@@ -37,7 +37,7 @@ Closed: specification (doc/specification.rst, doc/interface.rst), review table
 unit, the bench with ten runs that all pass, constraints by mode, the flow through placement at every
 level with scan, and the early sign-off checks.
 
-Open: the throughput goals above; clock tree of the top, routing, GDS, abstracts and whole sign-off
+Open: six counterexamples of the protocol models (doc/model_findings.rst, numbers 2 to 7) not yet checked against the RTL or turned into bench tests; the throughput goals above; clock tree of the top, routing, GDS, abstracts and whole sign-off
 at every level (each listed in signoff/pending); flat timing; IR drop; coverage and mutants in CI
 (mutants wait for a first landing with a clean bench); the die outline is not frozen (the measured
 cell counts give 510 x 238 um, not 3:2).
