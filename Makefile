@@ -13,11 +13,16 @@ help:
 	@echo "make model      protocol model checks (outside CI)"
 	@echo "make flow-ci    every level through the flow, as CI runs it"
 	@echo "make signoff    every level from a clean checkout to GDS and sign-off"
+	@echo "make scan-sim   scan shift through every chain of every level"
+	@echo "make reset-sim  four-state reset simulation of every level"
+	@echo "make check-targets  the project's own floorplan and clock targets on the latest layouts"
 
 -include tools/tools.mk
 -include flow/flow.mk
 -include tb/tb.mk
 -include model/model.mk
+-include tb/scan/scan.mk
+-include scripts/checks.mk
 
 # Continuous integration: bench, design and lock checks at every level, the flow of every level
 # through placement with its floorplan checks, placed setup slack against signoff/pending, and the

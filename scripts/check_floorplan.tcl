@@ -45,10 +45,19 @@ set outline_width [um [$die xMax]]
 set outline_height [um [$die yMax]]
 set core_area [expr {($outline_width - 2 * $core_margin) * ($outline_height - 2 * $core_margin)}]
 
+# Taps, fill and decaps hold no logic, so they count in neither the placed area nor the threshold mix.
 set macros {}
 set cells {}
+set physical {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} { lappend macros $inst } else { lappend cells $inst }
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        lappend macros $inst
+    } elseif {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+        lappend physical $inst
+    } else {
+        lappend cells $inst
+    }
 }
 set macro_area 0.0
 foreach inst $macros { set macro_area [expr {$macro_area + [area_of [$inst getMaster]]}] }
@@ -97,7 +106,7 @@ foreach macro $macros {
     set y0 [expr {$y0 - $macro_halo + 0.001}]
     set x1 [expr {$x1 + $macro_halo - 0.001}]
     set y1 [expr {$y1 + $macro_halo - 0.001}]
-    foreach inst $cells {
+    foreach inst [concat $cells $physical] {
         lassign [box_of $inst] a0 b0 a1 b1
         if {$a1 > $x0 && $a0 < $x1 && $b1 > $y0 && $b0 < $y1} { lappend intruders [$inst getName] }
     }
@@ -233,8 +242,9 @@ if {$level eq "rct_top"} {
     }
     set rows [lsort -unique [lmap ram $srams { format %.3f [lindex $ram 2] }]]
     if {[llength $rows] != 1} { lappend wrong "SRAMs in [llength $rows] rows" }
+    # The floorplan moves the row by up to one M4 pitch (0.048 um) to bring the SRAM pins onto tracks.
     set edge [expr {$level eq "rct_tile" ? $core_margin : $outline_height - $core_margin - 84.0}]
-    if {abs([lindex $rows 0] - $edge) > 0.01} { lappend wrong "row at [lindex $rows 0] um, not on the outer edge" }
+    if {abs([lindex $rows 0] - $edge) > 0.049} { lappend wrong "row at [lindex $rows 0] um, not on the outer edge" }
     judge macro_orientation [expr {[llength $wrong] == 0}] "[llength $srams] SRAMs in facing pairs (MY, R0) around $sram_channel um channels, one row on the outer edge [join $wrong {, }]"
 }
 

@@ -1,0 +1,48 @@
+# The project's own target checks on the latest layout of every level, run by OpenROAD
+
+CHECKS_BUILD  := build/dft/checks
+CHECKS_LEVELS := rct_tile rct_timer rct_top
+CHECKS_THREADS ?= 2
+CHECKS_PENDING ?= signoff/pending
+
+# Latest file of a level among the stages given, passing over any that is older than the
+# placement, since it was left by an earlier build.
+latest_stage = $(shell for stage in $(2); do \
+  file=build/$(1)/$$stage.def; if [ -f $$file ] && [ ! $$file -ot build/$(1)/3_place.def ]; then echo $$file; break; fi; done)
+
+# One check of one level: level, script, log, environment. A run that ends without its own
+# summary line has crashed or stopped early and counts as failed. A missed target counts as
+# listed while signoff/pending names it as LEVEL.CHECK with its figure.
+define run_check
+	echo "$(1) $(2): $(4)"; \
+	env $(4) openroad -exit -no_init -threads $(CHECKS_THREADS) scripts/$(2).tcl > $(CHECKS_BUILD)/$(3).log 2>&1; \
+	status=$$?; \
+	grep -E "^(pass|FAIL) |^Error" $(CHECKS_BUILD)/$(3).log; \
+	if ! grep -qE "^$(2) $(1): [0-9]+ passed" $(CHECKS_BUILD)/$(3).log; then \
+	  echo "FAIL  $(1) $(2): stopped with exit $$status (see $(CHECKS_BUILD)/$(3).log)"; failed=$$((failed + 1)); \
+	else \
+	  for name in $$(grep -oE "^FAIL  [a-z_]+" $(CHECKS_BUILD)/$(3).log | cut -c7-); do \
+	    if grep -q "^$(1)\.$$name " $(CHECKS_PENDING); then echo "listed $(1).$$name in $(CHECKS_PENDING)"; listed=$$((listed + 1)); \
+	    else failed=$$((failed + 1)); fi; \
+	  done; \
+	fi
+endef
+
+.PHONY: check-targets
+check-targets:
+	@mkdir -p $(CHECKS_BUILD)
+	@rm -rf $(CHECKS_BUILD)/clock
+	@failed=0; listed=0; start=$$(date +%s); \
+	$(foreach level,$(CHECKS_LEVELS), \
+	  layout=$(call latest_stage,$(level),6_final 3_place); \
+	  if [ -z "$$layout" ]; then echo "FAIL  $(level): no placed layout"; failed=$$((failed + 1)); \
+	  else $(call run_check,$(level),check_floorplan,$(level)-floorplan,CHECK_LEVEL=$(level) CHECK_DEF=$$layout \
+	    CHECK_NETLIST=build/$(level)/synth/$(level).v); fi; \
+	  tree=$(call latest_stage,$(level),6_final 4_cts); \
+	  if [ -z "$$tree" ]; then echo "FAIL  $(level) check_clock_tree: no layout with a clock tree"; failed=$$((failed + 1)); \
+	  else $(call run_check,$(level),check_clock_tree,$(level)-clock,CHECK_LEVEL=$(level) CHECK_DEF=$$tree \
+	    CHECK_SPEF=$${tree%.def}.spef CHECK_FIGURES=$(CHECKS_BUILD)/clock); fi; \
+	) \
+	echo "runtime $$(( $$(date +%s) - start )) s"; \
+	if [ $$failed -eq 0 ]; then echo "check-targets PASS, $$listed listed"; \
+	else echo "check-targets FAIL: $$failed failed, $$listed listed"; exit 1; fi
