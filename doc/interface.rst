@@ -157,6 +157,10 @@ insert of a key that is already live              the new insert is refused with
                                                   new insert instead, which then gives no refusal, and the
                                                   earlier entry stays live. Every insert still ends in
                                                   exactly one completion.
+repeated insert whose earlier entry completes     order free: the repeat is either refused as above, or,
+(matched or timed out) after the repeat is        where the earlier entry completes before the repeat's
+accepted                                          own check against the tables, placed as a new entry
+                                                  that stays live
 two inserts of keys that share a bucket           both are placed; the design moves entries between tables
                                                   as needed and both stay findable throughout
 hash seed write with live entries                 refused: the seed is unchanged and ``STATUS.seed_refused``

@@ -119,6 +119,9 @@ Fix: the dispatcher takes no lookup while an insert accepted before it still wai
 Test: write a timeout class register, then insert ``K0`` and look it up in the next cycle, and
 repeat with the in-flight list held full. The lookup must match.
 
+RTL: handled. The shell holds a lookup in its hash register while an older insert packet of the same
+key is still in the insert skid buffer or hash register (``rct_top_ingress``).
+
 **2. A repeated insert refuses the original one.** Insert ``I1`` of ``K0`` and then insert ``I2`` of
 ``K0`` are accepted while another insert holds both buckets, so both wait in the in-flight list.
 ``I1`` sends its finds first and its compare with the in-flight list sees ``I2``, so ``I1`` is
@@ -127,6 +130,10 @@ find cycle considers only in-flight inserts accepted before this one, so the lis
 its entries. Test: insert ``K1``, then ``K0`` twice in consecutive cycles. Expect one unmatched
 completion with the second insert's wake context, ``DUPLICATE`` incremented, and a later lookup of
 ``K0`` matched with the first insert's wake context.
+
+RTL: not present. An insert is compared with the in-flight list as it enters the list, where only
+older inserts can be, and a repeat is marked refused there (``rct_top_dispatch_list``). The compare
+in the find cycle covers only the stash.
 
 **3. A probe overtakes a put on the way to the same tile.** An insert of ``K2`` finds both buckets
 free and sends its put to table A, which frees its in-flight entry. Table A's tile holds
@@ -138,6 +145,10 @@ Test: in a dispatcher testbench with tile stubs, hold ``update_ready`` of one ti
 send a lookup of the put's key and check that no probe leaves before the put. At the top level, fill
 one bank's queue with a burst of inserts and look up the last one in the cycle after it is
 accepted. The lookup must match.
+
+RTL: not present. The dispatcher holds a lookup while a put to its bucket waits in the update
+channel to that tile, and a put while a probe of its bucket waits or is dispatched in the same cycle
+(``rct_top_dispatch``). The tile orders same-cycle arrivals update first (``rct_tile_schedule``).
 
 **4. An old deadline reaches a stash entry that was already freed.** ``K2`` sits in A0 and ``K0`` in
 B0. An insert of ``K1`` finds both buckets full and sends its put to A0 with the hint ``K2``, which
@@ -153,6 +164,10 @@ compare ignore such an entry. Test: the sequence above, then displace another en
 same stash index. Expect one matched completion for ``K2``, no timeout for ``K2``, and the second
 victim timing out at its own deadline.
 
+RTL: not present. A stash entry whose victim has left is marked gone, hidden from lookups, the
+duplicate compare and the mover, and freed only when its old deadline and any find reply have
+arrived (``rct_top_dispatch_stash``).
+
 **5. A pending stash entry refuses an insert of a key that is no longer live.** ``K2`` sits in A0
 with a short timeout and ``K0`` in B0. An insert of ``K1`` finds both buckets full. ``K2`` times out
 and its slot is emptied. The engine inserts ``K2`` again. The insert of ``K1`` sends its put to A0
@@ -167,6 +182,10 @@ not reach because its runs do not combine repeats with displacement. Test: inser
 and insert ``K2`` again as soon as its timed-out completion appears. Expect the second ``K2`` placed
 and a later lookup of it matched.
 
+RTL: not present, both halves. The duplicate compare counts only stash entries that hold their
+context, and an insert's finds wait while a pending stash entry carries its key
+(``rct_top_dispatch_stash``).
+
 **6. A late expiry deletes a newer entry after the generation wraps.** An entry in A0 is matched by
 a lookup, and the wheel still holds its deadline. The scan later sends an expiry with the old
 generation. The expiry waits in the channel to the tile while A0 is written four more times, so
@@ -180,6 +199,11 @@ expiry is offered, and check that the expiry is accepted within four cycles. At 
 match an entry, then insert and match entries of the same bucket at full rate while its stale
 deadline passes. Expect no early timeout.
 
+RTL: fixed in ``rct_tile``. Update traffic never filled the tile's expiry queues, but an expiry
+could wait at the port while completions backed up, or behind a backlog in the timer, while updates
+still passed it. The tile now holds ``update_ready`` low while an expiry is refused and while its
+port has carried an expiry in four cycles in a row.
+
 **7. The window lets a row go while its write still waits.** Pipeline model, row with ``K0`` in slot
 0. Cycle 0: probe P1 of ``K0`` arrives. Cycle 1: P1 reads. Cycle 3: P1 matches, deletes slot 0, and
 its row write waits in the write queue while the port serves other rows. Cycle 5: probe P2 of ``K0``
@@ -191,11 +215,17 @@ to the modify stage) have passed, not after a fixed number of cycles from the mo
 in a tile testbench, match a key, keep the bank busy with reads of other rows so that the write
 waits, and probe the same key again. Expect one hit and one miss.
 
+RTL: not present. A bank writes a changed row in the cycle after its modify stage, ahead of any
+read, so it has no write queue, and its two window rows cover every operation that read the old row
+(``rct_tile_bank``).
+
 Rules decided here
 ------------------
 
-The design specification does not state these rules. The models use them, and the specification
-should take them over.
+The models use these rules, and the design specification now states them (Top level, Bank tile).
+Where the models leave a choice free, the RTL takes one: a hinted insert put goes to table A and B in
+turn, a lookup takes the in-flight insert with the lowest list index, and a bank writes a changed row
+in the cycle after its modify stage, so it has no write queue.
 
 * A put without a hint gets no requester tag, and the dispatcher drops its reply. A ``full`` reply to
   a put into a bucket locked since its find never occurred, with or without a hint, and the model

@@ -241,10 +241,25 @@ operations only where no earlier operation on the same bucket is waiting.
 An operation reads the row, corrects it, and reaches the modify stage, the one place where the row
 is changed. The modify stage handles one operation a cycle in order. It takes the newest value of
 the row: from the in-flight window if an earlier operation has modified that row and its write has
-not yet been read back by this operation, else from the SRAM read. The window holds the newest
-value of every row modified in the last few cycles (as many as the distance from the SRAM read to
-the modify stage plus the write queue), and a write takes one SRAM access later. An operation merges
-only its own slot into the newest row, so two updates of one row in consecutive cycles both stand.
+not yet been read back by this operation, else from the SRAM read. An operation merges only its own
+slot into the newest row, so two updates of one row in consecutive cycles both stand.
+
+A changed row is written in the cycle after its modify stage, and the write takes the SRAM port
+ahead of any read, so a bank has no write queue and a write is never delayed. The window is
+therefore two rows deep, the write stage and the stage after it. An operation that read the SRAM in
+one of the two cycles before the write meets the row there at its modify stage, and one that reads
+later finds the write in the SRAM. A row leaves the window only after it has been written and every
+operation that read the old row has passed its modify stage.
+
+Expiries go ahead of new updates at the tile's input. An expiry carries only the 2-bit generation of
+its slot, so it must reach its bank queue before that slot has been written three more times. Once
+there, every later operation on its bucket is ordered after it. The tile holds ``update_ready`` low
+while an expiry is refused at its port (the bank's expiry queue is full, which happens when
+completions back up) and while the port has carried an expiry in four cycles in a row (a backlog in
+the timer). Each write of one slot takes a ``find`` and a ``put`` under the bucket lock, two trips
+through the tile, so the few cycles of updates that can pass an expiry write its slot at most twice.
+A long run of expiries, such as many entries timing out in one sweep, holds back the tile's updates
+until it has drained.
 
 After reset each tile writes every row of its SRAMs empty (valid 0, with correct check bits), then
 raises ``init_done``. It accepts no probe, update or expiry before then.
@@ -269,6 +284,12 @@ deadline of an entry of the longest class lies up to 8,191 ticks plus a window a
 half-range test took such an entry for an overdue one and expired it at once.
 The arm is still written.
 
+After reset the timer writes every wheel row before ``init_done`` rises. The entry of slot ``n``
+starts with generation 0 and deadline ``2n``, so the entries of slots that have never been written
+come due one or two at a time across the whole tick range, and the tiles drop their expiries because
+the slots are empty. With one common deadline all 8,192 would come due in one sweep, a backlog that
+would hold back the updates of every tile for about 2,000 cycles.
+
 The completion merge takes the four tile streams and the top's stream, round robin, one a cycle,
 into a 64-entry queue held in the two register files. An empty queue is bypassed. The merged stream
 goes to the top's output stage.
@@ -290,25 +311,40 @@ at ingress.
 The dispatcher is the one ordering point. In a cycle it can send one lookup (to the probe port of
 one tile of each table) and one update to the update port of each tile. It keeps:
 
-* the in-flight list of accepted inserts that have not yet sent their ``put``;
+* the in-flight list of 16 accepted inserts that have not yet sent their ``put``;
 * the stash of 12 entries for entries displaced from a table, with key, context, deadline and state;
 * the bucket locks: a bucket is locked from a ``find`` that is sent to it until the ``put`` that
   follows is sent (or the find's requester gives the bucket up);
-* the join table of lookups sent to the tiles, indexed by lookup ID.
+* the join table of 32 lookups sent to the tiles, indexed by lookup ID (0 to 31, so the top bit of
+  ``probe_id`` is always 0). A lookup waits while the next ID is still in use.
 
-A new insert sends ``find`` to both of its buckets in the same cycle, and only when both are
-unlocked. At that cycle its key is also compared with the in-flight list and the stash. When both
-replies are back:
+An insert is compared with the in-flight list as it enters it. Only inserts accepted before it are
+in the list then, so when the engine repeats a key, the repeat is refused and the earlier copy never
+is. A new insert sends ``find`` to both of its buckets in the same cycle, and only when both are
+unlocked. In that cycle its key is compared with the stash entries that hold their context. It sends
+no ``find`` while a pending stash entry carries its key, because until the swap's reply it is not
+known whether that key is still live. When both replies are back:
 
-* a duplicate anywhere refuses the insert with an unmatched completion;
-* otherwise a bucket with a free slot takes a ``put`` (the emptier one; table A on a tie);
-* otherwise the ``put`` goes, with the hint of that table's victim, to table A and B in turn, and a
-  free stash entry is named for the victim. An insert waits for a free stash entry here.
+* a duplicate in the stash or in either bucket refuses the insert with an unmatched completion;
+* otherwise the ``put`` goes to table A if its find reported a free slot, else to table B if that
+  find did (a find reports whether a slot is free, not how many);
+* otherwise the ``put`` goes with the hint of that table's victim, to table A and B in turn (a
+  toggle that advances with every insert find), and a free stash entry is named for the victim. An
+  insert waits for a free stash entry here.
 
 A ``put`` frees the in-flight entry when it is sent, because every later operation on that bucket is
-ordered after it in the tile. A ``put`` with a valid hint, into a bucket locked since its find, can
-only be ``swapped`` or ``placed`` (a hinted victim can only have been removed, which leaves a free
-slot); ``full`` is answered by a new ``find``.
+ordered after it in the tile. A ``put`` into a bucket locked since its find can only be ``swapped``
+or ``placed``, because slots only become free while the bucket is locked: a hinted victim can only
+have been removed, and the free slot that an unhinted ``put`` was sent for is still there. The tile
+still defines ``full`` for a put that finds neither, and the stash would take it like ``placed``, but
+the dispatcher never causes it. A ``put`` without a hint carries requester tag 31, and the
+dispatcher drops its reply.
+
+An insert that a lookup matches in the in-flight list after its finds went out keeps its list entry
+until both find replies are back, and then gives up both buckets. One that waits to send its
+``put`` (for a port or a stash entry) gives them up at once. Where two list entries share a key (the
+later one refused), a lookup takes the one with the lowest list index, so it may match the repeat,
+which then gives no refusal.
 
 A stash entry is allocated when a ``put`` that may displace a victim is sent, with the victim's key
 from the hint and state pending. The ``swapped`` reply fills in the context and the old-deadline
@@ -317,8 +353,14 @@ message the deadline; a ``placed`` reply frees the entry. Once an entry has its 
 all there it sends the ``put`` (with the find's hint if the bucket was full) and frees the entry in
 that cycle. The victim of that ``put`` takes over the same stash entry, so a move never needs a
 second entry. After 32 moves in one chain the entry stays in the stash (parked) until a lookup finds
-it or it times out. The mover times out every entry whose deadline is due (``(tick_count - d) mod
-2^14 < 8192``) with a timed-out completion on the top's stream.
+it or it times out. The mover times out every entry that holds its context and whose deadline is due
+(``(tick_count - d) mod 2^14 < 8192``) with a timed-out completion on the top's stream. A pending
+entry waits for its reply.
+
+An entry whose victim has left (matched, timed out, or gone before the swap) stays allocated until
+its old deadline and any mover find reply still on the way have arrived. Lookups, the duplicate
+compare and the mover do not see it in that time. A late message therefore never reaches the next
+victim in that place, and the bucket lock of an outstanding mover find is always released.
 
 A lookup is compared with the in-flight list and the stash in the cycle it is dispatched:
 
@@ -327,12 +369,18 @@ A lookup is compared with the in-flight list and the stash in the cycle it is di
 * it matches a stash entry with its context: matched from the top, and the entry is freed;
 * it matches a pending stash entry: the entry is marked, and the lookup completes when the context
   arrives, after which the entry is freed instead of placed. If the ``put`` was ``placed`` (the
-  victim had already gone), the marked lookup completes as unmatched;
+  victim had already gone), the marked lookup completes as unmatched. A later lookup of the same key
+  does not see a marked entry and goes to the tables;
 * otherwise it is sent to both tables and enters the join table. If a tile reports a hit, the tile
   sends the completion. If both miss, the top sends an unmatched completion.
 
 An entry or insert whose ``put`` is sent in the same cycle counts as already in the table for a
 lookup dispatched in that cycle.
+
+A probe never overtakes a ``put`` of its bucket on the way to a tile. A lookup is held while a
+``put`` to one of its buckets waits in the update channel to that bucket's tile, and a ``put`` is
+held while a probe of its bucket waits in the probe channel or is dispatched in the same cycle. The
+tile takes them in that order, an update before a probe that arrives in the same cycle.
 
 The top's completions (unmatched, matched from the in-flight list or stash, stash timeouts, refused
 duplicates and configuration replies) go through one small queue to the timer partition's fifth
@@ -395,17 +443,24 @@ attached to the next insert accepted after it is written, and then clears.
 Ordering rules
 --------------
 
-1. The dispatcher is the only ordering point for probes and updates. A tile performs a bucket's
-   operations in arrival order, update before expiry before probe within one cycle.
+1. The dispatcher is the only ordering point for probes and updates, and sends neither a probe
+   past a waiting ``put`` of its bucket nor a ``put`` past a waiting probe. A tile performs a
+   bucket's operations in arrival order, update before expiry before probe within one cycle.
 2. A bucket has at most one find-to-put sequence outstanding, so two requesters never choose the
    same victim.
 3. A ``put`` replaces a hinted victim only if the slot still holds that key and generation.
 4. A displaced entry is in the stash from the cycle its ``put`` is sent until the cycle its own
-   ``put`` is sent, so a lookup always finds it in exactly one place.
+   ``put`` is sent, so a lookup always finds it in exactly one place. A stash entry whose victim has
+   left stays allocated until every message addressed to it has arrived.
 5. A lookup that meets an in-flight insert or a stash entry never goes to the tiles.
-6. The modify stage merges only its own slot into the newest row.
+6. The modify stage merges only its own slot into the newest row, and a row stays in the window
+   until it has been written.
 7. A seed write is taken only while no entry is live.
-8. A repeated live key is refused at its find.
+8. A repeated live key is refused, by the in-flight list as the repeat enters it, or at its find by
+   the stash entries that hold their context and by both buckets. A pending stash entry of the key
+   holds the repeat's find back.
+9. An expiry reaches its bank queue before its slot can be written three more times, because
+   expiries go ahead of new updates at the tile's input.
 
 Reset
 -----
@@ -413,8 +468,9 @@ Reset
 ``rst_n`` is registered at each level's boundary and spread through a pipelined tree of at most
 three stages at the top and three in each partition, so every register sees reset within six cycles.
 The minimum reset length of 16 cycles covers that tree with margin. After reset the tiles clear
-their SRAMs (256 rows, all SRAMs of a tile in parallel, at either size) and the
-timer its wheel (256 rows), then the top raises ``ins_ready`` and ``lkp_ready``.
+their SRAMs (256 rows, all SRAMs of a tile in parallel, at either size) and the timer writes its
+wheel (256 rows), then the top raises ``ins_ready`` and ``lkp_ready``. Both rise 265 cycles after
+``rst_n`` rises, at either size, against the interface's limit of 600.
 
 Latency budget
 --------------
@@ -438,9 +494,29 @@ Bandwidth budget
 ----------------
 
 At the sustained workload (one lookup a cycle, one insert every two cycles, half the lookups
-matching, 90% load) each table's four banks see 1.0 probe read, 0.25 delete write, 0.5 find, and
-about 0.5 to 0.75 put and move accesses a cycle, about 60% of their bandwidth. The wheel sees 0.5
-arms from new entries and about 0.5 to 0.75 from moves, at two accesses each, against the three
-SRAM accesses a cycle that the scan leaves. The completion port carries one completion a cycle, so
-the merge and the output stage must take one in every cycle without a bubble. The sustained
-workload run prints moves per insert and bank occupancy to check these figures.
+matching, 90% load) with ``m`` moves an insert, each table sees in a cycle 1.0 probe read, 0.25
+delete, 0.5 find, 0.25 insert ``put`` and 0.25 ``m`` mover finds and puts. A ``put`` and a delete
+each cost a read and a write of the row, because the SRAM has no write mask. At ``m`` = 1.4 a table
+needs 1.0 + 0.25 + 0.5 + 0.5 + 1.05 = 3.3 accesses a cycle, 82% of its four banks. The update ports
+carry 3 + 2 ``m`` transfers an insert (two finds and a put, and a find and a put for every move),
+2.9 a cycle or 72% of the four ports, and an insert's two finds need a port in each table in the
+same cycle. The wheel sees 0.5 arms from new entries and 0.5 ``m`` from moves, a read and a write
+each, 2.4 accesses a cycle against the three that the scan leaves.
+
+At these loads every trip through a tile waits in queues, and two capacities bound how long the
+trips may take. The in-flight list holds 16 inserts, as many as the 5-bit requester tag can name
+beside the stash, so at 0.5 inserts a cycle an insert must leave it within 32 cycles on average. The
+stash holds 12 entries, so at 0.7 moves a cycle a move must hand its entry on within 17 cycles, and
+a move waits for the swap's reply, for the old deadline from the timer (about six cycles after the
+reply) and for its own find. The sustained workload run measures about 35 cycles in the list and 20
+cycles a move at 0.4 inserts a cycle, so the design sustains about 0.4 inserts a cycle at 90% load,
+short of the requirement. An entry parked after 32 moves keeps its stash entry until a lookup
+finds it or it times out, so a few long chains lower the rate further. Moving the grant priorities,
+deeper tile update queues and three more stash entries each changed that rate by less than the
+spread between seeds.
+
+Lookups use the completion port fully, one completion each, so the merge and the output stage must
+take one in every cycle. A cycle in which the merge has nothing to take cannot be made up, and the
+backlog it leaves stops a lookup when the top's completion queue is full. A lookup also waits while
+a ``put`` to one of its buckets waits in the channel to that tile (see Top level). The workload run
+prints moves per insert and bank occupancy to check these figures.

@@ -364,6 +364,22 @@ module rct_tile #(
 
     wire ready_to_start = &bank_init_done;
 
+    // Expiries go ahead of new updates. A stale expiry carries only a 2-bit generation, so it must
+    // reach its bank queue before its slot can be written three more times. Updates are held back
+    // while an expiry is refused (completions backed up) and while the timer has kept the port busy
+    // for four cycles in a row, which bounds the updates that pass an expiry queued in the timer.
+    reg [1:0] expire_streak;
+
+    always @(posedge clk) begin
+        if (reset_ports || !expire_valid) begin
+            expire_streak <= 2'd0;
+        end else if (expire_streak != 2'd3) begin
+            expire_streak <= expire_streak + 2'd1;
+        end
+    end
+
+    wire expire_waiting = expire_valid && (!expire_ready || (expire_streak == 2'd3));
+
     always @(posedge clk) begin
         if (reset_ports) begin
             init_done <= 1'b0;
@@ -373,7 +389,7 @@ module rct_tile #(
         end else begin
             init_done <= ready_to_start;
             probe_ready <= ready_to_start && (probe_accept ? probe_room_taken : probe_room_idle);
-            update_ready <= ready_to_start && (update_accept ? update_room_taken : update_room_idle);
+            update_ready <= ready_to_start && !expire_waiting && (update_accept ? update_room_taken : update_room_idle);
             expire_ready <= ready_to_start && (expire_accept ? expire_room_taken : expire_room_idle);
         end
     end

@@ -212,13 +212,27 @@ module rct_timer_wheel_bank #(
         end
     end
 
+    // Initial row. The entry of slot n starts with deadline 2n and generation 0, so the entries of
+    // slots never written come due spread over the tick range; with one common deadline all 8,192
+    // would be due in the one sweep where the tick count passes it. The tile drops them all.
+    wire [127:0] init_data;
+
+    genvar init_entry;
+    generate
+        for (init_entry = 0; init_entry < 8; init_entry = init_entry + 1) begin : g_init
+            localparam [2:0] ENTRY_BITS = init_entry;
+
+            assign init_data[16*init_entry +: 16] = {2'b00, init_address, BANK_BITS, ENTRY_BITS, 1'b0};
+        end
+    endgenerate
+
     // SRAM port
     wire [7:0] buffer_access_address = (read_now ? read_select : write_select) ? buffer_address[15:8] : buffer_address[7:0];
 
     assign sram_enable = init_write | scan_read | read_now | write_now;
     assign sram_write = init_write | write_now;
     assign sram_address = init_write ? init_address : scan_read ? scan_address : buffer_access_address;
-    assign sram_write_data = {128{~init_write}} & (write_select ? buffer_data[255:128] : buffer_data[127:0]);
+    assign sram_write_data = init_write ? init_data : (write_select ? buffer_data[255:128] : buffer_data[127:0]);
 
     // row seen by the scan, with the entries merged since the row was read
     wire    capture_match_0 = buffer_valid[0] & (buffer_address[7:0] == capture_address);
