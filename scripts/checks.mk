@@ -46,3 +46,29 @@ check-targets:
 	echo "runtime $$(( $$(date +%s) - start )) s"; \
 	if [ $$failed -eq 0 ]; then echo "check-targets PASS, $$listed listed"; \
 	else echo "check-targets FAIL: $$failed failed, $$listed listed"; exit 1; fi
+
+# Flat timing of the assembled block: every level's final netlist and parasitics, each partition
+# instance annotated by its own level's extraction, one corner and mode a session
+FLAT_BUILD   := build/flat
+FLAT_THREADS ?= 4
+FLAT_RUNS    := func_SS func_FF shift_SS shift_FF
+FLAT_INPUTS  := $(foreach level,rct_tile rct_timer rct_top,FLAT_NETLIST_$(level)=build/$(level)/6_final.v \
+                  FLAT_SPEF_$(level)=build/$(level)/6_final.spef)
+
+.PHONY: flat-timing
+flat-timing:
+	@mkdir -p $(FLAT_BUILD)
+	@failed=0; \
+	for run in $(FLAT_RUNS); do \
+	  mode=$${run%_*}; corner=$${run#*_}; \
+	  env FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_BUILD)/$$run FLAT_THREADS=$(FLAT_THREADS) $(FLAT_INPUTS) \
+	    $(PNR_RUN) scripts/flat_timing.tcl > $(FLAT_BUILD)/$$run.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] || ! grep -q "^hold_tns_ps" $(FLAT_BUILD)/$$run/summary.txt 2>/dev/null; then \
+	    echo "FAIL  flat $$run: stopped with exit $$status (see $(FLAT_BUILD)/$$run.log)"; failed=$$((failed + 1)); continue; \
+	  fi; \
+	  setup=$$(awk '/^setup_wns_ps/ {print $$2}' $(FLAT_BUILD)/$$run/summary.txt); \
+	  hold=$$(awk '/^hold_wns_ps/ {print $$2}' $(FLAT_BUILD)/$$run/summary.txt); \
+	  if awk "BEGIN {exit !($$setup < 0 || $$hold < 0)}"; then verdict=FAIL; failed=$$((failed + 1)); else verdict=pass; fi; \
+	  echo "$$verdict  flat $$run: setup $$setup ps, hold $$hold ps"; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "flat-timing PASS"; else echo "flat-timing FAIL: $$failed of 4 runs"; exit 1; fi
