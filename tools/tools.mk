@@ -8,3 +8,7 @@ PNR_HOOKS     := tools/hooks
 
 # Simulation of the bench in four states: file list, top, seed, extra options
 SIM_RUN = poppy sim -f $(1) --top $(2) --seed $(3) --threads 2 --build-threads 2 $(4)
+
+# Equivalence of a level's final netlist with its RTL: level, netlist; sources, boxes and macro
+# views come in the environment
+EQUIV_RUN = tools/equiv.sh
