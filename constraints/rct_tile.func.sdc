@@ -41,9 +41,11 @@ set from_timer [get_ports -filter "direction == input" {arm_* expire_* completio
 set_input_delay {*}$outside -max 360 $from_timer
 set_input_delay {*}$outside -min 0 $from_timer
 
-# scan chains from the block's pins
+# Scan chains from the block's pins. The top's wire from the pins to any partition is over 200 um
+# and takes at least 40 ps at FF. With less than that, the first flop of a chain cannot meet hold
+# at FF and setup at SS together.
 set_input_delay {*}$outside -max 780 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 40 [get_ports {scan_in[*]}]
 
 # every output, to the top, the timer or the block's pins
 set_output_delay {*}$outside -max 722 [all_outputs]

@@ -36,9 +36,11 @@ set from_top [get_ports -filter "direction == input" {tick_count* top_completion
 set_input_delay {*}$outside -max 420 $from_top
 set_input_delay {*}$outside -min 0 $from_top
 
-# scan chains from the block's pins
+# Scan chains from the block's pins. The top's wire from the pins to any partition is over 200 um
+# and takes at least 40 ps at FF. With less than that, the first flop of a chain cannot meet hold
+# at FF and setup at SS together.
 set_input_delay {*}$outside -max 800 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 40 [get_ports {scan_in[*]}]
 
 # every output, to the tiles, the top or the block's pins
 set_output_delay {*}$outside -max 722 [all_outputs]

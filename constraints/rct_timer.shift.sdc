@@ -29,3 +29,6 @@ set_input_delay {*}$outside -max 1600 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 1600 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# scan chains from the block's pins, at least 40 ps away as in functional mode
+set_input_delay {*}$outside -min 40 [get_ports {scan_in[*]}]

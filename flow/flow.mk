@@ -1,7 +1,8 @@
-# Physical flow of every level: synthesis, floorplan, placement and partition views.
+# Physical flow of every level, from synthesis to GDS, and the partitions' views
 # Tool commands come from the tools' own make file.
 
 FLOW_THREADS ?= 8
+PYTHON_EXE ?= python3
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 TIMED = /usr/bin/time -f "%e s wall, %M kB peak" -o
 
@@ -16,7 +17,7 @@ rct_tile_RTL := $(wildcard rtl/common/rct_sram_256x128.v rtl/common/rct_reset_pi
 rct_timer_RTL := $(wildcard rtl/common/rct_sram_256x128.v rtl/common/rct_regfile_64x64.v rtl/common/rct_reset_pipe.v rtl/timer/*.v)
 rct_top_RTL := $(wildcard rtl/common/*.v rtl/tile/*.v rtl/timer/*.v rtl/top/*.v)
 
-# The top is built around the partitions, which come in as black boxes with their placed views.
+# The top is built around the partitions, which come in as black boxes with their routed views.
 rct_top_BLACKBOXES := $(PARTITIONS)
 rct_top_VIEWS := $(foreach p,$(PARTITIONS),$(foreach view,.lef _ss.lib _tt.lib _ff.lib,build/$(p)/abstract/$(p)$(view)))
 rct_top_SYNTH_LIBS := $(foreach p,$(PARTITIONS),build/$(p)/abstract/$(p)_ss.lib)
@@ -38,7 +39,7 @@ define picture
 endef
 
 define level_rules
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-route $(1)-gds
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place
 
 $(1)-synth: build/$(1)/synth/$(1).v
 build/$(1)/synth/$(1).v: $$($(1)_RTL) rtl/common/rct_config.vh constraints/$(1).func.sdc constraints/ocv.sdc tools/synth.tcl $$($(1)_SYNTH_LIBS)
@@ -50,7 +51,7 @@ build/$(1)/synth/$(1).v: $$($(1)_RTL) rtl/common/rct_config.vh constraints/$(1).
 	@grep -h "^cells\|^area\|^worst" build/$(1)/synth/results.txt
 
 $(1)-floorplan: build/$(1)/2_floorplan.odb
-build/$(1)/2_floorplan.odb: build/$(1)/synth/$(1).v flow/common/setup.tcl flow/common/floorplan.tcl flow/common/pins.tcl \
+build/$(1)/2_floorplan.odb: build/$(1)/synth/$(1).v flow/common/setup.tcl $$(wildcard $$(PNR_HOOKS)/constraints.tcl) flow/common/floorplan.tcl flow/common/pins.tcl \
     flow/common/scan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl constraints/$(1).func.sdc $$($(1)_VIEWS)
 	$$(call pnr_stage,$(1),floorplan,floorplan)
 	$$(call picture,$(1),2_floorplan)
@@ -60,48 +61,80 @@ build/$(1)/3_place.odb: build/$(1)/2_floorplan.odb flow/common/setup.tcl flow/co
 	$$(call pnr_stage,$(1),place,place)
 	$$(call picture,$(1),3_place)
 
-$(1)-route $(1)-gds:
-	@echo "$$@: this stage is not in the flow yet" >&2; exit 1
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# Views of a placed partition for the top, one session a corner
+# Clock tree, routing with fill, the ECO round on the routed database, and the final database with
+# its checks, parasitics and netlist. The top's tree needs the partitions' routed views, whose
+# Liberty gives the insertion delay that the tree balances against.
+define layout_rules
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-final $(1)-gds
+$(1)-cts: build/$(1)/4_cts.odb
+build/$(1)/4_cts.odb: build/$(1)/3_place.odb flow/common/cts.tcl flow/$(1)/clock.tcl $$(wildcard $$(PNR_HOOKS)/cts.tcl) $$($(1)_VIEWS)
+	$$(call pnr_stage,$(1),cts,cts)
+
+$(1)-grt: build/$(1)/5_1_grt.odb
+build/$(1)/5_1_grt.odb: build/$(1)/4_cts.odb flow/common/global_route.tcl flow/$(1)/route.tcl
+	$$(call pnr_stage,$(1),global_route,global_route)
+
+$(1)-route: build/$(1)/5_2_route.odb
+build/$(1)/5_2_route.odb: build/$(1)/5_1_grt.odb flow/common/route.tcl
+	$$(call pnr_stage,$(1),route,route)
+
+$(1)-eco: build/$(1)/5_eco.odb
+build/$(1)/5_eco.odb: build/$(1)/5_2_route.odb flow/common/eco.tcl flow/$(1)/route.tcl $$(wildcard $$(PNR_HOOKS)/eco.tcl $$(PNR_HOOKS)/extraction.tcl)
+	$$(call pnr_stage,$(1),eco,eco_ss,SS)
+	$$(call pnr_stage,$(1),eco,eco_ff,FF)
+
+$(1)-final: build/$(1)/6_final.odb
+build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.spef &: build/$(1)/5_eco.odb flow/common/finish.tcl \
+    flow/common/timing.tcl $$(wildcard $$(PNR_HOOKS)/finish.tcl)
+	$$(call pnr_stage,$(1),finish,finish)
+	$$(call pnr_stage,$(1),timing,timing_ss,SS)
+	$$(call pnr_stage,$(1),timing,timing_tt,TT)
+	$$(call pnr_stage,$(1),timing,timing_ff,FF)
+	$$(call picture,$(1),6_final)
+
+$(1)-gds: build/$(1)/6_final.gds
+build/$(1)/6_final.gds: build/$(1)/6_final.def flow/common/gds.py $$($(1)_GDS_LAYOUTS)
+	GDS_LEFS="$$(MACRO_LEFS) $$(filter %.lef,$$($(1)_VIEWS))" GDS_LAYOUTS="$$($(1)_GDS_LAYOUTS)" \
+	  $$(TIMED) build/$(1)/logs/gds.time $$(PYTHON_EXE) flow/common/gds.py build/$(1)/6_final.def $$@ $(1) \
+	  > build/$(1)/logs/gds.log 2>&1 || { tail -n 30 build/$(1)/logs/gds.log; exit 1; }
+	@echo "$(1) gds: $$$$(cat build/$(1)/logs/gds.time)"
+endef
+
+rct_top_GDS_LAYOUTS := $(foreach p,$(PARTITIONS),build/$(p)/6_final.gds)
+$(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level))))
+
+# Views of a routed partition for the top, one session a corner
 define abstract_rules
 .PHONY: $(1)-abstract
-$(1)-abstract: build/$(1)/abstract/$(1)_ss.lib build/$(1)/abstract/$(1)_tt.lib build/$(1)/abstract/$(1)_ff.lib
-build/$(1)/abstract/$(1).lef build/$(1)/abstract/$(1)_ss.lib &: build/$(1)/3_place.odb flow/common/abstract.tcl
+$(1)-abstract: build/$(1)/abstract/$(1).lef build/$(1)/abstract/$(1)_ss.lib build/$(1)/abstract/$(1)_tt.lib \
+    build/$(1)/abstract/$(1)_ff.lib
+build/$(1)/abstract/$(1).lef build/$(1)/abstract/$(1)_ss.lib &: build/$(1)/6_final.odb flow/common/abstract.tcl
 	$$(call pnr_stage,$(1),abstract,abstract_ss,SS)
-build/$(1)/abstract/$(1)_tt.lib: build/$(1)/3_place.odb flow/common/abstract.tcl
+build/$(1)/abstract/$(1)_tt.lib: build/$(1)/6_final.odb flow/common/abstract.tcl
 	$$(call pnr_stage,$(1),abstract,abstract_tt,TT)
-build/$(1)/abstract/$(1)_ff.lib: build/$(1)/3_place.odb flow/common/abstract.tcl
+build/$(1)/abstract/$(1)_ff.lib: build/$(1)/6_final.odb flow/common/abstract.tcl
 	$$(call pnr_stage,$(1),abstract,abstract_ff,FF)
 endef
 
 $(foreach partition,$(PARTITIONS),$(eval $(call abstract_rules,$(partition))))
 
-# Clock trees of the partitions. The top's tree waits for views of the partitions taken after
-# their own trees, since a placed view puts every clock sink of a partition on its clock pin.
-define cts_rules
-.PHONY: $(1)-cts
-$(1)-cts: build/$(1)/4_cts.odb
-build/$(1)/4_cts.odb: build/$(1)/3_place.odb flow/common/setup.tcl flow/common/cts.tcl flow/$(1)/clock.tcl
-	$$(call pnr_stage,$(1),cts,cts)
-	$$(call picture,$(1),4_cts)
-endef
-
-$(foreach partition,$(PARTITIONS),$(eval $(call cts_rules,$(partition))))
-
-.PHONY: rct_top-cts
-rct_top-cts:
-	@echo "$@: not in the flow yet; it needs the partitions' views from after their own trees" >&2; exit 1
-
 # Floorplan and scan targets of each placed level, and the partitions' input budgets against the
 # wires of the placed top. Both are the project's own scripts, run by OpenROAD.
+# A missed target passes only while signoff/pending lists it as LEVEL.CHECK with its figure, and a
+# run that ends without its summary line fails.
 define own_check
 	CHECK_LEVEL=$(1) CHECK_DEF=build/$(1)/3_place.def CHECK_NETLIST=build/$(1)/synth/$(1).v \
 	  openroad -exit -no_init scripts/$(2).tcl > build/$(1)/logs/$(2).log 2>&1; status=$$?; \
-	  grep -E "^(pass|FAIL) |^Error|passed, [0-9]+ failed" build/$(1)/logs/$(2).log; exit $$status
+	  grep -E "^(pass|FAIL) |^Error|passed, [0-9]+ failed" build/$(1)/logs/$(2).log; \
+	  grep -qE "passed, [0-9]+ failed" build/$(1)/logs/$(2).log || { echo "FAIL  $(1) $(2): stopped with exit $$status"; exit 1; }; \
+	  unlisted=0; for name in $$(grep -oE "^FAIL  [a-z_]+" build/$(1)/logs/$(2).log | cut -c7-); do \
+	    if grep -q "^$(1)\.$$name " signoff/pending; then echo "listed $(1).$$name in signoff/pending"; \
+	    else unlisted=$$((unlisted + 1)); fi; \
+	  done; exit $$((unlisted > 0))
 endef
 
 .PHONY: check-floorplan check-budgets $(addsuffix -check,$(LEVELS))
@@ -111,9 +144,32 @@ $(addsuffix -check,$(LEVELS)): %-check: build/%/3_place.odb
 check-budgets: build/rct_top/3_place.odb
 	$(call own_check,rct_top,check_budgets)
 
-.PHONY: flow-ci early $(addsuffix -early,$(LEVELS))
+# Checks of each routed level: macros, supplies, unrouted nets, the router's own check and the final
+# slack, where negative slack passes only while signoff/pending lists it.
+.PHONY: check-layout $(addsuffix -check-layout,$(LEVELS))
+check-layout: $(addsuffix -check-layout,$(LEVELS))
+$(addsuffix -check-layout,$(LEVELS)): %-check-layout: build/%/6_final.odb
+	FLOW_LEVEL=$* FLOW_BUILD=build/$* openroad -exit -no_init flow/common/check_layout.tcl \
+	  > build/$*/logs/check_layout.log 2>&1; status=$$?; \
+	  grep -E "^(pass|FAIL) |^Error|passed, [0-9]+ failed" build/$*/logs/check_layout.log; exit $$status
 
-flow-ci: $(addsuffix -place,$(LEVELS)) check-floorplan
+# Equivalence of each level's final netlist with its RTL. The top's is proved from a reset of the
+# specification's 16 cycles, since without one the check found no relation between the registers.
+rct_top_EQUIV_RESET := 16
+.PHONY: equiv $(addsuffix -equiv,$(LEVELS))
+equiv: $(addsuffix -equiv,$(LEVELS))
+$(addsuffix -equiv,$(LEVELS)): %-equiv: build/%/6_final.odb
+	EQUIV_FILES="$($*_RTL)" EQUIV_BLACKBOXES="$($*_BLACKBOXES)" EQUIV_LIBS="$(MACRO_LIBS)" EQUIV_RESET_CYCLES=$($*_EQUIV_RESET) \
+	  $(TIMED) build/$*/logs/equiv.time $(EQUIV_RUN) $* build/$*/6_final.v > build/$*/logs/equiv.log 2>&1 \
+	  || { tail -n 30 build/$*/logs/equiv.log; exit 1; }
+	@echo "$* equiv: $$(cat build/$*/logs/equiv.time)"; tail -n 3 build/$*/logs/equiv.log
+
+# Every level from synthesis to GDS, with the partitions' views; CI takes every level through
+# routing and its checks.
+.PHONY: layout flow-ci early $(addsuffix -early,$(LEVELS))
+layout: $(addsuffix -gds,$(LEVELS)) $(addsuffix -abstract,$(PARTITIONS))
+
+flow-ci: $(addsuffix -final,$(LEVELS)) check-floorplan check-layout
 
 # constraints and taps of each placed level, as CI holds them
 early: $(addsuffix -early,$(LEVELS))

@@ -17,7 +17,8 @@ sdc = ["constraints/rct_tile.shift.sdc"]
 
 # Partition budgets. Every port is registered on both sides: an output has 200 ps from the clock
 # to leave, and an input arrives 200 ps plus its top-level wire after the clock (the block's own
-# budget plus the wire for scan inputs, which come straight from its pins).
+# budget plus the wire for scan inputs, which come straight from its pins). Scan inputs arrive no
+# sooner than 40 ps, the least delay at FF of the top's wire from the pins to any partition.
 [[timing.port]]
 name = ["probe_*", "update_*", "rst_n"]
 modes = ["func"]
@@ -36,14 +37,19 @@ input_ns = [0.0, 0.360]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.780]
+input_ns = [0.040, 0.780]
 
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
 output_ns = [0.0, 0.722]
 
-# scan shift, as at the block's pins
+# scan shift, as at the block's pins, and scan inputs at least 40 ps (1%) late
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_pct = [1, 40]
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]

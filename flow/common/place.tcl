@@ -17,7 +17,7 @@ run_hook place
 
 global_placement -density $place_density -timing_driven -routability_driven -incremental
 estimate_parasitics -placement
-repair_design
+repair_design_with_scan_enable
 detailed_placement
 
 estimate_parasitics -placement

@@ -10,21 +10,34 @@ set_thread_count $::env(FLOW_THREADS)
 set macro_views {}
 source flow/$level/setup.tcl
 
-proc read_libraries {{corner SS}} {
+proc read_libraries {{corners SS}} {
     global platform nldm macro_views
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     foreach vt {L SL R} {
         read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
     }
-    foreach vt {LVT SLVT RVT} {
-        foreach group {INVBUF SIMPLE AO OA} {
-            read_liberty [glob $nldm/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]
-        }
-        read_liberty $nldm/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-    }
     foreach {lef lib} $macro_views {
         read_lef $lef
-        read_liberty [string map [list %corner [string tolower $corner]] $lib]
+    }
+
+    # With more than one corner each library goes to its own, so that repairs see setup at SS and
+    # hold at FF in one session.
+    set scoped [expr {[llength $corners] > 1}]
+    if {$scoped} {
+        define_corners {*}[string tolower $corners]
+    }
+    foreach corner $corners {
+        set scope [expr {$scoped ? [list -corner [string tolower $corner]] : {}}]
+        foreach vt {LVT SLVT RVT} {
+            # The fast corner has a later release of the RVT gates, which the platform does not use.
+            foreach {group release} {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
+                read_liberty {*}$scope $nldm/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release.lib.gz
+            }
+            read_liberty {*}$scope $nldm/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+        }
+        foreach {lef lib} $macro_views {
+            read_liberty {*}$scope [string map [list %corner [string tolower $corner]] $lib]
+        }
     }
 
     # Cells kept out as in synthesis: the smallest drives, which crowd the pins, and sequential
@@ -32,11 +45,24 @@ proc read_libraries {{corner SS}} {
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
 }
 
+# The platform's delay cells, kept out with the other small drives, pad hold paths from the clock
+# tree on, where each does the work of two or three buffers.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
 proc read_constraints {{mode func}} {
     global level platform
     read_sdc constraints/$level.$mode.sdc
     source $platform/setRC.tcl
     run_hook constraints
+}
+
+# Repairs leave nets under case analysis alone, so scan_en, which the functional constraints hold
+# at 0, would keep the loads of its first buffers. The case is lifted for the call, and scan_en
+# gets a buffer tree that meets the slew limit at its scan flops and clock gates.
+proc repair_design_with_scan_enable {} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design
+    set_case_analysis 0 [get_ports scan_en]
 }
 
 # A hook runs at global level, so it sees and sets the stage's own variables.
@@ -47,9 +73,9 @@ proc run_hook {name} {
     }
 }
 
-proc load_stage {stage} {
+proc load_stage {stage {corners SS}} {
     global build
-    read_libraries
+    read_libraries $corners
     read_db $build/$stage.odb
     read_constraints
 }

@@ -6,5 +6,17 @@ set_wire_rc -clock -layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root BUFx16f_ASAP7_75t_L
 set clock_cluster_size 24
-set clock_cluster_diameter 40
-set hold_margin 10
+
+# Leaves span 25 um at most. With 40, a leaf of clock gates 40 um apart left the far gates' pins at
+# 61 ps at TT against the limit of 60.
+set clock_cluster_diameter 25
+
+# most clock-gate pins on one net of the tree
+set max_gate_loads 12
+
+# hold slack kept in hand (ps) by the repair after the tree
+set hold_margin 5
+
+# SRAMs whose clock pins hang on a buffer of their own beside the nearest register leaf
+set leaf_macros {fakeram_256x128}
+set macro_clock_buffer BUFx8_ASAP7_75t_L

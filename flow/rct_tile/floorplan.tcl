@@ -19,9 +19,11 @@ foreach inst [$block getInsts] {
 if {[llength $srams] != 8} { error "floorplan: expected 8 SRAMs, found [llength $srams]" }
 set srams [lmap item [lsort -integer -index 1 $srams] { lindex $item 0 }]
 
+# The SRAM's pins lie on M4 tracks only when its origin is a whole number of M4 pitches (0.048 um)
+# above the die's edge.
 set sram_width 16.72
 set x $core_margin
-set y $core_margin
+set y [expr {ceil($core_margin / 0.048) * 0.048}]
 foreach {left right} $srams {
     place_macro -macro_name $left -location [list $x $y] -orientation MY -exact
     set x [expr {$x + $sram_width + $sram_channel}]
@@ -33,9 +35,11 @@ foreach name $srams {
 }
 
 # Ports on the east edge from the north end down: clock, reset and scan first, nearest the block's
-# pins in every copy, then the top logic, then the timer. They stay on M4, on every other track, because a mirrored copy can be
-# brought onto the top's tracks of one horizontal layer only.
-set north [expr {$die_height - 2.0}]
+# pins in every copy, then the top logic, then the timer. They stay on M4, on every other track,
+# because a mirrored copy can be brought onto the top's tracks of one horizontal layer only. They
+# start 8 um from the corner, since the top's router could not reach pins closer to the corner
+# where the two tiles of a table, the timer and the top logic meet.
+set north [expr {$die_height - 8.0}]
 set to_top [port_bits {probe_valid probe_ready probe_bucket probe_key probe_tag probe_id
     result_valid result_hit result_id
     update_valid update_ready update_op update_bucket update_key update_context update_deadline

@@ -4,9 +4,11 @@ set top rct_tile
 lappend macro_views $platform/lef/fakeram_256x128.lef $nldm/fakeram_256x128.lib
 
 # Outline in um. The height is a whole number of rows and of M4 tracks (2.16 um), so that copies
-# mirrored top to bottom can be brought onto the top's M4 tracks.
+# mirrored top to bottom can be brought onto the top's M4 tracks. At 114.48 um the scan flops,
+# repairs, clock tree and hold buffers filled 87% of the rows beside the SRAMs, and hold repair
+# found no room; 8.64 um more brings that to about 74%.
 set die_width 181.44
-set die_height 114.48
+set die_height 123.12
 set core_margin 1.08
 
 # SRAM row: pin channel between the two SRAMs of a facing pair, and the ring kept free of rows

@@ -5,9 +5,12 @@ lappend macro_views $platform/lef/fakeram_256x128.lef $nldm/fakeram_256x128.lib
 lappend macro_views $platform/lef/fakeregfile_64x64.lef $nldm/fakeregfile_64x64.lib
 
 # Outline in um. The timer is placed as drawn, so only its width keeps the 8.64 um step of the
-# tracks and its height is a whole number of rows.
+# tracks and its height is a whole number of rows. The wheel SRAMs block M2 to M4 over most of the
+# height, so the logic west and south of them routes through a narrow L. At 109.35 um global
+# routing overflowed by 47,000 tracks; the 20.25 um added to the south strip leave 67 edges just
+# over, each with free tracks beside it.
 set die_width 129.6
-set die_height 109.35
+set die_height 129.6
 set core_margin 1.08
 
 # wheel SRAM row and register files

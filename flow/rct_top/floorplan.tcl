@@ -43,6 +43,40 @@ foreach inst [$block getInsts] {
 }
 if {[dict size $places]} { error "floorplan: partitions missing from the netlist: [dict keys $places]" }
 
+# The tiles' ports face the center column, and their wires run up and down the strips beside the
+# timer and the top logic to reach it. The placer keeps the top's logic out of these strips, from
+# just below the lowest port of the south tiles to the timer's north edge, and out of the channels
+# between the tiles. The blockages are soft, and repairs may still put buffers there. Without
+# them global routing overflowed by 68,000 tracks in the channels beside the timer.
+proc partition_box {name} {
+    set box [[[ord::get_db_block] findInst $name] getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+set tile_master [[ord::get_db] findMaster rct_tile]
+set port_bottom [$tile_master getHeight]
+foreach mterm [$tile_master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    foreach mpin [$mterm getMPins] {
+        foreach shape [$mpin getGeometry] {
+            set port_bottom [expr {min($port_bottom, [$shape yMin])}]
+        }
+    }
+}
+lassign [partition_box u_timer] timer_x1 timer_y1 timer_x2 timer_y2
+lassign [partition_box u_tile_a0] a0_x1 a0_y1 a0_x2 a0_y2
+lassign [partition_box u_tile_a1] a1_x1 a1_y1 a1_x2 a1_y2
+lassign [partition_box u_tile_b0] b0_x1 b0_y1 b0_x2 b0_y2
+lassign [partition_box u_tile_b1] b1_x1 b1_y1 b1_x2 b1_y2
+set strip_bottom [expr {$a0_y1 + $port_bottom - 5 * $dbu}]
+foreach channel [list \
+    [list $a0_x2 $strip_bottom $timer_x1 $timer_y2] \
+    [list $timer_x2 $strip_bottom $b0_x1 $timer_y2] \
+    [list $a0_x1 $a0_y2 $a0_x2 $a1_y1] \
+    [list $b0_x1 $b0_y2 $b0_x2 $b1_y1]] {
+    set blockage [odb::dbBlockage_create $block {*}[lmap value $channel { expr {int($value)} }]]
+    $blockage setSoft
+}
+
 # South-edge pin strip, west to east: completions, then the insert and lookup buses byte by byte
 # with their handshakes in front, then tick, clock, reset and scan. The layers alternate, so each
 # has a pin on every 0.384 um.

@@ -19,10 +19,11 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 43.2 -offset 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# Default vias between M6 and M7 break the cut spacing, and so do those between M8 and M9.
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+# Default via arrays between M6 and M7 stand 34 nm apart where the deck wants 45, and those between
+# M8 and M9 break the GDS's wire rules, so both get a cut pitch of their own.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 define_pdn_grid -name partitions -macro -cells {rct_tile rct_timer} -halo [list $macro_halo]
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}

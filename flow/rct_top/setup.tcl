@@ -6,9 +6,12 @@ foreach partition {rct_tile rct_timer} {
 }
 
 # Outline in um. The tiles fill the corners, the timer and the top logic share the center column,
-# and every gap between partitions is a plain channel.
-set die_width 509.76
-set die_height 237.6
+# and every gap between partitions is a plain channel. The ports of the north tiles face the timer,
+# so their wires to the top logic run down the channels beside it, which are as wide as the
+# specification's 12 um allow (11.9 um). At 6.5 um global routing asked up to four times the
+# tracks there.
+set die_width 520.56
+set die_height 254.88
 set core_margin 1.08
 
 # partitions stand this far inside the die
