@@ -40,7 +40,9 @@
       "+test=stash",
       "+test=reset",
       "+test=random",
-      "+test=races"
+      "+test=races",
+      "+test=lookup_behind_insert,repeat_in_flight,probe_behind_put,probe_behind_delete,lookup_meets_put",
+      "+test=late_old_deadline,reinsert_after_timeout,stale_expiry"
     ]
   },
   "spec": "doc/specification.rst",

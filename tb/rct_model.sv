@@ -269,6 +269,8 @@ package rct_model_pkg;
     // Results
     int errors;
     int notes;
+    string section;
+    bit judged;
 
     function new();
       errors = 0;
@@ -307,7 +309,9 @@ package rct_model_pkg;
 
     function void fail(string text);
       errors++;
-      if (errors <= MAX_REPORTS) $display("BENCH FAIL cycle %0d: %s", current_cycle, text);
+      if (errors > MAX_REPORTS) return;
+      if (section == "") $display("BENCH FAIL cycle %0d: %s", current_cycle, text);
+      else $display("BENCH FAIL cycle %0d (%s): %s", current_cycle, section, text);
     endfunction
 
     function void note(string text);
@@ -330,6 +334,7 @@ package rct_model_pkg;
       silent_by_context.delete();
       tick_cycles.delete();
       reset_cycle = cycle;
+      judged = 0;
       stall_cycles = 0;
       ready_cycles = 0;
       last_request_cycle = cycle;
@@ -351,10 +356,11 @@ package rct_model_pkg;
       read_value.delete();
     endfunction
 
-    // Reset drops every request without a completion; judge what came before it first
+    // Reset drops every request without a completion; judge what came before it first,
+    // unless the end of a test has judged it already
     function void reset(longint cycle);
       current_cycle = cycle;
-      check_all_keys(1);
+      if (!judged) check_all_keys(1);
       clear(cycle);
     endfunction
 
@@ -967,6 +973,7 @@ package rct_model_pkg;
     // End of a test, after the bench has drained
     function void finish(longint cycle);
       current_cycle = cycle;
+      judged = 1;
       scan(cycle);
       foreach (pending_lookup_ids[i]) begin
         lookup_record request = lookups[pending_lookup_ids[i]];

@@ -56,6 +56,7 @@ module rct_top_tb;
   string test_name;
   real period_ns;
   longint cycle = 0;
+  longint test_start = 0;
   longint watchdog_limit = 200000;
   bit trace = 0;
   int slots_per_bucket = 4;
@@ -64,6 +65,14 @@ module rct_top_tb;
   bit [127:0] insert_queue[$];
   bit [95:0] lookup_queue[$];
   int queued_reads = 0;
+  typedef struct {
+    longint due;
+    bit [95:0] packet;
+  } timed_lookup_t;
+  bit [95:0] follow_queue[$];
+  timed_lookup_t timed_lookups[$];
+  timed_lookup_t lookup_after_insert[bit [63:0]][$];
+  bit [127:0] insert_after_completion[bit [63:0]];
   bit [63:0] context_sequence = 0;
   bit [29:0] tag_sequence = 0;
   bit used_keys[bit [51:0]];
@@ -150,6 +159,10 @@ module rct_top_tb;
         model.reset(cycle);
         insert_queue.delete();
         lookup_queue.delete();
+        follow_queue.delete();
+        timed_lookups.delete();
+        lookup_after_insert.delete();
+        insert_after_completion.delete();
         live_pool.delete();
         queued_reads = 0;
         generate_traffic = 0;
@@ -214,6 +227,15 @@ module rct_top_tb;
           OPCODE_INSERT: begin
             accepted_inserts++;
             if (pool_inserts) live_pool.push_back(ins_data[51:0]);
+            if (lookup_after_insert.exists(ins_data[115:52])) begin
+              foreach (lookup_after_insert[ins_data[115:52]][i]) begin
+                timed_lookup_t follower;
+                follower = lookup_after_insert[ins_data[115:52]][i];
+                follower.due += cycle - 1;
+                timed_lookups.push_back(follower);
+              end
+              lookup_after_insert.delete(ins_data[115:52]);
+            end
           end
           OPCODE_READ: queued_reads--;
           default: ;
@@ -241,6 +263,10 @@ module rct_top_tb;
           if (trace) $display("cycle %0d: completion 0x%032h", cycle, cpl_data);
           model.completion(cpl_data, cycle, first_valid_cycle);
           completion_held = 0;
+          if (cpl_data[97:96] inside {STATUS_MATCHED, STATUS_TIMED_OUT} && insert_after_completion.exists(cpl_data[63:0])) begin
+            insert_queue.push_front(insert_after_completion[cpl_data[63:0]]);
+            insert_after_completion.delete(cpl_data[63:0]);
+          end
         end else begin
           completion_held = 1;
           held_data = cpl_data;
@@ -250,7 +276,7 @@ module rct_top_tb;
       end
 
       model.clock(cycle, cpl_ready);
-      if (cycle >= watchdog_limit) begin
+      if (cycle - test_start >= watchdog_limit) begin
         model.fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_limit));
         verdict();
       end
@@ -275,10 +301,20 @@ module rct_top_tb;
       end
     end
 
-    // Next lookup
+    // Next lookup, lookups that follow an insert first
+    for (int i = 0; i < timed_lookups.size(); i++) begin
+      if (timed_lookups[i].due <= cycle) begin
+        follow_queue.push_back(timed_lookups[i].packet);
+        timed_lookups.delete(i);
+        i--;
+      end
+    end
     if ((!lkp_valid || lookup_taken) && !(in_reset && cycle == reset_start)) begin
       lkp_valid <= 1'b0;
-      if (lookup_queue.size() > 0) begin
+      if (follow_queue.size() > 0) begin
+        lkp_valid <= 1'b1;
+        lkp_data <= follow_queue.pop_front();
+      end else if (lookup_queue.size() > 0) begin
         lkp_valid <= 1'b1;
         lkp_data <= lookup_queue.pop_front();
       end else if (generate_traffic && rst_n && random.chance(lookup_permille)) begin
@@ -309,6 +345,19 @@ module rct_top_tb;
       default: cpl_ready <= manual_ready;
     endcase
   end
+
+  // Keys of a few bucket pairs, for traffic that meets itself in one bank
+  bit [51:0] hot_bases[$];
+  bit [51:0] hot_basis[$];
+
+  function automatic bit [51:0] traffic_key();
+    bit [51:0] key;
+    if (hot_bases.size() == 0) return fresh_key();
+    do key = hash.member(hot_bases[random.below(hot_bases.size())], hot_basis, random.range(1, 1 << 20));
+    while (used_keys.exists(key));
+    used_keys[key] = 1;
+    return key;
+  endfunction
 
   // Packets
   function automatic bit [51:0] fresh_key();
@@ -388,7 +437,7 @@ module rct_top_tb;
       return config_packet(address, 64'(random.range(1, 40)), OPCODE_WRITE);
     end
     if (live_pool.size() > 0 && random.chance(duplicate_permille)) key = live_pool[random.below(live_pool.size())];
-    else key = fresh_key();
+    else key = traffic_key();
     class_index = pick_class();
     return insert_packet(key, next_context(), class_index, OPCODE_INSERT);
   endfunction
@@ -404,7 +453,7 @@ module rct_top_tb;
       live_pool[index] = live_pool[live_pool.size() - 1];
       void'(live_pool.pop_back());
     end else begin
-      key = fresh_key();
+      key = traffic_key();
     end
     return lookup_packet(key, next_tag());
   endfunction
@@ -444,7 +493,8 @@ module rct_top_tb;
   endtask
 
   function automatic bit drained();
-    return insert_queue.size() == 0 && lookup_queue.size() == 0 && !ins_valid && !lkp_valid &&
+    return insert_queue.size() == 0 && lookup_queue.size() == 0 && follow_queue.size() == 0 &&
+           timed_lookups.size() == 0 && lookup_after_insert.size() == 0 && !ins_valid && !lkp_valid &&
            model.pending_lookups() == 0 && model.pending_reads.size() == 0;
   endfunction
 
@@ -714,8 +764,10 @@ module rct_top_tb;
     end
 
     // Moved entries keep their deadlines: short residents displaced by long inserts,
-    // long residents displaced by immediate ones, and residents already due when moved
-    for (int round = 0; round < 6; round++) begin
+    // long residents displaced by immediate ones, and residents already due when moved, which
+    // expire as their new slots are armed. Each round uses the wheel rows of one bucket pair, so
+    // many rounds reach every wheel SRAM from both tables.
+    for (int round = 0; round < 24; round++) begin
       int resident_class = (round % 3 == 0) ? 5 : (round % 3 == 1) ? 6 : 1;
       int displacer_class = (round % 3 == 1) ? 0 : 7;
       keys_sharing(1, 1, 2 * slots_per_bucket + 2, keys);
@@ -726,14 +778,52 @@ module rct_top_tb;
       settle(200);
     end
 
+    // With the tick held for two sweeps, every class 0 arm is already due when it reaches the
+    // wheel and must expire at once, in every wheel SRAM and in both tables. Table B takes the
+    // entries of pairs whose table A bucket is full of long ones.
+    ticks_on = 0;
+    wait_cycles(2200);
+    for (int round = 0; round < 24; round++) begin
+      keys_sharing(1, 1, slots_per_bucket + 2, keys);
+      for (int i = 0; i < slots_per_bucket; i++) void'(insert(keys[i], 7));
+      settle(60);
+      void'(insert(keys[slots_per_bucket], 0));
+      void'(insert(keys[slots_per_bucket + 1], 0));
+      void'(insert(fresh_key(), 0));
+      settle(100);
+      for (int i = 0; i < slots_per_bucket; i++) void'(lookup(keys[i], EXPECT_MATCHED));
+    end
+    settle(2200);
+    start_ticks(16, 16);
+
     // Class 0 times out at once, also right after a sweep
     for (int i = 0; i < 20; i++) begin
       void'(insert(fresh_key(), 0));
       wait_cycles(random.range(1, 120));
     end
 
+    // Sweep period under load: the table near 90% and traffic at the workload's rates, with half
+    // of the new entries in the 64-tick class, whose timeouts must still come within the window.
+    // The long entries are looked up afterwards, so the first ones still end the run.
+    pool_inserts = 1;
+    for (int i = 0; i < WORKLOAD_ENTRIES; i++) void'(insert(fresh_key(), 7));
+    settle(500);
+    class_choices = 8'hc0;
+    lookup_permille = 1000;
+    alternate_match = 1;
+    insert_half_rate = 1;
+    insert_credit = 0.5;
+    generate_traffic = 1;
+    wait_cycles(3000);
+    generate_traffic = 0;
+    insert_half_rate = 0;
+    settle(200);
+    while (live_pool.size() > 0) void'(lookup(live_pool.pop_back()));
+    pool_inserts = 0;
+    settle(200);
+
     // Keep arming short classes while the longest class runs out
-    while (model.live_entries() > 0 && cycle < watchdog_limit - 4000) begin
+    while (model.live_entries() > 0 && cycle - test_start < watchdog_limit - 4000) begin
       if (model.ticks_at(cycle) < 8000) void'(insert(fresh_key(), random.range(1, 6)));
       wait_cycles(random.range(200, 2500));
     end
@@ -913,15 +1003,26 @@ module rct_top_tb;
     foreach (keys[i]) void'(lookup(keys[i], EXPECT_MATCHED));
     settle(100);
 
-    // A lost entry never times out
+    // A lost entry never times out, and its expiry empties the slot, so a later read of the
+    // bucket finds no error
+    keys.delete();
     for (int i = 0; i < 3; i++) begin
       bit [63:0] wake_context = next_context();
       key = fresh_key();
+      keys.push_back(key);
       model.silent_by_context[wake_context] = 1;
       write_register(REG_ECC_INJECT, (64'd1 << (63 - i)) | (64'd1 << (2 * i)));
       insert_queue.push_back(insert_packet(key, wake_context, 0, OPCODE_INSERT));
     end
     settle(4 * 24 + 2300);
+    read_register(REG_ECC_FATAL, fatal);
+    foreach (keys[i]) void'(lookup(key_sharing_a(keys[i]), EXPECT_UNMATCHED));
+    settle(60);
+    read_register(REG_ECC_FATAL, value);
+    if (value != fatal) begin
+      model.fail($sformatf("lookups in the buckets of three expired uncorrectable entries moved ECC_FATAL from %0d to %0d",
+                           fatal, value));
+    end
 
     // The mask goes with the next insert even if that insert is refused or consumed
     key = fresh_key();
@@ -948,9 +1049,96 @@ module rct_top_tb;
       if (model.lookups[model.lookup_by_tag[tag]].outcome == FOUND && value != fatal) begin
         model.fail($sformatf("uncorrectable mask on an insert consumed %0d cycles later still counted in ECC_FATAL", gap));
       end
+      if (model.lookups[model.lookup_by_tag[tag]].outcome == NOT_FOUND) reuse_lost_slot(key);
     end
     wait_timeouts();
     read_counters();
+
+    // Every single-bit position in every slot of both banks, from a fresh reset
+    start_test();
+    ecc_positions(0, 64);
+    ecc_positions(1, 16);
+    read_counters();
+  endtask
+
+  // A lost slot stays in error, and every read of its bucket counts it, until a put reuses it.
+  // The lost entry went alone into an empty bucket pair, so a key of the same pair takes its slot.
+  task automatic reuse_lost_slot(bit [51:0] lost_key);
+    bit [51:0] basis[$];
+    bit [51:0] key;
+    hash.kernel(1, 1, basis);
+    do key = hash.member(lost_key, basis, random.range(1, 1 << 20)); while (used_keys.exists(key));
+    used_keys[key] = 1;
+    void'(insert(key, 7));
+    settle(60);
+    void'(lookup(key, EXPECT_MATCHED));
+    settle(40);
+  endtask
+
+  // A fresh key whose table A bucket is the given key's
+  function automatic bit [51:0] key_sharing_a(bit [51:0] base);
+    bit [51:0] basis[$];
+    bit [51:0] key;
+    hash.kernel(1, 0, basis);
+    do key = hash.member(base, basis, random.range(1, 1 << 20)); while (used_keys.exists(key));
+    used_keys[key] = 1;
+    return key;
+  endfunction
+
+  // Single-bit errors in the entries of full buckets of one table A tile, each slot at every
+  // position of its group of buckets in each bank. Lookups go round the buckets four times, so
+  // the first lookup of a row rewrites it before the other slot of the row is read again, in
+  // either slot order. Each lookup counts the slots still in error in the buckets it reads.
+  task automatic ecc_positions(int tile_bit, int groups);
+    bit [51:0] basis[$];
+    bit [51:0] keys[$];
+    bit [51:0] base;
+    bit [10:0] used_buckets[$];
+    int order[4];
+    int buckets;
+    bit [63:0] corrected_before;
+    bit [63:0] corrected_after;
+    hash.kernel(1, 1, basis);
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int group = 0; group < groups; group++) begin
+        do base = key_in_bank(0, 2'(2 * tile_bit + bank));
+        while (hash.bucket(0, base) inside {used_buckets});
+        used_buckets.push_back(hash.bucket(0, base));
+        keys.push_back(base);
+        for (int slot = 1; slot < slots_per_bucket; slot++) begin
+          bit [51:0] key;
+          do key = hash.member(base, basis, random.range(1, 1 << 20)); while (used_keys.exists(key));
+          used_keys[key] = 1;
+          keys.push_back(key);
+        end
+      end
+    end
+    buckets = keys.size() / slots_per_bucket;
+
+    for (int slot = 0; slot < slots_per_bucket; slot++) begin
+      for (int index = 0; index < buckets; index++) begin
+        int position = ((index % groups) * 64 / groups + slot * 64 / slots_per_bucket) % 64;
+        write_register(REG_ECC_INJECT, 64'd1 << position);
+        void'(insert(keys[index * slots_per_bucket + slot], 7));
+      end
+    end
+    settle(200);
+
+    // A bank passes on one event of each kind a cycle, so the lookups are spaced to keep up
+    for (int pass = 0; pass < slots_per_bucket; pass++) begin
+      read_register(REG_ECC_CORRECTED, corrected_before);
+      for (int index = 0; index < buckets; index++) begin
+        order = index[0] ? '{1, 0, 3, 2} : '{0, 1, 2, 3};
+        void'(lookup(keys[index * slots_per_bucket + order[pass]], EXPECT_MATCHED));
+        wait_cycles(slots_per_bucket + 1);
+      end
+      settle(100);
+      read_register(REG_ECC_CORRECTED, corrected_after);
+      if (corrected_after - corrected_before != 64'(buckets * (slots_per_bucket - pass))) begin
+        model.fail($sformatf("ECC_CORRECTED rose by %0d over %0d lookups in buckets with %0d slots in error each, expected %0d",
+                             corrected_after - corrected_before, buckets, slots_per_bucket - pass, buckets * (slots_per_bucket - pass)));
+      end
+    end
   endtask
 
   // Completion backpressure
@@ -1234,6 +1422,22 @@ module rct_top_tb;
       manual_ready = 1;
     end
 
+    // While moves run through full bucket pairs, and then moves through the stash right after
+    // the reset, whose entries must keep their own deadlines
+    start_ticks(16, 16);
+    for (int round = 0; round < 3; round++) begin
+      bit [51:0] pair[$];
+      for (int i = 0; i < 2; i++) begin
+        fill_pair(2 * slots_per_bucket + 2, i, pair);
+      end
+      wait_cycles(150 + 40 * round);
+      reset_with_offer(RESET_LENGTH, fresh_key());
+      start_ticks(16, 16);
+      for (int i = 0; i < 2; i++) fill_pair(2 * slots_per_bucket + 1, 0, pair);
+      settle(200);
+      wait_entries_gone(16 * 16 + 3000);
+    end
+
     // Longer than the minimum, with ticks running
     start_ticks(16, 16);
     reset_with_offer(3 * RESET_LENGTH, fresh_key());
@@ -1264,6 +1468,35 @@ module rct_top_tb;
     wait_cycles(10000);
     generate_traffic = 0;
     ready_mode = READY_HIGH;
+    wait_drained();
+    wait_timeouts();
+
+    // Traffic on sixteen bucket pairs of both banks of the first tile, so that probes, updates
+    // and expiries of one bucket queue together in its bank. In the second half completion
+    // ready comes in stretches, which holds probes back in their queues once the tile's
+    // completion space is taken, so that the order marks between the queues decide.
+    hash.kernel(1, 1, hot_basis);
+    for (int i = 0; i < 16; i++) hot_bases.push_back(key_in_bank(0, 2'(i % 2)));
+    live_pool.delete();
+    class_choices = 8'h0f;
+    insert_permille = 400;
+    lookup_permille = 1000;
+    match_permille = 500;
+    duplicate_permille = 20;
+    read_permille = 0;
+    write_permille = 0;
+    ready_mode = READY_HIGH;
+    generate_traffic = 1;
+    wait_cycles(3000);
+    ready_mode = READY_STRETCHES;
+    low_stretch_min = 20;
+    low_stretch_max = 200;
+    high_stretch_min = 1;
+    high_stretch_max = 40;
+    wait_cycles(3000);
+    generate_traffic = 0;
+    ready_mode = READY_HIGH;
+    hot_bases.delete();
     wait_drained();
     wait_timeouts();
     read_counters();
@@ -1409,6 +1642,527 @@ module rct_top_tb;
     read_counters();
   endtask
 
+  // Keys by bucket, tile and bank under the current seeds
+
+  // Tile and bank of a key's bucket in one table, the two high bits of the bucket address
+  function automatic bit [1:0] bank_of(int table_index, bit [51:0] key);
+    return 2'(hash.bucket(table_index, key) >> (hash.bucket_bits - 2));
+  endfunction
+
+  function automatic bit [51:0] key_in_bank(int table_index, bit [1:0] bank);
+    bit [51:0] key;
+    do key = random.next()[51:0]; while (used_keys.exists(key) || bank_of(table_index, key) != bank);
+    used_keys[key] = 1;
+    return key;
+  endfunction
+
+  // A key of the given bank whose bucket is not the given one, so its probe reads another row
+  function automatic bit [51:0] key_beside(int table_index, bit [10:0] bucket);
+    bit [51:0] key;
+    bit [1:0] bank = 2'(bucket >> (hash.bucket_bits - 2));
+    do key = random.next()[51:0];
+    while (used_keys.exists(key) || bank_of(table_index, key) != bank || hash.bucket(table_index, key) == bucket);
+    used_keys[key] = 1;
+    return key;
+  endfunction
+
+  function automatic bit [51:0] key_in_bucket(int table_index, bit [10:0] bucket);
+    bit [51:0] key;
+    do key = random.next()[51:0]; while (used_keys.exists(key) || hash.bucket(table_index, key) != bucket);
+    used_keys[key] = 1;
+    return key;
+  endfunction
+
+  // Wheel row that holds the deadlines of a bucket's slots
+  function automatic int wheel_row_of(int table_index, bit [10:0] bucket);
+    int tile_bit = hash.bucket_bits - 1;
+    int tile_index = table_index * 2 + int'(bucket[tile_bit]);
+    int local_bucket = int'(bucket) & ((1 << tile_bit) - 1);
+    int slot_id = (tile_index << 11) | (local_bucket << ((slots_per_bucket == 2) ? 1 : 2));
+    return slot_id >> 3;
+  endfunction
+
+  // Requests that follow others
+
+  // A lookup offered the given number of cycles after the insert with this wake context transfers
+  function automatic bit [29:0] lookup_behind(bit [63:0] wake_context, bit [51:0] key, lookup_expectation_t expectation,
+                                              int delay = 1);
+    bit [29:0] tag = next_tag();
+    if (expectation != EXPECT_ANY) model.expect_by_tag[tag] = expectation;
+    lookup_after_insert[wake_context].push_back('{longint'(delay), lookup_packet(key, tag)});
+    return tag;
+  endfunction
+
+  // Probes of other rows of a bucket pair's two banks, one a cycle, which hold back the updates
+  // and expiries of those banks
+  function automatic void flood(bit [51:0] key, int count);
+    bit [10:0] bucket_a = hash.bucket(0, key);
+    bit [10:0] bucket_b = hash.bucket(1, key);
+    for (int i = 0; i < count; i++) begin
+      void'(lookup(i[0] ? key_beside(1, bucket_b) : key_beside(0, bucket_a), EXPECT_UNMATCHED));
+    end
+  endfunction
+
+  // An insert of the key offered in the cycle after the matched or timed-out completion of an entry
+  function automatic bit [63:0] insert_after(bit [63:0] wake_context, bit [51:0] key, int class_index);
+    bit [63:0] new_context = next_context();
+    insert_after_completion[wake_context] = insert_packet(key, new_context, class_index, OPCODE_INSERT);
+    return new_context;
+  endfunction
+
+  task automatic wait_insert_accepted(bit [63:0] wake_context);
+    longint start = cycle;
+    while (!model.insert_by_context.exists(wake_context)) begin
+      wait_cycles(1);
+      if (cycle - start > 5000) begin
+        model.fail($sformatf("insert with context 0x%016h not accepted within 5000 cycles", wake_context));
+        verdict();
+      end
+    end
+  endtask
+
+  function automatic void expect_outcome(bit [63:0] wake_context, insert_outcome_t expected, string what);
+    insert_record entry;
+    if (!model.insert_by_context.exists(wake_context)) begin
+      model.fail($sformatf("%s: the insert with context 0x%016h was never accepted", what, wake_context));
+      return;
+    end
+    entry = model.inserts[model.insert_by_context[wake_context]];
+    if (entry.outcome != expected) begin
+      model.fail($sformatf("%s: the insert of cycle %0d (%s, context 0x%016h) is %s, expected %s",
+                           what, entry.cycle, model.key_text(entry.key), wake_context, entry.outcome.name(),
+                           expected.name()));
+    end
+  endfunction
+
+  // Waits until every entry has completed, for entries whose deadlines lie ahead
+  task automatic wait_entries_gone(int limit);
+    longint start = cycle;
+    while (model.live_entries() > 0 && cycle - start < limit) wait_cycles(16);
+  endtask
+
+  // Counterexample 1 of the protocol models: a lookup right behind an insert that still waits in
+  // the shell, behind a configuration write or a full in-flight list
+  task automatic test_lookup_behind_insert();
+    bit [51:0] keys[$];
+    bit [51:0] queued[$];
+    bit [51:0] key;
+    bit [63:0] contexts[$];
+    bit [29:0] tags[$];
+    longint low_before;
+    int exact = 0;
+    watchdog_limit = 60000;
+    start_test();
+
+    for (int round = 0; round < 8; round++) begin
+      write_register(REG_CLASS + 1 + round % 6, 64'(200 + round));
+      key = fresh_key();
+      contexts.push_back(insert(key, 1 + round % 6));
+      tags.push_back(lookup_behind(contexts[$], key, EXPECT_MATCHED));
+      settle(40);
+    end
+
+    // Inserts of one bucket pair wait for each other's puts, so a burst over a few pairs fills the list
+    for (int round = 0; round < 4; round++) begin
+      queued.delete();
+      for (int pair = 0; pair < 2 + round; pair++) begin
+        keys_sharing(1, 1, 2 * slots_per_bucket, keys);
+        foreach (keys[i]) queued.push_back(keys[i]);
+      end
+      low_before = ins_ready_low_cycles;
+      foreach (queued[i]) void'(insert(queued[i], 7));
+      key = fresh_key();
+      contexts.push_back(insert(key, 7));
+      tags.push_back(lookup_behind(contexts[$], key, EXPECT_MATCHED));
+      settle(300);
+      $display("lookup_behind_insert: %0d inserts ahead, ins_ready low for %0d cycles",
+               queued.size(), ins_ready_low_cycles - low_before);
+      foreach (queued[i]) void'(lookup(queued[i], EXPECT_MATCHED));
+      settle(40);
+    end
+
+    foreach (tags[i]) if (accept_cycle_of_lookup(tags[i]) == accept_cycle_of_insert(contexts[i]) + 1) exact++;
+    $display("lookup_behind_insert: %0d of %0d lookups accepted in the cycle after their insert", exact, tags.size());
+  endtask
+
+  // Counterexample 2: a key inserted twice while both copies wait in the in-flight list
+  task automatic test_repeat_in_flight();
+    bit [51:0] keys[$];
+    bit [63:0] first;
+    bit [63:0] second;
+    bit [63:0] duplicates_before;
+    bit [63:0] duplicates_after;
+    bit [29:0] tag;
+    int residents;
+    watchdog_limit = 60000;
+    start_test();
+    for (int round = 0; round < 6; round++) begin
+      residents = (round % 3) * 3;
+      keys_sharing(1, 1, residents + 2, keys);
+      for (int i = 0; i < residents; i++) void'(insert(keys[i], 7));
+      settle(100);
+      read_register(REG_DUPLICATE, duplicates_before);
+
+      // The first insert holds both buckets while the two copies of the next key queue behind it
+      void'(insert(keys[residents], 7));
+      first = insert(keys[residents + 1], 7);
+      second = insert(keys[residents + 1], 7);
+      settle(100);
+      $display("repeat_in_flight: copies accepted in cycles %0d and %0d",
+               accept_cycle_of_insert(first), accept_cycle_of_insert(second));
+      expect_outcome(second, REFUSED, "second of two inserts of one key in flight");
+      expect_outcome(first, PENDING, "first of two inserts of one key in flight");
+      read_register(REG_DUPLICATE, duplicates_after);
+      if (duplicates_after != duplicates_before + 1) begin
+        model.fail($sformatf("DUPLICATE went from %0d to %0d after one repeated insert", duplicates_before, duplicates_after));
+      end
+
+      tag = lookup(keys[residents + 1], EXPECT_MATCHED);
+      wait_lookup(tag);
+      expect_outcome(first, MATCHED, "first of two inserts of one key in flight, looked up");
+      for (int i = 0; i <= residents; i++) void'(lookup(keys[i], EXPECT_MATCHED));
+      settle(40);
+    end
+  endtask
+
+  // Counterexample 3: a lookup must not overtake a put that waits for its tile. The finds and
+  // puts of a burst of inserts into one bank exceed its port, so its update queue fills and later
+  // puts wait in the channel. Each key is looked up at its own delay behind its insert, the last
+  // one in the next cycle.
+  task automatic test_probe_behind_put();
+    bit [51:0] key;
+    bit [63:0] wake_context;
+    bit [1:0] bank;
+    watchdog_limit = 60000;
+    start_test();
+    for (int round = 0; round < 8; round++) begin
+      bank = 2'(round % 4);
+      for (int i = 0; i < 24; i++) begin
+        key = key_in_bank(0, bank);
+        wake_context = insert(key, 7);
+        void'(lookup_behind(wake_context, key, EXPECT_MATCHED, (i == 23) ? 1 : 1 + (3 * i + 7 * round) % 48));
+      end
+      settle(100);
+    end
+  endtask
+
+  // Counterexample 7: a second lookup of a key whose delete still waits for the bank's port,
+  // which probes of other rows of the bank keep busy
+  task automatic test_probe_behind_delete();
+    bit [51:0] basis[$];
+    bit [51:0] anchors[$];
+    bit [51:0] key;
+    bit [10:0] bucket;
+    int table_index;
+    int gap;
+    watchdog_limit = 60000;
+    start_test();
+    for (int round = 0; round < 12; round++) begin
+      table_index = round % 2;
+      gap = 1 + round / 2;
+
+      // A new entry goes to table B when its table A bucket is full, here with a full pair
+      key = fresh_key();
+      anchors.delete();
+      if (table_index == 1) begin
+        fill_pair(2 * slots_per_bucket, 7, anchors);
+        settle(100);
+        hash.kernel(1, 0, basis);
+        for (int number = 1; ; number++) begin
+          key = hash.member(anchors[0], basis, number * 5 + round);
+          if (!used_keys.exists(key) && hash.bucket(1, key) != hash.bucket(1, anchors[0])) break;
+        end
+        used_keys[key] = 1;
+      end
+      void'(insert(key, 7));
+      settle(40);
+
+      bucket = hash.bucket(table_index, key);
+      for (int i = 0; i < 8; i++) void'(lookup(key_beside(table_index, bucket), EXPECT_UNMATCHED));
+      void'(lookup(key, EXPECT_MATCHED));
+      for (int i = 1; i < gap; i++) void'(lookup(key_beside(table_index, bucket), EXPECT_UNMATCHED));
+      void'(lookup(key, EXPECT_UNMATCHED));
+      for (int i = 0; i < 24; i++) void'(lookup(key_beside(table_index, bucket), EXPECT_UNMATCHED));
+      settle(40);
+      foreach (anchors[i]) void'(lookup(anchors[i], EXPECT_MATCHED));
+      settle(20);
+    end
+  endtask
+
+  // A lookup that reaches the dispatcher in the cycle in which the insert of its key sends its
+  // put takes the entry from the table, and one a cycle earlier cancels the put. Either way the
+  // entry ends exactly once. Its class times out at once, so a copy left in the table would give
+  // a second completion, and with an uncorrectable mask a consumed insert must write no error.
+  task automatic test_lookup_meets_put();
+    bit [51:0] key;
+    bit [63:0] wake_context;
+    bit [63:0] fatal_before;
+    bit [63:0] fatal_after;
+    bit [29:0] tag;
+    watchdog_limit = 100000;
+    start_test();
+    set_classes('{0, 1, 40, 256, 2048, 4096, 6144, 8191});
+    start_ticks(16, 16);
+    for (int round = 0; round < 64; round++) begin
+      key = fresh_key();
+      wake_context = insert(key, 0);
+      tag = lookup_behind(wake_context, key, EXPECT_ANY, 1 + round % 16);
+      settle(60);
+    end
+    for (int round = 0; round < 32; round++) begin
+      read_register(REG_ECC_FATAL, fatal_before);
+      key = fresh_key();
+      write_register(REG_ECC_INJECT, 64'h0000_0000_0000_0c00);
+      wake_context = insert(key, 7);
+      tag = lookup_behind(wake_context, key, EXPECT_ANY, 1 + round % 16);
+      settle(100);
+      read_register(REG_ECC_FATAL, fatal_after);
+      if (model.lookups[model.lookup_by_tag[tag]].outcome == FOUND && fatal_after != fatal_before) begin
+        model.fail($sformatf("insert of cycle %0d with an uncorrectable mask, consumed by the lookup of cycle %0d, moved ECC_FATAL from %0d to %0d",
+                             accept_cycle_of_insert(wake_context), accept_cycle_of_lookup(tag), fatal_before, fatal_after));
+      end
+      if (model.lookups[model.lookup_by_tag[tag]].outcome == NOT_FOUND) reuse_lost_slot(key);
+    end
+  endtask
+
+  // Counterexample 4: a victim looked up while its swap is out frees its stash entry early, and
+  // the victim of the next pair takes a stash entry a few cycles later. Probes of other rows hold
+  // the swap back, so the lookups meet it pending, with its context, or with the mover's find out.
+  // The first victims' short class would make the second ones time out early if an old deadline
+  // reached the wrong entry, and a lock left behind would keep the next insert into the pair, of
+  // the one-tick class, from ever timing out.
+  task automatic test_late_old_deadline();
+    bit [51:0] first[$];
+    bit [51:0] second[$];
+    bit [63:0] wake_context;
+    int capacity;
+    int delay;
+    watchdog_limit = 100000;
+    start_test();
+    capacity = 2 * slots_per_bucket;
+    set_classes('{0, 1, 40, 256, 2048, 4096, 6144, 8191});
+    start_ticks(16, 16);
+    for (int round = 0; round < 18; round++) begin
+      keys_sharing(1, 1, capacity + 2, first);
+      keys_sharing(1, 1, capacity + 1, second);
+      for (int i = 0; i < capacity; i++) void'(insert(first[i], 2));
+      for (int i = 0; i < capacity; i++) void'(insert(second[i], 3));
+      settle(200);
+
+      delay = 4 + 2 * (round % 9);
+      wake_context = insert(first[capacity], 7);
+      for (int i = 0; i < capacity; i++) void'(lookup_behind(wake_context, first[i], EXPECT_MATCHED, delay + i));
+      wait_insert_accepted(wake_context);
+      if (round >= 9) flood(first[0], 40);
+      wait_cycles(4 + 3 * (round % 6));
+      void'(insert(second[capacity], 3));
+      settle(100);
+      void'(lookup(first[capacity], EXPECT_MATCHED));
+      settle(20);
+      void'(insert(first[capacity + 1], 1));
+      settle(20);
+    end
+
+    // Every entry of the second pairs times out by its own deadline, a parked one from the stash
+    wait_entries_gone(256 * 16 + 6000);
+  endtask
+
+  // Counterexample 5: a key whose entry left while it was the hinted victim of a put is inserted
+  // again at once, and must be placed. The last resident of a full pair times out as soon as it is
+  // armed, while the next insert of the pair has found both buckets full. Variants look up every
+  // resident right behind that insert and insert each again as soon as its match completes, insert
+  // every live resident again (true repeats, all refused), or look up the resident that times out.
+  // Probes of other rows hold the put back, so its stash entry stays pending meanwhile.
+  task automatic test_reinsert_after_timeout();
+    bit [51:0] keys[$];
+    bit [63:0] contexts[$];
+    bit [63:0] again[$];
+    bit [63:0] repeats[$];
+    bit [63:0] displacer;
+    longint start;
+    int capacity;
+    int victim;
+    int delay;
+    watchdog_limit = 100000;
+    start_test();
+    capacity = 2 * slots_per_bucket;
+    set_classes('{0, 1, 40, 256, 2048, 4096, 6144, 8191});
+    start_ticks(16, 16);
+    for (int round = 0; round < 40; round++) begin
+      keys_sharing(1, 1, capacity + 1, keys);
+      victim = capacity - 1;
+      contexts.delete();
+      again.delete();
+      repeats.delete();
+      for (int i = 0; i < victim; i++) contexts.push_back(insert(keys[i], 7));
+      settle(200);
+
+      contexts.push_back(insert(keys[victim], 0));
+      again.push_back(insert_after(contexts[victim], keys[victim], 7));
+      displacer = insert(keys[capacity], 7);
+      delay = 6 + 2 * (round / 4);
+      case (round % 4)
+        1: begin
+          for (int i = 0; i < victim; i++) begin
+            again.push_back(insert_after(contexts[i], keys[i], 7));
+            void'(lookup_behind(displacer, keys[i], EXPECT_MATCHED, delay + i));
+          end
+        end
+        3: void'(lookup_behind(displacer, keys[victim], EXPECT_ANY, delay));
+        default: ;
+      endcase
+      wait_insert_accepted(displacer);
+      if (round % 4 == 2) begin
+        wait_cycles(delay);
+        for (int i = 0; i < victim; i++) repeats.push_back(insert(keys[i], 7));
+      end
+      wait_cycles((round % 4 == 0) ? 2 * delay : delay - 4);
+      flood(keys[0], 48);
+      settle(100);
+
+      // A class 0 entry that was moved times out from its new place, up to a sweep or two later
+      start = cycle;
+      while (model.inserts[model.insert_by_context[contexts[victim]]].outcome == PENDING && cycle - start < 2500) begin
+        wait_cycles(1);
+      end
+      settle(100);
+
+      // Repeats may wait while a swap of their key is out, but every one must end in its refusal
+      start = cycle;
+      foreach (repeats[i]) begin
+        while (model.inserts[model.insert_by_context[repeats[i]]].outcome == PENDING && cycle - start < 3000) begin
+          wait_cycles(1);
+        end
+      end
+      if (repeats.size() > 0) $display("reinsert_after_timeout: repeats settled %0d cycles after the round's traffic", cycle - start);
+      if (round % 4 != 3) expect_outcome(contexts[victim], TIMED_OUT, "resident of class 0");
+      foreach (again[i]) expect_outcome(again[i], PENDING, "insert of a key again after its entry left");
+      foreach (repeats[i]) expect_outcome(repeats[i], REFUSED, "insert of a live resident again during a swap");
+      for (int i = 0; i <= capacity; i++) void'(lookup(keys[i], EXPECT_MATCHED));
+      for (int i = 0; i <= capacity; i++) void'(lookup(keys[i], EXPECT_UNMATCHED));
+      settle(60);
+      expect_outcome(again[0], MATCHED, "insert of a key again after its timeout, looked up");
+    end
+  endtask
+
+  // Counterexample 6: a stale expiry must not delete a later entry of its slot. An entry and a
+  // marker share a wheel row and a deadline, and the entry is matched before it. The marker's
+  // timeout in the first round gives the scan's phase. Later rounds rewrite the entry's slot
+  // starting around the cycle in which the scan sends the stale expiry: at full rate by inserts and
+  // lookups, or by a chain of moves through the full bucket pair while completion backpressure and
+  // a crowd of earlier expiries in the same bank hold the stale expiry back.
+  task automatic test_stale_expiry();
+    bit [51:0] keys[$];
+    bit [51:0] crowd[$];
+    bit [51:0] marker;
+    bit [51:0] key;
+    bit [10:0] bucket;
+    bit [63:0] marker_context;
+    insert_record record;
+    longint phase = -1;
+    longint predicted;
+    longint inserted_at;
+    longint start;
+    int capacity;
+    int local_mask;
+    int row;
+    int offset;
+    bit pressure;
+    bit measure;
+    watchdog_limit = 150000;
+    start_test();
+    capacity = 2 * slots_per_bucket;
+    local_mask = (1 << (hash.bucket_bits - 2)) - 1;
+    set_classes('{0, 20, 40, 256, 2048, 4096, 6144, 8191});
+    start_ticks(16, 16);
+    for (int round = 0; round < 17; round++) begin
+      // Backpressure makes the scan pause, so every round under it follows one that measures again
+      pressure = round >= 8 && round % 2 == 1;
+      measure = round == 0 || round >= 8 && !pressure;
+      offset = pressure ? 10 * (round - 9) / 2 : -40 + 5 * (round - 1);
+
+      // Keys of one bucket pair: the entry, the residents, keys that rewrite the entry's slot and
+      // two that start a chain of moves. The entry's row comes late in its bank's part of the sweep.
+      do begin
+        keys_sharing(1, 1, capacity + 8, keys);
+        bucket = hash.bucket(0, keys[0]);
+      end while ((int'(bucket) & local_mask) < 96);
+      row = wheel_row_of(0, bucket);
+      do marker = key_in_bucket(0, bucket ^ 11'd1); while (hash.bucket(1, marker) == hash.bucket(1, keys[0]));
+      crowd.delete();
+      while (pressure && crowd.size() < 24) begin
+        key = key_in_bank(0, bank_of(0, keys[0]));
+        if ((int'(hash.bucket(0, key)) & local_mask) < (int'(bucket) & local_mask) - 2) crowd.push_back(key);
+      end
+
+      // Residents around the entry, which takes the last free slot of its table A bucket
+      for (int i = 1; i < slots_per_bucket; i++) void'(insert(keys[i], 7));
+      settle(60);
+      if (phase >= 0) while ((cycle - phase) % 1024 < 200 || (cycle - phase) % 1024 > 600) wait_cycles(1);
+      while (cycle - last_tick != 1) wait_cycles(1);
+      inserted_at = cycle;
+      void'(insert(keys[0], 1));
+      marker_context = insert(marker, 1);
+      foreach (crowd[i]) void'(insert(crowd[i], 1));
+      for (int i = slots_per_bucket; i < capacity; i++) void'(insert(keys[i], 7));
+      settle(100);
+      void'(lookup(keys[0], EXPECT_MATCHED));
+      settle(10);
+
+      predicted = -1;
+      if (phase >= 0) begin
+        predicted = phase;
+        while (predicted <= inserted_at + 21 * 16) predicted += 1024;
+        predicted += row;
+      end
+      if (!measure && !pressure) begin
+        while (cycle < predicted + offset) wait_cycles(1);
+        for (int i = capacity; i < capacity + 6; i++) begin
+          void'(insert(keys[i], 7));
+          for (int j = 0; j < 14; j++) void'(lookup(key_beside(0, bucket), EXPECT_UNMATCHED));
+          void'(lookup(keys[i], EXPECT_MATCHED));
+          while (lookup_queue.size() > 0) wait_cycles(1);
+        end
+      end
+      if (pressure) begin
+        while (cycle < predicted - 200) wait_cycles(1);
+        ready_mode = READY_MANUAL;
+        manual_ready = 0;
+        for (int i = 0; i < 120; i++) void'(lookup(fresh_key(), EXPECT_UNMATCHED));
+        while (cycle < predicted + offset) wait_cycles(1);
+        void'(insert(keys[capacity], 7));
+        void'(insert(keys[capacity + 6], 7));
+        wait_cycles(700);
+        manual_ready = 1;
+        ready_mode = READY_HIGH;
+      end
+
+      start = cycle;
+      while (model.inserts[model.insert_by_context[marker_context]].outcome == PENDING && cycle - start < 5000) begin
+        wait_cycles(1);
+      end
+      record = model.inserts[model.insert_by_context[marker_context]];
+      if (record.outcome != TIMED_OUT) begin
+        model.fail($sformatf("marker of wheel row %0d (context 0x%016h) ended %s, expected a timeout",
+                             row, marker_context, record.outcome.name()));
+      end else if (measure) begin
+        phase = record.outcome_cycle - row;
+      end else begin
+        $display("stale_expiry: rewrites from %0d cycles after the marker's predicted timeout, which came %0d cycles late",
+                 offset, record.outcome_cycle - predicted);
+      end
+      settle(40);
+
+      // Every other entry of the pair is still live
+      for (int i = 1; i < capacity; i++) void'(lookup(keys[i], EXPECT_MATCHED));
+      if (pressure) begin
+        void'(lookup(keys[capacity], EXPECT_MATCHED));
+        void'(lookup(keys[capacity + 6], EXPECT_MATCHED));
+      end
+      settle(40);
+    end
+  endtask
+
   // Verdict
   function automatic void verdict();
     if (model.errors > 0) begin
@@ -1421,21 +2175,39 @@ module rct_top_tb;
     $finish;
   endfunction
 
-  initial begin
-    automatic longint seed = 1;
-    bit [63:0] stream_seed;
-    real period;
-    model = new();
-    if (!$value$plusargs("test=%s", test_name)) test_name = "";
-    trace = $test$plusargs("trace");
-    void'($value$plusargs("seed=%d", seed));
-    if (!$value$plusargs("period_ns=%f", period)) period = 0.952;
-    stream_seed = 64'(seed);
-    foreach (test_name[i]) stream_seed ^= 64'(test_name[i]) << (8 * (i % 7) + 8);
-    random = new(stream_seed);
-    $display("rct_top_tb: test %s, seed %0d, clock period %0.3f ns", test_name, seed, period);
+  // Settings that a test may change, back to their starting values before the next one
+  task automatic restore_defaults();
+    generate_traffic = 0;
+    insert_half_rate = 0;
+    insert_credit = 0.0;
+    insert_permille = 0;
+    lookup_permille = 0;
+    match_permille = 500;
+    alternate_match = 0;
+    next_lookup_matches = 0;
+    match_recent = 0;
+    duplicate_permille = 0;
+    read_permille = 0;
+    write_permille = 0;
+    class_choices = 8'h80;
+    pool_inserts = 0;
+    live_pool.delete();
+    ready_mode = READY_HIGH;
+    ready_permille = 1000;
+    low_stretch_min = 1;
+    low_stretch_max = 1;
+    high_stretch_min = 1;
+    high_stretch_max = 1;
+    manual_ready = 1'b1;
+    ticks_on = 0;
+    tick_spacing_min = 16;
+    tick_spacing_max = 16;
+    worst_latency.delete();
+    hot_bases.delete();
+  endtask
 
-    case (test_name)
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "latency": test_latency();
       "timeouts": test_timeouts();
@@ -1446,15 +2218,62 @@ module rct_top_tb;
       "reset": test_reset();
       "random": test_random();
       "races": test_races();
-      default: model.fail($sformatf("unknown test '%s'", test_name));
+      "lookup_behind_insert": test_lookup_behind_insert();
+      "repeat_in_flight": test_repeat_in_flight();
+      "probe_behind_put": test_probe_behind_put();
+      "probe_behind_delete": test_probe_behind_delete();
+      "late_old_deadline": test_late_old_deadline();
+      "reinsert_after_timeout": test_reinsert_after_timeout();
+      "stale_expiry": test_stale_expiry();
+      "lookup_meets_put": test_lookup_meets_put();
+      default: model.fail($sformatf("unknown test '%s'", name));
     endcase
+  endtask
 
-    generate_traffic = 0;
-    ready_mode = READY_HIGH;
-    wait_drained();
-    wait_timeouts();
-    wait_cycles(200);
-    model.finish(cycle);
+  // A run takes one test or several separated by commas, each from its own reset
+  initial begin
+    automatic longint seed = 1;
+    bit [63:0] stream_seed;
+    real period;
+    string names[$];
+    string name;
+    model = new();
+    if (!$value$plusargs("test=%s", test_name)) test_name = "";
+    trace = $test$plusargs("trace");
+    void'($value$plusargs("seed=%d", seed));
+    if (!$value$plusargs("period_ns=%f", period)) period = 0.952;
+    stream_seed = 64'(seed);
+    foreach (test_name[i]) stream_seed ^= 64'(test_name[i]) << (8 * (i % 7) + 8);
+    random = new(stream_seed);
+    $display("rct_top_tb: test %s, seed %0d, clock period %0.3f ns", test_name, seed, period);
+
+    name = "";
+    foreach (test_name[i]) begin
+      if (test_name[i] == ",") begin
+        names.push_back(name);
+        name = "";
+      end else begin
+        name = {name, string'(test_name[i])};
+      end
+    end
+    names.push_back(name);
+
+    foreach (names[i]) begin
+      if (names.size() > 1) begin
+        model.section = names[i];
+        $display("cycle %0d: test %s begins", cycle, names[i]);
+      end
+      restore_defaults();
+      test_start = cycle;
+      run_test(names[i]);
+
+      generate_traffic = 0;
+      ready_mode = READY_HIGH;
+      wait_drained();
+      wait_timeouts();
+      wait_cycles(200);
+      model.finish(cycle);
+    end
     verdict();
   end
 

@@ -5,7 +5,9 @@ TB_TOP       := rct_top_tb
 TB_SOURCES   := tb/rct_model.sv tb/rct_top_tb.sv
 TB_RTL_FILES ?= $(wildcard rtl/common/*.v rtl/tile/*.v rtl/timer/*.v rtl/top/*.v) macros/*.v
 TB_INCLUDE   ?= rtl/common
-TB_TESTS     := workload latency timeouts config ecc backpressure stash reset random races
+TB_TESTS     := workload latency timeouts config ecc backpressure stash reset random races \
+                lookup_behind_insert,repeat_in_flight,probe_behind_put,probe_behind_delete,lookup_meets_put \
+                late_old_deadline,reinsert_after_timeout,stale_expiry
 TB_SEED      ?= 1
 TB_PERIOD_NS ?= 0.952
 TB_JOBS      ?= 2
