@@ -50,7 +50,14 @@ body = re.sub(r"\boutput(\s*\[\d+:\d+\])?\s+scan_out\s*;", r"wire\1 scan_out;", 
 open(sys.argv[2], "w").write(header + body)
 EOF
 
+# The stages of synthesis name the partitions but do not declare them, so the boxes' declarations
+# go into each copy, or eqcheck leaves the stages out.
 cp -r "build/$level/synth/hints" "$work/in/hints"
+if [ -n "$EQUIV_BLACKBOXES" ]; then
+    for stage in "$work"/in/hints/*.v; do
+        cat "$work/in/ref.v.boxes" >> "$stage"
+    done
+fi
 libs_list=$(printf "'%s', " "${libs[@]}")
 cat > "$work/job.yaml" <<EOF
 input_paths:
