@@ -13,6 +13,9 @@ help:
 	@echo "make model      protocol model checks (outside CI)"
 	@echo "make flow-ci    every level through the flow, as CI runs it"
 	@echo "make signoff    every level from a clean checkout to GDS and sign-off"
+	@echo "make layout     every level to GDS with the partitions' views"
+	@echo "make equiv      final netlists against the RTL"
+	@echo "make flat-timing  the assembled block timed flat at SS and FF in both modes"
 	@echo "make scan-sim   scan shift through every chain of every level"
 	@echo "make reset-sim  four-state reset simulation of every level"
 	@echo "make check-targets  the project's own floorplan and clock targets on the latest layouts"
@@ -25,8 +28,9 @@ help:
 -include scripts/checks.mk
 
 # Continuous integration: bench, design and lock checks at every level, the flow of every level
-# through placement with its floorplan checks, placed setup slack against signoff/pending, and the
-# constraint checks of the early sign-off run. Each step is judged alone; the last line counts them.
+# through detailed routing with its floorplan and layout checks, placed setup slack against
+# signoff/pending, the constraint checks of the early sign-off run, and the final netlists' proof
+# against the RTL. Each step is judged alone; the last line counts them.
 CI_LEVELS := rct_tile rct_timer rct_top
 
 define ci_step
@@ -39,9 +43,9 @@ define ci_step
 	fi
 endef
 
-.PHONY: ci ci-begin ci-function ci-flow ci-slack ci-early ci-end check-slack
+.PHONY: ci ci-begin ci-function ci-flow ci-slack ci-early ci-equiv ci-end check-slack
 
-ci: ci-begin ci-function ci-flow ci-slack ci-early ci-end
+ci: ci-begin ci-function ci-flow ci-slack ci-early ci-equiv ci-end
 
 ci-begin:
 	@mkdir -p $(BUILD)/ci; rm -f $(BUILD)/ci/tally
@@ -58,12 +62,15 @@ ci-flow: ci-begin
 ci-slack: ci-flow
 	$(call ci_step,slack,$(MAKE) --no-print-directory check-slack)
 
+ci-equiv: ci-flow
+	$(call ci_step,equiv,$(MAKE) --no-print-directory equiv)
+
 ci-early: $(addprefix ci-early-,$(CI_LEVELS))
 
 ci-early-%: ci-flow
 	$(call ci_step,early-$*,$(MAKE) --no-print-directory $*-early)
 
-ci-end: ci-function ci-flow ci-slack ci-early
+ci-end: ci-function ci-flow ci-slack ci-early ci-equiv
 	@echo "$$(grep -c pass $(BUILD)/ci/tally) passed, $$(grep -c fail $(BUILD)/ci/tally) failed"
 	@! grep -q fail $(BUILD)/ci/tally
 
@@ -80,3 +87,14 @@ check-slack:
 	    else echo "FAIL $$level: worst slack $$slack ps, not listed"; status=1; fi; \
 	  else echo "pass $$level: worst slack $$slack ps"; fi; \
 	done; exit $$status
+
+# Every level from a clean checkout to GDS with the partitions' views, the whole sign-off of each
+# level one at a time with the partitions first, then the project's own checks. Outside CI.
+.PHONY: signoff
+signoff: layout
+	@status=0; \
+	for level in rct_tile rct_timer rct_top; do \
+	  signoff run signoff/$$level.toml --record || status=1; \
+	done; \
+	$(MAKE) --no-print-directory -k flat-timing check-targets scan-sim reset-sim || status=1; \
+	exit $$status

@@ -153,13 +153,11 @@ $(addsuffix -check-layout,$(LEVELS)): %-check-layout: build/%/6_final.odb
 	  > build/$*/logs/check_layout.log 2>&1; status=$$?; \
 	  grep -E "^(pass|FAIL) |^Error|passed, [0-9]+ failed" build/$*/logs/check_layout.log; exit $$status
 
-# Equivalence of each level's final netlist with its RTL. The top's is proved from a reset of the
-# specification's 16 cycles, since without one the check found no relation between the registers.
-rct_top_EQUIV_RESET := 16
+# Equivalence of each level's final netlist with its RTL
 .PHONY: equiv $(addsuffix -equiv,$(LEVELS))
 equiv: $(addsuffix -equiv,$(LEVELS))
 $(addsuffix -equiv,$(LEVELS)): %-equiv: build/%/6_final.odb
-	EQUIV_FILES="$($*_RTL)" EQUIV_BLACKBOXES="$($*_BLACKBOXES)" EQUIV_LIBS="$(MACRO_LIBS)" EQUIV_RESET_CYCLES=$($*_EQUIV_RESET) \
+	EQUIV_FILES="$($*_RTL)" EQUIV_BLACKBOXES="$($*_BLACKBOXES)" EQUIV_LIBS="$(MACRO_LIBS)" \
 	  $(TIMED) build/$*/logs/equiv.time $(EQUIV_RUN) $* build/$*/6_final.v > build/$*/logs/equiv.log 2>&1 \
 	  || { tail -n 30 build/$*/logs/equiv.log; exit 1; }
 	@echo "$* equiv: $$(cat build/$*/logs/equiv.time)"; tail -n 3 build/$*/logs/equiv.log
