@@ -15,12 +15,33 @@ rct_top     placement       0 (+31)   0        \-     \-       \-    93,836 with
 
 The worst slack in brackets is the most positive endpoint margin that the placed report gives.
 
+Routed layouts
+--------------
+
+The CI flow at commit 22c72f5 routes every level with no router violation. Setup at SS and hold at
+FF from the whole sign-off runs (tile, timer) and from the flow's final timing (top):
+
+=========== ========================= ========== ========= ======== ================
+level       outline (um)              setup (ps) hold (ps) DRC      static drop
+=========== ========================= ========== ========= ======== ================
+rct_tile    181.44 x 123.12           +19.4      +6.8      0        0.92%
+rct_timer   129.6 x 129.6             +1.1       +7.7      0        2.65% (open)
+rct_top     520.56 x 254.88           +40.4      +10.1     0        13.7% (open)
+=========== ========================= ========== ========= ======== ================
+
 Records
 -------
+
+* ``first-routing.rst``: the first pass through routing and GDS at every level, flat timing and the
+  project's target checks.
+* ``signoff-excerpts.rst``: verdict lines and failing items of the whole sign-off runs.
+* ``signoff.csv``: the figures recorded by the partitions' whole runs (``--record``).
+* ``checks.rst``: the project's own checks, each seen to fail on a broken input.
 
 * ``first-synthesis.rst``: cell counts of the first synthesis and the choice of SLOTS_PER_BUCKET.
 * ``first-bench.rst``: the first bench runs on the whole RTL, the two faults they found and
   their fixes.
 
 Layout pictures of the placed levels: ``rct_top-place.png``, ``rct_tile-place.png``,
-``rct_timer-place.png``.
+``rct_timer-place.png``; of the routed levels: ``rct_top-final.png``, ``rct_tile-final.png``,
+``rct_timer-final.png``.
