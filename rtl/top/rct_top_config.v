@@ -197,7 +197,16 @@ module rct_top_config #(
                 seed_refused <= ~live_zero;
             end
             if (class_write) begin
-                class_timeouts[13 * config_address[2:0] +: 13] <= config_data[12:0];
+                case (config_address[2:0])
+                    3'd0: class_timeouts[12:0] <= config_data[12:0];
+                    3'd1: class_timeouts[25:13] <= config_data[12:0];
+                    3'd2: class_timeouts[38:26] <= config_data[12:0];
+                    3'd3: class_timeouts[51:39] <= config_data[12:0];
+                    3'd4: class_timeouts[64:52] <= config_data[12:0];
+                    3'd5: class_timeouts[77:65] <= config_data[12:0];
+                    3'd6: class_timeouts[90:78] <= config_data[12:0];
+                    default: class_timeouts[103:91] <= config_data[12:0];
+                endcase
             end
 
             // The tiles keep the last nonzero mask because the insert that carries it is written later.
