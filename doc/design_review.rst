@@ -5,7 +5,8 @@ The plan was reviewed before design work by engineers who had no part in it and 
 requirements and the plan. They worked concrete cases through it and recomputed its budgets. A
 second review of the plan and the requirements followed, also by reading only. Each row below is a
 case that broke the plan, the fix in the design, and the test or run that covers it. Test names are
-runs of the top-level bench (``+test=NAME``) and the protocol models (``make model``).
+runs of the top-level bench (``+test=NAME``) and the protocol models (``make model``). Rows B1 to B3
+came later from the bench's random and timeout runs, and each was settled in the interface.
 
 ========= ======== ===================================================== =================================================== ==========================================
 finding   severity failing case                                          fix                                                 covered by
@@ -53,4 +54,16 @@ S5        medium   A lookup that marked a pending stash entry is lost    When th
 S6        medium   The wheel needs more SRAM accesses than the scan      A new insert finds both of its buckets and goes to  ``workload`` (moves per insert)
                    leaves when an insert makes 2.2 moves.                the emptier one, which cuts the moves; each arm is
                                                                          budgeted as two accesses.
+B1        medium   A lookup accepted before its entry's deadline tick    No change to the design. The interface states that  ``random`` (seeds 1 to 20)
+                   waits behind completion backpressure, the tick comes, the race is decided where the lookup reads the
+                   and the entry times out before the lookup reads the   table, so a deadline tick before the lookup's
+                   table: the lookup is unmatched.                       completion is transferred leaves either outcome,
+                                                                         exactly one.
+B2        medium   A repeated insert is held back by backpressure while  No change to the design. The interface states the   ``random`` (seeds 1 to 20)
+                   its earlier entry is consumed, and is then placed     order-free window by events, not cycles: a placed
+                   rather than refused.                                  repeat must never be found while the earlier entry
+                                                                         is still live.
+B3        low      Lookups at one a cycle fill the completion port, so   No change to the design. The timeout bound holds    ``timeouts`` (sweep period under load)
+                   timeouts under that load come later than the sweep    while lookups and timeouts leave the completion
+                   bound.                                                port spare cycles, which the interface now says.
 ========= ======== ===================================================== =================================================== ==========================================

@@ -87,15 +87,15 @@ completion.
 
 Completions by cause:
 
-=================================== ======= ===================== ============ ============
-cause                               status  wake_ctx              call_id      receive_tag
-=================================== ======= ===================== ============ ============
-lookup finds a live entry           0       the entry's           the entry's  the lookup's
-entry's deadline passes             1       the entry's           the entry's  0
-lookup finds no live entry          2       conn_id, zero-extended the lookup's the lookup's
-insert of a key that is live        2       the insert's          the insert's 0
-configuration read                  3       register value        address      0
-=================================== ======= ===================== ============ ============
+=================================== ======= ====================== ============ ============
+cause                               status  wake_ctx               call_id      receive_tag
+=================================== ======= ====================== ============ ============
+lookup finds a live entry           0       the entry's            the entry's  the lookup's
+entry's deadline passes             1       the entry's            the entry's  0
+lookup finds no live entry          2       conn_id, zero-extended the lookup's  the lookup's
+insert of a key that is live        2       the insert's           the insert's 0
+configuration read                  3       register value         address      0
+=================================== ======= ====================== ============ ============
 
 Completions come back in no fixed order. The engine tells them apart by receive tag, and a timed-out
 entry by its wake context.
@@ -114,8 +114,9 @@ its timeout class register, modulo 2^14. When the tick count reaches the deadlin
 consumed the entry, the entry times out: it gives one completion with status timed out and is no
 longer live. The completion appears after the tick that reaches the deadline, and at most 2,100
 cycles later while timeouts are sparse (no more than one entry timing out in a row of the timeout
-wheel, which holds the deadlines of eight neighbouring slots). Many timeouts at once and completion
-backpressure can delay it further, but never lose it.
+wheel, which holds the deadlines of eight neighbouring slots) and lookups and timeouts together
+leave the completion port spare cycles. Many timeouts at once, a completion port busy with lookups
+and completion backpressure can delay it further, but never lose it.
 
 Every accepted insert ends in exactly one completion, matched, timed out, or unmatched for a
 repeated key, with two exceptions: a reset, which drops every entry, and an uncorrectable memory
@@ -145,10 +146,13 @@ of its key                                        displacement stash, an insert 
 lookup and insert of one key accepted in the      order free: the lookup either finds the new entry, or is
 same cycle                                        unmatched and the entry stays live
 two lookups of one live key                       the first accepted matches, the later one is unmatched
-lookup of a key whose deadline has passed         order free until the timed-out completion has been
-                                                  accepted: either the lookup matches and no timeout
-                                                  follows, or the entry times out and the lookup is
-                                                  unmatched; exactly one of the two
+lookup of a key whose deadline tick comes before  order free: either the lookup matches and no timeout
+the lookup's completion is transferred            follows, or the entry times out and the lookup is
+                                                  unmatched, exactly one of the two. The design decides
+                                                  where the lookup reads the table, and completion
+                                                  backpressure can hold a lookup back for any number of
+                                                  cycles before that. A lookup accepted after the
+                                                  timed-out completion was transferred is unmatched
 insert of a key that is already live              the new insert is refused with one unmatched completion
                                                   that carries its own wake context and call ID and a
                                                   receive tag of 0, and ``DUPLICATE`` counts it; the live
@@ -157,10 +161,13 @@ insert of a key that is already live              the new insert is refused with
                                                   new insert instead, which then gives no refusal, and the
                                                   earlier entry stays live. Every insert still ends in
                                                   exactly one completion.
-repeated insert whose earlier entry completes     order free: the repeat is either refused as above, or,
-(matched or timed out) after the repeat is        where the earlier entry completes before the repeat's
-accepted                                          own check against the tables, placed as a new entry
-                                                  that stays live
+repeated insert whose earlier entry ends after    order free: the repeat is either refused as above, or,
+the repeat is accepted (the lookup that consumes  where the earlier entry has left the table before the
+it or its deadline tick comes later)              repeat's own check against the tables, placed as a new
+                                                  entry that stays live. Completion backpressure can
+                                                  delay that check for any number of cycles. A placed
+                                                  repeat is never found while the earlier entry is
+                                                  still live
 two inserts of keys that share a bucket           both are placed; the design moves entries between tables
                                                   as needed and both stay findable throughout
 hash seed write with live entries                 refused: the seed is unchanged and ``STATUS.seed_refused``
