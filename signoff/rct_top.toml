@@ -1,5 +1,5 @@
 # rct_top: the assembled block, with the partitions as hardened macros
-include = "signoff/rct_top.limits.toml"
+include = ["signoff/rct_top.limits.toml", "signoff/rct_top.feed.toml"]
 design = "designs/rct_top.json"
 
 [files]
@@ -42,3 +42,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan and are stitched after the first placement, at every level"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "ins_data[122]", "ins_data[123]", "ins_data[124]", "ins_data[125]", "ins_data[126]",
+  "ins_data[127]", "lkp_data[82]", "lkp_data[83]", "lkp_data[84]", "lkp_data[85]",
+  "lkp_data[86]", "lkp_data[87]", "lkp_data[88]", "lkp_data[89]", "lkp_data[90]",
+  "lkp_data[91]", "lkp_data[92]", "lkp_data[93]", "lkp_data[94]", "lkp_data[95]"
+]
+reason = "reserved bits of the insert and lookup words, which the interface specifies as ignored"

@@ -22,6 +22,62 @@ read_spef $build/6_final.spef
 file mkdir $build/abstract
 set view [string tolower $corner]
 write_timing_model -library_name ${top}_$view $build/abstract/${top}_$view.lib
+# Supply pins in pieces
+# The drop analysis of the level above draws a block's current at the middle of each supply pin
+# shape. Each M6 pin strap of a partition is therefore cut at the midpoints between the M5 straps of its net, which
+# is where the partition takes its current, so those points stand where the current really goes.
+proc split_supply_pins {block net_name} {
+    set net [$block findNet $net_name]
+    set columns {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M5" || [$box getDY] < [$box getDX]} {
+                continue
+            }
+            lappend columns [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+    }
+    set columns [lsort -integer -unique $columns]
+
+    foreach bterm [$net getBTerms] {
+        set straps {}
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend straps [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+            odb::dbBPin_destroy $bpin
+        }
+        foreach strap $straps {
+            lassign $strap layer x1 y1 x2 y2
+            if {[$layer getName] ne "M6"} {
+                set bpin [odb::dbBPin_create $bterm]
+                odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+                $bpin setPlacementStatus FIRM
+                continue
+            }
+            set inside {}
+            foreach x $columns {
+                if {$x > $x1 && $x < $x2} {
+                    lappend inside $x
+                }
+            }
+            set cuts [list $x1]
+            for {set i 1} {$i < [llength $inside]} {incr i} {
+                lappend cuts [expr {([lindex $inside [expr {$i - 1}]] + [lindex $inside $i]) / 2}]
+            }
+            lappend cuts $x2
+            for {set i 1} {$i < [llength $cuts]} {incr i} {
+                set bpin [odb::dbBPin_create $bterm]
+                odb::dbBox_create $bpin $layer [lindex $cuts [expr {$i - 1}]] $y1 [lindex $cuts $i] $y2
+                $bpin setPlacementStatus FIRM
+            }
+        }
+    }
+}
+
 if {$corner eq "SS"} {
+    foreach supply {VDD VSS} {
+        split_supply_pins [ord::get_db_block] $supply
+    }
     write_abstract_lef -bloat_occupied_layers $build/abstract/$top.lef
 }

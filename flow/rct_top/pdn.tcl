@@ -1,8 +1,9 @@
 # Top power grid
 #
-# The top logic has rails on M1 and M2 and straps on M5 and M6. M7 runs over everything and meets
-# the partitions' M6 straps in their macro grid. M8 and M9 carry the grid, and their straps are the
-# supply pins of the block.
+# The top logic has rails on M1 and M2 and straps on M5 and M6 as in the partitions. M7 runs over
+# everything and meets the partitions' M6 supply pins in their macro grid. M8 and M9 carry no
+# signals, so they take straps of nearly the widest width the rules allow, one pair every 10.8 um,
+# and M9 holds the block's supply pins, where the NIC's bumps land.
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -11,11 +12,11 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 43.2 -offset 10.8
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 43.2 -offset 10.8
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 3.6 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 3.6 -pitch 10.8 -offset 2.7
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
