@@ -14,6 +14,7 @@ help:
 	@echo "make flow-ci    every level through the flow, as CI runs it"
 	@echo "make signoff    every level from a clean checkout to GDS and sign-off"
 	@echo "make layout     every level to GDS with the partitions' views"
+	@echo "make handoff    the block's hand-off views in build/handoff"
 	@echo "make equiv      final netlists against the RTL"
 	@echo "make flat-timing  the assembled block timed flat at SS and FF in both modes"
 	@echo "make scan-sim   scan shift through every chain of every level"

@@ -120,7 +120,19 @@ build/$(1)/abstract/$(1)_ff.lib: build/$(1)/6_final.odb flow/common/abstract.tcl
 	$$(call pnr_stage,$(1),abstract,abstract_ff,FF)
 endef
 
-$(foreach partition,$(PARTITIONS),$(eval $(call abstract_rules,$(partition))))
+$(foreach level,$(LEVELS),$(eval $(call abstract_rules,$(level))))
+
+# Hand-off views of the block for NIC top-level integration: GDS, abstract, Liberty at each corner,
+# netlist, parasitics and the constraints of both modes
+HANDOFF := build/handoff
+.PHONY: handoff
+handoff: rct_top-gds rct_top-abstract
+	mkdir -p $(HANDOFF)
+	cp build/rct_top/6_final.gds $(HANDOFF)/rct_top.gds
+	cp build/rct_top/6_final.v $(HANDOFF)/rct_top.v
+	cp build/rct_top/6_final.spef $(HANDOFF)/rct_top.spef
+	cp build/rct_top/abstract/rct_top.lef build/rct_top/abstract/rct_top_*.lib $(HANDOFF)/
+	cp constraints/rct_top.func.sdc constraints/rct_top.shift.sdc constraints/ocv.sdc $(HANDOFF)/
 
 # Floorplan and scan targets of each placed level, and the partitions' input budgets against the
 # wires of the placed top. Both are the project's own scripts, run by OpenROAD.
