@@ -39,7 +39,7 @@ set_input_delay {*}$outside -min 0 $from_top
 # Scan chains from the block's pins. The top's wire from the pins to any partition is over 200 um
 # and takes at least 40 ps at FF. With less than that, the first flop of a chain cannot meet hold
 # at FF and setup at SS together.
-set_input_delay {*}$outside -max 800 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 760 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 40 [get_ports {scan_in[*]}]
 
 # every output, to the tiles, the top or the block's pins

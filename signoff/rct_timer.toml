@@ -32,7 +32,7 @@ input_ns = [0.0, 0.420]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.040, 0.800]
+input_ns = [0.040, 0.760]
 
 [[timing.port]]
 name = ["*"]
