@@ -142,92 +142,92 @@ Partition ports
 
 ``rct_tile`` (``LB`` is the local bucket width, 9 or 10):
 
-======================= ===== ===== ==========================================================
-port                    dir   width meaning
-======================= ===== ===== ==========================================================
-clk, rst_n              in    1     clock, synchronous reset registered at the boundary
-scan_en                 in    1     scan shift enable
-scan_in, scan_out       in/out 4    scan chains
-init_done               out   1     memory initialization after reset has finished
-probe_valid/ready       in/out 1    lookup probe
-probe_bucket            in    LB    ``{bank, bucket}``
-probe_key               in    52
-probe_tag               in    30    receive tag
-probe_id                in    6     lookup ID, returned in the result
-result_valid, _hit      out   1
-result_id               out   6
-update_valid/ready      in/out 1
-update_op               in    1     0 find, 1 put
-update_bucket           in    LB
-update_key              in    52
-update_context          in    64
-update_deadline         in    14
-update_hint_valid       in    1
-update_hint_slot        in    2
-update_hint_key         in    52
-update_hint_generation  in    2
-update_inject           in    1
-update_tag              in    5     requester, returned in the reply
-update_stash            in    4     stash entry that receives a displaced victim's deadline
-reply_valid             out   1
-reply_tag               out   5
-reply_kind              out   2     0 find, 1 placed, 2 swapped, 3 full
-reply_duplicate         out   1
-reply_free              out   1
-reply_slot              out   2
-reply_key               out   52
-reply_generation        out   2
-reply_context           out   64
-arm_valid/ready         out/in 1
-arm_slot                out   11    local slot
-arm_generation          out   2
-arm_deadline            out   14
-arm_swap                out   1
-arm_stash               out   4
-expire_valid/ready      in/out 1
-expire_slot             in    11
-expire_generation       in    2
-completion_valid/ready  out/in 1
-completion_data         out   128
-event_removed           out   2     one bit a bank
-event_corrected         out   2
-event_uncorrectable     out   2
-ecc_flip_mask           in    64
-======================= ===== ===== ==========================================================
+====================== ====== ===== =======================================================
+port                   dir    width meaning
+====================== ====== ===== =======================================================
+clk, rst_n             in     1     clock, synchronous reset registered at the boundary
+scan_en                in     1     scan shift enable
+scan_in, scan_out      in/out 4     scan chains
+init_done              out    1     memory initialization after reset has finished
+probe_valid/ready      in/out 1     lookup probe
+probe_bucket           in     LB    ``{bank, bucket}``
+probe_key              in     52
+probe_tag              in     30    receive tag
+probe_id               in     6     lookup ID, returned in the result
+result_valid, _hit     out    1
+result_id              out    6
+update_valid/ready     in/out 1
+update_op              in     1     0 find, 1 put
+update_bucket          in     LB
+update_key             in     52
+update_context         in     64
+update_deadline        in     14
+update_hint_valid      in     1
+update_hint_slot       in     2
+update_hint_key        in     52
+update_hint_generation in     2
+update_inject          in     1
+update_tag             in     5     requester, returned in the reply
+update_stash           in     4     stash entry that receives a displaced victim's deadline
+reply_valid            out    1
+reply_tag              out    5
+reply_kind             out    2     0 find, 1 placed, 2 swapped, 3 full
+reply_duplicate        out    1
+reply_free             out    1
+reply_slot             out    2
+reply_key              out    52
+reply_generation       out    2
+reply_context          out    64
+arm_valid/ready        out/in 1
+arm_slot               out    11    local slot
+arm_generation         out    2
+arm_deadline           out    14
+arm_swap               out    1
+arm_stash              out    4
+expire_valid/ready     in/out 1
+expire_slot            in     11
+expire_generation      in     2
+completion_valid/ready out/in 1
+completion_data        out    128
+event_removed          out    2     one bit a bank
+event_corrected        out    2
+event_uncorrectable    out    2
+ecc_flip_mask          in     64
+====================== ====== ===== =======================================================
 
 ``rct_timer`` (per-tile buses are packed, tile ``i`` in slice ``i``):
 
-======================== ===== ======= ========================================================
-port                     dir   width   meaning
-======================== ===== ======= ========================================================
-clk, rst_n, scan_en      in    1
-scan_in, scan_out        in/out 4
-init_done                out   1       wheel cleared
-tick_count               in    14      current tick count from the top
-tile_completion_valid    in    4
-tile_completion_ready    out   4
-tile_completion_data     in    512
-arm_valid                in    4
-arm_ready                out   4
-arm_slot                 in    44
-arm_generation           in    8
-arm_deadline             in    56
-arm_swap                 in    4
-arm_stash                in    16
-expire_valid             out   4
-expire_ready             in    4
-expire_slot              out   44
-expire_generation        out   8
-top_completion_valid     in    1
-top_completion_ready     out   1
-top_completion_data      in    128
-old_deadline_valid       out   1
-old_deadline_stash       out   4
-old_deadline             out   14
-completion_valid         out   1       merged stream, to the top's output stage
-completion_ready         in    1
-completion_data          out   128
-======================== ===== ======= ========================================================
+===================== ====== ===== ========================================
+port                  dir    width meaning
+===================== ====== ===== ========================================
+clk, rst_n, scan_en   in     1
+scan_in, scan_out     in/out 4
+init_done             out    1     wheel cleared
+tick_count            in     14    current tick count from the top
+tile_completion_valid in     4
+tile_completion_ready out    4
+tile_completion_data  in     512
+arm_valid             in     4
+arm_ready             out    4
+arm_slot              in     44
+arm_generation        in     8
+arm_deadline          in     56
+arm_swap              in     4
+arm_stash             in     16
+expire_valid          out    4
+expire_ready          in     4
+expire_slot           out    44
+expire_generation     out    8
+top_completion_valid  in     1
+top_completion_ready  out    1
+top_completion_data   in     128
+old_deadline_valid    out    1
+old_deadline_stash    out    4
+old_deadline          out    14
+completion_valid      out    1     merged stream, to the top's output stage
+completion_ready      in     1
+completion_data       out    128
+===================== ====== ===== ========================================
 
 Bank tile
 ---------
@@ -402,36 +402,36 @@ the bucket locks, the join table and the top's completion stream. ``H`` is the b
 
 ``rct_top_dispatch`` ports:
 
-======================== ====== ======= ============================================================
-port                     dir    width   meaning
-======================== ====== ======= ============================================================
-clk, reset               in     1       reset is the top's registered, active-high reset
-lookup_valid/ready       in/out 1       hashed lookup from the shell's hash register
-lookup_key               in     52
-lookup_tag               in     30
-lookup_bucket_a, _b      in     H
-insert_valid/ready       in/out 1       hashed insert from the shell's hash register
-insert_key               in     52
-insert_context           in     64
-insert_deadline          in     14
-insert_inject            in     1       apply the error injection mask when this entry is written
-insert_bucket_a, _b      in     H
-seed_a, seed_b           in     64      for the mover's hashing
-tick_count               in     14      for stash timeouts
-probe_*, update_*        out    4x      one set a tile, packed, tile ``i`` in slice ``i``
-probe_ready, update_ready in    4
-result_*, reply_*        in     4x
-old_deadline_*           in             from the timer partition
-config_reply_valid/ready in/out 1       configuration read replies from the shell
-config_reply_data        in     128
-top_completion_valid     out    1       the top's completion stream, to the timer partition
-top_completion_ready     in     1
-top_completion_data      out    128
-event_duplicate          out    1       an insert was refused as a duplicate
-event_move               out    1       a ``swapped`` reply displaced an entry
-retired                  out    2       entries that left the design in the dispatcher this cycle
-                                        (refusal, match from list or stash, stash timeout)
-======================== ====== ======= ============================================================
+========================= ====== ===== =========================================================
+port                      dir    width meaning
+========================= ====== ===== =========================================================
+clk, reset                in     1     reset is the top's registered, active-high reset
+lookup_valid/ready        in/out 1     hashed lookup from the shell's hash register
+lookup_key                in     52
+lookup_tag                in     30
+lookup_bucket_a, _b       in     H
+insert_valid/ready        in/out 1     hashed insert from the shell's hash register
+insert_key                in     52
+insert_context            in     64
+insert_deadline           in     14
+insert_inject             in     1     apply the error injection mask when this entry is written
+insert_bucket_a, _b       in     H
+seed_a, seed_b            in     64    for the mover's hashing
+tick_count                in     14    for stash timeouts
+probe_*, update_*         out    4x    one set a tile, packed, tile ``i`` in slice ``i``
+probe_ready, update_ready in     4
+result_*, reply_*         in     4x
+old_deadline_*            in           from the timer partition
+config_reply_valid/ready  in/out 1     configuration read replies from the shell
+config_reply_data         in     128
+top_completion_valid      out    1     the top's completion stream, to the timer partition
+top_completion_ready      in     1
+top_completion_data       out    128
+event_duplicate           out    1     an insert was refused as a duplicate
+event_move                out    1     a ``swapped`` reply displaced an entry
+retired                   out    2     entries that left the design in the dispatcher this cycle
+                                       (refusal, match from list or stash, stash timeout)
+========================= ====== ===== =========================================================
 
 The shell accepts a lookup or insert at the pins into an ingress register, hashes it into the hash
 register and offers it to the dispatcher, which decides in that cycle and registers the tile ports.
@@ -520,3 +520,452 @@ take one in every cycle. A cycle in which the merge has nothing to take cannot b
 backlog it leaves stops a lookup when the top's completion queue is full. A lookup also waits while
 a ``put`` to one of its buckets waits in the channel to that tile (see Top level). The workload run
 prints moves per insert and bank occupancy to check these figures.
+
+Floorplan
+---------
+
+The block is a rectangle of 520.56 x 254.88 um (132,680 um2), long side south, an aspect of 2.04:1.
+Table A's tiles fill the two west corners and table B's the two east corners. The timer partition
+stands at the north end of the center column, and the top's own logic fills the column below it,
+down to the pin strip. Every signal pin of the block is on the south edge below the center column,
+where the RPC engine abuts. The figures in this section and the next three were read from the final
+layouts (``build/LEVEL/6_final.def``) of the build that the run records describe (commit 22c72f5),
+unless a row names another source. The outline that the specification's 62% starting utilization
+gives is derived under `Outline at RTL freeze`_, and it differs from this one.
+
+================ ========== =========== ==================== ==================== =====================
+instance         partition  orientation lower left (um)      upper right (um)     port edge
+================ ========== =========== ==================== ==================== =====================
+``u_tile_a0``    rct_tile   R0          2.112, 2.112         183.552, 125.232     east
+``u_tile_a1``    rct_tile   MX          2.112, 129.432       183.552, 252.552     east
+``u_tile_b0``    rct_tile   MY          336.768, 2.112       518.208, 125.232     west
+``u_tile_b1``    rct_tile   R180        336.768, 129.432     518.208, 252.552     west
+``u_timer``      rct_timer  R0          195.456, 123.072     325.056, 252.672     west, east, south
+================ ========== =========== ==================== ==================== =====================
+
+The tile is hardened once, drawn as ``u_tile_a0`` sees it. The other three copies are mirrored so
+that every tile's port edge faces the center column, and its clock, reset and scan pins sit at the
+corner nearest the die's horizontal center line (y = 127.44 um). Partitions stand 2.16 um inside the
+die. Each origin is rounded down onto a 0.192 um grid, which keeps the partition's pins on the top's
+M4 tracks and the step of the vertical layers, and a copy mirrored top to bottom takes an origin
+0.024 um off that grid for the same reason.
+
+=============================== ========== ===============================================================
+channel                         width (um) use
+=============================== ========== ===============================================================
+``u_tile_a0`` to ``u_tile_a1``  4.20       plain, no logic
+``u_tile_b0`` to ``u_tile_b1``  4.20       plain, no logic
+``u_tile_a1`` to ``u_timer``    11.90      wires between the north tile, the top logic and the timer
+``u_timer`` to ``u_tile_b1``    11.71      the same for table B
+center column below the timer   153.22     the top's own logic, 123.07 um tall
+=============================== ========== ===============================================================
+
+The channels beside the timer are as wide as the specification's 12 um allow, because the north
+tiles' wires to the top logic run down them. At 6.5 um global routing asked up to four times the
+tracks there. The placer keeps the top's logic out of the four channels, and out of the strips
+beside the timer from 5 um below the lowest port of the south tiles (y = 44.45 um) up to the timer's
+north edge. These blockages are soft, so repair buffers may still land in them. On the final layout
+99.8% of the top's cell area (13,115.9 of 13,136.2 um2) lies in the center column below the timer.
+
+Macros
+~~~~~~
+
+Each tile keeps its eight SRAMs in one row along the south edge of the drawn tile, which is the
+outer edge of every placed copy. The SRAMs stand in facing pairs (MY, then R0) whose pins share one
+11.34 um channel, and the pairs stand back to back. A bank's four SRAMs are read and written
+together, so each bank keeps its SRAMs side by side, bank 0 in the west half. The probe and update
+pipelines of both banks fill the 38 um band north of the row and the pin channels, and run from the
+ports, at the north end of the east edge, out to the SRAM pins and back.
+
+============ ======================= ============== ========== ==============================================
+partition    macros, west to east    size (um)      y (um)     x of lower left (um) and orientation
+============ ======================= ============== ========== ==============================================
+rct_tile     bank 0: S0, S1, C0, C1  16.72 x 84.00  1.104      1.080 MY, 29.140 R0, 45.860 MY, 73.920 R0
+rct_tile     bank 1: S0, S1, C0, C1  16.72 x 84.00  1.104      90.640 MY, 118.700 R0, 135.420 MY, 163.480 R0
+rct_timer    wheel W0, W1, W2, W3    16.72 x 84.00  44.496     37.854 MY, 63.214 R0, 79.934 MY, 105.294 R0
+rct_timer    queue, low and high     8.36 x 28.00   5.424      8.640 MY, 25.640 R0
+             halves
+============ ======================= ============== ========== ==============================================
+
+The timer keeps its four wheel SRAMs in one row along its north edge, two facing pairs around
+8.64 um channels, 6.48 um clear of the east edge so that table B's ports keep a way in. The timer
+itself sits north of the top logic, so the four tiles' completion streams converge away from the
+pin strip and only the merged stream runs south. The wheel row on the north edge leaves the south
+part of the timer, where the tiles' and the top's interfaces enter, to the logic. The register
+files of the completion queue face each other in the south-west corner, at x 204.1 to 229.5 um and
+y 128.5 to 156.5 um in the top's coordinates. That is above the top's output stage, whose cells
+center at x 232.6 um and y 4.9 um, right over the block's completion pins (x 220.9 to 245.7 um).
+The floorplan scripts find every macro by its master and instance name and snap its origin to a
+whole number of M4 pitches (0.048 um) above the edge, since the router found no access to 2,136 SRAM
+pins that were off the tracks.
+
+Pins
+~~~~
+
+The block's 410 signal pins lie on the south edge, centered on the die, from x = 220.908 to
+299.472 um. They alternate between M5 and M7 with an average step of 0.192 um, so each layer has a
+pin every 0.384 um. Within a bus the bits run from bit 0 upwards. The lookup bus has 12 bytes and
+the insert bus 16, so the last four insert bytes follow the interleaved part.
+
+========================================================== ===== ===================== =======
+group, west to east                                        pins  x (um)                layers
+========================================================== ===== ===================== =======
+``cpl_data[0]`` to ``cpl_data[127]``                       128   220.908 to 245.328    M5, M7
+``cpl_valid``, ``cpl_ready``                               2     245.484, 245.712      M5, M7
+``ins_valid``, ``ins_ready``, ``lkp_valid``, ``lkp_ready`` 4     245.868 to 246.480    M5, M7
+insert and lookup bytes 0 to 11, alternating               192   246.636 to 283.344    M5, M7
+insert bytes 12 to 15                                      32    283.500 to 289.488    M5, M7
+``tick``, ``clk``, ``rst_n``, ``scan_en``                  4     289.644 to 290.256    M5, M7
+``scan_in[0]`` to ``scan_in[23]``                          24    290.412 to 294.864    M5, M7
+``scan_out[0]`` to ``scan_out[23]``                        24    295.020 to 299.472    M5, M7
+========================================================== ===== ===================== =======
+
+The completion pins lie under the top's output stage. The insert and lookup bytes enter under the
+middle of the column, next to the ingress registers (their cells center at x 268.5 um, y 12.7 um),
+and the dispatcher fills the column above them (center at x 266.5 um, y 65.6 um).
+
+Each partition's pins face the neighbour they talk to. The tile has 707 pins on the east edge of the
+drawn tile, all on M4 at every other track (0.096 um), because a mirrored copy can be brought onto
+the top's tracks of one horizontal layer only. They start 8 um below the north corner, since the
+top's router could not reach pins closer to the corner where two tiles, the timer and the top logic
+meet. The groups below run from the north end down.
+
+======================== ===== ==================== ============================== ==============================
+tile pin group           pins  y, drawn (um)        y in ``u_tile_a0`` (um)        y in ``u_tile_a1`` (um)
+======================== ===== ==================== ============================== ==============================
+block pins               11    115.116 to 114.156   117.2 to 116.3                 137.4 to 138.4
+top logic                517   114.060 to 64.524    116.2 to 66.6                  138.5 to 188.0
+timer                    179   64.428 to 47.340     66.5 to 49.4                   188.1 to 205.2
+======================== ===== ==================== ============================== ==============================
+
+The block pins are ``clk``, ``rst_n``, ``scan_en`` and the four scan chains, so every tile's clock
+and reset enter right beside the die's center line. The top logic's pins carry the probes, results,
+updates, replies, events, the ECC mask and ``init_done``, and the timer's carry the completions,
+arms and expiries.
+
+The timer has 1,021 pins. The interfaces of the north tiles enter on the west (``u_tile_a1``)
+and east (``u_tile_b1``) edges at their south ends, 179 pins each from y = 7.98 to 25.07 um on M4
+and M6, across the channels from those tiles. The south edge carries, on M5, the interface of ``u_tile_a0``
+at the west end (7.98 to 25.07 um), the top's 305 pins in the middle (29.18 to 73.10 um, merged
+completions first, then the top's completions, old deadlines, tick count, ``init_done``, clock,
+reset and scan) and the interface of ``u_tile_b0`` at the east end (104.50 to 121.60 um). The
+south tiles' wires thus run through the top logic and leave the strips beside the timer to the
+north tiles. The timer's south-edge pins are on M5 because the top's router found no way into M3
+pins under the view's blockages.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+============ =============== ============ ================ ===================================
+level        signal layers   clock nets   signal pins      supply
+============ =============== ============ ================ ===================================
+rct_tile     M2 to M6        M4 to M6     M4               M1, M2, M5, M6, pins on M6
+rct_timer    M2 to M6        M4 to M6     M4, M5, M6       M1, M2, M5, M6, pins on M6
+rct_top      M2 to M7        M4 to M7     M5, M7           M1, M2, M5 to M9, pins on M9
+============ =============== ============ ================ ===================================
+
+M1 is used only inside the cells. A partition's abstract blocks M1 to M6 over its whole outline,
+so the top crosses a partition on M7 alone. M8 and M9 carry nothing but the top's supply grid. The
+floorplan check (``make check-floorplan``) holds every placed level to its signal and supply layers,
+its pin sides and the pin order above.
+
+Power grid
+----------
+
+Both partitions build the same kind of grid, with their supply pins on the M6 straps.
+
+====== ============ =========== =========== ============ ==========================================
+layer  direction    width (um)  pitch (um)  offset (um)  use
+====== ============ =========== =========== ============ ==========================================
+M1, M2 horizontal   0.018       row pitch                rails on every row
+M5     vertical     0.120       5.4         3.16         tile straps, VSS 0.072 um beside VDD
+M5     vertical     0.216       5.4         2.7          timer straps, VSS 0.072 um beside VDD
+M5     vertical     0.312       2.16        0.72         timer, over each register file only
+M6     horizontal   0.288       10.8        2.7          straps, VSS 0.096 um beside VDD, supply pins
+====== ============ =========== =========== ============ ==========================================
+
+The rails meet the M5 straps through via stacks and the M5 straps meet the M6 straps at every
+crossing. The SRAMs and register files keep their own M4 supply rails, and a macro grid connects
+those rails to every M5 strap that crosses the macro, with a 1.08 um halo kept free of rows. A
+16.72 um SRAM meets three or four straps of each rail. A register file is only 8.36 um wide and
+would meet one or two, so it gets straps of its own every 2.16 um, which also reach M6, and the
+timer's core straps are wider because the register files cut the rows beside them short. The
+tile's straps start 0.46 um later than the timer's, so that no strap lands on an SRAM's pin edge,
+where a supply via beside a pin wire broke the M4 spacing rule. The tile has 11 M6 pin straps a
+rail and the timer 12 and 13, each across the whole core.
+
+The top's grid serves its own logic from M1 to M6 like a partition's and reaches the partitions
+from M7 down. M8 and M9 carry no signals, so their straps are 1.8 um wide, just under the rules'
+2 um limit, and M9 holds the block's supply pins.
+
+====== ============ =========== =========== ============ ==========================================
+layer  direction    width (um)  pitch (um)  offset (um)  use
+====== ============ =========== =========== ============ ==========================================
+M1, M2 horizontal   0.018       row pitch                rails under the top's logic
+M5     vertical     0.120       5.4         2.7          straps under the top's logic
+M6     horizontal   0.288       10.8        2.7          straps under the top's logic
+M7     vertical     0.544       10.8        2.7          over the whole die, VSS 5.4 um after VDD
+M8     horizontal   1.8         10.8        2.7          over the whole die, VSS 5.4 um after VDD
+M9     vertical     1.8         10.8        2.7          48 straps a rail, the block's supply pins
+====== ============ =========== =========== ============ ==========================================
+
+The core straps on M1 to M6 stop at each partition's halo. Over a partition, a macro grid places a
+via array wherever an M7 strap of the top crosses an M6 pin strap of the partition. The M6 to M7
+arrays use a cut pitch of 0.34 x 0.08 um and the M8 to M9 arrays one of 0.114 um, because the
+default arrays broke the spacing rules.
+
+Static drop is limited to 3% a rail in all. The sign-off limits give each partition 1% and the top
+2%, and the two add up at any cell inside a partition. The analysis takes each level's power at the
+typical corner (0.70 V) from the workload run, with 1.5 mW for every 256x128 SRAM and 0.6 mW for
+every 64x64 register file. A partition is fed over its own M6 pin straps. The top is fed at one
+point a bump of the NIC's bump array, 72 points for VDD and 60 for VSS (integration notes, Supply
+feed), and takes each partition's power at its M6 pins. That analysis draws a block's current at
+the middle of every pin shape, so the partitions' abstracts list their M6 straps in pieces between
+their own M5 straps, where the current really enters. The figures rest on the assumed macro power
+and count as estimates; the runs that gave them are listed in the README.
+
+=========== ======= ======= ======= ==================================================================
+level       limit   VDD     VSS     worst point
+=========== ======= ======= ======= ==================================================================
+rct_tile    1%      0.87%   0.93%   6.53 mV (VSS) at a clock buffer, (64.26, 8.10) um
+rct_timer   1%      0.61%   0.58%   4.25 mV at the register file of the merge's lower half
+rct_top     2%      1.63%   1.49%   11.4 mV at a clock leaf buffer of the top's logic, (238.41,
+                                    7.29) um, below the timer
+=========== ======= ======= ======= ==================================================================
+
+Clocking
+--------
+
+There is one clock, ``clk``, at every level, with no generated clock and no asynchronous input.
+
+====== ========== ================= ============================ ======================================
+mode   period     uncertainty       ``scan_en``                  note
+====== ========== ================= ============================ ======================================
+func   952 ps     30 ps setup,      0 by case analysis           1.05 GHz
+                  8 ps hold
+shift  4.0 ns     30 ps setup,      1 by case analysis           250 MHz, every scan flop takes SI and
+                  8 ps hold                                      every clock gate is open
+====== ========== ================= ============================ ======================================
+
+On-chip variation is 5% early and late on cells and nets. The SRAMs and register files have typical
+views only and take 10%. Timing is signed off at SS for setup and at SS and FF for hold.
+
+Each level builds its own tree after placement, from ``flow/LEVEL/clock.tcl``.
+
+=============================== =================== =================== ===========================
+setting                         rct_tile            rct_timer           rct_top
+=============================== =================== =================== ===========================
+tree buffers (LVT)              BUFx4, x8, x12f     BUFx4, x8, x12f     BUFx4, x8, x12f
+root buffer                     BUFx16f             BUFx16f             BUFx16f
+sinks a leaf                    24                  16                  24
+leaf diameter                   25 um               25 um               25 um
+skew bound                      30 ps               30 ps               30 ps
+edge rate at SS                 40 ps               40 ps               40 ps
+clock routing layers            M4 to M6            M4 to M6            M4 to M7
+wire estimate                   M5 resistance       M5 resistance       M5 resistance
+clock-gate pins on one net      at most 12          at most 12          at most 12
+macro clock pins                8 SRAMs, a BUFx8    4 SRAMs and 2       partitions, balanced by
+                                each                register files, a   their views
+                                                    BUFx8 each
+=============================== =================== =================== ===========================
+
+The skew bound and edge rate apply to the tree on wires estimated from placement. Three choices
+depart from what the tree builder does by itself, and each answers a fault seen on an
+earlier layout. The SRAMs and register files leave the clock net while the tree is built, and then
+each gets a BUFx8 of its own at its clock pin, fed from the input of the nearest register leaf that
+no clock gate drives. Left on the net, they got a tree of their own that clocked them well ahead of
+the registers and cost hold buffers at every macro input. A tree net with more than 12 clock-gate
+pins moves its farthest half onto a copy of its driver, because gate pins of 2.3 fF up to 40 um apart
+left the far ones over the 60 ps slew limit at TT. The leaf diameter of 25 um has the same reason,
+and the timer's leaves hold 16 sinks because 24 clock gates on one leaf reached 59.8 ps.
+
+The port budgets count from each level's mean clock arrival at its registers, and only the 30 ps
+setup uncertainty is left for the clock between two levels. The clock plan therefore keeps the port
+registers of a level within 30 ps of each other, the two partitions' insertion delays within 30 ps
+of each other, and at the top each partition's clock pin plus its insertion delay within 30 ps of
+the top's own port registers. The top keeps the partitions' clock pins on its tree. The builder
+reads each partition's insertion delay from its Liberty view and drives its clock pin that much
+earlier, so that the registers inside line up with the top's own.
+
+Clock arrival on the final layouts, from ``build/LEVEL/reports/6_final_CORNER/clock.txt``, which the
+flow's final timing writes with extracted parasitics (late arrival at the registers' clock pins,
+mean and range, in ps). At the top the registers are the top's own, since the partitions' registers
+are inside their views.
+
+=========== ====== ========================= ============================== ========================
+level       corner all registers             port registers (mean, spread)  slowest clock edge (ps)
+=========== ====== ========================= ============================== ========================
+rct_tile    SS     311.6 (284.0 to 333.2)    311.2, 34.2                    58.6
+rct_tile    TT     235.6 (217.0 to 251.6)    235.4, 24.9                    46.0
+rct_tile    FF     192.8 (178.5 to 206.1)    192.7, 23.6                    40.2
+rct_timer   SS     248.7 (238.7 to 271.4)    249.2, 32.4                    69.1 at a register file
+rct_timer   TT     183.1 (175.3 to 198.5)    183.6, 21.4                    48.1 at a register file
+rct_timer   FF     147.0 (139.7 to 160.5)    147.5, 15.9                    37.6
+rct_top     SS     491.4 (470.8 to 503.2)    488.7, 19.2                    44.0
+rct_top     TT     359.2 (344.2 to 368.2)    357.3, 14.0                    33.9
+rct_top     FF     284.3 (272.0 to 292.7)    283.0, 11.8                    29.8
+=========== ====== ========================= ============================== ========================
+
+The project's clock check (``scripts/check_clock_tree.tcl``) judges the plan at SS, on the same
+layouts and parasitics, with each clock pin's latency taken midway between its early and late
+arrival and its own search for port registers. It gives the following figures.
+
+=================================================== ===================================== ============
+figure                                              measured                              plan
+=================================================== ===================================== ============
+tile port registers                                 273.2 to 304.4 ps, 31.2 ps apart      30 ps, open
+timer port registers                                221.2 to 251.1 ps, 29.9 ps apart      30 ps
+insertion delay, tile and timer                     287.1 and 229.0 ps, 58.1 ps apart     30 ps, open
+top port registers                                  443.8 to 460.5 ps, 16.7 ps apart      30 ps
+partitions against the top's mean of 454.7 ps       tiles -16.1 to -20.7 ps, timer        30 ps, open
+                                                    -37.5 ps
+=================================================== ===================================== ============
+
+Read with the final top's parasitics (``build/rct_top/6_final.def`` and ``6_final.spef``), the
+tiles' clock pins see the clock at 156.2 to 161.2 ps (late, SS) and the timer's at 200.3 ps, while
+the views give 312.0 ps for the tile and 262.8 ps for the timer at a 20 ps input
+edge (latest clock-tree path in ``rct_tile_ss.lib`` and ``rct_timer_ss.lib``). At FF the pins see
+91.7 to 96.5 ps and 115.0 ps. These figures rest on the partitions' abstract views and are
+estimates. The three misses of the plan are listed as open, and the flat timing of the assembled
+block, which needs no view, passes with +29.6 ps of setup slack at SS and +7.3 ps of hold slack at
+FF (run record *First routing of every level*, section Flat timing).
+
+Partition budgets
+-----------------
+
+Every port between partitions is driven from a register and captured in a register. We split the
+cycle between the sending partition, the wire across the top and the receiving partition:
+
+* The sending partition has 200 ps from its clock to its pin, for the register and its output
+  buffering at SS, so every partition output has an output delay of 952 - 30 - 200 = 722 ps.
+* The wire is budgeted at 1.008 ps/um, which is 0.8 ps/um for a repeated wire on M4 to M7 at SS
+  with 5% added for variation and 20% for detours.
+* The receiving partition gets the rest, so an input delay is 200 ps plus the wire it allows.
+
+The allowance comes from the floorplan. The north tiles' top-facing pins reach up to 61 um above
+the center line, and their wires run down the channels beside the timer to the dispatcher below it,
+so the top's inputs to a tile allow 218 um. The timer faces the north tiles across a 12 um channel
+and reaches the south tiles' ports from the ends of its south edge, so tile to timer inputs allow
+159 um. The ECC mask comes from one register for all four tiles and crosses the column to the far
+tiles, so it allows 317 um. Scan inputs come straight from the block's pins and start from the
+block's own 520 ps budget.
+
+=========== ====== ============ ========= ========= ====== ===================================================
+partition   from   input delay  wire      longest   needed ports (functional mode)
+                   (ps)         allowed   measured  (ps)
+                                (um)      (um)
+=========== ====== ============ ========= ========= ====== ===================================================
+rct_tile    top    0 to 420     218       122.3     323    ``probe_*``, ``update_*``, ``rst_n``
+rct_tile    top    0 to 520     317       270.2     472    ``ecc_flip_mask*``
+rct_tile    timer  0 to 360     159       110.7     312    ``arm_*``, ``expire_*``, ``completion_*``
+rct_tile    pins   40 to 780    258       246.3     768    ``scan_in*``
+rct_timer   tiles  0 to 360     159       108.2     309    ``tile_completion_*``, ``arm_*``, ``expire_*``
+rct_timer   top    0 to 420     218       146.7     348    ``tick_count*``, ``top_completion_*``,
+                                                           ``completion_ready``, ``rst_n``
+rct_timer   pins   40 to 760    238       149.3     671    ``scan_in*``
+=========== ====== ============ ========= ========= ====== ===================================================
+
+The longest wires were measured on the placed top by ``make check-budgets``
+(``build/rct_top/logs/check_budgets.log``) as the Manhattan distance from the driving register,
+behind any repair buffers, to the partition pin. The minimum input delay is 0 except at the scan
+inputs, which arrive no sooner than 40 ps, the least delay at FF of the top's wire from the pins to
+any partition (over 200 um). Without it the first flop of a chain could not meet hold at FF and
+setup at SS together. In shift mode every port has 40% of the 4.0 ns period (1,600 ps) in and out,
+and scan inputs at least 40 ps. Every port is driven by ``BUFx4_ASAP7_75t_L`` and loaded with 5 fF.
+The budgets stand in each partition's functional and shift SDC and in the ``[[timing.port]]``
+entries of its sign-off configuration. Sign-off holds each partition to them, and
+``make check-budgets`` measures the wires of every placed instance against them.
+
+As an example, take ``ecc_flip_mask[19]`` of ``u_tile_a1``. Its register in the configuration unit
+is 270.2 um away on the placed top, so the wire needs 1.008 x 270.2 = 272 ps and the pin sees the
+data 200 + 272 = 472 ps after the clock, 48 ps inside the 520 ps budget. Inside the tile the pin
+then has 952 - 30 - 520 = 402 ps to reach its first register. The flat timing of the assembled
+block checks the split itself. Its worst paths across a partition's edge have 93 to 111 ps of setup
+slack at SS and 67 to 78 ps of hold slack at FF (run record *First routing of every level*).
+
+Outline at RTL freeze
+---------------------
+
+The specification fixes the outline at RTL freeze from a starting utilization of 62% in both
+partitions. We take starting utilization as the floorplan check measures it: the standard-cell area
+of the synthesized netlist over the core area beside the macros, where the core is the die less
+1.08 um on each side. The measured areas are these.
+
+=========== ============= ================ ================ ========== =========================
+level       synthesized   synthesized      final cell       growth     macros (um2)
+            cells         cell area (um2)  area (um2)
+=========== ============= ================ ================ ========== =========================
+rct_tile    34,213        5,784.0          7,609.0          1.32       11,235.8, 8 SRAMs
+rct_timer   32,216        4,805.6          6,296.9          1.31       6,086.1, 4 SRAMs and 2
+                                                                       register files
+rct_top     67,563        10,476.5         13,136.2         1.25       106,151.7, 5 partitions
+=========== ============= ================ ================ ========== =========================
+
+The synthesized area is that of ``build/LEVEL/synth/LEVEL.v`` with the cell sizes of the LEF views,
+as the floorplan check counts it. The final area is that of ``build/LEVEL/6_final.def`` without
+taps, fillers and decaps, and it includes the scan flops, the clock tree and every repair buffer.
+The macro area is that of the LEF outlines (16.72 x 84.00 um for the SRAM, 8.36 x 28.00 um for the
+register file).
+
+The partitions keep today's floorplans: the tile's SRAM row on its outer edge and its ports on the
+east edge, the timer's wheel row on its north edge and its pins on three edges. Only their heights
+change.
+
+1. Tile width. The SRAM row is 8 x 16.72 + 4 x 11.34 = 179.12 um, and with the core margins the tile
+   stays 181.44 um wide (21 steps of 8.64 um). Its core is 179.28 um wide.
+2. Tile height. At 62% the tile needs 5,784.0 / 0.62 = 9,329.0 um2 beside its SRAMs, so a core of
+   9,329.0 + 11,235.8 = 20,564.8 um2 and 114.71 um, and a tile of 116.87 um. The height is a whole
+   number of 2.16 um steps (rows and M4 tracks), and 116.64 um gives 5,784.0 / (179.28 x 114.48 -
+   11,235.8) = 62.3%. The tile is 181.44 x 116.64 um (21,163.2 um2), an aspect of 1.56:1.
+3. Timer width. It stays 129.6 um, which holds the wheel row, its east gap and the register files
+   west of it. Its core is 127.44 um wide.
+4. Timer height. At 62% the timer needs 4,805.6 / 0.62 = 7,750.9 um2 beside its macros, so a core
+   of 13,837.0 um2 and 108.58 um, and a timer of 110.74 um. In whole rows of 0.27 um, 410 rows
+   (110.70 um) give 62.0%. The timer is 129.6 x 110.70 um (14,346.7 um2), an aspect of 1.17:1.
+5. Die height. Two tiles, the channel between them and 2.16 um at each edge give
+   2 x 116.64 + 4.32 + 2 x 2.16 = 241.92 um. The channel comes to 4.34 um once the north tiles'
+   origins are on the track grid.
+6. Die width. Two tiles, the timer, the two 11.88 um channels beside it and the edges give
+   2 x 181.44 + 129.6 + 2 x 11.88 + 2 x 2.16 = 520.56 um, as today.
+7. Top logic. The top's own logic stays in the center column below the timer, which is 153.22 um
+   wide (between the south tiles) and now 129.02 um tall, 19,768 um2. The synthesized top fills it
+   to 53.0% and today's final cells to 66.5%.
+8. Die. 520.56 x 241.92 um, 125,934 um2, an aspect of 2.15:1 with the long side south.
+
+=========================== ================================== ==================================
+item                        today                              at 62%
+=========================== ================================== ==================================
+tile                        181.44 x 123.12 um, 55.3%          181.44 x 116.64 um, 62.3%
+timer                       129.6 x 129.6 um, 47.3%            129.6 x 110.70 um, 62.0%
+channels                    4.20, 11.90 and 11.71 um           4.34, 11.90 and 11.71 um
+center column below timer   153.22 x 123.07 um, top at 55.6%   153.22 x 129.02 um, top at 53.0%
+die                         520.56 x 254.88 um, 132,680 um2,   520.56 x 241.92 um, 125,934 um2,
+                            2.04:1                             2.15:1
+=========================== ================================== ==================================
+
+Today's partitions were enlarged because global routing overflowed at 62 to 63%. In the first
+routing pass the tile at 114.48 um (63.5% with the netlist of that time) left 153 global-routing
+edges over capacity and hold repair found no room in the rows beside the SRAMs, and the timer at
+109.35 um (63.4% with today's netlist) overflowed on most of its area, up to 263% (run record
+*First routing of every level*, section Partitions). The outlines at 62% are only 2.2 um and
+1.35 um taller than those. Scan, the clock tree and repair grow the cell area by 31 to 32% between
+synthesis and the final layout, so at 62% the rows would be about 82% full (tile 7,609.0 / 9,288.1,
+timer 6,296.9 / 7,746.3), against 73% and 62% today. We do not expect the 62% outline to route
+without a change to the partitions' floorplans or netlists, and the starting utilization stays
+open in the pending list.
+
+Neither outline meets the specification's aspect of about 3:2. The tile's SRAM row fixes the tile
+width, and with it the die width of 520.56 um, while the heights follow from the cell area. At this
+width 3:2 needs a height of 347.04 um, which means tiles 169.2 um tall at 31% starting utilization.
+Even the size estimate of 58,000 cells a tile at 0.15 um2 would have given tiles about 143 um tall
+and a die of about 1.77:1 with this floorplan, and synthesis gives 34,213 cells at 0.169 um2. The
+aspect stays open for RTL freeze.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 8961ac9, the last change to ``rtl/`` (the class timeout registers of the
+configuration unit written one case item at a time, so that every reader of the RTL sees the same
+logic). Every level is synthesized, laid out and run through sign-off from that RTL. A later change
+to the RTL needs a reason from a sign-off report, a review finding or a failing test, and its commit
+says which.

@@ -1,0 +1,78 @@
+Power grid and static drop
+==========================
+
+The first whole sign-off runs (commit 22c72f5) passed the tile's static drop at 0.92% but failed
+the timer at 2.65% and the top at 13.7%, against 1% for a partition and 2% for the top. This record
+covers the runs that found the causes and the grids that followed. Every figure is from
+``signoff run --only ir`` (or a whole run where named) on the layout named in the table.
+
+Timer: register files
+---------------------
+
+The timer's worst point was the register file of the completion merge's lower half::
+
+    fail drop/VDD: 2.65 %, 18.5 mV at u_merge.g_half[0].u_regfile.u_macro
+
+A register file is 8.36 um wide, so the core's M5 straps (5.4 um pitch) crossed it once or twice,
+and its rails carried the whole macro's current to those few vias. A macro grid of its own puts M5
+straps every 2.16 um over each register file, joined to its M4 rails and to the M6 straps above.
+With 0.12 um straps the drop fell to 1.07%, now spread over the cells next to the macros, whose
+rows the register files cut short. Straps of 0.312 um over the register files took it to 1.00%,
+and core straps of 0.216 um in place of 0.12 um to 0.61%.
+
+Top: the partitions' pin shapes
+-------------------------------
+
+The top's worst points were at the middle of the east tiles' M6 supply pins::
+
+    fail drop/VDD: 13.746 %, 96.2 mV at u_tile_b1 (427.488, 194.388)
+
+The current file of that run (``ir/VDD.current.csv``) shows why. The analysis draws each partition's
+whole current at the middle of every M6 pin strap, one point a strap, so 6.9 mA of a tile's 76 mA
+entered each strap at its centre and ran along 0.288 um of M6 to the nearest M7 via, about 10 um
+away: 49 mV of the 96 mV lay on that one segment. In the partition itself the current enters the
+strap through its M5 straps every 5.4 um. The abstract now lists each M6 pin strap in pieces cut
+halfway between the partition's own M5 straps of its net, so the analysis draws the current where
+the partition takes it. With the same layout and grid the top's figure fell from 13.7% to 2.45%,
+now at the top's own logic below the timer, with the rails fed over every M9 strap.
+
+Top: grid and feed
+------------------
+
+The top's grid above M6 had M7 straps every 21.6 um and 1.6 um straps on M8 and M9 every 43.2 um,
+and the analysis fed the rails over the whole length of every M9 strap. The new grid has M5 every
+5.4 um under the top's logic as in the partitions, M7 every 10.8 um, and M8 and M9 straps of 1.8 um
+(the rules allow up to 2 um) every 10.8 um, since nothing else uses those layers. The feed is now
+one point a bump of the NIC's bump array, on a 43.2 um lattice for each rail (integration notes,
+Supply feed), a much weaker feed than whole straps.
+
+================================== ============= ============= ===============================
+layout and analysis                top VDD       top VSS       worst point
+================================== ============= ============= ===============================
+22c72f5, pins as whole straps      13.75%        13.16%        middle of an east tile's M6 pin
+22c72f5, pins in pieces            2.45%         2.28%         top logic below the timer
+new grid, bump feed, pieces        1.63%         1.49%         top logic below the timer
+================================== ============= ============= ===============================
+
+The top's setup and hold slack at sign-off were +44.4 ps and +9.2 ps on the new grid, with no router
+violation.
+
+Tile: M4 spacing at an SRAM pin edge
+------------------------------------
+
+The top's whole run sampled DRC windows over the tiles that the tile's own run had not drawn, and
+found 28 M4.S.2 markers (40 nm) in each west tile::
+
+    fail rule/M4.S.2: 28 of 'Min. horizontal spacing between M4 : 40nm' at (76.09, 14.79) in rct_top
+
+All sat on the west edge of one SRAM, whose pins are 24 nm squares on that edge. A core M5 strap
+began exactly on the edge, and its via to the SRAM's M4 rail came 37 nm from the router's M4 wire
+into the next pin. The router's rules do not hold that spacing. The tile's M5 straps now start
+0.46 um later, which leaves every strap at least 0.27 um from an SRAM pin edge (the same check on
+the timer finds 0.15 um at the least). The tile's own drop stayed at 0.93%.
+
+Not checked
+-----------
+
+The drop analysis is static and uses the assumed SRAM and register file power. It covers neither
+dynamic drop nor the current density of the vias next to the feed points.
