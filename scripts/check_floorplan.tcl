@@ -205,6 +205,10 @@ if {$level eq "rct_top"} {
     }
     judge macro_orientation [expr {[llength $wrong] == 0}] "tiles R0 SW, MX NW, MY SE, R180 NE, timer R0 north-center [join $wrong {, }]"
 
+    # aspect, long side south: about 3:2, taken as 1.35 to 1.65
+    set aspect [expr {$outline_width / $outline_height}]
+    judge aspect [expr {$aspect >= 1.35 && $aspect <= 1.65}] "[format %.2f $aspect]:1, width over height (about 1.5)"
+
     # plain channels between neighbouring partitions
     lassign [placed u_tile_a0] a0x0 a0y0 a0x1 a0y1
     lassign [placed u_tile_a1] a1x0 a1y0 a1x1 a1y1
