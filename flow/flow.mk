@@ -75,7 +75,8 @@ build/$(1)/4_cts.odb: build/$(1)/3_place.odb flow/common/cts.tcl flow/$(1)/clock
 	$$(call pnr_stage,$(1),cts,cts)
 
 $(1)-grt: build/$(1)/5_1_grt.odb
-build/$(1)/5_1_grt.odb: build/$(1)/4_cts.odb flow/common/global_route.tcl flow/$(1)/route.tcl
+build/$(1)/5_1_grt.odb: build/$(1)/4_cts.odb flow/common/global_route.tcl flow/common/route_settings.tcl \
+    $$(wildcard flow/$(1)/route.tcl)
 	$$(call pnr_stage,$(1),global_route,global_route)
 
 $(1)-route: build/$(1)/5_2_route.odb
@@ -83,7 +84,8 @@ build/$(1)/5_2_route.odb: build/$(1)/5_1_grt.odb flow/common/route.tcl
 	$$(call pnr_stage,$(1),route,route)
 
 $(1)-eco: build/$(1)/5_eco.odb
-build/$(1)/5_eco.odb: build/$(1)/5_2_route.odb flow/common/eco.tcl flow/$(1)/route.tcl $$(wildcard $$(PNR_HOOKS)/eco.tcl $$(PNR_HOOKS)/extraction.tcl)
+build/$(1)/5_eco.odb: build/$(1)/5_2_route.odb flow/common/eco.tcl flow/common/route_settings.tcl \
+    $$(wildcard flow/$(1)/route.tcl $$(PNR_HOOKS)/eco.tcl $$(PNR_HOOKS)/extraction.tcl)
 	$$(call pnr_stage,$(1),eco,eco_ss,SS)
 	$$(call pnr_stage,$(1),eco,eco_ff,FF)
 

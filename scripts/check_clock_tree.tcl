@@ -13,18 +13,7 @@ set nldm $platform/lib/NLDM
 # clock pin plus its insertion delay lands within 30 ps of the top's own port registers.
 set plan_skew 30.0
 
-set passed 0
-set failed 0
-proc judge {name ok detail} {
-    global passed failed
-    if {$ok} {
-        incr passed
-        puts "pass  $name: $detail"
-    } else {
-        incr failed
-        puts "FAIL  $name: $detail"
-    }
-}
+source scripts/judge.tcl
 
 # views at the slow corner
 read_lef $platform/lef/asap7_tech_1x_201209.lef

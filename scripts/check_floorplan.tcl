@@ -7,18 +7,7 @@ set nldm $platform/lib/NLDM
 set macro_views {}
 source flow/$level/setup.tcl
 
-set passed 0
-set failed 0
-proc judge {name ok detail} {
-    global passed failed
-    if {$ok} {
-        incr passed
-        puts "pass  $name: $detail"
-    } else {
-        incr failed
-        puts "FAIL  $name: $detail"
-    }
-}
+source scripts/judge.tcl
 
 # views and layout
 read_lef $platform/lef/asap7_tech_1x_201209.lef

@@ -13,7 +13,10 @@ lassign [dict get $stages $corner] from to
 set ::clock_tree_built 1
 load_stage $from $corner
 set_propagated_clock [all_clocks]
-source flow/$level/route.tcl
+source flow/common/route_settings.tcl
+if {[file exists flow/$level/route.tcl]} {
+    source flow/$level/route.tcl
+}
 set reports $build/reports/$to
 file mkdir $reports
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer

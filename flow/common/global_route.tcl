@@ -5,7 +5,10 @@ source flow/common/setup.tcl
 set ::clock_tree_built 1
 load_stage 4_cts {SS FF}
 set_propagated_clock [all_clocks]
-source flow/$level/route.tcl
+source flow/common/route_settings.tcl
+if {[file exists flow/$level/route.tcl]} {
+    source flow/$level/route.tcl
+}
 set reports $build/reports/5_1_grt
 file mkdir $reports
 

@@ -1,30 +1,4 @@
-# Routing settings
-
-# Clock nets run from M4 up, where the resistance is a third of M2's.
-set clock_min_layer M4
-
-# Share of every layer's tracks kept back from global routing. The platform's 0.25 left the tile
-# 5,000 tracks over, where 0.10 left 153 edges just over with free tracks beside them.
-set route_adjustment 0.10
-
-# Fillers of every threshold, since a gap takes the implant of the cells beside it
-set filler_cells {}
-foreach vt {L SL R} {
-    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-        lappend filler_cells ${cell}_ASAP7_75t_$vt
-    }
-}
-
-# hold slack kept in hand (ps) by the repairs on global routes
-set hold_margin 5
-
-# ECO round: setup and hold slack aimed at on extracted wires (ps), and the buffer for input ports
-# that still miss hold, added only while the port has this much setup slack (ps), a buffer's delay
-# at SS and some margin
-set eco_setup_margin 5
-set eco_hold_margin 2
-set eco_port_cell BUFx2_ASAP7_75t_R
-set eco_port_setup_margin 40
+# Routing settings of the top, beside the shared ones
 
 # The platform gives M8 and M9 no resistance. The values are those of the extraction rules.
 set_layer_rc -layer M8 -resistance 8.4e-3

@@ -1,4 +1,4 @@
-# Routing settings
+# Routing settings of every level; a level's own route.tcl adds to them
 
 # Clock nets run from M4 up, where the resistance is a third of M2's.
 set clock_min_layer M4
