@@ -160,15 +160,15 @@ Supply feed
 The block's supply pins are its M9 straps: 48 for each rail, running the height of the block. The
 NIC feeds them from its bumps, which we take to sit on a 43.2 um lattice for each rail, with the VSS
 lattice shifted by half a pitch in both directions (VDD bumps at x, y = 21.6 + 43.2 i, 21.6 + 43.2 j
-um from the block's south-west corner, VSS bumps at 43.2 + 43.2 i, 43.2 + 43.2 j um). Each bump must
-reach the M9 strap of its rail beneath it. That gives 72 VDD and 60 VSS feeds over the block. A
-sparser bump array adds drop that the block's figures leave out.
+um from the block's south-west corner, VSS bumps at 43.2 + 43.2 i, 43.2 + 43.2 j um), each on a 16
+um square pad. Each pad must reach every M9 strap of its rail beneath it through vias along the
+strap. That gives 72 VDD and 60 VSS bumps over the block. A sparser bump array or smaller pads add
+drop that the block's figures leave out.
 
-The static drop analysis of the top level feeds each rail at one point a bump in the middle of the
-strap below it (``signoff/rct_top.feed.toml``, written by ``scripts/feed_points.py`` from the top's
-DEF) and takes the partitions' power at their M6 supply pins. Each partition's abstract lists its
-M6 straps in pieces between its own M5 straps, because the analysis draws a block's current at the
+The static drop analysis of the top level feeds each rail at points 2.4 um apart on the straps under
+each pad (``signoff/rct_top.feed.toml``, written by ``scripts/feed_points.py`` from the top's DEF)
+and takes the partitions' power at their M6 supply pins. Each partition's abstract lists its M6
+straps in pieces between its own M5 straps, because the analysis draws a block's current at the
 middle of every pin shape. The partitions' own drop is analysed in their own runs, fed over their M6
 pins, and the two add. The specification gives the top 2% of the 3% on each rail and each partition
 1%.
-

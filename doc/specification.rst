@@ -717,9 +717,9 @@ default arrays broke the spacing rules.
 Static drop is limited to 3% a rail in all. The sign-off limits give each partition 1% and the top
 2%, and the two add up at any cell inside a partition. The analysis takes each level's power at the
 typical corner (0.70 V) from the workload run, with 1.5 mW for every 256x128 SRAM and 0.6 mW for
-every 64x64 register file. A partition is fed over its own M6 pin straps. The top is fed at one
-point a bump of the NIC's bump array, 72 points for VDD and 60 for VSS (integration notes, Supply
-feed), and takes each partition's power at its M6 pins. That analysis draws a block's current at
+every 64x64 register file. A partition is fed over its own M6 pin straps. The top is fed under the
+pads of the NIC's bump array, 72 bumps for VDD and 60 for VSS (integration notes, Supply feed), and
+takes each partition's power, from the partition's own run, at its M6 pins. That analysis draws a block's current at
 the middle of every pin shape, so the partitions' abstracts list their M6 straps in pieces between
 their own M5 straps, where the current really enters. The figures rest on the assumed macro power
 and count as estimates; the runs that gave them are listed in the README.
@@ -729,8 +729,8 @@ level       limit   VDD     VSS     worst point
 =========== ======= ======= ======= ==================================================================
 rct_tile    1%      0.87%   0.93%   6.53 mV (VSS) at a clock buffer, (64.26, 8.10) um
 rct_timer   1%      0.61%   0.58%   4.25 mV at the register file of the merge's lower half
-rct_top     2%      1.63%   1.49%   11.4 mV at a clock leaf buffer of the top's logic, (238.41,
-                                    7.29) um, below the timer
+rct_top     2%      0.93%   0.93%   6.51 mV at a clock leaf buffer of the top's logic, (216.08,
+                                    119.07) um, just below the timer
 =========== ======= ======= ======= ==================================================================
 
 Clocking

@@ -43,18 +43,34 @@ The top's grid above M6 had M7 straps every 21.6 um and 1.6 um straps on M8 and 
 and the analysis fed the rails over the whole length of every M9 strap. The new grid has M5 every
 5.4 um under the top's logic as in the partitions, M7 every 10.8 um, and M8 and M9 straps of 1.8 um
 (the rules allow up to 2 um) every 10.8 um, since nothing else uses those layers. The feed is now
-one point a bump of the NIC's bump array, on a 43.2 um lattice for each rail (integration notes,
-Supply feed), a much weaker feed than whole straps.
+the NIC's bump array, a 43.2 um lattice for each rail (integration notes, Supply feed), a much
+weaker feed than whole straps.
+
+A first ``--only ir`` run of the new grid with one feed point a bump gave 1.63%, but it ran before
+the partitions had whole runs of their own, so it took the top's own 22.8 mW alone. The top's whole
+run, with the partitions' 53.1 mW a tile and 40.1 mW for the timer (275 mW in all), gave 2.28% on
+VDD and 1.91% on VSS, with the median cell 11.5 mV (1.6%) down: the drop was spread over the whole
+block, so most of it lay in the spreading of 5.4 mA a bump from one point into M9. A bump's pad is
+about 16 um across and reaches the strap beneath it through vias along its width, so the feed now
+takes points 2.4 um apart on the straps under a 16 um pad (504 points for VDD, 805 for VSS, since a
+VSS pad covers two straps in places).
 
 ================================== ============= ============= ===============================
-layout and analysis                top VDD       top VSS       worst point
+layout, power and feed             top VDD       top VSS       worst point
 ================================== ============= ============= ===============================
-22c72f5, pins as whole straps      13.75%        13.16%        middle of an east tile's M6 pin
-22c72f5, pins in pieces            2.45%         2.28%         top logic below the timer
-new grid, bump feed, pieces        1.63%         1.49%         top logic below the timer
+22c72f5, pins as whole straps,     13.75%        13.16%        middle of an east tile's M6 pin
+whole straps fed
+22c72f5, pins in pieces, whole     2.45%         2.28%         top logic below the timer
+straps fed
+new grid, top's own power only,    1.63%         1.49%         top logic below the timer
+one point a bump
+new grid, 275 mW, one point a      2.28%         1.91%         top logic at the south edge
+bump
+new grid, 275 mW, points under     0.93%         0.93%         top logic below the timer
+16 um pads
 ================================== ============= ============= ===============================
 
-The top's setup and hold slack at sign-off were +44.4 ps and +9.2 ps on the new grid, with no router
+The top's setup and hold slack at sign-off are +44.4 ps and +9.2 ps on the new grid, with no router
 violation.
 
 Tile: M4 spacing at an SRAM pin edge
