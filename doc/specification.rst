@@ -679,20 +679,22 @@ layer  direction    width (um)  pitch (um)  offset (um)  use
 ====== ============ =========== =========== ============ ==========================================
 M1, M2 horizontal   0.018       row pitch                rails on every row
 M5     vertical     0.120       5.4         3.16         tile straps, VSS 0.072 um beside VDD
-M5     vertical     0.216       5.4         2.7          timer straps, VSS 0.072 um beside VDD
-M5     vertical     0.312       2.16        0.72         timer, over each register file only
+M5     vertical     0.120       2.7         2.7          timer straps, VSS 0.072 um beside VDD
+M5     vertical     0.120       1.08        0.3          timer, over each register file only
 M6     horizontal   0.288       10.8        2.7          straps, VSS 0.096 um beside VDD, supply pins
 ====== ============ =========== =========== ============ ==========================================
 
 The rails meet the M5 straps through via stacks and the M5 straps meet the M6 straps at every
 crossing. The SRAMs and register files keep their own M4 supply rails, and a macro grid connects
-those rails to every M5 strap that crosses the macro, with a 1.08 um halo kept free of rows. A
-16.72 um SRAM meets three or four straps of each rail. A register file is only 8.36 um wide and
-would meet one or two, so it gets straps of its own every 2.16 um, which also reach M6, and the
-timer's core straps are wider because the register files cut the rows beside them short. The
-tile's straps start 0.46 um later than the timer's, so that no strap lands on an SRAM's pin edge,
-where a supply via beside a pin wire broke the M4 spacing rule. The tile has 11 M6 pin straps a
-rail and the timer 12 and 13, each across the whole core.
+those rails to every M5 strap that crosses the macro, with a 1.08 um halo kept free of rows. A 16.72
+um SRAM meets three or four straps of each rail. A register file is only 8.36 um wide and would meet
+one or two, so it gets straps of its own every 1.08 um, which also reach M6, and the timer's core
+straps stand twice as close as the tile's because the register files cut the rows beside them short.
+Straps wider than 0.12 um were tried and dropped, because their vias put M4 pads of 0.096 um, an
+even multiple of the minimum width, on the macros' rails. The offsets of both partitions' straps
+keep every strap at least 0.09 um from an SRAM's or register file's pin edge, where a supply via
+beside a pin wire broke the M4 spacing rule. The tile has 11 M6 pin straps a rail and the timer 12
+and 13, each across the whole core.
 
 The top's grid serves its own logic from M1 to M6 like a partition's and reaches the partitions
 from M7 down. M8 and M9 carry no signals, so their straps are 1.8 um wide, just under the rules'

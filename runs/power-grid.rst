@@ -15,10 +15,23 @@ The timer's worst point was the register file of the completion merge's lower ha
 
 A register file is 8.36 um wide, so the core's M5 straps (5.4 um pitch) crossed it once or twice,
 and its rails carried the whole macro's current to those few vias. A macro grid of its own puts M5
-straps every 2.16 um over each register file, joined to its M4 rails and to the M6 straps above.
-With 0.12 um straps the drop fell to 1.07%, now spread over the cells next to the macros, whose
+straps over each register file, joined to its M4 rails and to the M6 straps above. With 0.12 um
+straps every 2.16 um the drop fell to 1.07%, now spread over the cells next to the macros, whose
 rows the register files cut short. Straps of 0.312 um over the register files took it to 1.00%,
-and core straps of 0.216 um in place of 0.12 um to 0.61%.
+and core straps of 0.216 um in place of 0.12 um to 0.61%, which the timer's whole run confirmed.
+
+The top's whole run then found 436 DRC markers in the timer that the timer's own run, which draws
+50 of its windows, had not met::
+
+    fail rule/M4.W.3: 436 of 'M4 vertical width may not be an even integer multiple of its minimum
+    width' at (285.82, 191.04) in rct_top
+
+Straps wider than 0.12 um take generated via arrays whose M4 pad covers the whole 0.096 um height of
+an SRAM or register file rail, four times the minimum width, while 0.12 um straps take the
+platform's via with a 0.024 um pad. Forcing that via or one row of cuts kept the 0.096 um pad. The
+timer's straps are now all 0.12 um wide: every 2.7 um in the core and every 1.08 um over each
+register file, with the register file grid's offset chosen so that no strap comes within 0.24 um of
+a register file's pin edge.
 
 Top: the partitions' pin shapes
 -------------------------------

@@ -7,8 +7,7 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-# Wider M5 straps than the tile's, because the register files interrupt the rows beside them.
-add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -19,8 +18,10 @@ define_pdn_grid -name sram -macro -cells fakeram_256x128 -halo [list $macro_halo
 add_pdn_connect -grid sram -layers {M4 M5}
 
 # The register files are only 8.4 um wide, so the core's straps cross them once or twice. Straps of
-# their own over each one carry its current down from M6.
+# their own over each one carry its current down from M6. Straps wider than 0.12 um would take vias
+# whose M4 pads on the macros' rails break the M4 width rule, and the offset keeps them clear of the
+# register files' pin edges.
 define_pdn_grid -name regfile -macro -cells fakeregfile_64x64 -halo [list $macro_halo]
-add_pdn_stripe -grid regfile -layer M5 -width 0.312 -spacing 0.072 -pitch 2.16 -offset 0.72
+add_pdn_stripe -grid regfile -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid regfile -layers {M4 M5}
 add_pdn_connect -grid regfile -layers {M5 M6}
