@@ -35,6 +35,7 @@ Records
 * ``first-routing.rst``: the first pass through routing and GDS at every level, flat timing and the
   project's target checks.
 * ``signoff-excerpts.rst``: verdict lines and failing items of the whole sign-off runs.
+* ``bench-ordering.rst``: the bench under the refined ordering rules, its coverage and mutants.
 * ``signoff.csv``: the figures recorded by the partitions' whole runs (``--record``).
 * ``checks.rst``: the project's own checks, each seen to fail on a broken input.
 

@@ -41,15 +41,12 @@ package rct_model_pkg;
 
   localparam int SLOTS = 8192;
   localparam int TIMEOUT_WINDOW = 2100;
+  localparam int SWEEP_CYCLES = 1024;
 
   // Bench tolerances
   // A tick pulse reaches the tick count a few cycles after the pin, so an insert accepted
   // within this many cycles of a tick may take either count as its base.
   localparam int TICK_LAG = 4;
-  // A lookup accepted this close before its entry's deadline tick may race the expiry.
-  localparam int DEADLINE_SLACK = 16;
-  // A lookup may match a repeated key's new insert only this soon after that insert.
-  localparam int DUPLICATE_WINDOW = 256;
   // Cycles of completion ready after which a missing lookup completion is an error.
   localparam int LOOKUP_LIMIT = 5000;
   // Entries removed inside the design whose completions have not reached the port yet.
@@ -58,6 +55,9 @@ package rct_model_pkg;
   localparam int CROWD_TICKS = 64;
   // Extra time for each other entry due at once in the same wheel row.
   localparam int CROWD_SLACK = 2048;
+  // A completion offered in every one of this many cycles in a row means that lookups and
+  // timeouts together left the completion port no spare cycle.
+  localparam int BUSY_STRETCH = 64;
   localparam int MAX_REPORTS = 40;
 
   typedef enum int {PENDING, MATCHED, TIMED_OUT, REFUSED} insert_outcome_t;
@@ -74,6 +74,11 @@ package rct_model_pkg;
     longint refused;
     longint insert_done;
   } totals_t;
+
+  typedef struct {
+    longint first;
+    longint last;
+  } stretch_t;
 
   typedef struct {
     bit [31:0] address;
@@ -244,6 +249,11 @@ package rct_model_pkg;
     longint ready_cycles;
     longint last_request_cycle;
     longint last_stall_cycle;
+    longint busy_first;
+    longint longest_busy;
+    stretch_t busy_stretches[$];
+    longint window_checked;
+    longint window_waived;
 
     // Totals and their history
     totals_t totals;
@@ -339,6 +349,11 @@ package rct_model_pkg;
       ready_cycles = 0;
       last_request_cycle = cycle;
       last_stall_cycle = cycle;
+      busy_first = -1;
+      longest_busy = 0;
+      busy_stretches.delete();
+      window_checked = 0;
+      window_waived = 0;
       totals = '{default: 0};
       foreach (history[i]) history[i] = totals;
       bad_opcodes = 0;
@@ -611,6 +626,7 @@ package rct_model_pkg;
     function void timed_out_completion(bit [63:0] wake_context, bit [31:0] call_id, bit [29:0] tag, longint cycle);
       insert_record entry = waiting_insert(wake_context, "timed-out");
       longint deadline_cycle;
+      longint limit;
       if (entry == null) return;
       if (tag != 0) fail($sformatf("timed-out completion of context 0x%016h carries tag 0x%08h", wake_context, tag));
       if (call_id != entry.key[51:20]) begin
@@ -622,11 +638,14 @@ package rct_model_pkg;
                        wake_context, key_text(entry.key)));
       end
       deadline_cycle = tick_cycle(deadline_low(entry));
+      limit = timeout_limit(entry);
+      if (limit < longint'(1) << 60) window_checked++;
+      else window_waived++;
       if (deadline_cycle < 0 || cycle <= deadline_cycle) begin
         fail($sformatf("early timeout of context 0x%016h (%s): accepted in cycle %0d at tick %0d, class %0d ticks, deadline tick %0d, tick count now %0d",
                        wake_context, key_text(entry.key), entry.cycle, entry.base_low, entry.class_value,
                        deadline_low(entry), ticks_at(cycle)));
-      end else if (cycle > timeout_limit(entry)) begin
+      end else if (cycle > limit) begin
         fail($sformatf("late timeout of context 0x%016h (%s): deadline tick %0d reached in cycle %0d, completion in cycle %0d",
                        wake_context, key_text(entry.key), deadline_high(entry),
                        tick_cycle(deadline_high(entry)), cycle));
@@ -638,21 +657,42 @@ package rct_model_pkg;
     function longint timeout_limit(insert_record entry);
       longint high = deadline_high(entry);
       longint deadline_cycle = tick_cycle(high);
+      longint limit;
       if (current_cycle < entry.cycle + TICK_LAG || deadline_cycle < 0) return longint'(1) << 60;
       if (deadline_cycle < entry.cycle) deadline_cycle = entry.cycle;
       // Backpressure at any time since reset can leave the sweep behind, and the specification
       // bounds nothing then; the end of the test still checks that the timeout came
       if (stall_cycles > 0) return longint'(1) << 60;
-      return deadline_cycle + TIMEOUT_WINDOW + crowd(entry) * CROWD_SLACK;
+      limit = deadline_cycle + TIMEOUT_WINDOW + crowd(entry) * CROWD_SLACK;
+
+      // No bound either where the completion port was busy from a sweep before the deadline on
+      if (busy_between(deadline_cycle - SWEEP_CYCLES, limit)) return longint'(1) << 60;
+      return limit;
+    endfunction
+
+    function bit busy_between(longint first, longint last);
+      if (busy_first >= 0 && current_cycle - busy_first >= BUSY_STRETCH && current_cycle >= first && busy_first <= last) return 1;
+      for (int i = busy_stretches.size() - 1; i >= 0; i--) begin
+        if (busy_stretches[i].last < first) break;
+        if (busy_stretches[i].first <= last) return 1;
+      end
+      return 0;
     endfunction
 
     // Per cycle upkeep
-    function void clock(longint cycle, bit completion_ready);
+    function void clock(longint cycle, bit completion_ready, bit completion_valid);
       current_cycle = cycle;
       if (completion_ready) ready_cycles++;
       else begin
         stall_cycles++;
         last_stall_cycle = cycle;
+      end
+      if (completion_valid) begin
+        if (busy_first < 0) busy_first = cycle;
+      end else if (busy_first >= 0) begin
+        if (cycle - busy_first > longest_busy) longest_busy = cycle - busy_first;
+        if (cycle - busy_first >= BUSY_STRETCH) busy_stretches.push_back('{busy_first, cycle - 1});
+        busy_first = -1;
       end
       history[cycle % 16] = totals;
       if (cycle % 64 == 0) scan(cycle);
@@ -886,26 +926,77 @@ package rct_model_pkg;
     endfunction
 
     // Rules that need every outcome of a key
-    function bit findable(insert_record entry, longint cycle);
-      if (entry.cycle >= cycle || entry.outcome == REFUSED || entry.fatal) return 0;
-      if (entry.outcome == MATCHED) return lookups[entry.lookup_id].cycle > cycle;
-      if (entry.outcome == TIMED_OUT && entry.outcome_cycle < cycle) return 0;
-      if (deadline_reached(entry, cycle + DEADLINE_SLACK)) return 0;
-      return 1;
+
+    // Cycle of the earliest tick that can be the entry's deadline, -1 while it is still ahead
+    function longint deadline_tick_cycle(insert_record entry);
+      return tick_cycle(deadline_low(entry));
     endfunction
 
+    // The lookup that consumed the entry was accepted, or its deadline tick came
+    function longint ending_cycle(insert_record entry);
+      if (entry.outcome == MATCHED) return lookups[entry.lookup_id].cycle;
+      if (entry.outcome == TIMED_OUT) return deadline_tick_cycle(entry);
+      return -1;
+    endfunction
+
+    // A refused insert can still be taken by a lookup until its refusal is transferred
     function bit maybe_live(insert_record entry, longint cycle);
-      if (entry.cycle >= cycle || entry.outcome == REFUSED) return 0;
+      if (entry.cycle >= cycle) return 0;
       if (entry.outcome == MATCHED) return lookups[entry.lookup_id].cycle >= cycle;
-      if (entry.outcome == TIMED_OUT) return entry.outcome_cycle >= cycle;
+      if (entry.outcome == TIMED_OUT || entry.outcome == REFUSED) return entry.outcome_cycle >= cycle;
       return 1;
     endfunction
 
+    // Live in that cycle whatever the design decides: its ending event comes later
     function bit surely_live(insert_record entry, longint cycle);
+      longint deadline_cycle;
       if (entry.cycle >= cycle || entry.outcome == REFUSED || entry.fatal) return 0;
       if (entry.outcome == MATCHED) return lookups[entry.lookup_id].cycle > cycle;
-      if (deadline_reached(entry, cycle + DEADLINE_SLACK)) return 0;
+      deadline_cycle = deadline_tick_cycle(entry);
+      return deadline_cycle < 0 || deadline_cycle > cycle;
+    endfunction
+
+    // A repeat is never found while an earlier entry of its key may still be live, and until
+    // its refusal is transferred it may still be taken instead of that entry
+    function bit shadowed(insert_record entry, longint cycle);
+      foreach (key_inserts[entry.key][i]) begin
+        insert_record earlier = inserts[key_inserts[entry.key][i]];
+        if (earlier.cycle < entry.cycle && maybe_live(earlier, entry.cycle) && maybe_live(earlier, cycle)) return 1;
+      end
+      return 0;
+    endfunction
+
+    // An unmatched lookup missed this entry, which it had to find
+    function bit findable(insert_record entry, lookup_record request);
+      longint deadline_cycle;
+      if (entry.cycle >= request.cycle || entry.outcome == REFUSED || entry.fatal) return 0;
+      if (entry.outcome == MATCHED && lookups[entry.lookup_id].cycle < request.cycle) return 0;
+      if (entry.outcome == TIMED_OUT && entry.outcome_cycle < request.cycle) return 0;
+      if (shadowed(entry, request.cycle)) return 0;
+
+      // A later lookup found it, so it did not time out
+      if (entry.outcome == MATCHED) return 1;
+
+      // Its deadline tick came before this lookup's completion, and it timed out instead
+      deadline_cycle = deadline_tick_cycle(entry);
+      if (deadline_cycle >= 0 && deadline_cycle < request.outcome_cycle) return 0;
       return 1;
+    endfunction
+
+    // A repeat that was not refused took the place of its refusal (a lookup matched it), or was
+    // placed after the earlier entry had ended. A placed repeat never lives beside that entry.
+    function void check_placed_repeat(insert_record entry, insert_record earlier, bit at_reset);
+      longint earlier_end = ending_cycle(earlier);
+      if (entry.outcome == MATCHED || at_reset && entry.outcome == PENDING) return;
+      if (earlier_end < 0) begin
+        fail($sformatf("insert of cycle %0d (%s, context 0x%016h) repeats the live entry of cycle %0d but was not refused; it ended %s, and that entry is %s",
+                       entry.cycle, key_text(entry.key), entry.wake_context, earlier.cycle, entry.outcome.name(),
+                       earlier.outcome.name()));
+      end else if (entry.outcome == TIMED_OUT && earlier_end >= entry.outcome_cycle) begin
+        fail($sformatf("insert of cycle %0d (%s, context 0x%016h) repeats the live entry of cycle %0d and timed out in cycle %0d, before that entry ended (%s, cycle %0d)",
+                       entry.cycle, key_text(entry.key), entry.wake_context, earlier.cycle, entry.outcome_cycle,
+                       earlier.outcome.name(), earlier_end));
+      end
     endfunction
 
     // At a reset, refusals still on their way are dropped with everything else
@@ -928,10 +1019,10 @@ package rct_model_pkg;
         if (request.outcome == NOT_FOUND) begin
           foreach (insert_ids[j]) begin
             insert_record entry = inserts[insert_ids[j]];
-            if (findable(entry, request.cycle)) begin
-              fail($sformatf("lookup with tag 0x%08h (%s) in cycle %0d unmatched, but the insert of cycle %0d (context 0x%016h) was live; it ended %s in cycle %0d",
-                             request.tag, key_text(key), request.cycle, entry.cycle, entry.wake_context,
-                             entry.outcome.name(), entry.outcome_cycle));
+            if (findable(entry, request)) begin
+              fail($sformatf("lookup with tag 0x%08h (%s) in cycle %0d unmatched in cycle %0d, but the insert of cycle %0d (context 0x%016h, deadline tick in cycle %0d) was live; it ended %s in cycle %0d",
+                             request.tag, key_text(key), request.cycle, request.outcome_cycle, entry.cycle,
+                             entry.wake_context, deadline_tick_cycle(entry), entry.outcome.name(), entry.outcome_cycle));
             end
           end
         end
@@ -941,26 +1032,16 @@ package rct_model_pkg;
       foreach (insert_ids[i]) begin
         insert_record entry = inserts[insert_ids[i]];
         bit maybe = 0;
-        bit surely = 0;
         foreach (insert_ids[j]) begin
           if (j == i) continue;
           if (maybe_live(inserts[insert_ids[j]], entry.cycle)) maybe = 1;
-          if (surely_live(inserts[insert_ids[j]], entry.cycle)) surely = 1;
+          if (entry.outcome != REFUSED && surely_live(inserts[insert_ids[j]], entry.cycle)) begin
+            check_placed_repeat(entry, inserts[insert_ids[j]], at_reset);
+          end
         end
         if (entry.outcome == REFUSED && !maybe) begin
           fail($sformatf("insert of cycle %0d (%s, context 0x%016h) refused, but no entry of its key was live",
                          entry.cycle, key_text(key), entry.wake_context));
-        end
-        if (entry.outcome != REFUSED && surely && !(at_reset && entry.outcome == PENDING)) begin
-          bit taken = 0;
-          if (entry.outcome == MATCHED) begin
-            longint gap = lookups[entry.lookup_id].cycle - entry.cycle;
-            taken = gap >= 0 && gap <= DUPLICATE_WINDOW;
-          end
-          if (!taken) begin
-            fail($sformatf("insert of cycle %0d (%s, context 0x%016h) repeats a live key but was not refused; it ended %s",
-                           entry.cycle, key_text(key), entry.wake_context, entry.outcome.name()));
-          end
         end
       end
     endfunction
@@ -975,6 +1056,8 @@ package rct_model_pkg;
       current_cycle = cycle;
       judged = 1;
       scan(cycle);
+      $display("timeouts since the last reset: %0d held to the window, %0d not bounded (backpressure or a busy completion port); longest run of completions offered: %0d cycles",
+               window_checked, window_waived, longest_busy);
       foreach (pending_lookup_ids[i]) begin
         lookup_record request = lookups[pending_lookup_ids[i]];
         if (request.outcome == WAITING && !request.reported_lost) begin

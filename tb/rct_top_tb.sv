@@ -275,7 +275,7 @@ module rct_top_tb;
         completion_held = 0;
       end
 
-      model.clock(cycle, cpl_ready);
+      model.clock(cycle, cpl_ready, cpl_valid === 1'b1);
       if (cycle - test_start >= watchdog_limit) begin
         model.fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_limit));
         verdict();
@@ -350,11 +350,17 @@ module rct_top_tb;
   bit [51:0] hot_bases[$];
   bit [51:0] hot_basis[$];
 
+  // The draws are made one by one, because simulators evaluate arguments in different orders
   function automatic bit [51:0] traffic_key();
     bit [51:0] key;
+    int base;
+    int number;
     if (hot_bases.size() == 0) return fresh_key();
-    do key = hash.member(hot_bases[random.below(hot_bases.size())], hot_basis, random.range(1, 1 << 20));
-    while (used_keys.exists(key));
+    do begin
+      base = random.below(hot_bases.size());
+      number = random.range(1, 1 << 20);
+      key = hash.member(hot_bases[base], hot_basis, number);
+    end while (used_keys.exists(key));
     used_keys[key] = 1;
     return key;
   endfunction
@@ -743,6 +749,8 @@ module rct_top_tb;
   task automatic test_timeouts();
     bit [51:0] keys[$];
     bit [63:0] value;
+    longint checked_before;
+    longint waived_before;
     watchdog_limit = 160000;
     start_test();
     set_classes('{0, 1, 2, 3, 5, 17, 64, 8191});
@@ -802,14 +810,19 @@ module rct_top_tb;
       wait_cycles(random.range(1, 120));
     end
 
-    // Sweep period under load: the table near 90% and traffic at the workload's rates, with half
-    // of the new entries in the 64-tick class, whose timeouts must still come within the window.
-    // The long entries are looked up afterwards, so the first ones still end the run.
+    // Sweep period under load: the table near 90%, inserts at the workload's rate with a quarter
+    // of them in the 64-tick class, and lookups at 0.6 a cycle, so that lookups and timeouts
+    // together stay below the completion port's one a cycle. Every timeout must still come within
+    // the window. The long entries are looked up afterwards, so the first ones still end the run.
     pool_inserts = 1;
     for (int i = 0; i < WORKLOAD_ENTRIES; i++) void'(insert(fresh_key(), 7));
+    write_register(REG_CLASS + 4, 8191);
+    write_register(REG_CLASS + 5, 8191);
     settle(500);
-    class_choices = 8'hc0;
-    lookup_permille = 1000;
+    checked_before = model.window_checked;
+    waived_before = model.window_waived;
+    class_choices = 8'hf0;
+    lookup_permille = 600;
     alternate_match = 1;
     insert_half_rate = 1;
     insert_credit = 0.5;
@@ -817,9 +830,16 @@ module rct_top_tb;
     wait_cycles(3000);
     generate_traffic = 0;
     insert_half_rate = 0;
-    settle(200);
+
+    // Those lookups keep the completion port busy, which lifts the bound, so they wait until the
+    // last 64-tick entry has had its window
+    settle(64 * 16 + TIMEOUT_WINDOW);
+    $display("cycle %0d, sweep period under load: %0d timeouts held to the window, %0d not bounded, longest run of completions offered %0d cycles",
+             cycle, model.window_checked - checked_before, model.window_waived - waived_before, model.longest_busy);
     while (live_pool.size() > 0) void'(lookup(live_pool.pop_back()));
     pool_inserts = 0;
+    write_register(REG_CLASS + 4, 5);
+    write_register(REG_CLASS + 5, 17);
     settle(200);
 
     // Keep arming short classes while the longest class runs out
@@ -914,6 +934,24 @@ module rct_top_tb;
     end
     foreach (keys[i]) void'(lookup(keys[i], EXPECT_MATCHED));
     settle(300);
+
+    // Moves under two more pairs of seeds, each the complement of the other, so that the mover
+    // hashes its victims with both values of every seed bit
+    for (int round = 0; round < 2; round++) begin
+      bit [63:0] seed_a = round ? ~64'h0123_4567_89ab_0123 : 64'h0123_4567_89ab_0123;
+      bit [63:0] seed_b = round ? ~64'h9e37_79b9_7f4a_2c15 : 64'h9e37_79b9_7f4a_2c15;
+      bit [51:0] moved[$];
+      write_register(REG_SEED_A, seed_a);
+      write_register(REG_SEED_B, seed_b);
+      hash = new(slots_per_bucket, seed_a, seed_b);
+      for (int pair = 0; pair < 4; pair++) begin
+        fill_pair(2 * slots_per_bucket + 2, 7, keys);
+        foreach (keys[i]) moved.push_back(keys[i]);
+      end
+      settle(3000);
+      foreach (moved[i]) void'(lookup(moved[i], EXPECT_MATCHED));
+      settle(300);
+    end
 
     // Reserved opcodes give no completion and change nothing
     for (int opcode = 3; opcode < 8; opcode++) begin
@@ -1052,6 +1090,48 @@ module rct_top_tb;
       if (model.lookups[model.lookup_by_tag[tag]].outcome == NOT_FOUND) reuse_lost_slot(key);
     end
     wait_timeouts();
+
+    // Two bits, and then one bit, in entries that table B holds, in each bank of both its tiles.
+    // A key whose table A bucket is full goes to table B.
+    for (int target = 0; target < 4; target++) begin
+      bit [51:0] basis[$];
+      bit [51:0] lost;
+      bit [51:0] flipped;
+      keys_sharing(1, 0, slots_per_bucket, keys);
+      foreach (keys[i]) void'(insert(keys[i], 7));
+      hash.kernel(1, 0, basis);
+      do lost = hash.member(keys[0], basis, random.range(1, 1 << 20));
+      while (used_keys.exists(lost) || bank_of(1, lost) != 2'(target));
+      used_keys[lost] = 1;
+      do flipped = hash.member(keys[0], basis, random.range(1, 1 << 20));
+      while (used_keys.exists(flipped) || bank_of(1, flipped) != 2'(target) || hash.bucket(1, flipped) == hash.bucket(1, lost));
+      used_keys[flipped] = 1;
+      settle(60);
+
+      read_register(REG_ECC_FATAL, fatal);
+      write_register(REG_ECC_INJECT, 64'h0000_0000_0000_0006);
+      void'(insert(lost, 7));
+      settle(60);
+      void'(lookup(lost, EXPECT_UNMATCHED));
+      settle(60);
+      read_register(REG_ECC_FATAL, value);
+      if (value <= fatal) begin
+        model.fail($sformatf("lookup of an entry with two bits flipped in bank %0d of table B left ECC_FATAL at %0d", target, value));
+      end
+
+      read_register(REG_ECC_CORRECTED, corrected);
+      write_register(REG_ECC_INJECT, 64'd1 << (5 + 13 * target));
+      void'(insert(flipped, 7));
+      settle(60);
+      void'(lookup(flipped, EXPECT_MATCHED));
+      settle(60);
+      read_register(REG_ECC_CORRECTED, value);
+      if (value <= corrected) begin
+        model.fail($sformatf("lookup of an entry with one bit flipped in bank %0d of table B left ECC_CORRECTED at %0d", target, value));
+      end
+      foreach (keys[i]) void'(lookup(keys[i], EXPECT_MATCHED));
+      settle(40);
+    end
     read_counters();
 
     // Every single-bit position in every slot of both banks, from a fresh reset
@@ -1143,6 +1223,9 @@ module rct_top_tb;
 
   // Completion backpressure
   task automatic test_backpressure();
+    bit [51:0] keys[$];
+    bit [51:0] spilled[$];
+    bit [51:0] anchors[$];
     longint low_before;
     longint start;
     watchdog_limit = 80000;
@@ -1199,11 +1282,96 @@ module rct_top_tb;
     ready_mode = READY_HIGH;
     wait_drained();
     wait_timeouts();
+
+    // A lookup just ahead of the insert of its key, with its probe held in a tile by backpressure.
+    // About 76 matched lookups fill the completion path, and past about 88 the lookup waits in
+    // front of the dispatcher instead (test insert_behind_lookup).
+    pool_inserts = 0;
+    for (int round = 0; round < 12; round++) lookup_ahead_of_insert(77 + round % 7, 2'(round % 4), (round / 2) % 4);
+
+    // The same with entries that table B holds, so that both table B tiles fill their outputs.
+    // Keys beyond the capacity of one table A bucket go to table B, again in every round while the
+    // first ones stay in table A.
+    spilled.delete();
+    for (int group = 0; group < 4; group++) begin
+      keys_sharing(1, 0, slots_per_bucket + 28, keys);
+      for (int i = 0; i < slots_per_bucket; i++) void'(insert(keys[i], 7));
+      for (int i = slots_per_bucket; i < keys.size(); i++) spilled.push_back(keys[i]);
+      for (int i = 0; i < slots_per_bucket; i++) anchors.push_back(keys[i]);
+    end
+    for (int round = 0; round < 3; round++) begin
+      settle(100);
+      foreach (spilled[i]) void'(insert(spilled[i], 7));
+      settle(200);
+      ready_mode = READY_MANUAL;
+      manual_ready = 0;
+      foreach (spilled[i]) void'(lookup(spilled[i], EXPECT_MATCHED));
+      wait_cycles(spilled.size() + 300);
+      manual_ready = 1;
+      ready_mode = READY_HIGH;
+    end
+    settle(100);
+    foreach (anchors[i]) void'(lookup(anchors[i], EXPECT_MATCHED));
+    settle(40);
     read_counters();
+  endtask
+
+  // A lookup of a new key, accepted while completion ready is held low behind this many matched
+  // lookups of entries in one table A tile, and the insert of its key right after it. The
+  // matched lookups fill the completion path behind the port and then the tile's own output, so
+  // the tile's later probes wait in their queues; with more of them the lookup waits in front of
+  // the dispatcher instead. Either way it must stay unmatched and the entry live. Where the
+  // lookups fill the design before it is accepted, the insert follows once ready returns.
+  task automatic lookup_ahead_of_insert(int ahead, bit [1:0] bank, int repeats);
+    bit [51:0] fillers[$];
+    bit [51:0] key;
+    bit [29:0] tag;
+    longint start;
+    for (int i = 0; i < ahead; i++) fillers.push_back(key_in_bank(0, {bank[1], 1'(i)}));
+    foreach (fillers[i]) void'(insert(fillers[i], 7));
+    key = key_in_bank(0, bank);
+    settle(60);
+
+    // Refused repeats of an entry in the lookup's bank each send a find there and nothing else,
+    // which moves the insert's own find and put to other places of that bank's update queue
+    repeat (repeats) void'(insert(fillers[bank[0]], 7));
+    settle(100);
+    ready_mode = READY_MANUAL;
+    manual_ready = 0;
+    foreach (fillers[i]) void'(lookup(fillers[i], EXPECT_MATCHED));
+    wait_cycles(ahead + 40);
+    tag = lookup(key, EXPECT_UNMATCHED);
+
+    start = cycle;
+    while (!model.lookup_by_tag.exists(tag) && cycle - start < 100) wait_cycles(1);
+    if (model.lookup_by_tag.exists(tag)) begin
+      void'(insert(key, 7));
+      wait_cycles(200);
+    end
+    $display("%0d lookups ahead in tile %0d: lookup accepted %0s", ahead, bank[1],
+             model.lookup_by_tag.exists(tag) ? "under backpressure" : "after it");
+    manual_ready = 1;
+    ready_mode = READY_HIGH;
+    if (!model.lookup_by_tag.exists(tag)) begin
+      while (!model.lookup_by_tag.exists(tag)) wait_cycles(1);
+      void'(insert(key, 7));
+    end
+    settle(40);
+    void'(lookup(key, EXPECT_MATCHED));
+    settle(20);
+  endtask
+
+  // The mirror of counterexample 1: an insert must not overtake a lookup of its key that was
+  // accepted before it and still waits in front of the dispatcher
+  task automatic test_insert_behind_lookup();
+    watchdog_limit = 60000;
+    start_test();
+    for (int round = 0; round < 12; round++) lookup_ahead_of_insert(84 + round, 2'(round % 4), 0);
   endtask
 
   // Displacement and the stash
   task automatic test_stash();
+    int runs[$] = '{0, 9, 12, 13, 14, 15, 16};
     bit [51:0] keys[$];
     bit [51:0] key;
     bit [63:0] moves;
@@ -1287,6 +1455,19 @@ module rct_top_tb;
     foreach (keys[i]) void'(lookup(keys[i], EXPECT_UNMATCHED));
     settle(100);
 
+    // Two inserts that find the last free slot of one bucket at the same time, in table A and in
+    // table B: the second must wait for the first one's put, see the bucket full and displace an
+    // entry. The first insert takes the list entry after those of a run of inserts that wait for
+    // one another on a bucket, and probes of other rows of the shared bucket's bank hold its find
+    // back. The second comes right behind it, or some cycles later, when only the first one's lock
+    // can stop it.
+    shared_last_slot(0, 0, 0);
+    shared_last_slot(1, 0, 0);
+    foreach (runs[i]) begin
+      shared_last_slot(0, runs[i], 6);
+      shared_last_slot(1, runs[i], 6);
+    end
+
     // Churn at high load, with lookups of keys just inserted and possibly moving
     pool_inserts = 1;
     for (int i = 0; i < 6000; i++) void'(insert(fresh_key(), 7));
@@ -1305,6 +1486,64 @@ module rct_top_tb;
     $display("moves: %0d", moves);
     wait_timeouts();
     read_counters();
+  endtask
+
+  // Keys first and second share a bucket of the given table that has one free slot left, and each
+  // has a full bucket in the other table
+  task automatic shared_last_slot(int table_index, int ahead, int gap);
+    bit [51:0] residents[$];
+    bit [51:0] fillers[$];
+    bit [51:0] waiting[$];
+    bit [51:0] basis[$];
+    bit [51:0] first;
+    bit [51:0] second;
+    bit [63:0] first_context;
+    if (table_index == 0) begin
+      keys_sharing(1, 0, slots_per_bucket + 1, residents);
+      second = residents.pop_back();
+      first = residents.pop_back();
+      foreach (residents[i]) void'(insert(residents[i], 7));
+    end else begin
+      // The pair's first entries fill its table A bucket, so the next ones go to table B
+      keys_sharing(1, 1, 2 * slots_per_bucket, residents);
+      first = residents.pop_back();
+      hash.kernel(0, 1, basis);
+      do second = hash.member(first, basis, random.range(1, 1 << 20));
+      while (used_keys.exists(second) || hash.bucket(0, second) == hash.bucket(0, first));
+      used_keys[second] = 1;
+      hash.kernel(1, 0, basis);
+      while (fillers.size() < slots_per_bucket) begin
+        bit [51:0] key = hash.member(second, basis, random.range(1, 1 << 20));
+        if (used_keys.exists(key) || hash.bucket(1, key) == hash.bucket(1, first)) continue;
+        used_keys[key] = 1;
+        fillers.push_back(key);
+      end
+      for (int i = 0; i < slots_per_bucket; i++) void'(insert(residents[i], 7));
+      settle(60);
+      for (int i = slots_per_bucket; i < residents.size(); i++) void'(insert(residents[i], 7));
+      foreach (fillers[i]) void'(insert(fillers[i], 7));
+    end
+    settle(200);
+
+    // Inserts that share one bucket wait for each other and hold their list entries meanwhile
+    if (ahead > 0) keys_sharing(1, 0, ahead, waiting);
+    foreach (waiting[i]) void'(insert(waiting[i], 7));
+    while (insert_queue.size() > 0) wait_cycles(1);
+    for (int i = 0; i < 60; i++) void'(lookup(key_beside(table_index, hash.bucket(table_index, first)), EXPECT_UNMATCHED));
+    wait_cycles(8);
+    first_context = insert(first, 7);
+    if (gap > 0) begin
+      wait_insert_accepted(first_context);
+      wait_cycles(gap);
+    end
+    void'(insert(second, 7));
+    settle(300);
+    foreach (residents[i]) void'(lookup(residents[i], EXPECT_MATCHED));
+    foreach (fillers[i]) void'(lookup(fillers[i], EXPECT_MATCHED));
+    foreach (waiting[i]) void'(lookup(waiting[i], EXPECT_MATCHED));
+    void'(lookup(first, EXPECT_MATCHED));
+    void'(lookup(second, EXPECT_MATCHED));
+    settle(40);
   endtask
 
   // Resets
@@ -1923,6 +2162,22 @@ module rct_top_tb;
       end
       if (model.lookups[model.lookup_by_tag[tag]].outcome == NOT_FOUND) reuse_lost_slot(key);
     end
+
+    // The key is inserted again in the cycle after the lookup's matched completion, while the
+    // finds of the consumed insert may still be out, and must start a new entry. Probes of other
+    // rows of its banks hold those finds back in the later rounds.
+    for (int round = 0; round < 16; round++) begin
+      bit [63:0] again;
+      key = fresh_key();
+      wake_context = insert(key, 7);
+      again = insert_after(wake_context, key, 7);
+      void'(lookup_behind(wake_context, key, EXPECT_MATCHED, 1 + round % 4));
+      if (round >= 8) flood(key, 24);
+      settle(100);
+      expect_outcome(again, PENDING, "insert of a key again right after a lookup consumed it in flight");
+      void'(lookup(key, EXPECT_MATCHED));
+      settle(20);
+    end
   endtask
 
   // Counterexample 4: a victim looked up while its swap is out frees its stash entry early, and
@@ -2226,6 +2481,7 @@ module rct_top_tb;
       "reinsert_after_timeout": test_reinsert_after_timeout();
       "stale_expiry": test_stale_expiry();
       "lookup_meets_put": test_lookup_meets_put();
+      "insert_behind_lookup": test_insert_behind_lookup();
       default: model.fail($sformatf("unknown test '%s'", name));
     endcase
   endtask

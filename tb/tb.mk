@@ -8,6 +8,8 @@ TB_INCLUDE   ?= rtl/common
 TB_TESTS     := workload latency timeouts config ecc backpressure stash reset random races \
                 lookup_behind_insert,repeat_in_flight,probe_behind_put,probe_behind_delete,lookup_meets_put \
                 late_old_deadline,reinsert_after_timeout,stale_expiry
+# Directed tests that the current RTL fails; each has its row in signoff/pending
+TB_OPEN_TESTS := insert_behind_lookup
 TB_SEED      ?= 1
 TB_PERIOD_NS ?= 0.952
 TB_JOBS      ?= 2
@@ -27,7 +29,7 @@ else \
 fi
 endef
 
-.PHONY: tb-build tb-run tb-sim tb-clean
+.PHONY: tb-build tb-run tb-open tb-sim tb-clean
 
 tb-build: $(TB_VERILATOR)
 
@@ -49,6 +51,18 @@ tb-run: $(TB_VERILATOR)
 	  $(call tb_judge,$$log,test=$$test); \
 	done; \
 	echo "runtime $$(( ($$(date +%s%N) - start) / 1000000 )) ms, $$failed failed"; \
+	test $$failed -eq 0
+
+tb-open: $(TB_VERILATOR)
+	@mkdir -p $(TB_BUILD)/logs
+	@failed=0; \
+	for test in $(TB_OPEN_TESTS); do \
+	  log=$(TB_BUILD)/logs/$$test.log; \
+	  $(TB_VERILATOR) +verilator+rand+reset+2 +verilator+seed+$(TB_SEED) +test=$$test \
+	    +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+	  $(call tb_judge,$$log,test=$$test); \
+	done; \
+	echo "$$failed failed"; \
 	test $$failed -eq 0
 
 $(TB_FILELIST): tb/tb.mk
