@@ -9,7 +9,7 @@ BUILD := build
 all: help
 
 help:
-	@echo "make test       bench, design and lock checks (what CI runs first)"
+	@echo "make ci         what CI runs: function checks, flow through routing, early checks, equivalence"
 	@echo "make model      protocol model checks (outside CI)"
 	@echo "make flow-ci    every level through the flow, as CI runs it"
 	@echo "make signoff    every level from a clean checkout to GDS and sign-off"
@@ -28,10 +28,10 @@ help:
 -include tb/scan/scan.mk
 -include scripts/checks.mk
 
-# Continuous integration: bench, design and lock checks at every level, the flow of every level
-# through detailed routing with its floorplan and layout checks, placed setup slack against
-# signoff/pending, the constraint checks of the early sign-off run, and the final netlists' proof
-# against the RTL. Each step is judged alone; the last line counts them.
+# Continuous integration: bench, coverage, mutant, design and lock checks at every level, the flow
+# of every level through detailed routing with its floorplan and layout checks, placed setup slack
+# against signoff/pending, the constraint checks of the early sign-off run, and the final netlists'
+# proof against the RTL. Each step is judged alone; the last line counts them.
 CI_LEVELS := rct_tile rct_timer rct_top
 
 define ci_step
@@ -55,7 +55,7 @@ ci-function: ci-begin $(addprefix ci-function-,$(CI_LEVELS))
 	$(call ci_step,lock,signoff lock)
 
 ci-function-%: ci-begin
-	$(call ci_step,function-$*,signoff run signoff/$*.toml --only lock$(,)design$(,)bench --out $(BUILD)/ci/signoff/$*)
+	$(call ci_step,function-$*,signoff run signoff/$*.toml --only lock$(,)design$(,)bench$(,)coverage$(,)mutants --out $(BUILD)/ci/signoff/$*)
 
 ci-flow: ci-begin
 	$(call ci_step,flow,$(MAKE) --no-print-directory flow-ci)
