@@ -5,8 +5,9 @@ The plan was reviewed before design work by engineers who had no part in it and 
 requirements and the plan. They worked concrete cases through it and recomputed its budgets. A
 second review of the plan and the requirements followed, also by reading only. Each row below is a
 case that broke the plan, the fix in the design, and the test or run that covers it. Test names are
-runs of the top-level bench (``+test=NAME``) and the protocol models (``make model``). Rows B1 to B3
-came later from the bench's random and timeout runs, and each was settled in the interface.
+runs of the top-level bench (``+test=NAME``) and the protocol models (``make model``). Rows B1 to B4
+came later from the bench's random, timeout and directed runs. B1 to B3 were settled in the
+interface, and B4 is open.
 
 ========= ======== ===================================================== =================================================== ==========================================
 finding   severity failing case                                          fix                                                 covered by
@@ -66,4 +67,9 @@ B2        medium   A repeated insert is held back by backpressure while  No chan
 B3        low      Lookups at one a cycle fill the completion port, so   No change to the design. The timeout bound holds    ``timeouts`` (sweep period under load)
                    timeouts under that load come later than the sweep    while lookups and timeouts leave the completion
                    bound.                                                port spare cycles, which the interface now says.
+B4        medium   A lookup waits in front of the dispatcher behind      Open. The dispatcher orders a lookup behind older   ``insert_behind_lookup`` (``make tb-
+                   about 90 lookups held by completion backpressure; the inserts but not an insert behind an older lookup of open``), fails in 3 of 12 rounds
+                   insert of its key, accepted two cycles later, passes  its key that still waits. The fix is a compare of
+                   it and the lookup matches the new entry.              each insert with the few lookups waiting ahead of
+                                                                         the dispatcher.
 ========= ======== ===================================================== =================================================== ==========================================

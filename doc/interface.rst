@@ -115,8 +115,10 @@ consumed the entry, the entry times out: it gives one completion with status tim
 longer live. The completion appears after the tick that reaches the deadline, and at most 2,100
 cycles later while timeouts are sparse (no more than one entry timing out in a row of the timeout
 wheel, which holds the deadlines of eight neighbouring slots) and lookups and timeouts together
-leave the completion port spare cycles. Many timeouts at once, a completion port busy with lookups
-and completion backpressure can delay it further, but never lose it.
+leave the completion port spare cycles: from one sweep (1,024 cycles) before the deadline tick on,
+the port never offers a completion in each of 64 or more cycles in a row. Many timeouts at once, a
+completion port busy with lookups and completion backpressure can delay it further, but never lose
+it.
 
 Every accepted insert ends in exactly one completion, matched, timed out, or unmatched for a
 repeated key, with two exceptions: a reset, which drops every entry, and an uncorrectable memory
@@ -145,6 +147,8 @@ of its key                                        displacement stash, an insert 
                                                   entry being moved between tables)
 lookup and insert of one key accepted in the      order free: the lookup either finds the new entry, or is
 same cycle                                        unmatched and the entry stays live
+lookup accepted in a cycle before the insert of   the lookup is unmatched and the entry stays live
+its key
 two lookups of one live key                       the first accepted matches, the later one is unmatched
 lookup of a key whose deadline tick comes before  order free: either the lookup matches and no timeout
 the lookup's completion is transferred            follows, or the entry times out and the lookup is
@@ -165,9 +169,7 @@ repeated insert whose earlier entry ends after    order free: the repeat is eith
 the repeat is accepted (the lookup that consumes  where the earlier entry has left the table before the
 it or its deadline tick comes later)              repeat's own check against the tables, placed as a new
                                                   entry that stays live. Completion backpressure can
-                                                  delay that check for any number of cycles. A placed
-                                                  repeat is never found while the earlier entry is
-                                                  still live
+                                                  delay that check for any number of cycles
 two inserts of keys that share a bucket           both are placed; the design moves entries between tables
                                                   as needed and both stay findable throughout
 hash seed write with live entries                 refused: the seed is unchanged and ``STATUS.seed_refused``

@@ -66,7 +66,7 @@ figure                              before                 after
 =================================== ====================== ======================
 random run, seeds 1 to 20           11 pass                20 pass
 other runs, seeds 1 to 3            33 pass                33 pass
-twelve runs in Verilator            10.7 s                 16.7 s
+twelve runs in Verilator            10.7 s                 12 to 17 s
 twelve runs in the simulator        not run                pass, 20 s
 coverage, lines                     not run                99.86% (top), 100% (tile, timer)
 coverage, branches                  not run                99.82% (top), 100% (tile, timer)
