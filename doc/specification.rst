@@ -731,8 +731,8 @@ level       limit   VDD     VSS     worst point
 =========== ======= ======= ======= ==================================================================
 rct_tile    1%      0.87%   0.93%   6.53 mV (VSS) at a clock buffer, (64.26, 8.10) um
 rct_timer   1%      0.69%   0.78%   5.44 mV (VSS) at the clock buffer of a merge register file
-rct_top     2%      0.93%   0.93%   6.51 mV at a clock leaf buffer of the top's logic, (216.08,
-                                    119.07) um, just below the timer
+rct_top     2%      1.06%   1.05%   7.45 mV at the top's ingress logic near the south edge, (265.63,
+                                    8.37) um
 =========== ======= ======= ======= ==================================================================
 
 Clocking

@@ -18,16 +18,18 @@ The worst slack in brackets is the most positive endpoint margin that the placed
 Routed layouts
 --------------
 
-The CI flow at commit 22c72f5 routes every level with no router violation. Setup at SS and hold at
-FF from the whole sign-off runs (tile, timer) and from the flow's final timing (top):
+The CI flow at commit 22c72f5 routed every level with no router violation (run record *First
+routing of every level*). The layouts of the second pass (run record *Second pass*), built from the
+files of commit c72cdbc, route with no router violation either. Setup at SS and hold at FF are from
+the whole sign-off runs of that pass, and static drop from the same runs except where marked.
 
-=========== ========================= ========== ========= ======== ================
-level       outline (um)              setup (ps) hold (ps) DRC      static drop
-=========== ========================= ========== ========= ======== ================
-rct_tile    181.44 x 123.12           +19.4      +6.8      0        0.92%
-rct_timer   129.6 x 129.6             +1.1       +7.7      0        2.65% (open)
-rct_top     520.56 x 254.88           +40.4      +10.1     0        13.7% (open)
-=========== ========================= ========== ========= ======== ================
+=========== ========================= ========== ========= ======== ======================
+level       outline (um)              setup (ps) hold (ps) DRC      static drop VDD / VSS
+=========== ========================= ========== ========= ======== ======================
+rct_tile    181.44 x 123.12           +15.8      +8.4      0        0.87% / 0.93%
+rct_timer   129.6 x 129.6             +10.1      +7.0      0        0.69% / 0.78%
+rct_top     520.56 x 254.88           +39.5      +8.2      open     1.06% / 1.05%
+=========== ========================= ========== ========= ======== ======================
 
 Records
 -------
@@ -36,6 +38,8 @@ Records
   project's target checks.
 * ``signoff-excerpts.rst``: verdict lines and failing items of the whole sign-off runs.
 * ``bench-ordering.rst``: the bench under the refined ordering rules, its coverage and mutants.
+* ``power-grid.rst``: the drop analyses and the grids of every level.
+* ``second-pass.rst``: the second whole sign-off of every level, flat timing and the own checks.
 * ``signoff.csv``: the figures recorded by the partitions' whole runs (``--record``).
 * ``checks.rst``: the project's own checks, each seen to fail on a broken input.
 

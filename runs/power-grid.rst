@@ -83,8 +83,8 @@ new grid, 275 mW, points under     0.93%         0.93%         top logic below t
 16 um pads
 ================================== ============= ============= ===============================
 
-The top's setup and hold slack at sign-off are +44.4 ps and +9.2 ps on the new grid, with no router
-violation.
+On the final layouts, with the timer's grid below, the top's whole run gave 1.06% on VDD and 1.05%
+on VSS with setup +39.5 ps and hold +8.2 ps, with no router violation.
 
 Tile: M4 spacing at an SRAM pin edge
 ------------------------------------
