@@ -28,7 +28,9 @@ The top's whole run then found 436 DRC markers in the timer that the timer's own
 
 Straps wider than 0.12 um take generated via arrays whose M4 pad covers the whole 0.096 um height of
 an SRAM or register file rail, four times the minimum width, while 0.12 um straps take the
-platform's via with a 0.024 um pad. Forcing that via or one row of cuts kept the 0.096 um pad. The
+platform's via with a 0.024 um pad. Forcing that via or one row of cuts kept the 0.096 um pad. A
+core grid of 0.12 um straps every 2.7 um used only that via, but the timer's router then ended at
+1,455 violations (``build/rct_timer/logs/route.log``), and the flow was stopped. The
 timer's straps are now all 0.12 um wide: every 2.7 um in the core and every 1.08 um over each
 register file, with the register file grid's offset chosen so that no strap comes within 0.24 um of
 a register file's pin edge.
