@@ -73,3 +73,8 @@ min = 0.5
 [[goal]]
 figure = "bench_idle_lookup_latency_cycles"
 max = 14
+
+# outline at RTL freeze: 62% starting utilization in both partitions, about 3:2
+[[goal]]
+figure = "die_area_um2"
+max = 130000
