@@ -318,12 +318,26 @@ one tile of each table) and one update to the update port of each tile. It keeps
 * the join table of 32 lookups sent to the tiles, indexed by lookup ID (0 to 31, so the top bit of
   ``probe_id`` is always 0). A lookup waits while the next ID is still in use.
 
+An insert enters the in-flight list only after every lookup accepted at the pins in an earlier
+cycle has been dispatched. The shell counts, for each insert it holds, the lookups that were
+accepted before it and are still on their way to the dispatcher, and the count falls with every
+lookup that the dispatcher takes. An insert whose count is not zero waits in front of the
+dispatcher. Without this a lookup held back by completion backpressure could be overtaken by a later
+insert of its key and match it, against the interface rule that such a lookup is unmatched. Lookups
+wait rarely, so the inserts lose little.
+
 An insert is compared with the in-flight list as it enters it. Only inserts accepted before it are
 in the list then, so when the engine repeats a key, the repeat is refused and the earlier copy never
-is. A new insert sends ``find`` to both of its buckets in the same cycle, and only when both are
-unlocked. In that cycle its key is compared with the stash entries that hold their context. It sends
-no ``find`` while a pending stash entry carries its key, because until the swap's reply it is not
-known whether that key is still live. When both replies are back:
+is. The insert then sends ``find`` to its bucket in table A as soon as that bucket is unlocked and
+an update port of that table is free, and ``find`` to its bucket in table B, in the same cycle or
+later, as soon as that one is. Each find locks its bucket when it is sent. The locks are taken in
+table order: the find to table B is never sent before the find to table A. Two inserts whose keys
+share both buckets would otherwise each lock one and wait for the other forever. In the cycle of
+each find the key is compared with the stash entries that hold their context, and a find is not
+sent while a pending stash entry carries the key, because until the swap's reply it is not known
+whether that key is still live.
+
+When both replies are back:
 
 * a duplicate in the stash or in either bucket refuses the insert with an unmatched completion;
 * otherwise the ``put`` goes to table A if its find reported a free slot, else to table B if that
@@ -340,8 +354,8 @@ still defines ``full`` for a put that finds neither, and the stash would take it
 the dispatcher never causes it. A ``put`` without a hint carries requester tag 31, and the
 dispatcher drops its reply.
 
-An insert that a lookup matches in the in-flight list after its finds went out keeps its list entry
-until both find replies are back, and then gives up both buckets. One that waits to send its
+An insert that a lookup matches in the in-flight list after a find went out keeps its list entry
+until the reply of every find it sent is back, and then gives up its buckets. One that waits to send its
 ``put`` (for a port or a stash entry) gives them up at once. Where two list entries share a key (the
 later one refused), a lookup takes the one with the lowest list index, so it may match the repeat,
 which then gives no refusal.
@@ -447,7 +461,8 @@ Ordering rules
    past a waiting ``put`` of its bucket nor a ``put`` past a waiting probe. A tile performs a
    bucket's operations in arrival order, update before expiry before probe within one cycle.
 2. A bucket has at most one find-to-put sequence outstanding, so two requesters never choose the
-   same victim.
+   same victim. An insert locks its table A bucket before its table B bucket, so no two inserts
+   wait on each other's locks.
 3. A ``put`` replaces a hinted victim only if the slot still holds that key and generation.
 4. A displaced entry is in the stash from the cycle its ``put`` is sent until the cycle its own
    ``put`` is sent, so a lookup always finds it in exactly one place. A stash entry whose victim has
@@ -461,6 +476,8 @@ Ordering rules
    holds the repeat's find back.
 9. An expiry reaches its bank queue before its slot can be written three more times, because
    expiries go ahead of new updates at the tile's input.
+10. An insert enters the in-flight list only after every lookup accepted in an earlier cycle has
+    been dispatched, so a lookup never matches an insert accepted after it.
 
 Reset
 -----
@@ -495,31 +512,51 @@ Bandwidth budget
 
 At the sustained workload (one lookup a cycle, one insert every two cycles, half the lookups
 matching, 90% load) with ``m`` moves an insert, each table sees in a cycle 1.0 probe read, 0.25
-delete, 0.5 find, 0.25 insert ``put`` and 0.25 ``m`` mover finds and puts. A ``put`` and a delete
-each cost a read and a write of the row, because the SRAM has no write mask. At ``m`` = 1.4 a table
-needs 1.0 + 0.25 + 0.5 + 0.5 + 1.05 = 3.3 accesses a cycle, 82% of its four banks. The update ports
-carry 3 + 2 ``m`` transfers an insert (two finds and a put, and a find and a put for every move),
-2.9 a cycle or 72% of the four ports, and an insert's two finds need a port in each table in the
-same cycle. The wheel sees 0.5 arms from new entries and 0.5 ``m`` from moves, a read and a write
-each, 2.4 accesses a cycle against the three that the scan leaves.
+delete, 0.5 find, 0.25 insert ``put`` and 0.25 ``m`` mover finds and puts. A ``put`` costs a read
+and a write of the row, because the SRAM has no write mask, and a matching probe deletes from the
+row it has read, so a delete costs one write. The workload run measures ``m`` = 1.36. The budget
+below is for that figure, and a resource is taken to be busy enough to build queues above about
+65%.
 
-At these loads every trip through a tile waits in queues, and two capacities bound how long the
-trips may take. The in-flight list holds 16 inserts, as many as the 5-bit requester tag can name
-beside the stash, so at 0.5 inserts a cycle an insert must leave it within 32 cycles on average. The
-stash holds 12 entries, so at 0.7 moves a cycle a move must hand its entry on within 17 cycles, and
-a move waits for the swap's reply, for the old deadline from the timer (about six cycles after the
-reply) and for its own find. The sustained workload run measures about 35 cycles in the list and 20
-cycles a move at 0.4 inserts a cycle, so the design sustains about 0.4 inserts a cycle at 90% load,
-short of the requirement. An entry parked after 32 moves keeps its stash entry until a lookup
-finds it or it times out, so a few long chains lower the rate further. Moving the grant priorities,
-deeper tile update queues and three more stash entries each changed that rate by less than the
-spread between seeds.
+=============================== ========================================= ========== ======
+resource                        demand a cycle                            capacity   busy
+=============================== ========================================= ========== ======
+slot and context SRAMs, a table 1.0 + 0.25 + 0.5 + 0.5 + 3 x 0.34 = 3.27  4 banks    82%
+update ports                    0.5 x (3 + 2 x 1.36) = 2.86               4 ports    72%
+wheel SRAMs                     1.0 scan + 2 x (0.5 + 0.68) arms = 3.36   4 SRAMs    84%
+in-flight list                  0.5 inserts x residence                   16 entries
+stash                           0.68 moves x residence                    12 entries
+=============================== ========================================= ========== ======
+
+By Little's law the list must hand an insert on within 32 cycles on average, and the stash a moved
+entry within 17.6 cycles. With 25% to spare that is 24 and 13.2 cycles. A move waits for the swap's
+reply (about eight cycles from the put), for the old deadline from the timer (about six cycles
+after the reply) and for its own find, which goes out in parallel, so it needs about 14 cycles
+before any queueing, more than the figure with margin.
+
+The first full pass measured 0.416 inserts a cycle. The largest single loss was the insert's two
+finds, which had to find an update port in both tables and both buckets unlocked in one cycle, and
+did so in 47% of cycles behind the mover. The finds now go out independently, each when its own
+port and bucket are free, with the locks taken in table order (see Top level). That change moves
+no other figure of the table: every SRAM, port and wheel figure stays above 65%, and the stash
+residence above its margin. The levers that would move them, each with its cost, are these:
+
+* the old deadline held by the timer for the stash entry and written into the new slot by the
+  move's arm, so a move no longer waits for it (a new message between timer and top, and an order
+  between the arm queues of two tiles that the protocol model must check);
+* an update channel for each bank, or a tile that takes two updates a cycle for different banks
+  (about 330 more pins a tile);
+* wheel arms to one row merged, or more access slots in the wheel (the scan must still read one
+  row a cycle);
+* a move's find and put as one transfer. A swap whose victim the top does not know when the put is
+  sent leaves that victim in no place a lookup can see until the reply arrives, so this needs the
+  tile to answer probes of a victim in transit.
 
 Lookups use the completion port fully, one completion each, so the merge and the output stage must
 take one in every cycle. A cycle in which the merge has nothing to take cannot be made up, and the
 backlog it leaves stops a lookup when the top's completion queue is full. A lookup also waits while
 a ``put`` to one of its buckets waits in the channel to that tile (see Top level). The workload run
-prints moves per insert and bank occupancy to check these figures.
+prints moves per insert, bank occupancy, list and stash residence and the busy figures of the table.
 
 Floorplan
 ---------
