@@ -5,7 +5,8 @@
 // register that the dispatcher reads. An insert keeps the tick count of its acceptance and gets its
 // deadline in the hash stage. Configuration packets leave the insert stream only once every insert
 // ahead of them has been counted into the dispatcher, so the live-entry count is exact when a seed
-// write or a status read is handled.
+// write or a status read is handled. Neither stream overtakes an older request of the other with
+// the same key on the way to the dispatcher.
 module rct_top_ingress #(
     parameter SLOTS_PER_BUCKET = `RCT_SLOTS_PER_BUCKET,
     parameter BUCKET_BITS      = (SLOTS_PER_BUCKET == 2) ? 11 : 10
@@ -46,7 +47,7 @@ module rct_top_ingress #(
     output reg  [BUCKET_BITS-1:0] lookup_bucket_a,
     output reg  [BUCKET_BITS-1:0] lookup_bucket_b,
 
-    output reg                    insert_valid,
+    output wire                   insert_valid,
     input  wire                   insert_ready,
     output reg  [51:0]            insert_key,
     output reg  [63:0]            insert_context,
@@ -74,19 +75,21 @@ module rct_top_ingress #(
     // Insert ingress, with the tick count of acceptance
     wire         insert_head_valid;
     wire         insert_head_ready;
-    wire [135:0] insert_head;
+    wire [143:0] insert_head;
     wire         insert_spare_valid;
-    wire [135:0] insert_spare;
+    wire [143:0] insert_spare;
+
+    reg  [7:0] lookup_count;
 
     rct_top_skid #(
-        .WIDTH (136)
+        .WIDTH (144)
     ) u_insert_skid (
         .clk       (clk),
         .reset     (reset),
         .open      (open),
         .in_valid  (ins_valid),
         .in_ready  (ins_ready),
-        .in_data   ({tick_count, ins_data}),
+        .in_data   ({lookup_count, tick_count, ins_data}),
         .out_valid (insert_head_valid),
         .out_ready (insert_head_ready),
         .out_data  (insert_head),
@@ -99,12 +102,16 @@ module rct_top_ingress #(
     wire [2:0]  head_class   = insert_head[118:116];
     wire [2:0]  head_opcode  = insert_head[121:119];
     wire [13:0] head_tick    = insert_head[135:122];
+    wire [7:0]  head_stamp   = insert_head[143:136];
 
     // Split by opcode
     wire head_insert  = head_opcode == OPCODE_INSERT;
     wire head_config  = (head_opcode == OPCODE_WRITE) | (head_opcode == OPCODE_READ);
-    wire insert_free  = ~insert_valid | insert_ready;
-    wire config_clear = ~insert_valid & ~insert_sent;
+    reg  insert_held;
+    wire insert_wait;
+    wire insert_go    = insert_held & insert_ready & ~insert_wait;
+    wire insert_free  = ~insert_held | insert_go;
+    wire config_clear = ~insert_held & ~insert_sent;
 
     assign config_valid   = insert_head_valid & head_config & config_clear;
     assign config_write   = head_opcode == OPCODE_WRITE;
@@ -143,15 +150,17 @@ module rct_top_ingress #(
 
     always @(posedge clk) begin
         if (reset) begin
-            insert_valid <= 1'b0;
-            insert_sent  <= 1'b0;
+            insert_held <= 1'b0;
+            insert_sent <= 1'b0;
         end else begin
             if (insert_free) begin
-                insert_valid <= insert_head_valid & head_insert;
+                insert_held <= insert_head_valid & head_insert;
             end
-            insert_sent <= insert_valid & insert_ready;
+            insert_sent <= insert_go;
         end
     end
+
+    reg [7:0] insert_stamp;
 
     always @(posedge clk) begin
         if (insert_load) begin
@@ -161,6 +170,7 @@ module rct_top_ingress #(
             insert_inject   <= inject_pending;
             insert_bucket_a <= insert_hash_a;
             insert_bucket_b <= insert_hash_b;
+            insert_stamp    <= head_stamp;
         end
     end
 
@@ -169,7 +179,7 @@ module rct_top_ingress #(
     reg  [7:0] insert_done;
 
     wire head_leaves = insert_head_valid & insert_head_ready & ~head_insert;
-    wire hash_leaves = insert_valid & insert_ready;
+    wire hash_leaves = insert_go;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -185,6 +195,8 @@ module rct_top_ingress #(
     wire        lookup_head_valid;
     wire        lookup_free;
     wire [89:0] lookup_head;
+    wire        lookup_spare_valid;
+    wire [89:0] lookup_spare;
 
     rct_top_skid #(
         .WIDTH (90)
@@ -198,8 +210,8 @@ module rct_top_ingress #(
         .out_valid (lookup_head_valid),
         .out_ready (lookup_free),
         .out_data  (lookup_head),
-        .spare_valid (),
-        .spare_data  ()
+        .spare_valid (lookup_spare_valid),
+        .spare_data  (lookup_spare)
     );
 
     // Lookup hash stage
@@ -246,16 +258,100 @@ module rct_top_ingress #(
     // A lookup must find every insert accepted in an earlier cycle. An insert can still wait in
     // the skid buffer or the hash register while a later lookup reaches the dispatcher, so the
     // lookup waits while an older insert packet is held here and one held insert has its key.
-    wire [7:0] older_inserts = lookup_stamp - insert_done;
-    wire       older_held    = (older_inserts != 8'd0) & ~older_inserts[7];
+    // The marks work as on the insert side below.
+    wire lookup_mark_in     = insert_count != insert_done;
+    wire lookup_head_clear  = lookup_head[89:82] == insert_done;
+    wire lookup_spare_clear = lookup_spare[89:82] == insert_done;
+    wire lookup_hash_clear  = lookup_stamp == insert_done;
+    wire lookup_head_load   = ~lookup_head_valid | lookup_free;
+
+    reg lookup_head_mark;
+    reg lookup_spare_mark;
+    reg lookup_mark;
+
+    always @(posedge clk) begin
+        if (~lookup_spare_valid) begin
+            lookup_spare_mark <= lookup_mark_in;
+        end else begin
+            lookup_spare_mark <= lookup_spare_mark & ~lookup_spare_clear;
+        end
+        if (lookup_head_load) begin
+            lookup_head_mark <= lookup_spare_valid ? lookup_spare_mark & ~lookup_spare_clear : lookup_mark_in;
+        end else begin
+            lookup_head_mark <= lookup_head_mark & ~lookup_head_clear;
+        end
+        if (lookup_head_valid & lookup_free) begin
+            lookup_mark <= lookup_head_mark & ~lookup_head_clear;
+        end else begin
+            lookup_mark <= lookup_mark & ~lookup_hash_clear;
+        end
+    end
+
+    wire older_held = lookup_mark & ~lookup_hash_clear;
 
     wire spare_insert = insert_spare_valid & (insert_spare[121:119] == OPCODE_INSERT);
-    wire key_held     = (insert_valid & (insert_key == lookup_key)) |
+    wire key_held     = (insert_held & (insert_key == lookup_key)) |
                         (insert_head_valid & head_insert & (head_key == lookup_key)) |
                         (spare_insert & (insert_spare[51:0] == lookup_key));
     wire lookup_wait  = older_held & key_held;
 
     assign lookup_valid = lookup_held & ~lookup_wait;
     assign lookup_free  = ~lookup_held | (lookup_ready & ~lookup_wait);
+
+    // Lookups accepted at the pins and lookups taken by the dispatcher
+    reg [7:0] lookup_done;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            lookup_count <= 8'd0;
+            lookup_done  <= 8'd0;
+        end else begin
+            lookup_count <= lookup_count + {7'd0, lkp_valid & lkp_ready};
+            lookup_done  <= lookup_done + {7'd0, lookup_valid & lookup_ready};
+        end
+    end
+
+    // An insert must not pass an older lookup of its key, which would then match it. Completion
+    // backpressure can hold a lookup here while later inserts flow on, so the insert waits while
+    // an older lookup is held and one held lookup has its key. At most three lookups are held, so
+    // an insert is marked at acceptance if any is, and the mark of each insert entry clears once
+    // the count of lookups taken reaches its stamp. The mark keeps the order exact however long
+    // the insert waits, where a bare compare of the two counts would wrap.
+    wire mark_in    = lookup_count != lookup_done;
+    wire head_clear = head_stamp == lookup_done;
+    wire spare_clear = insert_spare[143:136] == lookup_done;
+    wire hash_clear = insert_stamp == lookup_done;
+    wire head_load  = ~insert_head_valid | insert_head_ready;
+
+    reg head_mark;
+    reg spare_mark;
+    reg insert_mark;
+
+    always @(posedge clk) begin
+        if (~insert_spare_valid) begin
+            spare_mark <= mark_in;
+        end else begin
+            spare_mark <= spare_mark & ~spare_clear;
+        end
+        if (head_load) begin
+            head_mark <= insert_spare_valid ? spare_mark & ~spare_clear : mark_in;
+        end else begin
+            head_mark <= head_mark & ~head_clear;
+        end
+        if (insert_load) begin
+            insert_mark <= head_mark & ~head_clear;
+        end else begin
+            insert_mark <= insert_mark & ~hash_clear;
+        end
+    end
+
+    wire older_lookup_held = insert_mark & ~hash_clear;
+
+    wire lookup_key_held = (lookup_held & (lookup_key == insert_key)) |
+                           (lookup_head_valid & (lookup_head[51:0] == insert_key)) |
+                           (lookup_spare_valid & (lookup_spare[51:0] == insert_key));
+
+    assign insert_wait  = older_lookup_held & lookup_key_held;
+    assign insert_valid = insert_held & ~insert_wait;
 
 endmodule
