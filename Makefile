@@ -24,6 +24,7 @@ help:
 -include tools/tools.mk
 -include flow/flow.mk
 -include tb/tb.mk
+-include tb/diag/diag.mk
 -include model/model.mk
 -include tb/scan/scan.mk
 -include scripts/checks.mk

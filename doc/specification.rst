@@ -318,24 +318,25 @@ one tile of each table) and one update to the update port of each tile. It keeps
 * the join table of 32 lookups sent to the tiles, indexed by lookup ID (0 to 31, so the top bit of
   ``probe_id`` is always 0). A lookup waits while the next ID is still in use.
 
-An insert enters the in-flight list only after every lookup accepted at the pins in an earlier
-cycle has been dispatched. The shell counts, for each insert it holds, the lookups that were
-accepted before it and are still on their way to the dispatcher, and the count falls with every
-lookup that the dispatcher takes. An insert whose count is not zero waits in front of the
-dispatcher. Without this a lookup held back by completion backpressure could be overtaken by a later
-insert of its key and match it, against the interface rule that such a lookup is unmatched. Lookups
-wait rarely, so the inserts lose little.
+Neither stream overtakes an older request of the other with the same key on its way to the
+dispatcher. A lookup waits in the shell's hash register while an older insert packet is still held
+in the insert skid buffer or hash register and one held insert has the lookup's key, because the
+lookup would otherwise miss that insert. An insert waits in its hash register while an older lookup
+is still held in the lookup stages and one held lookup has its key, because that lookup would
+otherwise match it, against the interface rule that a lookup accepted before its key's insert is
+unmatched. Each request carries the other stream's count at its acceptance, and each held entry
+keeps a mark that is set while older requests of the other stream are held and clears once the
+other stream's count of requests that left has reached the entry's count. The mark keeps the order
+exact however long the entry waits. At most three requests of a stream are held, and a request
+that leaves the hash register in a cycle is already in the list, the stash check or the tiles for
+the other stream's request in the next cycle. Waits are rare, so either stream loses little.
 
 An insert is compared with the in-flight list as it enters it. Only inserts accepted before it are
 in the list then, so when the engine repeats a key, the repeat is refused and the earlier copy never
-is. The insert then sends ``find`` to its bucket in table A as soon as that bucket is unlocked and
-an update port of that table is free, and ``find`` to its bucket in table B, in the same cycle or
-later, as soon as that one is. Each find locks its bucket when it is sent. The locks are taken in
-table order: the find to table B is never sent before the find to table A. Two inserts whose keys
-share both buckets would otherwise each lock one and wait for the other forever. In the cycle of
-each find the key is compared with the stash entries that hold their context, and a find is not
-sent while a pending stash entry carries the key, because until the swap's reply it is not known
-whether that key is still live.
+is. A new insert sends ``find`` to both of its buckets in the same cycle, and only when both are
+unlocked. In that cycle its key is compared with the stash entries that hold their context. It sends
+no ``find`` while a pending stash entry carries its key, because until the swap's reply it is not
+known whether that key is still live.
 
 When both replies are back:
 
@@ -354,8 +355,8 @@ still defines ``full`` for a put that finds neither, and the stash would take it
 the dispatcher never causes it. A ``put`` without a hint carries requester tag 31, and the
 dispatcher drops its reply.
 
-An insert that a lookup matches in the in-flight list after a find went out keeps its list entry
-until the reply of every find it sent is back, and then gives up its buckets. One that waits to send its
+An insert that a lookup matches in the in-flight list after its finds went out keeps its list entry
+until both find replies are back, and then gives up both buckets. One that waits to send its
 ``put`` (for a port or a stash entry) gives them up at once. Where two list entries share a key (the
 later one refused), a lookup takes the one with the lowest list index, so it may match the repeat,
 which then gives no refusal.
@@ -461,8 +462,7 @@ Ordering rules
    past a waiting ``put`` of its bucket nor a ``put`` past a waiting probe. A tile performs a
    bucket's operations in arrival order, update before expiry before probe within one cycle.
 2. A bucket has at most one find-to-put sequence outstanding, so two requesters never choose the
-   same victim. An insert locks its table A bucket before its table B bucket, so no two inserts
-   wait on each other's locks.
+   same victim.
 3. A ``put`` replaces a hinted victim only if the slot still holds that key and generation.
 4. A displaced entry is in the stash from the cycle its ``put`` is sent until the cycle its own
    ``put`` is sent, so a lookup always finds it in exactly one place. A stash entry whose victim has
@@ -476,8 +476,8 @@ Ordering rules
    holds the repeat's find back.
 9. An expiry reaches its bank queue before its slot can be written three more times, because
    expiries go ahead of new updates at the tile's input.
-10. An insert enters the in-flight list only after every lookup accepted in an earlier cycle has
-    been dispatched, so a lookup never matches an insert accepted after it.
+10. A lookup waits in the shell behind an older insert of its key, and an insert behind an older
+    lookup of its key, so a lookup finds every insert accepted before it and none accepted after.
 
 Reset
 -----
@@ -534,23 +534,14 @@ reply (about eight cycles from the put), for the old deadline from the timer (ab
 after the reply) and for its own find, which goes out in parallel, so it needs about 14 cycles
 before any queueing, more than the figure with margin.
 
-The first full pass measured 0.416 inserts a cycle. The largest single loss was the insert's two
-finds, which had to find an update port in both tables and both buckets unlocked in one cycle, and
-did so in 47% of cycles behind the mover. The finds now go out independently, each when its own
-port and bucket are free, with the locks taken in table order (see Top level). That change moves
-no other figure of the table: every SRAM, port and wheel figure stays above 65%, and the stash
-residence above its margin. The levers that would move them, each with its cost, are these:
-
-* the old deadline held by the timer for the stash entry and written into the new slot by the
-  move's arm, so a move no longer waits for it (a new message between timer and top, and an order
-  between the arm queues of two tiles that the protocol model must check);
-* an update channel for each bank, or a tile that takes two updates a cycle for different banks
-  (about 330 more pins a tile);
-* wheel arms to one row merged, or more access slots in the wheel (the scan must still read one
-  row a cycle);
-* a move's find and put as one transfer. A swap whose victim the top does not know when the put is
-  sent leaves that victim in no place a lookup can see until the reply arrives, so this needs the
-  tile to answer probes of a victim in transit.
+The first full pass measured 0.416 inserts a cycle, and the stash bounds the rate below 0.5: at
+about 20 cycles a move with queueing, 12 entries carry 0.6 moves a cycle, or 0.44 inserts. An
+insert's two finds also had to find an update port in both tables and both buckets unlocked in one
+cycle. Sending the finds independently, with the locks taken in table order, and pairing them
+where both could go at once, gave 0.414 inserts a cycle, so that change was not kept (the run
+record of the insert rate has the figures). Every SRAM, port and wheel figure of the table stays
+above 65% and the stash residence above its margin. The levers that would move them, each with its
+cost, are these:
 
 Lookups use the completion port fully, one completion each, so the merge and the output stage must
 take one in every cycle. A cycle in which the merge has nothing to take cannot be made up, and the
