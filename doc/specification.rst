@@ -290,8 +290,8 @@ come due one or two at a time across the whole tick range, and the tiles drop th
 the slots are empty. With one common deadline all 8,192 would come due in one sweep, a backlog that
 would hold back the updates of every tile for about 2,000 cycles.
 
-The completion merge takes the four tile streams and the top's stream, round robin, one a cycle,
-into a 64-entry queue held in the two register files. An empty queue is bypassed. The merged stream
+The completion merge takes one completion a cycle: the top's stream whenever it has one, else the
+four tile streams round robin, into a 64-entry queue held in the two register files. An empty queue is bypassed. The merged stream
 goes to the top's output stage.
 
 Timing guarantee. A tick is at least 16 cycles after the previous one, and a sweep without pauses
@@ -392,9 +392,13 @@ A lookup is compared with the in-flight list and the stash in the cycle it is di
 An entry or insert whose ``put`` is sent in the same cycle counts as already in the table for a
 lookup dispatched in that cycle.
 
-A probe never overtakes a ``put`` of its bucket on the way to a tile. A lookup is held while a
-``put`` to one of its buckets waits in the update channel to that bucket's tile, and a ``put`` is
-held while a probe of its bucket waits in the probe channel or is dispatched in the same cycle. The
+A probe never overtakes a ``put`` of its key on the way to a tile, and a ``put`` never overtakes a
+probe of its bucket. A lookup is held while a ``put`` of its key waits in the update channel to
+one of its tiles. Only that put matters: the victim of a hinted ``put`` is in the stash from the
+cycle the put is sent, and every other entry of the bucket is found where it is whichever of the
+two reaches the tile first. A ``put`` is held while a probe of its bucket waits in the probe
+channel or is dispatched in the same cycle, because a probe sent before the put must still find
+the victim in its slot. The
 tile takes them in that order, an update before a probe that arrives in the same cycle.
 
 The top's completions (unmatched, matched from the in-flight list or stash, stash timeouts, refused
@@ -459,7 +463,7 @@ Ordering rules
 --------------
 
 1. The dispatcher is the only ordering point for probes and updates, and sends neither a probe
-   past a waiting ``put`` of its bucket nor a ``put`` past a waiting probe. A tile performs a
+   past a waiting ``put`` of its key nor a ``put`` past a waiting probe of its bucket. A tile performs a
    bucket's operations in arrival order, update before expiry before probe within one cycle.
 2. A bucket has at most one find-to-put sequence outstanding, so two requesters never choose the
    same victim.
@@ -543,11 +547,28 @@ record of the insert rate has the figures). Every SRAM, port and wheel figure of
 above 65% and the stash residence above its margin. The levers that would move them, each with its
 cost, are these:
 
-Lookups use the completion port fully, one completion each, so the merge and the output stage must
-take one in every cycle. A cycle in which the merge has nothing to take cannot be made up, and the
-backlog it leaves stops a lookup when the top's completion queue is full. A lookup also waits while
-a ``put`` to one of its buckets waits in the channel to that tile (see Top level). The workload run
-prints moves per insert, bank occupancy, list and stash residence and the busy figures of the table.
+* the old deadline held by the timer for the stash entry and written into the new slot by the
+  move's arm, so a move no longer waits for it (a new message between timer and top, and an order
+  between the arm queues of two tiles that the protocol model must check);
+* an update channel for each bank, or a tile that takes two updates a cycle for different banks
+  (about 330 more pins a tile);
+* wheel arms to one row merged, or more access slots in the wheel (the scan must still read one
+  row a cycle);
+* a move's find and put as one transfer. A swap whose victim the top does not know when the put is
+  sent leaves that victim in no place a lookup can see until the reply arrives, so this needs the
+  tile to answer probes of a victim in transit.
+
+Lookups use the completion port fully, one completion each, and the workload makes no other
+completions, so the merge and the output stage must take one in every cycle. The merge takes one
+input a cycle, so its 64-entry queue only fills while ``cpl_ready`` is low, and any backlog waits
+in the queues in front of it. About half the completions are unmatched lookups on the top's stream
+and the rest come from the four tiles. Round robin gave the top's stream only every other cycle
+while a tile also waited, which is no more than its arrival rate, so the top's four-entry queue
+filled and stopped lookups. The merge therefore takes the top's stream first, and the tiles'
+queues, which hold the completions of matched lookups, absorb the difference. A lookup also waits
+while a ``put`` of its own key waits in the channel to one of its tiles (see Top level). The
+workload run prints moves per insert and bank occupancy, and ``make tb-insert-probe`` the list and
+stash occupancy and the grants.
 
 Floorplan
 ---------

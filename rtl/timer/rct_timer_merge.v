@@ -1,5 +1,6 @@
 // Completion merge of the four tile streams and the top's stream.
-// One input is taken a cycle, round robin. While the queue is empty and the output has room the
+// One input is taken a cycle: the top's stream whenever it has a completion, else the tile streams
+// round robin. While the queue is empty and the output has room the
 // completion goes straight to the output register, else it is written to the 64-entry queue in the
 // two register files. The queue head is read one cycle before it is needed and read again if the
 // output had no room, so a full queue still sends one completion every cycle.
@@ -50,14 +51,22 @@ module rct_timer_merge (
     reg  [5:0]   queue_tail;
     reg          head_read;
 
+    // The top's stream carries every unmatched lookup, about half the port, and round robin would
+    // give it only every other cycle while a tile also waits, so its queue filled and stopped
+    // lookups. Taken first, it never backs up, and the tiles' queues take the difference.
+    wire [3:0] tile_grant;
+    wire       top_grant = held_valid[4] & ~queue_full;
+
     rct_timer_arbiter #(
-        .WIDTH (5)
+        .WIDTH (4)
     ) u_arbiter (
         .clk     (clk),
         .reset   (reset),
-        .request (held_valid & {5{~queue_full}}),
-        .grant   (grant)
+        .request (held_valid[3:0] & {4{~queue_full & ~held_valid[4]}}),
+        .grant   (tile_grant)
     );
+
+    assign grant = {top_grant, tile_grant};
 
     reg  [127:0] chosen;
     integer      choice;

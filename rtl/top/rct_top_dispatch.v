@@ -213,15 +213,14 @@ module rct_top_dispatch #(
     wire [LB-1:0] lookup_local_a = lookup_bucket_a[LB-1:0];
     wire [LB-1:0] lookup_local_b = lookup_bucket_b[LB-1:0];
 
-    reg [3:0] put_waiting_a;
-    reg [3:0] put_waiting_b;
+    // Only a put of the lookup's own key matters: the victim of a hinted put is in the stash from
+    // the cycle the put is sent, and any other entry of the bucket is found where it is.
+    reg [3:0] put_waiting;
 
     always @* begin
         for (t = 0; t < 4; t = t + 1) begin
-            put_waiting_a[t] = (update_valid[t] && update_main[t][0] && (update_main[t][LB:1] == lookup_local_a)) ||
-                               (update_skid_valid[t] && update_skid[t][0] && (update_skid[t][LB:1] == lookup_local_a));
-            put_waiting_b[t] = (update_valid[t] && update_main[t][0] && (update_main[t][LB:1] == lookup_local_b)) ||
-                               (update_skid_valid[t] && update_skid[t][0] && (update_skid[t][LB:1] == lookup_local_b));
+            put_waiting[t] = (update_valid[t] && update_main[t][0] && (update_main[t][LB+52:LB+1] == lookup_key)) ||
+                             (update_skid_valid[t] && update_skid[t][0] && (update_skid[t][LB+52:LB+1] == lookup_key));
         end
     end
 
@@ -234,7 +233,7 @@ module rct_top_dispatch #(
 
     assign lookup_ready = accepting && join_id_free && completion_lookup_room &&
                           probe_room[lookup_tile_a] && probe_room[lookup_tile_b] &&
-                          !put_waiting_a[lookup_tile_a] && !put_waiting_b[lookup_tile_b];
+                          !put_waiting[lookup_tile_a] && !put_waiting[lookup_tile_b];
 
     wire lookup_accept   = lookup_valid && lookup_ready;
     wire list_take       = lookup_accept && !stash_lookup_hit;
