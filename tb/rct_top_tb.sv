@@ -135,6 +135,10 @@ module rct_top_tb;
   longint lkp_ready_low_cycles = 0;
   longint ins_ready_low_cycles = 0;
 
+  // Measured window of the workload, for probes compiled in beside the bench
+  bit window_open = 0;
+  event window_report;
+
   // Clock
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.952;
@@ -648,13 +652,17 @@ module rct_top_tb;
     wait_cycles(1);
     inserts_before = accepted_inserts;
     lookups_before = accepted_lookups;
+    window_open = 1;
     wait_cycles(WORKLOAD_CYCLES);
+    window_open = 0;
     window_inserts = accepted_inserts - inserts_before;
     window_lookups = accepted_lookups - lookups_before;
     generate_traffic = 0;
     insert_half_rate = 0;
 
     settle(1000);
+    -> window_report;
+    wait_cycles(1);
     read_register(REG_MOVES, moves_after);
     read_register(REG_STATUS, status);
     $display("FIGURE lookups_per_cycle %0.4f", real'(window_lookups) / WORKLOAD_CYCLES);

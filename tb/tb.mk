@@ -3,6 +3,8 @@
 TB_BUILD     ?= $(or $(BUILD),build)/tb
 TB_TOP       := rct_top_tb
 TB_SOURCES   := tb/rct_model.sv tb/rct_top_tb.sv
+# Probes that read signals inside the design; the sign-off bench runs without them
+TB_PROBES    := tb/rct_top_probe.sv
 TB_RTL_FILES ?= $(wildcard rtl/common/*.v rtl/tile/*.v rtl/timer/*.v rtl/top/*.v) macros/*.v
 TB_INCLUDE   ?= rtl/common
 TB_TESTS     := workload latency timeouts config ecc backpressure stash reset random races \
@@ -33,12 +35,12 @@ endef
 
 tb-build: $(TB_VERILATOR)
 
-$(TB_VERILATOR): $(TB_SOURCES) $(TB_RTL_FILES) tb/tb.mk
+$(TB_VERILATOR): $(TB_SOURCES) $(TB_PROBES) $(TB_RTL_FILES) tb/tb.mk
 	@mkdir -p $(TB_BUILD)/verilator
 	verilator --binary --timing -Wno-fatal --x-assign unique --x-initial unique \
 	  --top-module $(TB_TOP) -I$(TB_INCLUDE) $(TB_DEFINES) \
 	  -Mdir $(TB_BUILD)/verilator -o $(TB_TOP) -j $(TB_JOBS) \
-	  $(TB_RTL_FILES) $(TB_SOURCES) > $(TB_BUILD)/verilator.log 2>&1 || \
+	  $(TB_RTL_FILES) $(TB_SOURCES) $(TB_PROBES) > $(TB_BUILD)/verilator.log 2>&1 || \
 	  { tail -n 40 $(TB_BUILD)/verilator.log; exit 1; }
 
 tb-run: $(TB_VERILATOR)
@@ -67,7 +69,7 @@ tb-open: $(TB_VERILATOR)
 
 $(TB_FILELIST): tb/tb.mk
 	@mkdir -p $(TB_BUILD)
-	@printf '%s\n' +incdir+$(TB_INCLUDE) $(TB_RTL_FILES) $(TB_SOURCES) > $@
+	@printf '%s\n' +incdir+$(TB_INCLUDE) $(TB_RTL_FILES) $(TB_SOURCES) $(TB_PROBES) > $@
 
 # SIM_RUN(file list, top, seed, plusargs) comes from tools/
 tb-sim: $(TB_FILELIST)
