@@ -31,6 +31,25 @@ else \
 fi
 endef
 
+# One run of test $(1) in Verilator or in the simulator. TB_SEED seeds both the bench's stimulus
+# and the simulator's random start.
+tb_verilator_run = $(TB_VERILATOR) +verilator+rand+reset+2 +verilator+seed+$(TB_SEED) +seed=$(TB_SEED) \
+                   +test=$(1) +period_ns=$(TB_PERIOD_NS)
+tb_sim_run = $(call SIM_RUN,$(TB_FILELIST),$(TB_TOP),$(TB_SEED),+test=$(1) +seed=$(TB_SEED) +period_ns=$(TB_PERIOD_NS))
+
+# tb_loop(tests, log folder, run): every test with its own log and verdict, then the failures counted
+define tb_loop
+@mkdir -p $(2)
+@failed=0; start=$$(date +%s%N); \
+for test in $(1); do \
+  log=$(2)/$$test.log; \
+  $(call $(3),$$test) > $$log 2>&1; \
+  $(call tb_judge,$$log,test=$$test); \
+done; \
+echo "runtime $$(( ($$(date +%s%N) - start) / 1000000 )) ms, $$failed failed"; \
+test $$failed -eq 0
+endef
+
 .PHONY: tb-build tb-run tb-open tb-sim tb-clean
 
 tb-build: $(TB_VERILATOR)
@@ -44,28 +63,10 @@ $(TB_VERILATOR): $(TB_SOURCES) $(TB_PROBES) $(TB_RTL_FILES) tb/tb.mk
 	  { tail -n 40 $(TB_BUILD)/verilator.log; exit 1; }
 
 tb-run: $(TB_VERILATOR)
-	@mkdir -p $(TB_BUILD)/logs
-	@failed=0; start=$$(date +%s%N); \
-	for test in $(TB_TESTS); do \
-	  log=$(TB_BUILD)/logs/$$test.log; \
-	  $(TB_VERILATOR) +verilator+rand+reset+2 +verilator+seed+$(TB_SEED) +test=$$test \
-	    +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
-	  $(call tb_judge,$$log,test=$$test); \
-	done; \
-	echo "runtime $$(( ($$(date +%s%N) - start) / 1000000 )) ms, $$failed failed"; \
-	test $$failed -eq 0
+	$(call tb_loop,$(TB_TESTS),$(TB_BUILD)/logs,tb_verilator_run)
 
 tb-open: $(TB_VERILATOR)
-	@mkdir -p $(TB_BUILD)/logs
-	@failed=0; \
-	for test in $(TB_OPEN_TESTS); do \
-	  log=$(TB_BUILD)/logs/$$test.log; \
-	  $(TB_VERILATOR) +verilator+rand+reset+2 +verilator+seed+$(TB_SEED) +test=$$test \
-	    +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
-	  $(call tb_judge,$$log,test=$$test); \
-	done; \
-	echo "$$failed failed"; \
-	test $$failed -eq 0
+	$(call tb_loop,$(TB_OPEN_TESTS),$(TB_BUILD)/logs,tb_verilator_run)
 
 $(TB_FILELIST): tb/tb.mk
 	@mkdir -p $(TB_BUILD)
@@ -74,15 +75,7 @@ $(TB_FILELIST): tb/tb.mk
 # SIM_RUN(file list, top, seed, plusargs) comes from tools/
 tb-sim: $(TB_FILELIST)
 	@test -n '$(value SIM_RUN)' || { echo "tb-sim: SIM_RUN is not defined (see tools/)"; exit 1; }
-	@mkdir -p $(TB_BUILD)/sim
-	@failed=0; \
-	for test in $(TB_TESTS); do \
-	  log=$(TB_BUILD)/sim/$$test.log; \
-	  $(call SIM_RUN,$(TB_FILELIST),$(TB_TOP),$(TB_SEED),+test=$$test +period_ns=$(TB_PERIOD_NS)) > $$log 2>&1; \
-	  $(call tb_judge,$$log,test=$$test); \
-	done; \
-	echo "$$failed failed"; \
-	test $$failed -eq 0
+	$(call tb_loop,$(TB_TESTS),$(TB_BUILD)/sim,tb_sim_run)
 
 tb-clean:
 	rm -rf $(TB_BUILD)
