@@ -1082,21 +1082,7 @@ module rct_top_tb;
 
     // A lookup right behind the insert may consume it before it is written; if it does,
     // no error may be counted, otherwise the entry is lost
-    for (int gap = 1; gap <= 4; gap++) begin
-      bit [29:0] tag;
-      read_register(REG_ECC_FATAL, fatal);
-      key = fresh_key();
-      write_register(REG_ECC_INJECT, 64'h0000_0000_0000_0c00);
-      void'(insert(key, 7));
-      wait_cycles(gap);
-      tag = lookup(key);
-      settle(100);
-      read_register(REG_ECC_FATAL, value);
-      if (model.lookups[model.lookup_by_tag[tag]].outcome == FOUND && value != fatal) begin
-        model.fail($sformatf("uncorrectable mask on an insert consumed %0d cycles later still counted in ECC_FATAL", gap));
-      end
-      if (model.lookups[model.lookup_by_tag[tag]].outcome == NOT_FOUND) reuse_lost_slot(key);
-    end
+    for (int gap = 1; gap <= 4; gap++) masked_insert_looked_up(gap, 0);
     wait_timeouts();
 
     // Two bits, and then one bit, in entries that table B holds, in each bank of both its tiles.
@@ -1116,27 +1102,10 @@ module rct_top_tb;
       used_keys[flipped] = 1;
       settle(60);
 
-      read_register(REG_ECC_FATAL, fatal);
-      write_register(REG_ECC_INJECT, 64'h0000_0000_0000_0006);
-      void'(insert(lost, 7));
-      settle(60);
-      void'(lookup(lost, EXPECT_UNMATCHED));
-      settle(60);
-      read_register(REG_ECC_FATAL, value);
-      if (value <= fatal) begin
-        model.fail($sformatf("lookup of an entry with two bits flipped in bank %0d of table B left ECC_FATAL at %0d", target, value));
-      end
-
-      read_register(REG_ECC_CORRECTED, corrected);
-      write_register(REG_ECC_INJECT, 64'd1 << (5 + 13 * target));
-      void'(insert(flipped, 7));
-      settle(60);
-      void'(lookup(flipped, EXPECT_MATCHED));
-      settle(60);
-      read_register(REG_ECC_CORRECTED, value);
-      if (value <= corrected) begin
-        model.fail($sformatf("lookup of an entry with one bit flipped in bank %0d of table B left ECC_CORRECTED at %0d", target, value));
-      end
+      injected_lookup(lost, 64'h0000_0000_0000_0006, EXPECT_UNMATCHED, REG_ECC_FATAL, "ECC_FATAL",
+                      $sformatf("two bits flipped in bank %0d of table B", target));
+      injected_lookup(flipped, 64'd1 << (5 + 13 * target), EXPECT_MATCHED, REG_ECC_CORRECTED, "ECC_CORRECTED",
+                      $sformatf("one bit flipped in bank %0d of table B", target));
       foreach (keys[i]) void'(lookup(keys[i], EXPECT_MATCHED));
       settle(40);
     end
@@ -1147,6 +1116,50 @@ module rct_top_tb;
     ecc_positions(0, 64);
     ecc_positions(1, 16);
     read_counters();
+  endtask
+
+  // An entry written with an error mask and then looked up, after which the error counter must have risen
+  task automatic injected_lookup(bit [51:0] key, bit [63:0] mask, lookup_expectation_t expectation, bit [31:0] counter,
+                                 string counter_name, string what);
+    bit [63:0] count_before;
+    bit [63:0] count_after;
+    read_register(counter, count_before);
+    write_register(REG_ECC_INJECT, mask);
+    void'(insert(key, 7));
+    settle(60);
+    void'(lookup(key, expectation));
+    settle(60);
+    read_register(counter, count_after);
+    if (count_after <= count_before) model.fail($sformatf("lookup of an entry with %s left %s at %0d", what, counter_name, count_after));
+  endtask
+
+  // An insert with an uncorrectable mask and a lookup of its key offered the given number of cycles
+  // after the insert is queued, or after it transfers. A lookup that consumes the insert before it
+  // is written must leave ECC_FATAL unchanged; an entry lost to the error has its slot reused.
+  task automatic masked_insert_looked_up(int delay, bit after_transfer);
+    bit [63:0] fatal_before;
+    bit [63:0] fatal_after;
+    bit [63:0] wake_context;
+    bit [51:0] key;
+    bit [29:0] tag;
+    read_register(REG_ECC_FATAL, fatal_before);
+    key = fresh_key();
+    write_register(REG_ECC_INJECT, 64'h0000_0000_0000_0c00);
+    wake_context = insert(key, 7);
+    if (after_transfer) begin
+      tag = lookup_behind(wake_context, key, EXPECT_ANY, delay);
+    end else begin
+      wait_cycles(delay);
+      tag = lookup(key);
+    end
+    settle(100);
+    read_register(REG_ECC_FATAL, fatal_after);
+    if (model.lookups[model.lookup_by_tag[tag]].outcome == FOUND && fatal_after != fatal_before) begin
+      model.fail($sformatf("insert of cycle %0d with an uncorrectable mask, consumed by the lookup of cycle %0d (offered %0d cycles after the insert %0s), moved ECC_FATAL from %0d to %0d",
+                           accept_cycle_of_insert(wake_context), accept_cycle_of_lookup(tag), delay,
+                           after_transfer ? "transferred" : "was queued", fatal_before, fatal_after));
+    end
+    if (model.lookups[model.lookup_by_tag[tag]].outcome == NOT_FOUND) reuse_lost_slot(key);
   endtask
 
   // A lost slot stays in error, and every read of its bucket counts it, until a put reuses it.
@@ -2143,8 +2156,6 @@ module rct_top_tb;
   task automatic test_lookup_meets_put();
     bit [51:0] key;
     bit [63:0] wake_context;
-    bit [63:0] fatal_before;
-    bit [63:0] fatal_after;
     bit [29:0] tag;
     watchdog_limit = 100000;
     start_test();
@@ -2156,20 +2167,7 @@ module rct_top_tb;
       tag = lookup_behind(wake_context, key, EXPECT_ANY, 1 + round % 16);
       settle(60);
     end
-    for (int round = 0; round < 32; round++) begin
-      read_register(REG_ECC_FATAL, fatal_before);
-      key = fresh_key();
-      write_register(REG_ECC_INJECT, 64'h0000_0000_0000_0c00);
-      wake_context = insert(key, 7);
-      tag = lookup_behind(wake_context, key, EXPECT_ANY, 1 + round % 16);
-      settle(100);
-      read_register(REG_ECC_FATAL, fatal_after);
-      if (model.lookups[model.lookup_by_tag[tag]].outcome == FOUND && fatal_after != fatal_before) begin
-        model.fail($sformatf("insert of cycle %0d with an uncorrectable mask, consumed by the lookup of cycle %0d, moved ECC_FATAL from %0d to %0d",
-                             accept_cycle_of_insert(wake_context), accept_cycle_of_lookup(tag), fatal_before, fatal_after));
-      end
-      if (model.lookups[model.lookup_by_tag[tag]].outcome == NOT_FOUND) reuse_lost_slot(key);
-    end
+    for (int round = 0; round < 32; round++) masked_insert_looked_up(1 + round % 16, 1);
 
     // The key is inserted again in the cycle after the lookup's matched completion, while the
     // finds of the consumed insert may still be out, and must start a new entry. Probes of other
