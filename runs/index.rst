@@ -46,6 +46,8 @@ Records
 * ``first-synthesis.rst``: cell counts of the first synthesis and the choice of SLOTS_PER_BUCKET.
 * ``first-bench.rst``: the first bench runs on the whole RTL, the two faults they found and
   their fixes.
+* ``lookup-rate.rst``: every lookup lost in the workload run, by cause, and the run's residence
+  and busy figures.
 
 Layout pictures of the placed levels: ``rct_top-place.png``, ``rct_tile-place.png``,
 ``rct_timer-place.png``; of the routed levels: ``rct_top-final.png``, ``rct_tile-final.png``,

@@ -109,6 +109,7 @@ module rct_top_probe;
   typedef struct {
     bit refused;
     bit [7:0] terms;
+    bit put_leaving;
     string detail;
   } refusal_t;
 
@@ -141,6 +142,7 @@ module rct_top_probe;
   longint lost_by_cause[string];
   longint lost_by_term[8];
   longint lost_port_idle = 0;
+  longint lost_put_leaving = 0;
   longint port_idle = 0;
   longint port_idle_by_cause[string];
   longint port_stalled = 0;
@@ -224,8 +226,14 @@ module rct_top_probe;
     if (!probe_room[lookup_tile_a] || !probe_room[lookup_tile_b]) begin
       state.detail = {state.detail, $sformatf(" [probe ready %b]", tile_probe_ready)};
     end
+    // A put in the channel's main register with the tile's ready high transfers in this cycle
+    state.put_leaving = 1;
+    if (put_waiting_a[lookup_tile_a] && (!tile_update_ready[lookup_tile_a] || update_skid_put[lookup_tile_a])) state.put_leaving = 0;
+    if (put_waiting_b[lookup_tile_b] && (!tile_update_ready[lookup_tile_b] || update_skid_put[lookup_tile_b])) state.put_leaving = 0;
     if (put_waiting_a[lookup_tile_a] || put_waiting_b[lookup_tile_b]) begin
-      state.detail = {state.detail, $sformatf(" [update ready %b]", tile_update_ready)};
+      state.detail = {state.detail, $sformatf(" [put to tile %0s, %0s]",
+                                              tile_name(put_waiting_a[lookup_tile_a] ? lookup_tile_a : lookup_tile_b),
+                                              state.put_leaving ? "leaving the channel in that cycle" : "held in the channel")};
     end
     return state;
   endfunction
@@ -310,6 +318,7 @@ module rct_top_probe;
           lost_by_cause[cause_of(previous.terms)]++;
           for (int i = 0; i < 8; i++) if (previous.terms[i]) lost_by_term[i]++;
           if (!cpl_valid) lost_port_idle++;
+          if ((previous.terms[5] || previous.terms[6]) && previous.put_leaving) lost_put_leaving++;
           if (lines < MAX_LINES) begin
             lines++;
             $display("lookup lost in cycle %0d: %0s%0s, completion port %0s, %0d lookups in flight", cycle,
@@ -420,6 +429,7 @@ module rct_top_probe;
     foreach (lost_by_cause[cause]) $display("  lost, %0s: %0d", cause, lost_by_cause[cause]);
     for (int i = 0; i < 8; i++) if (lost_by_term[i] > 0) $display("  lost with %0s: %0d", term_names[i], lost_by_term[i]);
     $display("  lost with the completion port idle: %0d, not charged to a dispatcher refusal: %0d", lost_port_idle, unaccounted);
+    $display("  lost to a put that left its channel in that cycle: %0d", lost_put_leaving);
     $display("completions at the port in the window:");
     foreach (completions_by_kind[kind]) $display("  %0s: %0d", kind, completions_by_kind[kind]);
     $display("completion port idle in %0d cycles, held by cpl_ready in %0d", port_idle, port_stalled);
