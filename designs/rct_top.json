@@ -41,7 +41,7 @@
       "+test=reset",
       "+test=random",
       "+test=races",
-      "+test=lookup_behind_insert,repeat_in_flight,probe_behind_put,probe_behind_delete,lookup_meets_put",
+      "+test=lookup_behind_insert,repeat_in_flight,probe_behind_put,probe_behind_delete,lookup_meets_put,inserts_share_pair",
       "+test=late_old_deadline,reinsert_after_timeout,stale_expiry"
     ]
   },

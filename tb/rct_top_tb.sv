@@ -2186,6 +2186,69 @@ module rct_top_tb;
     end
   endtask
 
+  // Two inserts whose keys share both buckets. An insert may send its table A find before its table
+  // B find, and takes the locks in table order, so neither of the two can hold one bucket while it
+  // waits for the other. Rounds vary the pair's fill (room in table A, room only in table B, both
+  // full), the gap between the two inserts, and a third insert just ahead that shares only the table
+  // A or only the table B bucket and so holds one of the two locked. From round 12 on the pair takes
+  // the one-tick class and must time out, which an insert left waiting in the in-flight list never
+  // does; before that both are looked up.
+  task automatic test_inserts_share_pair();
+    bit [51:0] keys[$];
+    bit [51:0] basis[$];
+    bit [51:0] third;
+    bit [63:0] first_context;
+    bit [63:0] second_context;
+    longint start;
+    int capacity;
+    int residents;
+    int gap;
+    bit short_class;
+    watchdog_limit = 100000;
+    start_test();
+    capacity = 2 * slots_per_bucket;
+    set_classes('{0, 1, 40, 256, 2048, 4096, 6144, 8191});
+    start_ticks(16, 16);
+    for (int round = 0; round < 24; round++) begin
+      residents = (round % 3 == 0) ? 0 : (round % 3 == 1) ? slots_per_bucket : capacity;
+      gap = (round / 3) % 4;
+      short_class = round >= 12;
+      keys_sharing(1, 1, residents + 2, keys);
+      for (int i = 0; i < residents; i++) void'(insert(keys[i], 7));
+      settle(100);
+
+      // The third key shares the table A bucket in even rounds and the table B bucket in odd ones
+      hash.kernel(!round[0], round[0], basis);
+      do third = hash.member(keys[0], basis, random.range(1, 1 << 20));
+      while (used_keys.exists(third) || hash.bucket(round[0] ? 0 : 1, third) == hash.bucket(round[0] ? 0 : 1, keys[0]));
+      used_keys[third] = 1;
+      void'(insert(third, 7));
+      first_context = insert(keys[residents], short_class ? 1 : 7);
+      if (gap > 0) begin
+        wait_insert_accepted(first_context);
+        wait_cycles(gap);
+      end
+      second_context = insert(keys[residents + 1], short_class ? 1 : 7);
+      settle(300);
+
+      if (short_class) begin
+        start = cycle;
+        while ((model.inserts[model.insert_by_context[first_context]].outcome == PENDING ||
+                model.inserts[model.insert_by_context[second_context]].outcome == PENDING) && cycle - start < 3000) begin
+          wait_cycles(1);
+        end
+        expect_outcome(first_context, TIMED_OUT, "first of two inserts that share both buckets, of the one-tick class");
+        expect_outcome(second_context, TIMED_OUT, "second of two inserts that share both buckets, of the one-tick class");
+      end else begin
+        void'(lookup(keys[residents], EXPECT_MATCHED));
+        void'(lookup(keys[residents + 1], EXPECT_MATCHED));
+      end
+      for (int i = 0; i < residents; i++) void'(lookup(keys[i], EXPECT_MATCHED));
+      void'(lookup(third, EXPECT_MATCHED));
+      settle(40);
+    end
+  endtask
+
   // Counterexample 4: a victim looked up while its swap is out frees its stash entry early, and
   // the victim of the next pair takes a stash entry a few cycles later. Probes of other rows hold
   // the swap back, so the lookups meet it pending, with its context, or with the mover's find out.
@@ -2488,6 +2551,7 @@ module rct_top_tb;
       "stale_expiry": test_stale_expiry();
       "lookup_meets_put": test_lookup_meets_put();
       "insert_behind_lookup": test_insert_behind_lookup();
+      "inserts_share_pair": test_inserts_share_pair();
       default: model.fail($sformatf("unknown test '%s'", name));
     endcase
   endtask

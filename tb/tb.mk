@@ -8,7 +8,7 @@ TB_PROBES    := tb/rct_top_probe.sv
 TB_RTL_FILES ?= $(wildcard rtl/common/*.v rtl/tile/*.v rtl/timer/*.v rtl/top/*.v) macros/*.v
 TB_INCLUDE   ?= rtl/common
 TB_TESTS     := workload latency timeouts config ecc backpressure stash reset random races \
-                lookup_behind_insert,repeat_in_flight,probe_behind_put,probe_behind_delete,lookup_meets_put \
+                lookup_behind_insert,repeat_in_flight,probe_behind_put,probe_behind_delete,lookup_meets_put,inserts_share_pair \
                 late_old_deadline,reinsert_after_timeout,stale_expiry
 # Directed tests that the current RTL fails; each has its row in signoff/pending
 TB_OPEN_TESTS := insert_behind_lookup
