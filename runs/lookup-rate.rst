@@ -5,8 +5,8 @@ The workload run offers a lookup in every cycle of its 4,000-cycle window and ac
 cycle at seed 1, against the specification's 1.0. We traced every refused cycle back into the
 design with the bench's probe file (``tb/rct_top_probe.sv``), which reads the dispatcher, the join
 table, the top's completion queue, the stash, the merge and the tiles by hierarchical name. Only
-``make tb-run`` and ``make tb-sim`` compile it in, because the sign-off bench must not reach into
-the design. The figures below are from ``build/tb/verilator/rct_top_tb +test=workload +seed=N``
+the bench's own make targets compile it in, because the sign-off bench must not reach into the
+design. The figures below are from ``build/tb/verilator/rct_top_tb +test=workload +seed=N``
 for N = 1 to 3, on the RTL of commit 8961ac9, built by ``make tb-build``.
 
 How a lost cycle is charged
