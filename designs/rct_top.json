@@ -42,7 +42,7 @@
       "+test=random",
       "+test=races",
       "+test=lookup_behind_insert,repeat_in_flight,probe_behind_put,probe_behind_delete,lookup_meets_put,inserts_share_pair",
-      "+test=late_old_deadline,reinsert_after_timeout,stale_expiry"
+      "+test=late_old_deadline,reinsert_after_timeout,stale_expiry,insert_behind_lookup"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,11 +1,13 @@
 Bench for the redesigned update path
 ====================================
 
-The specification now lets an insert send its two finds independently, the table A find as soon
-as its bucket and a port of table A are free and the table B find in the same cycle or later,
-with the locks taken in table order (Top level, and rule 2 of Ordering rules). It also holds an
-insert in front of the dispatcher until every lookup accepted before it has been dispatched (rule
-10). The interface specification is unchanged, so the scoreboard is too.
+The specification for a while let an insert send its two finds independently, the table A find as
+soon as its bucket and a port of table A were free and the table B find in the same cycle or
+later, with the locks taken in table order. That version was measured slower and not kept (run
+record *Insert rate*): an insert again sends both finds in one cycle, only when both buckets are
+unlocked. The test below was written for the independent finds and covers the pair as well. The
+shell now holds an insert behind an older lookup of its key (rule 10 of Ordering rules). The
+interface specification is unchanged, so the scoreboard is too.
 
 New directed test
 -----------------
@@ -37,9 +39,10 @@ end of the run. The first report is::
     the insert of cycle 6036 (key conn 0x45072 call 0x15a723e3, context 0xcbc47336090a425b) is
     PENDING, expected TIMED_OUT
 
-Rule 10 is the case of the directed test ``insert_behind_lookup``, which the RTL of commit 8961ac9
-still fails (``make tb-open``). It stays out of the sign-off's runs, as before, until the RTL
-holds inserts behind older lookups.
+Rule 10 is the case of the directed test ``insert_behind_lookup``. The RTL of commit 8961ac9 failed
+it; from commit 9817f88 on it passes, and it now runs with the last directed run of the bench
+(``+test=late_old_deadline,reinsert_after_timeout,stale_expiry,insert_behind_lookup``), so
+``make tb-open`` is gone.
 
 Not in the specification yet
 ----------------------------

@@ -9,9 +9,7 @@ TB_RTL_FILES ?= $(wildcard rtl/common/*.v rtl/tile/*.v rtl/timer/*.v rtl/top/*.v
 TB_INCLUDE   ?= rtl/common
 TB_TESTS     := workload latency timeouts config ecc backpressure stash reset random races \
                 lookup_behind_insert,repeat_in_flight,probe_behind_put,probe_behind_delete,lookup_meets_put,inserts_share_pair \
-                late_old_deadline,reinsert_after_timeout,stale_expiry
-# Directed tests that the current RTL fails; each has its row in signoff/pending
-TB_OPEN_TESTS := insert_behind_lookup
+                late_old_deadline,reinsert_after_timeout,stale_expiry,insert_behind_lookup
 TB_SEED      ?= 1
 TB_PERIOD_NS ?= 0.952
 TB_JOBS      ?= 2
@@ -50,7 +48,7 @@ echo "runtime $$(( ($$(date +%s%N) - start) / 1000000 )) ms, $$failed failed"; \
 test $$failed -eq 0
 endef
 
-.PHONY: tb-build tb-run tb-open tb-sim tb-clean
+.PHONY: tb-build tb-run tb-sim tb-clean
 
 tb-build: $(TB_VERILATOR)
 
@@ -64,9 +62,6 @@ $(TB_VERILATOR): $(TB_SOURCES) $(TB_PROBES) $(TB_RTL_FILES) tb/tb.mk
 
 tb-run: $(TB_VERILATOR)
 	$(call tb_loop,$(TB_TESTS),$(TB_BUILD)/logs,tb_verilator_run)
-
-tb-open: $(TB_VERILATOR)
-	$(call tb_loop,$(TB_OPEN_TESTS),$(TB_BUILD)/logs,tb_verilator_run)
 
 $(TB_FILELIST): tb/tb.mk
 	@mkdir -p $(TB_BUILD)
