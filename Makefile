@@ -10,6 +10,7 @@ all: help
 
 help:
 	@echo "make ci         what CI runs: function checks, flow through routing, early checks, equivalence"
+	@echo "make tb-timer   partition testbench of rct_timer"
 	@echo "make model      protocol model checks (outside CI)"
 	@echo "make flow-ci    every level through the flow, as CI runs it"
 	@echo "make signoff    every level from a clean checkout to GDS and sign-off"
@@ -24,6 +25,7 @@ help:
 -include tools/tools.mk
 -include flow/flow.mk
 -include tb/tb.mk
+-include tb/rct_timer/rct_timer.mk
 -include model/model.mk
 -include tb/scan/scan.mk
 -include scripts/checks.mk

@@ -22,31 +22,23 @@
     "sync": true
   },
   "bench": {
-    "top": "rct_top_tb",
+    "top": "rct_timer_tb",
     "files": [
-      "rtl/common/rct_secded_*.v",
-      "rtl/tile/*.v",
-      "rtl/top/*.v",
-      "tb/rct_model.sv",
-      "tb/rct_top_tb.sv"
+      "tb/rct_timer/rct_timer_model.sv",
+      "tb/rct_timer/rct_timer_tb.sv"
     ],
     "inc": [
       "rtl/common"
     ],
-    "instance": "dut.u_timer",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=timeouts",
-      "+test=config",
-      "+test=ecc",
+      "+test=init",
+      "+test=window",
+      "+test=arms",
       "+test=backpressure",
-      "+test=stash",
+      "+test=merge",
       "+test=reset",
-      "+test=random",
-      "+test=races",
-      "+test=lookup_behind_insert,repeat_in_flight,probe_behind_put,probe_behind_delete,lookup_meets_put",
-      "+test=late_old_deadline,reinsert_after_timeout,stale_expiry"
+      "+test=random"
     ]
   },
   "spec": "doc/specification.rst",
