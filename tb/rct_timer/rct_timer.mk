@@ -35,3 +35,24 @@ tb-timer: $(TIMER_TB_BINARY)
 	done; \
 	echo "runtime $$(( ($$(date +%s%N) - start) / 1000000 )) ms, $$failed failed"; \
 	test $$failed -eq 0
+
+# The same runs in the simulator, SIM_RUN from tools/
+TIMER_TB_FILELIST := $(TIMER_TB_BUILD)/files.f
+
+$(TIMER_TB_FILELIST): tb/rct_timer/rct_timer.mk
+	@mkdir -p $(TIMER_TB_BUILD)
+	@printf '%s\n' +incdir+rtl/common $(TIMER_TB_RTL) $(TIMER_TB_SOURCES) > $@
+
+.PHONY: tb-timer-sim
+
+tb-timer-sim: $(TIMER_TB_FILELIST)
+	@test -n '$(value SIM_RUN)' || { echo "tb-timer-sim: SIM_RUN is not defined (see tools/)"; exit 1; }
+	@mkdir -p $(TIMER_TB_BUILD)/sim
+	@failed=0; \
+	for test in $(TIMER_TB_TESTS); do \
+	  log=$(TIMER_TB_BUILD)/sim/$$test.log; \
+	  $(call SIM_RUN,$(TIMER_TB_FILELIST),$(TIMER_TB_TOP),$(TIMER_TB_SEED),+test=$$test +period_ns=0.952) > $$log 2>&1; \
+	  $(call tb_judge,$$log,timer test=$$test); \
+	done; \
+	echo "$$failed failed"; \
+	test $$failed -eq 0
