@@ -100,7 +100,6 @@ package rct_timer_model_pkg;
     bit [127:0] stream_queue[int][$];
     longint stream_cycle[int][$];
     int last_stream = -1;
-    longint last_accept_cycle = 0;
     longint completions_out = 0;
 
     function void fail(string text);
@@ -450,7 +449,6 @@ package rct_timer_model_pkg;
     function void completion_in(int stream, bit [127:0] data, longint cycle);
       stream_queue[stream].push_back(data);
       stream_cycle[stream].push_back(cycle);
-      last_accept_cycle = cycle;
     endfunction
 
     function int completions_held();

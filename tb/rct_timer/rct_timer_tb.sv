@@ -119,7 +119,6 @@ module rct_timer_tb;
   bit check_rotation = 0;
   longint rotations_checked = 0;
   int previous_stream = -1;
-  longint merge_accepted = 0;
   bit completion_held = 0;
   longint first_valid_cycle = 0;
 
@@ -134,7 +133,6 @@ module rct_timer_tb;
   bit present_early = 0;
   longint reset_start = 0;
   longint release_cycle = -1;
-  longint init_cycle = -1;
   bit initialized = 0;
   bit reset_reported = 0;
   int init_delay = -1;
@@ -194,7 +192,6 @@ module rct_timer_tb;
       if (!initialized) begin
         if (init_done === 1'b1) begin
           initialized = 1;
-          init_cycle = cycle;
           init_delay = int'(cycle - release_cycle);
           if (init_delay < INIT_MIN || init_delay > INIT_MAX) begin
             model.fail($sformatf("init_done rose %0d cycles after reset ended, expected %0d to %0d", init_delay, INIT_MIN, INIT_MAX));
@@ -292,7 +289,6 @@ module rct_timer_tb;
       if (source_taken[s]) begin
         bit [127:0] data = source_queue[s][0];
         source_queue[s].delete(0);
-        merge_accepted++;
         model.completion_in(s, data, cycle);
       end
     end
