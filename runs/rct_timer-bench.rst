@@ -39,7 +39,7 @@ after, whose window starts above ``T``. An expiry one sweep early or late is 1,0
 Runs
 ----
 
-Each run starts from its own reset, and all eight take 2.3 s together in Verilator
+Each run starts from its own reset, and all eight take 1.5 to 2.3 s together in Verilator
 (``make tb-timer``, seed 1).
 
 ============ ======= ============================================================================
