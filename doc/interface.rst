@@ -118,7 +118,9 @@ wheel, which holds the deadlines of eight neighbouring slots) and lookups and ti
 leave the completion port spare cycles: from one sweep (1,024 cycles) before the deadline tick on,
 the port never offers a completion in each of 64 or more cycles in a row. Many timeouts at once, a
 completion port busy with lookups and completion backpressure can delay it further, but never lose
-it.
+it, and no entry times out before the tick that reaches its deadline. After completion backpressure
+of 4,097 ticks or more in total (65,552 cycles at the least tick spacing), an entry can time out
+late by one wrap of the tick count (16,384 ticks).
 
 Every accepted insert ends in exactly one completion, matched, timed out, or unmatched for a
 repeated key, with two exceptions: a reset, which drops every entry, and an uncorrectable memory

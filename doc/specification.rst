@@ -277,12 +277,15 @@ while expiries of a row wait for room in the expiry queues, so no due entry is s
 
 An arm is a read-modify-write of one wheel row and merges one 16-bit entry. A ``swap`` arm also
 sends the entry's previous deadline to the top as an old-deadline message. An arm whose deadline is
-already due expires at once: it is due when ``(ref - d) mod 2^14 < 7168``, where ``ref`` is
-``sweep_tick`` if the row has already been scanned in this sweep and ``last_sweep_tick`` otherwise.
-The bound is not half the range because ``ref`` trails the tick count by up to a window, so the
-deadline of an entry of the longest class lies up to 8,191 ticks plus a window ahead of ``ref``; a
-half-range test took such an entry for an overdue one and expired it at once.
-The arm is still written.
+already due expires at once. Let ``ref`` be ``sweep_tick`` if the row has already been scanned in
+this sweep and ``last_sweep_tick`` otherwise, ``lag = (tick_count - ref) mod 2^14`` and ``ahead =
+(d - ref) mod 2^14``. The entry is left to the scan when ``0 < ahead <= lag + 8191``, and is due
+otherwise. A new deadline lies at most 8,191 ticks past the tick count, so it is never due at its
+arm, however far the scan has fallen behind. The arm is still written.
+
+The first design compared ``(ref - d) mod 2^14`` with a fixed 7,168. After the scan had been held
+for more than 1,025 ticks, an entry of the longest class armed in the next two sweeps counted as
+overdue and timed out at once, 8,191 ticks early.
 
 After reset the timer writes every wheel row before ``init_done`` rises. The entry of slot ``n``
 starts with generation 0 and deadline ``2n``, so the entries of slots that have never been written
@@ -296,9 +299,20 @@ goes to the top's output stage.
 
 Timing guarantee. A tick is at least 16 cycles after the previous one, and a sweep without pauses
 takes 1,024 cycles, so a window spans at most 64 ticks. A timeout class is at most 8,191 ticks, half
-the deadline range, so a deadline is never mistaken for one in the window by wrapping. Pauses make
-a window longer; a pause longer than 8,000 ticks (about 130,000 cycles of held completion
-backpressure at the least tick spacing) can delay a timeout by one wrap of the tick count.
+the deadline range, so a deadline is never mistaken for one in the window by wrapping. No entry
+times out before its deadline tick: the scan only expires deadlines up to ``sweep_tick``, which is
+never ahead of the tick count, and an arm is only due at once when its deadline lies at or behind
+``ref``. Pauses can make a timeout late, by exactly one wrap of the tick count, in two ways:
+
+* a sweep held for more than 16,319 ticks spans a window of 2^14 ticks or more, which the window
+  compare reads modulo 2^14, so its due entries wait a wrap;
+* an entry whose deadline passed while it waited in front of the table (an insert held by
+  completion backpressure, whose deadline is taken at ingress) counts as ahead at its arm when it
+  lies more than ``8192 - lag`` ticks behind ``ref``. With the scan held as long as the insert,
+  that needs a pause of at least 4,097 ticks.
+
+So completion backpressure of fewer than 4,097 ticks (65,552 cycles at the least tick spacing)
+never moves a timeout by a wrap, and no backpressure makes one early.
 
 Top level
 ---------

@@ -185,6 +185,7 @@ module rct_timer #(
                 .captured_rows     (captured_rows),
                 .sweep_tick        (sweep_tick),
                 .last_sweep_tick   (last_sweep_tick),
+                .tick_count        (tick_count_q),
                 .head_valid        (head_valid),
                 .head_data         (head_data),
                 .head_pop          (head_pop),

@@ -24,6 +24,7 @@ module rct_timer_wheel_bank #(
     input  wire [10:0]  captured_rows,
     input  wire [13:0]  sweep_tick,
     input  wire [13:0]  last_sweep_tick,
+    input  wire [13:0]  tick_count,
 
     // queue heads, tile j in slice j
     input  wire [3:0]   head_valid,
@@ -288,10 +289,16 @@ module rct_timer_wheel_bank #(
     // agree on which window holds the entry.
     wire        scanned = {1'b0, stage_tile, stage_row, BANK_BITS} < captured_rows;
     wire [13:0] reference = scanned ? sweep_tick : last_sweep_tick;
-    // The reference trails the tick count by up to a window, so a deadline of the longest class
-    // lies up to 8,191 ticks plus a window ahead of it. Only 7,168 ticks behind count as due.
-    wire [13:0] lateness = reference - stage_deadline;
-    wire        due = lateness < 14'd7168;
+    // A new deadline lies at most 8,191 ticks past the tick count, and the reference trails the
+    // tick count by however long the scan has been held. So the entry is ahead of the reference,
+    // and left to the scan, when it lies after it by at most that lag plus 8,191; anything else
+    // is due now. A fixed bound took new entries for overdue ones once the scan had fallen more
+    // than 1,025 ticks behind, and timed them out early. With a lag of 8,193 ticks or more every
+    // entry counts as ahead, so none is ever due early.
+    wire [13:0] ahead = stage_deadline - reference;
+    wire [13:0] lag = tick_count - reference;
+    wire [14:0] ahead_limit = {1'b0, lag} + 15'd8191;
+    wire        due = (ahead == 14'd0) || ({1'b0, ahead} > ahead_limit);
 
     wire [5:0]  expire_row;
     wire [2:0]  expire_entry;
