@@ -74,54 +74,54 @@ B4        medium   A lookup waits in front of the dispatcher behind      Open. T
                    insert of its key, accepted two cycles later, passes  its key that still waits. The fix is a compare of
                    it and the lookup matches the new entry.              each insert with the few lookups waiting ahead of
                                                                          the dispatcher.
-C1        high     Forty inserts whose keys share one table A bucket     Each lookup is also compared with the inserts       Open. ``lookup_behind_waiting_insert``
-                   arrive one every two cycles. The bucket's lock lets   accepted before it that the shell still holds (hash (proposed): keys 1 to 40 on one A bucket
-                   one find through about every nine cycles, the         register and ingress skid buffer). A match          with empty B buckets, and a lookup of each
-                   in-flight list fills and the later inserts wait in    completes from the top with the insert's context    of keys 33 to 40 in the cycle after its
-                   front of the dispatcher. A lookup of one of them,     and cancels the insert. An insert that enters the   insert. Expects eight matched completions
-                   accepted in the next cycle, is dispatched at once,    list in a cycle counts as in the list for a lookup  and no unmatched or timed-out one for
-                   misses the list and both tables and completes         dispatched in that cycle.                           those keys.
-                   unmatched, and the entry later times out. An insert
-                   whose count of older lookups has just reached zero
-                   leaves the same gap to the lookup dispatched next.
-C2        high     At 0.5 inserts and 0.68 moves a cycle the 12 stash    Take the old deadline off the move's path (the      Open. ``workload`` at 90% load, an insert
-                   entries allow 17.6 cycles a move. A move needs 14     first lever of the bandwidth budget), which leaves  offered every two cycles and a lookup
-                   before queueing, and single-server waits at the       about 11.5 cycles a move and 7.8 entries, or hold   every cycle, ``cpl_ready`` high, 100,000
-                   budget's own loads add about 2.2 cycles at a bank     19 stash entries (0.68 x 20 / 0.75 rounded up) with cycles after the fill. Expects at least
-                   (82%), 1.3 at an update port (72%) and 2.5 at a wheel a 6-bit requester tag. The budget gives the move's  0.5 inserts a cycle accepted and a mean
-                   SRAM (79% of the three that the scan leaves), so      residence with queueing and the insert rate that    move residence under 17.6 cycles.
-                   about 20. Twelve entries then carry 0.6 moves, or     the stash allows.
+C1        high     Forty inserts whose keys share one table A bucket     The shell already holds a lookup while an older     lookup_behind_insert and
+                   arrive one every two cycles. The bucket's lock lets   insert packet of its key waits in the insert skid   insert_behind_lookup (top bench). The
+                   one find through about every nine cycles, the in-     buffer or hash register, and an insert that leaves  proposed lookup_behind_waiting_insert with
+                   flight list fills and the later inserts wait in front the hash register is in the list for the next       a full list is not written.
+                   of the dispatcher. A lookup of one of them, accepted  lookup; the specification now states this (Top
+                   in the next cycle, is dispatched at once, misses the  level, rule 10 of Ordering rules). No change to the
+                   list and both tables and completes unmatched, and the design.
+                   entry later times out. An insert whose count of older
+                   lookups has just reached zero leaves the same gap to
+                   the lookup dispatched next.
+C2        high     At 0.5 inserts and 0.68 moves a cycle the 12 stash    None this pass. The stash's bound is the limit of   Open, listed with bench_inserts_per_cycle
+                   entries allow 17.6 cycles a move. A move needs 14     the insert rate (run record Insert rate), and the   (0.416, 0.396, 0.394 at seeds 1 to 3).
+                   before queueing, and single-server waits at the       levers are in the Bandwidth budget; none is built.
+                   budget's own loads add about 2.2 cycles at a bank
+                   (82%), 1.3 at an update port (72%) and 2.5 at a wheel
+                   SRAM (79% of the three that the scan leaves), so
+                   about 20. Twelve entries then carry 0.6 moves, or
                    0.44 inserts a cycle, whatever the finds do. The
                    first pass fits this bound: 12 entries at 0.416 x
                    1.36 moves a cycle is 21.2 cycles a move.
-C3        high     Class 0 timeouts under ``cpl_ready`` low fill the     An arm counts as ahead when 0 < (d - ref) mod 2^14  Open. ``timeout_after_hold`` (proposed):
-                   completion path and pause the scan, and ``cpl_ready`` <= min(tick_count - ref, 4,096) + 8,191. The        1,000 class 0 inserts with ``cpl_ready``
-                   stays low for 40,000 cycles (2,500 ticks). An insert  dispatcher takes no insert into the in-flight list  low for 40,000 cycles, then 64 class 7
-                   of class 7 (8,191 ticks) armed just after it rises    while the tick count is more than 4,096 ticks past  inserts one every 16 cycles. Expects no
-                   meets a ref from before the hold, 2,564 ticks behind  ``last_sweep_tick`` (a flag from the timer), which  completion for any of the 64 before 8,191
-                   the tick count, so (ref - d) mod 2^14 = 16,384 -      never holds an expiry back. A sweep window of 2^14  ticks after its acceptance.
-                   2,564 - 8,191 = 5,629, below 7,168. The arm counts as ticks or more is taken as 16,383, so every entry in
-                   due and the entry times out at once, 8,191 ticks      it expires. ref trails the tick count by up to two
-                   early. A class 7 arm made while the tick count is     windows (128 ticks), not one. Needs C4.
+C3        high     Class 0 timeouts under ``cpl_ready`` low fill the     An arm leaves an entry to the scan when 0 < (d -    Top bench timeouts run; the timer bench's
+                   completion path and pause the scan, and ``cpl_ready`` ref) mod 2^14 <= ((tick_count - ref) mod 2^14) +    window run at the new bound is to follow.
+                   stays low for 40,000 cycles (2,500 ticks). An insert  8,191 and is due otherwise, so a new entry is never The proposed timeout_after_hold is not
+                   of class 7 (8,191 ticks) armed just after it rises    due at its arm (commit 44b4aa8). The timing         written.
+                   meets a ref from before the hold, 2,564 ticks behind  guarantee gives the exact outcomes of long pauses:
+                   the tick count, so (ref - d) mod 2^14 = 16,384 -      never early, late by one wrap only after 4,097
+                   2,564 - 8,191 = 5,629, below 7,168. The arm counts as ticks or more of backpressure. No insert gate.
+                   due and the entry times out at once, 8,191 ticks
+                   early. A class 7 arm made while the tick count is
                    more than 1,025 ticks past ref does this, which takes
                    897 ticks of pause in two sweeps (14,352 cycles), not
                    the 8,000 that the timing guarantee gives.
-C4        medium   A lookup waits in front of the dispatcher behind a    The top tests the deadline of every insert it holds Open. ``timeout_behind_lookup``
-                   full completion queue while ``cpl_ready`` is low, and before its put (in front of the dispatcher and in   (proposed): CLASS 0 set to 0, lookups of
-                   an insert of class value 0 accepted in the next cycle the in-flight list) in every cycle with the mover's absent keys with ``cpl_ready`` low until
-                   waits behind it (ordering rule 10). After 120,000     test (tick_count - d) mod 2^14 < 8,192, and times a ``lkp_ready`` falls, one class 0 insert in
-                   cycles (7,500 ticks) ``cpl_ready`` rises and the      due one out on its own stream, handled like a       the cycle after the last lookup, 120,000
-                   insert is armed with d 7,500 ticks behind the tick    lookup match.                                       cycles held. Expects its timed-out
-                   count. (ref - d) mod 2^14 is 7,372 to 7,500, not                                                          completion within 2,100 cycles of
-                   below 7,168, so the deadline is taken as ahead and                                                        ``cpl_ready`` rising.
+C4        medium   A lookup waits in front of the dispatcher behind a    The arm test of C3 takes this entry as due (it lies Open for holds of 4,097 ticks or more
+                   full completion queue while ``cpl_ready`` is low, and 7,436 ticks behind ref, more than 8,192 less the    (late by a wrap, as the interface states).
+                   an insert of class value 0 accepted in the next cycle lag behind ref), so it times out at once. An entry  timeout_behind_lookup is not written.
+                   waits behind it (ordering rule 10). After 120,000     held past its deadline by 8,193 ticks less the
+                   cycles (7,500 ticks) ``cpl_ready`` rises and the      scan's lag or more still times out a wrap late,
+                   insert is armed with d 7,500 ticks behind the tick    which the interface now states; the top does not
+                   count. (ref - d) mod 2^14 is 7,372 to 7,500, not      test held inserts.
+                   below 7,168, so the deadline is taken as ahead and
                    the entry times out when the count next reaches d,
                    8,884 ticks (about 142,000 cycles) after the hold.
                    The scan never paused, and the timing guarantee names
                    no such wrap.
-C5        medium   The toggle that picks the table of an insert's victim The toggle advances once for every insert whose     Open. Dispatcher test (proposed): after a
-                   advances with every insert find, and an insert now    finds both report no free slot, in the cycle its    fill, two inserts one after the other
-                   sends two finds, in one cycle or in two. Counted per  ``put`` is sent.                                    whose four buckets are full. Expects their
-                   find message it moves twice an insert, so nearly                                                          hinted puts in different tables.
+C5        medium   The toggle that picks the table of an insert's victim Not applicable: the finds were not split (run       No test needed.
+                   advances with every insert find, and an insert now    record Insert rate). An insert sends its two finds
+                   sends two finds, in one cycle or in two. Counted per  in one cycle, and the toggle advances once an
+                   find message it moves twice an insert, so nearly      insert.
                    every displacing put of a lone insert goes to the
                    same table. Counted per insert it alternates. The two
                    give different victims, chains and ``MOVES`` counts
