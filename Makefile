@@ -47,9 +47,18 @@ define ci_step
 	fi
 endef
 
-.PHONY: ci ci-begin ci-function ci-flow ci-slack ci-early ci-equiv ci-end check-slack
+.PHONY: ci ci-steps ci-begin ci-function ci-flow ci-slack ci-early ci-equiv ci-end check-slack
 
-ci: ci-begin ci-function ci-flow ci-slack ci-early ci-equiv ci-end
+# The function checks of the three levels run beside the flow, each on its own share of the cores
+# (CI_FUNCTION_JOBS each, and FLOW_THREADS for the flow), and the checks on the routed databases
+# run side by side once the flow is done. Every step keeps its thread count, so its result does not
+# depend on what runs beside it.
+CI_FUNCTION_JOBS ?= 2
+
+ci:
+	@$(MAKE) --no-print-directory -j 5 --output-sync=target ci-steps
+
+ci-steps: ci-begin ci-function ci-flow ci-slack ci-early ci-equiv ci-end
 
 ci-begin:
 	@mkdir -p $(BUILD)/ci; rm -f $(BUILD)/ci/tally
@@ -58,21 +67,21 @@ ci-function: ci-begin $(addprefix ci-function-,$(CI_LEVELS))
 	$(call ci_step,lock,signoff lock)
 
 ci-function-%: ci-begin
-	$(call ci_step,function-$*,signoff run signoff/$*.toml --only lock$(,)design$(,)bench$(,)coverage$(,)mutants --out $(BUILD)/ci/signoff/$*)
+	$(call ci_step,function-$*,signoff run signoff/$*.toml -j $(CI_FUNCTION_JOBS) --only lock$(,)design$(,)bench$(,)coverage$(,)mutants --out $(BUILD)/ci/signoff/$*)
 
 ci-flow: ci-begin
-	$(call ci_step,flow,$(MAKE) --no-print-directory flow-ci)
+	$(call ci_step,flow,$(MAKE) --no-print-directory -j 1 flow-ci)
 
 ci-slack: ci-flow
 	$(call ci_step,slack,$(MAKE) --no-print-directory check-slack)
 
 ci-equiv: ci-flow
-	$(call ci_step,equiv,$(MAKE) --no-print-directory equiv)
+	$(call ci_step,equiv,$(MAKE) --no-print-directory -j 1 equiv)
 
 ci-early: $(addprefix ci-early-,$(CI_LEVELS))
 
 ci-early-%: ci-flow
-	$(call ci_step,early-$*,$(MAKE) --no-print-directory $*-early)
+	$(call ci_step,early-$*,$(MAKE) --no-print-directory -j 1 $*-early)
 
 ci-end: ci-function ci-flow ci-slack ci-early ci-equiv
 	@echo "$$(grep -c pass $(BUILD)/ci/tally) passed, $$(grep -c fail $(BUILD)/ci/tally) failed"
