@@ -1,12 +1,14 @@
 -- Message protocol between dispatcher, stash and mover, bank tiles and timer
 
 -- Sizes
--- model.mk runs this file as it stands and in two variants that change only
--- these constants (two lookup IDs, and repeated inserts of one key).
+-- model.mk runs this file as it stands and in variants that change only these
+-- constants. With SHELL_LOOKUPS at 0 a lookup goes to the dispatcher in the
+-- cycle it is accepted, and at 1 the shell can hold one lookup back.
 const
   KEYS: 3;
   COPIES: 1;
   LOOKUP_IDS: 1;
+  SHELL_LOOKUPS: 0;
   LIST_SIZE: 1;
   STASH_SIZE: 1;
   MAX_MOVES: 1;
@@ -55,16 +57,18 @@ type
     repeated: boolean;
   end;
 
-  LookupState: enum { LOOKUP_IDLE, LOOKUP_MARKED, LOOKUP_JOIN };
+  LookupState: enum { LOOKUP_IDLE, LOOKUP_SHELL, LOOKUP_MARKED, LOOKUP_JOIN };
   ResultState: enum { RESULT_WAIT, RESULT_HIT, RESULT_MISS };
   Lookup: record
     state: LookupState;
     key: Key;
     must: array[Copy] of boolean;
+    late: array[Copy] of boolean;
     result: array[Table] of ResultState;
   end;
 
   FindReply: record
+    sent: boolean;
     received: boolean;
     duplicate: boolean;
     free: boolean;
@@ -72,15 +76,17 @@ type
     victimGeneration: Generation;
   end;
 
-  ListState: enum { LIST_FREE, LIST_WAIT_LOCK, LIST_WAIT_FIND, LIST_WAIT_STASH };
+  ListState: enum { LIST_FREE, LIST_WAIT_FIND, LIST_WAIT_STASH };
   ListEntry: record
     state: ListState;
     token: Token;
     cancelled: boolean;
     duplicate: boolean;
-    older: array[ListIndex] of boolean;
     reply: array[Table] of FindReply;
   end;
+
+  -- which of the shell's two registers took its request in an earlier cycle
+  ShellOrder: enum { OLDER_NONE, OLDER_INSERT, OLDER_LOOKUP };
 
   StashState: enum { STASH_FREE, STASH_PENDING, STASH_HELD, STASH_GONE };
   FindState: enum { FIND_NONE, FIND_SENT, FIND_DONE };
@@ -166,8 +172,10 @@ var
   wheel: array[Bucket] of WheelEntry;
   token: array[Key] of array[Copy] of TokenState;
   lookup: array[LookupId] of Lookup;
+  inputsOpen: boolean;
   ingressFull: boolean;
   ingressToken: Token;
+  olderInShell: ShellOrder;
   list: array[ListIndex] of ListEntry;
   stash: array[StashIndex] of StashEntry;
   lock: array[Bucket] of Requester;
@@ -309,6 +317,12 @@ begin
   lookup[l].state := LOOKUP_IDLE;
 end;
 
+procedure CompleteMatched(l: LookupId; t: Token);
+begin
+  assert !lookup[l].late[t.copy] "lookup matched an insert accepted after it";
+  Complete(t);
+end;
+
 function TokenOf(k: Key; c: Copy): Token;
 var t: Token;
 begin
@@ -429,9 +443,25 @@ begin
   return exists s: StashIndex do stash[s].state = STASH_PENDING & stash[s].key = k end;
 end;
 
+function HeldVictim(k: Key): boolean;
+begin
+  return exists s: StashIndex do stash[s].state = STASH_HELD & stash[s].key = k end;
+end;
+
 function MarkedVictim(k: Key): boolean;
 begin
   return exists s: StashIndex do stash[s].state = STASH_PENDING & stash[s].key = k & stash[s].marked end;
+end;
+
+function ShellHoldsLookup(): boolean;
+begin
+  return exists l: LookupId do lookup[l].state = LOOKUP_SHELL end;
+end;
+
+function Quiet(): boolean;
+begin
+  return (forall k: Key do forall c: Copy do !token[k][c].live end end)
+         & (forall l: LookupId do lookup[l].state = LOOKUP_IDLE end);
 end;
 
 function LiveCount(): 0..KEYS * COPIES;
@@ -517,7 +547,7 @@ begin
     end;
   end;
   for i: ListIndex do
-    if list[i].state = LIST_WAIT_FIND | list[i].state = LIST_WAIT_STASH then
+    if list[i].state != LIST_FREE then
       if BucketOf(list[i].token.key, table) = b then
         if list[i].reply[table].received then
           if !list[i].reply[table].free then
@@ -570,8 +600,10 @@ begin
     undefine lookup[l];
     lookup[l].state := LOOKUP_IDLE;
   end;
+  inputsOpen := true;
   ingressFull := false;
   undefine ingressToken;
+  olderInShell := OLDER_NONE;
   for i: ListIndex do
     FreeList(i);
   end;
@@ -590,85 +622,168 @@ begin
   oldDeadlineQueue.count := 0;
 end;
 
--- Engine
+-- Engine and shell
+-- The shell holds one insert, and SHELL_LOOKUPS lookups, between the pins and
+-- the dispatcher. olderInShell says which of the two was accepted in an
+-- earlier cycle while both are held. A lookup's late flags mark inserts of its
+-- key accepted in a later cycle, which it must never match.
 
-ruleset k: Key; c: Copy do
-  rule "insert accepted"
-    !token[k][c].live & !ingressFull & LiveCount() < MAX_LIVE
-  ==>
-  begin
-    token[k][c].live := true;
-    token[k][c].repeated := exists d: Copy do d != c & token[k][d].live end;
-    ingressFull := true;
-    ingressToken := TokenOf(k, c);
+procedure AcceptInsert(k: Key; c: Copy);
+begin
+  token[k][c].live := true;
+  token[k][c].repeated := exists d: Copy do d != c & token[k][d].live end;
+  ingressFull := true;
+  ingressToken := TokenOf(k, c);
+end;
+
+procedure AcceptLookup(l: LookupId; k: Key);
+begin
+  lookup[l].state := LOOKUP_SHELL;
+  lookup[l].key := k;
+  -- an entry already claimed by a marked stash entry is not owed to this lookup
+  for c: Copy do
+    lookup[l].must[c] := token[k][c].live & !MarkedVictim(k);
+    lookup[l].late[c] := false;
   end;
 end;
 
+procedure DispatchLookup(l: LookupId);
+var m: TileRequest;
+    k: Key;
+    matched: boolean;
+begin
+  k := lookup[l].key;
+  olderInShell := OLDER_NONE;
+  matched := false;
+
+  -- in-flight list
+  for i: ListIndex do
+    if !matched & list[i].state != LIST_FREE then
+      if !list[i].cancelled & list[i].token.key = k then
+        matched := true;
+        CompleteMatched(l, list[i].token);
+        if !list[i].reply[0].sent & !list[i].reply[1].sent then
+          FreeList(i);
+        else
+          list[i].cancelled := true;
+        end;
+      end;
+    end;
+  end;
+
+  -- stash
+  for s: StashIndex do
+    if !matched & (stash[s].state = STASH_PENDING | stash[s].state = STASH_HELD) then
+      if !stash[s].marked & stash[s].key = k then
+        matched := true;
+        if stash[s].state = STASH_HELD then
+          CompleteMatched(l, TokenOf(k, stash[s].copy));
+          ReleaseStash(s, !stash[s].hasDeadline);
+        else
+          stash[s].marked := true;
+          stash[s].markedBy := l;
+          lookup[l].state := LOOKUP_MARKED;
+        end;
+      end;
+    end;
+  end;
+
+  -- both tables
+  if !matched then
+    lookup[l].state := LOOKUP_JOIN;
+    for table: Table do
+      lookup[l].result[table] := RESULT_WAIT;
+      undefine m;
+      m.kind := REQUEST_PROBE;
+      m.bucket := BucketOf(k, table);
+      m.key := k;
+      m.lookupId := l;
+      PushRequest(requestQueue[table], m);
+    end;
+  end;
+
+  if lookup[l].state = LOOKUP_SHELL then
+    undefine lookup[l];
+    lookup[l].state := LOOKUP_IDLE;
+  end;
+end;
+
+ruleset k: Key; c: Copy do
+  rule "insert accepted"
+    inputsOpen & !token[k][c].live & !ingressFull & LiveCount() < MAX_LIVE
+  ==>
+  begin
+    AcceptInsert(k, c);
+    if ShellHoldsLookup() then
+      olderInShell := OLDER_LOOKUP;
+    end;
+    for l: LookupId do
+      if lookup[l].state != LOOKUP_IDLE then
+        if lookup[l].key = k then
+          lookup[l].late[c] := true;
+        end;
+      end;
+    end;
+  end;
+end;
+
+-- Without a shell register for lookups the pins hold a lookup back instead
+-- while an older insert of its key waits.
 ruleset l: LookupId; k: Key do
   rule "lookup accepted"
-    lookup[l].state = LOOKUP_IDLE & !ingressFull
+    inputsOpen & lookup[l].state = LOOKUP_IDLE & !ShellHoldsLookup()
+    & (SHELL_LOOKUPS = 1
+       | (!(ingressFull & ingressToken.key = k)
+          & requestQueue[0].count < REQUEST_DEPTH & requestQueue[1].count < REQUEST_DEPTH))
+  ==>
+  begin
+    AcceptLookup(l, k);
+    if SHELL_LOOKUPS = 0 then
+      DispatchLookup(l);
+    elsif ingressFull then
+      olderInShell := OLDER_INSERT;
+    end;
+  end;
+end;
+
+-- Neither request is older than the other, so the interface leaves the
+-- outcome free and neither waits for the other.
+ruleset l: LookupId; lookupKey: Key; k: Key; c: Copy do
+  rule "lookup and insert accepted in one cycle"
+    SHELL_LOOKUPS = 1 & inputsOpen & lookup[l].state = LOOKUP_IDLE & !ShellHoldsLookup()
+    & !token[k][c].live & !ingressFull & LiveCount() < MAX_LIVE
+  ==>
+  begin
+    AcceptLookup(l, lookupKey);
+    AcceptInsert(k, c);
+    olderInShell := OLDER_NONE;
+  end;
+end;
+
+rule "inputs stop"
+  inputsOpen
+==>
+begin
+  inputsOpen := false;
+end;
+
+rule "inputs resume"
+  !inputsOpen & Quiet()
+==>
+begin
+  inputsOpen := true;
+end;
+
+-- Dispatcher: lookups
+
+ruleset l: LookupId do
+  rule "dispatcher takes lookup"
+    lookup[l].state = LOOKUP_SHELL
+    & !(ingressFull & olderInShell = OLDER_INSERT & ingressToken.key = lookup[l].key)
     & requestQueue[0].count < REQUEST_DEPTH & requestQueue[1].count < REQUEST_DEPTH
   ==>
-  var m: TileRequest;
-      matched: boolean;
   begin
-    lookup[l].key := k;
-    -- an entry already claimed by a marked stash entry is not owed to this lookup
-    for c: Copy do
-      lookup[l].must[c] := token[k][c].live & !MarkedVictim(k);
-    end;
-    matched := false;
-
-    -- in-flight list
-    for i: ListIndex do
-      if !matched & list[i].state != LIST_FREE then
-        if !list[i].cancelled & list[i].token.key = k then
-          matched := true;
-          Complete(list[i].token);
-          if list[i].state = LIST_WAIT_LOCK then
-            FreeList(i);
-          else
-            list[i].cancelled := true;
-          end;
-        end;
-      end;
-    end;
-
-    -- stash
-    for s: StashIndex do
-      if !matched & (stash[s].state = STASH_PENDING | stash[s].state = STASH_HELD) then
-        if !stash[s].marked & stash[s].key = k then
-          matched := true;
-          if stash[s].state = STASH_HELD then
-            Complete(TokenOf(k, stash[s].copy));
-            ReleaseStash(s, !stash[s].hasDeadline);
-          else
-            stash[s].marked := true;
-            stash[s].markedBy := l;
-            lookup[l].state := LOOKUP_MARKED;
-          end;
-        end;
-      end;
-    end;
-
-    -- both tables
-    if !matched then
-      lookup[l].state := LOOKUP_JOIN;
-      for table: Table do
-        lookup[l].result[table] := RESULT_WAIT;
-        undefine m;
-        m.kind := REQUEST_PROBE;
-        m.bucket := BucketOf(k, table);
-        m.key := k;
-        m.lookupId := l;
-        PushRequest(requestQueue[table], m);
-      end;
-    end;
-
-    if lookup[l].state = LOOKUP_IDLE then
-      undefine lookup[l];
-      lookup[l].state := LOOKUP_IDLE;
-    end;
+    DispatchLookup(l);
   end;
 end;
 
@@ -677,57 +792,54 @@ end;
 ruleset i: ListIndex do
   rule "insert enters in-flight list"
     ingressFull & list[i].state = LIST_FREE
+    & !(ShellHoldsLookup() & olderInShell = OLDER_LOOKUP)
   ==>
+  var k: Key;
   begin
+    k := ingressToken.key;
     undefine list[i];
-    list[i].state := LIST_WAIT_LOCK;
+    list[i].state := LIST_WAIT_FIND;
     list[i].token := ingressToken;
     list[i].cancelled := false;
-    for j: ListIndex do
-      list[i].older[j] := j != i & list[j].state != LIST_FREE;
-      if list[j].state != LIST_FREE then
-        list[j].older[i] := false;
-      end;
+    -- only inserts accepted before this one are in the list
+    list[i].duplicate := exists j: ListIndex do
+      j != i & list[j].state != LIST_FREE & !list[j].cancelled & list[j].token.key = k
+    end;
+    for table: Table do
+      list[i].reply[table].sent := false;
+      list[i].reply[table].received := false;
     end;
     ingressFull := false;
     undefine ingressToken;
+    olderInShell := OLDER_NONE;
   end;
+end;
 
-  rule "insert sends finds"
-    list[i].state = LIST_WAIT_LOCK
+-- The find to table B waits for the one to table A, so that two inserts of
+-- keys that share both buckets never hold one lock each.
+ruleset i: ListIndex; table: Table do
+  rule "insert sends find"
+    list[i].state = LIST_WAIT_FIND & !list[i].cancelled & !list[i].reply[table].sent
+    & (table = 0 | list[i].reply[0].sent)
     & !PendingVictim(list[i].token.key)
-    & lock[BucketOf(list[i].token.key, 0)] = NO_REQUESTER
-    & lock[BucketOf(list[i].token.key, 1)] = NO_REQUESTER
-    & requestQueue[0].count < REQUEST_DEPTH & requestQueue[1].count < REQUEST_DEPTH
+    & lock[BucketOf(list[i].token.key, table)] = NO_REQUESTER
+    & requestQueue[table].count < REQUEST_DEPTH
   ==>
   var k: Key;
   begin
     k := list[i].token.key;
-    list[i].duplicate := false;
-    for j: ListIndex do
-      if list[i].older[j] & list[j].state != LIST_FREE then
-        if !list[j].cancelled & list[j].token.key = k then
-          list[i].duplicate := true;
-        end;
-      end;
+    if HeldVictim(k) then
+      list[i].duplicate := true;
     end;
-    for s: StashIndex do
-      if stash[s].state = STASH_HELD then
-        if stash[s].key = k then
-          list[i].duplicate := true;
-        end;
-      end;
-    end;
-    for table: Table do
-      lock[BucketOf(k, table)] := i;
-      list[i].reply[table].received := false;
-      SendFind(table, k, i);
-    end;
-    list[i].state := LIST_WAIT_FIND;
+    lock[BucketOf(k, table)] := i;
+    list[i].reply[table].sent := true;
+    SendFind(table, k, i);
   end;
+end;
 
+ruleset i: ListIndex do
   rule "insert decides"
-    list[i].state = LIST_WAIT_FIND
+    list[i].state = LIST_WAIT_FIND & !list[i].cancelled
     & list[i].reply[0].received & list[i].reply[1].received
     & requestQueue[0].count < REQUEST_DEPTH & requestQueue[1].count < REQUEST_DEPTH
   ==>
@@ -737,11 +849,7 @@ ruleset i: ListIndex do
   begin
     t := list[i].token;
     k := t.key;
-    if list[i].cancelled then
-      Unlock(BucketOf(k, 0), i);
-      Unlock(BucketOf(k, 1), i);
-      FreeList(i);
-    elsif list[i].duplicate | list[i].reply[0].duplicate | list[i].reply[1].duplicate then
+    if list[i].duplicate | list[i].reply[0].duplicate | list[i].reply[1].duplicate then
       assert token[k][t.copy].repeated "insert refused although its key was not live";
       Complete(t);
       Unlock(BucketOf(k, 0), i);
@@ -762,14 +870,20 @@ ruleset i: ListIndex do
     end;
   end;
 
+  -- A cancelled insert sends no further find and gives up its buckets once
+  -- every find it sent has its reply.
   rule "cancelled insert gives up its buckets"
-    list[i].state = LIST_WAIT_STASH & list[i].cancelled
+    list[i].state != LIST_FREE & list[i].cancelled
+    & forall table: Table do list[i].reply[table].sent -> list[i].reply[table].received end
   ==>
   var k: Key;
   begin
     k := list[i].token.key;
-    Unlock(BucketOf(k, 0), i);
-    Unlock(BucketOf(k, 1), i);
+    for table: Table do
+      if list[i].reply[table].sent then
+        Unlock(BucketOf(k, table), i);
+      end;
+    end;
     FreeList(i);
   end;
 end;
@@ -806,7 +920,7 @@ begin
   if m.requester < LIST_SIZE then
     i := m.requester;
     assert m.kind = REPLY_FIND "put reply for an in-flight insert";
-    assert list[i].state = LIST_WAIT_FIND "find reply for an insert that sent no find";
+    assert list[i].state = LIST_WAIT_FIND & list[i].reply[table].sent "find reply for an insert that sent no find";
     assert !list[i].reply[table].received "second find reply";
     list[i].reply[table].received := true;
     list[i].reply[table].duplicate := m.duplicate;
@@ -850,7 +964,7 @@ begin
         assert stash[s].deadline = TokenOf(m.key, m.copy) "victim took another entry's deadline";
       end;
       if stash[s].marked then
-        Complete(TokenOf(m.key, m.copy));
+        CompleteMatched(stash[s].markedBy, TokenOf(m.key, m.copy));
         undefine lookup[stash[s].markedBy];
         lookup[stash[s].markedBy].state := LOOKUP_IDLE;
         ReleaseStash(s, !stash[s].hasDeadline);
@@ -1048,7 +1162,7 @@ ruleset table: Table do
     if slot[b].valid then
       if slot[b].key = m.key then
         hit := true;
-        Complete(TokenOf(slot[b].key, slot[b].copy));
+        CompleteMatched(m.lookupId, TokenOf(slot[b].key, slot[b].copy));
         slot[b].valid := false;
         undefine slot[b].key;
         undefine slot[b].copy;
@@ -1145,5 +1259,8 @@ invariant "table holds an entry that already completed"
 invariant "stash holds an entry that already completed"
   forall s: StashIndex do stash[s].state = STASH_HELD -> token[stash[s].key][stash[s].copy].live end;
 
+invariant "shell order kept without two held requests"
+  olderInShell != OLDER_NONE -> ingressFull & ShellHoldsLookup();
+
 liveness "every request completes"
-  (forall k: Key do forall c: Copy do !token[k][c].live end end) & (forall l: LookupId do lookup[l].state = LOOKUP_IDLE end);
+  Quiet();
