@@ -9,7 +9,8 @@ follows one bank of a tile cycle by cycle on one row. Both are checked exhaustiv
 ``make model`` runs them (see Running the models). This page says what each model covers, what it
 found, and which rules we had to decide because the design specification does not state them.
 
-Every counterexample below was fixed in the model, and the model passes with the fix. Each fix is a
+Every counterexample below was fixed in the model, and the model passes with the fix. The last two
+were shown by taking a rule of the design specification out of the model for one run. Each fix is a
 change that the design specification and the RTL must take over, and each counterexample is written
 as a directed test for the testbench.
 
@@ -21,6 +22,26 @@ bucket B0 in table B, so two keys already collide in both tables and a third liv
 displacement. Each table is one tile. The dispatcher has the shell's insert register in front of
 it, the in-flight list, the stash, the bucket locks and the join table. The timer holds one wheel
 entry a slot with its generation and deadline.
+
+An insert sends its two finds as separate steps, each when its own bucket is unlocked and its
+table's request queue has room, and the find to table B only after the one to table A. Each find
+makes its own stash compare, and neither goes out while a pending stash entry carries the key. The
+in-flight list compare is made as the insert enters the list, as the design specification states
+it (Top level).
+
+In the shell run the shell also has a lookup register, so a lookup can be held between the pins
+and the dispatcher for any number of steps, which stands for completion backpressure. The model
+records which of the two registers was accepted in an earlier cycle, and a rule accepts a lookup and
+an insert in one cycle. An insert enters the in-flight list only after an older lookup has been
+dispatched, and a lookup waits while an older insert of its key is held. In the other runs a lookup
+goes to the dispatcher in the cycle it is accepted, and the pins hold it back instead while an older
+insert of its key waits.
+
+Inputs can stop in any state and start again once every request has completed. After they stop no
+request is accepted, so a state in which requests are left but no rule can fire is a deadlock, and
+rumur reports it as a stuck state. Earlier revisions of the model had no such stop. A new lookup
+can always cancel a waiting insert, so their liveness property held even where inserts waited on
+each other, and they did not check deadlock of the insert path.
 
 Channels follow the design specification (Operations and messages). Each channel is a FIFO, and
 different channels are not ordered with each other. A tile performs the operations that reach it in
@@ -39,23 +60,28 @@ The model checks these properties in every reachable state:
 * Every accepted insert ends in exactly one completion (matched, timed out, or refused as a
   duplicate), and a refused insert had an earlier copy of its key live when it was accepted.
 * A lookup ends unmatched only if every insert of its key accepted before it has already completed.
+* A lookup never matches an insert of its key accepted in a later cycle.
 * No key has two copies among the table slots, the stash entries that hold a context and the puts
   in transit.
 * The stash never holds an entry whose key is also in a table, and neither holds a completed entry.
 * An expiry or a stash timeout removes an entry only by that entry's own deadline.
-* From every state, all requests can complete once inputs stop (a rumur liveness property), and no
-  state is stuck.
+* Once inputs stop, no state with a live request or a lookup in progress is stuck. In the repeats
+  run, also from every state all requests can complete (a rumur liveness property).
 
-The model runs in three sizes, so that each run ends within five minutes on two threads.
+The model runs in five sizes, so that each run ends within five minutes on four threads. The
+figures are those of ``make model`` on this page's revision of the model.
 
 =================== ======================================================== ============ ======
 run                 size                                                     states       time
 =================== ======================================================== ============ ======
-messages            3 keys, 1 lookup ID, 1 list entry, 1 stash entry,        4,307,457    138 s
+messages            3 keys, 1 lookup ID, 1 list entry, 1 stash entry,        15,133,444   141 s
                     up to 3 live entries, chains of one move
-messages_lookups    as above with 2 lookup IDs, victims parked at once       4,561,307    171 s
-messages_repeats    1 key inserted up to twice, 2 list entries,              54,155       1 s
+messages_lookups    as above with 2 lookup IDs, victims parked at once       20,088,102   261 s
+messages_repeats    1 key inserted up to twice, 2 list entries,              272,910      6 s
                     2 lookup IDs, up to 2 live entries
+messages_shell      as messages with a shell lookup register, victims        16,172,508   185 s
+                    parked at once
+messages_pairs      2 keys, 2 list entries, up to 2 live entries             1,117,392    23 s
 =================== ======================================================== ============ ======
 
 The model leaves out:
@@ -71,6 +97,13 @@ The model leaves out:
 * Move chains longer than one move, and more than one stash entry in use. Three live entries in
   two slots displace only one entry at a time.
 * Repeated inserts together with displacement, and two lookup IDs together with a mover find.
+* A shell that holds more than one lookup. The shell run holds one, so a second lookup is accepted
+  only after the first has been dispatched, and that run has no mover finds.
+* Two in-flight inserts together with displacement. The pairs run has two keys and two live
+  entries, which fill the two slots without a move.
+* The liveness property in every run but the repeats and pairs runs. Its pass after the search
+  takes longer than the limit at their size, so they check deadlock as stuck states only, which
+  leaves out a cycle of states that never completes its requests.
 
 Pipeline model
 --------------
@@ -97,6 +130,9 @@ run                 size                                                     sta
 =================== ======================================================== ============ ======
 pipeline            1 row of 2 slots, 3 operations, write queue of 2         235,806      3 s
 =================== ======================================================== ============ ======
+
+The changed insert path and the shell order do not reach the pipeline model, which sees a find as
+one more read-modify-write of its row whichever cycle it arrives in, so it was run again unchanged.
 
 The pipeline model leaves out the SEC-DED correction itself (the correction stage only adds its
 cycle), operations on other rows except as port cycles, the separate scheduling of slot and context
@@ -219,6 +255,44 @@ RTL: not present. A bank writes a changed row in the cycle after its modify stag
 read, so it has no write queue, and its two window rows cover every operation that read the old row
 (``rct_tile_bank``).
 
+**8. Two inserts of keys that share both buckets lock one bucket each.** This one was shown with
+the table order taken out of the model, and the committed model keeps the order. In the pairs run
+an insert of ``K0`` is accepted and enters list entry 0, and an insert of ``K1`` is accepted. Inputs
+stop, and ``K1`` enters list entry 1. Entry 0 sends its find to table A and locks A0. Entry 1 sends
+its find to table B first and locks B0. Both tiles answer, entry 0 waits for B0 and entry 1 for A0,
+and no rule can fire, so rumur reports a deadlock after 997 states. This command showed it::
+
+   make model-messages-pairs MODEL_BUILD=$PWD/build/model-broken \
+     MODEL_EDITS="-e 's/(table = 0 | list\[i\]\.reply\[0\]\.sent)/true/'"
+
+Fix: the table order of the design specification (Top level, Ordering rules), in which the find to
+table B never goes out before the find to table A, so the second insert waits for A0 without
+holding a lock. Test ``insert_pair_locks``: pick ``K0`` and ``K1`` whose buckets agree in both
+tables under the reset seeds, and fill their table A bucket with other keys so that both inserts
+need both finds. Keep table A's update ports busy with a burst of inserts of other keys that go to
+table A, insert ``K0`` and ``K1`` in consecutive cycles, and repeat the pair 32 times with fresh
+keys and with table B's ports kept busy instead. Expect every insert of a pair completed as placed
+(a lookup of each key after the burst matches with its own wake context), no ``DUPLICATE`` count,
+and ``ins_ready`` high again within 200 cycles after the last insert of each pair.
+
+RTL: not checked here. The order is in the design specification, and ``rct_top_dispatch`` must take
+it over.
+
+**9. A lookup held back in the shell matches an insert accepted after it.** This is the bench case
+behind ordering rule 10, shown again in the shell run with that rule taken out. A lookup of ``K0``
+is accepted and held in the shell. An insert of ``K0`` is accepted in a later cycle and enters the
+in-flight list. The lookup is then dispatched and matches the insert there, and the check that a
+lookup never matches a later insert fails after 365 states. This command showed it::
+
+   make model-messages-shell MODEL_BUILD=$PWD/build/model-broken \
+     MODEL_EDITS="-e 's/^    & !(ShellHoldsLookup() & olderInShell = OLDER_LOOKUP)//'"
+
+The interface requires the lookup to be unmatched and the entry to stay live. Fix: ordering rule 10, an
+insert enters the in-flight list only after every lookup accepted in an earlier cycle has been
+dispatched. Test: the existing ``insert_behind_lookup``.
+
+RTL: the bench lists ``insert_behind_lookup`` as an open test.
+
 Rules decided here
 ------------------
 
@@ -232,9 +306,13 @@ in the cycle after its modify stage, so it has no write queue.
   treats it as an error.
 * A hinted put may go to either table. The model lets the dispatcher choose freely, which covers
   any alternation between the tables.
-* An insert that a lookup matches in the in-flight list after its finds went out keeps its entry
-  until both find replies are back, and then gives up both buckets. One that waits for a stash entry
-  gives them up at once.
+* An insert that a lookup matches in the in-flight list after a find went out sends no further
+  find, keeps its entry until the reply of every find it sent is back, and then gives up the
+  buckets that it locked. One that waits for a stash entry gives them up at once. The design
+  specification does not say whether such an insert still sends its find to table B, and it
+  should say that it does not.
+* The shell holds a lookup back only while an older insert of the same key waits, as the RTL does.
+  An insert waits for every older lookup, whatever its key, as ordering rule 10 states.
 * Where two in-flight inserts share a key, a lookup may match either of them. The model takes the
   first list entry.
 * A lookup that finds its key only in a marked stash entry goes to the tables. The entry already
@@ -251,8 +329,10 @@ in the cycle after its modify stage, so it has no write queue.
 Running the models
 ------------------
 
-``make model`` generates each verifier with rumur, compiles it with ``-O2 -mcx16`` and runs it on two
-threads in ``build/model``. The two variants of the message model are made from ``model/messages.m``
-by changing its size constants. A run fails if it finds an error, if it reaches the limit of 300
+``make model`` generates each verifier with rumur, compiles it with ``-O2 -mcx16`` and runs it on four
+threads in ``build/model``. The variants of the message model are made from ``model/messages.m`` by
+changing its size constants, and all but the repeats and pairs runs also drop its liveness property.
+``MODEL_EDITS`` adds sed edits to every run for a one-off check of a broken rule, which must go to
+a separate ``MODEL_BUILD``. A run fails if it finds an error, if it reaches the limit of 300
 seconds before the state space is exhausted, or if a variant's edits match nothing. A failing run
 leaves its trace in ``build/model/<run>.log``. The target is not part of CI.
