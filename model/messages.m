@@ -458,6 +458,11 @@ begin
   return exists l: LookupId do lookup[l].state = LOOKUP_SHELL end;
 end;
 
+function ShellHoldsLookupOf(k: Key): boolean;
+begin
+  return exists l: LookupId do lookup[l].state = LOOKUP_SHELL & lookup[l].key = k end;
+end;
+
 function Quiet(): boolean;
 begin
   return (forall k: Key do forall c: Copy do !token[k][c].live end end)
@@ -792,7 +797,7 @@ end;
 ruleset i: ListIndex do
   rule "insert enters in-flight list"
     ingressFull & list[i].state = LIST_FREE
-    & !(ShellHoldsLookup() & olderInShell = OLDER_LOOKUP)
+    & !(olderInShell = OLDER_LOOKUP & ShellHoldsLookupOf(ingressToken.key))
   ==>
   var k: Key;
   begin
@@ -815,25 +820,34 @@ ruleset i: ListIndex do
   end;
 end;
 
--- The find to table B waits for the one to table A, so that two inserts of
--- keys that share both buckets never hold one lock each.
-ruleset i: ListIndex; table: Table do
-  rule "insert sends find"
-    list[i].state = LIST_WAIT_FIND & !list[i].cancelled & !list[i].reply[table].sent
-    & (table = 0 | list[i].reply[0].sent)
+procedure SendInsertFind(i: ListIndex; table: Table);
+var k: Key;
+begin
+  k := list[i].token.key;
+  lock[BucketOf(k, table)] := i;
+  list[i].reply[table].sent := true;
+  SendFind(table, k, i);
+end;
+
+-- Both finds go out in one cycle and only when both buckets are unlocked, so
+-- an insert never holds one lock while it waits for the other.
+ruleset i: ListIndex do
+  rule "insert sends finds"
+    list[i].state = LIST_WAIT_FIND & !list[i].cancelled
+    & !list[i].reply[0].sent & !list[i].reply[1].sent
     & !PendingVictim(list[i].token.key)
-    & lock[BucketOf(list[i].token.key, table)] = NO_REQUESTER
-    & requestQueue[table].count < REQUEST_DEPTH
+    & forall table: Table do
+        lock[BucketOf(list[i].token.key, table)] = NO_REQUESTER
+        & requestQueue[table].count < REQUEST_DEPTH
+      end
   ==>
-  var k: Key;
   begin
-    k := list[i].token.key;
-    if HeldVictim(k) then
+    if HeldVictim(list[i].token.key) then
       list[i].duplicate := true;
     end;
-    lock[BucketOf(k, table)] := i;
-    list[i].reply[table].sent := true;
-    SendFind(table, k, i);
+    for table: Table do
+      SendInsertFind(i, table);
+    end;
   end;
 end;
 
@@ -870,8 +884,8 @@ ruleset i: ListIndex do
     end;
   end;
 
-  -- A cancelled insert sends no further find and gives up its buckets once
-  -- every find it sent has its reply.
+  -- A matched insert gives up its buckets once the replies of the finds it
+  -- sent are back.
   rule "cancelled insert gives up its buckets"
     list[i].state != LIST_FREE & list[i].cancelled
     & forall table: Table do list[i].reply[table].sent -> list[i].reply[table].received end

@@ -28,17 +28,18 @@ MODEL_EDITS :=
 
 # $(1) run name, $(2) model file, $(3) deadlock detection, $(4) sed edits
 # A variant whose edits leave the file unchanged fails, and so does a run that
-# reaches the time limit before the state space is exhausted.
+# reaches the time limit before the state space is exhausted or explores no
+# state (a model that sed emptied has no start state, and rumur passes it).
 define run_model
 	@mkdir -p $(MODEL_BUILD)
 	sed -e '' $(4) $(MODEL_DIR)/$(2).m > $(MODEL_BUILD)/$(1).m
-	@if [ -n "$(strip $(4))" ] && cmp -s $(MODEL_DIR)/$(2).m $(MODEL_BUILD)/$(1).m; then \
-	  echo "model $(1): the variant edits matched nothing"; exit 1; fi
-	@if [ -n "$(strip $(MODEL_EDITS))" ]; then \
-	  sed -e '' $(MODEL_EDITS) $(MODEL_BUILD)/$(1).m > $(MODEL_BUILD)/$(1).edited.m; \
+	$(if $(strip $(4)),@if cmp -s $(MODEL_DIR)/$(2).m $(MODEL_BUILD)/$(1).m; then \
+	  echo "model $(1): the variant edits matched nothing"; exit 1; fi)
+	$(if $(strip $(MODEL_EDITS)),@sed -e '' $(MODEL_EDITS) $(MODEL_BUILD)/$(1).m > $(MODEL_BUILD)/$(1).edited.m || \
+	  { echo "model $(1): MODEL_EDITS did not apply"; exit 1; }; \
 	  if cmp -s $(MODEL_BUILD)/$(1).m $(MODEL_BUILD)/$(1).edited.m; then \
 	    echo "model $(1): MODEL_EDITS matched nothing"; exit 1; fi; \
-	  mv $(MODEL_BUILD)/$(1).edited.m $(MODEL_BUILD)/$(1).m; fi
+	  mv $(MODEL_BUILD)/$(1).edited.m $(MODEL_BUILD)/$(1).m)
 	rumur --threads $(MODEL_THREADS) --deadlock-detection $(3) $(MODEL_BUILD)/$(1).m -o $(MODEL_BUILD)/$(1).c
 	cc $(MODEL_CFLAGS) -o $(MODEL_BUILD)/$(1) $(MODEL_BUILD)/$(1).c -lpthread
 	@cd $(MODEL_BUILD) && start=$$(date +%s) && \
@@ -46,6 +47,9 @@ define run_model
 	  echo "model $(1): exit $$status after $$(( $$(date +%s) - start )) s"; \
 	  grep -a -E "states, .* rules fired|error\(s\) found|No error found" $(1).log; \
 	  if [ $$status -eq 124 ]; then echo "model $(1): time limit reached, not exhausted"; exit 1; fi; \
+	  states=$$(grep -a -E -o "^[[:space:]]*[0-9]+ states, " $(1).log | tail -n 1 | grep -E -o "[0-9]+"); \
+	  if [ -z "$$states" ] || [ "$$states" -eq 0 ]; then \
+	    echo "model $(1): no state explored"; exit 1; fi; \
 	  grep -q "No error found" $(1).log && [ $$status -eq 0 ] || \
 	    { echo "model $(1): FAILED, trace in $(MODEL_BUILD)/$(1).log"; exit 1; }
 endef
