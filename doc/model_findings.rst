@@ -23,25 +23,23 @@ displacement. Each table is one tile. The dispatcher has the shell's insert regi
 it, the in-flight list, the stash, the bucket locks and the join table. The timer holds one wheel
 entry a slot with its generation and deadline.
 
-An insert sends its two finds as separate steps, each when its own bucket is unlocked and its
-table's request queue has room, and the find to table B only after the one to table A. Each find
-makes its own stash compare, and neither goes out while a pending stash entry carries the key. The
-in-flight list compare is made as the insert enters the list, as the design specification states
-it (Top level).
+An insert is compared with the in-flight list as it enters it, so only older inserts can refuse
+it. It then sends both finds in one step, and only when both of its buckets are unlocked and both
+request queues have room. Both locks are taken in that step, and the key is compared once with the
+stash entries that hold their context. No find goes out while a pending stash entry carries the
+key. This is the insert path of the design specification (Top level).
 
 In the shell run the shell also has a lookup register, so a lookup can be held between the pins
 and the dispatcher for any number of steps, which stands for completion backpressure. The model
-records which of the two registers was accepted in an earlier cycle, and a rule accepts a lookup and
-an insert in one cycle. An insert enters the in-flight list only after an older lookup has been
-dispatched, and a lookup waits while an older insert of its key is held. In the other runs a lookup
-goes to the dispatcher in the cycle it is accepted, and the pins hold it back instead while an older
-insert of its key waits.
+records which of the two registers was accepted in an earlier cycle, which is what the shell's
+order marks tell apart, and a rule accepts a lookup and an insert in one cycle. A lookup waits
+while an older insert of its key is held, and an insert waits while an older lookup of its key is
+held. Requests of other keys pass each other. In the other runs a lookup goes to the dispatcher in
+the cycle it is accepted, and the pins hold it back instead while an older insert of its key waits.
 
 Inputs can stop in any state and start again once every request has completed. After they stop no
 request is accepted, so a state in which requests are left but no rule can fire is a deadlock, and
-rumur reports it as a stuck state. Earlier revisions of the model had no such stop. A new lookup
-can always cancel a waiting insert, so their liveness property held even where inserts waited on
-each other, and they did not check deadlock of the insert path.
+rumur reports it as a stuck state.
 
 Channels follow the design specification (Operations and messages). Each channel is a FIFO, and
 different channels are not ordered with each other. A tile performs the operations that reach it in
@@ -66,22 +64,33 @@ The model checks these properties in every reachable state:
 * The stash never holds an entry whose key is also in a table, and neither holds a completed entry.
 * An expiry or a stash timeout removes an entry only by that entry's own deadline.
 * Once inputs stop, no state with a live request or a lookup in progress is stuck. In the repeats
-  run, also from every state all requests can complete (a rumur liveness property).
+  and pairs runs, also from every state all requests can complete (a rumur liveness property).
+
+Models before commit 8664a29 had no input stop. Inputs were always open, so in a state where two
+inserts wait on each other's locks a new lookup could still be accepted, and rumur's stuck-state
+check did not fire. The liveness property did not catch such a deadlock either, because a new
+lookup of a waiting insert's key matches it in the in-flight list and cancels it, which releases
+its locks. Those models therefore never
+checked deadlock of the insert path. We showed this with the broken variant of counterexample 8
+and the stop rule disabled as well: the pairs run then passes, liveness included, with 1,279,786
+states in 25 s, where the same variant with the stop deadlocks after 2,692 states (see Running the
+models).
 
 The model runs in five sizes, so that each run ends within five minutes on four threads. The
-figures are those of ``make model`` on this page's revision of the model.
+figures are those of ``make model`` at commit 7214d41. The time is that of the verifier alone,
+without generating and compiling it.
 
 =================== ======================================================== ============ ======
 run                 size                                                     states       time
 =================== ======================================================== ============ ======
-messages            3 keys, 1 lookup ID, 1 list entry, 1 stash entry,        15,133,444   141 s
+messages            3 keys, 1 lookup ID, 1 list entry, 1 stash entry,        8,614,914    76 s
                     up to 3 live entries, chains of one move
-messages_lookups    as above with 2 lookup IDs, victims parked at once       20,088,102   261 s
-messages_repeats    1 key inserted up to twice, 2 list entries,              272,910      6 s
+messages_lookups    as above with 2 lookup IDs, victims parked at once       11,154,778   125 s
+messages_repeats    1 key inserted up to twice, 2 list entries,              135,386      3 s
                     2 lookup IDs, up to 2 live entries
-messages_shell      as messages with a shell lookup register, victims        16,172,508   185 s
+messages_shell      as messages with a shell lookup register, victims        7,850,832    74 s
                     parked at once
-messages_pairs      2 keys, 2 list entries, up to 2 live entries             1,117,392    23 s
+messages_pairs      2 keys, 2 list entries, up to 2 live entries             528,108      10 s
 =================== ======================================================== ============ ======
 
 The model leaves out:
@@ -97,8 +106,12 @@ The model leaves out:
 * Move chains longer than one move, and more than one stash entry in use. Three live entries in
   two slots displace only one entry at a time.
 * Repeated inserts together with displacement, and two lookup IDs together with a mover find.
-* A shell that holds more than one lookup. The shell run holds one, so a second lookup is accepted
-  only after the first has been dispatched, and that run has no mover finds.
+* A shell that holds more than one request of a stream. The shell run holds one lookup and one
+  insert, so a second lookup is accepted only after the first has been dispatched, and that run
+  has no mover finds. The RTL holds up to three of each and lets an insert wait while an older
+  lookup is held and one held lookup, of any age, has its key. With one held lookup that is the
+  key-specific order of the model. The marks and counts that keep the order with more held
+  requests are left out.
 * Two in-flight inserts together with displacement. The pairs run has two keys and two live
   entries, which fill the two slots without a move.
 * The liveness property in every run but the repeats and pairs runs. Its pass after the search
@@ -131,8 +144,9 @@ run                 size                                                     sta
 pipeline            1 row of 2 slots, 3 operations, write queue of 2         235,806      3 s
 =================== ======================================================== ============ ======
 
-The changed insert path and the shell order do not reach the pipeline model, which sees a find as
-one more read-modify-write of its row whichever cycle it arrives in, so it was run again unchanged.
+The insert path and the shell order do not reach the pipeline model, which sees a find as one
+more read-modify-write of its row whichever cycle it arrives in. It is unchanged and was run again
+with the others.
 
 The pipeline model leaves out the SEC-DED correction itself (the correction stage only adds its
 cycle), operations on other rows except as port cycles, the separate scheduling of slot and context
@@ -256,42 +270,46 @@ read, so it has no write queue, and its two window rows cover every operation th
 (``rct_tile_bank``).
 
 **8. Two inserts of keys that share both buckets lock one bucket each.** This one was shown with
-the table order taken out of the model, and the committed model keeps the order. In the pairs run
-an insert of ``K0`` is accepted and enters list entry 0, and an insert of ``K1`` is accepted. Inputs
-stop, and ``K1`` enters list entry 1. Entry 0 sends its find to table A and locks A0. Entry 1 sends
-its find to table B first and locks B0. Both tiles answer, entry 0 waits for B0 and entry 1 for A0,
-and no rule can fire, so rumur reports a deadlock after 997 states. This command showed it::
+the pair rule broken for one run, and the committed model keeps the pair. In the broken variant an
+insert may also send each find as a step of its own, in either order. In the pairs run an insert
+of ``K1`` is accepted and enters list entry 0, and an insert of ``K0`` is accepted. Inputs stop, and
+``K0`` enters list entry 1. Entry 0 sends its find to table A and locks A0, and entry 1 sends its
+find to table B and locks B0. Both tiles answer, entry 0 waits for B0 and entry 1 for A0, and no
+rule can fire, so rumur reports a deadlock after 2,692 states. The steps are in Running the models.
 
-   make model-messages-pairs MODEL_BUILD=$PWD/build/model-broken \
-     MODEL_EDITS="-e 's/(table = 0 | list\[i\]\.reply\[0\]\.sent)/true/'"
+Fix: the pair rule of the design specification (Top level). An insert sends both finds in one
+cycle and only when both buckets are unlocked, so it never holds one lock while it waits for the
+other. Locks taken in table order would also avoid the deadlock, but that version of the RTL
+accepted fewer inserts (the run record of the insert rate has the figures).
 
-Fix: the table order of the design specification (Top level, Ordering rules), in which the find to
-table B never goes out before the find to table A, so the second insert waits for A0 without
-holding a lock. Test ``insert_pair_locks``: pick ``K0`` and ``K1`` whose buckets agree in both
-tables under the reset seeds, and fill their table A bucket with other keys so that both inserts
-need both finds. Keep table A's update ports busy with a burst of inserts of other keys that go to
-table A, insert ``K0`` and ``K1`` in consecutive cycles, and repeat the pair 32 times with fresh
-keys and with table B's ports kept busy instead. Expect every insert of a pair completed as placed
-(a lookup of each key after the burst matches with its own wake context), no ``DUPLICATE`` count,
-and ``ins_ready`` high again within 200 cycles after the last insert of each pair.
+Test ``insert_pair_locks``, which the bench does not have yet. In each of 32 rounds, pick
+``2S + 2`` keys that share both buckets under the reset seeds (``S`` slots a bucket), insert the
+first ``2S`` with the longest timeout class and let them settle, so both buckets are full. Keep the
+update ports of the tile that holds the table A bucket busy with a burst of inserts of fresh keys in
+that bank (the table B bucket's tile in odd rounds), and insert the last two keys in consecutive
+cycles with a short timeout class. Expect a timed-out completion with the wake context of each
+of the two within the timeout bound of that class, no ``DUPLICATE`` count, and every one of the
+first ``2S`` keys matched by a lookup at the end of the round. A lookup of one of the two must not
+be used as the check, because it would match an insert stuck in the in-flight list and so hide the
+deadlock. The first part of the ``stash`` test (two inserts on one full bucket pair within a round
+trip) is the nearest existing case, but it keeps no port busy and checks the two inserts by lookup.
 
-RTL: not checked here. The order is in the design specification, and ``rct_top_dispatch`` must take
-it over.
+RTL: the in-flight list sends both finds only when both buckets are unlocked
+(``rct_top_dispatch_list``), read here and not simulated.
 
 **9. A lookup held back in the shell matches an insert accepted after it.** This is the bench case
-behind ordering rule 10, shown again in the shell run with that rule taken out. A lookup of ``K0``
-is accepted and held in the shell. An insert of ``K0`` is accepted in a later cycle and enters the
-in-flight list. The lookup is then dispatched and matches the insert there, and the check that a
-lookup never matches a later insert fails after 365 states. This command showed it::
+behind ordering rule 10, shown again in the shell run with the insert's wait taken out. A lookup of
+``K1`` is accepted and held in the shell. An insert of ``K1`` is accepted in a later cycle and enters
+the in-flight list. The lookup is then dispatched and matches the insert there, and the check that
+a lookup never matches a later insert fails after 76 states. The steps are in Running the models.
 
-   make model-messages-shell MODEL_BUILD=$PWD/build/model-broken \
-     MODEL_EDITS="-e 's/^    & !(ShellHoldsLookup() & olderInShell = OLDER_LOOKUP)//'"
+The interface requires the lookup to be unmatched and the entry to stay live. Fix: ordering rule
+10, in which an insert waits in the shell while an older lookup of its key is held. Test: the
+existing ``insert_behind_lookup``.
 
-The interface requires the lookup to be unmatched and the entry to stay live. Fix: ordering rule 10, an
-insert enters the in-flight list only after every lookup accepted in an earlier cycle has been
-dispatched. Test: the existing ``insert_behind_lookup``.
-
-RTL: the bench lists ``insert_behind_lookup`` as an open test.
+RTL: the shell holds an insert while an older lookup is held and one held lookup has its key
+(``rct_top_ingress``). The bench still lists ``insert_behind_lookup`` among its open tests, and we
+did not run the bench here.
 
 Rules decided here
 ------------------
@@ -306,13 +324,9 @@ in the cycle after its modify stage, so it has no write queue.
   treats it as an error.
 * A hinted put may go to either table. The model lets the dispatcher choose freely, which covers
   any alternation between the tables.
-* An insert that a lookup matches in the in-flight list after a find went out sends no further
-  find, keeps its entry until the reply of every find it sent is back, and then gives up the
-  buckets that it locked. One that waits for a stash entry gives them up at once. The design
-  specification does not say whether such an insert still sends its find to table B, and it
-  should say that it does not.
-* The shell holds a lookup back only while an older insert of the same key waits, as the RTL does.
-  An insert waits for every older lookup, whatever its key, as ordering rule 10 states.
+* An insert that a lookup matches in the in-flight list after its finds went out keeps its entry
+  until both replies are back, and then gives up both buckets. One that waits for a stash entry
+  gives them up at once.
 * Where two in-flight inserts share a key, a lookup may match either of them. The model takes the
   first list entry.
 * A lookup that finds its key only in a marked stash entry goes to the tables. The entry already
@@ -332,7 +346,61 @@ Running the models
 ``make model`` generates each verifier with rumur, compiles it with ``-O2 -mcx16`` and runs it on four
 threads in ``build/model``. The variants of the message model are made from ``model/messages.m`` by
 changing its size constants, and all but the repeats and pairs runs also drop its liveness property.
-``MODEL_EDITS`` adds sed edits to every run for a one-off check of a broken rule, which must go to
-a separate ``MODEL_BUILD``. A run fails if it finds an error, if it reaches the limit of 300
-seconds before the state space is exhausted, or if a variant's edits match nothing. A failing run
-leaves its trace in ``build/model/<run>.log``. The target is not part of CI.
+A run fails if it finds an error, if it reaches the limit of 300 seconds before the state space is
+exhausted, if it explores no state, or if a variant's edits match nothing. A failing run leaves its
+trace in ``build/model/<run>.log``. The target is not part of CI.
+
+``MODEL_EDITS`` adds sed edits to every run for a one-off check of a broken rule, and such a run
+must go to a separate ``MODEL_BUILD``. The run fails if sed rejects the edits or if they change
+nothing. Make expands a dollar sign in the edits, so an edit that needs one is best kept in a sed
+file. Before the zero-state check, a sed error left an empty model that rumur passed with no state,
+and edits that held double quotes were dropped without a message. We saw each of these checks fail
+once on such an input.
+
+Counterexample 8 was shown with this sed file, which adds a rule that sends one find at a time, in
+either order, beside the pair rule:
+
+.. code-block:: text
+
+   mkdir -p build/model-broken
+   cat > build/model-broken/split-finds.sed <<'EOF'
+   /^-- Dispatcher: replies and old deadlines$/i\
+   ruleset i: ListIndex; table: Table do\
+     rule "insert sends one find"\
+       list[i].state = LIST_WAIT_FIND & !list[i].cancelled & !list[i].reply[table].sent\
+       & !PendingVictim(list[i].token.key)\
+       & lock[BucketOf(list[i].token.key, table)] = NO_REQUESTER\
+       & requestQueue[table].count < REQUEST_DEPTH\
+     ==>\
+     begin\
+       if HeldVictim(list[i].token.key) then\
+         list[i].duplicate := true;\
+       end;\
+       SendInsertFind(i, table);\
+     end;\
+   end;
+   EOF
+   make model-messages-pairs MODEL_THREADS=1 MODEL_BUILD=$PWD/build/model-broken \
+     MODEL_EDITS="-f $PWD/build/model-broken/split-finds.sed"
+
+It ends with ``deadlock`` and ``2692 states, 6942 rules fired``. Adding a second file that never
+lets inputs stop gives the pass of the earlier models:
+
+.. code-block:: text
+
+   printf '%s\n' '/^rule "inputs stop"$/,/^==>$/s/^  inputsOpen$/  false/' \
+     > build/model-broken/inputs-open.sed
+   make model-messages-pairs MODEL_BUILD=$PWD/build/model-broken \
+     MODEL_EDITS="-f $PWD/build/model-broken/split-finds.sed -f $PWD/build/model-broken/inputs-open.sed"
+
+Counterexample 9 was shown by deleting the insert's wait from the shell run:
+
+.. code-block:: text
+
+   make model-messages-shell MODEL_THREADS=1 MODEL_BUILD=$PWD/build/model-broken \
+     MODEL_EDITS="-e 's/^    & !(olderInShell = OLDER_LOOKUP & ShellHoldsLookupOf(ingressToken.key))//'"
+
+It ends with ``lookup matched an insert accepted after it`` and ``76 states, 133 rules fired``.
+The broken runs use one thread because the count of states searched before an error changes from
+run to run on four threads (474 to 1,531 for the deadlock and 129 to 394 for the shell order in our
+runs), while the trace stays the same. None of these edits is part of the committed model.
