@@ -282,17 +282,12 @@ cycle and only when both buckets are unlocked, so it never holds one lock while 
 other. Locks taken in table order would also avoid the deadlock, but that version of the RTL
 accepted fewer inserts (the run record of the insert rate has the figures).
 
-Test ``insert_pair_locks``, which the bench does not have yet. In each of 32 rounds, pick
-``2S + 2`` keys that share both buckets under the reset seeds (``S`` slots a bucket), insert the
-first ``2S`` with the longest timeout class and let them settle, so both buckets are full. Keep the
-update ports of the tile that holds the table A bucket busy with a burst of inserts of fresh keys in
-that bank (the table B bucket's tile in odd rounds), and insert the last two keys in consecutive
-cycles with a short timeout class. Expect a timed-out completion with the wake context of each
-of the two within the timeout bound of that class, no ``DUPLICATE`` count, and every one of the
-first ``2S`` keys matched by a lookup at the end of the round. A lookup of one of the two must not
-be used as the check, because it would match an insert stuck in the in-flight list and so hide the
-deadlock. The first part of the ``stash`` test (two inserts on one full bucket pair within a round
-trip) is the nearest existing case, but it keeps no port busy and checks the two inserts by lookup.
+Test ``inserts_share_pair`` of the top-level bench covers this case: 24 rounds of two inserts whose
+keys share both buckets, with the buckets empty, full in table A or full in both tables, 0 to 3
+cycles apart, behind a third insert that holds one of the two locks. From round 12 on the pair
+takes the one-tick class and must time out, because a lookup would match an insert stuck in the
+in-flight list and so hide the deadlock (run record of the update-path tests). It passes on the
+RTL of commit 18f7909, and fails on a copy of the dispatcher that never releases a table B lock.
 
 RTL: the in-flight list sends both finds only when both buckets are unlocked
 (``rct_top_dispatch_list``), read here and not simulated.
