@@ -287,7 +287,7 @@ keys share both buckets, with the buckets empty, full in table A or full in both
 cycles apart, behind a third insert that holds one of the two locks. From round 12 on the pair
 takes the one-tick class and must time out, because a lookup would match an insert stuck in the
 in-flight list and so hide the deadlock (run record of the update-path tests). It passes on the
-RTL of commit 18f7909, and fails on a copy of the dispatcher that never releases a table B lock.
+RTL of commit b5066ec, and fails on a copy of the dispatcher that never releases a table B lock.
 
 RTL: the in-flight list sends both finds only when both buckets are unlocked
 (``rct_top_dispatch_list``), read here and not simulated.
