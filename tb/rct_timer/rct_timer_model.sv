@@ -100,7 +100,12 @@ package rct_timer_model_pkg;
     bit [127:0] stream_queue[int][$];
     longint stream_cycle[int][$];
     int last_stream = -1;
+    int last_tile = 3;
+    bit top_since_tile = 0;
     longint completions_out = 0;
+    longint top_first_steps = 0;
+    longint tile_steps_top_idle = 0;
+    longint tile_steps_top_between = 0;
 
     function void fail(string text);
       errors++;
@@ -146,6 +151,8 @@ package rct_timer_model_pkg;
       phase_known = 0;
       frozen = 0;
       last_stream = -1;
+      last_tile = 3;
+      top_since_tile = 0;
     endfunction
 
     // The scan starts at row 0 as init_done rises, within the margin. The tick count seen during
@@ -467,6 +474,7 @@ package rct_timer_model_pkg;
           accepted = stream_cycle[i][0];
           stream_queue[i].delete(0);
           stream_cycle[i].delete(0);
+          judge_order(i, accepted);
           last_stream = i;
           return i;
         end
@@ -482,6 +490,44 @@ package rct_timer_model_pkg;
         fail($sformatf("completion 0x%032h is the oldest of no stream; oldest:%s", data, heads == "" ? " none" : heads));
       end
       return -1;
+    endfunction
+
+    // Oldest completion of a stream if it was taken in the given cycle or before, else -1
+    function longint waiting_since(int stream, longint accepted);
+      if (stream_queue[stream].size() == 0 || stream_cycle[stream][0] > accepted) return -1;
+      return stream_cycle[stream][0];
+    endfunction
+
+    // Merge order. Output order is grant order, and a completion taken at a port in cycle a is
+    // held from a + 1 until its grant. So a completion taken no later than the one just out, and
+    // still waiting, was held when that one was granted. The top's stream must then have been
+    // empty for a tile to win, and the tile arbiter picks the first held tile after the last
+    // tile it granted. Grants of the top's stream leave the tiles' rotation alone.
+    function void judge_order(int stream, longint accepted);
+      bit contested = 0;
+      if (stream == STREAMS - 1) begin
+        for (int t = 0; t < STREAMS - 1; t++) if (waiting_since(t, accepted) >= 0) contested = 1;
+        if (contested) top_first_steps++;
+        top_since_tile = 1;
+        return;
+      end
+
+      if (waiting_since(STREAMS - 1, accepted) >= 0) begin
+        fail($sformatf("completion of tile %0d taken in cycle %0d left ahead of the top's completion taken in cycle %0d; the top's stream goes first",
+                       stream, accepted, stream_cycle[STREAMS - 1][0]));
+      end
+      for (int t = (last_tile + 1) % 4; t != stream; t = (t + 1) % 4) begin
+        if (waiting_since(t, accepted) >= 0) begin
+          fail($sformatf("completion of tile %0d follows tile %0d while tile %0d waits since cycle %0d; round robin gives tile %0d",
+                         stream, last_tile, t, stream_cycle[t][0], t));
+          break;
+        end
+      end
+      for (int t = 0; t < STREAMS - 1; t++) if (t != stream && waiting_since(t, accepted) >= 0) contested = 1;
+      if (contested && top_since_tile) tile_steps_top_between++;
+      else if (contested) tile_steps_top_idle++;
+      last_tile = stream;
+      top_since_tile = 0;
     endfunction
 
     // End of a test: nothing mandatory left

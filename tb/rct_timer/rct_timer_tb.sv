@@ -116,9 +116,13 @@ module rct_timer_tb;
   bit [63:0] completion_sequence = 0;
   bit check_bypass = 0;
   longint bypass_checked = 0;
+  bit check_priority = 0;
+  longint priority_checked = 0;
   bit check_rotation = 0;
-  longint rotations_checked = 0;
-  int previous_stream = -1;
+  longint rotations_top_idle = 0;
+  longint rotations_top_between = 0;
+  int previous_tile = -1;
+  bit top_between = 0;
   bit completion_held = 0;
   longint first_valid_cycle = 0;
 
@@ -240,9 +244,11 @@ module rct_timer_tb;
     for (int t = 0; t < 4; t++) arm_queue[t] = {};
     for (int s = 0; s < STREAMS; s++) source_queue[s] = {};
     ticks_on = 0;
+    check_priority = 0;
     check_rotation = 0;
     check_bypass = 0;
-    previous_stream = -1;
+    previous_tile = -1;
+    top_between = 0;
   endfunction
 
   // Outputs sampled before the edge
@@ -305,8 +311,10 @@ module rct_timer_tb;
     end
   endfunction
 
-  // The merge's own rules: bypass of an empty queue, round robin among backlogged streams
+  // Directed merge checks: bypass of an empty queue, the top's stream ahead of the tiles while
+  // it is backlogged, and the tiles in turn while all four are backlogged
   function automatic void judge_merge(int stream, longint accepted);
+    bit tiles_backlogged = 1;
     if (check_bypass) begin
       bypass_checked++;
       if (first_valid_cycle - accepted != 2) begin
@@ -314,17 +322,33 @@ module rct_timer_tb;
                              stream, accepted, first_valid_cycle));
       end
     end
+
+    // The top's source queue only drains in this phase, so while it holds a completion the
+    // top's input register has held one since the phase began.
+    if (check_priority && source_queue[STREAMS - 1].size() > 0) begin
+      priority_checked++;
+      if (stream != STREAMS - 1) begin
+        model.fail($sformatf("completion of tile %0d left while the top's stream was backlogged with %0d more",
+                             stream, source_queue[STREAMS - 1].size()));
+      end
+    end
+
     if (check_rotation) begin
-      bit backlogged = 1;
-      for (int s = 0; s < STREAMS; s++) if (source_queue[s].size() == 0) backlogged = 0;
-      if (backlogged && previous_stream >= 0) begin
-        rotations_checked++;
-        if (stream != (previous_stream + 1) % STREAMS) begin
-          model.fail($sformatf("completion of stream %0d follows stream %0d while every stream is waiting; round robin gives stream %0d",
-                               stream, previous_stream, (previous_stream + 1) % STREAMS));
+      if (stream == STREAMS - 1) begin
+        top_between = 1;
+        return;
+      end
+      for (int t = 0; t < 4; t++) if (source_queue[t].size() == 0) tiles_backlogged = 0;
+      if (tiles_backlogged && previous_tile >= 0) begin
+        if (top_between) rotations_top_between++;
+        else rotations_top_idle++;
+        if (stream != (previous_tile + 1) % 4) begin
+          model.fail($sformatf("completion of tile %0d follows tile %0d while every tile is waiting; round robin gives tile %0d",
+                               stream, previous_tile, (previous_tile + 1) % 4));
         end
       end
-      previous_stream = backlogged ? stream : -1;
+      previous_tile = tiles_backlogged ? stream : -1;
+      top_between = 0;
     end
   endfunction
 
@@ -773,7 +797,8 @@ module rct_timer_tb;
     audit();
   endtask
 
-  // Completion merge: bypass, round robin, the 64-entry queue, completion_ready at every fill level
+  // Completion merge: bypass, the top's stream first, the tiles round robin, the 64-entry queue,
+  // completion_ready at every fill level
   task automatic test_merge();
     int accepted;
     watchdog_limit = 40000;
@@ -789,16 +814,32 @@ module rct_timer_tb;
     wait_drained(4);
     check_bypass = 0;
 
-    // every stream waiting: one from each in turn
+    // Backlogs at three ready rates: the tiles alone, then the top's stream with them, then the
+    // top's stream offered about every other cycle so that its grants fall between the tiles'.
     check_rotation = 1;
-    for (int round = 0; round < 3; round++) begin
-      ready_permille = (round == 0) ? 1000 : (round == 1) ? 500 : 150;
-      for (int s = 0; s < STREAMS; s++) for (int k = 0; k < 60; k++) source_queue[s].push_back(new_completion(s));
-      while (!sources_idle()) @(posedge clk);
-      wait_drained(10);
-      previous_stream = -1;
+    for (int phase = 0; phase < 3; phase++) begin
+      check_priority = (phase == 1);
+      source_gap_permille[STREAMS - 1] = (phase == 2) ? 500 : 0;
+      for (int round = 0; round < 3; round++) begin
+        ready_permille = (round == 0) ? 1000 : (round == 1) ? 500 : 150;
+        for (int t = 0; t < 4; t++) for (int k = 0; k < 60; k++) source_queue[t].push_back(new_completion(t));
+        if (phase > 0) for (int k = 0; k < 60 * phase; k++) source_queue[STREAMS - 1].push_back(new_completion(STREAMS - 1));
+        while (!sources_idle()) @(posedge clk);
+        wait_drained(10);
+        previous_tile = -1;
+      end
     end
+    check_priority = 0;
     check_rotation = 0;
+    source_gap_permille[STREAMS - 1] = 0;
+
+    // every order check above must have had a choice to judge
+    if (priority_checked == 0 || rotations_top_idle == 0 || rotations_top_between == 0 || model.top_first_steps == 0 ||
+        model.tile_steps_top_idle == 0 || model.tile_steps_top_between == 0) begin
+      model.fail($sformatf("merge order left unexercised: %0d top-first and %0d + %0d round-robin steps in the backlogs, %0d, %0d and %0d decided in the model",
+                           priority_checked, rotations_top_idle, rotations_top_between, model.top_first_steps,
+                           model.tile_steps_top_idle, model.tile_steps_top_between));
+    end
 
     // capacity with the output held
     ready_permille = 0;
@@ -1001,9 +1042,12 @@ module rct_timer_tb;
     $display("test %s: %0d cycles, %0d arms (%0d swaps), %0d expiries (%0d scanned, %0d armed when due), %0d old deadlines, %0d completions merged",
              test_name, cycle, arms_taken, swaps_taken, model.expiries_seen, model.expiries_scanned, model.expiries_at_once,
              model.old_deadlines_seen, model.completions_out);
-    if (check_bypass || bypass_checked > 0 || rotations_checked > 0) begin
-      $display("merge: %0d bypass latencies and %0d round-robin steps checked", bypass_checked, rotations_checked);
+    if (bypass_checked > 0 || priority_checked > 0 || rotations_top_idle + rotations_top_between > 0) begin
+      $display("merge: %0d bypass latencies, %0d top-first steps and %0d tile round-robin steps (%0d with top completions between) checked in backlogs",
+               bypass_checked, priority_checked, rotations_top_idle + rotations_top_between, rotations_top_between);
     end
+    $display("merge order: %0d top completions ahead of waiting tiles, %0d tile grants with a choice (%0d with top completions between)",
+             model.top_first_steps, model.tile_steps_top_idle + model.tile_steps_top_between, model.tile_steps_top_between);
     if (init_delay >= 0) $display("init_done %0d cycles after reset ended", init_delay);
     if (model.errors > 0) begin
       $display("BENCH FAIL: %0d errors in test %s", model.errors, test_name);
