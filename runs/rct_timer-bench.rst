@@ -20,7 +20,18 @@ entry, and an arm whose deadline is due against the reference of its row owes an
 Each sweep owes an expiry for every entry whose deadline lies in the window. An expiry that no
 entry owes, an old deadline that differs, and an owed expiry that comes too late or never are
 errors. The merge side keeps one queue a stream, so every completion must be the oldest of one
-stream, and two directed checks test the bypass latency and the round-robin order.
+stream.
+
+The merge's order is judged on every completion in every run. Completions leave in the order in
+which they were granted, and a completion taken at a port in cycle ``a`` waits in its input
+register from ``a + 1`` until its grant. So any completion taken in the same cycle as the one
+leaving, or earlier, and still waiting was held when the leaving one was granted. A tile's
+completion must then find no such completion of the top's stream, and no such completion of a tile
+that comes before it in the rotation, counted from the last tile granted. Grants of the top's
+stream leave the rotation where it was. The rule is the specification's (section Timer and
+completion partition): the top's stream whenever it holds a completion, else the four tile streams
+round robin. Directed checks in the merge run add the bypass latency, the top's stream alone at the
+output while it is backlogged, and the tiles in strict turn while all four are backlogged.
 
 The scan position is not visible at the ports, so the model follows it from ``init_done``: row
 ``r`` of a sweep is read 1,024 cycles after the same row of the sweep before, within a margin of 24
@@ -39,13 +50,13 @@ after, whose window starts above ``T``. An expiry one sweep early or late is 1,0
 Runs
 ----
 
-Each run starts from its own reset, and all eight take 1.5 to 2.3 s together in Verilator
-(``make tb-timer``, seed 1).
+Each run starts from its own reset, and all eight take 1.74 to 1.80 s together in Verilator
+(``make tb-timer``, seed 1, two runs).
 
 ============ ======= ============================================================================
 run          cycles  what it drives
 ============ ======= ============================================================================
-workload     13,683  arms, swaps and completions at the rates of the sustained workload, ticks
+workload     13,670  arms, swaps and completions at the rates of the sustained workload, ticks
                      every 16 cycles, deadlines of the eight default timeout classes
 init         9,881   two resets with arms and completions offered during initialization, then a
                      swap of every slot (old deadline ``2n``), then swaps of a spread of slots
@@ -57,13 +68,18 @@ arms         5,276   new and swap arms, arms already due, one row in consecutive
                      buffers in use, every tile into one SRAM at once
 backpressure 9,100   the scan paused behind a held expiry port, arms backed up behind due arms in
                      every tile and SRAM, swaps at full rate, random expiry ready
-merge        22,410  bypass of the empty queue, round robin of five waiting streams, the queue's
-                     capacity, completion ready released at every fill level from 0 to 72
-reset        5,908   five resets in mid-traffic, with arms queued behind held expiry ports and
+merge        27,404  bypass of the empty queue, the four tiles backlogged with the top's stream
+                     idle, backlogged and offered about every other cycle, at three ready rates,
+                     the queue's capacity, completion ready released at every fill level from 0
+                     to 72
+reset        6,466   five resets in mid-traffic, with arms queued behind held expiry ports and
                      completions held, then swaps of the slots that had arms queued
-random       18,161  random arms, ticks and completions while the scan is followed, then random
+random       18,670  random arms, ticks and completions while the scan is followed, then random
                      expiry ready with the tick count held
 ============ ======= ============================================================================
+
+The workload, reset and random runs changed length with the merge's new order alone, since the
+bench's random draws depend on when completions leave. Only the merge run's stimulus changed.
 
 Every run ends with a swap of each slot it armed, so a lost or misplaced arm shows as a wrong old
 deadline even where no deadline passed. The watchdog ends a run after 30,000 to 60,000 cycles.
@@ -73,17 +89,18 @@ cycles with 1.36 moves an insert, the tiles make 0.5 insert puts and 0.68 mover 
 each put is one arm, so the partition takes 1.18 arms a cycle (0.295 a tile). Each move starts with
 a swapped put, so 0.68 arms a cycle are swaps and as many old deadlines go out. Each lookup ends
 in one completion: the matching half from the tiles (0.125 a tile) and the unmatched half from
-the top's stream (0.5). The run measured 1.1811 arms, 0.6783 swaps, 0.6780 old deadlines, 0.2487
-expiries and 0.9835 completions a cycle over 12,000 cycles. Power takes this run, which is named
+the top's stream (0.5). The run measured 1.1851 arms, 0.6743 swaps, 0.6739 old deadlines, 0.2467
+expiries and 0.9895 completions a cycle over 12,000 cycles. Power takes this run, which is named
 ``workload`` as the sign-off's default expects.
 
 Results
 -------
 
 Figures from ``signoff run signoff/rct_timer.toml --only design,bench,coverage,mutants --out
-build/so_func``, run on three cores (``taskset -c 0-2``) at commit 4f5877c, which passed all four
-checks (SIGNOFF PARTIAL). The run before it, with the same bench, failed only on the pending row
-that still listed the timer's mutants.
+build/so_func2``, run on three cores (``taskset -c 0-2``, ``-j 3``) at commit 50afc00, which passed
+all four checks (SIGNOFF PARTIAL). That commit brought the merge checks to the rule that the top's
+stream goes first. At the commit before it the merge run failed against the RTL, whose merge
+already took the top's stream first, because the bench still required five streams in strict turn.
 
 ====================== ================================ ================================
 figure                 top's bench, dut.u_timer         partition bench
@@ -93,11 +110,33 @@ lines                  100%                             100% (243 of 243)
 branches               100%                             100% (107 of 107)
 mutants, all           24 of 30                         27 of 30 (bar 26)
 mutants, control       17 of 20                         18 of 20 (bar 14)
-mutant check time      319 s on four cores              204 s on three cores
+mutant check time      319 s on four cores              242 s on three cores
 ====================== ================================ ================================
 
 The left column is from the run record *Bench under the refined ordering rules*. The same eight
-runs also pass in the simulator (``make tb-timer-sim``). The mutant check's draw is unchanged.
+runs at that commit also pass in the simulator (``make tb-timer-sim``), where the merge run takes
+27,377 cycles. The mutant check's draw is unchanged, and the same mutants were caught and survived
+as before the change of the merge. The draw holds no mutant of the merge's grant logic, so the new
+order checks were tried on three altered copies of the merge, kept outside the repository. Each was
+built into the bench in Verilator and given the merge, random and workload runs, and each failed
+all three runs.
+
+=============================================== ================================================
+merge                                           first report (merge run)
+=============================================== ================================================
+five streams round robin, as before the change  a tile's completion while the top's stream was
+                                                backlogged with 57 more
+the tiles ahead of the top's stream             a tile's completion ahead of a top completion
+                                                taken in the same cycle
+the tile rotation also advanced by top grants   tile 0 after tile 1 while tile 2 waits
+=============================================== ================================================
+
+The merge run reaches both rules often. Its backlogs checked 91 top-first steps and 1,653 tile
+round-robin steps, 125 of them with top completions between the two tile grants. Over the whole
+run the order check saw 2,091 top completions leave ahead of waiting tile completions and 557 tile
+grants with a choice of tiles, 118 of them after a top grant. A run that reaches none of these
+fails. The port-level order check only sees a choice where the competing completion was taken no
+later than the one leaving, so it decides fewer tile steps than the directed check.
 
 Of today's six survivors at the top's bench, four are caught. Each of these shows that a check of
 the bench fails on a bad design:
@@ -165,9 +204,10 @@ What the RTL does where the specification is silent
 * ``init_done`` rises 259 cycles after ``rst_n`` rises. The bench allows 256 (the wheel's rows) to
   265 (the specification's figure for the block, which includes the top's own stages). Every ready
   rises in the cycle of ``init_done`` and no valid is high before it.
-* With ``completion_ready`` held low the partition takes 70 completions from two streams: the 64 of
-  the queue, two in the output register and two in each input register. The bench requires at least
-  64. An isolated completion appears two cycles after its transfer, as the Latency budget states.
+* With ``completion_ready`` held low the partition can take 70 completions from two streams: the
+  64 of the queue, two in the output register and two in each input register. The merge run offers
+  50 on the top's stream and 50 on tile 1's, and 68 went in. All 50 of the top's went in first, so
+  its input register was empty, and 18 of tile 1's filled the rest. The bench requires at least 64. An isolated completion appears two cycles after its transfer, as the Latency budget states.
 * The bench allows a scanned expiry the margin plus 160 cycles after its row's read, and an arm
   that is already due 160 cycles, while every expiry port is ready. These bounds are the bench's
   own, since the specification gives none at the partition.
