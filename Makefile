@@ -19,11 +19,13 @@ help:
 	@echo "make flat-timing  the assembled block timed flat at SS and FF in both modes"
 	@echo "make scan-sim   scan shift through every chain of every level"
 	@echo "make reset-sim  four-state reset simulation of every level"
+	@echo "make tile-tb-run  the bank tile's own testbench in Verilator"
 	@echo "make check-targets  the project's own floorplan and clock targets on the latest layouts"
 
 -include tools/tools.mk
 -include flow/flow.mk
 -include tb/tb.mk
+-include tb/rct_tile/rct_tile.mk
 -include model/model.mk
 -include tb/scan/scan.mk
 -include scripts/checks.mk

@@ -22,32 +22,27 @@
     "sync": true
   },
   "bench": {
-    "top": "rct_top_tb",
+    "top": "rct_tile_tb",
     "files": [
-      "macros/fakeregfile_64x64.v",
-      "rtl/common/rct_regfile_64x64.v",
-      "rtl/timer/*.v",
-      "rtl/top/*.v",
-      "tb/rct_model.sv",
-      "tb/rct_top_tb.sv"
+      "tb/rct_tile/rct_tile_model.sv",
+      "tb/rct_tile/rct_tile_tb.sv"
     ],
     "inc": [
       "rtl/common"
     ],
-    "instance": "dut.u_tile_a0",
     "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=timeouts",
-      "+test=config",
-      "+test=ecc",
+      "+test=operations",
+      "+test=ecc_single",
+      "+test=ecc_double",
+      "+test=expiry",
+      "+test=arbitration",
+      "+test=window",
       "+test=backpressure",
-      "+test=stash",
       "+test=reset",
       "+test=random",
-      "+test=races",
-      "+test=lookup_behind_insert,repeat_in_flight,probe_behind_put,probe_behind_delete,lookup_meets_put",
-      "+test=late_old_deadline,reinsert_after_timeout,stale_expiry"
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=workload"
     ]
   },
   "spec": "doc/specification.rst",
