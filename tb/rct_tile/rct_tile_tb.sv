@@ -148,6 +148,7 @@ module rct_tile_tb;
   longint cycle = 0;
   longint test_start = 0;
   longint watchdog_limit = 100000;
+  bit trace = 0;
 
   // Stimulus. An item may wait for another item's transfer (after, gap cycles later), and items
   // with one align number transfer together in a cycle where every port they need is ready.
@@ -236,6 +237,8 @@ module rct_tile_tb;
   int window_probes = 0;
   int window_updates = 0;
   int window_expiries = 0;
+  int bank_probes[2];
+  int bank_expiries[2];
   bit in_window = 0;
 
   // Clock
@@ -628,6 +631,8 @@ module rct_tile_tb;
     for (int i = 0; i < 32; i++) tag_busy[i] = 0;
     ids_in_use = 0;
     tags_in_use = 0;
+    bank_probes = '{0, 0};
+    bank_expiries = '{0, 0};
   endfunction
 
   task automatic sample_ports();
@@ -674,6 +679,18 @@ module rct_tile_tb;
       end
     end
 
+    if (trace) begin
+      if (result_valid) $display("%0d result id %0d hit %0b", cycle, result_id, result_hit);
+      if (reply_valid) $display("%0d reply tag %0d kind %0d slot %0d", cycle, reply_tag, reply_kind, reply_slot);
+      if (completion_valid && completion_ready) $display("%0d completion status %0d tag %h", cycle,
+                                                         completion_data[97:96], completion_data[127:98]);
+      if (update_valid && update_ready) $display("%0d update op %0d bucket %0d tag %0d", cycle, update_op,
+                                                 update_bucket, update_tag);
+      if (expire_valid && expire_ready) $display("%0d expiry slot %0d generation %0d", cycle, expire_slot,
+                                                 expire_generation);
+      if (probe_valid && probe_ready) $display("%0d probe bucket %0d id %0d", cycle, probe_bucket, probe_id);
+    end
+
     // Transfers into the tile, update before expiry before probe
     if (rst_n && update_valid && update_ready) begin
       model.apply_update(update_queue[0].op, ecc_flip_mask);
@@ -683,12 +700,14 @@ module rct_tile_tb;
     end
     if (rst_n && expire_valid && expire_ready) begin
       model.apply_expire(expire_queue[0].op);
+      bank_expiries[expire_queue[0].op.slot[10]] = (bank_expiries[expire_queue[0].op.slot[10]] + 1) % 12;
       note_transfer(expire_queue[0].seq, expire_queue[0].align);
       void'(expire_queue.pop_front());
       if (in_window) window_expiries++;
     end
     if (rst_n && probe_valid && probe_ready) begin
       model.apply_probe(probe_queue[0].op);
+      bank_probes[probe_queue[0].op.bucket[8]] = (bank_probes[probe_queue[0].op.bucket[8]] + 1) % 12;
       note_transfer(probe_queue[0].seq, probe_queue[0].align);
       void'(probe_queue.pop_front());
       if (in_window) window_probes++;
@@ -1196,6 +1215,45 @@ module rct_tile_tb;
       drain($sformatf("arbitration case %0d", c), c % 8 == 7);
     end
 
+    // A probe held in its queue behind an older probe of another bucket, whose put is held by arm
+    // backpressure. An expiry of the probed entry that comes after it must still wait for it.
+    // Over 24 rounds the probe and the expiry take every pair of places in the RTL's queues (six
+    // probes and four expiries a bank).
+    for (int bank = 0; bank < 2; bank++) begin
+      bit [8:0] probed = bank_bucket(bank, 8'ha0);
+      bit [8:0] other = bank_bucket(bank, 8'ha4);
+      void'(fill_bucket(probed, 4));
+      drain($sformatf("head of line fill, bank %0d", bank), 0);
+      for (int round = 0; round < 24; round++) begin
+        int n = {probed, 2'(round % 4)};
+        int seq;
+        int probe_fillers = (round % 6 - 1 - bank_probes[bank]) % 6;
+        int expire_fillers = (round / 6 - bank_expiries[bank]) % 4;
+        if (probe_fillers < 0) probe_fillers += 6;
+        if (expire_fillers < 0) expire_fillers += 4;
+        for (int k = 0; k < probe_fillers; k++) void'(queue_probe(other, missing_key()));
+        for (int k = 0; k < expire_fillers; k++) void'(queue_expire({other, 2'(k)}, 2'd0));
+        settle();
+        in_order = 0;
+        arm_hold = 1;
+        for (int k = 0; k < 12; k++) void'(queue_update(put_op(bank_bucket(bank, 8'ha1 + k % 3), fresh_key(), random_context())));
+        wait_cycles(30);
+        seq = queue_probe(bank_bucket(bank, 8'ha3), missing_key());
+        seq = queue_probe(probed, model.key[n], seq, 1);
+        void'(queue_expire(n, model.generation[n], seq, 1));
+        wait_cycles(30);
+        arm_hold = 0;
+        in_order = 1;
+        drain($sformatf("probe held behind another bucket, bank %0d, round %0d", bank, round), 0);
+        void'(queue_update(put_op(probed, fresh_key(), random_context())));
+        for (int k = 0; k < 12; k++) begin
+          int m = {bank_bucket(bank, 8'ha1 + k / 4), 2'(k % 4)};
+          if (model.usable(m)) void'(queue_probe(m[10:2], model.key[m]));
+        end
+        drain($sformatf("head of line refill, bank %0d, round %0d", bank, round), 0);
+      end
+    end
+
     // Bundles spread over both banks
     for (int c = 0; c < 16; c++) begin
       bit [8:0] bucket = bank_bucket(c % 2, 8'hc0 + c);
@@ -1542,6 +1600,7 @@ module rct_tile_tb;
   initial begin
     model = new();
     if (!$value$plusargs("test=%s", test_name)) test_name = "operations";
+    trace = $test$plusargs("trace");
     begin
       int seed;
       if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
