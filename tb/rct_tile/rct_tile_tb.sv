@@ -207,6 +207,9 @@ module rct_tile_tb;
   longint release_cycle = -1;
   longint init_cycle = -1;
   bit reset_seen = 0;
+  longint init_latency = 0;
+  // Idle output data is not specified; the bench only counts cycles where it is not zero
+  int idle_data[4] = '{0, 0, 0, 0};
 
   // update_ready rule
   bit expire_refused_last = 0;
@@ -639,6 +642,13 @@ module rct_tile_tb;
     bit checking = cycle > reset_cycle + RESET_GRACE;
 
     // Outputs owed by earlier transfers
+    if (checking && rst_n) begin
+      idle_data[0] += !result_valid && {result_hit, result_id} != 0;
+      idle_data[1] += !reply_valid && {reply_tag, reply_kind, reply_duplicate, reply_free, reply_slot,
+                                       reply_key, reply_generation, reply_context} != 0;
+      idle_data[2] += !completion_valid && completion_data != 0;
+      idle_data[3] += !arm_valid && {arm_slot, arm_generation, arm_deadline, arm_swap, arm_stash} != 0;
+    end
     if (checking) begin
       if (!rst_n || release_cycle < 0 || init_cycle < 0) begin
         if (result_valid || reply_valid || completion_valid || arm_valid)
@@ -723,6 +733,7 @@ module rct_tile_tb;
     if (release_cycle >= 0 && init_cycle < 0) begin
       if (init_done) begin
         init_cycle = cycle;
+        init_latency = cycle - release_cycle;
         if (cycle - release_cycle < INIT_ROWS || cycle - release_cycle > INIT_LIMIT)
           model.fail($sformatf("init_done rose %0d cycles after reset, expected %0d to %0d",
                                cycle - release_cycle, INIT_ROWS, INIT_LIMIT));
@@ -843,6 +854,8 @@ module rct_tile_tb;
              model.probes, model.hits, model.updates, model.kind_count[0], model.kind_count[1],
              model.kind_count[2], model.kind_count[3], model.expiries, model.expiries_matched,
              model.expiries_lost);
+    $display("init_done %0d cycles after reset; idle data not zero in %0d result, %0d reply, %0d completion and %0d arm cycles",
+             init_latency, idle_data[0], idle_data[1], idle_data[2], idle_data[3]);
     if (model.failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d failures in test %s", model.failures, test_name);
     $finish;
