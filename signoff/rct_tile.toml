@@ -71,3 +71,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan and are stitched after the first placement"
+
+# Activity from the tile's own workload run, over its measured window only (the fill before it
+# writes one entry a cycle and would understate probe traffic)
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
