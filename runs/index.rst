@@ -38,6 +38,8 @@ Records
   project's target checks.
 * ``signoff-excerpts.rst``: verdict lines and failing items of the whole sign-off runs.
 * ``bench-ordering.rst``: the bench under the refined ordering rules, its coverage and mutants.
+* ``rct_tile-bench.rst``: the bank tile's own bench at its ports, its coverage, mutants and the
+  open event count test.
 * ``power-grid.rst``: the drop analyses and the grids of every level.
 * ``second-pass.rst``: the second whole sign-off of every level, flat timing and the own checks.
 * ``signoff.csv``: the figures recorded by the partitions' whole runs (``--record``).
