@@ -1,5 +1,4 @@
-// Reference model of rct_tile at its ports: the slots and contexts of both banks and what each
-// operation must return. Operations are applied in the order that the tile accepts them.
+// Reference model of rct_tile at its ports, applied in the order that the tile accepts operations
 
 package rct_tile_model_pkg;
 

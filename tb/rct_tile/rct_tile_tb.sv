@@ -208,7 +208,7 @@ module rct_tile_tb;
   longint init_cycle = -1;
   bit reset_seen = 0;
   longint init_latency = 0;
-  // Idle output data is not specified; the bench only counts cycles where it is not zero
+  // The specification gives no idle output data, so the bench only counts where it is not zero
   int idle_data[4] = '{0, 0, 0, 0};
 
   // update_ready rule
@@ -383,8 +383,7 @@ module rct_tile_tb;
     return item.seq;
   endfunction
 
-  function automatic bit name_heads();
-    bit named = 1;
+  function automatic void name_heads();
     if (probe_queue.size() > 0 && !probe_queue[0].named) begin
       int id = take_id();
       if (id >= 0) begin
@@ -399,7 +398,6 @@ module rct_tile_tb;
         update_queue[0].named = 1;
       end
     end
-    return named;
   endfunction
 
   function automatic int queue_expire(int slot, bit [1:0] generation, int after = 0, int gap = 0,
@@ -546,7 +544,7 @@ module rct_tile_tb;
     drive_probe = 0;
     drive_update = 0;
     drive_expire = 0;
-    void'(name_heads());
+    name_heads();
 
     if (probe_queue.size() > 0 && probe_queue[0].named && waited(probe_queue[0].after, probe_queue[0].gap)) begin
       align = probe_queue[0].align;
@@ -1458,9 +1456,6 @@ module rct_tile_tb;
       wait_cycles(300);
       traffic_on = 0;
       drain($sformatf("traffic after reset %0d", round));
-      foreach (bucket_pool[k])
-        if (model.live_in_bucket(bucket_pool[k]) == 0 && round == 2)
-          $display("bucket %0d empty after the last round", bucket_pool[k]);
     end
     completion_permille = 1000;
   endtask
@@ -1518,7 +1513,7 @@ module rct_tile_tb;
   // and (0.25 + 0.34) / 2 = 0.295 puts, 0.715 updates a cycle, the budget's 2.86 over four
   // ports. Every insert places once, 0.125 puts a tile, and the rest are the 0.17 swaps of the
   // moves, so 58% of the puts carry a hint. Placed puts and deletes balance at 90% load. The
-  // budget counts no expiries; entries leave by match at this load, and the stale deadlines
+  // budget counts no expiries, because entries leave by match at this load. The stale deadlines
   // they leave in the wheel come back as one expiry in 32 cycles.
   task automatic test_workload();
     int planned[BUCKETS];
