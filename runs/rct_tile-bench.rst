@@ -106,7 +106,7 @@ Results
 -------
 
 Figures from ``signoff run signoff/rct_tile.toml --only design,bench,coverage,mutants -j 3 --out
-build/so_func`` at the commit of this record. The earlier figures are those of the second pass,
+build/so_func`` at commit fc757ab, where the mutant check took 388 s on three cores. The earlier figures are those of the second pass,
 with the tile tested inside the top bench.
 
 =============================== ================== ==================
