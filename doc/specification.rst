@@ -132,8 +132,10 @@ Previous deadline, timer to top (``old_deadline_*``, no ready): stash entry and 
 Completions, tile to timer and top to timer (``*completion_*``, with ready): 128 bits in the port
 format.
 
-Events, tile to top (one bit a bank, no ready): entry removed, single-bit error corrected,
-uncorrectable error found.
+Events, tile to top (a 3-bit count a bank, no ready): entries removed, single-bit errors corrected
+and uncorrectable errors found, each counted for one operation of the bank. One read can correct
+or lose all four slots of a row, so the counts are sent whole rather than as one pulse a cycle,
+which lost counts behind a burst of such reads.
 
 Static values from the top: ``ecc_flip_mask`` to the tiles, ``tick_count`` to the timer partition.
 
@@ -189,9 +191,9 @@ expire_slot            in     11
 expire_generation      in     2
 completion_valid/ready out/in 1
 completion_data        out    128
-event_removed          out    2     one bit a bank
-event_corrected        out    2
-event_uncorrectable    out    2
+event_removed          out    6     a 3-bit count a bank, bank 0 in [2:0]
+event_corrected        out    6
+event_uncorrectable    out    6
 ecc_flip_mask          in     64
 ====================== ====== ===== =======================================================
 
@@ -421,7 +423,7 @@ merge input. The output stage registers ``cpl_valid`` and ``cpl_data`` at the pi
 ``cpl_ready`` into a two-entry skid buffer.
 
 The live-entry count rises when an insert is accepted and falls on a refused duplicate, a match or
-timeout from the top, and on every ``event_removed`` of a tile. A seed write is taken only while it
+timeout from the top, and by every ``event_removed`` count of a tile. A seed write is taken only while it
 is zero.
 
 Top-level units

@@ -67,9 +67,9 @@ module rct_tile #(
     input  wire                                     completion_ready,
     output wire [127:0]                             completion_data,
 
-    output wire [1:0]                               event_removed,
-    output wire [1:0]                               event_corrected,
-    output wire [1:0]                               event_uncorrectable,
+    output wire [5:0]                               event_removed,
+    output wire [5:0]                               event_corrected,
+    output wire [5:0]                               event_uncorrectable,
 
     input  wire [63:0]                              ecc_flip_mask
 );
@@ -322,9 +322,9 @@ module rct_tile #(
                 .mask_uncorrectable     (mask_uncorrectable),
                 .mask_syndrome          (mask_syndrome),
                 .mask_error             (mask_error),
-                .event_removed          (event_removed[bank]),
-                .event_corrected        (event_corrected[bank]),
-                .event_uncorrectable    (event_uncorrectable[bank]),
+                .event_removed          (event_removed[3*bank +: 3]),
+                .event_corrected        (event_corrected[3*bank +: 3]),
+                .event_uncorrectable    (event_uncorrectable[3*bank +: 3]),
                 .init_done              (bank_init_done[bank])
             );
         end

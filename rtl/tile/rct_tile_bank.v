@@ -73,9 +73,9 @@ module rct_tile_bank #(
     input  wire [5:0]                       mask_syndrome,
     input  wire [63:0]                      mask_error,
 
-    output wire                             event_removed,
-    output wire                             event_corrected,
-    output wire                             event_uncorrectable,
+    output wire [2:0]                       event_removed,
+    output wire [2:0]                       event_corrected,
+    output wire [2:0]                       event_uncorrectable,
     output wire                             init_done
 );
 
@@ -620,25 +620,9 @@ module rct_tile_bank #(
     assign unreserve_arm        = write_put && !write_arm;
 
     // Events
-    rct_tile_event u_event_removed (
-        .clk   (clk),
-        .reset (reset),
-        .add   (write_count_removed),
-        .pulse (event_removed)
-    );
-
-    rct_tile_event u_event_corrected (
-        .clk   (clk),
-        .reset (reset),
-        .add   (write_count_corrected),
-        .pulse (event_corrected)
-    );
-
-    rct_tile_event u_event_uncorrectable (
-        .clk   (clk),
-        .reset (reset),
-        .add   (write_count_uncorrectable),
-        .pulse (event_uncorrectable)
-    );
+    // Events as counts of the cycle, since one read can correct or lose all four slots of a row
+    assign event_removed       = write_count_removed;
+    assign event_corrected     = write_count_corrected;
+    assign event_uncorrectable = write_count_uncorrectable;
 
 endmodule

@@ -85,9 +85,9 @@ module rct_top #(
     wire         event_duplicate;
     wire         event_move;
     wire [1:0]   retired;
-    wire [7:0]   event_removed;
-    wire [7:0]   event_corrected;
-    wire [7:0]   event_uncorrectable;
+    wire [23:0]  event_removed;
+    wire [23:0]  event_corrected;
+    wire [23:0]  event_uncorrectable;
 
     // Hashed requests
     wire                   lookup_valid;
@@ -374,9 +374,9 @@ module rct_top #(
         .completion_valid       (tile_completion_valid[0]),
         .completion_ready       (tile_completion_ready[0]),
         .completion_data        (tile_completion_data[127:0]),
-        .event_removed          (event_removed[1:0]),
-        .event_corrected        (event_corrected[1:0]),
-        .event_uncorrectable    (event_uncorrectable[1:0]),
+        .event_removed          (event_removed[5:0]),
+        .event_corrected        (event_corrected[5:0]),
+        .event_uncorrectable    (event_uncorrectable[5:0]),
         .ecc_flip_mask          (ecc_flip_mask)
     );
 
@@ -433,9 +433,9 @@ module rct_top #(
         .completion_valid       (tile_completion_valid[1]),
         .completion_ready       (tile_completion_ready[1]),
         .completion_data        (tile_completion_data[255:128]),
-        .event_removed          (event_removed[3:2]),
-        .event_corrected        (event_corrected[3:2]),
-        .event_uncorrectable    (event_uncorrectable[3:2]),
+        .event_removed          (event_removed[11:6]),
+        .event_corrected        (event_corrected[11:6]),
+        .event_uncorrectable    (event_uncorrectable[11:6]),
         .ecc_flip_mask          (ecc_flip_mask)
     );
 
@@ -492,9 +492,9 @@ module rct_top #(
         .completion_valid       (tile_completion_valid[2]),
         .completion_ready       (tile_completion_ready[2]),
         .completion_data        (tile_completion_data[383:256]),
-        .event_removed          (event_removed[5:4]),
-        .event_corrected        (event_corrected[5:4]),
-        .event_uncorrectable    (event_uncorrectable[5:4]),
+        .event_removed          (event_removed[17:12]),
+        .event_corrected        (event_corrected[17:12]),
+        .event_uncorrectable    (event_uncorrectable[17:12]),
         .ecc_flip_mask          (ecc_flip_mask)
     );
 
@@ -551,9 +551,9 @@ module rct_top #(
         .completion_valid       (tile_completion_valid[3]),
         .completion_ready       (tile_completion_ready[3]),
         .completion_data        (tile_completion_data[511:384]),
-        .event_removed          (event_removed[7:6]),
-        .event_corrected        (event_corrected[7:6]),
-        .event_uncorrectable    (event_uncorrectable[7:6]),
+        .event_removed          (event_removed[23:18]),
+        .event_corrected        (event_corrected[23:18]),
+        .event_uncorrectable    (event_uncorrectable[23:18]),
         .ecc_flip_mask          (ecc_flip_mask)
     );
 

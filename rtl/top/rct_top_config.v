@@ -37,9 +37,9 @@ module rct_top_config #(
     input  wire         event_duplicate,
     input  wire         event_move,
     input  wire [1:0]   retired,
-    input  wire [7:0]   event_removed,
-    input  wire [7:0]   event_corrected,
-    input  wire [7:0]   event_uncorrectable,
+    input  wire [23:0]  event_removed,
+    input  wire [23:0]  event_corrected,
+    input  wire [23:0]  event_uncorrectable,
 
     output reg          config_reply_valid,
     input  wire         config_reply_ready,
@@ -80,13 +80,13 @@ module rct_top_config #(
     localparam [103:0] CLASS_RESET  = {13'd8191, 13'd6144, 13'd4096, 13'd2048,
                                        13'd1024, 13'd256, 13'd64, 13'd16};
 
-    function [3:0] count_bits;
-        input [7:0] bits;
+    function [5:0] add_counts;
+        input [23:0] counts;
         integer index;
         begin
-            count_bits = 4'd0;
+            add_counts = 6'd0;
             for (index = 0; index < 8; index = index + 1) begin
-                count_bits = count_bits + {3'd0, bits[index]};
+                add_counts = add_counts + {3'd0, counts[3*index +: 3]};
             end
         end
     endfunction
@@ -113,24 +113,24 @@ module rct_top_config #(
     reg       duplicate_sample;
     reg       move_sample;
     reg [1:0] retired_sample;
-    reg [7:0] removed_sample;
-    reg [7:0] corrected_sample;
-    reg [7:0] uncorrectable_sample;
-    reg [3:0] leaving;
-    reg [3:0] corrected_count;
-    reg [3:0] uncorrectable_count;
+    reg [23:0] removed_sample;
+    reg [23:0] corrected_sample;
+    reg [23:0] uncorrectable_sample;
+    reg [6:0]  leaving;
+    reg [5:0]  corrected_count;
+    reg [5:0]  uncorrectable_count;
 
     always @(posedge clk) begin
         if (reset) begin
             duplicate_sample     <= 1'b0;
             move_sample          <= 1'b0;
             retired_sample       <= 2'd0;
-            removed_sample       <= 8'd0;
-            corrected_sample     <= 8'd0;
-            uncorrectable_sample <= 8'd0;
-            leaving              <= 4'd0;
-            corrected_count      <= 4'd0;
-            uncorrectable_count  <= 4'd0;
+            removed_sample       <= 24'd0;
+            corrected_sample     <= 24'd0;
+            uncorrectable_sample <= 24'd0;
+            leaving              <= 7'd0;
+            corrected_count      <= 6'd0;
+            uncorrectable_count  <= 6'd0;
         end else begin
             duplicate_sample     <= event_duplicate;
             move_sample          <= event_move;
@@ -138,17 +138,17 @@ module rct_top_config #(
             removed_sample       <= event_removed;
             corrected_sample     <= event_corrected;
             uncorrectable_sample <= event_uncorrectable;
-            leaving              <= count_bits(removed_sample) + {2'd0, retired_sample};
-            corrected_count      <= count_bits(corrected_sample);
-            uncorrectable_count  <= count_bits(uncorrectable_sample);
+            leaving              <= {1'b0, add_counts(removed_sample)} + {5'd0, retired_sample};
+            corrected_count      <= add_counts(corrected_sample);
+            uncorrectable_count  <= add_counts(uncorrectable_sample);
         end
     end
 
     // Live entries, held at zero if the removals ever outrun the inserts
     reg [13:0] live_count;
 
-    wire [4:0]  live_change = {4'd0, insert_sent} - {1'b0, leaving};
-    wire [14:0] live_sum    = {1'b0, live_count} + {{10{live_change[4]}}, live_change};
+    wire [7:0]  live_change = {7'd0, insert_sent} - {1'b0, leaving};
+    wire [14:0] live_sum    = {1'b0, live_count} + {{7{live_change[7]}}, live_change};
     wire        live_zero   = live_count == 14'd0;
 
     always @(posedge clk) begin
@@ -254,8 +254,8 @@ module rct_top_config #(
             unmatched     <= unmatched + {31'd0, completion_unmatched};
             timed_out     <= timed_out + {31'd0, completion_timed_out};
             duplicates    <= duplicates + {31'd0, duplicate_sample};
-            ecc_corrected <= ecc_corrected + {28'd0, corrected_count};
-            ecc_fatal     <= ecc_fatal + {28'd0, uncorrectable_count};
+            ecc_corrected <= ecc_corrected + {26'd0, corrected_count};
+            ecc_fatal     <= ecc_fatal + {26'd0, uncorrectable_count};
             seeds_refused <= seeds_refused + {31'd0, seed_refuse};
             moves         <= moves + {31'd0, move_sample};
             bad_opcodes   <= bad_opcodes + {31'd0, bad_opcode};
