@@ -34,6 +34,8 @@
       "+test=workload",
       "+test=init",
       "+test=window",
+      "+test=lag",
+      "+test=lag_wrap",
       "+test=arms",
       "+test=backpressure",
       "+test=merge",

@@ -5,7 +5,7 @@ TIMER_TB_TOP     := rct_timer_tb
 TIMER_TB_SOURCES := tb/rct_timer/rct_timer_model.sv tb/rct_timer/rct_timer_tb.sv
 TIMER_TB_RTL     := rtl/common/rct_sram_256x128.v rtl/common/rct_regfile_64x64.v rtl/common/rct_reset_pipe.v \
                     $(wildcard rtl/timer/*.v) macros/fakeram_256x128.v macros/fakeregfile_64x64.v
-TIMER_TB_TESTS   := workload init window arms backpressure merge reset random
+TIMER_TB_TESTS   := workload init window lag lag_wrap arms backpressure merge reset random
 TIMER_TB_SEED    ?= 1
 TIMER_TB_JOBS    ?= 3
 

@@ -5,7 +5,7 @@ package rct_timer_model_pkg;
   localparam int SLOTS = 8192;
   localparam int ROWS = 1024;
   localparam int TICKS = 16384;
-  localparam int DUE_BOUND = 7168;
+  localparam int LONGEST_CLASS = 8191;
   localparam int STREAMS = 5;
   localparam int MAX_REPORTS = 40;
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
@@ -49,6 +49,7 @@ package rct_timer_model_pkg;
     longint earliest;
     longint latest;
     longint made;
+    longint due_tick;
   } expiry_t;
 
   typedef struct {
@@ -82,6 +83,25 @@ package rct_timer_model_pkg;
     int guard = 40;
     longint latency_bound = 160;
     int last_tick_seen = -1;
+
+    // Ticks as the bench drives them. An arm sees the tick count of its due stage, a few cycles
+    // after the port, so it is judged exactly only while the ticks are held.
+    bit ticks_running = 0;
+    longint tick_changed_at = 0;
+    longint exact_arm_at = -NEVER;
+    int tick_slack = 4;
+    longint tick_total = 0;
+
+    // Ticks of the deadlines that lay ahead when armed, counted without wrapping
+    longint due_tick[SLOTS];
+    longint early_expiries = 0;
+
+    // Scan held at one row of one sweep by a held expiry port, while the ticks may go on
+    bit hold_on = 0;
+    int hold_sweep = 0;
+    int hold_row = 0;
+    bit port_held[4];
+    bit catching_up = 0;
 
     // expiries still expected, by slot
     expiry_t expected[int][$];
@@ -124,8 +144,10 @@ package rct_timer_model_pkg;
       return offset > 0 && offset <= wrap(sweep - last);
     endfunction
 
-    static function bit is_due(int reference, int d);
-      return wrap(reference - d) < DUE_BOUND;
+    // Due at the arm unless 0 < ahead <= lag + 8191, both measured from the reference
+    static function bit is_due(int reference, int tick, int d);
+      int ahead = wrap(d - reference);
+      return ahead == 0 || ahead > wrap(tick - reference) + LONGEST_CLASS;
     endfunction
 
     static function string slot_name(int slot);
@@ -139,6 +161,7 @@ package rct_timer_model_pkg;
         deadline[n] = wrap(2 * n);
         armed[n] = 0;
         ambiguous_sweep[n] = -1;
+        due_tick[n] = -NEVER;
       end
       expected.delete();
       for (int s = 0; s < 16; s++) stash_busy[s] = 0;
@@ -150,6 +173,9 @@ package rct_timer_model_pkg;
       sweeps_dropped = 0;
       phase_known = 0;
       frozen = 0;
+      hold_on = 0;
+      catching_up = 0;
+      for (int t = 0; t < 4; t++) port_held[t] = 0;
       last_stream = -1;
       last_tile = 3;
       top_since_tile = 0;
@@ -170,6 +196,8 @@ package rct_timer_model_pkg;
       scan_row = 0;
       phase_known = 1;
       last_tick_seen = tick;
+      tick_changed_at = cycle;
+      tick_total = 0;
     endfunction
 
     function int sweep_count();
@@ -184,6 +212,7 @@ package rct_timer_model_pkg;
     function bit tick_may_change(longint cycle);
       longint phase;
       if (!phase_known || frozen) return 0;
+      if (scan_held_at(cycle)) return 1;
       phase = (cycle - sweeps[0].start) % ROWS;
       return phase > guard + 2 && phase < ROWS - guard - 2;
     endfunction
@@ -208,14 +237,22 @@ package rct_timer_model_pkg;
              cycle >= sweeps[x].start + margin + 2;
     endfunction
 
+    // The held sweep has begun and the scan has surely stopped at the held row
+    function bit scan_held_at(longint cycle);
+      int x = hold_sweep - sweeps_dropped;
+      if (!hold_on || x >= sweeps.size()) return 0;
+      return cycle >= sweeps[x].start + hold_row + margin;
+    endfunction
+
     function int scan_position(longint cycle);
       if (!phase_known) return 0;
       return int'(((cycle - sweeps[0].start) % ROWS + ROWS) % ROWS);
     endfunction
 
     function void add_expiry(int slot, int gen, bit mandatory, bit from_scan, longint earliest, longint latest,
-                             longint read = -NEVER);
+                             longint read = -NEVER, longint due = -NEVER);
       expiry_t record;
+      record.due_tick = due;
       record.read = from_scan ? earliest + margin : read;
       record.slot = slot;
       record.generation = gen;
@@ -227,8 +264,8 @@ package rct_timer_model_pkg;
       expected[slot].push_back(record);
     endfunction
 
-    function longint bound_after(longint cycle);
-      if (frozen || latency_bound >= NEVER / 2) return NEVER;
+    function longint bound_after(longint cycle, int slot);
+      if (frozen || port_held[slot >> 11] || latency_bound >= NEVER / 2) return NEVER;
       return cycle + latency_bound;
     endfunction
 
@@ -236,7 +273,8 @@ package rct_timer_model_pkg;
     // makes the old entry's expiry optional.
     function void scan_rows(longint cycle);
       while (phase_known && !frozen && scan_sweep < sweeps.size() &&
-             cycle >= sweeps[scan_sweep].start + scan_row - margin) begin
+             cycle >= sweeps[scan_sweep].start + scan_row - margin &&
+             !(hold_on && scan_sweep + sweeps_dropped == hold_sweep && scan_row >= hold_row)) begin
         scan_one_row(scan_sweep, scan_row);
         scan_row++;
         if (scan_row == ROWS) begin
@@ -249,7 +287,7 @@ package rct_timer_model_pkg;
     function void scan_one_row(int x, int row);
       longint read = sweeps[x].start + row;
       for (int entry = 0; entry < 8; entry++) begin
-        row_entry_expiry(x, 8 * row + entry, read, bound_after(read + margin));
+        row_entry_expiry(x, 8 * row + entry, read, bound_after(read + margin, 8 * row + entry));
       end
     endfunction
 
@@ -259,10 +297,10 @@ package rct_timer_model_pkg;
       int sweep = sweeps[x].tick;
       if (ambiguous_sweep[slot] == x + sweeps_dropped) return;
       if (in_window(deadline[slot], last, sweep)) begin
-        add_expiry(slot, generation[slot], 1, 1, read - margin, latest);
+        add_expiry(slot, generation[slot], 1, 1, read - margin, latest, , due_tick[slot]);
       end else if (x == first_sweep && !armed[slot] && wrap(sweep - deadline[slot]) < 64) begin
         // the window before the first latch is not defined, at most 64 ticks
-        add_expiry(slot, generation[slot], 0, 1, read - margin, latest);
+        add_expiry(slot, generation[slot], 0, 1, read - margin, latest, , due_tick[slot]);
       end
     endfunction
 
@@ -273,7 +311,7 @@ package rct_timer_model_pkg;
         if (tick != last_tick_seen && !tick_may_change(cycle - 1)) begin
           fail($sformatf("bench: tick count changed from %0d to %0d within %0d cycles of a sweep start", last_tick_seen, tick, guard));
         end
-        if (cycle >= next_boundary() - guard) begin
+        if (cycle >= next_boundary() - guard && !(hold_on && sweep_count() > hold_sweep)) begin
           sweep_t record;
           record.start = next_boundary();
           record.tick = tick;
@@ -288,6 +326,11 @@ package rct_timer_model_pkg;
         scan_rows(cycle);
       end
       if (frozen && tick != last_tick_seen) fail($sformatf("bench: tick count changed from %0d to %0d while held", last_tick_seen, tick));
+      if (tick != last_tick_seen) begin
+        if (cycle - exact_arm_at < 32) fail($sformatf("bench: tick count changed within 32 cycles of an arm judged at a held tick (cycle %0d)", exact_arm_at));
+        tick_total += wrap(tick - last_tick_seen);
+        tick_changed_at = cycle;
+      end
       last_tick_seen = tick;
       if (cycle % 16 == 0) check_late(cycle);
     endfunction
@@ -315,6 +358,7 @@ package rct_timer_model_pkg;
       reference = start_tick;
       for (int x = 0; x < sweeps.size(); x++) begin
         longint read = sweeps[x].start + row;
+        if (hold_on && x + sweeps_dropped == hold_sweep && row >= hold_row) continue;
         if (read >= cycle - margin && read <= cycle + margin && x > 0) return x;
         if (read < cycle - margin) latest = x;
       end
@@ -322,15 +366,34 @@ package rct_timer_model_pkg;
       return -1;
     endfunction
 
-    // An arm taken at the port
-    function void arm(int tile, int local_slot, int gen, int d, bit swap, int stash, longint cycle);
+    // An arm taken at the port, with the tick count of that cycle
+    function void arm(int tile, int local_slot, int gen, int d, bit swap, int stash, longint cycle, int tick);
       int slot = (tile << 11) | local_slot;
       int row = slot >> 3;
       int old_deadline = deadline[slot];
       int old_generation = generation[slot];
+      longint old_due = due_tick[slot];
+      longint new_due = -NEVER;
+      int ahead_now = wrap(d - tick);
+      int slack;
       int reference;
       int x;
       now = cycle;
+
+      // A tick between the port and the due stage raises the lag by one, which moves the limit
+      // (tick_count + 8191 for any reference). Near it both outcomes are allowed unless the ticks
+      // are held, and then they must stay held until the arm has been judged.
+      if (frozen || !ticks_running && tick == last_tick_seen && cycle - tick_changed_at >= 2) begin
+        slack = 0;
+        if (ahead_now > LONGEST_CLASS && ahead_now <= LONGEST_CLASS + tick_slack) exact_arm_at = cycle;
+      end else begin
+        slack = tick_slack;
+      end
+
+      // a deadline still ahead of the tick count must not time out before the tick count reaches it
+      if (ahead_now >= 1 && ahead_now <= LONGEST_CLASS) new_due = tick_total + wrap(tick - last_tick_seen) + ahead_now;
+
+      if (catching_up) fail("bench: arm while the scan catches up after a hold");
 
       if (swap) begin
         if (stash_busy[stash]) fail($sformatf("bench: stash entry %0d armed twice", stash));
@@ -348,24 +411,24 @@ package rct_timer_model_pkg;
       end
 
       if (frozen) begin
-        if (is_due(frozen_sweep_tick, d)) add_expiry(slot, gen, 1, 0, cycle, NEVER);
-        else if (is_due(frozen_last, d)) add_expiry(slot, gen, 0, 0, cycle, NEVER);
-        else if (in_window(d, frozen_last, frozen_sweep_tick)) add_expiry(slot, gen, 1, 0, cycle, NEVER);
+        if (is_due(frozen_sweep_tick, tick, d)) add_expiry(slot, gen, 1, 0, cycle, NEVER, , new_due);
+        else if (is_due(frozen_last, tick, d) || in_window(d, frozen_last, frozen_sweep_tick)) add_expiry(slot, gen, 0, 0, cycle, NEVER, , new_due);
       end else if (!phase_known) begin
         fail("bench: arm before the scan position is known");
       end else begin
         x = locate(cycle, row, reference);
         if (x < 0) begin
-          if (is_due(reference, d)) add_expiry(slot, gen, 1, 0, cycle, bound_after(cycle));
+          if (is_due(reference, tick + slack, d)) add_expiry(slot, gen, 1, 0, cycle, bound_after(cycle, slot), , new_due);
+          else if (is_due(reference, tick, d)) add_expiry(slot, gen, 0, 0, cycle, bound_after(cycle, slot), , new_due);
         end else begin
           int last = sweeps[x - 1].tick;
           int sweep = sweeps[x].tick;
           longint read = sweeps[x].start + row;
           longint early = (read - margin < cycle) ? read - margin : cycle;
           longint late = (read + margin > cycle) ? read + margin : cycle;
-          if (in_window(old_deadline, last, sweep)) add_expiry(slot, old_generation, 0, 1, read - margin, bound_after(read + margin));
-          if (is_due(sweep, d)) add_expiry(slot, gen, 1, 0, early, bound_after(late), read);
-          else if (is_due(last, d) || in_window(d, last, sweep)) add_expiry(slot, gen, 0, 0, early, bound_after(late), read);
+          if (in_window(old_deadline, last, sweep)) add_expiry(slot, old_generation, 0, 1, read - margin, bound_after(read + margin, slot), , old_due);
+          if (is_due(sweep, tick + slack, d)) add_expiry(slot, gen, 1, 0, early, bound_after(late, slot), read, new_due);
+          else if (is_due(sweep, tick, d) || is_due(last, tick, d) || in_window(d, last, sweep)) add_expiry(slot, gen, 0, 0, early, bound_after(late, slot), read, new_due);
           ambiguous_sweep[slot] = x + sweeps_dropped;
         end
       end
@@ -373,6 +436,7 @@ package rct_timer_model_pkg;
       generation[slot] = gen;
       deadline[slot] = d;
       armed[slot] = 1;
+      due_tick[slot] = new_due;
     endfunction
 
     // Expiry taken from the port of a tile
@@ -397,6 +461,12 @@ package rct_timer_model_pkg;
                        slot_name(slot), gen, generation[slot], deadline[slot], current_last_tick(), current_sweep_tick(),
                        detail == "" ? "" : {", expected:", detail}));
         return;
+      end
+      if (expected[slot][pick].due_tick > tick_total) begin
+        early_expiries++;
+        fail($sformatf("expiry of %s generation %0d at tick %0d is %0d ticks before its deadline %0d",
+                       slot_name(slot), gen, last_tick_seen, expected[slot][pick].due_tick - tick_total,
+                       wrap(last_tick_seen + int'(expected[slot][pick].due_tick - tick_total))));
       end
       if (expected[slot][pick].from_scan) expiries_scanned++;
       else expiries_at_once++;
@@ -450,6 +520,43 @@ package rct_timer_model_pkg;
       end
       frozen = 1;
       foreach (expected[slot]) for (int i = 0; i < expected[slot].size(); i++) expected[slot][i].latest = NEVER;
+    endfunction
+
+    // The scan will stop at a row of a later sweep, held by an expiry port that stays low. The model
+    // follows it up to there and then lets the ticks run.
+    function void hold_scan(int sweep, int row);
+      hold_on = 1;
+      hold_sweep = sweep;
+      hold_row = row;
+    endfunction
+
+    // The held port is ready again with the tick count held at its value now. The held sweep reads
+    // its remaining rows, the next one latches this tick, and every later window is empty. Arms
+    // wait until the bench has seen both sweeps through.
+    function void release_scan(longint cycle);
+      int x = hold_sweep - sweeps_dropped;
+      int last = sweeps[x - 1].tick;
+      int sweep = sweeps[x].tick;
+      int tick = last_tick_seen;
+      for (int row = 0; row < ROWS; row++) begin
+        for (int entry = 0; entry < 8; entry++) begin
+          int slot = 8 * row + entry;
+          if (row >= hold_row && in_window(deadline[slot], last, sweep) || in_window(deadline[slot], sweep, tick)) begin
+            add_expiry(slot, generation[slot], 1, 1, cycle, NEVER, NEVER / 2, due_tick[slot]);
+          end
+        end
+      end
+      foreach (expected[slot]) for (int i = 0; i < expected[slot].size(); i++) expected[slot][i].latest = NEVER;
+      hold_on = 0;
+      for (int t = 0; t < 4; t++) port_held[t] = 0;
+      frozen = 1;
+      frozen_last = tick;
+      frozen_sweep_tick = tick;
+      catching_up = 1;
+    endfunction
+
+    function void caught_up();
+      catching_up = 0;
     endfunction
 
     // Merge

@@ -217,6 +217,7 @@ module rct_timer_tb;
       end
 
       if (initialized) begin
+        model.ticks_running = ticks_on;
         monitor_outputs();
         model.clock(cycle, int'(tick_count));
       end
@@ -267,7 +268,7 @@ module rct_timer_tb;
         if (head.swap) swaps_taken++;
         if (trace) $display("cycle %0d: arm tile %0d slot 0x%03h generation %0d deadline %0d swap %0d stash %0d",
                             cycle, t, head.slot & 11'h7ff, head.generation, head.deadline, head.swap, head.stash);
-        model.arm(t, head.slot & 11'h7ff, head.generation, head.deadline, head.swap, head.stash, cycle);
+        model.arm(t, head.slot & 11'h7ff, head.generation, head.deadline, head.swap, head.stash, cycle, int'(tick_count));
       end
       if (expire_valid[t] === 1'b1 && expire_ready[t]) begin
         if ($isunknown({expire_slot[11*t +: 11], expire_generation[2*t +: 2]})) begin
@@ -568,7 +569,7 @@ module rct_timer_tb;
     arm_queue[tile].push_back(next);
   endfunction
 
-  // Deadlines at the edges of the window and of the due bound, before and behind the scan, across the wrap
+  // Deadlines at the edges of the window and of the due limit, before and behind the scan, across the wrap
   task automatic test_window();
     int distances[5] = '{-220, -120, 150, 300, 450};
     int sweeps_run;
@@ -583,6 +584,9 @@ module rct_timer_tb;
       int sweep;
       int now_tick;
       while (scan_position() < 300 || scan_position() > 310) @(posedge clk);
+      // the limit depends on the tick count at the due stage, so the ticks wait for these arms
+      ticks_on = 0;
+      wait_cycles(2);
       last = model.current_last_tick();
       sweep = model.current_sweep_tick();
       now_tick = int'(tick_count);
@@ -593,9 +597,9 @@ module rct_timer_tb;
         edge_arm(base, 1, last + 1);
         edge_arm(base, 2, sweep);
         edge_arm(base, 3, sweep + 1);
-        edge_arm(base, 4, sweep - 7167);
-        edge_arm(base, 5, sweep - 7168);
-        edge_arm(base, 6, last - 7167);
+        edge_arm(base, 4, now_tick + 8191);
+        edge_arm(base, 5, now_tick + 8192);
+        edge_arm(base, 6, sweep - 7168);
         edge_arm(base, 7, last - 7168);
         edge_arm(base + 1, 0, now_tick);
         edge_arm(base + 1, 1, now_tick + 1);
@@ -608,6 +612,9 @@ module rct_timer_tb;
       end
       // close to the scan, where either order is allowed
       for (int i = 0; i < 8; i++) edge_arm(row_ahead(random.range(-4, 12)), random.range(0, 7), sweep + random.range(-2, 2));
+      wait_arms_idle();
+      wait_cycles(40);
+      ticks_on = 1;
 
       // hold the tick for the next latch and arm its edges behind the scan
       while (scan_position() < 880) @(posedge clk);
@@ -635,6 +642,94 @@ module rct_timer_tb;
     wait_arm_room(n >> 11, 8);
     push_arm(n, d, random.chance(500));
   endtask
+
+  // Lags of the reference behind the tick count while expiry backpressure holds the scan. Tile 1's
+  // port goes low before the scan reads 64 due entries in its last eight rows, so its record queue
+  // is full when the next sweep reaches row 256, and the scan stops there. Rows of tile 0 then keep
+  // that sweep's latch and the rows of tiles 2 and 3 the one before. The ticks go on at the least
+  // spacing, and at each lag tiles 0, 2 and 3 arm the limit, one tick beyond, new deadlines of the
+  // timeout classes and the reference itself. The wrap variant goes on to lags past 8,192.
+  int lag_row[4];
+
+  task automatic test_lag(bit past_wrap);
+    int held_tile = 1;
+    int lags[$];
+    int last;
+    int sweep;
+    watchdog_limit = 200000;
+    do_reset(100, RESET_LENGTH);
+    ticks_on = 1;
+    tick_spacing_min = 16;
+    tick_spacing_max = 16;
+    lag_row = '{64, 0, 520, 776};
+
+    // due entries for the window of the second sweep, read with the port already held
+    while (model.sweep_count() < 3) @(posedge clk);
+    while (scan_position() < 300) @(posedge clk);
+    last = model.current_sweep_tick();
+    for (int row = 504; row < 512; row++) for (int e = 0; e < 8; e++) push_arm(slot_in_row(row, e), last, 0);
+    expire_permille[held_tile] = 0;
+    model.port_held[held_tile] = 1;
+    model.hold_scan(model.sweep_count(), 256);
+    wait_arms_idle();
+
+    // Entries of tiles 2 and 3 in the next window expire only if the scan passes row 256.
+    while (model.sweep_count() < 4 || scan_position() < 80) @(posedge clk);
+    sweep = model.current_sweep_tick();
+    for (int k = 0; k < 8; k++) push_arm(slot_in_row((k % 2 == 0 ? 600 : 900) + 4 * (k / 2) + 1, k), sweep, k % 2);
+    while (!model.scan_held_at(cycle)) @(posedge clk);
+
+    // lags of tile 0's reference; the rows of tiles 2 and 3 lag by one window more
+    lags = '{0, 1026, 4100, 8192 - model.wrap(sweep - last)};
+    if (past_wrap) begin
+      lags.push_back(8193);
+      lags.push_back(8300);
+    end
+    foreach (lags[i]) begin
+      while (model.wrap(int'(tick_count) - sweep) < lags[i]) @(posedge clk);
+      ticks_on = 0;
+      wait_cycles(2);
+      $display("lag %0d and %0d at tick %0d", model.wrap(int'(tick_count) - sweep), model.wrap(int'(tick_count) - last), tick_count);
+      lag_arms(0, sweep);
+      lag_arms(2, last);
+      lag_arms(3, last);
+      wait_arms_idle();
+      wait_cycles(40);
+      if (i < lags.size() - 1) ticks_on = 1;
+    end
+
+    // the held sweep and the next one catch up with the tick count held
+    model.release_scan(cycle);
+    expire_permille[held_tile] = 1000;
+    wait_drained();
+    wait_cycles(2200);
+    model.caught_up();
+    audit();
+  endtask
+
+  // Two rows of arms of a tile at the tick count now, left to the scan or due at once
+  task automatic lag_arms(int tile, int reference);
+    int now_tick = int'(tick_count);
+    int row = next_lag_row(tile);
+    int classes[8] = '{16, 64, 256, 1024, 2048, 4096, 6144, 8190};
+    edge_arm(row, 0, now_tick + 8191);
+    edge_arm(row, 1, now_tick + 8192);
+    edge_arm(row, 2, reference);
+    edge_arm(row, 3, reference + 1);
+    edge_arm(row, 4, reference - 1);
+    edge_arm(row, 5, reference - 7168);
+    edge_arm(row, 6, now_tick);
+    edge_arm(row, 7, now_tick - 1);
+    row = next_lag_row(tile);
+    for (int e = 0; e < 8; e++) edge_arm(row, e, now_tick + classes[e]);
+  endtask
+
+  // Rows of W1 to W3 only, since the held scan keeps W0
+  function automatic int next_lag_row(int tile);
+    if (lag_row[tile] % 4 == 0) lag_row[tile]++;
+    lag_row[tile]++;
+    return lag_row[tile] - 1;
+  endfunction
 
   // Directed arm sequences at every tile and wheel SRAM
   task automatic test_arms();
@@ -1049,6 +1144,7 @@ module rct_timer_tb;
     $display("merge order: %0d top completions ahead of waiting tiles, %0d tile grants with a choice (%0d with top completions between)",
              model.top_first_steps, model.tile_steps_top_idle + model.tile_steps_top_between, model.tile_steps_top_between);
     if (init_delay >= 0) $display("init_done %0d cycles after reset ended", init_delay);
+    if (model.early_expiries > 0) $display("%0d expiries before their deadline", model.early_expiries);
     if (model.errors > 0) begin
       $display("BENCH FAIL: %0d errors in test %s", model.errors, test_name);
       $fatal(1, "rct_timer_tb: test %s failed", test_name);
@@ -1061,6 +1157,8 @@ module rct_timer_tb;
     case (name)
       "init": test_init();
       "window": test_window();
+      "lag": test_lag(0);
+      "lag_wrap": test_lag(1);
       "arms": test_arms();
       "backpressure": test_backpressure();
       "merge": test_merge();
