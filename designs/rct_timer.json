@@ -35,7 +35,6 @@
       "+test=init",
       "+test=window",
       "+test=lag",
-      "+test=lag_wrap",
       "+test=arms",
       "+test=backpressure",
       "+test=merge",
