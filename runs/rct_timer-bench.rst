@@ -15,11 +15,19 @@ The model
 The model holds the wheel as the design specification defines it (section Timer and completion
 partition): one deadline and generation for each of the 8,192 slot IDs, starting at deadline ``2n``
 and generation 0, the two sweep latches, and the scan position. An arm taken at a port replaces its
-entry, a swap arm owes an old-deadline message with the entry's previous deadline to its stash
-entry, and an arm whose deadline is due against the reference of its row owes an expiry at once.
-Each sweep owes an expiry for every entry whose deadline lies in the window. An expiry that no
-entry owes, an old deadline that differs, and an owed expiry that comes too late or never are
-errors. The merge side keeps one queue a stream, so every completion must be the oldest of one
+entry, and a swap arm owes an old-deadline message with the entry's previous deadline to its stash
+entry. An arm owes an expiry at once unless ``0 < (d - ref) mod 2^14 <= lag + 8191``, where ``ref``
+is the reference of its row and ``lag = (tick_count - ref) mod 2^14``. Each sweep owes an expiry for
+every entry whose deadline lies in the window. An expiry that no entry owes, an old deadline that
+differs, and an owed expiry that comes too late or never are errors. So is an expiry that comes
+before the tick count reaches its deadline, for every deadline that lay 1 to 8,191 ticks ahead of
+the tick count at its arm. The model counts ticks without wrapping for this check.
+
+The due test runs a few cycles after the port, with the tick count of that cycle, and in terms of
+the deadline the limit is ``tick_count + 8191`` for either reference. A tick in between moves the
+limit by one, so while the ticks run, an arm within four ticks past the limit may go either way.
+While the ticks are held, every arm is judged exactly, and the model fails the bench if a tick
+comes within 32 cycles of such an arm near the limit. The merge side keeps one queue a stream, so every completion must be the oldest of one
 stream.
 
 The merge's order is judged on every completion in every run. Completions leave in the order in
@@ -42,6 +50,10 @@ entry must expire soon where both orders agree that it does. When a test holds a
 low, the scan may pause for any time, so the tick count is held first until both latches equal it.
 Every later window is then empty and the model no longer needs the position.
 
+The window run arms these edges at both references with the ticks held at ``T``, at lags of about
+20 ticks behind the scan and 80 ahead of it: ``T + 8191`` must be left to the scan and ``T + 8192``
+must expire at once. ``ref - 7168``, which the first design left to the scan, is now due.
+
 For example, in the window run the tick count is held at ``T`` from 880 rows into a sweep, and
 arms behind the scan get deadlines ``T - 1``, ``T``, ``T + 1`` and ``T + 2``. The next sweep latches
 ``T`` and must expire ``T`` at its row, within its margin. ``T + 1`` must not come until the sweep
@@ -50,8 +62,9 @@ after, whose window starts above ``T``. An expiry one sweep early or late is 1,0
 Runs
 ----
 
-Each run starts from its own reset, and all eight take 1.74 to 1.80 s together in Verilator
-(``make tb-timer``, seed 1, two runs).
+Each run starts from its own reset, and the nine runs take 3.7 to 5.4 s together in Verilator
+(``make tb-timer``, seed 1, two runs at commit c95ee52). The lag run takes 2.6 s of it. The nine
+runs also pass at seeds 2 and 3.
 
 ============ ======= ============================================================================
 run          cycles  what it drives
@@ -60,9 +73,11 @@ workload     13,670  arms, swaps and completions at the rates of the sustained w
                      every 16 cycles, deadlines of the eight default timeout classes
 init         9,881   two resets with arms and completions offered during initialization, then a
                      swap of every slot (old deadline ``2n``), then swaps of a spread of slots
-window       11,005  nine sweeps across the wrap of the tick count (from 16,234), deadlines at both
-                     edges of the window and of the due bound, before and behind the scan and
+window       11,047  nine sweeps across the wrap of the tick count (from 16,234), deadlines at both
+                     edges of the window and of the due limit, before and behind the scan and
                      within its margin
+lag          140,307 the scan held at row 256 for 8,118 ticks, arms at the limit, one tick beyond,
+                     at the reference and of the timeout classes at lags of 15 to 8,192 ticks
 arms         5,276   new and swap arms, arms already due, one row in consecutive cycles, a slot
                      swapped right behind its own arm, rows taking turns in one SRAM with both row
                      buffers in use, every tile into one SRAM at once
@@ -93,30 +108,87 @@ the top's stream (0.5). The run measured 1.1851 arms, 0.6743 swaps, 0.6739 old d
 expiries and 0.9895 completions a cycle over 12,000 cycles. Power takes this run, which is named
 ``workload`` as the sign-off's default expects.
 
+Lags of a held scan
+-------------------
+
+The lag run holds tile 1's expiry port low before the scan reads 64 due entries in the last eight
+rows of tile 1. They fill that tile's record queue, so when the next sweep reaches row 256 the scan
+stops and stays there. Rows of tile 0 then keep that sweep's latch (``S'``) and rows of tiles 2 and
+3 the latch before (``S``), one window of 59 ticks earlier. Entries of tiles 2 and 3 with deadline
+``S'`` show that the scan has stopped, because they expire only after the release. The ticks run on
+every 16 cycles. At each lag the ticks are held while tiles 0, 2 and 3 arm one row each at the limit
+(``T + 8191``), one tick beyond, ``ref``, ``ref + 1``, ``ref - 1``, ``ref - 7168``, ``T`` and
+``T - 1``, and one row with the timeout classes from 16 to 8,190 ticks after ``T``. Only rows of W1
+to W3 take arms, because the held scan keeps W0, and tile 1 arms nothing, since a due arm of it
+would wait behind the held port. Then the port is released with the tick count held, and the model
+expects the rest of the held sweep and the next sweep, whose window is 8,133 ticks wide.
+
+=============== ======================================================================
+lag (S', S)     arms due at once, of 12 for each tile
+=============== ======================================================================
+15, 74          one beyond, ``ref``, ``ref - 1``, ``ref - 7168``
+1,026, 1,085    one beyond, ``ref``, ``ref - 1``
+4,100, 4,159    one beyond, ``ref``, ``ref - 1``
+8,133, 8,192    tile 0 as above; tiles 2 and 3 only ``ref`` and one beyond, which is ``ref``
+=============== ======================================================================
+
+The run saw exactly these 37 expiries at once, and no arm of a timeout class was due. At a lag
+above 1,025 the old rule took ``T + 8191`` for an overdue deadline. On a copy of the RTL with the old
+due test, kept outside the repository, the lag run misses the arms one tick beyond at lag 15 and
+then expires that entry at once (``unexpected expiry of tile 0 slot 0x218 ... deadline 9435``, armed
+at tick 1,244). The window run on that copy misses the arms one tick beyond and at ``ref - 7168``.
+A second copy that measured the lag from ``sweep_tick`` for every row fails both runs on the limit
+arms of rows that have not been scanned.
+
+The run ``lag_wrap`` is the lag run with two more lags, 8,193 and 8,300 ticks behind ``S'``. It is
+kept out of the sign-off's runs (``make tb-timer-open``), because the mutant check needs every run
+to pass, and it fails on 22 expiries before their deadline::
+
+    BENCH FAIL cycle 133708: expiry of tile 0 slot 0x258 (row 75 entry 0) generation 1 at tick 8411 is 8191 ticks before its deadline 218
+    BENCH FAIL cycle 133719: expiry of tile 2 slot 0x09a (row 531 entry 2) generation 1 at tick 8411 is 8132 ticks before its deadline 159
+    BENCH FAIL cycle 136831: expiry of tile 0 slot 0x270 (row 78 entry 0) generation 1 at tick 8518 is 8191 ticks before its deadline 325
+
+Every one of them follows the specification's rule, so the model owes it. They break its Timing
+guarantee, which says that no backpressure makes a timeout early. Once ``lag`` is 8,193 or more, a
+new deadline ``T + c`` with ``c = 2^14 - lag`` is ``ref`` itself and is due at once (tile 0 at lag
+8,193 with the longest class, and tiles 2 and 3 at 8,252 with ``c = 8132``). A new deadline with a
+larger ``c`` wraps past ``ref``, so it is left to the scan but lies in the next sweep's window, and
+it expires right after the release. At lags up to 8,192 no deadline of a class up to 8,191 ticks can
+meet or pass ``ref``, and the lag run sees no early expiry. The scan must be held for at least about
+8,130 ticks (130,000 cycles of backpressure at the least tick spacing) for this to happen. The RTL
+was not changed. The run stays as a row in ``signoff/pending`` until the design or its guarantee
+changes.
+
 Results
 -------
 
 Figures from ``signoff run signoff/rct_timer.toml --only design,bench,coverage,mutants --out
-build/so_func2``, run on three cores (``taskset -c 0-2``, ``-j 3``) at commit 50afc00, which passed
-all four checks (SIGNOFF PARTIAL). That commit brought the merge checks to the rule that the top's
-stream goes first. At the commit before it the merge run failed against the RTL, whose merge
-already took the top's stream first, because the bench still required five streams in strict turn.
+build/so_func3``, run on three cores (``taskset -c 0-2``, ``-j 3``) at commit c95ee52, which passed
+all four checks (SIGNOFF PARTIAL). That commit and the two before it brought the bench to the lag
+rule. At the merge before them (f790e35) the window run failed, since it still required the old
+bound of 7,168 ticks (``unexpected expiry of tile 0 slot 0x285 ... deadline 9066``).
 
 ====================== ================================ ================================
-figure                 top's bench, dut.u_timer         partition bench
+figure                 at 50afc00 (so_func2)            at c95ee52 (so_func3)
 ====================== ================================ ================================
-bench runs             12, pass                         8, pass
-lines                  100%                             100% (243 of 243)
-branches               100%                             100% (107 of 107)
-mutants, all           24 of 30                         27 of 30 (bar 26)
-mutants, control       17 of 20                         18 of 20 (bar 14)
-mutant check time      319 s on four cores              242 s on three cores
+bench runs             8, pass                          9, pass
+simulation             2.49 s                           5.89 s
+lines                  100% (243 of 243)                100% (243 of 243)
+branches               100% (107 of 107)                100% (107 of 107)
+mutants, all           27 of 30 (bar 26)                28 of 30 (bar 26)
+mutants, control       18 of 20 (bar 14)                18 of 20 (bar 14)
+mutant check time      242 s on three cores             242 s on three cores
 ====================== ================================ ================================
 
-The left column is from the run record *Bench under the refined ordering rules*. The same eight
-runs at that commit also pass in the simulator (``make tb-timer-sim``), where the merge run takes
-27,377 cycles. The mutant check's draw is unchanged, and the same mutants were caught and survived
-as before the change of the merge. The draw holds no mutant of the merge's grant logic, so the new
+The change of the due test moved one mutant of the draw. Old mutant 24 (a bit of ``reference -
+deadline``, which no longer exists) is replaced by a constant bit of the SRAM's write data, which
+the arms run catches. The one mutant in the new due logic (19, the limit compare inverted in W3) is
+caught by the arms run, so no survivor is new. The two copies with altered due tests above try the
+limit checks where the draw does not. The run ``lag_wrap`` is not among the sign-off's runs, and the
+simulator (``make tb-timer-sim``) was not run at c95ee52.
+
+At 50afc00 the eight runs also passed in the simulator (``make tb-timer-sim``), where the merge run
+took 27,377 cycles. The draw holds no mutant of the merge's grant logic, so the new
 order checks were tried on three altered copies of the merge, kept outside the repository. Each was
 built into the bench in Verilator and given the merge, random and workload runs, and each failed
 all three runs.
@@ -171,11 +243,6 @@ mutant   change                                                    why no test a
                                                                    timing changes, and the specification bounds no
                                                                    arm latency. Tried: the backpressure run's swaps
                                                                    from every tile at full rate.
-24       bit 7 of ``reference - deadline`` stuck at 0 in W1        Equivalent. The due test compares with 7,168
-                                                                   (``0x1C00``), which depends on bits 13 to 10
-                                                                   alone, so no input changes an output. The
-                                                                   mutant check's proof did not finish within its
-                                                                   limit.
 103      an arm of tile 3 that hits row buffer 1 of W3 asks for    The arm still merges into buffer 1. It only
          a free buffer instead                                     waits while no buffer is free or the scan owns
                                                                    the next cycle. The swap case where the two
@@ -212,8 +279,9 @@ What the RTL does where the specification is silent
   that is already due 160 cycles, while every expiry port is ready. These bounds are the bench's
   own, since the specification gives none at the partition.
 
-Nothing the specification states was seen to fail, so no row was added to ``signoff/pending``. The
-``rct_*:mutants`` row there now covers the tile and the top only, because the timer passes both
+The one statement of the specification seen to fail is the Timing guarantee at lags of 8,193 ticks
+or more (section Lags of a held scan), and ``signoff/pending`` holds its row ``rct_timer.lag_wrap``.
+The ``rct_*:mutants`` row there covers the tile and the top only, because the timer passes both
 bars.
 
 Not checked
@@ -222,6 +290,11 @@ Not checked
 * The order of expiries at one port and the latency of an arm, for the reasons above.
 * Valid held until ready at ``expire_*`` and ``completion_*``. The specification states that rule
   for the block's pins, not for channels between partitions.
+* A timeout late by one wrap, which the specification allows after holds of 4,097 ticks or more.
+  No run holds an arm in front of the table while its deadline passes, and the bench has no check
+  that a timeout comes at most one wrap late.
+* Lags above 8,300 ticks, and a hold longer than 16,319 ticks, where a window of a held sweep spans
+  the whole tick range.
 * Gate-level runs and the partition's whole sign-off were not run here, so the power figure of the
   workload run is not yet measured.
 
