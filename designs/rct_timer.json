@@ -34,6 +34,7 @@
       "+test=workload",
       "+test=init",
       "+test=window",
+      "+test=lag",
       "+test=arms",
       "+test=backpressure",
       "+test=merge",
