@@ -120,7 +120,8 @@ the port never offers a completion in each of 64 or more cycles in a row. Many t
 completion port busy with lookups and completion backpressure can delay it further, but never lose
 it, and no entry times out before the tick that reaches its deadline. After completion backpressure
 of 4,097 ticks or more in total (65,552 cycles at the least tick spacing), an entry can time out
-late by one wrap of the tick count (16,384 ticks).
+late by one wrap of the tick count (16,384 ticks), and ``ins_ready`` stays low while the timeout
+scan trails the tick count by more than 4,096 ticks.
 
 Every accepted insert ends in exactly one completion, matched, timed out, or unmatched for a
 repeated key, with two exceptions: a reset, which drops every entry, and an uncorrectable memory

@@ -205,6 +205,7 @@ port                  dir    width meaning
 clk, rst_n, scan_en   in     1
 scan_in, scan_out     in/out 4
 init_done             out    1     wheel cleared
+scan_behind           out    1     the scan trails the tick count by more than 4,096 ticks
 tick_count            in     14    current tick count from the top
 tile_completion_valid in     4
 tile_completion_ready out    4
@@ -283,7 +284,15 @@ already due expires at once. Let ``ref`` be ``sweep_tick`` if the row has alread
 this sweep and ``last_sweep_tick`` otherwise, ``lag = (tick_count - ref) mod 2^14`` and ``ahead =
 (d - ref) mod 2^14``. The entry is left to the scan when ``0 < ahead <= lag + 8191``, and is due
 otherwise. A new deadline lies at most 8,191 ticks past the tick count, so it is never due at its
-arm, however far the scan has fallen behind. The arm is still written.
+arm while it lies within 2^14 ticks of ``ref``. The arm is still written.
+
+A deadline has 14 bits, so it can only be placed against ``ref`` while it lies less than 2^14 ticks
+ahead of it. Once the scan had fallen 8,193 ticks behind, a deadline of the longest class was equal
+to ``ref`` modulo 2^14, and larger lags put new deadlines inside the next sweep's wide window, so
+entries timed out early. The timer therefore counts the ticks since each of its two latches,
+saturating so that the count does not wrap, and raises ``scan_behind`` while the older one trails
+by more than 4,096 ticks. The top takes no new insert while it is high. An insert accepted before
+that lies at most 4,096 + 64 + 8,191 ticks past either reference, well inside the range.
 
 The first design compared ``(ref - d) mod 2^14`` with a fixed 7,168. After the scan had been held
 for more than 1,025 ticks, an entry of the longest class armed in the next two sweeps counted as
@@ -314,7 +323,8 @@ never ahead of the tick count, and an arm is only due at once when its deadline 
   that needs a pause of at least 4,097 ticks.
 
 So completion backpressure of fewer than 4,097 ticks (65,552 cycles at the least tick spacing)
-never moves a timeout by a wrap, and no backpressure makes one early.
+never moves a timeout by a wrap, and, with inserts held while ``scan_behind`` is high, no
+backpressure makes one early.
 
 Top level
 ---------
@@ -470,7 +480,9 @@ retired                   out    2     entries that left the design in the dispa
 
 The shell accepts a lookup or insert at the pins into an ingress register, hashes it into the hash
 register and offers it to the dispatcher, which decides in that cycle and registers the tile ports.
-``ins_ready`` and ``lkp_ready`` come from registers (two-entry skid buffers at ingress). After a
+``ins_ready`` and ``lkp_ready`` come from registers (two-entry skid buffers at ingress).
+``ins_ready`` also stays low while the timer raises ``scan_behind`` (see Timer and completion
+partition), which only long completion backpressure causes. After a
 configuration packet the insert stream waits until the write has taken effect, so a later insert is
 hashed with the new seed and takes its deadline from the new class value. The ECC injection mask is
 attached to the next insert accepted after it is written, and then clears.

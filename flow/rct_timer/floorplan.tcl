@@ -73,7 +73,7 @@ place_edge_pins [tile_bits 3] east $start 0.096 {M4 M6}
 # the view's blockages.
 set west_end [place_edge_pins [tile_bits 0] south $start 0.096 {M5}]
 set to_top [port_bits {completion_valid completion_ready completion_data top_completion_valid top_completion_ready
-    top_completion_data old_deadline_valid old_deadline_stash old_deadline tick_count init_done
+    top_completion_data old_deadline_valid old_deadline_stash old_deadline tick_count init_done scan_behind
     clk rst_n scan_en scan_in scan_out}]
 set end [place_edge_pins $to_top south [expr {$west_end + 4.0}] 0.144 {M5}]
 place_edge_pins [tile_bits 2] south [expr {$die_width - $start}] -0.096 {M5}

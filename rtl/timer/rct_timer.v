@@ -15,6 +15,7 @@ module rct_timer #(
 /* verilator lint_on UNUSEDSIGNAL */
     output wire [3:0]   scan_out,
     output wire         init_done,
+    output wire         scan_behind,
     input  wire [13:0]  tick_count,
 
     input  wire [3:0]   tile_completion_valid,
@@ -98,6 +99,7 @@ module rct_timer #(
         .init_address      (init_address),
         .initialized       (initialized),
         .init_done         (init_done),
+        .scan_behind       (scan_behind),
         .scan_owner        (scan_owner),
         .scan_owner_next   (scan_owner_next),
         .scan_read         (scan_read),

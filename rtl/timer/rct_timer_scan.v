@@ -26,6 +26,7 @@ module rct_timer_scan (
     output wire [10:0]  captured_rows,
     output wire [13:0]  sweep_tick,
     output wire [13:0]  last_sweep_tick,
+    output reg          scan_behind,
 
     // records of due entries, tile i in bit i
     output wire [3:0]   record_push,
@@ -140,6 +141,33 @@ module rct_timer_scan (
     assign captured_rows = captured;
     assign sweep_tick = sweep;
     assign last_sweep_tick = last_sweep;
+
+    // Ticks since the two latched sweep starts, saturating, since a difference of tick counts
+    // wraps after 16,384 ticks. A deadline is only 14 bits, so the top takes no new insert while
+    // the older latch trails by more than 4,096 ticks: every deadline then stays within 4,096 +
+    // 8,191 ticks of either reference, and the window compare never reads one modulo 2^14 as due.
+    reg  [13:0] previous_tick;
+    reg  [13:0] since_sweep;
+    reg  [13:0] since_last;
+
+    wire        tick_seen   = tick_count != previous_tick;
+    wire [13:0] sweep_step  = since_sweep + {13'd0, tick_seen & ~&since_sweep};
+    wire [13:0] last_step   = since_last + {13'd0, tick_seen & ~&since_last};
+    wire        sweep_start = capture_valid && capture_row == 10'd0;
+    wire [13:0] last_next   = sweep_start ? sweep_step : last_step;
+
+    always @(posedge clk) begin
+        previous_tick <= tick_count;
+        if (!cleared) begin
+            since_sweep <= 14'd0;
+            since_last <= 14'd0;
+            scan_behind <= 1'b0;
+        end else begin
+            since_sweep <= sweep_start ? {13'd0, tick_seen} : sweep_step;
+            since_last <= last_next;
+            scan_behind <= last_next > 14'd4096;
+        end
+    end
 
     // window check
     reg          check_valid;

@@ -56,6 +56,7 @@ module rct_top #(
     wire         ready;
     wire [3:0]   tile_init_done;
     wire         timer_init_done;
+    wire         timer_scan_behind;
     wire [63:0]  seed_a;
     wire [63:0]  seed_b;
     wire [103:0] class_timeouts;
@@ -172,12 +173,21 @@ module rct_top #(
     // logic that is being reset.
     wire ingress_open = ready & port_rst_n;
 
+    // New inserts wait while the timer's scan trails the tick count far enough that a new
+    // deadline could pass its reference modulo 2^14 (see the timer's scan)
+    reg scan_behind;
+
+    always @(posedge clk) begin
+        scan_behind <= timer_scan_behind;
+    end
+
     rct_top_ingress #(
         .SLOTS_PER_BUCKET (SLOTS_PER_BUCKET)
     ) u_ingress (
         .clk             (clk),
         .reset           (ingress_reset),
         .open            (ingress_open),
+        .insert_hold     (scan_behind),
         .ins_valid       (ins_valid),
         .ins_ready       (ins_ready),
         .ins_data        (ins_data[121:0]),
@@ -564,6 +574,7 @@ module rct_top #(
         .scan_in               (scan_in[19:16]),
         .scan_out              (scan_out[19:16]),
         .init_done             (timer_init_done),
+        .scan_behind           (timer_scan_behind),
         .tick_count            (tick_count),
         .tile_completion_valid (tile_completion_valid),
         .tile_completion_ready (tile_completion_ready),

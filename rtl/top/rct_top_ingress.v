@@ -14,6 +14,7 @@ module rct_top_ingress #(
     input  wire                   clk,
     input  wire                   reset,
     input  wire                   open,
+    input  wire                   insert_hold,
 
     input  wire                   ins_valid,
     output wire                   ins_ready,
@@ -86,7 +87,7 @@ module rct_top_ingress #(
     ) u_insert_skid (
         .clk       (clk),
         .reset     (reset),
-        .open      (open),
+        .open      (open & ~insert_hold),
         .in_valid  (ins_valid),
         .in_ready  (ins_ready),
         .in_data   ({lookup_count, tick_count, ins_data}),
