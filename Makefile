@@ -16,7 +16,7 @@ help:
 	@echo "make layout     every level to GDS with the partitions' views"
 	@echo "make handoff    the block's hand-off views in build/handoff"
 	@echo "make equiv      final netlists against the RTL"
-	@echo "make flat-timing  the assembled block timed flat at SS and FF in both modes"
+	@echo "make flat-timing  the assembled block timed flat at SS, TT and FF in both modes"
 	@echo "make scan-sim   scan shift through every chain of every level"
 	@echo "make reset-sim  four-state reset simulation of every level"
 	@echo "make check-targets  the project's own floorplan and clock targets on the latest layouts"

@@ -48,27 +48,38 @@ check-targets:
 	else echo "check-targets FAIL: $$failed failed, $$listed listed"; exit 1; fi
 
 # Flat timing of the assembled block: every level's final netlist and parasitics, each partition
-# instance annotated by its own level's extraction, one corner and mode a session
+# instance annotated by its own level's extraction, one corner and mode a session. Setup is judged
+# at SS and hold at every corner, and a run passes only where both are met. A session that stops
+# leaves no summary, and its run fails.
 FLAT_BUILD   := build/flat
 FLAT_THREADS ?= 4
-FLAT_RUNS    := func_SS func_FF shift_SS shift_FF
-FLAT_INPUTS  := $(foreach level,rct_tile rct_timer rct_top,FLAT_NETLIST_$(level)=build/$(level)/6_final.v \
-                  FLAT_SPEF_$(level)=build/$(level)/6_final.spef)
+FLAT_TOP     := rct_top
+FLAT_LEVELS  := rct_tile rct_timer rct_top
+FLAT_RUNS    := func_SS func_TT func_FF shift_SS shift_TT shift_FF
+FLAT_INPUTS  := $(foreach level,$(FLAT_LEVELS),build/$(level)/6_final.v build/$(level)/6_final.spef)
+FLAT_SUMMARIES := $(foreach run,$(FLAT_RUNS),$(FLAT_BUILD)/$(run)/summary.txt)
+
+$(FLAT_BUILD)/%/summary.txt: $(FLAT_INPUTS) scripts/flat_timing.tcl constraints/ocv.sdc \
+    $(foreach level,$(FLAT_LEVELS),constraints/$(level).func.sdc constraints/$(level).shift.sdc)
+	@mkdir -p $(FLAT_BUILD); rm -f $@; run=$*; \
+	env FLAT_MODE=$${run%_*} FLAT_CORNER=$${run#*_} FLAT_OUT=$(FLAT_BUILD)/$$run FLAT_THREADS=$(FLAT_THREADS) \
+	  FLAT_TOP=$(FLAT_TOP) $(foreach level,$(FLAT_LEVELS),FLAT_NETLIST_$(level)=build/$(level)/6_final.v \
+	  FLAT_SPEF_$(level)=build/$(level)/6_final.spef) \
+	  $(PNR_RUN) scripts/flat_timing.tcl > $(FLAT_BUILD)/$$run.log 2>&1 \
+	  || echo "flat $$run: stopped with exit $$? (see $(FLAT_BUILD)/$$run.log)"
 
 .PHONY: flat-timing
-flat-timing:
-	@mkdir -p $(FLAT_BUILD)
+flat-timing: $(FLAT_SUMMARIES)
 	@failed=0; \
 	for run in $(FLAT_RUNS); do \
-	  mode=$${run%_*}; corner=$${run#*_}; \
-	  env FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_BUILD)/$$run FLAT_THREADS=$(FLAT_THREADS) $(FLAT_INPUTS) \
-	    $(PNR_RUN) scripts/flat_timing.tcl > $(FLAT_BUILD)/$$run.log 2>&1; status=$$?; \
-	  if [ $$status -ne 0 ] || ! grep -q "^hold_tns_ps" $(FLAT_BUILD)/$$run/summary.txt 2>/dev/null; then \
-	    echo "FAIL  flat $$run: stopped with exit $$status (see $(FLAT_BUILD)/$$run.log)"; failed=$$((failed + 1)); continue; \
+	  summary=$(FLAT_BUILD)/$$run/summary.txt; \
+	  if ! grep -q "^hold_tns_ps" $$summary 2>/dev/null; then \
+	    echo "FAIL  flat $$run: no summary (see $(FLAT_BUILD)/$$run.log)"; failed=$$((failed + 1)); continue; \
 	  fi; \
-	  setup=$$(awk '/^setup_wns_ps/ {print $$2}' $(FLAT_BUILD)/$$run/summary.txt); \
-	  hold=$$(awk '/^hold_wns_ps/ {print $$2}' $(FLAT_BUILD)/$$run/summary.txt); \
+	  setup=$$(awk '/^setup_wns_ps/ {print $$2}' $$summary); \
+	  hold=$$(awk '/^hold_wns_ps/ {print $$2}' $$summary); \
 	  if awk "BEGIN {exit !($$setup < 0 || $$hold < 0)}"; then verdict=FAIL; failed=$$((failed + 1)); else verdict=pass; fi; \
 	  echo "$$verdict  flat $$run: setup $$setup ps, hold $$hold ps"; \
+	  grep -E "^(port|edge|within) .* -[0-9.]+ " $$summary | sed 's/^/      /'; \
 	done; \
-	if [ $$failed -eq 0 ]; then echo "flat-timing PASS"; else echo "flat-timing FAIL: $$failed of 4 runs"; exit 1; fi
+	if [ $$failed -eq 0 ]; then echo "flat-timing PASS"; else echo "flat-timing FAIL: $$failed of $(words $(FLAT_RUNS)) runs"; exit 1; fi
