@@ -136,8 +136,8 @@ handoff: rct_top-gds rct_top-abstract
 	cp build/rct_top/abstract/rct_top.lef build/rct_top/abstract/rct_top_*.lib $(HANDOFF)/
 	cp constraints/rct_top.func.sdc constraints/rct_top.shift.sdc constraints/ocv.sdc $(HANDOFF)/
 
-# Floorplan and scan targets of each placed level, and the partitions' input budgets against the
-# wires of the placed top. Both are the project's own scripts, run by OpenROAD.
+# Floorplan and scan targets of each placed level, and the partitions' budgets on the flat timing
+# of the assembly (scripts/checks.mk). Both are the project's own scripts, run by OpenROAD.
 # A missed target passes only while signoff/pending lists it as LEVEL.CHECK with its figure, and a
 # run that ends without its summary line fails.
 define own_check
@@ -155,8 +155,6 @@ endef
 check-floorplan: $(addsuffix -check,$(LEVELS)) check-budgets
 $(addsuffix -check,$(LEVELS)): %-check: build/%/3_place.odb
 	$(call own_check,$*,check_floorplan)
-check-budgets: build/rct_top/3_place.odb
-	$(call own_check,rct_top,check_budgets)
 
 # Checks of each routed level: macros, supplies, unrouted nets, the router's own check and the final
 # slack, where negative slack passes only while signoff/pending lists it.

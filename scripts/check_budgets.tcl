@@ -1,13 +1,21 @@
-# Holds the partitions' input budgets to the top-level wires of the placed top.
-# openroad -exit -no_init scripts/check_budgets.tcl, with CHECK_DEF set to a placed top.
+# Holds every placed partition instance to its port budgets, on the flat timing of the assembly.
+# openroad -exit -no_init scripts/check_budgets.tcl, with CHECK_DEF (the top's layout) and
+# CHECK_FLAT (the flat timing runs) set.
 #
-# An input budget is the partner's 200 ps from its clock to its pin, or the block's own input budget
-# where the partner is a pin of the block, plus the top-level wire. A wire
-# is taken at 0.8 ps/um, repeated on M4 to M7 at the slow corner, plus 5% for variation and 20% for
-# detours. Each partition's functional SDC gives its budgets as set_input_delay lines on named
-# port groups, which this script reads back.
+# Each budget splits a path at the partition pin. The pin's arrival against the budget is the
+# margin of the sending side, and its required time against the budget that of the receiving
+# side, so the two add up to the flat slack through the pin. The sender and the whole path are
+# judged. The receiver's figure is shown only: it charges the receiving level with the whole
+# early-to-late spread of its clock, where the level's own sign-off credits the part that its
+# launch and capture registers share.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
+set flat $::env(CHECK_FLAT)
+set setup_corner SS
+set hold_corner FF
+source scripts/judge.tcl
+
+# wire estimate of the derivation: repeated M4 to M7 at SS, 5% variation, 20% detours
 set launch 200.0
 set per_um [expr {0.8 * 1.05 * 1.2}]
 
@@ -15,100 +23,194 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L SL R} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-foreach partition {rct_tile rct_timer} {
-    read_lef build/$partition/abstract/$partition.lef
+read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/fakeregfile_64x64.lef
+set levels {}
+foreach file [glob -nocomplain $flat/func_$setup_corner/budgets_*.txt] {
+    set level [string range [file rootname [file tail $file]] 8 end]
+    read_lef build/$level/abstract/$level.lef
+    lappend levels $level
 }
+if {![llength $levels]} { error "check_budgets: no partition budgets in $flat/func_$setup_corner" }
 read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
-# port groups and their budgets, from each partition's SDC
-proc budgets_of {sdc} {
-    set text [read [set file [open $sdc]]]
+# budgets and flat figures of one run: clock, port budgets, instance clock arrivals, pin times
+proc read_run {mode corner} {
+    global flat levels
+    if {![file exists $flat/${mode}_$corner/summary.txt]} { error "check_budgets: flat run ${mode}_$corner did not finish" }
+    set run [dict create]
+    foreach level $levels {
+        set file [open $flat/${mode}_$corner/budgets_$level.txt]
+        foreach line [split [read $file] \n] {
+            switch -- [lindex $line 0] {
+                clock { dict set run clock $level [lrange $line 1 3] }
+                port { dict set run port $level [lindex $line 1] [lrange $line 2 5] }
+            }
+        }
+        close $file
+    }
+    set file [open $flat/${mode}_$corner/edges.txt]
+    foreach line [split [read $file] \n] {
+        switch -- [lindex $line 0] {
+            instance { dict set run arrival [lindex $line 1] [lrange $line 3 4] }
+            pin { dict set run pin [lindex $line 1] [lindex $line 2] [lrange $line 3 7] }
+        }
+    }
     close $file
-    set groups {}
-    foreach {- name patterns} [regexp -all -inline {set (\w+) \[get_ports (?:-filter "[^"]*" )?\{([^\}]*)\}\]} $text] {
-        dict set groups $name patterns [regsub -all {\[\*\]} $patterns {}]
+    return $run
+}
+foreach mode {func shift} {
+    foreach corner [list $setup_corner $hold_corner] {
+        set runs($mode,$corner) [read_run $mode $corner]
     }
-    foreach {- delay name} [regexp -all -inline {set_input_delay \{\*\}\$outside -max (\d+) \$(\w+)} $text] {
-        dict set groups $name delay $delay
-    }
-    foreach {- delay ports} [regexp -all -inline {set_input_delay \{\*\}\$outside -max (\d+) \[get_ports \{([^\}]*)\}\]} $text] {
-        set ports [regsub -all {\[\*\]} $ports {}]
-        dict set groups [lindex $ports 0] [dict create patterns $ports delay $delay]
-    }
-    return [dict filter $groups script {name group} { dict exists $group delay }]
 }
 
+# Margins of one pin, sending side first: setup from the latest arrival, hold from the earliest
+proc margins {run level instance pin check} {
+    lassign [dict get $run clock $level] period setup hold
+    if {![dict exists $run pin $instance $pin]} { return {} }
+    lassign [dict get $run port $level $pin] direction group high low
+    lassign [dict get $run arrival $instance] late early
+    lassign [dict get $run pin $instance $pin] - arrival_max required_max arrival_min required_min
+    if {$check eq "setup"} {
+        if {$arrival_max eq "-"} { return {} }
+        if {$direction eq "in"} {
+            set budget [expr {$late + $high}]
+            return [list [expr {$budget - $arrival_max}] [expr {$required_max - $budget}]]
+        }
+        set budget [expr {$late + $period - $setup - $high}]
+        return [list [expr {$budget - $arrival_max}] [expr {$required_max - $budget}]]
+    }
+    if {$arrival_min eq "-"} { return {} }
+    if {$direction eq "in"} {
+        set budget [expr {$early + $low}]
+        return [list [expr {$arrival_min - $budget}] [expr {$budget - $required_min}]]
+    }
+    set budget [expr {$early + $hold - $low}]
+    return [list [expr {$arrival_min - $budget}] [expr {$budget - $required_min}]]
+}
+
+# The driver or the farthest load of a net on the top, behind the buffers that repair put in
 proc center {object} {
     set box [$object getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2 / $::dbu}]
 }
-
-# The driver of a net, behind the buffers that repair put in
+proc buffer {inst} { regexp {^(BUF|HB|INV)} [[$inst getMaster] getName] }
 proc source_of {net} {
     foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT"} { return [list port [$bterm getName] [center [lindex [$bterm getBPins] 0]]] }
+        if {[$bterm getIoType] eq "INPUT"} { return [list [$bterm getName] [center [lindex [$bterm getBPins] 0]]] }
     }
     foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|HB|INV)} $master]} { return [source_of [[$inst findITerm A] getNet]] }
-        set kind [expr {[[$inst getMaster] isBlock] ? "partition" : "cell"}]
-        return [list $kind [$inst getName] [center $iterm]]
+        if {[buffer $inst]} { return [source_of [[$inst findITerm A] getNet]] }
+        return [list [$inst getName]/[[$iterm getMTerm] getName] [center $iterm]]
     }
     return {}
 }
-
-# The top's own port budgets, for partition inputs that come straight from the block's pins
-set top_ports [budgets_of constraints/rct_top.func.sdc]
-proc port_budget {port} {
-    regsub {\[\d+\]$} $port {} bus
-    dict for {name group} $::top_ports {
-        if {[lsearch -exact [dict get $group patterns] $bus] >= 0} { return [dict get $group delay] }
+proc sinks_of {net skip} {
+    set found {}
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} { lappend found [list [$bterm getName] [center [lindex [$bterm getBPins] 0]]] }
     }
-    error "check_budgets: no budget for the block's pin $port"
-}
-
-set passed 0
-set failed 0
-foreach {partition sdc} {rct_tile constraints/rct_tile.func.sdc rct_timer constraints/rct_timer.func.sdc} {
-    set groups [budgets_of $sdc]
-    set longest [dict create]
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $partition} continue
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-            set pin [[$iterm getMTerm] getName]
-            regsub {\[\d+\]$} $pin {} bus
-            set group ""
-            dict for {name group_info} $groups {
-                foreach pattern [dict get $group_info patterns] {
-                    if {[string match $pattern $bus] && $group eq ""} { set group $name }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || $iterm eq $skip} continue
+        set inst [$iterm getInst]
+        if {[buffer $inst]} {
+            foreach iterm_out [$inst getITerms] {
+                if {[$iterm_out isOutputSignal] && [$iterm_out getNet] ne "NULL"} {
+                    lappend found {*}[sinks_of [$iterm_out getNet] NULL]
                 }
             }
-            if {$group eq ""} continue
-            set source [source_of [$iterm getNet]]
-            if {$source eq ""} continue
-            lassign [center $iterm] x y
-            lassign $source kind name place
-            lassign $place sx sy
-            set length [expr {abs($x - $sx) + abs($y - $sy)}]
-            set needed [expr {($kind eq "port" ? [port_budget $name] : $launch) + $per_um * $length}]
-            if {![dict exists $longest $group] || $needed > [lindex [dict get $longest $group] 0]} {
-                dict set longest $group [list $needed $length "[$inst getName]/$pin" $name]
+            continue
+        }
+        lappend found [list [$inst getName]/[[$iterm getMTerm] getName] [center $iterm]]
+    }
+    return $found
+}
+proc far_end {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return {} }
+    lassign [center $iterm] x y
+    set ends [expr {[$iterm isInputSignal] ? [list [source_of $net]] : [sinks_of $net $iterm]}]
+    set longest {}
+    foreach end $ends {
+        if {$end eq ""} continue
+        lassign $end name place
+        set length [expr {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])}]
+        if {$longest eq "" || $length > [lindex $longest 0]} { set longest [list $length $name] }
+    }
+    return $longest
+}
+
+# every placed instance of every partition, and every port group of its functional constraints
+set orientations {R0 R0 MX MX MY MY R180 R180 R90 R90 R270 R270 MXR90 MXR90 MYR90 MYR90}
+set instances 0
+foreach inst [$block getInsts] {
+    set level [[$inst getMaster] getName]
+    if {$level ni $levels} continue
+    incr instances
+    set instance [$inst getName]
+    set groups {}
+    dict for {pin budget} [dict get $runs(func,$setup_corner) port $level] {
+        dict lappend groups "[lindex $budget 0] [lindex $budget 1]" $pin
+    }
+    dict for {group pins} $groups {
+        lassign $group direction name
+        set longest {}
+        foreach pin $pins {
+            set iterm [$inst findITerm $pin]
+            if {$iterm eq "NULL"} continue
+            set wire [far_end $iterm]
+            if {$wire ne "" && ($longest eq "" || [lindex $wire 0] > [lindex $longest 0])} {
+                set longest [list {*}$wire $pin]
             }
         }
-    }
-    dict for {group found} $longest {
-        lassign $found needed length pin source
-        set delay [dict get $groups $group delay]
-        set ok [expr {$needed <= $delay}]
-        incr [expr {$ok ? "passed" : "failed"}]
-        puts [format "%-4s  %-10s %-11s longest %5.1f um (%s from %s): needs %4.0f ps, budget %4d ps" \
-            [expr {$ok ? "pass" : "FAIL"}] $partition $group $length $pin $source $needed $delay]
+        foreach mode {func shift} {
+            set worst [dict create]
+            foreach check {setup hold} {
+                set run $runs($mode,[expr {$check eq "setup" ? $setup_corner : $hold_corner}])
+                foreach pin $pins {
+                    set found [margins $run $level $instance $pin $check]
+                    if {$found eq ""} continue
+                    lappend found [tcl::mathop::+ {*}$found]
+                    foreach side {sender receiver path} margin $found {
+                        if {![dict exists $worst $check,$side] || $margin < [lindex [dict get $worst $check,$side] 0]} {
+                            dict set worst $check,$side [list $margin $pin]
+                        }
+                    }
+                }
+            }
+            set parts {}
+            set ok 1
+            foreach check {setup hold} {
+                if {![dict exists $worst $check,path]} {
+                    lappend parts "$check: no path"
+                    set ok 0
+                    continue
+                }
+                set figures {}
+                foreach side {sender receiver path} {
+                    lassign [dict get $worst $check,$side] margin pin
+                    if {$side ne "receiver" && $margin < 0} { set ok 0 }
+                    lappend figures [format "%s %+.1f ps (%s)" $side $margin $pin]
+                }
+                lappend parts "$check [join $figures {, }]"
+            }
+            set detail [format "%s, %s at %.1f, %.1f um, %s, %d pins" $level [dict get $orientations [$inst getOrient]] \
+                {*}[lmap v [$inst getLocation] { expr {$v / $dbu} }] [expr {$direction eq "in" ? "inputs" : "outputs"}] [llength $pins]]
+            judge $instance.$name.$mode $ok "$detail: [join $parts {; }]"
+        }
+        if {$longest ne ""} {
+            lassign $longest length end pin
+            set budget [lindex [dict get $runs(func,$setup_corner) port $level $pin] 2]
+            puts [format "wire  %s %s %s: longest %.1f um, %s to %s, %.0f ps at %.3f ps/um, budget %s ps" \
+                $instance $direction $name $length $end $pin [expr {$per_um * $length}] $per_um $budget]
+        }
     }
 }
-puts "check_budgets: $passed passed, $failed failed"
+judge instances [expr {$instances > 0}] "$instances placed partition instances of [join $levels {, }]"
+puts "check_budgets rct_top: $passed passed, $failed failed"
 if {$failed} { exit 1 }

@@ -83,3 +83,22 @@ flat-timing: $(FLAT_SUMMARIES)
 	  grep -E "^(port|edge|within) .* -[0-9.]+ " $$summary | sed 's/^/      /'; \
 	done; \
 	if [ $$failed -eq 0 ]; then echo "flat-timing PASS"; else echo "flat-timing FAIL: $$failed of $(words $(FLAT_RUNS)) runs"; exit 1; fi
+
+# Port budgets of every placed partition instance, on the flat timing at SS (setup) and FF (hold)
+# of both modes. A miss passes only while signoff/pending lists it as rct_top.INSTANCE.GROUP.MODE.
+BUDGET_RUNS := func_SS func_FF shift_SS shift_FF
+BUDGET_LOG  := build/rct_top/logs/check_budgets.log
+
+.PHONY: check-budgets
+check-budgets: $(foreach run,$(BUDGET_RUNS),$(FLAT_BUILD)/$(run)/summary.txt) build/rct_top/6_final.def
+	@mkdir -p $(dir $(BUDGET_LOG)); \
+	CHECK_DEF=build/rct_top/6_final.def CHECK_FLAT=$(FLAT_BUILD) \
+	  openroad -exit -no_init -threads $(CHECKS_THREADS) scripts/check_budgets.tcl > $(BUDGET_LOG) 2>&1; status=$$?; \
+	grep -E "^(pass|FAIL|wire) |^Error|passed, [0-9]+ failed" $(BUDGET_LOG); \
+	grep -qE "^check_budgets rct_top: [0-9]+ passed" $(BUDGET_LOG) || { echo "FAIL  check_budgets: stopped with exit $$status"; exit 1; }; \
+	unlisted=0; for name in $$(grep -oE "^FAIL  [^: ]+" $(BUDGET_LOG) | cut -c7-); do \
+	  if awk -v key="rct_top.$$name" '$$1 == key {found = 1} END {exit !found}' $(CHECKS_PENDING); then \
+	    echo "listed rct_top.$$name in $(CHECKS_PENDING)"; \
+	  else unlisted=$$((unlisted + 1)); fi; \
+	done; \
+	if [ $$unlisted -gt 0 ]; then echo "check-budgets FAIL: $$unlisted not listed"; exit 1; fi; echo "check-budgets PASS"
