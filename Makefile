@@ -20,6 +20,8 @@ help:
 	@echo "make scan-sim   scan shift through every chain of every level"
 	@echo "make reset-sim  four-state reset simulation of every level"
 	@echo "make check-targets  the project's own floorplan and clock targets on the latest layouts"
+	@echo "make check-budgets  every placed partition instance against its port budgets, on the flat timing"
+	@echo "make check-handoff  the hand-off abstract's pins against the specification's pin table"
 
 -include tools/tools.mk
 -include flow/flow.mk

@@ -124,17 +124,27 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call abstract_rules,$(level))))
 
-# Hand-off views of the block for NIC top-level integration: GDS, abstract, Liberty at each corner,
-# netlist, parasitics and the constraints of both modes
+# Hand-off views of the block for NIC top-level integration: GDS with the partitions merged in,
+# abstract, Liberty at each corner (one session a corner), the final netlist and parasitics of every
+# level, and the constraints of both modes with the variation derates written in. The platform has
+# one extraction rule set, so one SPEF a level serves every corner.
 HANDOFF := build/handoff
 .PHONY: handoff
-handoff: rct_top-gds rct_top-abstract
+handoff: rct_top-gds rct_top-abstract $(foreach level,$(LEVELS),build/$(level)/6_final.v build/$(level)/6_final.spef)
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp build/rct_top/6_final.gds $(HANDOFF)/rct_top.gds
-	cp build/rct_top/6_final.v $(HANDOFF)/rct_top.v
-	cp build/rct_top/6_final.spef $(HANDOFF)/rct_top.spef
-	cp build/rct_top/abstract/rct_top.lef build/rct_top/abstract/rct_top_*.lib $(HANDOFF)/
-	cp constraints/rct_top.func.sdc constraints/rct_top.shift.sdc constraints/ocv.sdc $(HANDOFF)/
+	cp build/rct_top/abstract/rct_top.lef build/rct_top/abstract/rct_top_ss.lib build/rct_top/abstract/rct_top_tt.lib \
+	  build/rct_top/abstract/rct_top_ff.lib $(HANDOFF)/
+	for level in $(LEVELS); do \
+	  cp build/$$level/6_final.v $(HANDOFF)/$$level.v; cp build/$$level/6_final.spef $(HANDOFF)/$$level.spef; \
+	done
+	for mode in func shift; do \
+	  { echo "# Written by make handoff from constraints/rct_top.$$mode.sdc, with constraints/ocv.sdc in place"; \
+	    sed -e '/^source constraints\/ocv.sdc/{r constraints/ocv.sdc' -e 'd}' constraints/rct_top.$$mode.sdc; \
+	  } > $(HANDOFF)/rct_top.$$mode.sdc; \
+	done
+	$(MAKE) --no-print-directory check-handoff
 
 # Floorplan and scan targets of each placed level, and the partitions' budgets on the flat timing
 # of the assembly (scripts/checks.mk). Both are the project's own scripts, run by OpenROAD.

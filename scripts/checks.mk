@@ -102,3 +102,11 @@ check-budgets: $(foreach run,$(BUDGET_RUNS),$(FLAT_BUILD)/$(run)/summary.txt) bu
 	  else unlisted=$$((unlisted + 1)); fi; \
 	done; \
 	if [ $$unlisted -gt 0 ]; then echo "check-budgets FAIL: $$unlisted not listed"; exit 1; fi; echo "check-budgets PASS"
+
+# The hand-off abstract against the specification's pin table: order, groups, side and layers
+.PHONY: check-handoff
+check-handoff:
+	@python3 scripts/check_handoff.py $(HANDOFF)/rct_top.lef doc/specification.rst > $(HANDOFF)/check_handoff.log 2>&1; \
+	status=$$?; cat $(HANDOFF)/check_handoff.log; \
+	grep -qE "^check_handoff rct_top: [0-9]+ passed, 0 failed" $(HANDOFF)/check_handoff.log && [ $$status -eq 0 ] \
+	  || { echo "check-handoff FAIL"; exit 1; }
