@@ -789,23 +789,23 @@ the top's own port registers. The top keeps the partitions' clock pins on its tr
 reads each partition's insertion delay from its Liberty view and drives its clock pin that much
 earlier, so that the registers inside line up with the top's own.
 
-Clock arrival on the final layouts, from ``build/LEVEL/reports/6_final_CORNER/clock.txt``, which the
-flow's final timing writes with extracted parasitics (late arrival at the registers' clock pins,
-mean and range, in ps). At the top the registers are the top's own, since the partitions' registers
-are inside their views.
+Clock arrival on today's final layouts (built at commit d6a3422), from
+``build/LEVEL/reports/6_final_CORNER/clock.txt``, which the flow's final timing writes with
+extracted parasitics (late arrival at the registers' clock pins, mean and range, in ps). At the top
+the registers are the top's own, since the partitions' registers are inside their views.
 
 =========== ====== ========================= ============================== ========================
 level       corner all registers             port registers (mean, spread)  slowest clock edge (ps)
 =========== ====== ========================= ============================== ========================
-rct_tile    SS     311.6 (284.0 to 333.2)    311.2, 34.2                    58.6
-rct_tile    TT     235.6 (217.0 to 251.6)    235.4, 24.9                    46.0
-rct_tile    FF     192.8 (178.5 to 206.1)    192.7, 23.6                    40.2
-rct_timer   SS     248.7 (238.7 to 271.4)    249.2, 32.4                    69.1 at a register file
-rct_timer   TT     183.1 (175.3 to 198.5)    183.6, 21.4                    48.1 at a register file
-rct_timer   FF     147.0 (139.7 to 160.5)    147.5, 15.9                    37.6
-rct_top     SS     491.4 (470.8 to 503.2)    488.7, 19.2                    44.0
-rct_top     TT     359.2 (344.2 to 368.2)    357.3, 14.0                    33.9
-rct_top     FF     284.3 (272.0 to 292.7)    283.0, 11.8                    29.8
+rct_tile    SS     313.7 (287.6 to 332.1)    314.2, 39.2                    78.1 at a clock gate
+rct_tile    TT     232.4 (214.1 to 244.7)    233.1, 27.6                    67.4 at a clock gate
+rct_tile    FF     187.7 (173.6 to 200.8)    188.5, 22.2                    64.9 at a clock gate
+rct_timer   SS     253.5 (243.9 to 272.8)    253.8, 24.8                    67.9 at a register file
+rct_timer   TT     186.9 (178.3 to 203.3)    187.0, 20.7                    46.9 at a register file
+rct_timer   FF     150.1 (141.7 to 164.6)    150.2, 19.1                    35.9 at a register file
+rct_top     SS     432.8 (423.4 to 452.8)    431.9, 17.5                    45.3 at a clock gate
+rct_top     TT     319.3 (313.6 to 334.4)    319.7, 11.5                    35.5 at a clock gate
+rct_top     FF     255.6 (250.6 to 267.5)    256.7, 8.2                     31.5 at a clock gate
 =========== ====== ========================= ============================== ========================
 
 The project's clock check (``scripts/check_clock_tree.tcl``) judges the plan at SS, on the same
@@ -823,67 +823,142 @@ partitions against the top's mean of 454.7 ps       tiles -16.1 to -20.7 ps, tim
                                                     -37.5 ps
 =================================================== ===================================== ============
 
-Read with the final top's parasitics (``build/rct_top/6_final.def`` and ``6_final.spef``), the
-tiles' clock pins see the clock at 156.2 to 161.2 ps (late, SS) and the timer's at 200.3 ps, while
-the views give 312.0 ps for the tile and 262.8 ps for the timer at a 20 ps input
-edge (latest clock-tree path in ``rct_tile_ss.lib`` and ``rct_timer_ss.lib``). At FF the pins see
-91.7 to 96.5 ps and 115.0 ps. These figures rest on the partitions' abstract views and are
-estimates. The three misses of the plan are listed as open, and the flat timing of the assembled
-block, which needs no view, passes with +29.6 ps of setup slack at SS and +7.3 ps of hold slack at
-FF (run record *First routing of every level*, section Flat timing).
+In the flat timing of today's layouts the tiles' clock pins see the clock at 137.7 to 143.5 ps
+(late, SS) and the timer's at 162.9 ps, and at FF at 85.0 to 90.3 ps and 95.9 ps. The views give
+293.8 ps for the tile and 252.4 ps for the timer at a 20 ps input edge (latest clock-tree path in
+``rct_tile_ss.lib`` and ``rct_timer_ss.lib``), 183.5 and 151.8 ps at FF. Flat, the registers of the
+tiles therefore sit at 430.0 to 436.1 ps (late mean, SS), those of the timer at 402.1 ps and the
+top's own at 432.8 ps. The misses of the plan are listed as open, and the flat timing of the
+assembled block passes with +30.4 ps of setup slack at SS and +7.5 ps of hold slack at FF (run
+record *Flat timing of the assembled block*).
 
 Partition budgets
 -----------------
 
-Every port between partitions is driven from a register and captured in a register. We split the
-cycle between the sending partition, the wire across the top and the receiving partition:
+Every port between partitions is driven from a register and captured in a register, so each path
+across a partition's edge has a register on the top's side (or in the other partition) and one on
+the partition's side. We split the 952 ps cycle at the partition pin. Every delay is counted from
+the receiving level's mean clock arrival at its registers, which the clock plan keeps within the
+30 ps setup uncertainty of the sender's.
 
 * The sending partition has 200 ps from its clock to its pin, for the register and its output
-  buffering at SS, so every partition output has an output delay of 952 - 30 - 200 = 722 ps.
-* The wire is budgeted at 1.008 ps/um, which is 0.8 ps/um for a repeated wire on M4 to M7 at SS
-  with 5% added for variation and 20% for detours.
-* The receiving partition gets the rest, so an input delay is 200 ps plus the wire it allows.
+  buffering at SS. Every partition output therefore has an output delay of 952 - 30 - 200 = 722 ps.
+* The wire across the top is budgeted at 1.008 ps/um. That is 0.8 ps/um for a wire repeated on M4
+  to M7 at SS, with 5% added for variation and 20% for detours.
+* The receiving partition gets the rest. An input delay is 200 ps plus the wire it allows, and the
+  partition keeps 952 - 30 minus that delay for its own logic up to the first register.
+* Scan inputs come straight from the block's pins. They start from the block's own 520 ps input
+  budget instead of 200 ps, and they arrive no sooner than 40 ps, the least delay of the top's wire
+  at FF. Without that minimum the first flop of a chain could not meet hold at FF and setup at SS
+  together.
 
-The allowance comes from the floorplan. The north tiles' top-facing pins reach up to 61 um above
-the center line, and their wires run down the channels beside the timer to the dispatcher below it,
-so the top's inputs to a tile allow 218 um. The timer faces the north tiles across a 12 um channel
-and reaches the south tiles' ports from the ends of its south edge, so tile to timer inputs allow
-159 um. The ECC mask comes from one register for all four tiles and crosses the column to the far
-tiles, so it allows 317 um. Scan inputs come straight from the block's pins and start from the
-block's own 520 ps budget.
+The wire each group allows follows from the floorplan. The north tiles' top-facing pins reach up to
+61 um above the center line, and their wires run down the channels beside the timer to the
+dispatcher below it, so the top's inputs to a tile allow 218 um. The timer faces the north tiles
+across a 12 um channel and reaches the south tiles' ports from the ends of its south edge, so tile
+to timer inputs allow 159 um. The ECC mask comes from one register for all four tiles and crosses
+the column to the far tiles, so it allows 317 um.
 
-=========== ====== ============ ========= ========= ====== ===================================================
-partition   from   input delay  wire      longest   needed ports (functional mode)
-                   (ps)         allowed   measured  (ps)
-                                (um)      (um)
-=========== ====== ============ ========= ========= ====== ===================================================
-rct_tile    top    0 to 420     218       122.3     323    ``probe_*``, ``update_*``, ``rst_n``
-rct_tile    top    0 to 520     317       270.2     472    ``ecc_flip_mask*``
-rct_tile    timer  0 to 360     159       110.7     312    ``arm_*``, ``expire_*``, ``completion_*``
-rct_tile    pins   40 to 780    258       246.3     768    ``scan_in*``
-rct_timer   tiles  0 to 360     159       108.2     309    ``tile_completion_*``, ``arm_*``, ``expire_*``
-rct_timer   top    0 to 420     218       146.7     348    ``tick_count*``, ``top_completion_*``,
-                                                           ``completion_ready``, ``rst_n``
-rct_timer   pins   40 to 760    238       149.3     671    ``scan_in*``
-=========== ====== ============ ========= ========= ====== ===================================================
+Budgets by group
+~~~~~~~~~~~~~~~~
 
-The longest wires were measured on the placed top by ``make check-budgets``
-(``build/rct_top/logs/check_budgets.log``) as the Manhattan distance from the driving register,
-behind any repair buffers, to the partition pin. The minimum input delay is 0 except at the scan
-inputs, which arrive no sooner than 40 ps, the least delay at FF of the top's wire from the pins to
-any partition (over 200 um). Without it the first flop of a chain could not meet hold at FF and
-setup at SS together. In shift mode every port has 40% of the 4.0 ns period (1,600 ps) in and out,
-and scan inputs at least 40 ps. Every port is driven by ``BUFx4_ASAP7_75t_L`` and loaded with 5 fF.
-The budgets stand in each partition's functional and shift SDC and in the ``[[timing.port]]``
-entries of its sign-off configuration. Sign-off holds each partition to them, and
-``make check-budgets`` measures the wires of every placed instance against them.
+The groups are the statements of each partition's functional constraints. Every port is driven by
+``BUFx4_ASAP7_75t_L`` and loaded with 5 fF in both modes. The minimum input delay is 0 and the
+minimum output delay is 0, except at the scan inputs.
 
-As an example, take ``ecc_flip_mask[19]`` of ``u_tile_a1``. Its register in the configuration unit
-is 270.2 um away on the placed top, so the wire needs 1.008 x 270.2 = 272 ps and the pin sees the
-data 200 + 272 = 472 ps after the clock, 48 ps inside the 520 ps budget. Inside the tile the pin
-then has 952 - 30 - 520 = 402 ps to reach its first register. The flat timing of the assembled
-block checks the split itself. Its worst paths across a partition's edge have 93 to 111 ps of setup
-slack at SS and 67 to 78 ps of hold slack at FF (run record *First routing of every level*).
+=========== ===================== ================================ ======== ========= ======== =======
+partition   group                 ports                            func     func min  shift    inside
+                                                                   max (ps) (ps)      max (ps) (ps)
+=========== ===================== ================================ ======== ========= ======== =======
+rct_tile    ``from_top``          ``probe_*``, ``update_*``,       420      0         1,600    502
+                                  ``rst_n``
+rct_tile    ``static``            ``ecc_flip_mask*``               520      0         1,600    402
+rct_tile    ``from_timer``        ``arm_*``, ``expire_*``,         360      0         1,600    562
+                                  ``completion_*`` inputs
+rct_tile    ``scan_in``           ``scan_in*``                     780      40        1,860    142
+rct_tile    outputs               every output                     722      0         1,600    200
+                                                                                      (scan_out
+                                                                                      1,860)
+rct_timer   ``from_tiles``        ``tile_completion_*``, ``arm_*``, 360     0         1,600    562
+                                  ``expire_*`` inputs
+rct_timer   ``from_top``          ``tick_count*``,                 420      0         1,600    502
+                                  ``top_completion_*``,
+                                  ``completion_ready``, ``rst_n``
+rct_timer   ``scan_in``           ``scan_in*``                     760      40        1,840    162
+rct_timer   outputs               every output                     722      0         1,600    200
+                                                                                      (scan_out
+                                                                                      1,840)
+=========== ===================== ================================ ======== ========= ======== =======
+
+The last column is what the partition keeps for itself: from the pin to its first register for an
+input (952 - 30 - input delay), and from its clock to the pin for an output. In shift mode every
+port has 40% of the 4.0 ns period (1,600 ps), and the scan inputs keep their 40 ps minimum. The
+scan ports take the block's 1,600 ps plus the top's wire as in functional mode (260 ps in the tile,
+240 ps in the timer), because the block's own scan pins already use 40% of the period. The budgets
+stand in each partition's functional and shift SDC and in the ``[[timing.port]]`` entries of its
+sign-off configuration.
+
+Longest wires
+~~~~~~~~~~~~~
+
+The figures below come from today's final top, ``build/rct_top/6_final.def``, built at commit
+d6a3422, as ``make check-budgets`` measures it (``build/rct_top/logs/check_budgets.log``). A wire
+is the Manhattan distance from the top-side register, behind any repair buffers, to the partition
+pin. The estimate is 200 ps (520 ps for scan) plus 1.008 ps/um of that wire. The flat column is
+the latest arrival at the pin in the flat timing at SS, counted from the receiving instance's mean
+clock arrival, over every instance.
+
+=========== ============== ========= ===================================== ======== ======== ========
+partition   group          allowed   longest wire today                    estimate flat     budget
+                           (um)      (um, instance, from)                  (ps)     (ps)     (ps)
+=========== ============== ========= ===================================== ======== ======== ========
+rct_tile    ``from_top``   218       114.0, ``u_tile_a1``, dispatcher      315      397.0    420
+                                     update register
+rct_tile    ``static``     317       306.0, ``u_tile_a1``, configuration   508      585.7    520
+                                     unit
+rct_tile    ``from_timer`` 159       110.7, ``u_tile_a0``, timer pin       312      318.3    360
+rct_tile    ``scan_in``    258       246.3, ``u_tile_a1``, block pin       768      681.2    780
+rct_timer   ``from_tiles`` 159       108.2, ``u_tile_a0`` pin              309      334.7    360
+rct_timer   ``from_top``   218       147.9, dispatcher completion          349      495.7    420
+                                     register
+rct_timer   ``scan_in``    238       149.3, block pin                      671      665.0    760
+=========== ============== ========= ===================================== ======== ======== ========
+
+Take ``ecc_flip_mask[11]`` of ``u_tile_a1`` as an example. Its register in the configuration unit
+is 306.0 um away on today's top, so the estimate gives the wire 1.008 x 306.0 = 308 ps and the pin
+the data 200 + 308 = 508 ps after the clock, 12 ps inside the 520 ps budget. Inside the tile the
+pin then has 952 - 30 - 520 = 402 ps to reach its first register. The flat timing finds the wire
+slower than the estimate. The top's timing repair built it of INVx1 to INVx3 cells and one BUFx2, because
+the top is timed against the tile's view, whose arc from this pin is short, and the latest bit
+(``ecc_flip_mask[6]``) reaches the tile 65.7 ps after its budget. The timer's ``from_top`` group
+misses by 75.7 ps in the same way, on three INVx1 cells in series. The whole paths still meet setup
+with +89.6 and +131.1 ps, and both misses are open in the pending list. The top's flow must time
+its wires into the partition pins against these budgets before the next layout.
+
+Outputs carry no wire allowance of their own. A partition's output leaves 722 ps for the top's wire
+and the receiving register, and the receiver's input budget already counts the same wire where the
+receiver is the other partition. Today the partitions' outputs reach their pins 176.6 ps (tile,
+``u_tile_b0``) and 181.5 ps (timer) after their clocks at SS, inside the 200 ps.
+
+Checking the split
+~~~~~~~~~~~~~~~~~~
+
+``make check-budgets`` holds every placed instance to these budgets on the flat timing of the
+assembled block. For each instance, in its orientation, and each group it splits every path at the
+partition pin: the pin's arrival against the budget is the sender's margin, and the pin's required
+time against the budget is the receiver's, so the two add up to the flat slack. It judges the
+sender and the whole path, setup at SS and hold at FF, in both modes, and fails a group that has no
+timed path. The receiver's figure is shown only, because it charges the receiving level with the
+whole early-to-late spread of its clock (64 ps in a tile at SS), where that level's own sign-off
+credits the part that its launch and capture registers share. The receiving side is held instead
+by each partition's own sign-off against the same budgets, with the driver and load above.
+
+On today's layouts 45 of 49 instance groups pass. Besides the two setup misses above, the scan
+inputs of ``u_tile_b0`` arrive 38.0 ps after the tile's early mean clock at FF, 2.0 ps short of the
+40 ps minimum, in both modes, because the top's wire from the block's scan pins to that tile is
+shorter than the 200 um the minimum was derived for. Its whole path holds by +20.4 ps. The worst
+paths across each instance's edge in the flat timing are in the run record *Flat timing of the
+assembled block*.
 
 Outline at RTL freeze
 ---------------------

@@ -119,3 +119,24 @@ The partition-level insertion delay check has not yet been seen to pass, since t
 been 34 to 55 ps shorter than the tile's on every layout so far. Its pass path was seen only at the
 top, where the four tiles came within 16 ps. The top's figures combine a tree built against earlier
 views of the partitions with the partitions' current insertion delays.
+
+Partition budgets
+-----------------
+
+``make check-budgets`` holds every placed partition instance to its budgets on the flat timing.
+On a copy of the flat runs whose tile budget for ``from_top`` was cut from 420 to 250 ps, the three
+instances whose wires needed more failed (``u_tile_a1`` -130.6 ps, ``u_tile_b0`` -4.3 ps,
+``u_tile_b1`` -147.0 ps, sender side at SS), and on a copy without the timed figures of
+``u_tile_a0``'s ``from_timer`` pins that group failed with no path. The run record *Flat timing of
+the assembled block* gives the lines.
+
+Hand-off abstract
+-----------------
+
+``make check-handoff`` holds the block's LEF abstract to the specification's pin table. On today's
+abstract all 410 pins are in order. On a copy with the shapes of ``lkp_data[17]`` and
+``lkp_data[18]`` swapped it failed::
+
+    FAIL  group: insert and lookup bytes 0 to 11, alternating, 192 pins, ins_data[0] to lkp_data[95] at x 246.636 to 283.344 um on M5, M7 (table: 192 pins, 246.636 to 283.344, M5, M7)
+    FAIL  pin_order: pin 176 from the west is lkp_data[18], lkp_data[17] expected
+    check_handoff rct_top: 9 passed, 2 failed

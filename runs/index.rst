@@ -42,6 +42,8 @@ Records
 * ``second-pass.rst``: the second whole sign-off of every level, flat timing and the own checks.
 * ``signoff.csv``: the figures recorded by the partitions' whole runs (``--record``).
 * ``checks.rst``: the project's own checks, each seen to fail on a broken input.
+* ``flat-timing.rst``: the flat timing of the assembled block at every corner and mode, and the
+  partitions' budgets checked on it in every placed instance.
 
 * ``first-synthesis.rst``: cell counts of the first synthesis and the choice of SLOTS_PER_BUCKET.
 * ``first-bench.rst``: the first bench runs on the whole RTL, the two faults they found and
