@@ -1,174 +1,300 @@
 fieldwren-rct integration notes
 ===============================
 
-fieldwren-rct (``rct_top``) is a hard block for the NIC's top level, one instance for each port.
-It abuts the RPC engine along its south edge, where all of its signal pins lie, and takes one
-clock, one synchronous reset and the scan controls. Nothing in the block depends on where it is
-placed on the chip. This page lists what integration receives and what the block needs from the
-chip around it. The layout figures were read from the final layout of the top level
-(``build/rct_top/6_final.def`` and its reports) in the build of commit 22c72f5. The design
-specification, sections Floorplan, Power grid, Clocking and Outline at RTL freeze, gives the
+fieldwren-rct (``rct_top``) is a hard block for the NIC's top level, placed once for each of the
+NIC's two ports. It abuts the RPC engine of its port along its south edge, where all of its signal
+pins lie, and takes one clock, one synchronous reset and the scan controls. Inside, four bank tiles
+(``rct_tile``, placed as ``u_tile_a0``, ``u_tile_a1``, ``u_tile_b0`` and ``u_tile_b1``) and the
+timer and completion partition (``rct_timer``, ``u_timer``) are hardened partitions under the top
+level. Nothing in the block depends on where it is placed on the chip.
+
+This page is what the NIC's integrators need from the block: the views they receive, the pins, the
+timing the RPC engine must meet, clock, reset and scan, and the supply. Layout figures come from
+today's final layouts of all three levels, built at commit d6a3422 (the same files as the CI flow
+of commit c72cdbc gives). Timing figures come from ``make flat-timing`` on those layouts (run record
+*Flat timing of the assembled block*), and drop and power figures from the whole sign-off runs of
+the second pass on the same layouts (run record *Second pass*). The design specification gives the
 derivations behind them.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the top level to GDS with its abstract and timing views and collects the
-views below in ``build/handoff/``, which is not part of the repository.
+``make handoff`` builds the block from a clean checkout and collects the views below in
+``build/handoff/``, which is not part of the repository. It ends with ``make check-handoff``, which
+holds the abstract's pins to the pin table below.
 
-============== =============================== =====================================================
-view           file in ``build/handoff/``      made by
-============== =============================== =====================================================
-GDS            ``rct_top.gds``                 the top's routed layout with the partitions' own GDS
-                                               merged in (``rct_top-gds``)
-LEF abstract   ``rct_top.lef``                 ``rct_top-abstract``, with the south-edge pins and
-                                               the M9 supply pins
-Liberty        ``rct_top_ss.lib``,             ``rct_top-abstract``, one session a corner, written
-               ``rct_top_tt.lib``,             without port drivers
-               ``rct_top_ff.lib``
-netlist        ``rct_top.v``                   the top's final netlist, with the partitions as
-                                               instances of ``rct_tile`` and ``rct_timer``
-SPEF           ``rct_top.spef``                the top's extraction; the partitions' own are in
-                                               ``build/PARTITION/6_final.spef``
-SDC            ``rct_top.func.sdc``,           the block's constraints by mode, copied from
-               ``rct_top.shift.sdc``,          ``constraints/``
-               ``ocv.sdc``
-============== =============================== =====================================================
+=================== ================================== ===============================================
+view                file                               how it is made
+=================== ================================== ===============================================
+GDS                 ``rct_top.gds``                    the top's routed layout streamed with the cell
+                                                       layouts, and the partitions' own GDS merged in
+                                                       for every instance
+LEF abstract        ``rct_top.lef``                    written from the top's final layout, with the
+                                                       410 signal pins, the M9 supply pins, and M1 to
+                                                       M9 marked as occupied over the whole outline
+Liberty             ``rct_top_ss.lib``,                timing models of the final layout and its
+                    ``rct_top_tt.lib``,                parasitics, one session a corner with only that
+                    ``rct_top_ff.lib``                 corner's libraries and partition views loaded,
+                                                       from the functional constraints without any
+                                                       driving cell
+netlist             ``rct_top.v``, ``rct_tile.v``,     the final netlist of each level, without fill,
+                    ``rct_timer.v``                    decap and tap cells; the top names the
+                                                       partitions as instances
+SPEF                ``rct_top.spef``, ``rct_tile.spef``, the extraction of each level; a partition's
+                    ``rct_timer.spef``                 file annotates every one of its instances
+SDC                 ``rct_top.func.sdc``,              the block's constraints by mode, with the
+                    ``rct_top.shift.sdc``              variation derates written in
+=================== ================================== ===============================================
 
+The partitions' own views were made the same way, one session a corner, and the top was built and
+timed against them. The platform has one extraction rule set, so each SPEF holds for every corner.
 The SRAMs and register files are the platform's abstract macros (``fakeram_256x128``,
-``fakeregfile_64x64``), which have no layout, so the GDS holds them as empty cells and every figure
-that rests on their views is an estimate. The netlists leave out fill, decap and tap cells.
+``fakeregfile_64x64``), which have no layout, so the GDS holds them as empty cells (see Estimates).
 
-The SDC files source the clock-arrival procedures of the sign-off environment
-(``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which places every port delay relative to the
-mean clock arrival at the block's own registers. A flow without that environment must replace the
-reference by the clock itself and account for the latency given under Clock.
+The SDC files source the sign-off environment's clock-arrival procedures (``sdc.tcl``) for
+``at_mean_arrival``, which places every port delay relative to the mean clock arrival at the
+block's own registers. A flow without that environment must replace the reference by the clock
+itself and add the latency given under Clock.
 
 Outline and pins
 ----------------
 
 The block is 520.56 x 254.88 um (132,680 um2) today, with its long side south. Its outline is not
-frozen. The outline that the specification's 62% starting utilization gives is 520.56 x 241.92 um,
-with the same width and the same pin positions, and the design specification explains under
-Outline at RTL freeze why that outline has not been adopted.
+frozen: the floorplan is being redrawn with the partitions side by side along the north edge and
+the top's logic in a strip along the south edge, and every figure of this page will be taken again
+from that layout.
 
-All 410 signal pins lie on the south edge between x = 220.908 and 299.472 um, in the order that the
-design specification's pin table (section Floorplan) gives: the completion stream, the insert and
-lookup buses interleaved byte by byte, then tick, clock, reset and scan. They alternate between M5
-(0.024 x 0.084 um) and M7 (0.032 x 0.070 um) at the die edge, at an average step of 0.192 um. The
-floorplan check (``make check-floorplan``) confirms the order on every placed top.
+The 410 signal pins lie on the south edge between x = 220.908 and 299.472 um from the block's
+south-west corner. They alternate between M5 (0.024 x 0.084 um) and M7 (0.032 x 0.070 um), so each
+layer has a pin every 0.384 um. Within a bus the bits run from bit 0 upwards. The lookup bus has
+12 bytes and the insert bus 16, so the last four insert bytes follow the interleaved part.
+
+========================================================== ===== ===================== =======
+group, west to east                                        pins  x (um)                layers
+========================================================== ===== ===================== =======
+``cpl_data[0]`` to ``cpl_data[127]``                       128   220.908 to 245.328    M5, M7
+``cpl_valid``, ``cpl_ready``                               2     245.484, 245.712      M5, M7
+``ins_valid``, ``ins_ready``, ``lkp_valid``, ``lkp_ready`` 4     245.868 to 246.480    M5, M7
+insert and lookup bytes 0 to 11, alternating               192   246.636 to 283.344    M5, M7
+insert bytes 12 to 15                                      32    283.500 to 289.488    M5, M7
+``tick``, ``clk``, ``rst_n``, ``scan_en``                  4     289.644 to 290.256    M5, M7
+``scan_in[0]`` to ``scan_in[23]``                          24    290.412 to 294.864    M5, M7
+``scan_out[0]`` to ``scan_out[23]``                        24    295.020 to 299.472    M5, M7
+========================================================== ===== ===================== =======
+
+The first pin of every group is on M5. ``make check-handoff`` found all 410 pins of today's
+abstract in this order, on the south edge and on alternating layers.
+
+The block routes its signals on M2 to M7 and uses M8 and M9 for its supply alone. It draws
+nothing above M9, and its abstract blocks M1 to M9 over the whole outline, so the NIC routes
+nothing over the block.
 
 Timing at the ports
 -------------------
 
 The block is timed at SS (0.63 V, 100 C) for setup and at SS and FF for hold, with 5% on-chip
-variation on cells and nets and 10% on the typical-only SRAM views. The clock has 30 ps of setup
-and 8 ps of hold uncertainty. Every input is assumed to be driven by ``BUFx4_ASAP7_75t_L`` and every
-output to see 5 fF. The delays below are counted from the mean clock arrival at the block's
-registers, from ``constraints/rct_top.func.sdc``.
+variation on cells and nets and 10% on the typical-only SRAM and register file views. The clock
+has 30 ps of setup and 8 ps of hold uncertainty. Every input is assumed to be driven by
+``BUFx4_ASAP7_75t_L`` and every output to see 5 fF. The delays are counted from the mean clock
+arrival at the block's own registers, which the NIC's tree must line up with the RPC engine's
+registers (see Clock).
 
-============================================================== ========= ============ ============
-ports                                                          direction max (ps)     min (ps)
-============================================================== ========= ============ ============
-``ins_valid``, ``ins_data``, ``lkp_valid``, ``lkp_data``       in        380          0
-``cpl_ready``                                                  in        475          0
-``tick``, ``rst_n``, ``scan_en``, ``scan_in``                  in        520          0
-``ins_ready``, ``lkp_ready``                                   out       430          0
-``cpl_valid``, ``cpl_data``                                    out       430          0
-``scan_out``                                                   out       430          0
-============================================================== ========= ============ ============
+The RPC engine must meet the middle columns. An input delay is the time after the clock by which
+the engine's data must be at the block's pin, and an output delay is what the engine may use from
+the block's pin to its register, its setup time included, so the block's outputs are at its pins
+no later than 952 - 30 - 430 = 492 ps after the clock. The last columns give the block's own margin on each
+group in the flat timing (func SS for setup, func FF for hold).
+
+======================================= ===== =========== =========== ============ ===========
+ports                                   dir   max (ps)    min (ps)    setup SS     hold FF
+                                                                      (ps)         (ps)
+======================================= ===== =========== =========== ============ ===========
+``ins_valid``, ``ins_data``,            in    380         0           +77.5        +15.1
+``lkp_valid``, ``lkp_data``
+``cpl_ready``                           in    475         0           +39.2        +23.2
+``tick``, ``rst_n``, ``scan_en``,       in    520         0           +64.8        +22.0
+``scan_in``
+``ins_ready``, ``lkp_ready``            out   430         0           +258.7       +55.2
+``cpl_valid``, ``cpl_data``             out   430         0           +255.5       +41.3
+``scan_out``                            out   430         0           +69.9        +42.3
+======================================= ===== =========== =========== ============ ===========
 
 In shift mode every input and output has 40% of the 4.0 ns period (1,600 ps) as its maximum delay
-and 0 as its minimum. ``scan_en`` is held constant by case analysis in each mode (0 in functional,
-1 in shift), so its own transitions are timed in neither mode, and the chip's scan controller must
-allow for them. The flat timing of the assembled block meets these constraints with +29.6 ps of
-setup slack at SS and +7.3 ps of hold slack at FF in functional mode (the run record *First routing
-of every level*, section Flat timing).
+and 0 as its minimum. The block meets them with at least +1,905.5 ps of setup at SS and +15.1 ps
+of hold at FF. ``scan_en`` is held constant by case analysis in each mode (0 in functional, 1 in
+shift), so its own transitions are timed in neither mode, and the chip's scan controller must allow
+for them.
 
 Clock
 -----
 
 ``clk`` is the one clock: 952 ps (1.05 GHz) in functional mode and 4.0 ns (250 MHz) in shift mode,
-with no generated clock inside. The block has its own tree, so the port budgets above hold against
-the block's registers, not against its clock pin. The top's registers see the clock this long after
-it reaches ``clk``, read from ``build/rct_top/reports/6_final_CORNER/clock.txt`` (late arrival with
-extracted parasitics):
+with no generated clock inside. The pin drives one cell, the tree's root buffer
+(``BUFx16f_ASAP7_75t_L``). The block has its own tree, which balances the partitions' registers
+against the top's own by the partitions' views, so its registers see the clock well after the pin.
 
-====== ============================== ============================== =====================
-corner top's port registers, mean     all of the top's registers     port registers' spread
-====== ============================== ============================== =====================
-SS     488.7 ps                       491.4 ps (470.8 to 503.2)      19.2 ps
-TT     357.3 ps                       359.2 ps (344.2 to 368.2)      14.0 ps
-FF     283.0 ps                       284.3 ps (272.0 to 292.7)      11.8 ps
-====== ============================== ============================== =====================
+=========== ===================== ===================== =========================================
+corner      view's clock-tree     top's registers,      registers of the partitions, flat (late
+            path, min to max (ps) late and early mean   mean, ps)
+                                  (ps)
+=========== ===================== ===================== =========================================
+SS          336.3 to 417.5        432.8, 370.8          tiles 430.0 to 436.1, timer 402.1
+TT          255.6 to 318.2        319.3, 274.8          tiles 324.5 to 330.3, timer 300.5
+FF          208.9 to 266.3        255.6, 221.0          tiles 265.8 to 271.4, timer 244.1
+=========== ===================== ===================== =========================================
 
-This is the latency that the block's timing views would carry as the clock-tree path of ``clk``,
-and the NIC's tree should drive the block's clock pin that much ahead of the RPC engine's
-registers, as the block's own tree does for its partitions. The partitions' views carry their own
-latencies, from 250.1 to 312.0 ps for the tile and from 193.5 to 262.8 ps for the timer at SS and a
-20 ps clock edge (``build/PARTITION/abstract/PARTITION_ss.lib``). The clock pin drives one cell, the
-tree's root buffer (``BUFx16f_ASAP7_75t_L``), which stands about 93 um in from the pin at x 256.6 um
-and y 59.7 um.
+The view's figures are the rising clock-tree paths of ``rct_top_CORNER.lib`` at a 20 ps edge on the
+pin. The means are those of the flat timing, with the clock driven through ``BUFx4_ASAP7_75t_L`` as
+the constraints assume, and the top's registers are the reference of every port budget above. The
+NIC's tree must therefore reach the block's ``clk`` pin about 433 ps (SS), 319 ps (TT) and 256 ps
+(FF) before it reaches the RPC engine's port registers, so that both sides' registers see the same
+edge within the 30 ps of setup uncertainty that the budgets leave for the clock between them. The
+NIC's tree builder reads the block's latency from the views' clock-tree paths.
 
 Reset
 -----
 
 ``rst_n`` is synchronous and active low. It must be held low for at least 16 consecutive cycles
-(the interface specification, section Reset), and it is registered at the block's boundary like
-any other input, with the 520 ps input delay above. ``ins_ready`` and ``lkp_ready`` rise at most 600
-cycles after ``rst_n`` rises (interface specification, section Reset), and 265 cycles in this design
-(design specification, section Reset), once the memories have been cleared.
+(interface specification, section Reset), and it is registered at the block's boundary like any
+other input, with the 520 ps input delay above. Inside, a pipelined tree of at most three stages at
+the top and three in each partition spreads it, so every register sees reset within six cycles.
+``ins_ready`` and ``lkp_ready`` rise 265 cycles after ``rst_n`` rises (design specification,
+section Reset), against the interface's limit of 600, once the memories have been cleared.
 
 Scan
 ----
 
 The block has 24 scan chains of muxed scan flops. ``scan_en`` high shifts every chain from its
-``scan_in`` bit to its ``scan_out`` bit and opens every clock gate, and ``scan_en`` must be low in
-functional operation. The chains were stitched by location after placement, and their lengths were
-counted on the placed layouts (``build/LEVEL/logs/check_floorplan.log``).
+``scan_in`` bit to the ``scan_out`` bit of the same index and opens every clock gate, and
+``scan_en`` must be low in functional operation. Shift runs at 250 MHz. The chains were stitched by
+location after placement, and ``make check-targets`` counted them on today's final layouts.
 
-=============== ================= ===================================
-bits            chains run        length (flops)
+=============== ================= ============================== ===========================
+bits            chains run        length (flops)                 shift in at 250 MHz
                 through
-=============== ================= ===================================
-``[3:0]``       ``u_tile_a0``     2,610, 2,611, 2,611, 2,611
-``[7:4]``       ``u_tile_a1``     2,610, 2,611, 2,611, 2,611
-``[11:8]``      ``u_tile_b0``     2,610, 2,611, 2,611, 2,611
-``[15:12]``     ``u_tile_b1``     2,610, 2,611, 2,611, 2,611
-``[19:16]``     ``u_timer``       2,044 each
-``[23:20]``     the top's own     3,883, 3,883, 3,883, 3,884
+=============== ================= ============================== ===========================
+``[3:0]``       ``u_tile_a0``     2,610, 2,611, 2,611, 2,611     10.4 us
+``[7:4]``       ``u_tile_a1``     2,610, 2,611, 2,611, 2,611     10.4 us
+``[11:8]``      ``u_tile_b0``     2,610, 2,611, 2,611, 2,611     10.4 us
+``[15:12]``     ``u_tile_b1``     2,610, 2,611, 2,611, 2,611     10.4 us
+``[19:16]``     ``u_timer``       2,044 each                     8.2 us
+``[23:20]``     the top's own     3,883, 3,883, 3,883, 3,884     15.5 us
                 registers
-=============== ================= ===================================
+=============== ================= ============================== ===========================
 
-Each chain runs from a ``scan_in`` bit to the ``scan_out`` bit of the same index. The scan flop has
-only an inverted output, so each flop inverts the shifted data, and a pattern leaves a chain of odd
-length inverted. The longest chain has 3,884 flops, which takes 15.5 us to load at 250 MHz.
+The scan flop has only an inverted output, so each flop inverts the shifted data, and a pattern
+leaves a chain of odd length inverted. The longest chain has 3,884 flops, so a full load of all 24
+chains in parallel takes 15.5 us. Flat, shift mode meets hold with +7.5 ps at FF, inside the timer.
 
-Routing layers
---------------
+Power grid
+----------
 
-The block routes signals on M2 to M7, with M7 also crossing the partitions, which use M1 to M6 for
-their own signals and grids. M8 and M9 carry nothing but the block's supply straps: horizontal on
-M8 and vertical on M9, each 1.8 um wide, a VDD strap and a VSS strap 5.4 um apart in every 10.8 um,
-so the straps cover a third of each layer (``flow/rct_top/pdn.tcl``). The block draws nothing above
-M9, and its abstract marks M1 to M9 as occupied over the whole outline, so the NIC does not route
-over it.
+The block's supply pins are its M9 straps, 48 for each rail, running the height of the block. Over
+the whole die the top builds this grid.
+
+====== ============ =========== =========== ============ ==========================================
+layer  direction    width (um)  pitch (um)  offset (um)  use
+====== ============ =========== =========== ============ ==========================================
+M7     vertical     0.544       10.8        2.7          VSS 5.4 um after VDD, down to the partitions'
+                                                         M6 pins and the top's own grid
+M8     horizontal   1.8         10.8        2.7          VSS 5.4 um after VDD
+M9     vertical     1.8         10.8        2.7          VSS 5.4 um after VDD, the block's supply pins
+====== ============ =========== =========== ============ ==========================================
+
+The straps of M8 and M9 cover a third of each layer and carry nothing but the supply.
 
 Supply feed
 -----------
 
-The block's supply pins are its M9 straps: 48 for each rail, running the height of the block. The
-NIC feeds them from its bumps, which we take to sit on a 43.2 um lattice for each rail, with the VSS
-lattice shifted by half a pitch in both directions (VDD bumps at x, y = 21.6 + 43.2 i, 21.6 + 43.2 j
-um from the block's south-west corner, VSS bumps at 43.2 + 43.2 i, 43.2 + 43.2 j um), each on a 16
-um square pad. Each pad must reach every M9 strap of its rail beneath it through vias along the
-strap. That gives 72 VDD and 60 VSS bumps over the block. A sparser bump array or smaller pads add
-drop that the block's figures leave out.
+The NIC feeds the M9 straps from its bumps. We take each rail's bumps to sit on a 43.2 um lattice,
+with the VSS lattice shifted by half a pitch in both directions: VDD bumps at x, y = 21.6 + 43.2 i,
+21.6 + 43.2 j um from the block's south-west corner, VSS bumps at 43.2 + 43.2 i, 43.2 + 43.2 j um,
+each on a 16 um square pad. Each pad must reach every M9 strap of its rail beneath it through vias
+along the strap. That gives 72 VDD and 60 VSS bumps over the block. A sparser bump array or smaller
+pads add drop that the block's figures leave out.
 
-The static drop analysis of the top level feeds each rail at points 2.4 um apart on the straps under
-each pad (``signoff/rct_top.feed.toml``, written by ``scripts/feed_points.py`` from the top's DEF)
-and takes the partitions' power at their M6 supply pins. Each partition's abstract lists its M6
-straps in pieces between its own M5 straps, because the analysis draws a block's current at the
-middle of every pin shape. The partitions' own drop is analysed in their own runs, fed over their M6
-pins, and the two add. The specification gives the top 2% of the 3% on each rail and each partition
-1%.
+The static drop analysis of the top feeds each rail at points 2.4 um apart on the straps under
+each pad, 504 points for VDD and 805 for VSS (``signoff/rct_top.feed.toml``, written by
+``scripts/feed_points.py`` from the top's layout), and takes the partitions' power at their M6
+supply pins. The power is that of the workload run at TT (0.70 V), with 1.5 mW for every 256x128
+SRAM and 0.6 mW for every register file.
+
+=========== ============= ============ ============ ============ =====================================
+level       power (mW)    drop limit   VDD          VSS          worst point
+=========== ============= ============ ============ ============ =====================================
+rct_tile    53.1 each     1%           0.87%        0.93%        a clock buffer of the tile
+rct_timer   40.1          1%           0.69%        0.78%        the clock buffer of a register file
+rct_top     22.8 own,     2%           1.06%        1.05%        the ingress logic at the south edge
+            275 in all
+=========== ============= ============ ============ ============ =====================================
+
+Of the 3% static drop on each rail, the specification gives the top 2% and each partition 1%, and
+the two add up at any cell inside a partition. The partitions' drop is analysed in their own runs,
+fed over their M6 pins.
+
+Two instances in the NIC
+------------------------
+
+The NIC places one block for each port, each with its own RPC engine. The two share nothing inside
+the block.
+
+=============================== =====================================================================
+item                            shared or own
+=============================== =====================================================================
+signal pins                     own: each instance abuts its own RPC engine, and no signal runs
+                                between the two instances
+clock                           the NIC's one clock, with its own branch to each instance, balanced to
+                                that port's RPC engine as under Clock
+reset                           one ``rst_n`` each; they may share a source if both meet the 16 cycles
+scan                            24 chains each, 48 in all on the NIC's scan controller, or the
+                                controller chains the two; ``scan_en`` may be shared
+``tick``                        the NIC's time base; both instances can take the same tick
+supply                          the same VDD and VSS bump array, with the feed of Supply feed under
+                                each instance, and 275 mW each at the workload
+configuration                   own: each instance keeps its own seeds, classes and counters
+=============================== =====================================================================
+
+Estimates
+---------
+
+The SRAMs and register files exist only as the platform's abstract views, with typical timing,
+no layout and no power model. These figures rest on them and are estimates:
+
+* every timing path that starts or ends at an SRAM or register file, which takes 10% of variation
+  where cells take 5%, at every corner;
+* the drop and power figures, which take 1.5 mW for each of the 36 SRAMs and 0.6 mW for each of the
+  two register files;
+* the GDS, which holds the macros as empty cells, so the layout checks see nothing inside them;
+* the partitions' clock latencies, in so far as their trees load the macros' clock pins with the
+  capacitance of the views.
+
+Open items
+----------
+
+The block is not signed off. These items are open, each with its figure from the pending list.
+
+========================================== =================================================================
+item                                       figure today
+========================================== =================================================================
+top's wires into the partitions            ``ecc_flip_mask`` into ``u_tile_a1`` 65.7 ps and
+                                           ``top_completion_data`` into ``u_timer`` 75.7 ps after their
+                                           budgets at SS; the whole paths pass (+89.6 and +131.1 ps)
+scan inputs of ``u_tile_b0``               2.0 ps short of the 40 ps minimum arrival at FF, both modes;
+                                           the whole paths hold by +20.4 ps
+mutant checks                              caught 23 of 30 and 16 of 20 (tile), 24 and 17 (timer), 24 and
+                                           15 (top), against 26 and 14
+insert behind lookup                       the directed test fails in 3 of 12 rounds: an insert can pass
+                                           an older lookup of its key
+top's DRC in its whole run                 not finished when the pending list was written
+levels check of the top                    needs both partitions at PASS
+lookup rate at 90% load                    0.9978 a cycle against 1.0
+insert rate at 90% load                    0.416 a cycle against 0.5
+starting utilization                       tile 55.3%, timer 47.3%, against 62%
+outline                                    2.04:1 against about 3:2, 132,680 um2 against 130,000
+tile port registers                        35.6 ps apart against the clock plan's 30 ps
+timer insertion delay                      56.8 ps below the tile's against 30 ps (pending list: 43.7 ps)
+========================================== =================================================================
+
+The timer's insertion delay was read again by ``make check-targets`` on today's layouts (233.4 ps
+against 290.2 ps in the tile). The flat timing of the assembled block meets every target in both
+modes at every corner, which covers the clock-plan items.
