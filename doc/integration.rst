@@ -292,9 +292,8 @@ insert rate at 90% load                    0.416 a cycle against 0.5
 starting utilization                       tile 55.3%, timer 47.3%, against 62%
 outline                                    2.04:1 against about 3:2, 132,680 um2 against 130,000
 tile port registers                        35.6 ps apart against the clock plan's 30 ps
-timer insertion delay                      56.8 ps below the tile's against 30 ps (pending list: 43.7 ps)
+timer insertion delay                      56.8 ps below the tile's against 30 ps
 ========================================== =================================================================
 
-The timer's insertion delay was read again by ``make check-targets`` on today's layouts (233.4 ps
-against 290.2 ps in the tile). The flat timing of the assembled block meets every target in both
+The clock-plan figures are those of ``make check-targets`` on today's layouts. The flat timing of the assembled block meets every target in both
 modes at every corner, which covers the clock-plan items.

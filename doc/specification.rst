@@ -810,17 +810,18 @@ rct_top     FF     255.6 (250.6 to 267.5)    256.7, 8.2                     31.5
 
 The project's clock check (``scripts/check_clock_tree.tcl``) judges the plan at SS, on the same
 layouts and parasitics, with each clock pin's latency taken midway between its early and late
-arrival and its own search for port registers. It gives the following figures.
+arrival and its own search for port registers. ``make check-targets`` gives these figures on today's
+final layouts.
 
 =================================================== ===================================== ============
 figure                                              measured                              plan
 =================================================== ===================================== ============
-tile port registers                                 273.2 to 304.4 ps, 31.2 ps apart      30 ps, open
-timer port registers                                221.2 to 251.1 ps, 29.9 ps apart      30 ps
-insertion delay, tile and timer                     287.1 and 229.0 ps, 58.1 ps apart     30 ps, open
-top port registers                                  443.8 to 460.5 ps, 16.7 ps apart      30 ps
-partitions against the top's mean of 454.7 ps       tiles -16.1 to -20.7 ps, timer        30 ps, open
-                                                    -37.5 ps
+tile port registers                                 266.4 to 302.0 ps, 35.6 ps apart      30 ps, open
+timer port registers                                224.6 to 247.0 ps, 22.4 ps apart      30 ps
+insertion delay, tile and timer                     290.2 and 233.4 ps, 56.8 ps apart     30 ps, open
+top port registers                                  397.0 to 412.2 ps, 15.2 ps apart      30 ps
+partitions against the top's mean of 401.0 ps       tiles +22.6 to +28.0 ps, timer        30 ps
+                                                    -8.1 ps
 =================================================== ===================================== ============
 
 In the flat timing of today's layouts the tiles' clock pins see the clock at 137.7 to 143.5 ps
