@@ -99,5 +99,5 @@ signoff: layout
 	for level in rct_tile rct_timer rct_top; do \
 	  signoff run signoff/$$level.toml --record || status=1; \
 	done; \
-	$(MAKE) --no-print-directory -k flat-timing check-targets scan-sim reset-sim || status=1; \
+	$(MAKE) --no-print-directory -k flat-timing check-budgets check-targets scan-sim reset-sim || status=1; \
 	exit $$status

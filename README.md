@@ -26,7 +26,9 @@ project's own scripts on the same layouts. runs/index.rst lists the runs.
 |---|---|---|---|
 | clock, SS, 5% OCV, 30 ps | 952 ps | setup +15.8 ps tile, +10.1 ps timer, +39.5 ps top | whole sign-off runs |
 | hold at FF | met | +8.4 ps tile, +7.0 ps timer, +8.2 ps top | whole sign-off runs |
-| flat timing of the assembly | all targets | setup +30.4 ps (SS), hold +7.5 ps (FF), both modes pass | make flat-timing |
+| flat timing of the assembly | all targets | setup +30.4 ps (SS), hold +7.5 ps (FF), SS, TT and FF pass in both modes | make flat-timing |
+| partition budgets in every placed instance | met | 45 of 49 instance groups; the top's wires into u_tile_a1 and u_timer -65.7 and -75.7 ps, u_tile_b0 scan hold -2.0 ps (open) | make check-budgets |
+| hand-off abstract against the pin table | as specified | 410 pins in order, south edge, M5 and M7 | make check-handoff |
 | lookup rate at 90% load | 1.0 a cycle | 0.9978 (open) | bench workload |
 | insert rate at 90% load | 0.5 a cycle | 0.416 (open) | bench workload |
 | lookup latency, uncontended | at most 14 cycles | 13 | bench latency |
@@ -52,10 +54,13 @@ Closed: specification with floorplan, power grid, clocking, partition budgets an
 full RTL (frozen), the bench with twelve runs passing at every seed tried, coverage and equivalence
 at every level, scan shift and four-state reset simulations (`make scan-sim reset-sim`), the flow
 through routing, fill, GDS and views at every level, the hand-off views (`make handoff`), static
-drop at every level, flat timing, and whole sign-off runs of every level.
+drop at every level, flat timing at every corner, and whole sign-off runs of every level.
+doc/integration.rst is written for the NIC's integrators, and doc/release-1.0.rst gives the state
+of the release.
 
-Open, each in signoff/pending with its figure and cause: the mutant checks (below 26 of 30 at
-every level); one directed test that the RTL fails (`insert_behind_lookup`, run by `make tb-open`:
+Open, each in signoff/pending with its figure and cause: the top's wires into two partitions and
+one scan input, which miss their budgets while the whole paths pass (runs/flat-timing.rst); the
+mutant checks (below 26 of 30 at every level); one directed test that the RTL fails (`insert_behind_lookup`, run by `make tb-open`:
 an insert can pass an older lookup of its key that waits in front of the dispatcher, review finding
 B4); the throughput goals; the starting utilization of both partitions (outlines enlarged for
 routing); the die's aspect; two clock-plan figures of the project's own checks; and the top's
@@ -65,7 +70,8 @@ levels check, which needs both partitions at PASS.
 
     make ci          # what CI runs: lock, design, bench, coverage and mutant checks, flow through routing, early checks, equivalence
     make signoff     # every level to GDS and its whole sign-off run, then the project's checks
-    make handoff     # the block's GDS, LEF, Liberty, netlist, SPEF and SDC in build/handoff
+    make handoff     # the block's GDS, LEF, Liberty, netlists, SPEF and SDC in build/handoff, and their pin check
+    make flat-timing # the assembled block timed flat; make check-budgets holds the partitions to their budgets on it
     make model       # the protocol models (outside CI; needs the rumur package)
     make tb-run      # the bench alone; make tb-open runs the directed test that the RTL fails
 
