@@ -620,6 +620,10 @@ insert bytes 12 to 15                                      32    283.500 to 289.
 ``scan_out[0]`` to ``scan_out[23]``                        24    295.020 to 299.472    M5, M7
 ========================================================== ===== ===================== =======
 
+``make check-handoff`` reads this table and holds the block's hand-off abstract to it: count,
+order, first and last position and layers of every group. A new pin assignment is therefore
+entered here first, in the same columns.
+
 The completion pins lie under the top's output stage. The insert and lookup bytes enter under the
 middle of the column, next to the ingress registers (their cells center at x 268.5 um, y 12.7 um),
 and the dispatcher fills the column above them (center at x 266.5 um, y 65.6 um).

@@ -16,7 +16,6 @@ set hold_corner FF
 source scripts/judge.tcl
 
 # wire estimate of the derivation: repeated M4 to M7 at SS, 5% variation, 20% detours
-set launch 200.0
 set per_um [expr {0.8 * 1.05 * 1.2}]
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef

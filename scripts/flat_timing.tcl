@@ -32,7 +32,7 @@ foreach name [lsort [array names ::env FLAT_NETLIST_*]] {
 
 # Constraints as read. Each port delay is kept with the statement that set it, whose object
 # argument names its group (from_top, static, all_outputs and so on).
-proc record_delay {direction command args} {
+proc record_delay {direction args} {
     global delays members
     regexp {^.*?\s(\$\w+|\[.*\])\s*$} [dict get [info frame -2] cmd] -> words
     if {![regexp {^\[get_ports (?:-filter "[^"]*" )?\{?(.*?)\}?\]$} $words -> words]} {
