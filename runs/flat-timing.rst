@@ -1,8 +1,8 @@
 Flat timing of the assembled block
 ==================================
 
-``make flat-timing`` and ``make check-budgets`` were run on the working tree of commit b924552,
-on today's final layouts of all three levels (``build/LEVEL/6_final.v`` and ``6_final.spef``,
+``make flat-timing`` and ``make check-budgets`` were run with the scripts and constraints of commit
+19535f6 (the six runs gave the same summaries at commit b924552), on today's final layouts of all three levels (``build/LEVEL/6_final.v`` and ``6_final.spef``,
 built at commit d6a3422 and identical to those of the CI flow at c72cdbc). Each run is one session
 of the flat netlist at one corner and mode, with every partition instance annotated by its own
 level's extraction and the top's constraints of that mode (952 ps or 4.0 ns, 30 ps setup and 8 ps
@@ -126,7 +126,9 @@ Not checked
 -----------
 
 The receiving side of each budget is shown by the check but not judged, since it carries the
-receiver's whole clock spread. It is held by the partitions' own sign-off runs, which were not run
-again here, so the shift budgets of commit fb10a90 have not yet been through sign-off. The flat
-runs use the SRAM and register file views, which are typical only, so every path that touches them
-is an estimate.
+receiver's whole clock spread. It is held by the partitions' own sign-off. Their timing checks were
+run again on the shift budgets of commit fb10a90 (``signoff run signoff/LEVEL.toml --only timing``,
+PARTIAL, all 8 checks pass in each): the tile meets setup with +15.8 ps and hold with +8.4 ps, and
++1,883 ps of setup in shift mode at SS, and the timer +10.1 and +7.0 ps. Their whole runs were not
+repeated. The flat runs use the SRAM and register file views, which are typical only, so every path
+that touches them is an estimate.
