@@ -23,28 +23,28 @@ Hand-off views
 ``build/handoff/``, which is not part of the repository. It ends with ``make check-handoff``, which
 holds the abstract's pins to the pin table below.
 
-=================== ================================== ===============================================
-view                file                               how it is made
-=================== ================================== ===============================================
-GDS                 ``rct_top.gds``                    the top's routed layout streamed with the cell
-                                                       layouts, and the partitions' own GDS merged in
-                                                       for every instance
-LEF abstract        ``rct_top.lef``                    written from the top's final layout, with the
-                                                       410 signal pins, the M9 supply pins, and M1 to
-                                                       M9 marked as occupied over the whole outline
-Liberty             ``rct_top_ss.lib``,                timing models of the final layout and its
-                    ``rct_top_tt.lib``,                parasitics, one session a corner with only that
-                    ``rct_top_ff.lib``                 corner's libraries and partition views loaded,
-                                                       from the functional constraints without any
-                                                       driving cell
-netlist             ``rct_top.v``, ``rct_tile.v``,     the final netlist of each level, without fill,
-                    ``rct_timer.v``                    decap and tap cells; the top names the
-                                                       partitions as instances
-SPEF                ``rct_top.spef``, ``rct_tile.spef``, the extraction of each level; a partition's
-                    ``rct_timer.spef``                 file annotates every one of its instances
-SDC                 ``rct_top.func.sdc``,              the block's constraints by mode, with the
-                    ``rct_top.shift.sdc``              variation derates written in
-=================== ================================== ===============================================
+=================== ====================================== ===============================================
+view                file                                   how it is made
+=================== ====================================== ===============================================
+GDS                 ``rct_top.gds``                        the top's routed layout streamed with the cell
+                                                           layouts, and the partitions' own GDS merged in
+                                                           for every instance
+LEF abstract        ``rct_top.lef``                        written from the top's final layout, with the
+                                                           410 signal pins, the M9 supply pins, and M1 to
+                                                           M9 marked as occupied over the whole outline
+Liberty             ``rct_top_ss.lib``,                    timing models of the final layout and its
+                    ``rct_top_tt.lib``,                    parasitics, one session a corner with only that
+                    ``rct_top_ff.lib``                     corner's libraries and partition views loaded,
+                                                           from the functional constraints without any
+                                                           driving cell
+netlist             ``rct_top.v``, ``rct_tile.v``,         the final netlist of each level, without fill,
+                    ``rct_timer.v``                        decap and tap cells; the top names the
+                                                           partitions as instances
+SPEF                ``rct_top.spef``, ``rct_tile.spef``,   the extraction of each level; a partition's
+                    ``rct_timer.spef``                     file annotates every one of its instances
+SDC                 ``rct_top.func.sdc``,                  the block's constraints by mode, with the
+                    ``rct_top.shift.sdc``                  variation derates written in
+=================== ====================================== ===============================================
 
 The partitions' own views were made the same way, one session a corner, and the top was built and
 timed against them. The platform has one extraction rule set, so each SPEF holds for every corner.

@@ -71,7 +71,7 @@ run                                             result
 ``make flat-timing``                            pass, six runs
 ``make check-budgets``                          pass with 4 listed misses
 ``make check-targets``                          pass with 5 listed misses
-``make handoff`` from a clean checkout           pass in 1,281 s with 4 threads, from an export of commit
+``make handoff`` from a clean checkout          pass in 1,281 s with 4 threads, from an export of commit
                                                 19535f6; every view equals today's but for the GDS's
                                                 time stamps
 ``make check-handoff``                          pass, 410 pins in order

@@ -871,29 +871,29 @@ The groups are the statements of each partition's functional constraints. Every 
 ``BUFx4_ASAP7_75t_L`` and loaded with 5 fF in both modes. The minimum input delay is 0 and the
 minimum output delay is 0, except at the scan inputs.
 
-=========== ===================== ================================ ======== ========= ======== =======
-partition   group                 ports                            func     func min  shift    inside
-                                                                   max (ps) (ps)      max (ps) (ps)
-=========== ===================== ================================ ======== ========= ======== =======
-rct_tile    ``from_top``          ``probe_*``, ``update_*``,       420      0         1,600    502
+=========== ===================== ==================================== ======== ========= ========= =======
+partition   group                 ports                                func     func min  shift     inside
+                                                                       max (ps) (ps)      max (ps)  (ps)
+=========== ===================== ==================================== ======== ========= ========= =======
+rct_tile    ``from_top``          ``probe_*``, ``update_*``,           420      0         1,600     502
                                   ``rst_n``
-rct_tile    ``static``            ``ecc_flip_mask*``               520      0         1,600    402
-rct_tile    ``from_timer``        ``arm_*``, ``expire_*``,         360      0         1,600    562
+rct_tile    ``static``            ``ecc_flip_mask*``                   520      0         1,600     402
+rct_tile    ``from_timer``        ``arm_*``, ``expire_*``,             360      0         1,600     562
                                   ``completion_*`` inputs
-rct_tile    ``scan_in``           ``scan_in*``                     780      40        1,860    142
-rct_tile    outputs               every output                     722      0         1,600    200
-                                                                                      (scan_out
-                                                                                      1,860)
-rct_timer   ``from_tiles``        ``tile_completion_*``, ``arm_*``, 360     0         1,600    562
+rct_tile    ``scan_in``           ``scan_in*``                         780      40        1,860     142
+rct_tile    outputs               every output                         722      0         1,600     200
+                                                                                          (scan_out
+                                                                                          1,860)
+rct_timer   ``from_tiles``        ``tile_completion_*``, ``arm_*``,    360      0         1,600     562
                                   ``expire_*`` inputs
-rct_timer   ``from_top``          ``tick_count*``,                 420      0         1,600    502
+rct_timer   ``from_top``          ``tick_count*``,                     420      0         1,600     502
                                   ``top_completion_*``,
                                   ``completion_ready``, ``rst_n``
-rct_timer   ``scan_in``           ``scan_in*``                     760      40        1,840    162
-rct_timer   outputs               every output                     722      0         1,600    200
-                                                                                      (scan_out
-                                                                                      1,840)
-=========== ===================== ================================ ======== ========= ======== =======
+rct_timer   ``scan_in``           ``scan_in*``                         760      40        1,840     162
+rct_timer   outputs               every output                         722      0         1,600     200
+                                                                                          (scan_out
+                                                                                          1,840)
+=========== ===================== ==================================== ======== ========= ========= =======
 
 The last column is what the partition keeps for itself: from the pin to its first register for an
 input (952 - 30 - input delay), and from its clock to the pin for an output. In shift mode every

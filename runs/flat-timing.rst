@@ -30,22 +30,22 @@ Block ports
 
 Worst path of each port group of the top's functional constraints, setup at SS and hold at FF.
 
-====================== ========= ============================================= ==========
-group                  check     path                                          slack (ps)
-====================== ========= ============================================= ==========
-``streams_in``         setup SS  ``ins_valid`` to ``u_ingress.insert_count[7]``  +77.5
-``streams_in``         hold FF   ``lkp_data[1]`` to ``u_ingress.u_lookup_skid``  +15.1
-``cpl_ready``          setup SS  to ``u_output.u_skid.in_ready``               +39.2
-``cpl_ready``          hold FF   to ``u_output.completion_timed_out``          +23.2
-``slow_in``            setup SS  ``scan_in[16]`` to a flop in ``u_timer``      +64.8
-``slow_in``            hold FF   ``scan_in[8]`` to a flop in ``u_tile_b0``     +22.0
-``ins_ready``,         setup SS  from ``u_ingress.u_lookup_skid.in_ready``     +258.7
-``lkp_ready``          hold FF                                                 +55.2
-``cpl_valid``,         setup SS  from ``u_output.u_skid.out_data[97]``         +255.5
-``cpl_data``           hold FF   from ``u_output.u_skid.out_data[103]``        +41.3
-``scan_out``           setup SS  ``u_tile_a0`` to ``scan_out[3]``              +69.9
-``scan_out``           hold FF   ``u_reset_config.stage`` to ``scan_out[20]``  +42.3
-====================== ========= ============================================= ==========
+====================== ========= ================================================ ==========
+group                  check     path                                             slack (ps)
+====================== ========= ================================================ ==========
+``streams_in``         setup SS  ``ins_valid`` to ``u_ingress.insert_count[7]``   +77.5
+``streams_in``         hold FF   ``lkp_data[1]`` to ``u_ingress.u_lookup_skid``   +15.1
+``cpl_ready``          setup SS  to ``u_output.u_skid.in_ready``                  +39.2
+``cpl_ready``          hold FF   to ``u_output.completion_timed_out``             +23.2
+``slow_in``            setup SS  ``scan_in[16]`` to a flop in ``u_timer``         +64.8
+``slow_in``            hold FF   ``scan_in[8]`` to a flop in ``u_tile_b0``        +22.0
+``ins_ready``,         setup SS  from ``u_ingress.u_lookup_skid.in_ready``        +258.7
+``lkp_ready``          hold FF                                                    +55.2
+``cpl_valid``,         setup SS  from ``u_output.u_skid.out_data[97]``            +255.5
+``cpl_data``           hold FF   from ``u_output.u_skid.out_data[103]``           +41.3
+``scan_out``           setup SS  ``u_tile_a0`` to ``scan_out[3]``                 +69.9
+``scan_out``           hold FF   ``u_reset_config.stage`` to ``scan_out[20]``     +42.3
+====================== ========= ================================================ ==========
 
 In shift mode every input and output has 1,600 ps. The worst input path meets setup at SS with
 +1,905.5 ps and hold at FF with +15.1 ps, and the worst output path +1,947.9 and +41.3 ps.
