@@ -17,11 +17,13 @@ help:
 	@echo "make layout     every level to GDS with the partitions' views"
 	@echo "make handoff    the block's hand-off views in build/handoff"
 	@echo "make equiv      final netlists against the RTL"
-	@echo "make flat-timing  the assembled block timed flat at SS and FF in both modes"
+	@echo "make flat-timing  the assembled block timed flat at SS, TT and FF in both modes"
 	@echo "make scan-sim   scan shift through every chain of every level"
 	@echo "make reset-sim  four-state reset simulation of every level"
 	@echo "make tile-tb-run  the bank tile's own testbench in Verilator"
 	@echo "make check-targets  the project's own floorplan and clock targets on the latest layouts"
+	@echo "make check-budgets  every placed partition instance against its port budgets, on the flat timing"
+	@echo "make check-handoff  the hand-off abstract's pins against the specification's pin table"
 
 -include tools/tools.mk
 -include flow/flow.mk
@@ -111,5 +113,5 @@ signoff: layout
 	for level in rct_tile rct_timer rct_top; do \
 	  signoff run signoff/$$level.toml --record || status=1; \
 	done; \
-	$(MAKE) --no-print-directory -k flat-timing check-targets scan-sim reset-sim || status=1; \
+	$(MAKE) --no-print-directory -k flat-timing check-budgets check-targets scan-sim reset-sim || status=1; \
 	exit $$status
