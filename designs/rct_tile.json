@@ -32,7 +32,7 @@
     ],
     "plusargs": [
       "+test=operations",
-      "+test=ecc_single",
+      "+test=ecc_single,event_burst",
       "+test=ecc_double",
       "+test=expiry",
       "+test=arbitration",

@@ -9,6 +9,13 @@ package rct_tile_model_pkg;
 
   typedef enum int {CLEAN, CORRECTED, UNCORRECTABLE} error_t;
 
+  // Event ports, in the order they are counted
+  localparam int EVENT_KINDS = 3;
+  localparam int EVENT_REMOVED = 0;
+  localparam int EVENT_CORRECTED = 1;
+  localparam int EVENT_UNCORRECTABLE = 2;
+  localparam string EVENT_NAME[EVENT_KINDS] = '{"removed", "corrected", "uncorrectable"};
+
   localparam bit [1:0] KIND_FIND = 2'd0;
   localparam bit [1:0] KIND_PLACED = 2'd1;
   localparam bit [1:0] KIND_SWAPPED = 2'd2;
@@ -117,13 +124,13 @@ package rct_tile_model_pkg;
     completion_expect_t completion_expect[$];
     arm_expect_t arm_expect[$];
 
-    // Event counts, expected and seen, one a bank
-    int removed_expect[BANKS];
-    int corrected_expect[BANKS];
-    int uncorrectable_expect[BANKS];
-    int removed_seen[BANKS];
-    int corrected_seen[BANKS];
-    int uncorrectable_seen[BANKS];
+    // Event totals, expected and seen, and how many operations still owe each count (1 to 7).
+    // A table of counts stands in for a queue a bank, which Verilator 5.046 indexes wrongly in an
+    // array of queues.
+    int event_expect[BANKS][EVENT_KINDS];
+    int event_seen[BANKS][EVENT_KINDS];
+    int event_owed[BANKS][EVENT_KINDS][8];
+    int operation_start[EVENT_KINDS];
 
     // Figures
     int victim_count[SLOTS_PER_BUCKET];
@@ -165,12 +172,25 @@ package rct_tile_model_pkg;
 
     function void clear_events();
       for (int b = 0; b < BANKS; b++) begin
-        removed_expect[b] = 0;
-        corrected_expect[b] = 0;
-        uncorrectable_expect[b] = 0;
-        removed_seen[b] = 0;
-        corrected_seen[b] = 0;
-        uncorrectable_seen[b] = 0;
+        for (int k = 0; k < EVENT_KINDS; k++) begin
+          event_expect[b][k] = 0;
+          event_seen[b][k] = 0;
+          for (int n = 0; n < 8; n++) event_owed[b][k][n] = 0;
+        end
+      end
+    endfunction
+
+    // An operation's counts are what it adds to its bank's totals
+    function void begin_operation(int bank);
+      for (int k = 0; k < EVENT_KINDS; k++) operation_start[k] = event_expect[bank][k];
+    endfunction
+
+    function void end_operation(int bank);
+      for (int k = 0; k < EVENT_KINDS; k++) begin
+        int count = event_expect[bank][k] - operation_start[k];
+        if (count > 7) fail($sformatf("bank %0d: one operation owes %0d event_%s counts", bank, count,
+                                      EVENT_NAME[k]));
+        else if (count > 0) event_owed[bank][k][count]++;
       end
     endfunction
 
@@ -195,8 +215,8 @@ package rct_tile_model_pkg;
       int bank = bucket[8];
       for (int s = 0; s < SLOTS_PER_BUCKET; s++) begin
         int n = {bucket, 2'(s)};
-        if (error[n] == CORRECTED) corrected_expect[bank]++;
-        if (error[n] == UNCORRECTABLE) uncorrectable_expect[bank]++;
+        if (error[n] == CORRECTED) event_expect[bank][EVENT_CORRECTED]++;
+        if (error[n] == UNCORRECTABLE) event_expect[bank][EVENT_UNCORRECTABLE]++;
       end
     endfunction
 
@@ -205,7 +225,7 @@ package rct_tile_model_pkg;
     function void write_slot(int n, bit keep, bit [51:0] new_key, bit [63:0] new_wake, error_t new_error);
       int bank = n >> 10;
       int partner = n ^ 1;
-      if (error[n] == UNCORRECTABLE) removed_expect[bank]++;
+      if (error[n] == UNCORRECTABLE) event_expect[bank][EVENT_REMOVED]++;
       valid[n] = keep;
       if (keep) begin
         generation[n] = generation[n] + 2'd1;
@@ -214,7 +234,7 @@ package rct_tile_model_pkg;
       end
       error[n] = new_error;
       if (error[partner] == UNCORRECTABLE) begin
-        removed_expect[bank]++;
+        event_expect[bank][EVENT_REMOVED]++;
         valid[partner] = 0;
         error[partner] = CLEAN;
       end
@@ -239,6 +259,7 @@ package rct_tile_model_pkg;
       owed = '{default: 0};
       owed.accepted = cycle;
       updates++;
+      begin_operation(u.bucket[8]);
       count_read(u.bucket);
       for (int s = SLOTS_PER_BUCKET - 1; s >= 0; s--) begin
         int n = {u.bucket, 2'(s)};
@@ -281,6 +302,7 @@ package rct_tile_model_pkg;
           arm_expect.push_back(arm);
         end
       end
+      end_operation(u.bucket[8]);
       kind_count[owed.kind]++;
       reply_expect[u.tag].push_back(owed);
     endfunction
@@ -288,6 +310,7 @@ package rct_tile_model_pkg;
     function void apply_probe(probe_t p);
       int hit = -1;
       probes++;
+      begin_operation(p.bucket[8]);
       count_read(p.bucket);
       for (int s = 0; s < SLOTS_PER_BUCKET; s++) begin
         int n = {p.bucket, 2'(s)};
@@ -301,14 +324,16 @@ package rct_tile_model_pkg;
         owed.data = matched_completion(key[hit], wake[hit], p.tag);
         owed.accepted = cycle;
         completion_expect.push_back(owed);
-        removed_expect[p.bucket[8]]++;
+        event_expect[p.bucket[8]][EVENT_REMOVED]++;
         write_slot(hit, 0, 0, 0, CLEAN);
       end
+      end_operation(p.bucket[8]);
     endfunction
 
     function void apply_expire(expire_t e);
       int n = e.slot;
       expiries++;
+      begin_operation(e.slot[10]);
       count_read(e.slot[10:2]);
       if (error[n] == UNCORRECTABLE) begin
         expiries_lost++;
@@ -319,9 +344,10 @@ package rct_tile_model_pkg;
         owed.data = timeout_completion(key[n], wake[n]);
         owed.accepted = cycle;
         completion_expect.push_back(owed);
-        removed_expect[e.slot[10]]++;
+        event_expect[e.slot[10]][EVENT_REMOVED]++;
         write_slot(n, 0, 0, 0, CLEAN);
       end
+      end_operation(e.slot[10]);
     endfunction
 
     // Checks of what the tile sends
@@ -419,13 +445,37 @@ package rct_tile_model_pkg;
                        arm_expect[i].arm.slot, arm_expect[i].arm.generation, arm_expect[i].accepted));
     endfunction
 
+    // A count in a cycle is the whole count of one operation of the bank
+    function void check_event_count(int bank, int kind, int count);
+      string owed = "";
+      if (count == 0) return;
+      event_seen[bank][kind] += count;
+      if (event_owed[bank][kind][count] > 0) begin
+        event_owed[bank][kind][count]--;
+        return;
+      end
+      for (int n = 1; n < 8; n++)
+        if (event_owed[bank][kind][n] > 0) owed = {owed, $sformatf(" %0d of %0d", event_owed[bank][kind][n], n)};
+      fail($sformatf("bank %0d: event_%s count %0d that no operation owes (owed:%s)", bank,
+                     EVENT_NAME[kind], count, owed == "" ? " none" : owed));
+    endfunction
+
     function void check_events(string where);
       for (int b = 0; b < BANKS; b++) begin
-        if (removed_seen[b] != removed_expect[b] || corrected_seen[b] != corrected_expect[b] ||
-            uncorrectable_seen[b] != uncorrectable_expect[b])
+        bit same = 1;
+        for (int k = 0; k < EVENT_KINDS; k++) same &= event_seen[b][k] == event_expect[b][k];
+        if (!same)
           fail($sformatf("%s, bank %0d: events removed %0d corrected %0d uncorrectable %0d, expected %0d %0d %0d",
-                         where, b, removed_seen[b], corrected_seen[b], uncorrectable_seen[b],
-                         removed_expect[b], corrected_expect[b], uncorrectable_expect[b]));
+                         where, b, event_seen[b][EVENT_REMOVED], event_seen[b][EVENT_CORRECTED],
+                         event_seen[b][EVENT_UNCORRECTABLE], event_expect[b][EVENT_REMOVED],
+                         event_expect[b][EVENT_CORRECTED], event_expect[b][EVENT_UNCORRECTABLE]));
+        for (int k = 0; k < EVENT_KINDS; k++) begin
+          int left = 0;
+          for (int n = 1; n < 8; n++) left += event_owed[b][k][n];
+          if (left > 0)
+            fail($sformatf("%s, bank %0d: %0d operations never sent their event_%s counts", where, b,
+                           left, EVENT_NAME[k]));
+        end
       end
     endfunction
 

@@ -12,8 +12,8 @@ module rct_tile_tb;
   localparam int RESET_GRACE = 4;
   localparam int INIT_ROWS = 256;
   localparam int INIT_LIMIT = 265;
-  // An event backlog drains one pulse a cycle, and a read adds at most four
-  localparam int EVENT_SETTLE = 80;
+  // The last operation's counts leave its write stage a few cycles after its outputs
+  localparam int EVENT_SETTLE = 16;
   localparam int WORKLOAD_CYCLES = 4000;
 
   // Ports
@@ -77,9 +77,9 @@ module rct_tile_tb;
   logic completion_ready = 1'b1;
   wire [127:0] completion_data;
 
-  wire [1:0] event_removed;
-  wire [1:0] event_corrected;
-  wire [1:0] event_uncorrectable;
+  wire [5:0] event_removed;
+  wire [5:0] event_corrected;
+  wire [5:0] event_uncorrectable;
 
   logic [63:0] ecc_flip_mask = '0;
 
@@ -681,9 +681,9 @@ module rct_tile_tb;
         model.check_arm(a);
       end
       for (int b = 0; b < BANKS; b++) begin
-        model.removed_seen[b] += event_removed[b];
-        model.corrected_seen[b] += event_corrected[b];
-        model.uncorrectable_seen[b] += event_uncorrectable[b];
+        model.check_event_count(b, EVENT_REMOVED, event_removed[3*b +: 3]);
+        model.check_event_count(b, EVENT_CORRECTED, event_corrected[3*b +: 3]);
+        model.check_event_count(b, EVENT_UNCORRECTABLE, event_uncorrectable[3*b +: 3]);
       end
     end
 
