@@ -18,8 +18,16 @@ into the tile is applied to the model in the cycle it is accepted, updates befor
 probes within a cycle. Since the tile performs a bucket's operations in arrival order, this gives
 the exact outcome of every operation, and any reordering within a bucket shows up as a wrong
 reply, result, completion or arm. Results are matched by lookup ID, replies by requester tag,
-completions and arms by content. The event pulses of each bank are counted and compared with the
-model's counts once the tile is idle.
+completions and arms by content.
+
+The event ports carry a 3-bit count a bank for each of removed, corrected and uncorrectable. The
+model notes what each operation adds to its bank's totals, and every nonzero count that the tile
+sends must equal a count that an operation of that bank still owes. A count split over two cycles
+or two operations' counts added into one therefore fail at once, wherever they fall. When the tile
+is idle the totals of each bank must match exactly and no operation may still owe a count. This
+happens at the end of every directed step and at the end of every run. For example, the fourth
+injected put of ``event_burst`` reads three corrected slots and must send a corrected count of 3 in
+one cycle.
 
 A few readings of the specification were needed where it is brief. We take the words below as
 the bench's rules.
@@ -32,6 +40,10 @@ the bench's rules.
 * A victim candidate must be a live slot of the bucket with that slot's key and generation, and
   every slot must be named at least once over the 64 full-bucket replies of the operations run,
   since the choice comes from a free-running pseudo-random counter.
+* The three counts of an operation are matched separately, because the specification says that
+  each is the count of one operation but not that they leave in the same cycle. The order of two
+  operations' counts is not checked either, as a bank may finish operations on different buckets
+  in another order than it accepted them.
 * After reset every slot is empty with generation 0.
 * ``update_ready`` is low in the cycle after an expiry is refused, and in the cycle after four
   expiries in a row.
@@ -46,7 +58,8 @@ without ``swap``, and all output data while valid is low. The bench logs what th
 Runs
 ----
 
-Twelve runs, all of which pass, take 0.8 s together in Verilator (``make tile-tb-run``).
+Twelve runs, all of which pass, take 0.8 s together in Verilator (``make tile-tb-run``). A run
+name can list several tests (``ecc_single,event_burst``), which then run one after another.
 
 =================== ===========================================================================
 run                 content
@@ -55,9 +68,11 @@ operations          find and put on walking buckets of both banks: placed, swapp
                     hints held, without ``hint_valid``, and wrong in generation, slot or one key
                     bit, keys one bit off an entry, an emptied slot's old hint, the generation
                     around twice, 64 victim candidates at random spacing
-ecc_single          a one-bit mask at each of the 64 word positions, in every slot of a bucket
-                    and both banks, read in the next cycle through the window and later from the
-                    SRAM after the other slot of the row was written, with walking-one contexts
+ecc_single,         a one-bit mask at each of the 64 word positions, in every slot of a bucket
+event_burst         and both banks, read in the next cycle through the window and later from the
+                    SRAM after the other slot of the row was written, with walking-one contexts,
+                    then a one-bit error in all four slots of one bucket of bank 0, probed 120
+                    times at full rate
 ecc_double          40 two-bit masks including both reserved bits, a reserved bit with a check
                     bit and bit 0 with bit 63; the lost slot is probed, found free and then
                     cleared by a put, a hinted put, an expiry or a write of its row partner
@@ -105,22 +120,24 @@ placing put goes to a random bucket with a free slot, and 16 tries do not always
 Results
 -------
 
-Figures from ``signoff run signoff/rct_tile.toml --only design,bench,coverage,mutants -j 3 --out
-build/so_func`` at commit fc757ab, where the mutant check took 388 s on three cores. The earlier figures are those of the second pass,
-with the tile tested inside the top bench.
+The figures are from ``signoff run signoff/rct_tile.toml --only design,bench,coverage,mutants -j 3
+--out build/so_func2`` at commit 6b09922, where the mutant check took 382 s on three cores. The
+earlier columns are the second pass, with the tile tested inside the top bench, and the tile
+bench's first sign-off run (``build/so_func`` at commit fc757ab, before the event ports changed).
 
-=============================== ================== ==================
-figure                          top bench          tile bench
-=============================== ================== ==================
-runs                            12, 10 to 17 s     12, 0.8 s
-lines covered                   100%               100% (392 of 392)
-branches covered                100%               99.4% (170 of 171)
-mutants caught, all             23 of 30           25 of 30
-mutants caught, control         16 of 20           18 of 20
-=============================== ================== ==================
+=============================== ============== =================== ===================
+figure                          top bench      tile bench, fc757ab tile bench, 6b09922
+=============================== ============== =================== ===================
+runs                            12, 10 to 17 s 12, 0.8 s           12, 0.9 s
+lines covered                   100%           100% (392 of 392)   100% (385 of 385)
+branches covered                100%           99.4% (170 of 171)  100% (167 of 167)
+mutants caught, all             23 of 30       25 of 30            25 of 30
+mutants caught, control         16 of 20       18 of 20            18 of 20
+=============================== ============== =================== ===================
 
-The one branch not reached is the saturation of a bank's event backlog at 63, which only the open
-test ``event_burst`` reaches (see Open).
+The branch missed before was the saturation of a bank's event backlog, which went with the
+backlog itself. The draw lost the one mutant of that module (an equivalent one), so the mutants
+after it moved down by one number, and the same five and two survived.
 
 Surviving mutants
 -----------------
@@ -135,22 +152,25 @@ no. change                                                why no test at the por
                                                           specification states no idle value. The
                                                           RTL drives zero, and the bench accepts any.
 4   bit 2 of the syndrome kept for slot 0 of bank 0       The rewrite puts a corrected error back at
-    stuck at 1                                            another bit. A single error anywhere in
-                                                          the word reads back the same entry and
-                                                          counts once, so only the error's position
-                                                          changes. Single errors at every position,
-                                                          rewritten by a partner write, were run.
-13  the injection mask's decode of bit 56 inverted        Only reserved bit 56 of the view that the
-                                                          window forwards for an injected entry
-                                                          changes. No output carries a reserved bit,
-                                                          and the word written to the SRAM is still
-                                                          correct (ecc_single, window variant).
-18  bit 76 of the probe queue's head data lost when the   Bit 76 is lost only when another entry is
+    stuck at 1                                            another bit. Every syndrome with bit 2 set
+                                                          names a bit of the word, so the error
+                                                          stays single, reads back the same entry
+                                                          and counts once. Single errors at every
+                                                          position, rewritten by a partner write,
+                                                          were run.
+12  the injection mask's decode of bit 56 inverted        Only reserved bit 56 of an injected entry
+                                                          changes, in the view that the window
+                                                          forwards and in the word written to the
+                                                          SRAM, which stays a code word with the
+                                                          mask's error on it. No output carries a
+                                                          reserved bit (ecc_single, window
+                                                          variant).
+17  bit 76 of the probe queue's head data lost when the   Bit 76 is lost only when another entry is
     head is entry 5                                       also the head, which the one-hot head of
                                                           the queue never allows.
-26  bank 1, slot 3: the decoder corrects bit 56 on        An error at bit 31's position still reads
+25  bank 1, slot 3: the decoder corrects bit 56 on        An error at bit 31's position still reads
     syndrome 31 instead of 63                             back the right entry, and one at bit 56 is
-                                                          left in a reserved bit; no output carries
+                                                          left in a reserved bit. No output carries
                                                           it. All 64 positions of that slot were run.
 102 the expiry streak no longer cleared by reset          The streak differs only in the first three
                                                           cycles after reset, while initialization
@@ -160,8 +180,11 @@ no. change                                                why no test at the por
                                                           values it already holds.
 === ===================================================== =========================================
 
-None of these is reached by a longer test, so the tile stays below the bar of 26 of 30, and
-``signoff/pending`` lists it with the timer and the top.
+Mutants 12 and 25 break the rule that reserved bits are written 0 (Slot format and SEC-DED), but
+only the SRAM contents show it, and the sign-off rules keep the bench out of the design. None of
+the five is reached by a longer test at the ports, so the tile stays below the bar of 26 of 30, and
+``signoff/pending`` lists it with the timer and the top. The control figure of 18 of 20 meets its
+bar of 14.
 
 Behaviour the specification does not state
 ------------------------------------------
@@ -173,28 +196,33 @@ with ``free`` 1. A find that sees a free slot still returns a victim candidate's
 generation, and finds and ``full`` replies carry a zero context. An arm without ``swap`` carries the
 put's ``update_stash``.
 
-Open
-----
+Event counts
+------------
 
-The directed test ``event_burst`` (``make tile-tb-open``) fails on the RTL and stays out of the
-sign-off runs, so that coverage and mutants can be judged. It writes a single-bit error into each
-of the four slots of one bucket of bank 0 and probes the bucket 120 times at full rate::
+``event_burst`` was first kept out of the sign-off runs because it failed. Each bank then sent one
+event pulse a cycle from a backlog that stopped at 63::
 
     BENCH FAIL cycle 583: 120 probes of four corrected slots, bank 0: events removed 0 corrected
     189 uncorrectable 0, expected 0 486 0
 
-Each read should count four corrected slots, as the interface requires of ``ECC_CORRECTED`` (Memory
-errors), but a bank sends one pulse a cycle and its backlog stops at 63, so counts are lost.
-``signoff/pending`` lists it as ``rct_tile.event_burst``.
+With the counts sent whole (Operations and messages, Events), the test passes with all 486
+corrected counts and runs after ``ecc_single`` in the second sign-off run. The make target for
+open tests is gone, since no test is left open.
 
 Checks seen to fail
 -------------------
 
 Each check of the bench failed on a bad input before it was trusted. The mutant run above shows
-most of them: a wrong reply field or kind (mutants 2, 8, 100, 105), an arm or completion that no
-operation owed (3, 11, 27), a wrong probe result (0, 96), event counts (9, 20, 30), the
-``update_ready`` rule (107), ``init_done`` late (10) and outputs that never came (7, 24). The
-victim rule was seen to fail on a scratch copy of ``rct_tile_bank.v`` whose victim candidate had its
+most of them (numbers of the draw at fc757ab): a wrong reply field or kind (mutants 2, 8, 100,
+105), an arm or completion that no operation owed (3, 11, 27), a wrong probe result (0, 96), event
+counts (9, 20, 30), the ``update_ready`` rule (107), ``init_done`` late (10) and outputs that never
+came (7, 24). The match of each count to one operation was seen to fail on a scratch copy of
+``rct_tile_bank.v`` that sent any corrected count above 2 as 2 and the rest a cycle later, which
+keeps every total::
+
+    BENCH FAIL cycle 12353: bank 0: event_corrected count 2 that no operation owes (owed: 1 of 3)
+
+The victim rule was seen to fail on a scratch copy of ``rct_tile_bank.v`` whose victim candidate had its
 low bit held at 0::
 
     BENCH FAIL cycle 4758: slot 1 never named as victim candidate in 729 replies
