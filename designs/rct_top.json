@@ -32,16 +32,16 @@
     ],
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency,timeout_after_hold",
       "+test=timeouts",
-      "+test=config",
+      "+test=config,timeout_behind_lookup",
       "+test=ecc",
       "+test=backpressure",
       "+test=stash",
       "+test=reset",
       "+test=random",
       "+test=races",
-      "+test=lookup_behind_insert,repeat_in_flight,probe_behind_put,probe_behind_delete,lookup_meets_put,inserts_share_pair",
+      "+test=lookup_behind_insert,repeat_in_flight,probe_behind_put,probe_behind_delete,lookup_meets_put,inserts_share_pair,lookup_behind_waiting_insert",
       "+test=late_old_deadline,reinsert_after_timeout,stale_expiry,insert_behind_lookup"
     ]
   },

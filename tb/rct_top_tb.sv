@@ -138,6 +138,7 @@ module rct_top_tb;
   // Measured window of the workload, for probes compiled in beside the bench
   bit window_open = 0;
   event window_report;
+  event hold_report;
 
   // Clock
   initial begin
@@ -2487,6 +2488,202 @@ module rct_top_tb;
     end
   endtask
 
+  // Timeouts after long completion holds
+
+  // The entry timed out, and no later than the window after its deadline tick, or after the cycle
+  // in which completion ready returned where that comes later. A wrap late is 262,144 cycles.
+  function automatic void expect_prompt_timeout(bit [63:0] wake_context, longint released, string what);
+    insert_record entry;
+    longint due;
+    longint limit;
+    expect_outcome(wake_context, TIMED_OUT, what);
+    if (!model.insert_by_context.exists(wake_context)) return;
+    entry = model.inserts[model.insert_by_context[wake_context]];
+    if (entry.outcome != TIMED_OUT) return;
+    due = model.tick_cycle(model.deadline_high(entry));
+    if (due < 0) return;
+    if (due < released) due = released;
+    limit = due + TIMEOUT_WINDOW + model.crowd(entry) * CROWD_SLACK;
+    if (entry.outcome_cycle > limit) begin
+      model.fail($sformatf("%s: the insert of cycle %0d (%s, context 0x%016h) timed out in cycle %0d, %0d cycles after cycle %0d, the later of its deadline tick and the end of the hold",
+                           what, entry.cycle, model.key_text(entry.key), wake_context, entry.outcome_cycle,
+                           entry.outcome_cycle - due, due));
+    end
+  endfunction
+
+  // Entries of the longest class armed just after a long hold meet a scan reference from before
+  // it. Each hold starts with 320 entries of the 64-tick class about to come due, whose expiries
+  // fill the completion path and stop the scan. The first hold lasts 2,500 ticks, the second
+  // 4,096, one short of the length after which the interface lets a timeout come a wrap late.
+  // The second hold falls inside the life of the first batch.
+  task automatic test_timeout_after_hold();
+    int holds[2] = '{2500, 4096};
+    bit [63:0] batch[$];
+    int batch_round[$];
+    longint released[2];
+    longint spread[2][2];
+    watchdog_limit = 270000;
+    start_test();
+    set_classes('{0, 64, 256, 1024, 2048, 4096, 6144, 8191});
+    start_ticks(16, 16);
+
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < 320; i++) void'(insert(fresh_key(), 1));
+      wait_drained();
+      ready_mode = READY_MANUAL;
+      manual_ready = 0;
+      wait_cycles(16 * holds[round]);
+
+      // The batch is offered in the cycle in which completion ready rises
+      manual_ready = 1;
+      released[round] = cycle + 2;
+      for (int i = 0; i < 24; i++) begin
+        batch.push_back(insert(fresh_key(), 7));
+        batch_round.push_back(round);
+      end
+      wait_drained();
+      settle(400);
+      -> hold_report;
+      ready_mode = READY_HIGH;
+    end
+
+    wait_entries_gone(16 * 8191 + 4 * TIMEOUT_WINDOW);
+    foreach (spread[i]) spread[i] = '{longint'(1) << 40, -(longint'(1) << 40)};
+    foreach (batch[i]) begin
+      int round = batch_round[i];
+      expect_prompt_timeout(batch[i], 0, $sformatf("class 8191 inserted after a hold of %0d ticks", holds[round]));
+      if (model.insert_by_context.exists(batch[i])) begin
+        insert_record entry = model.inserts[model.insert_by_context[batch[i]]];
+        longint after = entry.outcome_cycle - model.tick_cycle(model.deadline_high(entry));
+        if (entry.outcome != TIMED_OUT || model.tick_cycle(model.deadline_high(entry)) < 0) continue;
+        if (after < spread[round][0]) spread[round][0] = after;
+        if (after > spread[round][1]) spread[round][1] = after;
+      end
+    end
+    for (int round = 0; round < 2; round++) begin
+      $display("timeout_after_hold: hold of %0d ticks, 24 entries of class 8191 timed out %0d to %0d cycles after their deadline tick",
+               holds[round], spread[round][0], spread[round][1]);
+    end
+  endtask
+
+  // Lookups offered one at a time under completion backpressure until one stays unaccepted, which
+  // transfers once ready returns. Three from the given position on take the given key, the others
+  // fresh keys. Returns how many were accepted.
+  task automatic lookups_until_refused(int key_from, bit [51:0] key, output int accepted, ref bit [29:0] key_tags[$]);
+    bit [29:0] tag;
+    longint start;
+    accepted = 0;
+    forever begin
+      if (accepted >= key_from && accepted < key_from + 3) begin
+        tag = lookup(key, EXPECT_UNMATCHED);
+        key_tags.push_back(tag);
+      end else begin
+        tag = lookup(fresh_key(), EXPECT_UNMATCHED);
+      end
+      start = cycle;
+      while (!model.lookup_by_tag.exists(tag) && cycle - start < 64) wait_cycles(1);
+      if (!model.lookup_by_tag.exists(tag)) break;
+      accepted++;
+      if (accepted > 400) begin
+        model.fail("lkp_ready never fell under completion backpressure");
+        break;
+      end
+    end
+  endtask
+
+  // An insert of class value 0 waits in the shell behind lookups of its key, which wait in front
+  // of the dispatcher while completion backpressure holds the unmatched completions of earlier
+  // lookups. The hold lasts 7,500 ticks, so the entry is armed that long after its deadline, and it
+  // must time out at once when ready returns. Lookups that miss in both tables leave the tiles
+  // free, so the scan keeps running and its reference stays close to the tick count. A short
+  // first hold counts the lookups that the design takes before lkp_ready falls, and in the long
+  // hold the last three of as many are of the key. The count must come out the same, or the key's
+  // lookups need not be the ones held in the shell.
+  task automatic test_timeout_behind_lookup();
+    localparam int HOLD_TICKS = 7500;
+    bit [51:0] key;
+    bit [29:0] tags[$];
+    bit [63:0] wake_context;
+    longint hold_set;
+    longint released;
+    longint start;
+    bit [29:0] unused[$];
+    int capacity;
+    int accepted;
+    watchdog_limit = 140000;
+    start_test();
+    set_classes('{0, 64, 256, 1024, 2048, 4096, 6144, 8191});
+    start_ticks(16, 16);
+    key = fresh_key();
+
+    ready_mode = READY_MANUAL;
+    manual_ready = 0;
+    lookups_until_refused(1000, key, capacity, unused);
+    manual_ready = 1;
+    settle(200);
+
+    manual_ready = 0;
+    hold_set = cycle;
+    lookups_until_refused(capacity - 3, key, accepted, tags);
+    if (accepted != capacity) begin
+      model.fail($sformatf("timeout_behind_lookup: %0d lookups taken before lkp_ready fell, %0d in the first hold", accepted, capacity));
+    end
+    wake_context = insert(key, 0);
+    start = cycle;
+    while (!model.insert_by_context.exists(wake_context) && cycle - start < 100) wait_cycles(1);
+    if (!model.insert_by_context.exists(wake_context)) model.fail("timeout_behind_lookup: the insert was not accepted under backpressure");
+    wait_cycles(int'(hold_set + 16 * HOLD_TICKS - cycle));
+
+    manual_ready = 1;
+    ready_mode = READY_HIGH;
+    released = cycle + 2;
+    wait_insert_accepted(wake_context);
+    start = cycle;
+    while (model.inserts[model.insert_by_context[wake_context]].outcome == PENDING && cycle - start < 4 * TIMEOUT_WINDOW) wait_cycles(1);
+    -> hold_report;
+    expect_prompt_timeout(wake_context, released, $sformatf("class value 0 held behind a lookup for %0d ticks", HOLD_TICKS));
+    $display("timeout_behind_lookup: %0d lookups taken before lkp_ready fell, insert accepted in cycle %0d, completion ready low from cycle %0d to %0d, %0s in cycle %0d",
+             accepted, accept_cycle_of_insert(wake_context), hold_set + 2, released - 1,
+             model.inserts[model.insert_by_context[wake_context]].outcome.name(),
+             model.inserts[model.insert_by_context[wake_context]].outcome_cycle);
+    settle(100);
+  endtask
+
+  // Inserts whose keys share one table A bucket pass its lock one at a time, so a burst of 40
+  // fills the in-flight list and the later ones wait in the shell. The waiting keys are looked up
+  // in the cycle after their inserts and must match, every one of them in even rounds and every
+  // other one in odd rounds. The rest are looked up afterwards.
+  task automatic test_lookup_behind_waiting_insert();
+    bit [51:0] keys[$];
+    bit [51:0] unread[$];
+    bit [63:0] contexts[$];
+    bit [29:0] tags[$];
+    longint low_before;
+    int exact = 0;
+    watchdog_limit = 60000;
+    start_test();
+    for (int round = 0; round < 8; round++) begin
+      keys_sharing(1, 0, 40, keys);
+      unread.delete();
+      low_before = ins_ready_low_cycles;
+      foreach (keys[i]) begin
+        bit [63:0] wake_context = insert(keys[i], 7);
+        if (i >= 16 && (round % 2 == 0 || i % 2 == 0)) begin
+          contexts.push_back(wake_context);
+          tags.push_back(lookup_behind(wake_context, keys[i], EXPECT_MATCHED));
+        end else begin
+          unread.push_back(keys[i]);
+        end
+      end
+      settle(200);
+      $display("lookup_behind_waiting_insert: round %0d, ins_ready low for %0d cycles", round, ins_ready_low_cycles - low_before);
+      foreach (unread[i]) void'(lookup(unread[i], EXPECT_MATCHED));
+      settle(40);
+    end
+    foreach (tags[i]) if (accept_cycle_of_lookup(tags[i]) == accept_cycle_of_insert(contexts[i]) + 1) exact++;
+    $display("lookup_behind_waiting_insert: %0d of %0d lookups accepted in the cycle after their insert", exact, tags.size());
+  endtask
+
   // Verdict
   function automatic void verdict();
     if (model.errors > 0) begin
@@ -2552,6 +2749,9 @@ module rct_top_tb;
       "lookup_meets_put": test_lookup_meets_put();
       "insert_behind_lookup": test_insert_behind_lookup();
       "inserts_share_pair": test_inserts_share_pair();
+      "timeout_after_hold": test_timeout_after_hold();
+      "timeout_behind_lookup": test_timeout_behind_lookup();
+      "lookup_behind_waiting_insert": test_lookup_behind_waiting_insert();
       default: model.fail($sformatf("unknown test '%s'", name));
     endcase
   endtask
