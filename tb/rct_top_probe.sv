@@ -74,6 +74,13 @@ module rct_top_probe;
   wire [127:0] merge_chosen = rct_top_tb.dut.u_timer.u_merge.chosen;
   wire         merge_reset = rct_top_tb.dut.u_timer.u_merge.reset;
 
+  // rct_timer_wheel_bank, arms at the due stage, SRAM Wk in slice k
+  wire [3:0]   arm_staged = {rct_top_tb.dut.u_timer.g_bank[3].u_bank.stage_valid, rct_top_tb.dut.u_timer.g_bank[2].u_bank.stage_valid,
+                             rct_top_tb.dut.u_timer.g_bank[1].u_bank.stage_valid, rct_top_tb.dut.u_timer.g_bank[0].u_bank.stage_valid};
+  wire [55:0]  arm_lag = {rct_top_tb.dut.u_timer.g_bank[3].u_bank.lag, rct_top_tb.dut.u_timer.g_bank[2].u_bank.lag,
+                          rct_top_tb.dut.u_timer.g_bank[1].u_bank.lag, rct_top_tb.dut.u_timer.g_bank[0].u_bank.lag};
+  wire         insert_wait = rct_top_tb.dut.u_ingress.insert_wait;
+
   // rct_top, tile channels
   wire [3:0]   tile_probe_valid = rct_top_tb.dut.probe_valid;
   wire [3:0]   tile_probe_ready = rct_top_tb.dut.probe_ready;
@@ -458,6 +465,26 @@ module rct_top_probe;
                real'(wheel_scans[k]) / window_cycles, real'(wheel_arm_reads[k]) / window_cycles,
                real'(wheel_arm_writes[k]) / window_cycles);
     end
+  end
+
+  // Scan lag at arms and inserts held behind a lookup, reported after each long completion hold
+  int largest_lag = 0;
+  longint insert_wait_cycles = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && rct_top_tb.ready_seen) begin
+      for (int k = 0; k < 4; k++) begin
+        if (arm_staged[k] && int'(arm_lag[14*k +: 14]) > largest_lag) largest_lag = int'(arm_lag[14*k +: 14]);
+      end
+      if (insert_wait) insert_wait_cycles++;
+    end
+  end
+
+  always @(rct_top_tb.hold_report) begin
+    $display("cycle %0d: largest scan lag at an arm %0d ticks, an insert held behind a lookup in %0d cycles",
+             cycle, largest_lag, insert_wait_cycles);
+    largest_lag = 0;
+    insert_wait_cycles = 0;
   end
 
 endmodule
