@@ -2561,8 +2561,12 @@ module rct_top_tb;
       end
     end
     for (int round = 0; round < 2; round++) begin
-      $display("timeout_after_hold: hold of %0d ticks, 24 entries of class 8191 timed out %0d to %0d cycles after their deadline tick",
-               holds[round], spread[round][0], spread[round][1]);
+      if (spread[round][0] > spread[round][1]) begin
+        $display("timeout_after_hold: hold of %0d ticks, no entry of class 8191 timed out after its deadline tick", holds[round]);
+      end else begin
+        $display("timeout_after_hold: hold of %0d ticks, 24 entries of class 8191 timed out %0d to %0d cycles after their deadline tick",
+                 holds[round], spread[round][0], spread[round][1]);
+      end
     end
   endtask
 
