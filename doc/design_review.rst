@@ -74,10 +74,10 @@ B4        medium   A lookup waits in front of the dispatcher behind      Open. T
                    insert of its key, accepted two cycles later, passes  its key that still waits. The fix is a compare of
                    it and the lookup matches the new entry.              each insert with the few lookups waiting ahead of
                                                                          the dispatcher.
-C1        high     Forty inserts whose keys share one table A bucket     The shell already holds a lookup while an older     lookup_behind_insert and
-                   arrive one every two cycles. The bucket's lock lets   insert packet of its key waits in the insert skid   insert_behind_lookup (top bench). The
-                   one find through about every nine cycles, the in-     buffer or hash register, and an insert that leaves  proposed lookup_behind_waiting_insert with
-                   flight list fills and the later inserts wait in front the hash register is in the list for the next       a full list is not written.
+C1        high     Forty inserts whose keys share one table A bucket     The shell already holds a lookup while an older     lookup_behind_insert,
+                   arrive one every two cycles. The bucket's lock lets   insert packet of its key waits in the insert skid   insert_behind_lookup and
+                   one find through about every nine cycles, the in-     buffer or hash register, and an insert that leaves  lookup_behind_waiting_insert with a full
+                   flight list fills and the later inserts wait in front the hash register is in the list for the next       list (top bench).
                    of the dispatcher. A lookup of one of them, accepted  lookup; the specification now states this (Top
                    in the next cycle, is dispatched at once, misses the  level, rule 10 of Ordering rules). No change to the
                    list and both tables and completes unmatched, and the design.
@@ -94,10 +94,10 @@ C2        high     At 0.5 inserts and 0.68 moves a cycle the 12 stash    None th
                    0.44 inserts a cycle, whatever the finds do. The
                    first pass fits this bound: 12 entries at 0.416 x
                    1.36 moves a cycle is 21.2 cycles a move.
-C3        high     Class 0 timeouts under ``cpl_ready`` low fill the     An arm leaves an entry to the scan when 0 < (d -    Top bench timeouts run; the timer bench's
-                   completion path and pause the scan, and ``cpl_ready`` ref) mod 2^14 <= ((tick_count - ref) mod 2^14) +    window run at the new bound is to follow.
-                   stays low for 40,000 cycles (2,500 ticks). An insert  8,191 and is due otherwise, so a new entry is never The proposed timeout_after_hold is not
-                   of class 7 (8,191 ticks) armed just after it rises    due at its arm (commit 44b4aa8). The timing         written.
+C3        high     Class 0 timeouts under ``cpl_ready`` low fill the     An arm leaves an entry to the scan when 0 < (d -    Top bench timeouts and timeout_after_hold
+                   completion path and pause the scan, and ``cpl_ready`` ref) mod 2^14 <= ((tick_count - ref) mod 2^14) +    (holds of 2,500 and 4,096 ticks); the
+                   stays low for 40,000 cycles (2,500 ticks). An insert  8,191 and is due otherwise, so a new entry is never timer bench's window run at the new bound
+                   of class 7 (8,191 ticks) armed just after it rises    due at its arm (commit 44b4aa8). The timing         is to follow.
                    meets a ref from before the hold, 2,564 ticks behind  guarantee gives the exact outcomes of long pauses:
                    the tick count, so (ref - d) mod 2^14 = 16,384 -      never early, late by one wrap only after 4,097
                    2,564 - 8,191 = 5,629, below 7,168. The arm counts as ticks or more of backpressure. No insert gate.
@@ -107,8 +107,8 @@ C3        high     Class 0 timeouts under ``cpl_ready`` low fill the     An arm 
                    897 ticks of pause in two sweeps (14,352 cycles), not
                    the 8,000 that the timing guarantee gives.
 C4        medium   A lookup waits in front of the dispatcher behind a    The arm test of C3 takes this entry as due (it lies Open for holds of 4,097 ticks or more
-                   full completion queue while ``cpl_ready`` is low, and 7,436 ticks behind ref, more than 8,192 less the    (late by a wrap, as the interface states).
-                   an insert of class value 0 accepted in the next cycle lag behind ref), so it times out at once. An entry  timeout_behind_lookup is not written.
+                   full completion queue while ``cpl_ready`` is low, and 7,436 ticks behind ref, more than 8,192 less the    (late by a wrap, as the interface states);
+                   an insert of class value 0 accepted in the next cycle lag behind ref), so it times out at once. An entry  timeout_behind_lookup covers 7,500 ticks.
                    waits behind it (ordering rule 10). After 120,000     held past its deadline by 8,193 ticks less the
                    cycles (7,500 ticks) ``cpl_ready`` rises and the      scan's lag or more still times out a wrap late,
                    insert is armed with d 7,500 ticks behind the tick    which the interface now states; the top does not

@@ -50,7 +50,8 @@ Records
 * ``lookup-rate.rst``: every lookup lost in the workload run, by cause, and the run's residence
   and busy figures.
 * ``update-path-tests.rst``: the directed test of two inserts that share both buckets, for the
-  finds sent independently.
+  finds sent independently, and the tests of timeouts after long completion holds and of lookups
+  behind inserts that wait in the shell.
 
 Layout pictures of the placed levels: ``rct_top-place.png``, ``rct_tile-place.png``,
 ``rct_timer-place.png``; of the routed levels: ``rct_top-final.png``, ``rct_tile-final.png``,
