@@ -94,25 +94,25 @@ C2        high     At 0.5 inserts and 0.68 moves a cycle the 12 stash    None th
                    0.44 inserts a cycle, whatever the finds do. The
                    first pass fits this bound: 12 entries at 0.416 x
                    1.36 moves a cycle is 21.2 cycles a move.
-C3        high     Class 0 timeouts under ``cpl_ready`` low fill the     An arm leaves an entry to the scan when 0 < (d -    Top bench timeouts and timeout_after_hold
-                   completion path and pause the scan, and ``cpl_ready`` ref) mod 2^14 <= ((tick_count - ref) mod 2^14) +    (holds of 2,500 and 4,096 ticks); the
-                   stays low for 40,000 cycles (2,500 ticks). An insert  8,191 and is due otherwise, so a new entry is never timer bench's window run at the new bound
-                   of class 7 (8,191 ticks) armed just after it rises    due at its arm (commit 44b4aa8). The timing         is to follow.
-                   meets a ref from before the hold, 2,564 ticks behind  guarantee gives the exact outcomes of long pauses:
-                   the tick count, so (ref - d) mod 2^14 = 16,384 -      never early, late by one wrap only after 4,097
-                   2,564 - 8,191 = 5,629, below 7,168. The arm counts as ticks or more of backpressure. No insert gate.
-                   due and the entry times out at once, 8,191 ticks
-                   early. A class 7 arm made while the tick count is
-                   more than 1,025 ticks past ref does this, which takes
-                   897 ticks of pause in two sweeps (14,352 cycles), not
+C3        high     Class 0 timeouts under ``cpl_ready`` low fill the     An arm leaves an entry to the scan when 0 < (d -    Top bench timeout_after_hold (holds of
+                   completion path and pause the scan, and ``cpl_ready`` ref) mod 2^14 <= ((tick_count - ref) mod 2^14) +    2,500 and 4,096 ticks); timer bench
+                   stays low for 40,000 cycles (2,500 ticks). An insert  8,191 and is due otherwise (commit 44b4aa8), and    window, lag and lag_wrap runs.
+                   of class 7 (8,191 ticks) armed just after it rises    the timer raises scan_behind while its older sweep
+                   meets a ref from before the hold, 2,564 ticks behind  latch trails by more than 4,096 ticks, during which
+                   the tick count, so (ref - d) mod 2^14 = 16,384 -      the top takes no insert (commit fa93f26), so no
+                   2,564 - 8,191 = 5,629, below 7,168. The arm counts as deadline passes its reference modulo 2^14. The
+                   due and the entry times out at once, 8,191 ticks      timing guarantee gives the outcomes of long pauses:
+                   early. A class 7 arm made while the tick count is     never early, late by one wrap only for an entry
+                   more than 1,025 ticks past ref does this, which takes armed 8,193 ticks or more after its deadline or a
+                   897 ticks of pause in two sweeps (14,352 cycles), not sweep held for more than 16,319 ticks.
                    the 8,000 that the timing guarantee gives.
-C4        medium   A lookup waits in front of the dispatcher behind a    The arm test of C3 takes this entry as due (it lies Open for holds of 4,097 ticks or more
-                   full completion queue while ``cpl_ready`` is low, and 7,436 ticks behind ref, more than 8,192 less the    (late by a wrap, as the interface states);
-                   an insert of class value 0 accepted in the next cycle lag behind ref), so it times out at once. An entry  timeout_behind_lookup covers 7,500 ticks.
-                   waits behind it (ordering rule 10). After 120,000     held past its deadline by 8,193 ticks less the
-                   cycles (7,500 ticks) ``cpl_ready`` rises and the      scan's lag or more still times out a wrap late,
-                   insert is armed with d 7,500 ticks behind the tick    which the interface now states; the top does not
-                   count. (ref - d) mod 2^14 is 7,372 to 7,500, not      test held inserts.
+C4        medium   A lookup waits in front of the dispatcher behind a    The arm test of C3 takes this entry as due, since   timeout_behind_lookup (7,500 ticks). Open
+                   full completion queue while ``cpl_ready`` is low, and it is armed fewer than 8,193 ticks after its        beyond 8,193 ticks (late by a wrap, as the
+                   an insert of class value 0 accepted in the next cycle deadline, so it times out at once. An entry armed   interface states); no test holds an insert
+                   waits behind it (ordering rule 10). After 120,000     8,193 ticks or more after its deadline still times  that long.
+                   cycles (7,500 ticks) ``cpl_ready`` rises and the      out a wrap late, which the interface states; the
+                   insert is armed with d 7,500 ticks behind the tick    top does not time out held inserts.
+                   count. (ref - d) mod 2^14 is 7,372 to 7,500, not
                    below 7,168, so the deadline is taken as ahead and
                    the entry times out when the count next reaches d,
                    8,884 ticks (about 142,000 cycles) after the hold.

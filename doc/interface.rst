@@ -119,7 +119,7 @@ leave the completion port spare cycles: from one sweep (1,024 cycles) before the
 the port never offers a completion in each of 64 or more cycles in a row. Many timeouts at once, a
 completion port busy with lookups and completion backpressure can delay it further, but never lose
 it, and no entry times out before the tick that reaches its deadline. After completion backpressure
-of 4,097 ticks or more in total (65,552 cycles at the least tick spacing), an entry can time out
+of 8,193 ticks or more (131,088 cycles at the least tick spacing), an entry can time out
 late by one wrap of the tick count (16,384 ticks), and ``ins_ready`` stays low while the timeout
 scan trails the tick count by more than 4,096 ticks.
 

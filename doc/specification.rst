@@ -319,10 +319,10 @@ never ahead of the tick count, and an arm is only due at once when its deadline 
   compare reads modulo 2^14, so its due entries wait a wrap;
 * an entry whose deadline passed while it waited in front of the table (an insert held by
   completion backpressure, whose deadline is taken at ingress) counts as ahead at its arm when it
-  lies more than ``8192 - lag`` ticks behind ``ref``. With the scan held as long as the insert,
-  that needs a pause of at least 4,097 ticks.
+  lies ``8193 - lag`` ticks or more behind ``ref``. Since ``ref`` trails the tick count by ``lag``,
+  that is an arm 8,193 ticks or more after the deadline tick, whatever the scan did meanwhile.
 
-So completion backpressure of fewer than 4,097 ticks (65,552 cycles at the least tick spacing)
+So completion backpressure of fewer than 8,193 ticks (131,088 cycles at the least tick spacing)
 never moves a timeout by a wrap, and, with inserts held while ``scan_behind`` is high, no
 backpressure makes one early.
 
