@@ -35,6 +35,7 @@
       "+test=init",
       "+test=window",
       "+test=lag",
+      "+test=lag_wrap",
       "+test=arms",
       "+test=backpressure",
       "+test=merge",

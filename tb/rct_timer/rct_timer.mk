@@ -5,9 +5,7 @@ TIMER_TB_TOP     := rct_timer_tb
 TIMER_TB_SOURCES := tb/rct_timer/rct_timer_model.sv tb/rct_timer/rct_timer_tb.sv
 TIMER_TB_RTL     := rtl/common/rct_sram_256x128.v rtl/common/rct_regfile_64x64.v rtl/common/rct_reset_pipe.v \
                     $(wildcard rtl/timer/*.v) macros/fakeram_256x128.v macros/fakeregfile_64x64.v
-TIMER_TB_TESTS   := workload init window lag arms backpressure merge reset random
-# Runs that the current RTL fails; each has its row in signoff/pending
-TIMER_TB_OPEN_TESTS := lag_wrap
+TIMER_TB_TESTS   := workload init window lag lag_wrap arms backpressure merge reset random
 TIMER_TB_SEED    ?= 1
 TIMER_TB_JOBS    ?= 3
 
@@ -26,15 +24,10 @@ $(TIMER_TB_BINARY): $(TIMER_TB_SOURCES) $(TIMER_TB_RTL) tb/rct_timer/rct_timer.m
 	  { tail -n 40 $(TIMER_TB_BUILD)/verilator.log; exit 1; }
 
 # Each run is judged as tb/tb.mk judges the top's
-.PHONY: tb-timer-open
-
-tb-timer: TIMER_TB_RUNS = $(TIMER_TB_TESTS)
-tb-timer-open: TIMER_TB_RUNS = $(TIMER_TB_OPEN_TESTS)
-
-tb-timer tb-timer-open: $(TIMER_TB_BINARY)
+tb-timer: $(TIMER_TB_BINARY)
 	@mkdir -p $(TIMER_TB_BUILD)/logs
 	@failed=0; start=$$(date +%s%N); \
-	for test in $(TIMER_TB_RUNS); do \
+	for test in $(TIMER_TB_TESTS); do \
 	  log=$(TIMER_TB_BUILD)/logs/$$test.log; \
 	  $(TIMER_TB_BINARY) +verilator+seed+$(TIMER_TB_SEED) +test=$$test +seed=$(TIMER_TB_SEED) \
 	    +period_ns=0.952 > $$log 2>&1; \

@@ -6,6 +6,9 @@ package rct_timer_model_pkg;
   localparam int ROWS = 1024;
   localparam int TICKS = 16384;
   localparam int LONGEST_CLASS = 8191;
+  localparam int BEHIND_LIMIT = 4096;
+  // farthest deadline past either reference of an entry accepted before scan_behind rose
+  localparam int BEHIND_REACH = BEHIND_LIMIT + 64 + LONGEST_CLASS;
   localparam int STREAMS = 5;
   localparam int MAX_REPORTS = 40;
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
@@ -55,6 +58,7 @@ package rct_timer_model_pkg;
   typedef struct {
     longint start;
     int tick;
+    longint total;
   } sweep_t;
 
   class rct_timer_model;
@@ -95,6 +99,7 @@ package rct_timer_model_pkg;
     // Ticks of the deadlines that lay ahead when armed, counted without wrapping
     longint due_tick[SLOTS];
     longint early_expiries = 0;
+    longint expiries_timed = 0;
 
     // Scan held at one row of one sweep by a held expiry port, while the ticks may go on
     bit hold_on = 0;
@@ -102,6 +107,9 @@ package rct_timer_model_pkg;
     int hold_row = 0;
     bit port_held[4];
     bit catching_up = 0;
+    longint release_cycle = 0;
+    int release_row = 0;
+    bit behind_at_release = 0;
 
     // expiries still expected, by slot
     expiry_t expected[int][$];
@@ -188,6 +196,7 @@ package rct_timer_model_pkg;
       start_tick = tick;
       first.start = cycle - ROWS;
       first.tick = tick;
+      first.total = 0;
       sweeps.push_back(first);
       first.start = cycle;
       sweeps.push_back(first);
@@ -226,6 +235,29 @@ package rct_timer_model_pkg;
     function int current_last_tick();
       if (frozen) return frozen_last;
       return sweeps[sweeps.size() - 2].tick;
+    endfunction
+
+    // scan_behind from the ticks seen since the older latch: 0 or 1, or 2 where the sweep start
+    // that moves the latches lies within the margin. While the scan catches up the bench judges it.
+    function int behind_expected(longint cycle);
+      int x;
+      bit now_high;
+      if (!phase_known || catching_up) return 2;
+      if (frozen) return 0;
+      x = sweeps.size() - 1;
+      while (x > 0 && sweeps[x].start > cycle) x--;
+      if (x < 1) return 2;
+      now_high = tick_total - sweeps[x - 1].total > BEHIND_LIMIT;
+      if (cycle - sweeps[x].start <= margin && x >= 2 && (tick_total - sweeps[x - 2].total > BEHIND_LIMIT) != now_high) return 2;
+      if (x + 1 < sweeps.size() && sweeps[x + 1].start - cycle <= margin && (tick_total - sweeps[x].total > BEHIND_LIMIT) != now_high) return 2;
+      return now_high;
+    endfunction
+
+    // Ticks seen since the older latch of the sweep under way
+    function longint ticks_since_older(longint cycle);
+      int x = sweeps.size() - 1;
+      while (x > 0 && sweeps[x].start > cycle) x--;
+      return tick_total - sweeps[(x > 0) ? x - 1 : 0].total;
     endfunction
 
     // Both latches of the sweep under way equal the tick count
@@ -315,6 +347,7 @@ package rct_timer_model_pkg;
           sweep_t record;
           record.start = next_boundary();
           record.tick = tick;
+          record.total = tick_total;
           sweeps.push_back(record);
         end
         while (sweeps.size() > 4 && scan_sweep > 2) begin
@@ -390,10 +423,18 @@ package rct_timer_model_pkg;
         slack = tick_slack;
       end
 
-      // a deadline still ahead of the tick count must not time out before the tick count reaches it
-      if (ahead_now >= 1 && ahead_now <= LONGEST_CLASS) new_due = tick_total + wrap(tick - last_tick_seen) + ahead_now;
-
       if (catching_up) fail("bench: arm while the scan catches up after a hold");
+      if (!frozen && phase_known) x = locate(cycle, row, reference);
+
+      // A deadline still ahead of the tick count must not time out before the tick count reaches
+      // it. One that lies 2^14 ticks or more past its row's reference can't be placed against it
+      // (a deadline that passed over 8,192 ticks ago reads as one in the future), so it is not judged.
+      begin
+        int older = frozen ? frozen_last : !phase_known ? tick : (x < 0) ? reference : sweeps[x - 1].tick;
+        if (ahead_now >= 1 && ahead_now <= LONGEST_CLASS && wrap(tick - older) + ahead_now < TICKS) begin
+          new_due = tick_total + wrap(tick - last_tick_seen) + ahead_now;
+        end
+      end
 
       if (swap) begin
         if (stash_busy[stash]) fail($sformatf("bench: stash entry %0d armed twice", stash));
@@ -416,7 +457,6 @@ package rct_timer_model_pkg;
       end else if (!phase_known) begin
         fail("bench: arm before the scan position is known");
       end else begin
-        x = locate(cycle, row, reference);
         if (x < 0) begin
           if (is_due(reference, tick + slack, d)) add_expiry(slot, gen, 1, 0, cycle, bound_after(cycle, slot), , new_due);
           else if (is_due(reference, tick, d)) add_expiry(slot, gen, 0, 0, cycle, bound_after(cycle, slot), , new_due);
@@ -462,6 +502,7 @@ package rct_timer_model_pkg;
                        detail == "" ? "" : {", expected:", detail}));
         return;
       end
+      if (expected[slot][pick].due_tick > -NEVER) expiries_timed++;
       if (expected[slot][pick].due_tick > tick_total) begin
         early_expiries++;
         fail($sformatf("expiry of %s generation %0d at tick %0d is %0d ticks before its deadline %0d",
@@ -553,6 +594,35 @@ package rct_timer_model_pkg;
       frozen_last = tick;
       frozen_sweep_tick = tick;
       catching_up = 1;
+      release_cycle = cycle;
+      release_row = hold_row;
+      behind_at_release = tick_total - sweeps[x].total > BEHIND_LIMIT;
+    endfunction
+
+    // Earliest cycle at which scan_behind may fall after a release: the held sweep's remaining rows,
+    // and the whole next sweep too where its older latch still trails
+    function longint earliest_fall();
+      return release_cycle + (ROWS - release_row) + (behind_at_release ? ROWS : 0) - margin;
+    endfunction
+
+    // Follow the scan again from a sweep start seen at the ports, with the tick count held, so
+    // that both latches of that sweep equal it
+    function void resume(longint start);
+      sweep_t record;
+      int tick = last_tick_seen;
+      sweeps_dropped += sweeps.size() + 16;
+      sweeps.delete();
+      record.tick = tick;
+      record.total = tick_total;
+      record.start = start - ROWS;
+      sweeps.push_back(record);
+      record.start = start;
+      sweeps.push_back(record);
+      first_sweep = -1;
+      scan_sweep = 1;
+      scan_row = 0;
+      frozen = 0;
+      catching_up = 0;
     endfunction
 
     function void caught_up();

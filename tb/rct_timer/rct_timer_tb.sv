@@ -28,6 +28,7 @@ module rct_timer_tb;
   logic [3:0] scan_in = '0;
   wire [3:0] scan_out;
   wire init_done;
+  wire scan_behind;
   logic [13:0] tick_count = '0;
   logic [3:0] tile_completion_valid = '0;
   wire [3:0] tile_completion_ready;
@@ -60,6 +61,7 @@ module rct_timer_tb;
     .scan_in(scan_in),
     .scan_out(scan_out),
     .init_done(init_done),
+    .scan_behind(scan_behind),
     .tick_count(tick_count),
     .tile_completion_valid(tile_completion_valid),
     .tile_completion_ready(tile_completion_ready),
@@ -132,6 +134,17 @@ module rct_timer_tb;
   int tick_spacing_max = 16;
   longint next_tick_cycle = 0;
 
+  // scan_behind against the model, and its edges while the scan catches up after a hold
+  int behind_wanted = 2;
+  longint behind_changed_at = 0;
+  bit behind_seen = 0;
+  int behind_rises = 0;
+  int behind_falls = 0;
+  longint behind_rise_ticks = -1;
+  longint behind_fall_cycle = -1;
+  longint behind_checked = 0;
+  bit behind_reported = 0;
+
   // Reset and initialization
   bit in_reset = 1;
   bit present_early = 0;
@@ -175,6 +188,7 @@ module rct_timer_tb;
         initialized = 0;
         clear_sources();
         model.reset();
+        behind_seen = 0;
         for (int n = 0; n < SLOTS; n++) begin
           slot_generation[n] = 0;
           touched[n] = 0;
@@ -233,12 +247,12 @@ module rct_timer_tb;
 
   function automatic bit quiet_outputs();
     return arm_ready === 4'd0 && tile_completion_ready === 4'd0 && top_completion_ready === 1'b0 &&
-           expire_valid === 4'd0 && old_deadline_valid === 1'b0 && completion_valid === 1'b0;
+           expire_valid === 4'd0 && old_deadline_valid === 1'b0 && completion_valid === 1'b0 && scan_behind === 1'b0;
   endfunction
 
   function automatic string output_summary();
-    return $sformatf("arm_ready %b, tile_completion_ready %b, top_completion_ready %b, expire_valid %b, old_deadline_valid %b, completion_valid %b; expected all low",
-                     arm_ready, tile_completion_ready, top_completion_ready, expire_valid, old_deadline_valid, completion_valid);
+    return $sformatf("arm_ready %b, tile_completion_ready %b, top_completion_ready %b, expire_valid %b, old_deadline_valid %b, completion_valid %b, scan_behind %b; expected all low",
+                     arm_ready, tile_completion_ready, top_completion_ready, expire_valid, old_deadline_valid, completion_valid, scan_behind);
   endfunction
 
   function automatic void clear_sources();
@@ -254,10 +268,11 @@ module rct_timer_tb;
 
   // Outputs sampled before the edge
   function automatic void monitor_outputs();
-    if ($isunknown({arm_ready, tile_completion_ready, top_completion_ready, expire_valid, old_deadline_valid, completion_valid, init_done})) begin
+    if ($isunknown({arm_ready, tile_completion_ready, top_completion_ready, expire_valid, old_deadline_valid, completion_valid, init_done, scan_behind})) begin
       model.fail($sformatf("unknown control output: init_done %b, %s", init_done, output_summary()));
     end
     if (init_done !== 1'b1) model.fail("init_done fell without a reset");
+    judge_behind();
 
     for (int t = 0; t < 4; t++) begin
       if (arm_ready[t] !== 1'b1) arm_ready_low_seen[t] = 1;
@@ -309,6 +324,42 @@ module rct_timer_tb;
       stream = model.completion_out(completion_data, cycle, accepted);
       if (trace) $display("cycle %0d: completion of stream %0d, accepted in cycle %0d", cycle, stream, accepted);
       if (stream >= 0) judge_merge(stream, accepted);
+    end
+  endfunction
+
+  // scan_behind follows the ticks seen since the older latch, one or two cycles late. While the
+  // scan catches up after a hold it may only fall, once, and not before the rows left to read.
+  function automatic void judge_behind();
+    int wanted = model.behind_expected(cycle);
+    bit high = scan_behind === 1'b1;
+    if (wanted != behind_wanted) behind_changed_at = cycle;
+    behind_wanted = wanted;
+    if (high && !behind_seen) begin
+      behind_rises++;
+      behind_rise_ticks = model.ticks_since_older(cycle);
+      $display("scan_behind rose in cycle %0d at tick %0d, %0d ticks after the older latch", cycle, tick_count, behind_rise_ticks);
+      if (model.catching_up) model.fail("scan_behind rose while the scan caught up with the tick count held");
+    end
+    if (!high && behind_seen) begin
+      behind_falls++;
+      behind_fall_cycle = cycle;
+      $display("scan_behind fell in cycle %0d at tick %0d", cycle, tick_count);
+      if (model.catching_up && cycle < model.earliest_fall()) begin
+        model.fail($sformatf("scan_behind fell %0d cycles after the release, before the scan could reach the sweep that clears it (cycle %0d)",
+                             cycle - model.release_cycle, model.earliest_fall()));
+      end
+    end
+    behind_seen = high;
+    if (wanted == 2) return;
+    behind_checked++;
+    if (high != wanted[0] && cycle - behind_changed_at > 3) begin
+      if (!behind_reported) begin
+        model.fail($sformatf("scan_behind %0d with %0d ticks seen since the older latch; it is high above %0d",
+                             high, model.ticks_since_older(cycle), BEHIND_LIMIT));
+      end
+      behind_reported = 1;
+    end else begin
+      behind_reported = 0;
     end
   endfunction
 
@@ -648,7 +699,12 @@ module rct_timer_tb;
   // is full when the next sweep reaches row 256, and the scan stops there. Rows of tile 0 then keep
   // that sweep's latch and the rows of tiles 2 and 3 the one before. The ticks go on at the least
   // spacing, and at each lag tiles 0, 2 and 3 arm the limit, one tick beyond, new deadlines of the
-  // timeout classes and the reference itself. The wrap variant goes on to lags past 8,192.
+  // timeout classes and the reference itself.
+  //
+  // The wrap variant holds the scan for 12,059 ticks. Once scan_behind is high the top only arms
+  // entries it accepted before, so those arms keep within BEHIND_REACH of the older latch. After
+  // the release the fall of scan_behind marks a sweep start, and the model follows the scan again
+  // while the ticks run past the farthest of those deadlines.
   int lag_row[4];
 
   task automatic test_lag(bit past_wrap);
@@ -656,7 +712,9 @@ module rct_timer_tb;
     int lags[$];
     int last;
     int sweep;
-    watchdog_limit = 200000;
+    int window;
+    longint fall_limit;
+    watchdog_limit = past_wrap ? 260000 : 200000;
     do_reset(100, RESET_LENGTH);
     ticks_on = 1;
     tick_spacing_min = 16;
@@ -680,31 +738,82 @@ module rct_timer_tb;
     while (!model.scan_held_at(cycle)) @(posedge clk);
 
     // lags of tile 0's reference; the rows of tiles 2 and 3 lag by one window more
-    lags = '{0, 1026, 4100, 8192 - model.wrap(sweep - last)};
-    if (past_wrap) begin
-      lags.push_back(8193);
-      lags.push_back(8300);
-    end
+    window = model.wrap(sweep - last);
+    if (past_wrap) lags = '{1026, BEHIND_LIMIT - window, BEHIND_LIMIT + 1 - window, 8193, 8300, 10000, 12000};
+    else lags = '{0, 1026, 4100, 8192 - window};
     foreach (lags[i]) begin
+      int since_older;
       while (model.wrap(int'(tick_count) - sweep) < lags[i]) @(posedge clk);
       ticks_on = 0;
       wait_cycles(2);
-      $display("lag %0d and %0d at tick %0d", model.wrap(int'(tick_count) - sweep), model.wrap(int'(tick_count) - last), tick_count);
-      lag_arms(0, sweep);
-      lag_arms(2, last);
-      lag_arms(3, last);
+      since_older = model.wrap(int'(tick_count) - last);
+      $display("lag %0d and %0d at tick %0d", model.wrap(int'(tick_count) - sweep), since_older, tick_count);
+      if (past_wrap && since_older > BEHIND_LIMIT) begin
+        bounded_arms(0, sweep, last);
+        bounded_arms(2, last, last);
+        bounded_arms(3, last, last);
+      end else begin
+        lag_arms(0, sweep);
+        lag_arms(2, last);
+        lag_arms(3, last);
+      end
       wait_arms_idle();
       wait_cycles(40);
+      if (since_older == BEHIND_LIMIT || since_older == BEHIND_LIMIT + 1) begin
+        // the edge held for a while with the ticks stopped
+        wait_cycles(200);
+        $display("scan_behind %0d at %0d ticks after the older latch", scan_behind, since_older);
+        if (scan_behind !== (since_older > BEHIND_LIMIT)) model.fail($sformatf("scan_behind %b after %0d ticks held at %0d ticks since the older latch",
+                                                                               scan_behind, 240, since_older));
+      end
       if (i < lags.size() - 1) ticks_on = 1;
     end
+    if (behind_rises != 1 || scan_behind !== 1'b1) model.fail($sformatf("scan_behind rose %0d times in the hold and is %b at its end", behind_rises, scan_behind));
 
     // the held sweep and the next one catch up with the tick count held
     model.release_scan(cycle);
     expire_permille[held_tile] = 1000;
     wait_drained();
-    wait_cycles(2200);
-    model.caught_up();
+    fall_limit = cycle + 2 * ROWS + 2200;
+    while (behind_falls == 0 && cycle < fall_limit) @(posedge clk);
+    if (behind_falls != 1) begin
+      model.fail($sformatf("scan_behind fell %0d times in the %0d cycles after the release", behind_falls, cycle - model.release_cycle));
+      verdict();
+    end
+    $display("scan_behind fell %0d cycles after the release", behind_fall_cycle - model.release_cycle);
+    if (past_wrap) begin
+      // the fall is seen one cycle after the model's start of that sweep
+      model.resume(behind_fall_cycle - 1);
+      wait_cycles(64);
+      ticks_on = 1;
+      while (model.wrap(int'(tick_count) - last) < BEHIND_REACH + 2 * 64) @(posedge clk);
+      settle();
+      wait_drained();
+    end else begin
+      wait_cycles(64);
+      model.caught_up();
+    end
     audit();
+  endtask
+
+  // Arms that the top can still send while scan_behind is high: deadlines at most BEHIND_REACH
+  // ticks past the older latch, here its farthest, the references, the tick count and spread classes
+  task automatic bounded_arms(int tile, int reference, int older);
+    int now_tick = int'(tick_count);
+    int reach = BEHIND_REACH - model.wrap(now_tick - older);
+    int row = next_lag_row(tile);
+    if (reach > LONGEST_CLASS) reach = LONGEST_CLASS;
+    if (reach < 1) reach = 1;
+    edge_arm(row, 0, now_tick + reach);
+    edge_arm(row, 1, now_tick + reach - 1);
+    edge_arm(row, 2, reference);
+    edge_arm(row, 3, reference + 1);
+    edge_arm(row, 4, reference - 1);
+    edge_arm(row, 5, now_tick);
+    edge_arm(row, 6, now_tick - 1);
+    edge_arm(row, 7, now_tick + 1);
+    row = next_lag_row(tile);
+    for (int e = 0; e < 8; e++) edge_arm(row, e, now_tick + (reach * (e + 1) + 7) / 8);
   endtask
 
   // Two rows of arms of a tile at the tick count now, left to the scan or due at once
@@ -1143,6 +1252,8 @@ module rct_timer_tb;
     end
     $display("merge order: %0d top completions ahead of waiting tiles, %0d tile grants with a choice (%0d with top completions between)",
              model.top_first_steps, model.tile_steps_top_idle + model.tile_steps_top_between, model.tile_steps_top_between);
+    $display("%0d expiries judged against their deadline, scan_behind judged in %0d cycles (%0d rises, %0d falls)",
+             model.expiries_timed, behind_checked, behind_rises, behind_falls);
     if (init_delay >= 0) $display("init_done %0d cycles after reset ended", init_delay);
     if (model.early_expiries > 0) $display("%0d expiries before their deadline", model.early_expiries);
     if (model.errors > 0) begin
