@@ -796,8 +796,8 @@ module rct_timer_tb;
     audit();
   endtask
 
-  // Arms that the top can still send while scan_behind is high: deadlines at most BEHIND_REACH
-  // ticks past the older latch, here its farthest, the references, the tick count and spread classes
+  // Arms that the top can still send while scan_behind is high: deadlines from the reference to
+  // BEHIND_REACH ticks past the older latch, so none lies behind the reference
   task automatic bounded_arms(int tile, int reference, int older);
     int now_tick = int'(tick_count);
     int reach = BEHIND_REACH - model.wrap(now_tick - older);
@@ -808,7 +808,7 @@ module rct_timer_tb;
     edge_arm(row, 1, now_tick + reach - 1);
     edge_arm(row, 2, reference);
     edge_arm(row, 3, reference + 1);
-    edge_arm(row, 4, reference - 1);
+    edge_arm(row, 4, reference + model.wrap(now_tick - reference) / 2);
     edge_arm(row, 5, now_tick);
     edge_arm(row, 6, now_tick - 1);
     edge_arm(row, 7, now_tick + 1);
