@@ -21,7 +21,19 @@ is the reference of its row and ``lag = (tick_count - ref) mod 2^14``. Each swee
 every entry whose deadline lies in the window. An expiry that no entry owes, an old deadline that
 differs, and an owed expiry that comes too late or never are errors. So is an expiry that comes
 before the tick count reaches its deadline, for every deadline that lay 1 to 8,191 ticks ahead of
-the tick count at its arm. The model counts ticks without wrapping for this check.
+the tick count at its arm and less than 2^14 ticks past its row's reference. The model counts
+ticks without wrapping for this check. A deadline that lies 2^14 ticks or more past the reference
+cannot be placed against it (a deadline that passed more than 8,192 ticks ago reads as one ahead),
+so its expiry is judged by the due rule and the windows alone.
+
+``scan_behind`` is judged in every cycle after ``init_done`` and must be low in reset and during
+initialization. The model keeps the ticks seen at each sweep latch, so while it follows the scan it
+knows the ticks seen since the older latch, and ``scan_behind`` must be high exactly when that count
+is above 4,096. The output may trail a change of the count by up to three cycles. Within the margin
+of a sweep start either value is accepted where the two latches disagree. Once a held scan is
+released with the tick count held, it may only fall, once, and not before the scan can have read
+the held sweep's remaining rows and, where the newer latch also trails by more than 4,096 ticks,
+the whole sweep after them.
 
 The due test runs a few cycles after the port, with the tick count of that cycle, and in terms of
 the deadline the limit is ``tick_count + 8191`` for either reference. A tick in between moves the
@@ -62,9 +74,8 @@ after, whose window starts above ``T``. An expiry one sweep early or late is 1,0
 Runs
 ----
 
-Each run starts from its own reset, and the nine runs take 3.7 to 5.4 s together in Verilator
-(``make tb-timer``, seed 1, two runs at commit c95ee52). The lag run takes 2.6 s of it. The nine
-runs also pass at seeds 2 and 3.
+Each run starts from its own reset, and the ten runs take 7.5 s together in Verilator (``make
+tb-timer``, seed 1, at commit 166b1a6). The lag and lag_wrap runs take about 2.1 s and 3.3 s of it.
 
 ============ ======= ============================================================================
 run          cycles  what it drives
@@ -76,8 +87,11 @@ init         9,881   two resets with arms and completions offered during initial
 window       11,047  nine sweeps across the wrap of the tick count (from 16,234), deadlines at both
                      edges of the window and of the due limit, before and behind the scan and
                      within its margin
-lag          140,307 the scan held at row 256 for 8,118 ticks, arms at the limit, one tick beyond,
+lag          138,351 the scan held at row 256 for 8,118 ticks, arms at the limit, one tick beyond,
                      at the reference and of the timeout classes at lags of 15 to 8,192 ticks
+lag_wrap     211,782 the scan held for 12,000 ticks behind ``S'``, ``scan_behind`` at 4,096 and
+                     4,097 ticks, arms within 12,351 ticks of the older latch once it is high, the
+                     ticks run on after the release until every such deadline has passed
 arms         5,276   new and swap arms, arms already due, one row in consecutive cycles, a slot
                      swapped right behind its own arm, rows taking turns in one SRAM with both row
                      buffers in use, every tile into one SRAM at once
@@ -93,8 +107,8 @@ random       18,670  random arms, ticks and completions while the scan is follow
                      expiry ready with the tick count held
 ============ ======= ============================================================================
 
-The workload, reset and random runs changed length with the merge's new order alone, since the
-bench's random draws depend on when completions leave. Only the merge run's stimulus changed.
+The lag run is 1,956 cycles shorter than at c95ee52 because it now waits for the fall of
+``scan_behind`` after the release instead of a fixed 2,200 cycles.
 
 Every run ends with a swap of each slot it armed, so a lost or misplaced arm shows as a wrong old
 deadline even where no deadline passed. The watchdog ends a run after 30,000 to 60,000 cycles.
@@ -140,52 +154,78 @@ at tick 1,244). The window run on that copy misses the arms one tick beyond and 
 A second copy that measured the lag from ``sweep_tick`` for every row fails both runs on the limit
 arms of rows that have not been scanned.
 
-The run ``lag_wrap`` is the lag run with two more lags, 8,193 and 8,300 ticks behind ``S'``. It is
-kept out of the sign-off's runs (``make tb-timer-open``), because the mutant check needs every run
-to pass, and it fails on 22 expiries before their deadline::
+Before commit fa93f26 the run ``lag_wrap`` was the lag run with two more lags, 8,193 and 8,300
+ticks behind ``S'``, and it failed on 22 expiries before their deadline::
 
     BENCH FAIL cycle 133708: expiry of tile 0 slot 0x258 (row 75 entry 0) generation 1 at tick 8411 is 8191 ticks before its deadline 218
-    BENCH FAIL cycle 133719: expiry of tile 2 slot 0x09a (row 531 entry 2) generation 1 at tick 8411 is 8132 ticks before its deadline 159
-    BENCH FAIL cycle 136831: expiry of tile 0 slot 0x270 (row 78 entry 0) generation 1 at tick 8518 is 8191 ticks before its deadline 325
 
-Every one of them follows the specification's rule, so the model owes it. They break its Timing
-guarantee, which says that no backpressure makes a timeout early. Once ``lag`` is 8,193 or more, a
-new deadline ``T + c`` with ``c = 2^14 - lag`` is ``ref`` itself and is due at once (tile 0 at lag
-8,193 with the longest class, and tiles 2 and 3 at 8,252 with ``c = 8132``). A new deadline with a
-larger ``c`` wraps past ``ref``, so it is left to the scan but lies in the next sweep's window, and
-it expires right after the release. At lags up to 8,192 no deadline of a class up to 8,191 ticks can
-meet or pass ``ref``, and the lag run sees no early expiry. The scan must be held for at least about
-8,130 ticks (130,000 cycles of backpressure at the least tick spacing) for this to happen. The RTL
-was not changed. The run stays as a row in ``signoff/pending`` until the design or its guarantee
-changes.
+Once ``lag`` is 8,193 or more, a new deadline ``T + c`` with ``c = 2^14 - lag`` is ``ref`` itself and
+is due at once, and a larger ``c`` wraps past ``ref`` into the next sweep's window. Main answered it
+with ``scan_behind`` (specification, Timer and completion partition): the timer raises it while the
+ticks seen since the older latch exceed 4,096, and the top takes no insert meanwhile. So at the
+timer's ports an arm made after the rise comes from an entry accepted before it, with a deadline at
+most 4,096 + 64 + 8,191 = 12,351 ticks past either reference, and no later than the tick count plus
+8,191.
+
+The run now follows that contract. It holds the scan as the lag run does and stops the ticks at
+lags of 1,026, 4,037, 4,038, 8,193, 8,300, 10,000 and 12,000 ticks behind ``S'`` (59 more behind
+``S``). At 4,037 the older latch trails by exactly 4,096 ticks, and ``scan_behind`` must stay low for
+240 cycles with the ticks held. One tick later it must be high, and it rose at that tick (cycle
+67,286, tick 4,256). Up to the rise the arms are those of the lag run. After it each of tiles 0, 2
+and 3 arms the farthest deadline allowed (``min(T + 8191, S + 12351)``) and one tick less, ``ref``,
+``ref + 1``, the deadline halfway from ``ref`` to ``T``, ``T``, ``T - 1``, ``T + 1``, and eight
+deadlines spread up to the farthest. At a lag of 12,000 the farthest is only 292 ticks past ``T``.
+No arm after the rise lies behind its reference, because such a deadline is 2^14 - 1 ticks past it
+modulo 2^14.
+
+The release comes with the tick count held at 12,218. ``scan_behind`` stays high while the scan
+reads the rest of the held sweep and the next one, whose window is 12,000 ticks wide and takes
+about 4,000 expiries, and falls 6,799 cycles after the release, at the start of the sweep whose
+latches both equal the tick count. That fall marks a sweep start at the ports, so the model takes
+up the scan again from it, and the ticks run on until the older latch trails the tick count by
+12,479 ticks. The run passes with no early expiry and no missing one, and 225 expiries were
+judged against their deadline.
+
+The timer itself only gained the output in fa93f26, and its due rule is unchanged. So the run
+passes because its arms keep to the top's contract, and the new checks of ``scan_behind`` are what
+it adds at the partition.
+
+The hold stops short of 16,383 ticks, so the saturation of the count is not reached.
 
 Results
 -------
 
-Figures from ``signoff run signoff/rct_timer.toml --only design,bench,coverage,mutants --out
-build/so_func3``, run on three cores (``taskset -c 0-2``, ``-j 3``) at commit c95ee52, which passed
-all four checks (SIGNOFF PARTIAL). That commit and the two before it brought the bench to the lag
-rule. At the merge before them (f790e35) the window run failed, since it still required the old
-bound of 7,168 ticks (``unexpected expiry of tile 0 slot 0x285 ... deadline 9066``).
+The latest figures come from ``signoff run signoff/rct_timer.toml --only
+design,bench,coverage,mutants -j 3 --out build/so_func4``, run on three cores (``taskset -c 0-2``)
+at commit 166b1a6 on the RTL of fa93f26. It passed all four checks (SIGNOFF PARTIAL), with lag_wrap
+among the bench's ten runs. The run before it (so_func3, at c95ee52) had nine runs and the RTL
+before ``scan_behind``. At the merge before that (f790e35) the window run failed, since it still
+required the old bound of 7,168 ticks (``unexpected expiry of tile 0 slot 0x285 ... deadline
+9066``).
 
-====================== ================================ ================================
-figure                 at 50afc00 (so_func2)            at c95ee52 (so_func3)
-====================== ================================ ================================
-bench runs             8, pass                          9, pass
-simulation             2.49 s                           5.89 s
-lines                  100% (243 of 243)                100% (243 of 243)
-branches               100% (107 of 107)                100% (107 of 107)
-mutants, all           27 of 30 (bar 26)                28 of 30 (bar 26)
-mutants, control       18 of 20 (bar 14)                18 of 20 (bar 14)
-mutant check time      242 s on three cores             242 s on three cores
-====================== ================================ ================================
+====================== ====================== ====================== ======================
+figure                 at 50afc00 (so_func2)  at c95ee52 (so_func3)  at 166b1a6 (so_func4)
+====================== ====================== ====================== ======================
+bench runs             8, pass                9, pass                10, pass
+simulation             2.49 s                 5.89 s                 10.81 s
+lines                  100% (243 of 243)      100% (243 of 243)      100% (254 of 254)
+branches               100% (107 of 107)      100% (107 of 107)      100% (113 of 113)
+mutants, all           27 of 30 (bar 26)      28 of 30 (bar 26)      28 of 30 (bar 26)
+mutants, control       18 of 20 (bar 14)      18 of 20 (bar 14)      18 of 20 (bar 14)
+mutant check time      242 s on three cores   242 s on three cores   239 s on three cores
+====================== ====================== ====================== ======================
 
-The change of the due test moved one mutant of the draw. Old mutant 24 (a bit of ``reference -
+The new counts behind ``scan_behind`` brought two mutants into the draw, and the lag run catches
+both through its ``scan_behind`` check: 15, the saturation test of the older count inverted, so
+that the count never moves, and 106 (a control mutant), a sweep start that never comes. Because of them the wheel mutant that was 15 is now
+16. The four survivors are the ones of so_func3, described below, so no survivor is new.
+
+At so_func3 the change of the due test moved one mutant of the draw. Old mutant 24 (a bit of ``reference -
 deadline``, which no longer exists) is replaced by a constant bit of the SRAM's write data, which
 the arms run catches. The one mutant in the new due logic (19, the limit compare inverted in W3) is
 caught by the arms run, so no survivor is new. The two copies with altered due tests above try the
-limit checks where the draw does not. The run ``lag_wrap`` is not among the sign-off's runs, and the
-simulator (``make tb-timer-sim``) was not run at c95ee52.
+limit checks where the draw does not. The simulator (``make tb-timer-sim``) was not run at c95ee52 or at
+166b1a6, and the ten runs were not repeated at seeds 2 and 3.
 
 At 50afc00 the eight runs also passed in the simulator (``make tb-timer-sim``), where the merge run
 took 27,377 cycles. The draw holds no mutant of the merge's grant logic, so the new
@@ -237,7 +277,7 @@ mutant   change                                                    why no test a
                                                                    set of expiries and their sweep, not their order.
                                                                    Tried: the backpressure and random runs, with
                                                                    due arms behind held expiry ports.
-15       a plain arm from tile 0 into W0 also waits for room in    A plain arm waits a few cycles while the
+16       a plain arm from tile 0 into W0 also waits for room in    A plain arm waits a few cycles while the
          the old-deadline queue                                    old-deadline queue holds two entries. That queue
                                                                    always drains, one a cycle, so only the arm's
                                                                    timing changes, and the specification bounds no
@@ -279,10 +319,9 @@ What the RTL does where the specification is silent
   that is already due 160 cycles, while every expiry port is ready. These bounds are the bench's
   own, since the specification gives none at the partition.
 
-The one statement of the specification seen to fail is the Timing guarantee at lags of 8,193 ticks
-or more (section Lags of a held scan), and ``signoff/pending`` holds its row ``rct_timer.lag_wrap``.
-The ``rct_*:mutants`` row there covers the tile and the top only, because the timer passes both
-bars.
+No statement of the specification is seen to fail at the partition's ports. The early expiries of
+lag_wrap are answered by the top's insert hold (section Lags of a held scan), so the row
+``rct_timer.lag_wrap`` has left ``signoff/pending``.
 
 Not checked
 -----------
@@ -293,8 +332,11 @@ Not checked
 * A timeout late by one wrap, which the specification allows after holds of 4,097 ticks or more.
   No run holds an arm in front of the table while its deadline passes, and the bench has no check
   that a timeout comes at most one wrap late.
-* Lags above 8,300 ticks, and a hold longer than 16,319 ticks, where a window of a held sweep spans
-  the whole tick range.
+* Lags above 12,000 ticks, and a hold longer than 16,319 ticks, where a window of a held sweep spans
+  the whole tick range. No run reaches the saturation of the tick counts behind ``scan_behind``
+  (16,383 ticks), which would take about 262,000 cycles of hold.
+* The insert hold itself, which lies in the top. The bench only keeps its arms to the contract that
+  the hold gives.
 * Gate-level runs and the partition's whole sign-off were not run here, so the power figure of the
   workload run is not yet measured.
 
