@@ -52,7 +52,7 @@ build/$(1)/synth/$(1).v: $$($(1)_RTL) rtl/common/rct_config.vh constraints/$(1).
 
 $(1)-floorplan: build/$(1)/2_floorplan.odb
 build/$(1)/2_floorplan.odb: build/$(1)/synth/$(1).v flow/common/setup.tcl $$(wildcard $$(PNR_HOOKS)/constraints.tcl) flow/common/floorplan.tcl flow/common/pins.tcl \
-    flow/common/scan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl constraints/$(1).func.sdc $$($(1)_VIEWS)
+    flow/common/scan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl flow/$(1)/pdn.tcl constraints/$(1).func.sdc $$($(1)_VIEWS)
 	$$(call pnr_stage,$(1),floorplan,floorplan)
 	$$(call picture,$(1),2_floorplan)
 

@@ -25,5 +25,8 @@ source flow/$level/pdn.tcl
 pdngen
 global_connect
 
+# Pins go in once the straps are there, since they keep clear of them.
+source flow/$level/pins.tcl
+
 save_stage 2_floorplan
 report_stage 2_floorplan

@@ -52,3 +52,54 @@ proc place_edge_pins {bits edge start step layers} {
     }
     return $position
 }
+
+# Positions (um) of every stride-th track of a vertical layer between x1 and x2, leaving out the
+# tracks within one pitch of the layer's supply straps, so that no pin wire starts beside a strap
+proc edge_tracks {layer_name stride x1 x2} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set grid [[$block findTrackGrid $layer] getGridX]
+    set pitch [expr {[lindex $grid 1] - [lindex $grid 0]}]
+    set half_width [expr {[$layer getWidth] / 2}]
+    set straps {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [$box getTechLayer] ne $layer} continue
+                lappend straps [list [expr {[$box xMin] - $pitch}] [expr {[$box xMax] + $pitch}]]
+            }
+        }
+    }
+    set tracks {}
+    set index 0
+    foreach x $grid {
+        if {$x < $x1 * $dbu || $x > $x2 * $dbu} continue
+        if {[incr index] % $stride} continue
+        set clear 1
+        foreach strap $straps {
+            lassign $strap low high
+            if {$x + $half_width > $low && $x - $half_width < $high} { set clear 0; break }
+        }
+        if {$clear} { lappend tracks [expr {$x / double($dbu)}] }
+    }
+    return $tracks
+}
+
+# The middle count positions of a list
+proc centered {positions count} {
+    set spare [expr {[llength $positions] - $count}]
+    if {$spare < 0} { error "pins: $count pins for [llength $positions] free tracks" }
+    set first [expr {$spare / 2}]
+    lrange $positions $first [expr {$first + $count - 1}]
+}
+
+# Places bits in order on the given positions (um) along the south or north edge
+proc place_pins_on_tracks {bits edge layer positions} {
+    set y [expr {$edge eq "south" ? 0 : [[[ord::get_db_block] getDieArea] yMax] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    foreach bit $bits x $positions {
+        if {$bit eq ""} break
+        place_pin -pin_name $bit -layer $layer -location [list $x $y] -force_to_die_boundary
+    }
+}

@@ -1,12 +1,15 @@
-# Tile floorplan, drawn as u_tile_a0 sees it (R0, south-west of the die)
+# Tile floorplan, drawn as u_tile_a0 sees it (R0, west of the timer)
 #
-# The eight SRAMs stand in a row along the south edge, the outer edge of every placed copy. Each
-# facing pair (MY, R0) turns its pins into one channel. The bank logic sits between the row and
-# the ports, which cluster at the north end of the east edge, next to the die's center line.
+# Each bank's four SRAMs stand in a row of two facing pairs around their pin channels, bank 0's
+# above a band of logic along the south edge and bank 1's on the north edge. Both rows face down:
+# bank 0's channels open onto the south band, which also takes the ports and the logic that talks
+# to them, and bank 1's onto the band between the rows. Only bank 1's traffic with the south band
+# crosses the south row, on M5 and M6 over the SRAMs and through its channels. With the ports
+# running up over a south row on the edge, M5 over that row was 136% full at its top.
 
 set block [ord::get_db_block]
 
-# SRAMs by bank, slot pair (S0, S1) before context pair (C0, C1), bank 0 west
+# SRAMs by bank, slot pair (S0, S1) before context pair (C0, C1)
 set srams {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
@@ -19,37 +22,27 @@ foreach inst [$block getInsts] {
 if {[llength $srams] != 8} { error "floorplan: expected 8 SRAMs, found [llength $srams]" }
 set srams [lmap item [lsort -integer -index 1 $srams] { lindex $item 0 }]
 
-# The SRAM's pins lie on M4 tracks only when its origin is a whole number of M4 pitches (0.048 um)
-# above the die's edge.
+# The SRAM's pins lie on M4 tracks only when its origin is half an M4 pitch (0.024 um) off a whole
+# number of pitches above the die's edge, since both rows are mirrored top to bottom.
 set sram_width 16.72
-set x $core_margin
-set y [expr {ceil($core_margin / 0.048) * 0.048}]
-foreach {left right} $srams {
-    place_macro -macro_name $left -location [list $x $y] -orientation MY -exact
-    set x [expr {$x + $sram_width + $sram_channel}]
-    place_macro -macro_name $right -location [list $x $y] -orientation R0 -exact
-    set x [expr {$x + $sram_width}]
+set sram_height 84.0
+set south [expr {ceil(($core_margin + $band_south - 0.024) / 0.048) * 0.048 + 0.024}]
+set north [expr {floor(($die_height - $core_margin - $sram_height - 0.024) / 0.048) * 0.048 + 0.024}]
+
+# Mirrored top to bottom, each row has its clock and address pins at its south end, next to the
+# band its bank's logic fills.
+foreach {row y} [list [lrange $srams 0 3] $south [lrange $srams 4 7] $north] {
+    set orientations {R180 MX}
+    set x $core_margin
+    foreach {left right} $row {
+        place_macro -macro_name $left -location [list $x $y] -orientation [lindex $orientations 0] -exact
+        set x [expr {$x + $sram_width + $sram_channel}]
+        place_macro -macro_name $right -location [list $x $y] -orientation [lindex $orientations 1] -exact
+        set x [expr {$x + $sram_width}]
+    }
 }
 foreach name $srams {
     [$block findInst $name] setPlacementStatus FIRM
 }
-
-# Ports on the east edge from the north end down: clock, reset and scan first, nearest the block's
-# pins in every copy, then the top logic, then the timer. They stay on M4, on every other track,
-# because a mirrored copy can be brought onto the top's tracks of one horizontal layer only. They
-# start 8 um from the corner, since the top's router could not reach pins closer to the corner
-# where the two tiles of a table, the timer and the top logic meet.
-set north [expr {$die_height - 8.0}]
-set to_top [port_bits {probe_valid probe_ready probe_bucket probe_key probe_tag probe_id
-    result_valid result_hit result_id
-    update_valid update_ready update_op update_bucket update_key update_context update_deadline
-    update_hint_valid update_hint_slot update_hint_key update_hint_generation update_inject update_tag update_stash
-    reply_valid reply_tag reply_kind reply_duplicate reply_free reply_slot reply_key reply_generation reply_context
-    event_removed event_corrected event_uncorrectable ecc_flip_mask init_done}]
-set to_timer [port_bits {completion_valid completion_ready completion_data
-    arm_valid arm_ready arm_slot arm_generation arm_deadline arm_swap arm_stash
-    expire_valid expire_ready expire_slot expire_generation}]
-set boundary [port_bits {clk rst_n scan_en scan_in scan_out}]
-set south [place_edge_pins [concat $boundary $to_top $to_timer] east $north -0.096 {M4}]
-if {[llength [unplaced_bits]]} { error "floorplan: ports without a place: [unplaced_bits]" }
-puts [format "floorplan: ports from %.2f down to %.2f um on the east edge" $north $south]
+puts [format "floorplan: SRAM rows at %.3f and %.3f um, bands of %.2f and %.2f um" $south $north \
+    [expr {$south - $core_margin}] [expr {$north - $south - $sram_height}]]

@@ -3,16 +3,17 @@
 set top rct_tile
 lappend macro_views $platform/lef/fakeram_256x128.lef $nldm/fakeram_256x128.lib
 
-# Outline in um. The height is a whole number of rows and of M4 tracks (2.16 um), so that copies
-# mirrored top to bottom can be brought onto the top's M4 tracks. At 114.48 um the scan flops,
-# repairs, clock tree and hold buffers filled 87% of the rows beside the SRAMs, and hold repair
-# found no room; 8.64 um more brings that to about 74%.
-set die_width 181.44
-set die_height 123.12
+# Outline in um. The width holds two facing pairs of SRAMs and their channels (89.56 um) inside the
+# core margins, rounded to an odd number of half M5 pitches, so that a copy in MY keeps its pins on
+# the top's M5 tracks. The height gives 62.0% starting utilization (850 rows).
+set die_width 91.752
+set die_height 231.66
 set core_margin 1.08
 
-# SRAM row: pin channel between the two SRAMs of a facing pair, and the ring kept free of rows
+# SRAM rows: pin channel between the two SRAMs of a facing pair, height of the logic band below
+# the south row (the rest lies between the rows), and the ring kept free of rows
 set sram_channel 11.34
+set band_south 32.4
 set macro_halo 1.08
 
 # placement and routing
