@@ -139,17 +139,12 @@ foreach bterm [$block getBTerms] {
     dict lappend sides [side_of $x $y] [$bterm getName]
     lappend signal_pins [list [$bterm getName] $x $y $layer]
 }
-set wanted [dict create rct_tile {east} rct_timer {west east south} rct_top {south}]
+set wanted [dict create rct_tile {south} rct_timer {south} rct_top {south}]
 set stray {}
 dict for {side names} $sides {
     if {$side ni [dict get $wanted $level]} { lappend stray {*}$names }
 }
 judge pin_sides [expr {[llength $stray] == 0}] "[llength $signal_pins] pins on [lsort [dict keys $sides]], [llength $stray] elsewhere [lrange $stray 0 4]"
-
-if {$level eq "rct_tile"} {
-    set low [tcl::mathfunc::min {*}[lmap pin $signal_pins { lindex $pin 2 }]]
-    judge pin_cluster [expr {$low >= $outline_height * 0.3}] "ports from [format %.1f $low] um up to the north end of the east edge, which faces the die's center line"
-}
 
 if {$level eq "rct_top"} {
     set expected {}
@@ -181,64 +176,72 @@ proc placed {name} {
     concat [box_of $inst] [$inst getOrient]
 }
 if {$level eq "rct_top"} {
-    set rules {u_tile_a0 {R0 west south} u_tile_a1 {MX west north} u_tile_b0 {MY east south} u_tile_b1 {R180 east north} u_timer {R0 center north}}
+    # one row along the north edge, west to east, copies in R0 and MY only
+    set rules {u_tile_a0 R0 u_tile_a1 R0 u_timer R0 u_tile_b0 MY u_tile_b1 MY}
     set wrong {}
-    dict for {name rule} $rules {
-        lassign $rule orient column row
+    set previous ""
+    set boxes {}
+    foreach {name orient} $rules {
         lassign [placed $name] x0 y0 x1 y1 actual
-        set cx [expr {($x0 + $x1) / 2}]
-        set cy [expr {($y0 + $y1) / 2}]
-        set at_column [dict get {west 0 center 1 east 2} $column]
-        set ok [expr {$actual eq $orient && int(3 * $cx / $outline_width) == $at_column && (($cy > $outline_height / 2) == ($row eq "north"))}]
-        if {!$ok} { lappend wrong "$name $actual at ([format %.1f $cx] [format %.1f $cy])" }
+        if {$actual eq ""} { lappend wrong "$name missing"; continue }
+        if {$actual ne $orient || $outline_height - $y1 > 3.0 || ($previous ne "" && $x0 < $previous)} {
+            lappend wrong "$name $actual at ([format %.1f $x0] [format %.1f $y0])"
+        }
+        set previous $x1
+        lappend boxes $name [list $x0 $y0 $x1 $y1]
     }
-    judge macro_orientation [expr {[llength $wrong] == 0}] "tiles R0 SW, MX NW, MY SE, R180 NE, timer R0 north-center [join $wrong {, }]"
+    judge macro_orientation [expr {[llength $wrong] == 0}] \
+        "a0 R0, a1 R0, timer R0, b0 MY, b1 MY west to east on the north edge [join $wrong {, }]"
 
     # aspect, long side south: about 3:2, taken as 1.35 to 1.65
     set aspect [expr {$outline_width / $outline_height}]
     judge aspect [expr {$aspect >= 1.35 && $aspect <= 1.65}] "[format %.2f $aspect]:1, width over height (about 1.5)"
 
-    # plain channels between neighbouring partitions
-    lassign [placed u_tile_a0] a0x0 a0y0 a0x1 a0y1
-    lassign [placed u_tile_a1] a1x0 a1y0 a1x1 a1y1
-    lassign [placed u_tile_b0] b0x0 b0y0 b0x1 b0y1
-    lassign [placed u_tile_b1] b1x0 b1y0 b1x1 b1y1
-    lassign [placed u_timer] tx0 ty0 tx1 ty1
-    set channels [dict create a0-a1 [expr {$a1y0 - $a0y1}] b0-b1 [expr {$b1y0 - $b0y1}] \
-        a1-timer [expr {$tx0 - $a1x1}] timer-b1 [expr {$b1x0 - $tx1}]]
-    set widths [lmap {name width} $channels { format "%s %.2f" $name $width }]
-    judge channels [expr {[tcl::mathfunc::max {*}[dict values $channels]] <= 12.0 && [tcl::mathfunc::min {*}[dict values $channels]] > 0.0}] \
+    # plain channels between neighbouring columns
+    set widths {}
+    set gaps {}
+    foreach {west box} [lrange $boxes 0 end-2] {east next} [lrange $boxes 2 end] {
+        set gap [expr {[lindex $next 0] - [lindex $box 2]}]
+        lappend gaps $gap
+        lappend widths [format "%s-%s %.2f" [string map {u_tile_ "" u_ ""} $west] [string map {u_tile_ "" u_ ""} $east] $gap]
+    }
+    judge channels [expr {[llength $gaps] == 4 && [tcl::mathfunc::max {*}$gaps] <= 12.0 && [tcl::mathfunc::min {*}$gaps] > 0.0}] \
         "[join $widths {, }] um (at most 12)"
 
-    # tile ports face the center column, next to the die's center line
+    # every partition port on its partition's south edge, facing the strip
     set far {}
-    foreach name {u_tile_a0 u_tile_a1 u_tile_b0 u_tile_b1} {
-        set inst [$block findInst $name]
-        set edge [expr {[string match *_a* $name] ? [lindex [placed $name] 2] : [lindex [placed $name] 0]}]
-        foreach iterm [$inst getITerms] {
+    foreach {name box} $boxes {
+        set bottom [lindex $box 1]
+        foreach iterm [[$block findInst $name] getITerms] {
             if {[$iterm getSigType] ne "SIGNAL"} continue
-            set box [$iterm getBBox]
-            set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
-            set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
-            if {abs($x - $edge) > 0.5 || abs($y - $outline_height / 2) > 0.4 * $outline_height} { lappend far "$name/[[$iterm getMTerm] getName]" }
+            set y [um [[$iterm getBBox] yMin]]
+            if {abs($y - $bottom) > 0.5} { lappend far "$name/[[$iterm getMTerm] getName]" }
         }
     }
-    judge tile_ports [expr {[llength $far] == 0}] "[llength $far] tile ports off the center-column edge or far from the center line [lrange $far 0 3]"
+    judge partition_ports [expr {[llength $far] == 0}] "[llength $far] partition ports off their south edges [lrange $far 0 3]"
 } else {
+    # SRAMs in facing pairs around their channels, so that a channel carries the pins of two
+    # SRAMs at most. The pins lie on the west edge of R0 and MX and the east edge of MY and R180.
     set rams [lsort -real -index 1 [lmap inst $macros { concat [list [$inst getName]] [box_of $inst] [$inst getOrient] [[$inst getMaster] getName] }]]
-    set wrong {}
     set srams [lsearch -all -inline -index 6 $rams fakeram_256x128]
-    foreach {left right} $srams {
-        if {[lindex $left 5] ne "MY" || [lindex $right 5] ne "R0"} { lappend wrong "pair [lindex $left 0] [lindex $left 5], [lindex $right 0] [lindex $right 5]" }
-        set channel [expr {[lindex $right 1] - [lindex $left 3]}]
-        if {abs($channel - $sram_channel) > 0.06} { lappend wrong "channel [format %.2f $channel] um" }
+    set rows [dict create]
+    foreach ram $srams { dict lappend rows [format %.3f [lindex $ram 2]] $ram }
+    set wrong {}
+    set channels 0
+    dict for {y row} $rows {
+        foreach {left right} [lsort -real -index 1 $row] {
+            if {$right eq ""} { lappend wrong "[lindex $left 0] without a partner"; break }
+            if {[lindex $left 5] ni {MY R180} || [lindex $right 5] ni {R0 MX}} {
+                lappend wrong "pair [lindex $left 0] [lindex $left 5], [lindex $right 0] [lindex $right 5] not facing"
+            }
+            set channel [expr {[lindex $right 1] - [lindex $left 3]}]
+            if {abs($channel - $sram_channel) > 0.06} { lappend wrong "channel [format %.2f $channel] um" }
+            incr channels
+        }
     }
-    set rows [lsort -unique [lmap ram $srams { format %.3f [lindex $ram 2] }]]
-    if {[llength $rows] != 1} { lappend wrong "SRAMs in [llength $rows] rows" }
-    # The floorplan moves the row by up to one M4 pitch (0.048 um) to bring the SRAM pins onto tracks.
-    set edge [expr {$level eq "rct_tile" ? $core_margin : $outline_height - $core_margin - 84.0}]
-    if {abs([lindex $rows 0] - $edge) > 0.049} { lappend wrong "row at [lindex $rows 0] um, not on the outer edge" }
-    judge macro_orientation [expr {[llength $wrong] == 0}] "[llength $srams] SRAMs in facing pairs (MY, R0) around $sram_channel um channels, one row on the outer edge [join $wrong {, }]"
+    if {[dict size $rows] != 2} { lappend wrong "SRAMs in [dict size $rows] rows" }
+    judge macro_orientation [expr {[llength $wrong] == 0}] \
+        "[llength $srams] SRAMs in [dict size $rows] rows, $channels channels of $sram_channel um with two SRAMs' pins each [join $wrong {, }]"
 }
 
 # scan chains, traced from each scan input through buffers to a scan output
