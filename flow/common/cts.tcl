@@ -7,9 +7,9 @@ set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 source flow/$level/clock.tcl
 set block [ord::get_db_block]
 
-# SRAM clock pins leave the clock net while the tree is built. The builder would put them on a
-# tree of their own, clocked well ahead of the registers, which costs hold buffers at every SRAM
-# input; after the tree each SRAM gets a buffer beside a leaf of the register tree instead.
+# SRAM clock pins leave the clock net while the tree is built, so the builder does not balance them
+# on a macro tree of their own. After the tree each SRAM gets a buffer at its clock pin, fed from
+# the register tree a set time (macro_clock_lead) ahead of the nearest register leaf.
 # Hardened partitions stay on the net, and the builder balances them by the insertion delay of
 # their views.
 set clock_net [[$block findBTerm clk] getNet]
@@ -59,6 +59,30 @@ proc ungated_leaves {clock_net} {
 
 set leaves [ungated_leaves $clock_net]
 set db [ord::get_db]
+
+# An SRAM wants 50 ps of hold at every corner. Clocked with its registers, each input needed about
+# 50 ps of delay cells at FF, so it is clocked ahead of them instead: the tap climbs the tree from
+# the leaf's input until the clock arrives macro_clock_lead ps (at SS) sooner. The early edge
+# costs the SRAM's input paths that much setup and gives it to its read paths.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc arrival_at {iterm} {
+    get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
+}
+proc tap_ahead {leaf lead} {
+    set net [[$leaf findITerm A] getNet]
+    set target [expr {[arrival_at [$leaf findITerm A]] - $lead}]
+    while 1 {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {![regexp {^BUF} [[$inst getMaster] getName]]} break
+        set input [$inst findITerm A]
+        if {[arrival_at $input] < $target} break
+        set net [$input getNet]
+    }
+    return $net
+}
 dict for {name pins} $macro_clocks {
     set inst [$block findInst $name]
     set pin_box [[$inst findITerm [lindex $pins 0]] getBBox]
@@ -74,7 +98,7 @@ dict for {name pins} $macro_clocks {
             set best_distance $distance
         }
     }
-    set parent [[$best findITerm A] getNet]
+    set parent [tap_ahead $best $macro_clock_lead]
     set buffer [odb::dbInst_create $block [$db findMaster $macro_clock_buffer] clkmacro_$name]
     set net [odb::dbNet_create $block clkmacro_${name}_net]
     $net setSigType CLOCK
@@ -85,7 +109,8 @@ dict for {name pins} $macro_clocks {
     }
     $buffer setLocation $px $py
     $buffer setPlacementStatus PLACED
-    puts [format "cts: %s on the branch of %s, %.1f um away" $name [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    puts [format "cts: %s on %s, ahead of %s, %.1f um away" $name [$parent getName] [$best getName] \
+        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 # The builder gathers clock gates by the dozen on one net, and their 2.3 fF pins, up to 40 um
 # apart, left the far ones over the slew limit once routed. A net with more gate pins than

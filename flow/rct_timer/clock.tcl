@@ -23,3 +23,6 @@ set hold_margin 5
 # SRAMs whose clock pins hang on a buffer of their own beside the nearest register leaf
 set leaf_macros {fakeram_256x128 fakeregfile_64x64}
 set macro_clock_buffer BUFx8_ASAP7_75t_L
+
+# how much sooner the SRAMs' clock arrives than the nearest register leaf's input, in ps at SS
+set macro_clock_lead 80
