@@ -1,99 +1,48 @@
 # Top floorplan
 #
-# Table A tiles on the west, table B on the east, mirrored so that every tile's ports face the
-# center column next to the die's horizontal center line. The timer stands north in the center
-# column, with the dispatch, stash, mover, hash and ingress logic south of it above the pin strip.
-# Every signal pin of the block is on the south edge, below the center column.
+# The five partitions stand in one row along the north edge, west to east u_tile_a0, u_tile_a1,
+# u_timer, u_tile_b0 and u_tile_b1, every one with its ports on its south edge. Table A's tiles are
+# drawn as hardened (R0) and table B's mirrored (MY), so every tile's timer ports face the timer.
+# The top's own logic fills the strip along the south edge, between the partitions' ports and the
+# block's pins in the middle of the south edge.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-foreach {partition name} {rct_tile tile rct_timer timer} {
-    set master [[ord::get_db] findMaster $partition]
-    set ${name}_width [expr {[$master getWidth] / double($dbu)}]
-    set ${name}_height [expr {[$master getHeight] / double($dbu)}]
-}
 
-# Partition pins lie on the M4 tracks (0.012 um plus multiples of 0.048 um) of their own outline.
-# A copy that is mirrored top to bottom takes an origin 0.024 um off that grid, so that its pins
-# land on the top's tracks again. Every origin also keeps the step of the vertical layers.
-proc on_track {value {mirrored 0}} {
-    set shift [expr {$mirrored ? 0.024 : 0.0}]
-    expr {floor(($value - $shift) / 0.192) * 0.192 + $shift}
+# Partition pins lie on the M5 tracks (0.012 um plus multiples of 0.048 um) of their own outline,
+# and the tile is an odd number of half pitches wide, so every origin on the 0.048 um grid keeps
+# the pins of a copy in R0 or MY on the top's tracks.
+proc on_grid {value} {
+    expr {ceil($value / 0.048 - 1e-6) * 0.048}
 }
-set west [on_track $edge_margin]
-set east [on_track [expr {$die_width - $edge_margin - $tile_width}]]
-set south [on_track $edge_margin]
-set north [on_track [expr {$die_height - $edge_margin - $tile_height}] 1]
-set places [dict create \
-    u_tile_a0 [list $west $south R0] \
-    u_tile_a1 [list $west $north MX] \
-    u_tile_b0 [list $east $south MY] \
-    u_tile_b1 [list $east $north R180] \
-    u_timer [list [on_track [expr {($die_width - $timer_width) / 2}]] [on_track [expr {$die_height - $edge_margin - $timer_height}]] R0]]
-
+set row {u_tile_a0 R0 u_tile_a1 R0 u_timer R0 u_tile_b0 MY u_tile_b1 MY}
+set partitions [dict create]
 foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {$master ni {rct_tile rct_timer}} continue
-    set name [$inst getName]
-    if {![dict exists $places $name]} { error "floorplan: no place for partition $name" }
-    lassign [dict get $places $name] x y orientation
+    if {[[$inst getMaster] getName] in {rct_tile rct_timer}} { dict set partitions [$inst getName] $inst }
+}
+foreach {name orientation} $row {
+    if {![dict exists $partitions $name]} { error "floorplan: partition $name missing from the netlist" }
+}
+if {[dict size $partitions] != [llength $row] / 2} { error "floorplan: partitions outside the row: [dict keys $partitions]" }
+
+set x [on_grid $edge_margin]
+set bottom {}
+foreach {name orientation} $row {
+    set master [[dict get $partitions $name] getMaster]
+    set y [expr {floor(($die_height - $edge_margin) * $dbu - [$master getHeight]) / $dbu}]
+    set y [expr {floor($y / 0.048) * 0.048}]
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
-    $inst setPlacementStatus FIRM
-    dict unset places $name
-}
-if {[dict size $places]} { error "floorplan: partitions missing from the netlist: [dict keys $places]" }
-
-# The tiles' ports face the center column, and their wires run up and down the strips beside the
-# timer and the top logic to reach it. The placer keeps the top's logic out of these strips, from
-# just below the lowest port of the south tiles to the timer's north edge, and out of the channels
-# between the tiles. The blockages are soft, and repairs may still put buffers there. Without
-# them global routing overflowed by 68,000 tracks in the channels beside the timer.
-proc partition_box {name} {
-    set box [[[ord::get_db_block] findInst $name] getBBox]
-    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}
-set tile_master [[ord::get_db] findMaster rct_tile]
-set port_bottom [$tile_master getHeight]
-foreach mterm [$tile_master getMTerms] {
-    if {[$mterm getSigType] ne "SIGNAL"} continue
-    foreach mpin [$mterm getMPins] {
-        foreach shape [$mpin getGeometry] {
-            set port_bottom [expr {min($port_bottom, [$shape yMin])}]
-        }
-    }
-}
-lassign [partition_box u_timer] timer_x1 timer_y1 timer_x2 timer_y2
-lassign [partition_box u_tile_a0] a0_x1 a0_y1 a0_x2 a0_y2
-lassign [partition_box u_tile_a1] a1_x1 a1_y1 a1_x2 a1_y2
-lassign [partition_box u_tile_b0] b0_x1 b0_y1 b0_x2 b0_y2
-lassign [partition_box u_tile_b1] b1_x1 b1_y1 b1_x2 b1_y2
-set strip_bottom [expr {$a0_y1 + $port_bottom - 5 * $dbu}]
-foreach channel [list \
-    [list $a0_x2 $strip_bottom $timer_x1 $timer_y2] \
-    [list $timer_x2 $strip_bottom $b0_x1 $timer_y2] \
-    [list $a0_x1 $a0_y2 $a0_x2 $a1_y1] \
-    [list $b0_x1 $b0_y2 $b0_x2 $b1_y1]] {
-    set blockage [odb::dbBlockage_create $block {*}[lmap value $channel { expr {int($value)} }]]
-    $blockage setSoft
+    [dict get $partitions $name] setPlacementStatus FIRM
+    lappend bottom $y
+    set x [on_grid [expr {$x + [$master getWidth] / double($dbu) + $partition_channel}]]
 }
 
-# South-edge pin strip, west to east: completions, then the insert and lookup buses byte by byte
-# with their handshakes in front, then tick, clock, reset and scan. The layers alternate, so each
-# has a pin on every 0.384 um.
-set bytes {}
-for {set byte 0} {$byte < 16} {incr byte} {
-    foreach {bus width} {ins_data 128 lkp_data 96} {
-        if {8 * $byte >= $width} continue
-        for {set bit [expr {8 * $byte}]} {$bit < 8 * $byte + 8} {incr bit} {
-            lappend bytes "$bus\[$bit\]"
-        }
-    }
+# The channels between the columns are plain: no cell of the top goes there.
+set boxes [lmap {name orientation} $row { [dict get $partitions $name] getBBox }]
+for {set i 1} {$i < [llength $boxes]} {incr i} {
+    set west [lindex $boxes [expr {$i - 1}]]
+    set east [lindex $boxes $i]
+    odb::dbBlockage_create $block [$west xMax] [expr {min([$west yMin], [$east yMin])}] [$east xMin] [[$block getDieArea] yMax]
 }
-set strip [concat [port_bits {cpl_data cpl_valid cpl_ready ins_valid ins_ready lkp_valid lkp_ready}] $bytes \
-    [port_bits {tick clk rst_n scan_en scan_in scan_out}]]
-set step 0.192
-set length [expr {[llength $strip] * $step}]
-set start [expr {($die_width - $length) / 2}]
-set end [place_edge_pins $strip south $start $step {M5 M7}]
-if {[llength [unplaced_bits]]} { error "floorplan: ports without a place: [unplaced_bits]" }
-puts [format "floorplan: %d pins from %.2f to %.2f um on the south edge" [llength $strip] $start $end]
+puts [format "floorplan: partitions from y %.3f um, east end at %.3f um" [tcl::mathfunc::min {*}$bottom] \
+    [expr {[[lindex $boxes end] xMax] / double($dbu)}]]

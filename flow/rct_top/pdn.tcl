@@ -12,7 +12,13 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
+# The M5 straps line up with the timer's own (3.78 um from its origin, every 5.4 um), whose ports
+# take every M5 track between them, so the top's wires come down to those ports with no strap in
+# the way.
+set timer [[ord::get_db_block] findInst u_timer]
+set timer_x [expr {[[$timer getBBox] xMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set strap_offset [expr {fmod($timer_x + 3.78 - $core_margin, 5.4)}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $strap_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 3.6 -pitch 10.8 -offset 2.7

@@ -5,20 +5,21 @@ foreach partition {rct_tile rct_timer} {
     lappend macro_views build/$partition/abstract/$partition.lef build/$partition/abstract/${partition}_%corner.lib
 }
 
-# Outline in um. The tiles fill the corners, the timer and the top logic share the center column,
-# and every gap between partitions is a plain channel. The ports of the north tiles face the timer,
-# so their wires to the top logic run down the channels beside it, which are as wide as the
-# specification's 12 um allow (11.9 um). At 6.5 um global routing asked up to four times the
-# tracks there.
-set die_width 520.56
-set die_height 254.88
+# Outline in um. The partitions stand side by side along the north edge, 2.16 um inside the die,
+# with a channel of about 4.2 um between columns, so the width is four tiles, the timer, four
+# channels and the edges. The height is the partitions' and a strip of 51.0 um below them for the
+# top's own logic and the wires between the partitions' ports and the block's pins.
+set die_width 450.6
+set die_height 284.88
 set core_margin 1.08
 
-# partitions stand this far inside the die
+# partitions stand this far inside the die, with this channel between neighbours
 set edge_margin 2.16
+set partition_channel 4.2
 
-# rows cut back from the partitions' edges
-set macro_halo 1.08
+# Rows are cut back this far from the partitions' edges, which leaves no row in the channels
+# between them (tap cells in the channels stood under their blockages).
+set macro_halo 2.16
 
 # placement and routing
 set place_density 0.60
