@@ -524,134 +524,120 @@ prints moves per insert and bank occupancy to check these figures.
 Floorplan
 ---------
 
-The block is a rectangle of 520.56 x 254.88 um (132,680 um2), long side south, an aspect of 2.04:1.
-Table A's tiles fill the two west corners and table B's the two east corners. The timer partition
-stands at the north end of the center column, and the top's own logic fills the column below it,
-down to the pin strip. Every signal pin of the block is on the south edge below the center column,
-where the RPC engine abuts. The figures in this section and the next three were read from the final
-layouts (``build/LEVEL/6_final.def``) of the build that the run records describe (commit 22c72f5),
-unless a row names another source. The outline that the specification's 62% starting utilization
-gives is derived under `Outline at RTL freeze`_, and it differs from this one.
+The block is a rectangle of 450.6 x 284.88 um (128,367 um2), long side south, an aspect of 1.58:1.
+The five partitions stand side by side along the north edge, west to east ``u_tile_a0``,
+``u_tile_a1``, ``u_timer``, ``u_tile_b0`` and ``u_tile_b1``, all 231.66 um tall, so their south
+edges form one straight line at y = 51.024 um. Every partition has all its ports on its own south
+edge. The top's own logic fills the strip below them along the whole south edge, between the
+partitions' ports and the block's pins, which sit in the middle of the south edge where the RPC
+engine abuts. The outline follows from the synthesized cell areas at 62% starting utilization, as
+`Outline at RTL freeze`_ derives. The figures in this section and the next three were read from the
+floorplan and placement of the build at commit ce87a53 (``make rct_top-place``), unless a row names
+another source.
 
-================ ========== =========== ==================== ==================== =====================
+================ ========== =========== ==================== ==================== ==========
 instance         partition  orientation lower left (um)      upper right (um)     port edge
-================ ========== =========== ==================== ==================== =====================
-``u_tile_a0``    rct_tile   R0          2.112, 2.112         183.552, 125.232     east
-``u_tile_a1``    rct_tile   MX          2.112, 129.432       183.552, 252.552     east
-``u_tile_b0``    rct_tile   MY          336.768, 2.112       518.208, 125.232     west
-``u_tile_b1``    rct_tile   R180        336.768, 129.432     518.208, 252.552     west
-``u_timer``      rct_timer  R0          195.456, 123.072     325.056, 252.672     west, east, south
-================ ========== =========== ==================== ==================== =====================
+================ ========== =========== ==================== ==================== ==========
+``u_tile_a0``    rct_tile   R0          2.160, 51.024        93.912, 282.684      south
+``u_tile_a1``    rct_tile   R0          98.112, 51.024       189.864, 282.684     south
+``u_timer``      rct_timer  R0          194.064, 51.024      256.512, 282.684     south
+``u_tile_b0``    rct_tile   MY          260.736, 51.024      352.488, 282.684     south
+``u_tile_b1``    rct_tile   MY          356.688, 51.024      448.440, 282.684     south
+================ ========== =========== ==================== ==================== ==========
 
-The tile is hardened once, drawn as ``u_tile_a0`` sees it. The other three copies are mirrored so
-that every tile's port edge faces the center column, and its clock, reset and scan pins sit at the
-corner nearest the die's horizontal center line (y = 127.44 um). Partitions stand 2.16 um inside the
-die. Each origin is rounded down onto a 0.192 um grid, which keeps the partition's pins on the top's
-M4 tracks and the step of the vertical layers, and a copy mirrored top to bottom takes an origin
-0.024 um off that grid for the same reason.
+The tile is hardened once, drawn as ``u_tile_a0`` sees it. Table B's copies are mirrored east to
+west, so every tile's timer ports lie at its end nearest the timer. No copy is mirrored north to
+south, since that would turn its ports away from the strip. Partitions stand 2.16 um inside the
+west, east and north edges. Each origin is on the 0.048 um grid, and the tile is an odd number of
+0.024 um half pitches wide (91.752 um), so the M5 pins of a copy in R0 or MY both land on the top's
+M5 tracks.
 
 =============================== ========== ===============================================================
 channel                         width (um) use
 =============================== ========== ===============================================================
-``u_tile_a0`` to ``u_tile_a1``  4.20       plain, no logic
-``u_tile_b0`` to ``u_tile_b1``  4.20       plain, no logic
-``u_tile_a1`` to ``u_timer``    11.90      wires between the north tile, the top logic and the timer
-``u_timer`` to ``u_tile_b1``    11.71      the same for table B
-center column below the timer   153.22     the top's own logic, 123.07 um tall
+``u_tile_a0`` to ``u_tile_a1``  4.200      plain, no logic
+``u_tile_a1`` to ``u_timer``    4.200      plain, no logic
+``u_timer`` to ``u_tile_b0``    4.224      plain, no logic
+``u_tile_b0`` to ``u_tile_b1``  4.200      plain, no logic
+strip below the partitions      51.024     the top's own logic and every wire between partitions
 =============================== ========== ===============================================================
 
-The channels beside the timer are as wide as the specification's 12 um allow, because the north
-tiles' wires to the top logic run down them. At 6.5 um global routing asked up to four times the
-tracks there. The placer keeps the top's logic out of the four channels, and out of the strips
-beside the timer from 5 um below the lowest port of the south tiles (y = 44.45 um) up to the timer's
-north edge. These blockages are soft, so repair buffers may still land in them. On the final layout
-99.8% of the top's cell area (13,115.9 of 13,136.2 um2) lies in the center column below the timer.
+The channels are hard placement blockages from the partitions' south edge to the die's north edge.
+Their widths differ by one grid step because the timer is a whole number of M5 pitches wide and the
+tile is not. Wires between partitions never need the channels, because every port faces the strip.
 
 Macros
 ~~~~~~
 
-Each tile keeps its eight SRAMs in one row along the south edge of the drawn tile, which is the
-outer edge of every placed copy. The SRAMs stand in facing pairs (MY, then R0) whose pins share one
-11.34 um channel, and the pairs stand back to back. A bank's four SRAMs are read and written
-together, so each bank keeps its SRAMs side by side, bank 0 in the west half. The probe and update
-pipelines of both banks fill the 38 um band north of the row and the pin channels, and run from the
-ports, at the north end of the east edge, out to the SRAM pins and back.
+Each tile holds two banks of four SRAMs, and a bank's four SRAMs are read and written together, so
+each bank keeps its own row: two facing pairs whose pins share an 11.34 um channel, the pairs back
+to back. Every channel thus carries the pins of two SRAMs. Both rows are mirrored north to south
+(R180 west of MX in each pair), which puts every SRAM's address, control and clock pins at its south
+end. Bank 0's row stands above a 32.4 um band along the south edge, which holds bank 0's logic and
+everything that talks to the ports, and its channels open onto that band. Bank 1's row stands on
+the north edge, and its channels open onto the 29.09 um band between the rows, where bank 1's logic
+lies. The ports thus reach their logic without crossing an SRAM row, and only bank 1's traffic with
+the south band crosses bank 0's row, on M5 and M6 over the SRAMs and on M3 in its channels.
 
 ============ ======================= ============== ========== ==============================================
 partition    macros, west to east    size (um)      y (um)     x of lower left (um) and orientation
 ============ ======================= ============== ========== ==============================================
-rct_tile     bank 0: S0, S1, C0, C1  16.72 x 84.00  1.104      1.080 MY, 29.140 R0, 45.860 MY, 73.920 R0
-rct_tile     bank 1: S0, S1, C0, C1  16.72 x 84.00  1.104      90.640 MY, 118.700 R0, 135.420 MY, 163.480 R0
-rct_timer    wheel W0, W1, W2, W3    16.72 x 84.00  44.496     37.854 MY, 63.214 R0, 79.934 MY, 105.294 R0
-rct_timer    queue, low and high     8.36 x 28.00   5.424      8.640 MY, 25.640 R0
-             halves
+rct_tile     bank 0: S0, S1, C0, C1  16.72 x 84.00  33.480     1.080 R180, 29.140 MX, 45.860 R180, 73.920 MX
+rct_tile     bank 1: S0, S1, C0, C1  16.72 x 84.00  146.568    1.080 R180, 29.140 MX, 45.860 R180, 73.920 MX
+rct_timer    wheel W0, W1            16.72 x 84.00  28.080     1.080 MY, 29.140 R0
+rct_timer    wheel W2, W3            16.72 x 84.00  146.568    16.524 R180, 44.584 MX
+rct_timer    queue, low and high     8.36 x 28.00   28.080,    52.974 R0
+             halves                                 58.272
 ============ ======================= ============== ========== ==============================================
 
-The timer keeps its four wheel SRAMs in one row along its north edge, two facing pairs around
-8.64 um channels, 6.48 um clear of the east edge so that table B's ports keep a way in. The timer
-itself sits north of the top logic, so the four tiles' completion streams converge away from the
-pin strip and only the merged stream runs south. The wheel row on the north edge leaves the south
-part of the timer, where the tiles' and the top's interfaces enter, to the logic. The register
-files of the completion queue face each other in the south-west corner, at x 204.1 to 229.5 um and
-y 128.5 to 156.5 um in the top's coordinates. That is above the top's output stage, whose cells
-center at x 232.6 um and y 4.9 um, right over the block's completion pins (x 220.9 to 245.7 um).
-The floorplan scripts find every macro by its master and instance name and snap its origin to a
-whole number of M4 pitches (0.048 um) above the edge, since the router found no access to 2,136 SRAM
-pins that were off the tracks.
+The timer keeps its four wheel SRAMs in two facing pairs around 11.34 um channels, the south pair
+against the west edge above a 27 um band of port logic (arm queues, expiry, the completion merge),
+and the north pair against the east edge on the north edge. The wheel logic lies in the 34.49 um
+band between the pairs and spreads into the free column beside each pair. The completion queue's
+register files stand in the column east of the south pair, pins facing west, just above the port
+band. The floorplan scripts find every macro by its master and instance name and put its origin a
+whole number of M4 pitches (0.048 um) above the edge, or half a pitch off that for a macro mirrored
+north to south, so that its pins lie on the M4 tracks.
 
 Pins
 ~~~~
 
-The block's 410 signal pins lie on the south edge, centered on the die, from x = 220.908 to
-299.472 um. They alternate between M5 and M7 with an average step of 0.192 um, so each layer has a
-pin every 0.384 um. Within a bus the bits run from bit 0 upwards. The lookup bus has 12 bytes and
-the insert bus 16, so the last four insert bytes follow the interleaved part.
+The block's 410 signal pins lie on the south edge, centered on the die, from x = 185.94 to
+264.47 um. They alternate between M5 and M7 with a step of 0.192 um, so each layer has a pin every
+0.384 um. Within a bus the bits run from bit 0 upwards. The lookup bus has 12 bytes and the insert
+bus 16, so the last four insert bytes follow the interleaved part.
 
-========================================================== ===== ===================== =======
-group, west to east                                        pins  x (um)                layers
-========================================================== ===== ===================== =======
-``cpl_data[0]`` to ``cpl_data[127]``                       128   220.908 to 245.328    M5, M7
-``cpl_valid``, ``cpl_ready``                               2     245.484, 245.712      M5, M7
-``ins_valid``, ``ins_ready``, ``lkp_valid``, ``lkp_ready`` 4     245.868 to 246.480    M5, M7
-insert and lookup bytes 0 to 11, alternating               192   246.636 to 283.344    M5, M7
-insert bytes 12 to 15                                      32    283.500 to 289.488    M5, M7
-``tick``, ``clk``, ``rst_n``, ``scan_en``                  4     289.644 to 290.256    M5, M7
-``scan_in[0]`` to ``scan_in[23]``                          24    290.412 to 294.864    M5, M7
-``scan_out[0]`` to ``scan_out[23]``                        24    295.020 to 299.472    M5, M7
-========================================================== ===== ===================== =======
+========================================================== ===== ======================= =======
+group, west to east                                        pins  x (um)                  layers
+========================================================== ===== ======================= =======
+``cpl_data[0]`` to ``cpl_data[127]``                       128   185.94 to 210.32        M5, M7
+``cpl_valid``, ``cpl_ready``                               2     210.52, 210.71          M5, M7
+``ins_valid``, ``ins_ready``, ``lkp_valid``, ``lkp_ready`` 4     210.90 to 211.48        M5, M7
+insert and lookup bytes 0 to 11, alternating               192   211.67 to 248.34        M5, M7
+insert bytes 12 to 15                                      32    248.53 to 254.48        M5, M7
+``tick``, ``clk``, ``rst_n``, ``scan_en``                  4     254.68 to 255.26        M5, M7
+``scan_in[0]`` to ``scan_in[23]``                          24    255.44 to 259.86        M5, M7
+``scan_out[0]`` to ``scan_out[23]``                        24    260.06 to 264.47        M5, M7
+========================================================== ===== ======================= =======
 
-The completion pins lie under the top's output stage. The insert and lookup bytes enter under the
-middle of the column, next to the ingress registers (their cells center at x 268.5 um, y 12.7 um),
-and the dispatcher fills the column above them (center at x 266.5 um, y 65.6 um).
+The pins lie under the timer and the ends of the tiles beside it, so the merged completion stream leaves the
+timer's south edge right above the block's completion pins.
 
-Each partition's pins face the neighbour they talk to. The tile has 707 pins on the east edge of the
-drawn tile, all on M4 at every other track (0.096 um), because a mirrored copy can be brought onto
-the top's tracks of one horizontal layer only. They start 8 um below the north corner, since the
-top's router could not reach pins closer to the corner where two tiles, the timer and the top logic
-meet. The groups below run from the north end down.
+Each partition's ports lie on its south edge on M5, placed after the power grid on tracks at least
+one pitch clear of the partition's M5 straps. The tile's 707 ports take every other M5 track, from
+x = 8.940 to 82.668 um of the drawn tile: the top logic's ports (probes, results, updates, replies,
+events, the ECC mask and ``init_done``) in the west, then ``clk``, ``rst_n``, ``scan_en`` and the
+four scan chains, then the timer's (completions, arms and expiries) in the east, which faces the
+timer in every copy.
 
-======================== ===== ==================== ============================== ==============================
-tile pin group           pins  y, drawn (um)        y in ``u_tile_a0`` (um)        y in ``u_tile_a1`` (um)
-======================== ===== ==================== ============================== ==============================
-block pins               11    115.116 to 114.156   117.2 to 116.3                 137.4 to 138.4
-top logic                517   114.060 to 64.524    116.2 to 66.6                  138.5 to 188.0
-timer                    179   64.428 to 47.340     66.5 to 49.4                   188.1 to 205.2
-======================== ===== ==================== ============================== ==============================
-
-The block pins are ``clk``, ``rst_n``, ``scan_en`` and the four scan chains, so every tile's clock
-and reset enter right beside the die's center line. The top logic's pins carry the probes, results,
-updates, replies, events, the ECC mask and ``init_done``, and the timer's carry the completions,
-arms and expiries.
-
-The timer has 1,021 pins. The interfaces of the north tiles enter on the west (``u_tile_a1``)
-and east (``u_tile_b1``) edges at their south ends, 179 pins each from y = 7.98 to 25.07 um on M4
-and M6, across the channels from those tiles. The south edge carries, on M5, the interface of ``u_tile_a0``
-at the west end (7.98 to 25.07 um), the top's 305 pins in the middle (29.18 to 73.10 um, merged
-completions first, then the top's completions, old deadlines, tick count, ``init_done``, clock,
-reset and scan) and the interface of ``u_tile_b0`` at the east end (104.50 to 121.60 um). The
-south tiles' wires thus run through the top logic and leave the strips beside the timer to the
-north tiles. The timer's south-edge pins are on M5 because the top's router found no way into M3
-pins under the view's blockages.
+The timer's 1,021 ports take every M5 track that its straps leave free, from x = 2.892 to
+58.236 um, because every other track would need 98 um of edge (`Outline at RTL freeze`_). West to
+east they carry the interfaces of ``u_tile_a1`` and ``u_tile_a0``, 179 pins each, the top's 305 pins
+(merged completions first, then the top's completions, old deadlines, tick count, ``init_done``,
+clock, reset and scan), and the interfaces of ``u_tile_b1`` and ``u_tile_b0``. Each tile's wires thus
+run to it under those of the nearer tile without crossing them. The top's M5 straps in the strip
+line up with the timer's (3.78 um from its origin and every 5.4 um), so no top strap stands under a
+timer port.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -659,8 +645,8 @@ Routing layers
 ============ =============== ============ ================ ===================================
 level        signal layers   clock nets   signal pins      supply
 ============ =============== ============ ================ ===================================
-rct_tile     M2 to M6        M4 to M6     M4               M1, M2, M5, M6, pins on M6
-rct_timer    M2 to M6        M4 to M6     M4, M5, M6       M1, M2, M5, M6, pins on M6
+rct_tile     M2 to M6        M4 to M6     M5               M1, M2, M5, M6, pins on M6
+rct_timer    M2 to M6        M4 to M6     M5               M1, M2, M5, M6, pins on M6
 rct_top      M2 to M7        M4 to M7     M5, M7           M1, M2, M5 to M9, pins on M9
 ============ =============== ============ ================ ===================================
 
@@ -767,16 +753,22 @@ clock routing layers            M4 to M6            M4 to M6            M4 to M7
 wire estimate                   M5 resistance       M5 resistance       M5 resistance
 clock-gate pins on one net      at most 12          at most 12          at most 12
 macro clock pins                8 SRAMs, a BUFx8    4 SRAMs and 2       partitions, balanced by
-                                each                register files, a   their views
-                                                    BUFx8 each
+                                each, 80 ps ahead   register files, a   their views
+                                                    BUFx8 each, 80 ps
+                                                    ahead
 =============================== =================== =================== ===========================
 
 The skew bound and edge rate apply to the tree on wires estimated from placement. Three choices
 depart from what the tree builder does by itself, and each answers a fault seen on an
 earlier layout. The SRAMs and register files leave the clock net while the tree is built, and then
-each gets a BUFx8 of its own at its clock pin, fed from the input of the nearest register leaf that
-no clock gate drives. Left on the net, they got a tree of their own that clocked them well ahead of
-the registers and cost hold buffers at every macro input. A tree net with more than 12 clock-gate
+each gets a BUFx8 of its own at its clock pin, fed from the register tree 80 ps (at SS) ahead of the
+input of the nearest register leaf that no clock gate drives. The tap climbs the tree from that
+leaf until the clock arrives that much sooner. Fed from the leaf's input itself, the SRAMs were
+clocked 6 to 24 ps after the registers' mean at FF, and each of their inputs needed about 50 ps of
+delay cells for the macro's 50 ps hold (1,098 cells in the tile). Clocked ahead, the tile needs 43,
+and the early edge moves the same time from the SRAMs' input paths to their read paths, which had
+the least slack. For example, in the tile at SS the input paths of one slot SRAM had 38.9 ps of setup
+slack and its read paths 77.2 ps, with the delay cells in place. A tree net with more than 12 clock-gate
 pins moves its farthest half onto a copy of its driver, because gate pins of 2.3 fF up to 40 um apart
 left the far ones over the 60 ps slew limit at TT. The leaf diameter of 25 um has the same reason,
 and the timer's leaves hold 16 sinks because 24 clock gates on one leaf reached 59.8 ps.
@@ -823,6 +815,12 @@ partitions against the top's mean of 454.7 ps       tiles -16.1 to -20.7 ps, tim
                                                     -37.5 ps
 =================================================== ===================================== ============
 
+On the partitions of the new floorplan (``reports/6_final_ss/clock.txt``), the tile's port
+registers see the clock at 311.7 to 343.1 ps, mean 322.7 and 31.4 ps apart (commit 5c67923), and
+the timer's at 286.4 to 363.3 ps, mean 301.4 and 76.9 ps apart (commit ec131ef). The two means lie
+9.5 ps apart on the layouts of one commit (tile 310.9 ps at ec131ef), within the plan, while both
+port spreads miss it. The project's clock check has not been run on these layouts.
+
 Read with the final top's parasitics (``build/rct_top/6_final.def`` and ``6_final.spef``), the
 tiles' clock pins see the clock at 156.2 to 161.2 ps (late, SS) and the timer's at 200.3 ps, while
 the views give 312.0 ps for the tile and 262.8 ps for the timer at a 20 ps input
@@ -867,6 +865,15 @@ rct_timer   top    0 to 420     218       146.7     348    ``tick_count*``, ``to
 rct_timer   pins   40 to 760    238       149.3     671    ``scan_in*``
 =========== ====== ============ ========= ========= ====== ===================================================
 
+The allowances above were derived for the one-row floorplan. On the placed top of the new floorplan
+(``make check-budgets`` at commit ce87a53) the tile's timer inputs (152.4 um), the timer's tile
+inputs (152.5 um) and both scan budgets hold, but three do not: ``ecc_flip_mask`` into
+``u_tile_a0`` runs 387.6 um (591 ps against 520), the top's update registers for ``u_tile_a0``
+stand 402.4 um from its pins (606 ps against 420), and the top's completions into the timer run
+244.4 um (446 ps against 420). The top's logic for each tile still sits in the middle of the strip,
+and these budgets stay open until it stands under its tile or the budgets are derived again
+(run record *Floorplan at 3:2*).
+
 The longest wires were measured on the placed top by ``make check-budgets``
 (``build/rct_top/logs/check_budgets.log``) as the Manhattan distance from the driving register,
 behind any repair buffers, to the partition pin. The minimum input delay is 0 except at the scan
@@ -891,77 +898,95 @@ Outline at RTL freeze
 The specification fixes the outline at RTL freeze from a starting utilization of 62% in both
 partitions. We take starting utilization as the floorplan check measures it: the standard-cell area
 of the synthesized netlist over the core area beside the macros, where the core is the die less
-1.08 um on each side. The measured areas are these.
+1.08 um on each side and the SRAMs' pin channels count as core. The measured areas are these.
 
-=========== ============= ================ ================ ========== =========================
-level       synthesized   synthesized      final cell       growth     macros (um2)
-            cells         cell area (um2)  area (um2)
-=========== ============= ================ ================ ========== =========================
-rct_tile    34,213        5,784.0          7,609.0          1.32       11,235.8, 8 SRAMs
-rct_timer   32,216        4,805.6          6,296.9          1.31       6,086.1, 4 SRAMs and 2
-                                                                       register files
-rct_top     67,563        10,476.5         13,136.2         1.25       106,151.7, 5 partitions
-=========== ============= ================ ================ ========== =========================
+=========== ============= ================ ========================================
+level       synthesized   synthesized      macros (um2)
+            cells         cell area (um2)
+=========== ============= ================ ========================================
+rct_tile    34,213        5,784.0          11,235.8, 8 SRAMs
+rct_timer   32,216        4,805.6          6,086.1, 4 SRAMs and 2 register files
+rct_top     67,587        10,487.8         5 partitions
+=========== ============= ================ ========================================
 
 The synthesized area is that of ``build/LEVEL/synth/LEVEL.v`` with the cell sizes of the LEF views,
-as the floorplan check counts it. The final area is that of ``build/LEVEL/6_final.def`` without
-taps, fillers and decaps, and it includes the scan flops, the clock tree and every repair buffer.
-The macro area is that of the LEF outlines (16.72 x 84.00 um for the SRAM, 8.36 x 28.00 um for the
-register file).
+as the floorplan check counts it, from the synthesis of the RTL frozen at commit 8961ac9. The macro
+area is that of the LEF outlines (16.72 x 84.00 um for the SRAM, 8.36 x 28.00 um for the register
+file).
 
-The partitions keep today's floorplans: the tile's SRAM row on its outer edge and its ports on the
-east edge, the timer's wheel row on its north edge and its pins on three edges. Only their heights
-change.
+The die can be at most about 456 um wide. At 130,000 um2 and 1.6:1 the width is
+sqrt(130,000 x 1.6) = 456.1 um, and a wider die would have to be flatter than 1.6:1 to stay within
+the area. Four tiles of two facing pairs each, the timer, four channels and the edges must fit in
+that width.
 
-1. Tile width. The SRAM row is 8 x 16.72 + 4 x 11.34 = 179.12 um, and with the core margins the tile
-   stays 181.44 um wide (21 steps of 8.64 um). Its core is 179.28 um wide.
+1. Tile width. A row of two facing pairs is 4 x 16.72 + 2 x 11.34 = 89.56 um, and with the core
+   margins 91.72 um. We round up to 91.752 um (3,823 half M5 pitches of 0.024 um), so that a copy in
+   MY keeps its pins on the top's M5 tracks. The core is 89.592 um wide.
 2. Tile height. At 62% the tile needs 5,784.0 / 0.62 = 9,329.0 um2 beside its SRAMs, so a core of
-   9,329.0 + 11,235.8 = 20,564.8 um2 and 114.71 um, and a tile of 116.87 um. The height is a whole
-   number of 2.16 um steps (rows and M4 tracks), and 116.64 um gives 5,784.0 / (179.28 x 114.48 -
-   11,235.8) = 62.3%. The tile is 181.44 x 116.64 um (21,163.2 um2), an aspect of 1.56:1.
-3. Timer width. It stays 129.6 um, which holds the wheel row, its east gap and the register files
-   west of it. Its core is 127.44 um wide.
-4. Timer height. At 62% the timer needs 4,805.6 / 0.62 = 7,750.9 um2 beside its macros, so a core
-   of 13,837.0 um2 and 108.58 um, and a timer of 110.74 um. In whole rows of 0.27 um, 410 rows
-   (110.70 um) give 62.0%. The timer is 129.6 x 110.70 um (14,346.7 um2), an aspect of 1.17:1.
-5. Die height. Two tiles, the channel between them and 2.16 um at each edge give
-   2 x 116.64 + 4.32 + 2 x 2.16 = 241.92 um. The channel comes to 4.34 um once the north tiles'
-   origins are on the track grid.
-6. Die width. Two tiles, the timer, the two 11.88 um channels beside it and the edges give
-   2 x 181.44 + 129.6 + 2 x 11.88 + 2 x 2.16 = 520.56 um, as today.
-7. Top logic. The top's own logic stays in the center column below the timer, which is 153.22 um
-   wide (between the south tiles) and now 129.02 um tall, 19,768 um2. The synthesized top fills it
-   to 53.0% and today's final cells to 66.5%.
-8. Die. 520.56 x 241.92 um, 125,934 um2, an aspect of 2.15:1 with the long side south.
+   9,329.0 + 11,235.8 = 20,564.8 um2 and 229.54 um. In whole rows of 0.27 um, 850 rows (229.50 um)
+   give 5,784.0 / (89.592 x 229.50 - 11,235.8) = 62.0%. The tile is 91.752 x 231.66 um, and its two
+   SRAM rows (168 um) leave 61.5 um of core height for the logic bands.
+3. Timer height. The timer is as tall as the tile, so that the strip below the partitions is
+   straight, with a core 229.50 um tall.
+4. Timer width. At 62% the timer needs 4,805.6 / 0.62 + 6,086.1 = 13,837.1 um2 of core, which at
+   229.50 um is 60.29 um wide. With the margins and rounded to the M5 pitch, the timer is 62.448 um
+   wide and 4,805.6 / (60.288 x 229.50 - 6,086.1) = 62.0% full. A facing pair of wheel SRAMs
+   (44.78 um) fits that width, with 15.5 um beside it.
+5. Timer ports. The timer has 1,021 ports. On every other M5 track (0.096 um), as the tile takes
+   them, they would need 98.0 um of edge and a timer 100 um wide. The die would then be
+   488.6 um wide and, at 130,000 um2, at most 266 um tall, an aspect of 1.84:1. So the timer's ports
+   take every M5 track instead, 1,021 x 0.048 = 49.0 um. Between its core margins the edge has 1,096
+   tracks clear of the M5 straps, and the ports span 55.3 um of the 62.448 um edge.
+6. Die width. Four tiles, the timer, four channels of about 4.2 um and 2.16 um at each edge give
+   2 x 2.16 + 4 x 91.752 + 62.448 + 16.824 = 450.60 um, once every origin is on the 0.048 um grid.
+7. Strip and die height. The top's 10,487.8 um2 of synthesized logic, grown by a quarter in layout
+   as the top of the one-row floorplan grew (from 10,476.5 to 13,136.2 um2), needs about 20,200 um2
+   at 65%, which over the 448.4 um width of the core is 45 um of rows. The strip also carries every
+   wire between the partitions' ports, so we
+   give the die 284.88 um of height, which puts the partitions' origins at y = 51.024 um on the
+   0.048 um grid (2.16 + 231.66 + 51.024 = 284.844 um) and keeps the die under 130,000 um2 and the
+   aspect under 1.6:1.
+8. Die. 450.6 x 284.88 um, 128,367 um2, an aspect of 1.58:1 with the long side south.
 
-=========================== ================================== ==================================
-item                        today                              at 62%
-=========================== ================================== ==================================
-tile                        181.44 x 123.12 um, 55.3%          181.44 x 116.64 um, 62.3%
-timer                       129.6 x 129.6 um, 47.3%            129.6 x 110.70 um, 62.0%
-channels                    4.20, 11.90 and 11.71 um           4.34, 11.90 and 11.71 um
-center column below timer   153.22 x 123.07 um, top at 55.6%   153.22 x 129.02 um, top at 53.0%
-die                         520.56 x 254.88 um, 132,680 um2,   520.56 x 241.92 um, 125,934 um2,
-                            2.04:1                             2.15:1
-=========================== ================================== ==================================
+======================= ================================== ==================================
+item                    before (commit d6a3422)            at 62%, two SRAM rows
+======================= ================================== ==================================
+tile                    181.44 x 123.12 um, 55.3%          91.752 x 231.66 um, 62.0%
+timer                   129.6 x 129.6 um, 47.3%            62.448 x 231.66 um, 62.0%
+channels                4.20, 11.90 and 11.71 um           4.200, 4.200, 4.224 and 4.200 um
+top logic               center column, 153.22 x 123.07 um  strip, 448.44 x 51.02 um
+die                     520.56 x 254.88 um, 132,680 um2,   450.6 x 284.88 um, 128,367 um2,
+                        2.04:1                             1.58:1
+======================= ================================== ==================================
 
-Today's partitions were enlarged because global routing overflowed at 62 to 63%. In the first
-routing pass the tile at 114.48 um (63.5% with the netlist of that time) left 153 global-routing
-edges over capacity and hold repair found no room in the rows beside the SRAMs, and the timer at
-109.35 um (63.4% with today's netlist) overflowed on most of its area, up to 263% (run record
-*First routing of every level*, section Partitions). The outlines at 62% are only 2.2 um and
-1.35 um taller than those. Scan, the clock tree and repair grow the cell area by 31 to 32% between
-synthesis and the final layout, so at 62% the rows would be about 82% full (tile 7,609.0 / 9,288.1,
-timer 6,296.9 / 7,746.3), against 73% and 62% today. We do not expect the 62% outline to route
-without a change to the partitions' floorplans or netlists, and the starting utilization stays
-open in the pending list.
+The earlier outlines were enlarged because global routing overflowed at 62 to 63%, with eight
+SRAMs' pins in four channels feeding one 38 um band of logic and the timer's interfaces entering its
+south part. The new tile gives each bank a row and a band of its own, and the timer keeps its ports
+on a band of port logic away from its wheel. The run record *Floorplan at 3:2* gives the global
+routes of the new partitions and what is still open.
 
-Neither outline meets the specification's aspect of about 3:2. The tile's SRAM row fixes the tile
-width, and with it the die width of 520.56 um, while the heights follow from the cell area. At this
-width 3:2 needs a height of 347.04 um, which means tiles 169.2 um tall at 31% starting utilization.
-Even the size estimate of 58,000 cells a tile at 0.15 um2 would have given tiles about 143 um tall
-and a die of about 1.77:1 with this floorplan, and synthesis gives 34,213 cells at 0.169 um2. The
-aspect stays open for RTL freeze.
+Layout adds area to the synthesized cells. ``scripts/area_growth.tcl`` splits the growth by cause
+on the final layouts of the one-row floorplan (the layouts of the second pass, commit c72cdbc) and
+of the new tile (``make rct_tile-final`` at commit ec131ef, and with the SRAMs clocked ahead of
+their registers at commit 5c67923).
+
+============================= ================= ================= ================= =================
+cause (um2, share of          tile, one row     timer, one row    tile, two rows    tile, two rows,
+synthesized area)                                                                   SRAMs led
+============================= ================= ================= ================= =================
+scan flops                    761.3, 13.2%      596.0, 12.4%      761.3, 13.2%      761.3, 13.2%
+clock tree                    445.3, 7.7%       355.3, 7.4%       471.1, 8.1%       471.1, 8.1%
+hold cells on macro inputs    60.7, 1.0%        41.7, 0.9%        66.9, 1.2%        2.5, 0.0%
+other hold cells              143.4, 2.5%       171.5, 3.6%       117.7, 2.0%       121.5, 2.1%
+port buffers                  52.2, 0.9%        69.8, 1.5%        46.1, 0.8%        46.6, 0.8%
+other buffers                 337.3, 5.8%       271.0, 5.6%       347.6, 6.0%       353.5, 6.1%
+sizing and remapping          28.3, 0.5%        31.5, 0.7%        14.7, 0.3%        24.1, 0.4%
+total growth                  1,828.5, 31.6%    1,536.7, 32.0%    1,825.4, 31.6%    1,780.6, 30.8%
+============================= ================= ================= ================= =================
+
+Scan, the clock tree and setup buffering make most of the growth. Hold cells on the SRAM inputs
+were 1,098 small delay cells but only 1.2% of area, and clocking the SRAMs ahead of their registers
+(`Clocking`_) takes them to 43 cells.
 
 RTL freeze
 ----------

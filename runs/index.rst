@@ -31,6 +31,30 @@ rct_timer   129.6 x 129.6             +10.1      +7.0      0        0.69% / 0.78
 rct_top     520.56 x 254.88           +39.5      +8.2      open     1.06% / 1.05%
 =========== ========================= ========== ========= ======== ======================
 
+Floorplan at 3:2
+----------------
+
+The new floorplan (run record *Floorplan at 3:2*), judged at global route. WNS, TNS and hold are
+from each level's ``reports/6_final_CORNER`` (setup at SS, hold at FF) where the level was routed,
+and from ``reports/3_place`` otherwise. Overflow is the last global route's, and area is the
+standard-cell area of the layout beside its macros.
+
+=========== ======================= ========= ======== ======== ======================= ====== ================
+level       stage, make target at   WNS (ps)  TNS (ps) hold     overflow                DRC    area (um2)
+            commit                                     (ps)
+=========== ======================= ========= ======== ======== ======================= ====== ================
+rct_tile    final, ec131ef          +5.0      0        +5.5     7 tracks on 7 edges     0      7,609.4
+rct_tile    final, 5c67923          +4.6      0        +4.5     27 tracks on 27 edges   0      7,564.6
+rct_timer   final, ec131ef          -2.0      -2.0     +3.2     64 tracks on 63 edges   0      6,211.3
+rct_timer   global route, 5c67923   \-        \-       \-       200 tracks on 193 edges \-     \-
+rct_top     placement, ce87a53      0         0        \-       30,079 tracks, stopped  \-     112,244 with
+                                                                                               partitions
+=========== ======================= ========= ======== ======== ======================= ====== ================
+
+Congestion pictures of the deciding runs, each OpenROAD's placement estimate (RUDY) after the
+clock tree: ``rct_tile-congestion.png`` (5c67923), ``rct_timer-congestion.png`` (ec131ef),
+``rct_top-congestion.png`` (ce87a53).
+
 Records
 -------
 
@@ -42,6 +66,7 @@ Records
 * ``second-pass.rst``: the second whole sign-off of every level, flat timing and the own checks.
 * ``signoff.csv``: the figures recorded by the partitions' whole runs (``--record``).
 * ``checks.rst``: the project's own checks, each seen to fail on a broken input.
+* ``floorplan-3x2.rst``: the floorplan with the partitions in one row along the north edge, at 62%.
 
 * ``first-synthesis.rst``: cell counts of the first synthesis and the choice of SLOTS_PER_BUCKET.
 * ``first-bench.rst``: the first bench runs on the whole RTL, the two faults they found and
