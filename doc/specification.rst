@@ -290,8 +290,8 @@ come due one or two at a time across the whole tick range, and the tiles drop th
 the slots are empty. With one common deadline all 8,192 would come due in one sweep, a backlog that
 would hold back the updates of every tile for about 2,000 cycles.
 
-The completion merge takes the four tile streams and the top's stream, round robin, one a cycle,
-into a 64-entry queue held in the two register files. An empty queue is bypassed. The merged stream
+The completion merge takes one completion a cycle: the top's stream whenever it has one, else the
+four tile streams round robin, into a 64-entry queue held in the two register files. An empty queue is bypassed. The merged stream
 goes to the top's output stage.
 
 Timing guarantee. A tick is at least 16 cycles after the previous one, and a sweep without pauses
@@ -318,12 +318,27 @@ one tile of each table) and one update to the update port of each tile. It keeps
 * the join table of 32 lookups sent to the tiles, indexed by lookup ID (0 to 31, so the top bit of
   ``probe_id`` is always 0). A lookup waits while the next ID is still in use.
 
+Neither stream overtakes an older request of the other with the same key on its way to the
+dispatcher. A lookup waits in the shell's hash register while an older insert packet is still held
+in the insert skid buffer or hash register and one held insert has the lookup's key, because the
+lookup would otherwise miss that insert. An insert waits in its hash register while an older lookup
+is still held in the lookup stages and one held lookup has its key, because that lookup would
+otherwise match it, against the interface rule that a lookup accepted before its key's insert is
+unmatched. Each request carries the other stream's count at its acceptance, and each held entry
+keeps a mark that is set while older requests of the other stream are held and clears once the
+other stream's count of requests that left has reached the entry's count. The mark keeps the order
+exact however long the entry waits. At most three requests of a stream are held, and a request
+that leaves the hash register in a cycle is already in the list, the stash check or the tiles for
+the other stream's request in the next cycle. Waits are rare, so either stream loses little.
+
 An insert is compared with the in-flight list as it enters it. Only inserts accepted before it are
 in the list then, so when the engine repeats a key, the repeat is refused and the earlier copy never
 is. A new insert sends ``find`` to both of its buckets in the same cycle, and only when both are
 unlocked. In that cycle its key is compared with the stash entries that hold their context. It sends
 no ``find`` while a pending stash entry carries its key, because until the swap's reply it is not
-known whether that key is still live. When both replies are back:
+known whether that key is still live.
+
+When both replies are back:
 
 * a duplicate in the stash or in either bucket refuses the insert with an unmatched completion;
 * otherwise the ``put`` goes to table A if its find reported a free slot, else to table B if that
@@ -377,9 +392,13 @@ A lookup is compared with the in-flight list and the stash in the cycle it is di
 An entry or insert whose ``put`` is sent in the same cycle counts as already in the table for a
 lookup dispatched in that cycle.
 
-A probe never overtakes a ``put`` of its bucket on the way to a tile. A lookup is held while a
-``put`` to one of its buckets waits in the update channel to that bucket's tile, and a ``put`` is
-held while a probe of its bucket waits in the probe channel or is dispatched in the same cycle. The
+A probe never overtakes a ``put`` of its key on the way to a tile, and a ``put`` never overtakes a
+probe of its bucket. A lookup is held while a ``put`` of its key waits in the update channel to
+one of its tiles. Only that put matters: the victim of a hinted ``put`` is in the stash from the
+cycle the put is sent, and every other entry of the bucket is found where it is whichever of the
+two reaches the tile first. A ``put`` is held while a probe of its bucket waits in the probe
+channel or is dispatched in the same cycle, because a probe sent before the put must still find
+the victim in its slot. The
 tile takes them in that order, an update before a probe that arrives in the same cycle.
 
 The top's completions (unmatched, matched from the in-flight list or stash, stash timeouts, refused
@@ -444,7 +463,7 @@ Ordering rules
 --------------
 
 1. The dispatcher is the only ordering point for probes and updates, and sends neither a probe
-   past a waiting ``put`` of its bucket nor a ``put`` past a waiting probe. A tile performs a
+   past a waiting ``put`` of its key nor a ``put`` past a waiting probe of its bucket. A tile performs a
    bucket's operations in arrival order, update before expiry before probe within one cycle.
 2. A bucket has at most one find-to-put sequence outstanding, so two requesters never choose the
    same victim.
@@ -461,6 +480,8 @@ Ordering rules
    holds the repeat's find back.
 9. An expiry reaches its bank queue before its slot can be written three more times, because
    expiries go ahead of new updates at the tile's input.
+10. A lookup waits in the shell behind an older insert of its key, and an insert behind an older
+    lookup of its key, so a lookup finds every insert accepted before it and none accepted after.
 
 Reset
 -----
@@ -495,31 +516,59 @@ Bandwidth budget
 
 At the sustained workload (one lookup a cycle, one insert every two cycles, half the lookups
 matching, 90% load) with ``m`` moves an insert, each table sees in a cycle 1.0 probe read, 0.25
-delete, 0.5 find, 0.25 insert ``put`` and 0.25 ``m`` mover finds and puts. A ``put`` and a delete
-each cost a read and a write of the row, because the SRAM has no write mask. At ``m`` = 1.4 a table
-needs 1.0 + 0.25 + 0.5 + 0.5 + 1.05 = 3.3 accesses a cycle, 82% of its four banks. The update ports
-carry 3 + 2 ``m`` transfers an insert (two finds and a put, and a find and a put for every move),
-2.9 a cycle or 72% of the four ports, and an insert's two finds need a port in each table in the
-same cycle. The wheel sees 0.5 arms from new entries and 0.5 ``m`` from moves, a read and a write
-each, 2.4 accesses a cycle against the three that the scan leaves.
+delete, 0.5 find, 0.25 insert ``put`` and 0.25 ``m`` mover finds and puts. A ``put`` costs a read
+and a write of the row, because the SRAM has no write mask, and a matching probe deletes from the
+row it has read, so a delete costs one write. The workload run measures ``m`` = 1.36. The budget
+below is for that figure, and a resource is taken to be busy enough to build queues above about
+65%.
 
-At these loads every trip through a tile waits in queues, and two capacities bound how long the
-trips may take. The in-flight list holds 16 inserts, as many as the 5-bit requester tag can name
-beside the stash, so at 0.5 inserts a cycle an insert must leave it within 32 cycles on average. The
-stash holds 12 entries, so at 0.7 moves a cycle a move must hand its entry on within 17 cycles, and
-a move waits for the swap's reply, for the old deadline from the timer (about six cycles after the
-reply) and for its own find. The sustained workload run measures about 35 cycles in the list and 20
-cycles a move at 0.4 inserts a cycle, so the design sustains about 0.4 inserts a cycle at 90% load,
-short of the requirement. An entry parked after 32 moves keeps its stash entry until a lookup
-finds it or it times out, so a few long chains lower the rate further. Moving the grant priorities,
-deeper tile update queues and three more stash entries each changed that rate by less than the
-spread between seeds.
+=============================== ========================================= ========== ======
+resource                        demand a cycle                            capacity   busy
+=============================== ========================================= ========== ======
+slot and context SRAMs, a table 1.0 + 0.25 + 0.5 + 0.5 + 3 x 0.34 = 3.27  4 banks    82%
+update ports                    0.5 x (3 + 2 x 1.36) = 2.86               4 ports    72%
+wheel SRAMs                     1.0 scan + 2 x (0.5 + 0.68) arms = 3.36   4 SRAMs    84%
+in-flight list                  0.5 inserts x residence                   16 entries
+stash                           0.68 moves x residence                    12 entries
+=============================== ========================================= ========== ======
 
-Lookups use the completion port fully, one completion each, so the merge and the output stage must
-take one in every cycle. A cycle in which the merge has nothing to take cannot be made up, and the
-backlog it leaves stops a lookup when the top's completion queue is full. A lookup also waits while
-a ``put`` to one of its buckets waits in the channel to that tile (see Top level). The workload run
-prints moves per insert and bank occupancy to check these figures.
+By Little's law the list must hand an insert on within 32 cycles on average, and the stash a moved
+entry within 17.6 cycles. With 25% to spare that is 24 and 13.2 cycles. A move waits for the swap's
+reply (about eight cycles from the put), for the old deadline from the timer (about six cycles
+after the reply) and for its own find, which goes out in parallel, so it needs about 14 cycles
+before any queueing, more than the figure with margin.
+
+The first full pass measured 0.416 inserts a cycle, and the stash bounds the rate below 0.5: at
+about 20 cycles a move with queueing, 12 entries carry 0.6 moves a cycle, or 0.44 inserts. An
+insert's two finds also had to find an update port in both tables and both buckets unlocked in one
+cycle. Sending the finds independently, with the locks taken in table order, and pairing them
+where both could go at once, gave 0.414 inserts a cycle, so that change was not kept (the run
+record of the insert rate has the figures). Every SRAM, port and wheel figure of the table stays
+above 65% and the stash residence above its margin. The levers that would move them, each with its
+cost, are these:
+
+* the old deadline held by the timer for the stash entry and written into the new slot by the
+  move's arm, so a move no longer waits for it (a new message between timer and top, and an order
+  between the arm queues of two tiles that the protocol model must check);
+* an update channel for each bank, or a tile that takes two updates a cycle for different banks
+  (about 330 more pins a tile);
+* wheel arms to one row merged, or more access slots in the wheel (the scan must still read one
+  row a cycle);
+* a move's find and put as one transfer. A swap whose victim the top does not know when the put is
+  sent leaves that victim in no place a lookup can see until the reply arrives, so this needs the
+  tile to answer probes of a victim in transit.
+
+Lookups use the completion port fully, one completion each, and the workload makes no other
+completions, so the merge and the output stage must take one in every cycle. The merge takes one
+input a cycle, so its 64-entry queue only fills while ``cpl_ready`` is low, and any backlog waits
+in the queues in front of it. About half the completions are unmatched lookups on the top's stream
+and the rest come from the four tiles. Round robin gave the top's stream only every other cycle
+while a tile also waited, which is no more than its arrival rate, so the top's four-entry queue
+filled and stopped lookups. The merge therefore takes the top's stream first, and the tiles'
+queues, which hold the completions of matched lookups, absorb the difference. A lookup also waits
+while a ``put`` of its own key waits in the channel to one of its tiles (see Top level). The
+workload run prints moves per insert and bank occupancy, and ``make tb-insert-probe`` the list and
+stash occupancy and the grants.
 
 Floorplan
 ---------

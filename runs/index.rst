@@ -62,6 +62,7 @@ Records
   project's target checks.
 * ``signoff-excerpts.rst``: verdict lines and failing items of the whole sign-off runs.
 * ``bench-ordering.rst``: the bench under the refined ordering rules, its coverage and mutants.
+* ``rct_timer-bench.rst``: the timer partition's own bench, its model, coverage and mutants.
 * ``power-grid.rst``: the drop analyses and the grids of every level.
 * ``second-pass.rst``: the second whole sign-off of every level, flat timing and the own checks.
 * ``signoff.csv``: the figures recorded by the partitions' whole runs (``--record``).
@@ -71,6 +72,10 @@ Records
 * ``first-synthesis.rst``: cell counts of the first synthesis and the choice of SLOTS_PER_BUCKET.
 * ``first-bench.rst``: the first bench runs on the whole RTL, the two faults they found and
   their fixes.
+* ``lookup-rate.rst``: every lookup lost in the workload run, by cause, and the run's residence
+  and busy figures.
+* ``update-path-tests.rst``: the directed test of two inserts that share both buckets, for the
+  finds sent independently.
 
 Layout pictures of the placed levels: ``rct_top-place.png``, ``rct_tile-place.png``,
 ``rct_timer-place.png``; of the routed levels: ``rct_top-final.png``, ``rct_tile-final.png``,
