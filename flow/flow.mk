@@ -57,7 +57,7 @@ build/$(1)/2_floorplan.odb: build/$(1)/synth/$(1).v flow/common/setup.tcl $$(wil
 	$$(call picture,$(1),2_floorplan)
 
 $(1)-place: build/$(1)/3_place.odb
-build/$(1)/3_place.odb: build/$(1)/2_floorplan.odb flow/common/setup.tcl flow/common/place.tcl flow/common/scan.tcl flow/$(1)/setup.tcl
+build/$(1)/3_place.odb: build/$(1)/2_floorplan.odb flow/common/setup.tcl flow/common/place.tcl flow/common/scan.tcl flow/$(1)/setup.tcl flow/common/route_settings.tcl
 	$$(call pnr_stage,$(1),place,place)
 	$$(call picture,$(1),3_place)
 

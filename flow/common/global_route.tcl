@@ -13,7 +13,7 @@ set reports $build/reports/5_1_grt
 file mkdir $reports
 
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
-set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
+set_route_adjustments
 global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose
 
 # repair on global routes

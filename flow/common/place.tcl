@@ -4,7 +4,9 @@ source flow/common/setup.tcl
 source flow/common/scan.tcl
 
 load_stage 2_floorplan
+source flow/common/route_settings.tcl
 set_routing_layers -signal $min_layer-$max_layer
+set_route_adjustments
 
 # first placement, for the scan order only
 global_placement -density $place_density -skip_io
