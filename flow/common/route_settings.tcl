@@ -5,10 +5,12 @@ set clock_min_layer M4
 
 # Share of every layer's tracks kept back from global routing. The platform's 0.25 left the tile
 # 5,000 tracks over, where 0.10 left 153 edges just over with free tracks beside them. M5 and up
-# carry no cell or SRAM pins and keep back nothing. With 0.10 there too, the tile ended 27 edges
-# one track over in its SRAM channels and the timer 193.
+# carry no cell or SRAM pins and keep back nothing, unless the level's setup says otherwise. With
+# 0.10 there too, the tile ended 27 edges one track over in its SRAM channels.
 set route_adjustment 0.10
-set upper_route_adjustment 0.0
+if {![info exists upper_route_adjustment]} {
+    set upper_route_adjustment 0.0
+}
 
 # The placer's routability passes judge congestion by global routes, so they get the same
 # adjustments as the router.

@@ -24,4 +24,9 @@ set place_density 0.70
 set min_layer M2
 set max_layer M6
 
+# M5 holds the 1,021 ports and the straps beside them, so it keeps the lower layers' track reserve.
+# With none, global routing packed M5 and M6 full, and detailed routing stopped at 22,576
+# violations, mostly on M5 above the port band and at the top of the south pair.
+set upper_route_adjustment 0.10
+
 set scan_chains {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]} {scan_in[2] scan_out[2]} {scan_in[3] scan_out[3]}}
