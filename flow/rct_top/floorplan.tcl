@@ -46,3 +46,59 @@ for {set i 1} {$i < [llength $boxes]} {incr i} {
 }
 puts [format "floorplan: partitions from y %.3f um, east end at %.3f um" [tcl::mathfunc::min {*}$bottom] \
     [expr {[[lindex $boxes end] xMax] / double($dbu)}]]
+
+# Each tile's channel registers stand in the strip under that tile's own ports: its probe and
+# update channels with their skids, and its reply input registers. Only the channels' inputs then
+# run along the strip, and the probe's input is one bus for all four tiles. The completion unit,
+# which feeds the timer's completion inputs, stands under the timer. The regions hold registers
+# only, since synthesis leaves the logic between them without its module's name.
+set tile_index {u_tile_a0 0 u_tile_a1 1 u_tile_b0 2 u_tile_b1 3}
+set reply_widths {reply_valid_r 1 reply_tag_r 5 reply_kind_r 2 reply_duplicate_r 1 reply_free_r 1
+    reply_slot_r 2 reply_key_r 52 reply_generation_r 2 reply_context_r 64}
+set members [dict create]
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^u_dispatch\.tile\[(\d)\]\.u_(probe|update)\.} $name -> tile]} {
+        dict lappend members tile$tile $inst
+    } elseif {[regexp {^u_dispatch\.(reply_\w+_r)\[(\d+)\]} $name -> register bit]} {
+        dict lappend members tile[expr {$bit / [dict get $reply_widths $register]}] $inst
+    } elseif {[string match u_dispatch.u_completion.* $name]} {
+        dict lappend members completion $inst
+    }
+}
+
+proc fence {name box insts} {
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region {*}$box
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $insts {
+        $group addInst $inst
+    }
+    puts [format "floorplan: %s, %d registers in %.2f %.2f %.2f %.2f um" $name [llength $insts] \
+        {*}[lmap value $box { expr {$value / double([$block getDbUnitsPerMicron])} }]]
+}
+
+set strip_top [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]
+set channel_bottom [expr {$strip_top - round($channel_band * $dbu)}]
+foreach {name index} $tile_index {
+    set pins {}
+    foreach iterm [[dict get $partitions $name] getITerms] {
+        if {![regexp {^(probe|update|reply|result)_} [[$iterm getMTerm] getName]]} continue
+        if {[$iterm getNet] eq "NULL"} continue
+        set pin [$iterm getBBox]
+        lappend pins [$pin xMin] [$pin xMax]
+    }
+    fence channel_$name [list [tcl::mathfunc::min {*}$pins] $channel_bottom [tcl::mathfunc::max {*}$pins] $strip_top] \
+        [dict get $members tile$index]
+}
+set timer_box [[dict get $partitions u_timer] getBBox]
+fence completion [list [$timer_box xMin] $channel_bottom [$timer_box xMax] $strip_top] [dict get $members completion]
+
+# Every partition port enters the strip at its top, where the wires turn along the strip on M2
+# and M4. Global placement leaves a band of rows there free, so the turns find free tracks. The
+# band is a soft blockage, because OpenROAD's DEF reader refuses one that is soft and partial,
+# and laypnr's placement check refuses the taps under a hard one.
+set pin_band [odb::dbBlockage_create $block [[$block getCoreArea] xMin] [expr {$strip_top - round($pin_band_height * $dbu)}] \
+    [[$block getCoreArea] xMax] $strip_top]
+$pin_band setSoft

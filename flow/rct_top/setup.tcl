@@ -7,10 +7,12 @@ foreach partition {rct_tile rct_timer} {
 
 # Outline in um. The partitions stand side by side along the north edge, 2.16 um inside the die,
 # with a channel of about 4.2 um between columns, so the width is four tiles, the timer, four
-# channels and the edges. The height is the partitions' and a strip of 51.0 um below them for the
-# top's own logic and the wires between the partitions' ports and the block's pins.
+# channels and the edges. The height is the partitions' and a strip of 79.1 um below them for the
+# top's own logic and the wires between the partitions' ports and the block's pins. The dispatcher
+# spreads along the strip, and with 51.0 um about 2,700 nets crossed the strip beside the timer
+# against some 1,550 tracks on M4 and M6, so global routing could not converge.
 set die_width 450.6
-set die_height 284.88
+set die_height 312.96
 set core_margin 1.08
 
 # partitions stand this far inside the die, with this channel between neighbours
@@ -20,6 +22,13 @@ set partition_channel 4.2
 # Rows are cut back this far from the partitions' edges, which leaves no row in the channels
 # between them (tap cells in the channels stood under their blockages).
 set macro_halo 2.16
+
+# Height of the band under the partitions that holds each tile's channel registers and the
+# completion unit (um)
+set channel_band 24.0
+
+# band below the partitions' south edges that global placement leaves free (um)
+set pin_band_height 4.32
 
 # placement and routing
 set place_density 0.60
