@@ -47,11 +47,12 @@ for {set i 1} {$i < [llength $boxes]} {incr i} {
 puts [format "floorplan: partitions from y %.3f um, east end at %.3f um" [tcl::mathfunc::min {*}$bottom] \
     [expr {[[lindex $boxes end] xMax] / double($dbu)}]]
 
-# Each tile's channel registers stand in the strip under that tile's own ports: its probe and
-# update channels with their skids, and its reply input registers. Only the channels' inputs then
-# run along the strip, and the probe's input is one bus for all four tiles. The completion unit,
-# which feeds the timer's completion inputs, stands under the timer. The regions hold registers
-# only, since synthesis leaves the logic between them without its module's name.
+# Regions in the strip under each tile's own ports, for its probe and update channels with their
+# skids and its reply input registers, and under the timer for the completion unit. The scan swap
+# after this script rebuilds every flop, and the rebuilt flops leave the groups, so the placed
+# DEF lists the regions and no groups. The placement with them still routes with far less
+# overflow than one without, and one whose groups keep their flops routes worse (run record
+# Floorplan at 3:2).
 set tile_index {u_tile_a0 0 u_tile_a1 1 u_tile_b0 2 u_tile_b1 3}
 set reply_widths {reply_valid_r 1 reply_tag_r 5 reply_kind_r 2 reply_duplicate_r 1 reply_free_r 1
     reply_slot_r 2 reply_key_r 52 reply_generation_r 2 reply_context_r 64}
@@ -98,7 +99,7 @@ fence completion [list [$timer_box xMin] $channel_bottom [$timer_box xMax] $stri
 # Every partition port enters the strip at its top, where the wires turn along the strip on M2
 # and M4. Global placement leaves a band of rows there free, so the turns find free tracks. The
 # band is a soft blockage, because OpenROAD's DEF reader refuses one that is soft and partial,
-# and laypnr's placement check refuses the taps under a hard one.
+# and the placement check refuses the taps under a hard one.
 set pin_band [odb::dbBlockage_create $block [[$block getCoreArea] xMin] [expr {$strip_top - round($pin_band_height * $dbu)}] \
     [[$block getCoreArea] xMax] $strip_top]
 $pin_band setSoft
