@@ -573,25 +573,29 @@ stash occupancy and the grants.
 Floorplan
 ---------
 
-The block is a rectangle of 450.6 x 284.88 um (128,367 um2), long side south, an aspect of 1.58:1.
+The block is a rectangle of 450.6 x 312.96 um (141,020 um2), long side south, an aspect of 1.44:1.
 The five partitions stand side by side along the north edge, west to east ``u_tile_a0``,
 ``u_tile_a1``, ``u_timer``, ``u_tile_b0`` and ``u_tile_b1``, all 231.66 um tall, so their south
-edges form one straight line at y = 51.024 um. Every partition has all its ports on its own south
+edges form one straight line at y = 79.104 um. Every partition has all its ports on its own south
 edge. The top's own logic fills the strip below them along the whole south edge, between the
 partitions' ports and the block's pins, which sit in the middle of the south edge where the RPC
-engine abuts. The outline follows from the synthesized cell areas at 62% starting utilization, as
-`Outline at RTL freeze`_ derives. The figures in this section and the next three were read from the
-floorplan and placement of the build at commit ce87a53 (``make rct_top-place``), unless a row names
-another source.
+engine abuts. The width and the partitions follow from the synthesized cell areas at 62% starting
+utilization, as `Outline at RTL freeze`_ derives. The strip is taller than that derivation gives,
+because the dispatcher spreads along it and its nets cross the strip. In a strip of 51.0 um about
+2,700 nets crossed it beside the timer against some 1,550 horizontal tracks on M4 and M6, and
+global routing could not converge. With 79.1 um it ends 3 edges one track over (run record
+*Floorplan at 3:2*). The figures in this section and the next three were read from the floorplan
+and placement of the build at commit ce87a53 (``make rct_top-place``), with the partitions' y from
+commit 19705c4, unless a row names another source.
 
 ================ ========== =========== ==================== ==================== ==========
 instance         partition  orientation lower left (um)      upper right (um)     port edge
 ================ ========== =========== ==================== ==================== ==========
-``u_tile_a0``    rct_tile   R0          2.160, 51.024        93.912, 282.684      south
-``u_tile_a1``    rct_tile   R0          98.112, 51.024       189.864, 282.684     south
-``u_timer``      rct_timer  R0          194.064, 51.024      256.512, 282.684     south
-``u_tile_b0``    rct_tile   MY          260.736, 51.024      352.488, 282.684     south
-``u_tile_b1``    rct_tile   MY          356.688, 51.024      448.440, 282.684     south
+``u_tile_a0``    rct_tile   R0          2.160, 79.104        93.912, 310.764      south
+``u_tile_a1``    rct_tile   R0          98.112, 79.104       189.864, 310.764     south
+``u_timer``      rct_timer  R0          194.064, 79.104      256.512, 310.764     south
+``u_tile_b0``    rct_tile   MY          260.736, 79.104      352.488, 310.764     south
+``u_tile_b1``    rct_tile   MY          356.688, 79.104      448.440, 310.764     south
 ================ ========== =========== ==================== ==================== ==========
 
 The tile is hardened once, drawn as ``u_tile_a0`` sees it. Table B's copies are mirrored east to
@@ -608,12 +612,14 @@ channel                         width (um) use
 ``u_tile_a1`` to ``u_timer``    4.200      plain, no logic
 ``u_timer`` to ``u_tile_b0``    4.224      plain, no logic
 ``u_tile_b0`` to ``u_tile_b1``  4.200      plain, no logic
-strip below the partitions      51.024     the top's own logic and every wire between partitions
+strip below the partitions      79.104     the top's own logic and every wire between partitions
 =============================== ========== ===============================================================
 
 The channels are hard placement blockages from the partitions' south edge to the die's north edge.
 Their widths differ by one grid step because the timer is a whole number of M5 pitches wide and the
 tile is not. Wires between partitions never need the channels, because every port faces the strip.
+Global placement leaves the 4.32 um of rows below the partitions free (a soft blockage), where the
+wires out of the partitions' ports turn along the strip.
 
 Macros
 ~~~~~~
@@ -914,14 +920,14 @@ rct_timer   top    0 to 420     218       146.7     348    ``tick_count*``, ``to
 rct_timer   pins   40 to 760    238       149.3     671    ``scan_in*``
 =========== ====== ============ ========= ========= ====== ===================================================
 
-The allowances above were derived for the one-row floorplan. On the placed top of the new floorplan
-(``make check-budgets`` at commit ce87a53) the tile's timer inputs (152.4 um), the timer's tile
-inputs (152.5 um) and both scan budgets hold, but three do not: ``ecc_flip_mask`` into
-``u_tile_a0`` runs 387.6 um (591 ps against 520), the top's update registers for ``u_tile_a0``
-stand 402.4 um from its pins (606 ps against 420), and the top's completions into the timer run
-244.4 um (446 ps against 420). The top's logic for each tile still sits in the middle of the strip,
-and these budgets stay open until it stands under its tile or the budgets are derived again
-(run record *Floorplan at 3:2*).
+The allowances above were derived for the one-row floorplan. On the placed top of the 312.96 um die
+(``make check-budgets`` at commit 19705c4) the tile's timer inputs (152.4 um, 354 ps against
+360), the timer's tile inputs (152.5 um), the timer's top inputs (208.5 um, 410 ps against 420) and
+the timer's scan inputs hold, but three budgets into ``u_tile_a0`` do not. Its update inputs run
+351.5 um from the top's channel register (554 ps against 420), ``ecc_flip_mask`` 391.3 um (594 ps
+against 520) and ``scan_in[3]`` 269.6 um (792 ps against 780). The top's channel registers for
+``u_tile_a0`` still stand near the middle of the strip, and these budgets stay open until they
+stand under their tile or the budgets are derived again (run record *Floorplan at 3:2*).
 
 The longest wires were measured on the placed top by ``make check-budgets``
 (``build/rct_top/logs/check_budgets.log``) as the Manhattan distance from the driving register,
@@ -995,7 +1001,9 @@ that width.
    give the die 284.88 um of height, which puts the partitions' origins at y = 51.024 um on the
    0.048 um grid (2.16 + 231.66 + 51.024 = 284.844 um) and keeps the die under 130,000 um2 and the
    aspect under 1.6:1.
-8. Die. 450.6 x 284.88 um, 128,367 um2, an aspect of 1.58:1 with the long side south.
+8. Die. 450.6 x 284.88 um, 128,367 um2, an aspect of 1.58:1 with the long side south. The layout
+   then showed the strip too short for the wires along it, and the die became 312.96 um tall
+   (141,020 um2, 1.44:1), with the partitions' origins at y = 79.104 um (`Floorplan`_).
 
 ======================= ================================== ==================================
 item                    before (commit d6a3422)            at 62%, two SRAM rows

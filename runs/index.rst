@@ -52,8 +52,27 @@ rct_top     placement, ce87a53      0         0        \-       30,079 tracks, s
 =========== ======================= ========= ======== ======== ======================= ====== ================
 
 Congestion pictures of the deciding runs, each OpenROAD's placement estimate (RUDY) after the
-clock tree: ``rct_tile-congestion.png`` (5c67923), ``rct_timer-congestion.png`` (ec131ef),
-``rct_top-congestion.png`` (ce87a53).
+clock tree: ``rct_tile-congestion.png`` (5c67923), ``rct_timer-congestion.png`` (ec131ef).
+
+The second round routes every level to GDS (run record *Floorplan at 3:2*), with the top on a die
+of 450.6 x 312.96 um. Setup is at SS and hold at FF from ``reports/6_final_CORNER``, overflow is
+the global route's after repair, and DRC is the router's check of the final wires.
+
+=========== ======================= ========= ======== ======================= ====== ======
+level       make target at commit   setup     hold     overflow                DRC    wiring
+                                    (ps)      (ps)                                    faults
+=========== ======================= ========= ======== ======================= ====== ======
+rct_tile    ``rct_tile-gds``,       +5.4      +2.6     none                    0      0
+            130b660
+rct_timer   ``rct_timer-gds``,      -19.6     +2.5     170 edges, 182 tracks   0      0
+            85f4e3b
+rct_top     ``rct_top-gds``,        -23.9     +8.6     3 edges, one track      0      0
+            eb101da                                    each
+=========== ======================= ========= ======== ======================= ====== ======
+
+``rct_top-congestion.png`` is the top's placement estimate after its tree (eb101da), and the
+pictures ``rct_tile-final.png``, ``rct_timer-final.png`` and ``rct_top-final.png`` are the routed
+layouts of these runs, 1,600 px wide in 64 colours.
 
 Records
 -------
@@ -67,7 +86,8 @@ Records
 * ``second-pass.rst``: the second whole sign-off of every level, flat timing and the own checks.
 * ``signoff.csv``: the figures recorded by the partitions' whole runs (``--record``).
 * ``checks.rst``: the project's own checks, each seen to fail on a broken input.
-* ``floorplan-3x2.rst``: the floorplan with the partitions in one row along the north edge, at 62%.
+* ``floorplan-3x2.rst``: the floorplan with the partitions in one row along the north edge, at 62%,
+  and the taller strip that lets the top route.
 
 * ``first-synthesis.rst``: cell counts of the first synthesis and the choice of SLOTS_PER_BUCKET.
 * ``first-bench.rst``: the first bench runs on the whole RTL, the two faults they found and
@@ -77,6 +97,6 @@ Records
 * ``update-path-tests.rst``: the directed test of two inserts that share both buckets, for the
   finds sent independently.
 
-Layout pictures of the placed levels: ``rct_top-place.png``, ``rct_tile-place.png``,
-``rct_timer-place.png``; of the routed levels: ``rct_top-final.png``, ``rct_tile-final.png``,
-``rct_timer-final.png``.
+Layout pictures of the placed levels of the one-row floorplan (commit f84ebcd):
+``rct_top-place.png``, ``rct_tile-place.png``, ``rct_timer-place.png``. The routed pictures are
+those of the second round above.
