@@ -126,9 +126,10 @@ routes. Yet the same floorplan without the region code ended 128 edges over with
 the empty regions. We have not found what they change in placement.
 
 The top was routed with the 3 edges left, as the partitions' runs of the first round had been. It
-routes with no router violation and no wiring fault, -23.9 ps setup at SS and +8.6 ps hold at FF
-(``make rct_top-gds`` at eb101da). ``rct_top-congestion.png`` is the placement estimate after the
-tree, and ``rct_top-final.png`` the routed top.
+routes with no router violation and no wiring fault, -39.1 ps setup at SS and +10.0 ps hold at FF
+(``make rct_top-gds`` at eb101da). The run of 19705c4 had routed with -23.9 and +8.6 ps.
+``rct_top-congestion.png`` is the placement estimate after the tree, and ``rct_top-final.png`` the
+routed top.
 
 ``make check-budgets`` on that placement reports three misses:
 
@@ -185,16 +186,17 @@ rct_top     367.4 to 401.5 ps                     34.1 ps, missed     partitions
                                                                       from the top's mean, missed
 =========== ===================================== =================== ============================
 
-The top's figures moved between two runs of the same files. The layout of 19705c4 gave the top's
-port registers 434.3 to 458.6 ps (24.3 ps) and the partitions -34.1 to +4.0 ps from them, and the
-rerun at eb101da, with the same setup and hold slack, built a tree 25 ps later at its registers
-(495.1 to 523.5 ps at SS in ``reports/6_final_ss/clock.txt``, against 467.8 to 493.3). We have not
-found why the builder did not repeat itself. The timer's clock slew at TT is 62.0 ps at
+The top's figures moved between two runs of files that differ only in a comment. The layout of
+19705c4 gave the top's port registers 434.3 to 458.6 ps (24.3 ps) and the partitions -34.1 to
++4.0 ps from them. The rerun at eb101da placed 112,314 um2 of cells where the first placed
+112,344, with the same global route, and built a tree 25 ps later at its registers (495.1 to
+523.5 ps at SS in ``reports/6_final_ss/clock.txt``, against 467.8 to 493.3). We have not found
+why the placement did not repeat itself. The timer's clock slew at TT is 62.0 ps at
 ``clockgate$_78/CLK`` (``reports/6_final_tt/clock.txt``), over the 60 ps limit. The tile's is
 42.4 ps and the top's 42.0 ps.
 
-``make flat-timing`` on these layouts fails at SS in functional mode by 39.1 ps of setup, with
-19.5 ps of hold. At FF in functional mode setup has 217.3 ps and hold 2.5 ps, and shift mode passes
+``make flat-timing`` on these layouts fails at SS in functional mode by 39.1 ps of setup, the top's
+own miss, with 19.5 ps of hold. At FF in functional mode setup has 217.3 ps and hold 2.5 ps, and shift mode passes
 at both corners (1,849.1 and 2,100.5 ps of setup, 19.5 and 2.5 ps of hold).
 
 Results
@@ -211,7 +213,7 @@ top global route            30,079 tracks over,       3 edges over by one track 
                             stopped (ce87a53)
 tile, final                 +4.6 ps, +4.5 ps, 0 DRC   +5.4 ps, +2.6 ps, 0 DRC, GDS
 timer, final                -2.0 ps, +3.2 ps, 0 DRC   -19.6 ps, +2.5 ps, 0 DRC, GDS
-top, final                  not routed                -23.9 ps, +8.6 ps, 0 DRC, GDS
+top, final                  not routed                -39.1 ps, +10.0 ps, 0 DRC, GDS
 flat timing                 not run                   -39.1 ps setup at SS, +2.5 ps hold at FF
 =========================== ========================= ========================================
 
@@ -221,10 +223,10 @@ Open
 ----
 
 The timer's global route ends 170 edges over (182 tracks) and the top's 3, and both were routed all the
-same. Setup misses by 19.6 ps in the timer, 23.9 ps at the top and 39.1 ps in the flat timing at
-SS. The clock plan is missed at every level's port registers, at the partitions' insertion delay
-against the top, and at the timer's clock slew at TT. The top's tree was not the same in two runs
-of the same files. Three partition budgets are missed at the top's placement, all into
+same. Setup misses by 19.6 ps in the timer and 39.1 ps at the top, which the flat timing at SS
+confirms. The clock plan is missed at every level's port registers, at the partitions' insertion delay
+against the top, and at the timer's clock slew at TT. The top's placement and tree were not the
+same in two runs of the same files. Three partition budgets are missed at the top's placement, all into
 ``u_tile_a0``. The top's regions are empty, and the reason why the top routes better with them was
 not found. The die area has grown to 141,020 um2 against the goal of 130,000. No sign-off run was
 made, and the feed points of the drop analysis (``signoff/rct_top.feed.toml``) were written anew

@@ -66,7 +66,7 @@ rct_tile    ``rct_tile-gds``,       +5.4      +2.6     none                    0
             130b660
 rct_timer   ``rct_timer-gds``,      -19.6     +2.5     170 edges, 182 tracks   0      0
             85f4e3b
-rct_top     ``rct_top-gds``,        -23.9     +8.6     3 edges, one track      0      0
+rct_top     ``rct_top-gds``,        -39.1     +10.0    3 edges, one track      0      0
             eb101da                                    each
 =========== ======================= ========= ======== ======================= ====== ======
 
