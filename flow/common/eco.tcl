@@ -32,6 +32,8 @@ report_worst_slack -min
 # Fillers make way for the new cells and come back once the round has placed them.
 remove_fillers
 
+set block [ord::get_db_block]
+
 # Repair rounds on extracted parasitics, which route their edits and extract again. The case on
 # scan_en is lifted, so that its tree keeps to the slew limit too.
 unset_case_analysis [get_ports scan_en]
@@ -39,9 +41,69 @@ run_hook eco
 set_case_analysis 0 [get_ports scan_en]
 report_worst_slack -min
 
+# Hold buffers on output ports that miss setup, or keep less than the ECO margin of it. The repairs on global routes pad some port paths
+# for hold that the extracted wires do not need (three delay cells, 277 ps at SS, on a top-level
+# scan output with 142 ps of hold slack left at FF). They come out in the round at SS after
+# its repair, and the round at FF puts back what hold still needs.
+if {$corner eq "SS"} {
+    set padding {}
+    set padded {}
+    foreach port [all_outputs] {
+        set setup [get_property $port slack_max]
+        if {$setup eq "" || $setup >= $eco_setup_margin} continue
+        foreach cell [get_fanin -to $port -only_cells] {
+            if {[string match HB* [get_property $cell ref_name]]} {
+                lappend padding [get_full_name $cell]
+                lappend padded [get_full_name $port]
+            }
+        }
+    }
+    if {[llength $padding]} {
+        global_route -start_incremental
+        set nets [lsort -unique [lmap name $padding { get_full_name [get_nets -of_objects [get_pins $name/A]] }]]
+        remove_buffers {*}$padding
+        foreach name $nets {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        foreach name [lsort -unique $padded] {
+            set net [[$block findBTerm $name] getNet]
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        detailed_placement
+        global_route -end_incremental
+        detailed_route {*}$routing
+        extract_parasitics {*}$extraction
+    }
+    puts [format "eco: %d hold cells taken off %d output ports that missed setup" [llength $padding] \
+        [llength [lsort -unique $padded]]]
+
+    # Cells on output paths that still miss setup, the launching flop included, take the super-low
+    # threshold of the same cell. The footprint is the same, so the wires stay as routed. These
+    # paths are mostly the flop's clock-to-output and the port buffer, which sizing cannot shorten.
+    set faster 0
+    foreach port [all_outputs] {
+        set setup [get_property $port slack_max]
+        if {$setup eq "" || $setup >= $eco_setup_margin} continue
+        foreach cell [get_fanin -to $port -only_cells] {
+            set inst [$block findInst [get_full_name $cell]]
+            if {$inst eq "NULL"} continue
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base vt]} continue
+            set swap [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+            if {$swap eq "NULL"} continue
+            $inst swapMaster $swap
+            incr faster
+        }
+    }
+    if {$faster} {
+        extract_parasitics {*}$extraction
+    }
+    puts "eco: $faster cells on output paths that missed setup moved to the super-low threshold"
+}
+
 # Data inputs still short of hold, where the repair found no room beside their first flop: buffers
 # go on the port net itself, one at a time, for as long as setup through the port allows.
-set block [ord::get_db_block]
 set touched {}
 global_route -start_incremental
 foreach port [get_ports -filter "direction == input"] {
