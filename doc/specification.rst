@@ -754,7 +754,8 @@ M1, M2 horizontal   0.018       row pitch                rails on every row
 M5     vertical     0.120       5.4         3.16         tile straps, VSS 0.072 um beside VDD
 M5     vertical     0.120       2.7         2.7          timer straps, VSS 0.072 um beside VDD
 M5     vertical     0.120       1.08        0.3          timer, over each register file only
-M6     horizontal   0.288       10.8        2.7          straps, VSS 0.096 um beside VDD, supply pins
+M6     horizontal   0.288       5.4         2.7          tile straps, VSS 0.096 um beside VDD, supply pins
+M6     horizontal   0.288       10.8        2.7          timer straps, VSS 0.096 um beside VDD, supply pins
 ====== ============ =========== =========== ============ ==========================================
 
 The rails meet the M5 straps through via stacks and the M5 straps meet the M6 straps at every
@@ -766,8 +767,10 @@ straps stand twice as close as the tile's because the register files cut the row
 Straps wider than 0.12 um were tried and dropped, because their vias put M4 pads of 0.096 um, an
 even multiple of the minimum width, on the macros' rails. The offsets of both partitions' straps
 keep every strap at least 0.09 um from an SRAM's or register file's pin edge, where a supply via
-beside a pin wire broke the M4 spacing rule. The tile has 11 M6 pin straps a rail and the timer 12
-and 13, each across the whole core.
+beside a pin wire broke the M4 spacing rule. On the 231.66 um partitions the tile has about 42 M6
+pin straps a rail and the timer about 21, each across the whole core. The tile's M6 straps stand
+every 5.4 um, since with 10.8 um the last pair fell short of the north edge and the rows there
+dropped 1.25% (whole sign-off run of the tile on the layout of commit 496510c).
 
 The top's grid serves its own logic from M1 to M6 like a partition's and reaches the partitions
 from M7 down. M8 and M9 carry no signals, so their straps are 1.8 um wide, just under the rules'

@@ -1,21 +1,23 @@
 name,figure,value
-rct_tile,bench_bank_occupancy,0.8596
-rct_tile,bench_idle_lookup_latency_cycles,13
-rct_tile,bench_inserts_per_cycle,0.416
-rct_tile,bench_lookups_per_cycle,0.9978
-rct_tile,bench_moves_per_insert,1.363
-rct_tile,cell_area_um2,7612.45
-rct_tile,core_area_um2,21685.7
-rct_tile,die_area_um2,22338.9
+rct_tile,bench_cycles,4000
+rct_tile,bench_expiries_per_cycle,0.031
+rct_tile,bench_occupancy,0.8765
+rct_tile,bench_probes_per_cycle,0.5
+rct_tile,bench_updates_per_cycle,0.7027
+rct_tile,bench_workload_end_ns,6363
+rct_tile,bench_workload_start_ns,2555
+rct_tile,cell_area_um2,7587.32
+rct_tile,core_area_um2,20560
+rct_tile,die_area_um2,21255.3
 rct_tile,excepted_endpoints,0
 rct_tile,exceptions,2
-rct_tile,hold_slack_ns,0.008415
+rct_tile,hold_slack_ns,0.004134
 rct_tile,period_ns,0.952
-rct_tile,power_mw,53.0968
-rct_tile,setup_slack_ns,0.01582
-rct_tile,synth_cells,34213
-rct_tile,timed_endpoints,46976
-rct_tile,wire_length_um,456621
+rct_tile,power_mw,65.9117
+rct_tile,setup_slack_ns,0.008743
+rct_tile,synth_cells,33615
+rct_tile,timed_endpoints,46832
+rct_tile,wire_length_um,520522
 rct_timer,bench_bank_occupancy,0.8596
 rct_timer,bench_idle_lookup_latency_cycles,13
 rct_timer,bench_inserts_per_cycle,0.416
