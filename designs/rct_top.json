@@ -40,7 +40,7 @@
       "+test=stash",
       "+test=reset",
       "+test=random",
-      "+test=races",
+      "+test=races,timeout_behind_arms,timeout_after_init",
       "+test=lookup_behind_insert,repeat_in_flight,probe_behind_put,probe_behind_delete,lookup_meets_put,inserts_share_pair,lookup_behind_waiting_insert",
       "+test=late_old_deadline,reinsert_after_timeout,stale_expiry,insert_behind_lookup"
     ]

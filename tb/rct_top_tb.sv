@@ -1110,6 +1110,7 @@ module rct_top_tb;
       foreach (keys[i]) void'(lookup(keys[i], EXPECT_MATCHED));
       settle(40);
     end
+    for (int bank = 0; bank < 4; bank++) fatal_counts(2'(bank));
     read_counters();
 
     // Every single-bit position in every slot of both banks, from a fresh reset
@@ -1117,6 +1118,52 @@ module rct_top_tb;
     ecc_positions(0, 64);
     ecc_positions(1, 16);
     read_counters();
+  endtask
+
+  // Two entries lost to uncorrectable errors in one table A bucket of the given bank, one in each
+  // half of the bucket. A put takes the first empty slot, a lost one included, and clears a lost
+  // slot in the half that it writes, so the second one goes to slot 1 while slot 3 holds the
+  // first. A lookup of another key of the bucket must then add exactly 2 to ECC_FATAL, because
+  // a bank reports the whole count of one read as one event.
+  task automatic fatal_counts(bit [1:0] bank);
+    bit [51:0] basis[$];
+    bit [51:0] keys[$];
+    bit [51:0] base;
+    bit [51:0] key;
+    bit [63:0] count_before;
+    bit [63:0] count_after;
+    hash.kernel(1, 0, basis);
+    base = key_in_bank(0, bank);
+    keys.push_back(base);
+    while (keys.size() < 5) begin
+      key = hash.member(base, basis, random.range(1, 1 << 20));
+      if (used_keys.exists(key)) continue;
+      used_keys[key] = 1;
+      keys.push_back(key);
+    end
+
+    for (int i = 0; i < 3; i++) void'(insert(keys[i], 7));
+    settle(40);
+    write_register(REG_ECC_INJECT, 64'h0000_0000_0000_0060);
+    void'(insert(keys[3], 7));
+    settle(60);
+    void'(lookup(keys[1], EXPECT_MATCHED));
+    settle(40);
+    write_register(REG_ECC_INJECT, 64'h0000_0000_0300_0000);
+    void'(insert(keys[4], 7));
+    settle(60);
+
+    read_register(REG_ECC_FATAL, count_before);
+    void'(lookup(key_sharing_a(base), EXPECT_UNMATCHED));
+    settle(40);
+    read_register(REG_ECC_FATAL, count_after);
+    if (count_after - count_before != 64'd2) begin
+      model.fail($sformatf("a lookup in a bucket of bank %0d of table A with 2 slots lost to uncorrectable errors moved ECC_FATAL by %0d",
+                           bank, count_after - count_before));
+    end
+    void'(lookup(keys[0], EXPECT_MATCHED));
+    void'(lookup(keys[2], EXPECT_MATCHED));
+    settle(40);
   endtask
 
   // An entry written with an error mask and then looked up, after which the error counter must have risen
@@ -1335,7 +1382,58 @@ module rct_top_tb;
     settle(100);
     foreach (anchors[i]) void'(lookup(anchors[i], EXPECT_MATCHED));
     settle(40);
+    one_tile_under_backpressure(2);
     read_counters();
+  endtask
+
+  // Matched and unmatched lookups in both banks of one table B tile at full rate under random
+  // completion ready, with the banks' shares of the probes uneven and changing. The tile's
+  // completion queue then runs close to full, taking reservations from one bank in some cycles
+  // and from both in others, and no completion may be lost or repeated.
+  task automatic one_tile_under_backpressure(int tile_index);
+    int permilles[4] = '{300, 450, 600, 750};
+    bit [51:0] keys[$];
+    bit [51:0] anchors[$];
+    bit [51:0] spilled[2][$];
+    bit [51:0] key;
+    for (int group = 0; group < 12; group++) begin
+      keys_sharing(1, 0, slots_per_bucket + 24, keys);
+      for (int i = 0; i < slots_per_bucket; i++) anchors.push_back(keys[i]);
+      for (int i = slots_per_bucket; i < keys.size(); i++) begin
+        if (hash.tile(1, keys[i]) == tile_index) spilled[bank_of(1, keys[i]) & 1].push_back(keys[i]);
+      end
+    end
+    foreach (anchors[i]) void'(insert(anchors[i], 7));
+    settle(60);
+
+    foreach (permilles[round]) begin
+      int heavy = round % 2;
+      int share = 1 + round / 2;
+      int next[2] = '{0, 0};
+      foreach (spilled[b]) foreach (spilled[b][i]) void'(insert(spilled[b][i], 7));
+      settle(200);
+      ready_mode = READY_RANDOM;
+      ready_permille = permilles[round];
+      while (next[0] < spilled[0].size() || next[1] < spilled[1].size()) begin
+        for (int i = 0; i < 2 * share && next[heavy] < spilled[heavy].size(); i++) begin
+          void'(lookup(spilled[heavy][next[heavy]], EXPECT_MATCHED));
+          next[heavy]++;
+        end
+        if (next[1 - heavy] < spilled[1 - heavy].size()) begin
+          void'(lookup(spilled[1 - heavy][next[1 - heavy]], EXPECT_MATCHED));
+          next[1 - heavy]++;
+        end
+        if (random.chance(300)) begin
+          key = key_in_bank(1, 2'(2 * (tile_index - 2) + random.below(2)));
+          void'(lookup(key, EXPECT_UNMATCHED));
+        end
+      end
+      wait_drained();
+      ready_mode = READY_HIGH;
+      settle(20);
+    end
+    foreach (anchors[i]) void'(lookup(anchors[i], EXPECT_MATCHED));
+    settle(40);
   endtask
 
   // A lookup of a new key, accepted while completion ready is held low behind this many matched
@@ -2688,6 +2786,88 @@ module rct_top_tb;
     $display("lookup_behind_waiting_insert: %0d of %0d lookups accepted in the cycle after their insert", exact, tags.size());
   endtask
 
+  // Arms of one wheel SRAM from two tiles
+
+  // A fresh key whose table A bucket lies in the given tile and has its deadlines in the given
+  // wheel SRAM (bits [2:1] of the bucket)
+  function automatic bit [51:0] key_in_wheel_bank(int tile_index, int wheel_bank);
+    bit [51:0] key;
+    bit [10:0] bucket;
+    do begin
+      key = random.next()[51:0];
+      bucket = hash.bucket(0, key);
+    end while (used_keys.exists(key) || hash.tile(0, key) != tile_index || int'(bucket[2:1]) != wheel_bank);
+    used_keys[key] = 1;
+    return key;
+  endfunction
+
+  // Inserts at full rate into table A tile 0, each looked up 40 cycles after it is accepted, all
+  // with their deadlines in wheel SRAM 1. That SRAM takes fewer arms a cycle than the inserts
+  // bring, so tile 0's arm queue for it stays full for the whole burst. An entry of the 2-tick
+  // class in tile 1, also armed in SRAM 1, is inserted early in the burst and must time out
+  // within the window after its deadline tick, since the SRAM serves the tiles' queues in turn.
+  task automatic test_timeout_behind_arms();
+    localparam int BURST = 2000;
+    bit [51:0] key;
+    bit [63:0] wake_context;
+    bit [63:0] victim;
+    longint burst_start;
+    longint low_before;
+    watchdog_limit = 40000;
+    start_test();
+    set_classes('{2, 64, 256, 1024, 2048, 4096, 6144, 8191});
+    start_ticks(16, 16);
+
+    for (int i = 0; i < BURST; i++) begin
+      if (i == 200) victim = insert(key_in_wheel_bank(1, 1), 0);
+      key = key_in_wheel_bank(0, 1);
+      wake_context = insert(key, 7);
+      void'(lookup_behind(wake_context, key, EXPECT_MATCHED, 40));
+    end
+    burst_start = cycle;
+    low_before = ins_ready_low_cycles;
+    settle(100);
+    $display("timeout_behind_arms: %0d inserts in %0d cycles, ins_ready low for %0d cycles", BURST, cycle - burst_start,
+             ins_ready_low_cycles - low_before);
+    wait_timeouts();
+    expect_prompt_timeout(victim, 0, "2-tick entry of tile 1 armed beside a burst of arms from tile 0");
+    if (model.insert_by_context.exists(victim)) begin
+      insert_record entry = model.inserts[model.insert_by_context[victim]];
+      $display("timeout_behind_arms: 2-tick entry accepted in cycle %0d, %s in cycle %0d", entry.cycle,
+               entry.outcome.name(), entry.outcome_cycle);
+    end
+  endtask
+
+  // Six ticks while the memories initialize after reset, so the scan's first sweep starts at a
+  // tick count of 6, and then none. Entries of a class of 0 ticks inserted as soon as ready rises
+  // are due at their acceptance, wherever the first sweep stands, and must time out within the
+  // window.
+  task automatic test_timeout_after_init();
+    bit [63:0] contexts[$];
+    int worst = 0;
+    watchdog_limit = 20000;
+    start_test();
+    reset_for(20);
+    start_ticks(16, 16);
+    while (model.ticks_at(cycle) < 6) wait_cycles(1);
+    ticks_on = 0;
+    if (ready_seen) model.fail("timeout_after_init: ready rose before the sixth tick");
+    wait_ready();
+    write_register(REG_CLASS, 0);
+    for (int i = 0; i < 48; i++) contexts.push_back(insert(fresh_key(), 0));
+    settle(100);
+    wait_timeouts();
+    wait_cycles(2200);
+    foreach (contexts[i]) begin
+      insert_record entry;
+      expect_outcome(contexts[i], TIMED_OUT, "class value 0 inserted right after initialization");
+      if (!model.insert_by_context.exists(contexts[i])) continue;
+      entry = model.inserts[model.insert_by_context[contexts[i]]];
+      if (entry.outcome == TIMED_OUT && entry.outcome_cycle - entry.cycle > worst) worst = int'(entry.outcome_cycle - entry.cycle);
+    end
+    $display("timeout_after_init: longest time from acceptance to timeout %0d cycles", worst);
+  endtask
+
   // Verdict
   function automatic void verdict();
     if (model.errors > 0) begin
@@ -2756,6 +2936,8 @@ module rct_top_tb;
       "timeout_after_hold": test_timeout_after_hold();
       "timeout_behind_lookup": test_timeout_behind_lookup();
       "lookup_behind_waiting_insert": test_lookup_behind_waiting_insert();
+      "timeout_behind_arms": test_timeout_behind_arms();
+      "timeout_after_init": test_timeout_after_init();
       default: model.fail($sformatf("unknown test '%s'", name));
     endcase
   endtask
