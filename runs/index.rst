@@ -38,6 +38,8 @@ Records
   project's target checks.
 * ``signoff-excerpts.rst``: verdict lines and failing items of the whole sign-off runs.
 * ``bench-ordering.rst``: the bench under the refined ordering rules, its coverage and mutants.
+* ``top-mutants.rst``: the top's mutants after the event count and due rule changes, the tests
+  tried for each survivor and why most cannot be seen at the ports.
 * ``rct_timer-bench.rst``: the timer partition's own bench, its model, coverage and mutants.
 * ``rct_tile-bench.rst``: the bank tile's own bench at its ports, its coverage, mutants and the
   open event count test.
