@@ -48,7 +48,7 @@ first.
 The other new cases are answers to survivors that they do not catch. Each was run on the sign-off's
 mutated netlist, built with the changed bench and selected by ``+signoff_mutant``:
 
-* ``backpressure`` ends with matched and unmatched lookups of about 100 entries that table B holds
+* ``backpressure`` ends with matched and unmatched lookups of about 140 entries that table B holds
   in tile b0. Both banks get probes, in shares of 2 to 1 and 4 to 1 that change between rounds, and
   completion ready is random at 30% to 75%.
 * ``timeout_behind_arms`` inserts 2,000 entries at full rate into table A tile 0, all armed in wheel
