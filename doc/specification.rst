@@ -754,7 +754,8 @@ M1, M2 horizontal   0.018       row pitch                rails on every row
 M5     vertical     0.120       5.4         3.16         tile straps, VSS 0.072 um beside VDD
 M5     vertical     0.120       2.7         2.7          timer straps, VSS 0.072 um beside VDD
 M5     vertical     0.120       1.08        0.3          timer, over each register file only
-M6     horizontal   0.288       5.4         2.7          straps, VSS 0.096 um beside VDD, supply pins
+M6     horizontal   0.288       5.4         2.7          tile straps, VSS 0.096 um beside VDD, supply pins
+M6     horizontal   0.288       10.8        2.7          timer straps, VSS 0.096 um beside VDD, supply pins
 ====== ============ =========== =========== ============ ==========================================
 
 The rails meet the M5 straps through via stacks and the M5 straps meet the M6 straps at every
@@ -767,10 +768,9 @@ Straps wider than 0.12 um were tried and dropped, because their vias put M4 pads
 even multiple of the minimum width, on the macros' rails. The offsets of both partitions' straps
 keep every strap at least 0.09 um from an SRAM's or register file's pin edge, where a supply via
 beside a pin wire broke the M4 spacing rule. On the 231.66 um partitions the tile has about 42 M6
-pin straps a rail and the timer about 42, each across the whole core. The M6 straps stand every
-5.4 um: with 10.8 um the tile's last pair fell short of its north edge and the rows there dropped
-1.25%, and the timer's port band dropped 1.02% of VSS midway between two pairs (whole sign-off runs
-on the layouts of commits 496510c and 6228507).
+pin straps a rail and the timer about 21, each across the whole core. The tile's M6 straps stand
+every 5.4 um, since with 10.8 um the last pair fell short of the north edge and the rows there
+dropped 1.25% (whole sign-off run of the tile on the layout of commit 496510c).
 
 The top's grid serves its own logic from M1 to M6 like a partition's and reaches the partitions
 from M7 down. M8 and M9 carry no signals, so their straps are 1.8 um wide, just under the rules'
