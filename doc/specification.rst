@@ -685,22 +685,22 @@ north to south, so that its pins lie on the M4 tracks.
 Pins
 ~~~~
 
-The block's 410 signal pins lie on the south edge, centered on the die, from x = 185.94 to
-264.47 um. They alternate between M5 and M7 with a step of 0.192 um, so each layer has a pin every
+The block's 410 signal pins lie on the south edge, centered on the die, from x = 185.964 to
+264.464 um. They alternate between M5 and M7 with a step of 0.192 um, so each layer has a pin every
 0.384 um. Within a bus the bits run from bit 0 upwards. The lookup bus has 12 bytes and the insert
 bus 16, so the last four insert bytes follow the interleaved part.
 
 ========================================================== ===== ======================= =======
 group, west to east                                        pins  x (um)                  layers
 ========================================================== ===== ======================= =======
-``cpl_data[0]`` to ``cpl_data[127]``                       128   185.94 to 210.32        M5, M7
-``cpl_valid``, ``cpl_ready``                               2     210.52, 210.71          M5, M7
-``ins_valid``, ``ins_ready``, ``lkp_valid``, ``lkp_ready`` 4     210.90 to 211.48        M5, M7
-insert and lookup bytes 0 to 11, alternating               192   211.67 to 248.34        M5, M7
-insert bytes 12 to 15                                      32    248.53 to 254.48        M5, M7
-``tick``, ``clk``, ``rst_n``, ``scan_en``                  4     254.68 to 255.26        M5, M7
-``scan_in[0]`` to ``scan_in[23]``                          24    255.44 to 259.86        M5, M7
-``scan_out[0]`` to ``scan_out[23]``                        24    260.06 to 264.47        M5, M7
+``cpl_data[0]`` to ``cpl_data[127]``                       128   185.964 to 210.320      M5, M7
+``cpl_valid``, ``cpl_ready``                               2     210.540, 210.704        M5, M7
+``ins_valid``, ``ins_ready``, ``lkp_valid``, ``lkp_ready`` 4     210.924 to 211.472      M5, M7
+insert and lookup bytes 0 to 11, alternating               192   211.692 to 248.336      M5, M7
+insert bytes 12 to 15                                      32    248.556 to 254.480      M5, M7
+``tick``, ``clk``, ``rst_n``, ``scan_en``                  4     254.700 to 255.248      M5, M7
+``scan_in[0]`` to ``scan_in[23]``                          24    255.468 to 259.856      M5, M7
+``scan_out[0]`` to ``scan_out[23]``                        24    260.076 to 264.464      M5, M7
 ========================================================== ===== ======================= =======
 
 ``make check-handoff`` reads this table and holds the block's hand-off abstract to it: count,
