@@ -71,15 +71,34 @@ rct_top     ``rct_top-gds``,        -39.1     +10.0    3 edges, one track      0
 =========== ======================= ========= ======== ======================= ====== ======
 
 ``rct_top-congestion.png`` is the top's placement estimate after its tree (eb101da), and the
-pictures ``rct_tile-final.png``, ``rct_timer-final.png`` and ``rct_top-final.png`` are the routed
-layouts of these runs, 1,600 px wide in 64 colours.
+routed pictures of these runs were replaced by those of the third pass below.
+
+Third pass
+----------
+
+The layouts of every whole sign-off run of this pass (run record *Third pass*), from ``make layout``
+at commit 184dc07 with eight threads. WNS, TNS and hold are the flow's final timing (setup at SS,
+hold at FF), overflow is the last global route's (every edge with free tracks beside it), DRC is the
+router's check, and area is the layout's cell area with the macros or partitions.
+
+=========== ========================= ========= ======== ======== ======================= ====== ==========
+level       outline (um)              WNS (ps)  TNS (ps) hold     overflow                DRC    area (um2)
+                                                         (ps)
+=========== ========================= ========= ======== ======== ======================= ====== ==========
+rct_tile    91.752 x 231.66           +5.7      0        +7.9     156 tracks, 129 edges   0      18,875
+rct_timer   62.448 x 231.66           +0.7      0        +6.9     46 tracks, 46 edges     0      12,499
+rct_top     450.6 x 312.96            +10.3     0        +9.6     63 tracks, 63 edges     0      113,660
+=========== ========================= ========= ======== ======== ======================= ====== ==========
+
+The pictures ``rct_tile-final.png``, ``rct_timer-final.png``, ``rct_top-final.png`` and the
+``-place`` pictures are of these layouts.
 
 Records
 -------
 
 * ``first-routing.rst``: the first pass through routing and GDS at every level, flat timing and the
   project's target checks.
-* ``signoff-excerpts.rst``: verdict lines and failing items of the whole sign-off runs.
+* ``signoff-excerpts.rst``: verdict lines and failing items of the third pass's whole sign-off runs.
 * ``bench-ordering.rst``: the bench under the refined ordering rules, its coverage and mutants.
 * ``top-mutants.rst``: the top's mutants after the event count and due rule changes, the tests
   tried for each survivor and why most cannot be seen at the ports.
@@ -88,6 +107,9 @@ Records
   open event count test.
 * ``power-grid.rst``: the drop analyses and the grids of every level.
 * ``second-pass.rst``: the second whole sign-off of every level, flat timing and the own checks.
+* ``third-pass.rst``: the RTL changes of the third pass, the partition benches, the 3:2 layouts,
+  their whole sign-off runs and every violation by class.
+* ``insert-rate.rst``: where an insert waits, and the independent finds that were tried.
 * ``signoff.csv``: the figures recorded by the partitions' whole runs (``--record``).
 * ``checks.rst``: the project's own checks, each seen to fail on a broken input.
 * ``flat-timing.rst``: the flat timing of the assembled block at every corner and mode, and the

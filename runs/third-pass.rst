@@ -79,7 +79,20 @@ Each level was run whole with ``--record`` (runs/signoff.csv): the tile on the l
 6228507, the timer on that of the same commit (rebuilt unchanged at 184dc07), and the top at
 184dc07.
 
-TOPRESULTS
+============ ============================================ =============================================
+level        result                                       failing items
+============ ============================================ =============================================
+rct_tile     SIGNOFF FAIL, 25 passed                      hold at SS -5.06 ps (scan_in[2], 2 endpoints);
+                                                          mutants open (25 of 30, 18 of 20)
+rct_timer    SIGNOFF FAIL, 26 passed                      VSS drop 1.0209%; port register skew 55.1 ps
+                                                          against 47.6 ps at SS
+rct_top      not finished when this was written           \-
+============ ============================================ =============================================
+
+The tile's setup slack is +24.9 ps and its drop passes with the denser M6 (it failed at 1.25% VDD
+and 1.27% VSS on the layout before, commit 496510c). The timer's setup is +12.7 ps and hold
++5.9 ps, its mutants pass (28 of 30, 18 of 20) and its power is 45.8 mW; the tile's is 65.1 mW.
+The verdict lines are in runs/signoff-excerpts.rst.
 
 Violations by class
 -------------------

@@ -10,38 +10,43 @@ top level `rct_top`.
 
 ![routed top level](runs/rct_top-final.png)
 
-**Status: not signed off.** Every level is routed to GDS with no router violation, meets setup and
-hold at sign-off, and has had a whole sign-off run on its final layout. The partitions' runs end
-with the mutant check below its bar (and the tile's with one stale pending row, since removed), and
-the top's run had passed every check but DRC and mutants, still running, when this was written
-(runs/second-pass.rst). The RTL is frozen at commit 8961ac9.
+**Status: not signed off.** Every level is laid out on the 3:2 floorplan (partitions side by side
+along the north edge, the top's logic in a strip along the south edge), routed to GDS with no
+router violation, and has had a whole sign-off run on it in this pass. No level reaches SIGNOFF
+PASS: the tile fails hold by 5.1 ps on one scan input and is open on mutants, the timer fails its
+VSS drop by 0.02 points and its port register skew, and the top's whole run had not finished when this was written. runs/third-pass.rst
+has the runs and every violation by class. The RTL changed after the freeze of commit 8961ac9,
+each time with a failing test or review finding as its reason (same record, section RTL changes).
 
 ## Targets
 
-Figures come from the layouts built from the files of commit c72cdbc (the CI flow, `make layout`),
-from the whole sign-off runs on them (runs/second-pass.rst, runs/signoff.csv) and from the
-project's own scripts on the same layouts. runs/index.rst lists the runs.
+Figures come from the layouts of `make layout` at commit 184dc07 (eight threads), from the whole
+sign-off runs on them (runs/third-pass.rst, runs/signoff.csv) and from the project's own scripts on
+the same layouts. runs/index.rst lists the runs.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock, SS, 5% OCV, 30 ps | 952 ps | setup +15.8 ps tile, +10.1 ps timer, +39.5 ps top | whole sign-off runs |
-| hold at FF | met | +8.4 ps tile, +7.0 ps timer, +8.2 ps top | whole sign-off runs |
-| flat timing of the assembly | all targets | setup +30.4 ps (SS), hold +7.5 ps (FF), SS, TT and FF pass in both modes | make flat-timing |
-| partition budgets in every placed instance | met | 45 of 49 instance groups; the top's wires into u_tile_a1 and u_timer -65.7 and -75.7 ps, u_tile_b0 scan hold -2.0 ps (open) | make check-budgets |
+| clock, SS, 5% OCV, 30 ps | 952 ps | setup +24.9 ps tile, +12.7 ps timer, +10.3 ps top (flow) | whole sign-off runs |
+| hold at SS and FF | met | tile -5.1 ps at SS on scan_in[2] (open), timer +5.9 ps, +9.6 ps top (flow) | whole sign-off runs |
+| flat timing of the assembly | all targets | SS func setup +0.7 ps, FF hold +6.9 ps; SS, TT and FF pass in both modes | make flat-timing |
+| partition budgets in every placed instance | met | 10 instance groups miss on the top's side by up to 145.6 ps while every whole path passes (open; budgets derived for the one-row floorplan) | make check-budgets |
 | hand-off abstract against the pin table | as specified | 410 pins in order, south edge, M5 and M7 | make check-handoff |
-| lookup rate at 90% load | 1.0 a cycle | 0.9978 (open) | bench workload |
-| insert rate at 90% load | 0.5 a cycle | 0.416 (open) | bench workload |
+| lookup rate at 90% load | 1.0 a cycle | 1.0000 at seed 1 (sign-off's run); 0.9998 and 0.9992 at seeds 2 and 3 (open) | bench workload |
+| insert rate at 90% load | 0.5 a cycle | 0.4195 (open; two attempts recorded) | bench workload |
 | lookup latency, uncontended | at most 14 cycles | 13 | bench latency |
-| static IR drop, VDD / VSS | 1% a partition, 2% top | tile 0.87 / 0.93%, timer 0.69 / 0.78%, top 1.06 / 1.05% | whole sign-off runs |
-| SLVT share | at most 25% | 9.1% tile, 9.1% timer, 7.0% top | make check-targets |
-| starting utilization | 62% in partitions | tile 55.3%, timer 47.3% (open) | make check-targets |
-| outline | about 3:2, long side south | 520.56 x 254.88 um, 2.04:1 (open) | make check-targets |
-| channels between partitions | at most 12 um | 4.20 to 11.90 um | make check-targets |
-| pin order, south edge | as specified | 410 pins in order | make check-targets |
-| router violations, DRC | none | 0 at every level; sign-off DRC 0 in the partitions, top not finished (open) | check-layout, whole runs |
-| equivalence, final netlist to RTL | proved | every level | make equiv |
-| coverage, lines and branches | 90% | 99.8% or more at every level | whole runs |
-| mutants caught | 26 of 30, 14 of 20 control | tile 23 and 16, timer 24 and 17, top 24 and 15 (open) | whole runs |
+| static IR drop, VDD / VSS | 1% a partition, 2% top | tile passes, timer VDD passes and VSS 1.02% (open), top not finished | whole sign-off runs |
+| SLVT share | at most 25% | 6.4% tile, 9.4% timer, 16.0% top | make check-floorplan |
+| placed cells | about 290,000 | 286,539 (tile 38,917 four times, timer 36,957, top 93,914, taps included) | make check-floorplan |
+| starting utilization | 62% in partitions | tile 61.6%, timer 63.2% | make check-floorplan |
+| outline | about 3:2, long side south | 450.6 x 312.96 um, 1.44:1 | make check-floorplan |
+| die area (goal) | at most 130,000 um2 | 141,020 um2 (open: the strip needs 79.1 um of rows to route) | make check-floorplan |
+| channels between partitions | at most 12 um | 4.20 to 4.22 um | make check-floorplan |
+| pin order, south edge | as specified | 410 pins in order | make check-floorplan |
+| router violations, DRC | none | 0 at every level; sign-off DRC passes in tile and timer, top not finished | check-layout, whole runs |
+| equivalence, final netlist to RTL | proved | every level (EQUIVALENT, exit 0) | make equiv |
+| coverage, lines and branches | 90% | tile 100% / 100%, timer 100% / 100%, top 99.86% / 99.83% | whole runs |
+| mutants caught | 26 of 30, 14 of 20 control | tile 25 and 18 (open), timer 28 and 18, top 24 and 15 (open, --only mutants) | whole runs |
+| clock plan | 30 ps | top port registers 24.3 ps; tile 30.5 ps, timer 71.8 ps, partitions 17.0 to 74.2 ps before the top's mean (open) | make check-targets |
 
 The drop figures rest on the assumed SRAM power and on the NIC's bump array as doc/integration.rst
 states it; figures that touch the SRAMs and register files rest on their typical-only views and
@@ -49,22 +54,24 @@ are estimates.
 
 ## What is closed and open
 
-Closed: specification with floorplan, power grid, clocking, partition budgets and the outline at
-62% (doc/specification.rst), interface and review table, integration notes, protocol models, the
-full RTL (frozen), the bench with twelve runs passing at every seed tried, coverage and equivalence
-at every level, scan shift and four-state reset simulations (`make scan-sim reset-sim`), the flow
-through routing, fill, GDS and views at every level, the hand-off views (`make handoff`), static
-drop at every level, flat timing at every corner, and whole sign-off runs of every level.
-doc/integration.rst is written for the NIC's integrators, and doc/release-1.0.rst gives the state
-of the release.
+Closed: specification with the 3:2 floorplan, power grid, clocking and partition budgets
+(doc/specification.rst), interface and review table (findings C1 to C5 of the changed insert path
+among them), protocol models of the paired insert path and the shell's order (`make model`),
+integration notes and a release page (doc/integration.rst, doc/release-1.0.rst), the top-level
+bench with twelve runs and partition benches with reference models for the tile and the timer, the
+lookup goal at the sign-off's seed, every level at the 62% starting utilization and the die at
+1.44:1, scan shift and four-state reset simulations (`make scan-sim reset-sim`), the flow through
+routing, an ECO round that mends output ports short of setup, GDS and views at every level, the
+hand-off views (`make handoff`), flat timing at every corner, and whole sign-off runs of every
+level on the final layouts.
 
-Open, each in signoff/pending with its figure and cause: the top's wires into two partitions and
-one scan input, which miss their budgets while the whole paths pass (runs/flat-timing.rst); the
-mutant checks (below 26 of 30 at every level); one directed test that the RTL fails (`insert_behind_lookup`, run by `make tb-open`:
-an insert can pass an older lookup of its key that waits in front of the dispatcher, review finding
-B4); the throughput goals; the starting utilization of both partitions (outlines enlarged for
-routing); the die's aspect; two clock-plan figures of the project's own checks; and the top's
-levels check, which needs both partitions at PASS.
+Open, each in signoff/pending with its figure and cause: the tile's hold on one scan input and the
+timer's VSS drop and port skew (whole runs); mutants of the tile and the top; the insert rate
+(run records *Insert rate* and *Third pass*) and the lookup rate at seeds 2 and 3; the die area;
+the partition budgets on the 3:2 floorplan; three clock-plan figures; and the top's levels check,
+which needs both partitions at PASS. No release run (`--release`) and no `make signoff` from a
+clean checkout were made in this pass. CI was last timed at 42.8 minutes before the function checks
+were run beside the flow; the new arrangement was not timed.
 
 ## Use
 
@@ -73,7 +80,7 @@ levels check, which needs both partitions at PASS.
     make handoff     # the block's GDS, LEF, Liberty, netlists, SPEF and SDC in build/handoff, and their pin check
     make flat-timing # the assembled block timed flat; make check-budgets holds the partitions to their budgets on it
     make model       # the protocol models (outside CI; needs the rumur package)
-    make tb-run      # the bench alone; make tb-open runs the directed test that the RTL fails
+    make tb-run      # the top-level bench alone; make tile-tb-run and make tb-timer run the partitions' benches
 
 The project needs the installed `signoff` command (the sign-off of every level; only SIGNOFF PASS
 is signed off), OpenROAD, Verilator and the ASAP7 platform of the flow scripts. The synthesis,
