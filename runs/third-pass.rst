@@ -19,8 +19,8 @@ change (commit)                            reason                               
 an insert waits behind an older lookup of  a lookup held by completion backpressure ``insert_behind_lookup``, now
 its key in the shell, with order marks     matched a later insert of its key        in the bench's last run
 that do not wrap (9817f88)                 (review finding B4)
-the merge takes the top's stream first,    lookup rate 0.9978 (run record *Lookup   workload: 1.0000 at seed 1
-a lookup waits only for a put of its own   rate of the workload run*)
+the merge takes the top's stream first,    lookup rate 0.9978 (run record Lookup    workload: 1.0000 at seed 1
+a lookup waits only for a put of its own   rate of the workload run)
 key (3c74fe8)
 an arm is due only when its deadline lies  early timeouts after a scan held more    ``timeout_after_hold``, timer
 at or behind the reference, against the    than 1,025 ticks (review finding C3)     bench ``window`` and ``lag``
