@@ -24,12 +24,12 @@ alone cannot see the fault. From round 12 on the pair takes the one-tick class, 
 must time out within 3,000 cycles. The test runs with the other directed cases in one run of the
 bench (``+test=lookup_behind_insert,...,lookup_meets_put,inserts_share_pair``).
 
-=============================================================== ========================================
-RTL                                                             result
-=============================================================== ========================================
-as of commit 8961ac9                                            all 24 rounds pass
-copy holding back every find to the last find's table B bucket rounds 0 to 11 pass, then 19 errors
-=============================================================== ========================================
+================================================================ ========================================
+RTL                                                              result
+================================================================ ========================================
+as of commit 8961ac9                                             all 24 rounds pass
+copy holding every find back to the last find's table B bucket   rounds 0 to 11 pass, then 19 errors
+================================================================ ========================================
 
 The copy is a stand-in for a lock that is never released. All 19 errors are pair inserts of the
 one-tick class that never completed, 17 from the test's own check and 2 from the scoreboard at the
