@@ -16,6 +16,11 @@ of commit c72cdbc gives). Timing figures come from ``make flat-timing`` on those
 the second pass on the same layouts (run record *Second pass*). The design specification gives the
 derivations behind them.
 
+Those layouts are of the one-row floorplan. The block is now laid out on the 3:2 floorplan (die
+450.6 x 312.96 um, pins from x = 185.964 to 264.464 um on the south edge in the same order), and
+the figures of that layout stand in the run record *Third pass* and the README. The tables below
+that give positions, the die, clock insertion and drop have not yet been taken again from it.
+
 Hand-off views
 --------------
 
