@@ -54,10 +54,12 @@ endef
 .PHONY: ci ci-steps ci-begin ci-function ci-flow ci-slack ci-early ci-equiv ci-end check-slack
 
 # The function checks of the three levels run beside the flow, each on its own share of the cores
-# (CI_FUNCTION_JOBS each, and FLOW_THREADS for the flow), and the checks on the routed databases
+# (CI_FUNCTION_JOBS each and CI_TOP_FUNCTION_JOBS for the top, whose mutant check is the longest
+# step, and FLOW_THREADS for the flow), and the checks on the routed databases
 # run side by side once the flow is done. Every step keeps its thread count, so its result does not
 # depend on what runs beside it.
 CI_FUNCTION_JOBS ?= 2
+CI_TOP_FUNCTION_JOBS ?= 5
 
 ci:
 	@$(MAKE) --no-print-directory -j 5 --output-sync=target ci-steps
@@ -71,7 +73,7 @@ ci-function: ci-begin $(addprefix ci-function-,$(CI_LEVELS))
 	$(call ci_step,lock,signoff lock)
 
 ci-function-%: ci-begin
-	$(call ci_step,function-$*,signoff run signoff/$*.toml -j $(CI_FUNCTION_JOBS) --only lock$(,)design$(,)bench$(,)coverage$(,)mutants --out $(BUILD)/ci/signoff/$*)
+	$(call ci_step,function-$*,signoff run signoff/$*.toml -j $(if $(filter rct_top,$*),$(CI_TOP_FUNCTION_JOBS),$(CI_FUNCTION_JOBS)) --only lock$(,)design$(,)bench$(,)coverage$(,)mutants --out $(BUILD)/ci/signoff/$*)
 
 ci-flow: ci-begin
 	$(call ci_step,flow,$(MAKE) --no-print-directory -j 1 flow-ci)
