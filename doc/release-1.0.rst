@@ -43,7 +43,7 @@ level       setup (ps) hold (ps) state
 =========== ========== ========= ================================================================
 rct_tile    +24.9      -5.1      FAIL on hold at SS on one scan input; mutants open (25 of 30)
 rct_timer   +12.7      +5.9      FAIL on its VSS drop (1.02%) and port register skew (55.1 ps)
-rct_top     TOPSETUP   TOPHOLD   TOPSTATE
+rct_top     +17.9      +9.5      OPEN, every check passes but the listed mutants, levels, goals
 =========== ========== ========= ================================================================
 
 Flat timing and budgets
@@ -63,8 +63,6 @@ Every item is in signoff/pending with its figure and cause: the tile's hold on o
 timer's VSS drop and port skew, the mutants of the tile and the top, the insert rate (0.4195 a
 cycle against 0.5), the lookup rate at seeds 2 and 3, the die area (141,020 um2 against 130,000),
 the partition budgets on the 3:2 floorplan, three clock-plan figures, and the top's levels check.
-
-=========================================== ===============================================================
 
 Before the release
 ------------------

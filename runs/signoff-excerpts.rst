@@ -95,4 +95,45 @@ timer
 top
 ---
 
-The top's run had not finished when these excerpts were taken.
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  design       14 of 14 items passed, 2 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  bench        15 of 15 items passed, 58 s
+    PASS  placement    4 of 4 items passed, 62 s
+    PASS  size         2 of 2 items passed, 62 s
+    PASS  structure    7 of 7 items passed, 69 s
+    PASS  grid         7 of 7 items passed, 126 s
+    PASS  crossings    2 of 2 items passed, 171 s
+    PASS  coverage     3 of 3 items passed, 190 s
+    PASS  macros       11 of 11 items passed, 211 s
+    PASS  equiv        6 of 6 items passed, 212 s
+    PASS  parasitics   3 of 3 items passed, 412 s
+    PASS  electrical   13 of 13 items passed, 412 s
+    PASS  slack        36 of 36 items passed, 414 s
+    PASS  corners      11 of 11 items passed, 419 s
+    PASS  lvs          7 of 7 items passed, 741 s
+    PASS  rtl          7 of 7 items passed, 763 s
+    PASS  gatesim      24 of 24 items passed, 1263 s
+    PASS  power        3 of 3 items passed, 1352 s
+    PASS  routing      6 of 6 items passed, 1382 s
+    PASS  ir           2 of 2 items passed, 1619 s
+    PASS  exceptions   3 of 3 items passed, 2365 s
+    PASS  constrained  19 of 19 items passed, 2366 s
+    PASS  clocks       10 of 10 items passed, 2366 s
+    PASS  sdc          20 of 20 items passed, 2366 s
+    PASS  drc          3 of 3 items passed, 2715 s
+    OPEN  mutants      1 of 2 items passed, 2791 s
+            fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent); see /var/cache/fieldwren-rct/build/signoff/rct_top/mutants/mutants.csv [open
+    OPEN  levels       0 of 2 items passed, 0 s
+            fail rct_tile: build/signoff/rct_tile/report.json says FAIL [open: the partitions' whole runs on the layouts of this pass are not PASS: the tile fails h
+            fail rct_timer: no run of its own has judged this GDS; see 'signoff help levels' [open: the partitions' whole runs on the layouts of this pass are not P
+    OPEN  goals        2 of 4 items passed, 0 s
+            fail bench_inserts_per_cycle: 0.4195 (at least 0.5) [open: 0.4195 in the sign-off's workload run (seed 1), and 0.396 and 0.394 at seeds 2 and 3 on the R
+            fail die_area_um2: 1.4102e+05 (at most 1.3e+05) [open: 141,020 um2 (450.6 x 312.96 um, 1.44:1) against 130,000: the strip below the partitions was made 
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN rct_top (not signed off): 26 passed; open: mutants, levels, goals; not applicable: frozen, antenna, rebuilt, faults, record

@@ -36,20 +36,20 @@ rct_timer,setup_slack_ns,0.012655
 rct_timer,synth_cells,32950
 rct_timer,timed_endpoints,36790
 rct_timer,wire_length_um,476353
-rct_top,bench_bank_occupancy,0.8596
+rct_top,bench_bank_occupancy,0.8608
 rct_top,bench_idle_lookup_latency_cycles,13
-rct_top,bench_inserts_per_cycle,0.416
-rct_top,bench_lookups_per_cycle,0.9978
-rct_top,bench_moves_per_insert,1.363
-rct_top,cell_area_um2,13259.9
-rct_top,core_area_um2,131010
-rct_top,die_area_um2,132680
+rct_top,bench_inserts_per_cycle,0.4195
+rct_top,bench_lookups_per_cycle,1
+rct_top,bench_moves_per_insert,1.3522
+rct_top,cell_area_um2,14085.5
+rct_top,core_area_um2,33900.2
+rct_top,die_area_um2,141020
 rct_top,excepted_endpoints,0
 rct_top,exceptions,2
-rct_top,hold_slack_ns,0.010002
+rct_top,hold_slack_ns,0.009496
 rct_top,period_ns,0.952
-rct_top,power_mw,275.449
-rct_top,setup_slack_ns,0.038297
-rct_top,synth_cells,69019
-rct_top,timed_endpoints,70680
-rct_top,wire_length_um,850090
+rct_top,power_mw,286.017
+rct_top,setup_slack_ns,0.017854
+rct_top,synth_cells,68721
+rct_top,timed_endpoints,71100
+rct_top,wire_length_um,1.16055e+06

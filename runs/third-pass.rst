@@ -86,13 +86,18 @@ rct_tile     SIGNOFF FAIL, 25 passed                      hold at SS -5.06 ps (s
                                                           mutants open (25 of 30, 18 of 20)
 rct_timer    SIGNOFF FAIL, 26 passed                      VSS drop 1.0209%; port register skew 55.1 ps
                                                           against 47.6 ps at SS
-rct_top      not finished when this was written           \-
+rct_top      SIGNOFF OPEN, 26 passed                      mutants (24 of 30, 15 of 20), levels, goals
+                                                          (inserts 0.4195, die 141,020 um2), all listed
 ============ ============================================ =============================================
 
 The tile's setup slack is +24.9 ps and its drop passes with the denser M6 (it failed at 1.25% VDD
 and 1.27% VSS on the layout before, commit 496510c). The timer's setup is +12.7 ps and hold
 +5.9 ps, its mutants pass (28 of 30, 18 of 20) and its power is 45.8 mW; the tile's is 65.1 mW.
-The verdict lines are in runs/signoff-excerpts.rst.
+The top's setup slack is +17.9 ps and hold +9.5 ps, its static drop 0.79% of VDD and 0.88% of VSS
+with the partitions' power (286 mW in all), and its DRC, LVS, equivalence, gatesim and coverage
+pass. Its levels check found the tile's run FAIL and no run of the timer's on the timer's GDS as
+rebuilt at commit 184dc07 (the same layout, written again). The verdict lines are in
+runs/signoff-excerpts.rst.
 
 Violations by class
 -------------------

@@ -14,7 +14,7 @@ top level `rct_top`.
 along the north edge, the top's logic in a strip along the south edge), routed to GDS with no
 router violation, and has had a whole sign-off run on it in this pass. No level reaches SIGNOFF
 PASS: the tile fails hold by 5.1 ps on one scan input and is open on mutants, the timer fails its
-VSS drop by 0.02 points and its port register skew, and the top's whole run had not finished when this was written. runs/third-pass.rst
+VSS drop by 0.02 points and its port register skew, and the top passes every check but the listed ones (mutants, the levels check, which needs both partitions at PASS, and the insert-rate and die-area goals), SIGNOFF OPEN. runs/third-pass.rst
 has the runs and every violation by class. The RTL changed after the freeze of commit 8961ac9,
 each time with a failing test or review finding as its reason (same record, section RTL changes).
 
@@ -26,15 +26,15 @@ the same layouts. runs/index.rst lists the runs.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock, SS, 5% OCV, 30 ps | 952 ps | setup +24.9 ps tile, +12.7 ps timer, +10.3 ps top (flow) | whole sign-off runs |
-| hold at SS and FF | met | tile -5.1 ps at SS on scan_in[2] (open), timer +5.9 ps, +9.6 ps top (flow) | whole sign-off runs |
+| clock, SS, 5% OCV, 30 ps | 952 ps | setup +24.9 ps tile, +12.7 ps timer, +17.9 ps top | whole sign-off runs |
+| hold at SS and FF | met | tile -5.1 ps at SS on scan_in[2] (open), timer +5.9 ps, +9.5 ps top | whole sign-off runs |
 | flat timing of the assembly | all targets | SS func setup +0.7 ps, FF hold +6.9 ps; SS, TT and FF pass in both modes | make flat-timing |
 | partition budgets in every placed instance | met | 10 instance groups miss on the top's side by up to 145.6 ps while every whole path passes (open; budgets derived for the one-row floorplan) | make check-budgets |
 | hand-off abstract against the pin table | as specified | 410 pins in order, south edge, M5 and M7 | make check-handoff |
 | lookup rate at 90% load | 1.0 a cycle | 1.0000 at seed 1 (sign-off's run); 0.9998 and 0.9992 at seeds 2 and 3 (open) | bench workload |
 | insert rate at 90% load | 0.5 a cycle | 0.4195 (open; two attempts recorded) | bench workload |
 | lookup latency, uncontended | at most 14 cycles | 13 | bench latency |
-| static IR drop, VDD / VSS | 1% a partition, 2% top | tile passes, timer VDD passes and VSS 1.02% (open), top not finished | whole sign-off runs |
+| static IR drop, VDD / VSS | 1% a partition, 2% top | tile passes, timer VDD passes and VSS 1.02% (open), top 0.79% / 0.88% with the partitions' power (286 mW) | whole sign-off runs |
 | SLVT share | at most 25% | 6.4% tile, 9.4% timer, 16.0% top | make check-floorplan |
 | placed cells | about 290,000 | 286,539 (tile 38,917 four times, timer 36,957, top 93,914, taps included) | make check-floorplan |
 | starting utilization | 62% in partitions | tile 61.6%, timer 63.2% | make check-floorplan |
@@ -42,10 +42,10 @@ the same layouts. runs/index.rst lists the runs.
 | die area (goal) | at most 130,000 um2 | 141,020 um2 (open: the strip needs 79.1 um of rows to route) | make check-floorplan |
 | channels between partitions | at most 12 um | 4.20 to 4.22 um | make check-floorplan |
 | pin order, south edge | as specified | 410 pins in order | make check-floorplan |
-| router violations, DRC | none | 0 at every level; sign-off DRC passes in tile and timer, top not finished | check-layout, whole runs |
+| router violations, DRC | none | 0 at every level; sign-off DRC passes at every level (sampled windows) | check-layout, whole runs |
 | equivalence, final netlist to RTL | proved | every level (EQUIVALENT, exit 0) | make equiv |
 | coverage, lines and branches | 90% | tile 100% / 100%, timer 100% / 100%, top 99.86% / 99.83% | whole runs |
-| mutants caught | 26 of 30, 14 of 20 control | tile 25 and 18 (open), timer 28 and 18, top 24 and 15 (open, --only mutants) | whole runs |
+| mutants caught | 26 of 30, 14 of 20 control | tile 25 and 18 (open), timer 28 and 18, top 24 and 15 (open) | whole runs |
 | clock plan | 30 ps | top port registers 24.3 ps; tile 30.5 ps, timer 71.8 ps, partitions 17.0 to 74.2 ps before the top's mean (open) | make check-targets |
 
 The drop figures rest on the assumed SRAM power and on the NIC's bump array as doc/integration.rst
