@@ -906,11 +906,13 @@ partitions against the top's mean of 401.0 ps       tiles +22.6 to +28.0 ps, tim
                                                     -8.1 ps
 =================================================== ===================================== ============
 
-On the partitions of the new floorplan (``reports/6_final_ss/clock.txt``), the tile's port
-registers see the clock at 311.7 to 343.1 ps, mean 322.7 and 31.4 ps apart (commit 5c67923), and
-the timer's at 286.4 to 363.3 ps, mean 301.4 and 76.9 ps apart (commit ec131ef). The two means lie
-9.5 ps apart on the layouts of one commit (tile 310.9 ps at ec131ef), within the plan, while both
-port spreads miss it. The project's clock check has not been run on these layouts.
+On the final 3:2 layouts (``make check-targets`` at commit 184dc07) the tile's port registers see
+the clock at 287.3 to 317.8 ps (30.5 ps apart), the timer's at 272.4 to 344.2 ps (71.8 ps apart),
+and the top's own at 480.3 to 504.6 ps (24.3 ps apart). The partitions' port registers lie 17.0 to
+27.5 ps (tiles) and 74.2 ps (timer) before the top's mean of 496.9 ps. The tile and timer spreads
+and the timer's offset miss the plan and are listed as open; the gated branches of the partitions'
+trees are not balanced against the free ones. The figures below are from the earlier 3:2 layouts
+of the run record *Floorplan at 3:2*.
 
 Read with the final top's parasitics (``build/rct_top/6_final.def`` and ``6_final.spef``), the
 tiles' clock pins see the clock at 156.2 to 161.2 ps (late, SS) and the timer's at 200.3 ps, while
@@ -955,7 +957,10 @@ The groups are the statements of each partition's functional constraints. Every 
 ``BUFx4_ASAP7_75t_L`` and loaded with 5 fF in both modes. The minimum input delay is 0 and the
 minimum output delay is 0, except at the scan inputs.
 
-The allowances above were derived for the one-row floorplan. On the placed top of the 312.96 um die
+The allowances above were derived for the one-row floorplan. On the final 3:2 layouts
+(``make check-budgets`` at commit 184dc07) ten instance groups miss on the top's side by up to
+145.6 ps while every whole path across the edge passes; each is listed as open with its figure.
+The budgets are to be derived again for the 3:2 floorplan. Before that, on the placed top of the 312.96 um die
 (``make check-budgets`` at commit 19705c4) the tile's timer inputs (152.4 um, 354 ps against
 360), the timer's tile inputs (152.5 um), the timer's top inputs (208.5 um, 410 ps against 420) and
 the timer's scan inputs hold, but three budgets into ``u_tile_a0`` do not. Its update inputs run
