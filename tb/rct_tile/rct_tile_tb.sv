@@ -10,6 +10,8 @@ module rct_tile_tb;
   localparam int RESET_LENGTH = 16;
   // Inside the partition reset passes the boundary register and up to two more stages
   localparam int RESET_GRACE = 4;
+  // The output registers are reset at the third edge with rst_n low and load zero at the fourth
+  localparam int IDLE_GRACE = 3;
   localparam int INIT_ROWS = 256;
   localparam int INIT_LIMIT = 265;
   // The last operation's counts leave its write stage a few cycles after its outputs
@@ -208,8 +210,6 @@ module rct_tile_tb;
   longint init_cycle = -1;
   bit reset_seen = 0;
   longint init_latency = 0;
-  // The specification gives no idle output data, so the bench only counts where it is not zero
-  int idle_data[4] = '{0, 0, 0, 0};
 
   // update_ready rule
   bit expire_refused_last = 0;
@@ -639,14 +639,23 @@ module rct_tile_tb;
   task automatic sample_ports();
     bit checking = cycle > reset_cycle + RESET_GRACE;
 
-    // Outputs owed by earlier transfers
-    if (checking && rst_n) begin
-      idle_data[0] += !result_valid && {result_hit, result_id} != 0;
-      idle_data[1] += !reply_valid && {reply_tag, reply_kind, reply_duplicate, reply_free, reply_slot,
-                                       reply_key, reply_generation, reply_context} != 0;
-      idle_data[2] += !completion_valid && completion_data != 0;
-      idle_data[3] += !arm_valid && {arm_slot, arm_generation, arm_deadline, arm_swap, arm_stash} != 0;
+    // Idle data, also during reset and initialization
+    if (cycle > reset_cycle + IDLE_GRACE) begin
+      if (!result_valid && {result_hit, result_id} != 0)
+        model.fail($sformatf("result data %h while result_valid is low", {result_hit, result_id}));
+      if (!reply_valid && {reply_tag, reply_kind, reply_duplicate, reply_free, reply_slot, reply_key,
+                           reply_generation, reply_context} != 0)
+        model.fail($sformatf("reply data %h while reply_valid is low", {reply_tag, reply_kind,
+                             reply_duplicate, reply_free, reply_slot, reply_key, reply_generation,
+                             reply_context}));
+      if (!completion_valid && completion_data != 0)
+        model.fail($sformatf("completion_data %h while completion_valid is low", completion_data));
+      if (!arm_valid && {arm_slot, arm_generation, arm_deadline, arm_swap, arm_stash} != 0)
+        model.fail($sformatf("arm data %h while arm_valid is low", {arm_slot, arm_generation, arm_deadline,
+                             arm_swap, arm_stash}));
     end
+
+    // Outputs owed by earlier transfers
     if (checking) begin
       if (!rst_n || release_cycle < 0 || init_cycle < 0) begin
         if (result_valid || reply_valid || completion_valid || arm_valid)
@@ -852,8 +861,7 @@ module rct_tile_tb;
              model.probes, model.hits, model.updates, model.kind_count[0], model.kind_count[1],
              model.kind_count[2], model.kind_count[3], model.expiries, model.expiries_matched,
              model.expiries_lost);
-    $display("init_done %0d cycles after reset; idle data not zero in %0d result, %0d reply, %0d completion and %0d arm cycles",
-             init_latency, idle_data[0], idle_data[1], idle_data[2], idle_data[3]);
+    $display("init_done %0d cycles after reset", init_latency);
     if (model.failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d failures in test %s", model.failures, test_name);
     $finish;
