@@ -103,8 +103,8 @@ Records
 * ``top-mutants.rst``: the top's mutants after the event count and due rule changes, the tests
   tried for each survivor and why most cannot be seen at the ports.
 * ``rct_timer-bench.rst``: the timer partition's own bench, its model, coverage and mutants.
-* ``rct_tile-bench.rst``: the bank tile's own bench at its ports, its coverage, mutants and the
-  open event count test.
+* ``rct_tile-bench.rst``: the bank tile's own bench at its ports, its coverage and mutants, the
+  idle data check and why the last survivors cannot be seen at the ports.
 * ``power-grid.rst``: the drop analyses and the grids of every level.
 * ``second-pass.rst``: the second whole sign-off of every level, flat timing and the own checks.
 * ``third-pass.rst``: the RTL changes of the third pass, the partition benches, the 3:2 layouts,

@@ -51,9 +51,14 @@ the bench's rules.
 
 Fields that the specification does not define are not compared: the slot, key, generation and
 context of a ``placed`` reply, ``duplicate`` and ``free`` of a put's reply, the victim fields of a
-find that saw a free slot, the context of any find or ``full`` reply, ``arm_stash`` of an arm
-without ``swap``, and all output data while valid is low. The bench logs what the RTL does there
-(see Behaviour the specification does not state).
+find that saw a free slot, the context of any find or ``full`` reply, and ``arm_stash`` of an arm
+without ``swap``. The bench logs what the RTL does there (see Behaviour the specification does not
+state).
+
+The data of the result, reply, completion and arm channels must be zero whenever their valid is
+low (Partition ports). The bench checks this in every cycle, during reset and initialization too,
+from the fourth rising edge after ``rst_n`` is first sampled low. One edge earlier a channel can
+still show its last item.
 
 Runs
 ----
@@ -120,20 +125,23 @@ placing put goes to a random bucket with a free slot, and 16 tries do not always
 Results
 -------
 
-The figures are from ``signoff run signoff/rct_tile.toml --only design,bench,coverage,mutants -j 3
---out build/so_func2`` at commit 6b09922, where the mutant check took 382 s on three cores. The
-earlier columns are the second pass, with the tile tested inside the top bench, and the tile
-bench's first sign-off run (``build/so_func`` at commit fc757ab, before the event ports changed).
+The latest figures are from ``signoff run signoff/rct_tile.toml --only design,bench,coverage,mutants
+-j 3 --out build/so_mut2`` at commit f9d6425, with the idle data check, where the mutant check took
+388 s on three cores. The column before it is the same command at commit 6b09922 (``--out
+build/so_func2``, 382 s). The first two columns are the second pass, with the tile tested inside the
+top bench, and the tile bench's first sign-off run (``build/so_func`` at commit fc757ab, before the
+event ports changed).
 
-=============================== ============== =================== ===================
-figure                          top bench      tile bench, fc757ab tile bench, 6b09922
-=============================== ============== =================== ===================
-runs                            12, 10 to 17 s 12, 0.8 s           12, 0.9 s
-lines covered                   100%           100% (392 of 392)   100% (385 of 385)
-branches covered                100%           99.4% (170 of 171)  100% (167 of 167)
-mutants caught, all             23 of 30       25 of 30            25 of 30
-mutants caught, control         16 of 20       18 of 20            18 of 20
-=============================== ============== =================== ===================
+========================= ============== ================== ================== ==================
+figure                    top bench      tile bench,        tile bench,        tile bench,
+                                         fc757ab            6b09922            f9d6425
+========================= ============== ================== ================== ==================
+runs                      12, 10 to 17 s 12, 0.8 s          12, 0.9 s          12, 0.8 s
+lines covered             100%           100% (392 of 392)  100% (385 of 385)  100% (385 of 385)
+branches covered          100%           99.4% (170 of 171) 100% (167 of 167)  100% (167 of 167)
+mutants caught, all       23 of 30       25 of 30           25 of 30           26 of 30
+mutants caught, control   16 of 20       18 of 20           18 of 20           18 of 20
+========================= ============== ================== ================== ==================
 
 The branch missed before was the saturation of a bank's event backlog, which went with the
 backlog itself. The draw lost the one mutant of that module (an equivalent one), so the mutants
@@ -142,56 +150,81 @@ after it moved down by one number, and the same five and two survived.
 Surviving mutants
 -----------------
 
-Five survivors of the 30 and two of the 20 remain. Each was run on all twelve runs, and the RTL
-around it was read to find what it changes.
+Mutant 1, which set bit 52 of the completion port's data while it was idle, is caught now that
+idle data is checked. The sign-off run caught it in ``window``, at the first checked cycle::
+
+    BENCH FAIL cycle 5: completion_data 00000000000000000010000000000000 while completion_valid is low
+
+Four survivors of the 30 and two of the 20 remain. Each was run on all twelve runs, and for each
+we worked out on the RTL what it changes in the cases most likely to show it at the ports. None of
+those cases reaches an output.
 
 === ===================================================== =========================================
 no. change                                                why no test at the ports sees it
 === ===================================================== =========================================
-1   the completion port's idle data gets bit 52 set       Only idle data changes, and the
-                                                          specification states no idle value. The
-                                                          RTL drives zero, and the bench accepts any.
-4   bit 2 of the syndrome kept for slot 0 of bank 0       The rewrite puts a corrected error back at
-    stuck at 1                                            another bit. Every syndrome with bit 2 set
-                                                          names a bit of the word, so the error
-                                                          stays single, reads back the same entry
-                                                          and counts once. Single errors at every
-                                                          position, rewritten by a partner write,
-                                                          were run.
-12  the injection mask's decode of bit 56 inverted        Only reserved bit 56 of an injected entry
-                                                          changes, in the view that the window
-                                                          forwards and in the word written to the
-                                                          SRAM, which stays a code word with the
-                                                          mask's error on it. No output carries a
-                                                          reserved bit (ecc_single, window
-                                                          variant).
-17  bit 76 of the probe queue's head data lost when the   Bit 76 is lost only when another entry is
-    head is entry 5                                       also the head, which the one-hot head of
-                                                          the queue never allows.
-25  bank 1, slot 3: the decoder corrects bit 56 on        An error at bit 31's position still reads
-    syndrome 31 instead of 63                             back the right entry, and one at bit 56 is
-                                                          left in a reserved bit. No output carries
-                                                          it. All 64 positions of that slot were run.
+4   bit 2 of the syndrome kept for slot 0 of bank 0       A rewrite puts a corrected error back at
+    stuck at 1                                            the bit that the syndrome names. Every
+                                                          syndrome names one bit of the word (0 is
+                                                          bit 63, a power of two a check bit), so
+                                                          the error moves from position p to p OR 4
+                                                          and stays single. The next read corrects
+                                                          it, returns the same entry and counts it
+                                                          once. A syndrome that has bit 2 set
+                                                          already, such as 4 (check bit 59), does
+                                                          not move at all. Single errors at all 64
+                                                          positions of that slot, read again after
+                                                          a write of the row partner, were run.
+12  the injection mask's decode of bit 56 inverted        The SRAM gets the encoded entry XOR the
+                                                          mask whatever the decode gives, so only
+                                                          the view that the window forwards
+                                                          changes, in reserved bit 56 alone. A
+                                                          mask of even weight, such as bit 56 with
+                                                          55 or with 63, decodes without a
+                                                          correction, and the mutant then changes
+                                                          nothing at all. No output carries a
+                                                          reserved bit (ecc_single, ecc_double,
+                                                          window).
+17  bit 76 of the probe queue's head data, as gathered    The bit is lost only while entry 5 and an
+    from entries 0 to 4, lost at entry 5                  earlier entry are both marked as head.
+                                                          The mark is one-hot from reset on and
+                                                          moves one place per issue, so nothing but
+                                                          zero reaches entry 5's OR. Probes held
+                                                          behind a blocked head at every queue
+                                                          place (arbitration) still leave one
+                                                          head.
+25  bank 1, slot 3: the decoder corrects bit 56 on        An error at position 31 (data bit 25) is
+    syndrome 31 instead of 63                             still corrected, and bit 56 is flipped
+                                                          with it. An error at bit 56 itself
+                                                          (syndrome 63) stays in bit 56. Either way
+                                                          only a reserved bit differs, and the
+                                                          corrected count is the same. All 64
+                                                          positions of that slot were run.
 102 the expiry streak no longer cleared by reset          The streak differs only in the first three
                                                           cycles after reset, while initialization
                                                           holds every ready low for 259 cycles.
 117 bank 0 writes its context SRAM C1 with every row      Every operation that writes a row has read
-    write                                                 its contexts, so C1 is written with the
-                                                          values it already holds.
+    write                                                 its contexts or taken them from the
+                                                          window, so C1 is written with the values
+                                                          it already holds.
 === ===================================================== =========================================
 
+For mutant 117 we looked for a context that a rewrite of C1 would change, such as one with an
+injected error that a later read would no longer count. There is none. Contexts carry no check
+bits: the code covers the slot word only (Slot format and SEC-DED), a row of C0 or C1 holds two
+whole 64-bit contexts (Memories), and ``update_inject`` flips bits of the slot word alone
+(Operations and messages). A context is never decoded, so no event count depends on it, and the
+same holds for mutant 25, whose decoder sees slot words only.
+
 Mutants 12 and 25 break the rule that reserved bits are written 0 (Slot format and SEC-DED), but
-only the SRAM contents show it, and the sign-off rules keep the bench out of the design. None of
-the five is reached by a longer test at the ports, so the tile stays below the bar of 26 of 30, and
-``signoff/pending`` lists it with the timer and the top. The control figure of 18 of 20 meets its
-bar of 14.
+only the SRAM contents show it, and the sign-off rules keep the bench out of the design. With 26 of
+30 the tile meets the bar, and its row has left the pending list. The control figure of 18 of 20
+meets its bar of 14.
 
 Behaviour the specification does not state
 ------------------------------------------
 
-The bench logs these without judging them. On every run the RTL drove zero on the result, reply,
-completion and arm data whenever valid was low, and raised ``init_done`` 259 cycles after
-``rst_n`` rose. A ``placed`` reply carries the written slot, the put's key and the new generation,
+The bench logs these without judging them. On every run the RTL raised ``init_done`` 259 cycles
+after ``rst_n`` rose. A ``placed`` reply carries the written slot, the put's key and the new generation,
 with ``free`` 1. A find that sees a free slot still returns a victim candidate's slot, key and
 generation, and finds and ``full`` replies carry a zero context. An arm without ``swap`` carries the
 put's ``update_stash``.
@@ -226,6 +259,14 @@ The victim rule was seen to fail on a scratch copy of ``rct_tile_bank.v`` whose 
 low bit held at 0::
 
     BENCH FAIL cycle 4758: slot 1 never named as victim candidate in 729 replies
+
+The idle data check failed on mutant 1 (above), and on the bench with the check begun one edge
+earlier. There the ``reset`` run failed at a reset in traffic that met items in flight, which is
+the exception that the specification gives::
+
+    BENCH FAIL cycle 1355: result data 79 while result_valid is low
+    BENCH FAIL cycle 1355: reply data 1552379feac80053b0000000000000000 while reply_valid is low
+    BENCH FAIL cycle 1355: arm data b09f8845 while arm_valid is low
 
 Not run: the two-slot configuration (``SLOTS_PER_BUCKET`` 2), masks of three or more bits, whose
 reading the specification leaves open, scan shift, and the gate-level runs of the bench.
