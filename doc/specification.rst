@@ -198,8 +198,8 @@ ecc_flip_mask          in     64
 ====================== ====== ===== =======================================================
 
 The tile drives zero on the data of an output channel in every cycle in which its valid is low:
-``result_hit`` and ``result_id``, every ``reply_*`` field but ``reply_valid``, ``completion_data``
-and every ``arm_*`` field but ``arm_valid``. An idle channel thus does not toggle the top's wires.
+``result_hit`` and ``result_id``, ``completion_data``, and every ``reply_*`` and ``arm_*`` output
+other than the valids. An idle channel thus does not toggle the top's wires.
 This also holds through reset and initialization, with one exception. Counting the rising edge that
 first samples ``rst_n`` low as the first, the valids fall at the third edge, and a channel can still
 carry its last item's data until the fourth.
