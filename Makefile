@@ -108,12 +108,14 @@ check-slack:
 	done; exit $$status
 
 # Every level from a clean checkout to GDS with the partitions' views, the whole sign-off of each
-# level one at a time with the partitions first, then the project's own checks. Outside CI.
+# level one at a time with the partitions first, then the project's own checks. Outside CI. A
+# release run is make signoff SIGNOFF_FLAGS="--record --release".
+SIGNOFF_FLAGS ?= --record
 .PHONY: signoff
 signoff: layout
 	@status=0; \
 	for level in rct_tile rct_timer rct_top; do \
-	  signoff run signoff/$$level.toml --record || status=1; \
+	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory -k flat-timing check-budgets check-targets scan-sim reset-sim || status=1; \
 	exit $$status

@@ -102,25 +102,68 @@ if {$corner eq "SS"} {
     puts "eco: $faster cells on output paths that missed setup moved to the super-low threshold"
 }
 
-# Data inputs still short of hold, where the repair found no room beside their first flop: buffers
-# go on the port net itself, one at a time, for as long as setup through the port allows.
+# Data inputs short of hold, where the repair found no room beside their first flop: buffers go on
+# the port net itself, one at a time, for as long as setup through the port allows. Sign-off
+# chooses its own reference register for the port budgets, and read input hold 11 ps (tile) and
+# 15 ps (timer) worse than here, so the round at SS keeps a margin. That round sees what a buffer costs, and
+# takes it out again if setup falls below the ECO's margin (one at the port of a long net took
+# 149 ps at SS). The round at FF cannot see setup and adds a buffer only where the port has
+# eco_port_setup_margin. Clock ports are found as the clocks' sources, since a port's is_clock
+# property reads false here.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+set port_margin [expr {$corner eq "SS" ? $eco_port_hold_margin : 0}]
 set touched {}
 global_route -start_incremental
+
+# The repair can fold an input's buffer into the gate behind it (a remapped OR2 on the timer's
+# expire_ready[1]), and every port wants a buffer between it and the logic. One goes back at the
+# pin.
 foreach port [get_ports -filter "direction == input"] {
-    if {[get_property $port is_clock]} continue
-    set hold [get_property $port slack_min]
-    if {$hold eq "" || $hold >= 0} continue
     set name [get_full_name $port]
     set net [[$block findBTerm $name] getNet]
+    if {$net eq "NULL" || $name in $clock_ports} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+    }
+    if {!$bare} continue
+    set location [lmap value [pin_place $name] { expr {$value / double([$block getDbUnitsPerMicron])} }]
+    insert_buffer -buffer_cell $eco_port_cell -net [$net getName] -location $location \
+        -buffer_name port_buffer -net_name port_buffer_net
+    lappend touched [[$block findBTerm $name] getNet]
+    puts "eco: $name buffered again"
+}
+foreach port [get_ports -filter "direction == input"] {
+    set name [get_full_name $port]
+    set net [[$block findBTerm $name] getNet]
+    if {$net eq "NULL" || $name in $clock_ports} continue
+    set hold [get_property $port slack_min]
+    if {$hold eq "" || $hold >= $port_margin} continue
     set location [lmap value [pin_place $name] { expr {$value / double([$block getDbUnitsPerMicron])} }]
     set cells 0
-    while {$hold < 0 && [get_property $port slack_max] > $eco_port_setup_margin && $cells < 4} {
+    while {$hold < $port_margin && $cells < 4} {
+        if {$corner ne "SS" && [get_property $port slack_max] <= $eco_port_setup_margin} break
+        set before [lmap cell [get_cells -quiet eco_hold*] { get_full_name $cell }]
         insert_buffer -buffer_cell $eco_port_cell -net [$net getName] -location $location \
             -buffer_name eco_hold -net_name eco_hold_net
+        if {$corner eq "SS" && [get_property $port slack_max] < $eco_setup_margin} {
+            set added [lmap cell [get_cells -quiet eco_hold*] {
+                set cell [get_full_name $cell]
+                if {$cell in $before} continue
+                set cell
+            }]
+            if {[llength $added] == 1} {
+                remove_buffers {*}$added
+                break
+            }
+        }
         incr cells
         set hold [get_property $port slack_min]
     }
-    lappend touched $net
+    lappend touched [[$block findBTerm $name] getNet]
     puts [format "eco: %s, %d buffers, hold slack now %.1f ps" $name $cells $hold]
 }
 foreach net $touched {

@@ -31,10 +31,11 @@ foreach vt {L SL R} {
 # hold slack kept in hand (ps) by the repairs on global routes
 set hold_margin 5
 
-# ECO round: setup and hold slack aimed at on extracted wires (ps), and the buffer for input ports
-# that still miss hold, added only while the port has this much setup slack (ps), a buffer's delay
-# at SS and some margin
+# ECO round: setup and hold slack aimed at on extracted wires (ps), the buffer for input ports that
+# still miss hold, the setup slack that the round at FF wants before adding one (a buffer's delay
+# at SS and some margin), and the hold slack that the round at SS keeps at input ports
 set eco_setup_margin 5
 set eco_hold_margin 2
-set eco_port_cell BUFx2_ASAP7_75t_R
+set eco_port_cell BUFx2_ASAP7_75t_L
 set eco_port_setup_margin 40
+set eco_port_hold_margin 20

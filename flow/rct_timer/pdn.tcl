@@ -9,6 +9,20 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
+
+# The rows beside the register files end at their halo 4.9 um past the last M5 pair, and the far
+# end of those M1 and M2 rails drew the worst VSS drop (1.02%). A pair of their own runs just west
+# of the halo.
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set regfile_west {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} continue
+    lappend regfile_west [expr {[[$inst getBBox] xMin] / $dbu}]
+}
+set core_west [expr {[[$block getCoreArea] xMin] / $dbu}]
+set edge_pair [expr {round(([tcl::mathfunc::min {*}$regfile_west] - $macro_halo - 0.9 - $core_west) / 0.048) * 0.048}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $edge_pair -number_of_straps 1
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
