@@ -23,6 +23,7 @@ help:
 	@echo "make tile-tb-run  the bank tile's own testbench in Verilator"
 	@echo "make check-targets  the project's own floorplan and clock targets on the latest layouts"
 	@echo "make check-budgets  every placed partition instance against its port budgets, on the flat timing"
+	@echo "make derive-budgets  the partitions' port budgets derived from the latest layouts, after flat-timing"
 	@echo "make check-handoff  the hand-off abstract's pins against the specification's pin table"
 
 -include tools/tools.mk

@@ -9,31 +9,18 @@
 # early-to-late spread of its clock, where the level's own sign-off credits the part that its
 # launch and capture registers share.
 
-set platform $::env(FLOW_HOME)/platforms/asap7
 set flat $::env(CHECK_FLAT)
 set setup_corner SS
 set hold_corner FF
 source scripts/judge.tcl
+source scripts/top_wires.tcl
 
-# wire estimate of the derivation: repeated M4 to M7 at SS, 5% variation, 20% detours
-set per_um [expr {0.8 * 1.05 * 1.2}]
-
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L SL R} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeram_256x128.lef
-read_lef $platform/lef/fakeregfile_64x64.lef
 set levels {}
 foreach file [glob -nocomplain $flat/func_$setup_corner/budgets_*.txt] {
-    set level [string range [file rootname [file tail $file]] 8 end]
-    read_lef build/$level/abstract/$level.lef
-    lappend levels $level
+    lappend levels [string range [file rootname [file tail $file]] 8 end]
 }
 if {![llength $levels]} { error "check_budgets: no partition budgets in $flat/func_$setup_corner" }
-read_def $::env(CHECK_DEF)
-set block [ord::get_db_block]
-set dbu [expr {double([$block getDbUnitsPerMicron])}]
+read_top $::env(CHECK_DEF) $levels
 
 # budgets and flat figures of one run: clock, port budgets, instance clock arrivals, pin times
 proc read_run {mode corner} {
@@ -89,59 +76,6 @@ proc margins {run level instance pin check} {
     }
     set budget [expr {$early + $hold - $low}]
     return [list [expr {$arrival_min - $budget}] [expr {$budget - $required_min}]]
-}
-
-# The driver or the farthest load of a net on the top, behind the buffers that repair put in
-proc center {object} {
-    set box [$object getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2 / $::dbu}]
-}
-proc buffer {inst} { regexp {^(BUF|HB|INV)} [[$inst getMaster] getName] }
-proc source_of {net} {
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT"} { return [list [$bterm getName] [center [lindex [$bterm getBPins] 0]]] }
-    }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {[buffer $inst]} { return [source_of [[$inst findITerm A] getNet]] }
-        return [list [$inst getName]/[[$iterm getMTerm] getName] [center $iterm]]
-    }
-    return {}
-}
-proc sinks_of {net skip} {
-    set found {}
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "OUTPUT"} { lappend found [list [$bterm getName] [center [lindex [$bterm getBPins] 0]]] }
-    }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] || $iterm eq $skip} continue
-        set inst [$iterm getInst]
-        if {[buffer $inst]} {
-            foreach iterm_out [$inst getITerms] {
-                if {[$iterm_out isOutputSignal] && [$iterm_out getNet] ne "NULL"} {
-                    lappend found {*}[sinks_of [$iterm_out getNet] NULL]
-                }
-            }
-            continue
-        }
-        lappend found [list [$inst getName]/[[$iterm getMTerm] getName] [center $iterm]]
-    }
-    return $found
-}
-proc far_end {iterm} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} { return {} }
-    lassign [center $iterm] x y
-    set ends [expr {[$iterm isInputSignal] ? [list [source_of $net]] : [sinks_of $net $iterm]}]
-    set longest {}
-    foreach end $ends {
-        if {$end eq ""} continue
-        lassign $end name place
-        set length [expr {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])}]
-        if {$longest eq "" || $length > [lindex $longest 0]} { set longest [list $length $name] }
-    }
-    return $longest
 }
 
 # every placed instance of every partition, and every port group of its functional constraints
@@ -205,8 +139,8 @@ foreach inst [$block getInsts] {
         if {$longest ne ""} {
             lassign $longest length end pin
             set budget [lindex [dict get $runs(func,$setup_corner) port $level $pin] 2]
-            puts [format "wire  %s %s %s: longest %.1f um, %s to %s, %.0f ps at %.3f ps/um, budget %s ps" \
-                $instance $direction $name $length $end $pin [expr {$per_um * $length}] $per_um $budget]
+            puts [format "wire  %s %s %s: longest %.1f um, %s to %s, budget %s ps" \
+                $instance $direction $name $length $end $pin $budget]
         }
     }
 }

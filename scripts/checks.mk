@@ -110,3 +110,27 @@ check-handoff:
 	status=$$?; cat $(HANDOFF)/check_handoff.log; \
 	grep -qE "^check_handoff rct_top: [0-9]+ passed, 0 failed" $(HANDOFF)/check_handoff.log && [ $$status -eq 0 ] \
 	  || { echo "check-handoff FAIL"; exit 1; }
+
+# Port budgets derived from today's layouts. Each partition is timed alone on its own layout and
+# extraction, one corner a session, and the derivation adds the top's side from the flat timing at
+# SS and the top's wires. Run it after make flat-timing; make check-budgets then holds the
+# instances to what the constraints say.
+BUDGET_BUILD  := build/budgets
+BUDGET_LEVELS := rct_tile rct_timer
+PORT_SLACKS   := $(foreach level,$(BUDGET_LEVELS),$(foreach corner,SS FF,$(BUDGET_BUILD)/$(level).func_$(corner).txt))
+
+$(BUDGET_BUILD)/%.txt: scripts/partition_ports.tcl $(foreach level,$(BUDGET_LEVELS),build/$(level)/6_final.v \
+    build/$(level)/6_final.spef constraints/$(level).func.sdc constraints/$(level).shift.sdc)
+	@mkdir -p $(BUDGET_BUILD); rm -f $@; run=$*; level=$${run%%.*}; rest=$${run#*.}; \
+	env PORTS_LEVEL=$$level PORTS_MODE=$${rest%_*} PORTS_CORNER=$${rest#*_} PORTS_OUT=$@.tmp \
+	  sta -no_init -no_splash -threads 1 -exit scripts/partition_ports.tcl > $(BUDGET_BUILD)/$$run.log 2>&1; \
+	if grep -q "^partition_ports $$level " $(BUDGET_BUILD)/$$run.log; then mv $@.tmp $@; \
+	else echo "FAIL  $$run: stopped (see $(BUDGET_BUILD)/$$run.log)"; exit 1; fi
+
+.PHONY: derive-budgets
+derive-budgets: $(PORT_SLACKS) $(FLAT_BUILD)/func_SS/summary.txt $(FLAT_BUILD)/func_FF/summary.txt build/rct_top/6_final.def
+	@CHECK_DEF=build/rct_top/6_final.def CHECK_FLAT=$(FLAT_BUILD) DERIVE_PORTS=$(BUDGET_BUILD) \
+	  openroad -exit -no_init -threads $(CHECKS_THREADS) scripts/derive_budgets.tcl > $(BUDGET_BUILD)/derive.log 2>&1; \
+	status=$$?; sed -n '/^level /,$$p' $(BUDGET_BUILD)/derive.log; \
+	grep -q "^derive_budgets: done" $(BUDGET_BUILD)/derive.log && ! grep -q "^FAIL" $(BUDGET_BUILD)/derive.log \
+	  || { echo "FAIL  derive-budgets: stopped with exit $$status (see $(BUDGET_BUILD)/derive.log)"; exit 1; }
