@@ -31,8 +31,8 @@ set_output_delay {*}$outside -max 1600 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
 # Scan chains run from the block's pins, which take 1,600 ps at the block's edge, so the
-# partition's scan ports get the top's wire on top of that, as in functional mode (260 ps), and
+# partition's scan ports get the top's wire on top of that, as in functional mode (235 ps), and
 # scan inputs arrive at least 40 ps late.
-set_input_delay {*}$outside -max 1860 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 1835 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 40 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 1860 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 1835 [get_ports {scan_out[*]}]

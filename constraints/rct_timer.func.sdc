@@ -23,25 +23,36 @@ set_load 5 [all_outputs]
 
 set outside [at_mean_arrival clk]
 
-# Every port is registered on both sides. An output has 200 ps from the clock to leave,
-# and an input arrives 200 ps plus its top-level wire after the clock.
+# Every port is registered on both sides. The budgets split each path at the pin on the 3:2
+# layouts, the top's wire and register against this partition's own logic (specification,
+# Partition budgets).
 
-# bank tiles: completions, arms and expiry ready
-set from_tiles [get_ports -filter "direction == input" {tile_completion_* arm_* expire_*}]
-set_input_delay {*}$outside -max 360 $from_tiles
+# bank tiles: completion data
+set from_tiles [get_ports {tile_completion_data*}]
+set_input_delay {*}$outside -max 565 $from_tiles
 set_input_delay {*}$outside -min 0 $from_tiles
 
-# top logic: tick count, top completions, merged completion ready and reset
-set from_top [get_ports -filter "direction == input" {tick_count* top_completion_* completion_ready rst_n}]
-set_input_delay {*}$outside -max 420 $from_top
+# bank tiles: arms, expiry ready and completion valids
+set arms [get_ports -filter "direction == input" {arm_* expire_ready* tile_completion_valid*}]
+set_input_delay {*}$outside -max 385 $arms
+set_input_delay {*}$outside -min 0 $arms
+
+# top logic: top completion data
+set from_top [get_ports {top_completion_data*}]
+set_input_delay {*}$outside -max 570 $from_top
 set_input_delay {*}$outside -min 0 $from_top
+
+# top logic: tick count, top completion valid, merged completion ready and reset
+set top_control [get_ports {tick_count* top_completion_valid completion_ready rst_n}]
+set_input_delay {*}$outside -max 455 $top_control
+set_input_delay {*}$outside -min 0 $top_control
 
 # Scan chains from the block's pins. The top's wire from the pins to any partition is over 200 um
 # and takes at least 40 ps at FF. With less than that, the first flop of a chain cannot meet hold
 # at FF and setup at SS together.
-set_input_delay {*}$outside -max 760 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 730 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 40 [get_ports {scan_in[*]}]
 
 # every output, to the tiles, the top or the block's pins
-set_output_delay {*}$outside -max 722 [all_outputs]
+set_output_delay {*}$outside -max 720 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -15,34 +15,45 @@ sdc = ["constraints/rct_tile.func.sdc"]
 name = "shift"
 sdc = ["constraints/rct_tile.shift.sdc"]
 
-# Partition budgets. Every port is registered on both sides: an output has 200 ps from the clock
-# to leave, and an input arrives 200 ps plus its top-level wire after the clock (the block's own
-# budget plus the wire for scan inputs, which come straight from its pins). Scan inputs arrive no
-# sooner than 40 ps, the least delay at FF of the top's wire from the pins to any partition.
+# Partition budgets, split at the pin on the 3:2 layouts (specification, Partition budgets). Scan
+# inputs take the block's own budget plus the top's wire and arrive no sooner than 40 ps, the least
+# delay at FF of the top's wire from the pins to any partition.
 [[timing.port]]
-name = ["probe_*", "update_*", "rst_n"]
+name = ["probe_bucket*", "probe_id*", "probe_key*", "probe_tag*", "update_bucket*", "update_context*",
+        "update_deadline*", "update_hint_*", "update_inject", "update_key*", "update_op*", "update_stash*",
+        "update_tag*"]
 modes = ["func"]
-input_ns = [0.0, 0.420]
+input_ns = [0.0, 0.585]
+
+[[timing.port]]
+name = ["probe_valid", "update_valid", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.440]
 
 [[timing.port]]
 name = ["ecc_flip_mask*"]
 modes = ["func"]
-input_ns = [0.0, 0.520]
+input_ns = [0.0, 0.550]
 
 [[timing.port]]
-name = ["arm_*", "expire_*", "completion_*"]
+name = ["expire_*"]
 modes = ["func"]
-input_ns = [0.0, 0.360]
+input_ns = [0.0, 0.485]
+
+[[timing.port]]
+name = ["arm_ready", "completion_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.325]
 
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.040, 0.780]
+input_ns = [0.040, 0.755]
 
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-output_ns = [0.0, 0.722]
+output_ns = [0.0, 0.705]
 
 # scan shift, as at the block's pins, and scan inputs at least 40 ps (1%) late
 [[timing.port]]

@@ -15,29 +15,38 @@ sdc = ["constraints/rct_timer.func.sdc"]
 name = "shift"
 sdc = ["constraints/rct_timer.shift.sdc"]
 
-# Partition budgets. Every port is registered on both sides: an output has 200 ps from the clock
-# to leave, and an input arrives 200 ps plus its top-level wire after the clock (the block's own
-# budget plus the wire for scan inputs, which come straight from its pins). Scan inputs arrive no
-# sooner than 40 ps, the least delay at FF of the top's wire from the pins to any partition.
+# Partition budgets, split at the pin on the 3:2 layouts (specification, Partition budgets). Scan
+# inputs take the block's own budget plus the top's wire and arrive no sooner than 40 ps, the least
+# delay at FF of the top's wire from the pins to any partition.
 [[timing.port]]
-name = ["tile_completion_*", "arm_*", "expire_*"]
+name = ["tile_completion_data*"]
 modes = ["func"]
-input_ns = [0.0, 0.360]
+input_ns = [0.0, 0.565]
 
 [[timing.port]]
-name = ["tick_count*", "top_completion_*", "completion_ready", "rst_n"]
+name = ["arm_*", "expire_ready*", "tile_completion_valid*"]
 modes = ["func"]
-input_ns = [0.0, 0.420]
+input_ns = [0.0, 0.385]
+
+[[timing.port]]
+name = ["top_completion_data*"]
+modes = ["func"]
+input_ns = [0.0, 0.570]
+
+[[timing.port]]
+name = ["tick_count*", "top_completion_valid", "completion_ready", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.455]
 
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.040, 0.760]
+input_ns = [0.040, 0.730]
 
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-output_ns = [0.0, 0.722]
+output_ns = [0.0, 0.720]
 
 # scan shift, as at the block's pins, and scan inputs at least 40 ps (1%) late
 [[timing.port]]
