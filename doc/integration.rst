@@ -9,17 +9,13 @@ timer and completion partition (``rct_timer``, ``u_timer``) are hardened partiti
 level. Nothing in the block depends on where it is placed on the chip.
 
 This page is what the NIC's integrators need from the block: the views they receive, the pins, the
-timing the RPC engine must meet, clock, reset and scan, and the supply. Layout figures come from
-today's final layouts of all three levels, built at commit d6a3422 (the same files as the CI flow
-of commit c72cdbc gives). Timing figures come from ``make flat-timing`` on those layouts (run record
-*Flat timing of the assembled block*), and drop and power figures from the whole sign-off runs of
-the second pass on the same layouts (run record *Second pass*). The design specification gives the
-derivations behind them.
-
-Those layouts are of the one-row floorplan. The block is now laid out on the 3:2 floorplan (die
-450.6 x 312.96 um, pins from x = 185.964 to 264.464 um on the south edge in the same order), and
-the figures of that layout stand in the run record *Third pass* and the README. The tables below
-that give positions, the die, clock insertion and drop have not yet been taken again from it.
+timing the RPC engine must meet, clock, reset and scan, and the supply. The figures come from the
+final layouts of the 3:2 floorplan, built at commit 184dc07: the outline and pins from the
+specification's floorplan, timing from ``make flat-timing`` on those layouts (run record *Partition
+budgets on the 3:2 layouts*), the clock views from the top's Liberty of the same layout, and power
+and drop from the whole sign-off runs of the third pass (run record *Third pass*). The scan chain
+lengths are still those of the earlier one-row layouts (commit d6a3422) and have not been taken
+again. The design specification gives the derivations behind the figures.
 
 Hand-off views
 --------------
@@ -64,12 +60,10 @@ itself and add the latency given under Clock.
 Outline and pins
 ----------------
 
-The block is 520.56 x 254.88 um (132,680 um2) today, with its long side south. Its outline is not
-frozen: the floorplan is being redrawn with the partitions side by side along the north edge and
-the top's logic in a strip along the south edge, and every figure of this page will be taken again
-from that layout.
+The block is 450.6 x 312.96 um (141,020 um2), with its long side south. The partitions stand side
+by side along the north edge and the top's logic fills a strip along the south edge.
 
-The 410 signal pins lie on the south edge between x = 220.908 and 299.472 um from the block's
+The 410 signal pins lie on the south edge between x = 185.964 and 264.464 um from the block's
 south-west corner. They alternate between M5 (0.024 x 0.084 um) and M7 (0.032 x 0.070 um), so each
 layer has a pin every 0.384 um. Within a bus the bits run from bit 0 upwards. The lookup bus has
 12 bytes and the insert bus 16, so the last four insert bytes follow the interleaved part.
@@ -77,14 +71,14 @@ layer has a pin every 0.384 um. Within a bus the bits run from bit 0 upwards. Th
 ========================================================== ===== ===================== =======
 group, west to east                                        pins  x (um)                layers
 ========================================================== ===== ===================== =======
-``cpl_data[0]`` to ``cpl_data[127]``                       128   220.908 to 245.328    M5, M7
-``cpl_valid``, ``cpl_ready``                               2     245.484, 245.712      M5, M7
-``ins_valid``, ``ins_ready``, ``lkp_valid``, ``lkp_ready`` 4     245.868 to 246.480    M5, M7
-insert and lookup bytes 0 to 11, alternating               192   246.636 to 283.344    M5, M7
-insert bytes 12 to 15                                      32    283.500 to 289.488    M5, M7
-``tick``, ``clk``, ``rst_n``, ``scan_en``                  4     289.644 to 290.256    M5, M7
-``scan_in[0]`` to ``scan_in[23]``                          24    290.412 to 294.864    M5, M7
-``scan_out[0]`` to ``scan_out[23]``                        24    295.020 to 299.472    M5, M7
+``cpl_data[0]`` to ``cpl_data[127]``                       128   185.964 to 210.320    M5, M7
+``cpl_valid``, ``cpl_ready``                               2     210.540, 210.704      M5, M7
+``ins_valid``, ``ins_ready``, ``lkp_valid``, ``lkp_ready`` 4     210.924 to 211.472    M5, M7
+insert and lookup bytes 0 to 11, alternating               192   211.692 to 248.336    M5, M7
+insert bytes 12 to 15                                      32    248.556 to 254.480    M5, M7
+``tick``, ``clk``, ``rst_n``, ``scan_en``                  4     254.700 to 255.248    M5, M7
+``scan_in[0]`` to ``scan_in[23]``                          24    255.468 to 259.856    M5, M7
+``scan_out[0]`` to ``scan_out[23]``                        24    260.076 to 264.464    M5, M7
 ========================================================== ===== ===================== =======
 
 The first pin of every group is on M5. ``make check-handoff`` found all 410 pins of today's
@@ -114,18 +108,18 @@ group in the flat timing (func SS for setup, func FF for hold).
 ports                                   dir   max (ps)    min (ps)    setup SS     hold FF
                                                                       (ps)         (ps)
 ======================================= ===== =========== =========== ============ ===========
-``ins_valid``, ``ins_data``,            in    380         0           +77.5        +15.1
+``ins_valid``, ``ins_data``,            in    380         0           +74.1        +16.9
 ``lkp_valid``, ``lkp_data``
-``cpl_ready``                           in    475         0           +39.2        +23.2
-``tick``, ``rst_n``, ``scan_en``,       in    520         0           +64.8        +22.0
+``cpl_ready``                           in    475         0           +39.9        +23.4
+``tick``, ``rst_n``, ``scan_en``,       in    520         0           +36.7        +19.7
 ``scan_in``
-``ins_ready``, ``lkp_ready``            out   430         0           +258.7       +55.2
-``cpl_valid``, ``cpl_data``             out   430         0           +255.5       +41.3
-``scan_out``                            out   430         0           +69.9        +42.3
+``ins_ready``, ``lkp_ready``            out   430         0           +220.3       +55.5
+``cpl_valid``, ``cpl_data``             out   430         0           +223.9       +33.8
+``scan_out``                            out   430         0           +98.5        +40.1
 ======================================= ===== =========== =========== ============ ===========
 
 In shift mode every input and output has 40% of the 4.0 ns period (1,600 ps) as its maximum delay
-and 0 as its minimum. The block meets them with at least +1,905.5 ps of setup at SS and +15.1 ps
+and 0 as its minimum. The block meets them with at least +1,902.1 ps of setup at SS and +16.9 ps
 of hold at FF. ``scan_en`` is held constant by case analysis in each mode (0 in functional, 1 in
 shift), so its own transitions are timed in neither mode, and the chip's scan controller must allow
 for them.
@@ -143,15 +137,15 @@ corner      view's clock-tree     top's registers,      registers of the partiti
             path, min to max (ps) late and early mean   mean, ps)
                                   (ps)
 =========== ===================== ===================== =========================================
-SS          336.3 to 417.5        432.8, 370.8          tiles 430.0 to 436.1, timer 402.1
-TT          255.6 to 318.2        319.3, 274.8          tiles 324.5 to 330.3, timer 300.5
-FF          208.9 to 266.3        255.6, 221.0          tiles 265.8 to 271.4, timer 244.1
+SS          365.1 to 516.1        530.7, 457.4          tiles 489.0 to 497.9, timer 450.6
+TT          283.6 to 388.4        396.3, 343.0          tiles 375.9 to 380.7, timer 343.3
+FF          236.5 to 314.5        319.5, 277.5          tiles 312.2 to 314.4, timer 282.5
 =========== ===================== ===================== =========================================
 
 The view's figures are the rising clock-tree paths of ``rct_top_CORNER.lib`` at a 20 ps edge on the
 pin. The means are those of the flat timing, with the clock driven through ``BUFx4_ASAP7_75t_L`` as
 the constraints assume, and the top's registers are the reference of every port budget above. The
-NIC's tree must therefore reach the block's ``clk`` pin about 433 ps (SS), 319 ps (TT) and 256 ps
+NIC's tree must therefore reach the block's ``clk`` pin about 531 ps (SS), 396 ps (TT) and 320 ps
 (FF) before it reaches the RPC engine's port registers, so that both sides' registers see the same
 edge within the 30 ps of setup uncertainty that the budgets leave for the clock between them. The
 NIC's tree builder reads the block's latency from the views' clock-tree paths.
@@ -189,7 +183,7 @@ bits            chains run        length (flops)                 shift in at 250
 
 The scan flop has only an inverted output, so each flop inverts the shifted data, and a pattern
 leaves a chain of odd length inverted. The longest chain has 3,884 flops, so a full load of all 24
-chains in parallel takes 15.5 us. Flat, shift mode meets hold with +7.5 ps at FF, inside the timer.
+chains in parallel takes 15.5 us. Flat, shift mode meets hold with +6.9 ps at FF, inside the timer.
 
 Power grid
 ----------
@@ -215,11 +209,11 @@ The NIC feeds the M9 straps from its bumps. We take each rail's bumps to sit on 
 with the VSS lattice shifted by half a pitch in both directions: VDD bumps at x, y = 21.6 + 43.2 i,
 21.6 + 43.2 j um from the block's south-west corner, VSS bumps at 43.2 + 43.2 i, 43.2 + 43.2 j um,
 each on a 16 um square pad. Each pad must reach every M9 strap of its rail beneath it through vias
-along the strap. That gives 72 VDD and 60 VSS bumps over the block. A sparser bump array or smaller
+along the strap. That gives 70 VDD and 70 VSS bumps over the block. A sparser bump array or smaller
 pads add drop that the block's figures leave out.
 
 The static drop analysis of the top feeds each rail at points 2.4 um apart on the straps under
-each pad, 504 points for VDD and 805 for VSS (``signoff/rct_top.feed.toml``, written by
+each pad, 490 points for VDD and 980 for VSS (``signoff/rct_top.feed.toml``, written by
 ``scripts/feed_points.py`` from the top's layout), and takes the partitions' power at their M6
 supply pins. The power is that of the workload run at TT (0.70 V), with 1.5 mW for every 256x128
 SRAM and 0.6 mW for every register file.
@@ -227,10 +221,10 @@ SRAM and 0.6 mW for every register file.
 =========== ============= ============ ============ ============ =====================================
 level       power (mW)    drop limit   VDD          VSS          worst point
 =========== ============= ============ ============ ============ =====================================
-rct_tile    53.1 each     1%           0.87%        0.93%        a clock buffer of the tile
-rct_timer   40.1          1%           0.69%        0.78%        the clock buffer of a register file
-rct_top     22.8 own,     2%           1.06%        1.05%        the ingress logic at the south edge
-            275 in all
+rct_tile    65.1 each     1%           0.61%        0.85%        a clock buffer of the tile
+rct_timer   45.8          1%           0.84%        1.02%        a cell of the port band, between two
+                                                                 M6 pairs (open)
+rct_top     286 in all    2%           0.79%        0.88%        a clock buffer at the south edge
 =========== ============= ============ ============ ============ =====================================
 
 Of the 3% static drop on each rail, the specification gives the top 2% and each partition 1%, and
@@ -255,7 +249,7 @@ scan                            24 chains each, 48 in all on the NIC's scan cont
                                 controller chains the two; ``scan_en`` may be shared
 ``tick``                        the NIC's time base; both instances can take the same tick
 supply                          the same VDD and VSS bump array, with the feed of Supply feed under
-                                each instance, and 275 mW each at the workload
+                                each instance, and 286 mW each at the workload
 configuration                   own: each instance keeps its own seeds, classes and counters
 =============================== =====================================================================
 
@@ -281,24 +275,25 @@ The block is not signed off. These items are open, each with its figure from the
 ========================================== =================================================================
 item                                       figure today
 ========================================== =================================================================
-top's wires into the partitions            ``ecc_flip_mask`` into ``u_tile_a1`` 65.7 ps and
-                                           ``top_completion_data`` into ``u_timer`` 75.7 ps after their
-                                           budgets at SS; the whole paths pass (+89.6 and +131.1 ps)
-scan inputs of ``u_tile_b0``               2.0 ps short of the 40 ps minimum arrival at FF, both modes;
-                                           the whole paths hold by +20.4 ps
-mutant checks                              caught 23 of 30 and 16 of 20 (tile), 24 and 17 (timer), 24 and
-                                           15 (top), against 26 and 14
-insert behind lookup                       the directed test fails in 3 of 12 rounds: an insert can pass
-                                           an older lookup of its key
-top's DRC in its whole run                 not finished when the pending list was written
+tile's hold at SS                          -5.06 ps on ``scan_in[2]`` into the first flop of its chain,
+                                           both modes
+timer's setup at its arm inputs            4.2 ps short of the new 385 ps budget on ``arm_deadline[39]``,
+                                           timed alone; every placed instance meets the budgets (least
+                                           margin +1.6 ps) and the whole paths pass by +63.0 ps or more
+timer's static drop                        VSS 1.02% against the partition's 1%
+port register skew                         tile 30.5 ps and timer 71.8 ps against the clock plan's 30 ps;
+                                           timer 55.1 ps against sign-off's 47.6 ps
+partitions' clock against the top's        tiles 17.0 to 27.5 ps and timer 74.2 ps before the top's mean,
+                                           against 30 ps
+mutant checks                              caught 25 of 30 and 18 of 20 (tile), 24 and 15 (top), against
+                                           26 and 14
 levels check of the top                    needs both partitions at PASS
-lookup rate at 90% load                    0.9978 a cycle against 1.0
-insert rate at 90% load                    0.416 a cycle against 0.5
-starting utilization                       tile 55.3%, timer 47.3%, against 62%
-outline                                    2.04:1 against about 3:2, 132,680 um2 against 130,000
-tile port registers                        35.6 ps apart against the clock plan's 30 ps
-timer insertion delay                      56.8 ps below the tile's against 30 ps
+lookup rate at 90% load                    1.0000 a cycle at seed 1, 0.9998 and 0.9992 at seeds 2 and 3,
+                                           against 1.0
+insert rate at 90% load                    0.4195 a cycle against 0.5
+die area                                   141,020 um2 against the goal of 130,000
 ========================================== =================================================================
 
-The clock-plan figures are those of ``make check-targets`` on today's layouts. The flat timing of the assembled block meets every target in both
-modes at every corner, which covers the clock-plan items.
+The clock-plan figures are those of ``make check-targets`` on the layouts of commit 184dc07. The
+flat timing of the assembled block meets every target in both modes at every corner, which covers
+the clock-plan items.

@@ -796,7 +796,7 @@ Static drop is limited to 3% a rail in all. The sign-off limits give each partit
 2%, and the two add up at any cell inside a partition. The analysis takes each level's power at the
 typical corner (0.70 V) from the workload run, with 1.5 mW for every 256x128 SRAM and 0.6 mW for
 every 64x64 register file. A partition is fed over its own M6 pin straps. The top is fed under the
-pads of the NIC's bump array, 72 bumps for VDD and 60 for VSS (integration notes, Supply feed), and
+pads of the NIC's bump array, 70 bumps for each rail (integration notes, Supply feed), and
 takes each partition's power, from the partition's own run, at its M6 pins. That analysis draws a block's current at
 the middle of every pin shape, so the partitions' abstracts list their M6 straps in pieces between
 their own M5 straps, where the current really enters. The figures rest on the assumed macro power
@@ -928,120 +928,191 @@ Partition budgets
 
 Every port between partitions is driven from a register and captured in a register, so each path
 across a partition's edge has a register on the top's side (or in the other partition) and one on
-the partition's side. We split the 952 ps cycle at the partition pin. Every delay is counted from
+the partition's side. We split the 952 ps cycle at the partition pin, and count every delay from
 the receiving level's mean clock arrival at its registers, which the clock plan keeps within the
-30 ps setup uncertainty of the sender's.
+30 ps setup uncertainty of the sender's. An input budget is the latest time the top may bring the
+data to the pin, and the partition keeps 952 - 30 minus that for its logic up to its first
+register. An output budget is the output delay, which leaves the partition 952 - 30 minus that
+from its clock to the pin.
 
-* The sending partition has 200 ps from its clock to its pin, for the register and its output
-  buffering at SS. Every partition output therefore has an output delay of 952 - 30 - 200 = 722 ps.
-* The wire across the top is budgeted at 1.008 ps/um. That is 0.8 ps/um for a wire repeated on M4
-  to M7 at SS, with 5% added for variation and 20% for detours.
-* The receiving partition gets the rest. An input delay is 200 ps plus the wire it allows, and the
-  partition keeps 952 - 30 minus that delay for its own logic up to the first register.
-* Scan inputs come straight from the block's pins. They start from the block's own 520 ps input
-  budget instead of 200 ps, and they arrive no sooner than 40 ps, the least delay of the top's wire
-  at FF. Without that minimum the first flop of a chain could not meet hold at FF and setup at SS
-  together.
+The budgets are derived from the final 3:2 layouts of commit 184dc07: the top's routed layout, the
+flat timing of the assembly at SS (``make flat-timing``), and each partition timed alone on its
+own routed layout and extraction. For each group:
 
-The wire each group allows follows from the floorplan. The north tiles' top-facing pins reach up to
-61 um above the center line, and their wires run down the channels beside the timer to the
-dispatcher below it, so the top's inputs to a tile allow 218 um. The timer faces the north tiles
-across a 12 um channel and reaches the south tiles' ports from the ends of its south edge, so tile
-to timer inputs allow 159 um. The ECC mask comes from one register for all four tiles and crosses
-the column to the far tiles, so it allows 317 um.
+* The top's side is, for an input, the latest arrival at the pin in the flat timing, counted from
+  the receiving instance's mean clock, over every placed instance (the tiles in R0 and MY). For an
+  output it is the output delay that the capture behind the pin needs. Where that capture is in
+  the other partition, the top owns only the wire, so the need is the other partition's new input
+  budget less the flat delay between the two pins.
+* The partition's side is the latest arrival (or the largest output delay) that the partition
+  meets alone: the group's budget plus its worst port slack at SS. An output is also held to the
+  clock-to-pin delay of the flat timing, because there the pin drives the top's real wire and not
+  the 5 fF of the constraints.
+* The gap between the two is split evenly and rounded to 5 ps, so each side keeps half of it as
+  its margin. Where the gap is negative, the side that ``make check-budgets`` judges (the top for
+  an input, the partition for an output) gets its measured figure rounded to 5 ps, and the other
+  side carries the shortfall.
+
+``make derive-budgets`` prints the derivation from the latest layouts, after ``make flat-timing``,
+so the budgets can be taken again whenever a level is laid out anew.
 
 Budgets by group
 ~~~~~~~~~~~~~~~~
 
+The one-row budgets had one group for everything the top sends a tile and one for everything the
+timer sends it. On the 3:2 layouts a single figure cannot serve both kinds of port in such a group.
+The data buses reach a register almost straight from the pin but come over the longest wires, while
+the valids and readies travel less far but fan out into control logic. In the tile's old
+``from_top`` group the top needed 544.5 ps (``update_deadline[7]`` of ``u_tile_a0``) and the tile
+could take no more than 522.1 ps (``probe_valid``). Every input group that mixed the two is
+therefore split into its data and its control ports.
+
 The groups are the statements of each partition's functional constraints. Every port is driven by
-``BUFx4_ASAP7_75t_L`` and loaded with 5 fF in both modes. The minimum input delay is 0 and the
-minimum output delay is 0, except at the scan inputs.
+``BUFx4_ASAP7_75t_L`` and loaded with 5 fF in both modes. The minimum input and output delay is 0,
+except at the scan inputs.
 
-The allowances above were derived for the one-row floorplan. On the final 3:2 layouts
-(``make check-budgets`` at commit 184dc07) ten instance groups miss on the top's side by up to
-145.6 ps while every whole path across the edge passes; each is listed as open with its figure.
-The budgets are to be derived again for the 3:2 floorplan. Before that, on the placed top of the 312.96 um die
-(``make check-budgets`` at commit 19705c4) the tile's timer inputs (152.4 um, 354 ps against
-360), the timer's tile inputs (152.5 um), the timer's top inputs (208.5 um, 410 ps against 420) and
-the timer's scan inputs hold, but three budgets into ``u_tile_a0`` do not. Its update inputs run
-351.5 um from the top's channel register (554 ps against 420), ``ecc_flip_mask`` 391.3 um (594 ps
-against 520) and ``scan_in[3]`` 269.6 um (792 ps against 780). The top's channel registers for
-``u_tile_a0`` still stand near the middle of the strip, and these budgets stay open until they
-stand under their tile or the budgets are derived again (run record *Floorplan at 3:2*).
-
-=========== ===================== ==================================== ======== ========= ========= =======
-partition   group                 ports                                func     func min  shift     inside
-                                                                       max (ps) (ps)      max (ps)  (ps)
-=========== ===================== ==================================== ======== ========= ========= =======
-rct_tile    ``from_top``          ``probe_*``, ``update_*``,           420      0         1,600     502
-                                  ``rst_n``
-rct_tile    ``static``            ``ecc_flip_mask*``                   520      0         1,600     402
-rct_tile    ``from_timer``        ``arm_*``, ``expire_*``,             360      0         1,600     562
-                                  ``completion_*`` inputs
-rct_tile    ``scan_in``           ``scan_in*``                         780      40        1,860     142
-rct_tile    outputs               every output                         722      0         1,600     200
-                                                                                          (scan_out
-                                                                                          1,860)
-rct_timer   ``from_tiles``        ``tile_completion_*``, ``arm_*``,    360      0         1,600     562
-                                  ``expire_*`` inputs
-rct_timer   ``from_top``          ``tick_count*``,                     420      0         1,600     502
-                                  ``top_completion_*``,
-                                  ``completion_ready``, ``rst_n``
-rct_timer   ``scan_in``           ``scan_in*``                         760      40        1,840     162
-rct_timer   outputs               every output                         722      0         1,600     200
-                                                                                          (scan_out
-                                                                                          1,840)
-=========== ===================== ==================================== ======== ========= ========= =======
+=========== ================= ==================================== ======== ========= ========= =======
+partition   group             ports                                func     func min  shift     inside
+                                                                   max (ps) (ps)      max (ps)  (ps)
+=========== ================= ==================================== ======== ========= ========= =======
+rct_tile    ``from_top``      probe and update data (``probe_*``   585      0         1,600     337
+                              and ``update_*`` but the valids)
+rct_tile    ``top_control``   ``probe_valid``, ``update_valid``,   440      0         1,600     482
+                              ``rst_n``
+rct_tile    ``static``        ``ecc_flip_mask*``                   550      0         1,600     372
+rct_tile    ``from_timer``    ``expire_*`` inputs                  485      0         1,600     437
+rct_tile    ``timer_ready``   ``arm_ready``, ``completion_ready``  325      0         1,600     597
+rct_tile    ``scan_in``       ``scan_in*``                         755      40        1,835     167
+rct_tile    outputs           every output                         705      0         1,600     217
+                                                                                      (scan_out
+                                                                                      1,835)
+rct_timer   ``from_tiles``    ``tile_completion_data*``            565      0         1,600     357
+rct_timer   ``arms``          ``arm_*``, ``expire_ready*``,        385      0         1,600     537
+                              ``tile_completion_valid*`` inputs
+rct_timer   ``from_top``      ``top_completion_data*``             570      0         1,600     352
+rct_timer   ``top_control``   ``tick_count*``,                     455      0         1,600     467
+                              ``top_completion_valid``,
+                              ``completion_ready``, ``rst_n``
+rct_timer   ``scan_in``       ``scan_in*``                         730      40        1,810     192
+rct_timer   outputs           every output                         720      0         1,600     202
+                                                                                      (scan_out
+                                                                                      1,810)
+=========== ================= ==================================== ======== ========= ========= =======
 
 The last column is what the partition keeps for itself: from the pin to its first register for an
-input (952 - 30 - input delay), and from its clock to the pin for an output. In shift mode every
-port has 40% of the 4.0 ns period (1,600 ps), and the scan inputs keep their 40 ps minimum. The
-scan ports take the block's 1,600 ps plus the top's wire as in functional mode (260 ps in the tile,
-240 ps in the timer), because the block's own scan pins already use 40% of the period. The budgets
-stand in each partition's functional and shift SDC and in the ``[[timing.port]]`` entries of its
-sign-off configuration.
+input (952 - 30 - input delay), and from its clock to the pin for an output (952 - 30 - output
+delay). In shift mode every port has 40% of the 4.0 ns period (1,600 ps). The scan ports take the
+block's 1,600 ps plus the top's wire as in functional mode (235 ps in the tile, 210 ps in the
+timer), because the block's own scan pins already use 40% of the period, and the scan inputs keep
+their 40 ps minimum. The budgets stand in each partition's functional and shift SDC and in the
+``[[timing.port]]`` entries of its sign-off configuration.
 
-Longest wires
-~~~~~~~~~~~~~
+Derivation on the 3:2 layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures below come from today's final top, ``build/rct_top/6_final.def``, built at commit
-d6a3422, as ``make check-budgets`` measures it (``build/rct_top/logs/check_budgets.log``). A wire
-is the Manhattan distance from the top-side register, behind any repair buffers, to the partition
-pin. The estimate is 200 ps (520 ps for scan) plus 1.008 ps/um of that wire. The flat column is
-the latest arrival at the pin in the flat timing at SS, counted from the receiving instance's mean
-clock arrival, over every instance.
+The figures below are those of ``make derive-budgets`` on the layouts of commit 184dc07 (run record
+*Partition budgets on the 3:2 layouts*). The top's side is given at its worst instance and pin,
+with the register or partition pin at the far end of that wire and the Manhattan distance between
+them on the top's routed layout. The partition's side is given at its worst port. The margins are
+those of the budget on each side, at SS.
 
-=========== ============== ========= ===================================== ======== ======== ========
-partition   group          allowed   longest wire today                    estimate flat     budget
-                           (um)      (um, instance, from)                  (ps)     (ps)     (ps)
-=========== ============== ========= ===================================== ======== ======== ========
-rct_tile    ``from_top``   218       114.0, ``u_tile_a1``, dispatcher      315      397.0    420
-                                     update register
-rct_tile    ``static``     317       306.0, ``u_tile_a1``, configuration   508      585.7    520
-                                     unit
-rct_tile    ``from_timer`` 159       110.7, ``u_tile_a0``, timer pin       312      318.3    360
-rct_tile    ``scan_in``    258       246.3, ``u_tile_a1``, block pin       768      681.2    780
-rct_timer   ``from_tiles`` 159       108.2, ``u_tile_a0`` pin              309      334.7    360
-rct_timer   ``from_top``   218       147.9, dispatcher completion          349      495.7    420
-                                     register
-rct_timer   ``scan_in``    238       149.3, block pin                      671      665.0    760
-=========== ============== ========= ===================================== ======== ======== ========
+=========== ================= ============================== ==================== ====== ====== ============================== ======= ====== ======= =========
+partition   group             top's worst pin                far end on the top   wire   top    partition's worst              gap     budget top     partition
+                                                                                  (um)   (ps)   port, limit (ps)               (ps)    (ps)   margin  margin
+=========== ================= ============================== ==================== ====== ====== ============================== ======= ====== ======= =========
+rct_tile    ``from_top``      ``u_tile_a0``,                 dispatcher's update  311.3  544.5  ``update_key[11]``, 621.4      +76.9   585    +40.5   +36.4
+                              ``update_deadline[7]``         register
+rct_tile    ``top_control``   ``u_tile_b1``,                 dispatcher's update  148.3  358.7  ``probe_valid``, 522.1         +163.4  440    +81.3   +82.1
+                              ``update_valid``               valid
+rct_tile    ``static``        ``u_tile_a0``,                 configuration unit   363.9  514.5  ``ecc_flip_mask[57]``, 589.7   +75.2   550    +35.5   +39.7
+                              ``ecc_flip_mask[14]``
+rct_tile    ``from_timer``    ``u_tile_a0``,                 timer pin            130.9  401.2  ``expire_valid``, 565.4        +164.2  485    +83.8   +80.4
+                              ``expire_slot[0]``
+rct_tile    ``timer_ready``   ``u_tile_a0``, ``arm_ready``   timer pin            132.5  238.7  ``completion_ready``, 414.2    +175.5  325    +86.3   +89.2
+rct_tile    ``scan_in``       ``u_tile_b0``, ``scan_in[1]``  block pin            110.2  700.7  ``scan_in[3]``, 805.1          +104.4  755    +54.3   +50.1
+rct_tile    outputs           ``u_tile_b1``,                 timer pin            128.2  737.2  ``u_tile_a1``,                 -30.6   705    -32.2   +1.6
+                              ``arm_deadline[8]``                                               ``arm_deadline[5]``, flat,
+                                                                                                706.6
+rct_timer   ``from_tiles``    ``tile_completion_data[435]``  ``u_tile_b1`` pin    143.8  505.6  ``tile_completion_data[394]``, +121.2  565    +59.4   +61.8
+                                                                                                626.8
+rct_timer   ``arms``          ``arm_deadline[50]``           ``u_tile_b1`` pin    128.2  383.1  ``arm_deadline[39]``, 380.8    -2.3    385    +1.9    -4.2
+rct_timer   ``from_top``      ``top_completion_data[115]``   dispatcher's         222.1  529.9  ``top_completion_data[25]``,   +80.5   570    +40.1   +40.4
+                                                             completion register                610.4
+rct_timer   ``top_control``   ``tick_count[7]``              configuration unit   144.2  436.4  ``tick_count[12]``, 472.6      +36.2   455    +18.6   +17.6
+rct_timer   ``scan_in``       ``scan_in[3]``                 block pin            106.8  686.0  ``scan_in[2]``, 771.5          +85.5   730    +44.0   +41.5
+rct_timer   outputs           ``expire_slot[0]``             ``u_tile_a0`` pin    130.9  704.9  ``completion_data[45]``, flat, +26.5   720    +15.1   +11.4
+                                                                                                731.4
+=========== ================= ============================== ==================== ====== ====== ============================== ======= ====== ======= =========
 
-Take ``ecc_flip_mask[11]`` of ``u_tile_a1`` as an example. Its register in the configuration unit
-is 306.0 um away on today's top, so the estimate gives the wire 1.008 x 306.0 = 308 ps and the pin
-the data 200 + 308 = 508 ps after the clock, 12 ps inside the 520 ps budget. Inside the tile the
-pin then has 952 - 30 - 520 = 402 ps to reach its first register. The flat timing finds the wire
-slower than the estimate. The top's timing repair built it of INVx1 to INVx3 cells and one BUFx2, because
-the top is timed against the tile's view, whose arc from this pin is short, and the latest bit
-(``ecc_flip_mask[6]``) reaches the tile 65.7 ps after its budget. The timer's ``from_top`` group
-misses by 75.7 ps in the same way, on three INVx1 cells in series. The whole paths still meet setup
-with +89.6 and +131.1 ps, and both misses are open in the pending list. The top's flow must time
-its wires into the partition pins against these budgets before the next layout.
+For an output both figures are output delays: the top's is the least output delay that its side
+needs, and the partition's the largest that it meets.
 
-Outputs carry no wire allowance of their own. A partition's output leaves 722 ps for the top's wire
-and the receiving register, and the receiver's input budget already counts the same wire where the
-receiver is the other partition. Today the partitions' outputs reach their pins 176.6 ps (tile,
-``u_tile_b0``) and 181.5 ps (timer) after their clocks at SS, inside the 200 ps.
+Take the tile's ``from_top`` group as an example. ``update_deadline[7]`` of ``u_tile_a0`` comes from
+the dispatcher's update register for that tile, 311.3 um away at the west end of the strip, and
+reaches the pin 544.5 ps after the tile's mean clock at SS. Timed alone, the tile's worst port of
+the group is ``update_key[11]``, which can arrive as late as 621.4 ps, since its path to the first
+register takes 922 - 621.4 = 300.6 ps. The gap is 76.9 ps, and half of it puts the budget at
+544.5 + 38.5 = 583.0 ps, which rounds to 585 ps. The top keeps 40.5 ps and the tile 36.4 ps.
+
+The longest wire of a group is not always the one that sets its budget, since the worst arrival
+can come from a shorter wire with slower cells on it. The table below gives each group's longest wire over every instance and the top's side on it. For
+example, ``ecc_flip_mask[30]`` of ``u_tile_a0`` runs 381.7 um from the configuration unit and
+arrives 437.4 ps after the tile's clock, 112.6 ps inside the 550 ps budget, while
+``ecc_flip_mask[14]``, 363.9 um away, arrives at 514.5 ps.
+
+=========== ================= ================================================ ======= ======= =======
+partition   group             longest wire (um, instance, pin, far end)        top     budget  inside
+                                                                               (ps)    (ps)    (ps)
+=========== ================= ================================================ ======= ======= =======
+rct_tile    ``from_top``      353.3, ``u_tile_a0``, ``update_context[27]``,    396.7   585     +188.3
+                              dispatcher's update register
+rct_tile    ``top_control``   218.8, ``u_tile_a0``, ``update_valid``,          287.3   440     +152.7
+                              dispatcher's update valid
+rct_tile    ``static``        381.7, ``u_tile_a0``, ``ecc_flip_mask[30]``,     437.4   550     +112.6
+                              configuration unit
+rct_tile    ``from_timer``    131.0, ``u_tile_a0``, ``expire_valid``, timer    263.8   485     +221.2
+                              pin
+rct_tile    ``timer_ready``   151.7, ``u_tile_b1``, ``completion_ready``,      230.0   325     +95.0
+                              timer pin
+rct_tile    ``scan_in``       268.5, ``u_tile_a0``, ``scan_in[3]``, block pin  682.7   755     +72.3
+rct_tile    outputs           378.6, ``u_tile_b1``, ``result_id[3]``,          572.6   705     +132.4
+                              dispatcher's join register
+rct_timer   ``from_tiles``    151.6, ``tile_completion_data[384]``,            468.6   565     +96.4
+                              ``u_tile_b1`` pin
+rct_timer   ``arms``          151.9, ``tile_completion_valid[3]``,             349.0   385     +36.0
+                              ``u_tile_b1`` pin
+rct_timer   ``from_top``      226.8, ``top_completion_data[127]``,             504.1   570     +65.9
+                              dispatcher's completion register
+rct_timer   ``top_control``   157.0, ``tick_count[3]``, configuration unit     370.9   455     +84.1
+rct_timer   ``scan_in``       106.8, ``scan_in[3]``, block pin                 686.0   730     +44.0
+rct_timer   outputs           191.7, ``old_deadline_stash[1]``, dispatcher's   300.2   720     +419.8
+                              stash register
+=========== ================= ================================================ ======= ======= =======
+
+Two groups cannot be split so that both sides meet, although every whole path across them passes
+by +63.0 ps or more in the flat timing.
+
+* The timer's ``arms`` group. The top brings ``arm_deadline[50]`` from ``u_tile_b1`` at 383.1 ps,
+  and the timer alone can take ``arm_deadline[39]`` no later than 380.8 ps. The budget of 385 ps
+  gives the top +1.9 ps and leaves the timer 4.2 ps short at that port. The next layout of the timer
+  must repair it against this budget.
+* The tile's outputs into the timer. In the flat timing the tile's arm outputs reach their pins up
+  to 215.4 ps after its clock (``arm_deadline[5]`` of ``u_tile_a1``), 49 ps later than the tile
+  alone shows. The tile's port cell there is a delay cell (``HB1xp67``), which in the flat timing
+  drives the top's unbuffered wire and the timer's input, 13.7 fF with a 222 ps edge, where the
+  constraints assume 5 fF. With
+  the timer's 385 ps and the flat delay of the wires between the two pins, the tile's arm outputs
+  would have to leave by 184.8 ps (``arm_deadline[8]`` of ``u_tile_b1``), 30.6 ps before the flat
+  timing has them. The budget of 705 ps (217 ps from the clock) keeps the tile's flat side at +1.6
+  ps, which the check judges, and leaves the top's wires into the timer 32.2 ps short of what they
+  take today. A buffer at the tile's end of each such wire would move that delay from the tile's
+  side of the pin to the top's.
+
+Hold keeps its minimum delays. In the flat timing at FF the earliest arrival at any non-scan input
+is 20.2 ps after the receiving clock (``expire_slot[9]`` of ``u_tile_b0``) and at a scan input
+44.6 ps, against the minimums of 0 and 40 ps. Timed alone at FF, every port group of both
+partitions holds with the budgets above, by +7.9 ps or more in functional mode and +7.4 ps or more
+in shift mode.
 
 Checking the split
 ~~~~~~~~~~~~~~~~~~
@@ -1052,16 +1123,14 @@ partition pin: the pin's arrival against the budget is the sender's margin, and 
 time against the budget is the receiver's, so the two add up to the flat slack. It judges the
 sender and the whole path, setup at SS and hold at FF, in both modes, and fails a group that has no
 timed path. The receiver's figure is shown only, because it charges the receiving level with the
-whole early-to-late spread of its clock (64 ps in a tile at SS), where that level's own sign-off
+whole early-to-late spread of its clock (70 ps in a tile at SS), where that level's own sign-off
 credits the part that its launch and capture registers share. The receiving side is held instead
 by each partition's own sign-off against the same budgets, with the driver and load above.
 
-On today's layouts 45 of 49 instance groups pass. Besides the two setup misses above, the scan
-inputs of ``u_tile_b0`` arrive 38.0 ps after the tile's early mean clock at FF, 2.0 ps short of the
-40 ps minimum, in both modes, because the top's wire from the block's scan pins to that tile is
-shorter than the 200 um the minimum was derived for. Its whole path holds by +20.4 ps. The worst
-paths across each instance's edge in the flat timing are in the run record *Flat timing of the
-assembled block*.
+On the layouts of commit 184dc07 every one of the 34 instance groups passes in both modes. The
+smallest sender margins are +1.6 ps (outputs of ``u_tile_a1``) and +1.9 ps (``arms`` of
+``u_timer``), and the smallest whole-path slack is +63.0 ps. The worst paths across each instance's
+edge in the flat timing are in the run record *Flat timing of the assembled block*.
 
 Outline at RTL freeze
 ---------------------

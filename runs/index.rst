@@ -116,6 +116,8 @@ Records
   partitions' budgets checked on it in every placed instance.
 * ``floorplan-3x2.rst``: the floorplan with the partitions in one row along the north edge, at 62%,
   and the taller strip that lets the top route.
+* ``budgets-3x2.rst``: the partition budgets derived again from the 3:2 layouts, checked in every
+  placed instance, and the partitions' ports timed alone against them.
 
 * ``first-synthesis.rst``: cell counts of the first synthesis and the choice of SLOTS_PER_BUCKET.
 * ``first-bench.rst``: the first bench runs on the whole RTL, the two faults they found and

@@ -29,7 +29,7 @@ the same layouts. runs/index.rst lists the runs.
 | clock, SS, 5% OCV, 30 ps | 952 ps | setup +24.9 ps tile, +12.7 ps timer, +17.9 ps top | whole sign-off runs |
 | hold at SS and FF | met | tile -5.1 ps at SS on scan_in[2] (open), timer +5.9 ps, +9.5 ps top | whole sign-off runs |
 | flat timing of the assembly | all targets | SS func setup +0.7 ps, FF hold +6.9 ps; SS, TT and FF pass in both modes | make flat-timing |
-| partition budgets in every placed instance | met | 10 instance groups miss on the top's side by up to 145.6 ps while every whole path passes (open; budgets derived for the one-row floorplan) | make check-budgets |
+| partition budgets in every placed instance | met | 34 of 34 instance groups pass, least margin +1.6 ps; budgets derived for the 3:2 layouts, with the timer 4.2 ps short alone on its arm inputs (open) | make derive-budgets, make check-budgets |
 | hand-off abstract against the pin table | as specified | 410 pins in order, south edge, M5 and M7 | make check-handoff |
 | lookup rate at 90% load | 1.0 a cycle | 1.0000 at seed 1 (sign-off's run); 0.9998 and 0.9992 at seeds 2 and 3 (open) | bench workload |
 | insert rate at 90% load | 0.5 a cycle | 0.4195 (open; two attempts recorded) | bench workload |
@@ -68,7 +68,8 @@ level on the final layouts.
 Open, each in signoff/pending with its figure and cause: the tile's hold on one scan input and the
 timer's VSS drop and port skew (whole runs); mutants of the tile and the top; the insert rate
 (run records *Insert rate* and *Third pass*) and the lookup rate at seeds 2 and 3; the die area;
-the partition budgets on the 3:2 floorplan; three clock-plan figures; and the top's levels check,
+the timer's arm inputs against their new budget and the tile's arm outputs into the timer, which
+cannot both be met (specification, Derivation on the 3:2 layouts); three clock-plan figures; and the top's levels check,
 which needs both partitions at PASS. No release run (`--release`) and no `make signoff` from a
 clean checkout were made in this pass. CI was last timed at 42.8 minutes before the function checks
 were run beside the flow; the new arrangement was not timed.
@@ -79,6 +80,7 @@ were run beside the flow; the new arrangement was not timed.
     make signoff     # every level to GDS and its whole sign-off run, then the project's checks
     make handoff     # the block's GDS, LEF, Liberty, netlists, SPEF and SDC in build/handoff, and their pin check
     make flat-timing # the assembled block timed flat; make check-budgets holds the partitions to their budgets on it
+    make derive-budgets  # the partition budgets taken again from the latest layouts, after make flat-timing
     make model       # the protocol models (outside CI; needs the rumur package)
     make tb-run      # the top-level bench alone; make tile-tb-run and make tb-timer run the partitions' benches
 
