@@ -107,7 +107,11 @@ Not checked
 -----------
 
 The partitions' own sign-off runs were not repeated with the new constraints, and the partitions
-were not laid out again against them. The receiving side of each budget is shown by the check and
+were not laid out again against them. The sign-off's constraint check on the tile
+(``signoff run signoff/rct_tile.toml --only sdc``) was stopped by a 25-minute time-out before it
+gave a verdict, while other sign-off runs shared the machine, so the new budgets have not been
+judged against the sign-off configurations. ``signoff validate`` reads both configurations
+without error. The receiving side of each budget is shown by the check and
 held only by the port timing above. Hold at FF in the flat runs reads both releases of the fast
 RVT gates (``scripts/flat_timing.tcl`` takes every file that matches), so its delays for 56 RVT
 cells come from a release that the flow and the port timing do not use.
