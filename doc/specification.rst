@@ -586,6 +586,27 @@ cost, are these:
   sent leaves that victim in no place a lookup can see until the reply arrives, so this needs the
   tile to answer probes of a victim in transit.
 
+A third attempt kept the tiles and the timer as they are. At 0.5 inserts a cycle and 1.36 moves an
+insert the stash must pass 0.68 moves a cycle, so 12 entries allow 17.6 cycles a move. A move's put
+waits for the victim's old deadline, which reached the stash's input register 15.8 cycles after the
+displacing put (``make tb-insert-probe`` at seed 1 on the RTL of commit 1c38a99), and the put
+leaves two cycles after that at the earliest. The
+stash therefore cannot carry 1.36 moves an insert at 0.5 inserts, even with no queueing at all,
+unless the tile or the timer changes. The list allows 16 / 0.5 = 32 cycles an insert, of which
+about 10.5 go to the find replies. The rest of today's 36 cycles is spent waiting for ports and
+for stash entries. The attempt aimed at the moves instead. An insert whose buckets are both full
+displaces the victim whose other bucket was not last seen full, from one bit a bucket kept by the
+dispatcher. At 1.1 moves an insert the stash would pass 0.55 moves a cycle, and 12 entries would
+allow 21.8 cycles a move, above the 19.5 measured, which would also shorten the list's wait for
+stash entries. The bits cut the moves by only 2 to 3.5% and gave 0.405 to 0.420 inserts a cycle
+(the run record of the insert rate has the figures).
+
+Asking the timer for the victim's deadline as soon as the find reply names the victim would take
+the deadline off a move's path. It needs a new message from the top to the timer and an order
+against an arm of the same slot that is still on its way from a tile, and it adds a wheel read for
+every move. At the workload that is 0.68 reads a cycle on top of the 3.36 accesses in the table
+above, 4.04 in all, more than the four wheel SRAMs can serve.
+
 Lookups use the completion port fully, one completion each, and the workload makes no other
 completions, so the merge and the output stage must take one in every cycle. The merge takes one
 input a cycle, so its 64-entry queue only fills while ``cpl_ready`` is low, and any backlog waits
