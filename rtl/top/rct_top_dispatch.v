@@ -158,7 +158,6 @@ module rct_top_dispatch #(
     wire [H-1:0]        list_find_next_bucket_a;
     wire [H-1:0]        list_find_next_bucket_b;
     wire [51:0]         list_find_next_key;
-    wire [4*H-1:0]      list_reply_bucket;
     wire                list_refuse_valid;
     wire [63:0]         list_refuse_context;
     wire [31:0]         list_refuse_call;
@@ -188,9 +187,6 @@ module rct_top_dispatch #(
     wire                stash_completion_valid;
     wire [127:0]        stash_completion_data;
     wire                stash_completion_retire;
-    wire [4*H-1:0]      stash_reply_bucket;
-
-    wire [3:0]          room_other_full;
 
     wire                join_id_free;
     wire [5:0]          join_next_id;
@@ -524,9 +520,7 @@ module rct_top_dispatch #(
         .reply_slot          (reply_slot_r),
         .reply_key           (reply_key_r),
         .reply_generation    (reply_generation_r),
-        .reply_other_bucket  (reply_other_bucket),
-        .reply_other_full    (room_other_full),
-        .reply_bucket        (list_reply_bucket)
+        .reply_other_bucket  (reply_other_bucket)
     );
 
     rct_top_dispatch_stash #(.H(H)) u_stash (
@@ -582,30 +576,9 @@ module rct_top_dispatch #(
         .reply_generation    (reply_generation_r),
         .reply_other_bucket  (reply_other_bucket),
         .reply_context       (reply_context_r),
-        .reply_bucket        (stash_reply_bucket),
         .old_deadline_valid  (old_deadline_valid),
         .old_deadline_stash  (old_deadline_stash),
         .old_deadline        (old_deadline)
-    );
-
-    // Buckets last seen full, for the choice of an insert's victim
-    reg [4*H-1:0] reply_bucket;
-
-    always @* begin
-        for (t = 0; t < 4; t = t + 1) begin
-            reply_bucket[H*t +: H] = reply_tag_r[5*t+4] ? stash_reply_bucket[H*t +: H] : list_reply_bucket[H*t +: H];
-        end
-    end
-
-    rct_top_dispatch_room #(.H(H)) u_room (
-        .clk                (clk),
-        .reset              (reset),
-        .reply_valid        (reply_valid_r),
-        .reply_kind         (reply_kind_r),
-        .reply_free         (reply_free_r),
-        .reply_bucket       (reply_bucket),
-        .reply_other_bucket (reply_other_bucket),
-        .other_full         (room_other_full)
     );
 
     rct_top_dispatch_join u_join (

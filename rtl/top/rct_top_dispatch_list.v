@@ -1,8 +1,8 @@
 // In-flight list of accepted inserts that have not yet sent their put. An entry waits until both of
 // its buckets are unlocked, sends a find to each, and decides when both replies are back: refuse a
-// duplicate, put into a bucket with a free slot, or put with the hint of a victim whose other bucket
-// was not last seen full, else of the table chosen when the finds were sent. Puts are offered one for
-// each table. A lookup that matches an entry cancels it, and its put is never sent.
+// duplicate, put into a bucket with a free slot, or put with the victim hint of the table chosen
+// when the finds were sent. Puts are offered one for each table. A lookup that matches an entry
+// cancels it, and its put is never sent.
 module rct_top_dispatch_list #(
     parameter H = 10
 ) (
@@ -68,9 +68,7 @@ module rct_top_dispatch_list #(
     input  wire [7:0]     reply_slot,
     input  wire [207:0]   reply_key,
     input  wire [7:0]     reply_generation,
-    input  wire [4*H-1:0] reply_other_bucket,
-    input  wire [3:0]     reply_other_full,
-    output reg  [4*H-1:0] reply_bucket
+    input  wire [4*H-1:0] reply_other_bucket
 );
 
     localparam N = 16;
@@ -87,9 +85,7 @@ module rct_top_dispatch_list #(
     reg [N-1:0] duplicate;
     reg [N-1:0] free_a;
     reg [N-1:0] free_b;
-    reg [N-1:0] prefer_b;
-    reg [N-1:0] other_full_a;
-    reg [N-1:0] other_full_b;
+    reg [N-1:0] victim_b;
     reg [N-1:0] lock_a;
     reg [N-1:0] lock_b;
     reg [N-1:0] put_b;
@@ -116,8 +112,6 @@ module rct_top_dispatch_list #(
     reg [N-1:0] arrive_duplicate;
     reg [N-1:0] arrive_free_a;
     reg [N-1:0] arrive_free_b;
-    reg [N-1:0] arrive_full_a;
-    reg [N-1:0] arrive_full_b;
     reg [N-1:0] hint_write;
     reg [55:0]  hint_in        [0:N-1];
     reg [H-1:0] hint_bucket_in [0:N-1];
@@ -135,41 +129,15 @@ module rct_top_dispatch_list #(
                          | (reply_match[2] & {N{reply_duplicate[2]}}) | (reply_match[3] & {N{reply_duplicate[3]}});
         arrive_free_a    = (reply_match[0] & {N{reply_free[0]}}) | (reply_match[1] & {N{reply_free[1]}});
         arrive_free_b    = (reply_match[2] & {N{reply_free[2]}}) | (reply_match[3] & {N{reply_free[3]}});
-        arrive_full_a    = (reply_match[0] & {N{reply_other_full[0]}}) | (reply_match[1] & {N{reply_other_full[1]}});
-        arrive_full_b    = (reply_match[2] & {N{reply_other_full[2]}}) | (reply_match[3] & {N{reply_other_full[3]}});
-    end
-
-    // Victim table. The victim whose other bucket was not last seen full is displaced, and the
-    // table preferred at the find breaks a tie. The first reply's hint is kept until the second
-    // one shows which victim goes.
-    wire [N-1:0] full_a_next = (arrive_a & arrive_full_a) | (~arrive_a & other_full_a);
-    wire [N-1:0] full_b_next = (arrive_b & arrive_full_b) | (~arrive_b & other_full_b);
-    wire [N-1:0] victim_b    = (full_a_next & ~full_b_next) | (~(full_a_next ^ full_b_next) & prefer_b);
-    wire [N-1:0] keep_a      = arrive_a & (~(got_b | arrive_b) | ~victim_b);
-    wire [N-1:0] keep_b      = arrive_b & (~(got_a | arrive_a) | victim_b);
-
-    always @* begin
         for (e = 0; e < N; e = e + 1) begin
             hint_write[e]     = 1'b0;
             hint_in[e]        = 56'd0;
             hint_bucket_in[e] = {H{1'b0}};
             for (k = 0; k < 4; k = k + 1) begin
-                if (reply_match[k][e] && ((k >= 2) ? keep_b[e] : keep_a[e])) begin
+                if (reply_match[k][e] && ((k >= 2) == victim_b[e])) begin
                     hint_write[e]     = 1'b1;
                     hint_in[e]        = hint_in[e] | {reply_generation[2*k +: 2], reply_key[52*k +: 52], reply_slot[2*k +: 2]};
                     hint_bucket_in[e] = hint_bucket_in[e] | reply_other_bucket[H*k +: H];
-                end
-            end
-        end
-    end
-
-    // Bucket that each find reply answers for
-    always @* begin
-        for (k = 0; k < 4; k = k + 1) begin
-            reply_bucket[H*k +: H] = {H{1'b0}};
-            for (e = 0; e < N; e = e + 1) begin
-                if (reply_tag[5*k +: 4] == e[3:0]) begin
-                    reply_bucket[H*k +: H] = reply_bucket[H*k +: H] | ((k >= 2) ? bucket_b[e] : bucket_a[e]);
                 end
             end
         end
@@ -528,19 +496,13 @@ module rct_top_dispatch_list #(
                 duplicate[e] <= find_duplicate;
                 free_a[e]    <= 1'b0;
                 free_b[e]    <= 1'b0;
-                prefer_b[e]  <= victim_toggle;
+                victim_b[e]  <= victim_toggle;
             end else begin
                 got_a[e]     <= got_a_next[e];
                 got_b[e]     <= got_b_next[e];
                 duplicate[e] <= duplicate_next[e];
                 free_a[e]    <= free_a_next[e];
                 free_b[e]    <= free_b_next[e];
-            end
-            if (arrive_a[e]) begin
-                other_full_a[e] <= arrive_full_a[e];
-            end
-            if (arrive_b[e]) begin
-                other_full_b[e] <= arrive_full_b[e];
             end
             if (decided[e]) begin
                 put_b[e]  <= !free_a_next[e] && (free_b_next[e] || victim_b[e]);

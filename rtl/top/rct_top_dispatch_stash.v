@@ -68,7 +68,6 @@ module rct_top_dispatch_stash #(
     input  wire [7:0]     reply_generation,
     input  wire [4*H-1:0] reply_other_bucket,
     input  wire [255:0]   reply_context,
-    output reg  [4*H-1:0] reply_bucket,
 
     input  wire           old_deadline_valid,
     input  wire [3:0]     old_deadline_stash,
@@ -166,18 +165,6 @@ module rct_top_dispatch_stash #(
                             arrive_placed[e] = 1'b1;
                         end
                     endcase
-                end
-            end
-        end
-    end
-
-    // Bucket that each mover find reply answers for
-    always @* begin
-        for (k = 0; k < 4; k = k + 1) begin
-            reply_bucket[H*k +: H] = {H{1'b0}};
-            for (e = 0; e < N; e = e + 1) begin
-                if (reply_tag[5*k +: 4] == e[3:0]) begin
-                    reply_bucket[H*k +: H] = reply_bucket[H*k +: H] | bucket[e];
                 end
             end
         end
