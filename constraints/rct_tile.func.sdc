@@ -19,7 +19,9 @@ set_case_analysis 0 [get_ports scan_en]
 
 # drivers and loads at the partition edge
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
-set_load 5 [all_outputs]
+# The top's wires from the tile's south pins carry up to 13.7 fF (arm outputs into the timer on
+# the 3:2 layouts), so the outputs drive 15 fF.
+set_load 15 [all_outputs]
 
 set outside [at_mean_arrival clk]
 

@@ -11,8 +11,9 @@ set_thread_count $threads
 
 # cell and macro views
 foreach vt {LVT SLVT RVT} {
-    foreach group {INVBUF SIMPLE AO OA} {
-        read_liberty [glob $nldm/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]
+    # The fast corner also has a later release of the RVT gates, which the flow does not use.
+    foreach {group release} {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
+        read_liberty $nldm/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release.lib.gz
     }
     read_liberty $nldm/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
 }

@@ -71,7 +71,7 @@ output_pct = [0, 40]
 [[timing.port]]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
-load_ff = 5.0
+load_ff = 15.0
 
 [[macro]]
 name = "fakeram_256x128"
