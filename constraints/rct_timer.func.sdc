@@ -50,9 +50,9 @@ set_input_delay {*}$outside -min 0 $top_control
 # Scan chains from the block's pins. The top's wire from the pins to any partition is over 200 um
 # and takes at least 40 ps at FF. With less than that, the first flop of a chain cannot meet hold
 # at FF and setup at SS together.
-set_input_delay {*}$outside -max 730 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 700 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 40 [get_ports {scan_in[*]}]
 
 # every output, to the tiles, the top or the block's pins
-set_output_delay {*}$outside -max 720 [all_outputs]
+set_output_delay {*}$outside -max 705 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -1021,8 +1021,8 @@ rct_timer   ``from_top``      ``top_completion_data*``             570      0   
 rct_timer   ``top_control``   ``tick_count*``,                     455      0         1,600     467
                               ``top_completion_valid``,
                               ``completion_ready``, ``rst_n``
-rct_timer   ``scan_in``       ``scan_in*``                         730      40        1,810     192
-rct_timer   outputs           every output                         720      0         1,600     202
+rct_timer   ``scan_in``       ``scan_in*``                         700      40        1,810     222
+rct_timer   outputs           every output                         705      0         1,600     217
                                                                                       (scan_out
                                                                                       1,810)
 =========== ================= ==================================== ======== ========= ========= =======
@@ -1067,13 +1067,17 @@ rct_timer   ``arms``          ``arm_deadline[50]``           ``u_tile_b1`` pin  
 rct_timer   ``from_top``      ``top_completion_data[115]``   dispatcher's         222.1  529.9  ``top_completion_data[25]``,   +80.5   570    +40.1   +40.4
                                                              completion register                610.4
 rct_timer   ``top_control``   ``tick_count[7]``              configuration unit   144.2  436.4  ``tick_count[12]``, 472.6      +36.2   455    +18.6   +17.6
-rct_timer   ``scan_in``       ``scan_in[3]``                 block pin            106.8  686.0  ``scan_in[2]``, 771.5          +85.5   730    +44.0   +41.5
-rct_timer   outputs           ``expire_slot[0]``             ``u_tile_a0`` pin    130.9  704.9  ``completion_data[45]``, flat, +26.5   720    +15.1   +11.4
+rct_timer   ``scan_in``       ``scan_in[3]``                 block pin            106.8  686.0  ``scan_in[2]``, 771.5          +85.5   700    +14.0   +71.5
+rct_timer   outputs           ``expire_slot[0]``             ``u_tile_a0`` pin    130.9  704.9  ``completion_data[45]``, flat, +26.5   705    +0.1    +26.4
                                                                                                 731.4
 =========== ================= ============================== ==================== ====== ====== ============================== ======= ====== ======= =========
 
 For an output both figures are output delays: the top's is the least output delay that its side
 needs, and the partition's the largest that it meets.
+
+The timer's layout with scan inputs at 730 ps and outputs at 720 ps came out 14 ps short on both
+(``expire_slot`` registers behind late clock gates and ``scan_in[3]``), so those two budgets were
+moved to 700 and 705 ps, which leaves the top 14.0 ps and 0.1 ps of the figures above.
 
 Take the tile's ``from_top`` group as an example. ``update_deadline[7]`` of ``u_tile_a0`` comes from
 the dispatcher's update register for that tile, 311.3 um away at the west end of the strip, and
@@ -1112,8 +1116,8 @@ rct_timer   ``arms``          151.9, ``tile_completion_valid[3]``,             3
 rct_timer   ``from_top``      226.8, ``top_completion_data[127]``,             504.1   570     +65.9
                               dispatcher's completion register
 rct_timer   ``top_control``   157.0, ``tick_count[3]``, configuration unit     370.9   455     +84.1
-rct_timer   ``scan_in``       106.8, ``scan_in[3]``, block pin                 686.0   730     +44.0
-rct_timer   outputs           191.7, ``old_deadline_stash[1]``, dispatcher's   300.2   720     +419.8
+rct_timer   ``scan_in``       106.8, ``scan_in[3]``, block pin                 686.0   700     +14.0
+rct_timer   outputs           191.7, ``old_deadline_stash[1]``, dispatcher's   300.2   705     +404.8
                               stash register
 =========== ================= ================================================ ======= ======= =======
 

@@ -88,6 +88,7 @@ build/$(1)/5_eco.odb: build/$(1)/5_2_route.odb flow/common/eco.tcl flow/common/r
     $$(wildcard flow/$(1)/route.tcl $$(PNR_HOOKS)/eco.tcl $$(PNR_HOOKS)/extraction.tcl)
 	$$(call pnr_stage,$(1),eco,eco_ss,SS)
 	$$(call pnr_stage,$(1),eco,eco_ff,FF)
+	$$(call pnr_stage,$(1),eco,eco_last,LAST)
 
 $(1)-final: build/$(1)/6_final.odb
 build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.spef &: build/$(1)/5_eco.odb flow/common/finish.tcl \

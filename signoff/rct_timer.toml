@@ -41,12 +41,12 @@ input_ns = [0.0, 0.455]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.040, 0.730]
+input_ns = [0.040, 0.700]
 
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-output_ns = [0.0, 0.720]
+output_ns = [0.0, 0.705]
 
 # scan shift, as at the block's pins, and scan inputs at least 40 ps (1%) late
 [[timing.port]]

@@ -6,10 +6,11 @@ source flow/common/scan.tcl
 # One corner a session, as sign-off times them: the port budgets count from a reference register
 # that the constraints choose at each corner, and a session with both corners chose another one,
 # which padded scan inputs for hold that they did not need and cost 12 ps of setup at SS. The
-# round at SS comes first, then the one at FF.
-set corner $::env(FLOW_CORNER)
-set stages [dict create SS {5_2_route 5_3_eco_ss} FF {5_3_eco_ss 5_eco}]
-lassign [dict get $stages $corner] from to
+# round at SS comes first, then the one at FF, and a last round at SS repairs what the hold cells
+# of the round at FF took from setup (11 ps at the top, on a path it could not see).
+set round $::env(FLOW_CORNER)
+set stages [dict create SS {SS 5_2_route 5_3_eco_ss} FF {FF 5_3_eco_ss 5_4_eco_ff} LAST {SS 5_4_eco_ff 5_eco}]
+lassign [dict get $stages $round] corner from to
 set ::clock_tree_built 1
 load_stage $from $corner
 set_propagated_clock [all_clocks]
@@ -45,7 +46,7 @@ report_worst_slack -min
 # for hold that the extracted wires do not need (three delay cells, 277 ps at SS, on a top-level
 # scan output with 142 ps of hold slack left at FF). They come out in the round at SS after
 # its repair, and the round at FF puts back what hold still needs.
-if {$corner eq "SS"} {
+if {$round eq "SS"} {
     set padding {}
     set padded {}
     foreach port [all_outputs] {
@@ -102,77 +103,79 @@ if {$corner eq "SS"} {
     puts "eco: $faster cells on output paths that missed setup moved to the super-low threshold"
 }
 
-# Data inputs short of hold, where the repair found no room beside their first flop: buffers go on
-# the port net itself, one at a time, for as long as setup through the port allows. Sign-off
-# chooses its own reference register for the port budgets, and read input hold 11 ps (tile) and
-# 15 ps (timer) worse than here, so the round at SS keeps a margin. That round sees what a buffer costs, and
-# takes it out again if setup falls below the ECO's margin (one at the port of a long net took
-# 149 ps at SS). The round at FF cannot see setup and adds a buffer only where the port has
-# eco_port_setup_margin. Clock ports are found as the clocks' sources, since a port's is_clock
-# property reads false here.
-set clock_ports {}
-foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
-}
-set port_margin [expr {$corner eq "SS" ? $eco_port_hold_margin : 0}]
-set touched {}
-global_route -start_incremental
+if {$round ne "LAST"} {
+    # Data inputs short of hold, where the repair found no room beside their first flop: buffers go on
+    # the port net itself, one at a time, for as long as setup through the port allows. Sign-off
+    # chooses its own reference register for the port budgets, and read input hold 11 ps (tile) and
+    # 15 ps (timer) worse than here, so the round at SS keeps a margin. That round sees what a
+    # buffer costs, and takes it out again if setup falls below the ECO's margin (one at the port
+    # of a long net took 149 ps at SS). The round at FF cannot see setup and adds a buffer only where the port has
+    # eco_port_setup_margin. Clock ports are found as the clocks' sources, since a port's is_clock
+    # property reads false here.
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+    }
+    set port_margin [expr {$corner eq "SS" ? $eco_port_hold_margin : 0}]
+    set touched {}
+    global_route -start_incremental
 
-# The repair can fold an input's buffer into the gate behind it (a remapped OR2 on the timer's
-# expire_ready[1]), and every port wants a buffer between it and the logic. One goes back at the
-# pin.
-foreach port [get_ports -filter "direction == input"] {
-    set name [get_full_name $port]
-    set net [[$block findBTerm $name] getNet]
-    if {$net eq "NULL" || $name in $clock_ports} continue
-    set bare 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && ![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
-    }
-    if {!$bare} continue
-    set location [lmap value [pin_place $name] { expr {$value / double([$block getDbUnitsPerMicron])} }]
-    insert_buffer -buffer_cell $eco_port_cell -net [$net getName] -location $location \
-        -buffer_name port_buffer -net_name port_buffer_net
-    lappend touched [[$block findBTerm $name] getNet]
-    puts "eco: $name buffered again"
-}
-foreach port [get_ports -filter "direction == input"] {
-    set name [get_full_name $port]
-    set net [[$block findBTerm $name] getNet]
-    if {$net eq "NULL" || $name in $clock_ports} continue
-    set hold [get_property $port slack_min]
-    if {$hold eq "" || $hold >= $port_margin} continue
-    set location [lmap value [pin_place $name] { expr {$value / double([$block getDbUnitsPerMicron])} }]
-    set cells 0
-    while {$hold < $port_margin && $cells < 4} {
-        if {$corner ne "SS" && [get_property $port slack_max] <= $eco_port_setup_margin} break
-        set before [lmap cell [get_cells -quiet eco_hold*] { get_full_name $cell }]
-        insert_buffer -buffer_cell $eco_port_cell -net [$net getName] -location $location \
-            -buffer_name eco_hold -net_name eco_hold_net
-        if {$corner eq "SS" && [get_property $port slack_max] < $eco_setup_margin} {
-            set added [lmap cell [get_cells -quiet eco_hold*] {
-                set cell [get_full_name $cell]
-                if {$cell in $before} continue
-                set cell
-            }]
-            if {[llength $added] == 1} {
-                remove_buffers {*}$added
-                break
-            }
+    # The repair can fold an input's buffer into the gate behind it (a remapped OR2 on the timer's
+    # expire_ready[1]), and every port wants a buffer between it and the logic. One goes back at the
+    # pin.
+    foreach port [get_ports -filter "direction == input"] {
+        set name [get_full_name $port]
+        set net [[$block findBTerm $name] getNet]
+        if {$net eq "NULL" || $name in $clock_ports} continue
+        set bare 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && ![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
         }
-        incr cells
-        set hold [get_property $port slack_min]
+        if {!$bare} continue
+        set location [lmap value [pin_place $name] { expr {$value / double([$block getDbUnitsPerMicron])} }]
+        insert_buffer -buffer_cell $eco_port_cell -net [$net getName] -location $location \
+            -buffer_name port_buffer -net_name port_buffer_net
+        lappend touched [[$block findBTerm $name] getNet]
+        puts "eco: $name buffered again"
     }
-    lappend touched [[$block findBTerm $name] getNet]
-    puts [format "eco: %s, %d buffers, hold slack now %.1f ps" $name $cells $hold]
-}
-foreach net $touched {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-detailed_placement
-global_route -end_incremental
-if {[llength $touched]} {
-    detailed_route {*}$routing
+    foreach port [get_ports -filter "direction == input"] {
+        set name [get_full_name $port]
+        set net [[$block findBTerm $name] getNet]
+        if {$net eq "NULL" || $name in $clock_ports} continue
+        set hold [get_property $port slack_min]
+        if {$hold eq "" || $hold >= $port_margin} continue
+        set location [lmap value [pin_place $name] { expr {$value / double([$block getDbUnitsPerMicron])} }]
+        set cells 0
+        while {$hold < $port_margin && $cells < 4} {
+            if {$corner ne "SS" && [get_property $port slack_max] <= $eco_port_setup_margin} break
+            set before [lmap cell [get_cells -quiet eco_hold*] { get_full_name $cell }]
+            insert_buffer -buffer_cell $eco_port_cell -net [$net getName] -location $location \
+                -buffer_name eco_hold -net_name eco_hold_net
+            if {$corner eq "SS" && [get_property $port slack_max] < $eco_setup_margin} {
+                set added [lmap cell [get_cells -quiet eco_hold*] {
+                    set cell [get_full_name $cell]
+                    if {$cell in $before} continue
+                    set cell
+                }]
+                if {[llength $added] == 1} {
+                    remove_buffers {*}$added
+                    break
+                }
+            }
+            incr cells
+            set hold [get_property $port slack_min]
+        }
+        lappend touched [[$block findBTerm $name] getNet]
+        puts [format "eco: %s, %d buffers, hold slack now %.1f ps" $name $cells $hold]
+    }
+    foreach net $touched {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    detailed_placement
+    global_route -end_incremental
+    if {[llength $touched]} {
+        detailed_route {*}$routing
+    }
 }
 
 filler_placement $filler_cells

@@ -24,5 +24,5 @@ set macro_clock_buffer BUFx8_ASAP7_75t_L
 # how much sooner the SRAMs' clock arrives than the nearest register leaf's input, in ps at SS
 set macro_clock_lead 80
 
-# clock gates whose registers arrive this much after the mean (ps at SS) climb the tree
+# clock gates whose registers arrive later than the mean by more than this (ps at SS) climb the tree
 set gate_balance_margin 10
