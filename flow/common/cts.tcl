@@ -1,6 +1,7 @@
 # Clock tree stage of every level
 
 source flow/common/setup.tcl
+source flow/common/clock_balance.tcl
 
 load_stage 3_place {SS FF}
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
@@ -156,87 +157,10 @@ foreach net [$block getNets] {
 
 # Late gated branches
 # The builder balances a clock gate as one sink, so the registers behind a gate with a subtree of
-# its own arrive one or two buffer levels after the rest (the timer's arm queues 55 ps after the
-# mean at SS, against the port register limit of 47.6). Where a gate's registers arrive more than
-# gate_balance_margin ps after the mean of all registers, the gate's clock input climbs the tree
-# by the buffer levels that bring its registers nearest the mean.
-proc register_clock_pins {net visited} {
-    set pins {}
-    set level [list $net]
-    while {[llength $level]} {
-        set next {}
-        foreach net $level {
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} continue
-                set inst [$iterm getInst]
-                set master [[$inst getMaster] getName]
-                if {[regexp {^(SDF|DFF)} $master]} {
-                    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
-                } elseif {[regexp {^BUF} $master] && ![dict exists $visited [$inst getName]]} {
-                    dict set visited [$inst getName] 1
-                    set output [[$inst findITerm Y] getNet]
-                    if {$output ne "NULL"} { lappend next $output }
-                }
-            }
-        }
-        set level $next
-    }
-    return $pins
-}
-proc mean_arrival {pins} {
-    set sum 0.0
-    set count 0
-    foreach pin $pins {
-        set arrival [get_property [get_pins $pin] arrival_max_rise]
-        if {$arrival eq "" || $arrival eq "INF"} continue
-        set sum [expr {$sum + $arrival}]
-        incr count
-    }
-    return [expr {$count ? $sum / $count : ""}]
-}
+# its own can arrive one or two buffer levels after the rest.
 if {[info exists gate_balance_margin]} {
     estimate_parasitics -placement
-    set registers [register_clock_pins $clock_net {}]
-    set gates {}
-    foreach inst [$block getInsts] {
-        if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
-    }
-    foreach gate $gates {
-        set gated [[$gate findITerm GCLK] getNet]
-        if {$gated ne "NULL"} { lappend registers {*}[register_clock_pins $gated {}] }
-    }
-    set mean [mean_arrival $registers]
-    set moved 0
-    foreach gate $gates {
-        set gated [[$gate findITerm GCLK] getNet]
-        if {$gated eq "NULL"} continue
-        set late [mean_arrival [register_clock_pins $gated {}]]
-        if {$late eq "" || $late - $mean <= $gate_balance_margin} continue
-        set clock_pin [$gate findITerm CLK]
-        set net [$clock_pin getNet]
-        set here [arrival_at $clock_pin]
-        set best $net
-        set best_gap [expr {abs($late - $mean)}]
-        while 1 {
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL"} break
-            set inst [$driver getInst]
-            if {![regexp {^BUF} [[$inst getMaster] getName]]} break
-            set input [$inst findITerm A]
-            set gap [expr {abs($late - ($here - [arrival_at $input]) - $mean)}]
-            set net [$input getNet]
-            if {$gap < $best_gap} {
-                set best $net
-                set best_gap $gap
-            }
-        }
-        if {$best eq [$clock_pin getNet]} continue
-        $clock_pin disconnect
-        $clock_pin connect $best
-        incr moved
-    }
-    puts [format "cts: %d of %d clock gates moved up the tree, registers' mean arrival %.1f ps" $moved \
-        [llength $gates] $mean]
+    climb_late_gates $clock_net $gate_balance_margin
 }
 
 global_connect

@@ -1,0 +1,90 @@
+# Clock gates whose registers arrive late climb the clock tree
+
+# Register clock pins below a net, through buffers but not through clock gates
+proc register_clock_pins {net} {
+    set pins {}
+    set level [list $net]
+    set visited {}
+    while {[llength $level]} {
+        set next {}
+        foreach net $level {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[regexp {^(SDF|DFF)} $master]} {
+                    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+                } elseif {[regexp {^BUF} $master] && ![dict exists $visited [$inst getName]]} {
+                    dict set visited [$inst getName] 1
+                    set output [[$inst findITerm Y] getNet]
+                    if {$output ne "NULL"} { lappend next $output }
+                }
+            }
+        }
+        set level $next
+    }
+    return $pins
+}
+
+proc iterm_arrival {iterm} {
+    get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    set count 0
+    foreach pin $pins {
+        set arrival [get_property [get_pins $pin] arrival_max_rise]
+        if {$arrival eq "" || $arrival eq "INF"} continue
+        set sum [expr {$sum + $arrival}]
+        incr count
+    }
+    return [expr {$count ? $sum / $count : ""}]
+}
+
+# Where a gate's registers arrive more than margin ps after the mean of all registers, the gate's
+# clock input moves up the buffers above it to the net that brings its registers nearest the mean.
+# Returns the nets that gained or lost a gate.
+proc climb_late_gates {clock_net margin} {
+    set block [ord::get_db_block]
+    set registers [register_clock_pins $clock_net]
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set gated [[$inst findITerm GCLK] getNet]
+        if {$gated eq "NULL"} continue
+        lappend gates $inst
+        lappend registers {*}[register_clock_pins $gated]
+    }
+    set mean [mean_arrival $registers]
+    set changed {}
+    foreach gate $gates {
+        set late [mean_arrival [register_clock_pins [[$gate findITerm GCLK] getNet]]]
+        if {$late eq "" || $late - $mean <= $margin} continue
+        set clock_pin [$gate findITerm CLK]
+        set net [$clock_pin getNet]
+        set here [iterm_arrival $clock_pin]
+        set best $net
+        set best_gap [expr {abs($late - $mean)}]
+        while 1 {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set inst [$driver getInst]
+            if {![regexp {^BUF} [[$inst getMaster] getName]]} break
+            set input [$inst findITerm A]
+            set gap [expr {abs($late - ($here - [iterm_arrival $input]) - $mean)}]
+            set net [$input getNet]
+            if {$gap < $best_gap} {
+                set best $net
+                set best_gap $gap
+            }
+        }
+        if {$best eq [$clock_pin getNet]} continue
+        lappend changed [[$clock_pin getNet] getName] [$best getName]
+        $clock_pin disconnect
+        $clock_pin connect $best
+    }
+    puts [format "clock: %d of %d clock gates moved up the tree, registers' mean arrival %.1f ps" \
+        [expr {[llength $changed] / 2}] [llength $gates] $mean]
+    return [lsort -unique $changed]
+}
