@@ -18,7 +18,35 @@ run_hook finish
 set extraction [list -ext_model_file $platform/rcx_patterns.rules]
 run_hook extraction
 extract_parasitics {*}$extraction
+
 write_spef $build/6_final.spef
+
+# Cells on paths that still miss setup at SS take the super-low threshold of the same cell. The
+# footprint is the same, so the wires and their parasitics stay as they are. The top's ECO rounds
+# misread its slack on their own extraction and left two internal paths 16 and 2 ps short, so the
+# paths are found on the written parasitics, as the final timing reads them.
+read_spef $build/6_final.spef
+set block [ord::get_db_block]
+set faster 0
+for {set pass 0} {$pass < 4} {incr pass} {
+    set moved 0
+    foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+        foreach point [get_property $path points] {
+            set cell [get_cells -quiet -of_objects [get_property $point pin]]
+            if {$cell eq ""} continue
+            set inst [$block findInst [get_full_name $cell]]
+            if {$inst eq "NULL"} continue
+            if {![regexp {^(.*)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> base vt]} continue
+            set swap [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+            if {$swap eq "NULL"} continue
+            $inst swapMaster $swap
+            incr moved
+        }
+    }
+    incr faster $moved
+    if {!$moved} break
+}
+puts "finish: $faster cells on paths short of setup moved to the super-low threshold"
 
 save_stage 6_final
 write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $build/6_final.v
