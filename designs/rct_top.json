@@ -36,9 +36,9 @@
       "+test=timeouts",
       "+test=config,timeout_behind_lookup",
       "+test=ecc",
-      "+test=backpressure",
+      "+test=backpressure,expiries_beside_probes",
       "+test=stash",
-      "+test=reset",
+      "+test=reset,first_arms_after_reset",
       "+test=random",
       "+test=races,timeout_behind_arms,timeout_after_init",
       "+test=lookup_behind_insert,repeat_in_flight,probe_behind_put,probe_behind_delete,lookup_meets_put,inserts_share_pair,lookup_behind_waiting_insert",

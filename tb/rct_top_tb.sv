@@ -2786,7 +2786,7 @@ module rct_top_tb;
     $display("lookup_behind_waiting_insert: %0d of %0d lookups accepted in the cycle after their insert", exact, tags.size());
   endtask
 
-  // Arms of one wheel SRAM from two tiles
+  // Arms of one wheel SRAM from several tiles
 
   // A fresh key whose table A bucket lies in the given tile and has its deadlines in the given
   // wheel SRAM (bits [2:1] of the bucket)
@@ -2801,41 +2801,174 @@ module rct_top_tb;
     return key;
   endfunction
 
-  // Inserts at full rate into table A tile 0, each looked up 40 cycles after it is accepted, all
-  // with their deadlines in wheel SRAM 1. That SRAM takes fewer arms a cycle than the inserts
-  // bring, so tile 0's arm queue for it stays full for the whole burst. An entry of the 2-tick
-  // class in tile 1, also armed in SRAM 1, is inserted early in the burst and must time out
-  // within the window after its deadline tick, since the SRAM serves the tiles' queues in turn.
+  // Keys that table B holds in the given tile, in the given bank or wheel SRAM (-1 for any). Each
+  // group starts with the keys that fill one table A bucket, which go to the anchors and must be
+  // inserted first, and then takes up to per_group keys that share that bucket.
+  task automatic spill_keys(int tile_index, int bank, int wheel_bank, int count, int per_group,
+                            ref bit [51:0] anchors[$], ref bit [51:0] keys[$]);
+    bit [51:0] basis[$];
+    hash.kernel(1, 0, basis);
+    while (keys.size() < count) begin
+      bit [51:0] base = fresh_key();
+      int taken = 0;
+      anchors.push_back(base);
+      for (int number = 1; anchors.size() % slots_per_bucket != 0 || taken < per_group && keys.size() < count; number++) begin
+        bit [51:0] key = hash.member(base, basis, number);
+        bit [10:0] bucket = hash.bucket(1, key);
+        if (used_keys.exists(key)) continue;
+        if (anchors.size() % slots_per_bucket != 0) begin
+          used_keys[key] = 1;
+          anchors.push_back(key);
+        end else if (hash.tile(1, key) == tile_index && (bank < 0 || int'(bank_of(1, key)) % 2 == bank) &&
+                     (wheel_bank < 0 || wheel_row_of(1, bucket) % 4 == wheel_bank)) begin
+          used_keys[key] = 1;
+          keys.push_back(key);
+          taken++;
+        end
+      end
+    end
+  endtask
+
+  // Inserts at full rate into table A tiles 0 and 1 in turn, each looked up 300 cycles after it
+  // is accepted, all with their deadlines in wheel SRAM 1. That SRAM takes fewer arms a cycle
+  // than the inserts bring, so both tiles' arm queues for it stay backed up through the burst. One
+  // insert in 20 is an entry of the 2-tick class that table B holds in tile 2 or 3, also armed in
+  // SRAM 1, and each must time out within the window after its deadline tick.
   task automatic test_timeout_behind_arms();
-    localparam int BURST = 2000;
+    localparam int BURST = 1600;
+    localparam int SHARE = 20;
     bit [51:0] key;
+    bit [51:0] anchors[$];
+    bit [51:0] spilled[$];
+    bit [51:0] part[$];
     bit [63:0] wake_context;
-    bit [63:0] victim;
+    bit [63:0] victims[$];
     longint burst_start;
     longint low_before;
+    longint latest = 0;
     watchdog_limit = 40000;
     start_test();
     set_classes('{2, 64, 256, 1024, 2048, 4096, 6144, 8191});
     start_ticks(16, 16);
+    for (int i = 0; i < BURST / SHARE; i++) begin
+      part.delete();
+      spill_keys(2 + i % 2, -1, 1, 1, 1, anchors, part);
+      spilled.push_back(part[0]);
+    end
+    foreach (anchors[i]) void'(insert(anchors[i], 7));
+    settle(100);
 
     for (int i = 0; i < BURST; i++) begin
-      if (i == 200) victim = insert(key_in_wheel_bank(1, 1), 0);
-      key = key_in_wheel_bank(0, 1);
+      if (i % SHARE == SHARE / 2) victims.push_back(insert(spilled[i / SHARE], 0));
+      key = key_in_wheel_bank(i % 2, 1);
       wake_context = insert(key, 7);
-      void'(lookup_behind(wake_context, key, EXPECT_MATCHED, 40));
+      void'(lookup_behind(wake_context, key, EXPECT_MATCHED, 300));
     end
     burst_start = cycle;
     low_before = ins_ready_low_cycles;
     settle(100);
-    $display("timeout_behind_arms: %0d inserts in %0d cycles, ins_ready low for %0d cycles", BURST, cycle - burst_start,
-             ins_ready_low_cycles - low_before);
+    $display("timeout_behind_arms: %0d inserts in %0d cycles, ins_ready low for %0d cycles", BURST + victims.size(),
+             cycle - burst_start, ins_ready_low_cycles - low_before);
     wait_timeouts();
-    expect_prompt_timeout(victim, 0, "2-tick entry of tile 1 armed beside a burst of arms from tile 0");
-    if (model.insert_by_context.exists(victim)) begin
-      insert_record entry = model.inserts[model.insert_by_context[victim]];
-      $display("timeout_behind_arms: 2-tick entry accepted in cycle %0d, %s in cycle %0d", entry.cycle,
-               entry.outcome.name(), entry.outcome_cycle);
+    foreach (victims[i]) begin
+      expect_prompt_timeout(victims[i], 0, "2-tick entry of table B armed beside a burst of arms from tiles 0 and 1");
+      if (model.insert_by_context.exists(victims[i])) begin
+        insert_record entry = model.inserts[model.insert_by_context[victims[i]]];
+        longint after = entry.outcome_cycle - model.tick_cycle(model.deadline_high(entry));
+        if (entry.outcome == TIMED_OUT && after > latest) latest = after;
+      end
     end
+    $display("timeout_behind_arms: %0d entries of tiles 2 and 3, latest timeout %0d cycles after its deadline tick",
+             victims.size(), latest);
+    foreach (anchors[i]) void'(lookup(anchors[i], EXPECT_MATCHED));
+    settle(100);
+  endtask
+
+  // The first arms into one wheel SRAM after reset, from a table A tile and a table B tile a cycle
+  // apart, in both orders and at four phases of the scan, each from its own reset. The tick is
+  // held at 0, so both entries of the 0-tick class are due when they are armed, and each must
+  // time out within the window.
+  task automatic test_first_arms_after_reset();
+    bit [51:0] anchors[$];
+    bit [51:0] spilled[$];
+    bit [51:0] key_a;
+    bit [63:0] context_a;
+    bit [63:0] context_b;
+    longint start;
+    watchdog_limit = 40000;
+    start_test();
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      reset_for(RESET_LENGTH);
+      wait_ready();
+      write_register(REG_CLASS, 0);
+
+      // The anchors' own deadlines lie in another wheel SRAM
+      do begin
+        anchors.delete();
+        spilled.delete();
+        spill_keys(2, -1, 1, 1, 1, anchors, spilled);
+      end while (wheel_row_of(0, hash.bucket(0, anchors[0])) % 4 == 1);
+      key_a = key_in_wheel_bank(0, 1);
+      foreach (anchors[i]) void'(insert(anchors[i], 7));
+      settle(60);
+
+      wait_cycles(attempt % 4);
+      if (attempt < 4) begin
+        context_a = insert(key_a, 0);
+        context_b = insert(spilled[0], 0);
+      end else begin
+        context_b = insert(spilled[0], 0);
+        context_a = insert(key_a, 0);
+      end
+      wait_drained();
+      start = cycle;
+      while (model.live_entries() > anchors.size() && cycle - start < TIMEOUT_WINDOW + 100) wait_cycles(1);
+      expect_prompt_timeout(context_a, 0, $sformatf("first arm after reset in table A, attempt %0d", attempt));
+      expect_prompt_timeout(context_b, 0, $sformatf("first arm after reset in table B, attempt %0d", attempt));
+    end
+  endtask
+
+  // Completion credits of one tile. Table B holds 220 entries of the 64-tick class in bank 1 of
+  // tile 2, all with one deadline, and 40 of the longest class in bank 0. Completion ready is held
+  // low past the deadline tick, long enough for the scan to reach bank 1's rows whatever its
+  // phase and for their timeouts to fill the completion path. Ready then comes back for one cycle
+  // in every eight, so the tile gets its completion space back one item at a time while bank 1
+  // still has timeouts to send, and bank 0's entries are looked up one at a time at every offset
+  // from 0 to 15 cycles after a ready pulse. Every completion must arrive exactly once.
+  task automatic test_expiries_beside_probes();
+    localparam int SPACING = 8;
+    bit [51:0] anchors[$];
+    bit [51:0] expiring[$];
+    bit [51:0] probed[$];
+    int next = 0;
+    watchdog_limit = 40000;
+    start_test();
+    set_classes('{2, 64, 256, 1024, 2048, 4096, 6144, 8191});
+    spill_keys(2, 1, -1, 220, 24, anchors, expiring);
+    spill_keys(2, 0, -1, 40, 24, anchors, probed);
+    foreach (anchors[i]) void'(insert(anchors[i], 7));
+    foreach (probed[i]) void'(insert(probed[i], 7));
+    foreach (expiring[i]) void'(insert(expiring[i], 1));
+    settle(100);
+
+    start_ticks(16, 16);
+    wait_cycles(16 * 65);
+    ready_mode = READY_MANUAL;
+    manual_ready = 0;
+    wait_cycles(2300);
+    for (int step = 0; next < probed.size(); step++) begin
+      manual_ready = (step % SPACING == 0);
+      if (step == 4 * SPACING * next + next % (2 * SPACING)) begin
+        void'(lookup(probed[next], EXPECT_MATCHED));
+        next++;
+      end
+      wait_cycles(1);
+    end
+    ready_mode = READY_HIGH;
+    wait_drained();
+    wait_timeouts();
+    foreach (anchors[i]) void'(lookup(anchors[i], EXPECT_MATCHED));
+    settle(100);
   endtask
 
   // Six ticks while the memories initialize after reset, so the scan's first sweep starts at a
@@ -2938,6 +3071,8 @@ module rct_top_tb;
       "lookup_behind_waiting_insert": test_lookup_behind_waiting_insert();
       "timeout_behind_arms": test_timeout_behind_arms();
       "timeout_after_init": test_timeout_after_init();
+      "first_arms_after_reset": test_first_arms_after_reset();
+      "expiries_beside_probes": test_expiries_beside_probes();
       default: model.fail($sformatf("unknown test '%s'", name));
     endcase
   endtask
