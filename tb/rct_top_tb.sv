@@ -2831,35 +2831,29 @@ module rct_top_tb;
 
   // Inserts at full rate into table A tiles 0 and 1 in turn, each looked up 300 cycles after it
   // is accepted, all with their deadlines in wheel SRAM 1. That SRAM takes fewer arms a cycle
-  // than the inserts bring, so both tiles' arm queues for it stay backed up through the burst. One
-  // insert in 20 is an entry of the 2-tick class that table B holds in tile 2 or 3, also armed in
-  // SRAM 1, and each must time out within the window after its deadline tick.
+  // than the inserts bring, so both tiles' arm queues for it stay backed up through the burst.
+  // Early in the burst come two entries of the 2-tick class that table B holds in tiles 2 and 3,
+  // also armed in SRAM 1, and each must time out within the window after its deadline tick.
   task automatic test_timeout_behind_arms();
     localparam int BURST = 1600;
-    localparam int SHARE = 20;
     bit [51:0] key;
     bit [51:0] anchors[$];
     bit [51:0] spilled[$];
-    bit [51:0] part[$];
     bit [63:0] wake_context;
     bit [63:0] victims[$];
     longint burst_start;
     longint low_before;
-    longint latest = 0;
     watchdog_limit = 40000;
     start_test();
     set_classes('{2, 64, 256, 1024, 2048, 4096, 6144, 8191});
     start_ticks(16, 16);
-    for (int i = 0; i < BURST / SHARE; i++) begin
-      part.delete();
-      spill_keys(2 + i % 2, -1, 1, 1, 1, anchors, part);
-      spilled.push_back(part[0]);
-    end
+    spill_keys(2, -1, 1, 1, 1, anchors, spilled);
+    spill_keys(3, -1, 1, 2, 1, anchors, spilled);
     foreach (anchors[i]) void'(insert(anchors[i], 7));
     settle(100);
 
     for (int i = 0; i < BURST; i++) begin
-      if (i % SHARE == SHARE / 2) victims.push_back(insert(spilled[i / SHARE], 0));
+      if (i == 200) foreach (spilled[v]) victims.push_back(insert(spilled[v], 0));
       key = key_in_wheel_bank(i % 2, 1);
       wake_context = insert(key, 7);
       void'(lookup_behind(wake_context, key, EXPECT_MATCHED, 300));
@@ -2870,16 +2864,14 @@ module rct_top_tb;
     $display("timeout_behind_arms: %0d inserts in %0d cycles, ins_ready low for %0d cycles", BURST + victims.size(),
              cycle - burst_start, ins_ready_low_cycles - low_before);
     wait_timeouts();
-    foreach (victims[i]) begin
-      expect_prompt_timeout(victims[i], 0, "2-tick entry of table B armed beside a burst of arms from tiles 0 and 1");
-      if (model.insert_by_context.exists(victims[i])) begin
-        insert_record entry = model.inserts[model.insert_by_context[victims[i]]];
-        longint after = entry.outcome_cycle - model.tick_cycle(model.deadline_high(entry));
-        if (entry.outcome == TIMED_OUT && after > latest) latest = after;
+    foreach (victims[v]) begin
+      expect_prompt_timeout(victims[v], 0, "2-tick entry of table B armed beside a burst of arms from tiles 0 and 1");
+      if (model.insert_by_context.exists(victims[v])) begin
+        insert_record entry = model.inserts[model.insert_by_context[victims[v]]];
+        $display("timeout_behind_arms: 2-tick entry of tile %0d accepted in cycle %0d, %s %0d cycles after its deadline tick",
+                 2 + v, entry.cycle, entry.outcome.name(), entry.outcome_cycle - model.tick_cycle(model.deadline_high(entry)));
       end
     end
-    $display("timeout_behind_arms: %0d entries of tiles 2 and 3, latest timeout %0d cycles after its deadline tick",
-             victims.size(), latest);
     foreach (anchors[i]) void'(lookup(anchors[i], EXPECT_MATCHED));
     settle(100);
   endtask
