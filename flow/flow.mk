@@ -71,7 +71,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 define layout_rules
 .PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-final $(1)-gds
 $(1)-cts: build/$(1)/4_cts.odb
-build/$(1)/4_cts.odb: build/$(1)/3_place.odb flow/common/cts.tcl flow/$(1)/clock.tcl $$(wildcard $$(PNR_HOOKS)/cts.tcl) $$($(1)_VIEWS)
+build/$(1)/4_cts.odb: build/$(1)/3_place.odb flow/common/cts.tcl flow/common/clock_balance.tcl flow/$(1)/clock.tcl $$(wildcard $$(PNR_HOOKS)/cts.tcl) $$($(1)_VIEWS)
 	$$(call pnr_stage,$(1),cts,cts)
 
 $(1)-grt: build/$(1)/5_1_grt.odb
