@@ -274,8 +274,10 @@ module rct_top_probe;
     cycle++;
     now = dispatcher_state();
 
-    // Port transfers, in the order of the merge's picks
-    if (cpl_valid && cpl_ready) begin
+    // Port transfers, in the order of the merge's picks. Like the bench, skip the port while
+    // rst_n is low, because the output stage keeps its random start values until the reset has
+    // run down its pipeline.
+    if (rst_n && cpl_valid && cpl_ready) begin
       pick_t pick;
       if (picks.size() == 0) begin
         rct_top_tb.model.fail($sformatf("probe: completion 0x%032h at the port without a pick in the merge", cpl_data));
