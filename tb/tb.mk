@@ -29,20 +29,30 @@ else \
 fi
 endef
 
+# A run in the simulator is judged by SIM_PASSED from tools/
+define tb_sim_judge
+if $(call SIM_PASSED,$(1)); then \
+  echo "pass  $(2)"; \
+else \
+  echo "FAIL  $(2)  (see $(1))"; failed=$$((failed + 1)); \
+fi
+endef
+
 # One run of test $(1) in Verilator or in the simulator. TB_SEED seeds both the bench's stimulus
 # and the simulator's random start.
 tb_verilator_run = $(TB_VERILATOR) +verilator+rand+reset+2 +verilator+seed+$(TB_SEED) +seed=$(TB_SEED) \
                    +test=$(1) +period_ns=$(TB_PERIOD_NS)
 tb_sim_run = $(call SIM_RUN,$(TB_FILELIST),$(TB_TOP),$(TB_SEED),+test=$(1) +seed=$(TB_SEED) +period_ns=$(TB_PERIOD_NS))
 
-# tb_loop(tests, log folder, run): every test with its own log and verdict, then the failures counted
+# tb_loop(tests, log folder, run, judge): every test with its own log and verdict, then the
+# failures counted
 define tb_loop
 @mkdir -p $(2)
 @failed=0; start=$$(date +%s%N); \
 for test in $(1); do \
   log=$(2)/$$test.log; \
   $(call $(3),$$test) > $$log 2>&1; \
-  $(call tb_judge,$$log,test=$$test); \
+  $(call $(4),$$log,test=$$test); \
 done; \
 echo "runtime $$(( ($$(date +%s%N) - start) / 1000000 )) ms, $$failed failed"; \
 test $$failed -eq 0
@@ -61,16 +71,17 @@ $(TB_VERILATOR): $(TB_SOURCES) $(TB_PROBES) $(TB_RTL_FILES) tb/tb.mk
 	  { tail -n 40 $(TB_BUILD)/verilator.log; exit 1; }
 
 tb-run: $(TB_VERILATOR)
-	$(call tb_loop,$(TB_TESTS),$(TB_BUILD)/logs,tb_verilator_run)
+	$(call tb_loop,$(TB_TESTS),$(TB_BUILD)/logs,tb_verilator_run,tb_judge)
 
 $(TB_FILELIST): tb/tb.mk
 	@mkdir -p $(TB_BUILD)
 	@printf '%s\n' +incdir+$(TB_INCLUDE) $(TB_RTL_FILES) $(TB_SOURCES) $(TB_PROBES) > $@
 
-# SIM_RUN(file list, top, seed, plusargs) comes from tools/
+# SIM_RUN(file list, top, seed, plusargs) and SIM_PASSED(log) come from tools/
 tb-sim: $(TB_FILELIST)
-	@test -n '$(value SIM_RUN)' || { echo "tb-sim: SIM_RUN is not defined (see tools/)"; exit 1; }
-	$(call tb_loop,$(TB_TESTS),$(TB_BUILD)/sim,tb_sim_run)
+	@test -n '$(and $(value SIM_RUN),$(value SIM_PASSED),defined)' || \
+	  { echo "tb-sim: SIM_RUN or SIM_PASSED is not defined (see tools/)"; exit 1; }
+	$(call tb_loop,$(TB_TESTS),$(TB_BUILD)/sim,tb_sim_run,tb_sim_judge)
 
 tb-clean:
 	rm -rf $(TB_BUILD)
