@@ -206,8 +206,13 @@ address name          access reset value                    meaning
 0x01    SEED_A        RW     0x6a09_e667_f3bc_c908          Toeplitz seed of table A
 0x02    SEED_B        RW     0xbb67_ae85_84ca_a73b          Toeplitz seed of table B
 0x03    STATUS        RO     see below                      [0] seed_refused, [1] ready, [29:16] live entries
-0x08+c  CLASS c       RW     16, 64, 256, 1024, 2048,       timeout of class c in ticks, [12:0]; 0 times
-                             4096, 6144, 8191 for c = 0..7  out at once
+0x08+c  CLASS c       RW     16, 64, 256, 1024, 2048,       timeout of class c in ticks, [12:0]. With 0
+                             4096, 6144, 8191 for c = 0..7  the deadline is the tick count at acceptance,
+                                                            so the entry times out at its arm only if no
+                                                            tick has come since the arm's reference
+                                                            (``ref``), and is otherwise left to the scan
+                                                            (design specification, section Timer and
+                                                            completion partition)
 0x10    TICK          RO     0                              tick count, [13:0]
 0x11    ECC_INJECT    RW     0                              mask XORed into the 64-bit slot word of the
                                                             next insert accepted, then clears itself
