@@ -70,11 +70,11 @@ cannot leave earlier than about 17.8 cycles after the displacing put (below). At
 insert, 12 entries would allow 21.8 cycles a move, above today's 19.5.
 
 The bench's twelve runs pass with the change (``make tb-run``, seed 1). At seeds 2 and 3
-(``TB_SEED=2`` and ``3``) all twelve fail in cycles 0 and 1 on a check of the bench's own probe
+(``TB_SEED=2`` and ``3``) all twelve failed in cycles 0 and 1 on a check of the bench's own probe
 file (a completion at the port without a pick in the merge), on the RTL of commit 1c38a99 as well,
-so the failure is not caused by this change. The check seems to read the port before reset has
-cleared its random start values. Workload figures, each from ``make tb-insert-probe`` (seeds 1 to
-3), which builds without that probe file, against the earlier attempts at seed 1:
+so the failure was not caused by this change (see Seeds 2 and 3 below). Workload figures, each
+from ``make tb-insert-probe`` (seeds 1 to 3), which builds without that probe file, against the
+earlier attempts at seed 1:
 
 ============================================ ======= ======== ======== ======= ==========
 version                                      seed    inserts  lookups  moves   occupancy
@@ -140,6 +140,30 @@ insert. At seed 1 the stash held 13.2 of its 15 entries in the window and was fu
 cycles, a move took 20.9 cycles and the list was still full in 52% of cycles. A larger stash let
 more moves run at once, each took longer, and the insert's pair of finds lost as many cycles to
 ports as before, so the rate did not rise.
+
+Seeds 2 and 3
+-------------
+
+The probe's check at the completion port ran in reset too. The output stage's skid buffer clears
+only once the reset has passed the two register stages in front of it, and in Verilator its
+registers start with random values drawn from the seed. At seeds 2 and 3 the buffer started full,
+so two made-up completions left the port with ``cpl_ready`` high in cycles 0 and 1, before the
+merge had picked anything. At seed 1 it started empty. The bench itself counts no port transfer
+while ``rst_n`` is low, and since commit 6b534c3 the probe does the same. The twelve runs of
+``make tb-run`` then pass at ``TB_SEED`` 1, 2 and 3. The workload runs of those three calls, on
+the RTL of commit 52e92e6, give the same figures as ``make tb-insert-probe`` gave on commit
+1c38a99:
+
+==================================== ======== ======== ========
+figure                               seed 1   seed 2   seed 3
+==================================== ======== ======== ========
+``bench_lookups_per_cycle``          1.0000   0.9998   0.9992
+``bench_inserts_per_cycle``          0.4195   0.3980   0.3992
+``bench_bank_occupancy``             0.8608   0.8503   0.8511
+moves an insert                      1.3522   1.4265   1.3745
+==================================== ======== ======== ========
+
+``make tb-insert-probe`` and the sign-off's bench were not run again for this.
 
 What limits the rate
 --------------------

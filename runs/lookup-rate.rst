@@ -136,6 +136,15 @@ the same cycle failed on the first lost lookup::
     BENCH FAIL cycle 14460: probe: lookup refused at the port in cycle 14461 with no refusal at
     the dispatcher before it
 
+The order check itself also read the port in reset, where the output stage still held its random
+start values, and failed every run at seeds 2 and 3 in cycles 0 and 1 (run record Insert rate,
+section Seeds 2 and 3). Since commit 6b534c3 it skips the port while ``rst_n`` is low. A scratch
+copy that dropped the merge's first pick after initialization failed at seeds 1 and 2 on the first
+completion, the reply to the bench's read of the ID register::
+
+    BENCH FAIL cycle 293: probe: completion 0x00000003000000005243543100000401 at the port without
+    a pick in the merge
+
 Open
 ----
 
