@@ -93,12 +93,48 @@ rct_top     450.6 x 312.96            +10.3     0        +9.6     63 tracks, 63 
 The pictures ``rct_tile-final.png``, ``rct_timer-final.png``, ``rct_top-final.png`` and the
 ``-place`` pictures are of these layouts.
 
+Fourth pass
+-----------
+
+The layouts of ``make signoff`` in a clean checkout of commit 97a2aa3 (run record *Fourth pass*),
+eight threads. WNS and hold are the flow's final timing (``reports/6_final_ss`` and
+``6_final_ff``), overflow is the last global route's, DRC is the router's count after the ECO
+stage's last round, and area is the cell area beside the macros or partitions.
+
+=========== ========================= ========= ======== ======== ======================= ====== ==========
+level       outline (um)              WNS (ps)  TNS (ps) hold     overflow                DRC    area (um2)
+                                                         (ps)
+=========== ========================= ========= ======== ======== ======================= ====== ==========
+rct_tile    91.752 x 231.66           +5.7      0        +3.1     53 tracks, 48 edges     0      18,950
+rct_timer   62.448 x 231.66           +5.7      0        +2.1     85 tracks, 82 edges     0      12,554
+rct_top     450.6 x 312.96            +1.4      0        +8.9     75 tracks, 75 edges     0      113,838
+=========== ========================= ========= ======== ======== ======================= ====== ==========
+
+Runs of this pass that decided something, failed ones too, all in the main build at eight threads:
+
+* Timer with late gates climbing at the tree stage and the M5 pair beside its register files (flow
+  of commit 7b616e3, budgets of the third pass): 23 gates moved, port register spread 71.8 to
+  50.0 ps, VSS drop passes; its first ECO round with a 12 ps port hold margin at both corners put
+  114 buffers on input ports in the round at FF and ended at -139 ps at SS, so the margin was kept
+  to the round at SS.
+* Tile with the port hold margin: ``scan_in[2]`` from +6.0 to +27.1 ps in the flow; the first try
+  with a BUFx2 of the regular threshold took the buffer out again, since it left less than 5 ps
+  of setup on a 39 ps window.
+* Every level on the new budgets (commit ebca658): tile met, timer -14.4 ps (``expire_slot``
+  outputs behind late gates, ``scan_in[3]``), top -13.6 ps (a path broken by the round at FF).
+* Timer with the scan and output budgets at 700 and 705 ps and the last ECO round (commit
+  8168438): met at SS and FF.
+* The climb of late gates in the ECO round (not kept): the session read the timer's mean clock
+  arrival as 186.5 ps against about 285, and the tile of that build ended -21.7 ps at SS.
+* Top with the finish stage's threshold swap on its written parasitics (commit b22f225): 17 cells,
+  -16.0 ps to met.
+
 Records
 -------
 
 * ``first-routing.rst``: the first pass through routing and GDS at every level, flat timing and the
   project's target checks.
-* ``signoff-excerpts.rst``: verdict lines and failing items of the third pass's whole sign-off runs.
+* ``signoff-excerpts.rst``: verdict lines and failing items of the fourth pass's whole sign-off runs.
 * ``bench-ordering.rst``: the bench under the refined ordering rules, its coverage and mutants.
 * ``top-mutants.rst``: the top's mutants after the event count and due rule changes, the tests
   tried for each survivor and why most cannot be seen at the ports.
@@ -109,6 +145,8 @@ Records
 * ``second-pass.rst``: the second whole sign-off of every level, flat timing and the own checks.
 * ``third-pass.rst``: the RTL changes of the third pass, the partition benches, the 3:2 layouts,
   their whole sign-off runs and every violation by class.
+* ``fourth-pass.rst``: the violations of the third pass closed by class, the flow's new ECO
+  rounds, the third insert-rate attempt and the whole sign-off runs from a clean checkout.
 * ``insert-rate.rst``: where an insert waits, and the independent finds that were tried.
 * ``signoff.csv``: the figures recorded by the partitions' whole runs (``--record``).
 * ``checks.rst``: the project's own checks, each seen to fail on a broken input.
