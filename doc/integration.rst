@@ -9,12 +9,11 @@ timer and completion partition (``rct_timer``, ``u_timer``) are hardened partiti
 level. Nothing in the block depends on where it is placed on the chip.
 
 This page is what the NIC's integrators need from the block: the views they receive, the pins, the
-timing the RPC engine must meet, clock, reset and scan, and the supply. The figures come from the
-final layouts of the 3:2 floorplan, built at commit 184dc07: the outline and pins from the
-specification's floorplan, timing from ``make flat-timing`` on those layouts (run record *Partition
-budgets on the 3:2 layouts*), the clock views from the top's Liberty of the same layout, and power
-and drop from the whole sign-off runs of the third pass (run record *Third pass*). The scan chain
-lengths are still those of the earlier one-row layouts (commit d6a3422) and have not been taken
+timing the RPC engine must meet, clock, reset and scan, and the supply. The scan chains, the flat
+timing and the open items come from the layouts that ``make signoff`` built in a clean checkout of
+commit 97a2aa3 (run record *Fourth pass*). The outline and pins are the specification's floorplan,
+and the clock views, power and drop figures are still those of the layouts of commit 184dc07 and
+the whole sign-off runs of the third pass (run record *Third pass*), not taken
 again. The design specification gives the derivations behind the figures.
 
 Hand-off views
@@ -172,18 +171,18 @@ location after placement, and ``make check-targets`` counted them on today's fin
 bits            chains run        length (flops)                 shift in at 250 MHz
                 through
 =============== ================= ============================== ===========================
-``[3:0]``       ``u_tile_a0``     2,610, 2,611, 2,611, 2,611     10.4 us
-``[7:4]``       ``u_tile_a1``     2,610, 2,611, 2,611, 2,611     10.4 us
-``[11:8]``      ``u_tile_b0``     2,610, 2,611, 2,611, 2,611     10.4 us
-``[15:12]``     ``u_tile_b1``     2,610, 2,611, 2,611, 2,611     10.4 us
-``[19:16]``     ``u_timer``       2,044 each                     8.2 us
-``[23:20]``     the top's own     3,883, 3,883, 3,883, 3,884     15.5 us
+``[3:0]``       ``u_tile_a0``     2,600, 2,600, 2,600, 2,601     10.4 us
+``[7:4]``       ``u_tile_a1``     2,600, 2,600, 2,600, 2,601     10.4 us
+``[11:8]``      ``u_tile_b0``     2,600, 2,600, 2,600, 2,601     10.4 us
+``[15:12]``     ``u_tile_b1``     2,600, 2,600, 2,600, 2,601     10.4 us
+``[19:16]``     ``u_timer``       2,054, 2,054, 2,055, 2,055     8.2 us
+``[23:20]``     the top's own     3,908, 3,909, 3,909, 3,909     15.6 us
                 registers
 =============== ================= ============================== ===========================
 
 The scan flop has only an inverted output, so each flop inverts the shifted data, and a pattern
-leaves a chain of odd length inverted. The longest chain has 3,884 flops, so a full load of all 24
-chains in parallel takes 15.5 us. Flat, shift mode meets hold with +6.9 ps at FF, inside the timer.
+leaves a chain of odd length inverted. The longest chain has 3,909 flops, so a full load of all 24
+chains in parallel takes 15.6 us. Flat, shift mode meets hold with +2.1 ps at FF.
 
 Power grid
 ----------
@@ -275,25 +274,21 @@ The block is not signed off. These items are open, each with its figure from the
 ========================================== =================================================================
 item                                       figure today
 ========================================== =================================================================
-tile's hold at SS                          -5.06 ps on ``scan_in[2]`` into the first flop of its chain,
-                                           both modes
-timer's setup at its arm inputs            4.2 ps short of the new 385 ps budget on ``arm_deadline[39]``,
-                                           timed alone; every placed instance meets the budgets (least
-                                           margin +1.6 ps) and the whole paths pass by +63.0 ps or more
-timer's static drop                        VSS 1.02% against the partition's 1%
-port register skew                         tile 30.5 ps and timer 71.8 ps against the clock plan's 30 ps;
-                                           timer 55.1 ps against sign-off's 47.6 ps
-partitions' clock against the top's        tiles 17.0 to 27.5 ps and timer 74.2 ps before the top's mean,
-                                           against 30 ps
-mutant checks                              caught 25 of 30 and 18 of 20 (tile), 24 and 15 (top), against
-                                           26 and 14
-levels check of the top                    needs both partitions at PASS
+timer's port register skew                 58.5 ps from the mean against sign-off's 47.6 ps, after three
+                                           approaches; with it the top's levels check, which needs both
+                                           partitions at PASS
+top-side budget groups                     ``u_tile_a0`` static 13.4 ps, ``u_tile_a0`` from the timer
+                                           17.1 ps and ``u_timer`` top control 132.4 ps short on the top's
+                                           side, while the whole paths pass by +64.3 ps or more
+clock plan                                 port registers spread 69.4 ps (tile) and 78.0 ps (timer) against
+                                           30 ps; the partitions' port registers see the clock 70.5 to
+                                           84.3 ps before the top's mean
 lookup rate at 90% load                    1.0000 a cycle at seed 1, 0.9998 and 0.9992 at seeds 2 and 3,
                                            against 1.0
-insert rate at 90% load                    0.4195 a cycle against 0.5
+insert rate at 90% load                    0.4195 a cycle against 0.5, after three different attempts
 die area                                   141,020 um2 against the goal of 130,000
 ========================================== =================================================================
 
-The clock-plan figures are those of ``make check-targets`` on the layouts of commit 184dc07. The
+The clock-plan figures are those of ``make check-targets`` in the same clean checkout. The
 flat timing of the assembled block meets every target in both modes at every corner, which covers
 the clock-plan items.
