@@ -934,12 +934,16 @@ partitions against the top's mean of 401.0 ps       tiles +22.6 to +28.0 ps, tim
                                                     -8.1 ps
 =================================================== ===================================== ============
 
-On the final 3:2 layouts (``make check-targets`` at commit 184dc07) the tile's port registers see
-the clock at 287.3 to 317.8 ps (30.5 ps apart), the timer's at 272.4 to 344.2 ps (71.8 ps apart),
-and the top's own at 480.3 to 504.6 ps (24.3 ps apart). The partitions' port registers lie 17.0 to
-27.5 ps (tiles) and 74.2 ps (timer) before the top's mean of 496.9 ps. The tile and timer spreads
-and the timer's offset miss the plan and are listed as open; the gated branches of the partitions'
-trees are not balanced against the free ones. The figures below are from the earlier 3:2 layouts
+On the layouts of ``make signoff`` in a clean checkout of commit 97a2aa3 (``make check-targets``)
+the tile's port registers see the clock at 293.4 to 362.8 ps (69.4 ps apart) and the timer's at
+265.8 to 343.8 ps (78.0 ps apart). The partitions' port registers lie 70.5 (timer) to 84.3 ps
+(``u_tile_a0``) before the top's mean of 640.8 ps. These miss the plan and are listed as open.
+Sign-off's own bound, 5% of the period from the mean of all registers, holds in the tile (47.5 ps
+against 47.6) and not in the timer, whose arm queues sit behind gated branches that come out late
+once routed through the port band (run record *Fourth pass*). The tree stage lets a clock gate
+climb the tree where its registers arrive later than the mean by more than a set margin (10 ps in
+the tile, 0 in the timer). On the earlier layouts of commit 184dc07 the spreads were 30.5 ps (tile)
+and 71.8 ps (timer). The figures below are from the earlier 3:2 layouts
 of the run record *Floorplan at 3:2*.
 
 Read with the final top's parasitics (``build/rct_top/6_final.def`` and ``6_final.spef``), the
