@@ -91,7 +91,7 @@ build/$(1)/5_eco.odb: build/$(1)/5_2_route.odb flow/common/eco.tcl flow/common/r
 	$$(call pnr_stage,$(1),eco,eco_last,LAST)
 
 $(1)-final: build/$(1)/6_final.odb
-build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.spef &: build/$(1)/5_eco.odb flow/common/finish.tcl \
+build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.spef &: build/$(1)/5_eco.odb flow/common/finish.tcl $$(wildcard flow/$(1)/finish.tcl) \
     flow/common/timing.tcl $$(wildcard $$(PNR_HOOKS)/finish.tcl)
 	$$(call pnr_stage,$(1),finish,finish)
 	$$(call pnr_stage,$(1),timing,timing_ss,SS)

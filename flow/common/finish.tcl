@@ -48,5 +48,40 @@ for {set pass 0} {$pass < 4} {incr pass} {
 }
 puts "finish: $faster cells on paths short of setup moved to the super-low threshold"
 
+if {[file exists flow/$level/finish.tcl]} {
+    source flow/$level/finish.tcl
+}
+if {[info exists finish_slew_margin]} {
+    # Drivers whose edge comes within finish_slew_margin of the slew limit at SS take the super-low
+    # threshold too, in a level that sets the margin. Sign-off read a hold cell of the top 17 ps slower
+    # than here (325 against 308 ps, with a limit of 320).
+    set_max_transition [expr {320 - $finish_slew_margin}] [current_design]
+    set slews $build/reports/6_final/slew_near_limit.rpt
+    report_check_types -max_slew -violators > $slews
+    set sharper 0
+    set report [open $slews]
+    foreach line [split [read $report] "\n"] {
+        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            set net [get_nets -quiet -of_objects [get_ports -quiet $name]]
+        } else {
+            set net [get_nets -quiet -of_objects $pin]
+        }
+        if {$net eq ""} continue
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+            if {$inst eq "NULL"} continue
+            if {![regexp {^(.*)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> base vt]} continue
+            set swap [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+            if {$swap eq "NULL"} continue
+            $inst swapMaster $swap
+            incr sharper
+        }
+    }
+    close $report
+    puts "finish: $sharper drivers near the slew limit moved to the super-low threshold"
+}
+
 save_stage 6_final
 write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $build/6_final.v
