@@ -178,6 +178,31 @@ if {$round ne "LAST"} {
     }
 }
 
+# Output ports driven straight from a delay cell get a buffer at the pin in the last round. A
+# delay cell drives the port's load with a slow edge (the top's scan_out[5] at 325 ps at SS in
+# sign-off, against 320), and the buffer adds to the hold that the cell was there for.
+if {$round eq "LAST"} {
+    set touched {}
+    global_route -start_incremental
+    foreach port [get_ports -filter "direction == output"] {
+        set name [get_full_name $port]
+        set net [[$block findBTerm $name] getNet]
+        if {$net eq "NULL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match HB* [[[$driver getInst] getMaster] getName]]} continue
+        set location [lmap value [pin_place $name] { expr {$value / double([$block getDbUnitsPerMicron])} }]
+        insert_buffer -buffer_cell $eco_port_cell -net [$net getName] -location $location \
+            -buffer_name port_buffer -net_name port_buffer_net
+        lappend touched [[$block findBTerm $name] getNet]
+        puts "eco: $name buffered after its delay cell"
+    }
+    foreach net $touched {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    detailed_placement
+    global_route -end_incremental
+}
+
 filler_placement $filler_cells
 global_connect
 check_placement
