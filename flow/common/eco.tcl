@@ -178,10 +178,11 @@ if {$round ne "LAST"} {
     }
 }
 
-# Output ports driven straight from a delay cell get a buffer at the pin in the last round. A
-# delay cell drives the port's load with a slow edge (the top's scan_out[5] at 325 ps at SS in
-# sign-off, against 320), and the buffer adds to the hold that the cell was there for.
-if {$round eq "LAST"} {
+# Output ports driven straight from a delay cell get a buffer at the pin in the last round, in a
+# level that asks for it. A delay cell drives the port's load with a slow edge (the top's
+# scan_out[5] at 325 ps at SS in sign-off, against 320), and the buffer adds to the hold that the
+# cell was there for.
+if {$round eq "LAST" && [info exists eco_buffer_delay_outputs]} {
     set touched {}
     global_route -start_incremental
     foreach port [get_ports -filter "direction == output"] {

@@ -3,3 +3,7 @@
 # The platform gives M8 and M9 no resistance. The values are those of the extraction rules.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# The block's output pins drive the NIC's load, so a delay cell at an output gets a buffer after it
+# in the ECO stage's last round.
+set eco_buffer_delay_outputs 1
