@@ -110,7 +110,8 @@ check-slack:
 
 # Every level from a clean checkout to GDS with the partitions' views, the whole sign-off of each
 # level one at a time with the partitions first, then the project's own checks. Outside CI. A
-# release run is make signoff SIGNOFF_FLAGS="--record --release".
+# release run is make signoff SIGNOFF_FLAGS=--release, after a recorded one, since sign-off wants
+# the record written in a run of its own.
 SIGNOFF_FLAGS ?= --record
 .PHONY: signoff
 signoff: layout

@@ -277,8 +277,8 @@ item                                       figure today
 timer's port register skew                 58.5 ps from the mean against sign-off's 47.6 ps, after three
                                            approaches; with it the top's levels check, which needs both
                                            partitions at PASS
-top-side budget groups                     ``u_tile_a0`` static 13.4 ps, ``u_tile_a0`` from the timer
-                                           17.1 ps and ``u_timer`` top control 132.4 ps short on the top's
+top-side budget groups                     ``u_tile_a0`` static 13.3 ps, ``u_tile_a0`` from the timer
+                                           17.0 ps and ``u_timer`` top control 132.4 ps short on the top's
                                            side, while the whole paths pass by +64.3 ps or more
 clock plan                                 port registers spread 69.4 ps (tile) and 78.0 ps (timer) against
                                            30 ps; the partitions' port registers see the clock 70.5 to

@@ -1,9 +1,10 @@
 fieldwren-rct 1.0 release notes
 ===============================
 
-**This page shows today's state, on the 3:2 layouts built at commit 184dc07 and the whole sign-off
-runs of the third pass (run record *Third pass*). It is not the release, and it will be filled in
-again at the release from the layouts and whole sign-off runs that the release is built from.**
+**This page gives the state of the layouts of ``make signoff`` in a clean checkout and of the whole
+sign-off runs that it made (run record *Fourth pass*): the partitions at commit 97a2aa3 and the top
+laid out again and run at f642ec1. Release 1.0 is not signed off: only the bank tile has SIGNOFF
+PASS.**
 
 Release 1.0 of fieldwren-rct is the RPC request-response correlation table of the 400G SmartNIC as
 a hard block (``rct_top``) for the NIC's top level, one instance for each port. It is built in
@@ -35,42 +36,44 @@ notes say how each was made and what the NIC must provide.
 Sign-off state by level
 -----------------------
 
-The whole sign-off runs below ran on the 3:2 layouts (run record *Third pass*). Only SIGNOFF PASS
-is signed off, and no level has it yet.
+``make signoff`` in a clean checkout ran every level's whole sign-off with ``--record``, the
+partitions first. Only SIGNOFF PASS is signed off.
 
 =========== ========== ========= ================================================================
 level       setup (ps) hold (ps) state
 =========== ========== ========= ================================================================
-rct_tile    +24.9      -5.1      FAIL on hold at SS on one scan input; mutants open (25 of 30)
-rct_timer   +12.7      +5.9      FAIL on its VSS drop (1.02%) and port register skew (55.1 ps)
-rct_top     +17.9      +9.5      OPEN, every check passes but the listed mutants, levels, goals
+rct_tile    +18.0      +1.8      SIGNOFF PASS, 27 checks passed
+rct_timer   +7.2       +2.3      SIGNOFF OPEN, 26 checks passed; open: port register skew (58.5 ps)
+rct_top     +2.8       +8.1      SIGNOFF OPEN, 27 checks passed; open: levels, goals (inserts, die area)
 =========== ========== ========= ================================================================
+
+No release run (``--release``) was made. Sign-off refuses ``--record`` and ``--release`` in one
+run, and the recorded runs took the session. The timer and the top have open items, which a
+release run fails by its definition. The top's first run in the checkout failed one slew (325 ps
+against 320 at a delay cell driving ``scan_out[5]``); the run above is on the top laid out again
+with a buffer after every delay cell at an output.
 
 Flat timing and budgets
 -----------------------
 
-``make flat-timing`` on the 3:2 layouts meets every target in both modes at SS, TT and FF: setup
-+0.7 ps at SS and hold +6.9 ps at FF in functional mode. ``make check-budgets`` passes with ten
-listed instance groups whose top-side wires miss the budgets of the one-row floorplan by up to
-145.6 ps while every whole path passes. ``make check-handoff`` passes with 410 pins in order, and
-``make check-targets`` with three listed clock-plan figures. ``make handoff`` was not run from a
-clean checkout on these layouts.
+``make flat-timing`` on the same layouts meets every target in both modes at SS, TT and FF: setup
++1.4 ps at SS and hold +2.1 ps at FF in functional mode. ``make check-budgets`` passes in 66 of 69
+instance groups against the budgets derived on the 3:2 layouts. Three groups miss on the top's
+side (``u_tile_a0`` static by 13.3 ps, ``u_tile_a0`` from the timer by 17.0 ps and ``u_timer``
+top control by 132.4 ps) while their whole paths pass by +64.3 ps or more, because the top's flow
+times whole paths through the partitions' views and does not hold its own side to the budgets.
+``make check-targets`` passes with three listed clock-plan figures. ``make handoff`` in the same checkout built every view and its pin check passed (410 pins in order).
 
 Open items
 ----------
 
-Every item is in signoff/pending with its figure and cause: the tile's hold on one scan input, the
-timer's VSS drop and port skew, the mutants of the tile and the top, the insert rate (0.4195 a
-cycle against 0.5), the lookup rate at seeds 2 and 3, the die area (141,020 um2 against 130,000),
-the partition budgets on the 3:2 floorplan, three clock-plan figures, and the top's levels check.
+Every item is in signoff/pending with its figure and cause:
 
-Before the release
-------------------
-
-The release will be built on the new floorplan, with the partitions side by side along the north
-edge and the top's logic in a strip along the south edge. Every figure on this page, in the
-integration notes and in the specification's budget section will be taken again from that layout:
-the flow to GDS at every level, ``make handoff``, ``make flat-timing``, ``make check-budgets``,
-``make check-targets``, and a whole sign-off run of every level, one at a time with the partitions
-first. The top's flow must time its wires into the partitions against the budgets, or the two
-setup misses above will come back wherever the views hide them.
+* the timer's port register skew at sign-off (58.5 ps from the mean against 47.6), after three
+  approaches, and with it the top's levels check;
+* the insert rate, 0.4195 a cycle against 0.5 at seed 1 (0.3980 and 0.3992 at seeds 2 and 3),
+  after three different attempts, and the lookup rate at seeds 2 and 3 (0.9998 and 0.9992);
+* the die area, 141,020 um2 against the goal of 130,000;
+* the three top-side budget groups above;
+* the clock plan's 30 ps: the tile's port registers spread 69.4 ps and the timer's 78.0 ps, and
+  the partitions' port registers see the clock 70.5 to 84.3 ps before the top's mean.
