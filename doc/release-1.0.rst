@@ -47,9 +47,10 @@ rct_timer   +7.2       +2.3      SIGNOFF OPEN, 26 checks passed; open: port regi
 rct_top     +2.8       +8.1      SIGNOFF OPEN, 27 checks passed; open: levels, goals (inserts, die area)
 =========== ========== ========= ================================================================
 
-No release run (``--release``) was made. Sign-off refuses ``--record`` and ``--release`` in one
-run, and the recorded runs took the session. The timer and the top have open items, which a
-release run fails by its definition. The top's first run in the checkout failed one slew (325 ps
+The tile's release run (``--release``, after its recorded run, in the same checkout) gave SIGNOFF
+PASS with 28 checks passed. The timer and the top had no release run: they have open items, which
+a release run fails by its definition, and sign-off refuses ``--record`` and ``--release`` in one
+run. The top's first run in the checkout failed one slew (325 ps
 against 320 at a delay cell driving ``scan_out[5]``); the run above is on the top laid out again
 with a buffer after every delay cell at an output.
 

@@ -102,7 +102,9 @@ check-targets scan-sim reset-sim``. The clone laid the levels out at commit 52e9
 brought to 97a2aa3 while the tile's run went on; the commits between changed only the pending list
 and one make dependency. A first attempt with ``--record --release`` together stopped at once on
 each level (``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of
-your own``), so the record runs came first and the release runs after them (below).
+your own``), so the record runs came first. After them the tile's release run (``signoff run
+signoff/rct_tile.toml --release``) gave ``SIGNOFF PASS rct_tile: 28 passed``, its record check
+(21 of 21 figures) among them. The timer and the top, with open items, had no release run.
 
 =========== ======================================= ========== ========= ============== =========== ===========
 level       verdict                                 setup (ps) hold (ps) drop VDD / VSS power (mW)  mutants

@@ -179,3 +179,44 @@ top, run on the layout of commit f642ec1
     N/A   faults       no [[fault]] is listed for this run
     N/A   record       17 figures were written to runs/signoff.csv, not compared
     SIGNOFF OPEN rct_top (not signed off): 27 passed; open: levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+tile, release run
+-----------------
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 20 s
+    PASS  grid         7 of 7 items passed, 24 s
+    PASS  bench        15 of 15 items passed, 24 s
+    PASS  macros       7 of 7 items passed, 32 s
+    PASS  size         2 of 2 items passed, 37 s
+    PASS  coverage     3 of 3 items passed, 40 s
+    PASS  structure    6 of 6 items passed, 43 s
+    PASS  crossings    2 of 2 items passed, 103 s
+    PASS  equiv        6 of 6 items passed, 125 s
+    PASS  parasitics   3 of 3 items passed, 174 s
+    PASS  electrical   13 of 13 items passed, 174 s
+    PASS  corners      11 of 11 items passed, 175 s
+    PASS  slack        36 of 36 items passed, 176 s
+    PASS  lvs          7 of 7 items passed, 190 s
+    PASS  routing      6 of 6 items passed, 229 s
+    PASS  rtl          7 of 7 items passed, 327 s
+    PASS  gatesim      24 of 24 items passed, 387 s
+    PASS  drc          3 of 3 items passed, 418 s
+    PASS  mutants      2 of 2 items passed, 468 s
+    PASS  power        3 of 3 items passed, 494 s
+    PASS  ir           2 of 2 items passed, 532 s
+    PASS  exceptions   3 of 3 items passed, 876 s
+    PASS  constrained  19 of 19 items passed, 876 s
+    PASS  clocks       10 of 10 items passed, 876 s
+    PASS  sdc          20 of 20 items passed, 877 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS rct_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults

@@ -10,7 +10,7 @@ top level `rct_top`.
 
 ![routed top level](runs/rct_top-final.png)
 
-**Status: the bank tile is signed off (SIGNOFF PASS); the block is not.** `make signoff` in a
+**Status: the bank tile is signed off (SIGNOFF PASS, also at the release bars); the block is not.** `make signoff` in a
 clean checkout laid every level out from scratch on the 3:2 floorplan (partitions side by side
 along the north edge, the top's logic in a strip along the south edge) and ran each level's whole
 sign-off with `--record`: `rct_tile` SIGNOFF PASS with 27 checks passed, and `rct_timer` SIGNOFF
@@ -78,7 +78,7 @@ Open, each in signoff/pending with its figure and cause:
 - three top-side budget groups that the top's flow does not hold to their budgets;
 - the clock plan's 30 ps at the partitions' port registers and between the levels.
 
-No `--release` run was made: sign-off refuses `--record --release` together (the record must be written in a run of its own), and the recorded runs took the session; the timer and the top have open items, which a release run fails. CI passed in 1,259 s (21 minutes) on the landing of commit 1c38a99, with the function
+The tile's release run (`signoff run signoff/rct_tile.toml --release` in the same checkout, after the recorded run) gave SIGNOFF PASS with 28 checks passed, its record check among them. The timer and the top had no release run: they have open items, which a release run fails, and sign-off refuses `--record --release` in one run. CI passed in 1,259 s (21 minutes) on the landing of commit 1c38a99, with the function
 checks run beside the flow; it was not timed again after the ECO round gained its last pass.
 
 ## Use
