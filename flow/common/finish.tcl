@@ -27,20 +27,25 @@ write_spef $build/6_final.spef
 # paths are found on the written parasitics, as the final timing reads them.
 read_spef $build/6_final.spef
 set block [ord::get_db_block]
+
+# A cell of the regular or low threshold takes the super-low one of the same footprint: 1 if moved
+proc super_low {cell} {
+    set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+    if {$inst eq "NULL"} { return 0 }
+    if {![regexp {^(.*)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> base vt]} { return 0 }
+    set swap [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+    if {$swap eq "NULL"} { return 0 }
+    $inst swapMaster $swap
+    return 1
+}
+
 set faster 0
 for {set pass 0} {$pass < 4} {incr pass} {
     set moved 0
     foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
         foreach point [get_property $path points] {
             set cell [get_cells -quiet -of_objects [get_property $point pin]]
-            if {$cell eq ""} continue
-            set inst [$block findInst [get_full_name $cell]]
-            if {$inst eq "NULL"} continue
-            if {![regexp {^(.*)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> base vt]} continue
-            set swap [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
-            if {$swap eq "NULL"} continue
-            $inst swapMaster $swap
-            incr moved
+            if {$cell ne ""} { incr moved [super_low $cell] }
         }
     }
     incr faster $moved
@@ -70,13 +75,7 @@ if {[info exists finish_slew_margin]} {
         }
         if {$net eq ""} continue
         foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-            set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
-            if {$inst eq "NULL"} continue
-            if {![regexp {^(.*)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> base vt]} continue
-            set swap [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
-            if {$swap eq "NULL"} continue
-            $inst swapMaster $swap
-            incr sharper
+            incr sharper [super_low [get_cells -of_objects $driver]]
         }
     }
     close $report
