@@ -52,7 +52,7 @@ tb-timer-sim: $(TIMER_TB_FILELIST)
 	for test in $(TIMER_TB_TESTS); do \
 	  log=$(TIMER_TB_BUILD)/sim/$$test.log; \
 	  $(call SIM_RUN,$(TIMER_TB_FILELIST),$(TIMER_TB_TOP),$(TIMER_TB_SEED),+test=$$test +period_ns=0.952) > $$log 2>&1; \
-	  $(call tb_judge,$$log,timer test=$$test); \
+	  $(call tb_sim_judge,$$log,timer test=$$test); \
 	done; \
 	echo "$$failed failed"; \
 	test $$failed -eq 0

@@ -12,10 +12,10 @@ SCAN_LEVELS := rct_tile rct_timer rct_top
 scan_database = $(shell for stage in 6_final 5_2_route 4_cts 3_place; do \
   db=build/$(1)/$$stage.odb; if [ -f $$db ] && [ ! $$db -ot build/$(1)/3_place.odb ]; then echo $$db; break; fi; done)
 
-# Pass when the simulator exits cleanly, the last line is SCAN PASS (or RESET PASS) and nothing
-# reports an error
+# Pass when the simulator exits cleanly, a line of the whole log begins SCAN PASS (or RESET PASS)
+# and nothing reports an error. The simulator prints lines of its own after the bench's last one.
 define dft_judge
-if [ $$status -eq 0 ] && tail -n 1 $(1) | grep -q '^$(2) PASS' && ! grep -qiE '^(error|fatal)|: error:|FAIL' $(1); then \
+if [ $$status -eq 0 ] && grep -q '^$(2) PASS' $(1) && ! grep -qiE '^(error|fatal)|: error:|FAIL' $(1); then \
   echo "pass  $(3)"; \
 else \
   echo "FAIL  $(3)  (see $(1))"; grep -E 'FAIL|rror' $(1) | head -n 10; exit 1; \
