@@ -19,7 +19,7 @@ rct_top_RTL := $(wildcard rtl/common/*.v rtl/tile/*.v rtl/timer/*.v rtl/top/*.v)
 
 # The top is built around the partitions, which come in as black boxes with their routed views.
 rct_top_BLACKBOXES := $(PARTITIONS)
-rct_top_VIEWS := $(foreach p,$(PARTITIONS),$(foreach view,.lef _ss.lib _tt.lib _ff.lib,build/$(p)/abstract/$(p)$(view)))
+rct_top_VIEWS := $(foreach p,$(PARTITIONS),$(foreach view,.lef _ss.lib _tt.lib _ff.lib _budgets.txt _hold_budgets.txt,build/$(p)/abstract/$(p)$(view)))
 rct_top_SYNTH_LIBS := $(foreach p,$(PARTITIONS),build/$(p)/abstract/$(p)_ss.lib)
 
 # One stage of the layout tool: level, stage script, log name
@@ -115,11 +115,11 @@ define abstract_rules
 .PHONY: $(1)-abstract
 $(1)-abstract: build/$(1)/abstract/$(1).lef build/$(1)/abstract/$(1)_ss.lib build/$(1)/abstract/$(1)_tt.lib \
     build/$(1)/abstract/$(1)_ff.lib
-build/$(1)/abstract/$(1).lef build/$(1)/abstract/$(1)_ss.lib &: build/$(1)/6_final.odb flow/common/abstract.tcl
+build/$(1)/abstract/$(1).lef build/$(1)/abstract/$(1)_ss.lib build/$(1)/abstract/$(1)_budgets.txt &: build/$(1)/6_final.odb flow/common/abstract.tcl
 	$$(call pnr_stage,$(1),abstract,abstract_ss,SS)
 build/$(1)/abstract/$(1)_tt.lib: build/$(1)/6_final.odb flow/common/abstract.tcl
 	$$(call pnr_stage,$(1),abstract,abstract_tt,TT)
-build/$(1)/abstract/$(1)_ff.lib: build/$(1)/6_final.odb flow/common/abstract.tcl
+build/$(1)/abstract/$(1)_ff.lib build/$(1)/abstract/$(1)_hold_budgets.txt &: build/$(1)/6_final.odb flow/common/abstract.tcl
 	$$(call pnr_stage,$(1),abstract,abstract_ff,FF)
 endef
 

@@ -22,6 +22,36 @@ read_spef $build/6_final.spef
 file mkdir $build/abstract
 set view [string tolower $corner]
 write_timing_model -library_name ${top}_$view $build/abstract/${top}_$view.lib
+
+# Input budgets for the level above: the latest arrival that this level's constraints allow at each
+# data input at SS, from its clock pin (the mean register arrival and the port's input delay)
+if {$corner eq "SS"} {
+    set file [open $build/abstract/${top}_budgets.txt w]
+    puts $file "# Written by flow/common/abstract.tcl from constraints/$top.func.sdc on the routed layout at SS"
+    puts $file [list period [get_property [get_clocks clk] period]]
+    set registers [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "is_register_clock == 1"]
+    set arrivals [lmap pin $registers { get_property $pin arrival_max_rise }]
+    puts $file [list clock [format %.1f [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]]
+    foreach port [lsort -dictionary [lmap port [all_inputs -no_clocks] { get_full_name $port }]] {
+        set arrival [tcl::mathfunc::max {*}[lmap edge {rise fall} { get_property [get_ports $port] arrival_max_$edge }]]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e20} continue
+        puts $file [list input $port [format %.1f $arrival]]
+    }
+    close $file
+}
+
+# Hold budgets for the level above: the earliest arrival that this level's constraints allow at each
+# data input at FF, from its clock pin
+if {$corner eq "FF"} {
+    set file [open $build/abstract/${top}_hold_budgets.txt w]
+    puts $file "# Written by flow/common/abstract.tcl from constraints/$top.func.sdc on the routed layout at FF"
+    foreach port [lsort -dictionary [lmap port [all_inputs -no_clocks] { get_full_name $port }]] {
+        set arrival [tcl::mathfunc::min {*}[lmap edge {rise fall} { get_property [get_ports $port] arrival_min_$edge }]]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e20} continue
+        puts $file [list input $port [format %.1f $arrival]]
+    }
+    close $file
+}
 # Supply pins in pieces
 # The drop analysis of the level above draws a block's current at the middle of each supply pin
 # shape. Each M6 pin strap of a partition is therefore cut at the midpoints between the M5 straps of its net, which

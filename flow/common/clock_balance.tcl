@@ -88,3 +88,54 @@ proc climb_late_gates {clock_net margin} {
         [expr {[llength $changed] / 2}] [llength $gates] $mean]
     return [lsort -unique $changed]
 }
+
+# Partitions' clock pins
+# A partition's registers see the clock at its pin's arrival plus its own mean insertion delay
+# (written with its views). Where that falls more than lag ps before the mean of the level's own
+# registers, buffers go in at the pin, one at a time, until it does not. Returns the buffers added.
+proc delay_partition_clocks {lag buffer} {
+    global macro_views
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set insertion {}
+    foreach {lef lib} $macro_views {
+        set partition [file rootname [file tail $lef]]
+        set file [open [file dirname $lef]/${partition}_budgets.txt]
+        foreach line [split [read $file] \n] {
+            if {[lindex $line 0] eq "clock"} { dict set insertion $partition [lindex $line 1] }
+        }
+        close $file
+        if {![dict exists $insertion $partition]} { error "delay_partition_clocks: no clock line for $partition" }
+    }
+    estimate_parasitics -placement
+    set registers [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "is_register_clock == 1"]
+    set mean [mean_arrival [lmap pin $registers { get_full_name $pin }]]
+    set added {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![dict exists $insertion $master]} continue
+        set pin [$inst findITerm clk]
+        set count 0
+        while 1 {
+            set arrival [expr {[iterm_arrival $pin] + [dict get $insertion $master]}]
+            if {$mean - $arrival <= $lag || $count >= 12} break
+            set net [$pin getNet]
+            set delay [odb::dbInst_create $block [$db findMaster $buffer] clkdelay_[$inst getName]_$count]
+            set out [odb::dbNet_create $block clkdelay_[$inst getName]_${count}_net]
+            $out setSigType CLOCK
+            $pin disconnect
+            [$delay findITerm A] connect $net
+            [$delay findITerm Y] connect $out
+            $pin connect $out
+            set box [$pin getBBox]
+            $delay setLocation [$box xMin] [expr {[$box yMin] - 5 * [$block getDbUnitsPerMicron]}]
+            $delay setPlacementStatus PLACED
+            lappend added [$delay getName]
+            incr count
+            estimate_parasitics -placement
+        }
+        puts [format "clock: %s registers at %.1f ps against the mean of %.1f after %d buffers at its pin" \
+            [$inst getName] $arrival $mean $count]
+    }
+    return $added
+}

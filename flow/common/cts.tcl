@@ -163,6 +163,11 @@ if {[info exists gate_balance_margin]} {
     climb_late_gates $clock_net $gate_balance_margin
 }
 
+# Partitions whose registers see the clock before the level's own
+if {[info exists partition_clock_lag]} {
+    delay_partition_clocks $partition_clock_lag $partition_clock_buffer
+}
+
 global_connect
 detailed_placement
 set_propagated_clock [all_clocks]
@@ -170,6 +175,7 @@ set_propagated_clock [all_clocks]
 # Port budgets count from the tree's mean arrival once it is built.
 set ::clock_tree_built 1
 read_constraints
+hold_partitions_to_budgets
 
 estimate_parasitics -placement
 unset_dont_use $hold_cells

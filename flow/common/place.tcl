@@ -26,6 +26,13 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 improve_placement
+
+# What the improvement's moves cost in setup is repaired again.
+estimate_parasitics -placement
+if {[sta::worst_slack -max] < 0} {
+    repair_timing -setup
+    detailed_placement
+}
 check_placement
 
 estimate_parasitics -placement

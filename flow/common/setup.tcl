@@ -12,6 +12,7 @@ source flow/$level/setup.tcl
 
 proc read_libraries {{corners SS}} {
     global platform nldm macro_views
+    set ::session_corners $corners
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     foreach vt {L SL R} {
         read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -78,6 +79,92 @@ proc load_stage {stage {corners SS}} {
     read_libraries $corners
     read_db $build/$stage.odb
     read_constraints
+    hold_partitions_to_budgets
+}
+
+# Partition budgets at the level above
+# A partition's views time whole paths through it, so the repairs of the level above would let its
+# own wires take what a partition's budgets keep for the partition. Every data input of a placed
+# partition is therefore given, as its setup check from the partition's clock pin, the rest of the
+# period after the latest arrival that the partition's own constraints allow there at SS, and as
+# its hold check the earliest arrival that they allow at FF (both written with its views), the
+# first budget_margin ps stricter and the second budget_hold_margin ps. A pin keeps its view's own check where that is the stricter. The
+# final timing and the views read the constraints without this.
+proc hold_partitions_to_budgets {} {
+    global level
+    if {![info exists ::budget_margin]} return
+    set sdc [open constraints/$level.func.sdc]
+    set text [read $sdc]
+    close $sdc
+    foreach check {setup hold} {
+        if {![regexp "set_clock_uncertainty -$check (\[0-9.\]+)" $text -> uncertainty($check)]} {
+            error "hold_partitions_to_budgets: no $check uncertainty in constraints/$level.func.sdc"
+        }
+    }
+    # With several corners loaded, setup goes to the slow one and hold to the fast one.
+    set several [expr {[llength $::session_corners] > 1}]
+    if {"SS" in $::session_corners} {
+        assign_budget_checks setup [expr {$several ? {-corner ss} : {}}] budgets {
+            $period - $uncertainty(setup) - $arrival - $::budget_margin
+        }
+    }
+    if {"FF" in $::session_corners} {
+        assign_budget_checks hold [expr {$several ? {-corner ff} : {}}] hold_budgets {
+            $arrival - $uncertainty(hold) + $::budget_hold_margin
+        }
+    }
+}
+
+# Checks of one kind on every placed partition's inputs, from the file NAME_SUFFIX.txt written with
+# each partition's views; value is an expression of period, arrival and uncertainty
+proc assign_budget_checks {check scope suffix value} {
+    global macro_views
+    upvar uncertainty uncertainty
+    set budgets {}
+    foreach {lef lib} $macro_views {
+        set partition [file rootname [file tail $lef]]
+        set file [open [file dirname $lef]/${partition}_$suffix.txt]
+        set pins {}
+        foreach line [split [read $file] \n] {
+            switch -- [lindex $line 0] {
+                period { set period [lindex $line 1] }
+                input { dict set pins [lindex $line 1] [lindex $line 2] }
+            }
+        }
+        close $file
+        dict set budgets $partition [lmap {pin arrival} $pins { list $pin [expr $value] }]
+    }
+    set checks {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![dict exists $budgets $master]} continue
+        foreach item [dict get $budgets $master] {
+            lassign $item pin required
+            lappend checks [list [$inst getName] [get_pins "[$inst getName]/$pin"] $required]
+        }
+    }
+    # A check that came out looser than the view's own is set back to the view's, which the change
+    # in slack gives: slack falls as a setup or hold check grows.
+    set property [expr {$check eq "setup" ? "slack_max" : "slack_min"}]
+    set before [lmap item $checks { get_property [lindex $item 1] $property }]
+    foreach item $checks {
+        lassign $item inst pin required
+        set_assigned_check -$check {*}$scope -from [get_pins $inst/clk] -to $pin $required
+    }
+    set kept 0
+    set held 0
+    foreach item $checks slack $before {
+        lassign $item inst pin required
+        if {![string is double -strict $slack] || abs($slack) > 1e20} continue
+        set after [get_property $pin $property]
+        if {$after > $slack} {
+            set_assigned_check -$check {*}$scope -from [get_pins $inst/clk] -to $pin [expr {$required + $after - $slack}]
+            incr kept
+        } else {
+            incr held
+        }
+    }
+    puts "budgets: $held partition inputs held to their $check budgets, $kept keep their views' stricter checks"
 }
 
 proc save_stage {stage} {

@@ -19,3 +19,11 @@ set hold_margin 5
 
 # The top has no SRAMs of its own. Its partitions stay on the tree, balanced by their views.
 set leaf_macros {}
+
+# The partitions' registers saw the clock 70.5 to 84.3 ps before the mean of the top's own
+# registers, against 30 ps in the clock plan. Each partition's clock pin gets buffers until its
+# registers, as estimated at this stage, come within partition_clock_lag ps before the top's
+# registers. The routed tree moves the partitions later against the top than this stage estimates:
+# brought level here, their port registers came out 26.2 to 42.8 ps late.
+set partition_clock_lag 30
+set partition_clock_buffer BUFx12f_ASAP7_75t_L

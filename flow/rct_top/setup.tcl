@@ -30,6 +30,15 @@ set channel_band 24.0
 # band below the partitions' south edges that global placement leaves free (um)
 set pin_band_height 4.32
 
+# The partitions' input budgets are held at every repair, with this much to spare (ps) for the
+# difference between the views' timing and the flat timing that judges the budgets.
+set budget_margin 10
+
+# The hold budgets are held exactly. The scan inputs into the timer have a narrow window between
+# their setup budget at SS and their hold budget at FF, and with 10 ps here the flat timing found
+# scan_in[2] into the timer 0.3 ps short of setup at SS, and the hold budget still 4.4 ps short.
+set budget_hold_margin 0
+
 # placement and routing
 set place_density 0.60
 set min_layer M2
