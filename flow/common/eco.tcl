@@ -38,7 +38,35 @@ set block [ord::get_db_block]
 # Repair rounds on extracted parasitics, which route their edits and extract again. The case on
 # scan_en is lifted, so that its tree keeps to the slew limit too.
 unset_case_analysis [get_ports scan_en]
+# Where eco_keep_port_buffers is set, the buffers at the input ports are left as they are in the
+# round at FF. Its hold repair made delay cells (HB1xp67) of the top's scan_in port buffers, which
+# then drove the wire to the partitions with a 323 ps edge and 121 to 138 ps of delay at SS, so
+# sign-off found scan_in[13] into u_tile_b1 23.5 ps short of setup. Hold is then repaired with
+# cells of its own after the port buffer.
+set kept_port_buffers {}
+if {$round eq "FF" && [info exists eco_keep_port_buffers]} {
+    # the buffers on each input's net and the buffers that those drive, since the round at SS may
+    # have put a port buffer of its own before the first
+    foreach port [all_inputs -no_clocks] {
+        set nets [get_nets -quiet -of_objects $port]
+        for {set depth 0} {$depth < 2} {incr depth} {
+            set next {}
+            foreach pin [get_pins -quiet -of_objects $nets -filter "direction == input"] {
+                set cell [get_cells -of_objects $pin]
+                if {![string match BUF* [get_property $cell ref_name]]} continue
+                lappend kept_port_buffers [get_full_name $cell]
+                lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+            }
+            if {![llength $next]} break
+            set nets $next
+        }
+    }
+    set kept_port_buffers [lsort -unique $kept_port_buffers]
+    if {[llength $kept_port_buffers]} { set_dont_touch $kept_port_buffers }
+    puts "eco: [llength $kept_port_buffers] input port buffers left as they are"
+}
 run_hook eco
+if {[llength $kept_port_buffers]} { unset_dont_touch $kept_port_buffers }
 set_case_analysis 0 [get_ports scan_en]
 report_worst_slack -min
 

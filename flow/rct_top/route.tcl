@@ -7,3 +7,6 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # The block's output pins drive the NIC's load, so a delay cell at an output gets a buffer after it
 # in the ECO stage's last round.
 set eco_buffer_delay_outputs 1
+
+# The hold repair of the ECO round at FF leaves the input port buffers as they are.
+set eco_keep_port_buffers 1
