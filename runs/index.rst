@@ -129,12 +129,35 @@ Runs of this pass that decided something, failed ones too, all in the main build
 * Top with the finish stage's threshold swap on its written parasitics (commit b22f225): 17 cells,
   -16.0 ps to met.
 
+Fifth pass
+----------
+
+The layouts of ``make signoff`` in a clean checkout of commit 0f21f82, with the top laid out again
+at aca0b07 in the same checkout (run record *Fifth pass*), eight threads. The partitions are byte
+for byte those of the fourth pass, so their rows are unchanged. Columns as above.
+
+=========== ========================= ========= ======== ======== ======================= ====== ==========
+level       outline (um)              WNS (ps)  TNS (ps) hold     overflow                DRC    area (um2)
+                                                         (ps)
+=========== ========================= ========= ======== ======== ======================= ====== ==========
+rct_tile    91.752 x 231.66           +5.7      0        +3.1     53 tracks, 48 edges     0      18,950
+rct_timer   62.448 x 231.66           +5.7      0        +2.1     85 tracks, 82 edges     0      12,554
+rct_top     450.6 x 312.96            +6.8      0        +9.9     64 tracks, 64 edges     0      113,701
+=========== ========================= ========= ======== ======== ======================= ====== ==========
+
+Runs of this pass that decided something, failed ones too, are listed in the run record: the top
+with the partitions' budgets held at every repair and their clock pins buffered (five layouts), the
+clean checkout's first top run (SIGNOFF FAIL on a scan input's setup and two edges), the ECO round
+that leaves input port buffers alone (two layouts), and four changes to the timer's clock gates.
+
 Records
 -------
 
 * ``first-routing.rst``: the first pass through routing and GDS at every level, flat timing and the
   project's target checks.
-* ``signoff-excerpts.rst``: verdict lines and failing items of the fourth pass's whole sign-off runs.
+* ``signoff-excerpts.rst``: verdict lines and failing items of the fifth pass's whole sign-off runs.
+* ``fifth-pass.rst``: the top's side of the budgets, the partitions' clock pins, the ECO round's
+  port buffers, the timer's clock gates, and the clean-checkout run of this pass.
 * ``bench-ordering.rst``: the bench under the refined ordering rules, its coverage and mutants.
 * ``top-mutants.rst``: the top's mutants after the event count and due rule changes, the tests
   tried for each survivor and why most cannot be seen at the ports.

@@ -41,15 +41,15 @@ rct_top,bench_idle_lookup_latency_cycles,13
 rct_top,bench_inserts_per_cycle,0.4195
 rct_top,bench_lookups_per_cycle,1
 rct_top,bench_moves_per_insert,1.3522
-rct_top,cell_area_um2,14274.6
+rct_top,cell_area_um2,14127.2
 rct_top,core_area_um2,33900.2
 rct_top,die_area_um2,141020
 rct_top,excepted_endpoints,0
 rct_top,exceptions,2
-rct_top,hold_slack_ns,0.008087
+rct_top,hold_slack_ns,0.009482
 rct_top,period_ns,0.952
-rct_top,power_mw,26.769
-rct_top,setup_slack_ns,0.002754
+rct_top,power_mw,334.28
+rct_top,setup_slack_ns,0.011726
 rct_top,synth_cells,69083
 rct_top,timed_endpoints,71100
-rct_top,wire_length_um,1.18955e+06
+rct_top,wire_length_um,1.2125e+06
