@@ -9,12 +9,11 @@ timer and completion partition (``rct_timer``, ``u_timer``) are hardened partiti
 level. Nothing in the block depends on where it is placed on the chip.
 
 This page is what the NIC's integrators need from the block: the views they receive, the pins, the
-timing the RPC engine must meet, clock, reset and scan, and the supply. The scan chains, the flat
-timing and the open items come from the layouts that ``make signoff`` built in a clean checkout of
-commit 97a2aa3 (run record *Fourth pass*). The outline and pins are the specification's floorplan,
-and the clock views, power and drop figures are still those of the layouts of commit 184dc07 and
-the whole sign-off runs of the third pass (run record *Third pass*), not taken
-again. The design specification gives the derivations behind the figures.
+timing the RPC engine must meet, clock, reset and scan, and the supply. The figures come from the
+layouts that ``make signoff`` built in a clean checkout of commit 0f21f82, with the top laid out
+again at aca0b07 in the same checkout, and from the whole sign-off runs and the project's own
+checks on them (run record *Fifth pass*). The partitions' layouts are byte for byte those of the
+fourth pass. The design specification gives the derivations behind the figures.
 
 Hand-off views
 --------------
@@ -107,21 +106,21 @@ group in the flat timing (func SS for setup, func FF for hold).
 ports                                   dir   max (ps)    min (ps)    setup SS     hold FF
                                                                       (ps)         (ps)
 ======================================= ===== =========== =========== ============ ===========
-``ins_valid``, ``ins_data``,            in    380         0           +74.1        +16.9
+``ins_valid``, ``ins_data``,            in    380         0           +98.9        +18.1
 ``lkp_valid``, ``lkp_data``
-``cpl_ready``                           in    475         0           +39.9        +23.4
-``tick``, ``rst_n``, ``scan_en``,       in    520         0           +36.7        +19.7
+``cpl_ready``                           in    475         0           +59.7        +25.9
+``tick``, ``rst_n``, ``scan_en``,       in    520         0           +20.9        +23.2
 ``scan_in``
-``ins_ready``, ``lkp_ready``            out   430         0           +220.3       +55.5
-``cpl_valid``, ``cpl_data``             out   430         0           +223.9       +33.8
-``scan_out``                            out   430         0           +98.5        +40.1
+``ins_ready``, ``lkp_ready``            out   430         0           +160.7       +66.6
+``cpl_valid``, ``cpl_data``             out   430         0           +218.0       +35.1
+``scan_out``                            out   430         0           +88.1        +64.8
 ======================================= ===== =========== =========== ============ ===========
 
 In shift mode every input and output has 40% of the 4.0 ns period (1,600 ps) as its maximum delay
-and 0 as its minimum. The block meets them with at least +1,902.1 ps of setup at SS and +16.9 ps
-of hold at FF. ``scan_en`` is held constant by case analysis in each mode (0 in functional, 1 in
-shift), so its own transitions are timed in neither mode, and the chip's scan controller must allow
-for them.
+and 0 as its minimum. The flat shift runs meet setup by at least +1,926.9 ps at SS and hold by
++2.1 ps at FF (worst path of the whole block). ``scan_en`` is held constant by case analysis in
+each mode (0 in functional, 1 in shift), so its own transitions are timed in neither mode, and the
+chip's scan controller must allow for them.
 
 Clock
 -----
@@ -129,22 +128,24 @@ Clock
 ``clk`` is the one clock: 952 ps (1.05 GHz) in functional mode and 4.0 ns (250 MHz) in shift mode,
 with no generated clock inside. The pin drives one cell, the tree's root buffer
 (``BUFx16f_ASAP7_75t_L``). The block has its own tree, which balances the partitions' registers
-against the top's own by the partitions' views, so its registers see the clock well after the pin.
+against the top's own: the builder balances the partitions' clock pins by their views, and the
+tree stage then buffers each partition's clock pin until its registers come level with the top's
+(design specification, section Clocking). Its registers see the clock well after the pin.
 
 =========== ===================== ===================== =========================================
 corner      view's clock-tree     top's registers,      registers of the partitions, flat (late
             path, min to max (ps) late and early mean   mean, ps)
                                   (ps)
 =========== ===================== ===================== =========================================
-SS          365.1 to 516.1        530.7, 457.4          tiles 489.0 to 497.9, timer 450.6
-TT          283.6 to 388.4        396.3, 343.0          tiles 375.9 to 380.7, timer 343.3
-FF          236.5 to 314.5        319.5, 277.5          tiles 312.2 to 314.4, timer 282.5
+SS          424.3 to 586.0        575.4, 496.9          tiles 556.6 to 566.5, timer 562.1
+TT          323.5 to 441.7        423.5, 367.6          tiles 415.1 to 420.9, timer 421.3
+FF          265.7 to 363.7        338.2, 294.5          tiles 335.8 to 341.3, timer 342.2
 =========== ===================== ===================== =========================================
 
 The view's figures are the rising clock-tree paths of ``rct_top_CORNER.lib`` at a 20 ps edge on the
 pin. The means are those of the flat timing, with the clock driven through ``BUFx4_ASAP7_75t_L`` as
 the constraints assume, and the top's registers are the reference of every port budget above. The
-NIC's tree must therefore reach the block's ``clk`` pin about 531 ps (SS), 396 ps (TT) and 320 ps
+NIC's tree must therefore reach the block's ``clk`` pin about 575 ps (SS), 424 ps (TT) and 338 ps
 (FF) before it reaches the RPC engine's port registers, so that both sides' registers see the same
 edge within the 30 ps of setup uncertainty that the budgets leave for the clock between them. The
 NIC's tree builder reads the block's latency from the views' clock-tree paths.
@@ -220,10 +221,10 @@ SRAM and 0.6 mW for every register file.
 =========== ============= ============ ============ ============ =====================================
 level       power (mW)    drop limit   VDD          VSS          worst point
 =========== ============= ============ ============ ============ =====================================
-rct_tile    65.1 each     1%           0.61%        0.85%        a clock buffer of the tile
-rct_timer   45.8          1%           0.84%        1.02%        a cell of the port band, between two
-                                                                 M6 pairs (open)
-rct_top     286 in all    2%           0.79%        0.88%        a clock buffer at the south edge
+rct_tile    65.6 each     1%           0.54%        0.87%        a cell (VDD) and a clock gate (VSS)
+                                                                 of the tile
+rct_timer   45.8          1%           0.66%        0.65%        a register file's supply pins
+rct_top     334 in all    2%           0.92%        1.01%        a clock buffer at the south edge
 =========== ============= ============ ============ ============ =====================================
 
 Of the 3% static drop on each rail, the specification gives the top 2% and each partition 1%, and
@@ -248,7 +249,7 @@ scan                            24 chains each, 48 in all on the NIC's scan cont
                                 controller chains the two; ``scan_en`` may be shared
 ``tick``                        the NIC's time base; both instances can take the same tick
 supply                          the same VDD and VSS bump array, with the feed of Supply feed under
-                                each instance, and 286 mW each at the workload
+                                each instance, and 334 mW each at the workload
 configuration                   own: each instance keeps its own seeds, classes and counters
 =============================== =====================================================================
 
@@ -274,15 +275,11 @@ The block is not signed off. These items are open, each with its figure from the
 ========================================== =================================================================
 item                                       figure today
 ========================================== =================================================================
-timer's port register skew                 58.5 ps from the mean against sign-off's 47.6 ps, after three
+timer's port register skew                 58.5 ps from the mean against sign-off's 47.6 ps, after four
                                            approaches; with it the top's levels check, which needs both
                                            partitions at PASS
-top-side budget groups                     ``u_tile_a0`` static 13.3 ps, ``u_tile_a0`` from the timer
-                                           17.0 ps and ``u_timer`` top control 132.4 ps short on the top's
-                                           side, while the whole paths pass by +64.3 ps or more
-clock plan                                 port registers spread 69.4 ps (tile) and 78.0 ps (timer) against
-                                           30 ps; the partitions' port registers see the clock 70.5 to
-                                           84.3 ps before the top's mean
+clock plan                                 port registers spread 69.4 ps (tile), 78.0 ps (timer) and
+                                           31.0 ps (top) against 30 ps
 lookup rate at 90% load                    1.0000 a cycle at seed 1, 0.9998 and 0.9992 at seeds 2 and 3,
                                            against 1.0
 insert rate at 90% load                    0.4195 a cycle against 0.5, after three different attempts

@@ -1,10 +1,10 @@
 fieldwren-rct 1.0 release notes
 ===============================
 
-**This page gives the state of the layouts of ``make signoff`` in a clean checkout and of the whole
-sign-off runs that it made (run record *Fourth pass*): the partitions at commit 97a2aa3 and the top
-laid out again and run at f642ec1. Release 1.0 is not signed off: only the bank tile has SIGNOFF
-PASS.**
+**This page gives the state of the layouts of ``make signoff`` in a clean checkout of commit 0f21f82
+and of the whole sign-off runs that it made (run record *Fifth pass*), with the top laid out again
+and run at aca0b07 in the same checkout. Release 1.0 is not signed off: only the bank tile has
+SIGNOFF PASS.**
 
 Release 1.0 of fieldwren-rct is the RPC request-response correlation table of the 400G SmartNIC as
 a hard block (``rct_top``) for the NIC's top level, one instance for each port. It is built in
@@ -44,37 +44,33 @@ level       setup (ps) hold (ps) state
 =========== ========== ========= ================================================================
 rct_tile    +18.0      +1.8      SIGNOFF PASS, 27 checks passed
 rct_timer   +7.2       +2.3      SIGNOFF OPEN, 26 checks passed; open: port register skew (58.5 ps)
-rct_top     +2.8       +8.1      SIGNOFF OPEN, 27 checks passed; open: levels, goals (inserts, die area)
+rct_top     +11.7      +9.5      SIGNOFF OPEN, 27 checks passed; open: levels, goals (inserts, die area)
 =========== ========== ========= ================================================================
 
-The tile's release run (``--release``, after its recorded run, in the same checkout) gave SIGNOFF
-PASS with 28 checks passed. The timer and the top had no release run: they have open items, which
-a release run fails by its definition, and sign-off refuses ``--record`` and ``--release`` in one
-run. The top's first run in the checkout failed one slew (325 ps
-against 320 at a delay cell driving ``scan_out[5]``); the run above is on the top laid out again
-with a buffer after every delay cell at an output.
+The top's first run in the checkout failed setup on ``scan_in[13]`` into ``u_tile_b1`` by 23.5 ps
+and two edges of 323 ps against 320, where the ECO round's hold repair had made delay cells of the
+scan input port buffers; the run above is on the top laid out again with those buffers left as
+they are. The tile's release run (``--release``, after its recorded run, in the same checkout)
+gave SIGNOFF PASS with 28 checks passed. The timer and the top have open items, which a release
+run fails by its definition.
 
 Flat timing and budgets
 -----------------------
 
-``make flat-timing`` on the same layouts meets every target in both modes at SS, TT and FF: setup
-+1.4 ps at SS and hold +2.1 ps at FF in functional mode. ``make check-budgets`` passes in 66 of 69
-instance groups against the budgets derived on the 3:2 layouts. Three groups miss on the top's
-side (``u_tile_a0`` static by 13.3 ps, ``u_tile_a0`` from the timer by 17.0 ps and ``u_timer``
-top control by 132.4 ps) while their whole paths pass by +64.3 ps or more, because the top's flow
-times whole paths through the partitions' views and does not hold its own side to the budgets.
-``make check-targets`` passes with three listed clock-plan figures. ``make handoff`` in the same checkout built every view and its pin check passed (410 pins in order).
+``make flat-timing`` on the same layouts meets every target in both modes at SS, TT and FF: setup +6.8 ps at SS and hold +2.1 ps at FF
+in functional mode. ``make check-budgets`` passes in all 69 instance groups: the top's flow now
+holds its side to the partitions' budgets at every repair. ``make check-targets`` passes with
+three listed clock-plan figures. ``make handoff`` in the same checkout built every view and its pin check passed (11 of 11, 410 pins in order).
 
 Open items
 ----------
 
 Every item is in signoff/pending with its figure and cause:
 
-* the timer's port register skew at sign-off (58.5 ps from the mean against 47.6), after three
+* the timer's port register skew at sign-off (58.5 ps from the mean against 47.6), after four
   approaches, and with it the top's levels check;
 * the insert rate, 0.4195 a cycle against 0.5 at seed 1 (0.3980 and 0.3992 at seeds 2 and 3),
   after three different attempts, and the lookup rate at seeds 2 and 3 (0.9998 and 0.9992);
 * the die area, 141,020 um2 against the goal of 130,000;
-* the three top-side budget groups above;
-* the clock plan's 30 ps: the tile's port registers spread 69.4 ps and the timer's 78.0 ps, and
-  the partitions' port registers see the clock 70.5 to 84.3 ps before the top's mean.
+* the clock plan's 30 ps: the port registers spread 69.4 ps in the tile, 78.0 ps in the timer and
+  31.0 ps in the top.

@@ -896,8 +896,15 @@ setup uncertainty is left for the clock between two levels. The clock plan there
 registers of a level within 30 ps of each other, the two partitions' insertion delays within 30 ps
 of each other, and at the top each partition's clock pin plus its insertion delay within 30 ps of
 the top's own port registers. The top keeps the partitions' clock pins on its tree. The builder
-reads each partition's insertion delay from its Liberty view and drives its clock pin that much
-earlier, so that the registers inside line up with the top's own.
+reads each partition's insertion delay from its Liberty view and balances the clock pin against it,
+but on the layouts of the fourth pass the partitions' port registers still saw the clock 70.5 to
+84.3 ps before the mean of the top's own registers. The tree stage of the top therefore measures,
+once the builder is done, each partition's clock pin arrival plus the partition's mean register
+insertion delay (written with its views at SS), and puts a BUFx12f at the pin, one at a time,
+until the sum comes within 30 ps (``partition_clock_lag``) before the mean of the top's
+registers. The 30 ps are set from a measured run: brought level at the tree stage, the partitions'
+port registers came out 26.2 to 42.8 ps late once routed. Each partition takes three or four
+buffers.
 
 Clock arrival on today's final layouts (built at commit d6a3422), from
 ``build/LEVEL/reports/6_final_CORNER/clock.txt``, which the flow's final timing writes with
@@ -934,10 +941,14 @@ partitions against the top's mean of 401.0 ps       tiles +22.6 to +28.0 ps, tim
                                                     -8.1 ps
 =================================================== ===================================== ============
 
-On the layouts of ``make signoff`` in a clean checkout of commit 97a2aa3 (``make check-targets``)
-the tile's port registers see the clock at 293.4 to 362.8 ps (69.4 ps apart) and the timer's at
-265.8 to 343.8 ps (78.0 ps apart). The partitions' port registers lie 70.5 (timer) to 84.3 ps
-(``u_tile_a0``) before the top's mean of 640.8 ps. These miss the plan and are listed as open.
+On the layouts of ``make signoff`` in a clean checkout of commit 0f21f82 (``make check-targets``,
+run record *Fifth pass*) the tile's port registers see the clock at 293.4 to 362.8 ps (69.4 ps
+apart) and the timer's at 265.8 to 343.8 ps (78.0 ps apart), as on the partitions' layouts of the
+fourth pass, which these are byte for byte. With the buffers at the partitions' clock pins the
+partitions' port registers lie +1.9 (``u_tile_b1``) to +14.3 ps (timer) from the top's mean of
+533.3 ps, within the plan; before them they lay 70.5 to 84.3 ps before a mean of 640.8 ps. The
+top's own port registers spread 31.0 ps, against 24.6 ps before the change. The spreads of the
+tile, the timer and the top miss the plan and are listed as open.
 Sign-off's own bound, 5% of the period from the mean of all registers, holds in the tile (47.5 ps
 against 47.6) and not in the timer, whose arm queues sit behind gated branches that come out late
 once routed through the port band (run record *Fourth pass*). The tree stage lets a clock gate
@@ -987,6 +998,29 @@ own routed layout and extraction. For each group:
 
 ``make derive-budgets`` prints the derivation from the latest layouts, after ``make flat-timing``,
 so the budgets can be taken again whenever a level is laid out anew.
+
+The top's side at every repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's flow times whole paths through the partitions' views. A view's check at an input pin is
+what the partition needs there, not its budget, so the repairs let the top's wires take what the
+budgets keep for the partition. On the layouts of the fourth pass three top-side groups missed
+their budgets at SS, by 13.3 ps (``u_tile_a0`` ``static``), 17.0 ps (``u_tile_a0``
+``from_timer``) and 132.4 ps (``u_timer`` ``top_control``, ``tick_count[13]`` behind six INVx1
+rebuffers), while every whole path passed.
+
+Each partition's views now come with its budgets: for every data input, the latest arrival that
+its own constraints allow at SS and the earliest at FF, counted from its clock pin, so the mean
+register arrival and the group's input delay are both in them (``build/LEVEL/abstract/
+LEVEL_budgets.txt`` and ``LEVEL_hold_budgets.txt``, written by ``flow/common/abstract.tcl``).
+Every stage of the top that loads a database gives each placed partition input a setup check of
+952 - 30 - that arrival - 10 ps and a hold check of the FF arrival - 8 ps, from the instance's
+clock pin, unless the view's own check is stricter. The placement, the tree, the repairs on global
+routes and the three ECO rounds therefore hold the top's side to the budgets, with 10 ps to spare
+for setup. The hold budgets are held without margin: the timer's scan inputs have a narrow window
+between their setup budget at SS and their hold budget at FF, and with 10 ps of margin the flat
+timing found ``scan_in[2]`` into the timer 0.3 ps short of setup and its hold budget still 4.4 ps
+short. The final timing, the views and sign-off read the constraints without these checks.
 
 Budgets by group
 ~~~~~~~~~~~~~~~~

@@ -163,3 +163,26 @@ spreads of the tile, 69.4 ps, the timer, 78.0 ps, and the top, 31.0 ps; the part
 +1.9 to +14.2 ps from the top's mean of 533.3 ps), scan and reset simulations pass at every level,
 and ``make handoff`` built every view, its pin check 11 of 11. Placed cells 315,015 (tile 45,147
 four times, timer 41,182, top 93,245), SLVT 11.6%, 14.9% and 16.1%.
+
+Weaknesses and things not run
+-----------------------------
+
+* The top's ECO sessions still misread slack on their own extraction: one read ``scan_in[18]``
+  47.6 ps short of its setup budget where the flat timing found +11.8 ps. Their repair works on
+  those figures; the flow's final timing, the flat timing and sign-off judge the result.
+* The lag of 30 ps at the partitions' clock pins is set from one measured layout. The tree stage's
+  estimate of the partitions' arrival against the top's was 26 to 43 ps early on that layout, and
+  the figures of the timer-gate layouts show that the error moves with the tree.
+* The hold budgets of the scan inputs date from layouts whose partitions saw the clock about 75 ps
+  before the top. With the partitions level, the top's scan wires have a narrow window between the
+  setup and hold budgets, which is why the hold budgets are held without margin; the budgets were
+  not derived again.
+* In the clean checkout the partitions were marked up to date at commit aca0b07 rather than built
+  again; the one step that commit adds applies only to the top.
+* The tile's ``--release`` run in the clean checkout gave SIGNOFF PASS, 28 passed, on its second
+  attempt; the first failed its gate-level simulation, power, drop and record checks because the
+  disk had filled (the simulator could not write its header cache), and space was freed before
+  the second. The top had no ``--release`` run: it has open items, which a release run fails. CI
+  was timed only with a whole sign-off run beside it.
+* The bench's rates at seeds 2 and 3 were not measured again; the RTL and the bench did not change
+  in this pass.

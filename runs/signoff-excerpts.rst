@@ -184,3 +184,45 @@ top, second run (commit aca0b07)
     N/A   faults       no [[fault]] is listed for this run
     N/A   record       17 figures were written to runs/signoff.csv, not compared
     SIGNOFF OPEN rct_top (not signed off): 27 passed; open: levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+tile, release run (commit aca0b07 checkout, after its recorded run)
+-------------------------------------------------------------------
+
+::
+
+    signoff 1.6d: rct_tile (block, asap7); logs in /var/cache/fieldwren-rct/clean6-build/signoff/rct_tile
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 1 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 15 s
+    PASS  bench        15 of 15 items passed, 17 s
+    PASS  grid         7 of 7 items passed, 22 s
+    PASS  macros       7 of 7 items passed, 27 s
+    PASS  size         2 of 2 items passed, 28 s
+    PASS  coverage     3 of 3 items passed, 29 s
+    PASS  structure    6 of 6 items passed, 31 s
+    PASS  crossings    2 of 2 items passed, 81 s
+    PASS  equiv        6 of 6 items passed, 100 s
+    PASS  electrical   13 of 13 items passed, 138 s
+    PASS  parasitics   3 of 3 items passed, 139 s
+    PASS  corners      11 of 11 items passed, 141 s
+    PASS  slack        36 of 36 items passed, 142 s
+    PASS  lvs          7 of 7 items passed, 152 s
+    PASS  routing      6 of 6 items passed, 188 s
+    PASS  gatesim      24 of 24 items passed, 291 s
+    PASS  rtl          7 of 7 items passed, 309 s
+    PASS  drc          3 of 3 items passed, 336 s
+    PASS  power        3 of 3 items passed, 349 s
+    PASS  ir           2 of 2 items passed, 379 s
+    PASS  mutants      2 of 2 items passed, 385 s
+    PASS  exceptions   3 of 3 items passed, 754 s
+    PASS  constrained  19 of 19 items passed, 754 s
+    PASS  clocks       10 of 10 items passed, 754 s
+    PASS  sdc          20 of 20 items passed, 754 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS rct_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
