@@ -51,8 +51,9 @@ The top's first run in the checkout failed setup on ``scan_in[13]`` into ``u_til
 and two edges of 323 ps against 320, where the ECO round's hold repair had made delay cells of the
 scan input port buffers; the run above is on the top laid out again with those buffers left as
 they are. The tile's release run (``--release``, after its recorded run, in the same checkout)
-gave SIGNOFF PASS with 28 checks passed. The timer and the top have open items, which a release
-run fails by its definition.
+gave SIGNOFF PASS with 28 checks passed. The timer's release run gave SIGNOFF FAIL with 27 passed,
+failing only its clocks check (the listed skew), since a release run admits no open item. The top
+had no release run.
 
 Flat timing and budgets
 -----------------------

@@ -182,7 +182,8 @@ Weaknesses and things not run
 * The tile's ``--release`` run in the clean checkout gave SIGNOFF PASS, 28 passed, on its second
   attempt; the first failed its gate-level simulation, power, drop and record checks because the
   disk had filled (the simulator could not write its header cache), and space was freed before
-  the second. The top had no ``--release`` run: it has open items, which a release run fails. CI
+  the second. The timer's ``--release`` run gave SIGNOFF FAIL, 27 passed, failing only its clocks
+  check, its listed skew. The top had no ``--release`` run, for lack of time. CI
   was timed only with a whole sign-off run beside it.
 * The bench's rates at seeds 2 and 3 were not measured again; the RTL and the bench did not change
   in this pass.

@@ -226,3 +226,46 @@ tile, release run (commit aca0b07 checkout, after its recorded run)
     N/A   faults       no [[fault]] is listed for this run
     PASS  record       21 of 21 items passed, 0 s
     SIGNOFF PASS rct_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+timer, release run (same checkout, after its recorded run)
+----------------------------------------------------------
+
+::
+
+    signoff 1.6d: rct_timer (block, asap7); logs in /var/cache/fieldwren-rct/clean6-build/signoff/rct_timer
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  design       14 of 14 items passed, 1 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 13 s
+    PASS  grid         7 of 7 items passed, 16 s
+    PASS  bench        13 of 13 items passed, 24 s
+    PASS  size         2 of 2 items passed, 25 s
+    PASS  macros       11 of 11 items passed, 27 s
+    PASS  structure    6 of 6 items passed, 29 s
+    PASS  crossings    2 of 2 items passed, 68 s
+    PASS  equiv        6 of 6 items passed, 83 s
+    PASS  coverage     3 of 3 items passed, 86 s
+    PASS  parasitics   3 of 3 items passed, 120 s
+    PASS  electrical   13 of 13 items passed, 122 s
+    PASS  corners      11 of 11 items passed, 123 s
+    PASS  slack        36 of 36 items passed, 124 s
+    PASS  lvs          7 of 7 items passed, 148 s
+    PASS  routing      6 of 6 items passed, 152 s
+    PASS  rtl          6 of 6 items passed, 218 s
+    PASS  power        3 of 3 items passed, 302 s
+    PASS  drc          3 of 3 items passed, 314 s
+    PASS  mutants      2 of 2 items passed, 321 s
+    PASS  ir           2 of 2 items passed, 328 s
+    PASS  gatesim      20 of 20 items passed, 343 s
+    PASS  exceptions   3 of 3 items passed, 1171 s
+    PASS  constrained  19 of 19 items passed, 1171 s
+    FAIL  clocks       9 of 10 items passed, 1171 s
+            fail port_skew/func/SS/clk: 0.058492 ns (at most 0.0476), g_arm[2].u_arm_queue.g_bank[0].u_queue.storage[162]$_DFFE_PP_/CLK at 0.3407, mean 0.2822; 8 of
+    PASS  sdc          20 of 20 items passed, 1172 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL rct_timer (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, goals, faults

@@ -86,7 +86,10 @@ Open, each in signoff/pending with its figure and cause:
 The tile's release run (`signoff run signoff/rct_tile.toml --release` in the same checkout, after its
 recorded run) gave SIGNOFF PASS with 28 checks passed, its record check among them; a first attempt
 failed its gate-level simulation, power and drop checks when the disk filled, and was run again
-once space was freed. The timer and the top have open items, which a release run fails. CI (`.ci/run` in a fresh clone with an empty HOME) passed all 10 steps in 27.4 minutes
+once space was freed. The timer's release run gave SIGNOFF FAIL with 27 passed, failing only its
+clocks check, the listed port register skew, since a release run admits no open item. The top had
+no release run: it has open items too, and there was no time left for it. CI (`.ci/run` in a fresh
+clone with an empty HOME) passed all 10 steps in 27.4 minutes
 (1,646 s) at commit aca0b07 and in 22.5 minutes (1,350 s) at 0f21f82, each time with a whole
 sign-off run beside it on the same machine. The CI of the fourth pass's last submission took
 1,197 s and failed one step, the placed top's setup slack (-0.21 ps), which this pass mended.
