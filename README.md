@@ -26,8 +26,11 @@ has the verdict lines.
 ## Targets
 
 Figures come from that clean checkout (eight threads for the layout): the whole sign-off runs
-(runs/signoff.csv, recorded by those runs) and the project's own checks on the same layouts, run
-after the top's second layout. The partitions' layouts are byte for byte those of the fourth pass.
+(runs/signoff.csv, recorded by those runs) and the project's own checks on the same layouts. The
+tile's and the timer's sign-off figures come from their runs at commit 0f21f82; the top's sign-off
+figures, and every figure of make flat-timing, check-budgets, check-floorplan, check-targets and
+check-handoff, come from the runs after the top's second layout at commit aca0b07. The partitions'
+layouts are byte for byte those of the fourth pass.
 Figures marked *bench* come from the bench's workload at commit 6b534c3. runs/index.rst lists the
 runs.
 
