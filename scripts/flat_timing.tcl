@@ -132,6 +132,13 @@ set members {}
 set uncertainty {}
 set derates {}
 
+# parasitics of the top and of each partition instance, first, so that the constraints choose
+# their reference register on the wires, as sign-off does
+read_spef $::env(FLAT_SPEF_$top)
+foreach {instance level} $partitions {
+    read_spef -path $instance $::env(FLAT_SPEF_$level)
+}
+
 # The port budgets count from the mean arrival of the built tree.
 set ::clock_tree_built 1
 read_sdc constraints/$top.$mode.sdc
@@ -143,11 +150,6 @@ set_timing_derate -early -cell_delay 0.90 $macros
 set_timing_derate -late -cell_delay 1.10 $macros
 set_timing_derate -late -cell_check 1.10 $macros
 
-# parasitics of the top and of each partition instance
-read_spef $::env(FLAT_SPEF_$top)
-foreach {instance level} $partitions {
-    read_spef -path $instance $::env(FLAT_SPEF_$level)
-}
 report_parasitic_annotation -report_unannotated > $out/annotation.txt
 
 set summary [open $out/summary.tmp w]

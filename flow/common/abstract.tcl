@@ -7,6 +7,8 @@ source flow/common/setup.tcl
 set corner $::env(FLOW_CORNER)
 read_libraries $corner
 read_db $build/6_final.odb
+# parasitics first, so that the constraints choose their reference register on the wires
+read_spef $build/6_final.spef
 
 # The model is written without port drivers, since a driving cell would be counted into every arc.
 rename set_driving_cell flow_set_driving_cell
@@ -17,7 +19,6 @@ rename set_driving_cell {}
 rename flow_set_driving_cell set_driving_cell
 
 set_propagated_clock [all_clocks]
-read_spef $build/6_final.spef
 
 file mkdir $build/abstract
 set view [string tolower $corner]

@@ -174,10 +174,9 @@ set_propagated_clock [all_clocks]
 
 # Port budgets count from the tree's mean arrival once it is built.
 set ::clock_tree_built 1
-read_constraints
-hold_partitions_to_budgets
-
 estimate_parasitics -placement
+constraints_on_wires
+
 unset_dont_use $hold_cells
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement

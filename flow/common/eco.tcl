@@ -26,7 +26,23 @@ set extraction [list -ext_model_file $platform/rcx_patterns.rules]
 run_hook extraction
 set routing [list -bottom_routing_layer $min_layer -top_routing_layer $max_layer]
 
-extract_parasitics {*}$extraction
+# An extraction reaches the timer through write_spef and read_spef, or at once where the tools'
+# hook gives the arguments that do so (timing_extraction). Every extraction of this stage goes to
+# the timer: the port budgets' reference register is chosen on these wires, and the reports and the
+# port steps below read them. Before, this stage read its reports and its ports' slack with no
+# wires at all.
+proc extract_for_timing {} {
+    global extraction build
+    if {[info exists ::timing_extraction]} {
+        extract_parasitics {*}$::timing_extraction
+    } else {
+        extract_parasitics {*}$extraction
+        write_spef $build/eco.spef
+        read_spef $build/eco.spef
+    }
+}
+extract_for_timing
+constraints_on_wires
 report_stage ${to}_before
 report_worst_slack -min
 
@@ -102,7 +118,7 @@ if {$round eq "SS"} {
         detailed_placement
         global_route -end_incremental
         detailed_route {*}$routing
-        extract_parasitics {*}$extraction
+        extract_for_timing
     }
     puts [format "eco: %d hold cells taken off %d output ports that missed setup" [llength $padding] \
         [llength [lsort -unique $padded]]]
@@ -126,7 +142,7 @@ if {$round eq "SS"} {
         }
     }
     if {$faster} {
-        extract_parasitics {*}$extraction
+        extract_for_timing
     }
     puts "eco: $faster cells on output paths that missed setup moved to the super-low threshold"
 }
@@ -238,6 +254,6 @@ check_placement
 detailed_route {*}$routing -output_drc $reports/drc.rpt
 
 save_stage $to
-extract_parasitics {*}$extraction
+extract_for_timing
 report_stage $to
 report_worst_slack -min > $reports/worst_hold.txt

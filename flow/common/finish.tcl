@@ -26,6 +26,7 @@ write_spef $build/6_final.spef
 # misread its slack on their own extraction and left two internal paths 16 and 2 ps short, so the
 # paths are found on the written parasitics, as the final timing reads them.
 read_spef $build/6_final.spef
+constraints_on_wires
 set block [ord::get_db_block]
 
 # A cell of the regular or low threshold takes the super-low one of the same footprint: 1 if moved

@@ -18,6 +18,7 @@ global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -
 
 # repair on global routes
 estimate_parasitics -global_routing
+constraints_on_wires
 report_stage 5_1_global
 unset_dont_use $hold_cells
 global_route -start_incremental

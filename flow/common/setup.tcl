@@ -74,6 +74,16 @@ proc run_hook {name} {
     }
 }
 
+# Port budgets count from the register nearest the mean clock arrival, which the constraints choose
+# as they are read (specification, Partition budgets). Read before any parasitics, they chose one
+# that the wires put elsewhere: on the timer's routed layout a register 56 ps before the mean, which
+# made its output ports look 18 ps shorter of setup than sign-off, which reads its parasitics
+# first, found them. A stage reads them again once the wires are estimated or extracted.
+proc constraints_on_wires {} {
+    read_constraints
+    hold_partitions_to_budgets
+}
+
 proc load_stage {stage {corners SS}} {
     global build
     read_libraries $corners

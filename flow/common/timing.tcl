@@ -6,9 +6,11 @@ set corner $::env(FLOW_CORNER)
 set ::clock_tree_built 1
 read_libraries $corner
 read_db $build/6_final.odb
+# parasitics first, so that the constraints choose their reference register on the wires, as in
+# sign-off
+read_spef $build/6_final.spef
 read_constraints
 set_propagated_clock [all_clocks]
-read_spef $build/6_final.spef
 
 set stage 6_final_[string tolower $corner]
 report_stage $stage
