@@ -75,7 +75,7 @@ build/$(1)/4_cts.odb: build/$(1)/3_place.odb flow/common/cts.tcl flow/common/clo
 	$$(call pnr_stage,$(1),cts,cts)
 
 $(1)-grt: build/$(1)/5_1_grt.odb
-build/$(1)/5_1_grt.odb: build/$(1)/4_cts.odb flow/common/global_route.tcl flow/common/route_settings.tcl \
+build/$(1)/5_1_grt.odb: build/$(1)/4_cts.odb flow/common/global_route.tcl flow/common/route_settings.tcl flow/common/gate_drive.tcl \
     $$(wildcard flow/$(1)/route.tcl)
 	$$(call pnr_stage,$(1),global_route,global_route)
 

@@ -28,6 +28,16 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 
+# Clock gates left far from their branch, where the level asks for it (flow/common/gate_drive.tcl)
+if {[info exists gate_drive_margin]} {
+    source flow/common/gate_drive.tcl
+    global_route -start_incremental
+    strengthen_late_gates $gate_drive_margin $gate_drive_cells
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
+
 # ASAP7's technology LEF has no antenna rules, so this only confirms that there is nothing to mend.
 check_antennas -report_file $reports/antenna.rpt
 

@@ -1,0 +1,10 @@
+# Routing settings of the timer, after the shared ones
+
+# Clock gates whose registers arrive more than this after the mean (ps at SS, on global routes)
+# once the repairs have placed them take the next stronger of these cells. The repairs left 17
+# gates tens of um from their branch's root buffer (the farthest 39.5 um away, its registers 68.8 ps
+# after the mean once routed), and those branches decided the timer's port register skew. Global
+# routes put such branches 10 to 40 ps later than the extracted wires do, so the margin is smaller
+# than what the skew allows.
+set gate_drive_margin 20
+set gate_drive_cells {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
