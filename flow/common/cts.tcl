@@ -116,44 +116,59 @@ dict for {name pins} $macro_clocks {
 # The builder gathers clock gates by the dozen on one net, and their 2.3 fF pins, up to 40 um
 # apart, left the far ones over the slew limit once routed. A net with more gate pins than
 # max_gate_loads is split: the pins farthest from its driver move to a twin of the driver, fed
-# from the same net.
-foreach net [$block getNets] {
-    set gates {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]] \
-            && [[$iterm getMTerm] getName] eq "CLK"} {
-            lappend gates $iterm
+# from the same net. Nets are split again until none has more, since the climb of late gates below
+# can bring many to one net: on the tile it moved 48 of its 49 late gates onto one leaf net, which
+# then drove 146 fF with a 175 ps edge and made every register below it later still.
+proc split_gate_nets {max_gate_loads} {
+    set block [ord::get_db_block]
+    set split 1
+    while {$split} {
+        set split 0
+        foreach net [$block getNets] {
+            set gates {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]] \
+                    && [[$iterm getMTerm] getName] eq "CLK"} {
+                    lappend gates $iterm
+                }
+            }
+            if {[llength $gates] <= $max_gate_loads} continue
+            set driver [[$net getFirstOutput] getInst]
+            if {![regexp {^BUF} [[$driver getMaster] getName]]} continue
+            lassign [$driver getLocation] dx dy
+            set ranked {}
+            foreach iterm $gates {
+                lassign [[$iterm getInst] getLocation] x y
+                lappend ranked [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm]
+            }
+            set far [lrange [lsort -integer -decreasing -index 0 $ranked] 0 [expr {[llength $gates] / 2 - 1}]]
+            set suffix _far
+            while {[$block findInst [$driver getName]$suffix] ne "NULL" || [$block findNet [$net getName]$suffix] ne "NULL"} {
+                append suffix _far
+            }
+            set twin [odb::dbInst_create $block [$driver getMaster] [$driver getName]$suffix]
+            set twin_net [odb::dbNet_create $block [$net getName]$suffix]
+            $twin_net setSigType CLOCK
+            [$twin findITerm A] connect [[$driver findITerm A] getNet]
+            [$twin findITerm Y] connect $twin_net
+            set sum_x 0
+            set sum_y 0
+            foreach item $far {
+                set iterm [lindex $item 1]
+                $iterm disconnect
+                $iterm connect $twin_net
+                lassign [[$iterm getInst] getLocation] x y
+                incr sum_x $x
+                incr sum_y $y
+            }
+            $twin setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+            $twin setPlacementStatus PLACED
+            puts "cts: [$net getName] split, [llength $far] of [llength $gates] clock gates on [$twin getName]"
+            set split 1
         }
     }
-    if {[llength $gates] <= $max_gate_loads} continue
-    set driver [[$net getFirstOutput] getInst]
-    if {![regexp {^BUF} [[$driver getMaster] getName]]} continue
-    lassign [$driver getLocation] dx dy
-    set ranked {}
-    foreach iterm $gates {
-        lassign [[$iterm getInst] getLocation] x y
-        lappend ranked [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm]
-    }
-    set far [lrange [lsort -integer -decreasing -index 0 $ranked] 0 [expr {[llength $gates] / 2 - 1}]]
-    set twin [odb::dbInst_create $block [$driver getMaster] [$driver getName]_far]
-    set twin_net [odb::dbNet_create $block [$net getName]_far]
-    $twin_net setSigType CLOCK
-    [$twin findITerm A] connect [[$driver findITerm A] getNet]
-    [$twin findITerm Y] connect $twin_net
-    set sum_x 0
-    set sum_y 0
-    foreach item $far {
-        set iterm [lindex $item 1]
-        $iterm disconnect
-        $iterm connect $twin_net
-        lassign [[$iterm getInst] getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
-    }
-    $twin setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-    $twin setPlacementStatus PLACED
-    puts "cts: [$net getName] split, [llength $far] of [llength $gates] clock gates on [$twin getName]"
 }
+split_gate_nets $max_gate_loads
 
 # Late gated branches
 # The builder balances a clock gate as one sink, so the registers behind a gate with a subtree of
@@ -161,6 +176,7 @@ foreach net [$block getNets] {
 if {[info exists gate_balance_margin]} {
     estimate_parasitics -placement
     climb_late_gates $clock_net $gate_balance_margin
+    split_gate_nets $max_gate_loads
 }
 
 # Partitions whose registers see the clock before the level's own
