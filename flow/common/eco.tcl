@@ -62,14 +62,17 @@ unset_case_analysis [get_ports scan_en]
 set kept_port_buffers {}
 if {$round eq "FF" && [info exists eco_keep_port_buffers]} {
     # the buffers on each input's net and the buffers that those drive, since the round at SS may
-    # have put a port buffer of its own before the first
+    # have put a port buffer of its own before the first, and through the delay cells that earlier
+    # hold repairs put before the port buffer: on scan_in[19] a delay cell stood before it, the
+    # walk stopped at the first, and the round at FF made an HB1xp67 of the port buffer (122 ps to
+    # the timer at SS)
     foreach port [all_inputs -no_clocks] {
         set nets [get_nets -quiet -of_objects $port]
-        for {set depth 0} {$depth < 2} {incr depth} {
+        for {set depth 0} {$depth < 4} {incr depth} {
             set next {}
             foreach pin [get_pins -quiet -of_objects $nets -filter "direction == input"] {
                 set cell [get_cells -of_objects $pin]
-                if {![string match BUF* [get_property $cell ref_name]]} continue
+                if {![regexp {^(BUF|HB)} [get_property $cell ref_name]]} continue
                 lappend kept_port_buffers [get_full_name $cell]
                 lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
             }

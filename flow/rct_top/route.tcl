@@ -10,3 +10,8 @@ set eco_buffer_delay_outputs 1
 
 # The hold repair of the ECO round at FF leaves the input port buffers as they are.
 set eco_keep_port_buffers 1
+
+# Delay cells of one and two stages only. The scan inputs into the timer have a narrow window, 144 ps
+# from the pin at SS for setup and 58 ps at FF for hold, and the round at FF padded one with an
+# HB3xp67 that left hold 16.9 ps over at FF and setup 2.0 ps short at SS.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*}
