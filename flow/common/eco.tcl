@@ -251,6 +251,51 @@ if {$round eq "LAST" && [info exists eco_buffer_delay_outputs]} {
     global_route -end_incremental
 }
 
+# A delay cell that drives a partition's input over a long wire, on a path short of setup, gets a
+# buffer after it, in a level that sets eco_buffer_delay_partition_pins. The round at FF padded the
+# timer's scan inputs at the far end of the top's wire, and an HB1xp67 then drove 35 um and 6.3 fF
+# to the pin (57 ps and a 103 ps edge at SS): sign-off found scan_in[19] 0.24 ps short of setup.
+# The buffer stands beside the delay cell and drives the wire instead; at FF the path loses a few
+# ps of the hold delay that the cell gave.
+if {$round eq "LAST" && [info exists eco_buffer_delay_partition_pins]} {
+    # the slack on this round's final wires, not on the repair's working parasitics
+    extract_for_timing
+    set dbu [$block getDbUnitsPerMicron]
+    set touched {}
+    global_route -start_incremental
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set cell [$driver getInst]
+            if {![string match HB* [[$cell getMaster] getName]]} continue
+            lassign [$iterm getAvgXY] found px py
+            lassign [$driver getAvgXY] found dx dy
+            if {(abs($px - $dx) + abs($py - $dy)) / double($dbu) < $eco_partition_wire} continue
+            set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+            set slack [get_property [get_pins $pin] slack_max]
+            if {$slack eq "" || $slack >= $eco_partition_setup_margin} continue
+            lassign [$cell getLocation] x y
+            set name [$net getName]
+            insert_buffer -buffer_cell $eco_partition_buffer_cell -net $name \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name partition_buffer -net_name partition_buffer_net
+            lappend touched $name [[$iterm getNet] getName]
+            puts [format "eco: %s buffered after its delay cell %s (setup slack %.1f ps)" $pin [$cell getName] $slack]
+        }
+    }
+    foreach name [lsort -unique $touched] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    detailed_placement
+    global_route -end_incremental
+}
+
 filler_placement $filler_cells
 global_connect
 check_placement

@@ -15,3 +15,11 @@ set eco_keep_port_buffers 1
 # from the pin at SS for setup and 58 ps at FF for hold, and the round at FF padded one with an
 # HB3xp67 that left hold 16.9 ps over at FF and setup 2.0 ps short at SS.
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*}
+
+# In the ECO stage's last round, a delay cell that drives a partition input over more than
+# eco_partition_wire um, on a path with less than eco_partition_setup_margin ps of setup, gets a
+# buffer after it (flow/common/eco.tcl).
+set eco_buffer_delay_partition_pins 1
+set eco_partition_wire 20
+set eco_partition_setup_margin 15
+set eco_partition_buffer_cell BUFx4_ASAP7_75t_L
