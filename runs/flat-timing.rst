@@ -1,6 +1,93 @@
 Flat timing of the assembled block
 ==================================
 
+Sixth pass
+----------
+
+``make flat-timing`` and ``make check-budgets`` in the clean checkout of the sixth pass (run record
+*Sixth pass*), on the partitions' layouts of commit bc3a450 and the top's of c822ae4. The scripts
+now read each level's parasitics before the constraints, so that the reference register of the port
+budgets is chosen on the wires, as in sign-off.
+
+========== ============ ===========
+run        setup (ps)   hold (ps)
+========== ============ ===========
+func SS    +6.6         +22.3
+func TT    +118.3       +14.5
+func FF    +172.6       +5.5
+shift SS   +1874.8      +22.3
+shift FF   +2110.7      +5.5
+========== ============ ===========
+
+``make check-budgets``: 69 of 69 instance groups pass. Worst path by group at func SS (setup,
+figures in ps of slack; ``reference`` is the budgets' register with its late and early arrival),
+as ``build/flat/func_SS/summary.txt`` gives them, each line cut at 156 characters::
+
+    reference u_dispatch.tile[3].u_update.skid_data[152]$_DFFE_PP_/CLK late 536.0 early 464.0
+    port in streams_in max 46.8 ins_valid u_ingress.insert_count[7]$_DFF_P_/D
+    port in streams_in min 65.1 ins_data[72] u_ingress.u_insert_skid.out_data[72]$_DFFE_PP_/D
+    port out ins_ready,lkp_ready max 202.7 u_ingress.u_lookup_skid.in_ready$_DFF_P_/QN lkp_ready
+    port out ins_ready,lkp_ready min 117.9 u_ingress.u_insert_skid.in_ready$_DFF_P_/QN ins_ready
+    port in cpl_ready max 44.5 cpl_ready u_output.u_skid.in_ready$_DFF_P_/D
+    port in cpl_ready min 64.7 cpl_ready u_output.completion_unmatched$_SDFF_PP0_/D
+    port out cpl_valid,cpl_data[*] max 178.7 u_output.u_skid.out_data[89]$_DFFE_PP_/QN cpl_data[89]
+    port out cpl_valid,cpl_data[*] min 92.5 u_output.u_skid.out_data[19]$_DFFE_PP_/QN cpl_data[19]
+    port in slow_in max 21.2 scan_in[19] u_timer/g_bank[2].u_bank.buffer_data[232]$_DFFE_PP_/SI
+    port in slow_in min 74.3 tick u_config.tick_sample$_DFF_P_/D
+    port out scan_out[*] max 18.5 u_tile_b0/g_bank[1].u_bank.u_schedule.u_probe_queue.data[2][76]$_DFFE_PP_/QN scan_out[8]
+    port out scan_out[*] min 127.7 u_dispatch.u_stash.mark_tag[5][16]$_DFFE_PP_/QN scan_out[20]
+    edge u_tile_a0 max 26.5 scan_in[1] u_tile_a0/g_bank[1].u_bank.write_bucket[2]$_DFFE_PP_/SI
+    edge u_tile_a0 min 73.8 u_tile_a0/u_reply.out_data[49]$_DFF_P_/QN u_dispatch.reply_context_r[49]$_DFF_P_/D
+    edge u_tile_a1 max 44.2 scan_in[4] u_tile_a1/g_bank[1].u_bank.u_schedule.u_probe_queue.data[2][77]$_DFFE_PP_/SI
+    edge u_tile_a1 min 77.4 u_tile_a1/u_reply.out_data[29]$_DFF_P_/QN u_dispatch.reply_context_r[93]$_DFF_P_/D
+    edge u_tile_b0 max 18.5 u_tile_b0/g_bank[1].u_bank.u_schedule.u_probe_queue.data[2][76]$_DFFE_PP_/QN scan_out[8]
+    edge u_tile_b0 min 103.2 u_tile_b0/u_reply.out_data[58]$_DFF_P_/QN u_dispatch.reply_context_r[186]$_DFF_P_/D
+    edge u_tile_b1 max 25.3 scan_in[14] u_tile_b1/u_reply.entries[1][127]$_DFFE_PP_/SI
+    edge u_tile_b1 min 81.7 u_tile_b1/u_reply.out_data[2]$_DFF_P_/QN u_dispatch.reply_context_r[194]$_DFF_P_/D
+    edge u_timer max 21.2 scan_in[19] u_timer/g_bank[2].u_bank.buffer_data[232]$_DFFE_PP_/SI
+    edge u_timer min 93.3 u_timer/u_merge.u_output.main_data[76]$_DFFE_PP_/QN u_output.u_skid.out_data[76]$_DFFE_PP_/D
+    within rct_tile max 6.6 u_tile_a0/g_bank[1].u_bank.write_view[38]$_DFFE_PP_/QN u_tile_a0/g_bank[1].u_bank.g_sram[0].u_slot.u_macro/wd_in[63]
+    within rct_tile min 22.3 u_tile_a0/u_completion.out_data[23]$_DFFE_PP_/QN u_tile_a0/u_completion.out_data[33]$_DFFE_PP_/SI
+    within rct_timer max 21.4 u_timer/u_scan.captured[2]$_DFFE_PP_/QN u_timer/g_bank[2].u_bank.u_expire_queue.storage[4]$_DFFE_PP_/D
+    within rct_timer min 24.4 u_timer/g_arm[0].u_arm_queue.ready$_DFF_P_/QN u_timer/g_arm[1].u_arm_queue.g_bank[0].u_queue.storage[109]$_DFFE_PP_/SI
+    within rct_top max 18.1 u_dispatch.u_stash.key[3][3]$_DFFE_PP_/QN u_dispatch.u_list.valid[10]$_DFFE_PP_/D
+    within rct_top min 34.6 u_config.seed_a[46]$_DFFE_PP_/QN u_ingress.u_insert_skid.out_data[128]$_DFFE_PP_/SI
+
+The same at func FF (hold)::
+
+    reference u_dispatch.u_stash.u_find_pick_b.above[11]$_DFF_P_/CLK late 316.5 early 275.9
+    port in streams_in max 282.7 ins_valid u_ingress.insert_count[7]$_DFF_P_/D
+    port in streams_in min 31.8 ins_data[62] u_ingress.u_insert_skid.out_data[62]$_DFFE_PP_/D
+    port out ins_ready,lkp_ready max 355.8 u_ingress.u_lookup_skid.in_ready$_DFF_P_/QN lkp_ready
+    port out ins_ready,lkp_ready min 50.0 u_ingress.u_insert_skid.in_ready$_DFF_P_/QN ins_ready
+    port in cpl_ready max 250.6 cpl_ready u_output.u_skid.in_ready$_DFF_P_/D
+    port in cpl_ready min 27.6 cpl_ready u_output.completion_unmatched$_SDFF_PP0_/D
+    port out cpl_valid,cpl_data[*] max 343.6 u_output.u_skid.out_data[89]$_DFFE_PP_/QN cpl_data[89]
+    port out cpl_valid,cpl_data[*] min 37.3 u_output.u_skid.out_data[19]$_DFFE_PP_/QN cpl_data[19]
+    port in slow_in max 172.6 scan_in[19] u_timer/g_bank[2].u_bank.buffer_data[232]$_DFFE_PP_/SI
+    port in slow_in min 41.5 scan_in[22] u_dispatch.u_list.key[11][19]$_DFFE_PP_/SI
+    port out scan_out[*] max 242.3 u_tile_a0/u_reply.entries[1][128]$_DFFE_PP_/QN scan_out[2]
+    port out scan_out[*] min 54.7 u_dispatch.u_stash.mark_tag[5][16]$_DFFE_PP_/QN scan_out[20]
+    edge u_tile_a0 max 205.0 scan_in[0] u_tile_a0/g_bank[1].u_bank.u_schedule.u_probe_queue.data[2][77]$_DFFE_PP_/SI
+    edge u_tile_a0 min 48.2 u_tile_a0/u_reply.out_data[91]$_DFF_P_/QN u_dispatch.reply_key_r[25]$_DFF_P_/D
+    edge u_tile_a1 max 207.8 scan_in[7] u_tile_a1/u_completion.out_data[11]$_DFFE_PP_/SI
+    edge u_tile_a1 min 51.2 u_tile_a1/u_completion.out_data[62]$_DFFE_PP_/QN u_timer/u_merge.g_input[1].u_input.spare_data[62]$_DFFE_PP_/D
+    edge u_tile_b0 max 208.2 scan_in[11] u_tile_b0/u_completion.out_data[11]$_DFFE_PP_/SI
+    edge u_tile_b0 min 57.6 u_dispatch.tile[2].u_probe.main_data[52]$_DFFE_PP_/QN u_tile_b0/probe_in_key[43]$_DFFE_PP_/D
+    edge u_tile_b1 max 206.8 scan_in[15] u_tile_b1/u_completion.out_data[11]$_DFFE_PP_/SI
+    edge u_tile_b1 min 49.9 scan_in[12] u_tile_b1/g_bank[1].u_bank.u_schedule.u_probe_queue.data[2][77]$_DFFE_PP_/SI
+    edge u_timer max 172.6 scan_in[19] u_timer/g_bank[2].u_bank.buffer_data[232]$_DFFE_PP_/SI
+    edge u_timer min 46.6 scan_in[16] u_timer/u_merge.g_input[3].u_input.spare_data[59]$_DFFE_PP_/SI
+    within rct_tile max 409.8 u_tile_a0/g_bank[1].u_bank.u_schedule.u_update_queue.valid_bits[3]$_DFF_P_/QN u_tile_a0/g_bank[1].u_bank.g_sram[1].u_slot.u_macro/
+    within rct_tile min 8.0 u_tile_a0/g_bank[0].u_bank.write_count_removed[0]$_DFF_P_/QN u_tile_a0/g_bank[1].u_bank.u_schedule.u_update_queue.data[2][192]$_DFFE
+    within rct_timer max 384.6 u_timer/g_arm[2].u_arm_queue.g_bank[1].u_queue.storage[2]$_DFFE_PP_/QN u_timer/g_bank[1].u_bank.buffer_data[242]$_DFFE_PP_/D
+    within rct_timer min 5.5 u_timer/g_expire[2].u_expire.u_records.storage[130]$_DFFE_PP_/QN u_timer/g_expire[2].u_expire.u_records.storage[138]$_DFFE_PP_/SI
+    within rct_top max 368.3 u_dispatch.u_list.refusing[0]$_DFFE_PP_/QN u_dispatch.u_completion.out_data[22]$_DFFE_PP_/D
+    within rct_top min 10.5 u_dispatch.tile[3].u_probe.main_data[89]$_DFFE_PP_/QN u_dispatch.tile[3].u_probe.main_data[50]$_DFFE_PP_/SI
+
+Earlier passes
+--------------
+
 ``make flat-timing`` and ``make check-budgets`` were run with the scripts and constraints of commit
 19535f6 (the six runs gave the same summaries at commit b924552), on today's final layouts of all three levels (``build/LEVEL/6_final.v`` and ``6_final.spef``,
 built at commit d6a3422 and identical to those of the CI flow at c72cdbc). Each run is one session

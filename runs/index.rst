@@ -150,12 +150,40 @@ with the partitions' budgets held at every repair and their clock pins buffered 
 clean checkout's first top run (SIGNOFF FAIL on a scan input's setup and two edges), the ECO round
 that leaves input port buffers alone (two layouts), and four changes to the timer's clock gates.
 
+Sixth pass
+----------
+
+The layouts of ``make signoff`` in a clean checkout of commit bc3a450 (run record *Sixth pass*),
+eight threads, with the top laid out again at c822ae4 in the same checkout; the main build's
+layouts of the same commits are the same files. WNS and hold are the
+flow's final timing (setup at SS, hold at FF), now with the port budgets' reference register chosen
+on the extracted wires; overflow is the total of the last global route's report, DRC the router's
+check, and area the layout's cell area with the macros or partitions.
+
+=========== ========================= ========= ======== ======== ======================= ====== ==========
+level       outline (um)              WNS (ps)  TNS (ps) hold     overflow                DRC    area (um2)
+                                                         (ps)
+=========== ========================= ========= ======== ======== ======================= ====== ==========
+rct_tile    91.752 x 231.66           +4.5      0        +8.1     51 tracks               0      18,913
+rct_timer   62.448 x 231.66           +5.8      0        +5.5     85 tracks               0      12,512
+rct_top     450.6 x 312.96            +15.3     0        +10.5    32 tracks               0      113,765
+=========== ========================= ========= ======== ======== ======================= ====== ==========
+
+The pictures ``rct_tile-final.png``, ``rct_timer-final.png``, ``rct_top-final.png``, the
+``-place`` pictures and the ``-congestion`` pictures (the placement estimate after the tree) are of
+these layouts. Runs of this pass that decided something, failed ones too, are in the run record:
+the timer's first layout with strong clock gates where late (sign-off slack -2.2 ps on a scan
+input), the same layout timed with the reference register on wires, the three layouts that
+followed, and the partial sign-off runs on the last.
+
 Records
 -------
 
 * ``first-routing.rst``: the first pass through routing and GDS at every level, flat timing and the
   project's target checks.
-* ``signoff-excerpts.rst``: verdict lines and failing items of the fifth pass's whole sign-off runs.
+* ``signoff-excerpts.rst``: verdict lines and failing items of the sixth pass's whole sign-off runs.
+* ``sixth-pass.rst``: the timer's clock gates, the port budgets' reference register on wires, the
+  tile's overloaded leaf net, the top's scan input padding, and the clean-checkout run of this pass.
 * ``fifth-pass.rst``: the top's side of the budgets, the partitions' clock pins, the ECO round's
   port buffers, the timer's clock gates, and the clean-checkout run of this pass.
 * ``bench-ordering.rst``: the bench under the refined ordering rules, its coverage and mutants.
