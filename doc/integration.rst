@@ -10,10 +10,10 @@ level. Nothing in the block depends on where it is placed on the chip.
 
 This page is what the NIC's integrators need from the block: the views they receive, the pins, the
 timing the RPC engine must meet, clock, reset and scan, and the supply. The figures come from the
-layouts that ``make signoff`` built in a clean checkout of commit 0f21f82, with the top laid out
-again at aca0b07 in the same checkout, and from the whole sign-off runs and the project's own
-checks on them (run record *Fifth pass*). The partitions' layouts are byte for byte those of the
-fourth pass. The design specification gives the derivations behind the figures.
+layouts that ``make signoff`` built in a clean checkout of commit bc3a450, with the top laid out
+again at c822ae4 in the same checkout (the partitions as they were), and from the whole sign-off
+runs and the project's own checks on them (run record *Sixth pass*). The design specification
+gives the derivations behind the figures.
 
 Hand-off views
 --------------
@@ -106,19 +106,19 @@ group in the flat timing (func SS for setup, func FF for hold).
 ports                                   dir   max (ps)    min (ps)    setup SS     hold FF
                                                                       (ps)         (ps)
 ======================================= ===== =========== =========== ============ ===========
-``ins_valid``, ``ins_data``,            in    380         0           +98.9        +18.1
+``ins_valid``, ``ins_data``,            in    380         0           +46.8        +31.8
 ``lkp_valid``, ``lkp_data``
-``cpl_ready``                           in    475         0           +59.7        +25.9
-``tick``, ``rst_n``, ``scan_en``,       in    520         0           +20.9        +23.2
+``cpl_ready``                           in    475         0           +44.5        +27.6
+``tick``, ``rst_n``, ``scan_en``,       in    520         0           +21.2        +41.5
 ``scan_in``
-``ins_ready``, ``lkp_ready``            out   430         0           +160.7       +66.6
-``cpl_valid``, ``cpl_data``             out   430         0           +218.0       +35.1
-``scan_out``                            out   430         0           +88.1        +64.8
+``ins_ready``, ``lkp_ready``            out   430         0           +202.7       +50.0
+``cpl_valid``, ``cpl_data``             out   430         0           +178.7       +37.3
+``scan_out``                            out   430         0           +18.5        +54.7
 ======================================= ===== =========== =========== ============ ===========
 
 In shift mode every input and output has 40% of the 4.0 ns period (1,600 ps) as its maximum delay
-and 0 as its minimum. The flat shift runs meet setup by at least +1,926.9 ps at SS and hold by
-+2.1 ps at FF (worst path of the whole block). ``scan_en`` is held constant by case analysis in
+and 0 as its minimum. The flat shift runs meet setup by at least +1,874.8 ps at SS and hold by
++5.5 ps at FF (worst path of the whole block). ``scan_en`` is held constant by case analysis in
 each mode (0 in functional, 1 in shift), so its own transitions are timed in neither mode, and the
 chip's scan controller must allow for them.
 
@@ -132,23 +132,25 @@ against the top's own: the builder balances the partitions' clock pins by their 
 tree stage then buffers each partition's clock pin until its registers come level with the top's
 (design specification, section Clocking). Its registers see the clock well after the pin.
 
-=========== ===================== ===================== =========================================
-corner      view's clock-tree     top's registers,      registers of the partitions, flat (late
-            path, min to max (ps) late and early mean   mean, ps)
-                                  (ps)
-=========== ===================== ===================== =========================================
-SS          424.3 to 586.0        575.4, 496.9          tiles 556.6 to 566.5, timer 562.1
-TT          323.5 to 441.7        423.5, 367.6          tiles 415.1 to 420.9, timer 421.3
-FF          265.7 to 363.7        338.2, 294.5          tiles 335.8 to 341.3, timer 342.2
-=========== ===================== ===================== =========================================
+=========== ===================== ======================================================
+corner      view's clock-tree     the port budgets' reference register in the flat
+            path, min to max (ps) timing, late and early arrival (ps)
+=========== ===================== ======================================================
+SS          398.1 to 531.2        536.0, 464.0
+TT          301.0 to 397.4        395.5, 344.9
+FF          245.7 to 324.9        316.5, 275.9
+=========== ===================== ======================================================
 
 The view's figures are the rising clock-tree paths of ``rct_top_CORNER.lib`` at a 20 ps edge on the
-pin. The means are those of the flat timing, with the clock driven through ``BUFx4_ASAP7_75t_L`` as
-the constraints assume, and the top's registers are the reference of every port budget above. The
-NIC's tree must therefore reach the block's ``clk`` pin about 575 ps (SS), 424 ps (TT) and 338 ps
-(FF) before it reaches the RPC engine's port registers, so that both sides' registers see the same
-edge within the 30 ps of setup uncertainty that the budgets leave for the clock between them. The
-NIC's tree builder reads the block's latency from the views' clock-tree paths.
+pin. The reference register is the one that the constraints choose, nearest the mean arrival of the
+top's own registers, with the clock driven through ``BUFx4_ASAP7_75t_L`` as the constraints assume;
+every port budget above counts from it. The NIC's tree must therefore reach the block's ``clk`` pin
+about 500 ps (SS), 370 ps (TT) and 296 ps (FF) before it reaches the RPC engine's port registers
+(midway between early and late), so that both sides' registers see the same edge within the 30 ps
+of setup uncertainty that the budgets leave for the clock between them. The NIC's tree builder
+reads the block's latency from the views' clock-tree paths. Inside, the partitions' port registers
+see the clock +1.5 to +15.1 ps from the mean of the top's own registers at SS (``make
+check-targets``), and the top's own port registers lie within 25.3 ps of each other.
 
 Reset
 -----
@@ -183,7 +185,7 @@ bits            chains run        length (flops)                 shift in at 250
 
 The scan flop has only an inverted output, so each flop inverts the shifted data, and a pattern
 leaves a chain of odd length inverted. The longest chain has 3,909 flops, so a full load of all 24
-chains in parallel takes 15.6 us. Flat, shift mode meets hold with +2.1 ps at FF.
+chains in parallel takes 15.6 us. Flat, shift mode meets hold with +5.5 ps at FF.
 
 Power grid
 ----------
@@ -221,10 +223,10 @@ SRAM and 0.6 mW for every register file.
 =========== ============= ============ ============ ============ =====================================
 level       power (mW)    drop limit   VDD          VSS          worst point
 =========== ============= ============ ============ ============ =====================================
-rct_tile    65.6 each     1%           0.54%        0.87%        a cell (VDD) and a clock gate (VSS)
-                                                                 of the tile
-rct_timer   45.8          1%           0.66%        0.65%        a register file's supply pins
-rct_top     334 in all    2%           0.92%        1.01%        a clock buffer at the south edge
+rct_tile    65.4 each     1%           0.68%        0.98%        a clock buffer (VDD) and a delay cell
+                                                                 (VSS) of the tile
+rct_timer   45.6          1%           0.66%        0.65%        a register file's supply pins
+rct_top     333 in all    2%           0.87%        0.95%        clock buffers at the south edge
 =========== ============= ============ ============ ============ =====================================
 
 Of the 3% static drop on each rail, the specification gives the top 2% and each partition 1%, and
@@ -249,7 +251,7 @@ scan                            24 chains each, 48 in all on the NIC's scan cont
                                 controller chains the two; ``scan_en`` may be shared
 ``tick``                        the NIC's time base; both instances can take the same tick
 supply                          the same VDD and VSS bump array, with the feed of Supply feed under
-                                each instance, and 334 mW each at the workload
+                                each instance, and 333 mW each at the workload
 configuration                   own: each instance keeps its own seeds, classes and counters
 =============================== =====================================================================
 
@@ -275,15 +277,13 @@ The block is not signed off. These items are open, each with its figure from the
 ========================================== =================================================================
 item                                       figure today
 ========================================== =================================================================
-timer's port register skew                 58.5 ps from the mean against sign-off's 47.6 ps, after four
-                                           approaches; with it the top's levels check, which needs both
-                                           partitions at PASS
-clock plan                                 port registers spread 69.4 ps (tile), 78.0 ps (timer) and
-                                           31.0 ps (top) against 30 ps
+the top's goals                            insert rate 0.4195 a cycle against 0.5 at 90% load, after three
+                                           different attempts; die area 141,020 um2 against 130,000
 lookup rate at 90% load                    1.0000 a cycle at seed 1, 0.9998 and 0.9992 at seeds 2 and 3,
                                            against 1.0
-insert rate at 90% load                    0.4195 a cycle against 0.5, after three different attempts
-die area                                   141,020 um2 against the goal of 130,000
+clock plan                                 port registers spread 58.9 ps (tile) and 41.6 ps (timer)
+                                           against 30 ps; sign-off's bound of 47.6 ps from the mean holds
+                                           in every level
 ========================================== =================================================================
 
 The clock-plan figures are those of ``make check-targets`` in the same clean checkout. The

@@ -1,10 +1,10 @@
 fieldwren-rct 1.0 release notes
 ===============================
 
-**This page gives the state of the layouts of ``make signoff`` in a clean checkout of commit 0f21f82
-and of the whole sign-off runs that it made (run record *Fifth pass*), with the top laid out again
-and run at aca0b07 in the same checkout. Release 1.0 is not signed off: only the bank tile has
-SIGNOFF PASS.**
+**This page gives the state of the layouts of ``make signoff`` in a clean checkout of commit bc3a450
+and of the whole sign-off runs that it made (run record *Sixth pass*), with the top laid out again
+and run at c822ae4 in the same checkout. Release 1.0 is not signed off: both partitions have
+SIGNOFF PASS, and the top is SIGNOFF OPEN on its two listed goals only (insert rate and die area).**
 
 Release 1.0 of fieldwren-rct is the RPC request-response correlation table of the 400G SmartNIC as
 a hard block (``rct_top``) for the NIC's top level, one instance for each port. It is built in
@@ -42,36 +42,36 @@ partitions first. Only SIGNOFF PASS is signed off.
 =========== ========== ========= ================================================================
 level       setup (ps) hold (ps) state
 =========== ========== ========= ================================================================
-rct_tile    +18.0      +1.8      SIGNOFF PASS, 27 checks passed
-rct_timer   +7.2       +2.3      SIGNOFF OPEN, 26 checks passed; open: port register skew (58.5 ps)
-rct_top     +11.7      +9.5      SIGNOFF OPEN, 27 checks passed; open: levels, goals (inserts, die area)
+rct_tile    +13.2      +7.3      SIGNOFF PASS, 27 checks passed
+rct_timer   +9.2       +5.2      SIGNOFF PASS, 27 checks passed
+rct_top     +15.6      +10.1     SIGNOFF OPEN, 28 checks passed; open: goals (inserts, die area)
 =========== ========== ========= ================================================================
 
-The top's first run in the checkout failed setup on ``scan_in[13]`` into ``u_tile_b1`` by 23.5 ps
-and two edges of 323 ps against 320, where the ECO round's hold repair had made delay cells of the
-scan input port buffers; the run above is on the top laid out again with those buffers left as
-they are. The tile's release run (``--release``, after its recorded run, in the same checkout)
-gave SIGNOFF PASS with 28 checks passed. The timer's release run gave SIGNOFF FAIL with 27 passed,
-failing only its clocks check (the listed skew), since a release run admits no open item. The top
-had no release run.
+The top's first run in the checkout (commit bc3a450) passed its levels check and failed setup on
+``scan_in[19]`` into the timer by 0.24 ps; the run above is on the top laid out again at c822ae4,
+whose last ECO round buffers the delay cells that drove the timer's scan inputs over long wires.
+The tile's and the timer's release runs (``--release``, after their recorded runs, in the same
+checkout) gave SIGNOFF PASS with 28 checks passed each. The top had no release run on these
+layouts: a release run admits no open item, so it cannot pass while its goals are open, and there
+was no time left for its run of about an hour. Its release run on the fifth pass's layouts gave
+SIGNOFF FAIL with 28 passed, failing levels (the timer was then OPEN) and goals.
 
 Flat timing and budgets
 -----------------------
 
-``make flat-timing`` on the same layouts meets every target in both modes at SS, TT and FF: setup +6.8 ps at SS and hold +2.1 ps at FF
-in functional mode. ``make check-budgets`` passes in all 69 instance groups: the top's flow now
-holds its side to the partitions' budgets at every repair. ``make check-targets`` passes with
-three listed clock-plan figures. ``make handoff`` in the same checkout built every view and its pin check passed (11 of 11, 410 pins in order).
+``make flat-timing`` on the same layouts meets every target in both modes at SS, TT and FF: setup
++6.6 ps at SS and hold +5.5 ps at FF in functional mode. ``make check-budgets`` passes in all 69
+instance groups. ``make check-targets`` passes with two listed clock-plan figures. ``make handoff``
+in the same checkout built every view and its pin check passed (11 of 11, 410 pins in order).
 
 Open items
 ----------
 
 Every item is in signoff/pending with its figure and cause:
 
-* the timer's port register skew at sign-off (58.5 ps from the mean against 47.6), after four
-  approaches, and with it the top's levels check;
 * the insert rate, 0.4195 a cycle against 0.5 at seed 1 (0.3980 and 0.3992 at seeds 2 and 3),
-  after three different attempts, and the lookup rate at seeds 2 and 3 (0.9998 and 0.9992);
+  after three different attempts, and the lookup rate at seeds 2 and 3 (0.9998 and 0.9992; the
+  bench of commit 6b534c3, run again at bc3a450 with the same figures);
 * the die area, 141,020 um2 against the goal of 130,000;
-* the clock plan's 30 ps: the port registers spread 69.4 ps in the tile, 78.0 ps in the timer and
-  31.0 ps in the top.
+* the clock plan's 30 ps at the partitions' port registers: 58.9 ps in the tile and 41.6 ps in the
+  timer (sign-off's own bound, 47.6 ps from the mean, holds in both).

@@ -949,9 +949,24 @@ partitions' port registers lie +1.9 (``u_tile_b1``) to +14.3 ps (timer) from the
 533.3 ps, within the plan; before them they lay 70.5 to 84.3 ps before a mean of 640.8 ps. The
 top's own port registers spread 31.0 ps, against 24.6 ps before the change. The spreads of the
 tile, the timer and the top miss the plan and are listed as open.
-Sign-off's own bound, 5% of the period from the mean of all registers, holds in the tile (47.5 ps
-against 47.6) and not in the timer, whose arm queues sit behind gated branches that come out late
-once routed through the port band (run record *Fourth pass*). The tree stage lets a clock gate
+
+On the layouts of the sixth pass (run record *Sixth pass*) two more steps act on these spreads. The
+tree stage splits a net with more than 12 clock-gate pins again after the late gates' climb, which
+had moved 48 of the tile's 49 late gates onto one leaf net (146 fF, a 175 ps edge at SS). The global
+route stage gives each clock gate whose registers arrive more than 20 ps after the mean at SS on
+global routes the next stronger clock-gate cell (ICGx2 to ICGx5) until they do not; the timer asks
+for it, and 15 of its 1,032 gates take one, those that the repairs on global routes had left far
+from their branch's root buffer (the farthest 39.5 um). ``make check-targets`` on the main build's
+layouts of commit bc3a450, which the clean checkout of that commit rebuilt file for file: tile port
+registers 293.2 to 352.1 ps (58.9 ps apart), timer 266.8 to 308.4 ps (41.6 ps apart), the top's
+own 25.3 ps apart, and the partitions' port registers +1.5 to +15.1 ps from the top's mean of
+506.0 ps. The tile's and the timer's spreads stay open against the plan; sign-off's bound holds in
+every level.
+On those fifth-pass layouts sign-off's own bound, 5% of the period from the mean of all registers,
+held in the tile (47.5 ps against 47.6) and not in the timer (58.5 ps), whose arm queues sat behind
+gated branches that came out late once routed through the port band (run record *Fourth pass*); on
+the sixth pass's layouts it holds in every level (tile 37.4 ps, timer 21.7 ps, top 14.7 ps, the
+whole sign-off runs of run record *Sixth pass*). The tree stage lets a clock gate
 climb the tree where its registers arrive later than the mean by more than a set margin (10 ps in
 the tile, 0 in the timer). On the earlier layouts of commit 184dc07 the spreads were 30.5 ps (tile)
 and 71.8 ps (timer). The figures below are from the earlier 3:2 layouts
@@ -1021,6 +1036,22 @@ for setup. The hold budgets are held without margin: the timer's scan inputs hav
 between their setup budget at SS and their hold budget at FF, and with 10 ps of margin the flat
 timing found ``scan_in[2]`` into the timer 0.3 ps short of setup and its hold budget still 4.4 ps
 short. The final timing, the views and sign-off read the constraints without these checks.
+
+The constraints choose the register nearest the mean clock arrival as the reference of every port
+budget when they are read, and sign-off reads them after its parasitics. Every stage of the flow
+reads them again once its wires are estimated or extracted (the tree stage after estimating the new
+tree's wires, the global route stage on its estimate before the repairs, each ECO round on its
+extraction, the finish stage on the written parasitics), and the final timing, the views and the
+flat timing read the parasitics first. Read with no wires, they had chosen on the timer's routed
+layout a register 56 ps before the mean, and the flow's port figures had disagreed with sign-off's
+by up to 25 ps (run record *Sixth pass*). At the top the repairs pad hold with one- and two-stage
+delay cells only (HB1xp67, HB2xp67): the timer's scan inputs leave the top's wire from the block pin
+144 ps at SS for setup and ask 58 ps at FF for hold, and an HB3xp67 had overshot hold by 16.9 ps
+and left setup 2.0 ps short. The round at FF pads these inputs at the far end of the top's wire, so
+the ECO stage's last round puts a BUFx4 beside a delay cell that drives a partition input over more
+than 20 um where the input has less than 15 ps of setup: an HB1xp67 had driven 35 um and 6.3 fF to
+the timer's ``scan_in[3]`` with a 103 ps edge, and sign-off, whose reference register for the port
+budgets lay 9.3 ps later than the flow's, found that path 0.24 ps short.
 
 Budgets by group
 ~~~~~~~~~~~~~~~~

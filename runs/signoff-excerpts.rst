@@ -180,3 +180,87 @@ top, second run (commit c822ae4)
     N/A   faults       no [[fault]] is listed for this run
     N/A   record       17 figures were written to runs/signoff.csv, not compared
     SIGNOFF OPEN rct_top (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+tile, release run (commit bc3a450)
+----------------------------------
+
+::
+
+    signoff 1.6d: rct_tile (block, asap7); logs in /var/cache/fieldwren-rct/clean7-build/signoff/rct_tile
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  design       14 of 14 items passed, 1 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 19 s
+    PASS  bench        15 of 15 items passed, 20 s
+    PASS  grid         7 of 7 items passed, 22 s
+    PASS  macros       7 of 7 items passed, 30 s
+    PASS  size         2 of 2 items passed, 34 s
+    PASS  coverage     3 of 3 items passed, 34 s
+    PASS  structure    6 of 6 items passed, 36 s
+    PASS  crossings    2 of 2 items passed, 85 s
+    PASS  equiv        6 of 6 items passed, 109 s
+    PASS  parasitics   3 of 3 items passed, 151 s
+    PASS  electrical   13 of 13 items passed, 152 s
+    PASS  corners      11 of 11 items passed, 153 s
+    PASS  slack        36 of 36 items passed, 154 s
+    PASS  lvs          7 of 7 items passed, 168 s
+    PASS  routing      6 of 6 items passed, 284 s
+    PASS  rtl          7 of 7 items passed, 350 s
+    PASS  gatesim      24 of 24 items passed, 351 s
+    PASS  drc          3 of 3 items passed, 377 s
+    PASS  mutants      2 of 2 items passed, 424 s
+    PASS  power        3 of 3 items passed, 449 s
+    PASS  ir           2 of 2 items passed, 482 s
+    PASS  exceptions   3 of 3 items passed, 752 s
+    PASS  constrained  19 of 19 items passed, 752 s
+    PASS  clocks       10 of 10 items passed, 752 s
+    PASS  sdc          20 of 20 items passed, 752 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS rct_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+timer, release run (commit bc3a450)
+-----------------------------------
+
+::
+
+    signoff 1.6d: rct_timer (block, asap7); logs in /var/cache/fieldwren-rct/clean7-build/signoff/rct_timer
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 1 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 20 s
+    PASS  grid         7 of 7 items passed, 24 s
+    PASS  macros       11 of 11 items passed, 29 s
+    PASS  bench        13 of 13 items passed, 31 s
+    PASS  size         2 of 2 items passed, 35 s
+    PASS  structure    6 of 6 items passed, 39 s
+    PASS  crossings    2 of 2 items passed, 96 s
+    PASS  coverage     3 of 3 items passed, 108 s
+    PASS  equiv        6 of 6 items passed, 136 s
+    PASS  parasitics   3 of 3 items passed, 184 s
+    PASS  electrical   13 of 13 items passed, 184 s
+    PASS  rtl          6 of 6 items passed, 186 s
+    PASS  slack        36 of 36 items passed, 188 s
+    PASS  corners      11 of 11 items passed, 189 s
+    PASS  lvs          7 of 7 items passed, 205 s
+    PASS  routing      6 of 6 items passed, 386 s
+    PASS  drc          3 of 3 items passed, 474 s
+    PASS  mutants      2 of 2 items passed, 515 s
+    PASS  power        3 of 3 items passed, 538 s
+    PASS  gatesim      20 of 20 items passed, 548 s
+    PASS  ir           2 of 2 items passed, 564 s
+    PASS  exceptions   3 of 3 items passed, 1337 s
+    PASS  constrained  19 of 19 items passed, 1338 s
+    PASS  clocks       10 of 10 items passed, 1338 s
+    PASS  sdc          20 of 20 items passed, 1338 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS rct_timer: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults

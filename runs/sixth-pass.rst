@@ -143,7 +143,12 @@ rct_top     second run (c822ae4): SIGNOFF OPEN, 28 passed, open:     setup +15.6
             goals                                                    drop 0.87% / 0.95%, 333.4 mW
 =========== ======================================================== ===============================
 
-{RELEASE}
+The partitions' release runs in the same checkout after their recorded runs (``signoff run
+signoff/NAME.toml --release``): ``rct_tile`` SIGNOFF PASS, 28 passed, and ``rct_timer`` SIGNOFF
+PASS, 28 passed, each with its record check. The top had no release run on these layouts: a
+release run admits no open item, and there was no time left for its run of about an hour. A second
+CI rehearsal, in a fresh clone of commit c822ae4, passed all 10 steps in 21.3 minutes beside the
+release runs.
 
 Weaknesses and things not run
 -----------------------------
