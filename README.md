@@ -85,7 +85,7 @@ Open, each in signoff/pending with its figure and cause, so the block is not sig
 The partitions' release runs (`signoff run signoff/NAME.toml --release` in the same checkout,
 after their recorded runs) gave SIGNOFF PASS with 28 checks passed each, their record checks
 among them. The top had no release run on these layouts: a release run admits no open item, so it
-cannot pass while the two goals are open, and its run of about an hour did not fit in the session;
+cannot pass while the two goals are open, and there was no time left for its run of about an hour;
 its release run on the fifth pass's layouts gave SIGNOFF FAIL with 28 passed, failing levels (the
 timer was then OPEN) and goals. CI (`.ci/run` in a fresh clone with an empty HOME) passed all 10
 steps in 21.3 minutes (1,279 s) at commit c822ae4 and in 21.1 minutes (1,268 s) at bc3a450, each
