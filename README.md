@@ -72,7 +72,9 @@ the 3:2 floorplan, power grid, clocking and the partition budgets (doc/specifica
 interface and review table; the protocol models (`make model`); the integration notes and release
 page (doc/integration.rst, doc/release-1.0.rst); the top-level bench with twelve runs and the
 partition benches with reference models, each over its mutant bar; scan shift and four-state reset
-simulations; flat timing at every corner and mode; `make signoff` from a clean checkout.
+simulations; flat timing at every corner and mode; `make signoff` from a clean checkout (this pass
+in two steps: the top was laid out and signed off again at c822ae4 in the same checkout, the
+partitions marked up to date rather than rebuilt; one run of the final commit is still to do).
 
 Open, each in signoff/pending with its figure and cause, so the block is not signed off:
 - the top's goals: the insert rate (0.4195 against 0.5) after three different attempts, limited
