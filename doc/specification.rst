@@ -352,9 +352,17 @@ one tile of each table) and one update to the update port of each tile. It keeps
   ``probe_id`` is always 0). A lookup waits while the next ID is still in use.
 
 Neither stream overtakes an older request of the other with the same key on its way to the
-dispatcher. A lookup waits in the shell's hash register while an older insert packet is still held
-in the insert skid buffer or hash register and one held insert has the lookup's key, because the
-lookup would otherwise miss that insert. An insert waits in its hash register while an older lookup
+dispatcher. A lookup must find every insert accepted before it, and an older insert can still be
+held in the shell (in the insert skid buffer or the hash register, for instance while the in-flight
+list is full) when the lookup reaches the hash register. The lookup then takes that insert in the
+shell: it is offered to the dispatcher with the insert's wake context, and once dispatched it
+completes as matched from the top, like a lookup that matches an in-flight insert. The taken insert
+is dropped: it never reaches the dispatcher, sends no ``find`` or ``put``, gives no completion of
+its own and is never counted as live. Of several held inserts of the key that are older than the
+lookup, the oldest is taken. A held insert is older than the lookup when its mark (below) is clear,
+that is, when no lookup accepted before it is still held. A dropped insert still leaves the insert
+stages in its turn and counts as having left for the marks, and no other lookup takes it. So a
+lookup never waits for an insert. An insert waits in its hash register while an older lookup
 is still held in the lookup stages and one held lookup has its key, because that lookup would
 otherwise match it, against the interface rule that a lookup accepted before its key's insert is
 unmatched. Each request carries the other stream's count at its acceptance, and each held entry
@@ -410,7 +418,10 @@ its old deadline and any mover find reply still on the way have arrived. Lookups
 compare and the mover do not see it in that time. A late message therefore never reaches the next
 victim in that place, and the bucket lock of an outstanding mover find is always released.
 
-A lookup is compared with the in-flight list and the stash in the cycle it is dispatched:
+A lookup that took an insert in the shell is compared with nothing: it goes to no tile and completes
+as matched from the top with the taken insert's wake context. It is dispatched under the same
+conditions as any other lookup. Any other lookup is compared with the in-flight list and the stash
+in the cycle it is dispatched:
 
 * it matches an in-flight insert: the lookup completes as matched from the top with the insert's
   context, and the insert is cancelled (it sends no ``put``);
@@ -427,7 +438,10 @@ lookup dispatched in that cycle.
 
 A probe never overtakes a ``put`` of its key on the way to a tile, and a ``put`` never overtakes a
 probe of its bucket. A lookup is held while a ``put`` of its key waits in the update channel to
-one of its tiles. Only that put matters: the victim of a hinted ``put`` is in the stash from the
+one of its tiles and does not leave the channel in that cycle, that is, while it is second in the
+channel, or first with the tile's ``update_ready`` low. A ``put`` that the tile takes in the cycle
+in which the lookup is dispatched arrives at the tile at least one cycle before the lookup's probe,
+and the tile performs a bucket's operations in arrival order. Only that put matters: the victim of a hinted ``put`` is in the stash from the
 cycle the put is sent, and every other entry of the bucket is found where it is whichever of the
 two reaches the tile first. A ``put`` is held while a probe of its bucket waits in the probe
 channel or is dispatched in the same cycle, because a probe sent before the put must still find
@@ -462,6 +476,8 @@ lookup_valid/ready        in/out 1     hashed lookup from the shell's hash regis
 lookup_key                in     52
 lookup_tag                in     30
 lookup_bucket_a, _b       in     H
+lookup_taken              in     1     the lookup took an insert in the shell
+lookup_taken_context      in     64    the taken insert's wake context
 insert_valid/ready        in/out 1     hashed insert from the shell's hash register
 insert_key                in     52
 insert_context            in     64
@@ -482,7 +498,8 @@ top_completion_data       out    128
 event_duplicate           out    1     an insert was refused as a duplicate
 event_move                out    1     a ``swapped`` reply displaced an entry
 retired                   out    2     entries that left the design in the dispatcher this cycle
-                                       (refusal, match from list or stash, stash timeout)
+                                       (refusal, match from list or stash, stash timeout); a
+                                       lookup that took an insert in the shell counts none
 ========================= ====== ===== =========================================================
 
 The shell accepts a lookup or insert at the pins into an ingress register, hashes it into the hash
@@ -515,8 +532,9 @@ Ordering rules
    holds the repeat's find back.
 9. An expiry reaches its bank queue before its slot can be written three more times, because
    expiries go ahead of new updates at the tile's input.
-10. A lookup waits in the shell behind an older insert of its key, and an insert behind an older
-    lookup of its key, so a lookup finds every insert accepted before it and none accepted after.
+10. A lookup takes the oldest insert of its key that was accepted before it and is still held in
+    the shell, and an insert waits behind an older lookup of its key, so a lookup finds every insert
+    accepted before it and none accepted after.
 
 Reset
 -----
