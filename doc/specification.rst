@@ -358,19 +358,24 @@ list is full) when the lookup reaches the hash register. The lookup then takes t
 shell: it is offered to the dispatcher with the insert's wake context, and once dispatched it
 completes as matched from the top, like a lookup that matches an in-flight insert. The taken insert
 is dropped: it never reaches the dispatcher, sends no ``find`` or ``put``, gives no completion of
-its own and is never counted as live. Of several held inserts of the key that are older than the
-lookup, the oldest is taken. A held insert is older than the lookup when its mark (below) is clear,
-that is, when no lookup accepted before it is still held. A dropped insert still leaves the insert
-stages in its turn and counts as having left for the marks, and no other lookup takes it. So a
-lookup never waits for an insert. An insert waits in its hash register while an older lookup
-is still held in the lookup stages and one held lookup has its key, because that lookup would
-otherwise match it, against the interface rule that a lookup accepted before its key's insert is
-unmatched. Each request carries the other stream's count at its acceptance, and each held entry
-keeps a mark that is set while older requests of the other stream are held and clears once the
-other stream's count of requests that left has reached the entry's count. The mark keeps the order
-exact however long the entry waits. At most three requests of a stream are held, and a request
-that leaves the hash register in a cycle is already in the list, the stash check or the tiles for
-the other stream's request in the next cycle. Waits are rare, so either stream loses little.
+its own and is never counted as live. An ECC injection mask attached to it is dropped with it, as
+for an insert that a lookup cancels in the in-flight list. Of several held inserts of the key that
+are not younger than the lookup, the oldest is taken, and a dropped insert leaves the insert stages
+in its turn without being offered. No other lookup takes it or waits for it, so a lookup never
+waits for an insert.
+
+An insert waits in its hash register while an older lookup is still held in the lookup stages and
+one held lookup has its key, because that lookup would otherwise match it, against the interface
+rule that a lookup accepted before its key's insert is unmatched. Each insert carries the lookup
+stream's count at its acceptance, and each held insert keeps a mark that is set while older lookups
+are held and clears once the count of lookups that left has reached the insert's count. The mark
+keeps the order exact however long the insert waits. A held insert is not younger than the lookup
+in the hash register when its mark is clear. That includes an insert accepted in the lookup's own
+cycle, whose order the interface leaves free. At most three requests of a stream are held, and a
+request that leaves the hash register in a cycle is already in the list, the stash check or the
+tiles for the other stream's request in the next cycle. An insert is also not offered while the
+lookup in the hash register has its key, so it never enters the in-flight list in the cycle in
+which that lookup takes it. Waits are rare, so inserts lose little.
 
 An insert is compared with the in-flight list as it enters it. Only inserts accepted before it are
 in the list then, so when the engine repeats a key, the repeat is refused and the earlier copy never
@@ -420,7 +425,8 @@ victim in that place, and the bucket lock of an outstanding mover find is always
 
 A lookup that took an insert in the shell is compared with nothing: it goes to no tile and completes
 as matched from the top with the taken insert's wake context. It is dispatched under the same
-conditions as any other lookup. Any other lookup is compared with the in-flight list and the stash
+conditions as any other lookup, and like any dispatched lookup it holds a ``put`` of its buckets
+for that cycle. Any other lookup is compared with the in-flight list and the stash
 in the cycle it is dispatched:
 
 * it matches an in-flight insert: the lookup completes as matched from the top with the insert's
@@ -532,8 +538,8 @@ Ordering rules
    holds the repeat's find back.
 9. An expiry reaches its bank queue before its slot can be written three more times, because
    expiries go ahead of new updates at the tile's input.
-10. A lookup takes the oldest insert of its key that was accepted before it and is still held in
-    the shell, and an insert waits behind an older lookup of its key, so a lookup finds every insert
+10. A lookup takes the oldest insert of its key that was accepted before it (or in its cycle) and
+    is still held in the shell, and an insert waits behind an older lookup of its key, so a lookup finds every insert
     accepted before it and none accepted after.
 
 Reset

@@ -97,6 +97,8 @@ module rct_top #(
     wire [29:0]            lookup_tag;
     wire [BUCKET_BITS-1:0] lookup_bucket_a;
     wire [BUCKET_BITS-1:0] lookup_bucket_b;
+    wire                   lookup_taken;
+    wire [63:0]            lookup_taken_context;
     wire                   insert_valid;
     wire                   insert_ready;
     wire [51:0]            insert_key;
@@ -215,6 +217,8 @@ module rct_top #(
         .lookup_tag      (lookup_tag),
         .lookup_bucket_a (lookup_bucket_a),
         .lookup_bucket_b (lookup_bucket_b),
+        .lookup_taken    (lookup_taken),
+        .lookup_taken_context (lookup_taken_context),
         .insert_valid    (insert_valid),
         .insert_ready    (insert_ready),
         .insert_key      (insert_key),
@@ -274,6 +278,8 @@ module rct_top #(
         .lookup_tag             (lookup_tag),
         .lookup_bucket_a        (lookup_bucket_a),
         .lookup_bucket_b        (lookup_bucket_b),
+        .lookup_taken           (lookup_taken),
+        .lookup_taken_context   (lookup_taken_context),
         .insert_valid           (insert_valid),
         .insert_ready           (insert_ready),
         .insert_key             (insert_key),

@@ -17,6 +17,8 @@ module rct_top_dispatch #(
     input  wire [29:0]                                   lookup_tag,
     input  wire [(SLOTS_PER_BUCKET == 2 ? 11 : 10)-1:0]  lookup_bucket_a,
     input  wire [(SLOTS_PER_BUCKET == 2 ? 11 : 10)-1:0]  lookup_bucket_b,
+    input  wire                                          lookup_taken,
+    input  wire [63:0]                                   lookup_taken_context,
 
     input  wire                                          insert_valid,
     output wire                                          insert_ready,
@@ -214,12 +216,15 @@ module rct_top_dispatch #(
     wire [LB-1:0] lookup_local_b = lookup_bucket_b[LB-1:0];
 
     // Only a put of the lookup's own key matters: the victim of a hinted put is in the stash from
-    // the cycle the put is sent, and any other entry of the bucket is found where it is.
+    // the cycle the put is sent, and any other entry of the bucket is found where it is. A put that
+    // the tile takes in this cycle reaches it ahead of the probe. The tile's ready comes from a
+    // partition port, so it is applied last.
     reg [3:0] put_waiting;
 
     always @* begin
         for (t = 0; t < 4; t = t + 1) begin
-            put_waiting[t] = (update_valid[t] && update_main[t][0] && (update_main[t][LB+52:LB+1] == lookup_key)) ||
+            put_waiting[t] = (update_valid[t] && update_main[t][0] && (update_main[t][LB+52:LB+1] == lookup_key) &&
+                              !update_ready[t]) ||
                              (update_skid_valid[t] && update_skid[t][0] && (update_skid[t][LB+52:LB+1] == lookup_key));
         end
     end
@@ -235,12 +240,18 @@ module rct_top_dispatch #(
                           probe_room[lookup_tile_a] && probe_room[lookup_tile_b] &&
                           !put_waiting[lookup_tile_a] && !put_waiting[lookup_tile_b];
 
+    // A lookup that took an insert in the shell is compared with nothing and completes through the
+    // hold register like a match from the list. Its insert was never counted live, so it is not
+    // retired.
     wire lookup_accept   = lookup_valid && lookup_ready;
-    wire list_take       = lookup_accept && !stash_lookup_hit;
-    wire hold_load       = list_take && list_lookup_hit;
+    wire lookup_compare  = lookup_accept && !lookup_taken;
+    wire list_take       = lookup_compare && !stash_lookup_hit;
+    wire list_hold       = list_take && list_lookup_hit;
+    wire hold_load       = list_hold || (lookup_accept && lookup_taken);
     wire lookup_to_tiles = list_take && !list_lookup_hit;
 
-    wire [127:0] hold_data = {lookup_tag, 2'd0, lookup_key[51:20], list_lookup_context};
+    wire [63:0]  hold_context = lookup_taken ? lookup_taken_context : list_lookup_context;
+    wire [127:0] hold_data    = {lookup_tag, 2'd0, lookup_key[51:20], hold_context};
 
     // Insert acceptance
     assign insert_ready = accepting && list_insert_room;
@@ -530,7 +541,7 @@ module rct_top_dispatch #(
         .phase               (phase),
         .lookup_key          (lookup_key),
         .lookup_tag          (lookup_tag),
-        .lookup_accept       (lookup_accept),
+        .lookup_accept       (lookup_compare),
         .lookup_hit          (stash_lookup_hit),
         .duplicate_key       (list_find_key),
         .duplicate           (stash_duplicate),
@@ -633,7 +644,7 @@ module rct_top_dispatch #(
         end else begin
             event_duplicate <= refuse_take;
             event_move      <= move_pending != 8'd0;
-            retired         <= {1'b0, hold_load} + {1'b0, (stash_take && stash_completion_retire) || refuse_take};
+            retired         <= {1'b0, list_hold} + {1'b0, (stash_take && stash_completion_retire) || refuse_take};
             move_backlog    <= move_pending - {7'd0, move_pending != 8'd0};
         end
     end

@@ -5,8 +5,8 @@
 // register that the dispatcher reads. An insert keeps the tick count of its acceptance and gets its
 // deadline in the hash stage. Configuration packets leave the insert stream only once every insert
 // ahead of them has been counted into the dispatcher, so the live-entry count is exact when a seed
-// write or a status read is handled. Neither stream overtakes an older request of the other with
-// the same key on the way to the dispatcher.
+// write or a status read is handled. A lookup takes the oldest insert of its key that is older than
+// it and still held here, and an insert waits behind an older lookup of its key.
 module rct_top_ingress #(
     parameter SLOTS_PER_BUCKET = `RCT_SLOTS_PER_BUCKET,
     parameter BUCKET_BITS      = (SLOTS_PER_BUCKET == 2) ? 11 : 10
@@ -47,6 +47,8 @@ module rct_top_ingress #(
     output reg  [29:0]            lookup_tag,
     output reg  [BUCKET_BITS-1:0] lookup_bucket_a,
     output reg  [BUCKET_BITS-1:0] lookup_bucket_b,
+    output wire                   lookup_taken,
+    output wire [63:0]            lookup_taken_context,
 
     output wire                   insert_valid,
     input  wire                   insert_ready,
@@ -109,9 +111,9 @@ module rct_top_ingress #(
     wire head_insert  = head_opcode == OPCODE_INSERT;
     wire head_config  = (head_opcode == OPCODE_WRITE) | (head_opcode == OPCODE_READ);
     reg  insert_held;
-    wire insert_wait;
-    wire insert_go    = insert_held & insert_ready & ~insert_wait;
-    wire insert_free  = ~insert_held | insert_go;
+    reg  insert_cancel;
+    wire insert_go    = insert_valid & insert_ready;
+    wire insert_free  = ~insert_held | insert_go | insert_cancel;
     wire config_clear = ~insert_held & ~insert_sent;
 
     assign config_valid   = insert_head_valid & head_config & config_clear;
@@ -126,6 +128,8 @@ module rct_top_ingress #(
 
     wire insert_load = insert_head_valid & head_insert & insert_free;
 
+    // A mask attached to an insert that a lookup takes is dropped with the insert, and no later
+    // entry gets it.
     assign inject_taken = insert_load & inject_pending;
 
     // Insert hash stage
@@ -175,39 +179,22 @@ module rct_top_ingress #(
         end
     end
 
-    // Insert packets accepted at the pins and packets that have left the insert stages
-    reg  [7:0] insert_count;
-    reg  [7:0] insert_done;
-
-    wire head_leaves = insert_head_valid & insert_head_ready & ~head_insert;
-    wire hash_leaves = insert_go;
-
-    always @(posedge clk) begin
-        if (reset) begin
-            insert_count <= 8'd0;
-            insert_done  <= 8'd0;
-        end else begin
-            insert_count <= insert_count + {7'd0, ins_valid & ins_ready};
-            insert_done  <= insert_done + {7'd0, head_leaves} + {7'd0, hash_leaves};
-        end
-    end
-
-    // Lookup ingress, with the count of insert packets accepted before it
+    // Lookup ingress
     wire        lookup_head_valid;
     wire        lookup_free;
-    wire [89:0] lookup_head;
+    wire [81:0] lookup_head;
     wire        lookup_spare_valid;
-    wire [89:0] lookup_spare;
+    wire [81:0] lookup_spare;
 
     rct_top_skid #(
-        .WIDTH (90)
+        .WIDTH (82)
     ) u_lookup_skid (
         .clk       (clk),
         .reset     (reset),
         .open      (open),
         .in_valid  (lkp_valid),
         .in_ready  (lkp_ready),
-        .in_data   ({insert_count, lkp_data}),
+        .in_data   (lkp_data),
         .out_valid (lookup_head_valid),
         .out_ready (lookup_free),
         .out_data  (lookup_head),
@@ -235,8 +222,7 @@ module rct_top_ingress #(
         .bucket (lookup_hash_b)
     );
 
-    reg        lookup_held;
-    reg  [7:0] lookup_stamp;
+    reg lookup_held;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -250,54 +236,13 @@ module rct_top_ingress #(
         if (lookup_head_valid & lookup_free) begin
             lookup_key      <= lookup_head[51:0];
             lookup_tag      <= lookup_head[81:52];
-            lookup_stamp    <= lookup_head[89:82];
             lookup_bucket_a <= lookup_hash_a;
             lookup_bucket_b <= lookup_hash_b;
         end
     end
 
-    // A lookup must find every insert accepted in an earlier cycle. An insert can still wait in
-    // the skid buffer or the hash register while a later lookup reaches the dispatcher, so the
-    // lookup waits while an older insert packet is held here and one held insert has its key.
-    // The marks work as on the insert side below.
-    wire lookup_mark_in     = insert_count != insert_done;
-    wire lookup_head_clear  = lookup_head[89:82] == insert_done;
-    wire lookup_spare_clear = lookup_spare[89:82] == insert_done;
-    wire lookup_hash_clear  = lookup_stamp == insert_done;
-    wire lookup_head_load   = ~lookup_head_valid | lookup_free;
-
-    reg lookup_head_mark;
-    reg lookup_spare_mark;
-    reg lookup_mark;
-
-    always @(posedge clk) begin
-        if (~lookup_spare_valid) begin
-            lookup_spare_mark <= lookup_mark_in;
-        end else begin
-            lookup_spare_mark <= lookup_spare_mark & ~lookup_spare_clear;
-        end
-        if (lookup_head_load) begin
-            lookup_head_mark <= lookup_spare_valid ? lookup_spare_mark & ~lookup_spare_clear : lookup_mark_in;
-        end else begin
-            lookup_head_mark <= lookup_head_mark & ~lookup_head_clear;
-        end
-        if (lookup_head_valid & lookup_free) begin
-            lookup_mark <= lookup_head_mark & ~lookup_head_clear;
-        end else begin
-            lookup_mark <= lookup_mark & ~lookup_hash_clear;
-        end
-    end
-
-    wire older_held = lookup_mark & ~lookup_hash_clear;
-
-    wire spare_insert = insert_spare_valid & (insert_spare[121:119] == OPCODE_INSERT);
-    wire key_held     = (insert_held & (insert_key == lookup_key)) |
-                        (insert_head_valid & head_insert & (head_key == lookup_key)) |
-                        (spare_insert & (insert_spare[51:0] == lookup_key));
-    wire lookup_wait  = older_held & key_held;
-
-    assign lookup_valid = lookup_held & ~lookup_wait;
-    assign lookup_free  = ~lookup_held | (lookup_ready & ~lookup_wait);
+    assign lookup_valid = lookup_held;
+    assign lookup_free  = ~lookup_held | lookup_ready;
 
     // Lookups accepted at the pins and lookups taken by the dispatcher
     reg [7:0] lookup_done;
@@ -347,12 +292,64 @@ module rct_top_ingress #(
     end
 
     wire older_lookup_held = insert_mark & ~hash_clear;
+    wire hash_key_match    = lookup_key == insert_key;
 
-    wire lookup_key_held = (lookup_held & (lookup_key == insert_key)) |
+    wire lookup_key_held = (lookup_held & hash_key_match) |
                            (lookup_head_valid & (lookup_head[51:0] == insert_key)) |
                            (lookup_spare_valid & (lookup_spare[51:0] == insert_key));
 
-    assign insert_wait  = older_lookup_held & lookup_key_held;
-    assign insert_valid = insert_held & ~insert_wait;
+    wire insert_wait = older_lookup_held & lookup_key_held;
+
+    // A lookup must also find every insert accepted before it, and such an insert can still be
+    // held here, for instance while the in-flight list is full. The lookup takes the oldest held
+    // insert of its key whose mark is clear, and that insert is dropped once the dispatcher takes
+    // the lookup. The drop only sets a cancel flag, which keeps the dispatcher's ready off the
+    // enables of the insert stages. A cancelled insert leaves the hash register in its turn
+    // without being offered.
+    reg head_cancel;
+    reg spare_cancel;
+
+    wire spare_insert    = insert_spare_valid & (insert_spare[121:119] == OPCODE_INSERT);
+    wire hash_candidate  = insert_held & ~insert_cancel & ~older_lookup_held & hash_key_match;
+    wire head_candidate  = insert_head_valid & head_insert & ~head_cancel & ~(head_mark & ~head_clear) &
+                           (head_key == lookup_key);
+    wire spare_candidate = spare_insert & ~spare_cancel & ~(spare_mark & ~spare_clear) &
+                           (insert_spare[51:0] == lookup_key);
+
+    assign lookup_taken         = hash_candidate | head_candidate | spare_candidate;
+    assign lookup_taken_context = hash_candidate ? insert_context :
+                                  head_candidate ? head_context :
+                                                   insert_spare[115:52];
+
+    wire take       = lookup_valid & lookup_ready & lookup_taken;
+    wire take_hash  = take & hash_candidate;
+    wire take_head  = take & ~hash_candidate & head_candidate;
+    wire take_spare = take & ~hash_candidate & ~head_candidate;
+
+    // Cancel flags move with their entries
+    always @(posedge clk) begin
+        if (reset) begin
+            insert_cancel <= 1'b0;
+            head_cancel   <= 1'b0;
+            spare_cancel  <= 1'b0;
+        end else begin
+            if (insert_free) begin
+                insert_cancel <= head_cancel | take_head;
+            end else begin
+                insert_cancel <= insert_cancel | take_hash;
+            end
+            if (head_load) begin
+                head_cancel <= insert_spare_valid & (spare_cancel | take_spare);
+            end else begin
+                head_cancel <= head_cancel | take_head;
+            end
+            spare_cancel <= insert_spare_valid & (spare_cancel | take_spare);
+        end
+    end
+
+    // While the lookup in the hash register has the insert's key, the insert is not offered: the
+    // lookup takes it if the insert is older, and the insert waits otherwise. So an insert never
+    // enters the in-flight list in the cycle in which a lookup takes it.
+    assign insert_valid = insert_held & ~insert_cancel & ~insert_wait & ~(lookup_held & hash_key_match);
 
 endmodule
