@@ -32,10 +32,15 @@ key. This is the insert path of the design specification (Top level).
 In the shell run the shell also has a lookup register, so a lookup can be held between the pins
 and the dispatcher for any number of steps, which stands for completion backpressure. The model
 records which of the two registers was accepted in an earlier cycle, which is what the shell's
-order marks tell apart, and a rule accepts a lookup and an insert in one cycle. A lookup waits
-while an older insert of its key is held, and an insert waits while an older lookup of its key is
-held. Requests of other keys pass each other. In the other runs a lookup goes to the dispatcher in
-the cycle it is accepted, and the pins hold it back instead while an older insert of its key waits.
+order marks tell apart, and a rule accepts a lookup and an insert in one cycle. An insert waits
+while an older lookup of its key is held. A lookup never waits for an insert. When the held insert
+has its key and is not younger than the lookup, the lookup takes it in some step while it is held,
+and it is never dispatched past an insert that it could take. The taken insert is dropped from the
+shell, and the lookup completes as matched with it when it is dispatched, without a look at the
+in-flight list, the stash or the tables. An insert accepted in the lookup's own cycle is taken as
+well, because its order mark is clear, and the interface leaves that case free. Requests of other
+keys pass each other. In the other runs a lookup goes to the dispatcher in the cycle it is
+accepted and takes a held insert of its key in that step.
 
 Inputs can stop in any state and start again once every request has completed. After they stop no
 request is accepted, so a state in which requests are left but no rule can fire is a deadlock, and
@@ -57,6 +62,9 @@ The model checks these properties in every reachable state:
 
 * Every accepted insert ends in exactly one completion (matched, timed out, or refused as a
   duplicate), and a refused insert had an earlier copy of its key live when it was accepted.
+* Every live insert is held somewhere: in the shell, in the in-flight list, in a table slot, in
+  the stash, in a ``put`` on its way to a tile, or by the lookup that took it in the shell. A
+  dropped insert is therefore completed by the lookup that took it and by nothing else.
 * A lookup ends unmatched only if every insert of its key accepted before it has already completed.
 * A lookup never matches an insert of its key accepted in a later cycle.
 * No key has two copies among the table slots, the stash entries that hold a context and the puts
@@ -77,21 +85,38 @@ states in 25 s, where the same variant with the stop deadlocks after 2,692 state
 models).
 
 The model runs in five sizes, so that each run ends within five minutes on four threads. The
-figures are those of ``make model`` at commit 7214d41. The time is that of the verifier alone,
-without generating and compiling it.
+figures are those of ``make model`` on this revision of the model. The time is that of the verifier
+alone, without generating and compiling it. Other jobs shared the machine, so times vary between
+runs (the main run took 75 s and 93 s for the same states).
 
 =================== ======================================================== ============ ======
 run                 size                                                     states       time
 =================== ======================================================== ============ ======
-messages            3 keys, 1 lookup ID, 1 list entry, 1 stash entry,        8,614,914    76 s
+messages            3 keys, 1 lookup ID, 1 list entry, 1 stash entry,        8,614,914    93 s
                     up to 3 live entries, chains of one move
-messages_lookups    as above with 2 lookup IDs, victims parked at once       11,154,778   125 s
-messages_repeats    1 key inserted up to twice, 2 list entries,              135,386      3 s
+messages_lookups    as above with 2 lookup IDs, victims parked at once       12,483,030   157 s
+messages_repeats    1 key inserted up to twice, 2 list entries,              136,838      3 s
                     2 lookup IDs, up to 2 live entries
-messages_shell      as messages with a shell lookup register, victims        7,850,832    74 s
+messages_shell      as messages with a shell lookup register, victims        8,194,550    89 s
                     parked at once
-messages_pairs      2 keys, 2 list entries, up to 2 live entries             528,108      10 s
+messages_pairs      2 keys, 2 list entries, up to 2 live entries             528,108      11 s
 =================== ======================================================== ============ ======
+
+Ordering rule 10 used to hold a lookup in the shell behind an older insert of its key. Now the
+lookup takes that insert, and we ran the five sizes with both versions of the model on the same
+machine. The main and pairs runs reach the same states as before. In them a lookup that takes an
+insert completes in the same step, which leads back to the state before the insert was accepted,
+so only the count of rules fired grows. The lookups, repeats and shell runs reached 11,154,778,
+135,386 and 7,850,832 states before. They gain states because there a lookup can take an insert
+while another lookup or an earlier copy of its key is in progress, or, in the shell run, carry the
+taken insert for several steps.
+
+Each part of the rule fails at once when it is taken out of the shell run (see Running the models
+for the edits). A lookup dispatched past a held insert that it could take completes unmatched, and
+the check that a lookup finds every insert accepted before it fails after 129 states. A lookup that
+also takes an insert accepted in a later cycle fails the check that it never matches a later
+insert after 73 states. A lookup that drops its taken insert without completing with it fails the
+check that every live insert is held somewhere after 39 states.
 
 The model leaves out:
 
@@ -111,7 +136,18 @@ The model leaves out:
   has no mover finds. The RTL holds up to three of each and lets an insert wait while an older
   lookup is held and one held lookup, of any age, has its key. With one held lookup that is the
   key-specific order of the model. The marks and counts that keep the order with more held
-  requests are left out.
+  requests are left out, and so are the choice of the oldest of several held inserts of the
+  lookup's key and a dropped insert that leaves the insert stages in its turn. The model drops a
+  taken insert from its register at once. Kept there, it would only hold back later inserts, which
+  the engine can do anyway.
+* The update channel, ``update_ready`` and the hold of a lookup behind a ``put`` of its key.
+  Probes and updates reach a tile through one FIFO in dispatch order, and the tile performs them
+  in that order. The design gets that order for a lookup and a ``put`` of its key from the hold
+  together with the tile's arrival order, so the model cannot tell the present hold, which lets go
+  a put that the tile takes in the lookup's cycle, from the earlier one. That such a put reaches
+  the tile a cycle ahead of the probe is a timing property of the RTL, which neither model checks.
+  The pipeline model covers a put that reaches the bank a cycle ahead of a probe of its row. A
+  probe that overtakes a put of another key of its bucket is left out as well.
 * Two in-flight inserts together with displacement. The pairs run has two keys and two live
   entries, which fill the two slots without a move.
 * The liveness property in every run but the repeats and pairs runs. Its pass after the search
@@ -165,12 +201,19 @@ accepted, but the dispatcher does not take it yet (the in-flight list is full, o
 waits behind a configuration write). It stays in the shell's ingress or hash register. A lookup of
 ``K0`` accepted in the next cycle reaches the dispatcher, finds ``K0`` neither in the in-flight list
 nor in the stash, misses in both tables and completes unmatched. The interface requires a match.
-Fix: the dispatcher takes no lookup while an insert accepted before it still waits in the shell.
-Test: write a timeout class register, then insert ``K0`` and look it up in the next cycle, and
-repeat with the in-flight list held full. The lookup must match.
+Fix: ordering rule 10. The lookup takes the oldest insert of its key that was accepted before it
+and is still held in the shell, and completes as matched from the top with that insert's wake
+context. The taken insert is dropped and gives no completion of its own. The first fix held the
+lookup in the shell behind the insert, and the model passes with either. Test: write a timeout
+class register, then insert ``K0`` and look it up in the next cycle, and repeat with the in-flight
+list held full. The lookup must match with the insert's wake context. No other completion of
+``K0`` may follow, neither a timeout nor a refusal (``DUPLICATE`` unchanged), and a second lookup of
+``K0`` is unmatched.
 
-RTL: handled. The shell holds a lookup in its hash register while an older insert packet of the same
-key is still in the insert skid buffer or hash register (``rct_top_ingress``).
+RTL: handled. ``rct_top_ingress`` offers the lookup with ``lookup_taken`` and the insert's wake
+context where an insert of its key with a clear order mark is held in the insert skid buffer or
+hash register, and marks that insert cancelled. ``rct_top_dispatch`` completes such a lookup
+through its hold register without a compare. The first fix held the lookup in the shell.
 
 **2. A repeated insert refuses the original one.** Insert ``I1`` of ``K0`` and then insert ``I2`` of
 ``K0`` are accepted while another insert holds both buckets, so both wait in the in-flight list.
@@ -296,7 +339,7 @@ RTL: the in-flight list sends both finds only when both buckets are unlocked
 behind ordering rule 10, shown again in the shell run with the insert's wait taken out. A lookup of
 ``K1`` is accepted and held in the shell. An insert of ``K1`` is accepted in a later cycle and enters
 the in-flight list. The lookup is then dispatched and matches the insert there, and the check that
-a lookup never matches a later insert fails after 76 states. The steps are in Running the models.
+a lookup never matches a later insert fails after 77 states. The steps are in Running the models.
 
 The interface requires the lookup to be unmatched and the entry to stay live. Fix: ordering rule
 10, in which an insert waits in the shell while an older lookup of its key is held. Test: the
@@ -378,8 +421,8 @@ either order, beside the pair rule:
    make model-messages-pairs MODEL_THREADS=1 MODEL_BUILD=$PWD/build/model-broken \
      MODEL_EDITS="-f $PWD/build/model-broken/split-finds.sed"
 
-It ends with ``deadlock`` and ``2692 states, 6942 rules fired``. Adding a second file that never
-lets inputs stop gives the pass of the earlier models:
+On this revision of the model it ends with ``deadlock`` and ``2692 states, 7095 rules fired``.
+Adding a second file that never lets inputs stop gives the pass of the earlier models:
 
 .. code-block:: text
 
@@ -395,7 +438,27 @@ Counterexample 9 was shown by deleting the insert's wait from the shell run:
    make model-messages-shell MODEL_THREADS=1 MODEL_BUILD=$PWD/build/model-broken \
      MODEL_EDITS="-e 's/^    & !(olderInShell = OLDER_LOOKUP & ShellHoldsLookupOf(ingressToken.key))//'"
 
-It ends with ``lookup matched an insert accepted after it`` and ``76 states, 133 rules fired``.
+It ends with ``lookup matched an insert accepted after it`` and ``77 states, 139 rules fired``.
+
+The three parts of the shell take were taken out one at a time in the same way, each in a run of
+its own:
+
+.. code-block:: text
+
+   make model-messages-shell MODEL_THREADS=1 MODEL_BUILD=$PWD/build/model-broken \
+     MODEL_EDITS="-e 's/^    & !TakeableInsert(lookup\[l\].key)//'"
+   make model-messages-shell MODEL_THREADS=1 MODEL_BUILD=$PWD/build/model-broken \
+     MODEL_EDITS="-e 's/olderInShell != OLDER_LOOKUP & //'"
+   make model-messages-shell MODEL_THREADS=1 MODEL_BUILD=$PWD/build/model-broken \
+     MODEL_EDITS="-e '/^    CompleteMatched(l, TokenOf(k, lookup\[l\].takenCopy));/d'"
+
+The first lets the lookup pass the held insert and ends with ``lookup missed an entry accepted
+before it`` and ``129 states, 237 rules fired``. Its trace accepts an insert of ``K1``, accepts a
+lookup of ``K1``, dispatches the lookup and has both tiles miss. The second lets the lookup take an
+insert accepted after it and ends with ``lookup matched an insert accepted after it`` and ``73
+states, 133 rules fired``. The third drops the taken insert with no completion and ends with
+``live insert held nowhere`` and ``39 states, 71 rules fired``.
+
 The broken runs use one thread because the count of states searched before an error changes from
 run to run on four threads (474 to 1,531 for the deadlock and 129 to 394 for the shell order in our
 runs), while the trace stays the same. None of these edits is part of the committed model.

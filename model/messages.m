@@ -64,6 +64,8 @@ type
     key: Key;
     must: array[Copy] of boolean;
     late: array[Copy] of boolean;
+    taken: boolean;
+    takenCopy: Copy;
     result: array[Table] of ResultState;
   end;
 
@@ -632,6 +634,8 @@ end;
 -- the dispatcher. olderInShell says which of the two was accepted in an
 -- earlier cycle while both are held. A lookup's late flags mark inserts of its
 -- key accepted in a later cycle, which it must never match.
+-- A lookup takes the held insert of its key unless the insert is younger, and
+-- the insert's only completion is then the lookup's match.
 
 procedure AcceptInsert(k: Key; c: Copy);
 begin
@@ -650,6 +654,25 @@ begin
     lookup[l].must[c] := token[k][c].live & !MarkedVictim(k);
     lookup[l].late[c] := false;
   end;
+  lookup[l].taken := false;
+end;
+
+-- A held insert is younger than a lookup only if the lookup was accepted in an
+-- earlier cycle, so a lookup also takes an insert accepted in its own cycle.
+function TakeableInsert(k: Key): boolean;
+begin
+  return ingressFull & olderInShell != OLDER_LOOKUP & ingressToken.key = k;
+end;
+
+-- The taken insert leaves the register at once. Kept there until its turn, it
+-- would only hold back later inserts, which the engine can do anyway.
+procedure TakeInsert(l: LookupId);
+begin
+  lookup[l].taken := true;
+  lookup[l].takenCopy := ingressToken.copy;
+  ingressFull := false;
+  undefine ingressToken;
+  olderInShell := OLDER_NONE;
 end;
 
 procedure DispatchLookup(l: LookupId);
@@ -660,6 +683,12 @@ begin
   k := lookup[l].key;
   olderInShell := OLDER_NONE;
   matched := false;
+
+  -- insert taken in the shell
+  if lookup[l].taken then
+    matched := true;
+    CompleteMatched(l, TokenOf(k, lookup[l].takenCopy));
+  end;
 
   -- in-flight list
   for i: ListIndex do
@@ -732,18 +761,20 @@ ruleset k: Key; c: Copy do
   end;
 end;
 
--- Without a shell register for lookups the pins hold a lookup back instead
--- while an older insert of its key waits.
+-- Without a shell register for lookups a lookup takes the held insert of its
+-- key and is dispatched in the cycle it is accepted.
 ruleset l: LookupId; k: Key do
   rule "lookup accepted"
     inputsOpen & lookup[l].state = LOOKUP_IDLE & !ShellHoldsLookup()
     & (SHELL_LOOKUPS = 1
-       | (!(ingressFull & ingressToken.key = k)
-          & requestQueue[0].count < REQUEST_DEPTH & requestQueue[1].count < REQUEST_DEPTH))
+       | (requestQueue[0].count < REQUEST_DEPTH & requestQueue[1].count < REQUEST_DEPTH))
   ==>
   begin
     AcceptLookup(l, k);
     if SHELL_LOOKUPS = 0 then
+      if TakeableInsert(k) then
+        TakeInsert(l);
+      end;
       DispatchLookup(l);
     elsif ingressFull then
       olderInShell := OLDER_INSERT;
@@ -780,11 +811,20 @@ begin
 end;
 
 -- Dispatcher: lookups
+-- A held lookup reaches the hash register in some step, so it may take the
+-- insert in any step, but it is never dispatched past one that it could take.
 
 ruleset l: LookupId do
+  rule "lookup takes insert in the shell"
+    lookup[l].state = LOOKUP_SHELL & !lookup[l].taken & TakeableInsert(lookup[l].key)
+  ==>
+  begin
+    TakeInsert(l);
+  end;
+
   rule "dispatcher takes lookup"
     lookup[l].state = LOOKUP_SHELL
-    & !(ingressFull & olderInShell = OLDER_INSERT & ingressToken.key = lookup[l].key)
+    & !TakeableInsert(lookup[l].key)
     & requestQueue[0].count < REQUEST_DEPTH & requestQueue[1].count < REQUEST_DEPTH
   ==>
   begin
@@ -1258,6 +1298,29 @@ end;
 
 -- Properties
 
+-- A taken insert belongs to the lookup that took it until that lookup's match.
+function Held(k: Key; c: Copy): boolean;
+begin
+  return (ingressFull & ingressToken.key = k & ingressToken.copy = c)
+         | (exists l: LookupId do
+              lookup[l].state = LOOKUP_SHELL & lookup[l].taken
+              & lookup[l].key = k & lookup[l].takenCopy = c
+            end)
+         | (exists i: ListIndex do
+              list[i].state != LIST_FREE & !list[i].cancelled
+              & list[i].token.key = k & list[i].token.copy = c
+            end)
+         | (exists b: Bucket do slot[b].valid & slot[b].key = k & slot[b].copy = c end)
+         | (exists s: StashIndex do
+              (stash[s].state = STASH_HELD & stash[s].key = k & stash[s].copy = c)
+              | (stash[s].state = STASH_PENDING & stash[s].key = k)
+            end)
+         | (exists table: Table do exists i: 0..REQUEST_DEPTH - 1 do
+              i < requestQueue[table].count & requestQueue[table].entry[i].kind = REQUEST_PUT
+              & requestQueue[table].entry[i].key = k & requestQueue[table].entry[i].copy = c
+            end end);
+end;
+
 invariant "no two copies of a key"
   forall k: Key do CopyCount(k) <= 1 end;
 
@@ -1272,6 +1335,9 @@ invariant "table holds an entry that already completed"
 
 invariant "stash holds an entry that already completed"
   forall s: StashIndex do stash[s].state = STASH_HELD -> token[stash[s].key][stash[s].copy].live end;
+
+invariant "live insert held nowhere"
+  forall k: Key do forall c: Copy do token[k][c].live -> Held(k, c) end end;
 
 invariant "shell order kept without two held requests"
   olderInShell != OLDER_NONE -> ingressFull & ShellHoldsLookup();
