@@ -182,7 +182,7 @@ if {$round ne "LAST"} {
         set location [lmap value [pin_place $name] { expr {$value / double([$block getDbUnitsPerMicron])} }]
         insert_buffer -buffer_cell $eco_port_cell -net [$net getName] -location $location \
             -buffer_name port_buffer -net_name port_buffer_net
-        lappend touched [[$block findBTerm $name] getNet]
+        lappend touched [[[$block findBTerm $name] getNet] getName]
         puts "eco: $name buffered again"
     }
     foreach port [get_ports -filter "direction == input"] {
@@ -212,11 +212,75 @@ if {$round ne "LAST"} {
             incr cells
             set hold [get_property $port slack_min]
         }
-        lappend touched [[$block findBTerm $name] getNet]
+        lappend touched [[[$block findBTerm $name] getNet] getName]
         puts [format "eco: %s, %d buffers, hold slack now %.1f ps" $name $cells $hold]
     }
-    foreach net $touched {
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+
+    # Hold cells on a partition input that the hold repairs left well over its hold check come out
+    # again, in a level that sets eco_trim_partition_hold. A delay cell holds 10 to 30 ps at FF and
+    # twice that at SS, so a window as narrow as the timer's scan inputs (58 ps at FF, 144 ps at SS)
+    # ended 20 ps over hold and 4.5 ps short of setup. Only the hold repairs' own cells are taken,
+    # from the chain of buffers and delay cells that drives the pin alone, the largest that keeps
+    # eco_trim_hold_margin first.
+    if {$round eq "FF" && [info exists eco_trim_partition_hold]} {
+        set trimmed 0
+        set partitions [lmap inst [$block getInsts] {
+            expr {[[$inst getMaster] isBlock] ? $inst : [continue]}
+        }]
+        foreach inst $partitions {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+                set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+                for {set removed 0} {$removed < 3} {incr removed} {
+                    set hold [get_property [get_pins $pin] slack_min]
+                    if {$hold eq "" || $hold < 2 * $eco_trim_hold_margin} break
+                    set chain {}
+                    set net [$iterm getNet]
+                    while {[llength [$net getITerms]] == 2 && [$net getBTerms] eq ""} {
+                        set driver [$net getFirstOutput]
+                        if {$driver eq "NULL"} break
+                        set cell [$driver getInst]
+                        if {![regexp {^(BUF|HB)} [[$cell getMaster] getName]]} break
+                        set input ""
+                        foreach term [$cell getITerms] {
+                            if {[$term isInputSignal]} { set input $term; break }
+                        }
+                        if {$input eq "" || [$input getNet] eq "NULL"} break
+                        if {[regexp {^(eco_)?hold} [$cell getName]]} {
+                            set name [$cell getName]
+                            set delays [lmap edge {rise fall} {
+                                expr {[get_property [get_pins $name/Y] arrival_min_$edge] -
+                                      [get_property [get_pins $name/A] arrival_min_$edge]}
+                            }]
+                            lappend chain [list $name [tcl::mathfunc::max {*}$delays] \
+                                [[$input getNet] getName] [$net getName]]
+                        }
+                        set net [$input getNet]
+                    }
+                    set best {}
+                    foreach item $chain {
+                        lassign $item name delay
+                        if {$hold - $delay < $eco_trim_hold_margin} continue
+                        if {$best eq "" || $delay > [lindex $best 1]} { set best $item }
+                    }
+                    if {$best eq ""} break
+                    lassign $best name delay input_net output_net
+                    remove_buffers $name
+                    if {[$block findInst $name] ne "NULL"} break
+                    foreach name [list $input_net $output_net] {
+                        if {[$block findNet $name] ne "NULL"} { lappend touched $name }
+                    }
+                    incr trimmed
+                    puts [format "eco: %s lost delay cell %s (%.1f ps), hold slack was %.1f ps" $pin \
+                        [lindex $best 0] $delay $hold]
+                }
+            }
+        }
+        puts "eco: $trimmed delay cells taken off partition inputs"
+    }
+    foreach name [lsort -unique $touched] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     detailed_placement
     global_route -end_incremental

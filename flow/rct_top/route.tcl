@@ -23,3 +23,8 @@ set eco_buffer_delay_partition_pins 1
 set eco_partition_wire 20
 set eco_partition_setup_margin 15
 set eco_partition_buffer_cell BUFx4_ASAP7_75t_L
+
+# In the ECO round at FF, delay cells come off a partition input that keeps more than twice
+# eco_trim_hold_margin ps of hold, as long as that margin stays (flow/common/eco.tcl).
+set eco_trim_partition_hold 1
+set eco_trim_hold_margin 8
