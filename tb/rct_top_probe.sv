@@ -19,7 +19,6 @@ module rct_top_probe;
 
   // rct_top_ingress
   wire         lookup_held = rct_top_tb.dut.u_ingress.lookup_held;
-  wire         lookup_wait = rct_top_tb.dut.u_ingress.lookup_wait;
 
   // rct_top_dispatch
   wire         lookup_ready = rct_top_tb.dut.u_dispatch.lookup_ready;
@@ -31,6 +30,9 @@ module rct_top_probe;
   wire [1:0]   lookup_tile_b = rct_top_tb.dut.u_dispatch.lookup_tile_b;
   wire [3:0]   put_waiting_a = rct_top_tb.dut.u_dispatch.put_waiting;
   wire [3:0]   put_waiting_b = rct_top_tb.dut.u_dispatch.put_waiting;
+  wire [51:0]  lookup_key = rct_top_tb.dut.u_dispatch.lookup_key;
+  wire         lookup_accept = rct_top_tb.dut.u_dispatch.lookup_accept;
+  wire         lookup_taken = rct_top_tb.dut.u_dispatch.lookup_taken;
   wire         lookup_to_tiles = rct_top_tb.dut.u_dispatch.lookup_to_tiles;
   wire         insert_accept = rct_top_tb.dut.u_dispatch.insert_accept;
   wire [63:0]  insert_context = rct_top_tb.dut.u_dispatch.insert_context;
@@ -39,7 +41,7 @@ module rct_top_probe;
   wire [127:0] list_put_context = rct_top_tb.dut.u_dispatch.list_put_context;
   wire         refuse_take = rct_top_tb.dut.u_dispatch.refuse_take;
   wire [63:0]  list_refuse_context = rct_top_tb.dut.u_dispatch.list_refuse_context;
-  wire         hold_load = rct_top_tb.dut.u_dispatch.hold_load;
+  wire         list_hold = rct_top_tb.dut.u_dispatch.list_hold;
   wire [63:0]  list_lookup_context = rct_top_tb.dut.u_dispatch.list_lookup_context;
   wire         allocate = rct_top_tb.dut.u_dispatch.allocate;
   wire [3:0]   stash_free_index = rct_top_tb.dut.u_dispatch.stash_free_index;
@@ -87,10 +89,16 @@ module rct_top_probe;
   wire [3:0]   tile_update_valid = rct_top_tb.dut.update_valid;
   wire [3:0]   tile_update_ready = rct_top_tb.dut.update_ready;
   wire [3:0]   tile_update_op = rct_top_tb.dut.update_op;
+  wire [207:0] tile_update_key = rct_top_tb.dut.update_key;
   wire [3:0]   update_skid_put = {rct_top_tb.dut.u_dispatch.update_skid_valid[3] && rct_top_tb.dut.u_dispatch.update_skid[3][0],
                                   rct_top_tb.dut.u_dispatch.update_skid_valid[2] && rct_top_tb.dut.u_dispatch.update_skid[2][0],
                                   rct_top_tb.dut.u_dispatch.update_skid_valid[1] && rct_top_tb.dut.u_dispatch.update_skid[1][0],
                                   rct_top_tb.dut.u_dispatch.update_skid_valid[0] && rct_top_tb.dut.u_dispatch.update_skid[0][0]};
+  // Key field of a skid entry, above the op bit and the local bucket
+  wire [207:0] update_skid_key = {rct_top_tb.dut.u_dispatch.update_skid[3][local_bits + 1 +: 52],
+                                  rct_top_tb.dut.u_dispatch.update_skid[2][local_bits + 1 +: 52],
+                                  rct_top_tb.dut.u_dispatch.update_skid[1][local_bits + 1 +: 52],
+                                  rct_top_tb.dut.u_dispatch.update_skid[0][local_bits + 1 +: 52]};
 
   // rct_tile_bank, bank b of tile t in bit 2t+b
   wire [7:0]   bank_read = {rct_top_tb.dut.u_tile_b1.g_bank[1].u_bank.read, rct_top_tb.dut.u_tile_b1.g_bank[0].u_bank.read,
@@ -115,7 +123,7 @@ module rct_top_probe;
 
   typedef struct {
     bit refused;
-    bit [7:0] terms;
+    bit [6:0] terms;
     bit put_leaving;
     string detail;
   } refusal_t;
@@ -125,10 +133,13 @@ module rct_top_probe;
     bit [127:0] data;
   } pick_t;
 
-  // Terms of the dispatcher's lookup_ready, and the ingress wait, in this order
-  string term_names[8] = '{"not accepting", "join ID in use", "top completion queue full", "probe channel of table A full",
-                           "probe channel of table B full", "put waiting to table A bucket", "put waiting to table B bucket",
-                           "older insert of the key in ingress"};
+  // Terms of the dispatcher's lookup_ready, in this order
+  string term_names[7] = '{"not accepting", "join ID in use", "top completion queue full", "probe channel of table A full",
+                           "probe channel of table B full", "put waiting to table A bucket", "put waiting to table B bucket"};
+
+  // Local bucket width, which places the key in an update entry
+  int local_bits;
+  always @(posedge clk) local_bits = (rct_top_tb.slots_per_bucket == 2) ? 10 : 9;
 
   longint cycle = 0;
   refusal_t previous;
@@ -147,9 +158,10 @@ module rct_top_probe;
   longint not_offered = 0;
   longint unaccounted = 0;
   longint lost_by_cause[string];
-  longint lost_by_term[8];
+  longint lost_by_term[7];
   longint lost_port_idle = 0;
   longint lost_put_leaving = 0;
+  longint lookups_took_insert = 0;
   longint port_idle = 0;
   longint port_idle_by_cause[string];
   longint port_stalled = 0;
@@ -209,11 +221,21 @@ module rct_top_probe;
     return "merge took nothing";
   endfunction
 
+  // A put of the lookup's key in the channel to tile t: second (behind another update), first with
+  // the tile's ready low, or first and leaving in this cycle
+  function automatic bit put_second(int t);
+    return update_skid_put[t] && update_skid_key[52 * t +: 52] == lookup_key;
+  endfunction
+
+  function automatic bit put_first(int t);
+    return tile_update_valid[t] && tile_update_op[t] && tile_update_key[52 * t +: 52] == lookup_key;
+  endfunction
+
   function automatic refusal_t dispatcher_state();
     refusal_t state;
     bit [4:0] entry;
-    state.refused = lookup_held && !(lookup_ready && !lookup_wait);
-    state.terms = {lookup_wait, put_waiting_b[lookup_tile_b], put_waiting_a[lookup_tile_a], !probe_room[lookup_tile_b],
+    state.refused = lookup_held && !lookup_ready;
+    state.terms = {put_waiting_b[lookup_tile_b], put_waiting_a[lookup_tile_a], !probe_room[lookup_tile_b],
                    !probe_room[lookup_tile_a], !completion_lookup_room, !join_id_free, !accepting};
     state.detail = "";
     if (!state.refused) return state;
@@ -233,21 +255,25 @@ module rct_top_probe;
     if (!probe_room[lookup_tile_a] || !probe_room[lookup_tile_b]) begin
       state.detail = {state.detail, $sformatf(" [probe ready %b]", tile_probe_ready)};
     end
-    // A put in the channel's main register with the tile's ready high transfers in this cycle
-    state.put_leaving = 1;
-    if (put_waiting_a[lookup_tile_a] && (!tile_update_ready[lookup_tile_a] || update_skid_put[lookup_tile_a])) state.put_leaving = 0;
-    if (put_waiting_b[lookup_tile_b] && (!tile_update_ready[lookup_tile_b] || update_skid_put[lookup_tile_b])) state.put_leaving = 0;
-    if (put_waiting_a[lookup_tile_a] || put_waiting_b[lookup_tile_b]) begin
-      state.detail = {state.detail, $sformatf(" [put to tile %0s, %0s]",
-                                              tile_name(put_waiting_a[lookup_tile_a] ? lookup_tile_a : lookup_tile_b),
-                                              state.put_leaving ? "leaving the channel in that cycle" : "held in the channel")};
+    // A put that its tile takes in this cycle must not hold the lookup, whatever else is queued
+    // behind it in the channel
+    state.put_leaving = 0;
+    for (int side = 0; side < 2; side++) begin
+      int t = side ? int'(lookup_tile_b) : int'(lookup_tile_a);
+      bit waiting = side ? put_waiting_b[t] : put_waiting_a[t];
+      if (!waiting) continue;
+      if (!put_second(t) && put_first(t) && tile_update_ready[t]) state.put_leaving = 1;
+      state.detail = {state.detail, $sformatf(" [put to tile %0s, %0s]", tile_name(t),
+                                              put_second(t) ? "second in the channel" :
+                                              !put_first(t) ? "not in the channel" :
+                                              tile_update_ready[t] ? "leaving the channel in that cycle" : "first with ready low")};
     end
     return state;
   endfunction
 
-  function automatic string cause_of(bit [7:0] terms);
+  function automatic string cause_of(bit [6:0] terms);
     string text = "";
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 7; i++) begin
       if (terms[i]) text = (text == "") ? term_names[i] : {text, " + ", term_names[i]};
     end
     return (text == "") ? "none" : text;
@@ -302,6 +328,10 @@ module rct_top_probe;
     end
     if (lkp_valid && lkp_ready) in_flight++;
     if (!rst_n) in_flight = 0;
+    if (rst_n && now.refused && now.put_leaving) begin
+      rct_top_tb.model.fail($sformatf("probe: lookup held in cycle %0d by a put of its key that its tile takes in that cycle%0s",
+                                      cycle, now.detail));
+    end
     if (was_open && !window_open) in_flight_end = in_flight;
     was_open = window_open;
     if (lookup_to_tiles) dispatch_cycle[join_next_entry] = cycle;
@@ -325,7 +355,7 @@ module rct_top_probe;
                                           cycle));
         end else begin
           lost_by_cause[cause_of(previous.terms)]++;
-          for (int i = 0; i < 8; i++) if (previous.terms[i]) lost_by_term[i]++;
+          for (int i = 0; i < 7; i++) if (previous.terms[i]) lost_by_term[i]++;
           if (!cpl_valid) lost_port_idle++;
           if ((previous.terms[5] || previous.terms[6]) && previous.put_leaving) lost_put_leaving++;
           if (lines < MAX_LINES) begin
@@ -335,6 +365,8 @@ module rct_top_probe;
           end
         end
       end
+
+      if (lookup_accept && lookup_taken) lookups_took_insert++;
 
       // Completion port: the merge sends into its output two cycles ahead of the port
       if (cpl_valid && first_transfer < 0) first_transfer = cycle;
@@ -390,7 +422,7 @@ module rct_top_probe;
       list_accept.delete(list_refuse_context);
       list_refused++;
     end
-    if (hold_load && list_accept.exists(list_lookup_context)) begin
+    if (list_hold && list_accept.exists(list_lookup_context)) begin
       list_accept.delete(list_lookup_context);
       list_cancelled++;
     end
@@ -436,9 +468,10 @@ module rct_top_probe;
     $display("lookups in the window of %0d cycles: %0d accepted, %0d refused at the port, %0d not offered",
              window_cycles, lookups_taken, lookups_lost, not_offered);
     foreach (lost_by_cause[cause]) $display("  lost, %0s: %0d", cause, lost_by_cause[cause]);
-    for (int i = 0; i < 8; i++) if (lost_by_term[i] > 0) $display("  lost with %0s: %0d", term_names[i], lost_by_term[i]);
+    for (int i = 0; i < 7; i++) if (lost_by_term[i] > 0) $display("  lost with %0s: %0d", term_names[i], lost_by_term[i]);
     $display("  lost with the completion port idle: %0d, not charged to a dispatcher refusal: %0d", lost_port_idle, unaccounted);
     $display("  lost to a put that left its channel in that cycle: %0d", lost_put_leaving);
+    $display("  lookups that took an insert in the shell: %0d", lookups_took_insert);
     $display("completions at the port in the window:");
     foreach (completions_by_kind[kind]) $display("  %0s: %0d", kind, completions_by_kind[kind]);
     $display("completion port idle in %0d cycles, held by cpl_ready in %0d", port_idle, port_stalled);

@@ -2669,16 +2669,22 @@ module rct_top_tb;
   endtask
 
   // Lookups offered one at a time under completion backpressure until one stays unaccepted, which
-  // transfers once ready returns. Three from the given position on take the given key, the others
-  // fresh keys. Returns how many were accepted.
-  task automatic lookups_until_refused(int key_from, bit [51:0] key, output int accepted, ref bit [29:0] key_tags[$]);
+  // transfers once ready returns. From the given position on they take the keys of the tail in
+  // turn, the others fresh keys. With pair_last set, the insert of the tail's last key is offered in
+  // the same cycle as its lookup. Returns how many were accepted.
+  task automatic lookups_until_refused(int tail_from, bit [51:0] tail[$], bit pair_last, output int accepted,
+                                       output bit [63:0] paired_context, ref bit [29:0] tail_tags[$]);
     bit [29:0] tag;
     longint start;
     accepted = 0;
+    paired_context = 0;
     forever begin
-      if (accepted >= key_from && accepted < key_from + 3) begin
-        tag = lookup(key, EXPECT_UNMATCHED);
-        key_tags.push_back(tag);
+      int place = accepted - tail_from;
+      if (place >= 0 && place < tail.size()) begin
+        bit paired = pair_last && place == tail.size() - 1;
+        tag = lookup(tail[place], paired ? EXPECT_ANY : EXPECT_UNMATCHED);
+        if (paired) paired_context = insert(tail[place], 7);
+        tail_tags.push_back(tag);
       end else begin
         tag = lookup(fresh_key(), EXPECT_UNMATCHED);
       end
@@ -2710,6 +2716,8 @@ module rct_top_tb;
     longint released;
     longint start;
     bit [29:0] unused[$];
+    bit [51:0] tail[$];
+    bit [63:0] unused_context;
     int capacity;
     int accepted;
     watchdog_limit = 140000;
@@ -2720,13 +2728,14 @@ module rct_top_tb;
 
     ready_mode = READY_MANUAL;
     manual_ready = 0;
-    lookups_until_refused(1000, key, capacity, unused);
+    lookups_until_refused(1000, tail, 0, capacity, unused_context, unused);
     manual_ready = 1;
     settle(200);
 
     manual_ready = 0;
     hold_set = cycle;
-    lookups_until_refused(capacity - 3, key, accepted, tags);
+    repeat (3) tail.push_back(key);
+    lookups_until_refused(capacity - 3, tail, 0, accepted, unused_context, tags);
     if (accepted != capacity) begin
       model.fail($sformatf("timeout_behind_lookup: %0d lookups taken before lkp_ready fell, %0d in the first hold", accepted, capacity));
     end
@@ -2784,6 +2793,289 @@ module rct_top_tb;
     end
     foreach (tags[i]) if (accept_cycle_of_lookup(tags[i]) == accept_cycle_of_insert(contexts[i]) + 1) exact++;
     $display("lookup_behind_waiting_insert: %0d of %0d lookups accepted in the cycle after their insert", exact, tags.size());
+  endtask
+
+  // Inserts held in the shell and the lookups that meet them
+
+  // The lookup with this tag matched the insert with this wake context
+  function automatic void expect_match(bit [29:0] tag, bit [63:0] wake_context, string what);
+    lookup_record request;
+    if (!model.lookup_by_tag.exists(tag) || !model.insert_by_context.exists(wake_context)) begin
+      model.fail($sformatf("%s: the lookup with tag 0x%08h or the insert with context 0x%016h was never accepted",
+                           what, tag, wake_context));
+      return;
+    end
+    request = model.lookups[model.lookup_by_tag[tag]];
+    if (request.outcome != FOUND || request.insert_id != model.insert_by_context[wake_context]) begin
+      model.fail($sformatf("%s: the lookup of cycle %0d (tag 0x%08h) ended %s, expected a match of the insert of cycle %0d (context 0x%016h)",
+                           what, request.cycle, tag, request.outcome.name(), accept_cycle_of_insert(wake_context),
+                           wake_context));
+    end
+  endfunction
+
+  // The insert ended in a match or a refusal, so it is no longer live
+  function automatic insert_outcome_t expect_ended(bit [63:0] wake_context, string what);
+    insert_record entry;
+    if (!model.insert_by_context.exists(wake_context)) begin
+      model.fail($sformatf("%s: the insert with context 0x%016h was never accepted", what, wake_context));
+      return PENDING;
+    end
+    entry = model.inserts[model.insert_by_context[wake_context]];
+    if (!(entry.outcome inside {MATCHED, REFUSED})) begin
+      model.fail($sformatf("%s: the insert of cycle %0d (%s, context 0x%016h) is %s, expected matched or refused",
+                           what, entry.cycle, model.key_text(entry.key), wake_context, entry.outcome.name()));
+    end
+    return entry.outcome;
+  endfunction
+
+  // Inserts that share one table A bucket pass its lock one at a time, so behind a burst of 24 the
+  // in-flight list stays full and each later insert waits in the shell for a few tens of cycles:
+  // in the skid buffer's spare place, then at its head, then in the hash register. The key of such
+  // an insert is looked up at a growing delay behind it, which meets it in each place and at last
+  // in the list. The lookup must match with the insert's context, and the insert must give no
+  // completion of its own and not stay live: a second lookup is unmatched, STATUS counts no entry
+  // for it at rest, and a seed write after the last round is taken.
+  task automatic test_held_insert_taken();
+    bit [51:0] burst[$];
+    bit [51:0] followers[$];
+    bit [51:0] key;
+    bit [51:0] next_key;
+    bit [63:0] wake_context;
+    bit [63:0] mask;
+    bit [63:0] written;
+    bit [63:0] fatal_before;
+    bit [63:0] corrected_before;
+    bit [63:0] fatal_after;
+    bit [63:0] corrected_after;
+    bit [29:0] tag;
+    watchdog_limit = 80000;
+    start_test();
+
+    for (int round = 0; round < 24; round++) begin
+      keys_sharing(1, 0, 24, burst);
+      foreach (burst[i]) void'(insert(burst[i], 7));
+      key = fresh_key();
+      wake_context = insert(key, 7);
+      tag = lookup_behind(wake_context, key, EXPECT_MATCHED, 1 + 2 * round);
+      followers.delete();
+      for (int i = 0; i < round % 3; i++) begin
+        followers.push_back(fresh_key());
+        void'(insert(followers[$], 7));
+      end
+      settle(100);
+      expect_match(tag, wake_context, $sformatf("lookup %0d cycles behind an insert held behind a full list", 1 + 2 * round));
+      void'(lookup(key, EXPECT_UNMATCHED));
+      foreach (burst[i]) void'(lookup(burst[i], EXPECT_MATCHED));
+      foreach (followers[i]) void'(lookup(followers[i], EXPECT_MATCHED));
+      settle(300);
+      request_read(REG_STATUS);
+      wait_drained();
+    end
+
+    // An error mask goes with the insert that a lookup takes, so it is written nowhere. The error
+    // counters stay put, and the next insert carries no mask and is found.
+    for (int round = 0; round < 8; round++) begin
+      mask = round[0] ? 64'd3 << (9 * round % 62) : 64'd1 << (7 * round + 2);
+      read_register(REG_ECC_FATAL, fatal_before);
+      read_register(REG_ECC_CORRECTED, corrected_before);
+      keys_sharing(1, 0, 24, burst);
+      foreach (burst[i]) void'(insert(burst[i], 7));
+      write_register(REG_ECC_INJECT, mask);
+      key = fresh_key();
+      wake_context = insert(key, 7);
+      tag = lookup_behind(wake_context, key, EXPECT_MATCHED, 1 + round % 4);
+      next_key = fresh_key();
+      void'(insert(next_key, 7));
+      request_read(REG_ECC_INJECT);
+      settle(100);
+      expect_match(tag, wake_context, $sformatf("lookup behind a held insert with error mask 0x%016h", mask));
+      void'(lookup(key, EXPECT_UNMATCHED));
+      void'(lookup(next_key, EXPECT_MATCHED));
+      foreach (burst[i]) void'(lookup(burst[i], EXPECT_MATCHED));
+      settle(60);
+      read_register(REG_ECC_FATAL, fatal_after);
+      read_register(REG_ECC_CORRECTED, corrected_after);
+      if (fatal_after != fatal_before || corrected_after != corrected_before) begin
+        model.fail($sformatf("insert with error mask 0x%016h taken in the shell: ECC_FATAL went from %0d to %0d and ECC_CORRECTED from %0d to %0d",
+                             mask, fatal_before, fatal_after, corrected_before, corrected_after));
+      end
+    end
+
+    // Nothing is live any more, so a seed write is taken
+    settle(300);
+    written = 64'h5a3c_0f96_e1d2_b487;
+    write_register(REG_SEED_A, written);
+    request_read(REG_SEED_A);
+    request_read(REG_STATUS);
+    wait_drained();
+    hash = new(slots_per_bucket, written, SEED_B_RESET);
+    read_counters();
+  endtask
+
+  // Two inserts of one key with a lookup behind them, with the repeat held in the shell behind a
+  // full in-flight list. The first copy is held there too, waits in the list for its bucket's lock
+  // (a key of the burst's bucket, fifth in the burst), or is already in the table. The lookup takes
+  // one copy and the other is refused, or stays live where the lookup took the repeat or the first
+  // copy was gone before the repeat's check, as the interface allows for repeated inserts. A second
+  // lookup takes any copy still live and a third must be unmatched, so every copy ends in exactly
+  // one completion or one match.
+  task automatic test_held_repeat_taken();
+    bit [51:0] burst[$];
+    bit [51:0] key;
+    bit [63:0] first;
+    bit [63:0] second;
+    insert_outcome_t outcomes[2];
+    int placed = 0;
+    int refused = 0;
+    int delay;
+    watchdog_limit = 80000;
+    start_test();
+    for (int round = 0; round < 24; round++) begin
+      int place = round % 3;
+      delay = 1 + 3 * (round / 3);
+      keys_sharing(1, 0, 25, burst);
+      key = burst.pop_back();
+      if (place == 2) begin
+        first = insert(key, 7);
+        settle(60);
+      end
+      foreach (burst[i]) begin
+        void'(insert(burst[i], 7));
+        if (place == 1 && i == 3) first = insert(key, 7);
+      end
+      if (place == 0) begin
+        first = insert(key, 7);
+        if (round % 2 == 1) begin
+          burst.push_back(fresh_key());
+          void'(insert(burst[$], 7));
+        end
+      end
+      second = insert(key, 7);
+      void'(lookup_behind(second, key, EXPECT_MATCHED, delay));
+      settle(100);
+      void'(lookup(key, EXPECT_ANY));
+      settle(60);
+      void'(lookup(key, EXPECT_UNMATCHED));
+      foreach (burst[i]) void'(lookup(burst[i], EXPECT_MATCHED));
+      settle(60);
+      outcomes[0] = expect_ended(first, "first of two inserts of one key, looked up twice");
+      outcomes[1] = expect_ended(second, "repeat held in the shell, looked up twice");
+      if (outcomes[0] == MATCHED && outcomes[1] == MATCHED) placed++;
+      if (outcomes[0] == REFUSED || outcomes[1] == REFUSED) refused++;
+    end
+    $display("held_repeat_taken: %0d rounds with a copy refused, %0d with both copies matched", refused, placed);
+    read_counters();
+  endtask
+
+  // A lookup held in the shell by completion backpressure, accepted before the insert of its key,
+  // which then waits in the shell as well: in the hash register behind the lookup, at the skid
+  // buffer's head behind another such insert, or in its spare place behind a further insert. The
+  // lookups are the last ones taken before lkp_ready falls (see timeout_behind_lookup), or the last
+  // but one. In the last scenario the insert is offered in the same cycle as its lookup, and the
+  // order is free. Once ready returns, a lookup accepted before its key's insert must be unmatched,
+  // and the entry must stay live for the lookup that is offered at once behind the hold.
+  task automatic test_held_insert_after_lookup();
+    bit [51:0] tail[$];
+    bit [51:0] others[$];
+    bit [51:0] key;
+    bit [51:0] other;
+    bit [51:0] filler;
+    bit [63:0] key_context;
+    bit [63:0] last_context;
+    bit [63:0] paired_context;
+    bit [29:0] tags[$];
+    bit [29:0] again;
+    int capacity;
+    int accepted;
+    int scenario;
+    int same_cycle = 0;
+    watchdog_limit = 80000;
+    start_test();
+
+    ready_mode = READY_MANUAL;
+    manual_ready = 0;
+    lookups_until_refused(1000, tail, 0, capacity, paired_context, tags);
+    manual_ready = 1;
+    settle(200);
+
+    for (int round = 0; round < 16; round++) begin
+      scenario = round % 4;
+      key = fresh_key();
+      other = fresh_key();
+      tail.delete();
+      tags.delete();
+      if (scenario == 1 || scenario == 2) tail.push_back(other);
+      tail.push_back(key);
+
+      manual_ready = 0;
+      lookups_until_refused(capacity - tail.size() - round / 8, tail, scenario == 3, accepted, paired_context, tags);
+      if (accepted != capacity) begin
+        model.fail($sformatf("held_insert_after_lookup: %0d lookups taken before lkp_ready fell, %0d in the first hold", accepted, capacity));
+      end
+
+      // Inserts behind the held lookups
+      others.delete();
+      if (scenario == 3) begin
+        key_context = paired_context;
+        if (accept_cycle_of_insert(key_context) == accept_cycle_of_lookup(tags[$])) same_cycle++;
+      end
+      if (scenario == 1 || scenario == 2) begin
+        void'(insert(other, 7));
+        others.push_back(other);
+      end
+      if (scenario == 2 || scenario == 3) begin
+        filler = fresh_key();
+        last_context = insert(filler, 7);
+        others.push_back(filler);
+      end
+      if (scenario != 3) key_context = insert(key, 7);
+      if (scenario != 2) begin
+        filler = fresh_key();
+        last_context = insert(filler, 7);
+        others.push_back(filler);
+      end
+      wait_insert_accepted(last_context);
+      wait_cycles(16);
+
+      // Released, with the key looked up again at once
+      again = lookup(key, (scenario == 3) ? EXPECT_ANY : EXPECT_MATCHED);
+      manual_ready = 1;
+      settle(100);
+      if (model.lookups[model.lookup_by_tag[again]].outcome == FOUND) expect_match(again, key_context, "lookup offered behind the hold");
+      else if (model.lookups[model.lookup_by_tag[tags[$]]].outcome != FOUND) model.fail("held_insert_after_lookup: no lookup took the key's insert");
+      expect_outcome(key_context, MATCHED, "insert accepted behind a held lookup of its key, then looked up");
+      void'(lookup(key, EXPECT_UNMATCHED));
+      foreach (others[i]) void'(lookup(others[i], EXPECT_MATCHED));
+      settle(60);
+    end
+    $display("held_insert_after_lookup: %0d of 4 inserts offered with their lookup accepted in the same cycle", same_cycle);
+    read_counters();
+  endtask
+
+  // A lookup is held only while a put of its key stays in the update channel to its tile, and one
+  // dispatched in the cycle in which the tile takes that put must still find the entry. Lookups of
+  // other keys of one table A bank, one a cycle, keep that bank's probes ahead of its updates, so its
+  // update queue fills and the tile's update_ready falls and rises again. Inserts into the bank
+  // meanwhile have their puts wait in the channel, and each key is looked up at its own delay behind
+  // its insert, so lookups meet their put waiting with ready low, second in the channel, and leaving
+  // in the lookup's cycle. Every one must match.
+  task automatic test_lookup_beside_leaving_put();
+    bit [51:0] key;
+    bit [63:0] wake_context;
+    bit [1:0] bank;
+    watchdog_limit = 80000;
+    start_test();
+    for (int round = 0; round < 16; round++) begin
+      bank = 2'(round % 4);
+      for (int i = 0; i < 160; i++) void'(lookup(key_in_bank(0, bank), EXPECT_UNMATCHED));
+      for (int i = 0; i < 24; i++) begin
+        key = key_in_bank(0, bank);
+        wake_context = insert(key, 7);
+        void'(lookup_behind(wake_context, key, EXPECT_MATCHED, 1 + (5 * i + 3 * round) % 40));
+      end
+      settle(100);
+    end
+    read_counters();
   endtask
 
   // Arms of one wheel SRAM from several tiles
@@ -3065,6 +3357,10 @@ module rct_top_tb;
       "timeout_after_init": test_timeout_after_init();
       "first_arms_after_reset": test_first_arms_after_reset();
       "expiries_beside_probes": test_expiries_beside_probes();
+      "held_insert_taken": test_held_insert_taken();
+      "held_repeat_taken": test_held_repeat_taken();
+      "held_insert_after_lookup": test_held_insert_after_lookup();
+      "lookup_beside_leaving_put": test_lookup_beside_leaving_put();
       default: model.fail($sformatf("unknown test '%s'", name));
     endcase
   endtask
