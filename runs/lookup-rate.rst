@@ -145,10 +145,47 @@ completion, the reply to the bench's read of the ID register::
     BENCH FAIL cycle 293: probe: completion 0x00000003000000005243543100000401 at the port without
     a pick in the merge
 
+Lookups that take a held insert
+-------------------------------
+
+Two causes of the later bench (commit 6b534c3) lay in the design. At seed 2 the one refused lookup
+was held by a put of its key that left the update channel in the same cycle, and at seed 3 three
+lookups waited in the shell behind an older insert of their key that waited for room in the full
+in-flight list. Since commit 5c01922 a lookup takes such an insert in the shell and completes as
+matched from the top with its wake context, and the insert is dropped (specification, Top level,
+ordering rule 10). A put that its tile takes in the lookup's cycle no longer holds the lookup,
+because the tile performs a bucket's operations in arrival order and the probe arrives at least a
+cycle after the put. The message model was run again with the new shell rule (model findings,
+finding 1), and the bench has directed cases for both changes (``held_insert_taken``,
+``held_repeat_taken``, ``lookup_beside_leaving_put`` and ``held_insert_after_lookup``).
+
+The workload runs of ``make tb-run`` at ``TB_SEED`` 1 to 3, before on the RTL of commit 016a022
+and after on commit 139a613 (the workload's stimulus is the same in both):
+
+=============================================== ======== ======== ========
+figure                                           seed 1   seed 2   seed 3
+=============================================== ======== ======== ========
+lookups a cycle, before                          1.0000   0.9998   0.9992
+lookups a cycle, after                           1.0000   1.0000   0.9998
+lookups that took an insert in the shell         0        2        1
+inserts a cycle, before                          0.4195   0.3980   0.3992
+inserts a cycle, after                           0.4195   0.4025   0.4012
+=============================================== ======== ======== ========
+
+The one lookup still refused, at seed 3, waited for a put of its key that stood first in the update
+channel to tile b0 while that tile held ``update_ready`` low. A probe must not pass that put
+(ordering rule 1), so this hold stays::
+
+    lookup lost in cycle 16303: put waiting to table B bucket [put to tile b0, first with ready low],
+    completion port busy, 16 lookups in flight
+
+The probe now also fails a run where a put that leaves its channel in that cycle holds a lookup.
+That check was seen to fail on a copy of the design with the old hold put back.
+
 Open
 ----
 
-The lookup goal stays open in signoff/pending. The probe reads signal names of the RTL as of
-commit 8961ac9, and a change of the dispatcher's update path will need its names checked. The
-sign-off bench runs without the probe, so the sign-off's workload run prints the goal figures but
-none of the lines above.
+The lookup figure at seed 3 stays open in signoff/pending at 0.9998. Answering such a lookup from
+the put in the channel would take the put back after its victim has moved to the stash, and we
+have not designed that. The sign-off bench runs without the probe, so the sign-off's workload run
+prints the goal figures but none of the probe's lines.
