@@ -341,7 +341,7 @@ configuration unit holds the seeds, the class table, the tick counter, the error
 the event counters, and answers configuration packets in stream order. An insert's deadline is taken
 at ingress.
 
-The dispatcher is the one ordering point. In a cycle it can send one lookup (to the probe port of
+The dispatcher is the one ordering point of probes and updates. In a cycle it can send one lookup (to the probe port of
 one tile of each table) and one update to the update port of each tile. It keeps:
 
 * the in-flight list of 16 accepted inserts that have not yet sent their ``put``;
@@ -351,8 +351,8 @@ one tile of each table) and one update to the update port of each tile. It keeps
 * the join table of 32 lookups sent to the tiles, indexed by lookup ID (0 to 31, so the top bit of
   ``probe_id`` is always 0). A lookup waits while the next ID is still in use.
 
-Neither stream overtakes an older request of the other with the same key on its way to the
-dispatcher. A lookup must find every insert accepted before it, and an older insert can still be
+Neither stream reaches the dispatcher ahead of an older request of the other with the same key,
+except a lookup that has taken that insert. A lookup must find every insert accepted before it, and an older insert can still be
 held in the shell (in the insert skid buffer or the hash register, for instance while the in-flight
 list is full) when the lookup reaches the hash register. The lookup then takes that insert in the
 shell: it is offered to the dispatcher with the insert's wake context, and once dispatched it
@@ -361,8 +361,13 @@ is dropped: it never reaches the dispatcher, sends no ``find`` or ``put``, gives
 its own and is never counted as live. An ECC injection mask attached to it is dropped with it, as
 for an insert that a lookup cancels in the in-flight list. Of several held inserts of the key that
 are not younger than the lookup, the oldest is taken, and a dropped insert leaves the insert stages
-in its turn without being offered. No other lookup takes it or waits for it, so a lookup never
-waits for an insert.
+in its turn without being offered. No other lookup takes it or waits for it.
+
+One held insert is not taken: an insert with a configuration packet behind it in the insert
+stages. A seed write there must see that entry live and be refused, since the entry was live when
+the write was accepted. The insert then goes on to the in-flight list, and the lookup waits in the
+hash register until it can match it there. This is the only case in which a lookup waits for an
+insert.
 
 An insert waits in its hash register while an older lookup is still held in the lookup stages and
 one held lookup has its key, because that lookup would otherwise match it, against the interface
@@ -459,7 +464,7 @@ duplicates and configuration replies) go through one small queue to the timer pa
 merge input. The output stage registers ``cpl_valid`` and ``cpl_data`` at the pins and takes
 ``cpl_ready`` into a two-entry skid buffer.
 
-The live-entry count rises when an insert is accepted and falls on a refused duplicate, a match or
+The live-entry count rises when an insert is sent to the dispatcher and falls on a refused duplicate, a match or
 timeout from the top, and by every ``event_removed`` count of a tile. A seed write is taken only while it
 is zero.
 

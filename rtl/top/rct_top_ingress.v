@@ -241,9 +241,6 @@ module rct_top_ingress #(
         end
     end
 
-    assign lookup_valid = lookup_held;
-    assign lookup_free  = ~lookup_held | lookup_ready;
-
     // Lookups accepted at the pins and lookups taken by the dispatcher
     reg [7:0] lookup_done;
 
@@ -316,7 +313,17 @@ module rct_top_ingress #(
     wire spare_candidate = spare_insert & ~spare_cancel & ~(spare_mark & ~spare_clear) &
                            (insert_spare[51:0] == lookup_key);
 
-    assign lookup_taken         = hash_candidate | head_candidate | spare_candidate;
+    // An insert with a configuration packet behind it is not taken, since a seed write there must
+    // still see the entry live. The lookup waits until the insert has entered the in-flight list
+    // and matches it there.
+    wire spare_other = insert_spare_valid & (insert_spare[121:119] != OPCODE_INSERT);
+    wire hash_behind = (insert_head_valid & ~head_insert) | spare_other;
+    wire take_wait   = hash_candidate ? hash_behind : head_candidate & spare_other;
+
+    assign lookup_valid = lookup_held & ~take_wait;
+    assign lookup_free  = ~lookup_held | (lookup_ready & ~take_wait);
+
+    assign lookup_taken         = (hash_candidate | head_candidate | spare_candidate) & ~take_wait;
     assign lookup_taken_context = hash_candidate ? insert_context :
                                   head_candidate ? head_context :
                                                    insert_spare[115:52];
@@ -349,7 +356,9 @@ module rct_top_ingress #(
 
     // While the lookup in the hash register has the insert's key, the insert is not offered: the
     // lookup takes it if the insert is older, and the insert waits otherwise. So an insert never
-    // enters the in-flight list in the cycle in which a lookup takes it.
-    assign insert_valid = insert_held & ~insert_cancel & ~insert_wait & ~(lookup_held & hash_key_match);
+    // enters the in-flight list in the cycle in which a lookup takes it. An older insert with a
+    // configuration packet behind it goes on to the list.
+    assign insert_valid = insert_held & ~insert_cancel & ~insert_wait &
+                          ~(lookup_held & hash_key_match & ~hash_behind);
 
 endmodule
