@@ -9,7 +9,9 @@ runs of the top-level bench (``+test=NAME``) and the protocol models (``make mod
 came later from the bench's random, timeout and directed runs. B1 to B3 were settled in the
 interface, and B4 is open. Rows C1 to C5 came from a review of the split insert finds, the
 ordering rules and the bandwidth budget, by reading the requirements, the specification and the
-interface only. They are open.
+interface only. They are open. Rows D1 to D4 came from a review of the lookup that takes a held
+insert (commit 5c01922), which worked concrete cases through the requirements, the interface and
+the changed specification and then simulated them on the RTL.
 
 ========= ======== ===================================================== =================================================== ==========================================
 finding   severity failing case                                          fix                                                 covered by
@@ -74,13 +76,13 @@ B4        medium   A lookup waits in front of the dispatcher behind      Open. T
                    insert of its key, accepted two cycles later, passes  its key that still waits. The fix is a compare of
                    it and the lookup matches the new entry.              each insert with the few lookups waiting ahead of
                                                                          the dispatcher.
-C1        high     Forty inserts whose keys share one table A bucket     The shell already holds a lookup while an older     lookup_behind_insert,
-                   arrive one every two cycles. The bucket's lock lets   insert packet of its key waits in the insert skid   insert_behind_lookup and
-                   one find through about every nine cycles, the in-     buffer or hash register, and an insert that leaves  lookup_behind_waiting_insert with a full
-                   flight list fills and the later inserts wait in front the hash register is in the list for the next       list (top bench).
-                   of the dispatcher. A lookup of one of them, accepted  lookup; the specification now states this (Top
-                   in the next cycle, is dispatched at once, misses the  level, rule 10 of Ordering rules). No change to the
-                   list and both tables and completes unmatched, and the design.
+C1        high     Forty inserts whose keys share one table A bucket     The lookup takes an older insert of its key that    lookup_behind_insert,
+                   arrive one every two cycles. The bucket's lock lets   is held in the insert skid buffer or hash register  insert_behind_lookup,
+                   one find through about every nine cycles, the in-     (Top level, rule 10 of Ordering rules, since        lookup_behind_waiting_insert and
+                   flight list fills and the later inserts wait in front commit 5c01922). Before, the lookup waited there    held_insert_taken with a full list
+                   of the dispatcher. A lookup of one of them, accepted  until the insert had entered the list.              (top bench).
+                   in the next cycle, is dispatched at once, misses the
+                   list and both tables and completes unmatched, and the
                    entry later times out. An insert whose count of older
                    lookups has just reached zero leaves the same gap to
                    the lookup dispatched next.
@@ -126,4 +128,23 @@ C5        medium   The toggle that picks the table of an insert's victim Not app
                    same table. Counted per insert it alternates. The two
                    give different victims, chains and ``MOVES`` counts
                    for one stimulus.
+D1        medium   A lookup L0 of K is held in the shell by completion   An insert with a configuration packet behind it is  seed_behind_taken_insert (top bench)
+                   backpressure, an insert X of K waits behind it, and   not taken. It goes on to the in-flight list and the
+                   a seed write W is accepted behind X. Once L0 has      lookup waits to match it there (commit ab963bf).
+                   left, a lookup of K accepted after W takes X in the
+                   shell, and W then finds no live entry and is taken,
+                   although X was live when W was accepted.
+D2        medium   The tile's ``update_ready`` now reaches the           None in the design. The top's layout is timed with  sign-off slack of the top, make
+                   dispatcher's lookup decision, and from there the      the tiles' output budgets, and the paths from       flat-timing (run record Seventh pass)
+                   lookup enables in the shell and the dispatcher (8     ``u_tile_*/update_ready`` meet setup there.
+                   cells to ``lookup_ready`` in a quick synthesis of the
+                   dispatcher alone, where before it steered only the
+                   channel registers).
+D3        low      The bench's probe file read the shell's removed       The probe charges refusals to the holds that are    make tb-run
+                   ``lookup_wait`` and did not build.                    left (commit 139a613).
+D4        low      The specification still called the dispatcher the     Wording changed in commit ab963bf.                  Not testable.
+                   one ordering point, said that neither stream passes
+                   the other, and let the live-entry count rise at
+                   acceptance, where the RTL counts an insert when it
+                   is sent to the dispatcher.
 ========= ======== ===================================================== =================================================== ==========================================
