@@ -3052,6 +3052,150 @@ module rct_top_tb;
     read_counters();
   endtask
 
+  // Seed writes behind an insert held in the shell
+
+  typedef enum int {WRITE_AT_HEAD, WRITE_THEN_READ, READ_THEN_WRITE, RESERVED_THEN_WRITE, READ_AT_HEAD,
+                    WRITE_AFTER_LOOKUP} packets_behind_t;
+
+  // The seed registers at rest after one seed write since reset, refused or taken, with no entry live
+  task automatic expect_seed_write(bit refused, bit [63:0] written, string what, output bit seen_refused);
+    bit [63:0] status;
+    bit [63:0] refusals;
+    bit [63:0] seed;
+    read_counters();
+    status = model.read_value[REG_STATUS];
+    refusals = model.read_value[REG_SEED_REFUSED];
+    read_register(REG_SEED_A, seed);
+    seen_refused = status[0];
+    if (status[0] != refused) begin
+      model.fail($sformatf("%s: STATUS.seed_refused read %0d at rest, expected %0d", what, status[0], refused));
+    end
+    if (refusals != 64'(refused)) begin
+      model.fail($sformatf("%s: SEED_REFUSED read %0d at rest, expected %0d", what, refusals, refused));
+    end
+    if (seed != (refused ? SEED_A_RESET : written)) begin
+      model.fail($sformatf("%s: SEED_A read 0x%016h, expected 0x%016h", what, seed, refused ? SEED_A_RESET : written));
+    end
+    if (status[29:16] != 0) model.fail($sformatf("%s: STATUS live entries read %0d at rest, expected 0", what, status[29:16]));
+  endtask
+
+  // A lookup L0 of a key is the last one taken before completion backpressure stops the lookup
+  // stream (see timeout_behind_lookup), so the insert X of the key waits in the hash register
+  // behind it and the packets that follow X wait in the skid buffer. Once ready returns, L0 must
+  // be unmatched, and the lookup L of the key, 0 to 2 lookups behind L0 and accepted after those
+  // packets, must match X. A seed write among them was accepted while X was live, so it must be
+  // refused although L consumes X soon after. The model leaves such a write unchecked, so each
+  // round reads the seed registers itself. A STATUS read behind X is held only to what the
+  // interface fixes for a read, and a seed write accepted once L has completed must be taken.
+  task automatic test_seed_behind_taken_insert();
+    string placements[6] = '{"seed write at the skid head", "seed write at the skid head and a STATUS read behind it",
+                             "STATUS read at the skid head and a seed write behind it",
+                             "reserved opcode at the skid head and a seed write behind it",
+                             "STATUS read at the skid head, seed write after L", "seed write after L"};
+    string gaps[3] = '{"L right behind L0", "one lookup between L0 and L", "two lookups between L0 and L"};
+    bit [51:0] tail[$];
+    bit [51:0] key;
+    bit [63:0] key_context;
+    bit [63:0] unused_context;
+    bit [63:0] written;
+    bit [63:0] status;
+    bit [29:0] tags[$];
+    bit [29:0] tag;
+    packets_behind_t behind;
+    bit refused;
+    bit seen_refused;
+    string what;
+    longint start;
+    longint released;
+    int capacity;
+    int accepted;
+    int distance;
+    watchdog_limit = 150000;
+    start_test();
+
+    ready_mode = READY_MANUAL;
+    manual_ready = 0;
+    lookups_until_refused(1000, tail, 0, capacity, unused_context, tags);
+    manual_ready = 1;
+    settle(200);
+
+    for (int round = 0; round < 18; round++) begin
+      behind = packets_behind_t'(round % 6);
+      distance = round / 6;
+      refused = behind inside {WRITE_AT_HEAD, WRITE_THEN_READ, READ_THEN_WRITE, RESERVED_THEN_WRITE};
+      what = $sformatf("%s, %s", placements[behind], gaps[distance]);
+      start_test();
+      key = fresh_key();
+      written = 64'h3c5a_96f0_d2e1_87b4 ^ (64'(round + 1) << 44);
+
+      // L0 held in the shell, L behind it
+      tail.delete();
+      tags.delete();
+      tail.push_back(key);
+      if (distance == 0) tail.push_back(key);
+      manual_ready = 0;
+      lookups_until_refused(capacity - 1, tail, 0, accepted, unused_context, tags);
+      if (accepted != capacity) begin
+        model.fail($sformatf("seed_behind_taken_insert: %0d lookups taken before lkp_ready fell, %0d in the first hold", accepted, capacity));
+      end
+      if (distance == 0) begin
+        tag = tags[1];
+        model.expect_by_tag[tag] = EXPECT_MATCHED;
+      end else begin
+        for (int i = 1; i < distance; i++) void'(lookup(fresh_key(), EXPECT_UNMATCHED));
+        tag = lookup(key, EXPECT_MATCHED);
+      end
+
+      // X and the packets behind it
+      key_context = insert(key, 7);
+      case (behind)
+        WRITE_AT_HEAD, WRITE_THEN_READ: write_register(REG_SEED_A, written);
+        READ_THEN_WRITE, READ_AT_HEAD: request_read(REG_STATUS);
+        RESERVED_THEN_WRITE: insert_queue.push_back(insert_packet(fresh_key(), next_context(), 7, 5));
+        default: ;
+      endcase
+      case (behind)
+        WRITE_THEN_READ: request_read(REG_STATUS);
+        READ_THEN_WRITE, RESERVED_THEN_WRITE: write_register(REG_SEED_A, written);
+        default: ;
+      endcase
+      start = cycle;
+      while ((insert_queue.size() > 0 || ins_valid) && cycle - start < 100) wait_cycles(1);
+      if (insert_queue.size() > 0 || ins_valid) model.fail($sformatf("%s: packets not all accepted under backpressure", what));
+      wait_cycles(16);
+
+      // Released
+      manual_ready = 1;
+      released = cycle;
+      wait_lookup(tag);
+      if (!refused) write_register(REG_SEED_A, written);
+      settle(100);
+
+      // Outcomes of L0, L and X
+      if (accept_cycle_of_lookup(tag) <= released) model.fail($sformatf("%s: L accepted before ready returned", what));
+      if (model.lookups[model.lookup_by_tag[tags[0]]].outcome != NOT_FOUND) begin
+        model.fail($sformatf("%s: L0 ended %s, expected unmatched", what, model.lookups[model.lookup_by_tag[tags[0]]].outcome.name()));
+      end
+      expect_match(tag, key_context, what);
+      expect_outcome(key_context, MATCHED, what);
+
+      // The read behind X
+      if (behind inside {WRITE_THEN_READ, READ_THEN_WRITE, READ_AT_HEAD}) begin
+        status = model.read_value[REG_STATUS];
+        if (status[0] != (behind == WRITE_THEN_READ)) begin
+          model.fail($sformatf("%s: STATUS.seed_refused read %0d behind X, expected %0d", what, status[0], behind == WRITE_THEN_READ));
+        end
+        if (status[29:16] > 1) model.fail($sformatf("%s: STATUS live entries read %0d behind X, expected 0 or 1", what, status[29:16]));
+      end
+
+      // X is gone, and the seed write's outcome stays
+      void'(lookup(key, EXPECT_UNMATCHED));
+      expect_seed_write(refused, written, what, seen_refused);
+      $display("seed_behind_taken_insert: %s: STATUS.seed_refused %0d at rest, L accepted %0d cycles after ready rose",
+               what, seen_refused, accept_cycle_of_lookup(tag) - released);
+    end
+  endtask
+
   // A lookup is held only while a put of its key stays in the update channel to its tile, and one
   // dispatched in the cycle in which the tile takes that put must still find the entry. Lookups of
   // other keys of one table A bank, one a cycle, keep that bank's probes ahead of its updates, so its
@@ -3361,6 +3505,7 @@ module rct_top_tb;
       "held_repeat_taken": test_held_repeat_taken();
       "held_insert_after_lookup": test_held_insert_after_lookup();
       "lookup_beside_leaving_put": test_lookup_beside_leaving_put();
+      "seed_behind_taken_insert": test_seed_behind_taken_insert();
       default: model.fail($sformatf("unknown test '%s'", name));
     endcase
   endtask
