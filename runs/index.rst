@@ -176,12 +176,36 @@ the timer's first layout with strong clock gates where late (sign-off slack -2.2
 input), the same layout timed with the reference register on wires, the three layouts that
 followed, and the partial sign-off runs on the last.
 
+Seventh pass
+------------
+
+The layouts of ``make signoff`` in a clean checkout of commit 23a6f8e (run record *Seventh pass*),
+eight threads. The partitions are the same files as in the sixth pass (their DEFs are identical),
+and the main build's top layout of the same RTL is the same file. Columns as above.
+
+=========== ========================= ========= ======== ======== ======================= ====== ==========
+level       outline (um)              WNS (ps)  TNS (ps) hold     overflow                DRC    area (um2)
+                                                         (ps)
+=========== ========================= ========= ======== ======== ======================= ====== ==========
+rct_tile    91.752 x 231.66           +4.5      0        +8.1     51 tracks               0      18,913
+rct_timer   62.448 x 231.66           +5.8      0        +5.5     85 tracks               0      12,512
+rct_top     450.6 x 312.96            +4.7      0        +9.3     16 tracks               0      113,939
+=========== ========================= ========= ======== ======== ======================= ====== ==========
+
+The top's pictures (``rct_top-final.png``, ``rct_top-place.png``, ``rct_top-congestion.png``) are
+of this layout; the partitions' pictures are unchanged. The run record also has the top's first
+layout with the new shell, which missed setup by 4.5 ps on a scan input into the timer, and the
+three versions of the ECO step that followed.
+
 Records
 -------
 
 * ``first-routing.rst``: the first pass through routing and GDS at every level, flat timing and the
   project's target checks.
-* ``signoff-excerpts.rst``: verdict lines and failing items of the sixth pass's whole sign-off runs.
+* ``signoff-excerpts.rst``: verdict lines and failing items of the seventh pass's whole sign-off runs.
+* ``seventh-pass.rst``: the top's release run on the sixth pass's layouts, the top's layouts with
+  the lookups that take a held insert, the hold cells trimmed at partition inputs, and the
+  clean-checkout run of the final design.
 * ``sixth-pass.rst``: the timer's clock gates, the port budgets' reference register on wires, the
   tile's overloaded leaf net, the top's scan input padding, and the clean-checkout run of this pass.
 * ``fifth-pass.rst``: the top's side of the budgets, the partitions' clock pins, the ECO round's

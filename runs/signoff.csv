@@ -41,15 +41,15 @@ rct_top,bench_idle_lookup_latency_cycles,13
 rct_top,bench_inserts_per_cycle,0.4195
 rct_top,bench_lookups_per_cycle,1
 rct_top,bench_moves_per_insert,1.3522
-rct_top,cell_area_um2,14190.7
+rct_top,cell_area_um2,14364.7
 rct_top,core_area_um2,33900.2
 rct_top,die_area_um2,141020
 rct_top,excepted_endpoints,0
 rct_top,exceptions,2
-rct_top,hold_slack_ns,0.010147
+rct_top,hold_slack_ns,0.00905
 rct_top,period_ns,0.952
-rct_top,power_mw,333.426
-rct_top,setup_slack_ns,0.015553
-rct_top,synth_cells,69045
-rct_top,timed_endpoints,71100
-rct_top,wire_length_um,1.20359e+06
+rct_top,power_mw,335.03
+rct_top,setup_slack_ns,0.014307
+rct_top,synth_cells,69075
+rct_top,timed_endpoints,70926
+rct_top,wire_length_um,1.2852e+06
