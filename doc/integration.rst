@@ -10,9 +10,8 @@ level. Nothing in the block depends on where it is placed on the chip.
 
 This page is what the NIC's integrators need from the block: the views they receive, the pins, the
 timing the RPC engine must meet, clock, reset and scan, and the supply. The figures come from the
-layouts that ``make signoff`` built in a clean checkout of commit bc3a450, with the top laid out
-again at c822ae4 in the same checkout (the partitions as they were), and from the whole sign-off
-runs and the project's own checks on them (run record *Sixth pass*). The design specification
+layouts that ``make signoff`` built in a clean checkout of commit 23a6f8e, and from the whole
+sign-off runs and the project's own checks on them (run record *Seventh pass*). The design specification
 gives the derivations behind the figures.
 
 Hand-off views
@@ -117,7 +116,7 @@ ports                                   dir   max (ps)    min (ps)    setup SS  
 ======================================= ===== =========== =========== ============ ===========
 
 In shift mode every input and output has 40% of the 4.0 ns period (1,600 ps) as its maximum delay
-and 0 as its minimum. The flat shift runs meet setup by at least +1,874.8 ps at SS and hold by
+and 0 as its minimum. The flat shift runs meet setup by at least +1,882.0 ps at SS and hold by
 +5.5 ps at FF (worst path of the whole block). ``scan_en`` is held constant by case analysis in
 each mode (0 in functional, 1 in shift), so its own transitions are timed in neither mode, and the
 chip's scan controller must allow for them.
@@ -136,21 +135,22 @@ tree stage then buffers each partition's clock pin until its registers come leve
 corner      view's clock-tree     the port budgets' reference register in the flat
             path, min to max (ps) timing, late and early arrival (ps)
 =========== ===================== ======================================================
-SS          398.1 to 531.2        536.0, 464.0
-TT          301.0 to 397.4        395.5, 344.9
-FF          245.7 to 324.9        316.5, 275.9
+SS          437.8 to 571.2        565.9, 486.9
+TT          339.6 to 440.0        428.3, 372.6
+FF          283.1 to 364.7        351.2, 306.2
 =========== ===================== ======================================================
 
 The view's figures are the rising clock-tree paths of ``rct_top_CORNER.lib`` at a 20 ps edge on the
 pin. The reference register is the one that the constraints choose, nearest the mean arrival of the
 top's own registers, with the clock driven through ``BUFx4_ASAP7_75t_L`` as the constraints assume;
 every port budget above counts from it. The NIC's tree must therefore reach the block's ``clk`` pin
-about 500 ps (SS), 370 ps (TT) and 296 ps (FF) before it reaches the RPC engine's port registers
+about 526 ps (SS), 400 ps (TT) and 329 ps (FF) before it reaches the RPC engine's port registers
 (midway between early and late), so that both sides' registers see the same edge within the 30 ps
 of setup uncertainty that the budgets leave for the clock between them. The NIC's tree builder
 reads the block's latency from the views' clock-tree paths. Inside, the partitions' port registers
-see the clock +1.5 to +15.1 ps from the mean of the top's own registers at SS (``make
-check-targets``), and the top's own port registers lie within 25.3 ps of each other.
+see the clock +2.8 to +15.0 ps from the mean of the top's own registers at SS (``make
+check-targets``), and the top's own port registers lie within 33.1 ps of each other, 3.1 ps over
+the clock plan's 30 ps (listed as open below).
 
 Reset
 -----
@@ -179,12 +179,12 @@ bits            chains run        length (flops)                 shift in at 250
 ``[11:8]``      ``u_tile_b0``     2,600, 2,600, 2,600, 2,601     10.4 us
 ``[15:12]``     ``u_tile_b1``     2,600, 2,600, 2,600, 2,601     10.4 us
 ``[19:16]``     ``u_timer``       2,054, 2,054, 2,055, 2,055     8.2 us
-``[23:20]``     the top's own     3,908, 3,909, 3,909, 3,909     15.6 us
+``[23:20]``     the top's own     3,898, 3,899, 3,899, 3,899     15.6 us
                 registers
 =============== ================= ============================== ===========================
 
 The scan flop has only an inverted output, so each flop inverts the shifted data, and a pattern
-leaves a chain of odd length inverted. The longest chain has 3,909 flops, so a full load of all 24
+leaves a chain of odd length inverted. The longest chain has 3,899 flops, so a full load of all 24
 chains in parallel takes 15.6 us. Flat, shift mode meets hold with +5.5 ps at FF.
 
 Power grid
@@ -226,7 +226,7 @@ level       power (mW)    drop limit   VDD          VSS          worst point
 rct_tile    65.4 each     1%           0.68%        0.98%        a clock buffer (VDD) and a delay cell
                                                                  (VSS) of the tile
 rct_timer   45.6          1%           0.66%        0.65%        a register file's supply pins
-rct_top     333 in all    2%           0.87%        0.95%        clock buffers at the south edge
+rct_top     335 in all    2%           0.91%        0.95%        clock buffers at the south edge
 =========== ============= ============ ============ ============ =====================================
 
 Of the 3% static drop on each rail, the specification gives the top 2% and each partition 1%, and
@@ -251,7 +251,7 @@ scan                            24 chains each, 48 in all on the NIC's scan cont
                                 controller chains the two; ``scan_en`` may be shared
 ``tick``                        the NIC's time base; both instances can take the same tick
 supply                          the same VDD and VSS bump array, with the feed of Supply feed under
-                                each instance, and 333 mW each at the workload
+                                each instance, and 335 mW each at the workload
 configuration                   own: each instance keeps its own seeds, classes and counters
 =============================== =====================================================================
 
@@ -279,11 +279,11 @@ item                                       figure today
 ========================================== =================================================================
 the top's goals                            insert rate 0.4195 a cycle against 0.5 at 90% load, after three
                                            different attempts; die area 141,020 um2 against 130,000
-lookup rate at 90% load                    1.0000 a cycle at seed 1, 0.9998 and 0.9992 at seeds 2 and 3,
-                                           against 1.0
-clock plan                                 port registers spread 58.9 ps (tile) and 41.6 ps (timer)
-                                           against 30 ps; sign-off's bound of 47.6 ps from the mean holds
-                                           in every level
+lookup rate at 90% load                    1.0000 a cycle at seeds 1 and 2, 0.9998 at seed 3, against
+                                           1.0
+clock plan                                 port registers spread 58.9 ps (tile), 41.6 ps (timer) and
+                                           33.1 ps (top) against 30 ps; sign-off's bound of 47.6 ps from
+                                           the mean holds in every level
 ========================================== =================================================================
 
 The clock-plan figures are those of ``make check-targets`` in the same clean checkout. The

@@ -1080,7 +1080,12 @@ and left setup 2.0 ps short. The round at FF pads these inputs at the far end of
 the ECO stage's last round puts a BUFx4 beside a delay cell that drives a partition input over more
 than 20 um where the input has less than 15 ps of setup: an HB1xp67 had driven 35 um and 6.3 fF to
 the timer's ``scan_in[3]`` with a 103 ps edge, and sign-off, whose reference register for the port
-budgets lay 9.3 ps later than the flow's, found that path 0.24 ps short.
+budgets lay 9.3 ps later than the flow's, found that path 0.24 ps short. Because a delay cell
+gives 10 to 30 ps at FF and the repair stops only once a check is met, the round at FF also takes
+out again the hold repairs' own cells on a partition input that keeps more than 16 ps of hold, the
+largest first, as long as 8 ps stays. On the top's first layout with lookups that take a held
+insert, the pin ``u_timer/scan_in[3]`` had been padded from -24.4 to +37.6 ps of hold and missed
+setup by 4.5 ps; 203 cells came out there and setup was met (run record *Seventh pass*).
 
 Budgets by group
 ~~~~~~~~~~~~~~~~
