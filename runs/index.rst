@@ -235,8 +235,8 @@ Records
 * ``first-synthesis.rst``: cell counts of the first synthesis and the choice of SLOTS_PER_BUCKET.
 * ``first-bench.rst``: the first bench runs on the whole RTL, the two faults they found and
   their fixes.
-* ``lookup-rate.rst``: every lookup lost in the workload run, by cause, and the run's residence
-  and busy figures.
+* ``lookup-rate.rst``: every lookup lost in the workload run, by cause, the run's residence and
+  busy figures, and the lookups that take a held insert (seeds 1 to 3 before and after).
 * ``update-path-tests.rst``: the directed test of two inserts that share both buckets, for the
   finds sent independently, and the tests of timeouts after long completion holds and of lookups
   behind inserts that wait in the shell.
