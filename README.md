@@ -92,7 +92,8 @@ release run, in the clean checkout of 23a6f8e after its recorded run, gave SIGNO
 checks passed (levels and record among them), failing only goals; on the sixth pass's layouts it
 had given the same.
 CI (`.ci/run` in a fresh clone with an empty HOME) passed all 10 steps in 23.3 minutes (1,400 s) at
-commit 23a6f8e, with the whole sign-off runs beside it on the same machine.
+commit 23a6f8e, with the whole sign-off runs beside it on the same machine, and in 17.6 minutes
+(1,056 s) at commit d8c49c6 with the machine otherwise idle.
 
 ## Use
 
