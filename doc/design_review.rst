@@ -134,9 +134,10 @@ D1        medium   A lookup L0 of K is held in the shell by completion   An inse
                    left, a lookup of K accepted after W takes X in the
                    shell, and W then finds no live entry and is taken,
                    although X was live when W was accepted.
-D2        medium   The tile's ``update_ready`` now reaches the           None in the design. The top's layout is timed with  sign-off slack of the top, make
-                   dispatcher's lookup decision, and from there the      the tiles' output budgets, and the paths from       flat-timing (run record Seventh pass)
-                   lookup enables in the shell and the dispatcher (8     ``u_tile_*/update_ready`` meet setup there.
+D2        medium   The tile's ``update_ready`` now reaches the           None in the design. The paths from                  sign-off slack of the top, make
+                   dispatcher's lookup decision, and from there the      ``u_tile_*/update_ready`` meet setup in flat timing flat-timing, make check-budgets (run
+                   lookup enables in the shell and the dispatcher (8     (+50.7 ps at worst); the top's side takes up to     record Seventh pass)
+                                                                         48.9 ps over its budget share.
                    cells to ``lookup_ready`` in a quick synthesis of the
                    dispatcher alone, where before it steered only the
                    channel registers).

@@ -78,8 +78,13 @@ placed cells                        95,661
 The worst setup path is now inside the dispatcher (``u_list.refusing`` to the completion unit's
 output register). Sign-off's slack and electrical checks passed on this layout: setup +14.3 ps at
 SS and hold +9.0 ps at FF in functional mode, and setup +1,888 ps in shift mode. The paths from the
-tiles' ``update_ready``, which now reach the lookup decision (design review, D2), are not among the
-worst.
+tiles' ``update_ready`` now reach the lookup decision (design review, D2). In the flat timing of the
+clean-checkout run below the worst such path meets setup by +50.7 ps (``u_tile_a0``), but the top's
+side of it takes 48.9 ps more than its share of the budget, which the tile's own margin covers;
+make check-budgets passes every group because it judges the whole path.
+
+A first clean-checkout run, of commit 3b02a9e, was stopped during the partitions' sign-off when the
+review's seed-write case (below) changed the RTL, and its results were not used.
 
 Clean-checkout run
 ------------------
@@ -143,6 +148,10 @@ Weaknesses and things not run
   backpressures. It is listed in signoff/pending.
 * The message model leaves out the update channel, so the change to the put hold was checked only
   by the bench and the tile's ordering rule, not by the models.
+* The top's receiving side of the tiles' ``update_ready`` paths exceeds its share of the budget by
+  up to 48.9 ps at SS; the path as a whole passes. The budget split was not derived again.
+* The partial (``--only``) runs and the stopped clean run have figures here but no excerpts in
+  signoff-excerpts.rst.
 * The top's port registers spread 33.1 ps against the 30 ps plan. The latest sit behind clock
   gates (``u_output.u_skid.out_data[3]`` behind an ICGx1 and the BUFx16f after it, about 50 ps past
   its leaf buffer at SS in the flow's timing), the earliest on plain leaves, as in the tile. We read
