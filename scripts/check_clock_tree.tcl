@@ -63,59 +63,8 @@ if {[info exists ::env(CHECK_SPEF)] && [file exists $::env(CHECK_SPEF)]} {
     set wires "wires estimated from placement"
 }
 
-# Registers and macros whose data pins a port reaches, or which drive a port, through logic.
-proc sequential {inst} {
-    set master [$inst getMaster]
-    expr {[$master isBlock] || [regexp {^(SDF|DFF|DHL|DLL)} [$master getName]]}
-}
-proc clock_pin {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {CLK clk}} { return $iterm }
-    }
-    return NULL
-}
-proc forward {net seen} {
-    upvar $seen visited
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[dict exists $visited $inst]} continue
-        dict set visited $inst 1
-        if {[sequential $inst]} { lappend found $inst; continue }
-        if {[regexp {^ICG} [[$inst getMaster] getName]]} continue
-        foreach out [$inst getITerms] {
-            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend found {*}[forward [$out getNet] visited] }
-        }
-    }
-    return $found
-}
-proc backward {net seen} {
-    upvar $seen visited
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {[dict exists $visited $inst]} continue
-        dict set visited $inst 1
-        if {[sequential $inst]} { lappend found $inst; continue }
-        foreach in [$inst getITerms] {
-            if {[$in isInputSignal] && [$in getNet] ne "NULL"} { lappend found {*}[backward [$in getNet] visited] }
-        }
-    }
-    return $found
-}
-
-set port_registers [dict create]
-foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {[$bterm getSigType] ne "SIGNAL" || [regexp {^(clk|scan_en|scan_in|scan_out)} $name]} continue
-    set net [$bterm getNet]
-    if {$net eq "NULL"} continue
-    set visited [dict create]
-    set reached [expr {[$bterm getIoType] eq "INPUT" ? [forward $net visited] : [backward $net visited]}]
-    foreach inst $reached { dict set port_registers $inst 1 }
-}
+source flow/common/port_registers.tcl
+set port_registers [port_registers $block]
 
 # Latency of a clock pin, midway between its early and late arrival
 proc latency {iterm} {
@@ -127,9 +76,9 @@ proc latency {iterm} {
 
 set own {}
 set blocks {}
-foreach inst [dict keys $port_registers] {
+foreach inst $port_registers {
     if {[$inst getName] in $partitions} { lappend blocks $inst; continue }
-    set pin [clock_pin $inst]
+    set pin [port_register_clock_pin $inst]
     if {$pin eq "NULL"} { error "check_clock_tree: [$inst getName] has no clock pin" }
     lappend own [list [latency $pin] [$inst getName]]
 }
