@@ -51,6 +51,26 @@ remove_fillers
 
 set block [ord::get_db_block]
 
+# Port registers' clock arrivals into one window (flow/common/port_clock.tcl), in the round at SS
+# and ahead of its repair, which then sees the new arrivals
+if {$round eq "SS" && [info exists port_clock_window]} {
+    source flow/common/port_clock.tcl
+    for {set pass 0} {$pass < $port_clock_rounds} {incr pass} {
+        global_route -start_incremental
+        set nets [balance_port_clocks $port_clock_window $port_clock_cells $port_clock_slew]
+        foreach name $nets {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        detailed_placement
+        global_route -end_incremental
+        if {![llength $nets]} break
+        detailed_route {*}$routing
+        extract_for_timing
+    }
+    report_port_clocks
+}
+
 # Repair rounds on extracted parasitics, which route their edits and extract again. The case on
 # scan_en is lifted, so that its tree keeps to the slew limit too.
 unset_case_analysis [get_ports scan_en]
