@@ -492,15 +492,19 @@ module rct_top_tb;
     repeat (count) @(negedge clk);
   endtask
 
+  // One cycle of a wait that started in cycle start, which ends the run once it has taken longer
+  // than the limit
+  task automatic wait_or_give_up(longint start, int limit, string failure);
+    wait_cycles(1);
+    if (cycle - start > limit) begin
+      model.fail(failure);
+      verdict();
+    end
+  endtask
+
   task automatic wait_ready();
     longint start = cycle;
-    while (!ready_seen || !rst_n) begin
-      wait_cycles(1);
-      if (cycle - start > 5000) begin
-        model.fail("ready outputs never rose after reset");
-        verdict();
-      end
-    end
+    while (!ready_seen || !rst_n) wait_or_give_up(start, 5000, "ready outputs never rose after reset");
   endtask
 
   function automatic bit drained();
@@ -512,11 +516,7 @@ module rct_top_tb;
   task automatic wait_drained(int limit = 20000);
     longint start = cycle;
     while (!drained()) begin
-      wait_cycles(1);
-      if (cycle - start > limit) begin
-        model.fail($sformatf("requests still outstanding %0d cycles after the test stopped sending", limit));
-        verdict();
-      end
+      wait_or_give_up(start, limit, $sformatf("requests still outstanding %0d cycles after the test stopped sending", limit));
     end
   endtask
 
@@ -534,11 +534,7 @@ module rct_top_tb;
   task automatic wait_lookup(bit [29:0] tag);
     longint start = cycle;
     while (!model.lookup_by_tag.exists(tag) || model.lookups[model.lookup_by_tag[tag]].outcome == WAITING) begin
-      wait_cycles(1);
-      if (cycle - start > 10000) begin
-        model.fail($sformatf("lookup with tag 0x%08h got no completion", tag));
-        verdict();
-      end
+      wait_or_give_up(start, 10000, $sformatf("lookup with tag 0x%08h got no completion", tag));
     end
   endtask
 
@@ -546,11 +542,7 @@ module rct_top_tb;
     longint start = cycle;
     request_read(address);
     while (queued_reads > 0 || model.pending_reads.size() > 0) begin
-      wait_cycles(1);
-      if (cycle - start > 10000) begin
-        model.fail($sformatf("no reply to the read of register 0x%0h", address));
-        verdict();
-      end
+      wait_or_give_up(start, 10000, $sformatf("no reply to the read of register 0x%0h", address));
     end
     value = model.read_value[address];
   endtask
@@ -593,6 +585,15 @@ module rct_top_tb;
     tick_spacing_max = spacing_max;
     next_tick = cycle + spacing_min;
     ticks_on = 1;
+  endtask
+
+  // Completion ready low and high in turn, for random stretches of cycles within these bounds
+  task automatic ready_in_stretches(int low_min, int low_max, int high_min, int high_max);
+    ready_mode = READY_STRETCHES;
+    low_stretch_min = low_min;
+    low_stretch_max = low_max;
+    high_stretch_min = high_min;
+    high_stretch_max = high_max;
   endtask
 
   task automatic set_classes(int values[8]);
@@ -1337,11 +1338,7 @@ module rct_top_tb;
     ready_mode = READY_RANDOM;
     ready_permille = 500;
     wait_cycles(2000);
-    ready_mode = READY_STRETCHES;
-    low_stretch_min = 1;
-    low_stretch_max = 400;
-    high_stretch_min = 1;
-    high_stretch_max = 60;
+    ready_in_stretches(1, 400, 1, 60);
     wait_cycles(3000);
     ready_mode = READY_RANDOM;
     ready_permille = 100;
@@ -1818,11 +1815,7 @@ module rct_top_tb;
     read_permille = 10;
     write_permille = 4;
     class_choices = 8'h8f;
-    ready_mode = READY_STRETCHES;
-    low_stretch_min = 1;
-    low_stretch_max = 120;
-    high_stretch_min = 1;
-    high_stretch_max = 200;
+    ready_in_stretches(1, 120, 1, 200);
     generate_traffic = 1;
     wait_cycles(10000);
     generate_traffic = 0;
@@ -1847,11 +1840,7 @@ module rct_top_tb;
     ready_mode = READY_HIGH;
     generate_traffic = 1;
     wait_cycles(3000);
-    ready_mode = READY_STRETCHES;
-    low_stretch_min = 20;
-    low_stretch_max = 200;
-    high_stretch_min = 1;
-    high_stretch_max = 40;
+    ready_in_stretches(20, 200, 1, 40);
     wait_cycles(3000);
     generate_traffic = 0;
     ready_mode = READY_HIGH;
@@ -2072,11 +2061,7 @@ module rct_top_tb;
   task automatic wait_insert_accepted(bit [63:0] wake_context);
     longint start = cycle;
     while (!model.insert_by_context.exists(wake_context)) begin
-      wait_cycles(1);
-      if (cycle - start > 5000) begin
-        model.fail($sformatf("insert with context 0x%016h not accepted within 5000 cycles", wake_context));
-        verdict();
-      end
+      wait_or_give_up(start, 5000, $sformatf("insert with context 0x%016h not accepted within 5000 cycles", wake_context));
     end
   endtask
 
@@ -2699,6 +2684,33 @@ module rct_top_tb;
     end
   endtask
 
+  // A first, short hold of fresh lookups counts how many the design takes before lkp_ready falls.
+  // Completion ready stays under manual control afterwards.
+  task automatic count_held_lookups(output int capacity);
+    bit [51:0] no_tail[$];
+    bit [63:0] no_context;
+    bit [29:0] no_tags[$];
+    ready_mode = READY_MANUAL;
+    manual_ready = 0;
+    lookups_until_refused(1000, no_tail, 0, capacity, no_context, no_tags);
+    manual_ready = 1;
+    settle(200);
+  endtask
+
+  // A later hold, whose lookups take the tail's keys from tail_from on, must take as many lookups
+  // as the first one. Otherwise the tail's lookups need not be the ones held in the shell.
+  // Completion ready is still low on return.
+  task automatic hold_lookups(string test, int capacity, int tail_from, bit [51:0] tail[$], bit pair_last,
+                              output bit [63:0] paired_context, ref bit [29:0] tail_tags[$]);
+    int accepted;
+    tail_tags.delete();
+    manual_ready = 0;
+    lookups_until_refused(tail_from, tail, pair_last, accepted, paired_context, tail_tags);
+    if (accepted != capacity) begin
+      model.fail($sformatf("%s: %0d lookups taken before lkp_ready fell, %0d in the first hold", test, accepted, capacity));
+    end
+  endtask
+
   // An insert of class value 0 waits in the shell behind lookups of its key, which wait in front
   // of the dispatcher while completion backpressure holds the unmatched completions of earlier
   // lookups. The hold lasts 7,500 ticks, so the entry is armed that long after its deadline, and it
@@ -2709,36 +2721,22 @@ module rct_top_tb;
   // lookups need not be the ones held in the shell.
   task automatic test_timeout_behind_lookup();
     localparam int HOLD_TICKS = 7500;
-    bit [51:0] key;
-    bit [29:0] tags[$];
-    bit [63:0] wake_context;
-    longint hold_set;
-    longint released;
-    longint start;
-    bit [29:0] unused[$];
     bit [51:0] tail[$];
-    bit [63:0] unused_context;
+    bit [51:0] key;
+    bit [63:0] wake_context, no_context;
+    bit [29:0] tags[$];
+    longint hold_set, released, start;
     int capacity;
-    int accepted;
     watchdog_limit = 140000;
     start_test();
     set_classes('{0, 64, 256, 1024, 2048, 4096, 6144, 8191});
     start_ticks(16, 16);
     key = fresh_key();
+    count_held_lookups(capacity);
 
-    ready_mode = READY_MANUAL;
-    manual_ready = 0;
-    lookups_until_refused(1000, tail, 0, capacity, unused_context, unused);
-    manual_ready = 1;
-    settle(200);
-
-    manual_ready = 0;
     hold_set = cycle;
     repeat (3) tail.push_back(key);
-    lookups_until_refused(capacity - 3, tail, 0, accepted, unused_context, tags);
-    if (accepted != capacity) begin
-      model.fail($sformatf("timeout_behind_lookup: %0d lookups taken before lkp_ready fell, %0d in the first hold", accepted, capacity));
-    end
+    hold_lookups("timeout_behind_lookup", capacity, capacity - 3, tail, 0, no_context, tags);
     wake_context = insert(key, 0);
     start = cycle;
     while (!model.insert_by_context.exists(wake_context) && cycle - start < 100) wait_cycles(1);
@@ -2754,7 +2752,7 @@ module rct_top_tb;
     -> hold_report;
     expect_prompt_timeout(wake_context, released, $sformatf("class value 0 held behind a lookup for %0d ticks", HOLD_TICKS));
     $display("timeout_behind_lookup: %0d lookups taken before lkp_ready fell, insert accepted in cycle %0d, completion ready low from cycle %0d to %0d, %0s in cycle %0d",
-             accepted, accept_cycle_of_insert(wake_context), hold_set + 2, released - 1,
+             capacity, accept_cycle_of_insert(wake_context), hold_set + 2, released - 1,
              model.inserts[model.insert_by_context[wake_context]].outcome.name(),
              model.inserts[model.insert_by_context[wake_context]].outcome_cycle);
     settle(100);
@@ -2828,6 +2826,32 @@ module rct_top_tb;
     return entry.outcome;
   endfunction
 
+  // An insert held in the shell behind a burst of 24 that shares one table A bucket, the lookup
+  // of its key at the given delay behind it, and inserts of fresh keys behind those. The lookup
+  // must take the held insert and leave nothing for a second lookup of the key. A mask other than
+  // 0 is written to ECC_INJECT just ahead of the held insert and read back behind the fresh keys.
+  task automatic insert_held_behind_burst(int delay, int follower_count, bit [63:0] mask, string what,
+                                          ref bit [51:0] burst[$], ref bit [51:0] followers[$]);
+    bit [51:0] key;
+    bit [63:0] wake_context;
+    bit [29:0] tag;
+    keys_sharing(1, 0, 24, burst);
+    foreach (burst[i]) void'(insert(burst[i], 7));
+    if (mask != 0) write_register(REG_ECC_INJECT, mask);
+    key = fresh_key();
+    wake_context = insert(key, 7);
+    tag = lookup_behind(wake_context, key, EXPECT_MATCHED, delay);
+    followers.delete();
+    for (int i = 0; i < follower_count; i++) begin
+      followers.push_back(fresh_key());
+      void'(insert(followers[$], 7));
+    end
+    if (mask != 0) request_read(REG_ECC_INJECT);
+    settle(100);
+    expect_match(tag, wake_context, what);
+    void'(lookup(key, EXPECT_UNMATCHED));
+  endtask
+
   // Inserts that share one table A bucket pass its lock one at a time, so behind a burst of 24 the
   // in-flight list stays full and each later insert waits in the shell for a few tens of cycles:
   // in the skid buffer's spare place, then at its head, then in the hash register. The key of such
@@ -2836,35 +2860,16 @@ module rct_top_tb;
   // completion of its own and not stay live: a second lookup is unmatched, STATUS counts no entry
   // for it at rest, and a seed write after the last round is taken.
   task automatic test_held_insert_taken();
-    bit [51:0] burst[$];
-    bit [51:0] followers[$];
-    bit [51:0] key;
-    bit [51:0] next_key;
-    bit [63:0] wake_context;
-    bit [63:0] mask;
-    bit [63:0] written;
-    bit [63:0] fatal_before;
-    bit [63:0] corrected_before;
-    bit [63:0] fatal_after;
-    bit [63:0] corrected_after;
-    bit [29:0] tag;
+    bit [51:0] burst[$], followers[$];
+    bit [63:0] mask, written;
+    bit [63:0] fatal_before, fatal_after, corrected_before, corrected_after;
     watchdog_limit = 80000;
     start_test();
 
     for (int round = 0; round < 24; round++) begin
-      keys_sharing(1, 0, 24, burst);
-      foreach (burst[i]) void'(insert(burst[i], 7));
-      key = fresh_key();
-      wake_context = insert(key, 7);
-      tag = lookup_behind(wake_context, key, EXPECT_MATCHED, 1 + 2 * round);
-      followers.delete();
-      for (int i = 0; i < round % 3; i++) begin
-        followers.push_back(fresh_key());
-        void'(insert(followers[$], 7));
-      end
-      settle(100);
-      expect_match(tag, wake_context, $sformatf("lookup %0d cycles behind an insert held behind a full list", 1 + 2 * round));
-      void'(lookup(key, EXPECT_UNMATCHED));
+      insert_held_behind_burst(1 + 2 * round, round % 3, 0,
+                               $sformatf("lookup %0d cycles behind an insert held behind a full list", 1 + 2 * round),
+                               burst, followers);
       foreach (burst[i]) void'(lookup(burst[i], EXPECT_MATCHED));
       foreach (followers[i]) void'(lookup(followers[i], EXPECT_MATCHED));
       settle(300);
@@ -2878,19 +2883,9 @@ module rct_top_tb;
       mask = round[0] ? 64'd3 << (9 * round % 62) : 64'd1 << (7 * round + 2);
       read_register(REG_ECC_FATAL, fatal_before);
       read_register(REG_ECC_CORRECTED, corrected_before);
-      keys_sharing(1, 0, 24, burst);
-      foreach (burst[i]) void'(insert(burst[i], 7));
-      write_register(REG_ECC_INJECT, mask);
-      key = fresh_key();
-      wake_context = insert(key, 7);
-      tag = lookup_behind(wake_context, key, EXPECT_MATCHED, 1 + round % 4);
-      next_key = fresh_key();
-      void'(insert(next_key, 7));
-      request_read(REG_ECC_INJECT);
-      settle(100);
-      expect_match(tag, wake_context, $sformatf("lookup behind a held insert with error mask 0x%016h", mask));
-      void'(lookup(key, EXPECT_UNMATCHED));
-      void'(lookup(next_key, EXPECT_MATCHED));
+      insert_held_behind_burst(1 + round % 4, 1, mask,
+                               $sformatf("lookup behind a held insert with error mask 0x%016h", mask), burst, followers);
+      void'(lookup(followers[0], EXPECT_MATCHED));
       foreach (burst[i]) void'(lookup(burst[i], EXPECT_MATCHED));
       settle(60);
       read_register(REG_ECC_FATAL, fatal_after);
@@ -2922,11 +2917,9 @@ module rct_top_tb;
   task automatic test_held_repeat_taken();
     bit [51:0] burst[$];
     bit [51:0] key;
-    bit [63:0] first;
-    bit [63:0] second;
+    bit [63:0] first, second;
     insert_outcome_t outcomes[2];
-    int placed = 0;
-    int refused = 0;
+    int placed = 0, refused = 0;
     int delay;
     watchdog_limit = 80000;
     start_test();
@@ -2975,43 +2968,26 @@ module rct_top_tb;
   // order is free. Once ready returns, a lookup accepted before its key's insert must be unmatched,
   // and the entry must stay live for the lookup that is offered at once behind the hold.
   task automatic test_held_insert_after_lookup();
-    bit [51:0] tail[$];
-    bit [51:0] others[$];
-    bit [51:0] key;
-    bit [51:0] other;
-    bit [51:0] filler;
-    bit [63:0] key_context;
-    bit [63:0] last_context;
-    bit [63:0] paired_context;
+    bit [51:0] tail[$], others[$];
+    bit [51:0] key, other, filler;
+    bit [63:0] key_context, last_context, paired_context;
     bit [29:0] tags[$];
     bit [29:0] again;
-    int capacity;
-    int accepted;
-    int scenario;
+    int capacity, scenario;
     int same_cycle = 0;
     watchdog_limit = 80000;
     start_test();
-
-    ready_mode = READY_MANUAL;
-    manual_ready = 0;
-    lookups_until_refused(1000, tail, 0, capacity, paired_context, tags);
-    manual_ready = 1;
-    settle(200);
+    count_held_lookups(capacity);
 
     for (int round = 0; round < 16; round++) begin
       scenario = round % 4;
       key = fresh_key();
       other = fresh_key();
       tail.delete();
-      tags.delete();
       if (scenario == 1 || scenario == 2) tail.push_back(other);
       tail.push_back(key);
-
-      manual_ready = 0;
-      lookups_until_refused(capacity - tail.size() - round / 8, tail, scenario == 3, accepted, paired_context, tags);
-      if (accepted != capacity) begin
-        model.fail($sformatf("held_insert_after_lookup: %0d lookups taken before lkp_ready fell, %0d in the first hold", accepted, capacity));
-      end
+      hold_lookups("held_insert_after_lookup", capacity, capacity - tail.size() - round / 8, tail, scenario == 3,
+                   paired_context, tags);
 
       // Inserts behind the held lookups
       others.delete();
@@ -3095,29 +3071,17 @@ module rct_top_tb;
     string gaps[3] = '{"L right behind L0", "one lookup between L0 and L", "two lookups between L0 and L"};
     bit [51:0] tail[$];
     bit [51:0] key;
-    bit [63:0] key_context;
-    bit [63:0] unused_context;
-    bit [63:0] written;
-    bit [63:0] status;
+    bit [63:0] key_context, no_context, written, status;
     bit [29:0] tags[$];
     bit [29:0] tag;
     packets_behind_t behind;
-    bit refused;
-    bit seen_refused;
+    bit refused, seen_refused;
     string what;
-    longint start;
-    longint released;
-    int capacity;
-    int accepted;
-    int distance;
+    longint start, released;
+    int capacity, distance;
     watchdog_limit = 150000;
     start_test();
-
-    ready_mode = READY_MANUAL;
-    manual_ready = 0;
-    lookups_until_refused(1000, tail, 0, capacity, unused_context, tags);
-    manual_ready = 1;
-    settle(200);
+    count_held_lookups(capacity);
 
     for (int round = 0; round < 18; round++) begin
       behind = packets_behind_t'(round % 6);
@@ -3130,14 +3094,9 @@ module rct_top_tb;
 
       // L0 held in the shell, L behind it
       tail.delete();
-      tags.delete();
       tail.push_back(key);
       if (distance == 0) tail.push_back(key);
-      manual_ready = 0;
-      lookups_until_refused(capacity - 1, tail, 0, accepted, unused_context, tags);
-      if (accepted != capacity) begin
-        model.fail($sformatf("seed_behind_taken_insert: %0d lookups taken before lkp_ready fell, %0d in the first hold", accepted, capacity));
-      end
+      hold_lookups("seed_behind_taken_insert", capacity, capacity - 1, tail, 0, no_context, tags);
       if (distance == 0) begin
         tag = tags[1];
         model.expect_by_tag[tag] = EXPECT_MATCHED;
