@@ -4,6 +4,7 @@
 -- model.mk runs this file as it stands and in variants that change only these
 -- constants. With SHELL_LOOKUPS at 0 a lookup goes to the dispatcher in the
 -- cycle it is accepted, and at 1 the shell can hold one lookup back.
+-- TILE_ROOM bounds the messages that wait in a tile's two channels together.
 const
   KEYS: 3;
   COPIES: 1;
@@ -13,7 +14,9 @@ const
   STASH_SIZE: 1;
   MAX_MOVES: 1;
   MAX_LIVE: 3;
-  REQUEST_DEPTH: 2;
+  UPDATE_DEPTH: 2;
+  PROBE_DEPTH: 2;
+  TILE_ROOM: 4;
   CHANNEL_DEPTH: 1;
   NO_REQUESTER: LIST_SIZE + STASH_SIZE;
 
@@ -28,10 +31,12 @@ type
   LookupId: scalarset(LOOKUP_IDS);
   Requester: 0..NO_REQUESTER;   -- list entries, then stash entries, then none
   Moves: 0..MAX_MOVES;
-  RequestDepth: 0..REQUEST_DEPTH;
+  UpdateDepth: 0..UPDATE_DEPTH;
+  ProbeDepth: 0..PROBE_DEPTH;
+  Taking: 0..3;                 -- tables whose tile takes a put in the lookup's cycle
   ChannelDepth: 0..CHANNEL_DEPTH;
 
-  RequestKind: enum { REQUEST_FIND, REQUEST_PUT, REQUEST_PROBE };
+  RequestKind: enum { REQUEST_FIND, REQUEST_PUT };
   ReplyKind: enum { REPLY_FIND, REPLY_PLACED, REPLY_SWAPPED, REPLY_FULL };
 
   Token: record
@@ -120,11 +125,20 @@ type
     hintGeneration: Generation;
     stash: StashIndex;
     requester: Requester;
+  end;
+  UpdateChannel: record
+    count: UpdateDepth;
+    entry: array[0..UPDATE_DEPTH - 1] of TileRequest;
+  end;
+
+  Probe: record
+    bucket: Bucket;
+    key: Key;
     lookupId: LookupId;
   end;
-  RequestQueue: record
-    count: RequestDepth;
-    entry: array[0..REQUEST_DEPTH - 1] of TileRequest;
+  ProbeChannel: record
+    count: ProbeDepth;
+    entry: array[0..PROBE_DEPTH - 1] of Probe;
   end;
 
   Reply: record
@@ -181,7 +195,8 @@ var
   list: array[ListIndex] of ListEntry;
   stash: array[StashIndex] of StashEntry;
   lock: array[Bucket] of Requester;
-  requestQueue: array[Table] of RequestQueue;
+  updateChannel: array[Table] of UpdateChannel;
+  probeChannel: array[Table] of ProbeChannel;
   replyQueue: array[Table] of ReplyQueue;
   expiryQueue: array[Table] of ExpiryQueue;
   oldDeadlineQueue: OldDeadlineQueue;
@@ -207,21 +222,39 @@ end;
 
 -- Queues
 
-procedure PushRequest(var q: RequestQueue; m: TileRequest);
+procedure PushUpdate(var q: UpdateChannel; m: TileRequest);
 begin
-  assert q.count < REQUEST_DEPTH "request queue overflow";
+  assert q.count < UPDATE_DEPTH "update channel overflow";
   q.entry[q.count] := m;
   q.count := q.count + 1;
 end;
 
-procedure PopRequest(var q: RequestQueue);
+procedure PopUpdate(var q: UpdateChannel);
 begin
-  for i: 0..REQUEST_DEPTH - 1 do
+  for i: 0..UPDATE_DEPTH - 1 do
     if i + 1 < q.count then
       q.entry[i] := q.entry[i + 1];
     end;
   end;
-  undefine q.entry[REQUEST_DEPTH - 1];
+  undefine q.entry[UPDATE_DEPTH - 1];
+  q.count := q.count - 1;
+end;
+
+procedure PushProbe(var q: ProbeChannel; m: Probe);
+begin
+  assert q.count < PROBE_DEPTH "probe channel overflow";
+  q.entry[q.count] := m;
+  q.count := q.count + 1;
+end;
+
+procedure PopProbe(var q: ProbeChannel);
+begin
+  for i: 0..PROBE_DEPTH - 1 do
+    if i + 1 < q.count then
+      q.entry[i] := q.entry[i + 1];
+    end;
+  end;
+  undefine q.entry[PROBE_DEPTH - 1];
   q.count := q.count - 1;
 end;
 
@@ -399,7 +432,7 @@ begin
   else
     m.requester := NO_REQUESTER;
   end;
-  PushRequest(requestQueue[table], m);
+  PushUpdate(updateChannel[table], m);
 end;
 
 procedure SendFind(table: Table; k: Key; r: Requester);
@@ -410,7 +443,7 @@ begin
   m.bucket := BucketOf(k, table);
   m.key := k;
   m.requester := r;
-  PushRequest(requestQueue[table], m);
+  PushUpdate(updateChannel[table], m);
 end;
 
 procedure AllocateVictim(s: StashIndex; k: Key; origin: Table; moves: Moves);
@@ -504,9 +537,9 @@ begin
     end;
   end;
   for table: Table do
-    for i: 0..REQUEST_DEPTH - 1 do
-      if i < requestQueue[table].count then
-        if requestQueue[table].entry[i].kind = REQUEST_PUT & requestQueue[table].entry[i].key = k then
+    for i: 0..UPDATE_DEPTH - 1 do
+      if i < updateChannel[table].count then
+        if updateChannel[table].entry[i].kind = REQUEST_PUT & updateChannel[table].entry[i].key = k then
           n := n + 1;
         end;
       end;
@@ -532,11 +565,11 @@ begin
   if wheel[b].state != WHEEL_EMPTY then
     wheel[b].generation := Older(wheel[b].generation);
   end;
-  for i: 0..REQUEST_DEPTH - 1 do
-    if i < requestQueue[table].count then
-      if requestQueue[table].entry[i].bucket = b & requestQueue[table].entry[i].kind = REQUEST_PUT then
-        if requestQueue[table].entry[i].hintValid then
-          requestQueue[table].entry[i].hintGeneration := Older(requestQueue[table].entry[i].hintGeneration);
+  for i: 0..UPDATE_DEPTH - 1 do
+    if i < updateChannel[table].count then
+      if updateChannel[table].entry[i].bucket = b & updateChannel[table].entry[i].kind = REQUEST_PUT then
+        if updateChannel[table].entry[i].hintValid then
+          updateChannel[table].entry[i].hintGeneration := Older(updateChannel[table].entry[i].hintGeneration);
         end;
       end;
     end;
@@ -586,384 +619,7 @@ begin
   end;
 end;
 
--- Start
-
-startstate
-begin
-  for b: Bucket do
-    undefine slot[b];
-    slot[b].valid := false;
-    undefine wheel[b];
-    wheel[b].state := WHEEL_EMPTY;
-    lock[b] := NO_REQUESTER;
-  end;
-  for k: Key do
-    for c: Copy do
-      undefine token[k][c];
-      token[k][c].live := false;
-    end;
-  end;
-  for l: LookupId do
-    undefine lookup[l];
-    lookup[l].state := LOOKUP_IDLE;
-  end;
-  inputsOpen := true;
-  ingressFull := false;
-  undefine ingressToken;
-  olderInShell := OLDER_NONE;
-  for i: ListIndex do
-    FreeList(i);
-  end;
-  for s: StashIndex do
-    FreeStash(s);
-  end;
-  for table: Table do
-    undefine requestQueue[table];
-    requestQueue[table].count := 0;
-    undefine replyQueue[table];
-    replyQueue[table].count := 0;
-    undefine expiryQueue[table];
-    expiryQueue[table].count := 0;
-  end;
-  undefine oldDeadlineQueue;
-  oldDeadlineQueue.count := 0;
-end;
-
--- Engine and shell
--- The shell holds one insert, and SHELL_LOOKUPS lookups, between the pins and
--- the dispatcher. olderInShell says which of the two was accepted in an
--- earlier cycle while both are held. A lookup's late flags mark inserts of its
--- key accepted in a later cycle, which it must never match.
--- A lookup takes the held insert of its key unless the insert is younger, and
--- the insert's only completion is then the lookup's match.
-
-procedure AcceptInsert(k: Key; c: Copy);
-begin
-  token[k][c].live := true;
-  token[k][c].repeated := exists d: Copy do d != c & token[k][d].live end;
-  ingressFull := true;
-  ingressToken := TokenOf(k, c);
-end;
-
-procedure AcceptLookup(l: LookupId; k: Key);
-begin
-  lookup[l].state := LOOKUP_SHELL;
-  lookup[l].key := k;
-  -- an entry already claimed by a marked stash entry is not owed to this lookup
-  for c: Copy do
-    lookup[l].must[c] := token[k][c].live & !MarkedVictim(k);
-    lookup[l].late[c] := false;
-  end;
-  lookup[l].taken := false;
-end;
-
--- A held insert is younger than a lookup only if the lookup was accepted in an
--- earlier cycle, so a lookup also takes an insert accepted in its own cycle.
-function TakeableInsert(k: Key): boolean;
-begin
-  return ingressFull & olderInShell != OLDER_LOOKUP & ingressToken.key = k;
-end;
-
--- The taken insert leaves the register at once. Kept there until its turn, it
--- would only hold back later inserts, which the engine can do anyway.
-procedure TakeInsert(l: LookupId);
-begin
-  lookup[l].taken := true;
-  lookup[l].takenCopy := ingressToken.copy;
-  ingressFull := false;
-  undefine ingressToken;
-  olderInShell := OLDER_NONE;
-end;
-
-procedure DispatchLookup(l: LookupId);
-var m: TileRequest;
-    k: Key;
-    matched: boolean;
-begin
-  k := lookup[l].key;
-  olderInShell := OLDER_NONE;
-  matched := false;
-
-  -- insert taken in the shell
-  if lookup[l].taken then
-    matched := true;
-    CompleteMatched(l, TokenOf(k, lookup[l].takenCopy));
-  end;
-
-  -- in-flight list
-  for i: ListIndex do
-    if !matched & list[i].state != LIST_FREE then
-      if !list[i].cancelled & list[i].token.key = k then
-        matched := true;
-        CompleteMatched(l, list[i].token);
-        if !list[i].reply[0].sent & !list[i].reply[1].sent then
-          FreeList(i);
-        else
-          list[i].cancelled := true;
-        end;
-      end;
-    end;
-  end;
-
-  -- stash
-  for s: StashIndex do
-    if !matched & (stash[s].state = STASH_PENDING | stash[s].state = STASH_HELD) then
-      if !stash[s].marked & stash[s].key = k then
-        matched := true;
-        if stash[s].state = STASH_HELD then
-          CompleteMatched(l, TokenOf(k, stash[s].copy));
-          ReleaseStash(s, !stash[s].hasDeadline);
-        else
-          stash[s].marked := true;
-          stash[s].markedBy := l;
-          lookup[l].state := LOOKUP_MARKED;
-        end;
-      end;
-    end;
-  end;
-
-  -- both tables
-  if !matched then
-    lookup[l].state := LOOKUP_JOIN;
-    for table: Table do
-      lookup[l].result[table] := RESULT_WAIT;
-      undefine m;
-      m.kind := REQUEST_PROBE;
-      m.bucket := BucketOf(k, table);
-      m.key := k;
-      m.lookupId := l;
-      PushRequest(requestQueue[table], m);
-    end;
-  end;
-
-  if lookup[l].state = LOOKUP_SHELL then
-    undefine lookup[l];
-    lookup[l].state := LOOKUP_IDLE;
-  end;
-end;
-
-ruleset k: Key; c: Copy do
-  rule "insert accepted"
-    inputsOpen & !token[k][c].live & !ingressFull & LiveCount() < MAX_LIVE
-  ==>
-  begin
-    AcceptInsert(k, c);
-    if ShellHoldsLookup() then
-      olderInShell := OLDER_LOOKUP;
-    end;
-    for l: LookupId do
-      if lookup[l].state != LOOKUP_IDLE then
-        if lookup[l].key = k then
-          lookup[l].late[c] := true;
-        end;
-      end;
-    end;
-  end;
-end;
-
--- Without a shell register for lookups a lookup takes the held insert of its
--- key and is dispatched in the cycle it is accepted.
-ruleset l: LookupId; k: Key do
-  rule "lookup accepted"
-    inputsOpen & lookup[l].state = LOOKUP_IDLE & !ShellHoldsLookup()
-    & (SHELL_LOOKUPS = 1
-       | (requestQueue[0].count < REQUEST_DEPTH & requestQueue[1].count < REQUEST_DEPTH))
-  ==>
-  begin
-    AcceptLookup(l, k);
-    if SHELL_LOOKUPS = 0 then
-      if TakeableInsert(k) then
-        TakeInsert(l);
-      end;
-      DispatchLookup(l);
-    elsif ingressFull then
-      olderInShell := OLDER_INSERT;
-    end;
-  end;
-end;
-
--- Neither request is older than the other, so the interface leaves the
--- outcome free and neither waits for the other.
-ruleset l: LookupId; lookupKey: Key; k: Key; c: Copy do
-  rule "lookup and insert accepted in one cycle"
-    SHELL_LOOKUPS = 1 & inputsOpen & lookup[l].state = LOOKUP_IDLE & !ShellHoldsLookup()
-    & !token[k][c].live & !ingressFull & LiveCount() < MAX_LIVE
-  ==>
-  begin
-    AcceptLookup(l, lookupKey);
-    AcceptInsert(k, c);
-    olderInShell := OLDER_NONE;
-  end;
-end;
-
-rule "inputs stop"
-  inputsOpen
-==>
-begin
-  inputsOpen := false;
-end;
-
-rule "inputs resume"
-  !inputsOpen & Quiet()
-==>
-begin
-  inputsOpen := true;
-end;
-
--- Dispatcher: lookups
--- A held lookup reaches the hash register in some step, so it may take the
--- insert in any step, but it is never dispatched past one that it could take.
-
-ruleset l: LookupId do
-  rule "lookup takes insert in the shell"
-    lookup[l].state = LOOKUP_SHELL & !lookup[l].taken & TakeableInsert(lookup[l].key)
-  ==>
-  begin
-    TakeInsert(l);
-  end;
-
-  rule "dispatcher takes lookup"
-    lookup[l].state = LOOKUP_SHELL
-    & !TakeableInsert(lookup[l].key)
-    & requestQueue[0].count < REQUEST_DEPTH & requestQueue[1].count < REQUEST_DEPTH
-  ==>
-  begin
-    DispatchLookup(l);
-  end;
-end;
-
--- Dispatcher: inserts
-
-ruleset i: ListIndex do
-  rule "insert enters in-flight list"
-    ingressFull & list[i].state = LIST_FREE
-    & !(olderInShell = OLDER_LOOKUP & ShellHoldsLookupOf(ingressToken.key))
-  ==>
-  var k: Key;
-  begin
-    k := ingressToken.key;
-    undefine list[i];
-    list[i].state := LIST_WAIT_FIND;
-    list[i].token := ingressToken;
-    list[i].cancelled := false;
-    -- only inserts accepted before this one are in the list
-    list[i].duplicate := exists j: ListIndex do
-      j != i & list[j].state != LIST_FREE & !list[j].cancelled & list[j].token.key = k
-    end;
-    for table: Table do
-      list[i].reply[table].sent := false;
-      list[i].reply[table].received := false;
-    end;
-    ingressFull := false;
-    undefine ingressToken;
-    olderInShell := OLDER_NONE;
-  end;
-end;
-
-procedure SendInsertFind(i: ListIndex; table: Table);
-var k: Key;
-begin
-  k := list[i].token.key;
-  lock[BucketOf(k, table)] := i;
-  list[i].reply[table].sent := true;
-  SendFind(table, k, i);
-end;
-
--- Both finds go out in one cycle and only when both buckets are unlocked, so
--- an insert never holds one lock while it waits for the other.
-ruleset i: ListIndex do
-  rule "insert sends finds"
-    list[i].state = LIST_WAIT_FIND & !list[i].cancelled
-    & !list[i].reply[0].sent & !list[i].reply[1].sent
-    & !PendingVictim(list[i].token.key)
-    & forall table: Table do
-        lock[BucketOf(list[i].token.key, table)] = NO_REQUESTER
-        & requestQueue[table].count < REQUEST_DEPTH
-      end
-  ==>
-  begin
-    if HeldVictim(list[i].token.key) then
-      list[i].duplicate := true;
-    end;
-    for table: Table do
-      SendInsertFind(i, table);
-    end;
-  end;
-end;
-
-ruleset i: ListIndex do
-  rule "insert decides"
-    list[i].state = LIST_WAIT_FIND & !list[i].cancelled
-    & list[i].reply[0].received & list[i].reply[1].received
-    & requestQueue[0].count < REQUEST_DEPTH & requestQueue[1].count < REQUEST_DEPTH
-  ==>
-  var t: Token;
-      k: Key;
-      table: Table;
-  begin
-    t := list[i].token;
-    k := t.key;
-    if list[i].duplicate | list[i].reply[0].duplicate | list[i].reply[1].duplicate then
-      assert token[k][t.copy].repeated "insert refused although its key was not live";
-      Complete(t);
-      Unlock(BucketOf(k, 0), i);
-      Unlock(BucketOf(k, 1), i);
-      FreeList(i);
-    elsif list[i].reply[0].free | list[i].reply[1].free then
-      if list[i].reply[0].free then
-        table := 0;
-      else
-        table := 1;
-      end;
-      SendPut(table, t, t, false, k, 0, 0);
-      Unlock(BucketOf(k, 0), i);
-      Unlock(BucketOf(k, 1), i);
-      FreeList(i);
-    else
-      list[i].state := LIST_WAIT_STASH;
-    end;
-  end;
-
-  -- A matched insert gives up its buckets once the replies of the finds it
-  -- sent are back.
-  rule "cancelled insert gives up its buckets"
-    list[i].state != LIST_FREE & list[i].cancelled
-    & forall table: Table do list[i].reply[table].sent -> list[i].reply[table].received end
-  ==>
-  var k: Key;
-  begin
-    k := list[i].token.key;
-    for table: Table do
-      if list[i].reply[table].sent then
-        Unlock(BucketOf(k, table), i);
-      end;
-    end;
-    FreeList(i);
-  end;
-end;
-
-ruleset i: ListIndex; table: Table do
-  rule "insert sends hinted put"
-    list[i].state = LIST_WAIT_STASH & !list[i].cancelled
-    & HasFreeStashEntry() & requestQueue[table].count < REQUEST_DEPTH
-  ==>
-  var t: Token;
-      k: Key;
-      s: StashIndex;
-  begin
-    t := list[i].token;
-    k := t.key;
-    s := FreeStashEntry();
-    AllocateVictim(s, list[i].reply[table].victimKey, table, 0);
-    SendPut(table, t, t, true, list[i].reply[table].victimKey,
-            list[i].reply[table].victimGeneration, s);
-    Unlock(BucketOf(k, 0), i);
-    Unlock(BucketOf(k, 1), i);
-    FreeList(i);
-  end;
-end;
-
--- Dispatcher: replies and old deadlines
+-- Dispatcher: replies
 
 procedure TakeReply(table: Table; m: Reply);
 var i: ListIndex;
@@ -1031,6 +687,604 @@ begin
   end;
 end;
 
+-- Timer
+-- An arm is written into the wheel in the cycle of its put. The delay of the
+-- arm channel is left out, because an expiry that the scan sent just before the
+-- put has the same effect as one sent from the old wheel entry after it.
+
+procedure ArmWheel(m: Arm);
+var b: Bucket;
+    o: OldDeadline;
+begin
+  b := m.bucket;
+  if m.swap then
+    assert wheel[b].state = WHEEL_WAITING | wheel[b].state = WHEEL_FIRED "swap arm found no deadline to return";
+    o.stash := m.stash;
+    o.deadline := wheel[b].deadline;
+    PushOldDeadline(oldDeadlineQueue, o);
+  end;
+  wheel[b].state := WHEEL_WAITING;
+  wheel[b].generation := m.generation;
+  wheel[b].deadline := m.deadline;
+end;
+
+-- Bank tiles
+-- Taking a message from its channel stands for its arrival, and the tile
+-- performs it in that step. One bucket per tile makes arrival order and the
+-- order in which the tile performs a bucket's operations the same.
+
+-- The tile can leave an update in its channel for any number of steps. It
+-- cannot take one while a reply has no room or while an expiry would wrap.
+function UpdateReady(table: Table): boolean;
+begin
+  return updateChannel[table].count > 0
+         & !(updateChannel[table].entry[0].kind = REQUEST_PUT
+             & ExpiryWouldWrap(updateChannel[table].entry[0].bucket))
+         & replyQueue[table].count < CHANNEL_DEPTH & oldDeadlineQueue.count < CHANNEL_DEPTH;
+end;
+
+procedure TakeUpdate(table: Table);
+var m: TileRequest;
+    b: Bucket;
+    r: Reply;
+    a: Arm;
+begin
+  assert UpdateReady(table) "update taken while update_ready is low";
+  m := updateChannel[table].entry[0];
+  PopUpdate(updateChannel[table]);
+  b := m.bucket;
+  undefine r;
+  undefine a;
+  r.requester := m.requester;
+  r.bucket := b;
+
+  if m.kind = REQUEST_FIND then
+    r.kind := REPLY_FIND;
+    r.free := !slot[b].valid;
+    if slot[b].valid then
+      r.duplicate := slot[b].key = m.key;
+      r.key := slot[b].key;
+      r.generation := 0;
+    else
+      r.duplicate := false;
+    end;
+    TakeReply(table, r);
+  else
+    a.bucket := b;
+    a.deadline := m.deadline;
+    a.swap := false;
+    if m.hintValid & slot[b].valid then
+      if slot[b].key = m.hintKey & m.hintGeneration = 0 then
+        r.kind := REPLY_SWAPPED;
+        r.key := slot[b].key;
+        r.copy := slot[b].copy;
+        a.swap := true;
+        a.stash := m.stash;
+      end;
+    end;
+    if a.swap | !slot[b].valid then
+      if !a.swap then
+        r.kind := REPLY_PLACED;
+      end;
+      AdvanceGeneration(b);
+      slot[b].valid := true;
+      slot[b].key := m.key;
+      slot[b].copy := m.copy;
+      a.generation := 0;
+      ArmWheel(a);
+    else
+      assert m.hintValid "put without a hint found its bucket full";
+      r.kind := REPLY_FULL;
+      r.key := slot[b].key;
+      r.generation := 0;
+    end;
+    if m.requester != NO_REQUESTER then
+      PushReply(replyQueue[table], r);
+    end;
+  end;
+end;
+
+procedure TakeProbe(table: Table);
+var m: Probe;
+    b: Bucket;
+    l: LookupId;
+    hit: boolean;
+begin
+  m := probeChannel[table].entry[0];
+  PopProbe(probeChannel[table]);
+  b := m.bucket;
+  hit := false;
+  if slot[b].valid then
+    if slot[b].key = m.key then
+      hit := true;
+      CompleteMatched(m.lookupId, TokenOf(slot[b].key, slot[b].copy));
+      slot[b].valid := false;
+      undefine slot[b].key;
+      undefine slot[b].copy;
+    end;
+  end;
+
+  -- join
+  l := m.lookupId;
+  assert lookup[l].state = LOOKUP_JOIN "result for a lookup that is not joining";
+  assert lookup[l].result[table] = RESULT_WAIT "second result from one table";
+  if hit then
+    lookup[l].result[table] := RESULT_HIT;
+  else
+    lookup[l].result[table] := RESULT_MISS;
+  end;
+  if lookup[l].result[1 - table] != RESULT_WAIT then
+    assert !(hit & lookup[l].result[1 - table] = RESULT_HIT) "lookup hit in both tables";
+    if !hit & lookup[l].result[1 - table] = RESULT_MISS then
+      CompleteUnmatched(l);
+    else
+      undefine lookup[l];
+      lookup[l].state := LOOKUP_IDLE;
+    end;
+  end;
+end;
+
+-- Channel room and holds
+
+function UpdateRoom(table: Table): boolean;
+begin
+  return updateChannel[table].count < UPDATE_DEPTH
+         & updateChannel[table].count + probeChannel[table].count < TILE_ROOM;
+end;
+
+function ProbeRoom(table: Table): boolean;
+begin
+  return probeChannel[table].count < PROBE_DEPTH
+         & updateChannel[table].count + probeChannel[table].count < TILE_ROOM;
+end;
+
+-- bit 0 table A, bit 1 table B
+function Takes(taking: Taking; table: Table): boolean;
+begin
+  return (taking / (1 + table)) % 2 = 1;
+end;
+
+-- A put of the lookup's key holds the lookup while it is second in the channel
+-- or first and not taken by the tile in the lookup's cycle.
+function PutWaiting(table: Table; k: Key; taking: boolean): boolean;
+begin
+  return exists i: 0..UPDATE_DEPTH - 1 do
+    i < updateChannel[table].count & !(taking & i = 0)
+    & updateChannel[table].entry[i].kind = REQUEST_PUT & updateChannel[table].entry[i].key = k
+  end;
+end;
+
+-- The tiles that take an update in the lookup's cycle only take the put that
+-- it waits for, since any other update could as well go in a step of its own.
+function LookupMayGo(k: Key; taking: Taking): boolean;
+begin
+  return forall table: Table do
+    ProbeRoom(table)
+    & (Takes(taking, table) ->
+         UpdateReady(table) & updateChannel[table].entry[0].kind = REQUEST_PUT
+         & updateChannel[table].entry[0].key = k)
+    & !PutWaiting(table, k, Takes(taking, table))
+  end;
+end;
+
+function ProbeWaiting(table: Table; b: Bucket): boolean;
+begin
+  return exists i: 0..PROBE_DEPTH - 1 do
+    i < probeChannel[table].count & probeChannel[table].entry[i].bucket = b
+  end;
+end;
+
+-- A probe sent before a put must still find the put's victim in its slot, and
+-- must not find an insert accepted after its lookup.
+function PutMayGo(table: Table; b: Bucket): boolean;
+begin
+  return UpdateRoom(table) & !ProbeWaiting(table, b);
+end;
+
+-- Start
+
+startstate
+begin
+  for b: Bucket do
+    undefine slot[b];
+    slot[b].valid := false;
+    undefine wheel[b];
+    wheel[b].state := WHEEL_EMPTY;
+    lock[b] := NO_REQUESTER;
+  end;
+  for k: Key do
+    for c: Copy do
+      undefine token[k][c];
+      token[k][c].live := false;
+    end;
+  end;
+  for l: LookupId do
+    undefine lookup[l];
+    lookup[l].state := LOOKUP_IDLE;
+  end;
+  inputsOpen := true;
+  ingressFull := false;
+  undefine ingressToken;
+  olderInShell := OLDER_NONE;
+  for i: ListIndex do
+    FreeList(i);
+  end;
+  for s: StashIndex do
+    FreeStash(s);
+  end;
+  for table: Table do
+    undefine updateChannel[table];
+    updateChannel[table].count := 0;
+    undefine probeChannel[table];
+    probeChannel[table].count := 0;
+    undefine replyQueue[table];
+    replyQueue[table].count := 0;
+    undefine expiryQueue[table];
+    expiryQueue[table].count := 0;
+  end;
+  undefine oldDeadlineQueue;
+  oldDeadlineQueue.count := 0;
+end;
+
+-- Engine and shell
+-- The shell holds one insert, and SHELL_LOOKUPS lookups, between the pins and
+-- the dispatcher. olderInShell says which of the two was accepted in an
+-- earlier cycle while both are held. A lookup's late flags mark inserts of its
+-- key accepted in a later cycle, which it must never match.
+-- A lookup takes the held insert of its key unless the insert is younger, and
+-- the insert's only completion is then the lookup's match.
+
+procedure AcceptInsert(k: Key; c: Copy);
+begin
+  token[k][c].live := true;
+  token[k][c].repeated := exists d: Copy do d != c & token[k][d].live end;
+  ingressFull := true;
+  ingressToken := TokenOf(k, c);
+end;
+
+procedure AcceptLookup(l: LookupId; k: Key);
+begin
+  lookup[l].state := LOOKUP_SHELL;
+  lookup[l].key := k;
+  -- an entry already claimed by a marked stash entry is not owed to this lookup
+  for c: Copy do
+    lookup[l].must[c] := token[k][c].live & !MarkedVictim(k);
+    lookup[l].late[c] := false;
+  end;
+  lookup[l].taken := false;
+end;
+
+-- A held insert is younger than a lookup only if the lookup was accepted in an
+-- earlier cycle, so a lookup also takes an insert accepted in its own cycle.
+function TakeableInsert(k: Key): boolean;
+begin
+  return ingressFull & olderInShell != OLDER_LOOKUP & ingressToken.key = k;
+end;
+
+-- The taken insert leaves the register at once. Kept there until its turn, it
+-- would only hold back later inserts, which the engine can do anyway.
+procedure TakeInsert(l: LookupId);
+begin
+  lookup[l].taken := true;
+  lookup[l].takenCopy := ingressToken.copy;
+  ingressFull := false;
+  undefine ingressToken;
+  olderInShell := OLDER_NONE;
+end;
+
+procedure DispatchLookup(l: LookupId);
+var m: Probe;
+    k: Key;
+    matched: boolean;
+begin
+  k := lookup[l].key;
+  olderInShell := OLDER_NONE;
+  matched := false;
+
+  -- insert taken in the shell
+  if lookup[l].taken then
+    matched := true;
+    CompleteMatched(l, TokenOf(k, lookup[l].takenCopy));
+  end;
+
+  -- in-flight list
+  for i: ListIndex do
+    if !matched & list[i].state != LIST_FREE then
+      if !list[i].cancelled & list[i].token.key = k then
+        matched := true;
+        CompleteMatched(l, list[i].token);
+        if !list[i].reply[0].sent & !list[i].reply[1].sent then
+          FreeList(i);
+        else
+          list[i].cancelled := true;
+        end;
+      end;
+    end;
+  end;
+
+  -- stash
+  for s: StashIndex do
+    if !matched & (stash[s].state = STASH_PENDING | stash[s].state = STASH_HELD) then
+      if !stash[s].marked & stash[s].key = k then
+        matched := true;
+        if stash[s].state = STASH_HELD then
+          CompleteMatched(l, TokenOf(k, stash[s].copy));
+          ReleaseStash(s, !stash[s].hasDeadline);
+        else
+          stash[s].marked := true;
+          stash[s].markedBy := l;
+          lookup[l].state := LOOKUP_MARKED;
+        end;
+      end;
+    end;
+  end;
+
+  -- both tables
+  if !matched then
+    lookup[l].state := LOOKUP_JOIN;
+    for table: Table do
+      lookup[l].result[table] := RESULT_WAIT;
+      m.bucket := BucketOf(k, table);
+      m.key := k;
+      m.lookupId := l;
+      PushProbe(probeChannel[table], m);
+    end;
+  end;
+
+  if lookup[l].state = LOOKUP_SHELL then
+    undefine lookup[l];
+    lookup[l].state := LOOKUP_IDLE;
+  end;
+end;
+
+-- The tiles named by taking take the head of their update channel in the
+-- lookup's cycle, which lets the lookup pass a put of its key there. The
+-- lookup's probes only reach the tiles in a later step.
+procedure DispatchTakingPuts(l: LookupId; taking: Taking);
+begin
+  for table: Table do
+    if Takes(taking, table) then
+      TakeUpdate(table);
+    end;
+  end;
+  DispatchLookup(l);
+end;
+
+ruleset k: Key; c: Copy do
+  rule "insert accepted"
+    inputsOpen & !token[k][c].live & !ingressFull & LiveCount() < MAX_LIVE
+  ==>
+  begin
+    AcceptInsert(k, c);
+    if ShellHoldsLookup() then
+      olderInShell := OLDER_LOOKUP;
+    end;
+    for l: LookupId do
+      if lookup[l].state != LOOKUP_IDLE then
+        if lookup[l].key = k then
+          lookup[l].late[c] := true;
+        end;
+      end;
+    end;
+  end;
+end;
+
+-- Without a shell register for lookups a lookup takes the held insert of its
+-- key and is dispatched in the cycle it is accepted. A lookup that the
+-- dispatcher would hold is not accepted yet.
+ruleset l: LookupId; k: Key; taking: Taking do
+  rule "lookup accepted"
+    inputsOpen & lookup[l].state = LOOKUP_IDLE & !ShellHoldsLookup()
+    & (SHELL_LOOKUPS = 1 -> taking = 0)
+    & (SHELL_LOOKUPS = 0 -> LookupMayGo(k, taking))
+  ==>
+  begin
+    AcceptLookup(l, k);
+    if SHELL_LOOKUPS = 0 then
+      if TakeableInsert(k) then
+        TakeInsert(l);
+      end;
+      DispatchTakingPuts(l, taking);
+    elsif ingressFull then
+      olderInShell := OLDER_INSERT;
+    end;
+  end;
+end;
+
+-- Neither request is older than the other, so the interface leaves the
+-- outcome free and neither waits for the other.
+ruleset l: LookupId; lookupKey: Key; k: Key; c: Copy do
+  rule "lookup and insert accepted in one cycle"
+    SHELL_LOOKUPS = 1 & inputsOpen & lookup[l].state = LOOKUP_IDLE & !ShellHoldsLookup()
+    & !token[k][c].live & !ingressFull & LiveCount() < MAX_LIVE
+  ==>
+  begin
+    AcceptLookup(l, lookupKey);
+    AcceptInsert(k, c);
+    olderInShell := OLDER_NONE;
+  end;
+end;
+
+rule "inputs stop"
+  inputsOpen
+==>
+begin
+  inputsOpen := false;
+end;
+
+rule "inputs resume"
+  !inputsOpen & Quiet()
+==>
+begin
+  inputsOpen := true;
+end;
+
+-- Dispatcher: lookups
+-- A held lookup reaches the hash register in some step, so it may take the
+-- insert in any step, but it is never dispatched past one that it could take.
+
+ruleset l: LookupId do
+  rule "lookup takes insert in the shell"
+    lookup[l].state = LOOKUP_SHELL & !lookup[l].taken & TakeableInsert(lookup[l].key)
+  ==>
+  begin
+    TakeInsert(l);
+  end;
+end;
+
+ruleset l: LookupId; taking: Taking do
+  rule "dispatcher takes lookup"
+    lookup[l].state = LOOKUP_SHELL
+    & !TakeableInsert(lookup[l].key)
+    & LookupMayGo(lookup[l].key, taking)
+  ==>
+  begin
+    DispatchTakingPuts(l, taking);
+  end;
+end;
+
+-- Dispatcher: inserts
+
+ruleset i: ListIndex do
+  rule "insert enters in-flight list"
+    ingressFull & list[i].state = LIST_FREE
+    & !(olderInShell = OLDER_LOOKUP & ShellHoldsLookupOf(ingressToken.key))
+  ==>
+  var k: Key;
+  begin
+    k := ingressToken.key;
+    undefine list[i];
+    list[i].state := LIST_WAIT_FIND;
+    list[i].token := ingressToken;
+    list[i].cancelled := false;
+    -- only inserts accepted before this one are in the list
+    list[i].duplicate := exists j: ListIndex do
+      j != i & list[j].state != LIST_FREE & !list[j].cancelled & list[j].token.key = k
+    end;
+    for table: Table do
+      list[i].reply[table].sent := false;
+      list[i].reply[table].received := false;
+    end;
+    ingressFull := false;
+    undefine ingressToken;
+    olderInShell := OLDER_NONE;
+  end;
+end;
+
+procedure SendInsertFind(i: ListIndex; table: Table);
+var k: Key;
+begin
+  k := list[i].token.key;
+  lock[BucketOf(k, table)] := i;
+  list[i].reply[table].sent := true;
+  SendFind(table, k, i);
+end;
+
+-- Both finds go out in one cycle and only when both buckets are unlocked, so
+-- an insert never holds one lock while it waits for the other.
+ruleset i: ListIndex do
+  rule "insert sends finds"
+    list[i].state = LIST_WAIT_FIND & !list[i].cancelled
+    & !list[i].reply[0].sent & !list[i].reply[1].sent
+    & !PendingVictim(list[i].token.key)
+    & forall table: Table do
+        lock[BucketOf(list[i].token.key, table)] = NO_REQUESTER
+        & UpdateRoom(table)
+      end
+  ==>
+  begin
+    if HeldVictim(list[i].token.key) then
+      list[i].duplicate := true;
+    end;
+    for table: Table do
+      SendInsertFind(i, table);
+    end;
+  end;
+end;
+
+function Refused(i: ListIndex): boolean;
+begin
+  return list[i].duplicate | list[i].reply[0].duplicate | list[i].reply[1].duplicate;
+end;
+
+function FreeTable(i: ListIndex): Table;
+begin
+  if list[i].reply[0].free then
+    return 0;
+  else
+    return 1;
+  end;
+end;
+
+ruleset i: ListIndex do
+  rule "insert decides"
+    list[i].state = LIST_WAIT_FIND & !list[i].cancelled
+    & list[i].reply[0].received & list[i].reply[1].received
+    & (!Refused(i) & (list[i].reply[0].free | list[i].reply[1].free) ->
+         PutMayGo(FreeTable(i), BucketOf(list[i].token.key, FreeTable(i))))
+  ==>
+  var t: Token;
+      k: Key;
+  begin
+    t := list[i].token;
+    k := t.key;
+    if Refused(i) then
+      assert token[k][t.copy].repeated "insert refused although its key was not live";
+      Complete(t);
+      Unlock(BucketOf(k, 0), i);
+      Unlock(BucketOf(k, 1), i);
+      FreeList(i);
+    elsif list[i].reply[0].free | list[i].reply[1].free then
+      SendPut(FreeTable(i), t, t, false, k, 0, 0);
+      Unlock(BucketOf(k, 0), i);
+      Unlock(BucketOf(k, 1), i);
+      FreeList(i);
+    else
+      list[i].state := LIST_WAIT_STASH;
+    end;
+  end;
+
+  -- A matched insert gives up its buckets once the replies of the finds it
+  -- sent are back.
+  rule "cancelled insert gives up its buckets"
+    list[i].state != LIST_FREE & list[i].cancelled
+    & forall table: Table do list[i].reply[table].sent -> list[i].reply[table].received end
+  ==>
+  var k: Key;
+  begin
+    k := list[i].token.key;
+    for table: Table do
+      if list[i].reply[table].sent then
+        Unlock(BucketOf(k, table), i);
+      end;
+    end;
+    FreeList(i);
+  end;
+end;
+
+ruleset i: ListIndex; table: Table do
+  rule "insert sends hinted put"
+    list[i].state = LIST_WAIT_STASH & !list[i].cancelled
+    & HasFreeStashEntry() & PutMayGo(table, BucketOf(list[i].token.key, table))
+  ==>
+  var t: Token;
+      k: Key;
+      s: StashIndex;
+  begin
+    t := list[i].token;
+    k := t.key;
+    s := FreeStashEntry();
+    AllocateVictim(s, list[i].reply[table].victimKey, table, 0);
+    SendPut(table, t, t, true, list[i].reply[table].victimKey,
+            list[i].reply[table].victimGeneration, s);
+    Unlock(BucketOf(k, 0), i);
+    Unlock(BucketOf(k, 1), i);
+    FreeList(i);
+  end;
+end;
+
+-- Dispatcher: replies and old deadlines
+
 ruleset table: Table do
   rule "dispatcher takes reply"
     replyQueue[table].count > 0
@@ -1076,7 +1330,7 @@ ruleset s: StashIndex do
     (stash[s].state = STASH_PENDING | stash[s].state = STASH_HELD) & !stash[s].marked
     & stash[s].find = FIND_NONE & stash[s].moves < MAX_MOVES
     & lock[BucketOf(stash[s].key, 1 - stash[s].origin)] = NO_REQUESTER
-    & requestQueue[1 - stash[s].origin].count < REQUEST_DEPTH
+    & UpdateRoom(1 - stash[s].origin)
   ==>
   begin
     lock[BucketOf(stash[s].key, 1 - stash[s].origin)] := StashRequester(s);
@@ -1086,7 +1340,7 @@ ruleset s: StashIndex do
 
   rule "mover sends put"
     stash[s].state = STASH_HELD & stash[s].hasDeadline & stash[s].find = FIND_DONE
-    & requestQueue[1 - stash[s].origin].count < REQUEST_DEPTH
+    & PutMayGo(1 - stash[s].origin, BucketOf(stash[s].key, 1 - stash[s].origin))
   ==>
   var table: Table;
       k: Key;
@@ -1113,134 +1367,21 @@ ruleset s: StashIndex do
   end;
 end;
 
--- Timer
--- An arm is written into the wheel in the cycle of its put. The delay of the
--- arm channel is left out, because an expiry that the scan sent just before the
--- put has the same effect as one sent from the old wheel entry after it.
-
-procedure ArmWheel(m: Arm);
-var b: Bucket;
-    o: OldDeadline;
-begin
-  b := m.bucket;
-  if m.swap then
-    assert wheel[b].state = WHEEL_WAITING | wheel[b].state = WHEEL_FIRED "swap arm found no deadline to return";
-    o.stash := m.stash;
-    o.deadline := wheel[b].deadline;
-    PushOldDeadline(oldDeadlineQueue, o);
-  end;
-  wheel[b].state := WHEEL_WAITING;
-  wheel[b].generation := m.generation;
-  wheel[b].deadline := m.deadline;
-end;
-
--- Bank tiles
+-- Tile steps
 
 ruleset table: Table do
-  rule "tile performs update"
-    requestQueue[table].count > 0 & requestQueue[table].entry[0].kind != REQUEST_PROBE
-    & !(requestQueue[table].entry[0].kind = REQUEST_PUT & ExpiryWouldWrap(requestQueue[table].entry[0].bucket))
-    & replyQueue[table].count < CHANNEL_DEPTH & oldDeadlineQueue.count < CHANNEL_DEPTH
+  rule "tile takes update"
+    UpdateReady(table)
   ==>
-  var m: TileRequest;
-      b: Bucket;
-      r: Reply;
-      a: Arm;
   begin
-    m := requestQueue[table].entry[0];
-    PopRequest(requestQueue[table]);
-    b := m.bucket;
-    undefine r;
-    undefine a;
-    r.requester := m.requester;
-    r.bucket := b;
-
-    if m.kind = REQUEST_FIND then
-      r.kind := REPLY_FIND;
-      r.free := !slot[b].valid;
-      if slot[b].valid then
-        r.duplicate := slot[b].key = m.key;
-        r.key := slot[b].key;
-        r.generation := 0;
-      else
-        r.duplicate := false;
-      end;
-      TakeReply(table, r);
-    else
-      a.bucket := b;
-      a.deadline := m.deadline;
-      a.swap := false;
-      if m.hintValid & slot[b].valid then
-        if slot[b].key = m.hintKey & m.hintGeneration = 0 then
-          r.kind := REPLY_SWAPPED;
-          r.key := slot[b].key;
-          r.copy := slot[b].copy;
-          a.swap := true;
-          a.stash := m.stash;
-        end;
-      end;
-      if a.swap | !slot[b].valid then
-        if !a.swap then
-          r.kind := REPLY_PLACED;
-        end;
-        AdvanceGeneration(b);
-        slot[b].valid := true;
-        slot[b].key := m.key;
-        slot[b].copy := m.copy;
-        a.generation := 0;
-        ArmWheel(a);
-      else
-        assert m.hintValid "put without a hint found its bucket full";
-        r.kind := REPLY_FULL;
-        r.key := slot[b].key;
-        r.generation := 0;
-      end;
-      if m.requester != NO_REQUESTER then
-        PushReply(replyQueue[table], r);
-      end;
-    end;
+    TakeUpdate(table);
   end;
 
-  rule "tile performs probe"
-    requestQueue[table].count > 0 & requestQueue[table].entry[0].kind = REQUEST_PROBE
+  rule "tile takes probe"
+    probeChannel[table].count > 0
   ==>
-  var m: TileRequest;
-      b: Bucket;
-      l: LookupId;
-      hit: boolean;
   begin
-    m := requestQueue[table].entry[0];
-    PopRequest(requestQueue[table]);
-    b := m.bucket;
-    hit := false;
-    if slot[b].valid then
-      if slot[b].key = m.key then
-        hit := true;
-        CompleteMatched(m.lookupId, TokenOf(slot[b].key, slot[b].copy));
-        slot[b].valid := false;
-        undefine slot[b].key;
-        undefine slot[b].copy;
-      end;
-    end;
-
-    -- join
-    l := m.lookupId;
-    assert lookup[l].state = LOOKUP_JOIN "result for a lookup that is not joining";
-    assert lookup[l].result[table] = RESULT_WAIT "second result from one table";
-    if hit then
-      lookup[l].result[table] := RESULT_HIT;
-    else
-      lookup[l].result[table] := RESULT_MISS;
-    end;
-    if lookup[l].result[1 - table] != RESULT_WAIT then
-      assert !(hit & lookup[l].result[1 - table] = RESULT_HIT) "lookup hit in both tables";
-      if !hit & lookup[l].result[1 - table] = RESULT_MISS then
-        CompleteUnmatched(l);
-      else
-        undefine lookup[l];
-        lookup[l].state := LOOKUP_IDLE;
-      end;
-    end;
+    TakeProbe(table);
   end;
 
   rule "tile performs expiry"
@@ -1315,9 +1456,9 @@ begin
               (stash[s].state = STASH_HELD & stash[s].key = k & stash[s].copy = c)
               | (stash[s].state = STASH_PENDING & stash[s].key = k)
             end)
-         | (exists table: Table do exists i: 0..REQUEST_DEPTH - 1 do
-              i < requestQueue[table].count & requestQueue[table].entry[i].kind = REQUEST_PUT
-              & requestQueue[table].entry[i].key = k & requestQueue[table].entry[i].copy = c
+         | (exists table: Table do exists i: 0..UPDATE_DEPTH - 1 do
+              i < updateChannel[table].count & updateChannel[table].entry[i].kind = REQUEST_PUT
+              & updateChannel[table].entry[i].key = k & updateChannel[table].entry[i].copy = c
             end end);
 end;
 

@@ -12,7 +12,10 @@ MODEL_CFLAGS  := -O2 -mcx16
 # Inputs can stop in every run, so a deadlock still shows as a stuck state.
 NO_LIVENESS      := -e '/^liveness /,/^  Quiet();/d'
 MESSAGES_MAIN    := $(NO_LIVENESS)
+# The lookups run exceeds the time limit with the full channels, so it keeps one
+# update and at most two messages in all waiting for a tile.
 MESSAGES_LOOKUPS := -e 's/^  LOOKUP_IDS: 1;/  LOOKUP_IDS: 2;/' -e 's/^  MAX_MOVES: 1;/  MAX_MOVES: 0;/' \
+                    -e 's/^  UPDATE_DEPTH: 2;/  UPDATE_DEPTH: 1;/' -e 's/^  TILE_ROOM: 4;/  TILE_ROOM: 2;/' \
                     $(NO_LIVENESS)
 MESSAGES_REPEATS := -e 's/^  KEYS: 3;/  KEYS: 1;/' -e 's/^  COPIES: 1;/  COPIES: 2;/' \
                     -e 's/^  LOOKUP_IDS: 1;/  LOOKUP_IDS: 2;/' -e 's/^  LIST_SIZE: 1;/  LIST_SIZE: 2;/' \
