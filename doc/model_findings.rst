@@ -25,7 +25,7 @@ entry a slot with its generation and deadline.
 
 An insert is compared with the in-flight list as it enters it, so only older inserts can refuse
 it. It then sends both finds in one step, and only when both of its buckets are unlocked and both
-request queues have room. Both locks are taken in that step, and the key is compared once with the
+update channels have room. Both locks are taken in that step, and the key is compared once with the
 stash entries that hold their context. No find goes out while a pending stash entry carries the
 key. This is the insert path of the design specification (Top level).
 
@@ -47,10 +47,29 @@ request is accepted, so a state in which requests are left but no rule can fire 
 rumur reports it as a stuck state.
 
 Channels follow the design specification (Operations and messages). Each channel is a FIFO, and
-different channels are not ordered with each other. A tile performs the operations that reach it in
-arrival order. The reply channel carries put replies, and the old-deadline channel runs from the
-timer to the dispatcher. Every message is checked against the state of its receiver, and a message
-that the receiver does not expect is an error.
+different channels are not ordered with each other. Every tile has an update channel for finds and
+puts and a probe channel for probes, each two entries deep like the dispatcher's port and skid
+registers. The tile takes the head of either channel in a step of its own and performs it in that
+step, so it performs a bucket's operations in arrival order. It can leave an update in its channel
+for any number of steps, which stands for ``update_ready`` held low, and it never takes one while
+the reply has no room or while an expiry of the slot would wrap. The reply channel carries put
+replies, and the old-deadline channel runs from the timer to the dispatcher. Every message is
+checked against the state of its receiver, and a message that the receiver does not expect is an
+error.
+
+The dispatcher holds a lookup while a ``put`` of its key is second in the update channel of one of
+its tiles, or first and not taken by the tile in the lookup's cycle. A ``put`` of another key does
+not hold it. The tile can take that ``put`` in the step in which the lookup is dispatched, and the
+lookup's probes then wait in their channel until a later step. That step stands for the cycle by
+which the ``put`` reaches the tile ahead of the probe in the RTL. A ``put`` is held while a probe of
+its bucket waits in the probe channel. The dispatcher never sends a lookup and a ``put`` of one
+bucket in the same cycle, and the model sends them in two steps, in either order. Without a shell
+lookup register a lookup that would be held is not accepted until it can go.
+
+Since the two channels of a tile are taken in any order, a probe and an update that would arrive in
+one cycle are performed in either order, and the model passes without the tile's rule of update
+before probe. The holds keep a ``put`` and a probe of one bucket from arriving in the same cycle,
+so that rule is a second line of defense, which we show below with the probe path shortened.
 
 A deadline is not a number in this model. Each entry's deadline is a reference to the entry itself,
 and any armed wheel entry or stash entry may expire at any time. That covers every order in which
@@ -80,27 +99,41 @@ check did not fire. The liveness property did not catch such a deadlock either, 
 lookup of a waiting insert's key matches it in the in-flight list and cancels it, which releases
 its locks. Those models therefore never
 checked deadlock of the insert path. We showed this with the broken variant of counterexample 8
-and the stop rule disabled as well: the pairs run then passes, liveness included, with 1,279,786
-states in 25 s, where the same variant with the stop deadlocks after 2,692 states (see Running the
-models).
+and the stop rule disabled as well: on commit aea770f the pairs run then passes, liveness included,
+with 2,870,343 states in 75 s, where the same variant with the stop deadlocks after 3,236 states
+(see Running the models).
 
 The model runs in five sizes, so that each run ends within five minutes on four threads. The
-figures are those of ``make model`` on this revision of the model. The time is that of the verifier
-alone, without generating and compiling it. Other jobs shared the machine, so times vary between
-runs (the main run took 75 s and 93 s for the same states).
+figures are those of ``make model`` on commit aea770f, which gave each tile its own update and probe
+channels. The column before gives the states of commit 3d9926a, in which probes and updates shared
+one channel a tile. The time is that of the verifier alone, without generating and compiling it.
+Other jobs shared the machine, so times vary between runs (3d9926a's main run took 75 s, 93 s and
+94 s for the same states).
 
-=================== ======================================================== ============ ======
-run                 size                                                     states       time
-=================== ======================================================== ============ ======
-messages            3 keys, 1 lookup ID, 1 list entry, 1 stash entry,        8,614,914    93 s
-                    up to 3 live entries, chains of one move
-messages_lookups    as above with 2 lookup IDs, victims parked at once       12,483,030   157 s
-messages_repeats    1 key inserted up to twice, 2 list entries,              136,838      3 s
+=================== ================================================ ============ ============ ======
+run                 size                                             states       states       time
+                                                                     before
+=================== ================================================ ============ ============ ======
+messages            3 keys, 1 lookup ID, 1 list entry, 1 stash       8,614,914    20,074,752   246 s
+                    entry, up to 3 live entries, chains of one move
+messages_lookups    as above with 2 lookup IDs, victims parked at    12,483,030   16,914,186   209 s
+                    once, one update and two messages in all
+                    waiting for a tile
+messages_repeats    1 key inserted up to twice, 2 list entries,      136,838      536,448      17 s
                     2 lookup IDs, up to 2 live entries
-messages_shell      as messages with a shell lookup register, victims        8,194,550    89 s
-                    parked at once
-messages_pairs      2 keys, 2 list entries, up to 2 live entries             528,108      11 s
-=================== ======================================================== ============ ======
+messages_shell      as messages with a shell lookup register,        8,194,550    15,455,904   189 s
+                    victims parked at once
+messages_pairs      2 keys, 2 list entries, up to 2 live entries     528,108      1,191,782    32 s
+=================== ================================================ ============ ============ ======
+
+The separate channels add the orders in which a tile takes probes and updates, and the room of two
+more messages a tile. The main run grew from 94 s to 246 s on the same machine, which leaves it
+little margin below the limit of 300 s on a busy machine. The lookups run with full channels had
+explored more than 36 million states when we stopped it after eight minutes. Neither probes kept
+in dispatch order with the updates (30.5 million states, 414 s) nor an update channel of one entry
+(30.3 million, 391 s) brought it within the limit. With the update channel cut to one entry and at
+most two messages waiting for a tile in both channels together, which was the room of the single
+channel before, it passes in 209 s.
 
 Ordering rule 10 used to hold a lookup in the shell behind an older insert of its key. Now the
 lookup takes that insert, and we ran the five sizes with both versions of the model on the same
@@ -113,7 +146,7 @@ taken insert for several steps.
 
 Each part of the rule fails at once when it is taken out of the shell run (see Running the models
 for the edits). A lookup dispatched past a held insert that it could take completes unmatched, and
-the check that a lookup finds every insert accepted before it fails after 129 states. A lookup that
+the check that a lookup finds every insert accepted before it fails after 128 states. A lookup that
 also takes an insert accepted in a later cycle fails the check that it never matches a later
 insert after 73 states. A lookup that drops its taken insert without completing with it fails the
 check that every live insert is held somewhere after 39 states.
@@ -140,16 +173,21 @@ The model leaves out:
   lookup's key and a dropped insert that leaves the insert stages in its turn. The model drops a
   taken insert from its register at once. Kept there, it would only hold back later inserts, which
   the engine can do anyway.
-* The update channel, ``update_ready`` and the hold of a lookup behind a ``put`` of its key.
-  Probes and updates reach a tile through one FIFO in dispatch order, and the tile performs them
-  in that order. The design gets that order for a lookup and a ``put`` of its key from the hold
-  together with the tile's arrival order, so the model cannot tell the present hold, which lets go
-  a put that the tile takes in the lookup's cycle, from the earlier one. That such a put reaches
-  the tile a cycle ahead of the probe is a timing property of the RTL, which neither model checks.
-  The pipeline model covers a put that reaches the bank a cycle ahead of a probe of its row. A
-  probe that overtakes a put of another key of its bucket is left out as well.
+* The timing of the channels. The model takes it as given that a ``put`` which the tile takes in a
+  lookup's cycle reaches the tile at least one cycle ahead of the lookup's probe, which holds in the
+  RTL because the probe is first registered in the dispatcher's probe channel. Neither model checks
+  it. The pipeline model covers a ``put`` that reaches the bank a cycle ahead of a probe of its row.
+* The other reasons for ``update_ready`` low (a refused expiry, four cycles of expiries), which the
+  model covers only as updates left in the channel, and the port grants of the dispatcher. An update
+  goes out whenever its channel has room.
+* A probe that passes a ``put`` of another key into a bucket with more slots. With one slot a bucket,
+  such a ``put`` is either hinted, and its victim is already in the stash, or placed into an empty
+  slot. With more slots the other entries stay where they are, which the model does not show.
 * Two in-flight inserts together with displacement. The pairs run has two keys and two live
   entries, which fill the two slots without a move.
+* Two lookup IDs together with a second update in a channel. The lookups run keeps one update and
+  at most two messages waiting for a tile, so a lookup held behind a ``put`` that is second in the
+  channel is checked in the other four runs only.
 * The liveness property in every run but the repeats and pairs runs. Its pass after the search
   takes longer than the limit at their size, so they check deadlock as stuck states only, which
   leaves out a cycle of states that never completes its requests.
@@ -239,9 +277,14 @@ send a lookup of the put's key and check that no probe leaves before the put. At
 one bank's queue with a burst of inserts and look up the last one in the cycle after it is
 accepted. The lookup must match.
 
-RTL: not present. The dispatcher holds a lookup while a put to its bucket waits in the update
-channel to that tile, and a put while a probe of its bucket waits or is dispatched in the same cycle
-(``rct_top_dispatch``). The tile orders same-cycle arrivals update first (``rct_tile_schedule``).
+Before commit aea770f the model sent probes and updates through one channel a tile, which gave the
+dispatch order by construction. It now has the two channels and the holds of the present design,
+and the case above returns as soon as the hold is taken out (see Running the models).
+
+RTL: not present. The dispatcher holds a lookup while a put of its key is second in the update
+channel to one of its tiles, or first with ``update_ready`` low, and a put while a probe of its
+bucket waits or is dispatched in the same cycle (``rct_top_dispatch``). The tile orders same-cycle
+arrivals update first (``rct_tile_schedule``).
 
 **4. An old deadline reaches a stash entry that was already freed.** ``K2`` sits in A0 and ``K0`` in
 B0. An insert of ``K1`` finds both buckets full and sends its put to A0 with the hint ``K2``, which
@@ -318,7 +361,7 @@ insert may also send each find as a step of its own, in either order. In the pai
 of ``K1`` is accepted and enters list entry 0, and an insert of ``K0`` is accepted. Inputs stop, and
 ``K0`` enters list entry 1. Entry 0 sends its find to table A and locks A0, and entry 1 sends its
 find to table B and locks B0. Both tiles answer, entry 0 waits for B0 and entry 1 for A0, and no
-rule can fire, so rumur reports a deadlock after 2,692 states. The steps are in Running the models.
+rule can fire, so rumur reports a deadlock after 3,236 states. The steps are in Running the models.
 
 Fix: the pair rule of the design specification (Top level). An insert sends both finds in one
 cycle and only when both buckets are unlocked, so it never holds one lock while it waits for the
@@ -408,7 +451,7 @@ either order, beside the pair rule:
        list[i].state = LIST_WAIT_FIND & !list[i].cancelled & !list[i].reply[table].sent\
        & !PendingVictim(list[i].token.key)\
        & lock[BucketOf(list[i].token.key, table)] = NO_REQUESTER\
-       & requestQueue[table].count < REQUEST_DEPTH\
+       & UpdateRoom(table)\
      ==>\
      begin\
        if HeldVictim(list[i].token.key) then\
@@ -421,7 +464,8 @@ either order, beside the pair rule:
    make model-messages-pairs MODEL_THREADS=1 MODEL_BUILD=$PWD/build/model-broken \
      MODEL_EDITS="-f $PWD/build/model-broken/split-finds.sed"
 
-On this revision of the model it ends with ``deadlock`` and ``2692 states, 7095 rules fired``.
+On commit aea770f it ends with ``deadlock`` and ``3236 states, 9055 rules fired``. The figures of
+the other broken runs below are of the same commit.
 Adding a second file that never lets inputs stop gives the pass of the earlier models:
 
 .. code-block:: text
@@ -453,11 +497,84 @@ its own:
      MODEL_EDITS="-e '/^    CompleteMatched(l, TokenOf(k, lookup\[l\].takenCopy));/d'"
 
 The first lets the lookup pass the held insert and ends with ``lookup missed an entry accepted
-before it`` and ``129 states, 237 rules fired``. Its trace accepts an insert of ``K1``, accepts a
+before it`` and ``128 states, 237 rules fired``. Its trace accepts an insert of ``K1``, accepts a
 lookup of ``K1``, dispatches the lookup and has both tiles miss. The second lets the lookup take an
 insert accepted after it and ends with ``lookup matched an insert accepted after it`` and ``73
 states, 133 rules fired``. The third drops the taken insert with no completion and ends with
 ``live insert held nowhere`` and ``39 states, 71 rules fired``.
+
+The holds between probes and puts were taken out in the same way. The first edit lets a lookup
+pass a ``put`` of its key at the head of the update channel whether or not the tile takes it in the
+lookup's cycle. The second lets a ``put`` go while a probe of its bucket waits in the probe channel:
+
+.. code-block:: text
+
+   make model-messages MODEL_THREADS=1 MODEL_BUILD=$PWD/build/model-broken \
+     MODEL_EDITS="-e 's/!(taking & i = 0)/i > 0/'"
+   make model-messages MODEL_THREADS=1 MODEL_BUILD=$PWD/build/model-broken \
+     MODEL_EDITS="-e 's/ & !ProbeWaiting(table, b);/;/'"
+
+The first ends with ``lookup missed an entry accepted before it`` and ``540 states, 1554 rules
+fired``. An insert of ``K1`` finds both buckets free and sends its ``put`` to table A. A lookup of
+``K1`` is accepted while the ``put`` waits in A's update channel, tile A takes the probe first, and
+both tiles miss. This is counterexample 3. The second ends with ``lookup matched an insert accepted
+after it`` and ``557 states, 1626 rules fired``. A lookup of ``K1`` is accepted and misses in the
+in-flight list, and its probes wait. An insert of ``K1`` is then accepted, sends its finds, which
+need not wait for probes, and sends its ``put`` to table A past the waiting probe. Tile A performs
+the ``put`` and then the probe, which matches the later insert.
+
+The tile's order of update before probe within one cycle cannot fail in the model as it stands,
+because there every arrival is a step of its own and the holds keep a ``put`` and a probe of one
+bucket out of one cycle. We therefore shortened the probe path for a lookup whose ``put`` the tile
+takes in the lookup's cycle, so that its probe reaches that tile in the same step, first in the
+tile's order and then the other way round:
+
+.. code-block:: text
+
+   cat > build/model-broken/probe-same-cycle.sed <<'EOF'
+   /^procedure DispatchTakingPuts/,/^end;$/c\
+   procedure DispatchTakingPuts(l: LookupId; taking: Taking);\
+   begin\
+     for table: Table do\
+       if Takes(taking, table) then\
+         TakeUpdate(table);\
+       end;\
+     end;\
+     DispatchLookup(l);\
+     for table: Table do\
+       if Takes(taking, table) & probeChannel[table].count > 0 then\
+         TakeProbe(table);\
+       end;\
+     end;\
+   end;
+   EOF
+   cat > build/model-broken/probe-first.sed <<'EOF'
+   /^procedure DispatchTakingPuts/,/^end;$/c\
+   procedure DispatchTakingPuts(l: LookupId; taking: Taking);\
+   begin\
+     DispatchLookup(l);\
+     for table: Table do\
+       if Takes(taking, table) then\
+         if probeChannel[table].count > 0 then\
+           TakeProbe(table);\
+         end;\
+         TakeUpdate(table);\
+       end;\
+     end;\
+   end;
+   EOF
+   make model-messages MODEL_BUILD=$PWD/build/model-broken \
+     MODEL_EDITS="-f $PWD/build/model-broken/probe-same-cycle.sed"
+   make model-messages MODEL_THREADS=1 MODEL_BUILD=$PWD/build/model-broken \
+     MODEL_EDITS="-f $PWD/build/model-broken/probe-first.sed"
+
+With the update first the main run passes with the same 20,074,752 states, since a probe performed
+right after the ``put`` is a state that the separate steps reach as well. With the probe first it
+ends with ``lookup missed an entry accepted before it`` and ``393 states, 1059 rules fired``. The
+insert of ``K1`` sends its ``put`` to table A as before, the lookup of ``K1`` is accepted as tile A
+takes the ``put``, and tile A performs the probe of that cycle ahead of the ``put`` and misses, as
+does tile B later. So the tile's order carries the case only if a probe could arrive in the cycle of
+such a ``put``, which the probe channel's register rules out.
 
 The broken runs use one thread because the count of states searched before an error changes from
 run to run on four threads (474 to 1,531 for the deadlock and 129 to 394 for the shell order in our
