@@ -51,26 +51,6 @@ remove_fillers
 
 set block [ord::get_db_block]
 
-# Port registers' clock arrivals into one window (flow/common/port_clock.tcl), in the round at SS
-# and ahead of its repair, which then sees the new arrivals
-if {$round eq "SS" && [info exists port_clock_window]} {
-    source flow/common/port_clock.tcl
-    for {set pass 0} {$pass < $port_clock_rounds} {incr pass} {
-        global_route -start_incremental
-        set nets [balance_port_clocks $port_clock_window $port_clock_cells $port_clock_slew]
-        foreach name $nets {
-            set net [$block findNet $name]
-            if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        }
-        detailed_placement
-        global_route -end_incremental
-        if {![llength $nets]} break
-        detailed_route {*}$routing
-        extract_for_timing
-    }
-    report_port_clocks
-}
-
 # Repair rounds on extracted parasitics, which route their edits and extract again. The case on
 # scan_en is lifted, so that its tree keeps to the slew limit too.
 unset_case_analysis [get_ports scan_en]
@@ -105,6 +85,15 @@ if {$round eq "FF" && [info exists eco_keep_port_buffers]} {
     puts "eco: [llength $kept_port_buffers] input port buffers left as they are"
 }
 run_hook eco
+
+# Port registers' clock arrivals into one window (flow/common/port_clock.tcl), in the round at SS
+# after its repair. Ahead of the repair, its reroutes moved a trunk net of the timer's tree and 324
+# port registers with it by up to 11 ps. In the last round, with the hold cells in, the new buffers
+# found no room nearer than 48 um.
+if {$round eq "SS" && [info exists port_clock_window]} {
+    source flow/common/port_clock.tcl
+    balance_port_clock_rounds $port_clock_rounds $routing
+}
 if {[llength $kept_port_buffers]} { unset_dont_touch $kept_port_buffers }
 set_case_analysis 0 [get_ports scan_en]
 report_worst_slack -min

@@ -73,8 +73,9 @@ proc port_clock_connect {iterms net} {
     }
 }
 
-# Moves one group of clock pins from its net to a new buffer on that net; returns the nets whose
-# wires change.
+# Moves one group of clock pins from its net to a new buffer on that net: the weakest that lands it
+# just before the window's middle, or else the one nearest the middle. A buffer that comes out
+# later once routed then still lands inside. Returns the nets whose wires change.
 proc port_clock_delay_group {iterms target cells slew_limit} {
     set block [ord::get_db_block]
     set db [ord::get_db]
@@ -100,12 +101,17 @@ proc port_clock_delay_group {iterms target cells slew_limit} {
     $buffer setPlacementStatus PLACED
     port_clock_connect $iterms $net
     set choices {}
+    set choice {}
     foreach cell $cells {
         $buffer swapMaster [$db findMaster $cell]
         lassign [port_clock_group_figures $iterms] mean slew
-        if {$slew <= $slew_limit} { lappend choices [list [expr {abs($mean - $target)}] $cell $mean] }
+        if {$slew > $slew_limit} continue
+        lappend choices [list [expr {abs($mean - $target)}] $cell $mean]
+        if {$choice eq "" && $mean >= $target - 2 * $::port_clock_guard && $mean <= $target + $::port_clock_guard} {
+            set choice [lindex $choices end]
+        }
     }
-    set choice [lindex [lsort -real -index 0 $choices] 0]
+    if {$choice eq ""} { set choice [lindex [lsort -real -index 0 $choices] 0] }
     if {![llength $choice] || [lindex $choice 0] >= abs($before - $target)} {
         port_clock_connect $iterms $old
         odb::dbInst_destroy $buffer
@@ -121,16 +127,40 @@ proc port_clock_delay_group {iterms target cells slew_limit} {
     return [list [$old getName] [$net getName]]
 }
 
-# Sizes of a clock cell's kind that it may take
+# Sizes of a clock cell's kind that it may take, from its own up
 proc port_clock_sizes {master cells} {
     if {[string match ICG* $master]} {
-        return [lmap size {1 2 3 4 5} { format ICGx%d_ASAP7_75t_L $size }]
+        set cells [lmap size {1 2 3 4 5} { format ICGx%d_ASAP7_75t_L $size }]
     }
-    return $cells
+    set index [lsearch -exact $cells $master]
+    if {$index < 0} { return {} }
+    return [lrange $cells $index end]
 }
 
-# Stronger cells above a late group, one cell at a time up the way from the clock port, until the
-# group is inside the window; returns the nets whose wires change.
+# The other port registers' clock pins with their arrivals
+proc port_clock_others {all iterms} {
+    set others {}
+    foreach item $all {
+        if {[lindex $item 1] ni $iterms} {
+            lappend others [list [port_clock_arrival [lindex $item 1]] [lindex $item 1]]
+        }
+    }
+    return $others
+}
+
+# No other port register leaves the window, or moves further out of it
+proc port_clock_others_stay {others low high} {
+    foreach item $others {
+        lassign $item before iterm
+        set now [port_clock_arrival $iterm]
+        if {$now < min($low, $before) - 0.1 || $now > max($high, $before) + 0.1} { return 0 }
+    }
+    return 1
+}
+
+# Other cells above a late group, one at a time up the way from the clock port, until the group is
+# inside the window: at each the weakest size that brings it in, or else the one that brings it
+# nearest the middle; returns the nets whose wires change.
 proc port_clock_speed_group {iterms all low high target cells slew_limit} {
     set db [ord::get_db]
     set net [[lindex $iterms 0] getNet]
@@ -146,12 +176,15 @@ proc port_clock_speed_group {iterms all low high target cells slew_limit} {
         if {![regexp {^(BUF|ICG)} $master]} break
         set input [$inst findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]
         set best [list [expr {abs($mean - $target)}] $master $mean]
-        foreach cell [port_clock_sizes $master $cells] {
+        set others [port_clock_others $all $iterms]
+        foreach cell [port_clock_sizes $master $::port_clock_sizes] {
             $inst swapMaster [$db findMaster $cell]
             lassign [port_clock_group_figures $iterms] trial slew
-            if {$slew > $slew_limit} continue
-            set earliest [tcl::mathfunc::min {*}[lmap item $all { port_clock_arrival [lindex $item 1] }]]
-            if {$earliest < $low} continue
+            if {$slew > $slew_limit || ![port_clock_others_stay $others $low $high]} continue
+            if {$trial <= $high - $::port_clock_guard} {
+                set best [list 0 $cell $trial]
+                break
+            }
             if {abs($trial - $target) < [lindex $best 0]} { set best [list [expr {abs($trial - $target)}] $cell $trial] }
         }
         lassign $best gap cell mean
@@ -181,6 +214,9 @@ proc port_clock_speed_group {iterms all low high target cells slew_limit} {
 
 # the latest arrival of a late group that no stronger cell brought into the window
 set port_clock_floor 0.0
+
+# how far inside the window a group must land to count as in (ps)
+set port_clock_guard 2.0
 
 # One round: returns the nets whose wires changed
 proc balance_port_clocks {width cells slew_limit} {
@@ -217,4 +253,26 @@ proc report_port_clocks {} {
     puts [format "eco: %d port registers from %.1f ps (%s) to %.1f ps (%s), spread %.1f ps" [llength $pins] \
         [lindex $pins 0 0] [[[lindex $pins 0 1] getInst] getName] [lindex $pins end 0] \
         [[[lindex $pins end 1] getInst] getName] [expr {[lindex $pins end 0] - [lindex $pins 0 0]}]]
+}
+
+# Rounds of the balance, each routed and extracted; returns whether any round changed the layout
+proc balance_port_clock_rounds {rounds routing} {
+    set block [ord::get_db_block]
+    set edited 0
+    for {set pass 0} {$pass < $rounds} {incr pass} {
+        global_route -start_incremental
+        set nets [balance_port_clocks $::port_clock_window $::port_clock_cells $::port_clock_slew]
+        foreach name $nets {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        detailed_placement
+        global_route -end_incremental
+        if {![llength $nets]} break
+        set edited 1
+        detailed_route {*}$routing
+        extract_for_timing
+    }
+    report_port_clocks
+    return $edited
 }

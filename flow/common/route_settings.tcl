@@ -42,9 +42,10 @@ set eco_port_hold_margin 20
 
 # Port registers' clock arrivals (flow/common/port_clock.tcl): the window in ps at SS that the
 # round at SS brings them into, within the clock plan's 30 ps so that the later rounds and the
-# final extraction keep them inside it; the cells that it may add, the largest edge at their clock
-# pins (ps at SS), and the most rounds
+# final extraction keep them inside it; the buffers that it may add, the sizes that clock buffers
+# may take, the largest edge at their clock pins (ps at SS), and the most rounds
 set port_clock_window 22
-set port_clock_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set port_clock_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set port_clock_sizes [concat $port_clock_cells BUFx16f_ASAP7_75t_L]
 set port_clock_slew 50
 set port_clock_rounds 3
