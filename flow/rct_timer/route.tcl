@@ -8,3 +8,6 @@
 # than what the skew allows.
 set gate_drive_margin 20
 set gate_drive_cells {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+
+# Hold kept in hand by the ECO rounds (ps), as in the tile
+set eco_hold_margin 5
