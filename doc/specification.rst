@@ -992,31 +992,34 @@ own 25.3 ps apart, and the partitions' port registers +1.5 to +15.1 ps from the 
 506.0 ps. The tile's and the timer's spreads stay open against the plan; sign-off's bound holds in
 every level.
 
-Since the eighth pass the first ECO round on the routed layout brings the port registers into one
-window (``flow/common/port_clock.tcl``). The tree builder balances on estimated wires, and routing
+Since the eighth pass the first ECO round on the routed layout, once its own repair is done,
+brings the port registers into one window (``flow/common/port_clock.tcl``). The tree builder balances on estimated wires, and routing
 moved a few leaves a long way: on the sixth pass's layouts the tile's port registers spread 30.6 ps
 on the tree stage's estimate and 58.9 ps once routed, almost all of it in six registers on one leaf
 behind a clock gate. The round reads every port register's arrival at SS on the extracted wires
-and finds the 22 ps window (``port_clock_window``) that holds the most of them. A register before
-the window moves, with the others of its clock net that are early, to a new buffer fed from that
-net, sized so that the group lands nearest the middle of the window. A group after the window gets
-stronger cells on its way from the clock port, first its own leaf buffer and then the cells above,
-clock gates included, while no port register falls below the window. A new buffer fed from a net
-higher up was tried first and made the late groups later, because its wire from that net was
-unknown until routed. The edits are routed and extracted, and the round repeats up to three
-times. Where a late group cannot be moved, the next round slides the window up to it and delays
-the early ones instead. Clock edges at the moved registers stay within 50 ps at SS.
+and finds the 22 ps window (``port_clock_window``) that holds the most of them. The registers of
+one clock net that arrive before the window move to a new buffer fed from that net, the weakest of
+BUFx2 to BUFx12f that lands them between 4 ps before and 2 ps after the window's middle. The
+registers of one net that arrive after it get stronger cells on their way from the clock port,
+first their own leaf buffer and then the cells above, clock gates included, each the weakest size
+from its own up that brings them 2 ps inside the window, as long as no other port register leaves
+the window. The edits are routed and extracted, and the round repeats up to three times. Where a
+late group cannot be moved, the next round slides the window up to it and delays the early ones
+instead. Clock edges at the moved registers stay within 50 ps at SS.
 
-=========== ============================ ============================ =============== ===============
-level       clean run of commit 23a6f8e  main build, eighth pass      buffers added   cells resized
-=========== ============================ ============================ =============== ===============
-rct_tile    293.2 to 352.1 ps, 58.9 ps   307.6 to 329.7 ps, 22.1 ps   33              22
-rct_timer   266.8 to 308.4 ps, 41.6 ps   283.4 to 310.0 ps, 26.6 ps   84              24
-rct_top     512.1 to 545.2 ps, 33.1 ps   491.8 to 513.9 ps, 22.1 ps   5               0
-=========== ============================ ============================ =============== ===============
+The step runs after the round's repair, because the repair's reroutes ahead of it had moved a
+trunk net of the timer's tree (3.7 fF more) and 324 port registers with it by up to 11 ps, to a
+spread of 38.0 ps. Run again in the last round, after the hold cells were in, its new buffers found
+no room nearer than 48 um and the reroute broke the tree. The partitions' ECO rounds keep 5 ps of
+hold in hand against the shared 2 ps, since with 2 ps sign-off read 0.5 ps of hold at FF in the
+tile.
 
-The spreads are those of ``make check-targets`` on the final layouts, and the counts those of the
-three rounds' log (``build/LEVEL/logs/eco_ss.log``).
+The weakest cells are chosen for the tile's drop. A first version took the cell nearest the
+window's middle, up to BUFx16f, and the tile's VSS drop rose from 6.84 to 7.03 mV (1.0046%
+against 1%) at a hold buffer in the channel between its second pair of south SRAMs, where the
+rails reach a single M5 strap. The completion unit's output registers, the latest in the tile,
+lie near that channel, and their stronger clock cells and one BUFx16f delay buffer added 28 uW
+within 20 um of it. With the weakest cells the drop there is 6.89 mV.
 On those fifth-pass layouts sign-off's own bound, 5% of the period from the mean of all registers,
 held in the tile (47.5 ps against 47.6) and not in the timer (58.5 ps), whose arm queues sat behind
 gated branches that came out late once routed through the port band (run record *Fourth pass*); on
