@@ -6,50 +6,50 @@ rct_tile,bench_probes_per_cycle,0.5
 rct_tile,bench_updates_per_cycle,0.7027
 rct_tile,bench_workload_end_ns,6363
 rct_tile,bench_workload_start_ns,2555
-rct_tile,cell_area_um2,7580.56
+rct_tile,cell_area_um2,7593.66
 rct_tile,core_area_um2,20560
 rct_tile,die_area_um2,21255.3
 rct_tile,excepted_endpoints,0
 rct_tile,exceptions,2
-rct_tile,hold_slack_ns,0.00731
+rct_tile,hold_slack_ns,0.004109
 rct_tile,period_ns,0.952
-rct_tile,power_mw,65.4254
-rct_tile,setup_slack_ns,0.013217
+rct_tile,power_mw,65.7462
+rct_tile,setup_slack_ns,0.006252
 rct_tile,synth_cells,34328
 rct_tile,timed_endpoints,46832
-rct_tile,wire_length_um,464068
+rct_tile,wire_length_um,465994
 rct_timer,bench_arms_per_cycle,1.1851
 rct_timer,bench_completions_per_cycle,0.9895
 rct_timer,bench_cycles,12000
 rct_timer,bench_expiries_per_cycle,0.2467
 rct_timer,bench_old_deadlines_per_cycle,0.6739
 rct_timer,bench_swaps_per_cycle,0.6743
-rct_timer,cell_area_um2,6333.2
+rct_timer,cell_area_um2,6354.14
 rct_timer,core_area_um2,13830.6
 rct_timer,die_area_um2,14466.7
 rct_timer,excepted_endpoints,0
 rct_timer,exceptions,2
-rct_timer,hold_slack_ns,0.005165
+rct_timer,hold_slack_ns,0.003895
 rct_timer,period_ns,0.952
-rct_timer,power_mw,45.5756
-rct_timer,setup_slack_ns,0.009174
+rct_timer,power_mw,45.7372
+rct_timer,setup_slack_ns,0.008315
 rct_timer,synth_cells,32884
 rct_timer,timed_endpoints,36790
-rct_timer,wire_length_um,454569
+rct_timer,wire_length_um,462827
 rct_top,bench_bank_occupancy,0.8608
 rct_top,bench_idle_lookup_latency_cycles,13
 rct_top,bench_inserts_per_cycle,0.4195
 rct_top,bench_lookups_per_cycle,1
 rct_top,bench_moves_per_insert,1.3522
-rct_top,cell_area_um2,14364.7
+rct_top,cell_area_um2,13923.5
 rct_top,core_area_um2,33900.2
 rct_top,die_area_um2,141020
 rct_top,excepted_endpoints,0
 rct_top,exceptions,2
-rct_top,hold_slack_ns,0.00905
+rct_top,hold_slack_ns,0.009943
 rct_top,period_ns,0.952
-rct_top,power_mw,335.03
-rct_top,setup_slack_ns,0.014307
-rct_top,synth_cells,69075
+rct_top,power_mw,335.101
+rct_top,setup_slack_ns,0.018287
+rct_top,synth_cells,69033
 rct_top,timed_endpoints,70926
-rct_top,wire_length_um,1.2852e+06
+rct_top,wire_length_um,1.15521e+06
