@@ -197,12 +197,38 @@ of this layout; the partitions' pictures are unchanged. The run record also has 
 layout with the new shell, which missed setup by 4.5 ps on a scan input into the timer, and the
 three versions of the ECO step that followed.
 
+Eighth pass
+-----------
+
+The layouts of ``make signoff`` in a clean checkout of commit 0a48c6a (run record *Eighth pass*),
+eight threads; the main build's layouts of the same commit are the same files. Columns as above.
+
+=========== ========================= ========= ======== ======== ======================= ====== ==========
+level       outline (um)              WNS (ps)  TNS (ps) hold     overflow                DRC    area (um2)
+                                                         (ps)
+=========== ========================= ========= ======== ======== ======================= ====== ==========
+rct_tile    91.752 x 231.66           +4.9      0        +5.3     51 tracks               0      18,926
+rct_timer   62.448 x 231.66           +4.9      0        +5.3     85 tracks               0      12,533
+rct_top     450.6 x 312.96            +21.0     0        +10.5    64 tracks               0      113,497
+=========== ========================= ========= ======== ======== ======================= ====== ==========
+
+All nine pictures (``-final``, ``-place`` and ``-congestion`` of each level) are of these layouts.
+The run record also has the three versions of the port clock step judged on the first ECO round,
+the clean checkout of commit 673fd83 whose tile failed sign-off on VSS drop, the version that
+drifted in the timer, the step run in the last round, and the partial sign-off runs that decided
+the cell choice and the partitions' hold margin.
+
 Records
 -------
 
 * ``first-routing.rst``: the first pass through routing and GDS at every level, flat timing and the
   project's target checks.
-* ``signoff-excerpts.rst``: verdict lines and failing items of the seventh pass's whole sign-off runs.
+* ``signoff-excerpts.rst``: verdict lines and failing items of the eighth pass's whole sign-off runs
+  and of its partial runs.
+* ``eighth-pass.rst``: where the port registers' clock spread came from, the ECO round's port clock
+  step in its versions, the tile's drop and the partitions' hold margin, the top's trimmed hold cells
+  measured, the bench's shared set-ups, the message model's update channel and the clean-checkout
+  run of this pass.
 * ``seventh-pass.rst``: the top's release run on the sixth pass's layouts, the top's layouts with
   the lookups that take a held insert, the hold cells trimmed at partition inputs, and the
   clean-checkout run of the final design.
