@@ -185,6 +185,12 @@ make scan-sim               pass at every level
 make reset-sim              pass at every level
 =========================== ====================================================================
 
+``make handoff`` and ``make check-handoff`` in the same checkout, after the recorded runs: every
+view built, 11 of 11 checks, 410 pins in order on the south edge.
+
+The tile's release run followed in the same checkout (``signoff run signoff/rct_tile.toml
+--release``, 12 minutes): SIGNOFF PASS with 28 passed. The timer's followed (22 minutes): SIGNOFF PASS with 28 passed.
+
 CI rehearsal, in a fresh clone of commit 0a48c6a with an empty HOME, passed all 10 steps in 28.6
 minutes (1,716 s) beside the clean-checkout run.
 
@@ -204,7 +210,6 @@ Weaknesses and things not run
   behind a second put in the update channel only in the other runs.
 * The top's receiving side of the tiles' ``update_ready`` paths still takes more than its share of
   the budget (seventh pass); the budget split was not derived again.
-* The release runs (``--release``) of every level and ``make handoff`` with its pin check were not
-  run on this pass's layouts. doc/integration.rst and doc/release-1.0.rst describe the layouts of
-  commit 23a6f8e.
+* The top's release run was not made on these layouts. doc/integration.rst and doc/release-1.0.rst describe the layouts of commit 23a6f8e,
+  not this pass's.
 * The lookup rate at seed 3 and the top's two goals stay listed in signoff/pending.

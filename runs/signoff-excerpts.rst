@@ -168,3 +168,83 @@ layouts of commit 0a48c6a, which the clean checkout rebuilt file for file:
     PASS  electrical   13 of 13 items passed, 443 s
     PASS  slack        36 of 36 items passed, 445 s
     SIGNOFF PARTIAL rct_top (not signed off): 2 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, pl
+
+Release runs
+------------
+
+The partitions' release runs (``--release``) in the same clean checkout of commit 0a48c6a, after the recorded runs:
+
+::
+
+    signoff 1.6d: rct_tile (block, asap7); logs in /var/cache/fieldwren-rct/clean10-build/signoff/rct_tile_release
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 1 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 18 s
+    PASS  bench        15 of 15 items passed, 20 s
+    PASS  grid         7 of 7 items passed, 21 s
+    PASS  macros       7 of 7 items passed, 28 s
+    PASS  size         2 of 2 items passed, 30 s
+    PASS  structure    6 of 6 items passed, 34 s
+    PASS  coverage     3 of 3 items passed, 34 s
+    PASS  crossings    2 of 2 items passed, 89 s
+    PASS  equiv        6 of 6 items passed, 108 s
+    PASS  parasitics   3 of 3 items passed, 152 s
+    PASS  electrical   13 of 13 items passed, 153 s
+    PASS  corners      11 of 11 items passed, 155 s
+    PASS  slack        36 of 36 items passed, 156 s
+    PASS  lvs          7 of 7 items passed, 168 s
+    PASS  routing      6 of 6 items passed, 240 s
+    PASS  gatesim      24 of 24 items passed, 333 s
+    PASS  drc          3 of 3 items passed, 357 s
+    PASS  rtl          7 of 7 items passed, 385 s
+    PASS  mutants      2 of 2 items passed, 404 s
+    PASS  power        3 of 3 items passed, 432 s
+    PASS  ir           2 of 2 items passed, 463 s
+    PASS  exceptions   3 of 3 items passed, 726 s
+    PASS  clocks       10 of 10 items passed, 727 s
+    PASS  constrained  19 of 19 items passed, 727 s
+    PASS  sdc          20 of 20 items passed, 727 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS rct_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    signoff 1.6d: rct_timer (block, asap7); logs in /var/cache/fieldwren-rct/clean10-build/signoff/rct_timer_release
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 16 s
+    PASS  grid         7 of 7 items passed, 22 s
+    PASS  bench        13 of 13 items passed, 31 s
+    PASS  macros       11 of 11 items passed, 36 s
+    PASS  size         2 of 2 items passed, 36 s
+    PASS  structure    6 of 6 items passed, 41 s
+    PASS  crossings    2 of 2 items passed, 92 s
+    PASS  coverage     3 of 3 items passed, 105 s
+    PASS  equiv        6 of 6 items passed, 129 s
+    PASS  parasitics   3 of 3 items passed, 152 s
+    PASS  electrical   13 of 13 items passed, 154 s
+    PASS  slack        36 of 36 items passed, 158 s
+    PASS  corners      11 of 11 items passed, 160 s
+    PASS  lvs          7 of 7 items passed, 193 s
+    PASS  routing      6 of 6 items passed, 199 s
+    PASS  rtl          6 of 6 items passed, 311 s
+    PASS  mutants      2 of 2 items passed, 348 s
+    PASS  drc          3 of 3 items passed, 369 s
+    PASS  power        3 of 3 items passed, 378 s
+    PASS  ir           2 of 2 items passed, 402 s
+    PASS  gatesim      20 of 20 items passed, 403 s
+    PASS  exceptions   3 of 3 items passed, 1119 s
+    PASS  constrained  19 of 19 items passed, 1120 s
+    PASS  clocks       10 of 10 items passed, 1120 s
+    PASS  sdc          20 of 20 items passed, 1120 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS rct_timer: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults

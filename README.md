@@ -80,10 +80,8 @@ Open, each in signoff/pending with its figure and cause, so the block is not sig
 - the lookup rate at seed 3 (0.9998 against 1.0), one lookup held by a put of its key that its tile
   backpressures.
 
-Not run on this pass's layouts: the release runs (`--release`) of every level and `make handoff`
-with its pin check. The partitions' release runs last passed (SIGNOFF PASS, 28 checks each) on the
-sixth pass's layouts, and the top's last gave SIGNOFF FAIL on its two goals only, on the layouts of
-commit 23a6f8e.
+`make handoff` with `make check-handoff` ran in the same clean checkout after the recorded runs: 11
+of 11 checks, 410 pins in order on the south edge. The partitions' release runs (`--release`) in the same checkout gave SIGNOFF PASS with 28 checks passed each. The top's release run was not made on these layouts; on those of commit 23a6f8e it gave SIGNOFF FAIL on its two goals only, which a release run cannot leave open.
 CI (`.ci/run` in a fresh clone with an empty HOME) passed all 10 steps in 28.6 minutes (1,716 s)
 at commit 0a48c6a, with the clean-checkout run beside it on the same machine, and in 17.6 minutes
 (1,056 s) at commit d8c49c6 with the machine otherwise idle.
