@@ -213,3 +213,5 @@ Weaknesses and things not run
 * The top's release run was not made on these layouts. doc/integration.rst and doc/release-1.0.rst describe the layouts of commit 23a6f8e,
   not this pass's.
 * The lookup rate at seed 3 and the top's two goals stay listed in signoff/pending.
+* The message model's push and pop procedures of the update and probe channels repeat one shape
+  for their two message types (``model/messages.m``, lines 239 to 275). They were not merged.
