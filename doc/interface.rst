@@ -48,16 +48,16 @@ Packet formats
 
 Insert stream (``ins_data``):
 
-============== ========= ===============================================
+============== ========= ==================================================================
 field          bits      meaning
-============== ========= ===============================================
-conn_id        [19:0]    connection ID
+============== ========= ==================================================================
+conn_id        [19:0]    connection ID, ignored in configuration
 call_id        [51:20]   call ID, or register address in configuration
 wake_ctx       [115:52]  wake context, or write data in configuration
-timeout_class  [118:116] index into the timeout class registers
+timeout_class  [118:116] index into the timeout class registers, ignored in configuration
 opcode         [121:119] 0 insert, 1 configuration write, 2 configuration read
 reserved       [127:122] ignored
-============== ========= ===============================================
+============== ========= ==================================================================
 
 Lookup stream (``lkp_data``):
 
@@ -98,7 +98,11 @@ configuration read                  3       register value         address      
 =================================== ======= ====================== ============ ============
 
 Completions come back in no fixed order. The engine tells them apart by receive tag, and a timed-out
-entry by its wake context.
+entry by its wake context. The top level's own completions go to the port first: unmatched lookups,
+refused inserts, configuration replies, and matches and timeouts of entries in the in-flight list
+or the displacement stash. While the port is saturated, a completion from a bank tile waits as long
+as they keep it busy, so the latency bound (see Throughput and latency) holds only without other
+traffic.
 
 Normal operation
 ----------------
@@ -110,13 +114,15 @@ carries the entry's wake context and the lookup's receive tag, and the entry is 
 a second lookup of the same key is unmatched.
 
 Each entry takes its deadline when it is accepted: the tick count at acceptance plus the value of
-its timeout class register, modulo 2^14. When the tick count reaches the deadline and no lookup has
-consumed the entry, the entry times out: it gives one completion with status timed out and is no
-longer live. The completion appears after the tick that reaches the deadline, and at most 2,100
-cycles later while timeouts are sparse (no more than one entry timing out in a row of the timeout
-wheel, which holds the deadlines of eight neighbouring slots) and lookups and timeouts together
-leave the completion port spare cycles: from one sweep (1,024 cycles) before the deadline tick on,
-the port never offers a completion in each of 64 or more cycles in a row. Many timeouts at once, a
+its timeout class register, modulo 2^14. The tick count at acceptance counts every tick sampled at
+an earlier edge, and a tick sampled at the accepting edge itself may or may not be counted. When
+the tick count reaches the deadline and no lookup has consumed the entry, the entry times out: it
+gives one completion with status timed out and is no longer live. The completion appears after the
+tick that reaches the deadline, and at most 2,100 cycles later (for a class value of 0, counted
+from acceptance) while timeouts are sparse and lookups and timeouts together leave the completion
+port spare cycles. Timeouts are sparse while no other entry's deadline tick lies within 2,100
+cycles of its own. The port has spare cycles while, from 1,024 cycles before the deadline tick on,
+it never offers a completion in each of 64 or more cycles in a row. Many timeouts at once, a
 completion port busy with lookups and completion backpressure can delay it further, but never lose
 it, and no entry times out before the tick that reaches its deadline. After completion backpressure
 of 8,193 ticks or more (131,088 cycles at the least tick spacing), an entry can time out
@@ -132,8 +138,14 @@ Throughput and latency
 ----------------------
 
 The design accepts one lookup in every cycle and one insert in every two cycles while the table
-holds up to 90% of its 8,192 slots, with completion ready held high. The time from an accepted lookup
-to its completion's ``cpl_valid``, with no other traffic, is at most 14 cycles for every outcome.
+holds up to 90% of its 8,192 slots (80% at two slots a bucket), with completion ready held high. The
+time from an accepted lookup to its completion's ``cpl_valid``, with no other traffic, is at most 14
+cycles for every outcome, counted from the edge that accepts the lookup to the first edge that
+samples ``cpl_valid`` high.
+
+Past 90% (80% at two slots a bucket), and while more keys share a bucket pair (the bucket that a key
+hashes to in each table) than the pair and the stash can hold, inserts can wait until a lookup or a
+timeout frees a place. Lookups and timeouts are not held by such a wait.
 
 When requests meet
 ------------------
@@ -176,13 +188,18 @@ it or its deadline tick comes later)              repeat's own check against the
 two inserts of keys that share a bucket           both are placed; the design moves entries between tables
                                                   as needed and both stay findable throughout
 hash seed write with live entries                 refused: the seed is unchanged and ``STATUS.seed_refused``
-                                                  is set
-hash seed write with no live entry                taken before any later insert is hashed
+                                                  is set. An entry that a lookup or its expiry has removed
+                                                  from the table counts as gone, although its completion
+                                                  may still be on its way
+hash seed write with no live entry                taken before any later insert is hashed, also while the
+                                                  completions of removed entries are still on their way
 timeout class write                               taken by every insert accepted after the write; entries
                                                   already accepted keep their deadlines
 configuration read                                ordered after every earlier configuration write on the
-                                                  insert stream; counters may not yet include effects of
-                                                  requests still in progress
+                                                  insert stream. A read includes every acceptance and every
+                                                  completion transfer at the ports before the edge that
+                                                  accepts it. ``DUPLICATE``, ``MOVES``, the ECC counters
+                                                  and the live count follow events inside the block
 completion backpressure (``cpl_ready`` low)       no completion is lost, repeated or reordered in a way
                                                   that changes its content; the design drops
                                                   ``lkp_ready`` and ``ins_ready`` once its queues fill
@@ -225,14 +242,18 @@ address name          access reset value                    meaning
 0x26    ECC_CORRECTED RO     0                              single-bit errors corrected on a slot read
 0x27    ECC_FATAL     RO     0                              uncorrectable errors found on a slot read
 0x28    SEED_REFUSED  RO     0                              seed writes refused
-0x29    MOVES         RO     0                              entries displaced from a table
+0x29    MOVES         RO     0                              entries displaced from a table. A chain of
+                                                            moves that parks in the displacement stash
+                                                            has displaced 32 entries and counts 32
 0x2A    BAD_OPCODE    RO     0                              packets with a reserved opcode
 ======= ============= ====== ============================== ==============================================
 
 Counters are 32 bits and wrap. Completion counters count transfers at the port. ``STATUS.seed_refused``
 is set by a refused seed write and cleared by an accepted one. ``STATUS.ready`` is 1 once memory
 initialization after reset has finished. ``STATUS`` live entries counts inserts accepted and not yet
-completed, including entries in the stash and inserts still being placed.
+completed, including entries in the stash and inserts still being placed. An entry lost to an
+uncorrectable error never completes, yet it leaves the count once a later write of its row or its
+expiry clears the slot (see Memory errors).
 
 Memory errors
 -------------
@@ -240,7 +261,9 @@ Memory errors
 Each slot is protected by a SEC-DED code. A single-bit error is corrected on every read and counted
 in ``ECC_CORRECTED``; the entry behaves as if there were no error. An uncorrectable error is counted
 in ``ECC_FATAL``, and the entry in that slot is lost: lookups do not find it, it gives no completion,
-and the slot is reused. ``ECC_INJECT`` lets a test write such errors: the mask is XORed into the slot
+and the slot is reused. It stays in the live count of ``STATUS`` until its slot is cleared, by a
+later write of its row (the two slots that share a memory row, design specification, section
+Memories) or by its expiry at the deadline. ``ECC_INJECT`` lets a test write such errors: the mask is XORed into the slot
 word (bits [56:0] data, [63:57] check bits, as in the design specification) when the entry of the
 next accepted insert is written. If that insert never reaches the table (it is refused, or a lookup
 consumes it first), no error is written. One set bit gives a corrected error on every later read of the entry, two give an

@@ -419,9 +419,10 @@ message the deadline; a ``placed`` reply frees the entry. Once an entry has its 
 all there it sends the ``put`` (with the find's hint if the bucket was full) and frees the entry in
 that cycle. The victim of that ``put`` takes over the same stash entry, so a move never needs a
 second entry. After 32 moves in one chain the entry stays in the stash (parked) until a lookup finds
-it or it times out. The mover times out every entry that holds its context and whose deadline is due
-(``(tick_count - d) mod 2^14 < 8192``) with a timed-out completion on the top's stream. A pending
-entry waits for its reply.
+it or it times out. A chain that parks has displaced 32 entries, the victim of the insert's ``put``
+and 31 more by the mover's, and ``MOVES`` counts 32. The mover times out every entry that holds its
+context and whose deadline is due (``(tick_count - d) mod 2^14 < 8192``) with a timed-out completion
+on the top's stream. A pending entry waits for its reply.
 
 An entry whose victim has left (matched, timed out, or gone before the swap) stays allocated until
 its old deadline and any mover find reply still on the way have arrived. Lookups, the duplicate
@@ -465,8 +466,9 @@ merge input. The output stage registers ``cpl_valid`` and ``cpl_data`` at the pi
 ``cpl_ready`` into a two-entry skid buffer.
 
 The live-entry count rises when an insert is sent to the dispatcher and falls on a refused duplicate, a match or
-timeout from the top, and by every ``event_removed`` count of a tile. A seed write is taken only while it
-is zero.
+timeout from the top, and by every ``event_removed`` count of a tile. A tile counts a slot lost to an
+uncorrectable error in ``event_removed`` when a write of its row or an expiry of the slot clears it.
+A seed write is taken only while the count is zero.
 
 Top-level units
 ---------------
@@ -560,7 +562,8 @@ wheel (256 rows), then the top raises ``ins_ready`` and ``lkp_ready``. Both rise
 Latency budget
 --------------
 
-Counted in register stages from the lookup handshake to ``cpl_valid``, with no other traffic:
+Counted in register stages, from the edge that accepts the lookup to the first edge that samples
+``cpl_valid`` high, with no other traffic:
 
 ================================================= ========= ==========
 stage                                             matched   unmatched
