@@ -6,12 +6,11 @@ requirements and the plan. They worked concrete cases through it and recomputed 
 second review of the plan and the requirements followed, also by reading only. Each row below is a
 case that broke the plan, the fix in the design, and the test or run that covers it. Test names are
 runs of the top-level bench (``+test=NAME``) and the protocol models (``make model``). Rows B1 to B4
-came later from the bench's random, timeout and directed runs. B1 to B3 were settled in the
-interface, and B4 is open. Rows C1 to C5 came from a review of the split insert finds, the
-ordering rules and the bandwidth budget, by reading the requirements, the specification and the
-interface only. They are open. Rows D1 to D4 came from a review of the lookup that takes a held
-insert (commit 5c01922), which worked concrete cases through the requirements, the interface and
-the changed specification and then simulated them on the RTL.
+came later from the bench's random, timeout and directed runs. Rows C1 to C5 came from a review of
+the split insert finds, the ordering rules and the bandwidth budget, by reading the requirements,
+the specification and the interface only. Rows D1 to D4 came from a review of the lookup that takes
+a held insert (commit 5c01922), which worked concrete cases through the requirements, the interface
+and the changed specification and then simulated them on the RTL.
 
 ========= ======== ===================================================== =================================================== ==========================================
 finding   severity failing case                                          fix                                                 covered by
@@ -70,25 +69,24 @@ B2        medium   A repeated insert is held back by backpressure while  No chan
                                                                          is still live.
 B3        low      Lookups at one a cycle fill the completion port, so   No change to the design. The timeout bound holds    ``timeouts`` (sweep period under load)
                    timeouts under that load come later than the sweep    while lookups and timeouts leave the completion
-                   bound.                                                port spare cycles, which the interface now says.
-B4        medium   A lookup waits in front of the dispatcher behind      Open. The dispatcher orders a lookup behind older   ``insert_behind_lookup`` (``make tb-
-                   about 90 lookups held by completion backpressure; the inserts but not an insert behind an older lookup of open``), fails in 3 of 12 rounds
-                   insert of its key, accepted two cycles later, passes  its key that still waits. The fix is a compare of
-                   it and the lookup matches the new entry.              each insert with the few lookups waiting ahead of
-                                                                         the dispatcher.
+                   bound.                                                port spare cycles, which the interface states.
+B4        medium   A lookup waits in front of the dispatcher behind      An insert waits in the shell while an older lookup  ``insert_behind_lookup`` (top bench)
+                   about 90 lookups held by completion backpressure; the of its key is held there, with order marks that do
+                   insert of its key, accepted two cycles later, passes  not wrap (Ordering rules, rule 10, commit
+                   it and the lookup matches the new entry.              9817f88).
 C1        high     Forty inserts whose keys share one table A bucket     The lookup takes an older insert of its key that    lookup_behind_insert,
                    arrive one every two cycles. The bucket's lock lets   is held in the insert skid buffer or hash register  insert_behind_lookup,
-                   one find through about every nine cycles, the in-     (Top level, rule 10 of Ordering rules, since        lookup_behind_waiting_insert and
-                   flight list fills and the later inserts wait in front commit 5c01922). Before, the lookup waited there    held_insert_taken with a full list
-                   of the dispatcher. A lookup of one of them, accepted  until the insert had entered the list.              (top bench).
+                   one find through about every nine cycles, the in-     (Top level, rule 10 of Ordering rules, commit       lookup_behind_waiting_insert and
+                   flight list fills and the later inserts wait in front 5c01922).                                           held_insert_taken with a full list
+                   of the dispatcher. A lookup of one of them, accepted                                                      (top bench).
                    in the next cycle, is dispatched at once, misses the
                    list and both tables and completes unmatched, and the
                    entry later times out. An insert whose count of older
                    lookups has just reached zero leaves the same gap to
                    the lookup dispatched next.
-C2        high     At 0.5 inserts and 0.68 moves a cycle the 12 stash    None this pass. The stash's bound is the limit of   Open, listed with bench_inserts_per_cycle
-                   entries allow 17.6 cycles a move. A move needs 14     the insert rate (run record Insert rate), and the   (0.416, 0.396, 0.394 at seeds 1 to 3).
-                   before queueing, and single-server waits at the       levers are in the Bandwidth budget; none is built.
+C2        high     At 0.5 inserts and 0.68 moves a cycle the 12 stash    Open. The stash's bound limits the insert rate      bench_inserts_per_cycle, 0.4195, 0.4025
+                   entries allow 17.6 cycles a move. A move needs 14     (run record Insert rate). The levers are in the     and 0.4012 at seeds 1 to 3, listed in
+                   before queueing, and single-server waits at the       Bandwidth budget, and none is built.                signoff/pending.
                    budget's own loads add about 2.2 cycles at a bank
                    (82%), 1.3 at an update port (72%) and 2.5 at a wheel
                    SRAM (79% of the three that the scan leaves), so
@@ -108,12 +106,12 @@ C3        high     Class 0 timeouts under ``cpl_ready`` low fill the     An arm 
                    more than 1,025 ticks past ref does this, which takes armed 8,193 ticks or more after its deadline or a
                    897 ticks of pause in two sweeps (14,352 cycles), not sweep held for more than 16,319 ticks.
                    the 8,000 that the timing guarantee gives.
-C4        medium   A lookup waits in front of the dispatcher behind a    The arm test of C3 takes this entry as due, since   timeout_behind_lookup (7,500 ticks). Open
-                   full completion queue while ``cpl_ready`` is low, and it is armed fewer than 8,193 ticks after its        beyond 8,193 ticks (late by a wrap, as the
-                   an insert of class value 0 accepted in the next cycle deadline, so it times out at once. An entry armed   interface states); no test holds an insert
-                   waits behind it (ordering rule 10). After 120,000     8,193 ticks or more after its deadline still times  that long.
-                   cycles (7,500 ticks) ``cpl_ready`` rises and the      out a wrap late, which the interface states; the
-                   insert is armed with d 7,500 ticks behind the tick    top does not time out held inserts.
+C4        medium   A lookup waits in front of the dispatcher behind a    The arm test of C3 takes this entry as due, since   timeout_behind_lookup (7,500 ticks). No
+                   full completion queue while ``cpl_ready`` is low, and it is armed fewer than 8,193 ticks after its        test holds an insert for 8,193 ticks or
+                   an insert of class value 0 accepted in the next cycle deadline, so it times out at once. An entry armed   more.
+                   waits behind it (ordering rule 10). After 120,000     8,193 ticks or more after its deadline still times
+                   cycles (7,500 ticks) ``cpl_ready`` rises and the      out a wrap late, which the interface allows. The
+                   insert is armed with d 7,500 ticks behind the tick    shell does not time out the inserts it holds.
                    count. (ref - d) mod 2^14 is 7,372 to 7,500, not
                    below 7,168, so the deadline is taken as ahead and
                    the entry times out when the count next reaches d,

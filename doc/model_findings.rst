@@ -389,8 +389,8 @@ The interface requires the lookup to be unmatched and the entry to stay live. Fi
 existing ``insert_behind_lookup``.
 
 RTL: the shell holds an insert while an older lookup is held and one held lookup has its key
-(``rct_top_ingress``). The bench still lists ``insert_behind_lookup`` among its open tests, and we
-did not run the bench here.
+(``rct_top_ingress``). The bench runs ``insert_behind_lookup`` with its last directed run (run
+record of the update-path tests). We did not run the bench here.
 
 Rules decided here
 ------------------
