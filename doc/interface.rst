@@ -9,7 +9,7 @@ Configuration packets travel on the insert stream and read replies come back as 
 
 This page gives everything that can be seen at the ports and in the configuration registers. It is
 the reference for the testbench and the reference model. Internal structure is in the design
-specification (``doc/specification.rst``).
+specification.
 
 Ports
 -----

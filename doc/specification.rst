@@ -4,7 +4,7 @@ fieldwren-rct design specification
 fieldwren-rct is the request-response correlation table of the RPC-offload NIC. It is a two-way
 cuckoo hash table of 8,192 slots spread over four bank tiles, with a timeout wheel that holds one
 deadline for every slot and a completion merge that returns every result on one port. What the
-engine sees is given in the interface specification (``doc/interface.rst``). This page describes how
+engine sees is given in the interface specification (Interface of rct_top). This page describes how
 the block is built: partitions, memories, the operations between them, the ordering rules that keep
 every entry findable, and the budgets that the floorplan and the constraints are derived from.
 
