@@ -14,9 +14,6 @@ create_clock -name clk -period 4000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Shift mode holds scan_en high, so every scan flop takes SI and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
-
 # drivers and loads at the partition edge
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 # The top's wires from the tile's south pins carry up to 13.7 fF (arm outputs into the timer on
@@ -38,3 +35,12 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 set_input_delay {*}$outside -max 1835 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 40 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 1835 [get_ports {scan_out[*]}]
+
+# scan enable
+# scan_en is not held in this mode. It is timed as data to every scan flop's SE pin and every clock
+# gate's test pin. Through the top's buffer tree it reached a tile's pin up to 2,437 ps after the
+# mean clock arrival at SS on the layouts of commit 16dd6cf, so it gets the block pin's 1,600 ps
+# and 900 ps for that tree, and may come as early as at the block's pin. The flow's repairs take
+# these two delays as they are written here (scan_enable_as_data in flow/common/setup.tcl).
+set_input_delay {*}$outside -max 2500 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]

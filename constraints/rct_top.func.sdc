@@ -8,7 +8,8 @@ create_clock -name clk -period 952 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Scan shift is off in functional mode.
+# scan_en is low throughout functional mode, so it is held and takes no port delay here. Shift
+# mode times it as data.
 set_case_analysis 0 [get_ports scan_en]
 
 # RPC engine drivers and loads
@@ -30,8 +31,8 @@ set_input_delay {*}$outside -min 0 [get_ports cpl_ready]
 set_output_delay {*}$outside -max 430 [get_ports {cpl_valid cpl_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {cpl_valid cpl_data[*]}]
 
-# tick, reset and scan
-set slow_in [get_ports {tick rst_n scan_en scan_in[*]}]
+# tick, reset and scan chains
+set slow_in [get_ports {tick rst_n scan_in[*]}]
 set_input_delay {*}$outside -max 520 $slow_in
 set_input_delay {*}$outside -min 0 $slow_in
 set_output_delay {*}$outside -max 430 [get_ports {scan_out[*]}]

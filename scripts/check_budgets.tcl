@@ -78,7 +78,9 @@ proc margins {run level instance pin check} {
     return [list [expr {$arrival_min - $budget}] [expr {$budget - $required_min}]]
 }
 
-# every placed instance of every partition, and every port group of its functional constraints
+# every placed instance of every partition, and every port group of its functional constraints,
+# judged in both modes; inputs that only the shift mode times (scan_en, which the functional
+# constraints hold) are judged in shift mode, by their group there
 set orientations {R0 R0 MX MX MY MY R180 R180 R90 R90 R270 R270 MXR90 MXR90 MYR90 MYR90}
 set instances 0
 foreach inst [$block getInsts] {
@@ -87,8 +89,19 @@ foreach inst [$block getInsts] {
     incr instances
     set instance [$inst getName]
     set groups {}
-    dict for {pin budget} [dict get $runs(func,$setup_corner) port $level] {
-        dict lappend groups "[lindex $budget 0] [lindex $budget 1]" $pin
+    set modes {}
+    set budgets [dict get $runs(func,$setup_corner) port $level]
+    dict for {pin budget} $budgets {
+        set group [lrange $budget 0 1]
+        dict lappend groups $group $pin
+        dict set modes $group {func shift}
+    }
+    dict for {pin budget} [dict get $runs(shift,$setup_corner) port $level] {
+        if {[dict exists $budgets $pin]} continue
+        set group [lrange $budget 0 1]
+        dict lappend groups $group $pin
+        dict set modes $group shift
+        dict set budgets $pin $budget
     }
     dict for {group pins} $groups {
         lassign $group direction name
@@ -101,7 +114,7 @@ foreach inst [$block getInsts] {
                 set longest [list {*}$wire $pin]
             }
         }
-        foreach mode {func shift} {
+        foreach mode [dict get $modes $group] {
             set worst [dict create]
             foreach check {setup hold} {
                 set run $runs($mode,[expr {$check eq "setup" ? $setup_corner : $hold_corner}])
@@ -138,7 +151,7 @@ foreach inst [$block getInsts] {
         }
         if {$longest ne ""} {
             lassign $longest length end pin
-            set budget [lindex [dict get $runs(func,$setup_corner) port $level $pin] 2]
+            set budget [lindex [dict get $budgets $pin] 2]
             puts [format "wire  %s %s %s: longest %.1f um, %s to %s, budget %s ps" \
                 $instance $direction $name $length $end $pin $budget]
         }

@@ -20,9 +20,14 @@ rename flow_set_driving_cell set_driving_cell
 
 set_propagated_clock [all_clocks]
 
+# The model is written with scan_en free, so that it carries scan_en's setup and hold checks for
+# the level above, whose shift mode times scan_en as data. The budgets below are written with it
+# held again.
 file mkdir $build/abstract
 set view [string tolower $corner]
+unset_case_analysis [get_ports scan_en]
 write_timing_model -library_name ${top}_$view $build/abstract/${top}_$view.lib
+scan_enable_held
 
 # Input budgets for the level above: the latest arrival that this level's constraints allow at each
 # data input at SS, from its clock pin (the mean register arrival and the port's input delay)

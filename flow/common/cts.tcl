@@ -194,7 +194,9 @@ estimate_parasitics -placement
 constraints_on_wires
 
 unset_dont_use $hold_cells
+scan_enable_as_data
 repair_timing -setup -hold -hold_margin $hold_margin
+scan_enable_held
 detailed_placement
 check_placement
 

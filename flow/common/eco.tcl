@@ -51,9 +51,10 @@ remove_fillers
 
 set block [ord::get_db_block]
 
-# Repair rounds on extracted parasitics, which route their edits and extract again. The case on
-# scan_en is lifted, so that its tree keeps to the slew limit too.
-unset_case_analysis [get_ports scan_en]
+# Repair rounds on extracted parasitics, which route their edits and extract again. scan_en is
+# timed as data meanwhile, so that its tree keeps to the slew limit and the round at FF repairs its
+# hold.
+scan_enable_as_data
 # Where eco_keep_port_buffers is set, the buffers at the input ports are left as they are in the
 # round at FF. Its hold repair made delay cells (HB1xp67) of the top's scan_in port buffers, which
 # then drove the wire to the partitions with a 323 ps edge and 121 to 138 ps of delay at SS, so
@@ -95,7 +96,7 @@ if {$round eq "SS" && [info exists port_clock_window]} {
     balance_port_clock_rounds $port_clock_rounds $routing
 }
 if {[llength $kept_port_buffers]} { unset_dont_touch $kept_port_buffers }
-set_case_analysis 0 [get_ports scan_en]
+scan_enable_held
 report_worst_slack -min
 
 # Hold buffers on output ports that miss setup, or keep less than the ECO margin of it. The repairs on global routes pad some port paths

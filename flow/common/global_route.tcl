@@ -22,8 +22,10 @@ constraints_on_wires
 report_stage 5_1_global
 unset_dont_use $hold_cells
 global_route -start_incremental
-repair_design_with_scan_enable
+scan_enable_as_data
+repair_design
 repair_timing -setup -hold -hold_margin $hold_margin
+scan_enable_held
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -57,13 +57,47 @@ proc read_constraints {{mode func}} {
     run_hook constraints
 }
 
-# Repairs leave nets under case analysis alone, so scan_en, which the functional constraints hold
-# at 0, would keep the loads of its first buffers. The case is lifted for the call, and scan_en
-# gets a buffer tree that meets the slew limit at its scan flops and clock gates.
-proc repair_design_with_scan_enable {} {
-    unset_case_analysis [get_ports scan_en]
-    repair_design
+# scan_en in the repairs
+# The functional constraints hold scan_en at 0, and repairs leave nets under case analysis alone,
+# so its tree would keep the loads of its first buffers and its hold into the scan flops and clock
+# gates would go unrepaired. While a repair runs, the case is lifted and scan_en is timed as the
+# shift constraints time it, on the functional clock: setup over the whole functional cycles that
+# fit in a shift cycle (4 of 952 ps), with the latest input delay cut by what those cycles lack of
+# the shift period (192 ps), and hold at the launching edge, so both checks equal shift mode's.
+proc scan_enable_as_data {} {
+    global level
+    set sdc constraints/$level.shift.sdc
+    set file [open $sdc]
+    set text [read $file]
+    close $file
+    if {![regexp {create_clock -name clk -period ([0-9.]+)} $text -> shift_period]} {
+        error "scan_enable_as_data: no shift clock in $sdc"
+    }
+    foreach side {max min} {
+        set pattern [format {set_input_delay \{\*\}\$outside -%s ([0-9.]+) \[get_ports scan_en\]} $side]
+        if {![regexp $pattern $text -> delay($side)]} {
+            error "scan_enable_as_data: no -$side input delay of scan_en in $sdc"
+        }
+    }
+    set period [get_property [get_clocks clk] period]
+    set cycles [expr {int($shift_period / $period)}]
+    set port [get_ports scan_en]
+    unset_case_analysis $port
+    set outside [at_mean_arrival clk]
+    set_input_delay {*}$outside -max [expr {$delay(max) - ($shift_period - $cycles * $period)}] $port
+    set_input_delay {*}$outside -min $delay(min) $port
+    set_multicycle_path -setup $cycles -from $port
+    set_multicycle_path -hold [expr {$cycles - 1}] -from $port
+}
+
+proc scan_enable_held {} {
     set_case_analysis 0 [get_ports scan_en]
+}
+
+proc repair_design_with_scan_enable {} {
+    scan_enable_as_data
+    repair_design
+    scan_enable_held
 }
 
 # A hook runs at global level, so it sees and sets the stage's own variables.
