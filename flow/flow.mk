@@ -92,7 +92,7 @@ build/$(1)/5_eco.odb: build/$(1)/5_2_route.odb flow/common/eco.tcl flow/common/r
 
 $(1)-final: build/$(1)/6_final.odb
 build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.spef &: build/$(1)/5_eco.odb flow/common/finish.tcl $$(wildcard flow/$(1)/finish.tcl) \
-    flow/common/timing.tcl $$(wildcard $$(PNR_HOOKS)/finish.tcl)
+    flow/common/timing.tcl $$(wildcard $$(PNR_HOOKS)/finish.tcl $$(PNR_HOOKS)/extraction.tcl)
 	$$(call pnr_stage,$(1),finish,finish)
 	$$(call pnr_stage,$(1),timing,timing_ss,SS)
 	$$(call pnr_stage,$(1),timing,timing_tt,TT)
@@ -167,8 +167,9 @@ check-floorplan: $(addsuffix -check,$(LEVELS)) check-budgets
 $(addsuffix -check,$(LEVELS)): %-check: build/%/3_place.odb
 	$(call own_check,$*,check_floorplan)
 
-# Checks of each routed level: macros, supplies, unrouted nets, the router's own check and the final
-# slack, where negative slack passes only while signoff/pending lists it.
+# Checks of each routed level: macros, supplies, unrouted nets, the router's own check, the wiring
+# check and the final slack. Router violations, wiring faults and negative slack pass only while
+# signoff/pending lists them.
 .PHONY: check-layout $(addsuffix -check-layout,$(LEVELS))
 check-layout: $(addsuffix -check-layout,$(LEVELS))
 $(addsuffix -check-layout,$(LEVELS)): %-check-layout: build/%/6_final.odb

@@ -9,14 +9,16 @@ set macro_views {}
 source flow/$level/setup.tcl
 
 set failed 0
+set judged 0
 proc judge {name ok detail} {
-    global failed
+    global failed judged
+    incr judged
     if {!$ok} { incr failed }
     puts [format "%-5s %s: %s" [expr {$ok ? "pass" : "FAIL"}] $name $detail]
 }
 
-# A router violation or a negative slack passes only while signoff/pending lists the level's key
-# for it (LEVEL.route_drc, LEVEL.route_setup, LEVEL.route_hold).
+# A router violation, a wiring fault or a negative slack passes only while signoff/pending lists
+# the level's key for it (LEVEL.route_drc, LEVEL.route_wiring, LEVEL.route_setup, LEVEL.route_hold).
 proc pending {key} {
     set file [open signoff/pending]
     set rows [read $file]
@@ -107,6 +109,23 @@ if {[file exists $report]} {
     judge drc 0 "no router report at $report"
 }
 
+# opens and other wiring faults, as the final stage's wiring check counted them
+set report $build/reports/6_final/layout.txt
+set count ""
+if {[file exists $report]} {
+    set file [open $report]
+    regexp -line {^wiring faults ([0-9]+)$} [read $file] -> count
+    close $file
+}
+if {$count eq ""} {
+    judge wiring 0 "no wiring fault count in $report"
+} elseif {$count == 0} {
+    judge wiring 1 "0 wiring faults in $report"
+} else {
+    set listed [pending $level.route_wiring]
+    judge wiring $listed "$count wiring faults in $report, [expr {$listed ? "listed" : "not listed"}] as $level.route_wiring"
+}
+
 # setup at SS and hold at FF, on the extracted parasitics
 foreach {side corner file pattern key} {setup ss worst_slack "worst slack max" route_setup hold ff worst_hold "worst slack min" route_hold} {
     set path $build/reports/6_final_$corner/$file.txt
@@ -121,5 +140,5 @@ foreach {side corner file pattern key} {setup ss worst_slack "worst slack max" r
     }
 }
 
-puts "check_layout $level: [expr {6 - $failed}] passed, $failed failed"
+puts "check_layout $level: [expr {$judged - $failed}] passed, $failed failed"
 exit [expr {$failed ? 1 : 0}]

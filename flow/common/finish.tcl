@@ -15,9 +15,17 @@ check_antennas -report_file $reports/antenna.rpt
 run_hook finish
 
 # parasitics, one rule set for every corner
+# The extraction refuses a layout with opens or shorts, and the stage then stops with an error, so
+# the level gets no final database, parasitics or GDS. Only while signoff/pending lists the level's
+# wiring faults (LEVEL.route_wiring) are they kept, so that the level still reaches its GDS.
 set extraction [list -ext_model_file $platform/rcx_patterns.rules]
+set wiring_faults_listed [pending $level.route_wiring]
 run_hook extraction
-extract_parasitics {*}$extraction
+if {[catch {extract_parasitics {*}$extraction} message]} {
+    puts "Error: the final extraction refused the layout of $level ($message). Its wiring faults\
+        are counted in $reports/layout.txt."
+    exit 1
+}
 
 write_spef $build/6_final.spef
 

@@ -100,6 +100,17 @@ proc repair_design_with_scan_enable {} {
     scan_enable_held
 }
 
+# 1 where signoff/pending lists the key (LEVEL.CHECK)
+proc pending {key} {
+    set file [open signoff/pending]
+    set rows [read $file]
+    close $file
+    foreach row [split $rows \n] {
+        if {[lindex $row 0] eq $key} { return 1 }
+    }
+    return 0
+}
+
 # A hook runs at global level, so it sees and sets the stage's own variables.
 proc run_hook {name} {
     set hook $::env(FLOW_HOOKS)/$name.tcl
