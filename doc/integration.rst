@@ -108,18 +108,30 @@ ports                                   dir   max (ps)    min (ps)    setup SS  
 ``ins_valid``, ``ins_data``,            in    380         0           +46.8        +31.8
 ``lkp_valid``, ``lkp_data``
 ``cpl_ready``                           in    475         0           +44.5        +27.6
-``tick``, ``rst_n``, ``scan_en``,       in    520         0           +21.2        +41.5
-``scan_in``
+``tick``, ``rst_n``, ``scan_in``        in    520         0           +21.2        +41.5
 ``ins_ready``, ``lkp_ready``            out   430         0           +202.7       +50.0
 ``cpl_valid``, ``cpl_data``             out   430         0           +178.7       +37.3
 ``scan_out``                            out   430         0           +18.5        +54.7
 ======================================= ===== =========== =========== ============ ===========
 
 In shift mode every input and output has 40% of the 4.0 ns period (1,600 ps) as its maximum delay
-and 0 as its minimum. The flat shift runs meet setup by at least +1,882.0 ps at SS and hold by
-+5.5 ps at FF (worst path of the whole block). ``scan_en`` is held constant by case analysis in
-each mode (0 in functional, 1 in shift), so its own transitions are timed in neither mode, and the
-chip's scan controller must allow for them.
+and 0 as its minimum. With ``scan_en`` held high, the flat shift runs met setup by at least
++1,882.0 ps at SS and hold by +5.5 ps at FF (worst path of the whole block).
+
+``scan_en`` is held low by case analysis in functional mode and has no port delay there. In shift
+mode it is timed as data, from its pin to the enable of every scan flop and the test pin of every
+clock gate, so the chip's scan controller must change it within the window below. The slack is that
+of the layouts of commit 16dd6cf, timed flat in shift mode (``scripts/flat_timing.tcl`` as ``make
+flat-timing`` runs it). The setup path runs through the top's ``scan_en`` tree and on through the
+tree inside ``u_tile_a0``.
+
+======================= ======================= ============ ============
+``scan_en`` at the pin  after the clock (ps)    setup SS     hold FF
+                                                (ps)         (ps)
+======================= ======================= ============ ============
+latest arrival          1,600                   +166.5
+earliest arrival        0                                    +48.9
+======================= ======================= ============ ============
 
 Clock
 -----
