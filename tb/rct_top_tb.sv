@@ -3181,6 +3181,196 @@ module rct_top_tb;
     read_counters();
   endtask
 
+  // Requests that meet a displacement of their key
+
+  // A full bucket pair and one more key X of the pair, whose put names a resident as its victim.
+  // Every resident is looked up and inserted again one cycle later, one key a cycle, so the put of X
+  // waits behind the probes and the victim has left the table before it arrives. A second lookup of
+  // each key follows once those probes are through, while the put's stash entry for the victim may
+  // still wait for its reply. It must match the new entry of its key, and the first one the old entry.
+  task automatic test_lookup_meets_pending_stash();
+    bit [51:0] keys[$];
+    bit [63:0] contexts[$];
+    bit [29:0] tags[$];
+    int capacity;
+    watchdog_limit = 60000;
+    start_test();
+    capacity = 2 * slots_per_bucket;
+    for (int round = 0; round < 8; round++) begin
+      keys_sharing(1, 1, capacity + 1, keys);
+      for (int i = 0; i < capacity; i++) void'(insert(keys[i], 7));
+      settle(100);
+
+      contexts.delete();
+      tags.delete();
+      wait_insert_accepted(insert(keys[capacity], 7));
+      wait_cycles(1);
+      for (int i = 0; i < capacity; i++) begin
+        void'(lookup(keys[i], EXPECT_MATCHED));
+        wait_cycles(1);
+        contexts.push_back(insert(keys[i], 7));
+      end
+      wait_cycles(2 + round % 4);
+      for (int i = 0; i < capacity; i++) tags.push_back(lookup(keys[(i + round) % capacity], EXPECT_MATCHED));
+      settle(100);
+      foreach (tags[i]) begin
+        int index = (i + round) % capacity;
+        expect_match(tags[i], contexts[index], "lookup of a key inserted again after a lookup took it from a full pair");
+      end
+      foreach (keys[i]) void'(lookup(keys[i], (i < capacity) ? EXPECT_UNMATCHED : EXPECT_MATCHED));
+      settle(40);
+    end
+  endtask
+
+  // A fresh key whose buckets lie in the banks of the given key's buckets in both tables, in
+  // other rows, so its probe or find reads both banks of that bucket pair
+  function automatic bit [51:0] key_beside_pair(bit [51:0] key);
+    bit [51:0] other;
+    do other = random.next()[51:0];
+    while (used_keys.exists(other) || bank_of(0, other) != bank_of(0, key) || bank_of(1, other) != bank_of(1, key) ||
+           hash.bucket(0, other) == hash.bucket(0, key) || hash.bucket(1, other) == hash.bucket(1, key));
+    used_keys[other] = 1;
+    return other;
+  endfunction
+
+  // Hinted puts into a full bucket pair that wait in the update channels. An insert X into the
+  // full pair starts a chain of moves. A while after X, lookups of other rows of the pair's two
+  // banks come one a cycle, so the banks serve only probes, and four inserts of such rows fill their
+  // update queues. The next hinted put then waits in the channel with update_ready low: the put of
+  // X itself where the lookups start at once, or a mover's put where they start later. Every key of
+  // the pair is looked up twice in consecutive cycles meanwhile, X last, because its lookups wait
+  // for its put. The first lookup must match and the second must be unmatched, also where the key
+  // is the hint of the waiting put.
+  task automatic test_lookup_beside_hinted_put();
+    bit [51:0] keys[$];
+    bit [51:0] fillers[$];
+    int count;
+    int key_index;
+    watchdog_limit = 80000;
+    start_test();
+    for (int round = 0; round < 16; round++) begin
+      keys_sharing(1, 1, 2 * slots_per_bucket + 1, keys);
+      count = keys.size();
+      for (int i = 0; i < count - 1; i++) void'(insert(keys[i], 7));
+      settle(100);
+      wait_insert_accepted(insert(keys[count - 1], 7));
+      wait_cycles((round % 2 == 0) ? round / 2 : 20 + 4 * round);
+
+      fillers.delete();
+      for (int i = 0; i < 24; i++) void'(lookup(key_beside_pair(keys[0]), EXPECT_UNMATCHED));
+      for (int i = 0; i < 4; i++) begin
+        fillers.push_back(key_beside_pair(keys[0]));
+        void'(insert(fillers[i], 7));
+      end
+      for (int i = 0; i < count; i++) begin
+        key_index = (i == count - 1) ? i : (i + round) % (count - 1);
+        for (int j = 0; j < 2; j++) void'(lookup(key_beside_pair(keys[0]), EXPECT_UNMATCHED));
+        void'(lookup(keys[key_index], EXPECT_MATCHED));
+        void'(lookup(keys[key_index], EXPECT_UNMATCHED));
+      end
+      for (int i = 0; i < 24; i++) void'(lookup(key_beside_pair(keys[0]), EXPECT_UNMATCHED));
+      settle(100);
+      foreach (fillers[i]) void'(lookup(fillers[i], EXPECT_MATCHED));
+      settle(40);
+    end
+  endtask
+
+  // Inserts of keys whose entries were consumed one or two cycles earlier. Completion backpressure
+  // in long stretches with 300 matching lookups, all of one table A bank, fills that tile's queues,
+  // so a lookup can wait in the probe channel after it is dispatched. Among them are lookups of 16
+  // further keys of the bank, each followed on the insert stream by an insert of its key, the even
+  // ones one cycle after the lookup's acceptance and the odd ones two. The lookup comes first, so
+  // the key is no longer live and the insert is a new entry, which a later lookup must match.
+  task automatic test_insert_after_consuming_lookup();
+    bit [51:0] keys[$];
+    bit [51:0] reused[$];
+    bit [63:0] originals[$];
+    bit [63:0] contexts[$];
+    bit [29:0] tags[$];
+    longint start;
+    int next;
+    watchdog_limit = 60000;
+    start_test();
+    for (int i = 0; i < 300; i++) keys.push_back(key_in_bank(0, 0));
+    for (int i = 0; i < 16; i++) reused.push_back(key_in_bank(0, 0));
+    foreach (keys[i]) void'(insert(keys[i], 7));
+    foreach (reused[i]) originals.push_back(insert(reused[i], 7));
+    settle(100);
+
+    ready_in_stretches(800, 2300, 20, 100);
+    foreach (keys[i]) begin
+      if (i % 18 == 10 && tags.size() < reused.size()) tags.push_back(lookup(reused[tags.size()], EXPECT_MATCHED));
+      void'(lookup(keys[i], EXPECT_MATCHED));
+    end
+    start = cycle;
+    while (contexts.size() < reused.size()) begin
+      next = contexts.size();
+      if (next % 2 == 0 ? lkp_valid && lkp_ready === 1'b1 && lkp_data[81:52] == tags[next] :
+                          model.lookup_by_tag.exists(tags[next])) begin
+        contexts.push_back(insert(reused[next], 7));
+      end
+      wait_or_give_up(start, 20000, "insert_after_consuming_lookup: lookups not all accepted");
+    end
+    while (lookup_queue.size() > 0 || lkp_valid) wait_or_give_up(start, 20000, "insert_after_consuming_lookup: lookups not all accepted");
+    ready_mode = READY_HIGH;
+    settle(100);
+
+    foreach (contexts[i]) begin
+      $display("insert_after_consuming_lookup: lookup accepted in cycle %0d, insert of its key in cycle %0d",
+               accept_cycle_of_lookup(tags[i]), accept_cycle_of_insert(contexts[i]));
+      expect_match(tags[i], originals[i], "lookup of a live key under backpressure");
+      expect_outcome(contexts[i], PENDING, "insert of a key accepted after the lookup that consumed its entry");
+      tags[i] = lookup(reused[i], EXPECT_MATCHED);
+    end
+    settle(60);
+    foreach (contexts[i]) expect_match(tags[i], contexts[i], "lookup of a key inserted again after a lookup consumed it");
+  endtask
+
+  // A full bucket pair, 12 entries parked in the stash and 16 inserts waiting in the in-flight list
+  // for a stash entry, then one more key K of the pair with a STATUS read right behind it on the
+  // insert stream, so K waits in the shell with a configuration packet behind it. No ticks come,
+  // so no entry can time out. The lookup of K must be answered soon after it is accepted, and the
+  // lookups of the other keys behind it must flow, each one matching.
+  task automatic test_lookup_behind_held_config();
+    localparam int ANSWER_LIMIT = 2000;
+    bit [51:0] keys[$];
+    bit [51:0] key;
+    bit [63:0] key_context;
+    bit [29:0] key_tag;
+    longint start, accepted, low_before;
+    watchdog_limit = 60000;
+    start_test();
+    keys_sharing(1, 1, 2 * slots_per_bucket + 12 + 16 + 1, keys);
+    key = keys.pop_back();
+    foreach (keys[i]) void'(insert(keys[i], 7));
+    key_context = insert(key, 7);
+    request_read(REG_STATUS);
+    start = cycle;
+    while (queued_reads > 0) wait_or_give_up(start, 20000, "lookup_behind_held_config: the STATUS read behind K was not accepted");
+    wait_cycles(200);
+
+    key_tag = lookup(key, EXPECT_MATCHED);
+    foreach (keys[i]) void'(lookup(keys[i], EXPECT_MATCHED));
+    start = cycle;
+    while (!model.lookup_by_tag.exists(key_tag)) wait_or_give_up(start, 100, "lookup_behind_held_config: the lookup of K was not accepted");
+    accepted = accept_cycle_of_lookup(key_tag);
+    low_before = lkp_ready_low_cycles;
+    while (model.lookups[model.lookup_by_tag[key_tag]].outcome == WAITING) begin
+      wait_or_give_up(accepted, ANSWER_LIMIT,
+                      $sformatf("lookup_behind_held_config: the lookup of K accepted in cycle %0d, with K held in the shell and a STATUS read behind it, got no completion in %0d cycles; lkp_ready was low in %0d of them and %0d lookups wait behind it",
+                                accepted, ANSWER_LIMIT, lkp_ready_low_cycles - low_before, lookup_queue.size() + lkp_valid));
+    end
+    expect_match(key_tag, key_context, "lookup of K, held in the shell with a STATUS read behind it");
+    start = cycle;
+    while (lookup_queue.size() > 0 || lkp_valid) begin
+      wait_or_give_up(start, 4 * ANSWER_LIMIT, $sformatf("lookup_behind_held_config: %0d lookups behind the one of K still not accepted after %0d cycles",
+                                                      lookup_queue.size() + lkp_valid, 4 * ANSWER_LIMIT));
+    end
+    $display("lookup_behind_held_config: the lookup of K answered %0d cycles after its acceptance, the lookups behind it accepted in %0d cycles",
+             model.lookups[model.lookup_by_tag[key_tag]].outcome_cycle - accepted, cycle - start);
+    settle(100);
+  endtask
+
   // Arms of one wheel SRAM from several tiles
 
   // A fresh key whose table A bucket lies in the given tile and has its deadlines in the given
@@ -3465,6 +3655,10 @@ module rct_top_tb;
       "held_insert_after_lookup": test_held_insert_after_lookup();
       "lookup_beside_leaving_put": test_lookup_beside_leaving_put();
       "seed_behind_taken_insert": test_seed_behind_taken_insert();
+      "lookup_meets_pending_stash": test_lookup_meets_pending_stash();
+      "lookup_beside_hinted_put": test_lookup_beside_hinted_put();
+      "insert_after_consuming_lookup": test_insert_after_consuming_lookup();
+      "lookup_behind_held_config": test_lookup_behind_held_config();
       default: model.fail($sformatf("unknown test '%s'", name));
     endcase
   endtask
