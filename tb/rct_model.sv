@@ -44,8 +44,8 @@ package rct_model_pkg;
   localparam int SWEEP_CYCLES = 1024;
 
   // Bench tolerances
-  // A tick pulse reaches the tick count a few cycles after the pin, so an insert accepted
-  // within this many cycles of a tick may take either count as its base.
+  // A tick pulse reaches the TICK register a few cycles after the pin, so a read within this many
+  // cycles of a tick may return either count. The late bound of a timeout allows the same.
   localparam int TICK_LAG = 4;
   // Cycles of completion ready after which a missing lookup completion is an error.
   localparam int LOOKUP_LIMIT = 5000;
@@ -440,7 +440,9 @@ package rct_model_pkg;
       entry.wake_context = data[115:52];
       entry.cycle = cycle;
       entry.class_value = class_value[data[118:116]];
-      entry.base_low = ticks_at(cycle - TICK_LAG);
+      // An insert accepted at the edge that samples a tick may leave that tick out of its
+      // deadline, but one accepted at any later edge counts it
+      entry.base_low = ticks_at(cycle - 1);
       entry.mask = ecc_mask;
       entry.fatal = $countones(ecc_mask) >= 2;
       entry.forbid_timeout = silent_by_context.exists(entry.wake_context);
