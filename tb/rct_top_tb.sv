@@ -8,7 +8,8 @@ module rct_top_tb;
   import rct_model_pkg::*;
 
   localparam int RESET_LENGTH = 16;
-  // Outputs may keep their old values while the reset runs down its pipeline (six stages).
+  // Outputs may keep their old values while the reset runs down its pipeline (six stages), except
+  // in tests that lower reset_grace to hold the ports to the interface.
   localparam int RESET_GRACE = 7;
   localparam int WORKLOAD_ENTRIES = 7373;
   localparam int WORKLOAD_CYCLES = 4000;
@@ -122,6 +123,8 @@ module rct_top_tb;
   longint lkp_ready_cycle = 0;
   int ready_limit = 1100;
   bit reset_output_reported = 0;
+  bit reset_transfer_reported = 0;
+  int reset_grace = RESET_GRACE;
   bit ready_late_reported = 0;
 
   // Completion monitor
@@ -161,6 +164,7 @@ module rct_top_tb;
         reset_start = cycle;
         ready_seen = 0;
         reset_output_reported = 0;
+        reset_transfer_reported = 0;
         model.reset(cycle);
         insert_queue.delete();
         lookup_queue.delete();
@@ -176,11 +180,17 @@ module rct_top_tb;
         ins_valid <= 1'b0;
         lkp_valid <= 1'b0;
       end
-      if (cycle - reset_start >= RESET_GRACE && !reset_output_reported &&
+      if (cycle - reset_start >= reset_grace && !reset_output_reported &&
           (ins_ready !== 1'b0 || lkp_ready !== 1'b0 || cpl_valid !== 1'b0)) begin
         reset_output_reported = 1;
-        model.fail($sformatf("in reset since cycle %0d: ins_ready %b, lkp_ready %b, cpl_valid %b, expected all low",
-                             reset_start, ins_ready, lkp_ready, cpl_valid));
+        model.fail($sformatf("in reset since cycle %0d: ins_ready %b, lkp_ready %b, cpl_valid %b in cycle %0d, expected all low",
+                             reset_start, ins_ready, lkp_ready, cpl_valid, cycle));
+      end
+      if (cycle - reset_start >= reset_grace && !reset_transfer_reported &&
+          (ins_valid && ins_ready === 1'b1 || lkp_valid && lkp_ready === 1'b1)) begin
+        reset_transfer_reported = 1;
+        model.fail($sformatf("in reset since cycle %0d: %0s offered in reset transferred in cycle %0d",
+                             reset_start, (ins_valid && ins_ready === 1'b1) ? "insert" : "lookup", cycle));
       end
     end else begin
       if (in_reset) begin
@@ -1665,18 +1675,19 @@ module rct_top_tb;
 
   // Resets
 
-  // A reset of the given length with an insert and a lookup offered all through it,
-  // so that both transfer in the first cycle in which ready is high
-  task automatic reset_with_offer(int length, bit [51:0] old_key);
+  // A reset of the given length with an insert and a lookup offered through it from the edge
+  // offer_after + 1 cycles after its first one, so that both transfer in the first cycle in which
+  // ready is high
+  task automatic reset_with_offer(int length, bit [51:0] old_key, int offer_after = 2);
     bit [51:0] key = fresh_key();
     bit [63:0] wake_context;
     bit [29:0] tag;
     rst_n = 1'b0;
-    wait_cycles(2);
+    wait_cycles(offer_after);
     ready_mode = READY_HIGH;
     wake_context = insert(key, 7);
     tag = lookup(old_key, EXPECT_UNMATCHED);
-    wait_cycles(length - 2);
+    wait_cycles(length - offer_after);
     rst_n = 1'b1;
     wait_ready();
     wait_cycles(2);
@@ -3388,6 +3399,257 @@ module rct_top_tb;
     $display("timeout_after_init: longest time from acceptance to timeout %0d cycles", worst);
   endtask
 
+  // Timeouts in front of the table
+
+  // Waits until the moves through full bucket pairs have stopped, which is when every displaced
+  // entry has been placed or parked
+  task automatic wait_moves_stopped(int limit);
+    bit [63:0] earlier;
+    bit [63:0] moves;
+    longint start = cycle;
+    read_register(REG_MOVES, moves);
+    do begin
+      earlier = moves;
+      wait_cycles(200);
+      read_register(REG_MOVES, moves);
+    end while (moves != earlier && cycle - start < limit);
+    $display("cycle %0d: %0d moves, none in the last 200 cycles", cycle, moves);
+  endtask
+
+  // Inserts that wait in the in-flight list for a stash entry time out from there. One bucket pair
+  // takes 2 x SLOTS_PER_BUCKET + 12 entries of the longest class, whose extra entries fill the
+  // stash and park, and six more pairs are filled. An insert of the two-tick class into each of
+  // those pairs then finds both buckets full and waits for a stash entry. The six pairs have wheel
+  // rows of their own, so each of these entries is alone in its rows and must time out within the
+  // window after its deadline tick. All other entries are looked up at the end.
+  task automatic test_timeout_in_list();
+    localparam int PAIRS = 6;
+    bit [51:0] keys[$];
+    bit [51:0] residents[$];
+    bit [51:0] parked[$];
+    bit [51:0] waiting[$];
+    bit [63:0] contexts[$];
+    int rows[$];
+    longint accepted;
+    watchdog_limit = 40000;
+    start_test();
+    set_classes('{2, 64, 256, 1024, 2048, 4096, 6144, 8191});
+    start_ticks(16, 16);
+
+    // Full pairs, each in wheel rows of its own
+    while (waiting.size() < PAIRS) begin
+      int row_a;
+      int row_b;
+      keys_sharing(1, 1, 2 * slots_per_bucket + 1, keys);
+      row_a = wheel_row_of(0, hash.bucket(0, keys[0]));
+      row_b = wheel_row_of(1, hash.bucket(1, keys[0]));
+      if (row_a inside {rows} || row_b inside {rows}) continue;
+      rows.push_back(row_a);
+      rows.push_back(row_b);
+      waiting.push_back(keys.pop_back());
+      foreach (keys[i]) residents.push_back(keys[i]);
+    end
+    foreach (residents[i]) void'(insert(residents[i], 7));
+
+    // Stash full
+    fill_pair(2 * slots_per_bucket + 12, 7, parked);
+    wait_drained();
+    wait_moves_stopped(10000);
+
+    foreach (waiting[i]) contexts.push_back(insert(waiting[i], 0));
+    wait_drained();
+    accepted = cycle;
+    while (cycle - accepted < 3 * 16 + TIMEOUT_WINDOW + 100) begin
+      bit pending = 0;
+      foreach (contexts[i]) if (model.inserts[model.insert_by_context[contexts[i]]].outcome == PENDING) pending = 1;
+      if (!pending) break;
+      wait_cycles(16);
+    end
+    foreach (contexts[i]) begin
+      expect_prompt_timeout(contexts[i], 0, "two-tick insert into a full pair with the stash full");
+    end
+
+    foreach (parked[i]) void'(lookup(parked[i], EXPECT_MATCHED));
+    foreach (residents[i]) void'(lookup(residents[i], EXPECT_MATCHED));
+    settle(100);
+  endtask
+
+  // An insert accepted at the edge after the one that samples a tick has that tick in its
+  // deadline. Ticks come 2,200 cycles apart, more than the window, so an entry of the one-tick
+  // class that left it out would time out before the next tick, which the model reports as early.
+  task automatic test_tick_before_insert();
+    localparam int SPACING = 2200;
+    bit [63:0] contexts[$];
+    longint start;
+    watchdog_limit = 30000;
+    start_test();
+    set_classes('{16, 1, 256, 1024, 2048, 4096, 6144, 8191});
+    start_ticks(SPACING, SPACING);
+    for (int round = 0; round < 3; round++) begin
+      while (tick !== 1'b1) wait_cycles(1);
+      contexts.push_back(insert(fresh_key(), 1));
+      wait_cycles(2);
+      if (accept_cycle_of_insert(contexts[$]) != last_tick + 1) begin
+        model.fail($sformatf("tick_before_insert: insert accepted in cycle %0d, not in the cycle after the tick of cycle %0d",
+                             accept_cycle_of_insert(contexts[$]), last_tick));
+      end
+    end
+
+    start = cycle;
+    while (model.live_entries() > 0 && cycle - start < SPACING + TIMEOUT_WINDOW + 100) wait_cycles(16);
+    foreach (contexts[i]) begin
+      insert_record entry;
+      expect_outcome(contexts[i], TIMED_OUT, "one-tick insert accepted in the cycle after a tick");
+      entry = model.inserts[model.insert_by_context[contexts[i]]];
+      $display("tick_before_insert: insert of cycle %0d, tick %0d cycles before it, %s in cycle %0d, next tick in cycle %0d",
+               entry.cycle, entry.cycle - model.tick_cycle(model.ticks_at(entry.cycle)), entry.outcome.name(),
+               entry.outcome_cycle, model.tick_cycle(model.ticks_at(entry.cycle) + 1));
+    end
+  endtask
+
+  // One lookup a cycle at low load, with ticks at the least spacing and completion ready high, must
+  // be accepted in every cycle. Three lookups in a hundred match. A match completes at another
+  // latency than a miss, so now and then two misses complete in one cycle and one of them is owed
+  // in the join table, which must not keep that lookup ID until the IDs wrap onto it.
+  task automatic test_lookup_rate_with_ticks();
+    localparam int ENTRIES = 1500;
+    localparam int WINDOW = 6000;
+    longint lookups_before;
+    longint low_before;
+    longint first_low = -1;
+    longint low_cycles;
+    longint taken;
+    int stretches = 0;
+    bit was_low = 0;
+    watchdog_limit = 20000;
+    start_test();
+    start_ticks(16, 16);
+    pool_inserts = 1;
+    for (int i = 0; i < ENTRIES; i++) void'(insert(fresh_key(), 7));
+    settle(200);
+    pool_inserts = 0;
+
+    lookup_permille = 1000;
+    match_permille = 30;
+    generate_traffic = 1;
+    wait_cycles(2);
+    lookups_before = accepted_lookups;
+    low_before = lkp_ready_low_cycles;
+    for (int i = 0; i < WINDOW; i++) begin
+      wait_cycles(1);
+      if (lkp_ready !== 1'b1 && !was_low) begin
+        stretches++;
+        if (first_low < 0) first_low = cycle + 1;
+      end
+      was_low = lkp_ready !== 1'b1;
+    end
+    generate_traffic = 0;
+    low_cycles = lkp_ready_low_cycles - low_before;
+    taken = accepted_lookups - lookups_before;
+    $display("lookup_rate_with_ticks: %0d lookups in %0d cycles, %0.5f a cycle, lkp_ready low in %0d cycles in %0d stretches",
+             taken, WINDOW, real'(taken) / WINDOW, low_cycles, stretches);
+    if (low_cycles > 0) begin
+      model.fail($sformatf("lookup_rate_with_ticks: %0d lookups accepted in %0d cycles (%0.5f a cycle), lkp_ready low in %0d cycles from cycle %0d on, expected one lookup in every cycle",
+                           taken, WINDOW, real'(taken) / WINDOW, low_cycles, first_low));
+    end
+  endtask
+
+  // Two masked inserts back to back on the insert stream: ECC_INJECT m1, insert k1, ECC_INJECT m2,
+  // insert k2. Each entry must carry its own mask, with two bits in m1 and one in m2 and the other
+  // way round, and also where k1 waits for its table A bucket behind 24 inserts that share it. The
+  // entry with two bits is lost, and the one with one bit is found with its error corrected.
+  task automatic test_inject_masks_in_order();
+    bit [51:0] burst[$];
+    bit [51:0] keys[2];
+    bit [63:0] masks[2];
+    bit [63:0] corrected_before, corrected_after;
+    bit [63:0] fatal_before, fatal_after;
+    string what;
+    int lost;
+    watchdog_limit = 30000;
+    start_test();
+    for (int round = 0; round < 4; round++) begin
+      lost = round % 2;
+      masks[lost] = 64'h3 << (6 + 11 * round);
+      masks[1 - lost] = 64'd1 << (3 + 13 * round);
+      what = $sformatf("%0s, m1 0x%016h, m2 0x%016h", (round < 2) ? "k1 right behind its mask" : "k1 behind 24 inserts of its table A bucket",
+                       masks[0], masks[1]);
+      read_register(REG_ECC_CORRECTED, corrected_before);
+      read_register(REG_ECC_FATAL, fatal_before);
+
+      burst.delete();
+      if (round >= 2) begin
+        keys_sharing(1, 0, 25, burst);
+        keys[0] = burst.pop_back();
+        foreach (burst[i]) void'(insert(burst[i], 7));
+      end else begin
+        keys[0] = fresh_key();
+      end
+      keys[1] = fresh_key();
+      write_register(REG_ECC_INJECT, masks[0]);
+      void'(insert(keys[0], 7));
+      write_register(REG_ECC_INJECT, masks[1]);
+      void'(insert(keys[1], 7));
+      settle(600);
+
+      void'(lookup(keys[lost], EXPECT_UNMATCHED));
+      void'(lookup(keys[1 - lost], EXPECT_MATCHED));
+      settle(60);
+      read_register(REG_ECC_CORRECTED, corrected_after);
+      read_register(REG_ECC_FATAL, fatal_after);
+      if (corrected_after == corrected_before) begin
+        model.fail($sformatf("inject_masks_in_order, %s: the lookup of k%0d, inserted with one bit, left ECC_CORRECTED at %0d",
+                             what, 2 - lost, corrected_after));
+      end
+      if (fatal_after == fatal_before) begin
+        model.fail($sformatf("inject_masks_in_order, %s: the lookup of k%0d, inserted with two bits, left ECC_FATAL at %0d",
+                             what, 1 + lost, fatal_after));
+      end
+      foreach (burst[i]) void'(lookup(burst[i], EXPECT_MATCHED));
+      settle(60);
+    end
+  endtask
+
+  // Resets with the ready outputs high and nothing in flight, with a completion waiting for ready,
+  // and in mid-traffic. Both ready outputs and cpl_valid must be low from the cycle after the first
+  // edge that samples rst_n low, and an insert and a lookup offered from the third edge on must
+  // transfer only once ready rises after the reset.
+  task automatic test_ports_in_reset();
+    bit [51:0] key;
+    watchdog_limit = 20000;
+    start_test();
+    reset_grace = 1;
+
+    key = fresh_key();
+    void'(insert(key, 7));
+    settle(40);
+    reset_with_offer(RESET_LENGTH, key, 1);
+
+    ready_mode = READY_MANUAL;
+    manual_ready = 0;
+    void'(lookup(fresh_key()));
+    wait_cycles(40);
+    if (cpl_valid !== 1'b1) model.fail("ports_in_reset: no completion waiting for ready before the reset");
+    reset_with_offer(RESET_LENGTH, fresh_key(), 1);
+    manual_ready = 1;
+
+    for (int round = 0; round < 3; round++) begin
+      key = fresh_key();
+      void'(insert(key, 7));
+      pool_inserts = 1;
+      for (int i = 0; i < 100; i++) void'(insert(fresh_key(), 7));
+      insert_permille = 400;
+      lookup_permille = 800;
+      match_permille = 500;
+      ready_mode = round[0] ? READY_RANDOM : READY_HIGH;
+      ready_permille = 600;
+      generate_traffic = 1;
+      wait_cycles(random.range(100, 400));
+      reset_with_offer(RESET_LENGTH, key, 1);
+    end
+    pool_inserts = 0;
+  endtask
+
   // Verdict
   function automatic void verdict();
     if (model.errors > 0) begin
@@ -3429,6 +3691,7 @@ module rct_top_tb;
     tick_spacing_max = 16;
     worst_latency.delete();
     hot_bases.delete();
+    reset_grace = RESET_GRACE;
   endtask
 
   task automatic run_test(string name);
@@ -3465,6 +3728,11 @@ module rct_top_tb;
       "held_insert_after_lookup": test_held_insert_after_lookup();
       "lookup_beside_leaving_put": test_lookup_beside_leaving_put();
       "seed_behind_taken_insert": test_seed_behind_taken_insert();
+      "timeout_in_list": test_timeout_in_list();
+      "tick_before_insert": test_tick_before_insert();
+      "lookup_rate_with_ticks": test_lookup_rate_with_ticks();
+      "inject_masks_in_order": test_inject_masks_in_order();
+      "ports_in_reset": test_ports_in_reset();
       default: model.fail($sformatf("unknown test '%s'", name));
     endcase
   endtask
