@@ -71,6 +71,7 @@ module rct_top #(
     wire         config_write;
     wire [31:0]  config_address;
     wire [63:0]  config_data;
+    wire         config_after_take;
     wire         config_reply_valid;
     wire         config_reply_ready;
     wire [127:0] config_reply_data;
@@ -207,6 +208,7 @@ module rct_top #(
         .config_write    (config_write),
         .config_address  (config_address),
         .config_data     (config_data),
+        .config_after_take (config_after_take),
         .bad_opcode      (bad_opcode),
         .insert_accepted (insert_accepted),
         .lookup_accepted (lookup_accepted),
@@ -242,6 +244,7 @@ module rct_top #(
         .config_write         (config_write),
         .config_address       (config_address),
         .config_data          (config_data),
+        .config_after_take    (config_after_take),
         .bad_opcode           (bad_opcode),
         .seed_a               (seed_a),
         .seed_b               (seed_b),

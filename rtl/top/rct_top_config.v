@@ -18,6 +18,7 @@ module rct_top_config #(
     input  wire         config_write,
     input  wire [31:0]  config_address,
     input  wire [63:0]  config_data,
+    input  wire         config_after_take,
     input  wire         bad_opcode,
 
     output reg  [63:0]  seed_a,
@@ -169,7 +170,8 @@ module rct_top_config #(
     wire seed_a_write = write_take & (config_address == ADDRESS_SEED_A);
     wire seed_b_write = write_take & (config_address == ADDRESS_SEED_B);
     wire seed_write   = seed_a_write | seed_b_write;
-    wire seed_refuse  = seed_write & ~live_zero;
+    wire seed_free    = live_zero & ~config_after_take;
+    wire seed_refuse  = seed_write & ~seed_free;
     wire class_write  = write_take & (config_address[31:3] == ADDRESS_CLASS_0[31:3]);
     wire inject_write = write_take & (config_address == ADDRESS_ECC_INJECT);
 
@@ -187,14 +189,14 @@ module rct_top_config #(
             ecc_flip_mask  <= 64'd0;
             inject_pending <= 1'b0;
         end else begin
-            if (seed_a_write & live_zero) begin
+            if (seed_a_write & seed_free) begin
                 seed_a <= config_data;
             end
-            if (seed_b_write & live_zero) begin
+            if (seed_b_write & seed_free) begin
                 seed_b <= config_data;
             end
             if (seed_write) begin
-                seed_refused <= ~live_zero;
+                seed_refused <= ~seed_free;
             end
             if (class_write) begin
                 case (config_address[2:0])

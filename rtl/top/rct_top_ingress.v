@@ -6,7 +6,8 @@
 // deadline in the hash stage. Configuration packets leave the insert stream only once every insert
 // ahead of them has been counted into the dispatcher, so the live-entry count is exact when a seed
 // write or a status read is handled. A lookup takes the oldest insert of its key that is older than
-// it and still held here, and an insert waits behind an older lookup of its key.
+// it and still held here, and an insert waits behind an older lookup of its key. A seed write behind
+// a taken insert is refused.
 module rct_top_ingress #(
     parameter SLOTS_PER_BUCKET = `RCT_SLOTS_PER_BUCKET,
     parameter BUCKET_BITS      = (SLOTS_PER_BUCKET == 2) ? 11 : 10
@@ -35,6 +36,7 @@ module rct_top_ingress #(
     output wire                   config_write,
     output wire [31:0]            config_address,
     output wire [63:0]            config_data,
+    output wire                   config_after_take,
     output wire                   bad_opcode,
 
     output reg                    insert_accepted,
@@ -313,17 +315,10 @@ module rct_top_ingress #(
     wire spare_candidate = spare_insert & ~spare_cancel & ~(spare_mark & ~spare_clear) &
                            (insert_spare[51:0] == lookup_key);
 
-    // An insert with a configuration packet behind it is not taken, since a seed write there must
-    // still see the entry live. The lookup waits until the insert has entered the in-flight list
-    // and matches it there.
-    wire spare_other = insert_spare_valid & (insert_spare[121:119] != OPCODE_INSERT);
-    wire hash_behind = (insert_head_valid & ~head_insert) | spare_other;
-    wire take_wait   = hash_candidate ? hash_behind : head_candidate & spare_other;
+    assign lookup_valid = lookup_held;
+    assign lookup_free  = ~lookup_held | lookup_ready;
 
-    assign lookup_valid = lookup_held & ~take_wait;
-    assign lookup_free  = ~lookup_held | (lookup_ready & ~take_wait);
-
-    assign lookup_taken         = (hash_candidate | head_candidate | spare_candidate) & ~take_wait;
+    assign lookup_taken         = hash_candidate | head_candidate | spare_candidate;
     assign lookup_taken_context = hash_candidate ? insert_context :
                                   head_candidate ? head_context :
                                                    insert_spare[115:52];
@@ -354,11 +349,34 @@ module rct_top_ingress #(
         end
     end
 
+    // A configuration packet behind a taken insert was accepted while that entry was live, so a
+    // seed write there is refused as if the entry were still counted. The mark moves with the
+    // packet like the cancel flags.
+    reg head_after_take;
+    reg spare_after_take;
+
+    wire take_ahead_of_head  = take_hash;
+    wire take_ahead_of_spare = take_hash | take_head;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            head_after_take  <= 1'b0;
+            spare_after_take <= 1'b0;
+        end else begin
+            if (head_load) begin
+                head_after_take <= insert_spare_valid & (spare_after_take | take_ahead_of_spare);
+            end else begin
+                head_after_take <= head_after_take | take_ahead_of_head;
+            end
+            spare_after_take <= insert_spare_valid & (spare_after_take | take_ahead_of_spare);
+        end
+    end
+
+    assign config_after_take = head_after_take;
+
     // While the lookup in the hash register has the insert's key, the insert is not offered: the
     // lookup takes it if the insert is older, and the insert waits otherwise. So an insert never
-    // enters the in-flight list in the cycle in which a lookup takes it. An older insert with a
-    // configuration packet behind it goes on to the list.
-    assign insert_valid = insert_held & ~insert_cancel & ~insert_wait &
-                          ~(lookup_held & hash_key_match & ~hash_behind);
+    // enters the in-flight list in the cycle in which a lookup takes it.
+    assign insert_valid = insert_held & ~insert_cancel & ~insert_wait & ~(lookup_held & hash_key_match);
 
 endmodule
