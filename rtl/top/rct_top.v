@@ -61,6 +61,7 @@ module rct_top #(
     wire [63:0]  seed_b;
     wire [103:0] class_timeouts;
     wire [13:0]  tick_count;
+    wire [13:0]  tick_count_next;
     wire [63:0]  ecc_flip_mask;
     wire         inject_pending;
     wire         inject_taken;
@@ -197,7 +198,7 @@ module rct_top #(
         .lkp_valid       (lkp_valid),
         .lkp_ready       (lkp_ready),
         .lkp_data        (lkp_data[81:0]),
-        .tick_count      (tick_count),
+        .tick_count      (tick_count_next),
         .seed_a          (seed_a),
         .seed_b          (seed_b),
         .class_timeouts  (class_timeouts),
@@ -250,6 +251,7 @@ module rct_top #(
         .seed_b               (seed_b),
         .class_timeouts       (class_timeouts),
         .tick_count           (tick_count),
+        .tick_count_next      (tick_count_next),
         .ecc_flip_mask        (ecc_flip_mask),
         .inject_pending       (inject_pending),
         .inject_taken         (inject_taken),

@@ -25,6 +25,7 @@ module rct_top_config #(
     output reg  [63:0]  seed_b,
     output reg  [103:0] class_timeouts,
     output reg  [13:0]  tick_count,
+    output wire [13:0]  tick_count_next,
     output reg  [63:0]  ecc_flip_mask,
     output reg          inject_pending,
     input  wire         inject_taken,
@@ -92,9 +93,12 @@ module rct_top_config #(
         end
     endfunction
 
-    // Tick and initialization
+    // Tick and initialization. An insert accepted at an edge takes tick_count_next, which already
+    // counts a tick sampled at the edge before.
     reg       tick_sample;
     reg [4:0] init_sample;
+
+    assign tick_count_next = tick_count + {13'd0, tick_sample};
 
     always @(posedge clk) begin
         if (reset) begin
@@ -104,7 +108,7 @@ module rct_top_config #(
             ready       <= 1'b0;
         end else begin
             tick_sample <= tick;
-            tick_count  <= tick_count + {13'd0, tick_sample};
+            tick_count  <= tick_count_next;
             init_sample <= init_done;
             ready       <= &init_sample;
         end
