@@ -65,6 +65,8 @@ module rct_top #(
     wire [63:0]  ecc_flip_mask;
     wire         inject_pending;
     wire         inject_taken;
+    wire         inject_sent;
+    wire         inject_dropped;
 
     // Configuration packets and reads
     wire         config_valid;
@@ -204,6 +206,8 @@ module rct_top #(
         .class_timeouts  (class_timeouts),
         .inject_pending  (inject_pending),
         .inject_taken    (inject_taken),
+        .inject_sent     (inject_sent),
+        .inject_dropped  (inject_dropped),
         .config_valid    (config_valid),
         .config_ready    (config_ready),
         .config_write    (config_write),
@@ -255,6 +259,15 @@ module rct_top #(
         .ecc_flip_mask        (ecc_flip_mask),
         .inject_pending       (inject_pending),
         .inject_taken         (inject_taken),
+        .inject_dropped       (inject_dropped),
+        .inject_sent          (inject_sent),
+        .inject_call          (insert_key[51:20]),
+        .inject_context       (insert_context),
+        .tile_update_taken    (update_valid & update_ready),
+        .tile_update_inject   (update_inject),
+        .tile_reply           (reply_valid),
+        .top_completion_taken (top_completion_valid & top_completion_ready),
+        .top_completion       (top_completion_data[97:0]),
         .insert_accepted      (insert_accepted),
         .lookup_accepted      (lookup_accepted),
         .insert_sent          (insert_sent),

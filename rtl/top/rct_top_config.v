@@ -29,6 +29,15 @@ module rct_top_config #(
     output reg  [63:0]  ecc_flip_mask,
     output reg          inject_pending,
     input  wire         inject_taken,
+    input  wire         inject_dropped,
+    input  wire         inject_sent,
+    input  wire [31:0]  inject_call,
+    input  wire [63:0]  inject_context,
+    input  wire [3:0]   tile_update_taken,
+    input  wire [3:0]   tile_update_inject,
+    input  wire [3:0]   tile_reply,
+    input  wire         top_completion_taken,
+    input  wire [97:0]  top_completion,
 
     input  wire         insert_accepted,
     input  wire         lookup_accepted,
@@ -177,9 +186,14 @@ module rct_top_config #(
     wire seed_free    = live_zero & ~config_after_take;
     wire seed_refuse  = seed_write & ~seed_free;
     wire class_write  = write_take & (config_address[31:3] == ADDRESS_CLASS_0[31:3]);
-    wire inject_write = write_take & (config_address == ADDRESS_ECC_INJECT);
+    wire inject_address = config_address == ADDRESS_ECC_INJECT;
+    wire inject_write = write_take & inject_address;
 
-    assign config_ready = config_write | ~config_reply_valid;
+    // The tiles read one mask when they write an entry, so a write to ECC_INJECT waits while the
+    // insert that carries the previous mask has neither been written nor ended.
+    reg  inject_owed;
+
+    assign config_ready = config_write ? ~(inject_address & inject_owed) : ~config_reply_valid;
 
     // Writable registers
     reg seed_refused;
@@ -224,6 +238,68 @@ module rct_top_config #(
             end else if (inject_taken) begin
                 inject_pending <= 1'b0;
             end
+        end
+    end
+
+    // Masked insert on its way. It is written once its put has been taken by a tile and that tile
+    // has answered every update it took, and it ends unwritten when a lookup takes it in the shell or
+    // when the top sends its own completion (refused, matched in the in-flight list or timed out
+    // there), which carries its wake context and call ID.
+    reg        inject_listed;
+    reg        inject_put;
+    reg [1:0]  inject_tile;
+    reg [31:0] inject_call_held;
+    reg [63:0] inject_context_held;
+    reg [4:0]  tile_updates [0:3];
+
+    integer tile;
+
+    always @(posedge clk) begin
+        for (tile = 0; tile < 4; tile = tile + 1) begin
+            if (reset) begin
+                tile_updates[tile] <= 5'd0;
+            end else begin
+                tile_updates[tile] <= tile_updates[tile] + {4'd0, tile_update_taken[tile]} - {4'd0, tile_reply[tile]};
+            end
+        end
+    end
+
+    wire [3:0] put_taken      = tile_update_taken & tile_update_inject;
+    wire       own_completion = top_completion_taken & (top_completion[97:96] != 2'd3) &
+                                (top_completion[95:0] == {inject_call_held, inject_context_held});
+    wire       inject_written = inject_put & (tile_updates[inject_tile] == 5'd0);
+    wire       inject_ended   = inject_dropped | (inject_listed & ~inject_put & own_completion) | inject_written;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            inject_owed   <= 1'b0;
+            inject_listed <= 1'b0;
+            inject_put    <= 1'b0;
+        end else if (inject_taken) begin
+            inject_owed   <= 1'b1;
+            inject_listed <= 1'b0;
+            inject_put    <= 1'b0;
+        end else if (inject_ended) begin
+            inject_owed   <= 1'b0;
+            inject_listed <= 1'b0;
+            inject_put    <= 1'b0;
+        end else begin
+            if (inject_sent) begin
+                inject_listed <= 1'b1;
+            end
+            if (inject_listed & (put_taken != 4'd0)) begin
+                inject_put <= 1'b1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (inject_sent) begin
+            inject_call_held    <= inject_call;
+            inject_context_held <= inject_context;
+        end
+        if (put_taken != 4'd0) begin
+            inject_tile <= {put_taken[3] | put_taken[2], put_taken[3] | put_taken[1]};
         end
     end
 

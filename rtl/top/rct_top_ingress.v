@@ -30,6 +30,8 @@ module rct_top_ingress #(
     input  wire [103:0]           class_timeouts,
     input  wire                   inject_pending,
     output wire                   inject_taken,
+    output wire                   inject_sent,
+    output wire                   inject_dropped,
 
     output wire                   config_valid,
     input  wire                   config_ready,
@@ -132,7 +134,9 @@ module rct_top_ingress #(
 
     // A mask attached to an insert that a lookup takes is dropped with the insert, and no later
     // entry gets it.
-    assign inject_taken = insert_load & inject_pending;
+    assign inject_taken   = insert_load & inject_pending;
+    assign inject_sent    = insert_go & insert_inject;
+    assign inject_dropped = insert_held & insert_cancel & insert_inject & insert_free;
 
     // Insert hash stage
     wire [12:0]            class_timeout = class_timeouts[13 * head_class +: 13];
