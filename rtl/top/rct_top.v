@@ -175,8 +175,9 @@ module rct_top #(
     wire         merged_ready;
     wire [127:0] merged_data;
 
-    // The ready outputs fall one cycle before the ingress enters reset, to avoid a transfer into
-    // logic that is being reset.
+    // The ready outputs and cpl_valid fall at the first edge that samples rst_n low, two cycles
+    // before the shell's pipelined reset arrives, so no transfer enters logic that is being reset.
+    wire port_halt    = ~rst_n;
     wire ingress_open = ready & port_rst_n;
 
     // New inserts wait while the timer's scan trails the tick count far enough that a new
@@ -192,6 +193,7 @@ module rct_top #(
     ) u_ingress (
         .clk             (clk),
         .reset           (ingress_reset),
+        .halt            (port_halt),
         .open            (ingress_open),
         .insert_hold     (scan_behind),
         .ins_valid       (ins_valid),
@@ -628,6 +630,7 @@ module rct_top #(
     rct_top_output u_output (
         .clk                  (clk),
         .reset                (output_reset),
+        .halt                 (port_halt),
         .completion_valid     (merged_valid),
         .completion_ready     (merged_ready),
         .completion_data      (merged_data),

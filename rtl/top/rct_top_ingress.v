@@ -14,6 +14,7 @@ module rct_top_ingress #(
 ) (
     input  wire                   clk,
     input  wire                   reset,
+    input  wire                   halt,
     input  wire                   open,
     input  wire                   insert_hold,
 
@@ -93,6 +94,7 @@ module rct_top_ingress #(
     ) u_insert_skid (
         .clk       (clk),
         .reset     (reset),
+        .halt      (halt),
         .open      (open & ~insert_hold),
         .in_valid  (ins_valid),
         .in_ready  (ins_ready),
@@ -197,6 +199,7 @@ module rct_top_ingress #(
     ) u_lookup_skid (
         .clk       (clk),
         .reset     (reset),
+        .halt      (halt),
         .open      (open),
         .in_valid  (lkp_valid),
         .in_ready  (lkp_ready),

@@ -2,6 +2,7 @@
 module rct_top_output (
     input  wire         clk,
     input  wire         reset,
+    input  wire         halt,
 
     input  wire         completion_valid,
     output wire         completion_ready,
@@ -25,6 +26,7 @@ module rct_top_output (
     ) u_skid (
         .clk       (clk),
         .reset     (reset),
+        .halt      (halt),
         .open      (1'b1),
         .in_valid  (completion_valid),
         .in_ready  (completion_ready),

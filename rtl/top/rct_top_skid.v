@@ -4,6 +4,7 @@ module rct_top_skid #(
 ) (
     input  wire             clk,
     input  wire             reset,
+    input  wire             halt,
     input  wire             open,
 
     input  wire             in_valid,
@@ -22,9 +23,10 @@ module rct_top_skid #(
     wire main_load  = ~out_valid | out_ready;
     wire spare_next = ~main_load & (spare_valid | in_take);
 
-    // Control
+    // Control. The halt clears the valid and ready registers at the edge where it is seen, ahead of
+    // the pipelined reset, so the port falls one cycle after the pin.
     always @(posedge clk) begin
-        if (reset) begin
+        if (reset | halt) begin
             out_valid   <= 1'b0;
             spare_valid <= 1'b0;
             in_ready    <= 1'b0;
