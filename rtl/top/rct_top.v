@@ -61,9 +61,12 @@ module rct_top #(
     wire [63:0]  seed_b;
     wire [103:0] class_timeouts;
     wire [13:0]  tick_count;
+    wire [13:0]  tick_count_next;
     wire [63:0]  ecc_flip_mask;
     wire         inject_pending;
     wire         inject_taken;
+    wire         inject_sent;
+    wire         inject_dropped;
 
     // Configuration packets and reads
     wire         config_valid;
@@ -71,6 +74,7 @@ module rct_top #(
     wire         config_write;
     wire [31:0]  config_address;
     wire [63:0]  config_data;
+    wire         config_after_take;
     wire         config_reply_valid;
     wire         config_reply_ready;
     wire [127:0] config_reply_data;
@@ -171,8 +175,9 @@ module rct_top #(
     wire         merged_ready;
     wire [127:0] merged_data;
 
-    // The ready outputs fall one cycle before the ingress enters reset, to avoid a transfer into
-    // logic that is being reset.
+    // The ready outputs and cpl_valid fall at the first edge that samples rst_n low, two cycles
+    // before the shell's pipelined reset arrives, so no transfer enters logic that is being reset.
+    wire port_halt    = ~rst_n;
     wire ingress_open = ready & port_rst_n;
 
     // New inserts wait while the timer's scan trails the tick count far enough that a new
@@ -188,6 +193,7 @@ module rct_top #(
     ) u_ingress (
         .clk             (clk),
         .reset           (ingress_reset),
+        .halt            (port_halt),
         .open            (ingress_open),
         .insert_hold     (scan_behind),
         .ins_valid       (ins_valid),
@@ -196,17 +202,20 @@ module rct_top #(
         .lkp_valid       (lkp_valid),
         .lkp_ready       (lkp_ready),
         .lkp_data        (lkp_data[81:0]),
-        .tick_count      (tick_count),
+        .tick_count      (tick_count_next),
         .seed_a          (seed_a),
         .seed_b          (seed_b),
         .class_timeouts  (class_timeouts),
         .inject_pending  (inject_pending),
         .inject_taken    (inject_taken),
+        .inject_sent     (inject_sent),
+        .inject_dropped  (inject_dropped),
         .config_valid    (config_valid),
         .config_ready    (config_ready),
         .config_write    (config_write),
         .config_address  (config_address),
         .config_data     (config_data),
+        .config_after_take (config_after_take),
         .bad_opcode      (bad_opcode),
         .insert_accepted (insert_accepted),
         .lookup_accepted (lookup_accepted),
@@ -242,14 +251,25 @@ module rct_top #(
         .config_write         (config_write),
         .config_address       (config_address),
         .config_data          (config_data),
+        .config_after_take    (config_after_take),
         .bad_opcode           (bad_opcode),
         .seed_a               (seed_a),
         .seed_b               (seed_b),
         .class_timeouts       (class_timeouts),
         .tick_count           (tick_count),
+        .tick_count_next      (tick_count_next),
         .ecc_flip_mask        (ecc_flip_mask),
         .inject_pending       (inject_pending),
         .inject_taken         (inject_taken),
+        .inject_dropped       (inject_dropped),
+        .inject_sent          (inject_sent),
+        .inject_call          (insert_key[51:20]),
+        .inject_context       (insert_context),
+        .tile_update_taken    (update_valid & update_ready),
+        .tile_update_inject   (update_inject),
+        .tile_reply           (reply_valid),
+        .top_completion_taken (top_completion_valid & top_completion_ready),
+        .top_completion       (top_completion_data[97:0]),
         .insert_accepted      (insert_accepted),
         .lookup_accepted      (lookup_accepted),
         .insert_sent          (insert_sent),
@@ -610,6 +630,7 @@ module rct_top #(
     rct_top_output u_output (
         .clk                  (clk),
         .reset                (output_reset),
+        .halt                 (port_halt),
         .completion_valid     (merged_valid),
         .completion_ready     (merged_ready),
         .completion_data      (merged_data),

@@ -18,15 +18,26 @@ module rct_top_config #(
     input  wire         config_write,
     input  wire [31:0]  config_address,
     input  wire [63:0]  config_data,
+    input  wire         config_after_take,
     input  wire         bad_opcode,
 
     output reg  [63:0]  seed_a,
     output reg  [63:0]  seed_b,
     output reg  [103:0] class_timeouts,
     output reg  [13:0]  tick_count,
+    output wire [13:0]  tick_count_next,
     output reg  [63:0]  ecc_flip_mask,
     output reg          inject_pending,
     input  wire         inject_taken,
+    input  wire         inject_dropped,
+    input  wire         inject_sent,
+    input  wire [31:0]  inject_call,
+    input  wire [63:0]  inject_context,
+    input  wire [3:0]   tile_update_taken,
+    input  wire [3:0]   tile_update_inject,
+    input  wire [3:0]   tile_reply,
+    input  wire         top_completion_taken,
+    input  wire [97:0]  top_completion,
 
     input  wire         insert_accepted,
     input  wire         lookup_accepted,
@@ -91,9 +102,12 @@ module rct_top_config #(
         end
     endfunction
 
-    // Tick and initialization
+    // Tick and initialization. An insert accepted at an edge takes tick_count_next, which already
+    // counts a tick sampled at the edge before.
     reg       tick_sample;
     reg [4:0] init_sample;
+
+    assign tick_count_next = tick_count + {13'd0, tick_sample};
 
     always @(posedge clk) begin
         if (reset) begin
@@ -103,7 +117,7 @@ module rct_top_config #(
             ready       <= 1'b0;
         end else begin
             tick_sample <= tick;
-            tick_count  <= tick_count + {13'd0, tick_sample};
+            tick_count  <= tick_count_next;
             init_sample <= init_done;
             ready       <= &init_sample;
         end
@@ -169,11 +183,17 @@ module rct_top_config #(
     wire seed_a_write = write_take & (config_address == ADDRESS_SEED_A);
     wire seed_b_write = write_take & (config_address == ADDRESS_SEED_B);
     wire seed_write   = seed_a_write | seed_b_write;
-    wire seed_refuse  = seed_write & ~live_zero;
+    wire seed_free    = live_zero & ~config_after_take;
+    wire seed_refuse  = seed_write & ~seed_free;
     wire class_write  = write_take & (config_address[31:3] == ADDRESS_CLASS_0[31:3]);
-    wire inject_write = write_take & (config_address == ADDRESS_ECC_INJECT);
+    wire inject_address = config_address == ADDRESS_ECC_INJECT;
+    wire inject_write = write_take & inject_address;
 
-    assign config_ready = config_write | ~config_reply_valid;
+    // The tiles read one mask when they write an entry, so a write to ECC_INJECT waits while the
+    // insert that carries the previous mask has neither been written nor ended.
+    reg  inject_owed;
+
+    assign config_ready = config_write ? ~(inject_address & inject_owed) : ~config_reply_valid;
 
     // Writable registers
     reg seed_refused;
@@ -187,14 +207,14 @@ module rct_top_config #(
             ecc_flip_mask  <= 64'd0;
             inject_pending <= 1'b0;
         end else begin
-            if (seed_a_write & live_zero) begin
+            if (seed_a_write & seed_free) begin
                 seed_a <= config_data;
             end
-            if (seed_b_write & live_zero) begin
+            if (seed_b_write & seed_free) begin
                 seed_b <= config_data;
             end
             if (seed_write) begin
-                seed_refused <= ~live_zero;
+                seed_refused <= ~seed_free;
             end
             if (class_write) begin
                 case (config_address[2:0])
@@ -218,6 +238,68 @@ module rct_top_config #(
             end else if (inject_taken) begin
                 inject_pending <= 1'b0;
             end
+        end
+    end
+
+    // Masked insert on its way. It is written once its put has been taken by a tile and that tile
+    // has answered every update it took, and it ends unwritten when a lookup takes it in the shell or
+    // when the top sends its own completion (refused, matched in the in-flight list or timed out
+    // there), which carries its wake context and call ID.
+    reg        inject_listed;
+    reg        inject_put;
+    reg [1:0]  inject_tile;
+    reg [31:0] inject_call_held;
+    reg [63:0] inject_context_held;
+    reg [4:0]  tile_updates [0:3];
+
+    integer tile;
+
+    always @(posedge clk) begin
+        for (tile = 0; tile < 4; tile = tile + 1) begin
+            if (reset) begin
+                tile_updates[tile] <= 5'd0;
+            end else begin
+                tile_updates[tile] <= tile_updates[tile] + {4'd0, tile_update_taken[tile]} - {4'd0, tile_reply[tile]};
+            end
+        end
+    end
+
+    wire [3:0] put_taken      = tile_update_taken & tile_update_inject;
+    wire       own_completion = top_completion_taken & (top_completion[97:96] != 2'd3) &
+                                (top_completion[95:0] == {inject_call_held, inject_context_held});
+    wire       inject_written = inject_put & (tile_updates[inject_tile] == 5'd0);
+    wire       inject_ended   = inject_dropped | (inject_listed & ~inject_put & own_completion) | inject_written;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            inject_owed   <= 1'b0;
+            inject_listed <= 1'b0;
+            inject_put    <= 1'b0;
+        end else if (inject_taken) begin
+            inject_owed   <= 1'b1;
+            inject_listed <= 1'b0;
+            inject_put    <= 1'b0;
+        end else if (inject_ended) begin
+            inject_owed   <= 1'b0;
+            inject_listed <= 1'b0;
+            inject_put    <= 1'b0;
+        end else begin
+            if (inject_sent) begin
+                inject_listed <= 1'b1;
+            end
+            if (inject_listed & (put_taken != 4'd0)) begin
+                inject_put <= 1'b1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (inject_sent) begin
+            inject_call_held    <= inject_call;
+            inject_context_held <= inject_context;
+        end
+        if (put_taken != 4'd0) begin
+            inject_tile <= {put_taken[3] | put_taken[2], put_taken[3] | put_taken[1]};
         end
     end
 
