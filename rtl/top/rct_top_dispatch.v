@@ -163,6 +163,7 @@ module rct_top_dispatch #(
     wire                list_refuse_valid;
     wire [63:0]         list_refuse_context;
     wire [31:0]         list_refuse_call;
+    wire                list_refuse_timeout;
 
     wire                stash_lookup_hit;
     wire                stash_duplicate;
@@ -458,7 +459,8 @@ module rct_top_dispatch #(
         end
     endgenerate
 
-    // Other completions: stash, refused duplicates, configuration replies, in that order
+    // Other completions: stash, the list's refused duplicates and timeouts, configuration replies,
+    // in that order
     wire stash_take  = completion_other_grant && stash_completion_valid;
     wire refuse_take = completion_other_grant && !stash_completion_valid && list_refuse_valid;
 
@@ -467,7 +469,8 @@ module rct_top_dispatch #(
     wire other_request = stash_completion_valid || list_refuse_valid || config_reply_valid;
 
     wire [127:0] other_data = stash_completion_valid ? stash_completion_data :
-                              list_refuse_valid      ? {30'd0, 2'd2, list_refuse_call, list_refuse_context} :
+                              list_refuse_valid      ? {30'd0, list_refuse_timeout ? 2'd1 : 2'd2, list_refuse_call,
+                                                        list_refuse_context} :
                                                        config_reply_data;
 
     // Stash entry for the victim of a hinted insert put
@@ -478,6 +481,7 @@ module rct_top_dispatch #(
     rct_top_dispatch_list #(.H(H)) u_list (
         .clk                 (clk),
         .reset               (reset),
+        .tick_count          (tick_count),
         .insert_accept       (insert_accept),
         .insert_room         (list_insert_room),
         .insert_key          (insert_key),
@@ -522,6 +526,7 @@ module rct_top_dispatch #(
         .refuse_valid        (list_refuse_valid),
         .refuse_context      (list_refuse_context),
         .refuse_call         (list_refuse_call),
+        .refuse_timeout      (list_refuse_timeout),
         .refuse_take         (refuse_take),
         .reply_valid         (reply_valid_r),
         .reply_tag           (reply_tag_r),
@@ -642,7 +647,7 @@ module rct_top_dispatch #(
             retired         <= 2'd0;
             move_backlog    <= 8'd0;
         end else begin
-            event_duplicate <= refuse_take;
+            event_duplicate <= refuse_take && !list_refuse_timeout;
             event_move      <= move_pending != 8'd0;
             retired         <= {1'b0, list_hold} + {1'b0, (stash_take && stash_completion_retire) || refuse_take};
             move_backlog    <= move_pending - {7'd0, move_pending != 8'd0};

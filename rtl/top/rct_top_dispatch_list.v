@@ -2,12 +2,14 @@
 // its buckets are unlocked, sends a find to each, and decides when both replies are back: refuse a
 // duplicate, put into a bucket with a free slot, or put with the victim hint of the table chosen
 // when the finds were sent. Puts are offered one for each table. A lookup that matches an entry
-// cancels it, and its put is never sent.
+// cancels it, and its put is never sent. An entry that is due while its put waits for a stash
+// entry times out from the list instead, and due entries send their finds first.
 module rct_top_dispatch_list #(
     parameter H = 10
 ) (
     input  wire           clk,
     input  wire           reset,
+    input  wire [13:0]    tick_count,
 
     input  wire           insert_accept,
     output wire           insert_room,
@@ -58,6 +60,7 @@ module rct_top_dispatch_list #(
     output wire           refuse_valid,
     output wire [63:0]    refuse_context,
     output wire [31:0]    refuse_call,
+    output wire           refuse_timeout,
     input  wire           refuse_take,
 
     input  wire [3:0]     reply_valid,
@@ -79,7 +82,9 @@ module rct_top_dispatch_list #(
     reg [N-1:0] finding;
     reg [N-1:0] putting;
     reg [N-1:0] refusing;
+    reg [N-1:0] expiring;
     reg [N-1:0] cancelled;
+    reg [N-1:0] due;
     reg [N-1:0] got_a;
     reg [N-1:0] got_b;
     reg [N-1:0] duplicate;
@@ -143,17 +148,19 @@ module rct_top_dispatch_list #(
         end
     end
 
-    // Lookup compare; a refused entry that leaves this cycle is already gone
-    wire [N-1:0] refuse_request = refusing;
+    // Entries turned away, refused repeats and timeouts, leave with a completion of the list. The
+    // lookup compare takes an entry whose completion goes this cycle as already gone.
+    wire [N-1:0] refuse_request = refusing | expiring;
     wire [N-1:0] refuse_select;
     reg  [N-1:0] lookup_match;
 
     rct_top_dispatch_first #(.N(N)) u_refuse_first (.request(refuse_request), .grant(refuse_select));
 
+    wire [N-1:0] refuse_sent = refuse_select & {N{refuse_take}};
+
     always @* begin
         for (e = 0; e < N; e = e + 1) begin
-            lookup_match[e] = valid[e] && !cancelled[e] && !(refuse_select[e] && refuse_take) &&
-                              (key[e] == lookup_key);
+            lookup_match[e] = valid[e] && !cancelled[e] && !refuse_sent[e] && (key[e] == lookup_key);
         end
     end
 
@@ -184,13 +191,20 @@ module rct_top_dispatch_list #(
         end
     end
 
-    // Find candidate
+    // Find candidate. While a due entry waits, only due entries send finds, so that an entry
+    // which gave its buckets up to one cannot take them back first.
+    reg          due_waiting;
+    wire [N-1:0] find_request = waiting & (due | {N{!due_waiting}});
     wire [N-1:0] find_select;
     wire [N-1:0] find_pick;
     wire [N-1:0] find_next;
 
+    always @(posedge clk) begin
+        due_waiting <= |(waiting & due);
+    end
+
     rct_top_dispatch_rotate #(.N(N)) u_find_pick (
-        .clk(clk), .reset(reset), .request(waiting), .next_request(waiting),
+        .clk(clk), .reset(reset), .request(find_request), .next_request(find_request),
         .staged(find_pick), .next_staged(find_next), .grant(find_select), .any(find_valid)
     );
 
@@ -353,6 +367,7 @@ module rct_top_dispatch_list #(
     assign refuse_valid        = |refuse_request;
     assign refuse_context      = refuse_context_mux;
     assign refuse_call         = refuse_call_mux;
+    assign refuse_timeout      = |(refuse_select & expiring);
     assign lookup_context      = lookup_context_mux;
 
     // Locks held by the list, checked a cycle ahead for the next candidates. A lock is only taken by
@@ -375,7 +390,11 @@ module rct_top_dispatch_list #(
         end
     end
 
+    // Entries whose locks stopped the candidate of this cycle
+    reg [N-1:0] find_blocker;
+
     always @(posedge clk) begin
+        find_blocker    <= find_lock_match;
         find_locked     <= (|find_lock_match) ||
                            (find_grant && ((find_bucket_a_staged == find_bucket_a_next) || (find_bucket_b_staged == find_bucket_b_next)));
         mover_locked[0] <= (|mover_next_lock_a) || (find_grant && (find_bucket_a_staged == mover_next_bucket[H-1:0]));
@@ -387,9 +406,12 @@ module rct_top_dispatch_list #(
     assign find_next_key      = find_key_next;
 
     // A hinted put that waits for the stash gives its bucket up when the mover needs it, so the
-    // stash and the list can never wait on each other.
+    // stash and the list can never wait on each other. It also gives it up to a due find
+    // candidate, which must learn from its finds whether it is a repeat before it can time out.
+    wire         due_candidate = |(find_select & due);
     wire [N-1:0] yield = putting & hinted & {N{stash_full}} &
-                         ((mover_lock_a & {N{mover_valid[0]}}) | (mover_lock_b & {N{mover_valid[1]}}));
+                         ((mover_lock_a & {N{mover_valid[0]}}) | (mover_lock_b & {N{mover_valid[1]}}) |
+                          (find_blocker & {N{due_candidate}}));
 
     // Entry state
     wire [N-1:0] got_a_next     = got_a | arrive_a;
@@ -401,7 +423,6 @@ module rct_top_dispatch_list #(
     wire [N-1:0] decided        = finding & got_a_next & got_b_next;
     wire [N-1:0] find_sent      = find_select & {N{find_grant}};
     wire [N-1:0] put_sent       = (put_select_a & {N{put_grant[0]}}) | (put_select_b & {N{put_grant[1]}});
-    wire [N-1:0] refuse_sent    = refuse_select & {N{refuse_take}};
 
     always @(posedge clk) begin
         if (reset) begin
@@ -410,6 +431,7 @@ module rct_top_dispatch_list #(
             finding       <= {N{1'b0}};
             putting       <= {N{1'b0}};
             refusing      <= {N{1'b0}};
+            expiring      <= {N{1'b0}};
             cancelled     <= {N{1'b0}};
             lock_a        <= {N{1'b0}};
             lock_b        <= {N{1'b0}};
@@ -425,6 +447,7 @@ module rct_top_dispatch_list #(
                     refusing[e]  <= insert_duplicate;
                     finding[e]   <= 1'b0;
                     putting[e]   <= 1'b0;
+                    expiring[e]  <= 1'b0;
                     cancelled[e] <= 1'b0;
                 end
 
@@ -463,13 +486,18 @@ module rct_top_dispatch_list #(
                     end
                 end
 
-                // Decided put
+                // Decided put; one that is due while it waits for the stash times out
                 if (putting[e]) begin
                     if (cancel[e] || put_sent[e]) begin
                         valid[e]   <= 1'b0;
                         putting[e] <= 1'b0;
                         lock_a[e]  <= 1'b0;
                         lock_b[e]  <= 1'b0;
+                    end else if (due[e] && hinted[e] && stash_full) begin
+                        putting[e]  <= 1'b0;
+                        expiring[e] <= 1'b1;
+                        lock_a[e]   <= 1'b0;
+                        lock_b[e]   <= 1'b0;
                     end else if (yield[e]) begin
                         putting[e] <= 1'b0;
                         waiting[e] <= 1'b1;
@@ -478,10 +506,11 @@ module rct_top_dispatch_list #(
                     end
                 end
 
-                // Refused duplicate, until its completion is taken
-                if (refusing[e] && (cancel[e] || refuse_sent[e])) begin
+                // Refused or timed out, until its completion is taken
+                if ((refusing[e] || expiring[e]) && (cancel[e] || refuse_sent[e])) begin
                     valid[e]    <= 1'b0;
                     refusing[e] <= 1'b0;
+                    expiring[e] <= 1'b0;
                 end
             end
         end
@@ -525,6 +554,22 @@ module rct_top_dispatch_list #(
             if (finding[e] && hint_write[e]) begin
                 hint[e]        <= hint_in[e];
                 hint_bucket[e] <= hint_bucket_in[e];
+            end
+        end
+    end
+
+    // Due flags. The tick count steps by one, so an entry comes due in the cycle its deadline
+    // equals it, and stays due however long it waits. An insert is judged once as it enters: a
+    // deadline up to 8,192 ticks behind is due, since none lies more than 8,191 ticks ahead.
+    wire [13:0] insert_since = tick_count - insert_deadline;
+    wire        insert_due   = !insert_since[13] || (insert_since == 14'h2000);
+
+    always @(posedge clk) begin
+        for (e = 0; e < N; e = e + 1) begin
+            if (alloc[e]) begin
+                due[e] <= insert_due;
+            end else if (deadline[e] == tick_count) begin
+                due[e] <= 1'b1;
             end
         end
     end
