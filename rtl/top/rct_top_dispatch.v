@@ -242,13 +242,16 @@ module rct_top_dispatch #(
 
     // A lookup that took an insert in the shell is compared with nothing and completes through the
     // hold register like a match from the list. Its insert was never counted live, so it is not
-    // retired.
+    // retired. Any other lookup takes an insert of its key from the list before it looks at the
+    // stash, because a pending stash entry of the key may hold a victim that has already left while
+    // a newer insert of the key waits in the list behind that entry.
     wire lookup_accept   = lookup_valid && lookup_ready;
     wire lookup_compare  = lookup_accept && !lookup_taken;
-    wire list_take       = lookup_compare && !stash_lookup_hit;
+    wire list_take       = lookup_compare;
     wire list_hold       = list_take && list_lookup_hit;
+    wire stash_compare   = lookup_compare && !list_lookup_hit;
     wire hold_load       = list_hold || (lookup_accept && lookup_taken);
-    wire lookup_to_tiles = list_take && !list_lookup_hit;
+    wire lookup_to_tiles = stash_compare && !stash_lookup_hit;
 
     wire [63:0]  hold_context = lookup_taken ? lookup_taken_context : list_lookup_context;
     wire [127:0] hold_data    = {lookup_tag, 2'd0, lookup_key[51:20], hold_context};
@@ -541,7 +544,7 @@ module rct_top_dispatch #(
         .phase               (phase),
         .lookup_key          (lookup_key),
         .lookup_tag          (lookup_tag),
-        .lookup_accept       (lookup_compare),
+        .lookup_accept       (stash_compare),
         .lookup_hit          (stash_lookup_hit),
         .duplicate_key       (list_find_key),
         .duplicate           (stash_duplicate),
