@@ -3,8 +3,9 @@
 // Dispatcher of the top level, the one ordering point of the design. In each cycle it decides one
 // lookup against the in-flight list and the stash, and sends it to one tile of each table when
 // neither holds the key. Inserts and the mover share the four update ports, and a bucket is locked
-// from its find to its put. A put and a probe of the same bucket are never both waiting in the
-// channels to one tile, so a tile always sees them in the order they were decided.
+// from its find to its put. A probe never passes a put of its key or a hinted put whose victim has
+// its key, and no put or insert find passes a probe of its bucket, so a tile sees each such pair in
+// the order it was decided.
 module rct_top_dispatch #(
     parameter SLOTS_PER_BUCKET = `RCT_SLOTS_PER_BUCKET
 ) (
@@ -267,7 +268,9 @@ module rct_top_dispatch #(
     wire insert_accept = insert_valid && insert_ready;
 
     // A put must not pass a probe of its bucket that is already in the tile's channel or is
-    // being decided in this cycle. Index 0 is the put to table A, 1 the put to table B.
+    // being decided in this cycle, and neither must an insert's find, which would see an entry that
+    // an older lookup of its key is about to take and refuse the insert. Index 0 is the update to
+    // table A, 1 the update to table B.
     wire [1:0]    ip_tile_a  = {1'b0, list_put_bucket[H-1]};
     wire [1:0]    ip_tile_b  = {1'b1, list_put_bucket[2*H-1]};
     wire [LB-1:0] ip_local_a = list_put_bucket[LB-1:0];
@@ -277,6 +280,13 @@ module rct_top_dispatch #(
     wire [LB-1:0] mp_local_a = stash_put_bucket[LB-1:0];
     wire [LB-1:0] mp_local_b = stash_put_bucket[H+LB-1:H];
 
+    wire [1:0]    if_tile_a  = {1'b0, list_find_bucket_a[H-1]};
+    wire [1:0]    if_tile_b  = {1'b1, list_find_bucket_b[H-1]};
+    wire [LB-1:0] if_local_a = list_find_bucket_a[LB-1:0];
+    wire [LB-1:0] if_local_b = list_find_bucket_b[LB-1:0];
+
+    reg [3:0] probe_waiting_if_a;
+    reg [3:0] probe_waiting_if_b;
     reg [3:0] probe_waiting_ip_a;
     reg [3:0] probe_waiting_ip_b;
     reg [3:0] probe_waiting_mp_a;
@@ -288,6 +298,12 @@ module rct_top_dispatch #(
         for (t = 0; t < 4; t = t + 1) begin
             probe_at_a[t] = lookup_accept && (lookup_tile_a == t[1:0]);
             probe_at_b[t] = lookup_accept && (lookup_tile_b == t[1:0]);
+            probe_waiting_if_a[t] = (probe_valid[t] && (probe_main[t][LB-1:0] == if_local_a)) ||
+                                    (probe_skid_valid[t] && (probe_skid[t][LB-1:0] == if_local_a)) ||
+                                    (probe_at_a[t] && (lookup_local_a == if_local_a));
+            probe_waiting_if_b[t] = (probe_valid[t] && (probe_main[t][LB-1:0] == if_local_b)) ||
+                                    (probe_skid_valid[t] && (probe_skid[t][LB-1:0] == if_local_b)) ||
+                                    (probe_at_b[t] && (lookup_local_b == if_local_b));
             probe_waiting_ip_a[t] = (probe_valid[t] && (probe_main[t][LB-1:0] == ip_local_a)) ||
                                     (probe_skid_valid[t] && (probe_skid[t][LB-1:0] == ip_local_a)) ||
                                     (probe_at_a[t] && (lookup_local_a == ip_local_a));
@@ -304,13 +320,11 @@ module rct_top_dispatch #(
     end
 
     // Update requests
-    wire [1:0] if_tile_a = {1'b0, list_find_bucket_a[H-1]};
-    wire [1:0] if_tile_b = {1'b1, list_find_bucket_b[H-1]};
     wire [1:0] mf_tile_a = {1'b0, stash_find_bucket[H-1]};
     wire [1:0] mf_tile_b = {1'b1, stash_find_bucket[2*H-1]};
 
     wire request_if   = list_find_valid && !list_find_locked && !stash_query_locked_a && !stash_query_locked_b &&
-                        !stash_query_pending &&
+                        !stash_query_pending && !probe_waiting_if_a[if_tile_a] && !probe_waiting_if_b[if_tile_b] &&
                         !(stash_find_valid[0] && (stash_find_bucket[H-1:0] == list_find_bucket_a)) &&
                         !(stash_find_valid[1] && (stash_find_bucket[2*H-1:H] == list_find_bucket_b));
     wire request_ip_a = list_put_valid[0] && !probe_waiting_ip_a[ip_tile_a];
