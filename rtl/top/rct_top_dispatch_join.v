@@ -111,11 +111,24 @@ module rct_top_dispatch_join (
 
     assign data = {served[81:52], 2'd2, served[51:20], 44'd0, served[19:0]};
 
-    // Entry state
+    // Entry state. The oldest owed completion goes first, so that a steady stream of unmatched
+    // lookups cannot pass over one entry until the IDs wrap onto it. IDs are given out in turn, so
+    // the entries from the next ID upwards were given out before those below it.
     wire [ENTRIES-1:0] owed_next = (owed & ~owed_served) | (unmatched & ~direct_served);
-    wire [ENTRIES-1:0] owed_first;
+    wire [ENTRIES-1:0] owed_upper;
+    wire [ENTRIES-1:0] owed_lower;
+    reg  [ENTRIES-1:0] older;
 
-    rct_top_dispatch_first #(.N(ENTRIES)) u_owed_first (.request(owed_next), .grant(owed_first));
+    always @* begin
+        for (e = 0; e < ENTRIES; e = e + 1) begin
+            older[e] = e[4:0] >= next_entry;
+        end
+    end
+
+    rct_top_dispatch_first #(.N(ENTRIES)) u_owed_upper (.request(owed_next & older), .grant(owed_upper));
+    rct_top_dispatch_first #(.N(ENTRIES)) u_owed_lower (.request(owed_next), .grant(owed_lower));
+
+    wire [ENTRIES-1:0] owed_first = (|owed_upper) ? owed_upper : owed_lower;
 
     reg [4:0] owed_first_id;
 
