@@ -3,8 +3,9 @@
 // Dispatcher of the top level, the one ordering point of the design. In each cycle it decides one
 // lookup against the in-flight list and the stash, and sends it to one tile of each table when
 // neither holds the key. Inserts and the mover share the four update ports, and a bucket is locked
-// from its find to its put. A put and a probe of the same bucket are never both waiting in the
-// channels to one tile, so a tile always sees them in the order they were decided.
+// from its find to its put. A probe never passes a put of its key or a hinted put into its bucket,
+// and no put or insert find passes a probe of its bucket, so a tile sees each such pair in the order
+// it was decided.
 module rct_top_dispatch #(
     parameter SLOTS_PER_BUCKET = `RCT_SLOTS_PER_BUCKET
 ) (
@@ -216,17 +217,27 @@ module rct_top_dispatch #(
     wire [LB-1:0] lookup_local_a = lookup_bucket_a[LB-1:0];
     wire [LB-1:0] lookup_local_b = lookup_bucket_b[LB-1:0];
 
-    // Only a put of the lookup's own key matters: the victim of a hinted put is in the stash from
-    // the cycle the put is sent, and any other entry of the bucket is found where it is. A put that
-    // the tile takes in this cycle reaches it ahead of the probe. The tile's ready comes from a
-    // partition port, so it is applied last.
-    reg [3:0] put_waiting;
+    // A lookup waits behind a put of its own key, and behind a hinted put into its bucket, whose
+    // victim may have its key. That victim is in the stash only for the first lookup, which marks
+    // its entry. A later lookup goes to the tables, and must not take the victim from its slot
+    // before the put has swapped it out. The bucket is compared rather than the hint key, which
+    // keeps a second 52-bit compare off the path to lookup_ready. A put that the tile takes in this
+    // cycle reaches it ahead of the probe. The tile's ready comes from a partition port, so it is
+    // applied last.
+    reg [3:0]    put_waiting;
+    reg [3:0]    hint_waiting;
+    reg [LB-1:0] lookup_local;
 
     always @* begin
         for (t = 0; t < 4; t = t + 1) begin
-            put_waiting[t] = (update_valid[t] && update_main[t][0] && (update_main[t][LB+52:LB+1] == lookup_key) &&
-                              !update_ready[t]) ||
-                             (update_skid_valid[t] && update_skid[t][0] && (update_skid[t][LB+52:LB+1] == lookup_key));
+            lookup_local    = t[1] ? lookup_local_b : lookup_local_a;
+            put_waiting[t]  = (update_valid[t] && update_main[t][0] && (update_main[t][LB+52:LB+1] == lookup_key) &&
+                               !update_ready[t]) ||
+                              (update_skid_valid[t] && update_skid[t][0] && (update_skid[t][LB+52:LB+1] == lookup_key));
+            hint_waiting[t] = (update_valid[t] && update_main[t][0] && update_main[t][LB+131] &&
+                               (update_main[t][LB:1] == lookup_local) && !update_ready[t]) ||
+                              (update_skid_valid[t] && update_skid[t][0] && update_skid[t][LB+131] &&
+                               (update_skid[t][LB:1] == lookup_local));
         end
     end
 
@@ -239,17 +250,21 @@ module rct_top_dispatch #(
 
     assign lookup_ready = accepting && join_id_free && completion_lookup_room &&
                           probe_room[lookup_tile_a] && probe_room[lookup_tile_b] &&
-                          !put_waiting[lookup_tile_a] && !put_waiting[lookup_tile_b];
+                          !put_waiting[lookup_tile_a] && !put_waiting[lookup_tile_b] &&
+                          !hint_waiting[lookup_tile_a] && !hint_waiting[lookup_tile_b];
 
     // A lookup that took an insert in the shell is compared with nothing and completes through the
     // hold register like a match from the list. Its insert was never counted live, so it is not
-    // retired.
+    // retired. Any other lookup takes an insert of its key from the list before it looks at the
+    // stash, because a pending stash entry of the key may hold a victim that has already left while
+    // a newer insert of the key waits in the list behind that entry.
     wire lookup_accept   = lookup_valid && lookup_ready;
     wire lookup_compare  = lookup_accept && !lookup_taken;
-    wire list_take       = lookup_compare && !stash_lookup_hit;
+    wire list_take       = lookup_compare;
     wire list_hold       = list_take && list_lookup_hit;
+    wire stash_compare   = lookup_compare && !list_lookup_hit;
     wire hold_load       = list_hold || (lookup_accept && lookup_taken);
-    wire lookup_to_tiles = list_take && !list_lookup_hit;
+    wire lookup_to_tiles = stash_compare && !stash_lookup_hit;
 
     wire [63:0]  hold_context = lookup_taken ? lookup_taken_context : list_lookup_context;
     wire [127:0] hold_data    = {lookup_tag, 2'd0, lookup_key[51:20], hold_context};
@@ -260,7 +275,9 @@ module rct_top_dispatch #(
     wire insert_accept = insert_valid && insert_ready;
 
     // A put must not pass a probe of its bucket that is already in the tile's channel or is
-    // being decided in this cycle. Index 0 is the put to table A, 1 the put to table B.
+    // being decided in this cycle, and neither must an insert's find, which would see an entry that
+    // an older lookup of its key is about to take and refuse the insert. Index 0 is the update to
+    // table A, 1 the update to table B.
     wire [1:0]    ip_tile_a  = {1'b0, list_put_bucket[H-1]};
     wire [1:0]    ip_tile_b  = {1'b1, list_put_bucket[2*H-1]};
     wire [LB-1:0] ip_local_a = list_put_bucket[LB-1:0];
@@ -270,6 +287,13 @@ module rct_top_dispatch #(
     wire [LB-1:0] mp_local_a = stash_put_bucket[LB-1:0];
     wire [LB-1:0] mp_local_b = stash_put_bucket[H+LB-1:H];
 
+    wire [1:0]    if_tile_a  = {1'b0, list_find_bucket_a[H-1]};
+    wire [1:0]    if_tile_b  = {1'b1, list_find_bucket_b[H-1]};
+    wire [LB-1:0] if_local_a = list_find_bucket_a[LB-1:0];
+    wire [LB-1:0] if_local_b = list_find_bucket_b[LB-1:0];
+
+    reg [3:0] probe_waiting_if_a;
+    reg [3:0] probe_waiting_if_b;
     reg [3:0] probe_waiting_ip_a;
     reg [3:0] probe_waiting_ip_b;
     reg [3:0] probe_waiting_mp_a;
@@ -281,6 +305,12 @@ module rct_top_dispatch #(
         for (t = 0; t < 4; t = t + 1) begin
             probe_at_a[t] = lookup_accept && (lookup_tile_a == t[1:0]);
             probe_at_b[t] = lookup_accept && (lookup_tile_b == t[1:0]);
+            probe_waiting_if_a[t] = (probe_valid[t] && (probe_main[t][LB-1:0] == if_local_a)) ||
+                                    (probe_skid_valid[t] && (probe_skid[t][LB-1:0] == if_local_a)) ||
+                                    (probe_at_a[t] && (lookup_local_a == if_local_a));
+            probe_waiting_if_b[t] = (probe_valid[t] && (probe_main[t][LB-1:0] == if_local_b)) ||
+                                    (probe_skid_valid[t] && (probe_skid[t][LB-1:0] == if_local_b)) ||
+                                    (probe_at_b[t] && (lookup_local_b == if_local_b));
             probe_waiting_ip_a[t] = (probe_valid[t] && (probe_main[t][LB-1:0] == ip_local_a)) ||
                                     (probe_skid_valid[t] && (probe_skid[t][LB-1:0] == ip_local_a)) ||
                                     (probe_at_a[t] && (lookup_local_a == ip_local_a));
@@ -297,13 +327,11 @@ module rct_top_dispatch #(
     end
 
     // Update requests
-    wire [1:0] if_tile_a = {1'b0, list_find_bucket_a[H-1]};
-    wire [1:0] if_tile_b = {1'b1, list_find_bucket_b[H-1]};
     wire [1:0] mf_tile_a = {1'b0, stash_find_bucket[H-1]};
     wire [1:0] mf_tile_b = {1'b1, stash_find_bucket[2*H-1]};
 
     wire request_if   = list_find_valid && !list_find_locked && !stash_query_locked_a && !stash_query_locked_b &&
-                        !stash_query_pending &&
+                        !stash_query_pending && !probe_waiting_if_a[if_tile_a] && !probe_waiting_if_b[if_tile_b] &&
                         !(stash_find_valid[0] && (stash_find_bucket[H-1:0] == list_find_bucket_a)) &&
                         !(stash_find_valid[1] && (stash_find_bucket[2*H-1:H] == list_find_bucket_b));
     wire request_ip_a = list_put_valid[0] && !probe_waiting_ip_a[ip_tile_a];
@@ -546,7 +574,7 @@ module rct_top_dispatch #(
         .phase               (phase),
         .lookup_key          (lookup_key),
         .lookup_tag          (lookup_tag),
-        .lookup_accept       (lookup_compare),
+        .lookup_accept       (stash_compare),
         .lookup_hit          (stash_lookup_hit),
         .duplicate_key       (list_find_key),
         .duplicate           (stash_duplicate),
