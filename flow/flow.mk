@@ -84,7 +84,8 @@ build/$(1)/5_2_route.odb: build/$(1)/5_1_grt.odb flow/common/route.tcl
 	$$(call pnr_stage,$(1),route,route)
 
 $(1)-eco: build/$(1)/5_eco.odb
-build/$(1)/5_eco.odb: build/$(1)/5_2_route.odb flow/common/eco.tcl flow/common/route_settings.tcl \
+build/$(1)/5_eco.odb: build/$(1)/5_2_route.odb flow/common/eco.tcl flow/common/route_settings.tcl flow/common/port_clock.tcl \
+    flow/common/port_registers.tcl \
     $$(wildcard flow/$(1)/route.tcl $$(PNR_HOOKS)/eco.tcl $$(PNR_HOOKS)/extraction.tcl)
 	$$(call pnr_stage,$(1),eco,eco_ss,SS)
 	$$(call pnr_stage,$(1),eco,eco_ff,FF)

@@ -55,6 +55,56 @@ proc port_clock_best_window {pins width floor} {
     return [list $best_start [expr {$best_start + $width}] $best_count]
 }
 
+# Free row area (dbu2) in square bins around each placed cell, for the cells that a round adds or
+# enlarges. The partitions' rows are over 90% full, and a buffer put where there is no room was moved
+# over 100 um by the legalizer and came out 100 ps late.
+proc port_clock_room_add {step x1 y1 x2 y2 sign} {
+    for {set bx [expr {$x1 / $step}]} {$bx <= ($x2 - 1) / $step} {incr bx} {
+        set width [expr {min($x2, ($bx + 1) * $step) - max($x1, $bx * $step)}]
+        for {set by [expr {$y1 / $step}]} {$by <= ($y2 - 1) / $step} {incr by} {
+            set height [expr {min($y2, ($by + 1) * $step) - max($y1, $by * $step)}]
+            dict incr ::port_clock_room "$bx $by" [expr {$sign * $width * $height}]
+        }
+    }
+}
+
+proc port_clock_room_map {block} {
+    set step [expr {int($::port_clock_bin * [$block getDbUnitsPerMicron])}]
+    set ::port_clock_room [dict create]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        port_clock_room_add $step [$box xMin] [$box yMin] [$box xMax] [$box yMax] 1
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [regexp {^(FILL|DECAP)} [[$inst getMaster] getName]]} continue
+        set box [$inst getBBox]
+        port_clock_room_add $step [$box xMin] [$box yMin] [$box xMax] [$box yMax] -1
+    }
+}
+
+# Takes the area of a cell (dbu2) from the bins around a point if they have room for it with the
+# reserve to spare; returns whether they had
+proc port_clock_room_take {block x y area} {
+    set step [expr {int($::port_clock_bin * [$block getDbUnitsPerMicron])}]
+    set bx [expr {$x / $step}]
+    set by [expr {$y / $step}]
+    set free 0
+    foreach dx {-1 0 1} {
+        foreach dy {-1 0 1} {
+            set key "[expr {$bx + $dx}] [expr {$by + $dy}]"
+            if {[dict exists $::port_clock_room $key]} { incr free [dict get $::port_clock_room $key] }
+        }
+    }
+    if {$area > 0 && $free < $::port_clock_room_reserve * $area} { return 0 }
+    dict incr ::port_clock_room "$bx $by" [expr {-$area}]
+    return 1
+}
+
+proc port_clock_master_area {name} {
+    set master [[ord::get_db] findMaster $name]
+    expr {[$master getWidth] * [$master getHeight]}
+}
+
 # Mean arrival and worst edge of a group of clock pins
 proc port_clock_group_figures {iterms} {
     set sum 0.0
@@ -121,7 +171,17 @@ proc port_clock_delay_group {iterms target cells slew_limit} {
         return {}
     }
     lassign $choice gap cell mean
+    lassign [$buffer getLocation] x y
+    if {![port_clock_room_take $block $x $y [port_clock_master_area $cell]]} {
+        port_clock_connect $iterms $old
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        puts [format "eco: early group of %d on %s left at %.1f ps, no room for a buffer beside it" \
+            [llength $iterms] [$old getName] $before]
+        return {}
+    }
     $buffer swapMaster [$db findMaster $cell]
+    lappend ::port_clock_added [list [$buffer getName] $x $y]
     puts [format "eco: early group of %d on %s from %.1f to %.1f ps through %s (aim %.1f)" \
         [llength $iterms] [$old getName] $before $mean $cell $target]
     return [list [$old getName] [$net getName]]
@@ -188,6 +248,14 @@ proc port_clock_speed_group {iterms all low high target cells slew_limit} {
             if {abs($trial - $target) < [lindex $best 0]} { set best [list [expr {abs($trial - $target)}] $cell $trial] }
         }
         lassign $best gap cell mean
+        lassign [$inst getLocation] x y
+        if {$cell ne $master && ![port_clock_room_take [ord::get_db_block] $x $y \
+                [expr {[port_clock_master_area $cell] - [port_clock_master_area $master]}]]} {
+            lappend steps "no room to enlarge [$inst getName]"
+            set cell $master
+            $inst swapMaster [$db findMaster $cell]
+            set mean [lindex [port_clock_group_figures $iterms] 0]
+        }
         $inst swapMaster [$db findMaster $cell]
         if {$cell ne $master} {
             lappend steps "[$inst getName] $master -> $cell"
@@ -218,6 +286,12 @@ set port_clock_floor 0.0
 # how far inside the window a group must land to count as in (ps)
 set port_clock_guard 2.0
 
+# bins of the room map (um), the free area around a cell that a round adds or enlarges as a multiple
+# of the area that it takes, and how far the legalizer may move a new buffer from its group (um)
+set port_clock_bin 5.4
+set port_clock_room_reserve 3
+set port_clock_reach 10.0
+
 # One round: returns the nets whose wires changed
 proc balance_port_clocks {width cells slew_limit} {
     set block [ord::get_db_block]
@@ -227,6 +301,7 @@ proc balance_port_clocks {width cells slew_limit} {
     puts [format "eco: %d port registers from %.1f to %.1f ps, spread %.1f; %d within %.1f to %.1f ps" \
         [llength $pins] [lindex $pins 0 0] [lindex $pins end 0] [expr {[lindex $pins end 0] - [lindex $pins 0 0]}] \
         $inside $low $high]
+    port_clock_room_map $block
     set groups [dict create]
     foreach item $pins {
         lassign $item arrival iterm
@@ -255,18 +330,47 @@ proc report_port_clocks {} {
         [[[lindex $pins end 1] getInst] getName] [expr {[lindex $pins end 0] - [lindex $pins 0 0]}]]
 }
 
+# New buffers that the legalizer moved far from their group leave again, and their group goes back
+# to the net above; returns the nets whose wires change
+proc port_clock_take_out_moved {block} {
+    set reach [expr {$::port_clock_reach * [$block getDbUnitsPerMicron]}]
+    set changed {}
+    foreach item $::port_clock_added {
+        lassign $item name x y
+        set buffer [$block findInst $name]
+        lassign [$buffer getLocation] now_x now_y
+        set moved [expr {abs($now_x - $x) + abs($now_y - $y)}]
+        if {$moved <= $reach} continue
+        set input [[$buffer findITerm A] getNet]
+        set output [[$buffer findITerm Y] getNet]
+        set sinks {}
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] ne $buffer} { lappend sinks $iterm }
+        }
+        port_clock_connect $sinks $input
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        puts [format "eco: %s taken out again, the legalizer moved it %.1f um from its group" $name \
+            [expr {$moved / double([$block getDbUnitsPerMicron])}]]
+        lappend changed [$input getName]
+    }
+    return $changed
+}
+
 # Rounds of the balance, each routed and extracted; returns whether any round changed the layout
 proc balance_port_clock_rounds {rounds routing} {
     set block [ord::get_db_block]
     set edited 0
     for {set pass 0} {$pass < $rounds} {incr pass} {
         global_route -start_incremental
+        set ::port_clock_added {}
         set nets [balance_port_clocks $::port_clock_window $::port_clock_cells $::port_clock_slew]
         foreach name $nets {
             set net [$block findNet $name]
             if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         }
         detailed_placement
+        port_clock_take_out_moved $block
         global_route -end_incremental
         if {![llength $nets]} break
         set edited 1
