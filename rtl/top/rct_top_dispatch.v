@@ -216,22 +216,24 @@ module rct_top_dispatch #(
     wire [LB-1:0] lookup_local_a = lookup_bucket_a[LB-1:0];
     wire [LB-1:0] lookup_local_b = lookup_bucket_b[LB-1:0];
 
-    // A lookup waits behind a put of its own key, and behind a hinted put whose victim is its key.
+    // A lookup waits behind a put of its own key, and behind a hinted put whose victim has its key.
     // That victim is in the stash only for the first lookup, which marks its entry. A later lookup
     // goes to the tables, and must not take the victim from its slot before the put has swapped it
-    // out. A put that the tile takes in this cycle reaches it ahead of the probe. The tile's ready
-    // comes from a partition port, so it is applied last.
+    // out. The second hold is its own term of lookup_ready, so that its compare runs beside the
+    // first rather than in series. A put that the tile takes in this cycle reaches it ahead of the
+    // probe. The tile's ready comes from a partition port, so it is applied last.
     reg [3:0] put_waiting;
-    reg [3:0] main_meets;
-    reg [3:0] skid_meets;
+    reg [3:0] hint_waiting;
 
     always @* begin
         for (t = 0; t < 4; t = t + 1) begin
-            main_meets[t]  = update_main[t][0] && ((update_main[t][LB+52:LB+1] == lookup_key) ||
-                                                   (update_main[t][LB+131] && (update_main[t][LB+185:LB+134] == lookup_key)));
-            skid_meets[t]  = update_skid[t][0] && ((update_skid[t][LB+52:LB+1] == lookup_key) ||
-                                                   (update_skid[t][LB+131] && (update_skid[t][LB+185:LB+134] == lookup_key)));
-            put_waiting[t] = (update_valid[t] && main_meets[t] && !update_ready[t]) || (update_skid_valid[t] && skid_meets[t]);
+            put_waiting[t]  = (update_valid[t] && update_main[t][0] && (update_main[t][LB+52:LB+1] == lookup_key) &&
+                               !update_ready[t]) ||
+                              (update_skid_valid[t] && update_skid[t][0] && (update_skid[t][LB+52:LB+1] == lookup_key));
+            hint_waiting[t] = (update_valid[t] && update_main[t][0] && update_main[t][LB+131] &&
+                               (update_main[t][LB+185:LB+134] == lookup_key) && !update_ready[t]) ||
+                              (update_skid_valid[t] && update_skid[t][0] && update_skid[t][LB+131] &&
+                               (update_skid[t][LB+185:LB+134] == lookup_key));
         end
     end
 
@@ -244,7 +246,8 @@ module rct_top_dispatch #(
 
     assign lookup_ready = accepting && join_id_free && completion_lookup_room &&
                           probe_room[lookup_tile_a] && probe_room[lookup_tile_b] &&
-                          !put_waiting[lookup_tile_a] && !put_waiting[lookup_tile_b];
+                          !put_waiting[lookup_tile_a] && !put_waiting[lookup_tile_b] &&
+                          !hint_waiting[lookup_tile_a] && !hint_waiting[lookup_tile_b];
 
     // A lookup that took an insert in the shell is compared with nothing and completes through the
     // hold register like a match from the list. Its insert was never counted live, so it is not
