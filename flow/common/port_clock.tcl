@@ -55,56 +55,6 @@ proc port_clock_best_window {pins width floor} {
     return [list $best_start [expr {$best_start + $width}] $best_count]
 }
 
-# Free row area (dbu2) in square bins around each placed cell, for the cells that a round adds or
-# enlarges. The partitions' rows are over 90% full, and a buffer put where there is no room was moved
-# over 100 um by the legalizer and came out 100 ps late.
-proc port_clock_room_add {step x1 y1 x2 y2 sign} {
-    for {set bx [expr {$x1 / $step}]} {$bx <= ($x2 - 1) / $step} {incr bx} {
-        set width [expr {min($x2, ($bx + 1) * $step) - max($x1, $bx * $step)}]
-        for {set by [expr {$y1 / $step}]} {$by <= ($y2 - 1) / $step} {incr by} {
-            set height [expr {min($y2, ($by + 1) * $step) - max($y1, $by * $step)}]
-            dict incr ::port_clock_room "$bx $by" [expr {$sign * $width * $height}]
-        }
-    }
-}
-
-proc port_clock_room_map {block} {
-    set step [expr {int($::port_clock_bin * [$block getDbUnitsPerMicron])}]
-    set ::port_clock_room [dict create]
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        port_clock_room_add $step [$box xMin] [$box yMin] [$box xMax] [$box yMax] 1
-    }
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock] || [regexp {^(FILL|DECAP)} [[$inst getMaster] getName]]} continue
-        set box [$inst getBBox]
-        port_clock_room_add $step [$box xMin] [$box yMin] [$box xMax] [$box yMax] -1
-    }
-}
-
-# Takes the area of a cell (dbu2) from the bins around a point if they have room for it with the
-# reserve to spare; returns whether they had
-proc port_clock_room_take {block x y area} {
-    set step [expr {int($::port_clock_bin * [$block getDbUnitsPerMicron])}]
-    set bx [expr {$x / $step}]
-    set by [expr {$y / $step}]
-    set free 0
-    foreach dx {-1 0 1} {
-        foreach dy {-1 0 1} {
-            set key "[expr {$bx + $dx}] [expr {$by + $dy}]"
-            if {[dict exists $::port_clock_room $key]} { incr free [dict get $::port_clock_room $key] }
-        }
-    }
-    if {$area > 0 && $free < $::port_clock_room_reserve * $area} { return 0 }
-    dict incr ::port_clock_room "$bx $by" [expr {-$area}]
-    return 1
-}
-
-proc port_clock_master_area {name} {
-    set master [[ord::get_db] findMaster $name]
-    expr {[$master getWidth] * [$master getHeight]}
-}
-
 # Mean arrival and worst edge of a group of clock pins
 proc port_clock_group_figures {iterms} {
     set sum 0.0
@@ -171,17 +121,8 @@ proc port_clock_delay_group {iterms target cells slew_limit} {
         return {}
     }
     lassign $choice gap cell mean
-    lassign [$buffer getLocation] x y
-    if {![port_clock_room_take $block $x $y [port_clock_master_area $cell]]} {
-        port_clock_connect $iterms $old
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $net
-        puts [format "eco: early group of %d on %s left at %.1f ps, no room for a buffer beside it" \
-            [llength $iterms] [$old getName] $before]
-        return {}
-    }
     $buffer swapMaster [$db findMaster $cell]
-    lappend ::port_clock_added [list [$buffer getName] $x $y]
+    lappend ::port_clock_added [list [$buffer getName] {*}[$buffer getLocation]]
     puts [format "eco: early group of %d on %s from %.1f to %.1f ps through %s (aim %.1f)" \
         [llength $iterms] [$old getName] $before $mean $cell $target]
     return [list [$old getName] [$net getName]]
@@ -248,14 +189,6 @@ proc port_clock_speed_group {iterms all low high target cells slew_limit} {
             if {abs($trial - $target) < [lindex $best 0]} { set best [list [expr {abs($trial - $target)}] $cell $trial] }
         }
         lassign $best gap cell mean
-        lassign [$inst getLocation] x y
-        if {$cell ne $master && ![port_clock_room_take [ord::get_db_block] $x $y \
-                [expr {[port_clock_master_area $cell] - [port_clock_master_area $master]}]]} {
-            lappend steps "no room to enlarge [$inst getName]"
-            set cell $master
-            $inst swapMaster [$db findMaster $cell]
-            set mean [lindex [port_clock_group_figures $iterms] 0]
-        }
         $inst swapMaster [$db findMaster $cell]
         if {$cell ne $master} {
             lappend steps "[$inst getName] $master -> $cell"
@@ -286,10 +219,7 @@ set port_clock_floor 0.0
 # how far inside the window a group must land to count as in (ps)
 set port_clock_guard 2.0
 
-# bins of the room map (um), the free area around a cell that a round adds or enlarges as a multiple
-# of the area that it takes, and how far the legalizer may move a new buffer from its group (um)
-set port_clock_bin 5.4
-set port_clock_room_reserve 3
+# how far the legalizer may move a new buffer from its group (um)
 set port_clock_reach 10.0
 
 # One round: returns the nets whose wires changed
@@ -301,7 +231,6 @@ proc balance_port_clocks {width cells slew_limit} {
     puts [format "eco: %d port registers from %.1f to %.1f ps, spread %.1f; %d within %.1f to %.1f ps" \
         [llength $pins] [lindex $pins 0 0] [lindex $pins end 0] [expr {[lindex $pins end 0] - [lindex $pins 0 0]}] \
         $inside $low $high]
-    port_clock_room_map $block
     set groups [dict create]
     foreach item $pins {
         lassign $item arrival iterm
