@@ -11,3 +11,9 @@ set gate_drive_cells {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx
 
 # Hold kept in hand by the ECO rounds (ps), as in the tile
 set eco_hold_margin 5
+
+# One round of the port clock balance. The timer's rows are 93% full, and a second round's 116
+# early-group buffers made the legalizer move 196 cells over 12 rows (new buffers up to 121.7 um from
+# their groups), which left an output path 16.1 ps short and the port registers 40.5 ps apart. After
+# the first round they spread 26.9 ps.
+set port_clock_rounds 1
