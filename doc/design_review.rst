@@ -103,9 +103,9 @@ C3        high     Class 0 timeouts under ``cpl_ready`` low fill the     An arm 
                    2,564 - 8,191 = 5,629, below 7,168. The arm counts as deadline passes its reference modulo 2^14. The
                    due and the entry times out at once, 8,191 ticks      timing guarantee gives the outcomes of long pauses:
                    early. A class 7 arm made while the tick count is     never early, late by one wrap only for an entry
-                   more than 1,025 ticks past ref does this, which takes armed 8,193 ticks or more after its deadline or a
-                   897 ticks of pause in two sweeps (14,352 cycles), not sweep held for more than 16,319 ticks.
-                   the 8,000 that the timing guarantee gives.
+                   more than 1,025 ticks past ref does this, which takes that enters the in-flight list or is armed 8,193
+                   897 ticks of pause in two sweeps (14,352 cycles), not ticks or more after its deadline, or a sweep held
+                   the 8,000 that the timing guarantee gives.            for more than 16,319 ticks.
 C4        medium   A lookup waits in front of the dispatcher behind a    The arm test of C3 takes this entry as due, since   timeout_behind_lookup (7,500 ticks). No
                    full completion queue while ``cpl_ready`` is low, and it is armed fewer than 8,193 ticks after its        test holds an insert for 8,193 ticks or
                    an insert of class value 0 accepted in the next cycle deadline, so it times out at once. An entry armed   more.
@@ -126,10 +126,10 @@ C5        medium   The toggle that picks the table of an insert's victim Not app
                    same table. Counted per insert it alternates. The two
                    give different victims, chains and ``MOVES`` counts
                    for one stimulus.
-D1        medium   A lookup L0 of K is held in the shell by completion   An insert with a configuration packet behind it is  seed_behind_taken_insert (top bench)
-                   backpressure, an insert X of K waits behind it, and   not taken. It goes on to the in-flight list and the
-                   a seed write W is accepted behind X. Once L0 has      lookup waits to match it there (commit ab963bf).
-                   left, a lookup of K accepted after W takes X in the
+D1        medium   A lookup L0 of K is held in the shell by completion   The lookup takes X like any other held insert, and  seed_behind_taken_insert (top bench)
+                   backpressure, an insert X of K waits behind it, and   the packets behind X are marked when it is taken. A
+                   a seed write W is accepted behind X. Once L0 has      marked seed write is refused as if X were still
+                   left, a lookup of K accepted after W takes X in the   counted (commit 0572e33).
                    shell, and W then finds no live entry and is taken,
                    although X was live when W was accepted.
 D2        medium   The tile's ``update_ready`` now reaches the           None in the design. The paths from                  sign-off slack of the top, make

@@ -171,6 +171,8 @@ Reset
 (interface specification, section Reset), and it is registered at the block's boundary like any
 other input, with the 520 ps input delay above. Inside, a pipelined tree of at most three stages at
 the top and three in each partition spreads it, so every register sees reset within six cycles.
+The pin also reaches the nine valid and ready registers of the skid buffers at the block's pins
+through one gate, which clears them at the first edge that samples ``rst_n`` low.
 ``ins_ready`` and ``lkp_ready`` rise 265 cycles after ``rst_n`` rises (design specification,
 section Reset), against the interface's limit of 600, once the memories have been cleared.
 

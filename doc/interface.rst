@@ -225,11 +225,13 @@ address name          access reset value                    meaning
 0x03    STATUS        RO     see below                      [0] seed_refused, [1] ready, [29:16] live entries
 0x08+c  CLASS c       RW     16, 64, 256, 1024, 2048,       timeout of class c in ticks, [12:0]. With 0
                              4096, 6144, 8191 for c = 0..7  the deadline is the tick count at acceptance,
-                                                            so the entry times out at its arm only if no
-                                                            tick has come since the arm's reference
-                                                            (``ref``), and is otherwise left to the scan
-                                                            (design specification, section Timer and
-                                                            completion partition)
+                                                            so an entry that must wait in the in-flight
+                                                            list for a stash entry times out there,
+                                                            and any other times out at its arm if
+                                                            its deadline lies at or behind the arm's
+                                                            reference (``ref``), and otherwise from the
+                                                            scan (design specification, sections Top
+                                                            level and Timer and completion partition)
 0x10    TICK          RO     0                              tick count, [13:0]
 0x11    ECC_INJECT    RW     0                              mask XORed into the 64-bit slot word of the
                                                             next insert accepted, then clears itself
@@ -265,16 +267,20 @@ and the slot is reused. It stays in the live count of ``STATUS`` until its slot 
 later write of its row (the two slots that share a memory row, design specification, section
 Memories) or by its expiry at the deadline. ``ECC_INJECT`` lets a test write such errors: the mask is XORed into the slot
 word (bits [56:0] data, [63:57] check bits, as in the design specification) when the entry of the
-next accepted insert is written. If that insert never reaches the table (it is refused, or a lookup
-consumes it first), no error is written. One set bit gives a corrected error on every later read of the entry, two give an
-uncorrectable one. A slot read counts once for each slot in error in the bucket that is read.
+next accepted insert is written. If that insert never reaches the table (it is refused, a lookup
+consumes it first, or it times out first), no error is written. One set bit gives a corrected error
+on every later read of the entry, two give an uncorrectable one. A slot read counts once for each
+slot in error in the bucket that is read. A write to ``ECC_INJECT`` waits on the insert stream,
+with every packet behind it, until the insert that carries the previous mask has been written or
+has ended without a write.
 
 Reset
 -----
 
-``rst_n`` must be held low for at least 16 consecutive cycles. While it is low and until memory
-initialization has finished, ``ins_ready`` and ``lkp_ready`` are low and ``cpl_valid`` is low. Both
-ready outputs rise at most 600 cycles after ``rst_n`` rises.
+``rst_n`` must be held low for at least 16 consecutive cycles. From the cycle after the first
+rising edge that samples ``rst_n`` low, and until memory initialization has finished, ``ins_ready``
+and ``lkp_ready`` are low and ``cpl_valid`` is low. Both ready outputs rise at most 600 cycles
+after ``rst_n`` rises.
 A reset drops every entry without a completion, drops every completion not yet transferred,
 and returns every register and counter to its reset value. A reset in the middle of traffic is
 allowed at any cycle, and the first transfer after reset may come in the first cycle in which ready

@@ -319,19 +319,23 @@ Timing guarantee. A tick is at least 16 cycles after the previous one, and a swe
 takes 1,024 cycles, so a window spans at most 64 ticks. A timeout class is at most 8,191 ticks, half
 the deadline range, so a deadline is never mistaken for one in the window by wrapping. No entry
 times out before its deadline tick: the scan only expires deadlines up to ``sweep_tick``, which is
-never ahead of the tick count, and an arm is only due at once when its deadline lies at or behind
-``ref``. Pauses can make a timeout late, by exactly one wrap of the tick count, in two ways:
+never ahead of the tick count, an arm is only due at once when its deadline lies at or behind
+``ref``, and the in-flight list only times out an entry whose deadline tick has come. Pauses can
+make a timeout late, by exactly one wrap of the tick count, in two ways:
 
 * a sweep held for more than 16,319 ticks spans a window of 2^14 ticks or more, which the window
   compare reads modulo 2^14, so its due entries wait a wrap;
-* an entry whose deadline passed while it waited in front of the table (an insert held by
-  completion backpressure, whose deadline is taken at ingress) counts as ahead at its arm when it
-  lies ``8193 - lag`` ticks or more behind ``ref``. Since ``ref`` trails the tick count by ``lag``,
-  that is an arm 8,193 ticks or more after the deadline tick, whatever the scan did meanwhile.
+* an insert whose deadline passed while it waited in the shell (held by completion backpressure,
+  whose deadline is taken at ingress) reads as ahead when it enters the in-flight list 8,193 ticks
+  or more after its deadline tick, and again at its arm. The arm counts an entry as ahead when it
+  lies ``8193 - lag`` ticks or more behind ``ref``, and since ``ref`` trails the tick count by
+  ``lag``, that is an arm 8,193 ticks or more after the deadline tick, whatever the scan did
+  meanwhile.
 
-So completion backpressure of fewer than 8,193 ticks (131,088 cycles at the least tick spacing)
-never moves a timeout by a wrap, and, with inserts held while ``scan_behind`` is high, no
-backpressure makes one early.
+An entry that comes due in the in-flight list while its hinted ``put`` waits for a stash entry
+times out there (see Top level) rather than at a late arm. Completion backpressure of fewer than
+8,193 ticks (131,088 cycles at the least tick spacing) therefore never moves a timeout by a wrap,
+and, with inserts held while ``scan_behind`` is high, no backpressure makes one early.
 
 Top level
 ---------
@@ -349,7 +353,8 @@ one tile of each table) and one update to the update port of each tile. It keeps
 * the bucket locks: a bucket is locked from a ``find`` that is sent to it until the ``put`` that
   follows is sent (or the find's requester gives the bucket up);
 * the join table of 32 lookups sent to the tiles, indexed by lookup ID (0 to 31, so the top bit of
-  ``probe_id`` is always 0). A lookup waits while the next ID is still in use.
+  ``probe_id`` is always 0). IDs are given out in turn, and a lookup waits while the next ID is
+  still in use. Unmatched completions that wait for the top's stream are sent oldest first.
 
 Neither stream reaches the dispatcher ahead of an older request of the other with the same key,
 except a lookup that has taken that insert. A lookup must find every insert accepted before it, and an older insert can still be
@@ -363,11 +368,9 @@ for an insert that a lookup cancels in the in-flight list. Of several held inser
 are not younger than the lookup, the oldest is taken, and a dropped insert leaves the insert stages
 in its turn without being offered. No other lookup takes it or waits for it.
 
-One held insert is not taken: an insert with a configuration packet behind it in the insert
-stages. A seed write there must see that entry live and be refused, since the entry was live when
-the write was accepted. The insert then goes on to the in-flight list, and the lookup waits in the
-hash register until it can match it there. This is the only case in which a lookup waits for an
-insert.
+An insert with a configuration packet behind it in the insert stages is taken like any other held
+insert. That packet was accepted while the entry was live, so it is marked when the insert is taken, and a
+marked seed write is refused (see the live-entry count below). A lookup never waits for an insert.
 
 An insert waits in its hash register while an older lookup is still held in the lookup stages and
 one held lookup has its key, because that lookup would otherwise match it, against the interface
@@ -412,6 +415,15 @@ until both find replies are back, and then gives up both buckets. One that waits
 later one refused), a lookup takes the one with the lowest list index, so it may match the repeat,
 which then gives no refusal.
 
+Each in-flight entry keeps a due flag. It is set as the insert enters if the tick count has reached
+its deadline or passed it by up to 8,192 ticks, and in the cycle in which the tick count reaches the
+deadline, and it then stays set. A due entry whose hinted ``put`` waits for a stash entry gives its bucket up
+and leaves the list with a timed-out completion on the top's stream. A lookup dispatched in the
+cycle in which that completion is taken does not see the entry. An entry must learn from its finds
+that it is no repeat before it can time out. So while a due entry waits to send its finds, only due
+entries send finds, and a hinted ``put`` that waits for the stash gives its bucket up to a due find
+candidate, as it does for the mover.
+
 A stash entry is allocated when a ``put`` that may displace a victim is sent, with the victim's key
 from the hint and state pending. The ``swapped`` reply fills in the context and the old-deadline
 message the deadline; a ``placed`` reply frees the entry. Once an entry has its key, the mover sends
@@ -432,8 +444,8 @@ victim in that place, and the bucket lock of an outstanding mover find is always
 A lookup that took an insert in the shell is compared with nothing: it goes to no tile and completes
 as matched from the top with the taken insert's wake context. It is dispatched under the same
 conditions as any other lookup, and like any dispatched lookup it holds a ``put`` of its buckets
-for that cycle. Any other lookup is compared with the in-flight list and the stash
-in the cycle it is dispatched:
+for that cycle. Any other lookup is compared with the in-flight list in the cycle it is
+dispatched, and with the stash only when the list does not hold its key:
 
 * it matches an in-flight insert: the lookup completes as matched from the top with the insert's
   context, and the insert is cancelled (it sends no ``put``);
@@ -441,34 +453,45 @@ in the cycle it is dispatched:
 * it matches a pending stash entry: the entry is marked, and the lookup completes when the context
   arrives, after which the entry is freed instead of placed. If the ``put`` was ``placed`` (the
   victim had already gone), the marked lookup completes as unmatched. A later lookup of the same key
-  does not see a marked entry and goes to the tables;
+  does not see a marked entry and goes to the tables once the ``put`` that displaces the victim has
+  left the update channel;
 * otherwise it is sent to both tables and enters the join table. If a tile reports a hit, the tile
   sends the completion. If both miss, the top sends an unmatched completion.
+
+The list goes first because a pending stash entry may hold a victim that has already left while a
+newer insert of the key waits in the list behind it. Where the victim is still live, the list entry
+is a repeat, which a lookup accepted before its refusal may take.
 
 An entry or insert whose ``put`` is sent in the same cycle counts as already in the table for a
 lookup dispatched in that cycle.
 
-A probe never overtakes a ``put`` of its key on the way to a tile, and a ``put`` never overtakes a
-probe of its bucket. A lookup is held while a ``put`` of its key waits in the update channel to
-one of its tiles and does not leave the channel in that cycle, that is, while it is second in the
-channel, or first with the tile's ``update_ready`` low. A ``put`` that the tile takes in the cycle
-in which the lookup is dispatched arrives at the tile at least one cycle before the lookup's probe,
-and the tile performs a bucket's operations in arrival order. Only that put matters: the victim of a hinted ``put`` is in the stash from the
-cycle the put is sent, and every other entry of the bucket is found where it is whichever of the
-two reaches the tile first. A ``put`` is held while a probe of its bucket waits in the probe
-channel or is dispatched in the same cycle, because a probe sent before the put must still find
-the victim in its slot. The
-tile takes them in that order, an update before a probe that arrives in the same cycle.
+A probe never overtakes a ``put`` of its key, or a hinted ``put`` whose victim has its key, on the
+way to a tile. Neither a ``put`` nor an insert's ``find`` overtakes a probe of its bucket. A lookup
+is held while such a ``put`` waits in the update channel to one of its tiles and does not leave the
+channel in that cycle, that is, while it is second in the channel, or first with the tile's
+``update_ready`` low. A ``put`` that the tile takes in the cycle in which the lookup is dispatched
+arrives at the tile at least one cycle before the lookup's probe, and the tile performs a bucket's
+operations in arrival order. The victim of a hinted ``put`` is in the stash from the cycle the put
+is sent, but only the first lookup of its key finds it there, because that lookup marks the entry.
+A later lookup goes to the tables and must reach the slot after the put. Every other entry of the
+bucket is found where it is, whichever of the two reaches the tile first.
 
-The top's completions (unmatched, matched from the in-flight list or stash, stash timeouts, refused
-duplicates and configuration replies) go through one small queue to the timer partition's fifth
-merge input. The output stage registers ``cpl_valid`` and ``cpl_data`` at the pins and takes
+A ``put`` and an insert's ``find`` are held while a probe of their bucket waits in the probe
+channel or is dispatched in the same cycle. A probe sent before the put must still find the victim
+in its slot, and a find that passed the probe of an older lookup of its key would see the entry
+that the lookup takes and refuse the insert. The tile takes an update before a probe that arrives
+in the same cycle.
+
+The top's completions (unmatched, matched from the in-flight list or stash, timeouts from the list
+or stash, refused duplicates and configuration replies) go through one small queue to the timer
+partition's fifth merge input. The output stage registers ``cpl_valid`` and ``cpl_data`` at the pins and takes
 ``cpl_ready`` into a two-entry skid buffer.
 
 The live-entry count rises when an insert is sent to the dispatcher and falls on a refused duplicate, a match or
 timeout from the top, and by every ``event_removed`` count of a tile. A tile counts a slot lost to an
 uncorrectable error in ``event_removed`` when a write of its row or an expiry of the slot clears it.
-A seed write is taken only while the count is zero.
+A seed write is taken only while the count is zero and the write carries no mark of a taken
+insert.
 
 Top-level units
 ---------------
@@ -498,7 +521,7 @@ insert_deadline           in     14
 insert_inject             in     1     apply the error injection mask when this entry is written
 insert_bucket_a, _b       in     H
 seed_a, seed_b            in     64    for the mover's hashing
-tick_count                in     14    for stash timeouts
+tick_count                in     14    for timeouts in the list and stash
 probe_*, update_*         out    4x    one set a tile, packed, tile ``i`` in slice ``i``
 probe_ready, update_ready in     4
 result_*, reply_*         in     4x
@@ -511,8 +534,9 @@ top_completion_data       out    128
 event_duplicate           out    1     an insert was refused as a duplicate
 event_move                out    1     a ``swapped`` reply displaced an entry
 retired                   out    2     entries that left the design in the dispatcher this cycle
-                                       (refusal, match from list or stash, stash timeout); a
-                                       lookup that took an insert in the shell counts none
+                                       (refusal, match from list or stash, timeout from list or
+                                       stash); a lookup that took an insert in the shell counts
+                                       none
 ========================= ====== ===== =========================================================
 
 The shell accepts a lookup or insert at the pins into an ingress register, hashes it into the hash
@@ -522,14 +546,20 @@ register and offers it to the dispatcher, which decides in that cycle and regist
 partition), which only long completion backpressure causes. After a
 configuration packet the insert stream waits until the write has taken effect, so a later insert is
 hashed with the new seed and takes its deadline from the new class value. The ECC injection mask is
-attached to the next insert accepted after it is written, and then clears.
+attached to the next insert accepted after it is written, and then clears. The tiles hold one
+mask, so a write to ``ECC_INJECT`` waits at the head of the insert stream while the insert that
+carries the previous mask is owed. That insert stops being owed when the tile that took its ``put``
+has answered every update it has taken, or when it ends without a write: a lookup takes it in the
+shell, or the top sends its completion (refused, matched in the in-flight list or timed out there),
+which is recognised by its wake context and call ID.
 
 Ordering rules
 --------------
 
-1. The dispatcher is the only ordering point for probes and updates, and sends neither a probe
-   past a waiting ``put`` of its key nor a ``put`` past a waiting probe of its bucket. A tile performs a
-   bucket's operations in arrival order, update before expiry before probe within one cycle.
+1. The dispatcher is the only ordering point for probes and updates, and sends no probe past a
+   waiting ``put`` of its key or a waiting hinted ``put`` whose victim has its key, and no ``put``
+   or insert ``find`` past a waiting probe of its bucket. A tile performs a bucket's operations in
+   arrival order, update before expiry before probe within one cycle.
 2. A bucket has at most one find-to-put sequence outstanding, so two requesters never choose the
    same victim.
 3. A ``put`` replaces a hinted victim only if the slot still holds that key and generation.
@@ -539,7 +569,8 @@ Ordering rules
 5. A lookup that meets an in-flight insert or a stash entry never goes to the tiles.
 6. The modify stage merges only its own slot into the newest row, and a row stays in the window
    until it has been written.
-7. A seed write is taken only while no entry is live.
+7. A seed write is taken only while no entry is live. An insert that a lookup took in the shell
+   after the write was accepted counts as live for it.
 8. A repeated live key is refused, by the in-flight list as the repeat enters it, or at its find by
    the stash entries that hold their context and by both buckets. A pending stash entry of the key
    holds the repeat's find back.
@@ -554,7 +585,10 @@ Reset
 
 ``rst_n`` is registered at each level's boundary and spread through a pipelined tree of at most
 three stages at the top and three in each partition, so every register sees reset within six cycles.
-The minimum reset length of 16 cycles covers that tree with margin. After reset the tiles clear
+The minimum reset length of 16 cycles covers that tree with margin. The top's ready outputs and
+``cpl_valid`` are the valid and ready registers of the skid buffers at the pins, which also take
+``rst_n`` straight from the pin, so they are low from the cycle after the first edge that samples
+it low. After reset the tiles clear
 their SRAMs (256 rows, all SRAMs of a tile in parallel, at either size) and the timer writes its
 wheel (256 rows), then the top raises ``ins_ready`` and ``lkp_ready``. Both rise 265 cycles after
 ``rst_n`` rises, at either size, against the interface's limit of 600.
@@ -653,8 +687,8 @@ in the queues in front of it. About half the completions are unmatched lookups o
 and the rest come from the four tiles. Round robin gave the top's stream only every other cycle
 while a tile also waited, which is no more than its arrival rate, so the top's four-entry queue
 filled and stopped lookups. The merge therefore takes the top's stream first, and the tiles'
-queues, which hold the completions of matched lookups, absorb the difference. A lookup also waits
-while a ``put`` of its own key waits in the channel to one of its tiles (see Top level). The
+queues, which hold the completions of matched lookups, absorb the difference. A lookup can also
+wait behind a ``put`` in the channel to one of its tiles (see Top level). The
 workload run prints moves per insert and bank occupancy, and ``make tb-insert-probe`` the list and
 stash occupancy and the grants.
 
