@@ -910,14 +910,17 @@ Clocking
 
 There is one clock, ``clk``, at every level, with no generated clock and no asynchronous input.
 
-====== ========== ================= ============================ ======================================
-mode   period     uncertainty       ``scan_en``                  note
-====== ========== ================= ============================ ======================================
-func   952 ps     30 ps setup,      0 by case analysis           1.05 GHz
+====== ========== ================= ================================== ======================================
+mode   period     uncertainty       ``scan_en``                        note
+====== ========== ================= ================================== ======================================
+func   952 ps     30 ps setup,      0 by case analysis                 1.05 GHz
                   8 ps hold
-shift  4.0 ns     30 ps setup,      1 by case analysis           250 MHz, every scan flop takes SI and
-                  8 ps hold                                      every clock gate is open
-====== ========== ================= ============================ ======================================
+shift  4.0 ns     30 ps setup,      timed as data, latest and earliest 250 MHz, every scan flop takes SI and
+                  8 ps hold         arrival 1,600 and 0 ps at the      every clock gate is open
+                                    block's pin, 2,500 and 0 ps at a
+                                    tile's, 2,300 and 0 ps at the
+                                    timer's
+====== ========== ================= ================================== ======================================
 
 On-chip variation is 5% early and late on cells and nets. The SRAMs and register files have typical
 views only and take 10%. Timing is signed off at SS for setup and at SS and FF for hold.
@@ -1165,8 +1168,9 @@ could take no more than 522.1 ps (``probe_valid``). Every input group that mixed
 therefore split into its data and its control ports.
 
 The groups are the statements of each partition's functional constraints. Every port is driven by
-``BUFx4_ASAP7_75t_L`` and loaded with 5 fF in both modes. The minimum input and output delay is 0,
-except at the scan inputs.
+``BUFx4_ASAP7_75t_L`` in both modes. The timer's outputs are loaded with 5 fF and the tile's with
+15 fF, since the top's wires from a tile pin carry up to 13.7 fF. The minimum input and output delay
+is 0, except at the scan inputs.
 
 =========== ================= ==================================== ======== ========= ========= =======
 partition   group             ports                                func     func min  shift     inside
@@ -1180,6 +1184,7 @@ rct_tile    ``static``        ``ecc_flip_mask*``                   550      0   
 rct_tile    ``from_timer``    ``expire_*`` inputs                  485      0         1,600     437
 rct_tile    ``timer_ready``   ``arm_ready``, ``completion_ready``  325      0         1,600     597
 rct_tile    ``scan_in``       ``scan_in*``                         755      40        1,835     167
+rct_tile    ``scan_en``       ``scan_en``                          held               2,500
 rct_tile    outputs           every output                         705      0         1,600     217
                                                                                       (scan_out
                                                                                       1,835)
@@ -1191,6 +1196,7 @@ rct_timer   ``top_control``   ``tick_count*``,                     455      0   
                               ``top_completion_valid``,
                               ``completion_ready``, ``rst_n``
 rct_timer   ``scan_in``       ``scan_in*``                         700      40        1,810     222
+rct_timer   ``scan_en``       ``scan_en``                          held               2,300
 rct_timer   outputs           every output                         705      0         1,600     217
                                                                                       (scan_out
                                                                                       1,810)
@@ -1198,11 +1204,14 @@ rct_timer   outputs           every output                         705      0   
 
 The last column is what the partition keeps for itself: from the pin to its first register for an
 input (952 - 30 - input delay), and from its clock to the pin for an output (952 - 30 - output
-delay). In shift mode every port has 40% of the 4.0 ns period (1,600 ps). The scan ports take the
-block's 1,600 ps plus the top's wire as in functional mode (235 ps in the tile, 210 ps in the
-timer), because the block's own scan pins already use 40% of the period, and the scan inputs keep
-their 40 ps minimum. The budgets stand in each partition's functional and shift SDC and in the
-``[[timing.port]]`` entries of its sign-off configuration.
+delay). ``scan_en`` is held at 0 in functional mode and has no delay there. In shift mode every
+port but ``scan_en`` and the scan ports has 40% of the 4.0 ns period (1,600 ps). The scan ports
+take the block's 1,600 ps plus the top's wire as in functional mode (235 ps in the tile, 210 ps in
+the timer), because the block's own scan pins already use 40% of the period, and the scan inputs
+keep their 40 ps minimum. ``scan_en`` takes the block's 1,600 ps plus the top's ``scan_en`` tree
+(900 ps in the tile, 700 ps in the timer), with a minimum of 0. The budgets stand in each
+partition's functional and shift SDC and, but for that of ``scan_en``, in the ``[[timing.port]]``
+entries of its sign-off configuration.
 
 Derivation on the 3:2 layouts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
