@@ -415,14 +415,17 @@ until both find replies are back, and then gives up both buckets. One that waits
 later one refused), a lookup takes the one with the lowest list index, so it may match the repeat,
 which then gives no refusal.
 
+A hinted ``put`` that waits for a stash entry gives its bucket up when a mover find needs it, so
+the stash and the list never wait on each other. The entry then sends its finds again.
+
 Each in-flight entry keeps a due flag. It is set as the insert enters if the tick count has reached
 its deadline or passed it by up to 8,192 ticks, and in the cycle in which the tick count reaches the
-deadline, and it then stays set. A due entry whose hinted ``put`` waits for a stash entry gives its bucket up
-and leaves the list with a timed-out completion on the top's stream. A lookup dispatched in the
-cycle in which that completion is taken does not see the entry. An entry must learn from its finds
-that it is no repeat before it can time out. So while a due entry waits to send its finds, only due
-entries send finds, and a hinted ``put`` that waits for the stash gives its bucket up to a due find
-candidate, as it does for the mover.
+deadline, and it then stays set. A due entry whose hinted ``put`` waits for a stash entry gives its
+bucket up and leaves the list with a timed-out completion on the top's stream. A lookup dispatched
+in the cycle in which that completion is taken does not see the entry. An entry must learn from its
+finds that it is no repeat before it can time out. So while a due entry waits to send its finds,
+only due entries send finds, and a hinted ``put`` that waits for the stash also gives its bucket up
+to a due find candidate that the bucket holds back.
 
 A stash entry is allocated when a ``put`` that may displace a victim is sent, with the victim's key
 from the hint and state pending. The ``swapped`` reply fills in the context and the old-deadline
