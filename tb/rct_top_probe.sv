@@ -28,8 +28,9 @@ module rct_top_probe;
   wire [3:0]   probe_room = rct_top_tb.dut.u_dispatch.probe_room;
   wire [1:0]   lookup_tile_a = rct_top_tb.dut.u_dispatch.lookup_tile_a;
   wire [1:0]   lookup_tile_b = rct_top_tb.dut.u_dispatch.lookup_tile_b;
-  wire [3:0]   put_waiting_a = rct_top_tb.dut.u_dispatch.put_waiting;
-  wire [3:0]   put_waiting_b = rct_top_tb.dut.u_dispatch.put_waiting;
+  // a put of the lookup's key, or a hinted put whose victim has its key
+  wire [3:0]   put_waiting_a = rct_top_tb.dut.u_dispatch.put_waiting | rct_top_tb.dut.u_dispatch.hint_waiting;
+  wire [3:0]   put_waiting_b = rct_top_tb.dut.u_dispatch.put_waiting | rct_top_tb.dut.u_dispatch.hint_waiting;
   wire [51:0]  lookup_key = rct_top_tb.dut.u_dispatch.lookup_key;
   wire         lookup_accept = rct_top_tb.dut.u_dispatch.lookup_accept;
   wire         lookup_taken = rct_top_tb.dut.u_dispatch.lookup_taken;
@@ -265,7 +266,7 @@ module rct_top_probe;
       if (!put_second(t) && put_first(t) && tile_update_ready[t]) state.put_leaving = 1;
       state.detail = {state.detail, $sformatf(" [put to tile %0s, %0s]", tile_name(t),
                                               put_second(t) ? "second in the channel" :
-                                              !put_first(t) ? "not in the channel" :
+                                              !put_first(t) ? "a hinted put whose victim has its key" :
                                               tile_update_ready[t] ? "leaving the channel in that cycle" : "first with ready low")};
     end
     return state;
