@@ -3472,6 +3472,23 @@ module rct_top_tb;
     settle(100);
   endtask
 
+  // Inserts at full rate into table A tiles 0 and 1 in turn, all of the 2-tick class with their
+  // deadlines in wheel SRAM 3 and none looked up, so both tiles' arm queues for that SRAM hold
+  // several arms while more are pushed. Every entry must time out once, which it cannot if an arm
+  // in a queue is overwritten or doubled.
+  task automatic test_expiries_after_arm_burst();
+    localparam int BURST = 400;
+    bit [63:0] contexts[$];
+    watchdog_limit = 30000;
+    start_test();
+    set_classes('{2, 64, 256, 1024, 2048, 4096, 6144, 8191});
+    start_ticks(16, 16);
+    for (int i = 0; i < BURST; i++) contexts.push_back(insert(key_in_wheel_bank(i % 2, 3), 0));
+    settle(100);
+    wait_timeouts();
+    foreach (contexts[i]) expect_outcome(contexts[i], TIMED_OUT, "entry of a burst of arms into wheel SRAM 3");
+  endtask
+
   // The first arms into one wheel SRAM after reset, from a table A tile and a table B tile a cycle
   // apart, in both orders and at four phases of the scan, each from its own reset. The tick is
   // held at 0, so both entries of the 0-tick class are due when they are armed, and each must
@@ -3910,6 +3927,7 @@ module rct_top_tb;
       "timeout_behind_lookup": test_timeout_behind_lookup();
       "lookup_behind_waiting_insert": test_lookup_behind_waiting_insert();
       "timeout_behind_arms": test_timeout_behind_arms();
+      "expiries_after_arm_burst": test_expiries_after_arm_burst();
       "timeout_after_init": test_timeout_after_init();
       "first_arms_after_reset": test_first_arms_after_reset();
       "expiries_beside_probes": test_expiries_beside_probes();
