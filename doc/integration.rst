@@ -11,8 +11,10 @@ level. Nothing in the block depends on where it is placed on the chip.
 This page is what the NIC's integrators need from the block: the views they receive, the pins, the
 timing the RPC engine must meet, clock, reset and scan, and the supply. The figures come from the
 layouts that ``make signoff`` built in a clean checkout of commit 23a6f8e, and from the whole
-sign-off runs and the project's own checks on them (run record *Seventh pass*). The design specification
-gives the derivations behind the figures.
+sign-off runs and the project's own checks on them (run record *Seventh pass*), except the port
+slacks and the ``scan_en`` window under Timing at the pins, which come from the flat timing of the
+ninth pass's layouts (run record *Ninth pass*). The design specification gives the derivations
+behind the figures.
 
 Hand-off views
 --------------
@@ -105,32 +107,32 @@ group in the flat timing (func SS for setup, func FF for hold).
 ports                                   dir   max (ps)    min (ps)    setup SS     hold FF
                                                                       (ps)         (ps)
 ======================================= ===== =========== =========== ============ ===========
-``ins_valid``, ``ins_data``,            in    380         0           +46.8        +31.8
+``ins_valid``, ``ins_data``,            in    380         0           +110.8       +17.4
 ``lkp_valid``, ``lkp_data``
-``cpl_ready``                           in    475         0           +44.5        +27.6
-``tick``, ``rst_n``, ``scan_in``        in    520         0           +21.2        +41.5
-``ins_ready``, ``lkp_ready``            out   430         0           +202.7       +50.0
-``cpl_valid``, ``cpl_data``             out   430         0           +178.7       +37.3
-``scan_out``                            out   430         0           +18.5        +54.7
+``cpl_ready``                           in    475         0           +80.7        +30.5
+``tick``, ``rst_n``, ``scan_in``        in    520         0           +14.2        +11.7
+``ins_ready``, ``lkp_ready``            out   430         0           +99.0        +102.2
+``cpl_valid``, ``cpl_data``             out   430         0           +188.8       +37.4
+``scan_out``                            out   430         0           +55.3        +49.7
 ======================================= ===== =========== =========== ============ ===========
 
 In shift mode every input and output has 40% of the 4.0 ns period (1,600 ps) as its maximum delay
-and 0 as its minimum. With ``scan_en`` held high, the flat shift runs met setup by at least
-+1,882.0 ps at SS and hold by +5.5 ps at FF (worst path of the whole block).
+and 0 as its minimum. The flat shift runs met setup by at least +660.7 ps at SS (the ``scan_en``
+path below) and hold by +5.2 ps at FF (worst path of the whole block).
 
 ``scan_en`` is held low by case analysis in functional mode and has no port delay there. In shift
 mode it is timed as data, from its pin to the enable of every scan flop and the test pin of every
 clock gate, so the chip's scan controller must change it within the window below. The slack is that
-of the layouts of commit 16dd6cf, timed flat in shift mode (``scripts/flat_timing.tcl`` as ``make
-flat-timing`` runs it). The setup path runs through the top's ``scan_en`` tree and on through the
-tree inside ``u_tile_a0``.
+of the ninth pass's layouts, timed flat in shift mode (``scripts/flat_timing.tcl`` as ``make
+flat-timing`` runs it). The setup path runs through the top's ``scan_en`` tree and on to the test pin
+of a clock gate inside ``u_tile_b0``, and the hold path ends at a scan flop of the in-flight list.
 
 ======================= ======================= ============ ============
 ``scan_en`` at the pin  after the clock (ps)    setup SS     hold FF
                                                 (ps)         (ps)
 ======================= ======================= ============ ============
-latest arrival          1,600                   +166.5
-earliest arrival        0                                    +48.9
+latest arrival          1,600                   +660.7
+earliest arrival        0                                    +70.3
 ======================= ======================= ============ ============
 
 Clock
@@ -199,7 +201,7 @@ bits            chains run        length (flops)                 shift in at 250
 
 The scan flop has only an inverted output, so each flop inverts the shifted data, and a pattern
 leaves a chain of odd length inverted. The longest chain has 3,899 flops, so a full load of all 24
-chains in parallel takes 15.6 us. Flat, shift mode meets hold with +5.5 ps at FF.
+chains in parallel takes 15.6 us. Flat, shift mode meets hold with +5.2 ps at FF (ninth pass).
 
 Power grid
 ----------
