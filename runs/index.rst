@@ -218,13 +218,33 @@ the clean checkout of commit 673fd83 whose tile failed sign-off on VSS drop, the
 drifted in the timer, the step run in the last round, and the partial sign-off runs that decided
 the cell choice and the partitions' hold margin.
 
+Ninth pass
+----------
+
+The layouts of ``make signoff`` in a clean checkout (run record *Ninth pass*), eight threads, with
+the repaired RTL of the top. Columns as above.
+
+=========== ========================= ========= ======== ======== ======================= ====== ==========
+level       outline (um)              WNS (ps)  TNS (ps) hold     overflow                DRC    area (um2)
+                                                         (ps)
+=========== ========================= ========= ======== ======== ======================= ====== ==========
+rct_tile    91.752 x 231.66           +5.8      0        +5.2     60 tracks               0      18,953
+rct_timer   62.448 x 231.66           +1.7      0        +5.4     2 tracks                0      12,551
+rct_top     450.6 x 312.96            +10.7     0        +6.6     720 tracks              0      114,102
+=========== ========================= ========= ======== ======== ======================= ====== ==========
+
+The top's global route ended with 720 tracks of overflow (64 at the eighth pass), and its detailed
+route took 28 minutes to reach no violation. All nine pictures are of these layouts.
+
 Records
 -------
 
 * ``first-routing.rst``: the first pass through routing and GDS at every level, flat timing and the
   project's target checks.
-* ``signoff-excerpts.rst``: verdict lines and failing items of the eighth pass's whole sign-off runs
-  and of its partial runs.
+* ``signoff-excerpts.rst``: verdict lines and failing items of the ninth pass's whole sign-off runs.
+* ``ninth-pass.rst``: the repairs of the top's ordering, timeout, tick, injection and reset faults
+  with their tests, ``scan_en`` timed in shift mode, CI's wiring check, the timer's port clock step
+  in one round, and the clean-checkout run of this pass.
 * ``eighth-pass.rst``: where the port registers' clock spread came from, the ECO round's port clock
   step in its versions, the tile's drop and the partitions' hold margin, the top's trimmed hold cells
   measured, the bench's shared set-ups, the message model's update channel and the clean-checkout

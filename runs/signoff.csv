@@ -6,36 +6,36 @@ rct_tile,bench_probes_per_cycle,0.5
 rct_tile,bench_updates_per_cycle,0.7027
 rct_tile,bench_workload_end_ns,6363
 rct_tile,bench_workload_start_ns,2555
-rct_tile,cell_area_um2,7593.66
+rct_tile,cell_area_um2,7621.35
 rct_tile,core_area_um2,20560
 rct_tile,die_area_um2,21255.3
 rct_tile,excepted_endpoints,0
-rct_tile,exceptions,2
-rct_tile,hold_slack_ns,0.004109
+rct_tile,exceptions,1
+rct_tile,hold_slack_ns,0.004214
 rct_tile,period_ns,0.952
-rct_tile,power_mw,65.7462
-rct_tile,setup_slack_ns,0.006252
+rct_tile,power_mw,66.0706
+rct_tile,setup_slack_ns,0.005893
 rct_tile,synth_cells,34328
-rct_tile,timed_endpoints,46832
-rct_tile,wire_length_um,465994
+rct_tile,timed_endpoints,58425
+rct_tile,wire_length_um,474124
 rct_timer,bench_arms_per_cycle,1.1851
 rct_timer,bench_completions_per_cycle,0.9895
 rct_timer,bench_cycles,12000
 rct_timer,bench_expiries_per_cycle,0.2467
 rct_timer,bench_old_deadlines_per_cycle,0.6739
 rct_timer,bench_swaps_per_cycle,0.6743
-rct_timer,cell_area_um2,6354.14
+rct_timer,cell_area_um2,6372.36
 rct_timer,core_area_um2,13830.6
 rct_timer,die_area_um2,14466.7
 rct_timer,excepted_endpoints,0
-rct_timer,exceptions,2
-rct_timer,hold_slack_ns,0.003895
+rct_timer,exceptions,1
+rct_timer,hold_slack_ns,0.004604
 rct_timer,period_ns,0.952
-rct_timer,power_mw,45.7372
-rct_timer,setup_slack_ns,0.008315
+rct_timer,power_mw,45.5107
+rct_timer,setup_slack_ns,0.013679
 rct_timer,synth_cells,32884
-rct_timer,timed_endpoints,36790
-rct_timer,wire_length_um,462827
+rct_timer,timed_endpoints,46040
+rct_timer,wire_length_um,447053
 rct_top,bench_bank_occupancy,0.8608
 rct_top,bench_idle_lookup_latency_cycles,13
 rct_top,bench_inserts_per_cycle,0.4195
