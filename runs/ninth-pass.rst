@@ -202,8 +202,11 @@ Weaknesses and things not run
 * Six scan-input groups of ``make check-budgets`` miss the split of their budget (listed). The
   hold misses are on the top's side, where the ECO round trims hold cells on partition inputs to
   the views' per-pin budgets; the setup misses are on the partitions' side in the functional mode,
-  though each partition's own sign-off meets its scan-input budget. The cause of the latter was not
-  analysed.
+  though each partition's own sign-off meets its scan-input budget. In the flat timing the input
+  ``u_tile_a1/scan_in[3]`` must arrive by 1,159.3 ps, 627 ps after the tile's mean register clock
+  (532.2 ps), where the budget allows 755 ps. The eighth pass met these splits, so the partitions'
+  hold repair of the scan paths, which now runs with ``scan_en`` timed, is the likely cause; it was
+  not confirmed.
 * The top's SLVT share rose to 24.0% (15.3% at the eighth pass) against 25%, from its ECO rounds'
   threshold swaps.
 * Four mutants of the top's draw survive every bench run: bit 7 of a tile bank's victim counter
