@@ -1,5 +1,8 @@
 # rct_top: the assembled block, with the partitions as hardened macros
 include = ["signoff/rct_top.limits.toml", "signoff/rct_top.feed.toml"]
+# The exceptions audit of shift mode at SS takes each of the 412 ports in turn, and with scan_en
+# timed as data it had not finished after 60 minutes (three times the base time-out)
+patience = 6
 design = "designs/rct_top.json"
 
 [files]
