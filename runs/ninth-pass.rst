@@ -143,27 +143,33 @@ level       sign-off verdict                                         setup at SS
 =========== ======================================================== ===============================
 rct_tile    SIGNOFF PASS, 27 passed                                  +5.9, +4.2
 rct_timer   SIGNOFF PASS, 27 passed                                  +13.7, +4.6
-rct_top     not finished: 23 passed, none failed                     +13.7, +6.0
+rct_top     SIGNOFF FAIL, 24 passed: four checks timed out, goals open +13.7, +6.0
 =========== ======================================================== ===============================
 
 =================================== ================== ================== ==================
 figure (sign-off)                   rct_tile           rct_timer          rct_top
 =================================== ================== ================== ==================
 static drop, VDD / VSS              0.57% / 0.95%      0.66% / 0.65%      0.80% / 0.92%
-power at the workload               66.1 mW            45.5 mW            passed, not read
-port registers from the mean        26.7 ps            18.4 ps            not finished
+power at the workload               66.1 mW            45.5 mW            337.8 mW
+port registers from the mean        26.7 ps            18.4 ps            not run (time-out)
 mutants, all and control            26 of 30, 18 of 20 28 of 30, 18 of 20 26 of 30, 16 of 20
-lines and branches covered          100%, 100%         100%, 100%         passed
+lines and branches covered          100%, 100%         100%, 100%         99.87%, 99.84%
 =================================== ================== ================== ==================
 
-The top's whole sign-off run had not finished when this record was written: after 23 checks
-passed, its exceptions audit was still working through the top's ports at SS in both modes, one
-port at a time (about 4.5 ports a minute, 207 and 239 of them done after 50 minutes), and its
-clocks, sdc, constrained, levels, goals and record checks wait for it. Its slack check had passed
-with setup +13.7 ps at SS and hold +6.0 ps at FF, its mutant check with 26 of 30 and 16 of 20
-caught (the arm-queue fault of the CI rehearsal now caught), and coverage with one line left, the
-live count's saturation in the configuration unit. Its goals stay open on the insert rate and the
-die area, so its verdict cannot be a pass. The tile's VSS drop fell from 6.89 to 6.68 mV. The top's synthesis gave 70,882 cells (69,033 at the
+The top's whole sign-off run gave SIGNOFF FAIL. Its exceptions audit of shift mode at SS, which
+takes each of the 412 ports in turn, had not finished after 60 minutes (the time-out at a patience
+of 3), so the exceptions, constrained, clocks and sdc checks could not run and count as failed::
+
+    ERROR exceptions   0 of 1 items passed, 4831 s
+            error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
+    SIGNOFF FAIL rct_top (not signed off): 24 passed; failed: clocks, sdc, constrained, exceptions; open: goals
+
+At the eighth pass, with ``scan_en`` held in shift mode, the same audit finished within the limit;
+timed as data, it sees many more paths from each port. The other 24 checks passed, among them slack
+(setup +13.7 ps at SS, hold +6.0 ps at FF), mutants (26 of 30 and 16 of 20, the arm-queue fault of
+the CI rehearsal now caught) and levels (both partitions PASS), and its goals stay open on the
+insert rate and the die area. The top's configuration now sets a patience of 6 (a 120-minute
+time-out); the four checks were not run again in this pass. The tile's VSS drop fell from 6.89 to 6.68 mV. The top's synthesis gave 70,882 cells (69,033 at the
 eighth pass), and its global route ended with 720 tracks of overflow, which the detailed route
 cleared in 28 minutes.
 
@@ -188,7 +194,8 @@ make check-layout           7 of 7 at every level, no wiring fault
 =========================== ====================================================================
 
 The flat timing, scan and reset simulations, ``make check-targets`` and ``make check-budgets`` ran
-in the same checkout beside the timer's and the top's sign-off runs, once the layouts were final.
+in the same checkout beside the timer's and the top's sign-off runs, once the layouts were final,
+and ``make signoff`` ran them again after the top's run with the same results.
 The first ``make check-targets`` and ``make check-budgets`` failed on the insertion delays and the
 six scan-input groups; both pass once signoff/pending lists them (commits 2e38f75 and 64316fd).
 
@@ -207,6 +214,8 @@ Weaknesses and things not run
   (532.2 ps), where the budget allows 755 ps. The eighth pass met these splits, so the partitions'
   hold repair of the scan paths, which now runs with ``scan_en`` timed, is the likely cause; it was
   not confirmed.
+* The top's exceptions, constrained, clocks and sdc checks have no result on these layouts (the
+  shift audit's time-out); they wait for a run at the new patience.
 * The top's SLVT share rose to 24.0% (15.3% at the eighth pass) against 25%, from its ECO rounds'
   threshold swaps.
 * Four mutants of the top's draw survive every bench run: bit 7 of a tile bank's victim counter

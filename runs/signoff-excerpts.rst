@@ -123,7 +123,13 @@ top
     PASS  ir           2 of 2 items passed, 2003 s
     PASS  routing      6 of 6 items passed, 2078 s
     PASS  drc          3 of 3 items passed, 3029 s
-    (the run was still in its exceptions audit when this excerpt was cut)
+    PASS  levels       2 of 2 items passed, 0 s
+    OPEN  goals        2 of 4 items passed, 0 s
+            fail bench_inserts_per_cycle: 0.4042 (at least 0.5) [open: 0.4042 at seed 1, the seed of the sign-off's workload run, and 0.3975 and 0.3940 at seeds 2 a
+            fail die_area_um2: 1.4102e+05 (at most 1.3e+05) [open: 141,020 um2 (450.6 x 312.96 um, 1.44:1) against 130,000: the strip below the partitions was made 
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL rct_top (not signed off): 24 passed; failed: clocks, sdc, constrained, exceptions; open: goals; not applicable: frozen, antenna, rebuilt, faults, r
 
 CI rehearsal at commit 6f52e4e, the top's function step
 -------------------------------------------------------

@@ -36,20 +36,17 @@ rct_timer,setup_slack_ns,0.013679
 rct_timer,synth_cells,32884
 rct_timer,timed_endpoints,46040
 rct_timer,wire_length_um,447053
-rct_top,bench_bank_occupancy,0.8608
+rct_top,bench_bank_occupancy,0.8533
 rct_top,bench_idle_lookup_latency_cycles,13
-rct_top,bench_inserts_per_cycle,0.4195
+rct_top,bench_inserts_per_cycle,0.4042
 rct_top,bench_lookups_per_cycle,1
-rct_top,bench_moves_per_insert,1.3522
-rct_top,cell_area_um2,13923.5
+rct_top,bench_moves_per_insert,1.3643
+rct_top,cell_area_um2,14527.8
 rct_top,core_area_um2,33900.2
 rct_top,die_area_um2,141020
-rct_top,excepted_endpoints,0
-rct_top,exceptions,2
-rct_top,hold_slack_ns,0.009943
+rct_top,hold_slack_ns,0.005972
 rct_top,period_ns,0.952
-rct_top,power_mw,335.101
-rct_top,setup_slack_ns,0.018287
-rct_top,synth_cells,69033
-rct_top,timed_endpoints,70926
-rct_top,wire_length_um,1.15521e+06
+rct_top,power_mw,337.79
+rct_top,setup_slack_ns,0.013722
+rct_top,synth_cells,70877
+rct_top,wire_length_um,1.36506e+06

@@ -14,12 +14,14 @@ top level `rct_top`.
 in a clean checkout laid every level out from scratch on the 3:2 floorplan (partitions side by side
 along the north edge, the top's logic in a strip along the south edge), ran each level's whole
 sign-off with `--record` and then the project's own checks: `rct_tile` SIGNOFF PASS with 27 checks
-passed, `rct_timer` SIGNOFF PASS with 27 passed, and `rct_top` had passed 23 checks with none failed when this commit landed, with its last checks
-(exceptions, constrained, clocks, sdc, levels, goals, record) still running; its two goals stay
-open (insert rate and die area), so it cannot pass. The checkout was at commit 6f52e4e for the
+passed, `rct_timer` SIGNOFF PASS with 27 passed, and `rct_top` SIGNOFF FAIL with 24 passed: its exceptions audit of shift mode had not finished
+after 60 minutes, so the exceptions, constrained, clocks and sdc checks timed out, and its two goals
+stay open (insert rate and die area). The top's configuration now allows twice the time (patience
+6); those four checks were not run again. The checkout was at commit 6f52e4e for the
 layouts and the partitions' sign-off runs, at commit 537adb7 when the top's sign-off run began, and
-at commit 64316fd for the project's checks; the commits between them change only the top-level
-bench (a test added after the mutant step of a CI rehearsal) and signoff/pending. This pass repairs nine faults of the
+at commit 64316fd for the project's checks, which `make signoff` ran after the top's run; the commits between them change the top-level bench
+(a test added after the mutant step of a CI rehearsal), signoff/pending, documents and records,
+and no layout input. This pass repairs nine faults of the
 top's RTL found at its ports (lookups meeting a displaced entry or a waiting hinted put, inserts
 after the lookup that consumes their key, lookups behind a held insert, inserts waiting in the
 in-flight list without a timeout, the tick at acceptance, the lookup rate with ticks, the ECC
@@ -32,7 +34,7 @@ not mended; runs/signoff-excerpts.rst has the verdict lines.
 
 Figures come from that clean checkout (eight threads for the layout): the whole sign-off runs
 (runs/signoff.csv, recorded by the partitions' runs; the top's figures are read from its run's
-reports), and make flat-timing, check-budgets, check-targets,
+reports, and its 14 figures are recorded too), and make flat-timing, check-budgets, check-targets,
 check-floorplan, scan-sim and reset-sim on the same layouts. Figures marked *bench* come from the
 bench's workload runs (`make tb-run` at seeds 1 to 3) at commit 7e77ef3, whose RTL is that of the
 clean checkout. runs/index.rst lists the runs.
@@ -46,7 +48,7 @@ clean checkout. runs/index.rst lists the runs.
 | lookup rate at 90% load | 1.0 a cycle | 1.0000 at seeds 1, 2 and 3 | bench |
 | insert rate at 90% load | 0.5 a cycle | 0.4042 at seed 1, 0.3975 and 0.3940 at seeds 2 and 3 (open; three attempts recorded) | bench |
 | lookup latency, uncontended | at most 14 cycles | 13 | bench latency |
-| static IR drop | 1% a partition, 2% top | tile 0.57% / 0.95% (VDD / VSS), timer 0.66% / 0.65%, top 0.80% / 0.92% with the partitions' power | whole sign-off runs |
+| static IR drop | 1% a partition, 2% top | tile 0.57% / 0.95% (VDD / VSS), timer 0.66% / 0.65%, top 0.80% / 0.92% with the partitions' power (337.8 mW) | whole sign-off runs |
 | SLVT share | at most 25% | 10.9% tile, 12.8% timer, 24.0% top | make check-floorplan |
 | placed cells | about 290,000 | 317,872 (tile 45,030 four times, timer 41,114, top 96,638) | make check-floorplan |
 | starting utilization | 62% in partitions | tile 62.0%, timer 63.1% | make check-floorplan |
@@ -56,9 +58,9 @@ clean checkout. runs/index.rst lists the runs.
 | pin order, south edge | as specified | 410 pins in order | make check-floorplan |
 | DRC, LVS | clean | pass at every level | whole sign-off runs |
 | equivalence, final netlist to RTL | proved | every level | whole sign-off runs |
-| coverage, lines and branches | 90% | tile 100% / 100%, timer 100% / 100%, top passed (one line uncovered, the live count's saturation in the configuration unit) | whole sign-off runs |
+| coverage, lines and branches | 90% | tile 100% / 100%, timer 100% / 100%, top 99.87% / 99.84% | whole sign-off runs |
 | mutants caught | 26 of 30, 14 of 20 control | tile 26 and 18, timer 28 and 18, top 26 and 16 | whole sign-off runs |
-| port register skew (sign-off) | 47.6 ps from the mean | tile 26.7 ps, timer 18.4 ps; top not finished | whole sign-off runs |
+| port register skew (sign-off) | 47.6 ps from the mean | tile 26.7 ps, timer 18.4 ps; top not run (its clocks check timed out) | whole sign-off runs |
 | clock plan | 30 ps | port registers spread 22.7 ps (tile), 27.0 ps (timer) and 21.1 ps (top); partitions' port registers +6.3 to +21.5 ps from the top's mean; tile and timer insertion delays 45.9 ps apart (open, listed) | make check-targets |
 
 The drop figures rest on the assumed SRAM power and on the NIC's bump array as the integration
@@ -80,7 +82,9 @@ the protocol models (`make model`); the top-level bench with twelve runs and the
 with reference models, each over its mutant bar; scan shift and four-state reset simulations; flat
 timing at every corner and mode; one `make signoff` from a clean checkout of the final design.
 
-Open, each in signoff/pending with its figure and cause, so the block is not signed off:
+Open, so the block is not signed off: the top's exceptions, constrained, clocks and sdc checks,
+which timed out on these layouts (run record *Ninth pass*), and, each in signoff/pending with its
+figure and cause:
 - the top's goals: the insert rate (0.4042 against 0.5) after three different attempts, limited
   by the stash's wait for the old deadline from the timer (run record *Insert rate*), and the die
   area (141,020 against 130,000 um2);
