@@ -143,7 +143,7 @@ level       sign-off verdict                                         setup at SS
 =========== ======================================================== ===============================
 rct_tile    SIGNOFF PASS, 27 passed                                  +5.9, +4.2
 rct_timer   SIGNOFF PASS, 27 passed                                  +13.7, +4.6
-rct_top     SIGNOFF FAIL, 24 passed: four checks timed out, goals open +13.7, +6.0
+rct_top     SIGNOFF FAIL, 24 passed; 4 timed out, goals open         +13.7, +6.0
 =========== ======================================================== ===============================
 
 =================================== ================== ================== ==================
