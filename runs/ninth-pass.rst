@@ -115,7 +115,9 @@ new buffers that the legalizer moved over 10 um taken out    22.8             40
 as the last, and one round in the timer                      22.8             26.9              +1.7
 ============================================================ ================ ================= ===========
 
-Spreads are those of the step's own report at the end of the round at SS, except the middle two
+The first row is the main build's layout with the flow of commit 3c412d2
+(stopped in the timer's round at SS); the second is the clean checkout at commit 46a06bf, the third
+at 14dcd63 and the last at a748af0, whose layouts the sign-off runs used. Spreads are those of the step's own report at the end of the round at SS, except the middle two
 rows for the timer, which are the final report's. The room check turned away most of the tile's
 early groups too. Taking far-moved buffers out again left the other displaced cells where the
 legalizer had put them (setup -16.1 ps at ``expire_slot[41]``). The flow keeps the check after

@@ -35,7 +35,7 @@ not mended; runs/signoff-excerpts.rst has the verdict lines.
 Figures come from that clean checkout (eight threads for the layout): the whole sign-off runs
 (runs/signoff.csv, recorded by the partitions' runs; the top's figures are read from its run's
 reports, and its 14 figures are recorded too), and make flat-timing, check-budgets, check-targets,
-check-floorplan, scan-sim and reset-sim on the same layouts. Figures marked *bench* come from the
+scan-sim, reset-sim and check-layout on the same layouts. Figures marked *bench* come from the
 bench's workload runs (`make tb-run` at seeds 1 to 3) at commit 7e77ef3, whose RTL is that of the
 clean checkout. runs/index.rst lists the runs.
 
@@ -49,13 +49,13 @@ clean checkout. runs/index.rst lists the runs.
 | insert rate at 90% load | 0.5 a cycle | 0.4042 at seed 1, 0.3975 and 0.3940 at seeds 2 and 3 (open; three attempts recorded) | bench |
 | lookup latency, uncontended | at most 14 cycles | 13 | bench latency |
 | static IR drop | 1% a partition, 2% top | tile 0.57% / 0.95% (VDD / VSS), timer 0.66% / 0.65%, top 0.80% / 0.92% with the partitions' power (337.8 mW) | whole sign-off runs |
-| SLVT share | at most 25% | 10.9% tile, 12.8% timer, 24.0% top | make check-floorplan |
-| placed cells | about 290,000 | 317,872 (tile 45,030 four times, timer 41,114, top 96,638) | make check-floorplan |
-| starting utilization | 62% in partitions | tile 62.0%, timer 63.1% | make check-floorplan |
-| outline | about 3:2, long side south | 450.6 x 312.96 um, 1.44:1 | make check-floorplan |
-| die area (goal) | at most 130,000 um2 | 141,020 um2 (open: the strip needs 79.1 um of rows to route) | make check-floorplan |
-| channels between partitions | at most 12 um | 4.20 to 4.22 um | make check-floorplan |
-| pin order, south edge | as specified | 410 pins in order | make check-floorplan |
+| SLVT share | at most 25% | 10.9% tile, 12.8% timer, 24.0% top | make check-targets (final layouts) |
+| placed cells | about 290,000 | 317,872 (tile 45,030 four times, timer 41,114, top 96,638) | make check-targets (final layouts) |
+| starting utilization | 62% in partitions | tile 62.0%, timer 63.1% | make check-targets (final layouts) |
+| outline | about 3:2, long side south | 450.6 x 312.96 um, 1.44:1 | make check-targets (final layouts) |
+| die area (goal) | at most 130,000 um2 | 141,020 um2 (open: the strip needs 79.1 um of rows to route) | make check-targets (final layouts) |
+| channels between partitions | at most 12 um | 4.20 to 4.22 um | make check-targets (final layouts) |
+| pin order, south edge | as specified | 410 pins in order | make check-targets (final layouts) |
 | DRC, LVS | clean | pass at every level | whole sign-off runs |
 | equivalence, final netlist to RTL | proved | every level | whole sign-off runs |
 | coverage, lines and branches | 90% | tile 100% / 100%, timer 100% / 100%, top 99.87% / 99.84% | whole sign-off runs |
