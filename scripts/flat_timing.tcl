@@ -210,22 +210,51 @@ dict for {group ports} $members {
 }
 
 # Each partition pin's latest and earliest arrival and the required times behind them, for the
-# budget check, and the worst path across each instance's edge
+# budget check, and the worst path across each instance's edge.
+# A partition pin is no timing point of its own: static timing gives it the arrival of the net's
+# driver. For an output that driver is the partition's port cell beside the pin, but for an input
+# it is a cell of the top, so the top's wire to the pin would count to the partition (50.3 ps at FF
+# on u_tile_a1/scan_in[3] of the ninth pass's layouts). An input is therefore read at the cells
+# that its net reaches inside the partition, which leaves the partition's own wire from the pin to
+# them on the sending side (0.5 ps on that pin). The summary counts the inputs read so and those
+# with no cell inside, which are read at the pin.
+proc boundary_points {pin} {
+    if {[get_property $pin direction] ne "input"} { return [list $pin] }
+    set inside {}
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $pin]]] {
+        if {[get_property $load direction] eq "input" && ![get_property $load is_hierarchical]} {
+            lappend inside $load
+        }
+    }
+    if {![llength $inside]} {
+        lappend ::boundary_at_pin [get_full_name $pin]
+        return [list $pin]
+    }
+    incr ::boundary_inside
+    return $inside
+}
+set boundary_inside 0
+set boundary_at_pin {}
 foreach {instance level} $partitions {
     foreach pin [get_pins $instance/*] {
         set direction [expr {[get_property $pin direction] eq "input" ? "in" : "out"}]
+        set points [boundary_points $pin]
         set values {}
         foreach delay {max min} {
-            set arrivals [lmap edge {rise fall} { get_property $pin arrival_${delay}_$edge }]
-            set slacks [lmap edge {rise fall} { get_property $pin slack_${delay}_$edge }]
+            set arrivals {}
             set required {}
-            foreach arrival $arrivals slack $slacks {
-                if {[string is double -strict $arrival] && [string is double -strict $slack] && abs($slack) < 1e20} {
-                    lappend required [expr {$delay eq "max" ? $arrival + $slack : $arrival - $slack}]
+            foreach point $points {
+                foreach edge {rise fall} {
+                    set arrival [get_property $point arrival_${delay}_$edge]
+                    set slack [get_property $point slack_${delay}_$edge]
+                    if {[string is double -strict $arrival] && [string is double -strict $slack] && abs($slack) < 1e20} {
+                        lappend arrivals $arrival
+                        lappend required [expr {$delay eq "max" ? $arrival + $slack : $arrival - $slack}]
+                    }
                 }
             }
             if {[llength $required]} {
-                set arrival [tcl::mathfunc::$delay {*}[lmap value $arrivals { if {abs($value) > 1e20} continue; set value }]]
+                set arrival [tcl::mathfunc::$delay {*}$arrivals]
                 set required [tcl::mathfunc::[expr {$delay eq "max" ? "min" : "max"}] {*}$required]
                 lappend values [format %.1f $arrival] [format %.1f $required]
             } else {
@@ -239,6 +268,10 @@ foreach {instance level} $partitions {
     }
 }
 close $file
+puts $summary "boundary inputs read inside $boundary_inside, at the pin [llength $boundary_at_pin]"
+foreach pin $boundary_at_pin {
+    puts $summary "boundary at_pin $pin"
+}
 
 # Worst path inside each level: launched and captured by its own registers
 set data_pins [dict create]
