@@ -139,3 +139,32 @@ proc delay_partition_clocks {lag buffer} {
     }
     return $added
 }
+
+# Common delay at the clock root
+# Each cell named goes in between the clock port and all that the port drives, beside the port, so
+# every register, clock gate and SRAM of the level sees the clock that much later, and paths inside
+# the level keep their skew. Returns the cells added.
+proc delay_clock_root {clock_port cells} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set bterm [$block findBTerm $clock_port]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set added {}
+    foreach master $cells {
+        set net [$bterm getNet]
+        set name clkroot_delay_[llength $added]
+        set cell [odb::dbInst_create $block [$db findMaster $master] $name]
+        set out [odb::dbNet_create $block ${name}_net]
+        $out setSigType CLOCK
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $out
+        }
+        [$cell findITerm A] connect $net
+        [$cell findITerm Y] connect $out
+        $cell setLocation [$box xMin] [$box yMin]
+        $cell setPlacementStatus PLACED
+        lappend added $name
+    }
+    return $added
+}

@@ -179,6 +179,12 @@ if {[info exists gate_balance_margin]} {
     split_gate_nets $max_gate_loads
 }
 
+# A level whose registers see the clock sooner than the other partitions' gets a common delay at
+# its root (clock plan: the partitions' insertion delays agree to 30 ps).
+if {[info exists clock_root_delay]} {
+    puts "cts: [llength [delay_clock_root clk $clock_root_delay]] cells at the clock root"
+}
+
 # Partitions whose registers see the clock before the level's own
 if {[info exists partition_clock_lag]} {
     delay_partition_clocks $partition_clock_lag $partition_clock_buffer

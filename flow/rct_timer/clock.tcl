@@ -29,3 +29,10 @@ set macro_clock_lead 80
 
 # clock gates whose registers arrive later than the mean by more than this (ps at SS) climb the tree
 set gate_balance_margin 0
+
+# The timer's port registers saw the clock at a mean of 280.6 ps from its pin and the tile's at
+# 326.5 ps (ninth pass, 45.9 ps apart against the clock plan's 30). Buffers at the clock pin delay
+# every register of the timer alike. One alone gave 290.3 ps, since it also took the long wire to
+# the root off the pin's driver; two gave 310.4 ps and three 322.5 ps, but with three the port
+# registers spread over 33.4 ps after the port clock step.
+set clock_root_delay {BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
