@@ -162,11 +162,46 @@ proc hold_partitions_to_budgets {} {
         assign_budget_checks setup [expr {$several ? {-corner ss} : {}}] budgets {
             $period - $uncertainty(setup) - $arrival - $::budget_margin
         }
+        hold_scan_enable_to_budgets [expr {$several ? {-corner ss} : {}}] $uncertainty(setup)
     }
     if {"FF" in $::session_corners} {
         assign_budget_checks hold [expr {$several ? {-corner ff} : {}}] hold_budgets {
             $arrival - $uncertainty(hold) + $::budget_hold_margin
         }
+    }
+}
+
+# scan_en of every placed partition, held to the latest arrival that the partition's shift
+# constraints allow, while the repairs time scan_en as data. Those repairs count shift cycles of
+# the functional clock (scan_enable_as_data), so the check takes the shift period as the period.
+# Without it the top's tree reached the timer's scan_en 191.5 ps after its budget.
+proc hold_scan_enable_to_budgets {scope uncertainty} {
+    global macro_views
+    foreach {lef lib} $macro_views {
+        set partition [file rootname [file tail $lef]]
+        set file [open constraints/$partition.shift.sdc]
+        set text [read $file]
+        close $file
+        if {![regexp {create_clock -name clk -period ([0-9.]+)} $text -> period] ||
+            ![regexp {set_input_delay \{\*\}\$outside -max ([0-9.]+) \[get_ports scan_en\]} $text -> delay]} {
+            error "hold_scan_enable_to_budgets: no shift period or scan_en delay in constraints/$partition.shift.sdc"
+        }
+        set file [open [file dirname $lef]/${partition}_budgets.txt]
+        set clock ""
+        foreach line [split [read $file] \n] {
+            if {[lindex $line 0] eq "clock"} { set clock [lindex $line 1] }
+        }
+        close $file
+        if {$clock eq ""} { error "hold_scan_enable_to_budgets: no clock line for $partition" }
+        set check [expr {$period - $uncertainty - ($clock + $delay) - $::budget_margin}]
+        set held 0
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] getName] ne $partition} continue
+            set_assigned_check -setup {*}$scope -from [get_pins [$inst getName]/clk] \
+                -to [get_pins [$inst getName]/scan_en] $check
+            incr held
+        }
+        puts "budgets: scan_en of $held $partition instances held to [format %.1f [expr {$clock + $delay}]] ps in shift mode"
     }
 }
 
