@@ -65,6 +65,88 @@ puts "finish: $faster cells on paths short of setup moved to the super-low thres
 if {[file exists flow/$level/finish.tcl]} {
     source flow/$level/finish.tcl
 }
+
+# Threshold recovery
+# The repairs move cells to the super-low threshold freely, and the top came out at 29.2% of its
+# cells against the limit of 25%. Where a level sets finish_slvt_cap, super-low cells whose setup
+# slack at SS is at least a threshold go back to the low threshold in a batch, and those of the batch
+# on any path left under finish_slvt_margin ps go back again, threshold by threshold, until the
+# share is under the cap.
+proc logic_cells {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} continue
+        lappend cells $inst
+    }
+    return $cells
+}
+
+proc cell_setup_slack {inst} {
+    set worst ""
+    foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+        set slack [get_property $pin slack_max]
+        if {![string is double -strict $slack]} continue
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+proc clock_driver {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { return 1 }
+    }
+    return 0
+}
+
+proc swap_threshold {inst from to} {
+    regexp "^(.*)_ASAP7_75t_$from\$" [[$inst getMaster] getName] -> base
+    $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_$to]
+}
+
+proc slvt_share {} {
+    set cells [logic_cells]
+    set super [llength [lmap inst $cells { expr {[string match *_SL [[$inst getMaster] getName]] ? $inst : [continue]} }]]
+    return [list $super [llength $cells]]
+}
+
+if {[info exists finish_slvt_cap]} {
+    lassign [slvt_share] super total
+    puts [format "finish: %d of %d cells super-low (%.1f%%)" $super $total [expr {100.0 * $super / $total}]]
+    foreach threshold {200 150 100 70 50 35 25 20} {
+        if {$super <= $finish_slvt_cap * $total} break
+        set batch {}
+        foreach inst [logic_cells] {
+            if {![string match *_SL [[$inst getMaster] getName]] || [clock_driver $inst]} continue
+            if {[[ord::get_db] findMaster [regsub {_SL$} [[$inst getMaster] getName] _L]] eq "NULL"} continue
+            set slack [cell_setup_slack $inst]
+            if {$slack eq "" || $slack < $threshold} continue
+            lappend batch $inst
+        }
+        foreach inst $batch { swap_threshold $inst SL L }
+        set moved [dict create]
+        foreach inst $batch { dict set moved [$inst getName] $inst }
+        set restored 0
+        while 1 {
+            set back 0
+            foreach path [find_timing_paths -path_delay max -slack_max $finish_slvt_margin -group_path_count 5000 -endpoint_path_count 1] {
+                foreach point [get_property $path points] {
+                    set cell [get_cells -quiet -of_objects [get_property $point pin]]
+                    if {$cell eq "" || ![dict exists $moved [get_full_name $cell]]} continue
+                    set inst [dict get $moved [get_full_name $cell]]
+                    dict unset moved [get_full_name $cell]
+                    swap_threshold $inst L SL
+                    incr back
+                }
+            }
+            incr restored $back
+            if {!$back} break
+        }
+        lassign [slvt_share] super total
+        puts [format "finish: threshold %d ps, %d cells to low, %d back, %.1f%% super-low" $threshold \
+            [llength $batch] $restored [expr {100.0 * $super / $total}]]
+    }
+}
 if {[info exists finish_slew_margin]} {
     # Drivers whose edge comes within finish_slew_margin of the slew limit at SS take the super-low
     # threshold too, in a level that sets the margin. Sign-off read a hold cell of the top 17 ps slower
