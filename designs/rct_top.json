@@ -38,7 +38,7 @@
       "+test=ecc",
       "+test=backpressure,expiries_beside_probes",
       "+test=stash",
-      "+test=reset,first_arms_after_reset",
+      "+test=reset,first_arms_after_reset,timeout_at_arm,timeout_after_sweep_start",
       "+test=random",
       "+test=races,timeout_behind_arms,timeout_after_init,expiries_after_arm_burst",
       "+test=lookup_behind_insert,repeat_in_flight,probe_behind_put,probe_behind_delete,lookup_meets_put,inserts_share_pair,lookup_behind_waiting_insert,held_insert_taken,held_repeat_taken,lookup_beside_leaving_put,lookup_meets_pending_stash,lookup_beside_hinted_put,insert_after_consuming_lookup,lookup_behind_held_config",

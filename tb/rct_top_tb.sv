@@ -3714,6 +3714,79 @@ module rct_top_tb;
     end
   endtask
 
+  // The tick count is held at 63 for two sweeps, so both scan references are 63 and every entry of
+  // the 0-tick class is due when it is armed. Each must time out from its arm, within ARM_LIMIT
+  // cycles of its acceptance, where waiting for the scan to reach its row could take a whole sweep.
+  task automatic test_timeout_at_arm();
+    localparam int HELD_TICKS = 63;
+    localparam int ARM_LIMIT = 200;
+    bit [63:0] contexts[$];
+    int worst = 0;
+    watchdog_limit = 20000;
+    start_test();
+    write_register(REG_CLASS, 0);
+    start_ticks(16, 16);
+    while (model.ticks_at(cycle) < HELD_TICKS) wait_cycles(1);
+    ticks_on = 0;
+    wait_cycles(2 * SWEEP_CYCLES + 100);
+
+    for (int i = 0; i < 24; i++) begin
+      contexts.push_back(insert(fresh_key(), 0));
+      wait_cycles(random.range(40, 120));
+    end
+    settle(ARM_LIMIT);
+
+    foreach (contexts[i]) begin
+      insert_record entry;
+      expect_outcome(contexts[i], TIMED_OUT, "0-tick insert with the tick count held");
+      if (!model.insert_by_context.exists(contexts[i])) continue;
+      entry = model.inserts[model.insert_by_context[contexts[i]]];
+      if (entry.outcome != TIMED_OUT) continue;
+      if (entry.outcome_cycle - entry.cycle > worst) worst = int'(entry.outcome_cycle - entry.cycle);
+      if (entry.outcome_cycle - entry.cycle > ARM_LIMIT) begin
+        model.fail($sformatf("timeout_at_arm: the insert of cycle %0d (%s) timed out %0d cycles after its acceptance, expected at its arm within %0d",
+                             entry.cycle, model.key_text(entry.key), entry.outcome_cycle - entry.cycle, ARM_LIMIT));
+      end
+    end
+    $display("timeout_at_arm: longest time from acceptance to timeout %0d cycles", worst);
+  endtask
+
+  // One tick after two sweeps without any. An entry of the 0-tick class armed after the scan has
+  // passed its row in the next sweep has that sweep's reference as its deadline, so it is due at
+  // its arm. Inserts come for two sweeps, so some reach every row on either side of the scan, and
+  // every entry must time out. Each round resets at another point of the scan, since some of the
+  // scan's registers keep their values through a reset.
+  task automatic test_timeout_after_sweep_start();
+    bit [63:0] contexts[$];
+    longint start;
+    watchdog_limit = 40000;
+    start_test();
+    for (int round = 0; round < 2; round++) begin
+      reset_for(RESET_LENGTH);
+      wait_ready();
+      wait_cycles(100 + 341 * round);
+      reset_for(RESET_LENGTH);
+      wait_ready();
+      write_register(REG_CLASS, 0);
+      wait_drained();
+
+      start_ticks(16, 16);
+      while (model.ticks_at(cycle) < 1) wait_cycles(1);
+      ticks_on = 0;
+      contexts.delete();
+      start = cycle;
+      while (cycle - start < 2 * SWEEP_CYCLES + 100) begin
+        contexts.push_back(insert(fresh_key(), 0));
+        wait_cycles(random.range(8, 24));
+      end
+      wait_drained();
+      wait_entries_gone(2 * TIMEOUT_WINDOW);
+      foreach (contexts[i]) begin
+        expect_outcome(contexts[i], TIMED_OUT, $sformatf("0-tick insert after a lone tick, round %0d", round));
+      end
+    end
+  endtask
+
   // One lookup a cycle at low load, with ticks at the least spacing and completion ready high, must
   // be accepted in every cycle. Three lookups in a hundred match. A match completes at another
   // latency than a miss, so now and then two misses complete in one cycle and one of them is owed
@@ -3942,6 +4015,8 @@ module rct_top_tb;
       "lookup_behind_held_config": test_lookup_behind_held_config();
       "timeout_in_list": test_timeout_in_list();
       "tick_before_insert": test_tick_before_insert();
+      "timeout_at_arm": test_timeout_at_arm();
+      "timeout_after_sweep_start": test_timeout_after_sweep_start();
       "lookup_rate_with_ticks": test_lookup_rate_with_ticks();
       "inject_masks_in_order": test_inject_masks_in_order();
       "ports_in_reset": test_ports_in_reset();
