@@ -37,7 +37,7 @@
       "+test=config,timeout_behind_lookup",
       "+test=ecc",
       "+test=backpressure,expiries_beside_probes",
-      "+test=stash",
+      "+test=stash,finds_behind_last_list_entry",
       "+test=reset,first_arms_after_reset,timeout_at_arm,timeout_after_sweep_start",
       "+test=random",
       "+test=races,timeout_behind_arms,timeout_after_init,expiries_after_arm_burst",

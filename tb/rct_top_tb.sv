@@ -3681,6 +3681,88 @@ module rct_top_tb;
     settle(100);
   endtask
 
+  // Two inserts whose finds meet in one table B bucket, with the earlier one in the last entry of
+  // the in-flight list. Twelve pairs park a chain each, which fills the stash, and three more are
+  // filled. One insert into each of the 15 full pairs then waits in the list for a stash entry,
+  // which fills the first 15 entries, and X takes the last one. X and Y share a table B bucket with
+  // one free slot, and both of their table A buckets are full. A lookup frees a list entry for Y
+  // while X's finds are out, and Y's finds must wait for X's put, or both would go to the one slot.
+  task automatic test_finds_behind_last_list_entry();
+    localparam int PARKED_PAIRS = 12;
+    localparam int FULL_PAIRS = 15;
+    bit [51:0] keys[$];
+    bit [51:0] residents[$];
+    bit [51:0] blockers[$];
+    bit [51:0] shared[$];
+    bit [51:0] filler[$];
+    bit [51:0] basis[$];
+    bit [10:0] buckets_a[$];
+    bit [10:0] buckets_b[$];
+    bit [51:0] key_x;
+    bit [51:0] key_y;
+    bit [63:0] context_x;
+    watchdog_limit = 40000;
+    start_test();
+
+    // Full pairs, the first twelve with a parked chain each, and no bucket shared between pairs
+    for (int pair = 0; pair < FULL_PAIRS; pair++) begin
+      do keys_sharing(1, 1, 2 * slots_per_bucket + ((pair < PARKED_PAIRS) ? 2 : 1), keys);
+      while (hash.bucket(0, keys[0]) inside {buckets_a} || hash.bucket(1, keys[0]) inside {buckets_b});
+      buckets_a.push_back(hash.bucket(0, keys[0]));
+      buckets_b.push_back(hash.bucket(1, keys[0]));
+      blockers.push_back(keys.pop_back());
+      foreach (keys[i]) begin
+        residents.push_back(keys[i]);
+        void'(insert(keys[i], 7));
+      end
+    end
+    wait_drained();
+    wait_moves_stopped(10000);
+
+    // X's table A bucket full and its table B bucket one short
+    do keys_sharing(1, 1, 2 * slots_per_bucket, shared);
+    while (hash.bucket(0, shared[0]) inside {buckets_a} || hash.bucket(1, shared[0]) inside {buckets_b});
+    buckets_a.push_back(hash.bucket(0, shared[0]));
+    key_x = shared.pop_back();
+    foreach (shared[i]) void'(insert(shared[i], 7));
+
+    // Y shares only the table B bucket, and its table A bucket is full too
+    hash.kernel(0, 1, basis);
+    for (int number = 1; ; number++) begin
+      key_y = hash.member(key_x, basis, number);
+      if (!used_keys.exists(key_y) && !(hash.bucket(0, key_y) inside {buckets_a})) break;
+    end
+    used_keys[key_y] = 1;
+    hash.kernel(1, 0, basis);
+    for (int number = 1; filler.size() < slots_per_bucket; number++) begin
+      bit [51:0] key = hash.member(key_y, basis, number);
+      if (used_keys.exists(key) || hash.bucket(1, key) inside {buckets_b} || hash.bucket(1, key) == hash.bucket(1, key_x)) continue;
+      used_keys[key] = 1;
+      filler.push_back(key);
+    end
+    foreach (filler[i]) void'(insert(filler[i], 7));
+    settle(100);
+
+    // The first 15 list entries
+    foreach (blockers[i]) void'(insert(blockers[i], 7));
+    settle(40);
+
+    context_x = insert(key_x, 7);
+    wait_insert_accepted(context_x);
+    wait_cycles(2);
+    void'(lookup(blockers[0], EXPECT_MATCHED));
+    void'(insert(key_y, 7));
+    settle(100);
+
+    void'(lookup(key_x, EXPECT_MATCHED));
+    void'(lookup(key_y, EXPECT_MATCHED));
+    foreach (residents[i]) void'(lookup(residents[i], EXPECT_MATCHED));
+    foreach (blockers[i]) if (i > 0) void'(lookup(blockers[i], EXPECT_MATCHED));
+    foreach (shared[i]) void'(lookup(shared[i], EXPECT_MATCHED));
+    foreach (filler[i]) void'(lookup(filler[i], EXPECT_MATCHED));
+    settle(100);
+  endtask
+
   // An insert accepted at the edge after the one that samples a tick has that tick in its
   // deadline. Ticks come 2,200 cycles apart, more than the window, so an entry of the one-tick
   // class that left it out would time out before the next tick, which the model reports as early.
@@ -4014,6 +4096,7 @@ module rct_top_tb;
       "insert_after_consuming_lookup": test_insert_after_consuming_lookup();
       "lookup_behind_held_config": test_lookup_behind_held_config();
       "timeout_in_list": test_timeout_in_list();
+      "finds_behind_last_list_entry": test_finds_behind_last_list_entry();
       "tick_before_insert": test_tick_before_insert();
       "timeout_at_arm": test_timeout_at_arm();
       "timeout_after_sweep_start": test_timeout_after_sweep_start();
