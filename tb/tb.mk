@@ -45,12 +45,13 @@ tb_verilator_run = $(TB_VERILATOR) +verilator+rand+reset+2 +verilator+seed+$(TB_
 tb_sim_run = $(call SIM_RUN,$(TB_FILELIST),$(TB_TOP),$(TB_SEED),+test=$(1) +seed=$(TB_SEED) +period_ns=$(TB_PERIOD_NS))
 
 # tb_loop(tests, log folder, run, judge): every test with its own log and verdict, then the
-# failures counted
+# failures counted. A log is named by the first 100 characters of its group, because the longest
+# group is longer than a file name may be (255 characters).
 define tb_loop
 @mkdir -p $(2)
 @failed=0; start=$$(date +%s%N); \
 for test in $(1); do \
-  log=$(2)/$$test.log; \
+  log=$(2)/$$(printf '%.100s' "$$test").log; \
   $(call $(3),$$test) > $$log 2>&1; \
   $(call $(4),$$log,test=$$test); \
 done; \
