@@ -9,12 +9,11 @@ timer and completion partition (``rct_timer``, ``u_timer``) are hardened partiti
 level. Nothing in the block depends on where it is placed on the chip.
 
 This page is what the NIC's integrators need from the block: the views they receive, the pins, the
-timing the RPC engine must meet, clock, reset and scan, and the supply. The figures come from the
-layouts that ``make signoff`` built in a clean checkout of commit 23a6f8e, and from the whole
-sign-off runs and the project's own checks on them (run record *Seventh pass*), except the port
-slacks and the ``scan_en`` window under Timing at the pins, which come from the flat timing of the
-ninth pass's layouts (run record *Ninth pass*). The design specification gives the derivations
-behind the figures.
+timing the RPC engine must meet, clock, reset and scan, and the supply. The figures are those of
+the tenth pass's layouts, built in a clean checkout of commit 6c780c0 (run record *Tenth pass*),
+with their flat timing, hand-off views and the project's own checks. The supply figures and the
+insert rates under Open items come partly from other runs, as those sections state. The design
+specification gives the derivations behind the figures.
 
 Hand-off views
 --------------
@@ -107,32 +106,33 @@ group in the flat timing (func SS for setup, func FF for hold).
 ports                                   dir   max (ps)    min (ps)    setup SS     hold FF
                                                                       (ps)         (ps)
 ======================================= ===== =========== =========== ============ ===========
-``ins_valid``, ``ins_data``,            in    380         0           +110.8       +17.4
+``ins_valid``, ``ins_data``,            in    380         0           +92.2        +15.8
 ``lkp_valid``, ``lkp_data``
-``cpl_ready``                           in    475         0           +80.7        +30.5
-``tick``, ``rst_n``, ``scan_in``        in    520         0           +14.2        +11.7
-``ins_ready``, ``lkp_ready``            out   430         0           +99.0        +102.2
-``cpl_valid``, ``cpl_data``             out   430         0           +188.8       +37.4
-``scan_out``                            out   430         0           +55.3        +49.7
+``cpl_ready``                           in    475         0           +105.1       +19.0
+``tick``, ``rst_n``, ``scan_in``        in    520         0           +25.8        +17.7
+``ins_ready``, ``lkp_ready``            out   430         0           +125.3       +39.6
+``cpl_valid``, ``cpl_data``             out   430         0           +187.8       +31.9
+``scan_out``                            out   430         0           +88.8        +53.8
 ======================================= ===== =========== =========== ============ ===========
 
 In shift mode every input and output has 40% of the 4.0 ns period (1,600 ps) as its maximum delay
-and 0 as its minimum. The flat shift runs met setup by at least +660.7 ps at SS (the ``scan_en``
+and 0 as its minimum. The flat shift runs met setup by at least +634.1 ps at SS (the ``scan_en``
 path below) and hold by +5.2 ps at FF (worst path of the whole block).
 
 ``scan_en`` is held low by case analysis in functional mode and has no port delay there. In shift
 mode it is timed as data, from its pin to the enable of every scan flop and the test pin of every
 clock gate, so the chip's scan controller must change it within the window below. The slack is that
-of the ninth pass's layouts, timed flat in shift mode (``scripts/flat_timing.tcl`` as ``make
+of the tenth pass's layouts, timed flat in shift mode (``scripts/flat_timing.tcl`` as ``make
 flat-timing`` runs it). The setup path runs through the top's ``scan_en`` tree and on to the test pin
-of a clock gate inside ``u_tile_b0``, and the hold path ends at a scan flop of the in-flight list.
+of a clock gate inside ``u_tile_b1`` (``u_tile_b1/clockgate$_119``), and the hold path ends at the
+scan enable of a key flop of the in-flight list (``u_dispatch.u_list.key[5][5]``).
 
 ======================= ======================= ============ ============
 ``scan_en`` at the pin  after the clock (ps)    setup SS     hold FF
                                                 (ps)         (ps)
 ======================= ======================= ============ ============
-latest arrival          1,600                   +660.7
-earliest arrival        0                                    +70.3
+latest arrival          1,600                   +634.1
+earliest arrival        0                                    +52.9
 ======================= ======================= ============ ============
 
 Clock
@@ -149,22 +149,24 @@ tree stage then buffers each partition's clock pin until its registers come leve
 corner      view's clock-tree     the port budgets' reference register in the flat
             path, min to max (ps) timing, late and early arrival (ps)
 =========== ===================== ======================================================
-SS          437.8 to 571.2        565.9, 486.9
-TT          339.6 to 440.0        428.3, 372.6
-FF          283.1 to 364.7        351.2, 306.2
+SS          371.5 to 491.3        509.0, 436.2
+TT          285.6 to 372.3        374.3, 323.3
+FF          236.9 to 310.8        298.7, 258.1
 =========== ===================== ======================================================
 
 The view's figures are the rising clock-tree paths of ``rct_top_CORNER.lib`` at a 20 ps edge on the
 pin. The reference register is the one that the constraints choose, nearest the mean arrival of the
 top's own registers, with the clock driven through ``BUFx4_ASAP7_75t_L`` as the constraints assume;
 every port budget above counts from it. The NIC's tree must therefore reach the block's ``clk`` pin
-about 526 ps (SS), 400 ps (TT) and 329 ps (FF) before it reaches the RPC engine's port registers
+about 473 ps (SS), 349 ps (TT) and 278 ps (FF) before it reaches the RPC engine's port registers
 (midway between early and late), so that both sides' registers see the same edge within the 30 ps
 of setup uncertainty that the budgets leave for the clock between them. The NIC's tree builder
 reads the block's latency from the views' clock-tree paths. Inside, the partitions' port registers
-see the clock +2.8 to +15.0 ps from the mean of the top's own registers at SS (``make
-check-targets``), and the top's own port registers lie within 33.1 ps of each other, 3.1 ps over
-the clock plan's 30 ps (listed as open below).
+see the clock -14.6 ps (``u_timer``) to +22.6 ps (``u_tile_b1``) from the mean of the top's own port
+registers (477.6 ps) at SS (``make check-targets``), and the top's own port registers lie within
+16.9 ps of each other. The clock plan's 30 ps holds at every level. The tile's port registers lie
+within 22.7 ps and the timer's within 23.7 ps, and the two insertion delays (326.5 ps in the tile,
+310.4 ps in the timer) are 16.1 ps apart.
 
 Reset
 -----
@@ -195,19 +197,19 @@ bits            chains run        length (flops)                 shift in at 250
 ``[11:8]``      ``u_tile_b0``     2,600, 2,600, 2,600, 2,601     10.4 us
 ``[15:12]``     ``u_tile_b1``     2,600, 2,600, 2,600, 2,601     10.4 us
 ``[19:16]``     ``u_timer``       2,054, 2,054, 2,055, 2,055     8.2 us
-``[23:20]``     the top's own     3,898, 3,899, 3,899, 3,899     15.6 us
+``[23:20]``     the top's own     3,941, 3,942, 3,942, 3,942     15.8 us
                 registers
 =============== ================= ============================== ===========================
 
 The scan flop has only an inverted output, so each flop inverts the shifted data, and a pattern
-leaves a chain of odd length inverted. The longest chain has 3,899 flops, so a full load of all 24
-chains in parallel takes 15.6 us. Flat, shift mode meets hold with +5.2 ps at FF (ninth pass).
+leaves a chain of odd length inverted. The longest chain has 3,942 flops, so a full load of all 24
+chains in parallel takes 15.8 us. Flat, shift mode meets hold with +5.2 ps at FF.
 
 Power grid
 ----------
 
-The block's supply pins are its M9 straps, 48 for each rail, running the height of the block. Over
-the whole die the top builds this grid.
+The block's supply pins are its M9 straps, 41 for VDD and 42 for VSS, running the height of the
+block. Over the whole die the top builds this grid.
 
 ====== ============ =========== =========== ============ ==========================================
 layer  direction    width (um)  pitch (um)  offset (um)  use
@@ -234,12 +236,14 @@ The static drop analysis of the top feeds each rail at points 2.4 um apart on th
 each pad, 490 points for VDD and 980 for VSS (``signoff/rct_top.feed.toml``, written by
 ``scripts/feed_points.py`` from the top's layout), and takes the partitions' power at their M6
 supply pins. The power is that of the workload run at TT (0.70 V), with 1.5 mW for every 256x128
-SRAM and 0.6 mW for every register file.
+SRAM and 0.6 mW for every register file. The tile's figures come from the ninth pass's sign-off run
+of the tile, whose layout the tenth pass keeps. The timer's and the top's rows still hold the
+seventh pass's figures until the tenth pass's sign-off runs of those two levels end.
 
 =========== ============= ============ ============ ============ =====================================
 level       power (mW)    drop limit   VDD          VSS          worst point
 =========== ============= ============ ============ ============ =====================================
-rct_tile    65.4 each     1%           0.68%        0.98%        a clock buffer (VDD) and a delay cell
+rct_tile    66.07 each    1%           0.57%        0.95%        a clock buffer (VDD) and a delay cell
                                                                  (VSS) of the tile
 rct_timer   45.6          1%           0.66%        0.65%        a register file's supply pins
 rct_top     335 in all    2%           0.91%        0.95%        clock buffers at the south edge
@@ -293,15 +297,11 @@ The block is not signed off. These items are open, each with its figure from the
 ========================================== =================================================================
 item                                       figure today
 ========================================== =================================================================
-the top's goals                            insert rate 0.4195 a cycle against 0.5 at 90% load, after three
-                                           different attempts; die area 141,020 um2 against 130,000
-lookup rate at 90% load                    1.0000 a cycle at seeds 1 and 2, 0.9998 at seed 3, against
-                                           1.0
-clock plan                                 port registers spread 58.9 ps (tile), 41.6 ps (timer) and
-                                           33.1 ps (top) against 30 ps; sign-off's bound of 47.6 ps from
-                                           the mean holds in every level
+the top's goals                            insert rate 0.4042 a cycle against 0.5 at 90% load (seed 1, with
+                                           0.3975 and 0.3940 at seeds 2 and 3), after three different
+                                           attempts; die area 141,020 um2 against 130,000
 ========================================== =================================================================
 
-The clock-plan figures are those of ``make check-targets`` in the same clean checkout. The
-flat timing of the assembled block meets every target in both modes at every corner, which covers
-the clock-plan items.
+The insert rates are those of the workload runs that the pending list names. The flat timing of
+the assembled block (``make flat-timing``) meets every target in both modes at every corner, and
+``make check-targets`` lists nothing open in the same clean checkout.
