@@ -844,25 +844,30 @@ begin
   return (taking / (1 + table)) % 2 = 1;
 end;
 
--- A put of the lookup's key holds the lookup while it is second in the channel
--- or first and not taken by the tile in the lookup's cycle.
+-- put of the key, or hinted put whose victim has the key
+function PutConcerns(m: TileRequest; k: Key): boolean;
+begin
+  return m.kind = REQUEST_PUT & (m.key = k | (m.hintValid & m.hintKey = k));
+end;
+
+-- Such a put holds the lookup while it is second in the channel or first and
+-- not taken by the tile in the lookup's cycle.
 function PutWaiting(table: Table; k: Key; taking: boolean): boolean;
 begin
   return exists i: 0..UPDATE_DEPTH - 1 do
     i < updateChannel[table].count & !(taking & i = 0)
-    & updateChannel[table].entry[i].kind = REQUEST_PUT & updateChannel[table].entry[i].key = k
+    & PutConcerns(updateChannel[table].entry[i], k)
   end;
 end;
 
--- The tiles that take an update in the lookup's cycle only take the put that
+-- The tiles that take an update in the lookup's cycle only take a put that
 -- it waits for, since any other update could as well go in a step of its own.
 function LookupMayGo(k: Key; taking: Taking): boolean;
 begin
   return forall table: Table do
     ProbeRoom(table)
     & (Takes(taking, table) ->
-         UpdateReady(table) & updateChannel[table].entry[0].kind = REQUEST_PUT
-         & updateChannel[table].entry[0].key = k)
+         UpdateReady(table) & PutConcerns(updateChannel[table].entry[0], k))
     & !PutWaiting(table, k, Takes(taking, table))
   end;
 end;
@@ -1002,7 +1007,9 @@ begin
     end;
   end;
 
-  -- stash
+  -- The stash is compared only when the list misses, because a pending entry
+  -- may carry a victim that has left while a newer insert of its key waits in
+  -- the list.
   for s: StashIndex do
     if !matched & (stash[s].state = STASH_PENDING | stash[s].state = STASH_HELD) then
       if !stash[s].marked & stash[s].key = k then
@@ -1181,7 +1188,9 @@ begin
 end;
 
 -- Both finds go out in one cycle and only when both buckets are unlocked, so
--- an insert never holds one lock while it waits for the other.
+-- an insert never holds one lock while it waits for the other. They also wait
+-- behind a probe of their bucket, which may belong to an older lookup of the
+-- key, because a find ahead of it would see the entry that the probe takes.
 ruleset i: ListIndex do
   rule "insert sends finds"
     list[i].state = LIST_WAIT_FIND & !list[i].cancelled
@@ -1189,7 +1198,7 @@ ruleset i: ListIndex do
     & !PendingVictim(list[i].token.key)
     & forall table: Table do
         lock[BucketOf(list[i].token.key, table)] = NO_REQUESTER
-        & UpdateRoom(table)
+        & UpdateRoom(table) & !ProbeWaiting(table, BucketOf(list[i].token.key, table))
       end
   ==>
   begin
