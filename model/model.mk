@@ -22,6 +22,11 @@ MESSAGES_REPEATS := -e 's/^  KEYS: 3;/  KEYS: 1;/' -e 's/^  COPIES: 1;/  COPIES:
                     -e 's/^  MAX_LIVE: 3;/  MAX_LIVE: 2;/'
 MESSAGES_SHELL   := -e 's/^  SHELL_LOOKUPS: 0;/  SHELL_LOOKUPS: 1;/' -e 's/^  MAX_MOVES: 1;/  MAX_MOVES: 0;/' \
                     $(NO_LIVENESS)
+# The lookup moves run pairs two lookup IDs with the mover. To stay within the
+# limit it keeps one update and one probe waiting for a tile.
+MESSAGES_LOOKUP_MOVES := -e 's/^  LOOKUP_IDS: 1;/  LOOKUP_IDS: 2;/' -e 's/^  PROBE_DEPTH: 2;/  PROBE_DEPTH: 1;/' \
+                    -e 's/^  UPDATE_DEPTH: 2;/  UPDATE_DEPTH: 1;/' -e 's/^  TILE_ROOM: 4;/  TILE_ROOM: 2;/' \
+                    $(NO_LIVENESS)
 MESSAGES_PAIRS   := -e 's/^  KEYS: 3;/  KEYS: 2;/' -e 's/^  LIST_SIZE: 1;/  LIST_SIZE: 2;/' \
                     -e 's/^  MAX_MOVES: 1;/  MAX_MOVES: 0;/' -e 's/^  MAX_LIVE: 3;/  MAX_LIVE: 2;/'
 
@@ -58,10 +63,10 @@ define run_model
 endef
 
 .PHONY: model model-messages model-messages-lookups model-messages-repeats model-messages-shell \
-        model-messages-pairs model-pipeline
+        model-messages-lookup-moves model-messages-pairs model-pipeline
 
 model: model-messages model-messages-lookups model-messages-repeats model-messages-shell \
-       model-messages-pairs model-pipeline
+       model-messages-lookup-moves model-messages-pairs model-pipeline
 
 model-messages:
 	$(call run_model,messages,messages,stuck,$(MESSAGES_MAIN))
@@ -74,6 +79,9 @@ model-messages-repeats:
 
 model-messages-shell:
 	$(call run_model,messages_shell,messages,stuck,$(MESSAGES_SHELL))
+
+model-messages-lookup-moves:
+	$(call run_model,messages_lookup_moves,messages,stuck,$(MESSAGES_LOOKUP_MOVES))
 
 model-messages-pairs:
 	$(call run_model,messages_pairs,messages,stuck,$(MESSAGES_PAIRS))
