@@ -24,10 +24,11 @@ it, the in-flight list, the stash, the bucket locks and the join table. The time
 entry a slot with its generation and deadline.
 
 An insert is compared with the in-flight list as it enters it, so only older inserts can refuse
-it. It then sends both finds in one step, and only when both of its buckets are unlocked and both
-update channels have room. Both locks are taken in that step, and the key is compared once with the
-stash entries that hold their context. No find goes out while a pending stash entry carries the
-key. This is the insert path of the design specification (Top level).
+it. It then sends both finds in one step, and only when both of its buckets are unlocked, both
+update channels have room and no probe of either bucket waits in its probe channel. Both locks are
+taken in that step, and the key is compared once with the stash entries that hold their context.
+No find goes out while a pending stash entry carries the key. This is the insert path of the design
+specification (Top level).
 
 In the shell run the shell also has a lookup register, so a lookup can be held between the pins
 and the dispatcher for any number of steps, which stands for completion backpressure. The model
@@ -57,12 +58,17 @@ replies, and the old-deadline channel runs from the timer to the dispatcher. Eve
 checked against the state of its receiver, and a message that the receiver does not expect is an
 error.
 
-The dispatcher holds a lookup while a ``put`` of its key is second in the update channel of one of
-its tiles, or first and not taken by the tile in the lookup's cycle. A ``put`` of another key does
-not hold it. The tile can take that ``put`` in the step in which the lookup is dispatched, and the
-lookup's probes then wait in their channel until a later step. That step stands for the cycle by
-which the ``put`` reaches the tile ahead of the probe in the RTL. A ``put`` is held while a probe of
-its bucket waits in the probe channel. The dispatcher never sends a lookup and a ``put`` of one
+A lookup is compared with the in-flight list first and with the stash only when the list misses.
+A pending stash entry may carry a victim that has already left while a newer insert of its key
+waits in the list, and that insert is the one the lookup must find.
+
+The dispatcher holds a lookup while a ``put`` of its key, or a hinted ``put`` whose victim has its
+key, is second in the update channel of one of its tiles, or first and not taken by the tile in the
+lookup's cycle. Any other ``put`` does not hold it. The tile can take such a ``put`` in the step in
+which the lookup is dispatched, and the lookup's probes then wait in their channel until a later
+step. That step stands for the cycle by which the ``put`` reaches the tile ahead of the probe in the
+RTL. A ``put`` and an insert's finds are held while a probe of their bucket waits in the probe
+channel. The dispatcher never sends a lookup together with a ``put`` or an insert's ``find`` of one
 bucket in the same cycle, and the model sends them in two steps, in either order. Without a shell
 lookup register a lookup that would be held is not accepted until it can go.
 
@@ -103,28 +109,43 @@ and the stop rule disabled as well: on commit aea770f the pairs run then passes,
 with 2,870,343 states in 75 s, where the same variant with the stop deadlocks after 3,236 states
 (see Running the models).
 
-The model runs in five sizes, so that each run ends within five minutes on four threads. The
-figures are those of ``make model`` on commit aea770f, which gave each tile its own update and probe
-channels. The column before gives the states of commit 3d9926a, in which probes and updates shared
-one channel a tile. The time is that of the verifier alone, without generating and compiling it.
-Other jobs shared the machine, so times vary between runs (3d9926a's main run took 75 s, 93 s and
-94 s for the same states).
+The model runs in six sizes, so that each run ends within five minutes on four threads. The
+figures are those of ``make model`` on commit 8ce3995, in which a lookup is also held behind a
+hinted ``put`` whose victim has its key and an insert's finds wait behind a probe of their bucket,
+and which added the lookup moves run. The column before gives the states of commit aea770f, which
+gave each tile its own update and probe channels. The time is that of the verifier alone, without
+generating and compiling it. Other jobs shared the machine, so times vary between runs (the main
+run of 8ce3995 took 264 s and 299 s for the same states). The second time is one second inside the
+limit, so on a busy machine the main run can fail by time alone.
 
-=================== ================================================ ============ ============ ======
-run                 size                                             states       states       time
-                                                                     before
-=================== ================================================ ============ ============ ======
-messages            3 keys, 1 lookup ID, 1 list entry, 1 stash       8,614,914    20,074,752   246 s
-                    entry, up to 3 live entries, chains of one move
-messages_lookups    as above with 2 lookup IDs, victims parked at    12,483,030   16,914,186   209 s
-                    once, one update and two messages in all
-                    waiting for a tile
-messages_repeats    1 key inserted up to twice, 2 list entries,      136,838      536,448      17 s
-                    2 lookup IDs, up to 2 live entries
-messages_shell      as messages with a shell lookup register,        8,194,550    15,455,904   189 s
-                    victims parked at once
-messages_pairs      2 keys, 2 list entries, up to 2 live entries     528,108      1,191,782    32 s
-=================== ================================================ ============ ============ ======
+===================== ================================================ ============ ============ ======
+run                   size                                             states       states       time
+                                                                       before
+===================== ================================================ ============ ============ ======
+messages              3 keys, 1 lookup ID, 1 list entry, 1 stash       20,074,752   18,755,112   299 s
+                      entry, up to 3 live entries, chains of one move
+messages_lookups      as above with 2 lookup IDs, victims parked at    16,914,186   14,547,052   255 s
+                      once, one update and two messages in all
+                      waiting for a tile
+messages_repeats      1 key inserted up to twice, 2 list entries,      536,448      359,684      16 s
+                      2 lookup IDs, up to 2 live entries
+messages_shell        as messages with a shell lookup register,        15,455,904   14,877,508   236 s
+                      victims parked at once
+messages_lookup_moves as messages with 2 lookup IDs, one update, one                11,021,170   196 s
+                      probe and two messages in all waiting for a
+                      tile
+messages_pairs        2 keys, 2 list entries, up to 2 live entries     1,191,782    1,083,302    33 s
+===================== ================================================ ============ ============ ======
+
+Every earlier run now reaches fewer states, because the new holds take orders away. The find hold
+matters most where a key can be inserted again, and the repeats run lost a third of its states.
+The lookup moves run adds the mover to two lookup IDs. With the channels of the lookups run it had
+explored 18.4 million states after 294 s and was not done, and with one probe a tile it passes.
+Repeated inserts together with displacement did not fit at any size we tried. With two copies,
+chains of one move, one update and one probe waiting for a tile, the search had explored 22.3
+million states after 300 s and was not done, and with a probe channel of two entries it had
+explored 47.7 million after 600 s. With room for one message a tile it reached 21.2 million states
+in 300 s, and without moves 22.4 million. Those sizes are not part of ``make model``.
 
 The separate channels add the orders in which a tile takes probes and updates, and the room of two
 more messages a tile. The main run grew from 94 s to 246 s on the same machine, which leaves it
@@ -133,7 +154,7 @@ explored more than 36 million states when we stopped it after eight minutes. Nei
 in dispatch order with the updates (30.5 million states, 414 s) nor an update channel of one entry
 (30.3 million, 391 s) brought it within the limit. With the update channel cut to one entry and at
 most two messages waiting for a tile in both channels together, which was the room of the single
-channel before, it passes in 209 s.
+channel before, it passed in 209 s.
 
 Ordering rule 10 used to hold a lookup in the shell behind an older insert of its key. Now the
 lookup takes that insert, and we ran the five sizes with both versions of the model on the same
@@ -163,7 +184,9 @@ The model leaves out:
   tiles per table.
 * Move chains longer than one move, and more than one stash entry in use. Three live entries in
   two slots displace only one entry at a time.
-* Repeated inserts together with displacement, and two lookup IDs together with a mover find.
+* Repeated inserts together with displacement. No size that the constants allow exhausts within
+  the limit (see the figures above). A key that is inserted again after it has completed still
+  meets a swap in the main run.
 * A shell that holds more than one request of a stream. The shell run holds one lookup and one
   insert, so a second lookup is accepted only after the first has been dispatched, and that run
   has no mover finds. The RTL holds up to three of each and lets an insert wait while an older
@@ -185,9 +208,10 @@ The model leaves out:
   slot. With more slots the other entries stay where they are, which the model does not show.
 * Two in-flight inserts together with displacement. The pairs run has two keys and two live
   entries, which fill the two slots without a move.
-* Two lookup IDs together with a second update in a channel. The lookups run keeps one update and
-  at most two messages waiting for a tile, so a lookup held behind a ``put`` that is second in the
-  channel is checked in the other four runs only.
+* Two lookup IDs together with a second update in a channel. The lookups and lookup moves runs
+  keep one update and at most two messages waiting for a tile, so a lookup held behind a ``put``
+  that is second in the channel is checked in the other four runs only. The lookup moves run also
+  keeps one probe a tile, so with the mover two lookups never wait in one probe channel together.
 * The liveness property in every run but the repeats and pairs runs. Its pass after the search
   takes longer than the limit at their size, so they check deadlock as stuck states only, which
   leaves out a cycle of states that never completes its requests.
@@ -281,10 +305,11 @@ Before commit aea770f the model sent probes and updates through one channel a ti
 dispatch order by construction. It now has the two channels and the holds of the present design,
 and the case above returns as soon as the hold is taken out (see Running the models).
 
-RTL: not present. The dispatcher holds a lookup while a put of its key is second in the update
-channel to one of its tiles, or first with ``update_ready`` low, and a put while a probe of its
-bucket waits or is dispatched in the same cycle (``rct_top_dispatch``). The tile orders same-cycle
-arrivals update first (``rct_tile_schedule``).
+RTL: not present. The dispatcher holds a lookup while a put of its key, or a hinted put whose victim
+has its key, is second in the update channel to one of its tiles, or first with ``update_ready``
+low, and a put or an insert's find while a probe of its bucket waits or is dispatched in the same
+cycle (``rct_top_dispatch``). The tile orders same-cycle arrivals update first
+(``rct_tile_schedule``).
 
 **4. An old deadline reaches a stash entry that was already freed.** ``K2`` sits in A0 and ``K0`` in
 B0. An insert of ``K1`` finds both buckets full and sends its put to A0 with the hint ``K2``, which
@@ -575,6 +600,73 @@ insert of ``K1`` sends its ``put`` to table A as before, the lookup of ``K1`` is
 takes the ``put``, and tile A performs the probe of that cycle ahead of the ``put`` and misses, as
 does tile B later. So the tile's order carries the case only if a probe could arrive in the cycle of
 such a ``put``, which the probe channel's register rules out.
+
+The rules that the dispatcher took on with the repair of the top level were taken out one at a
+time as well. The sed file compares a lookup with the stash ahead of the in-flight list, the next
+edit lets a lookup pass a hinted ``put`` whose victim has its key, and the last lets an insert's
+finds pass a probe of their bucket:
+
+.. code-block:: text
+
+   cat > build/model-broken/stash-first.sed <<'EOF'
+   s/^    if !matched & list\[i\].state != LIST_FREE then$/    if !matched \& list[i].state != LIST_FREE \& !(exists s: StashIndex do (stash[s].state = STASH_PENDING | stash[s].state = STASH_HELD) \& !stash[s].marked \& stash[s].key = k end) then/
+   EOF
+   make model-messages MODEL_THREADS=1 MODEL_BUILD=$PWD/build/model-broken \
+     MODEL_EDITS="-f $PWD/build/model-broken/stash-first.sed"
+   make model-messages-lookups model-messages-lookup-moves MODEL_BUILD=$PWD/build/model-broken \
+     MODEL_EDITS="-e 's/ | (m.hintValid & m.hintKey = k)//'"
+   make model-messages-repeats model-messages-pairs MODEL_BUILD=$PWD/build/model-broken \
+     MODEL_EDITS="-e 's/ & !ProbeWaiting(table, BucketOf(list\[i\].token.key, table))//'"
+
+Without the list first, the main run ends with ``lookup missed an entry accepted before it`` and
+``59672 states, 219710 rules fired``. Inserts of ``K1`` and ``K0`` are placed in A0 and B0, and an
+insert of ``K2`` finds both buckets full. A lookup of ``K0`` matches it in B0, and the engine inserts
+``K0`` again. The insert of ``K2`` then sends its ``put`` to B0 with the hint ``K0``, so a pending
+stash entry carries a victim that has already left while the new ``K0`` waits in the in-flight list.
+A second lookup of ``K0`` marks the stash entry, the ``put`` is placed, and the lookup completes
+unmatched, although the new ``K0`` was accepted before it.
+
+Without the hold behind a hinted ``put``, the lookups and lookup moves runs still pass, with
+14,738,832 and 11,747,414 states. Without the find hold, the repeats and pairs runs pass with
+536,448 and 1,191,782 states, the states of aea770f. So neither removal fails in a run that
+exhausts, because the model has no check that either one breaks. A lookup that passes such a ``put``
+is the second lookup of a victim that the first one has marked in the stash. It takes the victim
+from its slot, and the first lookup completes unmatched. The interface wants the first one to match
+(When requests meet), but the model only checks that a lookup finds the inserts accepted before it,
+and the second lookup's match clears that claim of the first. An insert's find that passes a probe
+of its bucket can see an entry that an older lookup is about to take, and so refuse a repeat that
+the interface wants placed. The model accepts every refusal whose key had another live copy when the
+repeat was accepted.
+
+With stricter checks both removals fail at once. The file below changes three things. A lookup is
+not owed an entry that an earlier lookup in progress is owed, no lookup may match an entry that
+another one is owed, and an earlier copy that a lookup in progress is owed does not make a later
+insert of its key a repeat:
+
+.. code-block:: text
+
+   cat > build/model-broken/owed.sed <<'EOF'
+   s/^    lookup\[l\].must\[c\] := token\[k\]\[c\].live & !MarkedVictim(k);$/    lookup[l].must[c] := token[k][c].live \& !MarkedVictim(k) \& !(exists m: LookupId do m != l \& lookup[m].state != LOOKUP_IDLE \& lookup[m].key = k \& lookup[m].must[c] end);/
+   s/^  token\[k\]\[c\].repeated := exists d: Copy do d != c & token\[k\]\[d\].live end;$/  token[k][c].repeated := exists d: Copy do d != c \& token[k][d].live \& !(exists m: LookupId do lookup[m].state != LOOKUP_IDLE \& lookup[m].key = k \& lookup[m].must[d] end) end;/
+   /^  assert !lookup\[l\].late\[t.copy\] "lookup matched an insert accepted after it";$/a\
+     assert !(exists m: LookupId do m != l & lookup[m].state != LOOKUP_IDLE & lookup[m].key = t.key & lookup[m].must[t.copy] end) "lookup matched an entry owed to an earlier lookup";
+   EOF
+   make model-messages-lookup-moves MODEL_THREADS=1 MODEL_BUILD=$PWD/build/model-broken \
+     MODEL_EDITS="-f $PWD/build/model-broken/owed.sed -e 's/ | (m.hintValid & m.hintKey = k)//'"
+   make model-messages-repeats MODEL_THREADS=1 MODEL_BUILD=$PWD/build/model-broken \
+     MODEL_EDITS="-f $PWD/build/model-broken/owed.sed \
+       -e 's/ & !ProbeWaiting(table, BucketOf(list\[i\].token.key, table))//'"
+
+Without the hold behind a hinted ``put``, the lookup moves run then ends with ``lookup matched an
+entry owed to an earlier lookup`` and ``14166 states, 51619 rules fired``. ``K1`` sits in A0 and
+``K0`` in B0, and an insert of ``K2`` sends its ``put`` to A0 with the hint ``K1``. A lookup of
+``K1`` marks the stash entry, a second lookup of ``K1`` goes to the tables, and tile A takes its
+probe ahead of the ``put``. Without the find hold, the repeats run ends with ``insert refused
+although its key was not live`` and ``12421 states, 39040 rules fired``. ``K0`` is placed in A0, a
+lookup of ``K0`` is accepted and its probes wait, and a second insert of ``K0`` sends its finds past
+them and is refused for the entry that the lookup is owed. With the rules in place, the repeats run
+passes with the file (315,700 states), and so does the lookup moves run (11,021,170 states). The
+other runs were not tried with it, and these checks are not part of the committed model.
 
 The broken runs use one thread because the count of states searched before an error changes from
 run to run on four threads (474 to 1,531 for the deadlock and 129 to 394 for the shell order in our
