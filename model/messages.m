@@ -355,6 +355,10 @@ end;
 procedure CompleteMatched(l: LookupId; t: Token);
 begin
   assert !lookup[l].late[t.copy] "lookup matched an insert accepted after it";
+  -- of two lookups of one live key the first matches and the later one is unmatched
+  assert !(exists m: LookupId do
+             m != l & lookup[m].state != LOOKUP_IDLE & lookup[m].key = t.key & lookup[m].must[t.copy]
+           end) "lookup matched an entry owed to an earlier lookup";
   Complete(t);
 end;
 
@@ -942,7 +946,13 @@ end;
 procedure AcceptInsert(k: Key; c: Copy);
 begin
   token[k][c].live := true;
-  token[k][c].repeated := exists d: Copy do d != c & token[k][d].live end;
+  -- a copy that an accepted lookup consumes has ended before this insert
+  token[k][c].repeated := exists d: Copy do
+                            d != c & token[k][d].live &
+                            !(exists m: LookupId do
+                                lookup[m].state != LOOKUP_IDLE & lookup[m].key = k & lookup[m].must[d]
+                              end)
+                          end;
   ingressFull := true;
   ingressToken := TokenOf(k, c);
 end;
@@ -953,7 +963,11 @@ begin
   lookup[l].key := k;
   -- an entry already claimed by a marked stash entry is not owed to this lookup
   for c: Copy do
-    lookup[l].must[c] := token[k][c].live & !MarkedVictim(k);
+    -- nor is one that an earlier lookup of the key is owed
+    lookup[l].must[c] := token[k][c].live & !MarkedVictim(k) &
+                         !(exists m: LookupId do
+                             m != l & lookup[m].state != LOOKUP_IDLE & lookup[m].key = k & lookup[m].must[c]
+                           end);
     lookup[l].late[c] := false;
   end;
   lookup[l].taken := false;

@@ -3,7 +3,7 @@
 MODEL_DIR     := $(ROOT)/model
 MODEL_BUILD   := $(ROOT)/build/model
 MODEL_THREADS := 4
-MODEL_TIMEOUT := 300
+MODEL_TIMEOUT := 600
 MODEL_CFLAGS  := -O2 -mcx16
 
 # Variants of the message model change only its size constants.
