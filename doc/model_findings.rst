@@ -86,12 +86,15 @@ renames values without changing behavior and keeps the state count down.
 The model checks these properties in every reachable state:
 
 * Every accepted insert ends in exactly one completion (matched, timed out, or refused as a
-  duplicate), and a refused insert had an earlier copy of its key live when it was accepted.
+  duplicate), and a refused insert had an earlier copy of its key live when it was accepted that no
+  lookup accepted before it consumes.
 * Every live insert is held somewhere: in the shell, in the in-flight list, in a table slot, in
   the stash, in a ``put`` on its way to a tile, or by the lookup that took it in the shell. A
   dropped insert is therefore completed by the lookup that took it and by nothing else.
 * A lookup ends unmatched only if every insert of its key accepted before it has already completed.
 * A lookup never matches an insert of its key accepted in a later cycle.
+* Of two lookups of one live key, the first accepted matches and the later one is unmatched: a
+  lookup is not owed an entry that an earlier lookup in progress is owed, and never matches one.
 * No key has two copies among the table slots, the stash entries that hold a context and the puts
   in transit.
 * The stash never holds an entry whose key is also in a table, and neither holds a completed entry.
@@ -109,36 +112,36 @@ and the stop rule disabled as well: on commit aea770f the pairs run then passes,
 with 2,870,343 states in 75 s, where the same variant with the stop deadlocks after 3,236 states
 (see Running the models).
 
-The model runs in six sizes, so that each run ends within five minutes on four threads. The
-figures are those of ``make model`` on commit 8ce3995, in which a lookup is also held behind a
-hinted ``put`` whose victim has its key and an insert's finds wait behind a probe of their bucket,
-and which added the lookup moves run. The column before gives the states of commit aea770f, which
-gave each tile its own update and probe channels. The time is that of the verifier alone, without
-generating and compiling it. Other jobs shared the machine, so times vary between runs (the main
-run of 8ce3995 took 264 s and 299 s for the same states). The second time is one second inside the
-limit, so on a busy machine the main run can fail by time alone.
+The model runs in six sizes, so that each run ends within ten minutes on four threads. The
+figures are those of ``make model`` on commit 4c16ead, which added the checks of two lookups of one
+key and of repeats. The column before gives the states of commit aea770f, which gave each tile its
+own update and probe channels. The time is that of the verifier alone, without generating and
+compiling it. Layout and sign-off runs shared the machine, so times vary between runs (the main run
+took 264 s for the same states on a quieter machine and 476 s here). The limit of a run was 300 s
+until the main run came within a second of it, and is now 600 s.
 
 ===================== ================================================ ============ ============ ======
 run                   size                                             states       states       time
                                                                        before
 ===================== ================================================ ============ ============ ======
-messages              3 keys, 1 lookup ID, 1 list entry, 1 stash       20,074,752   18,755,112   299 s
+messages              3 keys, 1 lookup ID, 1 list entry, 1 stash       20,074,752   18,755,112   476 s
                       entry, up to 3 live entries, chains of one move
-messages_lookups      as above with 2 lookup IDs, victims parked at    16,914,186   14,547,052   255 s
+messages_lookups      as above with 2 lookup IDs, victims parked at    16,914,186   14,547,052   378 s
                       once, one update and two messages in all
                       waiting for a tile
-messages_repeats      1 key inserted up to twice, 2 list entries,      536,448      359,684      16 s
+messages_repeats      1 key inserted up to twice, 2 list entries,      536,448      315,700      14 s
                       2 lookup IDs, up to 2 live entries
-messages_shell        as messages with a shell lookup register,        15,455,904   14,877,508   236 s
+messages_shell        as messages with a shell lookup register,        15,455,904   14,877,508   278 s
                       victims parked at once
-messages_lookup_moves as messages with 2 lookup IDs, one update, one                11,021,170   196 s
+messages_lookup_moves as messages with 2 lookup IDs, one update, one                11,021,170   267 s
                       probe and two messages in all waiting for a
                       tile
-messages_pairs        2 keys, 2 list entries, up to 2 live entries     1,191,782    1,083,302    33 s
+messages_pairs        2 keys, 2 list entries, up to 2 live entries     1,191,782    1,083,302    41 s
 ===================== ================================================ ============ ============ ======
 
 Every earlier run now reaches fewer states, because the new holds take orders away. The find hold
-matters most where a key can be inserted again, and the repeats run lost a third of its states.
+matters most where a key can be inserted again, and the repeats run lost two fifths of its states
+(359,684 with the holds alone, 315,700 once a consumed copy no longer makes a repeat).
 The lookup moves run adds the mover to two lookup IDs. With the channels of the lookups run it had
 explored 18.4 million states after 294 s and was not done, and with one probe a tile it passes.
 Repeated inserts together with displacement did not fit at any size we tried. With two copies,
@@ -148,8 +151,7 @@ explored 47.7 million after 600 s. With room for one message a tile it reached 2
 in 300 s, and without moves 22.4 million. Those sizes are not part of ``make model``.
 
 The separate channels add the orders in which a tile takes probes and updates, and the room of two
-more messages a tile. The main run grew from 94 s to 246 s on the same machine, which leaves it
-little margin below the limit of 300 s on a busy machine. The lookups run with full channels had
+more messages a tile. The main run grew from 94 s to 246 s on the same machine. The lookups run with full channels had
 explored more than 36 million states when we stopped it after eight minutes. Neither probes kept
 in dispatch order with the updates (30.5 million states, 414 s) nor an update channel of one entry
 (30.3 million, 391 s) brought it within the limit. With the update channel cut to one entry and at
@@ -452,7 +454,7 @@ Running the models
 ``make model`` generates each verifier with rumur, compiles it with ``-O2 -mcx16`` and runs it on four
 threads in ``build/model``. The variants of the message model are made from ``model/messages.m`` by
 changing its size constants, and all but the repeats and pairs runs also drop its liveness property.
-A run fails if it finds an error, if it reaches the limit of 300 seconds before the state space is
+A run fails if it finds an error, if it reaches the limit of 600 seconds before the state space is
 exhausted, if it explores no state, or if a variant's edits match nothing. A failing run leaves its
 trace in ``build/model/<run>.log``. The target is not part of CI.
 
@@ -613,9 +615,9 @@ finds pass a probe of their bucket:
    EOF
    make model-messages MODEL_THREADS=1 MODEL_BUILD=$PWD/build/model-broken \
      MODEL_EDITS="-f $PWD/build/model-broken/stash-first.sed"
-   make model-messages-lookups model-messages-lookup-moves MODEL_BUILD=$PWD/build/model-broken \
+   make model-messages-lookup-moves MODEL_THREADS=1 MODEL_BUILD=$PWD/build/model-broken \
      MODEL_EDITS="-e 's/ | (m.hintValid & m.hintKey = k)//'"
-   make model-messages-repeats model-messages-pairs MODEL_BUILD=$PWD/build/model-broken \
+   make model-messages-repeats MODEL_THREADS=1 MODEL_BUILD=$PWD/build/model-broken \
      MODEL_EDITS="-e 's/ & !ProbeWaiting(table, BucketOf(list\[i\].token.key, table))//'"
 
 Without the list first, the main run ends with ``lookup missed an entry accepted before it`` and
@@ -626,47 +628,25 @@ stash entry carries a victim that has already left while the new ``K0`` waits in
 A second lookup of ``K0`` marks the stash entry, the ``put`` is placed, and the lookup completes
 unmatched, although the new ``K0`` was accepted before it.
 
-Without the hold behind a hinted ``put``, the lookups and lookup moves runs still pass, with
-14,738,832 and 11,747,414 states. Without the find hold, the repeats and pairs runs pass with
-536,448 and 1,191,782 states, the states of aea770f. So neither removal fails in a run that
-exhausts, because the model has no check that either one breaks. A lookup that passes such a ``put``
-is the second lookup of a victim that the first one has marked in the stash. It takes the victim
-from its slot, and the first lookup completes unmatched. The interface wants the first one to match
-(When requests meet), but the model only checks that a lookup finds the inserts accepted before it,
-and the second lookup's match clears that claim of the first. An insert's find that passes a probe
-of its bucket can see an entry that an older lookup is about to take, and so refuse a repeat that
-the interface wants placed. The model accepts every refusal whose key had another live copy when the
-repeat was accepted.
+Before the model checked two lookups of one key, neither of the last two removals failed: the
+lookups and lookup moves runs passed with 14,738,832 and 11,747,414 states without the hold behind a
+hinted ``put``, and the repeats and pairs runs with 536,448 and 1,191,782 states without the find
+hold. A lookup that passes such a ``put`` is the second lookup of a victim that the first one has
+marked in the stash. It takes the victim from its slot, and the first lookup completes unmatched,
+where the interface wants the first one to match (When requests meet), but the model only checked
+that a lookup finds the inserts accepted before it. An insert's find that passes a probe of its
+bucket can see an entry that an older lookup is about to take, and so refuse a repeat that the
+interface wants placed, while the model accepted every refusal whose key had another live copy.
+With the checks of commit 4c16ead both removals fail at once.
 
-With stricter checks both removals fail at once. The file below changes three things. A lookup is
-not owed an entry that an earlier lookup in progress is owed, no lookup may match an entry that
-another one is owed, and an earlier copy that a lookup in progress is owed does not make a later
-insert of its key a repeat:
-
-.. code-block:: text
-
-   cat > build/model-broken/owed.sed <<'EOF'
-   s/^    lookup\[l\].must\[c\] := token\[k\]\[c\].live & !MarkedVictim(k);$/    lookup[l].must[c] := token[k][c].live \& !MarkedVictim(k) \& !(exists m: LookupId do m != l \& lookup[m].state != LOOKUP_IDLE \& lookup[m].key = k \& lookup[m].must[c] end);/
-   s/^  token\[k\]\[c\].repeated := exists d: Copy do d != c & token\[k\]\[d\].live end;$/  token[k][c].repeated := exists d: Copy do d != c \& token[k][d].live \& !(exists m: LookupId do lookup[m].state != LOOKUP_IDLE \& lookup[m].key = k \& lookup[m].must[d] end) end;/
-   /^  assert !lookup\[l\].late\[t.copy\] "lookup matched an insert accepted after it";$/a\
-     assert !(exists m: LookupId do m != l & lookup[m].state != LOOKUP_IDLE & lookup[m].key = t.key & lookup[m].must[t.copy] end) "lookup matched an entry owed to an earlier lookup";
-   EOF
-   make model-messages-lookup-moves MODEL_THREADS=1 MODEL_BUILD=$PWD/build/model-broken \
-     MODEL_EDITS="-f $PWD/build/model-broken/owed.sed -e 's/ | (m.hintValid & m.hintKey = k)//'"
-   make model-messages-repeats MODEL_THREADS=1 MODEL_BUILD=$PWD/build/model-broken \
-     MODEL_EDITS="-f $PWD/build/model-broken/owed.sed \
-       -e 's/ & !ProbeWaiting(table, BucketOf(list\[i\].token.key, table))//'"
-
-Without the hold behind a hinted ``put``, the lookup moves run then ends with ``lookup matched an
-entry owed to an earlier lookup`` and ``14166 states, 51619 rules fired``. ``K1`` sits in A0 and
-``K0`` in B0, and an insert of ``K2`` sends its ``put`` to A0 with the hint ``K1``. A lookup of
-``K1`` marks the stash entry, a second lookup of ``K1`` goes to the tables, and tile A takes its
-probe ahead of the ``put``. Without the find hold, the repeats run ends with ``insert refused
-although its key was not live`` and ``12421 states, 39040 rules fired``. ``K0`` is placed in A0, a
-lookup of ``K0`` is accepted and its probes wait, and a second insert of ``K0`` sends its finds past
-them and is refused for the entry that the lookup is owed. With the rules in place, the repeats run
-passes with the file (315,700 states), and so does the lookup moves run (11,021,170 states). The
-other runs were not tried with it, and these checks are not part of the committed model.
+Without the hold behind a hinted ``put``, the lookup moves run ends with ``lookup matched an entry
+owed to an earlier lookup`` and ``14166 states, 51619 rules fired``. ``K1`` sits in A0 and ``K0`` in
+B0, and an insert of ``K2`` sends its ``put`` to A0 with the hint ``K1``. A lookup of ``K1`` marks the
+stash entry, a second lookup of ``K1`` goes to the tables, and tile A takes its probe ahead of the
+``put``. Without the find hold, the repeats run ends with ``insert refused although its key was not
+live`` and ``12421 states, 39040 rules fired``. ``K0`` is placed in A0, a lookup of ``K0`` is accepted
+and its probes wait, and a second insert of ``K0`` sends its finds past them and is refused for the
+entry that the lookup is owed. These figures and the main run's are of commit 4c16ead.
 
 The broken runs use one thread because the count of states searched before an error changes from
 run to run on four threads (474 to 1,531 for the deadlock and 129 to 394 for the shell order in our
