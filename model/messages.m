@@ -355,6 +355,10 @@ end;
 procedure CompleteMatched(l: LookupId; t: Token);
 begin
   assert !lookup[l].late[t.copy] "lookup matched an insert accepted after it";
+  -- of two lookups of one live key the first matches and the later one is unmatched
+  assert !(exists m: LookupId do
+             m != l & lookup[m].state != LOOKUP_IDLE & lookup[m].key = t.key & lookup[m].must[t.copy]
+           end) "lookup matched an entry owed to an earlier lookup";
   Complete(t);
 end;
 
@@ -844,25 +848,30 @@ begin
   return (taking / (1 + table)) % 2 = 1;
 end;
 
--- A put of the lookup's key holds the lookup while it is second in the channel
--- or first and not taken by the tile in the lookup's cycle.
+-- put of the key, or hinted put whose victim has the key
+function PutConcerns(m: TileRequest; k: Key): boolean;
+begin
+  return m.kind = REQUEST_PUT & (m.key = k | (m.hintValid & m.hintKey = k));
+end;
+
+-- Such a put holds the lookup while it is second in the channel or first and
+-- not taken by the tile in the lookup's cycle.
 function PutWaiting(table: Table; k: Key; taking: boolean): boolean;
 begin
   return exists i: 0..UPDATE_DEPTH - 1 do
     i < updateChannel[table].count & !(taking & i = 0)
-    & updateChannel[table].entry[i].kind = REQUEST_PUT & updateChannel[table].entry[i].key = k
+    & PutConcerns(updateChannel[table].entry[i], k)
   end;
 end;
 
--- The tiles that take an update in the lookup's cycle only take the put that
+-- The tiles that take an update in the lookup's cycle only take a put that
 -- it waits for, since any other update could as well go in a step of its own.
 function LookupMayGo(k: Key; taking: Taking): boolean;
 begin
   return forall table: Table do
     ProbeRoom(table)
     & (Takes(taking, table) ->
-         UpdateReady(table) & updateChannel[table].entry[0].kind = REQUEST_PUT
-         & updateChannel[table].entry[0].key = k)
+         UpdateReady(table) & PutConcerns(updateChannel[table].entry[0], k))
     & !PutWaiting(table, k, Takes(taking, table))
   end;
 end;
@@ -937,7 +946,13 @@ end;
 procedure AcceptInsert(k: Key; c: Copy);
 begin
   token[k][c].live := true;
-  token[k][c].repeated := exists d: Copy do d != c & token[k][d].live end;
+  -- a copy that an accepted lookup consumes has ended before this insert
+  token[k][c].repeated := exists d: Copy do
+                            d != c & token[k][d].live &
+                            !(exists m: LookupId do
+                                lookup[m].state != LOOKUP_IDLE & lookup[m].key = k & lookup[m].must[d]
+                              end)
+                          end;
   ingressFull := true;
   ingressToken := TokenOf(k, c);
 end;
@@ -948,7 +963,11 @@ begin
   lookup[l].key := k;
   -- an entry already claimed by a marked stash entry is not owed to this lookup
   for c: Copy do
-    lookup[l].must[c] := token[k][c].live & !MarkedVictim(k);
+    -- nor is one that an earlier lookup of the key is owed
+    lookup[l].must[c] := token[k][c].live & !MarkedVictim(k) &
+                         !(exists m: LookupId do
+                             m != l & lookup[m].state != LOOKUP_IDLE & lookup[m].key = k & lookup[m].must[c]
+                           end);
     lookup[l].late[c] := false;
   end;
   lookup[l].taken := false;
@@ -1002,7 +1021,9 @@ begin
     end;
   end;
 
-  -- stash
+  -- The stash is compared only when the list misses, because a pending entry
+  -- may carry a victim that has left while a newer insert of its key waits in
+  -- the list.
   for s: StashIndex do
     if !matched & (stash[s].state = STASH_PENDING | stash[s].state = STASH_HELD) then
       if !stash[s].marked & stash[s].key = k then
@@ -1181,7 +1202,9 @@ begin
 end;
 
 -- Both finds go out in one cycle and only when both buckets are unlocked, so
--- an insert never holds one lock while it waits for the other.
+-- an insert never holds one lock while it waits for the other. They also wait
+-- behind a probe of their bucket, which may belong to an older lookup of the
+-- key, because a find ahead of it would see the entry that the probe takes.
 ruleset i: ListIndex do
   rule "insert sends finds"
     list[i].state = LIST_WAIT_FIND & !list[i].cancelled
@@ -1189,7 +1212,7 @@ ruleset i: ListIndex do
     & !PendingVictim(list[i].token.key)
     & forall table: Table do
         lock[BucketOf(list[i].token.key, table)] = NO_REQUESTER
-        & UpdateRoom(table)
+        & UpdateRoom(table) & !ProbeWaiting(table, BucketOf(list[i].token.key, table))
       end
   ==>
   begin
