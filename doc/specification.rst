@@ -978,6 +978,15 @@ registers. The 30 ps are set from a measured run: brought level at the tree stag
 port registers came out 26.2 to 42.8 ps late once routed. Each partition takes three or four
 buffers.
 
+The timer's tree is shallower than the tile's, so its registers see the clock sooner. On the ninth
+pass's layouts its port registers sat at a mean of 280.6 ps from its pin and the tile's at 326.5 ps,
+45.9 ps apart. The tree stage therefore puts two BUFx12f between the timer's clock port and the
+tree's root, beside the port (``clock_root_delay``), which delays every register, clock gate and
+macro of the timer alike. One buffer gave only 290.3 ps, because it also took the long wire to the
+root off the port's driver, and three left two groups behind one clock gate 20 ps late after the
+port clock step. With two the means are 326.5 and 310.4 ps, 16.1 ps apart, and the top then puts
+no buffer at the timer's clock pin (run record *Tenth pass*).
+
 Clock arrival on today's final layouts (built at commit d6a3422), from
 ``build/LEVEL/reports/6_final_CORNER/clock.txt``, which the flow's final timing writes with
 extracted parasitics (late arrival at the registers' clock pins, mean and range, in ps). At the top
@@ -1158,6 +1167,21 @@ out again the hold repairs' own cells on a partition input that keeps more than 
 largest first, as long as 8 ps stays. On the top's first layout with lookups that take a held
 insert, the pin ``u_timer/scan_in[3]`` had been padded from -24.4 to +37.6 ps of hold and missed
 setup by 4.5 ps; 203 cells came out there and setup was met (run record *Seventh pass*).
+
+``scan_en`` has no functional budget, since the functional constraints hold it low, so the checks
+above left the top's ``scan_en`` tree free. While a repair times ``scan_en`` as data, every placed
+partition's ``scan_en`` pin also gets a setup check of the shift period (4,000 ps) less 30 ps, its
+shift-mode budget (the mean register arrival plus the 2,500 ps of a tile or the 2,300 ps of the
+timer) and 10 ps. Without it the top's tree had reached the timer's pin 191.5 ps after its budget at
+SS, though the whole path met setup by 598.9 ps. The repairs count the shift cycle in cycles of the
+functional clock, and the check is set so that the margin comes out the same.
+
+The repairs move cells to the super-low threshold wherever that gains setup, and the top came out at
+29.2% of its cells against the limit of 25%. Its final stage therefore moves super-low cells with at
+least 200, then 150, 100, 70, 50, 35, 25 or 20 ps of setup slack at SS back to the low threshold, a
+batch at a time, moves back again those of a batch that lie on a path left under 15 ps, and stops
+once the share is under 22% (``finish_slvt_cap``). The footprints are the same, so the wires stay as
+they are. On the final layouts of the tenth pass it took the top from 25.4% to 21.0%.
 
 Budgets by group
 ~~~~~~~~~~~~~~~~
