@@ -236,12 +236,38 @@ rct_top     450.6 x 312.96            +10.7     0        +6.6     720 tracks    
 The top's global route ended with 720 tracks of overflow (64 at the eighth pass), and its detailed
 route took 28 minutes to reach no violation. All nine pictures are of these layouts.
 
+Tenth pass
+----------
+
+The final layouts of the tenth pass (run record *Tenth pass*), built in a clean checkout of commit
+31b035e, eight threads. The tile is byte for byte the ninth pass's; the timer has two buffers at its
+clock root; the top holds its partitions' ``scan_en`` to their shift budgets and ends with the
+threshold recovery. Columns as above.
+
+=========== ========================= ========= ======== ======== ======================= ====== ==========
+level       outline (um)              WNS (ps)  TNS (ps) hold     overflow                DRC    area (um2)
+                                                         (ps)
+=========== ========================= ========= ======== ======== ======================= ====== ==========
+rct_tile    91.752 x 231.66           +5.8      0        +5.2     60 tracks               0      18,953
+rct_timer   62.448 x 231.66           +5.1      0        +5.9     63 tracks               0      12,521
+rct_top     450.6 x 312.96            +9.6      0        +6.7     12 tracks               0      114,409
+=========== ========================= ========= ======== ======== ======================= ====== ==========
+
+The top's global route ended with 12 tracks of overflow (720 at the ninth pass), and its detailed
+route took under three minutes. The pictures of the timer and the top are of these layouts; the
+tile's are of the ninth pass's identical layout.
+
 Records
 -------
 
 * ``first-routing.rst``: the first pass through routing and GDS at every level, flat timing and the
   project's target checks.
-* ``signoff-excerpts.rst``: verdict lines and failing items of the ninth pass's whole sign-off runs.
+* ``signoff-excerpts.rst``: verdict lines and failing or open items of the whole sign-off runs
+  behind the tenth pass's figures.
+* ``tenth-pass.rst``: the top's sign-off at the new patience, the flat budget check reading
+  partition inputs inside, the timer's clock root delay, ``scan_en`` held to the partitions' shift
+  budgets, the threshold recovery, three bench tests for surviving mutants, and the final
+  clean-checkout layouts.
 * ``ninth-pass.rst``: the repairs of the top's ordering, timeout, tick, injection and reset faults
   with their tests, ``scan_en`` timed in shift mode, CI's wiring check, the timer's port clock step
   in one round, and the clean-checkout run of this pass.

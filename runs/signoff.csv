@@ -24,29 +24,32 @@ rct_timer,bench_cycles,12000
 rct_timer,bench_expiries_per_cycle,0.2467
 rct_timer,bench_old_deadlines_per_cycle,0.6739
 rct_timer,bench_swaps_per_cycle,0.6743
-rct_timer,cell_area_um2,6372.36
+rct_timer,cell_area_um2,6341.51
 rct_timer,core_area_um2,13830.6
 rct_timer,die_area_um2,14466.7
 rct_timer,excepted_endpoints,0
 rct_timer,exceptions,1
-rct_timer,hold_slack_ns,0.004604
+rct_timer,hold_slack_ns,0.0059
 rct_timer,period_ns,0.952
-rct_timer,power_mw,45.5107
-rct_timer,setup_slack_ns,0.013679
+rct_timer,power_mw,45.5082
+rct_timer,setup_slack_ns,0.006005
 rct_timer,synth_cells,32884
 rct_timer,timed_endpoints,46040
-rct_timer,wire_length_um,447053
+rct_timer,wire_length_um,442070
 rct_top,bench_bank_occupancy,0.8533
 rct_top,bench_idle_lookup_latency_cycles,13
 rct_top,bench_inserts_per_cycle,0.4042
 rct_top,bench_lookups_per_cycle,1
 rct_top,bench_moves_per_insert,1.3643
-rct_top,cell_area_um2,14527.8
+rct_top,cell_area_um2,14835.1
 rct_top,core_area_um2,33900.2
 rct_top,die_area_um2,141020
-rct_top,hold_slack_ns,0.005972
+rct_top,excepted_endpoints,0
+rct_top,exceptions,1
+rct_top,hold_slack_ns,0.006974
 rct_top,period_ns,0.952
-rct_top,power_mw,337.79
-rct_top,setup_slack_ns,0.013722
-rct_top,synth_cells,70877
-rct_top,wire_length_um,1.36506e+06
+rct_top,power_mw,27.1853
+rct_top,setup_slack_ns,0.018246
+rct_top,synth_cells,71238
+rct_top,timed_endpoints,89189
+rct_top,wire_length_um,1.26779e+06
