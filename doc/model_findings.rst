@@ -118,7 +118,8 @@ key and of repeats. The column before gives the states of commit aea770f, which 
 own update and probe channels. The time is that of the verifier alone, without generating and
 compiling it. Layout and sign-off runs shared the machine, so times vary between runs (the main run
 took 264 s for the same states on a quieter machine and 476 s here). The limit of a run was 300 s
-until the main run came within a second of it, and is now 600 s.
+until the main run, with the checks of commit 4c16ead, reached it on a busy machine without
+exhausting its states, and is now 600 s.
 
 ===================== ================================================ ============ ============ ======
 run                   size                                             states       states       time

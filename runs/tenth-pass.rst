@@ -127,8 +127,10 @@ under the build's sign-off folder or named in the configuration, and none had be
 Without those runs the top's power counts each partition at 0 mW (27.2 mW in all, against 337.8 mW
 with the partitions at the ninth pass), so its drop check passed on the top's own current only
 (0.80% / 0.86%) and says nothing of the block. The partitions' whole runs then followed in the same
-checkout, both SIGNOFF PASS, and a run of the top's ``levels``, ``power`` and ``ir`` checks
-(``--only``) then passed all three: 336.98 mW with the partitions' own power, and a drop of 0.81% /
+checkout, both SIGNOFF PASS. A first run of the top's ``levels``, ``power`` and ``ir`` checks
+(``--only``), started while the timer's run was still in its audit, read the timer's power before
+that run had written it (``the power of rct_timer is only what Liberty and power.macro_mw state``)
+and was stopped. The run started after both had ended passed all three: 336.98 mW with the partitions' own power, and a drop of 0.81% /
 0.86% against 2%. Every check of the top has therefore passed on these layouts, in one of the two
 runs, but no single whole run of the top ended OPEN on them.
 
@@ -197,8 +199,8 @@ consumes does not make a later insert a repeat. Taking each of the three rules o
 (``lookup missed an entry accepted before it``, ``lookup matched an entry owed to an earlier
 lookup``, ``insert refused although its key was not live``); before the new checks, the last two
 removals passed. Every run of ``make model`` passes on commit 4c16ead (main run 18,755,112 states).
-The main run took 476 s beside the sign-off runs, against the old limit of 300 s, so a run's limit
-is now 600 s. Repeated inserts together with displacement did not fit in any size tried (22.3 million
+With the new checks the main run first reached the old limit of 300 s beside the sign-off runs
+(``time limit reached, not exhausted``), and then exhausted in 476 s, so a run's limit is now 600 s. Repeated inserts together with displacement did not fit in any size tried (22.3 million
 states after 300 s), so no run covers that combination (*Protocol model findings*).
 
 Weaknesses and things not run
