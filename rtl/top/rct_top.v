@@ -67,6 +67,7 @@ module rct_top #(
     wire         inject_taken;
     wire         inject_sent;
     wire         inject_dropped;
+    wire         inject_left;
 
     // Configuration packets and reads
     wire         config_valid;
@@ -105,6 +106,7 @@ module rct_top #(
     wire [63:0]            lookup_taken_context;
     wire                   insert_valid;
     wire                   insert_ready;
+    wire [4:0]             insert_free_entries;
     wire [51:0]            insert_key;
     wire [63:0]            insert_context;
     wire [13:0]            insert_deadline;
@@ -230,6 +232,7 @@ module rct_top #(
         .lookup_taken_context (lookup_taken_context),
         .insert_valid    (insert_valid),
         .insert_ready    (insert_ready),
+        .insert_free_entries (insert_free_entries),
         .insert_key      (insert_key),
         .insert_context  (insert_context),
         .insert_deadline (insert_deadline),
@@ -263,13 +266,10 @@ module rct_top #(
         .inject_taken         (inject_taken),
         .inject_dropped       (inject_dropped),
         .inject_sent          (inject_sent),
-        .inject_call          (insert_key[51:20]),
-        .inject_context       (insert_context),
+        .inject_left          (inject_left),
         .tile_update_taken    (update_valid & update_ready),
         .tile_update_inject   (update_inject),
         .tile_reply           (reply_valid),
-        .top_completion_taken (top_completion_valid & top_completion_ready),
-        .top_completion       (top_completion_data[97:0]),
         .insert_accepted      (insert_accepted),
         .lookup_accepted      (lookup_accepted),
         .insert_sent          (insert_sent),
@@ -302,6 +302,7 @@ module rct_top #(
         .lookup_taken_context   (lookup_taken_context),
         .insert_valid           (insert_valid),
         .insert_ready           (insert_ready),
+        .insert_free_entries    (insert_free_entries),
         .insert_key             (insert_key),
         .insert_context         (insert_context),
         .insert_deadline        (insert_deadline),
@@ -354,6 +355,7 @@ module rct_top #(
         .top_completion_data    (top_completion_data),
         .event_duplicate        (event_duplicate),
         .event_move             (event_move),
+        .inject_left            (inject_left),
         .retired                (retired)
     );
 

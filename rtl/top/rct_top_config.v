@@ -31,13 +31,10 @@ module rct_top_config #(
     input  wire         inject_taken,
     input  wire         inject_dropped,
     input  wire         inject_sent,
-    input  wire [31:0]  inject_call,
-    input  wire [63:0]  inject_context,
+    input  wire         inject_left,
     input  wire [3:0]   tile_update_taken,
     input  wire [3:0]   tile_update_inject,
     input  wire [3:0]   tile_reply,
-    input  wire         top_completion_taken,
-    input  wire [97:0]  top_completion,
 
     input  wire         insert_accepted,
     input  wire         lookup_accepted,
@@ -242,14 +239,11 @@ module rct_top_config #(
     end
 
     // Masked insert on its way. It is written once its put has been taken by a tile and that tile
-    // has answered every update it took, and it ends unwritten when a lookup takes it in the shell or
-    // when the top sends its own completion (refused, matched in the in-flight list or timed out
-    // there), which carries its wake context and call ID.
+    // has answered every update it took, and it ends unwritten when it leaves the shell taken or
+    // timed out, or leaves its in-flight list entry without a put.
     reg        inject_listed;
     reg        inject_put;
     reg [1:0]  inject_tile;
-    reg [31:0] inject_call_held;
-    reg [63:0] inject_context_held;
     reg [4:0]  tile_updates [0:3];
 
     integer tile;
@@ -265,10 +259,8 @@ module rct_top_config #(
     end
 
     wire [3:0] put_taken      = tile_update_taken & tile_update_inject;
-    wire       own_completion = top_completion_taken & (top_completion[97:96] != 2'd3) &
-                                (top_completion[95:0] == {inject_call_held, inject_context_held});
     wire       inject_written = inject_put & (tile_updates[inject_tile] == 5'd0);
-    wire       inject_ended   = inject_dropped | (inject_listed & ~inject_put & own_completion) | inject_written;
+    wire       inject_ended   = inject_dropped | (inject_listed & ~inject_put & inject_left) | inject_written;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -294,10 +286,6 @@ module rct_top_config #(
     end
 
     always @(posedge clk) begin
-        if (inject_sent) begin
-            inject_call_held    <= inject_call;
-            inject_context_held <= inject_context;
-        end
         if (put_taken != 4'd0) begin
             inject_tile <= {put_taken[3] | put_taken[2], put_taken[3] | put_taken[1]};
         end

@@ -23,6 +23,7 @@ module rct_top_dispatch #(
 
     input  wire                                          insert_valid,
     output wire                                          insert_ready,
+    output wire [4:0]                                    insert_free_entries,
     input  wire [51:0]                                   insert_key,
     input  wire [63:0]                                   insert_context,
     input  wire [13:0]                                   insert_deadline,
@@ -82,6 +83,7 @@ module rct_top_dispatch #(
 
     output reg                                           event_duplicate,
     output reg                                           event_move,
+    output wire                                          inject_left,
     output reg  [1:0]                                    retired
 );
 
@@ -509,6 +511,7 @@ module rct_top_dispatch #(
         .tick_count          (tick_count),
         .insert_accept       (insert_accept),
         .insert_room         (list_insert_room),
+        .free_entries        (insert_free_entries),
         .insert_key          (insert_key),
         .insert_context      (insert_context),
         .insert_deadline     (insert_deadline),
@@ -553,6 +556,7 @@ module rct_top_dispatch #(
         .refuse_call         (list_refuse_call),
         .refuse_timeout      (list_refuse_timeout),
         .refuse_take         (refuse_take),
+        .inject_left         (inject_left),
         .reply_valid         (reply_valid_r),
         .reply_tag           (reply_tag_r),
         .reply_kind          (reply_kind_r),

@@ -13,6 +13,7 @@ module rct_top_dispatch_list #(
 
     input  wire           insert_accept,
     output wire           insert_room,
+    output reg  [4:0]     free_entries,
     input  wire [51:0]    insert_key,
     input  wire [63:0]    insert_context,
     input  wire [13:0]    insert_deadline,
@@ -62,6 +63,7 @@ module rct_top_dispatch_list #(
     output wire [31:0]    refuse_call,
     output wire           refuse_timeout,
     input  wire           refuse_take,
+    output wire           inject_left,
 
     input  wire [3:0]     reply_valid,
     input  wire [19:0]    reply_tag,
@@ -181,6 +183,13 @@ module rct_top_dispatch_list #(
     wire [N-1:0] alloc = alloc_select & {N{insert_accept}};
 
     assign insert_room = !(&valid);
+
+    always @* begin
+        free_entries = 5'd0;
+        for (e = 0; e < N; e = e + 1) begin
+            free_entries = free_entries + {4'd0, !valid[e]};
+        end
+    end
 
     always @* begin
         insert_duplicate = 1'b0;
@@ -515,6 +524,21 @@ module rct_top_dispatch_list #(
             end
         end
     end
+
+    // The entry of the masked insert leaves without a put when a lookup takes it, or when its
+    // refusal or timeout is taken. Only one entry can hold the mask at a time.
+    reg [N-1:0] leave_unput;
+
+    always @* begin
+        for (e = 0; e < N; e = e + 1) begin
+            leave_unput[e] = inject[e] && ((waiting[e] && !find_sent[e] && cancel[e]) ||
+                                           (finding[e] && decided[e] && cancelled_next[e]) ||
+                                           (putting[e] && cancel[e] && !put_sent[e]) ||
+                                           ((refusing[e] || expiring[e]) && (cancel[e] || refuse_sent[e])));
+        end
+    end
+
+    assign inject_left = |leave_unput;
 
     // Find bookkeeping and the decision, which need no reset because every find sets them
     always @(posedge clk) begin

@@ -7,7 +7,8 @@
 // ahead of them has been counted into the dispatcher, so the live-entry count is exact when a seed
 // write or a status read is handled. A lookup takes the oldest insert of its key that is older than
 // it and still held here, and an insert waits behind an older lookup of its key. A seed write behind
-// a taken insert is refused.
+// a taken insert is refused. The insert port takes a packet only while the in-flight list has room
+// for every insert held here, so no accepted insert waits here for the list.
 module rct_top_ingress #(
     parameter SLOTS_PER_BUCKET = `RCT_SLOTS_PER_BUCKET,
     parameter BUCKET_BITS      = (SLOTS_PER_BUCKET == 2) ? 11 : 10
@@ -57,6 +58,7 @@ module rct_top_ingress #(
 
     output wire                   insert_valid,
     input  wire                   insert_ready,
+    input  wire [4:0]             insert_free_entries,
     output reg  [51:0]            insert_key,
     output reg  [63:0]            insert_context,
     output reg  [13:0]            insert_deadline,
@@ -88,6 +90,7 @@ module rct_top_ingress #(
     wire [143:0] insert_spare;
 
     reg  [7:0] lookup_count;
+    wire       insert_room;
 
     rct_top_skid #(
         .WIDTH (144)
@@ -95,7 +98,7 @@ module rct_top_ingress #(
         .clk       (clk),
         .reset     (reset),
         .halt      (halt),
-        .open      (open & ~insert_hold),
+        .open      (open & ~insert_hold & insert_room),
         .in_valid  (ins_valid),
         .in_ready  (ins_ready),
         .in_data   ({lookup_count, tick_count, ins_data}),
@@ -380,6 +383,18 @@ module rct_top_ingress #(
     end
 
     assign config_after_take = head_after_take;
+
+    // Room in the in-flight list. An insert that waited here for a full list would have its timeout
+    // judged only once it entered, so the port takes a packet only while the list has a free entry
+    // for each insert held here and for that packet. The ready is registered, so a packet taken in
+    // this cycle is counted as an insert too.
+    wire [1:0] held_inserts = {1'b0, spare_insert & ~spare_cancel} +
+                              {1'b0, insert_head_valid & head_insert & ~head_cancel};
+    wire [2:0] held_count   = {1'b0, held_inserts} + {2'd0, insert_held & ~insert_cancel};
+    wire       room_one     = insert_free_entries > {2'd0, held_count};
+    wire       room_two     = insert_free_entries > {2'd0, held_count} + 5'd1;
+
+    assign insert_room = (ins_valid & ins_ready) ? room_two : room_one;
 
     // While the lookup in the hash register has the insert's key, the insert is not offered: the
     // lookup takes it if the insert is older, and the insert waits otherwise. So an insert never
