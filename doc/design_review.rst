@@ -84,9 +84,9 @@ C1        high     Forty inserts whose keys share one table A bucket     The loo
                    entry later times out. An insert whose count of older
                    lookups has just reached zero leaves the same gap to
                    the lookup dispatched next.
-C2        high     At 0.5 inserts and 0.68 moves a cycle the 12 stash    Open. The stash's bound limits the insert rate      bench_inserts_per_cycle, 0.4195, 0.4025
-                   entries allow 17.6 cycles a move. A move needs 14     (run record Insert rate). The levers are in the     and 0.4012 at seeds 1 to 3, listed in
-                   before queueing, and single-server waits at the       Bandwidth budget, and none is built.                signoff/pending.
+C2        high     At 0.5 inserts and 0.68 moves a cycle the 12 stash    Open. The stash's bound limits the insert rate      bench_inserts_per_cycle of the workload
+                   entries allow 17.6 cycles a move. A move needs 14     (run record Insert rate). The levers are in the     run, whose figures signoff/pending
+                   before queueing, and single-server waits at the       Bandwidth budget, and none is built.                lists.
                    budget's own loads add about 2.2 cycles at a bank
                    (82%), 1.3 at an update port (72%) and 2.5 at a wheel
                    SRAM (79% of the three that the scan leaves), so
@@ -110,9 +110,9 @@ C4        medium   A lookup waits in front of the dispatcher behind a    The arm
                    full completion queue while ``cpl_ready`` is low, and it is armed fewer than 8,193 ticks after its        test holds an insert for 8,193 ticks or
                    an insert of class value 0 accepted in the next cycle deadline, so it times out at once. An entry armed   more.
                    waits behind it (ordering rule 10). After 120,000     8,193 ticks or more after its deadline still times
-                   cycles (7,500 ticks) ``cpl_ready`` rises and the      out a wrap late, which the interface allows. The
-                   insert is armed with d 7,500 ticks behind the tick    shell does not time out the inserts it holds.
-                   count. (ref - d) mod 2^14 is 7,372 to 7,500, not
+                   cycles (7,500 ticks) ``cpl_ready`` rises and the      out a wrap late, which the interface allows. An
+                   insert is armed with d 7,500 ticks behind the tick    insert never waits in the shell for a full
+                   count. (ref - d) mod 2^14 is 7,372 to 7,500, not      in-flight list: the insert port waits instead.
                    below 7,168, so the deadline is taken as ahead and
                    the entry times out when the count next reaches d,
                    8,884 ticks (about 142,000 cycles) after the hold.

@@ -145,9 +145,10 @@ samples ``cpl_valid`` high.
 
 Past 90% (80% at two slots a bucket), and while more keys share a bucket pair (the bucket that a key
 hashes to in each table) than the pair and the stash can hold, inserts can wait until a lookup or a
-timeout frees a place. Lookups and timeouts are not held by such a wait, except the timeout of an
-insert that is still waiting in front of the in-flight list, which is judged once it enters the
-list.
+timeout frees a place. Such an insert waits at the port: ``ins_ready`` stays low while the in-flight
+list of inserts being placed has no entry left for another one, and configuration packets wait with
+the inserts. An accepted insert therefore times out like any other. Lookups and timeouts are not
+held by such a wait.
 
 When requests meet
 ------------------

@@ -358,8 +358,8 @@ one tile of each table) and one update to the update port of each tile. It keeps
 
 Neither stream reaches the dispatcher ahead of an older request of the other with the same key,
 except a lookup that has taken that insert. A lookup must find every insert accepted before it, and an older insert can still be
-held in the shell (in the insert skid buffer or the hash register, for instance while the in-flight
-list is full) when the lookup reaches the hash register. The lookup then takes that insert in the
+held in the shell (in the insert skid buffer or the hash register, for instance behind an older
+lookup of its key) when the lookup reaches the hash register. The lookup then takes that insert in the
 shell: it is offered to the dispatcher with the insert's wake context, and once dispatched it
 completes as matched from the top, like a lookup that matches an in-flight insert. The taken insert
 is dropped: it never reaches the dispatcher, sends no ``find`` or ``put``, gives no completion of
@@ -426,6 +426,16 @@ in the cycle in which that completion is taken does not see the entry. An entry 
 finds that it is no repeat before it can time out. So while a due entry waits to send its finds,
 only due entries send finds, and a hinted ``put`` that waits for the stash also gives its bucket up
 to a due find candidate that the bucket holds back.
+
+An insert is judged due only in the list, so it must never wait in the shell for a full list, whose
+entries can all wait for the stash until their own deadlines. The insert port therefore takes a
+packet only while the list has a free entry for every insert held in the shell and one more for that
+packet. ``ins_ready`` is registered, so an insert taken in the current cycle is counted as well. A
+full list holds the insert stream, configuration packets included, at the port, and the next insert
+is accepted and takes its deadline only once an entry leaves. For example, with 16 entries waiting
+for a parked stash, an insert of class value 2 is accepted when the first of them times out, and
+times out itself about 2 ticks later, where it used to be accepted at once and then wait in the
+shell for the list.
 
 A stash entry is allocated when a ``put`` that may displace a victim is sent, with the victim's key
 from the hint and state pending. The ``swapped`` reply fills in the context and the old-deadline
@@ -518,6 +528,7 @@ lookup_bucket_a, _b       in     H
 lookup_taken              in     1     the lookup took an insert in the shell
 lookup_taken_context      in     64    the taken insert's wake context
 insert_valid/ready        in/out 1     hashed insert from the shell's hash register
+insert_free_entries       out    5     free entries of the in-flight list, for the insert port
 insert_key                in     52
 insert_context            in     64
 insert_deadline           in     14
@@ -536,6 +547,8 @@ top_completion_ready      in     1
 top_completion_data       out    128
 event_duplicate           out    1     an insert was refused as a duplicate
 event_move                out    1     a ``swapped`` reply displaced an entry
+inject_left               out    1     the entry that carries the error injection mask left the
+                                       in-flight list without a ``put``
 retired                   out    2     entries that left the design in the dispatcher this cycle
                                        (refusal, match from list or stash, timeout from list or
                                        stash); a lookup that took an insert in the shell counts
@@ -553,8 +566,9 @@ attached to the next insert accepted after it is written, and then clears. The t
 mask, so a write to ``ECC_INJECT`` waits at the head of the insert stream while the insert that
 carries the previous mask is owed. That insert stops being owed when the tile that took its ``put``
 has answered every update it has taken, or when it ends without a write: a lookup takes it in the
-shell, or the top sends its completion (refused, matched in the in-flight list or timed out there),
-which is recognised by its wake context and call ID.
+shell, or its in-flight list entry leaves without a ``put`` (taken by a lookup, refused or timed
+out there). The list reports the last from the entry that holds the mask, so another completion
+with the same wake context and call ID, such as an unmatched lookup's, does not end the wait.
 
 Ordering rules
 --------------
