@@ -240,6 +240,9 @@ package rct_model_pkg;
     // Test expectations, keyed before the request is accepted
     lookup_expectation_t expect_by_tag[bit [29:0]];
     bit silent_by_context[bit [63:0]];
+    // Wake contexts that a test gives to more than one insert on purpose
+    bit shared_by_context[bit [63:0]];
+    int shared_inserts[bit [63:0]][$];
 
     // Time base
     longint tick_cycles[$];
@@ -342,6 +345,8 @@ package rct_model_pkg;
       row_entries.delete();
       expect_by_tag.delete();
       silent_by_context.delete();
+      shared_by_context.delete();
+      shared_inserts.delete();
       tick_cycles.delete();
       reset_cycle = cycle;
       judged = 0;
@@ -455,11 +460,13 @@ package rct_model_pkg;
       if (ecc_mask != 0) ecc_injected = 1;
       ecc_mask = 0;
       if (entry.fatal) fatal_pending++;
-      if (insert_by_context.exists(entry.wake_context)) begin
+      if (shared_by_context.exists(entry.wake_context)) shared_inserts[entry.wake_context].push_back(entry.id);
+      if (!insert_by_context.exists(entry.wake_context)) begin
+        insert_by_context[entry.wake_context] = entry.id;
+      end else if (!shared_by_context.exists(entry.wake_context)) begin
         fail($sformatf("bench reused wake context 0x%016h", entry.wake_context));
       end
       inserts.push_back(entry);
-      insert_by_context[entry.wake_context] = entry.id;
       key_inserts[entry.key].push_back(entry.id);
       pending_insert_ids.push_back(entry.id);
       totals.inserts++;
@@ -531,13 +538,27 @@ package rct_model_pkg;
       return request;
     endfunction
 
-    function insert_record waiting_insert(bit [63:0] wake_context, string kind);
+    // Where a test gives one wake context to several inserts, a completion goes to a pending one
+    // with its call ID: a match to the one of the lookup's key, and a refusal to a repeated key.
+    function int insert_of_context(bit [63:0] wake_context, bit [51:0] key, bit whole_key, bit refusal);
+      if (shared_inserts.exists(wake_context)) begin
+        foreach (shared_inserts[wake_context][i]) begin
+          insert_record entry = inserts[shared_inserts[wake_context][i]];
+          if (entry.outcome != PENDING || entry.key[51:20] != key[51:20] || whole_key && entry.key != key) continue;
+          if (refusal && key_inserts[entry.key][0] == entry.id) continue;
+          return entry.id;
+        end
+      end
+      return insert_by_context[wake_context];
+    endfunction
+
+    function insert_record waiting_insert(bit [63:0] wake_context, bit [31:0] call_id, string kind);
       insert_record entry;
       if (!insert_by_context.exists(wake_context)) begin
         fail($sformatf("%s completion with wake context 0x%016h that no accepted insert carries", kind, wake_context));
         return null;
       end
-      entry = inserts[insert_by_context[wake_context]];
+      entry = inserts[insert_of_context(wake_context, {call_id, 20'd0}, 0, kind == "refused")];
       if (entry.outcome != PENDING) begin
         fail($sformatf("second completion (%s) for the entry with context 0x%016h, %s, inserted in cycle %0d",
                        kind, wake_context, key_text(entry.key), entry.cycle));
@@ -571,7 +592,7 @@ package rct_model_pkg;
         finish_lookup(request, FOUND, cycle, first_valid);
         return;
       end
-      entry = inserts[insert_by_context[wake_context]];
+      entry = inserts[insert_of_context(wake_context, request.key, 1, 0)];
       if (entry.key != request.key) begin
         fail($sformatf("matched completion for tag 0x%08h (%s) carries context 0x%016h of %s",
                        tag, key_text(request.key), wake_context, key_text(entry.key)));
@@ -615,7 +636,7 @@ package rct_model_pkg;
     endfunction
 
     function void refusal_completion(bit [63:0] wake_context, bit [31:0] call_id, longint cycle);
-      insert_record entry = waiting_insert(wake_context, "refused");
+      insert_record entry = waiting_insert(wake_context, call_id, "refused");
       if (entry == null) return;
       if (call_id != entry.key[51:20]) begin
         fail($sformatf("refusal of context 0x%016h: call ID expected 0x%08h, seen 0x%08h",
@@ -626,7 +647,7 @@ package rct_model_pkg;
     endfunction
 
     function void timed_out_completion(bit [63:0] wake_context, bit [31:0] call_id, bit [29:0] tag, longint cycle);
-      insert_record entry = waiting_insert(wake_context, "timed-out");
+      insert_record entry = waiting_insert(wake_context, call_id, "timed-out");
       longint deadline_cycle;
       longint limit;
       if (entry == null) return;
