@@ -3681,6 +3681,53 @@ module rct_top_tb;
     settle(100);
   endtask
 
+  // Inserts behind a full in-flight list time out within the window after their deadline ticks.
+  // One bucket pair takes 2 x SLOTS_PER_BUCKET + 12 + 16 keys of the 1,500-tick class back to back,
+  // so the pair fills, twelve chains park in the stash one after another and sixteen inserts wait
+  // in the list for a stash entry until their own deadlines. Three more keys of the pair follow.
+  // The design may accept them as the last chains park and hold them in the shell, or keep them at
+  // the port until the list has room; either way each must time out within the window after its
+  // deadline tick once accepted. Their classes lie 160 ticks apart, more than the window, so they
+  // never crowd one another. No lookups come, so the completion port is idle.
+  task automatic test_timeout_in_shell();
+    localparam int HELD = 3;
+    bit [51:0] keys[$];
+    bit [51:0] held[$];
+    bit [63:0] contexts[$];
+    insert_record last;
+    longint start;
+    watchdog_limit = 50000;
+    start_test();
+    set_classes('{1500, 2, 162, 322, 2048, 4096, 6144, 8191});
+    start_ticks(16, 16);
+
+    keys_sharing(1, 1, 2 * slots_per_bucket + 12 + 16 + HELD, keys);
+    repeat (HELD) held.push_front(keys.pop_back());
+    foreach (keys[i]) void'(insert(keys[i], 0));
+    foreach (held[i]) contexts.push_back(insert(held[i], 1 + i));
+    wait_drained(40000);
+
+    // Every deadline tick reached, then the window
+    last = model.inserts[model.insert_by_context[contexts[HELD - 1]]];
+    start = cycle;
+    while (model.ticks_at(cycle) < model.deadline_high(last)) begin
+      wait_or_give_up(start, 20000, "timeout_in_shell: the deadline tick of the last held insert never came");
+    end
+    start = cycle;
+    while (cycle - start < TIMEOUT_WINDOW + 100) begin
+      bit pending = 0;
+      foreach (contexts[i]) if (model.inserts[model.insert_by_context[contexts[i]]].outcome == PENDING) pending = 1;
+      if (!pending) break;
+      wait_cycles(16);
+    end
+    foreach (contexts[i]) begin
+      insert_record entry = model.inserts[model.insert_by_context[contexts[i]]];
+      expect_prompt_timeout(contexts[i], 0, "insert behind a full in-flight list");
+      $display("timeout_in_shell: insert of cycle %0d, deadline tick in cycle %0d, %s in cycle %0d",
+               entry.cycle, model.deadline_tick_cycle(entry), entry.outcome.name(), entry.outcome_cycle);
+    end
+  endtask
+
   // Two inserts whose finds meet in one table B bucket, with the earlier one in the last entry of
   // the in-flight list. Twelve pairs park a chain each, which fills the stash, and three more are
   // filled. One insert into each of the 15 full pairs then waits in the list for a stash entry,
@@ -3972,6 +4019,82 @@ module rct_top_tb;
     end
   endtask
 
+  // The wait of a write to ECC_INJECT ends with the masked insert's own write, whatever other
+  // completion carries its wake context and call ID. A bucket pair is filled and twelve entries
+  // park in the stash. Then ECC_INJECT m1 (two bits), k1 (one more key of the pair, with a wake
+  // context X below 2^20), ECC_INJECT m2 (one bit) and k2 (a key of another pair) go back to back,
+  // so k1 waits in the in-flight list for a stash entry and the second write waits on the insert
+  // stream. Meanwhile a completion with X and k1's call ID passes: in the first round the unmatched
+  // lookup of {call ID of k1, conn ID X}, and in the second the refusal of a repeated insert of a
+  // live key with k1's call ID, which carries X and sits between k1 and the second write. Lookups of
+  // the pair then let k1's put go. k1 must be lost with m1, and k2 found with m2 corrected.
+  task automatic test_inject_wait_on_own_insert();
+    bit [51:0] pair[$];
+    bit [51:0] first_key, second_key, lookalike, repeated;
+    bit [63:0] lost_context;
+    bit [63:0] masks[2];
+    bit [63:0] corrected_before, corrected_after;
+    bit [63:0] fatal_before, fatal_after;
+    string what;
+    watchdog_limit = 40000;
+    for (int round = 0; round < 2; round++) begin
+      start_test();
+      masks[0] = 64'h3 << (6 + 11 * round);
+      masks[1] = 64'd1 << (3 + 37 * round);
+      what = round ? "a refused repeat carries k1's context and call ID" : "an unmatched lookup carries k1's context and call ID";
+
+      keys_sharing(1, 1, 2 * slots_per_bucket + 12 + 1, pair);
+      first_key = pair.pop_back();
+      do lost_context = 64'(random.range(1, (1 << 20) - 1));
+      while (model.insert_by_context.exists(lost_context) || used_keys.exists({first_key[51:20], lost_context[19:0]}));
+      lookalike = {first_key[51:20], lost_context[19:0]};
+      used_keys[lookalike] = 1;
+      do second_key = fresh_key();
+      while (hash.bucket(0, second_key) == hash.bucket(0, first_key) || hash.bucket(1, second_key) == hash.bucket(1, first_key));
+      if (round == 1) begin
+        do repeated = {first_key[51:20], random.next()[19:0]};
+        while (used_keys.exists(repeated) || hash.bucket(0, repeated) == hash.bucket(0, first_key) ||
+               hash.bucket(1, repeated) == hash.bucket(1, first_key));
+        used_keys[repeated] = 1;
+        void'(insert(repeated, 7));
+      end
+      foreach (pair[i]) void'(insert(pair[i], 7));
+      wait_drained();
+      wait_moves_stopped(10000);
+      read_register(REG_ECC_CORRECTED, corrected_before);
+      read_register(REG_ECC_FATAL, fatal_before);
+
+      // Both masked inserts and the completion that looks like k1's
+      if (round == 1) model.shared_by_context[lost_context] = 1;
+      write_register(REG_ECC_INJECT, masks[0]);
+      insert_queue.push_back(insert_packet(first_key, lost_context, 7, OPCODE_INSERT));
+      if (round == 1) insert_queue.push_back(insert_packet(repeated, lost_context, 7, OPCODE_INSERT));
+      write_register(REG_ECC_INJECT, masks[1]);
+      void'(insert(second_key, 7));
+      wait_insert_accepted(lost_context);
+      wait_cycles(400);
+      if (round == 0) void'(lookup(lookalike, EXPECT_UNMATCHED));
+      wait_cycles(400);
+
+      foreach (pair[i]) void'(lookup(pair[i], EXPECT_MATCHED));
+      settle(200);
+      void'(lookup(first_key, EXPECT_UNMATCHED));
+      void'(lookup(second_key, EXPECT_MATCHED));
+      if (round == 1) void'(lookup(repeated, EXPECT_MATCHED));
+      settle(60);
+      read_register(REG_ECC_CORRECTED, corrected_after);
+      read_register(REG_ECC_FATAL, fatal_after);
+      if (corrected_after == corrected_before) begin
+        model.fail($sformatf("inject_wait_on_own_insert, %s: the lookup of k2, inserted with one bit, left ECC_CORRECTED at %0d",
+                             what, corrected_after));
+      end
+      if (fatal_after == fatal_before) begin
+        model.fail($sformatf("inject_wait_on_own_insert, %s: the lookup of k1, inserted with two bits, left ECC_FATAL at %0d",
+                             what, fatal_after));
+      end
+    end
+  endtask
+
   // Resets with the ready outputs high and nothing in flight, with a completion waiting for ready,
   // and in mid-traffic. Both ready outputs and cpl_valid must be low from the cycle after the first
   // edge that samples rst_n low, and an insert and a lookup offered from the third edge on must
@@ -4096,12 +4219,14 @@ module rct_top_tb;
       "insert_after_consuming_lookup": test_insert_after_consuming_lookup();
       "lookup_behind_held_config": test_lookup_behind_held_config();
       "timeout_in_list": test_timeout_in_list();
+      "timeout_in_shell": test_timeout_in_shell();
       "finds_behind_last_list_entry": test_finds_behind_last_list_entry();
       "tick_before_insert": test_tick_before_insert();
       "timeout_at_arm": test_timeout_at_arm();
       "timeout_after_sweep_start": test_timeout_after_sweep_start();
       "lookup_rate_with_ticks": test_lookup_rate_with_ticks();
       "inject_masks_in_order": test_inject_masks_in_order();
+      "inject_wait_on_own_insert": test_inject_wait_on_own_insert();
       "ports_in_reset": test_ports_in_reset();
       default: model.fail($sformatf("unknown test '%s'", name));
     endcase
