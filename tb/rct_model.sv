@@ -989,13 +989,26 @@ package rct_model_pkg;
       return 0;
     endfunction
 
+    // At a reset, an entry still pending may have been consumed by an earlier lookup of its key
+    // whose matched completion the reset dropped. That lookup counts from the insert's own cycle on,
+    // where the order of the two is free.
+    function bit taken_before_reset(insert_record entry, lookup_record request);
+      if (entry.outcome != PENDING) return 0;
+      foreach (key_lookups[entry.key][i]) begin
+        lookup_record earlier = lookups[key_lookups[entry.key][i]];
+        if (earlier.outcome == WAITING && earlier.cycle >= entry.cycle && earlier.cycle < request.cycle) return 1;
+      end
+      return 0;
+    endfunction
+
     // An unmatched lookup missed this entry, which it had to find
-    function bit findable(insert_record entry, lookup_record request);
+    function bit findable(insert_record entry, lookup_record request, bit at_reset);
       longint deadline_cycle;
       if (entry.cycle >= request.cycle || entry.outcome == REFUSED || entry.fatal) return 0;
       if (entry.outcome == MATCHED && lookups[entry.lookup_id].cycle < request.cycle) return 0;
       if (entry.outcome == TIMED_OUT && entry.outcome_cycle < request.cycle) return 0;
       if (shadowed(entry, request.cycle)) return 0;
+      if (at_reset && taken_before_reset(entry, request)) return 0;
 
       // A later lookup found it, so it did not time out
       if (entry.outcome == MATCHED) return 1;
@@ -1042,7 +1055,7 @@ package rct_model_pkg;
         if (request.outcome == NOT_FOUND) begin
           foreach (insert_ids[j]) begin
             insert_record entry = inserts[insert_ids[j]];
-            if (findable(entry, request)) begin
+            if (findable(entry, request, at_reset)) begin
               fail($sformatf("lookup with tag 0x%08h (%s) in cycle %0d unmatched in cycle %0d, but the insert of cycle %0d (context 0x%016h, deadline tick in cycle %0d) was live; it ended %s in cycle %0d",
                              request.tag, key_text(key), request.cycle, request.outcome_cycle, entry.cycle,
                              entry.wake_context, deadline_tick_cycle(entry), entry.outcome.name(), entry.outcome_cycle));
