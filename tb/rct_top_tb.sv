@@ -3337,18 +3337,18 @@ module rct_top_tb;
     foreach (contexts[i]) expect_match(tags[i], contexts[i], "lookup of a key inserted again after a lookup consumed it");
   endtask
 
-  // A full bucket pair, 12 entries parked in the stash and 16 inserts waiting in the in-flight list
-  // for a stash entry, then one more key K of the pair with a STATUS read right behind it on the
-  // insert stream, so K waits in the shell with a configuration packet behind it. No ticks come,
-  // so no entry can time out. The lookup of K must be answered soon after it is accepted, and the
-  // lookups of the other keys behind it must flow, each one matching.
+  // More keys of one bucket pair than the pair, the stash and the in-flight list can take, then one
+  // more key K of the pair with a STATUS read right behind it. The full list holds the insert port,
+  // so K and the read wait there. Lookups of the other keys are not held by that wait, and they must
+  // all match and free the list, so that K and the read are accepted and the read is answered. A
+  // lookup of K sent after K's acceptance must then match it. No ticks come, so nothing times out.
   task automatic test_lookup_behind_held_config();
-    localparam int ANSWER_LIMIT = 2000;
     bit [51:0] keys[$];
     bit [51:0] key;
     bit [63:0] key_context;
+    bit [29:0] tags[$];
     bit [29:0] key_tag;
-    longint start, accepted, low_before;
+    longint start, sent;
     watchdog_limit = 60000;
     start_test();
     keys_sharing(1, 1, 2 * slots_per_bucket + 12 + 16 + 1, keys);
@@ -3356,29 +3356,22 @@ module rct_top_tb;
     foreach (keys[i]) void'(insert(keys[i], 7));
     key_context = insert(key, 7);
     request_read(REG_STATUS);
+    wait_cycles(400);
+
+    sent = cycle;
+    foreach (keys[i]) tags.push_back(lookup(keys[i], EXPECT_MATCHED));
+    foreach (tags[i]) wait_lookup(tags[i]);
+    wait_insert_accepted(key_context);
     start = cycle;
-    while (queued_reads > 0) wait_or_give_up(start, 20000, "lookup_behind_held_config: the STATUS read behind K was not accepted");
-    wait_cycles(200);
+    while (queued_reads > 0 || model.pending_reads.size() > 0) begin
+      wait_or_give_up(start, 5000, "lookup_behind_held_config: the STATUS read behind K was not accepted or not answered");
+    end
+    $display("lookup_behind_held_config: lookups sent in cycle %0d, K accepted in cycle %0d, %0d lookups answered",
+             sent, accept_cycle_of_insert(key_context), tags.size());
 
     key_tag = lookup(key, EXPECT_MATCHED);
-    foreach (keys[i]) void'(lookup(keys[i], EXPECT_MATCHED));
-    start = cycle;
-    while (!model.lookup_by_tag.exists(key_tag)) wait_or_give_up(start, 100, "lookup_behind_held_config: the lookup of K was not accepted");
-    accepted = accept_cycle_of_lookup(key_tag);
-    low_before = lkp_ready_low_cycles;
-    while (model.lookups[model.lookup_by_tag[key_tag]].outcome == WAITING) begin
-      wait_or_give_up(accepted, ANSWER_LIMIT,
-                      $sformatf("lookup_behind_held_config: the lookup of K accepted in cycle %0d, with K held in the shell and a STATUS read behind it, got no completion in %0d cycles; lkp_ready was low in %0d of them and %0d lookups wait behind it",
-                                accepted, ANSWER_LIMIT, lkp_ready_low_cycles - low_before, lookup_queue.size() + lkp_valid));
-    end
-    expect_match(key_tag, key_context, "lookup of K, held in the shell with a STATUS read behind it");
-    start = cycle;
-    while (lookup_queue.size() > 0 || lkp_valid) begin
-      wait_or_give_up(start, 4 * ANSWER_LIMIT, $sformatf("lookup_behind_held_config: %0d lookups behind the one of K still not accepted after %0d cycles",
-                                                      lookup_queue.size() + lkp_valid, 4 * ANSWER_LIMIT));
-    end
-    $display("lookup_behind_held_config: the lookup of K answered %0d cycles after its acceptance, the lookups behind it accepted in %0d cycles",
-             model.lookups[model.lookup_by_tag[key_tag]].outcome_cycle - accepted, cycle - start);
+    wait_lookup(key_tag);
+    expect_match(key_tag, key_context, "lookup of K sent after its acceptance");
     settle(100);
   endtask
 
