@@ -432,10 +432,10 @@ entries can all wait for the stash until their own deadlines. The insert port th
 packet only while the list has a free entry for every insert held in the shell and one more for that
 packet. ``ins_ready`` is registered, so an insert taken in the current cycle is counted as well. A
 full list holds the insert stream, configuration packets included, at the port, and the next insert
-is accepted and takes its deadline only once an entry leaves. For example, with 16 entries waiting
-for a parked stash, an insert of class value 2 is accepted when the first of them times out, and
-times out itself about 2 ticks later, where it used to be accepted at once and then wait in the
-shell for the list.
+is accepted and takes its deadline only once an entry leaves. For example, with 16 entries of a
+1,500-tick class waiting for a parked stash, an insert of class value 2 is accepted only when the
+first of them times out, about 24,000 cycles later, and then times out from the list like any due
+entry.
 
 A stash entry is allocated when a ``put`` that may displace a victim is sent, with the victim's key
 from the hint and state pending. The ``swapped`` reply fills in the context and the old-deadline
