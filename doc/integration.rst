@@ -10,7 +10,7 @@ level. Nothing in the block depends on where it is placed on the chip.
 
 This page is what the NIC's integrators need from the block: the views they receive, the pins, the
 timing the RPC engine must meet, clock, reset and scan, and the supply. The figures are those of
-the tenth pass's layouts, built in a clean checkout of commit 6c780c0 (run record *Tenth pass*),
+the eleventh pass's layouts, built in a clean checkout of commit 68f7a51 (run record *Eleventh pass*),
 with their flat timing, hand-off views and the project's own checks. The supply figures and the
 insert rates under Open items come partly from other runs, as those sections state. The design
 specification gives the derivations behind the figures.
@@ -106,33 +106,33 @@ group in the flat timing (func SS for setup, func FF for hold).
 ports                                   dir   max (ps)    min (ps)    setup SS     hold FF
                                                                       (ps)         (ps)
 ======================================= ===== =========== =========== ============ ===========
-``ins_valid``, ``ins_data``,            in    380         0           +92.2        +15.8
+``ins_valid``, ``ins_data``,            in    380         0           +70.7        +22.7
 ``lkp_valid``, ``lkp_data``
-``cpl_ready``                           in    475         0           +105.1       +19.0
-``tick``, ``rst_n``, ``scan_in``        in    520         0           +25.8        +17.7
-``ins_ready``, ``lkp_ready``            out   430         0           +125.3       +39.6
-``cpl_valid``, ``cpl_data``             out   430         0           +187.8       +31.9
-``scan_out``                            out   430         0           +88.8        +53.8
+``cpl_ready``                           in    475         0           +38.4        +32.4
+``tick``, ``rst_n``, ``scan_in``        in    520         0           +31.5        +19.1
+``ins_ready``, ``lkp_ready``            out   430         0           +179.5       +42.0
+``cpl_valid``, ``cpl_data``             out   430         0           +211.1       +39.8
+``scan_out``                            out   430         0           +73.1        +72.3
 ======================================= ===== =========== =========== ============ ===========
 
 In shift mode every input and output has 40% of the 4.0 ns period (1,600 ps) as its maximum delay
-and 0 as its minimum. The flat shift runs met setup by at least +634.1 ps at SS (the ``scan_en``
-path below) and hold by +5.2 ps at FF (worst path of the whole block).
+and 0 as its minimum. The flat shift runs met setup by at least +605.2 ps at SS (the ``scan_en``
+path below) and hold by +4.8 ps at FF (worst path of the whole block).
 
 ``scan_en`` is held low by case analysis in functional mode and has no port delay there. In shift
 mode it is timed as data, from its pin to the enable of every scan flop and the test pin of every
 clock gate, so the chip's scan controller must change it within the window below. The slack is that
-of the tenth pass's layouts, timed flat in shift mode (``scripts/flat_timing.tcl`` as ``make
+of the eleventh pass's layouts, timed flat in shift mode (``scripts/flat_timing.tcl`` as ``make
 flat-timing`` runs it). The setup path runs through the top's ``scan_en`` tree and on to the test pin
-of a clock gate inside ``u_tile_b1`` (``u_tile_b1/clockgate$_119``), and the hold path ends at the
-scan enable of a key flop of the in-flight list (``u_dispatch.u_list.key[5][5]``).
+of a clock gate inside ``u_tile_a1`` (``u_tile_a1/clockgate$_119``), and the hold path ends at the
+scan enable of a key flop of the in-flight list (``u_dispatch.u_list.key[1][2]``).
 
 ======================= ======================= ============ ============
 ``scan_en`` at the pin  after the clock (ps)    setup SS     hold FF
                                                 (ps)         (ps)
 ======================= ======================= ============ ============
-latest arrival          1,600                   +634.1
-earliest arrival        0                                    +52.9
+latest arrival          1,600                   +605.2
+earliest arrival        0                                    +65.9
 ======================= ======================= ============ ============
 
 Clock
@@ -149,22 +149,22 @@ tree stage then buffers each partition's clock pin until its registers come leve
 corner      view's clock-tree     the port budgets' reference register in the flat
             path, min to max (ps) timing, late and early arrival (ps)
 =========== ===================== ======================================================
-SS          371.5 to 491.3        509.0, 436.2
-TT          285.6 to 372.3        374.3, 323.3
-FF          236.9 to 310.8        298.7, 258.1
+SS          451.2 to 569.2        579.0, 501.4
+TT          346.7 to 432.1        433.1, 377.7
+FF          285.6 to 357.9        350.5, 305.6
 =========== ===================== ======================================================
 
 The view's figures are the rising clock-tree paths of ``rct_top_CORNER.lib`` at a 20 ps edge on the
 pin. The reference register is the one that the constraints choose, nearest the mean arrival of the
 top's own registers, with the clock driven through ``BUFx4_ASAP7_75t_L`` as the constraints assume;
 every port budget above counts from it. The NIC's tree must therefore reach the block's ``clk`` pin
-about 473 ps (SS), 349 ps (TT) and 278 ps (FF) before it reaches the RPC engine's port registers
+about 540 ps (SS), 405 ps (TT) and 328 ps (FF) before it reaches the RPC engine's port registers
 (midway between early and late), so that both sides' registers see the same edge within the 30 ps
 of setup uncertainty that the budgets leave for the clock between them. The NIC's tree builder
 reads the block's latency from the views' clock-tree paths. Inside, the partitions' port registers
-see the clock -14.6 ps (``u_timer``) to +22.6 ps (``u_tile_b1``) from the mean of the top's own port
-registers (477.6 ps) at SS (``make check-targets``), and the top's own port registers lie within
-16.9 ps of each other. The clock plan's 30 ps holds at every level. The tile's port registers lie
+see the clock +6.6 ps (``u_timer``) to +25.6 ps (``u_tile_a1``) from the mean of the top's own port
+registers (544.1 ps) at SS (``make check-targets``), and the top's own port registers lie within
+21.7 ps of each other. The clock plan's 30 ps holds at every level. The tile's port registers lie
 within 22.7 ps and the timer's within 23.7 ps, and the two insertion delays (326.5 ps in the tile,
 310.4 ps in the timer) are 16.1 ps apart.
 
@@ -197,13 +197,13 @@ bits            chains run        length (flops)                 shift in at 250
 ``[11:8]``      ``u_tile_b0``     2,600, 2,600, 2,600, 2,601     10.4 us
 ``[15:12]``     ``u_tile_b1``     2,600, 2,600, 2,600, 2,601     10.4 us
 ``[19:16]``     ``u_timer``       2,054, 2,054, 2,055, 2,055     8.2 us
-``[23:20]``     the top's own     3,941, 3,942, 3,942, 3,942     15.8 us
+``[23:20]``     the top's own     3,917, 3,918, 3,918, 3,918     15.7 us
                 registers
 =============== ================= ============================== ===========================
 
 The scan flop has only an inverted output, so each flop inverts the shifted data, and a pattern
-leaves a chain of odd length inverted. The longest chain has 3,942 flops, so a full load of all 24
-chains in parallel takes 15.8 us. Flat, shift mode meets hold with +5.2 ps at FF.
+leaves a chain of odd length inverted. The longest chain has 3,918 flops, so a full load of all 24
+chains in parallel takes 15.7 us. Flat, shift mode meets hold with +4.8 ps at FF.
 
 Power grid
 ----------
@@ -237,8 +237,9 @@ each pad, 490 points for VDD and 980 for VSS (``signoff/rct_top.feed.toml``, wri
 ``scripts/feed_points.py`` from the top's layout), and takes the partitions' power at their M6
 supply pins. The power is that of the workload run at TT (0.70 V), with 1.5 mW for every 256x128
 SRAM and 0.6 mW for every register file. Every row comes from the sign-off runs of the final
-checkout of the tenth pass, the top's from its run of the ``levels``, ``power`` and ``ir`` checks
-after the partitions' own runs.
+checkout of the eleventh pass. The top's run had passed its ``power`` and ``ir`` checks, with the
+partitions' own runs beside it, but had not ended (run record *Eleventh pass*); its total is the
+sum of its own cells (26.0 mW) and the partitions' figures.
 
 =========== ============= ============ ============ ============ =====================================
 level       power (mW)    drop limit   VDD          VSS          worst point
@@ -246,7 +247,7 @@ level       power (mW)    drop limit   VDD          VSS          worst point
 rct_tile    66.07 each    1%           0.57%        0.95%        a logic cell (VDD) and a clock buffer
                                                                  (VSS) of the tile
 rct_timer   45.51         1%           0.66%        0.65%        a register file's supply pins
-rct_top     337.0 in all  2%           0.81%        0.86%        clock buffers at the south edge
+rct_top     335.8 in all  2%           0.85%        0.87%        clock buffers at the south edge
 =========== ============= ============ ============ ============ =====================================
 
 Of the 3% static drop on each rail, the specification gives the top 2% and each partition 1%, and
@@ -271,7 +272,7 @@ scan                            24 chains each, 48 in all on the NIC's scan cont
                                 controller chains the two; ``scan_en`` may be shared
 ``tick``                        the NIC's time base; both instances can take the same tick
 supply                          the same VDD and VSS bump array, with the feed of Supply feed under
-                                each instance, and 337 mW each at the workload
+                                each instance, and 336 mW each at the workload
 configuration                   own: each instance keeps its own seeds, classes and counters
 =============================== =====================================================================
 
@@ -297,11 +298,14 @@ The block is not signed off. These items are open, each with its figure from the
 ========================================== =================================================================
 item                                       figure today
 ========================================== =================================================================
-the top's goals                            insert rate 0.4042 a cycle against 0.5 at 90% load (seed 1, with
-                                           0.3975 and 0.3940 at seeds 2 and 3), after three different
+the top's goals                            insert rate 0.3967 a cycle against 0.5 at 90% load (seed 1, with
+                                           0.3945 and 0.4055 at seeds 2 and 3), after three different
                                            attempts; die area 141,020 um2 against 130,000
+the timer's scan inputs in the budget      the top's side of ``u_timer/scan_in[3]`` 10.9 ps short of its hold
+check                                      budget at FF; the whole paths meet hold by +27.3 ps
 ========================================== =================================================================
 
 The insert rates are those of the workload runs that the pending list names. The flat timing of
 the assembled block (``make flat-timing``) meets every target in both modes at every corner, and
-``make check-targets`` lists nothing open in the same clean checkout.
+``make check-targets`` lists nothing open in the same clean checkout. ``make check-budgets`` lists
+the timer's scan inputs above and nothing else.
