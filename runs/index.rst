@@ -257,13 +257,37 @@ The top's global route ended with 12 tracks of overflow (720 at the ninth pass),
 route took under three minutes. The pictures of the timer and the top are of these layouts; the
 tile's are of the ninth pass's identical layout.
 
+Eleventh pass
+-------------
+
+The final layouts of the eleventh pass (run record *Eleventh pass*), built in a clean checkout with
+eight threads: the tile and the timer at commit 3b2d4c5, byte for byte the tenth pass's, and the top
+at commit 68f7a51, whose RTL holds the insert port while the in-flight list has no room. Columns as
+above; the partitions' rows are those of the tenth pass.
+
+=========== ========================= ========= ======== ======== ======================= ====== ==========
+level       outline (um)              WNS (ps)  TNS (ps) hold     overflow                DRC    area (um2)
+                                                         (ps)
+=========== ========================= ========= ======== ======== ======================= ====== ==========
+rct_tile    91.752 x 231.66           +5.8      0        +5.2     60 tracks               0      18,953
+rct_timer   62.448 x 231.66           +5.1      0        +5.9     63 tracks               0      12,521
+rct_top     450.6 x 312.96            +8.1      0        +4.8     141 tracks              0      113,972
+=========== ========================= ========= ======== ======== ======================= ====== ==========
+
+The top's global route ended with 141 tracks of overflow (12 at the tenth pass), and its detailed
+route took 250 s to no violation. The pictures of the top are of this layout; the partitions' are
+of the tenth pass's identical layouts.
+
 Records
 -------
 
 * ``first-routing.rst``: the first pass through routing and GDS at every level, flat timing and the
   project's target checks.
 * ``signoff-excerpts.rst``: verdict lines and failing or open items of the whole sign-off runs
-  behind the tenth pass's figures.
+  behind the eleventh pass's figures.
+* ``eleventh-pass.rst``: the insert port held while the in-flight list has no room, the shell
+  timeouts that were tried first, the ``ECC_INJECT`` wait ended from the masked entry, the bench's
+  two new tests and two repaired checks, and the clean-checkout layouts and sign-off of this pass.
 * ``tenth-pass.rst``: the top's sign-off at the new patience, the flat budget check reading
   partition inputs inside, the timer's clock root delay, ``scan_en`` held to the partitions' shift
   budgets, the threshold recovery, three bench tests for surviving mutants, and the final
