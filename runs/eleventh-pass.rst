@@ -20,7 +20,7 @@ deadline ticks, when the list's entries reached their own deadlines and let them
 list judges an insert due as it enters and only a list entry has a timeout path.
 
 We first gave the shell a due test for each insert it holds and a one-entry register for their
-timed-out completions (commit a180cfd, on a branch that was not merged). That met the timeout bound,
+timed-out completions, on a side branch that was not kept. That met the timeout bound,
 but a held insert has sent no finds and cannot tell a repeat of a live key, so such a repeat timed
 out instead of being refused. The bench's ``random`` run failed on it at seeds 2 and 3::
 
