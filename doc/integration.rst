@@ -236,10 +236,9 @@ The static drop analysis of the top feeds each rail at points 2.4 um apart on th
 each pad, 490 points for VDD and 980 for VSS (``signoff/rct_top.feed.toml``, written by
 ``scripts/feed_points.py`` from the top's layout), and takes the partitions' power at their M6
 supply pins. The power is that of the workload run at TT (0.70 V), with 1.5 mW for every 256x128
-SRAM and 0.6 mW for every register file. Every row comes from the sign-off runs of the final
-checkout of the eleventh pass. The top's run had passed its ``power`` and ``ir`` checks, with the
-partitions' own runs beside it, but had not ended (run record *Eleventh pass*); its total is the
-sum of its own cells (26.0 mW) and the partitions' figures.
+SRAM and 0.6 mW for every register file. Every row comes from the whole sign-off runs of the final
+checkout of the eleventh pass, the top's made after the partitions' own runs, whose power it
+counts.
 
 =========== ============= ============ ============ ============ =====================================
 level       power (mW)    drop limit   VDD          VSS          worst point

@@ -2,12 +2,13 @@ Eleventh pass: inserts wait at the port for a full in-flight list, and the ECC_I
 ===================================================================================================================
 
 Two faults of the top's RTL were found at its ports on the tenth pass's design. An accepted insert
-that waited in the shell in front of a full in-flight list had no due test, so its timeout came
-only once the list's own entries had timed out and let it in. And the wait of an ``ECC_INJECT``
-write behind a masked insert in the list ended on any completion that carried the masked insert's
-wake context and call ID. This pass mends both, adds a bench test for each, lays every level out
-again in a clean checkout and signs every level off. The tile's and the timer's RTL, flow and
-layouts are unchanged. Every layout was built with eight threads.
+that waited in the shell in front of a full in-flight list had no due test, so its timeout came only
+once the list's own entries had timed out and let it in. And the wait of an ``ECC_INJECT`` write
+behind a masked insert in the list ended on any completion that carried the masked insert's wake
+context and call ID. This pass mends both, adds a bench test for each, lays every level out again in
+a clean checkout and runs every level's whole sign-off: the partitions pass and the top ends open on
+its goals alone. The tile's and the timer's RTL, flow and layouts are unchanged. Every layout was
+built with eight threads.
 
 Inserts in front of a full list
 -------------------------------
@@ -161,44 +162,36 @@ after 68f7a51 change only the bench and signoff/pending. Both partitions ended S
 checks passed and wrote the same figures to ``runs/signoff.csv`` as at the tenth pass, so the file
 is unchanged.
 
-The top's run had not ended when the session had to stop. It had passed 23 checks in 56 minutes,
-``slack``, ``power``, ``ir``, ``drc``, ``lvs``, ``equiv``, ``coverage`` and ``mutants`` among them,
-while its two timing-constraint audits, each on one thread, had been running for more than two
-hours. On the ninth pass's layouts the same audits took about 84 minutes (run record *Tenth
-pass*); here the functional one had written 5.05 MB of its table (6.90 MB when complete at the
-tenth pass) after 130 minutes, and its pace had fallen to a few ports a minute. The ``exceptions``, ``constrained``, ``clocks`` and
-``sdc`` checks, and ``levels``, ``goals`` and ``record`` after them, have no result, and the run
-gave no verdict. So the top is not signed off on these layouts. What the finished checks show, read
-from the run's own reports:
+The top's run ended SIGNOFF OPEN with 28 checks passed, open only on its two goals, which stay
+listed. It took 10,474 s, of which its two timing-constraint audits, each on one thread, took about
+2 h 35 min; on the ninth pass's layouts the same audits took about 84 minutes (run record *Tenth
+pass*). For some 40 minutes they wrote only a few ports a minute to their tables, while the other
+checks of the run had ended, so the pace was not a matter of load alone; the cause was not looked
+into. The top's ``--record`` run wrote its new figures to ``runs/signoff.csv``.
 
 =============================== ================== ================== ====================================
-figure                          rct_tile           rct_timer          rct_top (run not ended)
+figure                          rct_tile           rct_timer          rct_top
 =============================== ================== ================== ====================================
-verdict                         PASS, 27 passed    PASS, 27 passed    none; 23 passed, 4 audits running
-setup at SS (ps)                +5.9               +6.0               +13.1 (functional; shift +635.0)
+verdict                         PASS, 27 passed    PASS, 27 passed    OPEN, 28 passed (goals open)
+setup at SS (ps)                +5.9               +6.0               +13.1
 hold at FF (ps)                 +4.2               +5.9               +7.2
+port register skew, SS (ps)     26.7               13.6               14.4
 static drop VDD / VSS           0.57% / 0.95%      0.66% / 0.65%      0.85% / 0.87%
-power (mW)                      66.07              45.51              26.0 own cells, with 4 x 66.07 and
-                                                                      45.51 from the partitions' runs
-coverage                        100% / 100%        100% / 100%        pass, one point not reached
+power (mW)                      66.07              45.51              335.83 with the partitions
+coverage, lines / branches      100% / 100%        100% / 100%        99.87% / 99.84%
 mutants caught                  26 of 30, 18 of 20 28 of 30, 18 of 20 26 of 30, 18 of 20
 =============================== ================== ================== ====================================
 
-The top's figures are from ``timing/func/SS/setup.rpt``, ``timing/func/FF/hold.rpt`` and
-``timing/shift/SS/setup.rpt``, the drop analysis logs ``ir/VDD.log`` and ``ir/VSS.log``, the power
-check's instance table (the top's own cells) and its notes (the partitions), ``coverage/uncovered.txt``
-and ``mutants/mutants.csv`` of the run's folder. The point that the bench does not reach is the
-live count's underflow guard (``rct_top_config.v:168``). The six mutants that survive are those of
-the tenth pass: the table B lock compare of the list's next find (now ``rct_top_dispatch_list.v:394``),
-the tile's victim generator (two), a tile's order of expiry and probe, the stash mover's find
-preference and a timer bank's swap-arm merge.
+Coverage leaves one point unreached, the live count's underflow guard (``rct_top_config.v:168``).
+The six mutants that survive are those of the tenth pass: the table B lock compare of the list's
+next find (now ``rct_top_dispatch_list.v:394``), the tile's victim generator (two), a tile's order
+of expiry and probe, the stash mover's find preference and a timer bank's swap-arm merge.
 
 Weaknesses and things not run
 -----------------------------
 
-* The top's whole sign-off run on these layouts gave no verdict: its timing-constraint audits had
-  not ended when the session stopped. The next step is that run again, alone on the machine, so
-  that the audits keep their pace.
+* The top's timing-constraint audits took nearly twice as long as on the ninth pass's layouts, for
+  a cause that was not looked into. At this pace a whole run of the top takes about three hours.
 * The two scan-input rows of ``make check-budgets`` above are listed, not mended.
 * The top's tree came out about 67 ps later than at the tenth pass at SS (the top's port registers
   at a mean of 544.1 ps against 477.6 ps), so the NIC's clock must reach the block's pin that much

@@ -97,11 +97,8 @@ The run at commit 68f7a51, on the layout that this pass rebuilt byte for byte.
 top
 ---
 
-The run at commit 9dc736f, after the partitions' runs in the same checkout. It had not ended when
-the session had to stop, more than two and a half hours after its start: its timing-constraint
-audits (``exceptions``, ``constrained``, ``clocks`` and ``sdc``) were still running, and the
-``levels``, ``goals`` and ``record`` steps come after them. These are all the lines it had printed;
-it gave no verdict.
+The run at commit 9dc736f, after the partitions' runs in the same checkout. Its timing-constraint
+audits took about 2 h 35 min of its 2 h 55 min (10,474 s).
 
 ::
 
@@ -132,3 +129,14 @@ it gave no verdict.
     PASS  routing      6 of 6 items passed, 2290 s
     PASS  mutants      2 of 2 items passed, 2513 s
     PASS  drc          3 of 3 items passed, 3388 s
+    PASS  exceptions   3 of 3 items passed, 10472 s
+    PASS  constrained  19 of 19 items passed, 10474 s
+    PASS  clocks       10 of 10 items passed, 10474 s
+    PASS  sdc          20 of 20 items passed, 10474 s
+    PASS  levels       2 of 2 items passed, 0 s
+    OPEN  goals        2 of 4 items passed, 0 s
+            fail bench_inserts_per_cycle: 0.3967 (at least 0.5) [open: 0.3967 at seed 1, the seed of the sign-off's workload run, and 0.3945 and 0.4055 at seeds 2 a
+            fail die_area_um2: 1.4102e+05 (at most 1.3e+05) [open: 141,020 um2 (450.6 x 312.96 um, 1.44:1) against 130,000: the strip below the partitions was made 
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN rct_top (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record

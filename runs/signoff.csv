@@ -36,20 +36,20 @@ rct_timer,setup_slack_ns,0.006005
 rct_timer,synth_cells,32884
 rct_timer,timed_endpoints,46040
 rct_timer,wire_length_um,442070
-rct_top,bench_bank_occupancy,0.8533
+rct_top,bench_bank_occupancy,0.8497
 rct_top,bench_idle_lookup_latency_cycles,13
-rct_top,bench_inserts_per_cycle,0.4042
+rct_top,bench_inserts_per_cycle,0.3967
 rct_top,bench_lookups_per_cycle,1
-rct_top,bench_moves_per_insert,1.3643
-rct_top,cell_area_um2,14835.1
+rct_top,bench_moves_per_insert,1.3289
+rct_top,cell_area_um2,14397.8
 rct_top,core_area_um2,33900.2
 rct_top,die_area_um2,141020
 rct_top,excepted_endpoints,0
 rct_top,exceptions,1
-rct_top,hold_slack_ns,0.006974
+rct_top,hold_slack_ns,0.007198
 rct_top,period_ns,0.952
-rct_top,power_mw,27.1853
-rct_top,setup_slack_ns,0.018246
-rct_top,synth_cells,71238
-rct_top,timed_endpoints,89189
-rct_top,wire_length_um,1.26779e+06
+rct_top,power_mw,335.827
+rct_top,setup_slack_ns,0.013085
+rct_top,synth_cells,70217
+rct_top,timed_endpoints,88673
+rct_top,wire_length_um,1.24237e+06

@@ -22,12 +22,10 @@ checkout at commit 68f7a51 built the top on them (eight threads). The project's 
 68f7a51. The whole sign-off runs followed one at a time in the same checkout: the tile's from commit
 3b2d4c5 (the checkout moved to 68f7a51 during it, which changes only the top's RTL and documents),
 the timer's at 68f7a51 and the top's at 9dc736f, whose later commits change only the bench and
-signoff/pending. Both partitions ended SIGNOFF PASS with 27 checks passed. The top's run had passed
-23 checks (setup, hold, power, drop, DRC, LVS, equivalence, coverage and mutants among them) when
-the session had to stop, but its timing-constraint audits were still running after more than two
-hours, so it gave no verdict and the top is not signed off on these layouts. The run record
-*Eleventh pass* (runs/eleventh-pass.rst) has the runs of this pass, failed ones too, and what was
-not run; runs/signoff-excerpts.rst has the verdict lines.
+signoff/pending. Both partitions ended SIGNOFF PASS with 27 checks passed, and the top's whole run
+ended SIGNOFF OPEN with 28 passed, open only on its goals (insert rate and die area), which stay
+listed. The run record *Eleventh pass* (runs/eleventh-pass.rst) has the runs of this pass, failed
+ones too, and what was not run; runs/signoff-excerpts.rst has the verdict lines.
 
 ## Targets
 
@@ -46,7 +44,7 @@ runs/index.rst lists the runs.
 | lookup rate at 90% load | 1.0 a cycle | 1.0000 at seeds 1, 2 and 3 | bench |
 | insert rate at 90% load | 0.5 a cycle | 0.3967 at seed 1, 0.3945 and 0.4055 at seeds 2 and 3 (open; three attempts recorded) | bench |
 | lookup latency, uncontended | at most 14 cycles | 13 | bench latency |
-| static IR drop | 1% a partition, 2% top | tile 0.57% / 0.95% (VDD / VSS), timer 0.66% / 0.65%, top 0.85% / 0.87% (the top's run, not ended; its power check counts the partitions with their own runs) | whole sign-off runs |
+| static IR drop | 1% a partition, 2% top | tile 0.57% / 0.95% (VDD / VSS), timer 0.66% / 0.65%, top 0.85% / 0.87% with the partitions' power (335.83 mW) | whole sign-off runs |
 | SLVT share | at most 25% | 10.9% tile, 14.4% timer, 17.0% top | make check-targets |
 | placed cells | about 290,000 | 318,183 (tile 45,030 four times, timer 40,498, top 97,565) | make check-targets |
 | starting utilization | 62% in partitions | tile 62.0%, timer 63.1% | make check-targets |
@@ -56,9 +54,9 @@ runs/index.rst lists the runs.
 | pin order, south edge | as specified | 410 pins in order | make check-targets, make check-handoff |
 | DRC, LVS | clean | pass at every level | whole sign-off runs |
 | equivalence, final netlist to RTL | proved | every level | whole sign-off runs |
-| coverage, lines and branches | 90% | tile 100% / 100%, timer 100% / 100%, top pass, one point not reached (the top's run, not ended) | whole sign-off runs |
-| mutants caught | 26 of 30, 14 of 20 control | tile 26 and 18, timer 28 and 18, top 26 and 18 (the top's run, not ended) | whole sign-off runs |
-| port register skew (sign-off) | 47.6 ps from the mean | tile 26.7 ps, timer 13.6 ps, top no figure (its clocks check had not run when the top's run was stopped) (functional mode, SS) | whole sign-off runs |
+| coverage, lines and branches | 90% | tile 100% / 100%, timer 100% / 100%, top 99.87% / 99.84% | whole sign-off runs |
+| mutants caught | 26 of 30, 14 of 20 control | tile 26 and 18, timer 28 and 18, top 26 and 18 | whole sign-off runs |
+| port register skew (sign-off) | 47.6 ps from the mean | tile 26.7 ps, timer 13.6 ps, top 14.4 ps (functional mode, SS) | whole sign-off runs |
 | clock plan | 30 ps | port registers spread 22.7 ps (tile), 23.7 ps (timer) and 21.7 ps (top); partitions' port registers +6.6 to +25.6 ps from the top's mean; tile and timer insertion delays 16.1 ps apart | make check-targets |
 
 The drop figures rest on the assumed SRAM power and on the NIC's bump array as the integration
@@ -68,24 +66,21 @@ and are estimates.
 ## What is closed and open
 
 Closed: the sign-off of both partitions (SIGNOFF PASS, in the final checkout); every check of the
-top's sign-off that ended in its run on the final layouts (23, among them setup, hold, power, drop,
-DRC, LVS, equivalence, coverage and mutants); the two faults of the top's RTL of this pass, the
-insert held in front of a full in-flight list and the `ECC_INJECT` wait that another completion
-ended, each with a bench test that fails before the mend (run record *Eleventh pass*), and the nine
-of the ninth pass; the lookup rate of 1.0 at seeds 1 to 3; `scan_en` timed as data in shift mode at
-every level and held to the partitions' shift budgets in the top's repairs; CI failing on a nonzero
-wiring fault count; the clock plan's 30 ps at the port registers of every level, between the
-partitions' insertion delays and between the partitions and the top; the SLVT share of every level;
-the design specification with the 3:2 floorplan, power grid, clocking and partition budgets; the
-interface, the design review table, the integration notes and the protocol models (`make model`,
-every run passing on commit 4c16ead); the top-level bench with twelve runs and the partition benches
-with reference models, each over its mutant bar; scan shift and four-state reset simulations; flat
-timing at every corner and mode; the hand-off views and their pin check.
+top's sign-off but its goals, in one whole run on the final layouts (SIGNOFF OPEN, 28 passed); the
+two faults of the top's RTL of this pass, the insert held in front of a full in-flight list and the
+`ECC_INJECT` wait that another completion ended, each with a bench test that fails before the mend
+(run record *Eleventh pass*), and the nine of the ninth pass; the lookup rate of 1.0 at seeds 1 to
+3; `scan_en` timed as data in shift mode at every level and held to the partitions' shift budgets in
+the top's repairs; CI failing on a nonzero wiring fault count; the clock plan's 30 ps at the port
+registers of every level, between the partitions' insertion delays and between the partitions and
+the top; the SLVT share of every level; the design specification with the 3:2 floorplan, power grid,
+clocking and partition budgets; the interface, the design review table, the integration notes and
+the protocol models (`make model`, every run passing on commit 4c16ead); the top-level bench with
+twelve runs and the partition benches with reference models, each over its mutant bar; scan shift
+and four-state reset simulations; flat timing at every corner and mode; the hand-off views and their
+pin check.
 
 Open, so the block is not signed off:
-- the top's whole sign-off run on the final layouts, which gave no verdict: its `exceptions`,
-  `constrained`, `clocks` and `sdc` audits had not ended after more than two hours when the session
-  stopped, so those checks and `levels`, `goals` and `record` have no result;
 - in signoff/pending with figure and cause, the top's goals: the insert rate (0.3967 against 0.5)
   after three different attempts, limited by the stash's wait for the old deadline from the timer
   (run record *Insert rate*), and the die area (141,020 against 130,000 um2);
