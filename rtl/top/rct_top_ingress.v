@@ -8,7 +8,8 @@
 // write or a status read is handled. A lookup takes the oldest insert of its key that is older than
 // it and still held here, and an insert waits behind an older lookup of its key. A seed write behind
 // a taken insert is refused. The insert port takes a packet only while the in-flight list has room
-// for every insert held here, so no accepted insert waits here for the list.
+// for every insert held here and no ECC_INJECT write is held here, so no accepted insert waits here
+// for the list or behind a write that waits for the masked insert.
 module rct_top_ingress #(
     parameter SLOTS_PER_BUCKET = `RCT_SLOTS_PER_BUCKET,
     parameter BUCKET_BITS      = (SLOTS_PER_BUCKET == 2) ? 11 : 10
@@ -71,6 +72,8 @@ module rct_top_ingress #(
     localparam OPCODE_WRITE  = 3'd1;
     localparam OPCODE_READ   = 3'd2;
 
+    localparam [31:0] ADDRESS_ECC_INJECT = 32'h11;
+
     // Accepted transfers, for the counters
     always @(posedge clk) begin
         if (reset) begin
@@ -91,6 +94,7 @@ module rct_top_ingress #(
 
     reg  [7:0] lookup_count;
     wire       insert_room;
+    wire       inject_held;
 
     rct_top_skid #(
         .WIDTH (144)
@@ -98,7 +102,7 @@ module rct_top_ingress #(
         .clk       (clk),
         .reset     (reset),
         .halt      (halt),
-        .open      (open & ~insert_hold & insert_room),
+        .open      (open & ~insert_hold & insert_room & ~inject_held),
         .in_valid  (ins_valid),
         .in_ready  (ins_ready),
         .in_data   ({lookup_count, tick_count, ins_data}),
@@ -395,6 +399,18 @@ module rct_top_ingress #(
     wire       room_two     = insert_free_entries > {2'd0, held_count} + 5'd1;
 
     assign insert_room = (ins_valid & ins_ready) ? room_two : room_one;
+
+    // ECC_INJECT writes held here. Such a write can wait for the masked insert as long as that
+    // insert's timeout, and an insert behind it here would have no due test, so the port takes
+    // nothing more until the write has left. The ready is registered, so a write taken in this
+    // cycle closes the port too.
+    wire port_inject  = (ins_data[121:119] == OPCODE_WRITE) & (ins_data[51:20] == ADDRESS_ECC_INJECT);
+    wire head_inject  = insert_head_valid & (head_opcode == OPCODE_WRITE) &
+                        (insert_head[51:20] == ADDRESS_ECC_INJECT);
+    wire spare_inject = insert_spare_valid & (insert_spare[121:119] == OPCODE_WRITE) &
+                        (insert_spare[51:20] == ADDRESS_ECC_INJECT);
+
+    assign inject_held = (ins_valid & ins_ready & port_inject) | head_inject | spare_inject;
 
     // While the lookup in the hash register has the insert's key, the insert is not offered: the
     // lookup takes it if the insert is older, and the insert waits otherwise. So an insert never
