@@ -230,8 +230,11 @@ if {$round ne "LAST"} {
     # again, in a level that sets eco_trim_partition_hold. A delay cell holds 10 to 30 ps at FF and
     # twice that at SS, so a window as narrow as the timer's scan inputs (58 ps at FF, 144 ps at SS)
     # ended 20 ps over hold and 4.5 ps short of setup. Only the hold repairs' own cells are taken,
-    # from the chain of buffers and delay cells that drives the pin alone, the largest that keeps
-    # eco_trim_hold_margin first.
+    # from the chain of buffers and delay cells that drives the pin alone, largest first, as long as
+    # eco_trim_hold_margin is kept.
+    # The pin's slack and the cells' delays are read once, before any cell comes out, and each
+    # removal is subtracted from that slack, because a slack read after a removal comes from a net
+    # without wires and reads too high.
     if {$round eq "FF" && [info exists eco_trim_partition_hold]} {
         set trimmed 0
         set partitions [lmap inst [$block getInsts] {
@@ -241,48 +244,50 @@ if {$round ne "LAST"} {
             foreach iterm [$inst getITerms] {
                 if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
                 set pin "[$inst getName]/[[$iterm getMTerm] getName]"
-                for {set removed 0} {$removed < 3} {incr removed} {
-                    set hold [get_property [get_pins $pin] slack_min]
-                    if {$hold eq "" || $hold < 2 * $eco_trim_hold_margin} break
-                    set chain {}
-                    set net [$iterm getNet]
-                    while {[llength [$net getITerms]] == 2 && [$net getBTerms] eq ""} {
-                        set driver [$net getFirstOutput]
-                        if {$driver eq "NULL"} break
-                        set cell [$driver getInst]
-                        if {![regexp {^(BUF|HB)} [[$cell getMaster] getName]]} break
-                        set input ""
-                        foreach term [$cell getITerms] {
-                            if {[$term isInputSignal]} { set input $term; break }
-                        }
-                        if {$input eq "" || [$input getNet] eq "NULL"} break
-                        if {[regexp {^(eco_)?hold} [$cell getName]]} {
-                            set name [$cell getName]
-                            set delays [lmap edge {rise fall} {
-                                expr {[get_property [get_pins $name/Y] arrival_min_$edge] -
-                                      [get_property [get_pins $name/A] arrival_min_$edge]}
-                            }]
-                            lappend chain [list $name [tcl::mathfunc::max {*}$delays] \
-                                [[$input getNet] getName] [$net getName]]
-                        }
-                        set net [$input getNet]
+                set hold [get_property [get_pins $pin] slack_min]
+                if {$hold eq "" || $hold < 2 * $eco_trim_hold_margin} continue
+                set chain {}
+                set net [$iterm getNet]
+                while {[llength [$net getITerms]] == 2 && [$net getBTerms] eq ""} {
+                    set driver [$net getFirstOutput]
+                    if {$driver eq "NULL"} break
+                    set cell [$driver getInst]
+                    if {![regexp {^(BUF|HB)} [[$cell getMaster] getName]]} break
+                    set input ""
+                    foreach term [$cell getITerms] {
+                        if {[$term isInputSignal]} { set input $term; break }
                     }
-                    set best {}
-                    foreach item $chain {
-                        lassign $item name delay
-                        if {$hold - $delay < $eco_trim_hold_margin} continue
-                        if {$best eq "" || $delay > [lindex $best 1]} { set best $item }
+                    if {$input eq "" || [$input getNet] eq "NULL"} break
+                    if {[regexp {^(eco_)?hold} [$cell getName]]} {
+                        set name [$cell getName]
+                        set delays [lmap edge {rise fall} {
+                            expr {[get_property [get_pins $name/Y] arrival_min_$edge] -
+                                  [get_property [get_pins $name/A] arrival_min_$edge]}
+                        }]
+                        lappend chain [list $name [tcl::mathfunc::max {*}$delays]]
                     }
-                    if {$best eq ""} break
-                    lassign $best name delay input_net output_net
+                    set net [$input getNet]
+                }
+                set removed 0
+                foreach item [lsort -real -decreasing -index 1 $chain] {
+                    if {$removed == 3 || $hold < 2 * $eco_trim_hold_margin} break
+                    lassign $item name delay
+                    if {$hold - $delay < $eco_trim_hold_margin} continue
+                    set cell [$block findInst $name]
+                    set nets [lmap term [$cell getITerms] {
+                        if {![$term isInputSignal] && ![$term isOutputSignal]} continue
+                        [$term getNet] getName
+                    }]
                     remove_buffers $name
                     if {[$block findInst $name] ne "NULL"} break
-                    foreach name [list $input_net $output_net] {
-                        if {[$block findNet $name] ne "NULL"} { lappend touched $name }
+                    foreach net $nets {
+                        if {[$block findNet $net] ne "NULL"} { lappend touched $net }
                     }
+                    puts [format "eco: %s lost delay cell %s (%.1f ps), hold slack was %.1f ps" $pin $name \
+                        $delay $hold]
+                    set hold [expr {$hold - $delay}]
+                    incr removed
                     incr trimmed
-                    puts [format "eco: %s lost delay cell %s (%.1f ps), hold slack was %.1f ps" $pin \
-                        [lindex $best 0] $delay $hold]
                 }
             }
         }
