@@ -112,8 +112,8 @@ C4        medium   A lookup waits in front of the dispatcher behind a    The arm
                    waits behind it (ordering rule 10). After 120,000     8,193 ticks or more after its deadline still times
                    cycles (7,500 ticks) ``cpl_ready`` rises and the      out a wrap late, which the interface allows. An
                    insert is armed with d 7,500 ticks behind the tick    insert never waits in the shell for a full
-                   count. (ref - d) mod 2^14 is 7,372 to 7,500, not      in-flight list: the insert port waits instead.
-                   below 7,168, so the deadline is taken as ahead and
+                   count. (ref - d) mod 2^14 is 7,372 to 7,500, not      in-flight list or behind an ``ECC_INJECT`` write:
+                   below 7,168, so the deadline is taken as ahead and    the insert port waits instead.
                    the entry times out when the count next reaches d,
                    8,884 ticks (about 142,000 cycles) after the hold.
                    The scan never paused, and the timing guarantee names

@@ -275,7 +275,8 @@ consumes it first, or it times out first), no error is written. One set bit give
 on every later read of the entry, two give an uncorrectable one. A slot read counts once for each
 slot in error in the bucket that is read. A write to ``ECC_INJECT`` waits on the insert stream,
 with every packet behind it, until the insert that carries the previous mask has been written or
-has ended without a write.
+has ended without a write. The packets behind it wait at the port: ``ins_ready`` is low from the
+cycle after the write is accepted until the cycle after the write has taken effect.
 
 Reset
 -----
