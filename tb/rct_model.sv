@@ -1,5 +1,9 @@
 // Reference model and scoreboard of rct_top, seen at its ports
 
+`ifndef RCT_SLOTS_PER_BUCKET
+`include "rct_config.vh"
+`endif
+
 package rct_model_pkg;
 
   timeunit 1ns;
@@ -35,7 +39,8 @@ package rct_model_pkg;
   localparam bit [31:0] REG_MOVES = 32'h29;
   localparam bit [31:0] REG_BAD_OPCODE = 32'h2A;
 
-  localparam bit [63:0] ID_VALUE = 64'h5243_5431_0000_0401;
+  // ID gives the slots per bucket that the RTL was built with
+  localparam bit [63:0] ID_VALUE = {48'h5243_5431_0000, 8'(`RCT_SLOTS_PER_BUCKET), 8'h01};
   localparam bit [63:0] SEED_A_RESET = 64'h6a09_e667_f3bc_c908;
   localparam bit [63:0] SEED_B_RESET = 64'hbb67_ae85_84ca_a73b;
 
