@@ -1131,11 +1131,21 @@ module rct_top_tb;
     read_counters();
   endtask
 
+  // An entry lost in an earlier step may still hold a slot of the bucket
+  function automatic bit lost_entry_in(int table_index, bit [10:0] bucket);
+    foreach (model.inserts[i]) begin
+      insert_record entry = model.inserts[i];
+      if (entry.fatal && entry.outcome == PENDING && hash.bucket(table_index, entry.key) == bucket) return 1;
+    end
+    return 0;
+  endfunction
+
   // Two entries lost to uncorrectable errors in one table A bucket of the given bank, one in each
   // half of the bucket. A put takes the first empty slot, a lost one included, and clears a lost
   // slot in the half that it writes, so the second one goes to slot 1 while slot 3 holds the
   // first. A lookup of another key of the bucket must then add exactly 2 to ECC_FATAL, because
-  // a bank reports the whole count of one read as one event.
+  // a bank reports the whole count of one read as one event. The lookup reads a table B bucket as
+  // well, so both of its buckets are kept clear of the entries lost in earlier steps.
   task automatic fatal_counts(bit [1:0] bank);
     bit [51:0] basis[$];
     bit [51:0] keys[$];
@@ -1144,7 +1154,7 @@ module rct_top_tb;
     bit [63:0] count_before;
     bit [63:0] count_after;
     hash.kernel(1, 0, basis);
-    base = key_in_bank(0, bank);
+    do base = key_in_bank(0, bank); while (lost_entry_in(0, hash.bucket(0, base)));
     keys.push_back(base);
     while (keys.size() < 5) begin
       key = hash.member(base, basis, random.range(1, 1 << 20));
@@ -1164,8 +1174,9 @@ module rct_top_tb;
     void'(insert(keys[4], 7));
     settle(60);
 
+    do key = key_sharing_a(base); while (lost_entry_in(1, hash.bucket(1, key)));
     read_register(REG_ECC_FATAL, count_before);
-    void'(lookup(key_sharing_a(base), EXPECT_UNMATCHED));
+    void'(lookup(key, EXPECT_UNMATCHED));
     settle(40);
     read_register(REG_ECC_FATAL, count_after);
     if (count_after - count_before != 64'd2) begin
