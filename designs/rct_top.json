@@ -35,7 +35,7 @@
       "+test=latency,timeout_after_hold",
       "+test=timeouts",
       "+test=config,timeout_behind_lookup",
-      "+test=ecc,inject_wait_on_own_insert",
+      "+test=ecc,inject_wait_on_own_insert,timeout_behind_inject_wait",
       "+test=backpressure,expiries_beside_probes",
       "+test=stash,finds_behind_last_list_entry",
       "+test=reset,first_arms_after_reset,timeout_at_arm,timeout_after_sweep_start",

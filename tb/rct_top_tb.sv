@@ -4099,6 +4099,68 @@ module rct_top_tb;
     end
   endtask
 
+  // An insert that the port accepts behind a waiting ECC_INJECT write is held to the window like
+  // any other. A bucket pair takes 2 x SLOTS_PER_BUCKET + 12 keys of class 0, so twelve chains
+  // park in the stash. Then ECC_INJECT m1, k1 (one more key of the pair), ECC_INJECT m2 and k2 go
+  // back to back, both masks with one bit. k1 waits in the in-flight list for a stash entry, so the
+  // second write waits on the insert stream. k2 has the two-tick class and other buckets and wheel
+  // rows than the pair. The design may take k2 at once or hold it at the port until the second
+  // write has gone, and once accepted it must time out within the window after its deadline tick.
+  // Class 0 keeps the pair's entries parked until about 7,000 cycles after k2 is offered, far beyond
+  // the window, and their timeouts at last let k1 and the second write through.
+  task automatic test_timeout_behind_inject_wait();
+    localparam int PARKED_TICKS = 800;
+    bit [51:0] pair[$];
+    bit [51:0] masked_key, late_key;
+    bit [63:0] masked_context, late_context;
+    insert_record late;
+    longint start;
+    watchdog_limit = 30000;
+    start_test();
+    set_classes('{PARKED_TICKS, 2, 256, 1024, 2048, 4096, 6144, 8191});
+    start_ticks(16, 16);
+
+    keys_sharing(1, 1, 2 * slots_per_bucket + 12 + 1, pair);
+    masked_key = pair.pop_back();
+    do late_key = fresh_key();
+    while (model.wheel_row(0, late_key) == model.wheel_row(0, masked_key) ||
+           model.wheel_row(1, late_key) == model.wheel_row(1, masked_key));
+    foreach (pair[i]) void'(insert(pair[i], 0));
+    wait_drained();
+    wait_moves_stopped(10000);
+
+    // Masked insert, the waiting write and k2 right behind it
+    write_register(REG_ECC_INJECT, 64'd1 << random.below(64));
+    masked_context = insert(masked_key, 0);
+    write_register(REG_ECC_INJECT, 64'd1 << random.below(64));
+    late_context = insert(late_key, 1);
+    $display("cycle %0d: ECC_INJECT, k1, ECC_INJECT and k2 offered", cycle);
+    if (model.ticks_at(cycle) + (TIMEOUT_WINDOW + 2000) / 16 > PARKED_TICKS) begin
+      model.fail("timeout_behind_inject_wait: bench: the pair settled so late that its entries come due close to k2's window");
+    end
+
+    // k2 accepted, its deadline tick, then the window
+    start = cycle;
+    while (!model.insert_by_context.exists(late_context)) begin
+      wait_or_give_up(start, 20 * PARKED_TICKS, "timeout_behind_inject_wait: k2 never accepted");
+    end
+    late = model.inserts[model.insert_by_context[late_context]];
+    while (model.ticks_at(cycle) < model.deadline_high(late)) begin
+      wait_or_give_up(start, 20 * PARKED_TICKS, "timeout_behind_inject_wait: the deadline tick of k2 never came");
+    end
+    start = cycle;
+    while (cycle - start < TIMEOUT_WINDOW + 100 && late.outcome == PENDING) wait_cycles(16);
+    expect_prompt_timeout(late_context, 0, "insert behind a waiting ECC_INJECT write");
+    $display("timeout_behind_inject_wait: k2 accepted in cycle %0d, deadline tick in cycle %0d, %s in cycle %0d",
+             late.cycle, model.deadline_tick_cycle(late), late.outcome.name(), late.outcome_cycle);
+
+    // The parked entries time out, which lets k1 be placed and the second write go
+    start = cycle;
+    while (late.outcome == PENDING) wait_or_give_up(start, 20 * PARKED_TICKS, "timeout_behind_inject_wait: k2 never completed");
+    void'(lookup(masked_key, EXPECT_MATCHED));
+    wait_entries_gone(4000);
+  endtask
+
   // Resets with the ready outputs high and nothing in flight, with a completion waiting for ready,
   // and in mid-traffic. Both ready outputs and cpl_valid must be low from the cycle after the first
   // edge that samples rst_n low, and an insert and a lookup offered from the third edge on must
@@ -4231,6 +4293,7 @@ module rct_top_tb;
       "lookup_rate_with_ticks": test_lookup_rate_with_ticks();
       "inject_masks_in_order": test_inject_masks_in_order();
       "inject_wait_on_own_insert": test_inject_wait_on_own_insert();
+      "timeout_behind_inject_wait": test_timeout_behind_inject_wait();
       "ports_in_reset": test_ports_in_reset();
       default: model.fail($sformatf("unknown test '%s'", name));
     endcase

@@ -7,7 +7,7 @@ TB_SOURCES   := tb/rct_model.sv tb/rct_top_tb.sv
 TB_PROBES    := tb/rct_top_probe.sv
 TB_RTL_FILES ?= $(wildcard rtl/common/*.v rtl/tile/*.v rtl/timer/*.v rtl/top/*.v) macros/*.v
 TB_INCLUDE   ?= rtl/common
-TB_TESTS     := workload latency,timeout_after_hold timeouts config,timeout_behind_lookup ecc,inject_wait_on_own_insert backpressure,expiries_beside_probes stash,finds_behind_last_list_entry reset,first_arms_after_reset,timeout_at_arm,timeout_after_sweep_start random races,timeout_behind_arms,timeout_after_init,expiries_after_arm_burst,timeout_in_shell \
+TB_TESTS     := workload latency,timeout_after_hold timeouts config,timeout_behind_lookup ecc,inject_wait_on_own_insert,timeout_behind_inject_wait backpressure,expiries_beside_probes stash,finds_behind_last_list_entry reset,first_arms_after_reset,timeout_at_arm,timeout_after_sweep_start random races,timeout_behind_arms,timeout_after_init,expiries_after_arm_burst,timeout_in_shell \
                 lookup_behind_insert,repeat_in_flight,probe_behind_put,probe_behind_delete,lookup_meets_put,inserts_share_pair,lookup_behind_waiting_insert,held_insert_taken,held_repeat_taken,lookup_beside_leaving_put,lookup_meets_pending_stash,lookup_beside_hinted_put,insert_after_consuming_lookup,lookup_behind_held_config \
                 late_old_deadline,reinsert_after_timeout,stale_expiry,insert_behind_lookup,held_insert_after_lookup,seed_behind_taken_insert,timeout_in_list,tick_before_insert,lookup_rate_with_ticks,inject_masks_in_order,ports_in_reset
 TB_SEED      ?= 1
