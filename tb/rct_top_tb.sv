@@ -4112,7 +4112,7 @@ module rct_top_tb;
     localparam int PARKED_TICKS = 800;
     bit [51:0] pair[$];
     bit [51:0] masked_key, late_key;
-    bit [63:0] masked_context, late_context;
+    bit [63:0] late_context;
     insert_record late;
     longint start;
     watchdog_limit = 30000;
@@ -4131,7 +4131,7 @@ module rct_top_tb;
 
     // Masked insert, the waiting write and k2 right behind it
     write_register(REG_ECC_INJECT, 64'd1 << random.below(64));
-    masked_context = insert(masked_key, 0);
+    void'(insert(masked_key, 0));
     write_register(REG_ECC_INJECT, 64'd1 << random.below(64));
     late_context = insert(late_key, 1);
     $display("cycle %0d: ECC_INJECT, k1, ECC_INJECT and k2 offered", cycle);
