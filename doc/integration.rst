@@ -10,7 +10,7 @@ level. Nothing in the block depends on where it is placed on the chip.
 
 This page is what the NIC's integrators need from the block: the views they receive, the pins, the
 timing the RPC engine must meet, clock, reset and scan, and the supply. The figures are those of
-the eleventh pass's layouts, built in a clean checkout of commit 68f7a51 (run record *Eleventh pass*),
+the twelfth pass's layouts, built in a clean checkout of commit 8846ab2 (run record *Twelfth pass*),
 with their flat timing, hand-off views and the project's own checks. The supply figures and the
 insert rates under Open items come partly from other runs, as those sections state. The design
 specification gives the derivations behind the figures.
@@ -106,33 +106,33 @@ group in the flat timing (func SS for setup, func FF for hold).
 ports                                   dir   max (ps)    min (ps)    setup SS     hold FF
                                                                       (ps)         (ps)
 ======================================= ===== =========== =========== ============ ===========
-``ins_valid``, ``ins_data``,            in    380         0           +70.7        +22.7
+``ins_valid``, ``ins_data``,            in    380         0           +19.5        +27.5
 ``lkp_valid``, ``lkp_data``
-``cpl_ready``                           in    475         0           +38.4        +32.4
-``tick``, ``rst_n``, ``scan_in``        in    520         0           +31.5        +19.1
-``ins_ready``, ``lkp_ready``            out   430         0           +179.5       +42.0
-``cpl_valid``, ``cpl_data``             out   430         0           +211.1       +39.8
-``scan_out``                            out   430         0           +73.1        +72.3
+``cpl_ready``                           in    475         0           +22.3        +61.1
+``tick``, ``rst_n``, ``scan_in``        in    520         0           +10.7        +29.2
+``ins_ready``, ``lkp_ready``            out   430         0           +144.0       +49.0
+``cpl_valid``, ``cpl_data``             out   430         0           +142.4       +38.1
+``scan_out``                            out   430         0           +65.1        +45.0
 ======================================= ===== =========== =========== ============ ===========
 
 In shift mode every input and output has 40% of the 4.0 ns period (1,600 ps) as its maximum delay
-and 0 as its minimum. The flat shift runs met setup by at least +605.2 ps at SS (the ``scan_en``
-path below) and hold by +4.8 ps at FF (worst path of the whole block).
+and 0 as its minimum. The flat shift runs met setup by at least +460.1 ps at SS (the ``scan_en``
+path below) and hold by +5.2 ps at FF (worst path of the whole block).
 
 ``scan_en`` is held low by case analysis in functional mode and has no port delay there. In shift
 mode it is timed as data, from its pin to the enable of every scan flop and the test pin of every
 clock gate, so the chip's scan controller must change it within the window below. The slack is that
-of the eleventh pass's layouts, timed flat in shift mode (``scripts/flat_timing.tcl`` as ``make
+of the twelfth pass's layouts, timed flat in shift mode (``scripts/flat_timing.tcl`` as ``make
 flat-timing`` runs it). The setup path runs through the top's ``scan_en`` tree and on to the test pin
-of a clock gate inside ``u_tile_a1`` (``u_tile_a1/clockgate$_119``), and the hold path ends at the
-scan enable of a key flop of the in-flight list (``u_dispatch.u_list.key[1][2]``).
+of a clock gate inside ``u_tile_a0`` (``u_tile_a0/clockgate$_119``), and the hold path ends at the
+scan enable of a flop of the configuration block's read reply (``u_config.reply_address[0]``).
 
 ======================= ======================= ============ ============
 ``scan_en`` at the pin  after the clock (ps)    setup SS     hold FF
                                                 (ps)         (ps)
 ======================= ======================= ============ ============
-latest arrival          1,600                   +605.2
-earliest arrival        0                                    +65.9
+latest arrival          1,600                   +460.1
+earliest arrival        0                                    +45.4
 ======================= ======================= ============ ============
 
 Clock
@@ -149,21 +149,21 @@ tree stage then buffers each partition's clock pin until its registers come leve
 corner      view's clock-tree     the port budgets' reference register in the flat
             path, min to max (ps) timing, late and early arrival (ps)
 =========== ===================== ======================================================
-SS          451.2 to 569.2        579.0, 501.4
-TT          346.7 to 432.1        433.1, 377.7
-FF          285.6 to 357.9        350.5, 305.6
+SS          381.6 to 501.7        529.9, 460.8
+TT          295.1 to 385.1        394.0, 344.2
+FF          245.9 to 323.1        316.5, 277.3
 =========== ===================== ======================================================
 
 The view's figures are the rising clock-tree paths of ``rct_top_CORNER.lib`` at a 20 ps edge on the
 pin. The reference register is the one that the constraints choose, nearest the mean arrival of the
 top's own registers, with the clock driven through ``BUFx4_ASAP7_75t_L`` as the constraints assume;
 every port budget above counts from it. The NIC's tree must therefore reach the block's ``clk`` pin
-about 540 ps (SS), 405 ps (TT) and 328 ps (FF) before it reaches the RPC engine's port registers
+about 495 ps (SS), 369 ps (TT) and 297 ps (FF) before it reaches the RPC engine's port registers
 (midway between early and late), so that both sides' registers see the same edge within the 30 ps
 of setup uncertainty that the budgets leave for the clock between them. The NIC's tree builder
 reads the block's latency from the views' clock-tree paths. Inside, the partitions' port registers
-see the clock +6.6 ps (``u_timer``) to +25.6 ps (``u_tile_a1``) from the mean of the top's own port
-registers (544.1 ps) at SS (``make check-targets``), and the top's own port registers lie within
+see the clock -16.7 ps (``u_timer``) to +14.2 ps (``u_tile_a1``) from the mean of the top's own port
+registers (501.0 ps) at SS (``make check-targets``), and the top's own port registers lie within
 21.7 ps of each other. The clock plan's 30 ps holds at every level. The tile's port registers lie
 within 22.7 ps and the timer's within 23.7 ps, and the two insertion delays (326.5 ps in the tile,
 310.4 ps in the timer) are 16.1 ps apart.
@@ -203,7 +203,7 @@ bits            chains run        length (flops)                 shift in at 250
 
 The scan flop has only an inverted output, so each flop inverts the shifted data, and a pattern
 leaves a chain of odd length inverted. The longest chain has 3,918 flops, so a full load of all 24
-chains in parallel takes 15.7 us. Flat, shift mode meets hold with +4.8 ps at FF.
+chains in parallel takes 15.7 us. Flat, shift mode meets hold with +5.2 ps at FF.
 
 Power grid
 ----------
@@ -300,11 +300,10 @@ item                                       figure today
 the top's goals                            insert rate 0.3967 a cycle against 0.5 at 90% load (seed 1, with
                                            0.3945 and 0.4055 at seeds 2 and 3), after three different
                                            attempts; die area 141,020 um2 against 130,000
-the timer's scan inputs in the budget      the top's side of ``u_timer/scan_in[3]`` 10.9 ps short of its hold
-check                                      budget at FF; the whole paths meet hold by +27.3 ps
 ========================================== =================================================================
 
 The insert rates are those of the workload runs that the pending list names. The flat timing of
 the assembled block (``make flat-timing``) meets every target in both modes at every corner, and
-``make check-targets`` lists nothing open in the same clean checkout. ``make check-budgets`` lists
-the timer's scan inputs above and nothing else.
+``make check-targets`` lists nothing open in the same clean checkout. ``make check-budgets`` finds
+all 74 budget groups of the placed partitions met, the timer's scan inputs among them with +16.7 ps
+of hold on the top's side at FF.
