@@ -108,9 +108,9 @@ C3        high     Class 0 timeouts under ``cpl_ready`` low fill the     An arm 
                    the 8,000 that the timing guarantee gives.            for more than 16,319 ticks.
 C4        medium   A lookup waits in front of the dispatcher behind a    The arm test of C3 takes this entry as due, since   timeout_behind_lookup (7,500 ticks). No
                    full completion queue while ``cpl_ready`` is low, and it is armed fewer than 8,193 ticks after its        test holds an insert for 8,193 ticks or
-                   an insert of class value 0 accepted in the next cycle deadline, so it times out at once. An entry armed   more; timeout_in_shell (a full list).
-                   waits behind it (ordering rule 10). After 120,000     8,193 ticks or more after its deadline still times
-                   cycles (7,500 ticks) ``cpl_ready`` rises and the      out a wrap late, which the interface allows. An
+                   an insert of class value 0 accepted in the next cycle deadline, so it times out at once. An entry armed   more; timeout_in_shell (a full list),
+                   waits behind it (ordering rule 10). After 120,000     8,193 ticks or more after its deadline still times  timeout_behind_inject_wait (an
+                   cycles (7,500 ticks) ``cpl_ready`` rises and the      out a wrap late, which the interface allows. An     ``ECC_INJECT`` write).
                    insert is armed with d 7,500 ticks behind the tick    insert never waits in the shell for a full
                    count. (ref - d) mod 2^14 is 7,372 to 7,500, not      in-flight list or behind an ``ECC_INJECT`` write:
                    below 7,168, so the deadline is taken as ahead and    the insert port waits instead.
