@@ -566,8 +566,9 @@ attached to the next insert accepted after it is written, and then clears. The t
 mask, so a write to ``ECC_INJECT`` waits at the head of the insert stream while the insert that
 carries the previous mask is owed. Such a wait can last as long as that insert's timeout, and an
 insert behind the write in the shell would have no due test, so the insert port takes no packet
-while a write to ``ECC_INJECT`` is in the shell. The ready is registered, so the port closes from the
-edge after the write is accepted and opens from the edge after it leaves the shell. That insert stops being owed when the tile that took its ``put``
+while a write to ``ECC_INJECT`` is in the shell. The ready is registered and decodes the write at the
+pins too, so ``ins_ready`` falls at the edge that accepts the write and rises at the edge after the
+one at which the write leaves the shell. A write that does not wait costs the stream two cycles. That insert stops being owed when the tile that took its ``put``
 has answered every update it has taken, or when it ends without a write: a lookup takes it in the
 shell, or its in-flight list entry leaves without a ``put`` (taken by a lookup, refused or timed
 out there). The list reports the last from the entry that holds the mask, so another completion
