@@ -237,7 +237,7 @@ each pad, 490 points for VDD and 980 for VSS (``signoff/rct_top.feed.toml``, wri
 ``scripts/feed_points.py`` from the top's layout), and takes the partitions' power at their M6
 supply pins. The power is that of the workload run at TT (0.70 V), with 1.5 mW for every 256x128
 SRAM and 0.6 mW for every register file. Every row comes from the whole sign-off runs of the final
-checkout of the eleventh pass, the top's made after the partitions' own runs, whose power it
+checkout of the twelfth pass, the top's made after the partitions' own runs, whose power it
 counts.
 
 =========== ============= ============ ============ ============ =====================================
@@ -246,7 +246,7 @@ level       power (mW)    drop limit   VDD          VSS          worst point
 rct_tile    66.07 each    1%           0.57%        0.95%        a logic cell (VDD) and a clock buffer
                                                                  (VSS) of the tile
 rct_timer   45.51         1%           0.66%        0.65%        a register file's supply pins
-rct_top     335.8 in all  2%           0.85%        0.87%        clock buffers at the south edge
+rct_top     337.3 in all  2%           0.76%        0.80%        clock buffers at the south edge
 =========== ============= ============ ============ ============ =====================================
 
 Of the 3% static drop on each rail, the specification gives the top 2% and each partition 1%, and
@@ -271,7 +271,7 @@ scan                            24 chains each, 48 in all on the NIC's scan cont
                                 controller chains the two; ``scan_en`` may be shared
 ``tick``                        the NIC's time base; both instances can take the same tick
 supply                          the same VDD and VSS bump array, with the feed of Supply feed under
-                                each instance, and 336 mW each at the workload
+                                each instance, and 337 mW each at the workload
 configuration                   own: each instance keeps its own seeds, classes and counters
 =============================== =====================================================================
 
