@@ -278,13 +278,38 @@ The top's global route ended with 141 tracks of overflow (12 at the tenth pass),
 route took 250 s to no violation. The pictures of the top are of this layout; the partitions' are
 of the tenth pass's identical layouts.
 
+Twelfth pass
+------------
+
+The final layouts of the twelfth pass (run record *Twelfth pass*), built in a clean checkout of
+commit 8846ab2: the tile and the timer side by side with seven threads each, byte for byte the
+tenth and eleventh passes' layouts, and the top with eight, whose RTL closes the insert port behind
+an ``ECC_INJECT`` write and whose ECO round counts the trimmed delay cells against one reading.
+Columns as above; the partitions' rows are those of the tenth pass.
+
+=========== ========================= ========= ======== ======== ======================= ====== ==========
+level       outline (um)              WNS (ps)  TNS (ps) hold     overflow                DRC    area (um2)
+                                                         (ps)
+=========== ========================= ========= ======== ======== ======================= ====== ==========
+rct_tile    91.752 x 231.66           +5.8      0        +5.2     60 tracks               0      18,953
+rct_timer   62.448 x 231.66           +5.1      0        +5.9     63 tracks               0      12,521
+rct_top     450.6 x 312.96            +12.8     0        +10.4    41 tracks               0      114,132
+=========== ========================= ========= ======== ======== ======================= ====== ==========
+
+The top's global route ended with 41 tracks of overflow (141 at the eleventh pass), and its detailed
+route ended with no violation. The pictures of the top are of this layout; the partitions' are of
+the tenth pass's identical layouts.
+
 Records
 -------
 
 * ``first-routing.rst``: the first pass through routing and GDS at every level, flat timing and the
   project's target checks.
 * ``signoff-excerpts.rst``: verdict lines and failing or open items of the whole sign-off runs
-  behind the eleventh pass's figures.
+  behind the twelfth pass's figures.
+* ``twelfth-pass.rst``: the insert port closed behind an ``ECC_INJECT`` write, the bench's new
+  test and two bench repairs, the ECO round's trim of partition inputs counted against one reading,
+  and the clean-checkout layouts and sign-off of this pass.
 * ``eleventh-pass.rst``: the insert port held while the in-flight list has no room, the shell
   timeouts that were tried first, the ``ECC_INJECT`` wait ended from the masked entry, the bench's
   two new tests and two repaired checks, and the clean-checkout layouts and sign-off of this pass.

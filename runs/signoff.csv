@@ -41,15 +41,15 @@ rct_top,bench_idle_lookup_latency_cycles,13
 rct_top,bench_inserts_per_cycle,0.3967
 rct_top,bench_lookups_per_cycle,1
 rct_top,bench_moves_per_insert,1.3289
-rct_top,cell_area_um2,14397.8
+rct_top,cell_area_um2,14558.4
 rct_top,core_area_um2,33900.2
 rct_top,die_area_um2,141020
 rct_top,excepted_endpoints,0
 rct_top,exceptions,1
-rct_top,hold_slack_ns,0.007198
+rct_top,hold_slack_ns,0.010128
 rct_top,period_ns,0.952
-rct_top,power_mw,335.827
-rct_top,setup_slack_ns,0.013085
-rct_top,synth_cells,70217
+rct_top,power_mw,337.305
+rct_top,setup_slack_ns,0.009748
+rct_top,synth_cells,70100
 rct_top,timed_endpoints,88673
-rct_top,wire_length_um,1.24237e+06
+rct_top,wire_length_um,1.22247e+06
