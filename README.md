@@ -10,43 +10,41 @@ top level `rct_top`.
 
 ![routed top level](runs/rct_top-final.png)
 
-**Status: both partitions are signed off (SIGNOFF PASS); the block is not.** The eleventh pass mends
-two faults of the top's RTL found at its ports: an insert accepted while the in-flight list was full
-waited in the shell with no due test, so its timeout came only after the list's own entries had
-timed out, and the wait of an `ECC_INJECT` write ended on any completion with the masked insert's
-wake context and call ID. The insert port now waits until the list has room for every insert in the
-shell, and the wait ends when the masked insert's own list entry leaves. A bench test shows each
-fault, and two bench checks that the mend made fail were repaired. A clean checkout of commit
-3b2d4c5 built the tile and the timer again, byte for byte the tenth pass's layouts, and the same
-checkout at commit 68f7a51 built the top on them (eight threads). The project's checks ran there at
-68f7a51. The whole sign-off runs followed one at a time in the same checkout: the tile's from commit
-3b2d4c5 (the checkout moved to 68f7a51 during it, which changes only the top's RTL and documents),
-the timer's at 68f7a51 and the top's at 9dc736f, whose later commits change only the bench and
-signoff/pending. Both partitions ended SIGNOFF PASS with 27 checks passed, and the top's whole run
-ended SIGNOFF OPEN with 28 passed, open only on its goals (insert rate and die area), which stay
-listed. The run record *Eleventh pass* (runs/eleventh-pass.rst) has the runs of this pass, failed
-ones too, and what was not run; runs/signoff-excerpts.rst has the verdict lines.
+**Status: both partitions are signed off (SIGNOFF PASS); the block is not.** The twelfth pass mends
+one more place where an accepted insert waited in the shell with no due test: the insert skid
+buffer took one packet behind an `ECC_INJECT` write that waited for the masked insert, and an insert
+there timed out only after the write had gone. The insert port now closes while such a write is in
+the shell, and a bench test shows the fault. The pass also mends the top's ECO trim of partition
+inputs, which took too many delay cells off the timer's scan inputs. A clean checkout of commit
+8846ab2 built every level (the tile and the timer byte for byte the earlier passes' layouts), and
+the project's checks ran there. The whole sign-off runs followed one at a time in the same
+checkout: the tile's from commit 8846ab2 (the checkout moved to ac6857e during it, whose commits
+change only the top's bench), the timer's at ac6857e and the top's at e70e4e3, which adds the
+integration notes and signoff/pending. Both partitions ended SIGNOFF PASS with
+27 checks passed, and the top's whole run ended SIGNOFF OPEN with 28 passed, open only on its goals (insert rate and die area), which stay listed. The run record *Twelfth pass*
+(runs/twelfth-pass.rst) has the runs of this pass, failed ones too, and what was not run;
+runs/signoff-excerpts.rst has the verdict lines.
 
 ## Targets
 
 Figures come from the whole sign-off runs (runs/signoff.csv; the top's figures are read from its
 run's reports) and from make flat-timing, check-budgets, check-targets, scan-sim, reset-sim and
 check-layout in the final clean checkout. Figures marked *bench* come from the bench's runs (`make
-tb-run` at seeds 1 to 3) at commit 402fd62, whose RTL and bench are those of the final checkout.
+tb-run` at seeds 1 to 3) at commit ac6857e, whose RTL and bench are those of the final checkout.
 runs/index.rst lists the runs.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock, SS, 5% OCV, 30 ps | 952 ps | setup +5.9 ps tile, +6.0 ps timer, +13.1 ps top | whole sign-off runs |
-| hold at SS and FF | met | +4.2 ps tile, +5.9 ps timer, +7.2 ps top | whole sign-off runs |
-| flat timing of the assembly | all targets | SS func setup +11.2 ps, FF hold +4.8 ps; SS, TT and FF pass in both modes; shift setup +605.2 ps at SS with `scan_en` timed | make flat-timing |
-| partition budgets in every placed instance | met | 72 of 74 instance groups; the timer's scan inputs miss their hold split on the top's side by 10.9 ps (listed; the whole paths meet hold by +27.3 ps) | make check-budgets |
+| clock, SS, 5% OCV, 30 ps | 952 ps | setup +5.9 ps tile, +6.0 ps timer, +9.7 ps top | whole sign-off runs |
+| hold at SS and FF | met | +4.2 ps tile, +5.9 ps timer, +10.1 ps top | whole sign-off runs |
+| flat timing of the assembly | all targets | SS func setup +10.7 ps, FF hold +5.2 ps; SS, TT and FF pass in both modes; shift setup +460.1 ps at SS with `scan_en` timed | make flat-timing |
+| partition budgets in every placed instance | met | 74 of 74 instance groups | make check-budgets |
 | lookup rate at 90% load | 1.0 a cycle | 1.0000 at seeds 1, 2 and 3 | bench |
 | insert rate at 90% load | 0.5 a cycle | 0.3967 at seed 1, 0.3945 and 0.4055 at seeds 2 and 3 (open; three attempts recorded) | bench |
 | lookup latency, uncontended | at most 14 cycles | 13 | bench latency |
-| static IR drop | 1% a partition, 2% top | tile 0.57% / 0.95% (VDD / VSS), timer 0.66% / 0.65%, top 0.85% / 0.87% with the partitions' power (335.83 mW) | whole sign-off runs |
-| SLVT share | at most 25% | 10.9% tile, 14.4% timer, 17.0% top | make check-targets |
-| placed cells | about 290,000 | 318,183 (tile 45,030 four times, timer 40,498, top 97,565) | make check-targets |
+| static IR drop | 1% a partition, 2% top | tile 0.57% / 0.95% (VDD / VSS), timer 0.66% / 0.65%, top 0.76% / 0.80% with the partitions' power (337.3 mW) | whole sign-off runs |
+| SLVT share | at most 25% | 10.9% tile, 14.4% timer, 20.7% top | make check-targets |
+| placed cells | about 290,000 | 317,753 (tile 45,030 four times, timer 40,498, top 97,135) | make check-targets |
 | starting utilization | 62% in partitions | tile 62.0%, timer 63.1% | make check-targets |
 | outline | about 3:2, long side south | 450.6 x 312.96 um, 1.44:1 | make check-targets |
 | die area (goal) | at most 130,000 um2 | 141,020 um2 (open: the strip needs 79.1 um of rows to route) | make check-targets |
@@ -56,8 +54,8 @@ runs/index.rst lists the runs.
 | equivalence, final netlist to RTL | proved | every level | whole sign-off runs |
 | coverage, lines and branches | 90% | tile 100% / 100%, timer 100% / 100%, top 99.87% / 99.84% | whole sign-off runs |
 | mutants caught | 26 of 30, 14 of 20 control | tile 26 and 18, timer 28 and 18, top 26 and 18 | whole sign-off runs |
-| port register skew (sign-off) | 47.6 ps from the mean | tile 26.7 ps, timer 13.6 ps, top 14.4 ps (functional mode, SS) | whole sign-off runs |
-| clock plan | 30 ps | port registers spread 22.7 ps (tile), 23.7 ps (timer) and 21.7 ps (top); partitions' port registers +6.6 to +25.6 ps from the top's mean; tile and timer insertion delays 16.1 ps apart | make check-targets |
+| port register skew (sign-off) | 47.6 ps from the mean | tile 26.7 ps, timer 13.6 ps, top 16.9 ps (functional mode, SS) | whole sign-off runs |
+| clock plan | 30 ps | port registers spread 22.7 ps (tile), 23.7 ps (timer) and 21.7 ps (top); partitions' port registers -16.7 to +14.2 ps from the top's mean; tile and timer insertion delays 16.1 ps apart | make check-targets |
 
 The drop figures rest on the assumed SRAM power and on the NIC's bump array as the integration
 notes state it; figures that touch the SRAMs and register files rest on their typical-only views
@@ -65,41 +63,36 @@ and are estimates.
 
 ## What is closed and open
 
-Closed: the sign-off of both partitions (SIGNOFF PASS, in the final checkout); every check of the
-top's sign-off but its goals, in one whole run on the final layouts (SIGNOFF OPEN, 28 passed); the
-two faults of the top's RTL of this pass, the insert held in front of a full in-flight list and the
-`ECC_INJECT` wait that another completion ended, each with a bench test that fails before the mend
-(run record *Eleventh pass*), and the nine of the ninth pass; the lookup rate of 1.0 at seeds 1 to
-3; `scan_en` timed as data in shift mode at every level and held to the partitions' shift budgets in
-the top's repairs; CI failing on a nonzero wiring fault count; the clock plan's 30 ps at the port
-registers of every level, between the partitions' insertion delays and between the partitions and
-the top; the SLVT share of every level; the design specification with the 3:2 floorplan, power grid,
-clocking and partition budgets; the interface, the design review table, the integration notes and
-the protocol models (`make model`, every run passing on commit 4c16ead); the top-level bench with
-twelve runs and the partition benches with reference models, each over its mutant bar; scan shift
-and four-state reset simulations; flat timing at every corner and mode; the hand-off views and their
-pin check.
+Closed: the sign-off of both partitions (SIGNOFF PASS, in the final checkout); every check of the top's sign-off but its goals, in one whole run on the final layouts (SIGNOFF OPEN, 28 passed); the
+fault of the top's RTL of this pass, the insert held in the shell behind a waiting `ECC_INJECT`
+write, with a bench test that fails before the mend, and those of the eleventh and ninth passes;
+the timer's scan-input budget split (`make check-budgets` meets all 74 instance groups); the lookup
+rate of 1.0 at seeds 1 to 3; `scan_en` timed as data in shift mode at every level and held to the
+partitions' shift budgets in the top's repairs; CI failing on a nonzero wiring fault count; the
+clock plan's 30 ps at the port registers of every level, between the partitions' insertion delays
+and between the partitions and the top; the SLVT share of every level; the design specification
+with the 3:2 floorplan, power grid, clocking and partition budgets; the interface, the design review
+table, the integration notes and the protocol models (`make model`, every run passing on commit
+4c16ead); the top-level bench with twelve runs and the partition benches with reference models,
+each over its mutant bar; scan shift and four-state reset simulations; flat timing at every corner
+and mode; the hand-off views and their pin check.
 
 Open, so the block is not signed off:
 - in signoff/pending with figure and cause, the top's goals: the insert rate (0.3967 against 0.5)
   after three different attempts, limited by the stash's wait for the old deadline from the timer
-  (run record *Insert rate*), and the die area (141,020 against 130,000 um2);
-- in signoff/pending, the timer's scan inputs in `make check-budgets`: the top's side of
-  `u_timer/scan_in[3]` is 10.9 ps short of its hold budget at FF, since the top's ECO round at FF
-  took too many delay cells off it, judging each removal on a net without wires. The whole paths
-  meet hold by +27.3 ps and the slack check of the top's run passed; the fix changes the ECO script
-  of every level and so needs every level laid out and signed off again.
+  (run record *Insert rate*), and the die area (141,020 against 130,000 um2).
 
-Not run or not mended: the release runs (`--release`) of every level. Six mutants of the top's draw
-survive with no test, the same six as at the tenth pass (run records *Tenth pass* and *Eleventh
-pass*). The message model covers no repeated insert together with displacement, and its shell may
-still hold an insert in front of a full list, which the RTL no longer does. The bench cannot pass at
-two slots a bucket, since its reference model expects the ID register of four. An insert behind an
-`ECC_INJECT` write still waits in the shell while the masked insert waits in the list, as the
-interface states, and its timeout is judged once it enters. The reworked `lookup_behind_held_config`
-passes on the RTL before the mend too. The other weaknesses of the ninth pass's RTL listed in its
-run record stand. CI (`.ci/run` in a fresh clone with an empty HOME) was last rehearsed at commit
-284a2af (10 steps in 4,101 s); it was not rehearsed at this pass's commits.
+Not run or not mended: the release runs (`--release`) of every level. Six mutants of the top's draw survive with no test, the same six as at the tenth and eleventh passes (run records *Tenth pass* and *Twelfth pass*). The message
+model covers no repeated insert together with displacement, and its shell may still hold an insert
+in front of a full list or behind an `ECC_INJECT` write, which the RTL no longer does; it was not
+rerun. At two slots a bucket the reference model now expects the right ID register, but the whole
+bench still fails there: `fatal_counts` assumes four slots, and the `workload` and `timeouts` runs
+end with requests outstanding 20,000 cycles after the test stopped sending, which was not analysed.
+The trim of partition inputs reads each chain's delays once, so a cell whose delay grows when its
+neighbour comes out is not seen; its 8 ps margin covered that on this layout. The reworked
+`lookup_behind_held_config` passes on the RTL before the eleventh pass's mend too. The other
+weaknesses of the ninth pass's RTL listed in its run record stand. CI (`.ci/run` in a fresh clone with an empty HOME)
+was rehearsed at commit 02d35f8, beside the top's sign-off run: 10 of 10 steps passed in 1,770 s.
 
 ## Use
 
