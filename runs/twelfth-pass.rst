@@ -34,6 +34,14 @@ scratch simulation of the ingress alone showed the write accepted at one edge, t
 configuration unit at the next, and the next insert accepted two edges after that). The workload sends no
 ``ECC_INJECT`` write, and its figures are unchanged at every seed (below).
 
+We read the ingress for other packets that an insert can wait behind in the shell. A ``STATUS`` or
+other register read waits for its reply to leave on the completion port, a configuration packet
+waits for the insert in the hash register to enter the list, which the port hold gives room for, and
+an insert waits behind an older held lookup of its key, which waits for the dispatcher and the
+completion port. Each of these ends within a few cycles while the completion port has spare cycles,
+which is the interface's condition for the 2,100-cycle bound; only the ``ECC_INJECT`` wait could last
+to another entry's deadline. This was a reading of the RTL, not a proof.
+
 The interface's section Memory errors, the design specification's ingress paragraph and design
 review row C4 now say so, and the README's weakness sentence about an insert behind such a write is
 gone.
