@@ -140,3 +140,14 @@ timing-constraint audits took about 90 minutes each, from 10 minutes into the ru
     N/A   faults       no [[fault]] is listed for this run
     N/A   record       17 figures were written to runs/signoff.csv, not compared
     SIGNOFF OPEN rct_top (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+release runs
+------------
+
+The partitions' release runs (``--release``) at commit d2c6709, after their recorded runs in the same
+checkout (tile 1,896 s, timer 2,384 s).
+
+::
+
+    SIGNOFF PASS rct_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS rct_timer: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults

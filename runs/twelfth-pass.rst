@@ -191,6 +191,14 @@ worst hold path at FF is a scan shift step inside the dispatcher's join buffer. 
 live count's underflow guard (``rct_top_config.v:168``) unreached, and the six mutants that survive
 are those of the tenth and eleventh passes.
 
+Release runs
+------------
+
+After the top's run, the partitions' release runs (``--release``) followed one at a time in the same
+checkout, at commit d2c6709, whose commits after ac6857e change only documents and records:
+rct_tile SIGNOFF PASS with 28 checks passed (1,896 s) and rct_timer SIGNOFF PASS (28 passed) (2,384 s).
+runs/signoff-excerpts.rst has their verdict lines.
+
 CI
 --
 
@@ -200,8 +208,7 @@ run had left only its two single-thread timing audits, passed all 10 steps in 1,
 Weaknesses and things not run
 -----------------------------
 
-* The release runs (``--release``) were not made at any level: the top's whole run takes about
-  three hours, and the partitions' release runs could not follow it within the session.
+* The top's release run (``--release``) was not made, since it cannot pass with its goals open.
 * At two slots a bucket the whole bench still fails (``fatal_counts``, ``workload``, ``timeouts``);
   the last two were not analysed.
 * The message model's shell was not brought up to the RTL's port holds, and the model was not

@@ -82,7 +82,7 @@ Open, so the block is not signed off:
   after three different attempts, limited by the stash's wait for the old deadline from the timer
   (run record *Insert rate*), and the die area (141,020 against 130,000 um2).
 
-Not run or not mended: the release runs (`--release`) of every level. Six mutants of the top's draw survive with no test, the same six as at the tenth and eleventh passes (run records *Tenth pass* and *Twelfth pass*). The message
+Not run or not mended: the top's release run (`--release`), which cannot pass with its goals open. The partitions' release runs were made after their recorded runs in the final checkout: rct_tile SIGNOFF PASS (28 passed) and rct_timer SIGNOFF PASS (28 passed). Six mutants of the top's draw survive with no test, the same six as at the tenth and eleventh passes (run records *Tenth pass* and *Twelfth pass*). The message
 model covers no repeated insert together with displacement, and its shell may still hold an insert
 in front of a full list or behind an `ECC_INJECT` write, which the RTL no longer does; it was not
 rerun. At two slots a bucket the reference model now expects the right ID register, but the whole
