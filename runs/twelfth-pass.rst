@@ -89,10 +89,12 @@ inserts a cycle 0.3967     0.3945     0.4055
 lookups a cycle 1.0000     1.0000     1.0000
 =============== ========== ========== ==========
 
-At two slots a bucket the whole bench still fails, now on other runs: ``fatal_counts`` assumes four
-slots and reads 1 in every bank, and ``workload`` and ``timeouts`` end with "requests still
-outstanding 20000 cycles after the test stopped sending". The first fails on the eleventh pass's
-RTL as well; the other two were not analysed.
+At two slots a bucket the whole bench still fails, now on other runs. ``make tb-sim`` at seed 1 with
+a copy of ``rct_config.vh`` giving 2, on commit 4df346b, failed 3 of 12 runs: ecc, since
+``fatal_counts`` assumes four slots (``a lookup in a bucket of bank 0 of table A with 2 slots lost
+to uncorrectable errors moved ECC_FATAL by 1``), and workload and timeouts (``requests still
+outstanding 20000 cycles after the test stopped sending``). The first fails on the eleventh pass's
+RTL as well; the other two were not analysed. The miss is listed in signoff/pending, in a row of the project's own added after the sign-off runs.
 
 The trim of partition inputs
 ----------------------------

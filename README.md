@@ -31,7 +31,8 @@ Figures come from the whole sign-off runs (runs/signoff.csv; the top's figures a
 run's reports) and from make flat-timing, check-budgets, check-targets, scan-sim, reset-sim and
 check-layout in the final clean checkout. Figures marked *bench* come from the bench's runs (`make
 tb-run` at seeds 1 to 3) at commit ac6857e, whose RTL and bench are those of the final checkout.
-runs/index.rst lists the runs.
+The final clean checkout built every layout at commit 8846ab2; the sign-off runs' commits are given
+above. runs/index.rst lists the runs.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -78,6 +79,8 @@ each over its mutant bar; scan shift and four-state reset simulations; flat timi
 and mode; the hand-off views and their pin check.
 
 Open, so the block is not signed off:
+- in signoff/pending, the bench at two slots a bucket, which fails 3 of its 12 runs (`make tb-sim`
+  at seed 1 on commit 4df346b; run record *Twelfth pass*);
 - in signoff/pending with figure and cause, the top's goals: the insert rate (0.3967 against 0.5)
   after three different attempts, limited by the stash's wait for the old deadline from the timer
   (run record *Insert rate*), and the die area (141,020 against 130,000 um2).
